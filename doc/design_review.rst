@@ -1,0 +1,196 @@
+karaka_sinc design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+reviews that had no part in it: ordinary operation (R), limits, errors and
+mode changes (E), and the budgets (B). A second review of the plan added
+the cases C1 to C5. Each row gives the failing case, its severity, the fix
+and the test or run that covers it. A row whose cover is not in place says
+so.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A word read once into a prefetch register served two shift
+       intervals, so points left 18 to 31 cycles after their read at L = 2
+       and about 390 at L = 32, against the limit of 12.
+     - high
+     - The banks holding the next group's words are read every cycle, both
+       banks across a seam. A point enters the core-side stage at most ten
+       cycles after its oldest read.
+     - The tap age assertion in ``sinc_window`` (limit 12) during the bench
+       runs ``test=factor2`` and ``test=factor32``, which cross seams.
+   * - R2
+     - The last groups waited for a prefetch word in a bank that no
+       segment would fill, so POINTS was never reached.
+     - high
+     - No prefetch gates issue. Issue waits only for the banks that hold the
+       group's taps, and taps past the record read as zero.
+     - Bench cases factor3 and factor10 (taps past the end, no following
+       segment) and past_end (a following segment offered); each must
+       finish and match the model.
+   * - R3
+     - With START = 0 the first group read word 255 of bank 3, which was
+       free or being written.
+     - medium
+     - Taps before sample 0 read as zero and no bank is read for them. A
+       bank is freed only when the next group's lowest tap has passed it.
+     - Bench cases start0 and start1 against the model, with the writer
+       filling the banks behind.
+   * - R4
+     - At L = 2 with START = 0.5 a group held points from two segments but
+       carried one tag.
+     - medium
+     - out_tag is the tag of point 0's segment, so a straddling group
+       carries the earlier tag (doc/interface.rst, doc/plan.rst).
+     - Bench case factor2 (START 0 + 1/2, tags differ per segment).
+   * - R5
+     - A 16-bit step for L = 10 drifted 1 to 1.5 samples over 163,840
+       points.
+     - medium
+     - L is an integer from 2 to 32, and positions advance by an exact
+       fraction plus a remainder modulo L.
+     - The model's accumulator checked against the rational positions for
+       every L (model/test_model.py); bench cases factor3, factor10 and
+       factor32 (40,960 groups) against the model.
+   * - E1
+     - rst_cfg_n alone in single-band mode reset CTRL.RATE, which switched
+       clk_core under live ingest.
+     - high
+     - The switch's select lives in clk_core and only a SWITCH taken while
+       stopped changes it.
+     - Bench run with rst_cfg_n in mid-traffic in single-band mode: output
+       matches the model and STATUS.CLOCK stays 1.
+   * - E2
+     - The switch had no reset in its source clocks; after scan both gates
+       could be open, and a silent source stopped clk_core for good.
+     - high
+     - Reset synchronizers on clk_bi and clk_sb inside the switch, both
+       enables cleared asynchronously, SILENT after 64 cycles, recovery by
+       rst_core_n on the source that CTRL.RATE names (see C1).
+     - Bench runs of the switch in both directions and with clk_bi
+       stopped. The switch on the routed netlist with delays is open
+       (first full pass).
+   * - E3
+     - Taps outside the window stalled issue at the end and read a free bank
+       at the start.
+     - high
+     - As R2 and R3.
+     - As R2 and R3.
+   * - E4
+     - A reset of one side of a toggle handshake created an event.
+     - medium
+     - A receiver loads its toggle copy from the synchronized input while
+       its reset is held, and the core also while the register reset is
+       seen in clk_core (see C3).
+     - Bench runs of each reset alone after kernel loads and while
+       running, with the output checked against the model.
+   * - E5
+     - in_ready, out_valid and reg_ack came from synchronously reset flops,
+       so a transfer completed on the edge where reset took hold.
+     - medium
+     - The three are gated by the asynchronously asserted output of their
+       domain's reset synchronizer.
+     - Bench port checks: in_ready low while rst_core_n is asserted,
+       out_valid low while rst_ras_n is asserted, no reg_ack during
+       rst_cfg_n.
+   * - B1
+     - Eight products summed in one stage needed about 620 ps in LVT at SS,
+       against about 530 ps of library delay a stage.
+     - high
+     - Carry-save reduction over two stages, then a separate carry-propagate
+       and saturation stage.
+     - Placed timing at SS in func_bi and func_sb (runs/).
+   * - B2
+     - The test mux, ICG and OR take 110 to 150 ps, so the clk_core
+       insertion came to 470 to 510 ps against 420 ps.
+     - high
+     - 110 ps before the tree and 290 ps for trunk and tree, clock cells
+       LVT or SLVT, clk_ras's pin and root next to the output buffer.
+     - Open: the insertion and skew script runs on the routed design (first
+       full pass).
+   * - B3
+     - With no power corner, static IR would be judged at TT.
+     - medium
+     - The limits fix the SS corner and func_bi.
+     - Open: ``signoff ir`` on the routed design (first full pass).
+   * - B4
+     - As R1, from the budgets.
+     - medium
+     - As R1.
+     - As R1.
+   * - B5
+     - cells = 100,000 lets a 150,000-cell netlist pass; 40% of 833 ps is
+       333.2 ps, not 333 ps.
+     - low
+     - The size is held by TAPS and the placed instance count. The SDC
+       computes each percentage from its period.
+     - Cell counts at synthesis and placement in runs/; ``signoff --early``
+       (sdc).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the core on a silent clk_bi, a SWITCH can never be taken and
+       rst_core_n restarted on clk_bi again, so the core stayed dead. The
+       same held at power-up in single-band mode.
+     - high
+     - On rst_core_n the switch takes its source from CTRL.RATE,
+       synchronized into each source clock. The rule that reset always
+       opens clk_bi is gone.
+     - Bench run with clk_bi stopped: RATE = 1, SWITCH pending, rst_core_n
+       pulse, then a run on clk_sb against the model.
+   * - C2
+     - After rst_core_n the FIFO's read side left reset before clk_core had
+       cleared the write pointer, so stale points went out and the
+       pointers lost step.
+     - high
+     - The read side is held in reset from the core reset synchronizer's
+       output synchronized into clk_ras.
+     - Bench run with rst_core_n while the FIFO holds groups: no group
+       leaves after the reset until the next run, and that run matches the
+       model.
+   * - C3
+     - rst_cfg_n alone returned a command toggle to 0 while the core's copy
+       was 1, which the core took as a command.
+     - high
+     - The register reset is synchronized into clk_core; while it is seen
+       the core takes no command and reloads its copies.
+     - Bench run: start, stop, start, then rst_cfg_n in mid-run; the run
+       completes and matches the model.
+   * - C4
+     - A run that ended or was stopped in mid-segment left the window
+       selector holding a beat, which the next run took as beat 0.
+     - high
+     - A new input in_first marks each segment's first beat. After a START
+       the writer discards beats up to the next in_first.
+     - Bench cases with discard beats (factor2, short), and a run stopped
+       in mid-segment followed by a new run.
+   * - C5
+     - clk_core is made inside the block, so the window selector could only
+       guess its source and sampled in_ready on the wrong clock after a
+       switch.
+     - high
+     - A new output in_clk forwards clk_core to the window selector.
+     - The bench drives ingest from in_clk in every run, across rate
+       switches. Its timing at the port is in constraints/.

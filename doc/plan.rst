@@ -1,0 +1,234 @@
+karaka_sinc plan
+================
+
+``karaka_sinc`` is the sin(x)/x display reconstructor of one acquisition
+channel. The window selector hands over the display window as a record of
+4,096-sample segments, which the block stores in four record banks. Four
+lanes interpolate the record by an integer factor L from 2 to 32 with a
+64-phase kernel of TAPS taps, so that one group of four points leaves for
+the waveform rasterizer in every core cycle. The block is one flat level in
+ASAP7, clocked at 1.2 GHz in band-interleaved mode and 1.0 GHz in
+single-band mode. Ports, registers and protocols are in doc/interface.rst.
+
+Positions
+---------
+
+Point m of a run (m = 0, 1, 2, ...) lies at the position
+
+    p(m) = START + (r0 + m) / L
+
+where START is the integer sample index and r0 the numerator from the START
+register. We write p(m) = n(m) + r(m)/L with the integer part n(m) and the
+remainder r(m) = (r0 + m) mod L. Group g holds points 4g to 4g + 3, and
+point i of a group is computed by lane i.
+
+Positions are exact multiples of 1/L, so no error builds up over a run of
+any length. The hardware holds each lane's position as
+
+- the integer part n: segment (8 bits), word (8 bits) and sample in word
+  (4 bits), 20 bits in all;
+- a 16-bit fraction F = floor(2^16 r / L);
+- a remainder e = 2^16 r mod L, so that 2^16 r = F L + e.
+
+At the start, lane i is set to START + (r0 + i)/L. Each group adds 4/L to
+every lane. With q = floor(2^18 / L) and s = 2^18 mod L the step is
+
+    e' = (e + s) mod L
+    F' = F + q + c,  c = 1 when e + s >= L
+    n' = n + carry out of F'
+
+The fraction then equals floor(2^16 r / L) exactly at every point. The carry
+c depends only on e, which runs on its own, so it is computed a cycle
+ahead. The start values (the fractions of r0 + i and the division for q and
+s) are computed by a short sequential divider while the run starts.
+
+The kernel phase is the top six bits of the fraction,
+phase = F[15:10] = floor(64 r / L).
+
+Interpolation
+-------------
+
+Lane i computes point m from the samples x(j) of the record:
+
+    acc = sum over k = 0 .. TAPS-1 of h[set][phase][k] * x(n - floor(TAPS/2) + 1 + k)
+    y   = saturate12(floor((acc + 128) / 256))
+
+Samples are signed 8-bit and coefficients signed 12-bit (Q1.11), so y is
+the sample scale times 8, rounded half up at bit 7 and saturated to
+-2048 to 2047. A sample index j outside 0 to 4096 SEGMENTS - 1 reads as
+zero. The record is the SEGMENTS segments written after the START. A
+position at or past 2^20 samples lies past every record, so its taps read
+zero, its tag is 0 and it is never marked. The integer part does not wrap.
+
+The kernel set is set = {rate, KSET}, where rate is 1 when ``clk_core``
+runs from ``clk_sb``. Sets 0 and 1 hold phase-corrected kernels for
+band-interleaved mode and sets 2 and 3 plain kernels for single-band mode.
+Coefficient k of a kernel word lies in bits 12k+11 to 12k. The kernel
+address is {set, phase}.
+
+Markers and tags
+----------------
+
+With TRIG.ENABLE set, out_mark bit i is set for the point whose position
+equals the sample TRIG exactly, that is n = TRIG and r = 0. Every integer
+sample at or after p(0) is hit by exactly one point, so a run marks at most
+one point, and none when TRIG lies before p(0) or past the last point.
+
+out_tag is the tag of the segment that holds sample n of the group's
+point 0. A group that straddles a seam carries the earlier tag, and the
+next group carries the new one. When that sample lies past the record the
+tag is 0.
+
+A run ends when POINTS groups have entered the core-side stage and the
+pipeline is empty. DONE is then set. A STOP ends the run early with DONE
+low.
+
+Record banks
+------------
+
+Segment s of the record is written to bank s mod 4. A bank is free,
+filling or full, and holds the number of its segment and its tag:
+
+- free to filling when the writer takes beat 0 of a segment into it;
+- filling to full when the writer takes beat 255;
+- full to free when the lowest tap of the next group to issue,
+  n0 - TAPS/2 + 1 with n0 the integer part of lane 0, lies past the bank's
+  last sample. Every bank is also freed when a run starts and when it ends.
+
+The writer only writes a free or filling bank, and the window only reads a
+full one, so the single port of a bank never sees a read and a write in one
+cycle.
+
+Reads and seams
+---------------
+
+A group spans at most 1.5 samples of positions plus TAPS taps, which is 12
+samples at TAPS = 10, so its taps lie in at most two consecutive 16-sample
+words w and w + 1. In every issue cycle the position add for the group
+gives its lowest and highest tap and their words, and through the carry out
+of the word field the bank select:
+
+- both words in one bank: the word that was read less recently is read,
+  and the other is at most two cycles old in the window buffer;
+- words in banks k and k + 1 (a seam): both banks are read in the same
+  cycle;
+- a word outside the record is not read, and its taps are zero.
+
+The window buffer keeps the latest read of each word in use, and the seam
+state (window, fraction, tag, marker) carries across with the positions.
+
+Issue and credit
+----------------
+
+A group issues when all of these hold:
+
+- the run is active and fewer than POINTS groups have issued;
+- every bank that holds a tap of the group is full and holds the right
+  segment (a tap outside the record needs no bank);
+- the core-side stage has a free entry for this group and every group in
+  flight: entries used plus groups in flight is below 16.
+
+Nothing stalls inside the pipeline once a group has issued, so the trigger
+marker and the tag travel beside their points on a fixed delay.
+
+Pipeline
+--------
+
+Cycles are counted in ``clk_core`` from the issue of a group (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Position add for the next group, tap span, carry into the bank
+       select, bank and kernel read addresses registered, trigger compare,
+       issue decision
+   * - 1
+     - Bank and kernel SRAM reads
+   * - 2
+     - SRAM outputs registered next to each macro
+   * - 3
+     - Bank select into the window buffer
+   * - 4
+     - Tap extraction; taps and coefficients registered at each lane
+   * - 5, 6
+     - Partial products and carry-save reduction of all TAPS products with
+       the rounding constant
+   * - 7
+     - Carry-propagate add and saturation
+   * - 8
+     - Lane output register, written into the core-side stage at the end of
+       the cycle
+
+A point enters the core-side stage eight cycles after its newest read and
+at most ten after its oldest, inside the limit of twelve. An assertion in
+``sinc_window`` checks the age of every tap word against that limit.
+
+Output buffer
+-------------
+
+The core-side stage is a 16-entry flop FIFO in ``clk_core``. Each entry is
+one group: four points, four marker bits and the tag (60 bits). It drains
+into a 16-entry flop FIFO whose write side is on ``clk_core`` and read side
+on ``clk_ras``, with Gray-coded pointers synchronized both ways. Both sides
+of that FIFO are held in reset while either ``rst_core_n`` or ``rst_ras_n``
+is seen in its domain. The read side takes the core reset from the output
+of the core reset synchronizer, synchronized into ``clk_ras``, so that it
+leaves reset only after ``clk_core`` edges have cleared the write pointer.
+
+Clock switch
+------------
+
+``sinc_clock_switch`` makes ``clk_core`` from ``clk_bi`` and ``clk_sb``. Each
+source has an ICG whose enable is a flop in that source's clock, cleared
+asynchronously by ``rst_core_n``. The enable of one side opens only after
+the other side's enable is seen closed through a two-flop synchronizer, and
+the two gated clocks are merged by an OR.
+
+Each side wants its source when the select says so. The select is taken
+from two places, each synchronized into both source clocks:
+
+- while the core reset synchronizer's output is asserted, CTRL.RATE from
+  ``clk_cfg``;
+- otherwise the core's select register, which loads the active source
+  while the core is in reset and CTRL.RATE when the core takes a SWITCH.
+
+So a reset restarts on the source that CTRL.RATE names, and a silent
+source can be left by writing CTRL.RATE and pulsing ``rst_core_n``. A side
+that wants its source but has waited 64 of its own cycles for the other
+gate to close sets SILENT.
+
+Each functional clock input passes a ``sinc_clock_mux`` that selects
+``scan_clk`` when ``test_mode`` is high. In test mode the ``clk_bi`` gate is
+forced open and the ``clk_sb`` gate closed. The switch's flops are not
+scanned, and a ``rst_core_n`` pulse must follow every scan test.
+
+Commands and status
+-------------------
+
+Each command (START, STOP, SWITCH, CLEAR, KERNEL_WRITE) is a toggle in
+``clk_cfg`` with its data held in the registers. The core keeps a copy of
+each toggle and takes a command when the synchronized toggle differs from
+its copy. The copy is loaded from the synchronized toggle while the core
+is in reset and while the register reset is seen in ``clk_core``, so a
+reset of either side never makes a command.
+
+Status returns as a snapshot. The core loads a snapshot register (running,
+done, bank states, errors, DROPPED and its toggle copies) and toggles a
+request; ``clk_cfg`` takes the snapshot on the synchronized request and
+toggles an acknowledge, after which the core loads the next snapshot. The
+snapshot is held while it crosses. STATUS.BUSY is set while a command
+toggle differs from the copy in the last snapshot, so BUSY clears only once
+STATUS shows the command's result. CLOCK and SILENT are single bits
+synchronized from the switch.
+
+Scan
+----
+
+Every functional flop has a synchronous reset and takes the SDFH scan flop.
+The 16 chains are stitched by location, each within one clock domain, and
+leave out the clock switch and the reset synchronizers. Clock gates are
+ICGs whose test enable is ``scan_en``. The scan ports are declared in the
+RTL with ``scan_out`` tied low until stitching.
