@@ -195,6 +195,9 @@ beat b to word b. An accepted beat whose ``in_first`` disagrees with the
 count (high on beat 1 to 255, or low on beat 0 after segment 0) sets
 STATUS.ERR_FRAMING and is written by the count.
 
+``in_ready`` can stay high for one cycle after a run ends, and a beat
+taken in that cycle is discarded.
+
 ``in_ready`` is low in every cycle in which ``rst_core_n`` is asserted,
 including the cycle in which it is asserted, because it is gated by the
 asynchronously asserted output of the core reset synchronizer. A run that
@@ -315,8 +318,10 @@ them are acknowledged and have no effect. Unused bits read zero.
        writing it writes the kernel word
 
 STATUS.CLOCK is 1 while ``clk_core`` runs from ``clk_sb``. STATUS.SILENT is
-set when a switch has waited 64 cycles of the new source for the old
-source's gate to close. STATUS.BUSY is set from a COMMAND or KERNEL_WRITE
+high while a switch has waited 64 or more cycles of the new source for the
+old source's gate to close, and falls when the wait ends or at
+``rst_core_n``. ERR_REJECTED and ERR_FRAMING are cleared only by CLEAR, DONE
+by CLEAR and START. STATUS.BUSY is set from a COMMAND or KERNEL_WRITE
 write until the core has taken the command. The reset value of STATUS
 follows from the core's state; with the core stopped after reset on
 ``clk_bi`` it is 0.
@@ -400,9 +405,12 @@ synchronizer in its own domain. A reset of one domain alone does this:
        register reset is seen in ``clk_core`` and reloads its copies before
        it looks for commands again.
 
-DROPPED is counted on the FIFO's write side as the difference of its write
-pointer and the last read pointer it saw before the reset. It can count up
-to three groups that were read in the last cycles before the reset.
+DROPPED is counted on the FIFO's write side, on its first edge in the
+rasterizer-side reset, as the difference of its write pointer and the last
+read pointer it saw. The read pointer counts groups taken by the
+rasterizer, so the group waiting at the output is counted as lost. The
+count can include up to three groups that were taken in the last cycles
+before the reset.
 
 To start in single-band mode at power-up, software releases ``rst_cfg_n``,
 writes CTRL.RATE = 1 and then releases ``rst_core_n``.

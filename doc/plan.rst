@@ -131,6 +131,14 @@ A group issues when all of these hold:
 Nothing stalls inside the pipeline once a group has issued, so the trigger
 marker and the tag travel beside their points on a fixed delay.
 
+The words of the waiting group are read in every cycle, even while it waits
+for a credit, alternating the one read less recently, and the group issues
+only when the word not read in that cycle was read at most two cycles
+before. At the start of a run and after a wait for a bank both words must be
+read, which costs one cycle. The first group can issue 22 cycles after the
+START is taken, once the start positions and the step have been divided
+out. A STOP after the last group has issued still ends the run with DONE.
+
 Pipeline
 --------
 
@@ -146,13 +154,14 @@ Cycles are counted in ``clk_core`` from the issue of a group (cycle 0).
        select, bank and kernel read addresses registered, trigger compare,
        issue decision
    * - 1
-     - Bank and kernel SRAM reads
+     - Bank SRAM reads
    * - 2
-     - SRAM outputs registered next to each macro
+     - Bank outputs registered next to each macro
    * - 3
-     - Bank select into the window buffer
+     - Bank select into the window buffer; kernel SRAM reads
    * - 4
-     - Tap extraction; taps and coefficients registered at each lane
+     - Tap extraction; taps registered at each lane, kernel outputs
+       registered as the coefficient register
    * - 5, 6
      - Partial products and carry-save reduction of all TAPS products with
        the rounding constant
@@ -200,6 +209,18 @@ source can be left by writing CTRL.RATE and pulsing ``rst_core_n``. A side
 that wants its source but has waited 64 of its own cycles for the other
 gate to close sets SILENT.
 
+After the core reset is released, the core's select register keeps
+loading the active source for three cycles, and each source side keeps
+following CTRL.RATE for seven of its own cycles, so that the select does not
+flip back while the synchronizers settle. Commands are held off for those
+cycles.
+
+The switch recovers from a source that stops low. A source that stops high
+with its gate open holds ``clk_core`` high, because the ICG latch is closed
+while its clock is high, and no reset of the block can end that. A new
+source that is itself silent leaves ``clk_core`` stopped until
+``rst_core_n`` is pulsed with the other rate in CTRL.RATE.
+
 Each functional clock input passes a ``sinc_clock_mux`` that selects
 ``scan_clk`` when ``test_mode`` is high. In test mode the ``clk_bi`` gate is
 forced open and the ``clk_sb`` gate closed. The switch's flops are not
@@ -232,3 +253,173 @@ The 16 chains are stitched by location, each within one clock domain, and
 leave out the clock switch and the reset synchronizers. Clock gates are
 ICGs whose test enable is ``scan_en``. The scan ports are declared in the
 RTL with ``scan_out`` tied low until stitching.
+
+Floorplan and clocking
+----------------------
+
+The layout is one flat level whose outline follows from the synthesized
+area. We take the standard-cell area of the netlist, add the area that the
+SDFH swap will bring, reserve 15% of that for the clock tree and repair,
+add the eight SRAMs and divide by the starting utilization of 53%. The core
+is then 1.6 times as wide as it is high, with the long side south. Its
+height is a multiple of 2.16 um (eight rows), which is also a multiple of
+the M4 pitch, so that the SRAM pins fall on M4 tracks when the macro row
+touches the north edge. The die adds 2.16 um on every side. The flow writes
+these figures into its floorplan report on every run. For TAPS = 8 they
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area or size
+   * - Standard cells (LEF area)
+     - 4,833 um2
+   * - Scan swap of DFFHQN to SDFH
+     - 440 um2
+   * - Tree and repair reserve (15%)
+     - 791 um2
+   * - Eight fakeram_256x128
+     - 11,236 um2
+   * - Core at 53%
+     - 32,642 um2
+   * - Core outline
+     - 231.552 um by 144.720 um
+   * - Die outline
+     - 235.872 um by 149.040 um
+
+The flow stops when the outline cannot hold the SRAM row, and grows the
+height to the row's width over 1.6 if the area alone gives less.
+
+SRAM row
+~~~~~~~~
+
+The eight SRAMs stand upright (R0) in one row whose top edge is the north
+core edge, so no short rows lie above them. Their pins are on the left edge
+on M4, and each SRAM has a pin channel of 8.1 um (150 sites) on its west
+side for its input and output registers. The kernel SRAMs are placed from
+the west edge eastwards and the record banks from the east edge westwards,
+so the spare width becomes a gap of about 33 um between K3 and the channel
+of B0. Position control and the window buffer use that gap and the band
+below it. Data flows from the banks in the east to the lanes and the
+output buffer in the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - West edge (um)
+   * - K0
+     - u_lane0.u_kernel.u_ram
+     - 10.260
+   * - K1
+     - u_lane1.u_kernel.u_ram
+     - 35.100
+   * - K2
+     - u_lane2.u_kernel.u_ram
+     - 59.940
+   * - K3
+     - u_lane3.u_kernel.u_ram
+     - 84.780
+   * - B0
+     - u_bank0.u_ram
+     - 142.452
+   * - B1
+     - u_bank1.u_ram
+     - 167.292
+   * - B2
+     - u_bank2.u_ram
+     - 192.132
+   * - B3
+     - u_bank3.u_ram
+     - 216.972
+
+Rows are cut 0.54 um beside and 1.08 um below each SRAM, which is the
+keep-out that the placer sees. We tried a partial placement blockage over
+each channel, but the detailed placer treats any placement blockage as
+hard and could not legalize the 2,200 registers that global placement had
+put there. The channels are therefore left open, and the floorplan check
+holds each one to at most 70% of its row area. The macros are found by
+their master and named by role from the instance path, so a renamed
+instance stops the flow.
+
+Pins
+~~~~
+
+The south pins sit on M5 and the west pins on M4, each spread evenly over
+its span and snapped to a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Pins in order
+   * - South
+     - Core edge to a third of the die width
+     - out_valid, out_ready, out_tag[0:7], out_mark[0:3], out_data[0:47]
+   * - South
+     - Half the die width to the east core edge
+     - in_clk, in_valid, in_ready, in_first, in_tag[0:7], in_data[0:127]
+   * - West, south to north
+     - Core bottom to the SRAM row
+     - clk_ras, rst_ras_n, clk_bi, clk_sb, scan_clk, rst_core_n, clk_cfg,
+       rst_cfg_n, reg_req, reg_write, reg_addr[0:11], reg_wdata[0:31],
+       reg_ack, reg_rdata[0:31]
+   * - West, south to north
+     - SRAM row bottom to the core top
+     - test_mode, scan_en, scan_in[0:15], scan_out[0:15]
+
+The ingest bus takes the eastern half, under the segment writer and the
+banks, and the output bus the western third, under the output buffer.
+clk_ras and rst_ras_n are the southernmost west pins, next to the output
+buffer and its clock root.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells get M1 and M2 rails on every row. The rails rise through via
+stacks to M9 straps, 1.0 um wide in VDD and VSS pairs every 5.4 um, which
+puts a strap of each net over every SRAM channel. Each SRAM has a grid of
+its own: M5 straps (0.216 um every 4.32 um) cross its M4 supply stripes,
+and M8 straps (1.6 um every 21.6 um) over the macro join the M5 straps to
+the M9 straps. M8 is kept to the SRAMs because a stack from M2 to M9 cannot
+pass an M8 strap of the other net, which left every rail under such a strap
+unconnected when M8 ran across the whole core (PDN-0179). The vias between
+M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9
+0.114 um, and M8 and M9 get resistances of 8.4e-3 and 8.9e-3 ohm so that
+the grid checks can run. Signals are routed on M2 to M7 and the clock on
+M4 to M7.
+
+Every supply pin must be on VDD or VSS after each stage that adds cells,
+and both nets must pass check_power_grid, or the flow stops.
+
+Taps
+~~~~
+
+TAPCELL_ASAP7_75t_L is placed in a checkerboard every 25 um and as an
+end cap on both ends of every row piece, so the short rows in the SRAM
+channels carry their own taps.
+
+Scan flops
+~~~~~~~~~~
+
+After the grid, every DFFHQN becomes the SDFH of its drive. Two groups stay
+plain: the clock switch (u_switch) and the first stage of every
+synchronizer (the register named stage in sinc_sync). The reset
+synchronizers use the asynchronous DFFASRHQN and have no scan twin. Until
+the chains are stitched, SE is on scan_en and each SI takes the flop's own
+QN, so that no tie net spans the block. The inferred clock gates
+(ICGx1_ASAP7_75t_L) have their SE pin on scan_en from synthesis on.
+
+Clocking
+~~~~~~~~
+
+The clock switch sits at the west edge next to its pins. clk_core runs on
+a trunk from the switch to a root near the centre of the band below the
+SRAMs, and the SRAM clock pins are hung on the register tree rather than
+on a tree of their own. clk_ras has its root at the output buffer in the
+south-west, near its pin. Clock wires are estimated on M5 during placement
+(set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um
+overstates the tree's delay. The tree itself is not built yet.

@@ -1,0 +1,20 @@
+set constraints_dir [file dirname [file normalize [info script]]]
+source $constraints_dir/clocks_functional.tcl
+
+# CORE CLOCK FROM CLK_BI
+set core_period $bi_period
+# clk_core is named at the switch's merge gate, where the two gated sources meet.
+create_generated_clock -name clk_core -source [get_ports clk_bi] -master_clock clk_bi -divide_by 1 [get_pins u_switch.u_merge/Y]
+# The clk_sb gate stays closed while the core runs from clk_bi. Holding its output low keeps clk_sb off the merge gate, so the core sees one clock.
+set_case_analysis 0 [get_pins u_switch.u_gate_sb.u_icg/GCLK]
+
+# FORWARDED CORE CLOCK
+# in_clk leaves for the window selector's ingest registers as a copy of clk_core, so it is timed as a clock and not as data.
+create_generated_clock -name in_clk -source [get_pins u_switch.u_merge/Y] -master_clock clk_core -divide_by 1 [get_ports in_clk]
+
+source $constraints_dir/margins.tcl
+source $constraints_dir/ports_ingest.tcl
+source $constraints_dir/ports_output.tcl
+source $constraints_dir/ports_register.tcl
+source $constraints_dir/resets.tcl
+source $constraints_dir/crossings.tcl

@@ -1,0 +1,456 @@
+// Register port, command toggles to clk_core and status snapshots back.
+module sinc_registers #(
+  parameter int TAPS = 8
+) (
+  // register port, clk_cfg
+  input  logic         clk_cfg,
+  input  logic         cfg_rst_n,
+  input  logic         reg_req,
+  input  logic         reg_write,
+  input  logic [11:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  output logic         rate_cfg,
+
+  // core side, clk_core
+  input  logic         clk_core,
+  input  logic         core_rst_n,
+  input  logic         test_mode,
+  output logic         run_start,
+  output logic         run_stop,
+  output logic [5:0]   cfg_factor,
+  output logic [19:0]  cfg_start_sample,
+  output logic [4:0]   cfg_start_numerator,
+  output logic [7:0]   cfg_segments,
+  output logic [23:0]  cfg_points,
+  output logic [19:0]  cfg_trig_sample,
+  output logic         cfg_trig_enable,
+  output logic         cfg_kset,
+  output logic         core_rate,
+  output logic         kernel_write,
+  output logic [7:0]   kernel_address,
+  output logic [3:0]   kernel_mask,
+  output logic [127:0] kernel_data,
+  input  logic         running,
+  input  logic         run_done,
+  input  logic [7:0]   bank_state,
+  input  logic         framing_error,
+  input  logic [15:0]  dropped,
+
+  // clock switch
+  input  logic         active_sb,
+  input  logic         silent_bi,
+  input  logic         silent_sb
+);
+
+  localparam int START = 0;
+  localparam int STOP = 1;
+  localparam int SWITCH = 2;
+  localparam int CLEAR = 3;
+  localparam int KERNEL = 4;
+
+  // crossing signals, declared ahead
+  logic [4:0]  command_toggle;    // clk_cfg
+  logic        snapshot_ack;      // clk_cfg
+  logic        snapshot_request;  // clk_core
+  logic [4:0]  snapshot_copies;   // clk_core, held while crossing
+  logic        snapshot_running;
+  logic        snapshot_done;
+  logic        snapshot_rejected;
+  logic        snapshot_framing;
+  logic [7:0]  snapshot_banks;
+  logic [15:0] snapshot_dropped;
+
+  // CFG SIDE
+
+  logic         ctrl_rate;
+  logic         ctrl_kset;
+  logic [5:0]   factor;
+  logic [19:0]  start_sample;
+  logic [4:0]   start_numerator;
+  logic [7:0]   segments;
+  logic [23:0]  points;
+  logic [19:0]  trig_sample;
+  logic         trig_enable;
+  logic [127:0] kernel_word;
+  logic [7:0]   kernel_target;
+  logic [3:0]   kernel_lanes;
+  logic         error_access;
+
+  logic         status_running;
+  logic         status_done;
+  logic         status_rejected;
+  logic         status_framing;
+  logic [7:0]   status_banks;
+  logic [15:0]  status_dropped;
+  logic [4:0]   status_copies;
+  logic         clock_sb_cfg;
+  logic         silent_bi_cfg;
+  logic         silent_sb_cfg;
+  logic         request_cfg;
+  logic         copies_fresh;
+
+  logic         ack_held;
+  logic [31:0]  rdata_held;
+  logic         access;
+  logic [9:0]   word;
+  logic         unused_byte_address;
+  logic         busy;
+  logic         guarded;
+  logic         command_valid;
+  logic         start_valid;
+  logic         refuse;
+  logic [31:0]  read_value;
+
+  assign rate_cfg = ctrl_rate;
+
+  // Switch status
+  sinc_sync #(.WIDTH(3)) u_switch_status (
+    .clk (clk_cfg),
+    .d   ({silent_sb, silent_bi, active_sb}),
+    .q   ({silent_sb_cfg, silent_bi_cfg, clock_sb_cfg})
+  );
+
+  // Access decode
+  assign access = reg_req && !ack_held;
+  assign word = reg_addr[11:2];
+  assign unused_byte_address = ^reg_addr[1:0];
+  assign busy = (command_toggle != status_copies);
+
+  always_comb begin
+    case (word)
+      10'h001,
+      10'h002,
+      10'h004,
+      10'h005,
+      10'h006,
+      10'h007,
+      10'h008,
+      10'h00C,
+      10'h00D,
+      10'h00E,
+      10'h00F,
+      10'h010: guarded = 1'b1;
+      default: guarded = 1'b0;
+    endcase
+  end
+
+  assign command_valid = (reg_wdata[3:0] == 4'b0001)
+                      || (reg_wdata[3:0] == 4'b0010)
+                      || (reg_wdata[3:0] == 4'b0100)
+                      || (reg_wdata[3:0] == 4'b1000);
+
+  assign start_valid = (factor >= 6'd2)
+                    && (factor <= 6'd32)
+                    && ({1'b0, start_numerator} < factor)
+                    && (segments != 8'd0)
+                    && (points != 24'd0);
+
+  always_comb begin
+    refuse = 1'b0;
+    if (guarded && busy) begin
+      refuse = 1'b1;
+    end else if (word == 10'h002) begin
+      refuse = !command_valid || (reg_wdata[0] && !start_valid);
+    end
+  end
+
+  // Read mux
+  always_comb begin
+    read_value = '0;
+    case (word)
+      10'h000: read_value = {16'h4B53, 8'h01, 8'(TAPS)};
+      10'h001: read_value = {30'd0, ctrl_kset, ctrl_rate};
+      10'h003: read_value = {16'd0,
+                             status_banks,
+                             status_framing,
+                             status_rejected,
+                             error_access,
+                             busy,
+                             silent_bi_cfg || silent_sb_cfg,
+                             clock_sb_cfg,
+                             status_done,
+                             status_running};
+      10'h004: read_value = {26'd0, factor};
+      10'h005: read_value = {3'd0, start_numerator, 4'd0, start_sample};
+      10'h006: read_value = {24'd0, segments};
+      10'h007: read_value = {8'd0, points};
+      10'h008: read_value = {trig_enable, 11'd0, trig_sample};
+      10'h009: read_value = {16'd0, status_dropped};
+      10'h00C: read_value = kernel_word[31:0];
+      10'h00D: read_value = kernel_word[63:32];
+      10'h00E: read_value = kernel_word[95:64];
+      10'h00F: read_value = kernel_word[127:96];
+      default: read_value = '0;
+    endcase
+  end
+
+  // Acknowledge and read data
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      ack_held <= 1'b0;
+      rdata_held <= '0;
+    end else begin
+      ack_held <= access;
+      rdata_held <= (access && !reg_write) ? read_value : '0;
+    end
+  end
+
+  assign reg_ack = ack_held && cfg_rst_n;
+  assign reg_rdata = reg_ack ? rdata_held : '0;
+
+  // Registers and command toggles
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      ctrl_rate <= 1'b0;
+      ctrl_kset <= 1'b0;
+      factor <= 6'd2;
+      start_sample <= '0;
+      start_numerator <= '0;
+      segments <= 8'd1;
+      points <= 24'd1;
+      trig_sample <= '0;
+      trig_enable <= 1'b0;
+      kernel_word <= '0;
+      kernel_target <= '0;
+      kernel_lanes <= '0;
+      command_toggle <= '0;
+      error_access <= 1'b0;
+    end else if (access && reg_write) begin
+      if (refuse) begin
+        error_access <= 1'b1;
+      end else begin
+        case (word)
+          10'h001: begin
+            ctrl_rate <= reg_wdata[0];
+            ctrl_kset <= reg_wdata[1];
+          end
+          10'h002: command_toggle[3:0] <= command_toggle[3:0] ^ reg_wdata[3:0];
+          10'h003: begin
+            if (reg_wdata[5]) begin
+              error_access <= 1'b0;
+            end
+          end
+          10'h004: factor <= reg_wdata[5:0];
+          10'h005: begin
+            start_sample <= reg_wdata[19:0];
+            start_numerator <= reg_wdata[28:24];
+          end
+          10'h006: segments <= reg_wdata[7:0];
+          10'h007: points <= reg_wdata[23:0];
+          10'h008: begin
+            trig_sample <= reg_wdata[19:0];
+            trig_enable <= reg_wdata[31];
+          end
+          10'h00C: kernel_word[31:0] <= reg_wdata;
+          10'h00D: kernel_word[63:32] <= reg_wdata;
+          10'h00E: kernel_word[95:64] <= reg_wdata;
+          10'h00F: kernel_word[127:96] <= reg_wdata;
+          10'h010: begin
+            kernel_target <= reg_wdata[7:0];
+            kernel_lanes <= reg_wdata[11:8];
+            command_toggle[KERNEL] <= !command_toggle[KERNEL];
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Snapshot receiver
+  sinc_sync u_request_sync (
+    .clk (clk_cfg),
+    .d   (snapshot_request),
+    .q   (request_cfg)
+  );
+
+  // The core holds its snapshot while it sees the register reset, so the
+  // status fields are copied straight across in reset and STATUS is valid in
+  // the first access. The first snapshot taken after the reset can predate
+  // the core's reload of its toggle copies, so its copies are not used.
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      snapshot_ack <= 1'b0;
+      copies_fresh <= 1'b0;
+      status_running <= snapshot_running;
+      status_done <= snapshot_done;
+      status_rejected <= snapshot_rejected;
+      status_framing <= snapshot_framing;
+      status_banks <= snapshot_banks;
+      status_dropped <= snapshot_dropped;
+      status_copies <= '0;
+    end else if (request_cfg != snapshot_ack) begin
+      snapshot_ack <= request_cfg;
+      copies_fresh <= 1'b1;
+      status_running <= snapshot_running;
+      status_done <= snapshot_done;
+      status_rejected <= snapshot_rejected;
+      status_framing <= snapshot_framing;
+      status_banks <= snapshot_banks;
+      status_dropped <= snapshot_dropped;
+      if (copies_fresh) begin
+        status_copies <= snapshot_copies;
+      end
+    end
+  end
+
+  // CORE SIDE
+
+  logic       cfg_seen_n;
+  logic [4:0] toggle_core;
+  logic [4:0] copy;
+  logic [4:0] copy_delayed;
+  logic [4:0] taken;
+  logic       active_core;
+  logic       ack_core;
+  logic [1:0] settle;
+  logic       hold;
+  logic       done;
+  logic       rejected;
+  logic       framing;
+
+  sinc_reset_sync u_cfg_reset_core (
+    .clk        (clk_core),
+    .rst_n      (cfg_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (cfg_seen_n)
+  );
+
+  sinc_sync #(.WIDTH(5)) u_command_sync (
+    .clk (clk_core),
+    .d   (command_toggle),
+    .q   (toggle_core)
+  );
+
+  sinc_sync #(.WIDTH(2)) u_core_sync (
+    .clk (clk_core),
+    .d   ({snapshot_ack, active_sb}),
+    .q   ({ack_core, active_core})
+  );
+
+  // Select register
+  // The active source reaches clk_core two cycles late, so the select keeps
+  // following it for three cycles after reset before a SWITCH may load it.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      settle <= 2'd3;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 2'd1;
+    end
+  end
+
+  assign hold = !core_rst_n || !cfg_seen_n || (settle != 2'd0);
+
+  // Command receivers
+  // The copies follow the synchronized toggles in every cycle, so a command
+  // is a difference seen outside a reset of either side.
+  assign taken = hold ? 5'd0 : (toggle_core ^ copy);
+
+  always_ff @(posedge clk_core) begin
+    copy <= toggle_core;
+    copy_delayed <= copy;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || settle != 2'd0) begin
+      core_rate <= active_core;
+    end else if (taken[SWITCH] && !running) begin
+      core_rate <= ctrl_rate;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      run_start <= 1'b0;
+      run_stop <= 1'b0;
+      kernel_write <= 1'b0;
+      done <= 1'b0;
+      rejected <= 1'b0;
+      framing <= 1'b0;
+    end else begin
+      run_start <= taken[START] && !running;
+      run_stop <= taken[STOP] && running;
+      kernel_write <= taken[KERNEL] && !running;
+
+      if (taken[CLEAR]) begin
+        done <= 1'b0;
+        rejected <= 1'b0;
+        framing <= 1'b0;
+      end
+      if (taken[START] && !running) begin
+        done <= 1'b0;
+      end
+      if (run_done) begin
+        done <= 1'b1;
+      end
+      if (running && (taken[START] || taken[SWITCH] || taken[KERNEL])) begin
+        rejected <= 1'b1;
+      end
+      if (framing_error) begin
+        framing <= 1'b1;
+      end
+    end
+  end
+
+  // Run configuration and kernel word, loaded from the held registers
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      cfg_factor <= 6'd2;
+      cfg_start_sample <= '0;
+      cfg_start_numerator <= '0;
+      cfg_segments <= 8'd1;
+      cfg_points <= 24'd1;
+      cfg_trig_sample <= '0;
+      cfg_trig_enable <= 1'b0;
+      cfg_kset <= 1'b0;
+    end else if (taken[START] && !running) begin
+      cfg_factor <= factor;
+      cfg_start_sample <= start_sample;
+      cfg_start_numerator <= start_numerator;
+      cfg_segments <= segments;
+      cfg_points <= points;
+      cfg_trig_sample <= trig_sample;
+      cfg_trig_enable <= trig_enable;
+      cfg_kset <= ctrl_kset;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (taken[KERNEL] && !running) begin
+      kernel_address <= kernel_target;
+      kernel_mask <= kernel_lanes;
+      kernel_data <= kernel_word;
+    end
+  end
+
+  // Snapshot sender
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      snapshot_request <= 1'b0;
+    end else if (cfg_seen_n && (snapshot_request == ack_core)) begin
+      snapshot_request <= !snapshot_request;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      snapshot_copies <= '0;
+      snapshot_running <= 1'b0;
+      snapshot_done <= 1'b0;
+      snapshot_rejected <= 1'b0;
+      snapshot_framing <= 1'b0;
+      snapshot_banks <= '0;
+      snapshot_dropped <= '0;
+    end else if (cfg_seen_n && (snapshot_request == ack_core)) begin
+      snapshot_copies <= copy_delayed;
+      snapshot_running <= running;
+      snapshot_done <= done;
+      snapshot_rejected <= rejected;
+      snapshot_framing <= framing;
+      snapshot_banks <= bank_state;
+      snapshot_dropped <= dropped;
+    end
+  end
+
+endmodule
