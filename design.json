@@ -17,30 +17,91 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_bi", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "clk_sb", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ras", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "clk_cfg", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_bi",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_sb",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ras",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ras_n", "active": "low", "sync": false},
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ras_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "karaka_sinc_tb",
-    "files": ["tb/karaka_sinc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/karaka_sinc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=long",
+      "+test=seams",
+      "+test=backpressure",
+      "+test=single_band",
+      "+test=resets",
+      "+test=switch",
+      "+test=scan",
+      "+test=errors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/karaka_sinc_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func_bi.sdc"]},
-  "goal": {"figure": "bench_points_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func_bi.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_points_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

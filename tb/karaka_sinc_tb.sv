@@ -1,0 +1,1651 @@
+`timescale 1ns/1ps
+
+module karaka_sinc_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_COMMAND = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_FACTOR = 12'h010;
+  localparam logic [11:0] REG_START = 12'h014;
+  localparam logic [11:0] REG_SEGMENTS = 12'h018;
+  localparam logic [11:0] REG_POINTS = 12'h01C;
+  localparam logic [11:0] REG_TRIG = 12'h020;
+  localparam logic [11:0] REG_DROPPED = 12'h024;
+  localparam logic [11:0] REG_KERNEL_DATA = 12'h030;
+  localparam logic [11:0] REG_KERNEL_WRITE = 12'h040;
+
+  localparam logic [31:0] COMMAND_START = 32'h1;
+  localparam logic [31:0] COMMAND_STOP = 32'h2;
+  localparam logic [31:0] COMMAND_SWITCH = 32'h4;
+  localparam logic [31:0] COMMAND_CLEAR = 32'h8;
+
+  localparam int STATUS_RUNNING = 0;
+  localparam int STATUS_DONE = 1;
+  localparam int STATUS_CLOCK = 2;
+  localparam int STATUS_SILENT = 3;
+  localparam int STATUS_BUSY = 4;
+  localparam int STATUS_ERR_ACCESS = 5;
+  localparam int STATUS_ERR_REJECTED = 6;
+  localparam int STATUS_ERR_FRAMING = 7;
+
+  // Inputs change this long after the clock edge. Verilator lets a bench assignment made on an
+  // edge reach a flop on that same edge, so nothing is driven on an edge.
+  localparam realtime DRIVE_DELAY = 0.05;
+
+  localparam int BEATS = 256;
+  localparam int MAX_OFFERED = 8;
+  localparam int MAX_GROUPS = 65536;
+  localparam logic [63:0] EXPECT_FILL = 64'hF0F0_0000_0000_0000;
+  localparam logic [127:0] RECORD_FILL = 128'h5A17_C3E9_0D42_B86F_1E73_A0C5_9B24_6D81;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  bit checks_on = 0;
+  realtime deadline_ns = 1000.0;
+
+  // CLOCKS
+  realtime bi_period = 0.833;
+  realtime sb_period = 1.000;
+  realtime ras_period = 0.833;
+  realtime cfg_period = 4.000;
+  realtime scan_period = 10.000;
+  bit clocks_go = 0;
+  bit bi_enable = 1;
+  bit sb_enable = 1;
+
+  logic clk_bi = 1'b0;
+  logic clk_sb = 1'b0;
+  logic clk_ras = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // RESETS AND TEST
+  logic rst_core_n = 1'b1;
+  logic rst_ras_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // INGEST
+  wire in_clk;
+  logic in_valid = 1'b0;
+  wire in_ready;
+  logic in_first = 1'b0;
+  logic [127:0] in_data = '0;
+  logic [7:0] in_tag = '0;
+
+  // OUTPUT
+  wire out_valid;
+  logic out_ready = 1'b0;
+  wire [47:0] out_data;
+  wire [3:0] out_mark;
+  wire [7:0] out_tag;
+
+  // REGISTER PORT
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  // Test mode runs every domain from scan_clk, so the bench follows it.
+  wire cfg_clock = test_mode ? scan_clk : clk_cfg;
+  wire ras_clock = test_mode ? scan_clk : clk_ras;
+
+  karaka_sinc dut (
+    .clk_bi(clk_bi),
+    .clk_sb(clk_sb),
+    .clk_ras(clk_ras),
+    .clk_cfg(clk_cfg),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n),
+    .rst_ras_n(rst_ras_n),
+    .rst_cfg_n(rst_cfg_n),
+    .in_clk(in_clk),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_first(in_first),
+    .in_data(in_data),
+    .in_tag(in_tag),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_mark(out_mark),
+    .out_tag(out_tag),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // REPORTING
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void report_error(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %s [%s]: %s", now_text(), test_name, text);
+  endfunction
+
+  task automatic fatal(string text);
+    report_error(text);
+    $display("errors %0d", errors);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors %0d", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // RANDOM SOURCE
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic logic [127:0] random_word();
+    return {next_random(), next_random(), next_random(), next_random()};
+  endfunction
+
+  // CLOCK GENERATORS
+  function automatic realtime high_time(realtime period);
+    return $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin : clock_bi
+    wait (clocks_go);
+    forever begin
+      if (!bi_enable) begin
+        clk_bi = 1'b0;
+        wait (bi_enable);
+      end
+      clk_bi = 1'b1;
+      #(high_time(bi_period));
+      clk_bi = 1'b0;
+      #(bi_period - high_time(bi_period));
+    end
+  end
+
+  initial begin : clock_sb
+    wait (clocks_go);
+    #0.123;
+    forever begin
+      if (!sb_enable) begin
+        clk_sb = 1'b0;
+        wait (sb_enable);
+      end
+      clk_sb = 1'b1;
+      #(high_time(sb_period));
+      clk_sb = 1'b0;
+      #(sb_period - high_time(sb_period));
+    end
+  end
+
+  initial begin : clock_ras
+    wait (clocks_go);
+    #0.301;
+    forever begin
+      clk_ras = 1'b1;
+      #(high_time(ras_period));
+      clk_ras = 1'b0;
+      #(ras_period - high_time(ras_period));
+    end
+  end
+
+  initial begin : clock_cfg
+    wait (clocks_go);
+    #1.1;
+    forever begin
+      clk_cfg = 1'b1;
+      #(high_time(cfg_period));
+      clk_cfg = 1'b0;
+      #(cfg_period - high_time(cfg_period));
+    end
+  end
+
+  initial begin : clock_scan
+    wait (clocks_go);
+    #2.7;
+    forever begin
+      scan_clk = 1'b1;
+      #(high_time(scan_period));
+      scan_clk = 1'b0;
+      #(scan_period - high_time(scan_period));
+    end
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    wait (clocks_go);
+    forever begin
+      #500;
+      if ($realtime > deadline_ns)
+        fatal($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+    end
+  end
+
+  // CORE CLOCK PULSES
+  // A switch must never shorten a clk_core pulse below 400 ps, which is 48% of the clk_bi period.
+  longint core_cycles = 0;
+  bit pulse_checks = 0;
+  realtime in_clk_rise = -1.0;
+  realtime in_clk_fall = -1.0;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+
+  function automatic realtime shortest_pulse_allowed();
+    if (test_mode)
+      return 0.48 * scan_period;
+    return 0.48 * ((bi_period < sb_period) ? bi_period : sb_period);
+  endfunction
+
+  always @(posedge in_clk)
+    core_cycles++;
+
+  always @(in_clk) begin
+    if (in_clk === 1'b1) begin
+      if (pulse_checks && in_clk_fall >= 0.0) begin
+        if ($realtime - in_clk_fall < shortest_low)
+          shortest_low = $realtime - in_clk_fall;
+        if ($realtime - in_clk_fall < shortest_pulse_allowed())
+          report_error($sformatf("clk_core low pulse of %0.0f ps", 1000.0 * ($realtime - in_clk_fall)));
+      end
+      in_clk_rise = $realtime;
+    end else begin
+      if (pulse_checks && in_clk_rise >= 0.0) begin
+        if ($realtime - in_clk_rise < shortest_high)
+          shortest_high = $realtime - in_clk_rise;
+        if ($realtime - in_clk_rise < shortest_pulse_allowed())
+          report_error($sformatf("clk_core high pulse of %0.0f ps", 1000.0 * ($realtime - in_clk_rise)));
+      end
+      in_clk_fall = $realtime;
+    end
+  end
+
+  // CASE DATA
+  logic [127:0] kernel_table [0:255];
+  logic [31:0] case_config [0:15];
+  logic [127:0] case_record [0:MAX_OFFERED*BEATS-1];
+  logic [7:0] case_tags [0:MAX_OFFERED-1];
+  logic [63:0] case_expect [0:MAX_GROUPS-1];
+  string case_name = "";
+  int case_groups = 0;
+  int case_segments = 0;
+  int case_offered = 0;
+  int case_discards = 0;
+  int taps_in_cases = 0;
+  int kernel_loads = 0;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_kernel_file();
+    string path;
+    string line;
+    int handle;
+    int count;
+    path = "tests/cases/kernel.memh";
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fatal({"cannot open ", path});
+    count = $fgets(line, handle);
+    $fclose(handle);
+    if (count == 0)
+      fatal({"cannot read ", path});
+    taps_in_cases = 0;
+    for (int i = 0; i + 8 <= line.len(); i++)
+      if (line.substr(i, i + 6) == "--taps ")
+        taps_in_cases = line.substr(i + 7, i + 8).atoi();
+    if (taps_in_cases < 6 || taps_in_cases > 10)
+      fatal({"no TAPS in the first line of ", path});
+    for (int address = 0; address < 256; address++)
+      kernel_table[address] = RECORD_FILL;
+    $readmemh(path, kernel_table);
+    if (kernel_table[255] === RECORD_FILL)
+      fatal({path, " has fewer than 256 words"});
+  endtask
+
+  task automatic load_case(string name);
+    string base;
+    base = {"tests/cases/", name};
+    foreach (case_config[i])
+      case_config[i] = 32'hFFFF_FFFF;
+    if (!file_exists({base, ".cfg.memh"}) || !file_exists({base, ".record.memh"}) ||
+        !file_exists({base, ".tags.memh"}) || !file_exists({base, ".expect.memh"}))
+      fatal({"missing case files for ", name});
+    $readmemh({base, ".cfg.memh"}, case_config);
+
+    case_name = name;
+    case_groups = int'(case_config[6]);
+    case_segments = int'(case_config[2]);
+    case_offered = int'(case_config[7]);
+    case_discards = int'(case_config[8]);
+    if (case_config[15] !== 32'h0 || case_groups < 1 || case_groups > MAX_GROUPS ||
+        case_config[6] !== case_config[3] || case_offered < 1 || case_offered > MAX_OFFERED ||
+        case_segments < 1 || case_discards > 255)
+      fatal({"bad configuration file for ", name});
+
+    for (int i = 0; i < MAX_OFFERED * BEATS; i++)
+      case_record[i] = RECORD_FILL;
+    for (int i = 0; i < case_groups + 1; i++)
+      case_expect[i] = EXPECT_FILL;
+    foreach (case_tags[i])
+      case_tags[i] = 8'h00;
+    $readmemh({base, ".record.memh"}, case_record);
+    $readmemh({base, ".tags.memh"}, case_tags);
+    $readmemh({base, ".expect.memh"}, case_expect);
+
+    if (case_record[case_offered * BEATS - 1] === RECORD_FILL || case_record[case_offered * BEATS] !== RECORD_FILL)
+      fatal({"record file of ", name, " does not hold the offered segments"});
+    if (case_expect[case_groups - 1][63:60] !== 4'h0 || case_expect[case_groups] !== EXPECT_FILL)
+      fatal({"expect file of ", name, " does not hold POINTS groups"});
+    for (int s = 0; s < case_offered; s++)
+      if (case_tags[s] === 8'h00)
+        fatal({"tags file of ", name, " is short"});
+  endtask
+
+  // REGISTER PORT
+  // One host process drives the port, so that each access in the sequences below stays small.
+  bit access_request = 0;
+  bit access_is_write = 0;
+  logic [11:0] access_address = '0;
+  logic [31:0] access_data = '0;
+  logic [31:0] access_result = '0;
+
+  // A request made on the acknowledge edge keeps reg_req high, so that back-to-back accesses
+  // take two cycles each.
+  initial begin : register_host
+    int cycles;
+    bit back_to_back;
+    back_to_back = 1'b0;
+    forever begin
+      wait (access_request);
+      if (!back_to_back) begin
+        @(posedge cfg_clock);
+        #(DRIVE_DELAY);
+      end
+      reg_req = 1'b1;
+      reg_write = access_is_write;
+      reg_addr = access_address;
+      reg_wdata = access_data;
+      cycles = 0;
+      do begin
+        @(posedge cfg_clock);
+        cycles++;
+        if (cycles > 40)
+          fatal($sformatf("no reg_ack for %s of 0x%03h", access_is_write ? "write" : "read", access_address));
+      end while (reg_ack !== 1'b1);
+      access_result = reg_rdata;
+      access_request = 1'b0;
+      #(DRIVE_DELAY);
+      back_to_back = access_request;
+      if (!back_to_back)
+        reg_req = 1'b0;
+    end
+  end
+
+  task automatic register_access(input bit write, input logic [11:0] address,
+                                 input logic [31:0] data, output logic [31:0] read_data);
+    access_is_write = write;
+    access_address = address;
+    access_data = data;
+    access_request = 1'b1;
+    wait (!access_request);
+    read_data = access_result;
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    register_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== value)
+      report_error($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    register_read(REG_STATUS, status);
+    if (status[31:16] !== 16'h0)
+      report_error($sformatf("STATUS unused bits set: 0x%08h", status));
+    for (int bank = 0; bank < 4; bank++)
+      if (status[8 + 2 * bank +: 2] === 2'd3)
+        report_error($sformatf("STATUS bank %0d in state 3", bank));
+  endtask
+
+  task automatic wait_not_busy(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 200)
+        fatal("STATUS.BUSY did not clear");
+    end while (status[STATUS_BUSY]);
+  endtask
+
+  task automatic command(input logic [31:0] bits);
+    logic [31:0] status;
+    register_write(REG_COMMAND, bits);
+    wait_not_busy(status);
+  endtask
+
+  task automatic clear_access_error();
+    logic [31:0] status;
+    register_write(REG_STATUS, 32'h1 << STATUS_ERR_ACCESS);
+    read_status(status);
+    if (status[STATUS_ERR_ACCESS])
+      report_error("ERR_ACCESS did not clear on a write of one");
+  endtask
+
+  task automatic expect_error_bits(input logic [2:0] expected, input string what);
+    logic [31:0] status;
+    wait_not_busy(status);
+    if (status[7:5] !== expected)
+      report_error($sformatf("%s: STATUS errors {FRAMING, REJECTED, ACCESS} = %b, expected %b",
+                             what, status[7:5], expected));
+  endtask
+
+  // CONFIGURATION PORT CHECKS
+  int cfg_edges_released = 0;
+  bit ack_expected = 0;
+
+  always @(negedge rst_cfg_n) begin
+    cfg_edges_released = 0;
+    ack_expected = 0;
+    #0.001;
+    if (checks_on && reg_ack !== 1'b0)
+      report_error("reg_ack high after rst_cfg_n was asserted");
+  end
+
+  // The register reset synchronizer releases on the second clk_cfg edge after rst_cfg_n rises,
+  // so an access is first taken on the third; in test mode the synchronizer follows the pin.
+  always @(posedge cfg_clock) begin
+    bit released;
+    released = test_mode ? rst_cfg_n : (rst_cfg_n && cfg_edges_released >= 2);
+    if (checks_on) begin
+      if (reg_ack !== ack_expected)
+        report_error(ack_expected ? "reg_ack missing in the cycle after an access started"
+                                  : "reg_ack high without an access in the cycle before");
+      if (reg_ack !== 1'b1 && reg_rdata !== 32'h0)
+        report_error($sformatf("reg_rdata 0x%08h outside reg_ack", reg_rdata));
+    end
+    ack_expected = reg_req && !reg_ack && released;
+    if (rst_cfg_n && cfg_edges_released < 2)
+      cfg_edges_released++;
+  end
+
+  // INGEST DRIVER
+  // beat kinds: 0 none offered, 1 discard, 2 record, 3 left over from an earlier feed
+  int beat_kind = 0;
+  int beat_index = 0;
+  bit feed_active = 0;
+  int feed_discards = 0;
+  int feed_record_beats = 0;
+  int feed_segments = 0;
+  int feed_position = 0;
+  int record_taken = 0;
+  int discard_taken = 0;
+  int stale_taken = 0;
+  bit ingest_gaps = 0;
+  int framing_high_beat = -1;
+  int framing_low_beat = -1;
+  bit core_idle_known = 0;
+
+  task automatic present_next_beat();
+    int index;
+    bit first;
+    if (!feed_active || feed_position >= feed_discards + feed_record_beats ||
+        (ingest_gaps && next_random() % 4 == 0)) begin
+      in_valid = 1'b0;
+      return;
+    end
+    if (feed_position < feed_discards) begin
+      beat_kind = 1;
+      in_data = random_word();
+      in_first = 1'b0;
+      in_tag = 8'(next_random());
+    end else begin
+      index = feed_position - feed_discards;
+      first = (index % BEATS == 0);
+      if (index == framing_high_beat)
+        first = 1'b1;
+      if (index == framing_low_beat)
+        first = 1'b0;
+      beat_kind = 2;
+      beat_index = index;
+      in_data = case_record[index];
+      in_first = first;
+      if (index % BEATS == 0 || index == framing_high_beat)
+        in_tag = case_tags[index / BEATS];
+      else
+        in_tag = 8'(next_random());
+    end
+    in_valid = 1'b1;
+    feed_position++;
+  endtask
+
+  always @(posedge in_clk) begin
+    int taken_before;
+    taken_before = record_taken;
+    if (in_valid && in_ready) begin
+      if (checks_on && core_idle_known)
+        report_error("ingest beat taken while the core is stopped");
+      if (beat_kind == 2) begin
+        record_taken++;
+        if (beat_index >= BEATS * feed_segments)
+          report_error($sformatf("writer took beat %0d of segment %0d past SEGMENTS = %0d",
+                                 beat_index % BEATS, beat_index / BEATS, feed_segments));
+      end else if (beat_kind == 1) begin
+        discard_taken++;
+      end else if (beat_kind == 3) begin
+        stale_taken++;
+      end
+      beat_kind = 0;
+    end
+    if (checks_on && in_ready) begin
+      if (!rst_core_n)
+        report_error("in_ready high while rst_core_n is asserted");
+      else if (core_idle_known)
+        report_error("in_ready high while the core is stopped");
+      else if (feed_active && taken_before >= BEATS * feed_segments)
+        report_error("in_ready high after SEGMENTS segments were taken");
+    end
+    #(DRIVE_DELAY);
+    if (beat_kind == 0)
+      present_next_beat();
+  end
+
+  always @(negedge rst_core_n) begin
+    #0.001;
+    if (checks_on && in_ready !== 1'b0)
+      report_error("in_ready high after rst_core_n was asserted");
+  end
+
+  always @(posedge in_ready) begin
+    #0.001;
+    if (checks_on && !rst_core_n && in_ready)
+      report_error("in_ready rose while rst_core_n is asserted");
+  end
+
+  // A beat still offered belongs to the previous feed; the writer must discard it.
+  task automatic start_feed(input int discards, input int record_beats, input int segments);
+    if (beat_kind != 0) begin
+      if (in_first)
+        report_error("bench order: a first beat left over from the previous feed");
+      beat_kind = 3;
+    end
+    feed_discards = discards;
+    feed_record_beats = record_beats;
+    feed_segments = segments;
+    feed_position = 0;
+    record_taken = 0;
+    discard_taken = 0;
+    stale_taken = 0;
+    feed_active = 1'b1;
+  endtask
+
+  task automatic start_case_feed();
+    start_feed(case_discards, case_offered * BEATS, case_segments);
+  endtask
+
+  // OUTPUT CHECKER
+  // ready modes: 0 always high, 1 random bursts, 2 held low
+  int ready_mode = 0;
+  int ready_window = 0;
+  int ready_percent = 100;
+  bit compare_armed = 0;
+  bit compare_lost = 0;
+  int expect_count = 0;
+  int received = 0;
+  int groups_seen = 0;
+  int mismatches = 0;
+  int gap_state = 0;
+  int gap_size = 0;
+  logic [63:0] gap_buffer [$];
+  bit output_idle_required = 0;
+  realtime last_group_time = 0.0;
+  int measure_first = -1;
+  int measure_last = -1;
+  longint measure_cycles_first = 0;
+  longint measure_cycles_last = 0;
+  realtime measure_time_first = 0.0;
+  realtime measure_time_last = 0.0;
+
+  function automatic string group_text(logic [63:0] word);
+    return $sformatf("tag %02h mark %b points %0d %0d %0d %0d", word[59:52], word[51:48],
+                     $signed(word[11:0]), $signed(word[23:12]), $signed(word[35:24]), $signed(word[47:36]));
+  endfunction
+
+  function automatic bit random_ready();
+    if (ready_window == 0) begin
+      ready_window = 16 + int'(next_random() % 112);
+      case (next_random() % 6)
+        0: ready_percent = 100;
+        1: ready_percent = 90;
+        2: ready_percent = 50;
+        3: ready_percent = 20;
+        4: ready_percent = 0;
+        default: ready_percent = 70;
+      endcase
+    end
+    ready_window--;
+    return (next_random() % 100) < ready_percent;
+  endfunction
+
+  function automatic void check_group(logic [63:0] word);
+    if (received >= expect_count) begin
+      report_error($sformatf("%s: group %0d beyond the %0d expected: %s", case_name, received,
+                             expect_count, group_text(word)));
+    end else if (word !== case_expect[received]) begin
+      mismatches++;
+      report_error($sformatf("%s: group %0d got %s, expected %s", case_name, received,
+                             group_text(word), group_text(case_expect[received])));
+    end
+    if (received == measure_first) begin
+      measure_cycles_first = core_cycles;
+      measure_time_first = $realtime;
+    end
+    if (received == measure_last) begin
+      measure_cycles_last = core_cycles;
+      measure_time_last = $realtime;
+    end
+    received++;
+  endfunction
+
+  // After rst_ras_n the delivered groups must continue the expected sequence after exactly
+  // one gap; eight groups are collected so that a repeated group cannot place it wrongly.
+  function automatic void resolve_gap();
+    for (int gap = 0; gap <= 64; gap++) begin
+      bit fits;
+      fits = (received + gap + gap_buffer.size() <= expect_count);
+      for (int j = 0; fits && j < gap_buffer.size(); j++)
+        if (gap_buffer[j] !== case_expect[received + gap + j])
+          fits = 1'b0;
+      if (fits) begin
+        gap_size = gap;
+        received += gap;
+        foreach (gap_buffer[j])
+          check_group(gap_buffer[j]);
+        gap_buffer.delete();
+        gap_state = 2;
+        return;
+      end
+    end
+    report_error($sformatf("%s: groups after rst_ras_n fit no place after group %0d; first %s",
+                           case_name, received, gap_buffer.size() ? group_text(gap_buffer[0]) : "none"));
+    gap_buffer.delete();
+    gap_state = 2;
+    compare_lost = 1'b1;
+  endfunction
+
+  function automatic void accept_group(logic [63:0] word);
+    groups_seen++;
+    last_group_time = $realtime;
+    if (output_idle_required)
+      report_error({"group delivered while the output must be idle: ", group_text(word)});
+    if (!compare_armed) begin
+      report_error({"group delivered outside a run: ", group_text(word)});
+      return;
+    end
+    if (compare_lost)
+      return;
+    if (gap_state == 1) begin
+      gap_buffer.push_back(word);
+      if (gap_buffer.size() >= 8)
+        resolve_gap();
+      return;
+    end
+    check_group(word);
+  endfunction
+
+  bit hold_pending = 0;
+  logic [63:0] held_group = '0;
+  bit reset_since_ras_edge = 0;
+  bit core_reset_at_last_ras_edge = 0;
+
+  always @(negedge rst_ras_n or negedge rst_core_n)
+    reset_since_ras_edge = 1'b1;
+
+  always @(negedge rst_ras_n) begin
+    #0.001;
+    if (checks_on && out_valid !== 1'b0)
+      report_error("out_valid high after rst_ras_n was asserted");
+  end
+
+  always @(posedge ras_clock) begin
+    logic [63:0] word;
+    word = {4'h0, out_tag, out_mark, out_data};
+    if (checks_on) begin
+      if (!rst_ras_n && out_valid)
+        report_error("out_valid high while rst_ras_n is asserted");
+      if (!rst_core_n && core_reset_at_last_ras_edge && out_valid)
+        report_error("out_valid high while rst_core_n is asserted");
+      if (hold_pending && !reset_since_ras_edge) begin
+        if (!out_valid)
+          report_error("out_valid fell before the group was taken");
+        else if (word !== held_group)
+          report_error($sformatf("group changed while waiting: was %s, now %s", group_text(held_group), group_text(word)));
+      end
+      if (out_valid && out_ready)
+        accept_group(word);
+    end
+    hold_pending = checks_on && out_valid && !out_ready;
+    held_group = word;
+    reset_since_ras_edge = !rst_ras_n || !rst_core_n;
+    core_reset_at_last_ras_edge = !rst_core_n;
+    #(DRIVE_DELAY);
+    case (ready_mode)
+      0: out_ready = 1'b1;
+      1: out_ready = random_ready();
+      default: out_ready = 1'b0;
+    endcase
+  end
+
+  task automatic arm_output();
+    compare_armed = 1'b1;
+    compare_lost = 1'b0;
+    expect_count = case_groups;
+    received = 0;
+    mismatches = 0;
+    gap_state = 0;
+    gap_size = 0;
+    gap_buffer.delete();
+    output_idle_required = 1'b0;
+  endtask
+
+  // Waits until no group has left for the given time.
+  task automatic wait_output_quiet(input realtime quiet_ns);
+    last_group_time = $realtime;
+    while ($realtime - last_group_time < quiet_ns)
+      #(quiet_ns / 4.0);
+  endtask
+
+  // KERNEL
+  task automatic load_kernel_word(input int address);
+    logic [31:0] status;
+    logic [127:0] word;
+    word = kernel_table[address];
+    for (int j = 0; j < 4; j++)
+      register_write(REG_KERNEL_DATA + 12'(4 * j), word[32 * j +: 32]);
+    register_write(REG_KERNEL_WRITE, {20'h0, 4'hF, 8'(address)});
+    wait_not_busy(status);
+    if (status[STATUS_ERR_ACCESS] || status[STATUS_ERR_REJECTED])
+      report_error($sformatf("kernel write to 0x%02h refused, STATUS 0x%08h", address, status));
+    kernel_loads++;
+  endtask
+
+  // An odd number of kernel writes, with other data left in KERNEL_DATA, makes a kernel write
+  // that a reset alone might create visible in the next run.
+  task automatic load_kernels_sequence(input logic [3:0] sets);
+    int first_set;
+    first_set = -1;
+    for (int set = 3; set >= 0; set--)
+      if (sets[set])
+        first_set = set;
+    for (int set = 0; set < 4; set++)
+      if (sets[set])
+        for (int phase = 0; phase < 64; phase++)
+          load_kernel_word(64 * set + phase);
+    if (kernel_loads % 2 == 0)
+      load_kernel_word(64 * first_set);
+    for (int j = 0; j < 4; j++)
+      register_write(REG_KERNEL_DATA + 12'(4 * j), 32'hA5C3_0F96 ^ (32'h1111_1111 * j));
+  endtask
+
+  // POWER-UP
+  task automatic release_cfg_reset_with_access(input logic [11:0] address, output logic [31:0] data);
+    int cycles;
+    @(posedge cfg_clock);
+    #(0.3 * cfg_period);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = 32'h0;
+    @(posedge cfg_clock);
+    #(0.3 * cfg_period);
+    rst_cfg_n = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clock);
+      cycles++;
+      if (cycles > 10)
+        fatal("no reg_ack after rst_cfg_n was released");
+    end while (reg_ack !== 1'b1);
+    data = reg_rdata;
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+  endtask
+
+  task automatic wait_clock_status(input bit rate);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 100)
+        fatal($sformatf("STATUS.CLOCK did not become %0d", rate));
+    end while (status[STATUS_CLOCK] !== rate || status[STATUS_BUSY]);
+  endtask
+
+  localparam logic [11:0] DEFAULT_ADDRESSES [13] = '{REG_CTRL, REG_COMMAND, REG_FACTOR, REG_START, REG_SEGMENTS,
+      REG_POINTS, REG_TRIG, REG_KERNEL_DATA, REG_KERNEL_DATA + 12'h4, REG_KERNEL_DATA + 12'h8,
+      REG_KERNEL_DATA + 12'hC, 12'h028, 12'hFFC};
+  localparam logic [31:0] DEFAULT_VALUES [13] = '{32'h0, 32'h0, 32'h2, 32'h0, 32'h1, 32'h1, 32'h0, 32'h0, 32'h0,
+      32'h0, 32'h0, 32'h0, 32'h0};
+
+  task automatic check_register_defaults(input string what);
+    logic [31:0] id;
+    register_read(REG_ID, id);
+    if (id[31:8] !== 24'h4B5301 || id[7:0] < 6 || id[7:0] > 10)
+      report_error($sformatf("%s: ID reads 0x%08h", what, id));
+    for (int r = 0; r < 13; r++)
+      expect_register(DEFAULT_ADDRESSES[r], DEFAULT_VALUES[r], what);
+  endtask
+
+  task automatic power_up_sequence(input bit rate);
+    logic [31:0] id;
+    #0.2;
+    rst_core_n = 1'b0;
+    rst_ras_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (8) @(posedge cfg_clock);
+    checks_on = 1'b1;
+
+    // register port first
+    release_cfg_reset_with_access(REG_ID, id);
+    if (id[31:8] !== 24'h4B5301)
+      report_error($sformatf("ID reads 0x%08h", id));
+    if (id[7:0] != 8'(taps_in_cases))
+      fatal($sformatf("RTL has TAPS = %0d, the cases were made for %0d", id[7:0], taps_in_cases));
+    check_register_defaults("after power-up");
+    register_write(12'h028, 32'hFFFF_FFFF);
+    expect_register(12'h028, 32'h0, "unused address");
+    if (rate)
+      register_write(REG_CTRL, 32'h1);
+
+    // then the rasterizer side and the core
+    @(posedge ras_clock);
+    #(0.4 * ras_period);
+    rst_ras_n = 1'b1;
+    #3.7;
+    rst_core_n = 1'b1;
+    core_idle_known = 1'b1;
+    wait_clock_status(rate);
+    expect_register(REG_STATUS, rate ? 32'h4 : 32'h0, "STATUS after power-up");
+    expect_register(REG_DROPPED, 32'h0, "DROPPED after power-up");
+    pulse_checks = 1'b1;
+  endtask
+
+  // RUNS
+  task automatic switch_rate(input bit rate);
+    logic [31:0] status;
+    register_write(REG_CTRL, {31'h0, rate});
+    command(COMMAND_SWITCH);
+    wait_clock_status(rate);
+    read_status(status);
+    if (status[STATUS_ERR_REJECTED] || status[STATUS_ERR_ACCESS])
+      report_error($sformatf("switch to rate %0d refused, STATUS 0x%08h", rate, status));
+    $display("%s: clk_core on %s", now_text(), rate ? "clk_sb" : "clk_bi");
+  endtask
+
+  localparam logic [11:0] CASE_REGISTERS [6] = '{REG_FACTOR, REG_START, REG_SEGMENTS, REG_POINTS, REG_TRIG, REG_CTRL};
+
+  task automatic program_case();
+    logic [31:0] status;
+    read_status(status);
+    if (status[STATUS_CLOCK] !== case_config[5][0])
+      switch_rate(case_config[5][0]);
+    for (int r = 0; r < 6; r++)
+      register_write(CASE_REGISTERS[r], case_config[r]);
+    for (int r = 0; r < 6; r++)
+      expect_register(CASE_REGISTERS[r], case_config[r], "case register");
+  endtask
+
+  longint case_start_cycles = 0;
+  longint case_cycles = 0;
+  realtime case_start_time = 0.0;
+
+  task automatic start_case_sequence(input string name);
+    logic [31:0] status;
+    load_case(name);
+    program_case();
+    arm_output();
+    start_case_feed();
+    core_idle_known = 1'b0;
+    case_start_cycles = core_cycles;
+    case_start_time = $realtime;
+    command(COMMAND_START);
+    read_status(status);
+    if (!status[STATUS_RUNNING] && !status[STATUS_DONE])
+      report_error($sformatf("%s: START taken but STATUS is 0x%08h", name, status));
+    if (status[STATUS_ERR_ACCESS] || status[STATUS_ERR_REJECTED])
+      report_error($sformatf("%s: START refused, STATUS 0x%08h", name, status));
+  endtask
+
+  task automatic wait_run_end(input bit done, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 400)
+        fatal($sformatf("%s: run did not end, STATUS 0x%08h", case_name, status));
+    end while (status[STATUS_RUNNING] || status[STATUS_BUSY]);
+    if (status[STATUS_DONE] !== done)
+      report_error($sformatf("%s: DONE is %0d at the end of the run", case_name, status[STATUS_DONE]));
+    if (status[15:8] !== 8'h0)
+      report_error($sformatf("%s: banks not free after the run, STATUS 0x%08h", case_name, status));
+    core_idle_known = 1'b1;
+  endtask
+
+  task automatic wait_groups(input int count);
+    realtime quiet_limit;
+    quiet_limit = test_mode ? 200000.0 : 20000.0;
+    last_group_time = $realtime;
+    while (received + gap_buffer.size() < count && !compare_lost) begin
+      #(test_mode ? 100.0 : 20.0);
+      if ($realtime - last_group_time > quiet_limit) begin
+        if (gap_state == 1) begin
+          resolve_gap();
+        end else begin
+          report_error($sformatf("%s: output stopped after %0d of %0d groups", case_name, received, count));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_case_sequence(input logic [2:0] errors_expected);
+    logic [31:0] status;
+    wait_groups(case_groups);
+    if (gap_state == 1)
+      resolve_gap();
+    case_cycles = core_cycles - case_start_cycles;
+    wait_run_end(1'b1, status);
+    if (status[7:5] !== errors_expected)
+      report_error($sformatf("%s: STATUS errors {FRAMING, REJECTED, ACCESS} = %b, expected %b",
+                             case_name, status[7:5], errors_expected));
+    wait_output_quiet(test_mode ? 500.0 : 100.0);
+    if (received != case_groups)
+      report_error($sformatf("%s: %0d groups delivered, %0d expected", case_name, received, case_groups));
+    $display("%s: %s done, %0d groups, %0d mismatches, %0d beats taken (%0d discarded), %0d core cycles",
+             now_text(), case_name, received, mismatches, record_taken, discard_taken + stale_taken,
+             case_cycles);
+    compare_armed = 1'b0;
+  endtask
+
+  // Runs the cases named in a list separated by spaces, one after the other.
+  task automatic run_cases_sequence(input string names);
+    string name;
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == " ") begin
+        if (i > first) begin
+          name = names.substr(first, i - 1);
+          start_case_sequence(name);
+          finish_case_sequence(3'b000);
+        end
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // A run cut short by STOP or a core reset delivers a prefix of its groups.
+  task automatic abandon_case();
+    wait_output_quiet(test_mode ? 1000.0 : 200.0);
+    if (received > case_groups)
+      report_error($sformatf("%s: %0d groups after the run was cut", case_name, received));
+    $display("%s: %s cut after %0d of %0d groups, %0d mismatches", now_text(), case_name, received,
+             case_groups, mismatches);
+    compare_armed = 1'b0;
+  endtask
+
+  // MID-TRAFFIC RESETS
+  // The first cycle after a reset must find an ingest beat and out_ready offered.
+  task automatic report_traffic_at_release(input string reset_name);
+    $display("%s: %s released with %0d record beats taken, beat offered %0d, out_ready %0d", now_text(),
+             reset_name, record_taken, in_valid, out_ready);
+    if (!in_valid || !out_ready)
+      report_error({"bench order: no traffic offered when ", reset_name, " was released"});
+  endtask
+
+  task automatic wait_reg_ack();
+    int cycles;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clock);
+      cycles++;
+      if (cycles > 10)
+        fatal("no reg_ack after a reset was released");
+    end while (reg_ack !== 1'b1);
+  endtask
+
+  // The release falls just ahead of a clk_cfg edge that already carries a register access.
+  task automatic core_reset_in_traffic(input realtime hold_ns);
+    logic [31:0] data;
+    logic [31:0] factor;
+    @(posedge in_clk);
+    #0.2;
+    rst_core_n = 1'b0;
+    core_idle_known = 1'b1;
+    register_read(REG_FACTOR, factor);
+    if (factor !== case_config[0])
+      report_error("FACTOR changed by rst_core_n");
+    #(hold_ns);
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    #(0.7 * cfg_period);
+    rst_core_n = 1'b1;
+    report_traffic_at_release("rst_core_n");
+    output_idle_required = 1'b1;
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+  endtask
+
+  task automatic ras_reset_in_traffic();
+    ready_mode = 2;
+    repeat (10) @(posedge ras_clock);
+    ready_mode = 0;
+    repeat (3) @(posedge ras_clock);
+    #(0.4 * ras_period);
+    rst_ras_n = 1'b0;
+    gap_state = 1;
+    repeat (6) @(posedge ras_clock);
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    #(0.6 * cfg_period);
+    rst_ras_n = 1'b1;
+    report_traffic_at_release("rst_ras_n");
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+  endtask
+
+  task automatic cfg_reset_in_traffic();
+    logic [31:0] ctrl;
+    @(posedge cfg_clock);
+    #(0.3 * cfg_period);
+    rst_cfg_n = 1'b0;
+    repeat (3) @(posedge cfg_clock);
+    release_cfg_reset_with_access(REG_CTRL, ctrl);
+    report_traffic_at_release("rst_cfg_n");
+    if (ctrl !== 32'h0)
+      report_error($sformatf("CTRL reads 0x%08h after rst_cfg_n", ctrl));
+  endtask
+
+  // SEQUENCE HOST
+  // The common steps run in this one process because Verilator copies a task into every caller.
+  typedef enum int {STEP_POWER_UP, STEP_LOAD_KERNELS, STEP_START_CASE, STEP_FINISH_CASE, STEP_RUN_CASES} step_t;
+  bit step_request = 0;
+  step_t step_kind = STEP_POWER_UP;
+  string step_text = "";
+  int step_value = 0;
+
+  initial begin : sequence_host
+    forever begin
+      wait (step_request);
+      case (step_kind)
+        STEP_POWER_UP: power_up_sequence(step_value[0]);
+        STEP_LOAD_KERNELS: load_kernels_sequence(step_value[3:0]);
+        STEP_START_CASE: start_case_sequence(step_text);
+        STEP_FINISH_CASE: finish_case_sequence(step_value[2:0]);
+        default: run_cases_sequence(step_text);
+      endcase
+      step_request = 1'b0;
+    end
+  end
+
+  task automatic step(input step_t kind, input string text, input int value);
+    step_kind = kind;
+    step_text = text;
+    step_value = value;
+    step_request = 1'b1;
+    wait (!step_request);
+  endtask
+
+  task automatic power_up(input bit rate);
+    step(STEP_POWER_UP, "", int'(rate));
+  endtask
+
+  task automatic load_kernels(input logic [3:0] sets);
+    step(STEP_LOAD_KERNELS, "", int'(sets));
+  endtask
+
+  task automatic start_case(input string name);
+    step(STEP_START_CASE, name, 0);
+  endtask
+
+  task automatic finish_case(input logic [2:0] errors_expected);
+    step(STEP_FINISH_CASE, "", int'(errors_expected));
+  endtask
+
+  task automatic run_cases(input string names);
+    step(STEP_RUN_CASES, names, 0);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    realtime points_per_cycle;
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    measure_first = 2000;
+    measure_last = 12000;
+    start_case("workload");
+    finish_case(3'b000);
+    if (measure_cycles_last <= measure_cycles_first) begin
+      report_error("throughput window not reached");
+    end else begin
+      points_per_cycle = 4.0 * (measure_last - measure_first) / real'(measure_cycles_last - measure_cycles_first);
+      $display("FIGURE points_per_cycle %0.4f", points_per_cycle);
+      $display("FIGURE steady_start_ns %0.1f", measure_time_first);
+      $display("FIGURE steady_end_ns %0.1f", measure_time_last);
+      if (points_per_cycle < 3.99)
+        report_error($sformatf("throughput %0.4f points per cycle, below 3.99", points_per_cycle));
+    end
+    $display("FIGURE cycles %0d", case_cycles);
+  endtask
+
+  task automatic test_long();
+    deadline_ns = 140000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    run_cases("factor32 factor10");
+  endtask
+
+  task automatic test_seams();
+    logic [31:0] status;
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0011);
+    // past_end comes last: its following segment stays offered and must never be taken
+    run_cases("factor2 factor3 start0 start1 past_end");
+    repeat (500) @(posedge in_clk);
+    if (record_taken != BEATS || !in_valid || !in_first || beat_index != BEATS)
+      report_error($sformatf("past_end: %0d record beats taken, next segment %s", record_taken,
+                             (in_valid && in_first) ? "still offered" : "not offered"));
+  endtask
+
+  task automatic test_backpressure();
+    deadline_ns = 80000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    ready_mode = 1;
+    ingest_gaps = 1'b1;
+    run_cases("factor2 saturate start0");
+  endtask
+
+  task automatic test_single_band();
+    logic [31:0] status;
+    deadline_ns = 60000.0;
+    power_up(1'b1);
+    load_kernels(4'b1100);
+
+    // register reset while the core runs on clk_sb after one START
+    start_case("single_band");
+    wait (received >= 50);
+    cfg_reset_in_traffic();
+    check_register_defaults("after rst_cfg_n");
+    read_status(status);
+    if (!status[STATUS_CLOCK])
+      report_error("rst_cfg_n changed the clk_core source");
+    finish_case(3'b000);
+
+    // start, stop, start leaves the STOP toggle set for the next register reset
+    start_case("single_band0");
+    wait (received >= 300);
+    command(COMMAND_STOP);
+    wait_run_end(1'b0, status);
+    abandon_case();
+    if (received >= case_groups)
+      report_error("single_band0 was not cut by STOP");
+    start_case("single_band");
+    wait (received >= 50);
+    cfg_reset_in_traffic();
+    read_status(status);
+    if (!status[STATUS_CLOCK])
+      report_error("rst_cfg_n changed the clk_core source");
+    finish_case(3'b000);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    deadline_ns = 80000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+
+    // core reset in mid-traffic, then a fresh run
+    start_case("factor2");
+    wait (received >= 100);
+    core_reset_in_traffic(20.0);
+    repeat (400) @(posedge cfg_clock);
+    read_status(status);
+    if (status[7:0] !== 8'h0 || status[15:8] !== 8'h0)
+      report_error($sformatf("STATUS 0x%08h after rst_core_n", status));
+    abandon_case();
+    output_idle_required = 1'b0;
+    run_cases("factor2");
+
+    // rasterizer reset in mid-traffic: one gap, counted in DROPPED
+    start_case("factor2");
+    wait (received >= 150);
+    ras_reset_in_traffic();
+    finish_case(3'b000);
+    register_read(REG_DROPPED, dropped);
+    $display("%s: rst_ras_n lost %0d groups, DROPPED %0d", now_text(), gap_size, dropped);
+    if (gap_size < 1)
+      report_error("no group lost by rst_ras_n although the FIFO held groups");
+    if (dropped[31:16] !== 16'h0 || dropped[1:0] !== 2'b0 || dropped < 4 * gap_size || dropped > 4 * (gap_size + 3))
+      report_error($sformatf("DROPPED %0d for a gap of %0d groups", dropped, gap_size));
+
+    // a START issued while the core is in reset is dropped
+    load_case("start0");
+    program_case();
+    start_feed(100000, 0, 1);
+    @(posedge in_clk);
+    #0.2;
+    rst_core_n = 1'b0;
+    register_write(REG_COMMAND, COMMAND_START);
+    read_status(status);
+    if (!status[STATUS_BUSY])
+      report_error("BUSY not set by a START while the core is in reset");
+    #10.3;
+    rst_core_n = 1'b1;
+    wait_not_busy(status);
+    repeat (100) @(posedge cfg_clock);
+    read_status(status);
+    if (status[STATUS_RUNNING] || status[STATUS_BUSY])
+      report_error($sformatf("START issued in reset was not dropped, STATUS 0x%08h", status));
+    run_cases("start0");
+  endtask
+
+  int stop_delay = 0;
+  int stop_outcomes [3] = '{0, 0, 0};
+
+  // Whatever the moment clk_bi stops, the core must end on clk_sb: by the switch itself, or by a
+  // core reset that drops a SWITCH still waiting or leaves a source that fell silent.
+  task automatic switch_with_stopping_source(input int delay);
+    logic [31:0] status;
+    bi_enable = 1'b1;
+    switch_rate(1'b0);
+    register_write(REG_CTRL, 32'h1);
+    stop_delay = delay;
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_COMMAND;
+    reg_wdata = COMMAND_SWITCH;
+    @(posedge cfg_clock);
+    fork
+      begin
+        repeat (stop_delay)
+          @(posedge clk_bi);
+        bi_enable = 1'b0;
+      end
+    join_none
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    #300;
+    read_status(status);
+    if (status[STATUS_CLOCK] && !status[STATUS_BUSY] && !status[STATUS_SILENT]) begin
+      stop_outcomes[0]++;
+    end else begin
+      if (status[STATUS_SILENT])
+        stop_outcomes[2]++;
+      else if (status[STATUS_BUSY])
+        stop_outcomes[1]++;
+      else
+        report_error($sformatf("clk_bi stopped %0d cycles after SWITCH: STATUS 0x%08h", delay, status));
+      @(posedge cfg_clock);
+      #1.3;
+      rst_core_n = 1'b0;
+      #10.3;
+      rst_core_n = 1'b1;
+      wait_clock_status(1'b1);
+    end
+    read_status(status);
+    if (status[STATUS_SILENT] || status[STATUS_ERR_REJECTED] || status[STATUS_ERR_ACCESS])
+      report_error($sformatf("clk_bi stopped %0d cycles after SWITCH: STATUS 0x%08h at the end", delay, status));
+  endtask
+
+  task automatic test_switch();
+    logic [31:0] status;
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b1101);
+    run_cases("start0 single_band0 start1");
+
+    // silent clk_bi: the switch command waits, and a core reset restarts on clk_sb
+    bi_enable = 1'b0;
+    #5;
+    register_write(REG_CTRL, 32'h1);
+    register_write(REG_COMMAND, COMMAND_SWITCH);
+    repeat (20)
+      read_status(status);
+    if (!status[STATUS_BUSY])
+      report_error("SWITCH with a silent clk_bi did not stay BUSY");
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    #20.3;
+    rst_core_n = 1'b1;
+    wait_clock_status(1'b1);
+    read_status(status);
+    if (status[STATUS_RUNNING] || status[STATUS_ERR_REJECTED])
+      report_error($sformatf("STATUS 0x%08h after leaving the silent source", status));
+    run_cases("single_band");
+
+    // clk_bi stops at every point around a SWITCH to clk_sb
+    for (int delay = 0; delay <= 14; delay++)
+      switch_with_stopping_source(delay);
+    $display("%s: clk_bi stopped around a SWITCH: %0d switched, %0d waiting, %0d silent", now_text(),
+             stop_outcomes[0], stop_outcomes[1], stop_outcomes[2]);
+    bi_enable = 1'b1;
+    run_cases("start1");
+  endtask
+
+  task automatic test_scan();
+    deadline_ns = 150000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    run_cases("short");
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] status;
+    logic [31:0] value;
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0011);
+
+    // junk stays offered, so a START that is wrongly taken shows on in_ready
+    start_feed(100000, 0, 1);
+    load_case("start0");
+    program_case();
+
+    register_write(REG_COMMAND, 32'h3);
+    expect_error_bits(3'b001, "two command bits");
+    clear_access_error();
+    register_write(REG_COMMAND, 32'h0);
+    expect_error_bits(3'b001, "no command bit");
+    clear_access_error();
+
+    register_write(REG_FACTOR, 32'd1);
+    register_write(REG_COMMAND, COMMAND_START);
+    expect_error_bits(3'b001, "START with FACTOR 1");
+    expect_register(REG_FACTOR, 32'd1, "FACTOR 1");
+    clear_access_error();
+    register_write(REG_FACTOR, 32'd33);
+    register_write(REG_COMMAND, COMMAND_START);
+    expect_error_bits(3'b001, "START with FACTOR 33");
+    expect_register(REG_FACTOR, 32'd33, "FACTOR 33");
+    clear_access_error();
+    register_write(REG_FACTOR, 32'd5);
+    register_write(REG_START, 32'h0500_0000);
+    register_write(REG_COMMAND, COMMAND_START);
+    expect_error_bits(3'b001, "START with r0 = FACTOR");
+    clear_access_error();
+    register_write(REG_START, case_config[1]);
+    register_write(REG_SEGMENTS, 32'd0);
+    register_write(REG_COMMAND, COMMAND_START);
+    expect_error_bits(3'b001, "START with SEGMENTS 0");
+    clear_access_error();
+    register_write(REG_SEGMENTS, case_config[2]);
+    register_write(REG_POINTS, 32'd0);
+    register_write(REG_COMMAND, COMMAND_START);
+    expect_error_bits(3'b001, "START with POINTS 0");
+    clear_access_error();
+    register_write(REG_POINTS, case_config[3]);
+    read_status(status);
+    if (status[STATUS_RUNNING] || status[STATUS_DONE])
+      report_error($sformatf("a refused START changed the core, STATUS 0x%08h", status));
+
+    // writes while BUSY, with the core held in reset so that BUSY cannot clear
+    @(posedge in_clk);
+    #0.2;
+    rst_core_n = 1'b0;
+    register_write(REG_COMMAND, COMMAND_CLEAR);
+    read_status(status);
+    if (!status[STATUS_BUSY])
+      report_error("BUSY not set while a command waits");
+    register_write(REG_FACTOR, 32'd9);
+    register_write(REG_CTRL, 32'h2);
+    register_write(REG_KERNEL_DATA, 32'h0);
+    register_write(REG_COMMAND, COMMAND_STOP);
+    read_status(status);
+    if (!status[STATUS_ERR_ACCESS])
+      report_error("writes while BUSY did not set ERR_ACCESS");
+    expect_register(REG_FACTOR, case_config[0], "FACTOR written while BUSY");
+    expect_register(REG_CTRL, case_config[5], "CTRL written while BUSY");
+    expect_register(REG_KERNEL_DATA, 32'hA5C3_0F96, "KERNEL_DATA0 written while BUSY");
+    clear_access_error();
+    #3.1;
+    rst_core_n = 1'b1;
+    wait_not_busy(status);
+    if (status[7:5] !== 3'b000)
+      report_error($sformatf("errors after the core reset, STATUS 0x%08h", status));
+
+    // a write right behind a command is refused exactly when BUSY is seen
+    register_write(REG_COMMAND, COMMAND_CLEAR);
+    register_write(REG_FACTOR, 32'd9);
+    read_status(status);
+    register_read(REG_FACTOR, value);
+    if (status[STATUS_ERR_ACCESS] ? value !== case_config[0] : value !== 32'd9)
+      report_error($sformatf("write behind a command: ERR_ACCESS %0d, FACTOR %0d", status[STATUS_ERR_ACCESS], value));
+    wait_not_busy(status);
+    clear_access_error();
+
+    // lane masks: no lane for mask 0, and each lane for its own bit
+    for (int j = 0; j < 4; j++)
+      register_write(REG_KERNEL_DATA + 12'(4 * j), 32'h7FF7_FF7F);
+    register_write(REG_KERNEL_WRITE, {20'h0, 4'h0, 2'd1, 6'd21});
+    wait_not_busy(status);
+    register_write(REG_KERNEL_WRITE, {20'h0, 4'hF, 2'd1, 6'd0});
+    wait_not_busy(status);
+    for (int j = 0; j < 4; j++)
+      register_write(REG_KERNEL_DATA + 12'(4 * j), kernel_table[64][32 * j +: 32]);
+    for (int lane = 0; lane < 4; lane++) begin
+      register_write(REG_KERNEL_WRITE, {20'h0, 4'(1 << lane), 2'd1, 6'd0});
+      wait_not_busy(status);
+    end
+    if (status[7:5] !== 3'b000)
+      report_error($sformatf("kernel writes with lane masks refused, STATUS 0x%08h", status));
+
+    // START, KERNEL_WRITE and SWITCH while running; beat 0 of segment 1 without in_first
+    framing_low_beat = BEATS;
+    start_case("factor3");
+    wait (received >= 500);
+    expect_error_bits(3'b100, "in_first low on beat 0 of segment 1");
+    register_write(REG_COMMAND, COMMAND_START);
+    expect_error_bits(3'b110, "START while running");
+    command(COMMAND_CLEAR);
+    expect_error_bits(3'b000, "CLEAR while running");
+    for (int j = 0; j < 4; j++)
+      register_write(REG_KERNEL_DATA + 12'(4 * j), 32'h7FF7_FF7F);
+    register_write(REG_KERNEL_WRITE, {20'h0, 4'hF, 2'd1, 6'd0});
+    expect_error_bits(3'b010, "KERNEL_WRITE while running");
+    command(COMMAND_CLEAR);
+    register_write(REG_CTRL, 32'h1);
+    register_write(REG_COMMAND, COMMAND_SWITCH);
+    expect_error_bits(3'b010, "SWITCH while running");
+    read_status(status);
+    if (status[STATUS_CLOCK] || !status[STATUS_RUNNING])
+      report_error($sformatf("SWITCH while running changed the core, STATUS 0x%08h", status));
+    register_write(REG_CTRL, case_config[5]);
+    command(COMMAND_CLEAR);
+    finish_case(3'b000);
+    framing_low_beat = -1;
+
+    // in_first high in mid-segment; STOP while stopped changes nothing
+    framing_high_beat = 77;
+    start_case("start1");
+    finish_case(3'b100);
+    framing_high_beat = -1;
+    command(COMMAND_STOP);
+    read_status(status);
+    if (!status[STATUS_DONE] || status[STATUS_RUNNING])
+      report_error($sformatf("STOP while stopped changed STATUS to 0x%08h", status));
+    command(COMMAND_CLEAR);
+    read_status(status);
+    if (status[7:0] !== 8'h0)
+      report_error($sformatf("CLEAR left STATUS 0x%08h", status));
+  endtask
+
+  // MAIN
+  bit test_go = 0;
+
+  initial begin : main
+    realtime period;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      if (period > 0.3 && period < 20.0)
+        bi_period = period;
+    end
+    random_state = 32'h9E37_79B9 * (seed + 1) ^ 32'h2545_F491;
+    if (random_state == 0)
+      random_state = 1;
+    test_mode = (test_name == "scan");
+    clocks_go = 1'b1;
+    $display("karaka_sinc_tb: test %s, seed %0d, clk_bi %0.3f ns", test_name, seed, bi_period);
+    load_kernel_file();
+    if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
+        test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
+        test_name != "errors")
+      fatal({"unknown test ", test_name});
+    test_go = 1'b1;
+  end
+
+  task automatic end_of_test();
+    $display("%s: clk_core shortest high %0.0f ps, low %0.0f ps, %0d kernel writes", now_text(),
+             1000.0 * shortest_high, 1000.0 * shortest_low, kernel_loads);
+    finish_bench();
+  endtask
+
+  // Each test is its own process, which keeps the generated code of each one small.
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "long") begin
+      test_long();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "seams") begin
+      test_seams();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "single_band") begin
+      test_single_band();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      test_resets();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch") begin
+      test_switch();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "scan") begin
+      test_scan();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "errors") begin
+      test_errors();
+      end_of_test();
+    end
+  end
+
+endmodule
