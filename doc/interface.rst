@@ -193,7 +193,8 @@ them until a beat with ``in_first`` high. That beat is beat 0 of segment 0.
 From then on the writer counts beats: segment s is written to bank s mod 4,
 beat b to word b. An accepted beat whose ``in_first`` disagrees with the
 count (high on beat 1 to 255, or low on beat 0 after segment 0) sets
-STATUS.ERR_FRAMING and is written by the count.
+STATUS.ERR_FRAMING and is written by the count. A beat 0 taken with
+``in_first`` low still supplies the segment's tag.
 
 ``in_ready`` can stay high for one cycle after a run ends, and a beat
 taken in that cycle is discarded.
@@ -213,7 +214,9 @@ A group of four points is transferred on each rising ``clk_ras`` edge where
 on ``out_ready``, and once high it stays high with the same ``out_data``,
 ``out_mark`` and ``out_tag`` until the group is taken, unless ``rst_ras_n``
 or ``rst_core_n`` intervenes. ``out_valid`` is low in the cycle in which
-``rst_ras_n`` is asserted and while either reset is held.
+``rst_ras_n`` is asserted and while it is held. After ``rst_core_n`` is
+asserted, ``out_valid`` is low from the second rising ``clk_ras`` edge on,
+because the core reset reaches the read side through a synchronizer.
 
 Groups leave in order of their positions. Point i of group g is point
 m = 4g + i of the run. The rasterizer may hold ``out_ready`` low for any
@@ -242,7 +245,10 @@ Register map
 ------------
 
 Addresses are byte addresses. Unused addresses read zero, and writes to
-them are acknowledged and have no effect. Unused bits read zero.
+them are acknowledged and have no effect. Unused bits read zero. A
+configuration register reads back what was written to its fields, even a
+value that a START would refuse. The kernel SRAMs keep their contents
+through every reset.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +330,9 @@ old source's gate to close, and falls when the wait ends or at
 by CLEAR and START. STATUS.BUSY is set from a COMMAND or KERNEL_WRITE
 write until the core has taken the command. The reset value of STATUS
 follows from the core's state; with the core stopped after reset on
-``clk_bi`` it is 0.
+``clk_bi`` it is 0. STATUS is valid in the first access after any reset
+ends: while the core reset is seen in ``clk_cfg`` the status fields that
+come from the core read as their reset values.
 
 Commands
 --------
@@ -410,7 +418,8 @@ rasterizer-side reset, as the difference of its write pointer and the last
 read pointer it saw. The read pointer counts groups taken by the
 rasterizer, so the group waiting at the output is counted as lost. The
 count can include up to three groups that were taken in the last cycles
-before the reset.
+before the reset: with G groups missing from the output, 4G <= DROPPED <=
+4(G + 3).
 
 To start in single-band mode at power-up, software releases ``rst_cfg_n``,
 writes CTRL.RATE = 1 and then releases ``rst_core_n``.

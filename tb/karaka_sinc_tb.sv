@@ -497,7 +497,7 @@ module karaka_sinc_tb;
   end
 
   // The register reset synchronizer releases on the second clk_cfg edge after rst_cfg_n rises,
-  // so an access is first taken on the third; in test mode the synchronizer follows the pin.
+  // so an access is first taken on the third. In test mode the synchronizer follows the pin.
   always @(posedge cfg_clock) begin
     bit released;
     released = test_mode ? rst_cfg_n : (rst_cfg_n && cfg_edges_released >= 2);
@@ -514,8 +514,7 @@ module karaka_sinc_tb;
   end
 
   // INGEST DRIVER
-  // beat kinds: 0 none offered, 1 discard, 2 record, 3 left over from an earlier feed
-  int beat_kind = 0;
+  int beat_kind = 0;                    // 0 none, 1 discard, 2 record, 3 from an earlier feed
   int beat_index = 0;
   bit feed_active = 0;
   int feed_discards = 0;
@@ -606,7 +605,7 @@ module karaka_sinc_tb;
       report_error("in_ready rose while rst_core_n is asserted");
   end
 
-  // A beat still offered belongs to the previous feed; the writer must discard it.
+  // A beat still offered belongs to the previous feed, and the writer must discard it.
   task automatic start_feed(input int discards, input int record_beats, input int segments);
     if (beat_kind != 0) begin
       if (in_first)
@@ -628,15 +627,13 @@ module karaka_sinc_tb;
   endtask
 
   // OUTPUT CHECKER
-  // ready modes: 0 always high, 1 random bursts, 2 held low
-  int ready_mode = 0;
+  int ready_mode = 0;                   // 0 always high, 1 random bursts, 2 held low
   int ready_window = 0;
   int ready_percent = 100;
   bit compare_armed = 0;
   bit compare_lost = 0;
   int expect_count = 0;
   int received = 0;
-  int groups_seen = 0;
   int mismatches = 0;
   int gap_state = 0;
   int gap_size = 0;
@@ -692,7 +689,7 @@ module karaka_sinc_tb;
   endfunction
 
   // After rst_ras_n the delivered groups must continue the expected sequence after exactly
-  // one gap; eight groups are collected so that a repeated group cannot place it wrongly.
+  // one gap. Eight groups are collected first, so that a repeated group cannot place it wrongly.
   function automatic void resolve_gap();
     for (int gap = 0; gap <= 64; gap++) begin
       bit fits;
@@ -718,7 +715,6 @@ module karaka_sinc_tb;
   endfunction
 
   function automatic void accept_group(logic [63:0] word);
-    groups_seen++;
     last_group_time = $realtime;
     if (output_idle_required)
       report_error({"group delivered while the output must be idle: ", group_text(word)});
@@ -1275,7 +1271,7 @@ module karaka_sinc_tb;
     output_idle_required = 1'b0;
     run_cases("factor2");
 
-    // rasterizer reset in mid-traffic: one gap, counted in DROPPED
+    // rasterizer reset in mid-traffic, leaving one gap that DROPPED counts
     start_case("factor2");
     wait (received >= 150);
     ras_reset_in_traffic();
@@ -1311,8 +1307,8 @@ module karaka_sinc_tb;
   int stop_delay = 0;
   int stop_outcomes [3] = '{0, 0, 0};
 
-  // Whatever the moment clk_bi stops, the core must end on clk_sb: by the switch itself, or by a
-  // core reset that drops a SWITCH still waiting or leaves a source that fell silent.
+  // Whatever the moment clk_bi stops, the core must end on clk_sb. Either the switch completes,
+  // or a core reset drops a SWITCH still waiting or leaves a source that fell silent.
   task automatic switch_with_stopping_source(input int delay);
     logic [31:0] status;
     bi_enable = 1'b1;
@@ -1366,7 +1362,7 @@ module karaka_sinc_tb;
     load_kernels(4'b1101);
     run_cases("start0 single_band0 start1");
 
-    // silent clk_bi: the switch command waits, and a core reset restarts on clk_sb
+    // silent clk_bi, so the switch command waits until a core reset restarts on clk_sb
     bi_enable = 1'b0;
     #5;
     register_write(REG_CTRL, 32'h1);
@@ -1502,7 +1498,7 @@ module karaka_sinc_tb;
     if (status[7:5] !== 3'b000)
       report_error($sformatf("kernel writes with lane masks refused, STATUS 0x%08h", status));
 
-    // START, KERNEL_WRITE and SWITCH while running; beat 0 of segment 1 without in_first
+    // START, KERNEL_WRITE and SWITCH while running, with beat 0 of segment 1 sent without in_first
     framing_low_beat = BEATS;
     start_case("factor3");
     wait (received >= 500);
@@ -1527,7 +1523,7 @@ module karaka_sinc_tb;
     finish_case(3'b000);
     framing_low_beat = -1;
 
-    // in_first high in mid-segment; STOP while stopped changes nothing
+    // in_first high in mid-segment, then a STOP while stopped
     framing_high_beat = 77;
     start_case("start1");
     finish_case(3'b100);

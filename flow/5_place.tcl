@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] open.tcl]
+read_stage 4_scan
+
+# PARASITIC ESTIMATES
+source $platform_dir/setRC.tcl
+# The kit estimates clock wires at 51 ohm/um, and the tree will be routed on M5.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# CONSTRAINTS
+read_constraints $::env(SDC)
+if {$::env(MODE) eq "scan_shift"} {
+  release_test_controls
+}
+check_constraints $build_dir/5_place_check_setup.rpt
+set_dont_use $dont_use_cells
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# TEST CONTROL NETS
+# The functional modes hold scan_en and test_mode by case analysis, and
+# repair_design leaves a constant net alone, which left scan_en with 6,000
+# loads on one wire. Both are freed for a second repair that buffers them.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+global_connect
+check_supplies
+
+# DETAILED PLACEMENT
+# A failed legalization keeps the global placement for inspection.
+if {[catch {detailed_placement} message]} {
+  write_stage 5_place_failed
+  error $message
+}
+check_placement -verbose
+
+write_stage 5_place
