@@ -14,7 +14,6 @@ module sinc_clock_switch (
 );
 
   localparam int HANDOVER = 7;
-  localparam int SILENT_CYCLES = 64;
 
   logic bi_rst_n;
   logic sb_rst_n;
@@ -88,12 +87,14 @@ module sinc_clock_switch (
       wait_bi <= '0;
     end else if (!(want_bi && sb_open_bi)) begin
       wait_bi <= '0;
-    end else if (wait_bi != 7'(SILENT_CYCLES)) begin
+    end else if (!wait_bi[6]) begin
       wait_bi <= wait_bi + 7'd1;
     end
   end
 
-  assign silent_bi = (wait_bi == 7'(SILENT_CYCLES));
+  // The count stops at 64, so its top bit is the silent flag, and it
+  // crosses to clk_cfg from a flop rather than from a compare.
+  assign silent_bi = wait_bi[6];
 
   // SB SIDE
   logic rate_sb;
@@ -160,12 +161,12 @@ module sinc_clock_switch (
       wait_sb <= '0;
     end else if (!(want_sb && bi_open_sb)) begin
       wait_sb <= '0;
-    end else if (wait_sb != 7'(SILENT_CYCLES)) begin
+    end else if (!wait_sb[6]) begin
       wait_sb <= wait_sb + 7'd1;
     end
   end
 
-  assign silent_sb = (wait_sb == 7'(SILENT_CYCLES));
+  assign silent_sb = wait_sb[6];
 
   assign active_sb = enable_sb;
 

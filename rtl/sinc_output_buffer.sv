@@ -74,7 +74,9 @@ module sinc_output_buffer (
   logic [4:0]       read_binary_core;
   logic             full;
   logic             drop_counted;
+  logic             drop_pending;
   logic [4:0]       lost_groups;
+  logic [4:0]       lost_held;
   logic [17:0]      dropped_sum;
 
   sinc_reset_sync u_ras_reset_core (
@@ -118,18 +120,25 @@ module sinc_output_buffer (
   end
 
   // DROPPED COUNT
-  // Counted once, on the first core edge of a rasterizer-side reset, from
-  // the write pointer and the last read pointer seen before it.
+  // The pointers are sampled on the first core edge of a rasterizer-side
+  // reset, and the sum is added on the next edge to keep the Gray decode and
+  // the saturating add in separate cycles.
   assign lost_groups = write_binary - read_binary_core;
-  assign dropped_sum = {2'b00, dropped} + {11'd0, lost_groups, 2'b00};
+  assign dropped_sum = {2'b00, dropped} + {11'd0, lost_held, 2'b00};
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       dropped <= '0;
       drop_counted <= 1'b1;
+      drop_pending <= 1'b0;
+      lost_held <= '0;
     end else begin
       drop_counted <= !ras_seen_n;
+      drop_pending <= !ras_seen_n && !drop_counted;
       if (!ras_seen_n && !drop_counted) begin
+        lost_held <= lost_groups;
+      end
+      if (drop_pending) begin
         dropped <= (dropped_sum > 18'hFFFF) ? 16'hFFFF : dropped_sum[15:0];
       end
     end

@@ -24,30 +24,55 @@ module sinc_segment_writer (
   localparam logic [1:0] FILLING = 2'd1;
   localparam logic [1:0] FULL = 2'd2;
 
+  logic         ingest_valid;
+  logic         ingest_first;
+  logic [7:0]   ingest_tag;
+  logic [127:0] ingest_data;
+
   logic       ready_held;
   logic       seeking;
   logic [7:0] beat;
   logic [7:0] segment;
-  logic [1:0] state [4];
+  logic [3:0][1:0] state;
 
-  logic       accept;
   logic       take;
   logic [1:0] bank;
-
-  logic       write_valid;
-  logic [1:0] write_bank;
-  logic       write_last;
 
   logic       seeking_next;
   logic [7:0] beat_next;
   logic [7:0] segment_next;
-  logic [1:0] state_next [4];
+  logic [3:0][1:0] state_next;
+  logic [1:0] bank_after;
+  logic       advance;
+  logic [3:0] free_next;
+  logic       segment_open;
+  logic       segment_after_open;
+  logic       open_now;
+  logic       open_after;
   logic       ready_next;
 
-  // BEAT ACCEPTANCE
+  // INGEST REGISTER
+  // Every port path ends here, so the counting below starts from flops. A
+  // beat taken while the core is stopped is dropped at this register.
   assign in_ready = ready_held && rst_n;
-  assign accept = in_valid && in_ready;
-  assign take = accept && !(seeking && !in_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ingest_valid <= 1'b0;
+    end else begin
+      ingest_valid <= in_valid && ready_held && running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready) begin
+      ingest_first <= in_first;
+      ingest_tag <= in_tag;
+      ingest_data <= in_data;
+    end
+  end
+
+  assign take = ingest_valid && !(seeking && !ingest_first);
   assign bank = segment[1:0];
 
   // NEXT STATE
@@ -62,10 +87,6 @@ module sinc_segment_writer (
       end
     end
 
-    if (write_valid && write_last) begin
-      state_next[write_bank] = FULL;
-    end
-
     if (take) begin
       seeking_next = 1'b0;
       beat_next = beat + 8'd1;
@@ -73,6 +94,7 @@ module sinc_segment_writer (
         state_next[bank] = FILLING;
       end
       if (beat == 8'd255) begin
+        state_next[bank] = FULL;
         segment_next = segment + 8'd1;
       end
     end
@@ -87,16 +109,37 @@ module sinc_segment_writer (
     end
   end
 
-  // Ready for the next beat: mid-segment, or a free bank for a segment that
-  // is still inside the record.
+  // READY
+  // The beat on the port in this cycle is not known until the next edge, so
+  // while in_ready is high the position after it must be open as well. The
+  // terms are split on take so that the counter compares run beside it.
+  assign advance = take && (beat == 8'd255);
+  assign bank_after = bank + 2'd1;
+  assign segment_open = (segment < cfg_segments);
+  assign segment_after_open = ({1'b0, segment} + 9'd1 < {1'b0, cfg_segments});
+
   always_comb begin
-    if (!running) begin
-      ready_next = 1'b0;
-    end else if (beat_next != 8'd0) begin
-      ready_next = 1'b1;
-    end else begin
-      ready_next = (segment_next < cfg_segments) && (state_next[segment_next[1:0]] == FREE);
+    for (int k = 0; k < 4; k++) begin
+      free_next[k] = (state_next[k] == FREE);
     end
+
+    if (advance) begin
+      open_now = segment_after_open && free_next[bank_after];
+    end else if (take) begin
+      open_now = 1'b1;
+    end else begin
+      open_now = (beat != 8'd0) || (segment_open && free_next[bank]);
+    end
+
+    if (take) begin
+      open_after = (beat != 8'd254) || (segment_after_open && free_next[bank_after]);
+    end else begin
+      open_after = seeking
+                || (beat != 8'd255)
+                || (segment_after_open && free_next[bank_after]);
+    end
+
+    ready_next = running && open_now && (!ready_held || open_after);
   end
 
   always_ff @(posedge clk) begin
@@ -121,9 +164,11 @@ module sinc_segment_writer (
 
   // BANK CONTENTS
   always_ff @(posedge clk) begin
-    if (take && beat == 8'd0) begin
-      bank_segment[8*bank +: 8] <= segment;
-      bank_tag[8*bank +: 8] <= in_tag;
+    for (int k = 0; k < 4; k++) begin
+      if (take && beat == 8'd0 && bank == 2'(k)) begin
+        bank_segment[8*k +: 8] <= segment;
+        bank_tag[8*k +: 8] <= ingest_tag;
+      end
     end
   end
 
@@ -133,35 +178,19 @@ module sinc_segment_writer (
       framing_error <= 1'b0;
     end else begin
       framing_error <= take && !seeking
-                    && ((beat != 8'd0 && in_first) || (beat == 8'd0 && !in_first));
+                    && ((beat != 8'd0 && ingest_first) || (beat == 8'd0 && !ingest_first));
     end
   end
 
   // WRITE PORT
-  // The beat is written one cycle after it is taken, and the bank turns
-  // full on the edge that writes its last word.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_bank <= '0;
-      write_last <= 1'b0;
-    end else begin
-      write_valid <= take;
-      write_bank <= bank;
-      write_last <= (beat == 8'd255);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      bank_write_address <= beat;
-      bank_write_data <= in_data;
-    end
-  end
+  // The beat is written from the ingest register, and the bank turns full on
+  // the edge that writes its last word.
+  assign bank_write_address = beat;
+  assign bank_write_data = ingest_data;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bank_write[k] = write_valid && (write_bank == 2'(k));
+      bank_write[k] = take && (bank == 2'(k));
       bank_full[k] = (state[k] == FULL);
       bank_state[2*k +: 2] = state[k];
     end
