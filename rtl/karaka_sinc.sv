@@ -1,6 +1,6 @@
 // Sin(x)/x display reconstructor of one acquisition channel.
 module karaka_sinc #(
-  parameter int TAPS = 8
+  parameter int TAPS = 10
 ) (
   input  logic         clk_bi,
   input  logic         clk_sb,

@@ -1255,6 +1255,7 @@ module karaka_sinc_tb;
   task automatic test_resets();
     logic [31:0] status;
     logic [31:0] dropped;
+    logic [31:0] dropped_after;
     deadline_ns = 80000.0;
     power_up(1'b0);
     load_kernels(4'b0001);
@@ -1282,6 +1283,15 @@ module karaka_sinc_tb;
       report_error("no group lost by rst_ras_n although the FIFO held groups");
     if (dropped[31:16] !== 16'h0 || dropped[1:0] !== 2'b0 || dropped < 4 * gap_size || dropped > 4 * (gap_size + 3))
       report_error($sformatf("DROPPED %0d for a gap of %0d groups", dropped, gap_size));
+
+    // DROPPED is core state, so a register reset leaves it, and the first access after the reset reads it
+    @(posedge cfg_clock);
+    #(0.3 * cfg_period);
+    rst_cfg_n = 1'b0;
+    repeat (3) @(posedge cfg_clock);
+    release_cfg_reset_with_access(REG_DROPPED, dropped_after);
+    if (dropped_after !== dropped)
+      report_error($sformatf("DROPPED reads %0d after rst_cfg_n, %0d before", dropped_after, dropped));
 
     // a START issued while the core is in reset is dropped
     load_case("start0");
@@ -1382,6 +1392,23 @@ module karaka_sinc_tb;
       report_error($sformatf("STATUS 0x%08h after leaving the silent source", status));
     run_cases("single_band");
 
+    // with both sources running, each core reset restarts on the source that CTRL.RATE names and stays there
+    for (int i = 0; i < 8; i++) begin
+      register_write(REG_CTRL, {31'h0, !i[0]});
+      @(posedge cfg_clock);
+      #(1.3 + 0.29 * i);
+      rst_core_n = 1'b0;
+      #(10.3 + 0.37 * i);
+      rst_core_n = 1'b1;
+      wait_clock_status(!i[0]);
+      repeat (50)
+        @(posedge cfg_clock);
+      read_status(status);
+      if (status[STATUS_CLOCK] !== !i[0] || status[STATUS_BUSY] || status[STATUS_SILENT])
+        report_error($sformatf("core reset %0d with RATE %0d: STATUS 0x%08h", i, !i[0], status));
+    end
+    register_write(REG_CTRL, 32'h0);
+
     // clk_bi stops at every point around a SWITCH to clk_sb
     for (int delay = 0; delay <= 14; delay++)
       switch_with_stopping_source(delay);
@@ -1404,6 +1431,17 @@ module karaka_sinc_tb;
     deadline_ns = 60000.0;
     power_up(1'b0);
     load_kernels(4'b0011);
+
+    // each KERNEL_DATA register holds its own word while other registers are written
+    for (int j = 0; j < 4; j++)
+      register_write(REG_KERNEL_DATA + 12'(4 * j), 32'hC0DE_0000 + 32'(j));
+    register_write(REG_CTRL, 32'h2);
+    register_write(REG_TRIG, 32'h8000_0123);
+    register_write(REG_CTRL, 32'h0);
+    for (int j = 0; j < 4; j++)
+      expect_register(REG_KERNEL_DATA + 12'(4 * j), 32'hC0DE_0000 + 32'(j), "KERNEL_DATA after other writes");
+    for (int j = 0; j < 4; j++)
+      register_write(REG_KERNEL_DATA + 12'(4 * j), 32'hA5C3_0F96 ^ (32'h1111_1111 * j));
 
     // junk stays offered, so a START that is wrongly taken shows on in_ready
     start_feed(100000, 0, 1);
