@@ -47,10 +47,6 @@ module sinc_position #(
   localparam int STEP_BITS = 18;
   localparam int FRACTION_BITS = 16;
 
-  // Age 0 means read in the previous cycle. A word may serve a group when it was
-  // read at most two cycles before the group's own reads.
-  localparam logic [1:0] FRESH_AGE = 2'd1;
-
   // RUN CONTROL
   logic        preparing;
   logic        dividing;
@@ -82,75 +78,98 @@ module sinc_position #(
   logic [20:0] high_tap;                      // lane 3 highest tap, bit 20 sticky
   logic [1:0]  step_whole;
   logic [1:0]  step_whole_plus;
-  logic [15:0] step_fraction;
+  logic [7:0]  step_low;                      // fraction step in two bytes
+  logic [8:0]  step_low_plus;                 // step_low + 1
+  logic [7:0]  step_high;
+  logic [8:0]  step_high_plus;                // step_high + 1
   logic [4:0]  step_remainder;
   logic [5:0]  wrap_remainder;                // step_remainder - L, modulo 64
   logic [5:0]  wrap_threshold;                // L - step_remainder
 
-  // LANE NUMERATORS MODULO L
-  logic [5:0]  numerator [4];
-  logic [5:0]  once_reduced [4];
-  logic [5:0]  twice_reduced [4];
-  logic [1:0]  whole_samples [4];
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      numerator[lane] = {1'b0, cfg_start_numerator} + 6'(lane);
-      once_reduced[lane] = numerator[lane];
-      whole_samples[lane] = 2'd0;
-      if (numerator[lane] >= cfg_factor) begin
-        once_reduced[lane] = numerator[lane] - cfg_factor;
-        whole_samples[lane] = 2'd1;
-      end
-      twice_reduced[lane] = once_reduced[lane];
-      if (once_reduced[lane] >= cfg_factor) begin
-        twice_reduced[lane] = once_reduced[lane] - cfg_factor;
-        whole_samples[lane] = whole_samples[lane] + 2'd1;
-      end
-    end
-  end
-
   // START DIVIDERS
   // Five restoring dividers give one quotient bit a cycle, for the step 2^18 / L
-  // and for 2^16 (r0 + i) / L of each lane.
+  // and for 2^16 (r0 + i) / L of each lane. The lane dividers need two bits
+  // fewer than the step, so they first spend two cycles reducing r0 + i below L,
+  // and each reduction moves the lane's start up one sample.
+  localparam int REDUCE_STEPS = STEP_BITS - FRACTION_BITS;
+
   logic [6:0] divide_trial [5];
+  logic [6:0] reduce_trial [4];
+  logic       reducing;
+
+  assign reducing = divide_count < 5'(REDUCE_STEPS);
 
   always_comb begin
     for (int unit = 0; unit < 5; unit++) begin
       divide_trial[unit] = {divide_remainder[unit], 1'b0} - {1'b0, factor};
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      reduce_trial[lane] = {1'b0, divide_remainder[lane]} - {1'b0, factor};
     end
   end
 
   always_ff @(posedge clk) begin
     if (preparing) begin
       for (int lane = 0; lane < 4; lane++) begin
-        divide_remainder[lane] <= twice_reduced[lane];
-        lane_base[lane] <= {1'b0, cfg_start_sample} + 21'(whole_samples[lane]);
+        divide_remainder[lane] <= {1'b0, cfg_start_numerator} + 6'(lane);
       end
       divide_remainder[4] <= 6'd1;
     end else if (dividing) begin
-      for (int unit = 0; unit < 5; unit++) begin
-        if (unit == 4 || divide_count < 5'(FRACTION_BITS)) begin
-          if (!divide_trial[unit][6]) begin
-            divide_remainder[unit] <= divide_trial[unit][5:0];
-          end else begin
-            divide_remainder[unit] <= {divide_remainder[unit][4:0], 1'b0};
+      for (int lane = 0; lane < 4; lane++) begin
+        if (reducing) begin
+          if (!reduce_trial[lane][6]) begin
+            divide_remainder[lane] <= reduce_trial[lane][5:0];
           end
-          divide_quotient[unit] <= {divide_quotient[unit][STEP_BITS-2:0], ~divide_trial[unit][6]};
+        end else begin
+          if (!divide_trial[lane][6]) begin
+            divide_remainder[lane] <= divide_trial[lane][5:0];
+          end else begin
+            divide_remainder[lane] <= {divide_remainder[lane][4:0], 1'b0};
+          end
+          divide_quotient[lane] <= {divide_quotient[lane][STEP_BITS-2:0], ~divide_trial[lane][6]};
+        end
+      end
+      if (!divide_trial[4][6]) begin
+        divide_remainder[4] <= divide_trial[4][5:0];
+      end else begin
+        divide_remainder[4] <= {divide_remainder[4][4:0], 1'b0};
+      end
+      divide_quotient[4] <= {divide_quotient[4][STEP_BITS-2:0], ~divide_trial[4][6]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (preparing) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_base[lane] <= {1'b0, cfg_start_sample};
+      end
+    end else if (dividing && reducing) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!reduce_trial[lane][6]) begin
+          lane_base[lane] <= lane_base[lane] + 21'd1;
         end
       end
     end
   end
 
   // POSITION ADD
-  // The carry out of each fraction add is kept in a register one group ahead,
-  // like the remainder carry, so the whole-sample part only selects between two
-  // sums with a registered bit. The next carry comes from
-  // F + 2q + c + c' >= 2^16 (1 + carry), which needs only the registers.
-  logic [16:0] fraction_sum [4];
-  logic [17:0] lookahead_sum [4];
+  // Each lane keeps the fraction of the next group one step ahead, and the
+  // carry out of the step that made it in fraction_carry, so the whole-sample
+  // part only selects between two sums with a registered bit. The ahead
+  // fraction is held as two bytes and the carry between them (F = 256 (H + P)
+  // + L), so that the loop is one byte add wide. A step wraps past 2^16 when
+  // the high byte overflows, corrected by the change of H = 255 with P set,
+  // which stands for a wrap that is still pending.
+  logic [7:0]  ahead_low [4];
+  logic [7:0]  ahead_high [4];
+  logic [3:0]  ahead_pending;
+  logic [8:0]  byte_low_sum [4];
+  logic [8:0]  byte_high_sum [4];
+  logic [3:0]  wrap_now;
+  logic [3:0]  wrap_next;
+  logic [3:0]  ahead_carry;
+  logic [15:0] ahead_fraction [4];
   logic [3:0]  fraction_carry;
-  logic [3:0]  fraction_carry_next;
   logic [3:0]  remainder_carry_next;          // c' of the group after this one
   logic [20:0] sample_plain [4];
   logic [20:0] sample_plus [4];
@@ -164,8 +183,6 @@ module sinc_position #(
   logic        low_negative;
   logic        low_past;
   logic        high_past;
-  logic [16:0] twice_step;                    // 2q, fraction part only
-  logic [16:0] twice_step_plus;               // 2q + 1
 
   assign low_negative = low_tap[21];
   assign low_past = !low_tap[21] && low_tap[20];
@@ -173,9 +190,12 @@ module sinc_position #(
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      fraction_sum[lane] = {1'b0, fraction[lane]} + {1'b0, step_fraction} + 17'(remainder_carry[lane]);
-      lookahead_sum[lane] = {2'b00, fraction[lane]} + {1'b0, remainder_carry_next[lane] ? twice_step_plus : twice_step} + 18'(remainder_carry[lane]);
-      fraction_carry_next[lane] = lookahead_sum[lane][17] || (lookahead_sum[lane][16] && !fraction_carry[lane]);
+      byte_low_sum[lane] = {1'b0, ahead_low[lane]} + (remainder_carry_next[lane] ? step_low_plus : {1'b0, step_low});
+      byte_high_sum[lane] = {1'b0, ahead_high[lane]} + (ahead_pending[lane] ? step_high_plus : {1'b0, step_high});
+      wrap_now[lane] = ahead_pending[lane] && ahead_high[lane] == 8'hff;
+      wrap_next[lane] = byte_low_sum[lane][8] && byte_high_sum[lane][7:0] == 8'hff;
+      ahead_carry[lane] = wrap_now[lane] ? byte_high_sum[lane][8] && wrap_next[lane] : byte_high_sum[lane][8] || wrap_next[lane];
+      ahead_fraction[lane] = {ahead_high[lane] + 8'(ahead_pending[lane]), ahead_low[lane]};
       sample_plain[lane] = {1'b0, sample[lane][19:0]} + 21'(step_whole);
       sample_plus[lane] = {1'b0, sample[lane][19:0]} + 21'(step_whole_plus);
       sample_sum[lane] = fraction_carry[lane] ? sample_plus[lane] : sample_plain[lane];
@@ -247,16 +267,17 @@ module sinc_position #(
       high_tap <= lane_base[3] + 21'(HIGH_OFFSET);
       step_whole <= divide_quotient[4][17:16];
       step_whole_plus <= divide_quotient[4][17:16] + 2'd1;
-      step_fraction <= divide_quotient[4][15:0];
-      twice_step <= {divide_quotient[4][15:0], 1'b0};
-      twice_step_plus <= {divide_quotient[4][15:0], 1'b1};
+      step_low <= divide_quotient[4][7:0];
+      step_low_plus <= {1'b0, divide_quotient[4][7:0]} + 9'd1;
+      step_high <= divide_quotient[4][15:8];
+      step_high_plus <= {1'b0, divide_quotient[4][15:8]} + 9'd1;
       step_remainder <= divide_remainder[4][4:0];
       wrap_remainder <= divide_remainder[4] - factor;
       wrap_threshold <= factor - divide_remainder[4];
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         sample[lane] <= {sample[lane][20] | sample_sum[lane][20], sample_sum[lane][19:0]};
-        fraction[lane] <= fraction_sum[lane][15:0];
+        fraction[lane] <= ahead_fraction[lane];
         remainder[lane] <= remainder_next[lane];
         remainder_carry[lane] <= remainder_carry_next[lane];
       end
@@ -265,17 +286,31 @@ module sinc_position #(
     end
   end
 
-  // The lookahead carries are set up in the cycle after the load, from the
-  // loaded fraction and remainder.
+  // The lookahead registers start from the loaded position and step once in
+  // the cycle after the load. For that step remainder_carry_next holds the
+  // carry c of the first group.
   always_ff @(posedge clk) begin
-    if (settling) begin
+    if (loading) begin
       for (int lane = 0; lane < 4; lane++) begin
-        fraction_carry[lane] <= fraction_sum[lane][16];
+        ahead_low[lane] <= divide_quotient[lane][7:0];
+        ahead_high[lane] <= divide_quotient[lane][15:8];
+        ahead_pending[lane] <= 1'b0;
+        remainder_carry_next[lane] <= start_carry_sum[lane] >= factor;
+      end
+    end else if (settling) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        ahead_low[lane] <= byte_low_sum[lane][7:0];
+        ahead_high[lane] <= byte_high_sum[lane][7:0];
+        ahead_pending[lane] <= byte_low_sum[lane][8];
+        fraction_carry[lane] <= ahead_carry[lane];
         remainder_carry_next[lane] <= {1'b0, remainder_next[lane]} >= wrap_threshold;
       end
     end else if (issue) begin
       for (int lane = 0; lane < 4; lane++) begin
-        fraction_carry[lane] <= fraction_carry_next[lane];
+        ahead_low[lane] <= byte_low_sum[lane][7:0];
+        ahead_high[lane] <= byte_high_sum[lane][7:0];
+        ahead_pending[lane] <= byte_low_sum[lane][8];
+        fraction_carry[lane] <= ahead_carry[lane];
         remainder_carry_next[lane] <= {1'b0, remainder_after[lane]} >= wrap_threshold;
       end
     end
@@ -357,8 +392,8 @@ module sinc_position #(
   // at most one word, so a fresh slot can only hold the wanted word or the word
   // two below it, and bit 1 of the word index tells them apart.
   logic [1:0] slot_mark;                      // bit 1 of the word last loaded
-  logic [1:0] slot_age [2];                   // saturates at 3, which also means empty
-  logic [1:0] slot_recent;                    // age within FRESH_AGE
+  logic [1:0] slot_new;                       // loaded by the reads of the previous cycle
+  logic [1:0] slot_recent;                    // loaded by the reads of one of the two previous cycles
   logic       low_fresh;
   logic       high_fresh;
   logic       low_older;
@@ -369,7 +404,7 @@ module sinc_position #(
 
   assign low_fresh = slot_recent[low_slot] && (slot_mark[low_slot] == low_tap[5]);
   assign high_fresh = slot_recent[high_slot] && (slot_mark[high_slot] == high_tap[5]);
-  assign low_older = !low_fresh || (high_fresh && slot_age[low_slot] > slot_age[high_slot]);
+  assign low_older = !low_fresh || (high_fresh && !slot_new[low_slot] && slot_new[high_slot]);
 
   always_comb begin
     read_low = 1'b0;
@@ -401,21 +436,21 @@ module sinc_position #(
 
   assign issue = seeking && credit_available && words_ready;
 
+  logic [1:0] slot_load;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_load[slot] = (read_low && low_slot == 1'(slot)) || (read_high && high_slot == 1'(slot));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || preparing) begin
-      slot_age[0] <= 2'd3;
-      slot_age[1] <= 2'd3;
+      slot_new <= 2'b00;
       slot_recent <= 2'b00;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if ((read_low && low_slot == 1'(slot)) || (read_high && high_slot == 1'(slot))) begin
-          slot_age[slot] <= 2'd0;
-          slot_recent[slot] <= 1'b1;
-        end else if (slot_age[slot] != 2'd3) begin
-          slot_age[slot] <= slot_age[slot] + 2'd1;
-          slot_recent[slot] <= slot_age[slot] + 2'd1 <= FRESH_AGE;
-        end
-      end
+      slot_new <= slot_load;
+      slot_recent <= slot_load | slot_new;
     end
   end
 
