@@ -1,4 +1,5 @@
-TAPS ?= 8
+# The RTL's default, so that the netlist matches what sign-off simulates
+TAPS ?= $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/karaka_sinc.sv)
 SYNTH_PERIOD_PS ?= 833
 PLACE_MODE ?= func_bi
 MODES := func_bi func_sb scan_shift
@@ -95,7 +96,7 @@ EARLY_OUT ?= build/signoff/ci_early
 early: $(BUILD)/5_place.odb
 	@signoff run signoff/karaka_sinc.toml --early $< --out $(EARLY_OUT) -j $(THREADS) > $(BUILD)/early.log 2>&1; \
 	  status=$$?; cat $(BUILD)/early.log; \
-	  test $$status -eq 0 && tail -n 1 $(BUILD)/early.log | grep -qx 'SIGNOFF PARTIAL' && ! grep -qw FAIL $(BUILD)/early.log
+	  test $$status -eq 0 && tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL ' && ! grep -qw FAIL $(BUILD)/early.log
 
 # CHECKS AND PICTURE
 CHECK_SETTINGS ?= flow/settings.tcl

@@ -15,4 +15,9 @@ create_generated_clock -name in_clk -source [get_pins u_switch.u_merge/Y] -maste
 
 source $constraints_dir/margins.tcl
 source $constraints_dir/ports_test.tcl
-source $constraints_dir/resets.tcl
+
+# RESETS IN SHIFT
+# The tester drives the resets on scan_clk, and test mode passes them straight to the registers, with the same budget as the chains.
+set reset_ports [get_ports {rst_core_n rst_ras_n rst_cfg_n}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max [expr {0.40 * $scan_period}] $reset_ports
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $reset_ports

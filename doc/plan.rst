@@ -39,8 +39,13 @@ every lane. With q = floor(2^18 / L) and s = 2^18 mod L the step is
 
 The fraction then equals floor(2^16 r / L) exactly at every point. The carry
 c depends only on e, which runs on its own, so it is computed a cycle
-ahead. The start values (the fractions of r0 + i and the division for q and
-s) are computed by a short sequential divider while the run starts.
+ahead. Each lane also keeps the next group's fraction one step ahead, as two
+bytes with a pending carry between them, so the add in the issue loop is one
+byte wide and the carry into the integer part is rebuilt from the upper
+byte's carry out. The start values are computed by sequential dividers while
+the run starts: two cycles reduce r0 + i below L (each reduction adds one to
+the lane's integer part), then 16 quotient bits give each lane's fraction
+alongside the 18 bits of q and s.
 
 The kernel phase is the top six bits of the fraction,
 phase = F[15:10] = floor(64 r / L).
@@ -265,7 +270,7 @@ is then 1.6 times as wide as it is high, with the long side south. Its
 height is a multiple of 2.16 um (eight rows), which is also a multiple of
 the M4 pitch, so that the SRAM pins fall on M4 tracks when the macro row
 touches the north edge. The die adds 2.16 um on every side. The flow writes
-these figures into its floorplan report on every run. For TAPS = 8 they
+these figures into its floorplan report on every run. For TAPS = 10 they
 are:
 
 .. list-table::
@@ -274,19 +279,19 @@ are:
    * - Item
      - Area or size
    * - Standard cells (LEF area)
-     - 4,833 um2
+     - 5,467 um2
    * - Scan swap of DFFHQN to SDFH
-     - 440 um2
+     - 467 um2
    * - Tree and repair reserve (15%)
-     - 791 um2
+     - 890 um2
    * - Eight fakeram_256x128
      - 11,236 um2
    * - Core at 53%
-     - 32,642 um2
+     - 34,075 um2
    * - Core outline
-     - 231.552 um by 144.720 um
+     - 235.008 um by 146.880 um
    * - Die outline
-     - 235.872 um by 149.040 um
+     - 239.328 um by 151.200 um
 
 The flow stops when the outline cannot hold the SRAM row, and grows the
 height to the row's width over 1.6 if the area alone gives less.
@@ -299,7 +304,7 @@ core edge, so no short rows lie above them. Their pins are on the left edge
 on M4, and each SRAM has a pin channel of 8.1 um (150 sites) on its west
 side for its input and output registers. The kernel SRAMs are placed from
 the west edge eastwards and the record banks from the east edge westwards,
-so the spare width becomes a gap of about 33 um between K3 and the channel
+so the spare width becomes a gap of about 36 um between K3 and the channel
 of B0. Position control and the window buffer use that gap and the band
 below it. Data flows from the banks in the east to the lanes and the
 output buffer in the west.
@@ -324,16 +329,16 @@ output buffer in the west.
      - 84.780
    * - B0
      - u_bank0.u_ram
-     - 142.452
+     - 145.908
    * - B1
      - u_bank1.u_ram
-     - 167.292
+     - 170.748
    * - B2
      - u_bank2.u_ram
-     - 192.132
+     - 195.588
    * - B3
      - u_bank3.u_ram
-     - 216.972
+     - 220.428
 
 Rows are cut 0.54 um beside and 1.08 um below each SRAM, which is the
 keep-out that the placer sees. We tried a partial placement blockage over
@@ -423,3 +428,35 @@ on a tree of their own. clk_ras has its root at the output buffer in the
 south-west, near its pin. Clock wires are estimated on M5 during placement
 (set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um
 overstates the tree's delay. The tree itself is not built yet.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing-driven and routability-driven at a target
+density of 0.55, with the constraints of func_bi, which has the shortest
+core period. repair_design then fixes slew, capacitance and fanout. A
+second repair_design runs with ``scan_en`` and ``test_mode`` freed, because
+func_bi holds them at 0 and repair leaves a constant net alone. It puts
+about 300 buffers on ``scan_en``. The detailed placer then legalizes. Each OpenROAD stage runs on eight threads unless
+make is given another THREADS, with setup judged on the SS Liberty and hold
+on the FF Liberty. The flow stops on an unconstrained endpoint or any other
+check_setup warning, on an SDC query that matches nothing, on an illegal
+placement and on an open supply pin. The other two modes are timed on the
+placed database in sessions of their own.
+
+Two exceptions are made in the flow's own timing sessions, and neither
+reaches the sign-off modes:
+
+- An output port that carries a generated clock (``in_clk``) is listed by
+  check_setup as an unconstrained endpoint. It is the forwarded clock
+  itself, so the check accepts exactly those ports, found from the clocks'
+  sources.
+- In scan_shift the SDC holds ``scan_en`` and ``test_mode`` at 1. OpenSTA
+  then passes no clock edge through an ICG whose test enable is held at 1,
+  which leaves every gated register unclocked, and through the switch's bi
+  gate all of ``clk_core``. The flow removes both case analyses after
+  reading the SDC and gives the two ports the scan ports' budget of 40% of
+  ``scan_clk``, so that the enable net is timed and buffered.
+
+A build folder other than build/flow is given to make as BUILD, so that
+runs at other values of TAPS can go side by side.

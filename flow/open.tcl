@@ -104,7 +104,7 @@ proc read_constraints {sdc} {
 }
 
 # Any check_setup warning, such as an unconstrained endpoint, stops the flow.
-# The one exception is an output port that carries a generated clock: the
+# The one exception is an output port that carries a generated clock. The
 # timer lists it as an unconstrained endpoint, though it is the forwarded
 # clock itself and the data beside it is timed against it.
 proc check_constraints {report} {

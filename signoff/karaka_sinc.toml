@@ -46,3 +46,8 @@ name = "reg_*"
 modes = ["scan_shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["scan_shift"]
+input_pct = [0, 40]

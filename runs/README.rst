@@ -1,0 +1,116 @@
+Runs
+====
+
+Every run of the flow that decided something has a record in this folder,
+failed runs too. The table gives the figures at the last stage reached. Setup
+is timed at SS and hold at FF on estimated parasitics with ideal clocks, TNS
+is the func_bi setup TNS, and overflow is the final overflow of global
+placement. Cell area is OpenROAD's design area, which includes the eight SRAMs
+(11,236 um2), and utilization is that area over the core. A tree state of
+"edits" means that the RTL had uncommitted changes, which are named in the
+run's record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit or tree
+     - TAPS
+     - Stage reached
+     - WNS func_bi
+     - WNS func_sb
+     - TNS
+     - Hold WNS at FF
+     - Overflow
+     - DRC count
+     - Cell area
+     - Placed instances
+     - Utilization
+   * - t8_first_placement
+     - 2026-12-20
+     - 7e2b441
+     - 8
+     - placed; scan_shift check failed
+     - -84.3 ps
+     - +15.9 ps
+     - -1,618.3 ps
+     - -14.4 ps
+     - 0.0995
+     - not routed
+     - 16,850 um2
+     - 42,367
+     - 50%
+   * - taps (TAPS = 9)
+     - 2026-12-20
+     - 7e2b441, edits
+     - 9
+     - placed, checks passed
+     - -73.0 ps
+     - +94.0 ps
+     - -2,237.0 ps
+     - -14.5 ps
+     - 0.0999
+     - not routed
+     - 17,166 um2
+     - 44,880
+     - 51%
+   * - taps (TAPS = 10)
+     - 2026-12-20
+     - 7e2b441, edits
+     - 10
+     - placed, checks passed
+     - -95.1 ps
+     - +71.9 ps
+     - -3,014.3 ps
+     - -14.7 ps
+     - 0.0987
+     - not routed
+     - 17,485 um2
+     - 47,291
+     - 51%
+   * - t8_committed_constraints
+     - 2026-12-20
+     - 7e2b441, edits
+     - 8
+     - placed, checks and early sign-off passed
+     - -23.7 ps
+     - +143.3 ps
+     - -51.5 ps
+     - -15.7 ps
+     - 0.0991
+     - not routed
+     - 16,984 um2
+     - 42,919
+     - 51%
+   * - t8_committed_constraints (CI)
+     - 2026-12-20
+     - 78b47c2, edits
+     - 8
+     - placed, checks passed
+     - +16.9 ps
+     - +183.0 ps
+     - 0
+     - -14.6 ps
+     - 0.0987
+     - not routed
+     - 16,970 um2
+     - 42,740
+     - 51%
+   * - t10_placement
+     - 2026-12-20
+     - 2c4b9b4
+     - 10
+     - placed, checks and early sign-off passed
+     - +1.8 ps
+     - +167.1 ps
+     - 0
+     - -14.0 ps
+     - 0.0992
+     - not routed
+     - 17,618 um2
+     - 47,628
+     - 51%
+
+t8_placement.png shows a placed database at TAPS = 8 (SRAMs green, flops red,
+other logic blue, buffers and clock gates yellow).
