@@ -28,32 +28,35 @@ Plan review
      - The banks holding the next group's words are read every cycle, both
        banks across a seam. A point enters the core-side stage at most ten
        cycles after its oldest read.
-     - The tap age assertion in ``sinc_window`` (limit 12) during the bench
-       runs ``test=factor2`` and ``test=factor32``, which cross seams.
+     - The tap age assertion in ``sinc_window`` (limit 12 cycles) in every
+       bench run, among them ``test=seams`` (factor2, L = 2) and
+       ``test=long`` (factor32, L = 32), which cross seams.
    * - R2
      - The last groups waited for a prefetch word in a bank that no
        segment would fill, so POINTS was never reached.
      - high
      - No prefetch gates issue. Issue waits only for the banks that hold the
        group's taps, and taps past the record read as zero.
-     - Bench cases factor3 and factor10 (taps past the end, no following
-       segment) and past_end (a following segment offered); each must
-       finish and match the model.
+     - Bench runs ``test=long`` (factor10) and ``test=seams`` (factor3,
+       taps past the end with no following segment; past_end, a following
+       segment offered and never taken); each finishes and matches the
+       model.
    * - R3
      - With START = 0 the first group read word 255 of bank 3, which was
        free or being written.
      - medium
      - Taps before sample 0 read as zero and no bank is read for them. A
        bank is freed only when the next group's lowest tap has passed it.
-     - Bench cases start0 and start1 against the model, with the writer
-       filling the banks behind.
+     - Bench run ``test=seams`` (start0 and start1 against the model, with
+       the writer filling the banks behind).
    * - R4
      - At L = 2 with START = 0.5 a group held points from two segments but
        carried one tag.
      - medium
      - out_tag is the tag of point 0's segment, so a straddling group
        carries the earlier tag (doc/interface.rst, doc/plan.rst).
-     - Bench case factor2 (START 0 + 1/2, tags differ per segment).
+     - Bench run ``test=seams`` (factor2: START 0 + 1/2, a tag per
+       segment).
    * - R5
      - A 16-bit step for L = 10 drifted 1 to 1.5 samples over 163,840
        points.
@@ -61,16 +64,17 @@ Plan review
      - L is an integer from 2 to 32, and positions advance by an exact
        fraction plus a remainder modulo L.
      - The model's accumulator checked against the rational positions for
-       every L (model/test_model.py); bench cases factor3, factor10 and
-       factor32 (40,960 groups) against the model.
+       every L (model/test_model.py); bench runs ``test=seams`` (factor3)
+       and ``test=long`` (factor10 and factor32, 40,960 groups each) against
+       the model.
    * - E1
      - rst_cfg_n alone in single-band mode reset CTRL.RATE, which switched
        clk_core under live ingest.
      - high
      - The switch's select lives in clk_core and only a SWITCH taken while
        stopped changes it.
-     - Bench run with rst_cfg_n in mid-traffic in single-band mode: output
-       matches the model and STATUS.CLOCK stays 1.
+     - Bench run ``test=single_band``: two rst_cfg_n pulses in mid-traffic
+       on clk_sb; the output matches the model and STATUS.CLOCK stays 1.
    * - E2
      - The switch had no reset in its source clocks; after scan both gates
        could be open, and a silent source stopped clk_core for good.
@@ -78,9 +82,9 @@ Plan review
      - Reset synchronizers on clk_bi and clk_sb inside the switch, both
        enables cleared asynchronously, SILENT after 64 cycles, recovery by
        rst_core_n on the source that CTRL.RATE names (see C1).
-     - Bench runs of the switch in both directions and with clk_bi
-       stopped. The switch on the routed netlist with delays is open
-       (first full pass).
+     - Bench run ``test=switch``: switches in both directions, eight core
+       resets alternating CTRL.RATE, clk_bi stopped at 15 points around a
+       SWITCH. The switch on the routed netlist with delays is open.
    * - E3
      - Taps outside the window stalled issue at the end and read a free bank
        at the start.
@@ -93,24 +97,26 @@ Plan review
      - A receiver loads its toggle copy from the synchronized input while
        its reset is held, and the core also while the register reset is
        seen in clk_core (see C3).
-     - Bench runs of each reset alone after kernel loads and while
-       running, with the output checked against the model.
+     - Bench runs ``test=resets`` and ``test=single_band``: each reset
+       alone while running, after an odd number of kernel writes, with the
+       output checked against the model.
    * - E5
      - in_ready, out_valid and reg_ack came from synchronously reset flops,
        so a transfer completed on the edge where reset took hold.
      - medium
      - The three are gated by the asynchronously asserted output of their
        domain's reset synchronizer.
-     - Bench port checks: in_ready low while rst_core_n is asserted,
-       out_valid low while rst_ras_n is asserted, no reg_ack during
-       rst_cfg_n.
+     - Port checks in every bench run: in_ready low from the assertion of
+       rst_core_n, out_valid low during rst_ras_n, no reg_ack during
+       rst_cfg_n, and an access in the first cycle after each reset.
    * - B1
      - Eight products summed in one stage needed about 620 ps in LVT at SS,
        against about 530 ps of library delay a stage.
      - high
      - Carry-save reduction over two stages, then a separate carry-propagate
        and saturation stage.
-     - Placed timing at SS in func_bi and func_sb (runs/).
+     - Placed timing at SS at TAPS = 10: func_bi +1.8 ps, func_sb
+       +167 ps (runs/t10_placement.rst). Routed sign-off slack is open.
    * - B2
      - The test mux, ICG and OR take 110 to 150 ps, so the clk_core
        insertion came to 470 to 510 ps against 420 ps.
@@ -158,8 +164,9 @@ Second review
      - On rst_core_n the switch takes its source from CTRL.RATE,
        synchronized into each source clock. The rule that reset always
        opens clk_bi is gone.
-     - Bench run with clk_bi stopped: RATE = 1, SWITCH pending, rst_core_n
-       pulse, then a run on clk_sb against the model.
+     - Bench run ``test=switch``: clk_bi stopped, RATE = 1, SWITCH left
+       BUSY, rst_core_n pulse, then the single_band case on clk_sb against
+       the model.
    * - C2
      - After rst_core_n the FIFO's read side left reset before clk_core had
        cleared the write pointer, so stale points went out and the
@@ -167,25 +174,28 @@ Second review
      - high
      - The read side is held in reset from the core reset synchronizer's
        output synchronized into clk_ras.
-     - Bench run with rst_core_n while the FIFO holds groups: no group
-       leaves after the reset until the next run, and that run matches the
-       model.
+     - Bench run ``test=resets``: rst_core_n in mid-traffic, then a fresh
+       run that matches the model with no stale group before it. Whether
+       the FIFO held groups at the reset depends on the random out_ready
+       there and is not forced.
    * - C3
      - rst_cfg_n alone returned a command toggle to 0 while the core's copy
        was 1, which the core took as a command.
      - high
      - The register reset is synchronized into clk_core; while it is seen
        the core takes no command and reloads its copies.
-     - Bench run: start, stop, start, then rst_cfg_n in mid-run; the run
-       completes and matches the model.
+     - Bench run ``test=single_band``: start, stop, start, then rst_cfg_n
+       in mid-run; the run completes and matches the model.
    * - C4
      - A run that ended or was stopped in mid-segment left the window
        selector holding a beat, which the next run took as beat 0.
      - high
      - A new input in_first marks each segment's first beat. After a START
        the writer discards beats up to the next in_first.
-     - Bench cases with discard beats (factor2, short), and a run stopped
-       in mid-segment followed by a new run.
+     - Bench run ``test=seams``: a workload run stopped after 100 groups,
+       with the writer in mid-segment, then factor2, whose stream starts
+       with 17 beats left of a segment before in_first; ``test=scan`` (short,
+       255 such beats).
    * - C5
      - clk_core is made inside the block, so the window selector could only
        guess its source and sampled in_ready on the wrong clock after a
@@ -193,4 +203,5 @@ Second review
      - high
      - A new output in_clk forwards clk_core to the window selector.
      - The bench drives ingest from in_clk in every run, across rate
-       switches. Its timing at the port is in constraints/.
+       switches. in_clk is a generated clock on the port in every mode; its
+       skew to the core registers is not yet checked.

@@ -1202,6 +1202,17 @@ module karaka_sinc_tb;
     deadline_ns = 60000.0;
     power_up(1'b0);
     load_kernels(4'b0011);
+
+    // a run stopped while the writer is in mid-segment; the next selector stream starts with the
+    // 17 beats left of a segment (factor2's junk), which the writer must skip up to in_first
+    start_case("workload");
+    wait (received >= 100);
+    command(COMMAND_STOP);
+    wait_run_end(1'b0, status);
+    abandon_case();
+    if (received >= case_groups)
+      report_error("workload was not cut by STOP");
+
     // past_end comes last: its following segment stays offered and must never be taken
     run_cases("factor2 factor3 start0 start1 past_end");
     repeat (500) @(posedge in_clk);
