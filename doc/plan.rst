@@ -460,3 +460,70 @@ reaches the sign-off modes:
 
 A build folder other than build/flow is given to make as BUILD, so that
 runs at other values of TAPS can go side by side.
+
+Verification
+------------
+
+The reference model (model/karaka_sinc_model.py) computes each run's groups
+from the definitions above, and checks its incremental position accumulator
+against the rational positions at every point. model/make_cases.py writes
+twelve cases for the chosen TAPS into tests/cases/: the record, tags,
+kernel, configuration and expected groups.
+
+The testbench (tb/karaka_sinc_tb.sv) was written from this specification and
+doc/interface.rst, without the RTL's internals. It drives ingest from
+``in_clk``, loads the kernels through the register port in every run, and
+compares every group with the model's in order. Its nine runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases and events
+   * - workload
+     - L = 4, 14,000 groups, out_ready high; prints ``FIGURE points_per_cycle``
+       and is the power workload
+   * - long
+     - factor32 (L = 32, r0 = 29) and factor10 (L = 10, to the record end),
+       40,960 groups each
+   * - seams
+     - a run stopped in mid-segment, factor2 (L = 2, straddling groups, 17
+       junk beats), factor3 (taps past the end), start0, start1, past_end
+   * - backpressure
+     - random out_ready and in_valid gaps; factor2, saturate, start0
+   * - single_band
+     - clk_core at 1.0 GHz from power-up; rst_cfg_n twice in mid-traffic,
+       the second after start, stop, start
+   * - resets
+     - rst_core_n and rst_ras_n in mid-traffic with an access in the first
+       cycle after each, DROPPED across a register reset, a START during a
+       core reset
+   * - switch
+     - switches both ways, eight core resets alternating CTRL.RATE, a silent
+       clk_bi left by a core reset, clk_bi stopped at 15 points around a
+       SWITCH
+   * - scan
+     - test_mode high, every clock from scan_clk, case short
+   * - errors
+     - ERR_ACCESS, ERR_REJECTED and ERR_FRAMING cases, CLEAR and STOP rules,
+       KERNEL_DATA read back after other writes
+
+The port rules of doc/interface.rst are checked in every run. An immediate
+assertion in ``sinc_window`` checks that no tap word is older than twelve
+cycles when its group enters the core-side stage.
+
+Sign-off's mutant check catches 26 of 30 mutants over all modules and 19 of
+20 in control logic. The survivors that are left are listed here because
+no test at the ports sees them:
+
+- The STOP pulse gated by ``running`` in ``sinc_registers``: with the gate
+  stuck open a STOP while stopped reaches ``sinc_position``, which ignores
+  it when no run is active. We found no port-visible effect.
+- The snapshot capture condition in ``sinc_registers`` (for ERR_REJECTED and
+  the command copies) inverted: the status is then taken in the other half
+  of the handshake and reaches STATUS at a different time, with the same
+  values in every case the bench runs.
+- The reset value of the clk_sb side's settle counter in
+  ``sinc_clock_switch`` with its top bit stuck at 1: the window in which the
+  side follows CTRL.RATE after a core reset shortens from seven to three
+  cycles, and no core reset in the bench falls where that matters.

@@ -111,6 +111,20 @@ run's record.
      - 17,618 um2
      - 47,628
      - 51%
+   * - t10_scan_resets
+     - 2026-12-20
+     - 79cd3a8
+     - 10
+     - placed, checks and early sign-off passed
+     - +1.8 ps
+     - +167.1 ps
+     - 0
+     - -14.0 ps
+     - 0.0992
+     - not routed
+     - 17,618 um2
+     - 47,628
+     - 51%
 
-t8_placement.png shows a placed database at TAPS = 8 (SRAMs green, flops red,
+placement.png shows the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).
