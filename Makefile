@@ -111,3 +111,12 @@ $(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/picture.tcl flow/picture.py
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# MODEL AND CASES
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py --taps $(TAPS)
+
+.PHONY: model-test cases

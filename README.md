@@ -17,11 +17,45 @@ finding is doc/design_review.rst.
 
 ## Targets and results
 
-TARGETS_TABLE
+Figures from commit 79cd3a8 (RTL unchanged since 2c4b9b4) at TAPS = 10.
+Placement figures are from run t10_scan_resets (runs/): SS corner, 5%
+derate, 25 ps setup uncertainty, ideal clocks and estimated wires, so they
+are not sign-off figures. Function figures are from
+`signoff run --only lock,design,bench,coverage,mutants` on the same RTL.
+
+| Target | Specification | Result | Source | State |
+|---|---|---|---|---|
+| Throughput | at least 3.99 points per core cycle | 4.00 | bench run workload | met (RTL) |
+| Setup, func_bi (clk_core 833 ps) | slack >= 0 at SS with OCV, routed | +1.8 ps placed | t10_scan_resets | open: not routed |
+| Setup, func_sb (clk_core 1000 ps) | slack >= 0 at SS with OCV, routed | +167.1 ps placed | t10_scan_resets | open: not routed |
+| Setup, scan_shift (10 ns) | slack >= 0 | +1,494.7 ps placed | t10_scan_resets | open: not routed |
+| Hold, every mode | slack >= 0 at FF, 8 ps uncertainty | -14.0 ps placed, before repair | t10_scan_resets | open: no hold repair yet |
+| Placed instances | about 50,000, TAPS 6 to 10 | 47,628 at TAPS = 10 | t10_scan_resets, runs/taps.rst | met |
+| Starting utilization | 53% | 51% after placement | t10_scan_resets | met |
+| Port budgets, uncertainty, derates | limits file | sdc and constrained pass | signoff --early, t10_scan_resets | met before routing |
+| Clock skew | 80 ps per domain, both rate modes | not measured | | open: no clock tree |
+| Insertion delay | 420 ps clk_core, 350 ps clk_ras | not measured | | open: no clock tree |
+| SLVT share | at most 28% | 0% (no SLVT in the netlist) | t10_scan_resets | open until routed |
+| Static IR drop | 3% per rail at SS, func_bi | not measured | | open: not routed |
+| Switch pulses | no clk_core pulse under 400 ps | none under 48% of 833 ps in RTL runs | bench run switch | open: routed netlist not simulated |
+| Coverage | 90% of lines and branches | passed (3 of 3 items) | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | signoff mutants | met |
+| DRC, LVS, routing | no violation | not run | | open: not routed |
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. The RTL, the testbench and the flow up to
+placement are in place, and CI holds them (`make ci`). Everything after
+placement is open: scan stitching, the clock trees, hold repair, routing,
+GDS, the full `signoff run` and the project's own post-layout checks (scan
+shift simulation, four-state run on the netlist, switch simulation with
+delays, skew and insertion, SLVT share, IR). signoff/pending lists every
+check of the full run that fails, with its reason.
+
+The second review's cases C1 to C5 are fixed in the specification, the RTL
+and the bench (doc/design_review.rst). Known weaknesses are listed in
+doc/plan.rst (the switch cannot recover from a source that stops high) and
+the mutants that survive are listed under Verification there.
 
 ## Layout of the repository
 
