@@ -429,6 +429,50 @@ south-west, near its pin. Clock wires are estimated on M5 during placement
 (set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um
 overstates the tree's delay. The tree itself is not built yet.
 
+Budgets
+~~~~~~~
+
+The stage budget in func_bi at SS is derived from the 833 ps period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 833
+   * - Setup uncertainty
+     - -25
+   * - SDFH flop in LVT, clock to QN plus setup, with the 5% derate
+     - about -108
+   * - Skew allowance (the tree's target)
+     - -80
+   * - 5% OCV on about 290 ps of unshared tree, launch and capture
+     - about -29
+   * - Left for logic and wires
+     - about 590
+
+We plan logic for about 530 ps of library delay a stage and keep the rest
+for the wire delay that placement estimates understate. The SRAM read path
+(218 ps clock to output, 240 ps with the 10% derate for a typical-only
+view) ends at a register next to the macro, so it fits with room to spare.
+
+The insertion delay of ``clk_core`` is 420 ps from either source pin. About
+110 ps of it goes to the cells ahead of the tree (the test clock mux, an
+AO22, the switch's ICG and the OR that merges the two gated clocks, with the
+wire from the pin), and 290 ps to the trunk and the tree, which leaves 20 ps
+of margin. ``clk_ras`` has 350 ps, through its test clock mux and a tree
+rooted at the output buffer next to its pin. Every clock cell is LVT or
+SLVT. ``clk_bi`` is high for 416 ps, so the switch and the tree may add no
+more than 16 ps of duty-cycle distortion to keep every pulse above 400 ps.
+
+Each SRAM has 267 signal pins on M4 along its 84 um west edge (128 read
+data, 128 write data, 8 address, clock, chip enable and write enable). M4
+runs horizontally at a 48 nm pitch, so every pin escapes west into the
+channel, where the 8.1 um width offers 168 vertical M5 tracks and 126 M7
+tracks. The 128 output registers of a macro (SDFHx1, 0.36 um2 each) take
+47 um2 of the channel's 680 um2, which leaves most of it for the wires.
+
 Placement
 ~~~~~~~~~
 
