@@ -2,10 +2,14 @@ include = "signoff/karaka_sinc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final stage's name, so that a check can be tried on an earlier database (-D final=5_place).
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/$final.odb"
+gds = "build/flow/$final.gds"
 
 [[mode]]
 name = "func_bi"
@@ -51,3 +55,65 @@ output_pct = [0, 40]
 name = "rst_*"
 modes = ["scan_shift"]
 input_pct = [0, 40]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_binary[4]", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.enable_bi"]
+reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers (whose top bit equals the binary one), each through a two-flop sinc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_cfg"]
+to = ["u_switch.u_rate_bi.stage", "u_switch.u_rate_sb.stage"]
+reason = "CTRL.RATE, a level, into each source clock of the clock switch"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rate_cfg"]
+to = ["core_rate"]
+reason = "CTRL.RATE is held while a SWITCH is in flight (writes are refused while BUSY) and loaded when the synchronized command toggle is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.factor", "u_registers.start_sample", "u_registers.start_numerator", "u_registers.segments", "u_registers.points", "u_registers.trig_sample", "u_registers.trig_enable", "u_registers.ctrl_kset", "u_registers.kernel_word", "u_registers.kernel_target", "u_registers.kernel_lanes"]
+reason = "configuration and kernel data are held in clk_cfg while a command is in flight (writes are refused while BUSY) and loaded in clk_core when the synchronized command toggle is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.snapshot_running", "u_registers.snapshot_done", "u_registers.snapshot_rejected", "u_registers.snapshot_framing", "u_registers.snapshot_dropped", "u_registers.snapshot_copies", "u_registers.snapshot_banks"]
+reason = "the status snapshot is held by the core until its request toggle is acknowledged, and clk_cfg takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output.fifo_entry"]
+reason = "FIFO words are written in clk_core and read in clk_ras only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage", "u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage"]
+reason = "the core reset pin, released through its own synchronizer in clk_core and in each source clock of the switch"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ras_n"]
+to = ["u_ras_reset.stage"]
+reason = "the rasterizer reset pin, released through its synchronizer in clk_ras"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.stage"]
+reason = "the register reset pin, released through its synchronizer in clk_cfg"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset.stage[1]", "u_core_reset.stage[1]", "u_ras_reset.stage[1]"]
+reason = "a domain's synchronized reset, asserted asynchronously and released through a synchronizer in each domain that must follow it (FIFO sides, command receivers, status)"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
