@@ -17,6 +17,7 @@ export THREADS
 export TMPDIR := /tmp
 
 .PHONY: ci synth floorplan pdn scan place place-check early picture clean-flow FORCE
+.PHONY: stitch cts repair repair-reports global-route route-gate route final gds layout layout-reports
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -84,6 +85,116 @@ $(BUILD)/5_place_%.stamp: $(BUILD)/5_place.odb FORCE
 $(BUILD)/5_place_%.rpt: $(BUILD)/5_place_%.stamp
 	$(call run,5_place_$*,env MODE=$* SDC=$(SDC_DIR)/$*.sdc openroad -no_init -exit flow/report_place.tcl,$*)
 
+# SCAN CHAINS
+$(BUILD)/6_1_stitch.stamp: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$< flow/6_1_stitch.tcl flow/6_clocks.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$(PLACE_MODE))
+
+$(BUILD)/6_1_stitch.odb: $(BUILD)/6_1_stitch.stamp
+	$(call run,6_1_stitch,env SDC=$(SDC_DIR)/$(PLACE_MODE).sdc openroad -no_init -exit flow/6_1_stitch.tcl,$(PLACE_MODE))
+
+$(BUILD)/scan_chains.txt: $(BUILD)/6_1_stitch.odb
+
+# CLOCK TREE AND REPAIR BY MODE
+# The tree is built in func_bi, which has the shortest core period, and each
+# other mode then repairs on the same database in a session of its own.
+$(BUILD)/6_2_cts.stamp: $(BUILD)/6_1_stitch.odb FORCE
+	$(call stamp,$< flow/6_2_cts.tcl flow/6_clocks.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$(PLACE_MODE))
+
+$(BUILD)/6_2_cts.odb: $(BUILD)/6_2_cts.stamp
+	$(call run,6_2_cts,env MODE=$(PLACE_MODE) SDC=$(SDC_DIR)/$(PLACE_MODE).sdc openroad -no_init -exit flow/6_2_cts.tcl,$(PLACE_MODE))
+
+$(BUILD)/6_3_repair_func_sb.stamp: $(BUILD)/6_2_cts.odb FORCE
+	$(call stamp,$< flow/6_3_repair.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_sb)
+
+$(BUILD)/6_3_repair_func_sb.odb: $(BUILD)/6_3_repair_func_sb.stamp
+	$(call run,6_3_repair_func_sb,env MODE=func_sb SDC=$(SDC_DIR)/func_sb.sdc FROM_STAGE=6_2_cts STAGE=6_3_repair_func_sb openroad -no_init -exit flow/6_3_repair.tcl,func_sb)
+
+$(BUILD)/6_3_repair_scan_shift.stamp: $(BUILD)/6_3_repair_func_sb.odb FORCE
+	$(call stamp,$< flow/6_3_repair.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=scan_shift)
+
+$(BUILD)/6_3_repair_scan_shift.odb: $(BUILD)/6_3_repair_scan_shift.stamp
+	$(call run,6_3_repair_scan_shift,env MODE=scan_shift SDC=$(SDC_DIR)/scan_shift.sdc FROM_STAGE=6_3_repair_func_sb STAGE=6_3_repair_scan_shift openroad -no_init -exit flow/6_3_repair.tcl,scan_shift)
+
+# ROUTING
+$(BUILD)/6_4_global_route.stamp: $(BUILD)/6_3_repair_scan_shift.odb FORCE
+	$(call stamp,$< flow/6_4_global_route.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$(PLACE_MODE))
+
+$(BUILD)/6_4_global_route.odb: $(BUILD)/6_4_global_route.stamp
+	$(call run,6_4_global_route,env SDC=$(SDC_DIR)/$(PLACE_MODE).sdc openroad -no_init -exit flow/6_4_global_route.tcl,$(PLACE_MODE))
+
+# REPORTS BY MODE AND CORNER
+# Each report session loads one corner, named after the mode in the file name
+# (func_bi_ss, scan_shift_ff).
+CORNERS := ss ff
+report_mode = $(patsubst %_ss,%,$(patsubst %_ff,%,$(1)))
+report_corner = $(lastword $(subst _, ,$(1)))
+REPORT_SCRIPTS := flow/6_report.tcl flow/6_open.tcl flow/6_clocks.tcl $(OPENROAD_COMMON) $(SDC_FILES)
+
+$(BUILD)/%_report.stamp: FORCE
+	$(call stamp,$(REPORT_SCRIPTS))
+
+define stage_reports
+$(BUILD)/$(1)_%.rpt: $(BUILD)/$(1).odb $(BUILD)/$(1)_report.stamp
+	$$(call run,$(1)_$$*,env STAGE=$(1) MODE=$$(call report_mode,$$*) CORNER=$$(call report_corner,$$*) \
+	  SDC=$(SDC_DIR)/$$(call report_mode,$$*).sdc openroad -no_init -exit flow/6_report.tcl,$$*)
+endef
+$(foreach stage,6_3_repair_scan_shift 6_4_global_route 6_final,$(eval $(call stage_reports,$(stage))))
+
+stage_report_files = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/$(1)_$(mode)_$(corner).rpt))
+
+# Detailed routing starts only from a global route without overflow whose
+# setup slack at SS in every mode is within the margin below.
+ROUTE_SETUP_MARGIN_PS ?= 20
+route-gate: $(call stage_report_files,6_4_global_route)
+	python3 scripts/route_gate.py --log $(BUILD)/6_4_global_route.log --margin $(ROUTE_SETUP_MARGIN_PS) \
+	  $(filter %_ss.rpt,$^)
+
+$(BUILD)/6_5_route.stamp: $(BUILD)/6_4_global_route.odb FORCE
+	$(call stamp,$< flow/6_5_route.tcl $(OPENROAD_COMMON))
+
+$(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
+	$(call run,6_5_route,openroad -no_init -exit flow/6_5_route.tcl)
+
+# FINAL DATABASE AND HAND-OFF VIEWS
+$(BUILD)/6_final.stamp: $(BUILD)/6_5_route.odb FORCE
+	$(call stamp,$< flow/6_6_final.tcl $(OPENROAD_COMMON))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(call run,6_final,openroad -no_init -exit flow/6_6_final.tcl)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# The KLayout technology names the LEFs by absolute path, because the DEF
+# reader looks for relative ones beside the DEF and drops the vias when it
+# does not find them.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(BUILD) --lef-files $(STREAM_LEFS)
+
+# The SRAM has no layout in the kit, so its cell stays empty in the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt scripts/gds_vias.py
+	$(call run,6_final_gds,env GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=karaka_sinc \
+	  -rd in_def=$(BUILD)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,GDS)
+	klayout -zz -rd gds=$@ -r scripts/gds_vias.py
+
+repair-reports: $(call stage_report_files,6_3_repair_scan_shift)
+layout-reports: $(call stage_report_files,6_final)
+
+stitch: $(BUILD)/6_1_stitch.odb
+cts: $(BUILD)/6_2_cts.odb
+repair: $(BUILD)/6_3_repair_scan_shift.odb
+global-route: $(BUILD)/6_4_global_route.odb
+route: $(BUILD)/6_5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+layout: gds layout-reports
+
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
@@ -120,3 +231,25 @@ cases:
 	python3 model/make_cases.py --taps $(TAPS)
 
 .PHONY: model-test cases
+
+# OWN CHECKS
+fourstate: $(BUILD)/1_synth.v
+	@status=0; scripts/fourstate/run.sh || status=1; \
+	  scripts/fourstate/run.sh $(BUILD)/1_synth.v || status=1; exit $$status
+
+check-vt: $(BUILD)/5_place.odb
+	env ODB=$< openroad -no_init -exit scripts/check_vt_share.tcl
+
+CLOCK_ODB ?= $(BUILD)/6_2_cts.odb
+check-clocks: $(CLOCK_ODB)
+	@status=0; for mode in func_bi func_sb; do \
+	  env MODE=$$mode ODB=$< openroad -no_init -exit scripts/check_clock_tree.tcl || status=1; \
+	done; exit $$status
+
+check-scan: $(BUILD)/6_1_stitch.odb
+	env ODB=$< CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl
+
+scan-sim: $(BUILD)/6_1_stitch.odb
+	scripts/scan_shift_sim.sh $< $(BUILD)/scan_chains.txt
+
+.PHONY: fourstate check-vt check-clocks check-scan scan-sim

@@ -166,7 +166,8 @@ the third column.
      - out
      - 16
      - scan_clk
-     - Scan chain outputs (low in the RTL, driven after stitching)
+     - Scan chain outputs (low in the RTL, the last flop of each chain after
+       stitching, and defined only in test mode)
 
 ``in_clk`` is taken from the ``clk_core`` tree, so that the window selector
 launches ``in_data`` and samples ``in_ready`` on the same edges as the block,
@@ -386,7 +387,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. A reset of one domain alone does this:
+synchronizer in its own domain. At power-up all three resets are asserted
+together. A reset of one domain alone is defined once the other domains
+have left reset, and does this:
 
 .. list-table::
    :header-rows: 1
