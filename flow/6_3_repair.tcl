@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] open.tcl]
+read_stage $::env(FROM_STAGE)
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+if {$::env(MODE) eq "scan_shift"} {
+  release_test_controls
+}
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# REPAIR
+# Every mode shares the one tree, so this mode only adds what the earlier
+# modes left, mostly hold on its own paths.
+set setup_margin 10
+set hold_margin 5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+write_stage $::env(STAGE)

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] open.tcl]
+read_stage 6_5_route
+
+# FILL
+# Every row is filled, decaps first where they fit, in the flavours that the
+# design already uses.
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_placement -verbose
+
+# HAND-OFF VIEWS
+# The netlist leaves out the cells that have no function.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+set physical {}
+foreach cell [concat $fill_cells $tap_cell] {
+  lappend physical $cell
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] 6_open.tcl]
+source [file join [file dirname [info script]] 6_clocks.tcl]
+read_stage $::env(STAGE)
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+if {$::env(MODE) eq "scan_shift"} {
+  release_test_controls
+} else {
+  # The stitched chains bring scan_in and scan_out into the functional
+  # modes, whose SDCs do not yet name them. These sessions time both ports
+  # for setup with no outside delay against the core clock's mean arrival.
+  # Their hold belongs to scan_shift, the only mode that moves the chains.
+  set core_outside [at_mean_arrival clk_core]
+  set_input_delay {*}$core_outside 0 [get_ports scan_in*]
+  set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_false_path -hold -to [get_ports scan_out*]
+}
+check_constraints $build_dir/$::env(STAGE)_$::env(MODE)_check_setup.rpt
+
+# PARASITICS
+# Routed wires are extracted, global routes and placed cells estimated.
+if {[grt::have_detailed_route [ord::get_db_block]]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set source extracted
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set source "global routes"
+} else {
+  estimate_parasitics -placement
+  set source placement
+}
+clock_report $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).rpt \
+  "$::env(MODE) at $::env(CORNER) on $::env(STAGE), parasitics from $source" $::env(CORNER)
