@@ -183,7 +183,11 @@ at most ten after its oldest, inside the limit of twelve. An assertion in
 Output buffer
 -------------
 
-The core-side stage is a 16-entry flop FIFO in ``clk_core``. Each entry is
+The output uses two levels of buffering, as the display controller of
+*LCD Controller IP Design Research* (Zhejiang University master's thesis,
+chapter 3, the output buffer and its synchronizers) does to keep the output
+stream steady across the clock boundary. The core-side stage is a 16-entry
+flop FIFO in ``clk_core``. Each entry is
 one group: four points, four marker bits and the tag (60 bits). It drains
 into a 16-entry flop FIFO whose write side is on ``clk_core`` and read side
 on ``clk_ras``, with Gray-coded pointers synchronized both ways. Both sides
@@ -421,14 +425,41 @@ QN, so that no tie net spans the block. The inferred clock gates
 Clocking
 ~~~~~~~~
 
-The clock switch sits at the west edge next to its pins. clk_core runs on
-a trunk from the switch to a root near the centre of the band below the
-SRAMs, and the SRAM clock pins are hung on the register tree rather than
-on a tree of their own. clk_ras has its root at the output buffer in the
-south-west, near its pin. Clock wires are estimated on M5 during placement
+The clock switch sits at the west edge next to its pins, and clk_core leaves
+it for a root near the middle of the band. Each source clock passes its
+test clock mux (an AO22) and reaches only its own side of the switch, a
+gate and about 20 flops, which the mux drives without buffers. The tree
+builder then makes one tree for each of clk_core, clk_ras and clk_cfg in
+LVT buffers (BUFx12 and BUFx16f), with clock wires estimated on M5
 (set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um
-overstates the tree's delay. The tree itself is not built yet.
+overstates the tree's delay. Before the tree is built:
 
+- The switch, with the logic that only it uses (124 cells after TAPS = 10),
+  is moved next to the clock muxes at stitching, and the muxes and the
+  switch are then held in place. Left free, the tree builder moved the
+  merge gate to the middle of the band and ran both gated clocks 100 um
+  across the block to it.
+- The merge gate is an OR2x6, the switch's gates ICGx4 and every other
+  clock gate an ICGx3. With the synthesized OR2x2 and ICGx1 the merge gate
+  took 90 ps to drive the trunk and a clock gate up to 78 ps to drive its
+  subtree.
+- The SRAM clock pins are disconnected, because the builder would give
+  them a tree of their own. Each SRAM then gets a BUFx16f in its pin
+  channel beside the clock pin, driven from the net that drives the leaf
+  buffer of the ungated register nearest the pin. The SRAM is so clocked
+  at the registers' depth, and its 25 fF pin hangs on no long wire.
+- in_clk is taken off the merge gate and driven after the tree from the
+  leaf net with the register nearest its pin, so that the window selector
+  receives the clock that the registers see. Its generated clock is
+  removed for the build, because two clocks on one net stop the tree
+  builder (CTS-0114), and returns when the SDC is read again.
+
+Our own trunk of two buffers from the switch to the middle of the band was
+tried, and the builder then balanced its clock gate branches with 77 delay
+buffers in place of 27, which added about 110 ps to every sink.
+
+Budgets
+~~~~~~~
 Budgets
 ~~~~~~~
 
@@ -504,6 +535,68 @@ reaches the sign-off modes:
 
 A build folder other than build/flow is given to make as BUILD, so that
 runs at other values of TAPS can go side by side.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by location after placement. The 16 chains are
+shared out among the domains by flop count, by the largest remainder, with
+at least one chain a domain. A domain's flops are cut into horizontal bands
+of equal count, one a chain, and each chain runs east through the lower
+half of its band and back west through the upper half, in columns 2 um
+wide, so that both of its ends lie near the scan ports on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Scan flops
+     - Chains
+     - Length
+   * - clk_core
+     - 6,018
+     - 0 to 13
+     - 429 or 430
+   * - clk_cfg
+     - 303
+     - 14
+     - 303
+   * - clk_ras
+     - 80
+     - 15
+     - 80
+
+Each SDFH passes its QN to the next SI, so a chain inverts at every flop.
+scan_in[i] reaches the first SI through a BUFx2 beside the port, and
+scan_out[i] is the last QN through the BUFx2 that synthesis put between the
+port and the tie cell. The 75 flops without a scan twin stay off the
+chains: the clock switch (42, with its own reset synchronizers), the other
+reset synchronizers (12) and the first stage of every other synchronizer
+(21). build/flow/scan_chains.txt lists each chain (index, domain, length),
+its flops from scan_in to scan_out one a line, and the flops left off. The
+stitch ends with repair_design and detailed placement.
+
+Timing repair
+~~~~~~~~~~~~~
+
+After the tree, the SDC is read again with ``clock_tree_built`` set, so
+that port budgets count from the built tree. Setup is then repaired at SS
+with a margin of 10 ps and hold at FF with 5 ps, first in func_bi, then in
+func_sb and scan_shift, each in a session of its own, and the detailed
+placer legalizes after each. These sessions load both corners, which mixes
+them in clk_core's source latency (the slow corner's early arrival at the
+merge gate comes from the fast Liberty), but leaves paths between its own
+registers right. Every figure below comes from report sessions that load
+one corner.
+
+The scan_shift session times hold only on the chains, the enables and the
+ports. In shift the D pins and the asynchronous resets capture nothing, and
+the three domains share scan_clk only in test, so their crossings carry the
+difference of their trees (about 170 ps at FF). Repairing those paths put
+4,288 hold buffers on functional paths and cost func_bi 96 ps of setup on
+the reset tree. The functional report sessions time scan_in and scan_out
+for setup with no outside delay against clk_core's mean arrival, because
+the functional SDCs do not name them yet.
 
 Verification
 ------------
