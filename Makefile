@@ -147,6 +147,7 @@ stage_report_files = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD
 ROUTE_SETUP_MARGIN_PS ?= 20
 route-gate: $(call stage_report_files,6_4_global_route)
 	python3 scripts/route_gate.py --log $(BUILD)/6_4_global_route.log --margin $(ROUTE_SETUP_MARGIN_PS) \
+	  --congestion $(BUILD)/6_4_congestion.rpt --congestion $(BUILD)/6_4_congestion_incremental.rpt \
 	  $(filter %_ss.rpt,$^)
 
 $(BUILD)/6_5_route.stamp: $(BUILD)/6_4_global_route.odb FORCE
@@ -173,15 +174,16 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --reference-dir $(BUILD) --lef-files $(STREAM_LEFS)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  lefs = ''.join('<lef-files>%s</lef-files>' % lef for lef in sys.argv[3:]); \
+	  open(sys.argv[2], 'w').write(re.sub(r'<lef-files>.*?</lef-files>', lefs, text, count=1))" $< $@ $(STREAM_LEFS)
 
 # The SRAM has no layout in the kit, so its cell stays empty in the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt scripts/gds_vias.py
 	$(call run,6_final_gds,env GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=karaka_sinc \
 	  -rd in_def=$(BUILD)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,GDS)
-	klayout -zz -rd gds=$@ -r scripts/gds_vias.py
+	klayout -zz -rd gds=$@ -rd def_file=$(BUILD)/6_final.def -r scripts/gds_vias.py
 
 repair-reports: $(call stage_report_files,6_3_repair_scan_shift)
 layout-reports: $(call stage_report_files,6_final)
@@ -253,3 +255,22 @@ scan-sim: $(BUILD)/6_1_stitch.odb
 	scripts/scan_shift_sim.sh $< $(BUILD)/scan_chains.txt
 
 .PHONY: fourstate check-vt check-clocks check-scan scan-sim
+
+# SIGN-OFF
+# Rebuilds the layout, runs the sign-off command and the project's own checks,
+# and fails if any of them fails. The switch simulation on the routed netlist
+# with delays is not written yet, and stands in signoff/pending.
+SIGNOFF_OUT ?= build/signoff/karaka_sinc
+signoff: layout
+	@status=0; \
+	signoff run signoff/karaka_sinc.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) fourstate || status=1; \
+	scripts/fourstate/run.sh $(BUILD)/6_final.odb || status=1; \
+	env ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_vt_share.tcl || status=1; \
+	$(MAKE) check-clocks CLOCK_ODB=$(BUILD)/6_final.odb || status=1; \
+	env ODB=$(BUILD)/6_final.odb CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl || status=1; \
+	scripts/scan_shift_sim.sh $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt || status=1; \
+	env SETTINGS=flow/settings.tcl ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+.PHONY: signoff

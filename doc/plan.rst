@@ -456,7 +456,7 @@ overstates the tree's delay. Before the tree is built:
 
 Our own trunk of two buffers from the switch to the middle of the band was
 tried, and the builder then balanced its clock gate branches with 77 delay
-buffers in place of 27, which added about 110 ps to every sink.
+buffers in place of 29, which added about 120 ps to every sink.
 
 Budgets
 ~~~~~~~
@@ -597,6 +597,35 @@ difference of their trees (about 170 ps at FF). Repairing those paths put
 the reset tree. The functional report sessions time scan_in and scan_out
 for setup with no outside delay against clk_core's mean arrival, because
 the functional SDCs do not name them yet.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7 and the clock nets on M4 to M7, with the
+kit's layer adjustment of a quarter. The global router reads the func_bi
+constraints, because it finds the clock nets from them. Setup and hold are
+then repaired once more in func_bi on the global routes, with the same
+margins and without removing any buffer, and the global routes follow the
+cells that changed.
+
+Detailed routing starts only from a global route that leaves no overflow
+and misses setup by at most 20 ps at SS in every mode (``make route-gate``,
+scripts/route_gate.py). ASAP7's technology LEF has no antenna rules, so
+check_antennas finds nothing after either route and no diode is inserted.
+After detailed routing every row is filled with decaps and fillers in the
+two flavours that the design uses. Detailed routing is the longest stage:
+on eight threads its first pass over the TAPS = 10 design took 35 minutes
+and left about 19,000 violations for the later passes.
+
+The final database is build/flow/6_final.odb, with its DEF (6_final.def) and
+the hand-off netlist without fill and taps (6_final.v). The GDS
+(6_final.gds) is streamed by KLayout with the platform's layer map and cell
+layouts. The KLayout technology is written at run time with every LEF named
+by absolute path, because the DEF reader looks for relative paths beside
+the DEF and drops the router's vias when it does not find them. The stream
+then has to hold a non-empty cell for every via that the DEF's routing
+names (scripts/gds_vias.py). The SRAM has no layout in the kit, so its cell
+stays empty.
 
 Verification
 ------------

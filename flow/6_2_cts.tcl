@@ -127,6 +127,7 @@ foreach entry $sram_clocks {
   incr index
 }
 
+# FORWARDED CLOCK ON ITS LEAF
 lassign [centre_of [$forward_port getBBox]] port_x port_y
 lassign [nearest_leaf $core_root $port_x $port_y] leaf distance
 $forward_port connect $leaf
@@ -143,7 +144,7 @@ read_sdc $::env(SDC)
 # REPAIR
 # Some margin is kept for the routed parasitics. Both corners are loaded
 # here, which mixes them in clk_core's source latency but leaves paths
-# between its own registers right; the reports time each corner alone.
+# between its own registers right. The reports time each corner alone.
 set setup_margin 10
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 read_stage 6_3_repair_scan_shift
 
-source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The router finds the clock nets, which keep to the clock layers, from the
 # constraints.
@@ -12,6 +11,23 @@ read_constraints $::env(SDC)
 # The kit's own adjustment of a quarter on every signal layer is kept.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $build_dir/6_4_congestion.rpt -allow_congestion -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# The clock wires on their routed layers widened clk_core's skew from 78 to
+# 102 ps, and func_bi fell 42 ps short on the core reset tree. Setup and
+# hold are repaired once more on the global routes, which then follow the
+# cells that changed. Hold buffers from the earlier modes are kept.
+source $platform_dir/setRC.tcl
+estimate_parasitics -global_routing
+set_dont_use $dont_use_cells
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+global_route -end_incremental -congestion_report_file $build_dir/6_4_congestion_incremental.rpt -allow_congestion
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check finds nothing

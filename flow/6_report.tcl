@@ -27,6 +27,9 @@ check_constraints $build_dir/$::env(STAGE)_$::env(MODE)_check_setup.rpt
 if {[grt::have_detailed_route [ord::get_db_block]]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).spef
+  write_spef $spef
+  read_spef $spef
   set source extracted
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
@@ -37,3 +40,10 @@ if {[grt::have_detailed_route [ord::get_db_block]]} {
 }
 clock_report $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).rpt \
   "$::env(MODE) at $::env(CORNER) on $::env(STAGE), parasitics from $source" $::env(CORNER)
+
+# SIZE
+set instances [llength [[ord::get_db_block] getInsts]]
+set channel [open $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).rpt a]
+puts $channel "instances $instances"
+close $channel
+report_design_area >> $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).rpt

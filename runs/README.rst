@@ -8,7 +8,9 @@ is the func_bi setup TNS, and overflow is the final overflow of global
 placement. Cell area is OpenROAD's design area, which includes the eight SRAMs
 (11,236 um2), and utilization is that area over the core. A tree state of
 "edits" means that the RTL had uncommitted changes, which are named in the
-run's record.
+run's record. Rows past placement are timed with propagated clocks in
+sessions that load one corner, on global routes or extracted wires, and
+their overflow is that of global routing.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +127,34 @@ run's record.
      - 17,618 um2
      - 47,628
      - 51%
+   * - t10_layout, first global route
+     - 2026-12-20
+     - 2c4b9b4
+     - 10
+     - global route; route gate failed
+     - -42.2 ps
+     - +103.0 ps
+     - -514.8 ps
+     - not timed
+     - 0
+     - not routed
+     - 18,256 um2
+     - 53,126
+     - 53%
+   * - t10_layout
+     - 2026-12-20
+     - 2c4b9b4
+     - 10
+     - global route repaired, route gate passed; detailed route running
+     - -12.2 ps
+     - +103.0 ps
+     - -33.2 ps
+     - +0.4 ps
+     - 0
+     - 19,305 after the first pass
+     - 18,295 um2
+     - 53,654
+     - 53%
 
 placement.png shows the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

@@ -30,7 +30,7 @@ the matching port entry for that mode. The functional modes keep the
      - +1.8 / +167.1 ps
      - +1.8 / +167.1 ps
    * - Placement run time, 8 threads
-     - 248 s
+     - 446 s
      - 367 s (other runs shared the machine)
 
 ``make early`` passed lock, placement, constrained (26 items), exceptions and

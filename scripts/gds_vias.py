@@ -1,28 +1,40 @@
+import re
 import sys
 
 import pya
 
-# Signal routing runs from M1 pins up to M7, so every cut layer from V1 to V6
-# carries router vias. A stream that lost the DEF's vias has none of them.
-via_layers = {"V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65}
+# Router vias come from the technology LEF, and the stream keeps them only
+# where it found that LEF. Every via that the DEF's routing names must be a
+# non-empty cell of the GDS (KLayout prefixes VIA_ to a LEF via's name).
+with open(def_file) as handle:  # noqa: F821 - set by klayout -rd
+    text = handle.read()
+start = text.find("\nNETS ")
+end = text.find("\nEND NETS", start)
+if start < 0 or end < 0:
+    print(f"FAIL no NETS section in {def_file}")  # noqa: F821
+    sys.exit(1)
+layers = {f"M{index}" for index in range(1, 10)}
+used = {}
+for name in re.findall(r"\)\s+([A-Za-z_]\w*)", text[start:end]):
+    if name in layers or name in {"NEW", "RECT", "MASK", "VIRTUAL"}:
+        continue
+    used[name] = used.get(name, 0) + 1
+if not used:
+    print("FAIL the DEF's nets use no via")
+    sys.exit(1)
 
 layout = pya.Layout()
 layout.read(gds)  # noqa: F821 - set by klayout -rd
-top = layout.top_cell()
+cells = {cell.name: cell for cell in layout.each_cell()}
 
 failures = 0
-for name, number in via_layers.items():
-    count = 0
-    index = layout.find_layer(number, 0)
-    if index is not None:
-        shapes = top.begin_shapes_rec(index)
-        while not shapes.at_end():
-            count += 1
-            shapes.next()
-    print(f"{name} ({number}/0) {count} shapes")
-    if count == 0:
-        print(f"FAIL no {name} shapes in {gds}")  # noqa: F821
+for name, count in sorted(used.items()):
+    cell = cells.get(name) or cells.get("VIA_" + name)
+    state = "missing" if cell is None else ("empty" if cell.is_empty() else "present")
+    print(f"{name} {count} uses, {state}")
+    if state != "present":
         failures += 1
 if failures:
+    print(f"FAIL {failures} of {len(used)} vias of the DEF are not in {gds}")  # noqa: F821
     sys.exit(1)
-print("GDS vias present on V1 to V6")
+print(f"GDS holds all {len(used)} vias of the DEF's routing")

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Holds a global route to the conditions for detailed routing: no overflow, setup within a margin."""
 import argparse
+import os
 import re
 import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True)
 parser.add_argument("--margin", type=float, required=True)
+parser.add_argument("--congestion", action="append", default=[])
 parser.add_argument("reports", nargs="+")
 args = parser.parse_args()
 
@@ -30,6 +32,12 @@ if overflow is None:
 print(f"global route overflow {overflow}")
 if overflow > 0:
     failures.append(f"overflow {overflow}")
+
+# The router writes a congestion report only where overflow remains, and the
+# incremental route after repair prints no table of its own.
+for path in args.congestion:
+    if os.path.exists(path):
+        failures.append(f"congestion report {path} exists")
 
 # SETUP SLACK
 for report in args.reports:

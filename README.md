@@ -33,8 +33,8 @@ are not sign-off figures. Function figures are from
 | Placed instances | about 50,000, TAPS 6 to 10 | 47,628 at TAPS = 10 | t10_scan_resets, runs/taps.rst | met |
 | Starting utilization | 53% | 51% after placement | t10_scan_resets | met |
 | Port budgets, uncertainty, derates | limits file | sdc and constrained pass | signoff --early, t10_scan_resets | met before routing |
-| Clock skew | 80 ps per domain, both rate modes | not measured | | open: no clock tree |
-| Insertion delay | 420 ps clk_core, 350 ps clk_ras | not measured | | open: no clock tree |
+| Clock skew | 80 ps per domain, both rate modes | clk_core 101.8 ps, clk_ras 4.6 ps, clk_cfg 21.7 ps at SS on global routes | runs/t10_layout.rst | missed for clk_core |
+| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 465 to 567 ps, clk_ras 230 to 235 ps at SS on global routes | runs/t10_layout.rst | missed for clk_core |
 | SLVT share | at most 28% | 0% (no SLVT in the netlist) | t10_scan_resets | open until routed |
 | Static IR drop | 3% per rail at SS, func_bi | not measured | | open: not routed |
 | Switch pulses | no clk_core pulse under 400 ps | none under 48% of 833 ps in RTL runs | bench run switch | open: routed netlist not simulated |
@@ -45,12 +45,16 @@ are not sign-off figures. Function figures are from
 ## Status
 
 The block is **not signed off**. The RTL, the testbench and the flow up to
-placement are in place, and CI holds them (`make ci`). Everything after
-placement is open: scan stitching, the clock trees, hold repair, routing,
-GDS, the full `signoff run` and the project's own post-layout checks (scan
-shift simulation, four-state run on the netlist, switch simulation with
-delays, skew and insertion, SLVT share, IR). signoff/pending lists every
-check of the full run that fails, with its reason.
+placement are in place, and CI holds them (`make ci`). The first full pass
+has reached global routing (runs/t10_layout.rst): 16 scan chains stitched
+by location and flushed by the scan shift simulation, one clock tree per
+domain, repair in all three modes, and a global route without overflow
+with func_bi at -12.2 ps and func_sb at +103.0 ps on global-route
+parasitics. clk_core misses its insertion and skew targets. Detailed
+routing was started and had not converged (19,305 violations after its
+first pass, mostly on M2 and M3), so there is no routed database, GDS or
+whole `signoff run` yet. signoff/pending lists every open check with its
+figure and reason; `make signoff` runs the whole set once a layout exists.
 
 The second review's cases C1 to C5 are fixed in the specification, the RTL
 and the bench (doc/design_review.rst). Known weaknesses are listed in
