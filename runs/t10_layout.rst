@@ -267,10 +267,10 @@ Detailed routing started at 20:08 on eight threads. Its first pass took
     eolKeepOut           0   3084      0    359      0    175      0     41      0      2      0      0
 
 The second pass stood at 60% after 29 minutes, with 11,344 violations, so
-routing could not end by the time set for the hand-off. The run was left going, and
-build/flow/after_route.sh (the Makefile's commands for the final database,
-the GDS and its via check, and the reports in every mode and corner) starts
-by itself when it ends.
+routing could not end by the time set for the hand-off, and the run was
+not finished. The next attempt starts again from 6_4_global_route.odb, after
+a look at where the M2 and M3 shorts and end-of-line faults sit (the SRAM
+pin channels are the first suspects).
 
 Not checked
 -----------
