@@ -123,8 +123,10 @@ Plan review
      - high
      - 110 ps before the tree and 290 ps for trunk and tree, clock cells
        LVT or SLVT, clk_ras's pin and root next to the output buffer.
-     - Open: the insertion and skew script runs on the routed design (first
-       full pass).
+     - scripts/check_clock_tree.tcl (make check-clocks). On the first tree
+       and global routes clk_core reaches its sinks at 465 to 567 ps with
+       101.8 ps of skew, so the target is still missed and the row is open;
+       clk_ras meets it at 235 ps (runs/t10_layout.rst).
    * - B3
      - With no power corner, static IR would be judged at TT.
      - medium
