@@ -59,7 +59,7 @@ opt_clean -purge
 setundef -zero
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $buffer_cell A Y
-splitnets -ports
+splitnets
 opt_clean -purge
 check -assert
 
