@@ -267,12 +267,37 @@ module sinc_registers #(
     .q   (request_cfg)
   );
 
-  // The core holds its snapshot while it sees the register reset, so the
-  // status fields are copied straight across in reset and STATUS is valid in
-  // the first access. The first snapshot taken after the reset can predate
-  // the core's reload of its toggle copies, so its copies are not used.
+  // The core reset reaches clk_cfg through a synchronizer of its own. While
+  // it is seen the status fields take their reset values, because clk_core
+  // can be stopped in reset and its snapshot is then not reset. In a register
+  // reset alone the core holds its snapshot, so the fields are copied straight
+  // across and STATUS is valid in the first access. The toggle copies reset
+  // only with the register port. The first snapshot taken after either reset
+  // can predate the core's reload of its toggle copies, so its copies are not
+  // used.
+  logic core_seen_n;
+
+  sinc_reset_sync u_core_reset_cfg (
+    .clk        (clk_cfg),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_seen_n)
+  );
+
   always_ff @(posedge clk_cfg) begin
-    if (!cfg_rst_n) begin
+    if (!core_seen_n) begin
+      snapshot_ack <= 1'b0;
+      copies_fresh <= 1'b0;
+      status_running <= 1'b0;
+      status_done <= 1'b0;
+      status_rejected <= 1'b0;
+      status_framing <= 1'b0;
+      status_banks <= '0;
+      status_dropped <= '0;
+      if (!cfg_rst_n) begin
+        status_copies <= '0;
+      end
+    end else if (!cfg_rst_n) begin
       snapshot_ack <= 1'b0;
       copies_fresh <= 1'b0;
       status_running <= snapshot_running;

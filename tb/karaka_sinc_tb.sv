@@ -1404,6 +1404,7 @@ module karaka_sinc_tb;
     run_cases("single_band");
 
     // with both sources running, each core reset restarts on the source that CTRL.RATE names and stays there
+    bi_enable = 1'b1;
     for (int i = 0; i < 8; i++) begin
       register_write(REG_CTRL, {31'h0, !i[0]});
       @(posedge cfg_clock);
