@@ -2,14 +2,16 @@ include = "signoff/karaka_sinc.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final stage's name, so that a check can be tried on an earlier database (-D final=5_place).
+# The build folder and the final stage's name, so that a check can be tried on
+# another build or an earlier database (-D final=5_place).
 [vars]
+flow = "build/flow"
 final = "6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$final.odb"
-gds = "build/flow/$final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
 
 [[mode]]
 name = "func_bi"
