@@ -186,11 +186,11 @@ set input_buffer [$db findMaster $buffer_cell]
 set index 0
 foreach chain $chains {
   lassign $chain domain order
-  set in_net [port_net "scan_in\\\[$index\\\]"]
+  set in_net [port_net "scan_in\[$index\]"]
   if {[llength [$in_net getITerms]] > 0} {
     error "scan_in\[$index\] already drives [llength [$in_net getITerms]] pins"
   }
-  set port_box [[$block findBTerm "scan_in\\\[$index\\\]"] getBBox]
+  set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
   set buffer [odb::dbInst_create $block $input_buffer "scan_in_buffer_$index"]
   $buffer setLocation [expr {[$port_box xMax] + 200}] [$port_box yMin]
   $buffer setPlacementStatus PLACED
@@ -205,7 +205,7 @@ foreach chain $chains {
     set previous [qn_net $inst]
   }
 
-  set out_net [port_net "scan_out\\\[$index\\\]"]
+  set out_net [port_net "scan_out\[$index\]"]
   set out_driver [driver_of $out_net]
   if {$out_driver eq "NULL" || ![string match BUF* [[[$out_driver getInst] getMaster] getName]]} {
     error "scan_out\[$index\] is not driven by a buffer"
