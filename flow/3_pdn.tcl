@@ -12,16 +12,26 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # CORE GRID
-# Rails on M1 and M2 rise to the M9 straps through via stacks. M8 straps run
-# only over the SRAMs, because a stack from M2 to M9 cannot pass an M8 strap
-# of the other net and the rails beneath it would be left unconnected.
+# Rails on M1 and M2 rise through narrow M5 stripes to M8 straps, and those
+# to the M9 straps that carry the block pins. A stack stands only where a
+# rail crosses an M5 stripe of its net, so the stacks take about one M3 track
+# in twelve. The first grid stacked every rail straight to M9 under 1 um
+# straps at 5.4 um, which took over a third of M3, M5 and M7 in columns, and
+# detailed routing ended its first pass with 19,305 violations, mostly M3
+# shorts and M2 end-of-line faults.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] \
+  -pitch $m5_pitch -offset [expr {$m5_pitch / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width \
+  -pitch $m8_pitch -offset [expr {$m8_pitch / 4}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRIDS
 # M5 straps cross the SRAM supply stripes on M4, and M8 straps join them to M9.
