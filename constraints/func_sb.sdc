@@ -18,3 +18,4 @@ source $constraints_dir/ports_output.tcl
 source $constraints_dir/ports_register.tcl
 source $constraints_dir/resets.tcl
 source $constraints_dir/crossings.tcl
+source $constraints_dir/ports_test_functional.tcl

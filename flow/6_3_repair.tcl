@@ -8,12 +8,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 if {$::env(MODE) eq "scan_shift"} {
   release_test_controls
-  # In shift the register D pins and asynchronous resets capture nothing,
-  # because SE is high, and the three domains share scan_clk only in test,
-  # so their crossings and resets carry hold misses of the trees' difference
-  # (170 ps at FF) that no shift can see. Hold is repaired on the chains, the
-  # enables and the ports alone.
-  set_false_path -hold -to [get_pins -quiet {*/D */RESETN */SETN}]
 }
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

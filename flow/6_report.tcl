@@ -9,16 +9,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 if {$::env(MODE) eq "scan_shift"} {
   release_test_controls
-} else {
-  # The stitched chains bring scan_in and scan_out into the functional
-  # modes, whose SDCs do not yet name them. These sessions time both ports
-  # for setup with no outside delay against the core clock's mean arrival.
-  # Their hold belongs to scan_shift, the only mode that moves the chains.
-  set core_outside [at_mean_arrival clk_core]
-  set_input_delay {*}$core_outside 0 [get_ports scan_in*]
-  set_output_delay {*}$core_outside 0 [get_ports scan_out*]
-  set_false_path -hold -from [get_ports scan_in*]
-  set_false_path -hold -to [get_ports scan_out*]
 }
 check_constraints $build_dir/$::env(STAGE)_$::env(MODE)_check_setup.rpt
 

@@ -34,11 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
 
-# The tester drives and strobes the functional pins on scan_clk in scan_shift.
+# The tester drives and strobes the functional pins on scan_clk in scan_shift,
+# except the ingest inputs, which are left free there.
 [[timing.port]]
-name = "in_*"
+name = "in_ready"
 modes = ["scan_shift"]
-input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
@@ -57,6 +57,18 @@ output_pct = [0, 40]
 name = "rst_*"
 modes = ["scan_shift"]
 input_pct = [0, 40]
+
+# In the functional modes the chains hold still, and the scan ports are timed
+# at the core clock's mean arrival with no outside delay.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_bi", "func_sb"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func_bi", "func_sb"]
+output_ns = [0.0, 0.0]
 
 # CROSSINGS
 [[crossing]]
