@@ -47,6 +47,32 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
   }
 }
+
+# SWITCH FLOPS OFF THE MUX OUTPUT
+# Each test clock mux (an AO22x2, the largest there is) drove its gate and
+# the 21 flops of its side of the switch, 15 fF at 100 ps of slew, and took
+# 65 ps of clk_core's latency. The flops move to a buffer of their own, so
+# the mux drives only the gate. They then clock about 20 ps after the gate,
+# which only widens the hold margin of the gate's enable.
+set switch_flop_nets {}
+foreach side {bi sb} {
+  set mux_net [$block findNet clk_${side}_selected]
+  set gate_clock [[$block findInst u_switch.u_gate_${side}.u_icg] findITerm CLK]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clkbuf_${side}_switch]
+  set mux_box [[$block findInst u_mux_${side}.u_select] getBBox]
+  $buffer setLocation [$mux_box xMax] [$mux_box yMin]
+  $buffer setPlacementStatus PLACED
+  set flop_net [odb::dbNet_create $block clk_${side}_switch]
+  $flop_net setSigType CLOCK
+  foreach sink [$mux_net getITerms] {
+    if {![$sink isInputSignal] || $sink eq $gate_clock} continue
+    $sink disconnect
+    $sink connect $flop_net
+  }
+  [$buffer findITerm A] connect $mux_net
+  [$buffer findITerm Y] connect $flop_net
+  lappend switch_flop_nets clk_${side}_switch
+}
 detailed_placement
 
 # SWITCH AND MUXES HELD
@@ -70,7 +96,7 @@ foreach inst [$block getInsts] {
 delete_generated_clock [get_clocks in_clk]
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set_cts_config -skip_nets {clk_bi_selected clk_sb_selected}
+set_cts_config -skip_nets [list clk_bi_selected clk_sb_selected {*}$switch_flop_nets]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -133,6 +159,225 @@ lassign [nearest_leaf $core_root $port_x $port_y] leaf distance
 $forward_port connect $leaf
 $leaf rename in_clk
 puts [format "in_clk on %s, %.1f um from its nearest register" [$leaf getName] [expr {$distance / double($dbu)}]]
+estimate_parasitics -placement
+
+# DELAY BUFFER TRIM
+# The builder's latency balancing overshoots on clk_core. It pads the
+# register tree and the small gated branches with up to five delay buffers
+# each, which left them 50 to 80 ps later than the largest gated branches
+# they were meant to match. Delay buffers are therefore taken out again
+# while that brings the latest arrival down and the spread of late arrivals
+# at SS stays within the trim limit.
+set trim_limit 60.0
+set core_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_full_name [get_property $pin clocks]] eq "clk_core"} {
+    lappend core_sinks $pin
+  }
+}
+foreach entry $sram_clocks {
+  lappend core_sinks [get_pins [[lindex $entry 0] getName]/clk]
+}
+
+proc delay_buffers_above {pin} {
+  set buffers {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match delaybuf_*_clk_core [$inst getName]]} {
+      lappend buffers [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $buffers
+}
+
+set below [dict create]
+foreach pin $core_sinks {
+  foreach buffer [delay_buffers_above $pin] {
+    dict lappend below $buffer [get_full_name $pin]
+  }
+}
+set removed 0
+while {1} {
+  set arrivals [dict create]
+  foreach pin $core_sinks {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+
+  # Up to four buffers go on predicted arrivals before the parasitics and
+  # the timing are brought up to date again.
+  set batch 0
+  while {$batch < 4} {
+    set times [lsort -real [dict values $arrivals]]
+    set earliest [lindex $times 0]
+    set latest [lindex $times end]
+    set skew [expr {$latest - $earliest}]
+    set crowd 0
+    foreach time $times {
+      if {$time > $latest - 2.0} {
+        incr crowd
+      }
+    }
+    set score [expr {$latest + 1e-5 * $crowd}]
+
+    # Pick the delay buffer whose removal brings the latest arrival down
+    # furthest, or else leaves the fewest sinks at the latest arrival,
+    # without spreading the arrivals past the limit.
+    set best ""
+    dict for {buffer names} $below {
+      set delay [expr {[get_property [get_pins $buffer/Y] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+      set inside [dict create]
+      foreach name $names {
+        dict set inside $name 1
+      }
+      set shifted {}
+      dict for {name time} $arrivals {
+        if {[dict exists $inside $name]} {
+          set time [expr {$time - $delay}]
+        }
+        lappend shifted $time
+      }
+      set shifted [lsort -real $shifted]
+      set new_latest [lindex $shifted end]
+      if {$new_latest - [lindex $shifted 0] > max($trim_limit, $skew)} continue
+      set new_crowd 0
+      foreach time $shifted {
+        if {$time > $new_latest - 2.0} {
+          incr new_crowd
+        }
+      }
+      set new_score [expr {$new_latest + 1e-5 * $new_crowd}]
+      if {$new_score < $score - 1e-6} {
+        set best $buffer
+        set best_delay $delay
+        set best_latest $new_latest
+        set score $new_score
+      }
+    }
+    if {$best eq ""} break
+
+    set inst [$block findInst $best]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]] > 0} break
+    foreach name [dict get $below $best] {
+      dict set arrivals $name [expr {[dict get $arrivals $name] - $best_delay}]
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    dict unset below $best
+    incr batch
+    incr removed
+    puts [format "removed %s: latest sink %.1f ps, expected %.1f ps, skew %.1f ps" $best $latest $best_latest $skew]
+  }
+  if {$batch == 0} break
+  estimate_parasitics -placement
+}
+puts [format "delay buffer trim: %d removed, clk_core late arrivals %.1f to %.1f ps at SS" $removed $earliest $latest]
+
+# SRAM CLOCK FEEDS
+# After the trim the bank SRAMs were the latest sinks. Their buffers hang
+# on register leaf nets up to 96 um away, all four banks on one net. Each
+# SRAM buffer may instead take the ungated clock at the input of the
+# nearest clk_core clock gate, directly or through one more buffer half
+# way. Of the three feeds each SRAM keeps the one whose arrival lands
+# nearest the mean register arrival.
+set register_times {}
+foreach pin [lrange $core_sinks 0 end-[llength $sram_clocks]] {
+  lappend register_times [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
+set gate_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] ne "clk_core"} continue
+  if {[string match u_switch.* [$inst getName]]} continue
+  lappend gate_clocks [$inst findITerm CLK]
+}
+
+set feed_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set feeds {}
+set index 0
+foreach entry $sram_clocks {
+  set pin [[lindex $entry 0] findITerm clk]
+  lassign [centre_of [$pin getBBox]] pin_x pin_y
+  set best_distance 1e30
+  foreach gate_pin $gate_clocks {
+    lassign [centre_of [$gate_pin getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set gate_net [$gate_pin getNet]
+      set gate_x $x
+      set gate_y $y
+    }
+  }
+  set buffer [odb::dbInst_create $block $feed_buffer clkbuf_sram_feed_$index]
+  $buffer setLocation [expr {($gate_x + $pin_x) / 2}] [expr {($gate_y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gate_net
+  set feed_net [odb::dbNet_create $block clknet_sram_feed_$index]
+  $feed_net setSigType CLOCK
+  [$buffer findITerm Y] connect $feed_net
+  set sram_input [[$block findInst clkbuf_sram_$index] findITerm A]
+  lappend feeds [list $sram_input [$sram_input getNet] $gate_net $feed_net]
+  incr index
+}
+
+set feed_times {}
+foreach option {1 2 3} {
+  foreach feed $feeds {
+    set sram_input [lindex $feed 0]
+    $sram_input disconnect
+    $sram_input connect [lindex $feed $option]
+  }
+  estimate_parasitics -placement
+  set times {}
+  foreach entry $sram_clocks {
+    lappend times [get_property [get_pins [[lindex $entry 0] getName]/clk] arrival_max_rise]
+  }
+  lappend feed_times $times
+}
+
+set index 0
+foreach feed $feeds entry $sram_clocks {
+  set choice 1
+  set best_error 1e30
+  foreach option {1 2 3} {
+    set time [lindex $feed_times [expr {$option - 1}] $index]
+    set error [expr {abs($time - $register_mean)}]
+    if {$error < $best_error} {
+      set choice $option
+      set best_error $error
+    }
+  }
+  set sram_input [lindex $feed 0]
+  $sram_input disconnect
+  $sram_input connect [lindex $feed $choice]
+  if {$choice != 3} {
+    odb::dbInst_destroy [$block findInst clkbuf_sram_feed_$index]
+    odb::dbNet_destroy [lindex $feed 3]
+  }
+  puts [format "SRAM %s fed from %s, %.1f ps against a register mean of %.1f ps" \
+    [[lindex $entry 0] getName] [lindex {{its register leaf} {the nearest gate clock} {a buffer off the nearest gate clock}} [expr {$choice - 1}]] \
+    [lindex $feed_times [expr {$choice - 1}] $index] $register_mean]
+  incr index
+}
 estimate_parasitics -placement
 
 # CONSTRAINTS ON THE BUILT TREE

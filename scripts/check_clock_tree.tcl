@@ -15,11 +15,18 @@ foreach lib [corner_libraries SS] {
 read_liberty $macro_liberty
 
 read_db $::env(ODB)
+# PARASITICS
+# Routed wires are extracted, global routes and placed cells estimated.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+} elseif {[grt::have_detailed_route [ord::get_db_block]]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
@@ -103,16 +110,16 @@ dict for {clock entries} $domains {
   set latest [lindex $entries end]
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
-  # A generated clock's arrivals start at its own source pin. The way from
-  # the master's port to that pin (the test mux, the switch's gate and the
-  # merge gate for clk_core) is added as the master's arrival there.
+  # A propagated generated clock's arrivals already hold the way from the
+  # master's port to its source pin (the test mux, the switch's gate and the
+  # merge gate for clk_core), which is reported on its own.
   set source_latency 0.0
   if {[get_property [get_clocks $clock] is_generated]} {
     foreach source [get_property [get_clocks $clock] sources] {
       set source_latency [expr {max($source_latency, [get_property $source arrival_max_rise])}]
     }
   }
-  set insertion [expr {$source_latency + [lindex $latest 0]}]
+  set insertion [lindex $latest 0]
 
   set leaf_sinks [dict create]
   foreach entry $entries {
@@ -137,7 +144,7 @@ dict for {clock entries} $domains {
   puts [format "%s %-8s sinks %5d (%d SRAM)  leaf nets %4d (%d buffered), widest %4d  insertion %7.1f ps  skew %6.1f ps" \
     $mode $clock [llength $entries] $macros [dict size $leaf_sinks] $buffered $widest $insertion $skew]
   puts "    source   [format %.1f $source_latency] ps to the clock's own source pin"
-  puts "    earliest [format %.1f [expr {$source_latency + [lindex $earliest 0]}]] ps at [lindex $earliest 1]"
+  puts "    earliest [format %.1f [lindex $earliest 0]] ps at [lindex $earliest 1]"
   puts "    latest   [format %.1f $insertion] ps at [lindex $latest 1]"
 
   # An unbuilt tree leaves hundreds of sinks on one net, while the tree
