@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] open.tcl]
-read_stage 6_5_route
+read_stage 6_6_eco
 
 # FILL
-# Every row is filled, decaps first where they fit, in the flavours that the
-# design already uses.
+# Fillers only, in both flavours of the design. The decap cells carry M1
+# shapes, and placed after routing they can break spacing to its wires.
 set fill_cells {}
 foreach vt {L R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
