@@ -17,7 +17,7 @@ export THREADS
 export TMPDIR := /tmp
 
 .PHONY: ci synth floorplan pdn scan place place-check early picture clean-flow FORCE
-.PHONY: stitch cts repair repair-reports global-route route-gate route final gds layout layout-reports
+.PHONY: stitch cts repair repair-reports global-route route-gate route eco final gds layout layout-reports
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -156,12 +156,21 @@ $(BUILD)/6_5_route.stamp: $(BUILD)/6_4_global_route.odb FORCE
 $(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
 	$(call run,6_5_route,openroad -no_init -exit flow/6_5_route.tcl)
 
+# ECO ON THE ROUTED DATABASE
+# Setup and hold left on the extracted wires are repaired in place, and only
+# the nets that changed are routed again.
+$(BUILD)/6_6_eco.stamp: $(BUILD)/6_5_route.odb FORCE
+	$(call stamp,$< flow/6_6_eco.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$(PLACE_MODE))
+
+$(BUILD)/6_6_eco.odb: $(BUILD)/6_6_eco.stamp
+	$(call run,6_6_eco,env MODE=$(PLACE_MODE) SDC=$(SDC_DIR)/$(PLACE_MODE).sdc openroad -no_init -exit flow/6_6_eco.tcl,$(PLACE_MODE))
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD)/6_final.stamp: $(BUILD)/6_5_route.odb FORCE
-	$(call stamp,$< flow/6_6_final.tcl $(OPENROAD_COMMON))
+$(BUILD)/6_final.stamp: $(BUILD)/6_6_eco.odb FORCE
+	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
-	$(call run,6_final,openroad -no_init -exit flow/6_6_final.tcl)
+	$(call run,6_final,openroad -no_init -exit flow/6_7_final.tcl)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
@@ -193,9 +202,13 @@ cts: $(BUILD)/6_2_cts.odb
 repair: $(BUILD)/6_3_repair_scan_shift.odb
 global-route: $(BUILD)/6_4_global_route.odb
 route: $(BUILD)/6_5_route.odb
+eco: $(BUILD)/6_6_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 layout: gds layout-reports
+
+# HAND-OFF VIEWS
+include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -254,12 +267,22 @@ check-scan: $(BUILD)/6_1_stitch.odb
 scan-sim: $(BUILD)/6_1_stitch.odb
 	scripts/scan_shift_sim.sh $< $(BUILD)/scan_chains.txt
 
-.PHONY: fourstate check-vt check-clocks check-scan scan-sim
+SHIFT_ODB ?= $(BUILD)/6_1_stitch.odb
+check-shift: $(SHIFT_ODB)
+	env ODB=$< CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl
+
+# CLOCK SWITCH ON THE LAYOUT
+SWITCH_ODB ?= $(BUILD)/6_final.odb
+switch-sim: $(SWITCH_ODB)
+	@status=0; for corner in ss ff; do \
+	  env BUILD_CHECKS=$(BUILD)/checks scripts/switch_sim/run.sh $< $$corner || status=1; \
+	done; exit $$status
+
+.PHONY: fourstate check-vt check-clocks check-scan scan-sim check-shift switch-sim
 
 # SIGN-OFF
 # Rebuilds the layout, runs the sign-off command and the project's own checks,
-# and fails if any of them fails. The switch simulation on the routed netlist
-# with delays is not written yet, and stands in signoff/pending.
+# and fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/karaka_sinc
 signoff: layout
 	@status=0; \
@@ -270,6 +293,8 @@ signoff: layout
 	$(MAKE) check-clocks CLOCK_ODB=$(BUILD)/6_final.odb || status=1; \
 	env ODB=$(BUILD)/6_final.odb CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt || status=1; \
+	$(MAKE) check-shift SHIFT_ODB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) switch-sim SWITCH_ODB=$(BUILD)/6_final.odb || status=1; \
 	env SETTINGS=flow/settings.tcl ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
