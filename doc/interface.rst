@@ -514,9 +514,9 @@ shift on the flat netlist.
 
 The SDC files count every port delay from the clock pin of the register
 nearest the mean clock arrival, so they are read on the flat netlist with
-propagated clocks. In the functional modes they also time ``scan_in`` and
-``scan_out`` against ``clk_core`` with no outside delay and for setup only,
-as the flow does. The scan_shift file holds ``test_mode`` and ``scan_en`` at 1.
+propagated clocks. In the functional modes the scan ports are timed
+against ``clk_core`` with no outside delay. The scan_shift file holds
+``test_mode`` and ``scan_en`` at 1.
 
 The check fails when a view is missing or empty, when the LEF's pins and
 the netlist's ports differ in name, direction or kind (bus bit or scalar),

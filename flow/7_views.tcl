@@ -93,17 +93,6 @@ switch $view {
       rename set_driving_cell_of_sdc set_driving_cell
     }
 
-    # STITCHED SCAN PORTS
-    # As in the report sessions, the functional modes time scan_in and
-    # scan_out against the core clock with no outside delay, and for setup only.
-    if {$mode ne "scan_shift"} {
-      set core_outside [at_mean_arrival clk_core]
-      set_input_delay {*}$core_outside 0 [get_ports scan_in*]
-      set_output_delay {*}$core_outside 0 [get_ports scan_out*]
-      set_false_path -hold -from [get_ports scan_in*]
-      set_false_path -hold -to [get_ports scan_out*]
-    }
-
     if {$view eq "sdc"} {
       # MODE CONSTRAINTS
       # The SDC is written before the scan_shift session frees the test
