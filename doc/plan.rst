@@ -254,6 +254,13 @@ toggle differs from the copy in the last snapshot, so BUSY clears only once
 STATUS shows the command's result. CLOCK and SILENT are single bits
 synchronized from the switch.
 
+``clk_core`` is stopped while the core is in reset, so the core's snapshot
+is not reset then. The core reset therefore reaches ``clk_cfg`` through a
+synchronizer of its own, and while it is seen there the status fields take
+their reset values and the acknowledge returns to 0. In a register reset
+alone the core keeps running and holds its snapshot, which is copied
+straight across, so STATUS is valid in the first access after either reset.
+
 Scan
 ----
 
@@ -262,6 +269,16 @@ The 16 chains are stitched by location, each within one clock domain, and
 leave out the clock switch and the reset synchronizers. Clock gates are
 ICGs whose test enable is ``scan_en``. The scan ports are declared in the
 RTL with ``scan_out`` tied low until stitching.
+
+In scan_shift the three domains share ``scan_clk``, but their trees end up
+to 330 ps apart at FF. Paths between them carry hold misses that shifting
+never sees, so hold is cut on three groups: into synchronizer first stages
+and reset synchronizers (off the chains, read by nothing that shifting
+uses), on the configuration copies from ``clk_cfg`` into ``clk_core`` (D
+pins, which SE holds on SI) and from the reset pins to registers (held high
+by the tester). The ingest inputs reach only D pins and are bounded like
+asynchronous inputs in shift. scripts/check_shift_exceptions.tcl proves each
+group against the chain list on every stitched database.
 
 Floorplan and clocking
 ----------------------
@@ -388,18 +405,22 @@ buffer and its clock root.
 Power grid
 ~~~~~~~~~~
 
-Standard cells get M1 and M2 rails on every row. The rails rise through via
-stacks to M9 straps, 1.0 um wide in VDD and VSS pairs every 5.4 um, which
-puts a strap of each net over every SRAM channel. Each SRAM has a grid of
-its own: M5 straps (0.216 um every 4.32 um) cross its M4 supply stripes,
-and M8 straps (1.6 um every 21.6 um) over the macro join the M5 straps to
-the M9 straps. M8 is kept to the SRAMs because a stack from M2 to M9 cannot
-pass an M8 strap of the other net, which left every rail under such a strap
-unconnected when M8 ran across the whole core (PDN-0179). The vias between
-M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9
-0.114 um, and M8 and M9 get resistances of 8.4e-3 and 8.9e-3 ohm so that
-the grid checks can run. Signals are routed on M2 to M7 and the clock on
-M4 to M7.
+Standard cells get M1 and M2 rails on every row. The rails rise through
+single via stacks to M5 stripes (0.12 um, one of each net every 4.32 um),
+those to M8 straps (0.8 um, one of each net every 10.8 um), and those to
+the M9 straps that carry the block pins (1.0 um in VDD and VSS pairs every
+5.4 um, so a strap of each net crosses every SRAM channel). Each SRAM has a
+grid of its own: M5 straps (0.216 um every 4.32 um) cross its M4 supply
+stripes and join M8 straps over the macro. The vias from M5 to M8 use a cut
+pitch of 0.34 by 0.08 um and those between M8 and M9 0.114 um, and M8 and
+M9 get resistances of 8.4e-3 and 8.9e-3 ohm so that the grid checks can
+run. Signals are routed on M2 to M7 and the clock on M4 to M7.
+
+A first grid stacked every rail straight to M9, and its 1 um stacks took a
+third of M3, M5 and M7 under the straps, where detailed routing left most of
+its shorts. With M8 straps every 21.6 um the drop below the SRAM row, where
+the M5 stripes end, came to 3.0% at 0.2 input activity, so the M8 pitch was
+halved (2.2%).
 
 Every supply pin must be on VDD or VSS after each stage that adds cells,
 and both nets must pass check_power_grid, or the flow stops.
@@ -427,8 +448,9 @@ Clocking
 
 The clock switch sits at the west edge next to its pins, and clk_core leaves
 it for a root near the middle of the band. Each source clock passes its
-test clock mux (an AO22) and reaches only its own side of the switch, a
-gate and about 20 flops, which the mux drives without buffers. The tree
+test clock mux (an AO22) and reaches only its own side of the switch: its
+gate, and about 20 flops behind a BUFx6f of their own, because with the
+flops on its output the mux took 65 ps. The tree
 builder then makes one tree for each of clk_core, clk_ras and clk_cfg in
 LVT buffers (BUFx12 and BUFx16f), with clock wires estimated on M5
 (set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um
@@ -453,6 +475,15 @@ overstates the tree's delay. Before the tree is built:
   receives the clock that the registers see. Its generated clock is
   removed for the build, because two clocks on one net stop the tree
   builder (CTS-0114), and returns when the SDC is read again.
+
+After the tree is built, the builder's delay buffers on clk_core are
+removed one by one while that lowers the latest arrival and keeps the spread
+at SS within 60 ps; the builder had put four in series ahead of the register
+tree and three to five ahead of small gated branches, which then arrived
+after the branches they were matched to. Each SRAM buffer then takes
+whichever feed brings it nearest the mean register arrival: the net above
+its register leaf, the ungated clock at the nearest clock gate, or that
+clock through one BUFx12 placed halfway.
 
 Our own trunk of two buffers from the switch to the middle of the band was
 tried, and the builder then balanced its clock gate branches with 77 delay
