@@ -59,16 +59,16 @@ modes = ["scan_shift"]
 input_pct = [0, 40]
 
 # In the functional modes the chains hold still, and the scan ports are timed
-# at the core clock's mean arrival with no outside delay.
+# at the core clock's mean arrival with the budgets of the other ports.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func_bi", "func_sb"]
-input_ns = [0.0, 0.0]
+input_pct = [0, 40]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func_bi", "func_sb"]
-output_ns = [0.0, 0.0]
+output_pct = [0, 40]
 
 # CROSSINGS
 [[crossing]]
