@@ -8,8 +8,14 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # GLOBAL ROUTE
-# The kit's own adjustment of a quarter on every signal layer is kept.
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# The kit's flat adjustment of a quarter left M2 and M3 crowded around the
+# cell pins, where detailed routing met most of its faults (2,973 end-of-line
+# and 979 shorts on M2 after its first pass), while M4 to M7 stayed under
+# 13% used. M2 and M3 are reserved more, so that longer wires climb.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_report_file $build_dir/6_4_congestion.rpt -allow_congestion -verbose
 
 # REPAIR ON GLOBAL ROUTES
