@@ -59,16 +59,16 @@ modes = ["scan_shift"]
 input_pct = [0, 40]
 
 # In the functional modes the chains hold still, and the scan ports are timed
-# at the core clock's mean arrival with the budgets of the other ports.
+# at the core clock's mean arrival with a small outside delay.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func_bi", "func_sb"]
-input_pct = [0, 40]
+input_pct = [0, 5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func_bi", "func_sb"]
-output_pct = [0, 40]
+output_pct = [0, 5]
 
 # CROSSINGS
 [[crossing]]
