@@ -157,16 +157,23 @@ $(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
 	$(call run,6_5_route,openroad -no_init -exit flow/6_5_route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold left on the extracted wires are repaired in place, and only
-# the nets that changed are routed again.
-$(BUILD)/6_6_eco.stamp: $(BUILD)/6_5_route.odb FORCE
-	$(call stamp,$< flow/6_6_eco.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$(PLACE_MODE))
+# Setup and hold left on the extracted wires are repaired in place, first in
+# func_bi and then hold in scan_shift, and only the nets that changed are
+# routed again.
+$(BUILD)/6_6_eco_func_bi.stamp: $(BUILD)/6_5_route.odb FORCE
+	$(call stamp,$< flow/6_6_eco.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_bi)
 
-$(BUILD)/6_6_eco.odb: $(BUILD)/6_6_eco.stamp
-	$(call run,6_6_eco,env MODE=$(PLACE_MODE) SDC=$(SDC_DIR)/$(PLACE_MODE).sdc openroad -no_init -exit flow/6_6_eco.tcl,$(PLACE_MODE))
+$(BUILD)/6_6_eco_func_bi.odb: $(BUILD)/6_6_eco_func_bi.stamp
+	$(call run,6_6_eco_func_bi,env MODE=func_bi SDC=$(SDC_DIR)/func_bi.sdc FROM_STAGE=6_5_route STAGE=6_6_eco_func_bi openroad -no_init -exit flow/6_6_eco.tcl,func_bi)
+
+$(BUILD)/6_6_eco_scan_shift.stamp: $(BUILD)/6_6_eco_func_bi.odb FORCE
+	$(call stamp,$< flow/6_6_eco.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=scan_shift)
+
+$(BUILD)/6_6_eco_scan_shift.odb: $(BUILD)/6_6_eco_scan_shift.stamp
+	$(call run,6_6_eco_scan_shift,env MODE=scan_shift SDC=$(SDC_DIR)/scan_shift.sdc FROM_STAGE=6_6_eco_func_bi STAGE=6_6_eco_scan_shift openroad -no_init -exit flow/6_6_eco.tcl,scan_shift)
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD)/6_final.stamp: $(BUILD)/6_6_eco.odb FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/6_6_eco_scan_shift.odb FORCE
 	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
@@ -202,7 +209,7 @@ cts: $(BUILD)/6_2_cts.odb
 repair: $(BUILD)/6_3_repair_scan_shift.odb
 global-route: $(BUILD)/6_4_global_route.odb
 route: $(BUILD)/6_5_route.odb
-eco: $(BUILD)/6_6_eco.odb
+eco: $(BUILD)/6_6_eco_scan_shift.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 layout: gds layout-reports

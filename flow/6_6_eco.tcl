@@ -1,21 +1,27 @@
 source [file join [file dirname [info script]] open.tcl]
-read_stage 6_5_route
+read_stage $::env(FROM_STAGE)
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_dont_use $dont_use_cells
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, which serves both corners.
+# The kit has one set of extraction rules, which serves both corners. They
+# are read before the constraints, whose port delays count from the mean
+# clock arrival on these wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/6_6_eco_before.spef
+set spef $build_dir/$::env(STAGE)_before.spef
 write_spef $spef
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+if {$::env(MODE) eq "scan_shift"} {
+  release_test_controls
+}
+set_dont_use $dont_use_cells
 
 # ECO ROUND
 # Setup and hold are repaired on the extracted wires. Only new and resized
@@ -74,10 +80,10 @@ dict for {name pins} $after {
   incr touched
 }
 puts "ECO: $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/6_6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/$::env(STAGE)_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/6_6_eco_drc.rpt -verbose 1
-check_antennas -report_file $build_dir/6_6_eco_antenna.rpt
+detailed_route -output_drc $build_dir/$::env(STAGE)_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/$::env(STAGE)_antenna.rpt
 
-write_stage 6_6_eco
+write_stage $::env(STAGE)
