@@ -16,6 +16,10 @@ foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
 
+# New and changed nets are estimated at the kit's wire values.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 if {$::env(MODE) eq "scan_shift"} {
