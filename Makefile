@@ -157,9 +157,10 @@ $(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
 	$(call run,6_5_route,openroad -no_init -exit flow/6_5_route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold left on the extracted wires are repaired in place, first in
-# func_bi and then hold in scan_shift, and only the nets that changed are
-# routed again.
+# Setup and hold left on the extracted wires are to be repaired in place,
+# first in func_bi and then hold in scan_shift, with only the changed nets
+# routed again. The router redrew every net from its guides on the first
+# trial, so the final stage does not read this one yet.
 $(BUILD)/6_6_eco_func_bi.stamp: $(BUILD)/6_5_route.odb FORCE
 	$(call stamp,$< flow/6_6_eco.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_bi)
 
@@ -173,7 +174,7 @@ $(BUILD)/6_6_eco_scan_shift.odb: $(BUILD)/6_6_eco_scan_shift.stamp
 	$(call run,6_6_eco_scan_shift,env MODE=scan_shift SDC=$(SDC_DIR)/scan_shift.sdc FROM_STAGE=6_6_eco_func_bi STAGE=6_6_eco_scan_shift openroad -no_init -exit flow/6_6_eco.tcl,scan_shift)
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD)/6_final.stamp: $(BUILD)/6_6_eco_scan_shift.odb FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/6_5_route.odb FORCE
 	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
@@ -237,6 +238,12 @@ place-check: $(BUILD)/5_place.odb
 	env SETTINGS=$(CHECK_SETTINGS) ODB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
 picture: $(BUILD)/5_place.png
+picture-routed: $(BUILD)/6_final_routed.png
+
+$(BUILD)/6_final_routed.png: $(BUILD)/6_final.gds flow/picture_routed.py
+	env GDS=$< PICTURE=$@ klayout -zz -r flow/picture_routed.py > $(BUILD)/picture_routed.log 2>&1
+
+.PHONY: picture-routed
 
 $(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/picture.tcl flow/picture.py
 	env STAGE=5_place openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
@@ -301,6 +308,9 @@ signoff: layout
 	env ODB=$(BUILD)/6_final.odb CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) check-shift SHIFT_ODB=$(BUILD)/6_final.odb || status=1; \
+	for mode in func_bi func_sb; do \
+	  env MODE=$$mode ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_forwarded_clock.tcl || status=1; \
+	done; \
 	$(MAKE) switch-sim SWITCH_ODB=$(BUILD)/6_final.odb || status=1; \
 	env SETTINGS=flow/settings.tcl ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status

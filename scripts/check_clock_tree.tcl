@@ -22,8 +22,13 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } elseif {[grt::have_detailed_route [ord::get_db_block]]} {
+  # The timer sees extracted wires only once they are read back as SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_tree_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

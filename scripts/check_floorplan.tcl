@@ -42,7 +42,13 @@ if {abs($aspect_found - $aspect) > 0.01} {
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+# Fill cells, which the final stage places in every gap, are no load.
+proc is_fill {inst} {
+  return [string match FILLER* [[$inst getMaster] getName]]
+}
+
 foreach inst [$block getInsts] {
+  if {[is_fill $inst]} continue
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
@@ -123,7 +129,7 @@ lassign $macro_halo halo_x halo_y
 set halo_hits 0
 set channel_area [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [is_fill $inst]} continue
   set box [$inst getBBox]
   set x1 [um [$box xMin]]
   set y1 [um [$box yMin]]
