@@ -128,7 +128,7 @@ $(BUILD)/6_4_global_route.odb: $(BUILD)/6_4_global_route.stamp
 CORNERS := ss ff
 report_mode = $(patsubst %_ss,%,$(patsubst %_ff,%,$(1)))
 report_corner = $(lastword $(subst _, ,$(1)))
-REPORT_SCRIPTS := flow/6_report.tcl flow/6_open.tcl flow/6_clocks.tcl $(OPENROAD_COMMON) $(SDC_FILES)
+REPORT_SCRIPTS := flow/6_report.tcl flow/6_check_setup.tcl flow/6_open.tcl flow/6_clocks.tcl $(OPENROAD_COMMON) $(SDC_FILES)
 
 $(BUILD)/%_report.stamp: FORCE
 	$(call stamp,$(REPORT_SCRIPTS))

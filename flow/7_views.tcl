@@ -9,6 +9,7 @@ if {$view in {liberty sdc}} {
 } else {
   source [file join $flow_dir open.tcl]
 }
+source [file join $flow_dir 6_check_setup.tcl]
 read_stage 6_final
 set block [ord::get_db_block]
 
@@ -102,9 +103,9 @@ switch $view {
       if {$mode eq "scan_shift"} {
         release_test_controls
       }
-      check_constraints $build_dir/7_views_${mode}_sdc_check_setup.rpt
+      check_mode_constraints $build_dir/7_views_${mode}_sdc_check_setup.rpt
     } else {
-      check_constraints $build_dir/7_views_${mode}_${corner}_check_setup.rpt
+      check_mode_constraints $build_dir/7_views_${mode}_${corner}_check_setup.rpt
 
       # A Liberty arc can only refer to a clock port, so the generated core
       # clock and its forwarded copy are removed. clk_bi or clk_sb then

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 VIEWS := $(BUILD)/views
-VIEW_SCRIPTS := flow/7_views.tcl $(OPENROAD_COMMON)
+VIEW_SCRIPTS := flow/7_views.tcl flow/6_check_setup.tcl $(OPENROAD_COMMON)
 TIMING_VIEW_SCRIPTS := $(VIEW_SCRIPTS) flow/6_open.tcl $(SDC_FILES)
 FUNCTIONAL_MODES := func_bi func_sb
 
