@@ -123,15 +123,17 @@ Plan review
      - high
      - 110 ps before the tree and 290 ps for trunk and tree, clock cells
        LVT or SLVT, clk_ras's pin and root next to the output buffer.
-     - scripts/check_clock_tree.tcl (make check-clocks). On the first tree
-       and global routes clk_core reaches its sinks at 465 to 567 ps with
-       101.8 ps of skew, so the target is still missed and the row is open;
-       clk_ras meets it at 235 ps (runs/t10_layout.rst).
+     - scripts/check_clock_tree.tcl (make check-clocks). On the routed
+       database of run t10_route clk_core reaches its latest sink at 434.7
+       ps at SS with 63.1 ps of skew, so the target is still missed by 15 ps
+       and the row is open; clk_ras meets it at 202.9 ps
+       (runs/t10_route.rst). The first tree had 465 to 567 ps and 101.8 ps.
    * - B3
      - With no power corner, static IR would be judged at TT.
      - medium
      - The limits fix the SS corner and func_bi.
-     - Open: ``signoff ir`` on the routed design (first full pass).
+     - ``signoff ir`` on the routed database of run t10_route: 0.49% on
+       VDD and 0.79% on VSS at SS in func_bi, at 84 mW, against 3%.
    * - B4
      - As R1, from the budgets.
      - medium

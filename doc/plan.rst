@@ -407,7 +407,7 @@ Power grid
 
 Standard cells get M1 and M2 rails on every row. The rails rise through
 single via stacks to M5 stripes (0.12 um, one of each net every 4.32 um),
-those to M8 straps (0.8 um, one of each net every 10.8 um), and those to
+those to M8 straps (0.544 um, one of each net every 10.8 um), and those to
 the M9 straps that carry the block pins (1.0 um in VDD and VSS pairs every
 5.4 um, so a strap of each net crosses every SRAM channel). Each SRAM has a
 grid of its own: M5 straps (0.216 um every 4.32 um) cross its M4 supply
@@ -420,7 +420,9 @@ A first grid stacked every rail straight to M9, and its 1 um stacks took a
 third of M3, M5 and M7 under the straps, where detailed routing left most of
 its shorts. With M8 straps every 21.6 um the drop below the SRAM row, where
 the M5 stripes end, came to 3.0% at 0.2 input activity, so the M8 pitch was
-halved (2.2%).
+halved (2.2%). The routed database had 0.8 um M8 straps, and the DRC deck
+found the M6 pads of the M5 to M8 stacks, which take the strap's height,
+over M6's largest width of 0.64 um, so the straps are now 0.544 um.
 
 Every supply pin must be on VDD or VSS after each stage that adds cells,
 and both nets must pass check_power_grid, or the flow stops.
@@ -724,3 +726,22 @@ no test at the ports sees them:
   ``sinc_clock_switch`` with its top bit stuck at 1: the window in which the
   side follows CTRL.RATE after a core reset shortens from seven to three
   cycles, and no core reset in the bench falls where that matters.
+
+The switch run's eight core resets first left clk_bi stopped from the silent
+source case before them, so the resets with RATE = 0 restarted no clock and
+passed on a stale BUSY. The run now starts clk_bi before them. Gate-level
+runs start the netlist from random states, and they found the status
+snapshot that a stopped clk_core left unreset (Commands and status).
+
+The clock switch is also simulated on the routed netlist with the delays of
+the layout (scripts/switch_sim, ``make switch-sim``). Every switch completes
+and the runs after each match the model, but the tree delays each falling
+edge more than the rising one, and the register clock pins see low pulses of
+374 ps at SS against the 400 ps required (404 ps at FF).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 443a664, after the first full pass to a routed
+database. Later RTL changes need a reason from a report, a review finding
+or a failing test, named in the commit.

@@ -61,7 +61,7 @@ set m9_width 1.0
 set m9_pitch 5.4          ;# every SRAM channel sees a strap of each net
 set m5_width 0.12
 set m5_pitch 4.32         ;# a stripe of each net every 4.32 um
-set m8_width 0.8
+set m8_width 0.544         ;# the M6 pads of the M5 to M8 stacks take this height, and M6 may be 0.64 um tall
 set m8_pitch 10.8         ;# feeds the M5 stripes; 21.6 left 19 mV of drop below the SRAM row
 set sram_strap_width 0.216
 set sram_strap_pitch 4.32

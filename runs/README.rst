@@ -156,5 +156,20 @@ their overflow is that of global routing.
      - 53,654
      - 53%
 
-placement.png shows the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+   * - t10_route
+     - 2026-12-21
+     - 443a664 RTL, layout at 957b6d5
+     - 10
+     - routed, final database and GDS, signoff run
+     - +28.1 ps
+     - +69.4 ps
+     - 0
+     - -14.1 ps
+     - 0
+     - 0 (router), drc in runs/signoff.csv
+     - see t10_route.rst
+     - 53,011
+     - 52.9% without fill
+
+routed.png shows M2 to M7 of the t10_route GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).
