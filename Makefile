@@ -80,7 +80,7 @@ $(BUILD)/5_place.odb: $(BUILD)/5_place.stamp
 	$(call run,5_place,env MODE=$(PLACE_MODE) SDC=$(SDC_DIR)/$(PLACE_MODE).sdc openroad -no_init -exit flow/5_place.tcl,$(PLACE_MODE))
 
 $(BUILD)/5_place_%.stamp: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$< flow/report_place.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$*)
+	$(call stamp,$< flow/report_place.tcl flow/6_check_setup.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$*)
 
 $(BUILD)/5_place_%.rpt: $(BUILD)/5_place_%.stamp
 	$(call run,5_place_$*,env MODE=$* SDC=$(SDC_DIR)/$*.sdc openroad -no_init -exit flow/report_place.tcl,$*)

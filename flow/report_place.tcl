@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] 6_check_setup.tcl]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_place"}]
 read_stage $stage
 
@@ -8,7 +9,7 @@ read_constraints $::env(SDC)
 if {$::env(MODE) eq "scan_shift"} {
   release_test_controls
 }
-check_constraints $build_dir/${stage}_$::env(MODE)_check_setup.rpt
+check_mode_constraints $build_dir/${stage}_$::env(MODE)_check_setup.rpt
 estimate_parasitics -placement
 
 # SETUP AT SS, HOLD AT FF
