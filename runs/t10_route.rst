@@ -247,7 +247,8 @@ Sign-off
 three modes at SS, FF and TT (commit d7a7679 for the open items; the layout
 is that of 957b6d5). Its last line, with the open items as listed::
 
-    SIGNOFF OPEN karaka_sinc (not signed off)
+    SIGNOFF OPEN karaka_sinc (not signed off): 23 passed; open: rtl,
+    crossings, drc, slack, electrical
 
 The run before it, with the open items not yet written, read::
 
@@ -297,9 +298,14 @@ Not checked
 
 - The ECO round, so hold in the functional modes and in shift is left as
   the routed database has it.
-- make views on the routed database.
+- The M8 straps of 0.544 um beyond the power grid stage.
 
-- 5_place.stamp and 6_1_stitch.stamp were rewritten by hand after two
-  edits of constraints/ports_test_functional.tcl and ports_test.tcl, which
-  placement and stitching read only on the scan ports and in shift. A clean
-  build will run those stages again.
+- The input stamps of placement, stitching, the tree, repair and global
+  route in build/flow were rewritten by hand after the scan-port edits of
+  constraints/ports_test_functional.tcl and ports_test.tcl, which those
+  stages read only on the scan ports and in shift, so that routing could
+  start from the database already built. A clean build runs them again.
+
+``make views`` on the routed database wrote the twelve views and
+scripts/check_views.py found them consistent (323 ports, 46,305 instances
+in the netlist, four Liberty files with arcs on 314 pins).
