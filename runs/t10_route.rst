@@ -299,7 +299,6 @@ Not checked
 - The ECO round, so hold in the functional modes and in shift is left as
   the routed database has it.
 - The M8 straps of 0.544 um beyond the power grid stage.
-
 - The input stamps of placement, stitching, the tree, repair and global
   route in build/flow were rewritten by hand after the scan-port edits of
   constraints/ports_test_functional.tcl and ports_test.tcl, which those
