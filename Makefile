@@ -309,7 +309,8 @@ signoff: layout
 	scripts/scan_shift_sim.sh $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) check-shift SHIFT_ODB=$(BUILD)/6_final.odb || status=1; \
 	for mode in func_bi func_sb; do \
-	  env MODE=$$mode ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_forwarded_clock.tcl || status=1; \
+	  env MODE=$$mode ODB=$(BUILD)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	    openroad -no_init -exit scripts/check_forwarded_clock.tcl || status=1; \
 	done; \
 	$(MAKE) switch-sim SWITCH_ODB=$(BUILD)/6_final.odb || status=1; \
 	env SETTINGS=flow/settings.tcl ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \

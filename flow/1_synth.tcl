@@ -18,7 +18,14 @@ read_slang --top $top -G TAPS=$taps {*}$rtl_files
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc -run :fine
+# Every register of the RTL is kept. Merged copies (the position and output
+# pipelines) and the lanes' sign bits simplified across merged registers
+# left the final netlist unmatched against the RTL register by register.
+synth -top $top -flatten -noabc -run :coarse
+yosys proc
+flatten
+setattr -set keep 1 {t:$*dff*}
+synth -top $top -flatten -noabc -run coarse:fine
 synth -top $top -flatten -noabc -run fine:check
 opt_clean -purge
 

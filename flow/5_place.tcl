@@ -15,6 +15,30 @@ if {$::env(MODE) eq "scan_shift"} {
 check_constraints $build_dir/5_place_check_setup.rpt
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own. The tool leaves out
+# inputs under case analysis, so scan_en and test_mode are freed for it, and
+# it would put a data buffer on scan_clk, which is no clock in the
+# functional modes, and on the forwarded clock in_clk: both are taken off
+# while it runs. The tree stage gives in_clk a clock buffer. The scan ports
+# get theirs when the chains are stitched.
+set block [ord::get_db_block]
+set held_ports {}
+foreach name {scan_clk in_clk} {
+  set bterm [$block findBTerm $name]
+  lappend held_ports [list $bterm [$bterm getNet]]
+  $bterm disconnect
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+foreach held $held_ports {
+  lassign $held bterm net
+  $bterm connect $net
+}
+if {$::env(MODE) ne "scan_shift"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

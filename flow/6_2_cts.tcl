@@ -153,12 +153,29 @@ foreach entry $sram_clocks {
   incr index
 }
 
-# FORWARDED CLOCK ON ITS LEAF
+# FORWARDED CLOCK
+# in_clk gets a buffer of its own beside its pin, driven from the net above
+# the leaf buffer nearest the pin, so that it leaves at the registers' depth
+# of the tree and its net carries no register. The buffer takes the leaf
+# buffer's size and stands 2 um inside the core from the pin.
 lassign [centre_of [$forward_port getBBox]] port_x port_y
 lassign [nearest_leaf $core_root $port_x $port_y] leaf distance
-$forward_port connect $leaf
-$leaf rename in_clk
-puts [format "in_clk on %s, %.1f um from its nearest register" [$leaf getName] [expr {$distance / double($dbu)}]]
+set leaf_buffer [[driver_of $leaf] getInst]
+set parent [[$leaf_buffer findITerm A] getNet]
+set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_in_clk]
+set core [$block getCoreArea]
+set inset [expr {2 * $dbu}]
+set buffer_x [expr {min(max($port_x, [$core xMin] + $inset), [$core xMax] - $inset - [[$leaf_buffer getMaster] getWidth])}]
+set buffer_y [expr {min(max($port_y, [$core yMin] + $inset), [$core yMax] - $inset - [[$leaf_buffer getMaster] getHeight])}]
+$buffer setLocation $buffer_x $buffer_y
+$buffer setPlacementStatus PLACED
+[$buffer findITerm A] connect $parent
+set forward_net [odb::dbNet_create $block in_clk]
+$forward_net setSigType CLOCK
+[$buffer findITerm Y] connect $forward_net
+$forward_port connect $forward_net
+puts [format "in_clk from %s beside its pin, above leaf %s, %.1f um from its nearest register" \
+  [$parent getName] [$leaf getName] [expr {$distance / double($dbu)}]]
 estimate_parasitics -placement
 
 # DELAY BUFFER TRIM

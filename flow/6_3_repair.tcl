@@ -4,19 +4,24 @@ read_stage $::env(FROM_STAGE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# The placed wires are estimated before the constraints, whose port budgets
+# count from the mean clock arrival.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 if {$::env(MODE) eq "scan_shift"} {
   release_test_controls
 }
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
 
 # REPAIR
 # Every mode shares the one tree, so this mode only adds what the earlier
-# modes left, mostly hold on its own paths.
+# modes left, mostly hold on its own paths. Only func_bi is repaired again
+# on the global routes, so the other modes keep a hold margin of 12 ps for
+# the routed wires (scan_shift ended 4.6 ps short at FF on the first routed
+# database with 5).
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,8 +2,12 @@ source [file join [file dirname [info script]] open.tcl]
 read_stage 6_3_repair_scan_shift
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 # The router finds the clock nets, which keep to the clock layers, from the
-# constraints.
+# constraints. The placed wires are estimated first, since the port budgets
+# count from the mean clock arrival.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -20,15 +24,19 @@ global_route -congestion_report_file $build_dir/6_4_congestion.rpt -allow_conges
 
 # REPAIR ON GLOBAL ROUTES
 # The clock wires on their routed layers widened clk_core's skew from 78 to
-# 102 ps, and func_bi fell 42 ps short on the core reset tree. Setup and
-# hold are repaired once more on the global routes, which then follow the
-# cells that changed. Hold buffers from the earlier modes are kept.
-source $platform_dir/setRC.tcl
+# 102 ps, and func_bi fell 42 ps short on the core reset tree. Slew, setup
+# and hold are repaired once more on the global routes, which then follow
+# the cells that changed. Hold buffers from the earlier modes are kept.
+# On the first routed database hold at FF came out 19 ps worse than on its
+# global routes (+5.0 to -14.1 ps, on the ingest inputs) while setup came
+# out 18 ps better, and 44 pins were over the slew limit, so hold keeps a
+# margin of 15 ps here.
 estimate_parasitics -global_routing
 set_dont_use $dont_use_cells
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_connect

@@ -5,31 +5,41 @@ read_stage $::env(STAGE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# PARASITICS
+# Routed wires are extracted, global routes and placed cells estimated.
+# They come before the constraints, whose port budgets count from the mean
+# clock arrival on these wires, and are loaded once more after them, since
+# the timer takes the SDC's port loads only with parasitics read later.
+proc load_parasitics {} {
+  global build_dir platform_dir
+  if {[grt::have_detailed_route [ord::get_db_block]]} {
+    set spef $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).spef
+    if {![file exists $spef]} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      write_spef $spef
+    }
+    read_spef $spef
+    return extracted
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    return "global routes"
+  }
+  estimate_parasitics -placement
+  return placement
+}
+file delete $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).spef
+load_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 if {$::env(MODE) eq "scan_shift"} {
   release_test_controls
 }
+set source [load_parasitics]
 
 source [file join [file dirname [info script]] 6_check_setup.tcl]
 check_mode_constraints $build_dir/$::env(STAGE)_$::env(MODE)_check_setup.rpt
 
-# PARASITICS
-# Routed wires are extracted, global routes and placed cells estimated.
-if {[grt::have_detailed_route [ord::get_db_block]]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).spef
-  write_spef $spef
-  read_spef $spef
-  set source extracted
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set source "global routes"
-} else {
-  estimate_parasitics -placement
-  set source placement
-}
 clock_report $build_dir/$::env(STAGE)_$::env(MODE)_$::env(CORNER).rpt \
   "$::env(MODE) at $::env(CORNER) on $::env(STAGE), parasitics from $source" $::env(CORNER)
 

@@ -88,6 +88,8 @@ switch $view {
         puts "set_driving_cell left out of the timing model"
       }
     }
+    # The written SDC keeps scan_en and test_mode held, as sign-off reads them.
+    set ::hold_test_controls [expr {$view eq "sdc"}]
     read_constraints $::env(SDC)
     if {$view eq "liberty"} {
       rename set_driving_cell {}

@@ -100,7 +100,33 @@ proc read_constraints {sdc} {
       }]
     }
   }
-  read_sdc $sdc
+  # In scan_shift the flow's sessions read the SDC with scan_en and
+  # test_mode free (see release_test_controls), so that the port budgets
+  # count from the mean arrival over every register, the gated ones too, as
+  # sign-off's do. A session that writes the SDC out holds them
+  # (::hold_test_controls).
+  set free [expr {[info exists ::env(MODE)] && $::env(MODE) eq "scan_shift" && \
+    !([info exists ::hold_test_controls] && $::hold_test_controls)}]
+  if {$free} {
+    rename ::set_case_analysis ::set_case_analysis_of_sdc
+    proc ::set_case_analysis {value objects} {
+      set kept {}
+      foreach object $objects {
+        if {[get_full_name $object] ni {scan_en test_mode}} {
+          lappend kept $object
+        }
+      }
+      if {[llength $kept] > 0} {
+        ::set_case_analysis_of_sdc $value $kept
+      }
+    }
+  }
+  set status [catch {read_sdc $sdc} message options]
+  if {$free} {
+    rename ::set_case_analysis {}
+    rename ::set_case_analysis_of_sdc ::set_case_analysis
+  }
+  return -options $options $message
 }
 
 # Any check_setup warning, such as an unconstrained endpoint, stops the flow.
@@ -158,11 +184,14 @@ proc check_constraints {report} {
 # OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
 # which leaves every gated register, and through the clock switch's bi gate
 # all of clk_core, unclocked in shift. The flow frees scan_en and test_mode
-# after reading the constraints and gives them the scan ports' budget, so
-# that their own paths stay timed. Sign-off's modes keep both held at 1.
+# while reading the constraints (read_constraints) and gives them the scan
+# ports' budget, so that their own paths stay timed. Sign-off's modes keep
+# both held at 1 and still time the gated registers.
 proc release_test_controls {} {
   set controls [get_ports {scan_en test_mode}]
-  unset_case_analysis $controls
+  if {[info exists ::hold_test_controls] && $::hold_test_controls} {
+    unset_case_analysis $controls
+  }
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max [expr {0.40 * [get_property [get_clocks scan_clk] period]}] $controls
   set_input_delay {*}$outside -min 0 $controls

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set mode $::env(MODE)
-set expected [expr {[info exists ::env(EXPECTED)] ? $::env(EXPECTED) : "clk_core"}]
+set limit_ps [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 30.0}]
 
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
@@ -10,14 +10,20 @@ foreach lib [corner_libraries SS] {
 }
 read_liberty $macro_liberty
 read_db $::env(ODB)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 
-# REGISTERS ON THE FORWARDED CLOCK'S NET
-# in_clk leaves from a leaf net of the core tree, which also clocks some
-# registers. Each of them must be clocked by the core clock and by nothing
-# else, so that their paths are timed as core paths.
+# FORWARDED CLOCK BUFFER
+# in_clk must leave through a buffer of its own, fed from the core tree,
+# with no register on its net.
 set block [ord::get_db_block]
 set port [$block findBTerm in_clk]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -25,24 +31,49 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   exit 1
 }
 set net [$port getNet]
-set failures 0
-set registers 0
-foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-  if {[get_property $pin direction] ne "input"} continue
-  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  incr registers
-  set clocks [lsort [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
-  if {$clocks ne [list $expected]} {
-    puts "FAIL [get_full_name $pin] is clocked by {$clocks}, not $expected"
-    incr failures
+set drivers {}
+set loads 0
+foreach iterm [$net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend drivers $iterm
+  } else {
+    incr loads
   }
 }
-if {$registers == 0} {
-  puts "FAIL no register on the net [$net getName] of in_clk"
+if {[llength $drivers] != 1 || $loads != 0 || [llength [$net getBTerms]] != 1} {
+  puts "FAIL in_clk's net [$net getName] has [llength $drivers] drivers, $loads cell loads and [llength [$net getBTerms]] ports"
   exit 1
 }
-if {$failures > 0} {
-  puts "FORWARDED CLOCK FAIL $mode: $failures of $registers registers"
+set buffer [[lindex $drivers 0] getInst]
+if {![string match BUF* [[$buffer getMaster] getName]]} {
+  puts "FAIL in_clk is driven by [$buffer getName] ([[$buffer getMaster] getName]), not a buffer"
   exit 1
 }
-puts "FORWARDED CLOCK PASS $mode: $registers registers on [$net getName] clocked by $expected"
+set clocks [lsort [lmap clock [get_property [get_pins [$buffer getName]/A] clocks] {get_full_name $clock}]]
+if {$clocks ne {clk_core}} {
+  puts "FAIL in_clk's buffer [$buffer getName] is clocked by {$clocks}, not clk_core"
+  exit 1
+}
+
+# ARRIVAL AGAINST THE REGISTERS
+# The ingest inputs count from the mean clk_core arrival at the registers,
+# so the forwarded edge must leave close to it.
+set times {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk_core] < 0} continue
+  lappend times [get_property $pin arrival_max_rise]
+}
+if {[llength $times] == 0} {
+  puts "FAIL no register clocked by clk_core"
+  exit 1
+}
+set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+set edge [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+set offset [expr {$edge - $mean}]
+set summary [format "in_clk leaves %+.1f ps from the mean clk_core register arrival (%.1f ps, %d registers) at SS, limit %.0f ps" \
+  $offset $mean [llength $times] $limit_ps]
+if {abs($offset) > $limit_ps} {
+  puts "FORWARDED CLOCK FAIL $mode: $summary"
+  exit 1
+}
+puts "FORWARDED CLOCK PASS $mode: $summary"
