@@ -283,6 +283,14 @@ group against the chain list on every stitched database.
 Floorplan and clocking
 ----------------------
 
+Synthesis is flat, at SS, with the LVT and RVT cells and a target of
+833 ps for ABC. Every register of the RTL is kept (a keep attribute on each
+flip-flop after the processes are elaborated). Without it Yosys merged the
+equal bits of the position and output pipelines and simplified the lanes'
+top carry-save bits across the merged copies, and the final netlist could
+not be compared with the RTL register by register. Keeping them costs about
+150 flip-flops.
+
 The layout is one flat level whose outline follows from the synthesized
 area. We take the standard-cell area of the netlist, add the area that the
 SDFH swap will bring, reserve 15% of that for the clock tree and repair,
@@ -472,9 +480,11 @@ overstates the tree's delay. Before the tree is built:
   channel beside the clock pin, driven from the net that drives the leaf
   buffer of the ungated register nearest the pin. The SRAM is so clocked
   at the registers' depth, and its 25 fF pin hangs on no long wire.
-- in_clk is taken off the merge gate and driven after the tree from the
-  leaf net with the register nearest its pin, so that the window selector
-  receives the clock that the registers see. Its generated clock is
+- in_clk is taken off the merge gate and driven after the tree by a
+  buffer of its own beside its pin, the size of a leaf buffer and fed from
+  the net above the leaf nearest the pin, so that the window selector
+  receives the clock at the registers' depth and no register shares the
+  port's net. Its generated clock is
   removed for the build, because two clocks on one net stop the tree
   builder (CTS-0114), and returns when the SDC is read again.
 
@@ -540,9 +550,15 @@ tracks. The 128 output registers of a macro (SDFHx1, 0.36 um2 each) take
 Placement
 ~~~~~~~~~
 
-Global placement is timing-driven and routability-driven at a target
-density of 0.55, with the constraints of func_bi, which has the shortest
-core period. repair_design then fixes slew, capacitance and fanout. A
+Every port that switches first gets a BUFx2 of its own (buffer_ports),
+the clock ports and ``in_clk`` aside: ``scan_clk`` is no clock in func_bi
+and would get a data buffer, and ``in_clk`` gets a clock buffer with the
+tree. The scan ports get theirs at stitching. Without port buffers the
+reset ports drove the clock switch's set pins with 0.87 ns slews on the
+first routed database. Global placement is timing-driven and
+routability-driven at a target density of 0.55, with the constraints of
+func_bi, which has the shortest core period. repair_design then fixes
+slew, capacitance and fanout. A
 second repair_design runs with ``scan_en`` and ``test_mode`` freed, because
 func_bi holds them at 0 and repair leaves a constant net alone. It puts
 about 300 buffers on ``scan_en``. The detailed placer then legalizes. Each OpenROAD stage runs on eight threads unless
@@ -562,9 +578,13 @@ reaches the sign-off modes:
 - In scan_shift the SDC holds ``scan_en`` and ``test_mode`` at 1. OpenSTA
   then passes no clock edge through an ICG whose test enable is held at 1,
   which leaves every gated register unclocked, and through the switch's bi
-  gate all of ``clk_core``. The flow removes both case analyses after
-  reading the SDC and gives the two ports the scan ports' budget of 40% of
-  ``scan_clk``, so that the enable net is timed and buffered.
+  gate all of ``clk_core``. The flow reads the SDC without those two case
+  analyses and gives the two ports the scan ports' budget of 40% of
+  ``scan_clk``, so that the enable net is timed and buffered. Reading the
+  SDC with them held and removing them afterwards is not the same: the
+  port budgets then counted from the mean over the ungated registers only,
+  171 ps at SS against sign-off's 338 ps, and the flow missed an output
+  hold miss of 84 ps on out_data in shift.
 
 A build folder other than build/flow is given to make as BUILD, so that
 runs at other values of TAPS can go side by side.
@@ -614,8 +634,8 @@ Timing repair
 
 After the tree, the SDC is read again with ``clock_tree_built`` set, so
 that port budgets count from the built tree. Setup is then repaired at SS
-with a margin of 10 ps and hold at FF with 5 ps, first in func_bi, then in
-func_sb and scan_shift, each in a session of its own, and the detailed
+with a margin of 10 ps and hold at FF, first in func_bi with 5 ps, then in
+func_sb and scan_shift with 12 ps, each in a session of its own, and the detailed
 placer legalizes after each. These sessions load both corners, which mixes
 them in clk_core's source latency (the slow corner's early arrival at the
 merge gate comes from the fast Liberty), but leaves paths between its own
@@ -637,9 +657,11 @@ Routing
 Signals are routed on M2 to M7 and the clock nets on M4 to M7, with the
 kit's layer adjustment of a quarter. The global router reads the func_bi
 constraints, because it finds the clock nets from them. Setup and hold are
-then repaired once more in func_bi on the global routes, with the same
-margins and without removing any buffer, and the global routes follow the
-cells that changed.
+then repaired once more in func_bi on the global routes, slew and
+capacitance first, then setup with the same margin and hold with 15 ps,
+without removing any buffer, and the global routes follow the cells that
+changed. On the first routed database hold at FF came out 19 ps worse than
+on its global routes and setup 18 ps better, which sets that margin.
 
 Detailed routing starts only from a global route that leaves no overflow
 and misses setup by at most 20 ps at SS in every mode (``make route-gate``,

@@ -102,15 +102,59 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SINGLE GATE BRANCHES
+# A clock gate that is the only sink of its builder branch, such as the
+# nested gate below the position gate, gets a root buffer and a level
+# buffer of its own, two stages of pure delay. Buffers whose only load is
+# such a gate are taken out, from the gate upwards, as long as the gate
+# stays within 20 um of its new driver.
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  return [lindex $loads 0]
+}
+
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match u_switch.* [$inst getName]]} continue
+  set gate_pin [$inst findITerm CLK]
+  lassign [centre_of [$gate_pin getBBox]] gate_x gate_y
+  while {1} {
+    set net [$gate_pin getNet]
+    if {[single_load $net] eq "NULL"} break
+    set buffer [[driver_of $net] getInst]
+    if {![string match clkbuf_* [$buffer getName]]} break
+    set upper [[$buffer findITerm A] getNet]
+    if {[driver_of $upper] eq "NULL"} break
+    lassign [centre_of [[driver_of $upper] getBBox]] driver_x driver_y
+    if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > 20 * $dbu} break
+    $gate_pin disconnect
+    $gate_pin connect $upper
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr bypassed
+  }
+}
+puts "single gate branch buffers removed: $bypassed"
+estimate_parasitics -placement
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a clock buffer of its own in the pin channel beside its
 # clock pin, driven from the same net as the leaf buffer of the ungated
 # register nearest that pin, so that it sits at the registers' depth of the
 # tree. The SRAM clock pin carries 25 fF, which must not hang on a long wire.
-proc centre_of {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc nearest_leaf {root x y} {
   set best ""
   set best_distance 1e30
@@ -184,16 +228,16 @@ estimate_parasitics -placement
 # each, which left them 50 to 80 ps later than the largest gated branches
 # they were meant to match. Delay buffers are therefore taken out again
 # while that brings the latest arrival down and the spread of late arrivals
-# at SS stays within the trim limit.
+# at SS stays within the trim limit. The SRAMs are left out, because their
+# feeds are chosen again below.
 set trim_limit 60.0
+set trim_batch 1
 set core_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
   if {[get_full_name [get_property $pin clocks]] eq "clk_core"} {
     lappend core_sinks $pin
   }
-}
-foreach entry $sram_clocks {
-  lappend core_sinks [get_pins [[lindex $entry 0] getName]/clk]
 }
 
 proc delay_buffers_above {pin} {
@@ -229,10 +273,10 @@ while {1} {
     dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
 
-  # Up to four buffers go on predicted arrivals before the parasitics and
-  # the timing are brought up to date again.
+  # One buffer goes at a time. Its loads move onto the net above it and
+  # slow that net, so a batch of four predicted arrivals up to 17 ps early.
   set batch 0
-  while {$batch < 4} {
+  while {$batch < $trim_batch} {
     set times [lsort -real [dict values $arrivals]]
     set earliest [lindex $times 0]
     set latest [lindex $times end]
@@ -314,7 +358,7 @@ puts [format "delay buffer trim: %d removed, clk_core late arrivals %.1f to %.1f
 # way. Of the three feeds each SRAM keeps the one whose arrival lands
 # nearest the mean register arrival.
 set register_times {}
-foreach pin [lrange $core_sinks 0 end-[llength $sram_clocks]] {
+foreach pin $core_sinks {
   lappend register_times [get_property $pin arrival_max_rise]
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
