@@ -180,7 +180,10 @@ $(BUILD)/6_final.stamp: $(BUILD)/6_5_route.odb FORCE
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call run,6_final,openroad -no_init -exit flow/6_7_final.tcl)
 
+# The final stage writes both with its database. The recipe makes make look
+# at their dates again, which it skips for a rule without one.
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	@test -e $@
 
 # The KLayout technology names the LEFs by absolute path, because the DEF
 # reader looks for relative ones beside the DEF and drops the vias when it
