@@ -301,9 +301,10 @@ switch-sim: $(SWITCH_ODB)
 # Rebuilds the layout, runs the sign-off command and the project's own checks,
 # and fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/karaka_sinc
+SIGNOFF_ARGS ?=
 signoff: layout
 	@status=0; \
-	signoff run signoff/karaka_sinc.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/karaka_sinc.toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) fourstate || status=1; \
 	scripts/fourstate/run.sh $(BUILD)/6_final.odb || status=1; \
 	env ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_vt_share.tcl || status=1; \

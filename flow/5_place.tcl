@@ -20,8 +20,8 @@ set_dont_use $dont_use_cells
 # inputs under case analysis, so scan_en and test_mode are freed for it, and
 # it would put a data buffer on scan_clk, which is no clock in the
 # functional modes, and on the forwarded clock in_clk: both are taken off
-# while it runs. The tree stage gives in_clk a clock buffer. The scan ports
-# get theirs when the chains are stitched.
+# while it runs. scan_clk then gets an LVT clock buffer, and the tree stage
+# gives in_clk one. The scan ports get theirs when the chains are stitched.
 set block [ord::get_db_block]
 set held_ports {}
 foreach name {scan_clk in_clk} {
@@ -35,12 +35,23 @@ foreach held $held_ports {
   lassign $held bterm net
   $bterm connect $net
 }
+insert_buffer -net [[[$block findBTerm scan_clk] getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+  -buffer_name scan_clk_buffer
 if {$::env(MODE) ne "scan_shift"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, and
+# repair_design leaves tie nets alone. The tie-high net to the clock
+# switch's set pins reached 0.78 ns of slew on the routed layout, so every
+# tied pin gets a tie cell of its own.
+foreach tie [list $tie_high $tie_low] {
+  repair_tie_fanout [get_lib_pins */[join $tie /]]
+}
 
 # REPAIR
 estimate_parasitics -placement

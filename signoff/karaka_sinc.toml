@@ -73,8 +73,8 @@ output_pct = [0, 5]
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_binary[4]", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.enable_bi"]
-reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers (whose top bit equals the binary one), each through a two-flop sinc_sync"
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.enable_bi"]
+reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync"
 
 [[crossing]]
 scheme = "synchroniser"
