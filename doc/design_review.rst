@@ -124,10 +124,11 @@ Plan review
      - 110 ps before the tree and 290 ps for trunk and tree, clock cells
        LVT or SLVT, clk_ras's pin and root next to the output buffer.
      - scripts/check_clock_tree.tcl (make check-clocks). On the routed
-       database of run t10_route clk_core reaches its latest sink at 434.7
-       ps at SS with 63.1 ps of skew, so the target is still missed by 15 ps
-       and the row is open; clk_ras meets it at 202.9 ps
-       (runs/t10_route.rst). The first tree had 465 to 567 ps and 101.8 ps.
+       database of run t11b clk_core reaches its latest sink at 404.1 ps at
+       SS in func_bi (395.5 ps in func_sb) with 68.1 ps of skew, and clk_ras
+       at 178.8 ps with 6.0 ps, so both targets are met
+       (runs/t11_route.rst). t10_route had 434.7 ps, the first tree 465 to
+       567 ps.
    * - B3
      - With no power corner, static IR would be judged at TT.
      - medium
@@ -207,5 +208,7 @@ Second review
      - high
      - A new output in_clk forwards clk_core to the window selector.
      - The bench drives ingest from in_clk in every run, across rate
-       switches. in_clk is a generated clock on the port in every mode; its
-       skew to the core registers is not yet checked.
+       switches. in_clk is a generated clock on the port in every mode and
+       leaves through a clock buffer of its own. scripts/check_forwarded_clock.tcl
+       checks that buffer and its arrival against the mean clk_core register
+       arrival at SS (within 30 ps) on the routed database.

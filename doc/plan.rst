@@ -551,11 +551,12 @@ Placement
 ~~~~~~~~~
 
 Every port that switches first gets a BUFx2 of its own (buffer_ports),
-the clock ports and ``in_clk`` aside: ``scan_clk`` is no clock in func_bi
-and would get a data buffer, and ``in_clk`` gets a clock buffer with the
-tree. The scan ports get theirs at stitching. Without port buffers the
-reset ports drove the clock switch's set pins with 0.87 ns slews on the
-first routed database. Global placement is timing-driven and
+the clock ports and ``in_clk`` aside. ``scan_clk``, which is no clock in
+func_bi, gets a BUFx4f in LVT, and ``in_clk`` gets a clock buffer with the
+tree. The scan ports get theirs at stitching. After global placement every
+tied pin gets a tie cell of its own (repair_tie_fanout), because synthesis
+leaves one tie cell of each kind and the tie-high net to the clock
+switch's set pins reached 0.78 ns of slew on the routed layout. Global placement is timing-driven and
 routability-driven at a target density of 0.55, with the constraints of
 func_bi, which has the shortest core period. repair_design then fixes
 slew, capacitance and fanout. A

@@ -170,6 +170,34 @@ their overflow is that of global routing.
      - see t10_route.rst
      - 53,011
      - 52.9% without fill
+   * - t11_route (t11a)
+     - 2026-12-21
+     - 443a664 RTL, layout at 3c2160b
+     - 10
+     - routed, final database and GDS; signoff stopped after crossings
+     - +32.4 ps
+     - +77.7 ps
+     - 0
+     - -7.1 ps
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
+     - not measured
+   * - t11_route (t11b)
+     - 2026-12-21
+     - 443a664 RTL, layout at 07d5ff7
+     - 10
+     - routed, final database and GDS, signoff run
+     - +30.1 ps
+     - +83.4 ps
+     - 0
+     - +4.0 ps (scan_shift output hold -5.4 ps)
+     - 0
+     - 0 (router and signoff drc)
+     - 18,321 um2 (cells 7,085 and SRAMs 11,236)
+     - 49,702
+     - 53.6% without fill
 
-routed.png shows M2 to M7 of the t10_route GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+routed.png shows M2 to M7 of the t11b GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

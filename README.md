@@ -9,7 +9,7 @@ flat block in ASAP7 with eight 256x128 SRAMs, clocked at 1.2 GHz from the
 band-interleaved synthesizer or 1.0 GHz from the single-band one, through a
 glitch-free switch inside the block.
 
-![Routed layout, M2 to M7](runs/routed.png)
+![Routed layout of run t11b, M2 to M7](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and the plan review with the test that covers each
@@ -17,61 +17,58 @@ finding is doc/design_review.rst.
 
 ## Targets and results
 
-Layout figures are from the first routed database (run t10_route in
-runs/, RTL of 443a664, layout built at 957b6d5) as judged by
-`signoff run --record` at commit d7a7679 (runs/signoff.csv), and by the
-project's own checks on the same database. Function figures are from the
-same sign-off run.
+Layout figures are from the second routed database of run t11 (t11b in
+runs/t11_route.rst: RTL of 443a664, layout built at 07d5ff7 in
+build/flow2), as judged by `signoff run --record` (runs/signoff.csv,
+recorded in the commit that adds runs/t11_route.rst; verdict SIGNOFF OPEN,
+25 checks passed, open rtl, slack and electrical), and by the project's own
+checks on the same database. Function figures are from the same sign-off
+run.
 
 | Target | Specification | Result | Source | State |
 |---|---|---|---|---|
 | Throughput | at least 3.99 points per core cycle | 4.00 | signoff bench, run workload | met |
-| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +28.1 ps worst (func_bi at SS) | signoff slack | met |
-| Hold, functional modes | slack >= 0 at every corner | -15.0 ps at FF, 56 endpoints from in_data | signoff slack | missed (no ECO round) |
-| Hold, scan_shift | slack >= 0 | -4.6 ps at FF (26 endpoints); output hold -90.4 ps at SS on 96 out_data ports | signoff slack | missed |
-| Electrical | Liberty and SDC slew, a buffer at each port | 44 pins over 320 ps (876 ps worst); 155 ports without a buffer | signoff electrical | missed |
-| DRC | no violation | 306 markers of M6.W.2 on the supply stacks | signoff drc | missed |
+| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +30.1 ps worst (func_bi at SS) | signoff slack | met |
+| Hold, functional modes | slack >= 0 at every corner | +4.0 ps worst (FF) | signoff slack | met |
+| Hold, scan_shift | slack >= 0 | -5.4 ps at FF on reg_ack and four more register-port outputs | signoff slack | missed (no ECO round) |
+| Electrical | Liberty and SDC slew, a buffer at each port | 43 pins over 320 ps on the tie-high net (0.78 ns worst); scan_clk without a buffer | signoff electrical | missed; fixed in placement, not routed |
+| DRC | no violation | 0 on the deck's 77 windows | signoff drc | met |
 | Routing, LVS | no violation | clean, LVS passed | signoff routing, lvs | met |
-| RTL against the final netlist | every register equal | 20 differ, 204 unmatched (merged by synthesis) | signoff rtl | missed; equiv and gatesim pass |
-| Placed instances | about 50,000, TAPS 6 to 10 | 46,305 cells in the netlist at TAPS = 10 | make views | met |
-| Utilization | 53% at the start | 52.9% on the routed database, without fill | scripts/check_floorplan.tcl | met |
-| Clock skew | 80 ps per domain, both rate modes | clk_core 63.1 ps, clk_ras 3.8 ps, clk_cfg 15.7 ps at SS | scripts/check_clock_tree.tcl | met |
-| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 434.7 ps, clk_ras 202.9 ps at SS | scripts/check_clock_tree.tcl | missed for clk_core |
+| Crossings | every crossing listed with its scheme | 1,266 crossings, all listed | signoff crossings | met |
+| RTL against the final netlist | every register equal | 20 differ, 204 unmatched; passes up to the placed database | signoff rtl | missed; equiv and gatesim pass |
+| Placed instances | about 50,000, TAPS 6 to 10 | 49,702 | signoff placement | met |
+| Utilization | 53% at the start | 53.6% on the routed database without fill | scripts/check_floorplan.tcl, signoff | missed (the check holds every stage to 53%) |
+| Clock skew | 80 ps per domain, both rate modes | clk_core 68.1 ps, clk_ras 6.0 ps, clk_cfg 25.0 ps | scripts/check_clock_tree.tcl | met |
+| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 404.1 ps (func_bi), 395.5 ps (func_sb), clk_ras 178.8 ps at SS | scripts/check_clock_tree.tcl | met |
+| Forwarded clock | in_clk from its own buffer, near the register mean | -7.9 ps from the mean clk_core arrival at SS | scripts/check_forwarded_clock.tcl | met |
 | SLVT share | at most 28% | 0% | scripts/check_vt_share.tcl | met |
-| Static IR drop | 3% per rail at SS, func_bi | 0.49% VDD, 0.79% VSS at 84.0 mW | signoff ir, power | met |
-| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 374 ps at SS, 404 ps at FF; model matched | make switch-sim | missed at SS |
-| Coverage | 90% of lines and branches | passed (3 of 3 items) | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | passed, four survivors (doc/plan.rst) | signoff mutants | met |
+| Static IR drop | 3% per rail at SS, func_bi | 1.09% (6.9 mV) at 84.3 mW | signoff ir, power | met |
+| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 382 ps at SS, 404 ps at FF; model matched | make switch-sim | missed at SS |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% | signoff mutants | met |
 | Gate-level runs | every bench run from random starts | 18 of 18 on the synthesized and final netlists | signoff gatesim | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | 12 files, consistent | make views | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | 12 files, consistent (scripts/check_views.py) | flow/7_views.tcl on t11b | met |
 
 ## Status
 
 The block is **not signed off**; `signoff run` ends SIGNOFF OPEN, with
-every miss listed in signoff/pending. The first full pass has reached a
-routed database with a GDS and the hand-off views, and signoff has judged
-it in all three modes at SS, TT and FF (runs/t10_route.rst). Setup is met
-everywhere, and routing, LVS, the grid, static IR, gatesim and equiv pass.
-The project's scan, four-state, floorplan, SLVT and shift exception checks
-pass on the routed database. Open, with their figures in signoff/pending:
+every miss listed in signoff/pending. The second routed pass (t11b) meets
+setup and functional hold at every corner, both insertion delay targets,
+DRC, LVS, crossings, IR drop and every function check. Open:
 
-- hold at the ingest inputs and in shift, for which the ECO stage
-  (flow/6_6_eco.tcl) is written but redrew every net on its first trial and
-  is not in the chain yet;
-- 44 pins over the slew limit and 155 ports without a port buffer;
-- 306 DRC markers where the M6 pads of the supply stacks take the 0.8 um
-  height of the M8 straps (flow/settings.tcl now draws them 0.544 um, which
-  has not been routed yet);
-- the register comparison with the RTL, which synthesis's merged registers
-  defeat;
-- clk_core insertion 15 ps over its target, and 40 ps of duty distortion
-  in the clock tree, which leaves 374 ps low pulses at SS in the switch
-  simulation.
-
-signoff's crossings check takes the 22 registers on in_clk's leaf net as
-clocked by the source clock, while the timer clocks them by clk_core. That
-item stands open with a 'tool:' reason, and scripts/check_forwarded_clock.tcl
-stands in for it.
+- scan_shift output hold of 5.4 ps at FF on five register-port outputs;
+  the ECO stage (flow/6_6_eco.tcl) that would repair it on the routed
+  database is not in the chain yet;
+- 43 pins over the slew limit on the single tie-high net and no port buffer
+  on scan_clk; placement now gives every tied pin its own tie cell and
+  buffers scan_clk (5ba26e3), which has not been routed;
+- the register comparison with the RTL, which passes on the synthesized,
+  scanned and placed databases and fails from scan stitching on;
+- utilization of 53.6% on the routed database, over the 53% that
+  scripts/check_floorplan.tcl holds every stage to, after about 6,600 hold
+  buffers;
+- low clk_core pulses of 382 ps at SS in the switch simulation on the
+  routed netlist, because the tree adds about 40 ps of duty distortion.
 
 RTL freeze is declared at commit 443a664. Later RTL changes need a reason
 from a report, a review finding or a failing test.
@@ -122,7 +119,7 @@ floorplan and scan rule check (`make place-check`). Other targets:
 | `make model-test` | the model's self-test |
 
 A full build from a clean checkout takes about two and a half hours on
-eight threads, most of it in detailed routing (68 minutes on twelve).
+ten threads, most of it in detailed routing (68 to 76 minutes).
 
 Each stage saves its database and reruns only when the content of its
 inputs changes. `build/` is not committed; it can be a link to a cache
