@@ -129,4 +129,12 @@ Notes
 - The Makefile left the previous GDS in place after a new final stage: the
   DEF and netlist had a rule without a recipe, so make never looked at
   their dates again (fixed in 5394fbc).
-- flow/6_6_eco.tcl is still not in the chain.
+- flow/6_6_eco.tcl is still not in the chain. It was reworked on a copy
+  of t10_route's routed database: wires are copied before extraction,
+  which rewrites them and drops the router's patches, and every net that
+  keeps its wire is held as a special net while the router runs, because
+  the router's first pass otherwise redraws every net that has a guide.
+  It also gives every tied pin a tie cell and runs repair_design before
+  setup and hold. Its first whole trial (866 nets rerouted, 46,424 kept)
+  stood at 20 violations at 70% of the first pass after five minutes when
+  this record was written; its result is not known.
