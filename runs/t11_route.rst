@@ -135,6 +135,6 @@ Notes
   keeps its wire is held as a special net while the router runs, because
   the router's first pass otherwise redraws every net that has a guide.
   It also gives every tied pin a tie cell and runs repair_design before
-  setup and hold. Its first whole trial (866 nets rerouted, 46,424 kept)
+  setup and hold. Its first whole trial (444 nets to route, 46,846 held)
   stood at 20 violations at 70% of the first pass after five minutes when
   this record was written; its result is not known.
