@@ -454,7 +454,7 @@ read_sdc $::env(SDC)
 set setup_margin 10
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -14,6 +14,14 @@ if {$::env(MODE) eq "scan_shift"} {
 }
 set_dont_use $dont_use_cells
 
+# OUTPUT HOLD IN SHIFT
+# The clk_cfg and clk_core trees move apart on the routed wires. On t11b,
+# reg_ack had 14.2 ps of hold slack in shift at FF here and -5.4 ps at
+# sign-off, so outputs take 20 ps more hold in this stage, in the flow only.
+if {$::env(MODE) eq "scan_shift"} {
+  set_output_delay {*}[at_mean_arrival scan_clk] -min -20 [get_ports {scan_out* in_ready out_valid out_data* out_mark* out_tag* reg_ack reg_rdata*}]
+}
+
 # REPAIR
 # Every mode shares the one tree, so this mode only adds what the earlier
 # modes left, mostly hold on its own paths. Only func_bi is repaired again
@@ -23,7 +31,7 @@ set_dont_use $dont_use_cells
 set setup_margin 10
 set hold_margin 12
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -36,7 +36,7 @@ set_dont_use $dont_use_cells
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 check_placement -verbose
 global_connect

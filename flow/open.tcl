@@ -180,6 +180,17 @@ proc check_constraints {report} {
   puts "check_setup clean, forwarded clock ports accepted: [join $forwarded { }]"
 }
 
+# HOLD REPAIR
+# Hold repair may use HB1xp67, the kit's smallest delay cell, which the
+# dont-use list bars with the other fractional-drive cells. It takes a fifth
+# less area than BUFx2 for each fix, and stays barred for every other repair.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells HB1xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
 # SCAN SHIFT TEST CONTROLS
 # OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
 # which leaves every gated register, and through the clock switch's bi gate
