@@ -321,3 +321,15 @@ signoff: layout
 	exit $$status
 
 .PHONY: signoff
+
+# DIAGNOSIS
+# The register comparison of the sign-off run on the final netlist with every
+# chain taken out (signoff/pending, karaka_sinc:rtl), on a layout built before.
+# The run prints its verdict.
+RTL_LOOPED_OUT ?= build/signoff/rtl_looped
+rtl-looped:
+	test -e $(BUILD)/6_final.odb
+	env ODB=$(BUILD)/6_final.odb OUT=$(BUILD)/6_final_looped.odb openroad -no_init -exit scripts/loop_scan_inputs.tcl
+	-signoff run signoff/karaka_sinc.toml --only rtl -D flow=$(BUILD) -D final=6_final_looped --out $(RTL_LOOPED_OUT) -j $(THREADS)
+
+.PHONY: rtl-looped
