@@ -25,13 +25,18 @@ if {$::env(MODE) eq "scan_shift"} {
 # REPAIR
 # Every mode shares the one tree, so this mode only adds what the earlier
 # modes left, mostly hold on its own paths. Only func_bi is repaired again
-# on the global routes, so the other modes keep a hold margin of 12 ps for
-# the routed wires (scan_shift ended 4.6 ps short at FF on the first routed
-# database with 5).
+# on the global routes, so the other modes keep a hold margin for the
+# routed wires (scan_shift ended 4.6 ps short at FF on the first routed
+# database with 5). On t11b, with 12 ps everywhere, sign-off left 10.2 ps
+# at register D pins, 8.8 ps at SI pins and 4.0 ps at the SRAMs at FF, and
+# about 6,600 hold buffers took the block over its utilization. Registers
+# therefore keep 8 ps, and the SRAMs, which lose the most on routed wires,
+# keep 12 ps.
 set setup_margin 10
-set hold_margin 12
+set hold_margin 8
+set sram_hold_margin 12
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold $hold_margin
+repair_hold $hold_margin $sram_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -29,14 +29,16 @@ global_route -congestion_report_file $build_dir/6_4_congestion.rpt -allow_conges
 # the cells that changed. Hold buffers from the earlier modes are kept.
 # On the first routed database hold at FF came out 19 ps worse than on its
 # global routes (+5.0 to -14.1 ps, on the ingest inputs) while setup came
-# out 18 ps better, and 44 pins were over the slew limit, so hold keeps a
-# margin of 15 ps here.
+# out 18 ps better, and 44 pins were over the slew limit, so hold kept a
+# margin of 15 ps here. On t11b the input ports then had 51 ps of hold at
+# sign-off, register D and SI pins 9 to 10 ps and the SRAMs 4 ps; registers
+# now keep 10 ps and the SRAMs 15 ps (see repair_hold).
 estimate_parasitics -global_routing
 set_dont_use $dont_use_cells
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_hold 15
+repair_hold 10 15
 detailed_placement
 check_placement -verbose
 global_connect

@@ -184,11 +184,28 @@ proc check_constraints {report} {
 # Hold repair may use HB1xp67, the kit's smallest delay cell, which the
 # dont-use list bars with the other fractional-drive cells. It takes a fifth
 # less area than BUFx2 for each fix, and stays barred for every other repair.
-proc repair_hold {margin} {
+#
+# The SRAM inputs lose more hold from global to detailed routes than the
+# register inputs do (on t11b about 11 ps against 5 to 6), so they may ask
+# for a larger margin. It is given as more hold uncertainty on the SRAMs'
+# clock pins for the repair alone, on top of the 8 ps that
+# constraints/margins.tcl sets for every clock.
+set hold_uncertainty 8
+proc repair_hold {margin {sram_margin {}}} {
+  set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+  if {$sram_margin ne "" && [llength $sram_clocks] == 0} {
+    error "repair_hold: no SRAM clock pin found for the SRAM margin"
+  }
+  if {$sram_margin ne ""} {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $sram_margin - $margin}] $sram_clocks
+  }
   set delay_cells [get_lib_cells HB1xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
+  if {$sram_margin ne ""} {
+    set_clock_uncertainty -hold $::hold_uncertainty $sram_clocks
+  }
 }
 
 # SCAN SHIFT TEST CONTROLS
