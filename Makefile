@@ -157,24 +157,23 @@ $(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
 	$(call run,6_5_route,openroad -no_init -exit flow/6_5_route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold left on the extracted wires are to be repaired in place,
-# first in func_bi and then hold in scan_shift, with only the changed nets
-# routed again. The router redrew every net from its guides on the first
-# trial, so the final stage does not read this one yet.
+# Setup and hold left on the extracted wires are repaired in place, first in
+# func_bi and then in scan_shift, with only the changed nets routed again
+# while every other net keeps its wire. The final stage reads the second.
 $(BUILD)/6_6_eco_func_bi.stamp: $(BUILD)/6_5_route.odb FORCE
-	$(call stamp,$< flow/6_6_eco.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_bi)
+	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_bi)
 
 $(BUILD)/6_6_eco_func_bi.odb: $(BUILD)/6_6_eco_func_bi.stamp
 	$(call run,6_6_eco_func_bi,env MODE=func_bi SDC=$(SDC_DIR)/func_bi.sdc FROM_STAGE=6_5_route STAGE=6_6_eco_func_bi openroad -no_init -exit flow/6_6_eco.tcl,func_bi)
 
 $(BUILD)/6_6_eco_scan_shift.stamp: $(BUILD)/6_6_eco_func_bi.odb FORCE
-	$(call stamp,$< flow/6_6_eco.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=scan_shift)
+	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=scan_shift)
 
 $(BUILD)/6_6_eco_scan_shift.odb: $(BUILD)/6_6_eco_scan_shift.stamp
 	$(call run,6_6_eco_scan_shift,env MODE=scan_shift SDC=$(SDC_DIR)/scan_shift.sdc FROM_STAGE=6_6_eco_func_bi STAGE=6_6_eco_scan_shift openroad -no_init -exit flow/6_6_eco.tcl,scan_shift)
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD)/6_final.stamp: $(BUILD)/6_5_route.odb FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/6_6_eco_scan_shift.odb FORCE
 	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp

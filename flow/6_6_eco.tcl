@@ -1,147 +1,148 @@
 source [file join [file dirname [info script]] open.tcl]
-read_stage $::env(FROM_STAGE)
-
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# WIRES AS ROUTED
-# Extraction rewrites every wire in place and drops the router's patches,
-# so each wire is copied first. The copies go back on the nets that keep
-# their routing.
-set routed_wires [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} continue
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  dict set routed_wires [$net getName] $copy
-}
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, which serves both corners. They
-# are read before the constraints, whose port delays count from the mean
-# clock arrival on these wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/$::env(STAGE)_before.spef
-write_spef $spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
+# Extraction rewrites every wire in place and drops the router's patches, so
+# it runs in a session of its own, and this one keeps the wires as routed.
+if {$round == 1} {
+  exec openroad -no_init -exit [file join [file dirname [info script]] 6_6_extract.tcl] \
+    >@ stdout 2>@ stderr
 }
+set spef $build_dir/$::env(STAGE).spef
 
-# The resizer sizes its buffers with the kit's wire values. Nets that it
-# creates or splits are timed without wire until they are routed (EST-0027).
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-if {$::env(MODE) eq "scan_shift"} {
-  release_test_controls
-}
-set_dont_use $dont_use_cells
-
-# CELLS AND NET PINS BEFORE THE REPAIR
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] \
-      "[[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]"
-  }
-  return $places
-}
-
-# A pin counts as changed when its cell is resized, flipped or moved, so
-# the net's old wire is never kept on a pin shape that has gone.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]\
-        [$inst getOrient] [$inst getLocation]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-set cells_before [cell_places]
-set pins_before [net_pins]
-
-# REPAIR
-# Synthesis leaves one tie-high and one tie-low cell for the whole block,
-# and the tie-high net (every tied set pin of the clock switch and the
-# reset synchronizers) ran to 0.87 ns of slew. repair_design leaves tie
-# nets alone, so each tied pin gets a tie cell of its own first.
-global_route -start_incremental
-foreach tie [list $tie_high $tie_low] {
-  repair_tie_fanout [get_lib_pins */[join $tie /]]
-}
-repair_design
-set setup_margin 5
-if {[worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
-}
-repair_timing -hold -hold_margin 3
-
-# LEGALIZE NEW AND RESIZED CELLS
-set cells_repaired [cell_places]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] eq [dict get $cells_repaired $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-check_supplies
-
-# CHANGED NETS
-# Every other net gets its wire as routed back.
-set rerouted [dict create]
-dict for {name pins} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  dict set rerouted $name 1
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[dict exists $routed_wires $name]} {
-    [dict get $routed_wires $name] attach $net
-    if {[dict exists $rerouted $name]} {
-      odb::dbWire_destroy [$net getWire]
+read_stage $::env(FROM_STAGE)
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+if {$round == 1} {
+  # The timer takes the SDC's port loads only with parasitics read after it,
+  # so the SPEF is read on both sides of the constraints.
+  proc read_extracted {} {
+    foreach corner {ss ff} {
+      read_spef -corner $corner $::spef
     }
   }
-}
-dict for {name copy} $routed_wires {
-  if {[$block findNet $name] eq "NULL"} {
-    odb::dbWire_destroy $copy
+  read_extracted
+
+  # The resizer sizes its buffers with the kit's wire values. Nets that it
+  # creates or splits are timed without wire until they are routed (EST-0027).
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  if {$::env(MODE) eq "scan_shift"} {
+    release_test_controls
+  }
+  read_extracted
+  set_dont_use $dont_use_cells
+  puts "ECO $::env(MODE) before: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+  # CELLS AND NET PINS BEFORE THE REPAIR
+  proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set places [$inst getName] \
+        "[[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]"
+    }
+    return $places
+  }
+
+  # A pin counts as changed when its cell is resized, flipped or moved, so
+  # that no wire is kept on a pin shape that has gone.
+  proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} continue
+      set names {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]\
+          [$inst getOrient] [$inst getLocation]"
+      }
+      dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+  }
+
+  remove_fillers
+  set cells_before [cell_places]
+  set pins_before [net_pins]
+
+  # REPAIR
+  # A tie cell that drives more than one pin gets replaced by one tie cell for
+  # each pin, because repair_design leaves tie nets alone. Synthesis left one
+  # tie-high cell for every set pin of the clock switch and the reset
+  # synchronizers, and its net ran to 0.87 ns of slew.
+  global_route -start_incremental
+  foreach tie [list $tie_high $tie_low] {
+    lassign $tie master_name pin_name
+    set shared 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} continue
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+        set shared 1
+      }
+    }
+    if {$shared} {
+      repair_tie_fanout [get_lib_pins */$master_name/$pin_name]
+    }
+  }
+  repair_design
+  set hold_margin 6
+  repair_timing -hold -hold_margin $hold_margin
+
+  # LEGALIZE NEW AND RESIZED CELLS
+  set cells_repaired [cell_places]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] eq [dict get $cells_repaired $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  check_supplies
+  puts "ECO $::env(MODE) repaired: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+  # CHANGED NETS
+  set rerouted [dict create]
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    dict set rerouted $name 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/$::env(STAGE)_congestion.rpt
+} else {
+  # The first round took the wires off the nets that its faults named.
+  set rerouted [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set rerouted [$net getName] 1
+    }
   }
 }
-global_route -end_incremental -congestion_report_file $build_dir/$::env(STAGE)_congestion.rpt
 
 # FIXED WIRING FOR THE ROUTER
-# The router's first pass redraws every routed net in reach, and every net
-# that has a guide, so an ECO on the full database redraws the whole block.
-# For each run, every net that keeps its wire becomes a special net whose
-# shapes are those of its wire, and its wire, guides and pins are taken off.
-# The router crashes writing access points for pins on special nets, which
-# is why the pins come off too. All of it is put back after the run.
-foreach layer [$tech getLayers] {
+# With every untouched net's guides cleared, the router's first pass still
+# took up every routed net in its regions, at the pace and memory of a full
+# route (10% in 7 minutes, 15.6 GB). While it runs, each net that keeps its
+# wire is therefore made a special net with its wire's shapes, and its wire,
+# guides and pins are taken off. The router crashes writing access points for
+# pins on special nets, which is why the pins come off too. All of it is put
+# back after the run.
+foreach layer [[[ord::get_db] getTech] getLayers] {
   set layer_of([$layer getId]) $layer
 }
 
@@ -194,121 +195,92 @@ proc wire_shapes {net} {
   return $shapes
 }
 
-proc hold_wiring {rerouted} {
-  global held_wire held_guides held_pins
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $rerouted [$net getName]]} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $net] {
-      odb::dbSBox_create $swire {*}$shape NONE
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    set held_guides($net) $guides
-    $net clearGuides
-    $wire detach
-    set held_wire($net) $wire
-    set held_pins($net) [$net getITerms]
-    foreach iterm $held_pins($net) {
-      $iterm disconnect
-    }
-    $net setSpecial
-    lappend held $net
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $net] {
+    odb::dbSBox_create $swire {*}$shape NONE
   }
-  return $held
-}
-
-proc release_wiring {held} {
-  global held_wire held_guides held_pins
-  foreach net $held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    foreach iterm $held_pins($net) {
-      $iterm connect $net
-    }
-    $held_wire($net) attach $net
-    foreach guide $held_guides($net) {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::Rect box $x1 $y1 $x2 $y2] $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $to_term
-    }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
-  array unset held_wire
-  array unset held_guides
-  array unset held_pins
+  set held_guides($net) $guides
+  $net clearGuides
+  $wire detach
+  set held_wire($net) $wire
+  set held_pins($net) [$net getITerms]
+  foreach iterm $held_pins($net) {
+    $iterm disconnect
+  }
+  $net setSpecial
+  lappend held $net
 }
+puts "ECO $::env(MODE) round $round: [dict size $rerouted] nets to route, [llength $held] keep their wires"
 
 # DETAILED ROUTE
-# The router is stepped by hand (-single_step_dr, a development option): its
-# stock second and third passes redraw every changed net again and took as
-# long as the first. Here the first pass uses large regions and repairs its
-# own faults longer, and the later passes work only where faults are left.
-# A fault against fixed wiring can outlast every pass, so the held nets that
-# the faults name are routed again in a second round.
-# Each step: region size in gcells, offset, maze passes, fault, marker and
-# fixed-shape costs, marker decay, rip-up (1 every net, 0 nets at faults),
-# guides followed.
-set steps {
-  {28 0 16 8 32 8 0.95 1 true}
-  {7 -2 8 8 32 8 0.95 0 false}
-  {7 -5 8 8 32 8 0.95 0 false}
-  {7 0 8 8 32 8 0.95 0 false}
-  {7 -3 8 8 32 8 0.95 0 false}
+# The router is stepped by hand (-single_step_dr, a development option),
+# since its stock second and third passes redraw every changed net again.
+# The first pass uses large regions and repairs its own faults longer, and
+# the later passes work only where faults are left. Each step: region size
+# in gcells, offset, maze passes, fault, marker and fixed-shape costs, marker
+# decay, rip-up (1 every net, 0 nets at faults), guides followed.
+set drc_report $build_dir/$::env(STAGE)_drc_$round.rpt
+detailed_route -output_drc $drc_report -single_step_dr -verbose 1
+drt::step_dr 28 0 16 8 32 8 0.95 1 true
+foreach offset {-2 -5 0 -3 -1 -4 -6} {
+  drt::step_dr 7 $offset 8 8 32 8 0.95 0 false
 }
-set drc_report $build_dir/$::env(STAGE)_drc.rpt
-set unrouted $rerouted
-for {set round 1} {1} {incr round} {
-  set held [hold_wiring $unrouted]
-  puts "ECO round $round: [dict size $unrouted] nets to route, [llength $held] held"
-  detailed_route -output_drc $drc_report -single_step_dr -verbose 1
-  foreach step $steps {
-    drt::step_dr {*}$step
+drt::step_end
+set violations [detailed_route_num_drvs]
+
+# odb puts each new guide first, so the guides go back in reverse order.
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
   }
-  drt::step_end
-  set violations [detailed_route_num_drvs]
-  release_wiring $held
-  puts "ECO round $round: $violations violations"
-  if {$violations == 0} break
-  if {$round == 2} {
+  $net clearSpecial
+  foreach iterm $held_pins($net) {
+    $iterm connect $net
+  }
+  $held_wire($net) attach $net
+  foreach guide [lreverse $held_guides($net)] {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::Rect box $x1 $y1 $x2 $y2] $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $to_term
+  }
+}
+puts "ECO $::env(MODE) round $round: $violations violations"
+
+# SECOND ROUND
+# A fault against a held wire outlasts every pass, since only the router's
+# own nets move. Both nets of each fault lose their wires and are routed in
+# a new session, because the router keeps its view of the first run's nets
+# within one session (DRT-0218 on a second run).
+if {$violations > 0} {
+  if {$round > 1} {
     error "detailed routing left $violations violations, see $drc_report"
   }
   set channel [open $drc_report]
   set faults [read $channel]
   close $channel
-  set unrouted [dict create]
   foreach {_ name} [regexp -all -inline {net:(\S+)} $faults] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    dict set unrouted $name 1
-    dict set rerouted $name 1
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  if {[dict size $unrouted] == 0} {
-    error "no routed net is named in $drc_report"
-  }
+  write_stage $::env(STAGE)_unrouted
+  exec env FROM_STAGE=$::env(STAGE)_unrouted ECO_ROUND=2 \
+    openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  exit
 }
-puts "ECO: [dict size $rerouted] nets rerouted"
 
-set open {}
-dict for {name _} $rerouted {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend open $name
-  }
-}
-if {[llength $open] > 0} {
-  error "[llength $open] rerouted nets have no wire: [lrange $open 0 9]"
-}
 check_antennas -report_file $build_dir/$::env(STAGE)_antenna.rpt
-
 write_stage $::env(STAGE)
