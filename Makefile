@@ -159,7 +159,10 @@ $(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
 # ECO ON THE ROUTED DATABASE
 # Setup and hold left on the extracted wires are repaired in place, first in
 # func_bi and then in scan_shift, with only the changed nets routed again
-# while every other net keeps its wire. The final stage reads the second.
+# while every other net keeps its wire. On t13 the router reported no fault,
+# but signoff found three corner-spacing faults between routed and held
+# wires (runs/t12_route.rst), so the final stage still reads the routed
+# database and this stage is a trial.
 $(BUILD)/6_6_eco_func_bi.stamp: $(BUILD)/6_5_route.odb FORCE
 	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_bi)
 
@@ -173,7 +176,7 @@ $(BUILD)/6_6_eco_scan_shift.odb: $(BUILD)/6_6_eco_scan_shift.stamp
 	$(call run,6_6_eco_scan_shift,env MODE=scan_shift SDC=$(SDC_DIR)/scan_shift.sdc FROM_STAGE=6_6_eco_func_bi STAGE=6_6_eco_scan_shift openroad -no_init -exit flow/6_6_eco.tcl,scan_shift)
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD)/6_final.stamp: $(BUILD)/6_6_eco_scan_shift.odb FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/6_5_route.odb FORCE
 	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
