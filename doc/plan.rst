@@ -464,7 +464,12 @@ flops on its output the mux took 65 ps. The tree
 builder then makes one tree for each of clk_core, clk_ras and clk_cfg in
 LVT buffers (BUFx12 and BUFx16f), with clock wires estimated on M5
 (set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um
-overstates the tree's delay. Before the tree is built:
+overstates the tree's delay. Every buffer of the built trees, the
+builder's delay buffers and the SRAMs' own buffers are then BUFx12f: at the
+light loads of the tree a BUFx16f stage delays the falling edge about 3 ps
+more than the rising one, and with BUFx12f the worst clk_core pin lost
+10 ps of duty distortion and the latest arrival 13 ps on t12's tree
+(runs/t12_duty_trials.rst). Before the tree is built:
 
 - The switch, with the logic that only it uses (124 cells after TAPS = 10),
   is moved next to the clock muxes at stitching, and the muxes and the
@@ -476,7 +481,7 @@ overstates the tree's delay. Before the tree is built:
   took 90 ps to drive the trunk and a clock gate up to 78 ps to drive its
   subtree.
 - The SRAM clock pins are disconnected, because the builder would give
-  them a tree of their own. Each SRAM then gets a BUFx16f in its pin
+  them a tree of their own. Each SRAM then gets a buffer in its pin
   channel beside the clock pin, driven from the net that drives the leaf
   buffer of the ungated register nearest the pin. The SRAM is so clocked
   at the registers' depth, and its 25 fF pin hangs on no long wire.
@@ -501,8 +506,6 @@ Our own trunk of two buffers from the switch to the middle of the band was
 tried, and the builder then balanced its clock gate branches with 77 delay
 buffers in place of 29, which added about 120 ps to every sink.
 
-Budgets
-~~~~~~~
 Budgets
 ~~~~~~~
 
@@ -636,7 +639,8 @@ Timing repair
 After the tree, the SDC is read again with ``clock_tree_built`` set, so
 that port budgets count from the built tree. Setup is then repaired at SS
 with a margin of 10 ps and hold at FF, first in func_bi with 5 ps, then in
-func_sb and scan_shift with 12 ps, each in a session of its own, and the detailed
+func_sb and scan_shift with 8 ps (12 ps at the SRAM inputs), each in a
+session of its own, and the detailed
 placer legalizes after each. These sessions load both corners, which mixes
 them in clk_core's source latency (the slow corner's early arrival at the
 merge gate comes from the fast Liberty), but leaves paths between its own
@@ -659,19 +663,42 @@ Signals are routed on M2 to M7 and the clock nets on M4 to M7, with the
 kit's layer adjustment of a quarter. The global router reads the func_bi
 constraints, because it finds the clock nets from them. Setup and hold are
 then repaired once more in func_bi on the global routes, slew and
-capacitance first, then setup with the same margin and hold with 15 ps,
-without removing any buffer, and the global routes follow the cells that
-changed. On the first routed database hold at FF came out 19 ps worse than
-on its global routes and setup 18 ps better, which sets that margin.
+capacitance first, then setup with the same margin and hold, without
+removing any buffer, and the global routes follow the cells that changed.
+On the first routed database hold at FF came out 19 ps worse than on its
+global routes and setup 18 ps better, which first set a hold margin of
+15 ps here and 12 ps in the func_sb and scan_shift repairs. On t11b the
+SRAM inputs kept 4 ps of hold at sign-off and register inputs 9 to 10 ps,
+and about 6,700 hold buffers took the block over its utilization. From
+t13 on, register inputs keep 10 ps here and 8 ps in the mode repairs, and
+the SRAM inputs 15 ps and 12 ps, given as more hold uncertainty on the
+SRAM clock pins for the repair alone (repair_hold in flow/open.tcl). That
+took 4,568 hold buffers in place of 6,711.
 
 Detailed routing starts only from a global route that leaves no overflow
 and misses setup by at most 20 ps at SS in every mode (``make route-gate``,
 scripts/route_gate.py). ASAP7's technology LEF has no antenna rules, so
 check_antennas finds nothing after either route and no diode is inserted.
-After detailed routing every row is filled with decaps and fillers in the
-two flavours that the design uses. Detailed routing is the longest stage:
-on eight threads its first pass over the TAPS = 10 design took 35 minutes
-and left about 19,000 violations for the later passes.
+An ECO stage (flow/6_6_eco.tcl, ``make eco``) can then repair the routed
+database in place, first in func_bi and then in scan_shift; the final
+stage does not read it yet. It extracts the routed wires in a session of
+its own, because extraction rewrites them, reads the SPEF at both corners, repairs slew, setup and hold with 6 ps of
+hold margin, and legalizes only the cells that changed. The nets whose pins
+changed are routed again while every other net is held as a special net
+with its wire, since the router otherwise redraws every net that has a
+guide. Faults left against a held wire are routed in a second session with
+both nets freed. On t13 it added 18 hold buffers and routed 36 nets, and
+signoff's worst hold rose from +1.7 ps to +6.2 ps, but signoff's routing
+check found three corner-spacing faults between rerouted and held wires
+that the router had not reported (runs/t12_route.rst). It goes into the
+chain once a check of its restored database sees such faults.
+
+After detailed routing every row is filled with filler cells in the two
+flavours that the design uses; decap cells are left out, because their M1
+shapes can break spacing to wires drawn before them. Detailed routing is
+the longest stage: on ten threads it took 38 to 39 minutes on t12 and t13,
+with about 8,700 violations after the first pass and none after the fifth
+to seventh.
 
 The final database is build/flow/6_final.odb, with its DEF (6_final.def) and
 the hand-off netlist without fill and taps (6_final.v). The GDS
@@ -760,7 +787,9 @@ The clock switch is also simulated on the routed netlist with the delays of
 the layout (scripts/switch_sim, ``make switch-sim``). Every switch completes
 and the runs after each match the model, but the tree delays each falling
 edge more than the rising one, and the register clock pins see low pulses of
-374 ps at SS against the 400 ps required (404 ps at FF).
+388 ps at SS against the 400 ps required (403 ps at FF) on run
+t13. The switch with the port's driving cell takes 13 ps of the low pulse
+and the tree 16 ps more (runs/t12_duty_trials.rst).
 
 RTL freeze
 ----------

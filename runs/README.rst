@@ -198,6 +198,48 @@ their overflow is that of global routing.
      - 18,321 um2 (cells 7,085 and SRAMs 11,236)
      - 49,702
      - 53.6% without fill
+   * - t12_route (t12)
+     - 2026-12-21
+     - 443a664 RTL, layout at 3e5201b
+     - 10
+     - routed, final database and GDS, signoff run
+     - +21.9 ps
+     - +21.9 ps
+     - 0
+     - +2.6 ps
+     - 0
+     - 0 (router and signoff drc)
+     - 18,246 um2 (cells 7,010 and SRAMs 11,236)
+     - 49,901
+     - 53.4% without fill
+   * - t12_route (t13)
+     - 2026-12-21
+     - 443a664 RTL, layout at 8746a46
+     - 10
+     - routed, final database and GDS, signoff run
+     - +29.8 ps
+     - +30.1 ps
+     - 0
+     - +1.7 ps
+     - 0
+     - 0 (router and signoff drc)
+     - 18,072 um2 (cells 6,836 and SRAMs 11,236)
+     - 47,758
+     - 52.9% without fill
+   * - t12_route (t13e)
+     - 2026-12-21
+     - 443a664 RTL, layout at 705435b
+     - 10
+     - ECO trial, final database and GDS, signoff run
+     - +29.8 ps
+     - +30.1 ps
+     - 0
+     - +6.2 ps
+     - 0
+     - 3 corner-spacing faults (signoff routing), 1 (signoff drc)
+     - 18,074 um2 (cells 6,838 and SRAMs 11,236)
+     - 47,776
+     - 52.9% without fill
 
-routed.png shows M2 to M7 of the t11b GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+routed.png shows M2 to M7 of the t13 GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

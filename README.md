@@ -9,7 +9,7 @@ flat block in ASAP7 with eight 256x128 SRAMs, clocked at 1.2 GHz from the
 band-interleaved synthesizer or 1.0 GHz from the single-band one, through a
 glitch-free switch inside the block.
 
-![Routed layout of run t11b, M2 to M7](runs/routed.png)
+![Routed layout of run t13, M2 to M7](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and the plan review with the test that covers each
@@ -17,58 +17,56 @@ finding is doc/design_review.rst.
 
 ## Targets and results
 
-Layout figures are from the second routed database of run t11 (t11b in
-runs/t11_route.rst: RTL of 443a664, layout built at 07d5ff7 in
-build/flow2), as judged by `signoff run --record` (runs/signoff.csv,
-recorded in the commit that adds runs/t11_route.rst; verdict SIGNOFF OPEN,
-25 checks passed, open rtl, slack and electrical), and by the project's own
-checks on the same database. Function figures are from the same sign-off
-run.
+Layout figures are from run t13 (runs/t12_route.rst: RTL of 443a664,
+layout flow of 8746a46, which 4677b0d keeps for every stage up to the
+final database, built in build/t13 from t12's stitched database), as
+judged by `signoff run --record` (runs/signoff.csv, recorded in the commit
+that adds runs/t12_route.rst; verdict SIGNOFF OPEN, 27 checks passed, open rtl), and by the
+project's own checks on the same database. Function figures are from the same sign-off run.
 
 | Target | Specification | Result | Source | State |
 |---|---|---|---|---|
 | Throughput | at least 3.99 points per core cycle | 4.00 | signoff bench, run workload | met |
-| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +30.1 ps worst (func_bi at SS) | signoff slack | met |
-| Hold, functional modes | slack >= 0 at every corner | +4.0 ps worst (FF) | signoff slack | met |
-| Hold, scan_shift | slack >= 0 | -5.4 ps at FF on reg_ack and four more register-port outputs | signoff slack | missed (no ECO round) |
-| Electrical | Liberty and SDC slew, a buffer at each port | 43 pins over 320 ps on the tie-high net (0.78 ns worst); scan_clk without a buffer | signoff electrical | missed; fixed in placement, not routed |
+| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +29.8 ps worst (func_bi at SS) | signoff slack | met |
+| Hold, all modes | slack >= 0 at every corner | +1.7 ps worst (scan_shift at FF) | signoff slack | met |
+| Electrical | Liberty and SDC slew, a buffer at each port | passes, clock slew 31.8 ps at worst | signoff electrical | met |
 | DRC | no violation | 0 on the deck's 77 windows | signoff drc | met |
 | Routing, LVS | no violation | clean, LVS passed | signoff routing, lvs | met |
 | Crossings | every crossing listed with its scheme | 1,266 crossings, all listed | signoff crossings | met |
-| RTL against the final netlist | every register equal | 20 differ, 204 unmatched; passes up to the placed database | signoff rtl | missed; equiv and gatesim pass |
-| Placed instances | about 50,000, TAPS 6 to 10 | 49,702 | signoff placement | met |
-| Utilization | 53% at the start | 53.6% on the routed database without fill | scripts/check_floorplan.tcl, signoff | missed (the check holds every stage to 53%) |
-| Clock skew | 80 ps per domain, both rate modes | clk_core 68.1 ps, clk_ras 6.0 ps, clk_cfg 25.0 ps | scripts/check_clock_tree.tcl | met |
-| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 404.1 ps (func_bi), 395.5 ps (func_sb), clk_ras 178.8 ps at SS | scripts/check_clock_tree.tcl | met |
-| Forwarded clock | in_clk from its own buffer, near the register mean | -7.9 ps from the mean clk_core arrival at SS | scripts/check_forwarded_clock.tcl | met |
+| RTL against the final netlist | every register equal | 224 of 6,703 registers differ; passes with every SI looped back (make rtl-looped) and up to the placed database | signoff rtl | open (tool item); equiv and gatesim pass |
+| Placed instances | about 50,000, TAPS 6 to 10 | 47,758 | signoff placement | met |
+| Utilization | 53% at the start | 52.9% on the routed database without fill | scripts/check_floorplan.tcl, signoff | met |
+| Clock skew | 80 ps per domain, both rate modes | clk_core 68.3 ps, clk_ras 10.1 ps, clk_cfg 15.8 ps | scripts/check_clock_tree.tcl | met |
+| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 399.8 ps (func_bi), 397.2 ps (func_sb), clk_ras 176.2 ps at SS | scripts/check_clock_tree.tcl | met |
+| Forwarded clock | in_clk from its own buffer, near the register mean | -18.4 ps from the mean clk_core arrival at SS | scripts/check_forwarded_clock.tcl | met |
 | SLVT share | at most 28% | 0% | scripts/check_vt_share.tcl | met |
-| Static IR drop | 3% per rail at SS, func_bi | 1.09% (6.9 mV) at 84.3 mW | signoff ir, power | met |
-| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 382 ps at SS, 404 ps at FF; model matched | make switch-sim | missed at SS |
+| Static IR drop | 3% per rail at SS, func_bi | 0.86% (5.4 mV) at 83.7 mW | signoff ir, power | met |
+| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 388 ps at SS, 403 ps at FF; model matched | make switch-sim | missed at SS |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 95% | signoff mutants | met |
 | Gate-level runs | every bench run from random starts | 18 of 18 on the synthesized and final netlists | signoff gatesim | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | 12 files, consistent (scripts/check_views.py) | flow/7_views.tcl on t11b | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | 12 files, consistent, on t13 | flow/7_views.tcl, scripts/check_views.py | met |
 
 ## Status
 
-The block is **not signed off**; `signoff run` ends SIGNOFF OPEN, with
-every miss listed in signoff/pending. The second routed pass (t11b) meets
-setup and functional hold at every corner, both insertion delay targets,
-DRC, LVS, crossings, IR drop and every function check. Open:
+The block is **not signed off**; `signoff run` ends SIGNOFF OPEN,
+with every miss listed in signoff/pending. Run t13 meets setup and hold in
+all three modes at every corner, the electrical limits, DRC, LVS,
+crossings, IR drop, utilization, both clock tree targets and every function
+check. Open:
 
-- scan_shift output hold of 5.4 ps at FF on five register-port outputs;
-  the ECO stage (flow/6_6_eco.tcl) that would repair it on the routed
-  database is not in the chain yet;
-- 43 pins over the slew limit on the single tie-high net and no port buffer
-  on scan_clk; placement now gives every tied pin its own tie cell and
-  buffers scan_clk (5ba26e3), which has not been routed;
-- the register comparison with the RTL, which passes on the synthesized,
-  scanned and placed databases and fails from scan stitching on;
-- utilization of 53.6% on the routed database, over the 53% that
-  scripts/check_floorplan.tcl holds every stage to, after about 6,600 hold
-  buffers;
-- low clk_core pulses of 382 ps at SS in the switch simulation on the
-  routed netlist, because the tree adds about 40 ps of duty distortion.
+- low clk_core pulses of 388 ps at SS in the switch simulation on the
+  routed netlist, against 400 ps: the switch with the port's driving cell
+  takes 13 ps of the clock's low pulse and the tree 16 ps more, against
+  16 ps allowed in all (runs/t12_duty_trials.rst);
+- the register comparison with the RTL, a tool item: it compares with
+  scan_en at 0 but still reads the SI pins, and passes once every SI is
+  tied back to its own QN; in its place equiv proves the final netlist
+  equal to the synthesized one, and the comparison passes up to the
+  placed database;
+- the ECO stage (`make eco`) is a trial, out of the chain: on t13 it
+  added 18 hold buffers and its router reported no fault, but signoff
+  found three corner-spacing faults between rerouted and held wires.
 
 RTL freeze is declared at commit 443a664. Later RTL changes need a reason
 from a report, a review finding or a failing test.
@@ -109,6 +107,7 @@ floorplan and scan rule check (`make place-check`). Other targets:
 | `make picture` | PNG of the placed layout |
 | `make global-route` | scan stitching, clock trees, repair in the three modes, global route |
 | `make route` | detailed route, after the route gate (no overflow, setup within 20 ps) |
+| `make eco` | trial: setup and hold repaired on the extracted routed database in func_bi and scan_shift, changed nets routed again (not read by the final stage) |
 | `make layout` | final database with fill, GDS with its via check, reports per mode and corner |
 | `make picture-routed` | PNG of the routed layers from the GDS |
 | `make signoff` | the layout, `signoff run` and every own check on the final database |
@@ -118,8 +117,10 @@ floorplan and scan rule check (`make place-check`). Other targets:
 | `make cases` | regenerates tests/cases from the model |
 | `make model-test` | the model's self-test |
 
-A full build from a clean checkout takes about two and a half hours on
-ten threads, most of it in detailed routing (68 to 76 minutes).
+A full build from a clean checkout takes about an hour and a half on ten
+threads (t12: 80 minutes to the reports of the final database), most of it
+in detailed routing (38 to 39 minutes on t12 and t13). `make signoff` adds
+35 to 45 minutes on twelve threads.
 
 Each stage saves its database and reruns only when the content of its
 inputs changes. `build/` is not committed; it can be a link to a cache
