@@ -292,9 +292,9 @@ not be compared with the RTL register by register. Keeping them costs about
 150 flip-flops.
 
 The layout is one flat level whose outline follows from the synthesized
-area. We take the standard-cell area of the netlist, add the area that the
-SDFH swap will bring, reserve 15% of that for the clock tree and repair,
-add the eight SRAMs and divide by the starting utilization of 53%. The core
+area: the standard-cell area of the netlist and the area that the SDFH
+swap will bring, with 15% of that reserved for the clock tree and repair,
+plus the eight SRAMs, divided by the starting utilization of 53%. The core
 is then 1.6 times as wide as it is high, with the long side south. Its
 height is a multiple of 2.16 um (eight rows), which is also a multiple of
 the M4 pitch, so that the SRAM pins fall on M4 tracks when the macro row
@@ -370,8 +370,8 @@ output buffer in the west.
      - 220.428
 
 Rows are cut 0.54 um beside and 1.08 um below each SRAM, which is the
-keep-out that the placer sees. We tried a partial placement blockage over
-each channel, but the detailed placer treats any placement blockage as
+keep-out that the placer sees. A partial placement blockage over each
+channel was tried, but the detailed placer treats any placement blockage as
 hard and could not legalize the 2,200 registers that global placement had
 put there. The channels are therefore left open, and the floorplan check
 holds each one to at most 70% of its row area. The macros are found by
@@ -502,8 +502,8 @@ whichever feed brings it nearest the mean register arrival: the net above
 its register leaf, the ungated clock at the nearest clock gate, or that
 clock through one BUFx12 placed halfway.
 
-Our own trunk of two buffers from the switch to the middle of the band was
-tried, and the builder then balanced its clock gate branches with 77 delay
+A trunk of two buffers of the flow's own from the switch to the middle of
+the band was tried, and the builder then balanced its clock gate branches with 77 delay
 buffers in place of 29, which added about 120 ps to every sink.
 
 Budgets
@@ -529,8 +529,8 @@ The stage budget in func_bi at SS is derived from the 833 ps period:
    * - Left for logic and wires
      - about 590
 
-We plan logic for about 530 ps of library delay a stage and keep the rest
-for the wire delay that placement estimates understate. The SRAM read path
+Logic is planned for about 530 ps of library delay a stage, and the rest
+is kept for the wire delay that placement estimates understate. The SRAM read path
 (218 ps clock to output, 240 ps with the 10% derate for a typical-only
 view) ends at a register next to the macro, so it fits with room to spare.
 
@@ -767,7 +767,7 @@ no test at the ports sees them:
 
 - The STOP pulse gated by ``running`` in ``sinc_registers``: with the gate
   stuck open a STOP while stopped reaches ``sinc_position``, which ignores
-  it when no run is active. We found no port-visible effect.
+  it when no run is active. No port-visible effect was found.
 - The snapshot capture condition in ``sinc_registers`` (for ERR_REJECTED and
   the command copies) inverted: the status is then taken in the other half
   of the handshake and reaches STATUS at a different time, with the same
