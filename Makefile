@@ -161,16 +161,18 @@ $(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
 # func_bi and then in scan_shift, with only the changed nets routed again
 # while every other net keeps its wire. On t13 the router reported no fault,
 # but signoff found three corner-spacing faults between routed and held
-# wires (runs/t12_route.rst), so the final stage still reads the routed
-# database and this stage is a trial.
+# wires (runs/t12_route.rst). The stage now runs the router's rule checker
+# after each round and routes the nets of new markers again; until it has
+# ended clean on a database that signoff then passes, the final stage reads
+# the routed database and this stage is a trial.
 $(BUILD)/6_6_eco_func_bi.stamp: $(BUILD)/6_5_route.odb FORCE
-	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_bi)
+	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_bi)
 
 $(BUILD)/6_6_eco_func_bi.odb: $(BUILD)/6_6_eco_func_bi.stamp
 	$(call run,6_6_eco_func_bi,env MODE=func_bi SDC=$(SDC_DIR)/func_bi.sdc FROM_STAGE=6_5_route STAGE=6_6_eco_func_bi openroad -no_init -exit flow/6_6_eco.tcl,func_bi)
 
 $(BUILD)/6_6_eco_scan_shift.stamp: $(BUILD)/6_6_eco_func_bi.odb FORCE
-	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=scan_shift)
+	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=scan_shift)
 
 $(BUILD)/6_6_eco_scan_shift.odb: $(BUILD)/6_6_eco_scan_shift.stamp
 	$(call run,6_6_eco_scan_shift,env MODE=scan_shift SDC=$(SDC_DIR)/scan_shift.sdc FROM_STAGE=6_6_eco_func_bi STAGE=6_6_eco_scan_shift openroad -no_init -exit flow/6_6_eco.tcl,scan_shift)

@@ -690,8 +690,14 @@ guide. Faults left against a held wire are routed in a second session with
 both nets freed. On t13 it added 18 hold buffers and routed 36 nets, and
 signoff's worst hold rose from +1.7 ps to +6.2 ps, but signoff's routing
 check found three corner-spacing faults between rerouted and held wires
-that the router had not reported (runs/t12_route.rst). It goes into the
-chain once a check of its restored database sees such faults.
+that the router had not reported (runs/t12_route.rst). The stage now runs
+the router's rule checker (flow/6_6_check.tcl) on the database before it
+and after each clean round; every marker that was not there before counts
+as a fault, and its nets are routed again in the next round, up to four
+rounds. The checker finds those three faults, but on t13 each round traded
+one corner-spacing fault against a held wire for another, and func_bi
+still had one after the fourth, so the stage stops with an error and the
+final stage reads the routed database.
 
 After detailed routing every row is filled with filler cells in the two
 flavours that the design uses; decap cells are left out, because their M1

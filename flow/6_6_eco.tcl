@@ -4,9 +4,13 @@ set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 # EXTRACTED PARASITICS
 # Extraction rewrites every wire in place and drops the router's patches, so
 # it runs in a session of its own, and this one keeps the wires as routed.
+set flow_dir [file dirname [info script]]
 if {$round == 1} {
-  exec openroad -no_init -exit [file join [file dirname [info script]] 6_6_extract.tcl] \
+  exec openroad -no_init -exit [file join $flow_dir 6_6_extract.tcl] \
     >@ stdout 2>@ stderr
+  # The rule check of the database before the ECO (see FAULTS).
+  exec env CHECK_STAGE=$::env(FROM_STAGE) CHECK_REPORT=$build_dir/$::env(STAGE)_check_before.rpt \
+    openroad -no_init -exit [file join $flow_dir 6_6_check.tcl] >@ stdout 2>@ stderr
 }
 set spef $build_dir/$::env(STAGE).spef
 
@@ -258,26 +262,97 @@ foreach net $held {
 }
 puts "ECO $::env(MODE) round $round: $violations violations"
 
-# SECOND ROUND
+# FAULTS AND LATER ROUNDS
 # A fault against a held wire outlasts every pass, since only the router's
-# own nets move. Both nets of each fault lose their wires and are routed in
-# a new session, because the router keeps its view of the first run's nets
-# within one session (DRT-0218 on a second run).
-if {$violations > 0} {
-  if {$round > 1} {
-    error "detailed routing left $violations violations, see $drc_report"
+# own nets move. The router's count also misses faults against held wires:
+# on t13 it reported none, while signoff found three corner-spacing faults
+# between routed and held nets. The restored database is therefore checked
+# by the router's rule checker in a session of its own, and a fault counts
+# when it is not in the same check of the database before the ECO, whose
+# 637 markers on t13 signoff does not count. Only nets whose pins changed
+# were routed again, in this round or an earlier one, so every new marker
+# lies on or beside them. Both nets
+# of each fault lose their wires and are routed in a new session, because
+# the router keeps its view of the first run's nets within one session
+# (DRT-0218 on a second run). The fourth round must end clean.
+set last_round 4
+set check_before $build_dir/$::env(STAGE)_check_before.rpt
+
+proc run_check {stage report} {
+  exec env CHECK_STAGE=$stage CHECK_REPORT=$report \
+    openroad -no_init -exit [file join $::flow_dir 6_6_check.tcl] >@ stdout 2>@ stderr
+  if {![file exists $report]} {
+    error "the rule check of $stage wrote no report"
   }
-  set channel [open $drc_report]
-  set faults [read $channel]
+}
+
+# Each marker as type, nets and box. Net names keep their escapes, as the
+# database names them.
+proc read_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
   close $channel
-  foreach {_ name} [regexp -all -inline {net:(\S+)} $faults] {
+  set markers {}
+  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*)}
+  foreach {_ type sources box} [regexp -all -inline $pattern $text] {
+    set nets {}
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets $name
+    }
+    lappend markers [list $type [lsort $nets] $box]
+  }
+  set count [regexp -all {violation type:} $text]
+  if {$count != [llength $markers]} {
+    error "$report: [llength $markers] of $count markers read"
+  }
+  return $markers
+}
+
+proc faulty_nets {faults} {
+  set nets {}
+  foreach fault $faults {
+    lappend nets {*}[lindex $fault 1]
+  }
+  return [lsort -unique $nets]
+}
+
+set faults {}
+if {$violations > 0} {
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend faults [list router [list $name] {}]
+  }
+} else {
+  write_stage $::env(STAGE)_restored
+  set check_after $build_dir/$::env(STAGE)_check_$round.rpt
+  run_check $::env(STAGE)_restored $check_after
+  file delete $build_dir/$::env(STAGE)_restored.odb
+  set before [read_markers $check_before]
+  foreach marker [read_markers $check_after] {
+    if {$marker ni $before} {
+      lappend faults $marker
+    }
+  }
+  puts "ECO $::env(MODE) round $round: [llength $faults] new faults in the rule check"
+}
+
+if {[llength $faults] > 0} {
+  if {$round >= $last_round} {
+    error "round $round left [llength $faults] faults: [faulty_nets $faults]"
+  }
+  foreach name [faulty_nets $faults] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+      error "fault names $name, which is not a net of the block"
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   write_stage $::env(STAGE)_unrouted
-  exec env FROM_STAGE=$::env(STAGE)_unrouted ECO_ROUND=2 \
+  exec env FROM_STAGE=$::env(STAGE)_unrouted ECO_ROUND=[expr {$round + 1}] \
     openroad -no_init -exit [info script] >@ stdout 2>@ stderr
   exit
 }

@@ -184,8 +184,55 @@ pairs, compared wire by wire against t13, one net was routed again by the
 ECO (_01644_, net6783) and the other kept its wire as a held special net
 (clknet_leaf_73_clk_core_regs, net5345); the third pair was not compared.
 The likely cause is that the router does not check corner spacing against
-a special net's wire; that was not confirmed. The final stage therefore reads 6_5_route again (4677b0d) and the
-ECO stage stays a trial. Before it goes back into the chain it needs a
-check of the restored database that sees these faults, for example a
-pass of the router over the changed nets' regions with every net
-restored, or signoff's routing check on the ECO's own output.
+a special net's wire; that was not confirmed. The final stage therefore
+reads 6_5_route again (4677b0d) and the ECO stage stays a trial.
+
+Rule check after the ECO
+------------------------
+
+The router's own rule checker (drt::check_drc, flow/6_6_check.tcl, in a
+session of its own) finds 637 markers on t13's routed database (479 Lef,
+112 Metal Spacing, 40 Corner Spacing, 6 Min Width), which signoff's
+routing and drc checks pass, and 640 on t13e's ECO output. The three new
+markers are exactly signoff's three corner-spacing faults. The check took
+294 s on four threads and up to 28 GB; run beside a detailed route, it
+was killed once for lack of memory.
+
+flow/6_6_eco.tcl now checks the database before the ECO and after each
+clean round, and counts as a fault every marker that the check before did
+not have. Both nets of each fault lose their wires and are routed in the
+next round. On a copy of t13 (build/t13x, ten threads) func_bi went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router's violations
+     - New markers in the rule check
+   * - 1
+     - 24
+     - 1
+     - not checked (router faults first)
+   * - 2
+     - 2
+     - 0
+     - 3, the three corner-spacing faults above
+   * - 3
+     - 6
+     - 4, between net5345 and _15092_ on M2 (spacing, end of line)
+     - not checked
+   * - 4
+     - 2
+     - 0
+     - 1, corner spacing on M3 between u_position.low_segment[3], routed
+       again, and _09283_, held
+
+With four rounds allowed, the stage stopped there with an error (a first
+try with three stopped after round 3), which is what it is meant to do
+rather than hand on a faulty database; scan_shift was not reached. Each
+round traded a corner-spacing fault against a held wire for another,
+which fits the reading that the router does not see corner spacing to a
+special net's wire. The next step is to hold the untouched nets in a way
+that the router checks against, or to free the held neighbours of each
+fault with it; neither was tried.

@@ -66,7 +66,10 @@ check. Open:
   placed database;
 - the ECO stage (`make eco`) is a trial, out of the chain: on t13 it
   added 18 hold buffers and its router reported no fault, but signoff
-  found three corner-spacing faults between rerouted and held wires.
+  found three corner-spacing faults between rerouted and held wires. It
+  now runs the router's rule checker after each round, which finds them,
+  and routes their nets again, but on t13 func_bi still had one new fault
+  after four rounds and the stage stops with an error.
 
 RTL freeze is declared at commit 443a664. Later RTL changes need a reason
 from a report, a review finding or a failing test.
