@@ -35,19 +35,32 @@ if {$macro_count != 8} {
 }
 
 # OUTLINE
-# The outline follows from the area unless the SRAM row needs more width.
 set macro_master_db [$db findMaster $macro_master]
 set dbu [$block getDbUnitsPerMicron]
 set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
 set macro_row_width [expr {8 * ($macro_width + $channel_width)}]
 
+# The outline is frozen with the RTL. The area that the netlist asks for at
+# the planned utilization, and the width that the SRAM row needs, are still
+# derived and must fit inside it, or the stage stops.
 set core_area_target [expr {(($cell_area + $scan_extra) * (1.0 + $tree_and_repair) + $macro_area) / $utilization}]
 set height_by_area [snap_up [expr {sqrt($core_area_target / $aspect)}] $height_step]
 set height_by_row [snap_up [expr {($macro_row_width + 2 * $channel_width) / $aspect}] $height_step]
-set core_height [expr {max($height_by_area, $height_by_row)}]
-set core_width [expr {$aspect * $core_height}]
-set outline_bound [expr {$height_by_area >= $height_by_row ? "area" : "SRAM row"}]
+set core_width [lindex $core_size 0]
+set core_height [lindex $core_size 1]
+if {$core_area_target > $core_width * $core_height + 1e-6} {
+  error [format "the netlist needs %.1f um2 of core at %.0f%%, the frozen outline has %.1f um2" \
+    $core_area_target [expr {100 * $utilization}] [expr {$core_width * $core_height}]]
+}
+if {max($height_by_area, $height_by_row) > $core_height + 1e-6} {
+  error [format "the netlist needs a core %.3f um high, the frozen outline is %.3f um" \
+    [expr {max($height_by_area, $height_by_row)}] $core_height]
+}
+if {$macro_row_width + 2 * $channel_width > $core_width + 1e-6} {
+  error [format "the SRAM row needs %.3f um, the frozen core is %.3f um wide" \
+    [expr {$macro_row_width + 2 * $channel_width}] $core_width]
+}
 
 set core_llx $core_margin
 set core_lly $core_margin
@@ -113,7 +126,7 @@ puts $report [format "macros (%d)              %10.1f um2" $macro_count $macro_a
 puts $report [format "target core at %2.0f%%     %10.1f um2" [expr {100 * $utilization}] $core_area_target]
 puts $report [format "core                    %7.3f x %7.3f um (%.1f um2)" $core_width $core_height \
   [expr {$core_width * $core_height}]]
-puts $report "outline set by          $outline_bound"
+puts $report [format "derived core height     %7.3f um (area), %7.3f um (SRAM row)" $height_by_area $height_by_row]
 puts $report [format "die                     %7.3f x %7.3f um" $die_urx $die_ury]
 puts $report [format "SRAM row                %7.3f um of %7.3f um, middle gap %.3f um" \
   $macro_row_width $core_width [expr {$bank_row_start - $kernel_row_end}]]

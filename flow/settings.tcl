@@ -49,6 +49,7 @@ set scan_exclude {{^u_switch\.} {\.stage(\\\[[0-9]+\\\])?\$}}
 set utilization 0.53
 set tree_and_repair 0.15
 set aspect 1.6
+set core_size {235.008 146.880} ;# frozen with the RTL at 53%, doc/plan.rst
 set core_margin 2.16       ;# die edge to core, a multiple of rows and sites
 set height_step 2.16       ;# 8 rows, and a multiple of the M4 pitch for the SRAM pins
 set channel_width 8.1      ;# SRAM pin channel, 150 sites

@@ -105,3 +105,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 3.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 36187
