@@ -291,16 +291,15 @@ top carry-save bits across the merged copies, and the final netlist could
 not be compared with the RTL register by register. Keeping them costs about
 150 flip-flops.
 
-The layout is one flat level whose outline follows from the synthesized
-area: the standard-cell area of the netlist and the area that the SDFH
-swap will bring, with 15% of that reserved for the clock tree and repair,
-plus the eight SRAMs, divided by the starting utilization of 53%. The core
-is then 1.6 times as wide as it is high, with the long side south. Its
-height is a multiple of 2.16 um (eight rows), which is also a multiple of
-the M4 pitch, so that the SRAM pins fall on M4 tracks when the macro row
-touches the north edge. The die adds 2.16 um on every side. The flow writes
-these figures into its floorplan report on every run. For TAPS = 10 they
-are:
+The layout is one flat level. Its outline was derived from the synthesized
+area at RTL freeze and is now fixed: the standard-cell area of the netlist
+and the area that the SDFH swap will bring, with 15% of that reserved for
+the clock tree and repair, plus the eight SRAMs, divided by the starting
+utilization of 53%. The core is 1.6 times as wide as it is high, with the
+long side south. Its height is a multiple of 2.16 um (eight rows), which is
+also a multiple of the M4 pitch, so that the SRAM pins fall on M4 tracks
+when the macro row touches the north edge. The die adds 2.16 um on every
+side. The frozen netlist gave:
 
 .. list-table::
    :header-rows: 1
@@ -308,22 +307,26 @@ are:
    * - Item
      - Area or size
    * - Standard cells (LEF area)
-     - 5,467 um2
+     - 5,543 um2
    * - Scan swap of DFFHQN to SDFH
-     - 467 um2
+     - 478 um2
    * - Tree and repair reserve (15%)
-     - 890 um2
+     - 903 um2
    * - Eight fakeram_256x128
      - 11,236 um2
    * - Core at 53%
-     - 34,075 um2
+     - 34,263 um2
    * - Core outline
      - 235.008 um by 146.880 um
    * - Die outline
-     - 239.328 um by 151.200 um
+     - 239.328 um by 151.200 um (36,187 um2)
 
-The flow stops when the outline cannot hold the SRAM row, and grows the
-height to the row's width over 1.6 if the area alone gives less.
+The floorplan stage sets this outline as given (core_size in
+flow/settings.tcl) and still derives the figures above on every run into
+its report. It stops when the netlist at 53% needs more core area or
+height than the outline has, or when the SRAM row does not fit, rather
+than deriving a new outline. The die area is a goal of the specification's
+limits (at most 36,187 um2).
 
 SRAM row
 ~~~~~~~~
