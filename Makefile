@@ -157,28 +157,21 @@ $(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
 	$(call run,6_5_route,openroad -no_init -exit flow/6_5_route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold left on the extracted wires are repaired in place, first in
-# func_bi and then in scan_shift, with only the changed nets routed again
-# while every other net keeps its wire. On t13 the router reported no fault,
-# but signoff found three corner-spacing faults between routed and held
-# wires (runs/t12_route.rst). The stage now runs the router's rule checker
-# after each round and routes the nets of new markers again; until it has
-# ended clean on a database that signoff then passes, the final stage reads
-# the routed database and this stage is a trial.
-$(BUILD)/6_6_eco_func_bi.stamp: $(BUILD)/6_5_route.odb FORCE
-	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=func_bi)
+# Hold, then setup and electrical misses, are repaired on the extracted
+# routed database in every mode, each corner in a session of its own. The
+# router's incremental path then routes the changed nets against every wire
+# that it keeps, and the stage fails on any marker of the router's rule
+# check that the routed database did not have.
+ECO_SCRIPTS := flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl flow/6_6_repair.tcl flow/6_6_route.tcl flow/6_open.tcl
 
-$(BUILD)/6_6_eco_func_bi.odb: $(BUILD)/6_6_eco_func_bi.stamp
-	$(call run,6_6_eco_func_bi,env MODE=func_bi SDC=$(SDC_DIR)/func_bi.sdc FROM_STAGE=6_5_route STAGE=6_6_eco_func_bi openroad -no_init -exit flow/6_6_eco.tcl,func_bi)
+$(BUILD)/6_6_eco.stamp: $(BUILD)/6_5_route.odb FORCE
+	$(call stamp,$< $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES))
 
-$(BUILD)/6_6_eco_scan_shift.stamp: $(BUILD)/6_6_eco_func_bi.odb FORCE
-	$(call stamp,$< flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=scan_shift)
-
-$(BUILD)/6_6_eco_scan_shift.odb: $(BUILD)/6_6_eco_scan_shift.stamp
-	$(call run,6_6_eco_scan_shift,env MODE=scan_shift SDC=$(SDC_DIR)/scan_shift.sdc FROM_STAGE=6_6_eco_func_bi STAGE=6_6_eco_scan_shift openroad -no_init -exit flow/6_6_eco.tcl,scan_shift)
+$(BUILD)/6_6_eco.odb: $(BUILD)/6_6_eco.stamp
+	$(call run,6_6_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD)/6_final.stamp: $(BUILD)/6_5_route.odb FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/6_6_eco.odb FORCE
 	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
@@ -217,7 +210,7 @@ cts: $(BUILD)/6_2_cts.odb
 repair: $(BUILD)/6_3_repair_scan_shift.odb
 global-route: $(BUILD)/6_4_global_route.odb
 route: $(BUILD)/6_5_route.odb
-eco: $(BUILD)/6_6_eco_scan_shift.odb
+eco: $(BUILD)/6_6_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 layout: gds layout-reports

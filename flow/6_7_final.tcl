@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
-read_stage 6_5_route
+read_stage 6_6_eco
 
 # FILL
 # Fillers only, in both flavours of the design. The decap cells carry M1
