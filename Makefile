@@ -156,19 +156,31 @@ $(BUILD)/6_5_route.stamp: $(BUILD)/6_4_global_route.odb FORCE
 $(BUILD)/6_5_route.odb: $(BUILD)/6_5_route.stamp | route-gate
 	$(call run,6_5_route,openroad -no_init -exit flow/6_5_route.tcl)
 
+# RULE CHECK OF THE ROUTED DATABASE
+# The router's own rule check (drt::check_drc) over the routed database,
+# which the ECO's check is compared with. It takes up to 28 GB, so it runs
+# only when the routed database or the check changes.
+$(BUILD)/6_5_route_check.stamp: $(BUILD)/6_5_route.odb FORCE
+	$(call stamp,$< flow/6_6_check.tcl flow/6_6_memory.tcl $(OPENROAD_COMMON))
+
+$(BUILD)/6_5_route_check.rpt: $(BUILD)/6_5_route_check.stamp
+	$(call run,6_5_route_check,env CHECK_STAGE=6_5_route CHECK_REPORT=$@ openroad -no_init -exit flow/6_6_check.tcl)
+
 # ECO ON THE ROUTED DATABASE
 # Hold, then setup and electrical misses, are repaired on the extracted
 # routed database in every mode, each corner in a session of its own. The
 # router's incremental path then routes the changed nets against every wire
 # that it keeps, and the stage fails on any marker of the router's rule
 # check that the routed database did not have.
-ECO_SCRIPTS := flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl flow/6_6_repair.tcl flow/6_6_route.tcl flow/6_open.tcl
+ECO_SCRIPTS := flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl flow/6_6_memory.tcl \
+  flow/6_6_repair.tcl flow/6_6_route.tcl flow/6_open.tcl
 
-$(BUILD)/6_6_eco.stamp: $(BUILD)/6_5_route.odb FORCE
-	$(call stamp,$< $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES))
+$(BUILD)/6_6_eco.stamp: $(BUILD)/6_5_route.odb $(BUILD)/6_5_route_check.rpt FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES))
 
 $(BUILD)/6_6_eco.odb: $(BUILD)/6_6_eco.stamp
-	$(call run,6_6_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
+	$(call run,6_6_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) CHECK_BEFORE=$(BUILD)/6_5_route_check.rpt \
+	  openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
 
 # FINAL DATABASE AND HAND-OFF VIEWS
 $(BUILD)/6_final.stamp: $(BUILD)/6_6_eco.odb FORCE

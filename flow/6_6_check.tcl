@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] 6_6_memory.tcl]
 source [file join [file dirname [info script]] open.tcl]
 read_stage $::env(CHECK_STAGE)
 

@@ -42,34 +42,12 @@ proc fail {step message} {
   error "$step: $message"
 }
 
-# The rule check takes up to 28 GB and the router up to 22 GB, and other
-# runs share the machine, so each waits for enough free memory first.
-set memory_gb [expr {[info exists ::env(ECO_MEMORY_GB)] ? $::env(ECO_MEMORY_GB) : 32}]
-proc wait_for_memory {step} {
-  global memory_gb
-  while 1 {
-    regexp {MemAvailable:\s+([0-9]+) kB} [read_file /proc/meminfo] -> available
-    if {$available >= $memory_gb * 1048576} {
-      return
-    }
-    puts "$step waits for $memory_gb GB, [expr {$available / 1048576}] GB free"
-    after 120000
-  }
-}
-
 # RULE CHECK
 # Each marker as type, nets and box. Net names keep their escapes, as the
 # database names them.
-proc run_check {step check_stage} {
-  global build_dir stage
-  set report $build_dir/${stage}_$step.rpt
-  file delete $report
-  wait_for_memory $step
-  if {[session $step 6_6_check.tcl [list CHECK_STAGE=$check_stage CHECK_REPORT=$report]]} {
-    fail $step "the rule check failed"
-  }
+proc read_markers {report} {
   if {![file exists $report]} {
-    fail $step "the rule check wrote no report"
+    error "$report: no rule check report"
   }
   set text [read_file $report]
   set markers {}
@@ -85,9 +63,10 @@ proc run_check {step check_stage} {
   if {$count != [llength $markers]} {
     error "$report: [llength $markers] of $count markers read"
   }
-  puts "$step: $count markers"
+  puts "[file tail $report]: $count markers"
   return $markers
 }
+set markers_before [read_markers $::env(CHECK_BEFORE)]
 
 # EXTRACTED PARASITICS
 set spef $build_dir/$stage.spef
@@ -111,16 +90,12 @@ foreach mode $::env(MODES) {
   }
 }
 
-# RULE CHECK BEFORE
-set markers_before [run_check check_before $from_stage]
-
 # DETAILED ROUTE
 # A stop on DRT-1231 frees the nets of the pins that it names, and the route
 # runs again in a new session.
 set free_names {}
 for {set attempt 1} {1} {incr attempt} {
   set step route_$attempt
-  wait_for_memory $step
   set settings [list FROM_STAGE=$database STAGE=${stage}_routed]
   if {[llength $free_names] > 0} {
     lappend settings FREE_NAMES=$free_names
@@ -141,10 +116,16 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # RULE CHECK AFTER
-# Only changed nets were routed, so a marker that the check before did not
-# have is the ECO's, and the stage stops on it. The markers that the routed
-# database already had stay, because signoff passes that database.
-set markers_after [run_check check_after ${stage}_routed]
+# Only changed nets were routed, so a marker that the check of the routed
+# database (CHECK_BEFORE) did not have is the ECO's, and the stage stops on
+# it. The markers that the routed database already had stay, because
+# signoff passes that database.
+set report $build_dir/${stage}_check_after.rpt
+file delete $report
+if {[session check_after 6_6_check.tcl [list CHECK_STAGE=${stage}_routed CHECK_REPORT=$report]]} {
+  fail check_after "the rule check failed"
+}
+set markers_after [read_markers $report]
 set new {}
 foreach marker $markers_after {
   if {$marker ni $markers_before} {

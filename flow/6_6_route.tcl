@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] 6_6_memory.tcl]
 source [file join [file dirname [info script]] open.tcl]
 read_stage $::env(FROM_STAGE)
 set block [ord::get_db_block]
@@ -9,7 +10,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # as instance/pin, free that net too, and it is routed with the changed ones.
 if {[info exists ::env(FREE_NAMES)]} {
   set freed {}
-  foreach name $::env(FREE_NAMES) {
+  foreach name [split $::env(FREE_NAMES)] {
     set net [$block findNet $name]
     if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
       set inst [$block findInst $inst_name]
