@@ -682,25 +682,39 @@ Detailed routing starts only from a global route that leaves no overflow
 and misses setup by at most 20 ps at SS in every mode (``make route-gate``,
 scripts/route_gate.py). ASAP7's technology LEF has no antenna rules, so
 check_antennas finds nothing after either route and no diode is inserted.
-An ECO stage (flow/6_6_eco.tcl, ``make eco``) can then repair the routed
-database in place, first in func_bi and then in scan_shift; the final
-stage does not read it yet. It extracts the routed wires in a session of
-its own, because extraction rewrites them, reads the SPEF at both corners, repairs slew, setup and hold with 6 ps of
-hold margin, and legalizes only the cells that changed. The nets whose pins
-changed are routed again while every other net is held as a special net
-with its wire, since the router otherwise redraws every net that has a
-guide. Faults left against a held wire are routed in a second session with
-both nets freed. On t13 it added 18 hold buffers and routed 36 nets, and
-signoff's worst hold rose from +1.7 ps to +6.2 ps, but signoff's routing
-check found three corner-spacing faults between rerouted and held wires
-that the router had not reported (runs/t12_route.rst). The stage now runs
-the router's rule checker (flow/6_6_check.tcl) on the database before it
-and after each clean round; every marker that was not there before counts
-as a fault, and its nets are routed again in the next round, up to four
-rounds. The checker finds those three faults, but on t13 each round traded
-one corner-spacing fault against a held wire for another, and func_bi
-still had one after the fourth, so the stage stops with an error and the
-final stage reads the routed database.
+The ECO stage (flow/6_6_eco.tcl, ``make eco``) is the last stage on the
+routed database, and the final stage reads its output. It repairs what the
+routed wires left and routes the changes by the router's incremental path:
+
+- The routed wires are extracted in a session of their own, because
+  extraction rewrites them.
+- Each mode is repaired in two sessions, one for each corner, as in the
+  report stages, because two corners in one session mix clk_core's
+  latencies. Hold at FF is raised to the margins of the mode repairs
+  (8 ps at register inputs, 12 ps at the SRAMs). Setup at SS below 10 ps
+  and any slew, capacitance or fanout miss are repaired next. A session
+  that finds nothing below those figures changes nothing.
+- Only new and resized cells are legalized, with every other cell locked.
+  The nets whose pins changed or moved lose their wires, and the global
+  router's incremental mode routes them.
+- The detailed router then runs on the whole database. Its first pass
+  keeps the wires that are left, routes the open nets and checks them
+  against every other wire. Its later passes clear what that pass found
+  and may take up neighbouring nets to do so (175 on t13, 78 of them clock
+  nets). If it stops on DRT-1231 (a pin without an access point) on a net
+  that the repair did not touch, that net loses its wire too and the route
+  runs again in a new session.
+
+The router's own rule check (drt::check_drc, flow/6_6_check.tcl) runs on
+the routed database and on the ECO's, each in a session of its own, and
+the stage fails on any marker that the routed database did not have. The
+check of the routed database is a make target of its own
+(6_5_route_check.rpt), because it takes up to 28 GB. It finds 637 markers
+on t13, which signoff's routing and drc checks pass, so those may stay. An
+earlier form of the stage held the untouched nets as special nets, and
+signoff then found corner-spacing faults between rerouted and held wires
+that the router had not seen (runs/t12_route.rst). The stage's figures on
+t13 are in runs/t14_eco.rst.
 
 After detailed routing every row is filled with filler cells in the two
 flavours that the design uses; decap cells are left out, because their M1

@@ -240,6 +240,21 @@ their overflow is that of global routing.
      - 18,074 um2 (cells 6,838 and SRAMs 11,236)
      - 47,776
      - 52.9% without fill
+   * - t14_eco (t14)
+     - 2026-12-21
+     - 443a664 RTL, layout at a0e8767
+     - 10
+     - ECO stage in the chain on t13's routed database, final database and
+       GDS, signoff timing, routing and drc
+     - +29.7 ps
+     - +30.1 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0 (signoff routing and drc)
+     - 18,077 um2 (cells 6,841 and SRAMs 11,236)
+     - 47,844
+     - 52.9% without fill
 
 routed.png shows M2 to M7 of the t13 GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

@@ -64,12 +64,12 @@ check. Open:
   tied back to its own QN; in its place equiv proves the final netlist
   equal to the synthesized one, and the comparison passes up to the
   placed database;
-- the ECO stage (`make eco`) is a trial, out of the chain: on t13 it
-  added 18 hold buffers and its router reported no fault, but signoff
-  found three corner-spacing faults between rerouted and held wires. It
-  now runs the router's rule checker after each round, which finds them,
-  and routes their nets again, but on t13 func_bi still had one new fault
-  after four rounds and the stage stops with an error.
+- the ECO stage (`make eco`) is now the last stage on the routed
+  database, and the final database reads it. On t13's routed database
+  (run t14, runs/t14_eco.rst) it added 86 hold buffers, and signoff's
+  worst hold at FF rose from +1.7 ps to +7.3 ps with setup unchanged.
+  signoff's timing, routing and drc checks passed on t14, and its other
+  checks and the project's own have not been run on it yet.
 
 RTL freeze is declared at commit 443a664. Later RTL changes need a reason
 from a report, a review finding or a failing test.
@@ -110,7 +110,7 @@ floorplan and scan rule check (`make place-check`). Other targets:
 | `make picture` | PNG of the placed layout |
 | `make global-route` | scan stitching, clock trees, repair in the three modes, global route |
 | `make route` | detailed route, after the route gate (no overflow, setup within 20 ps) |
-| `make eco` | trial: setup and hold repaired on the extracted routed database in func_bi and scan_shift, changed nets routed again (not read by the final stage) |
+| `make eco` | hold, setup and electrical misses repaired on the extracted routed database in every mode, changed nets routed again, rule check against the routed database's |
 | `make layout` | final database with fill, GDS with its via check, reports per mode and corner |
 | `make picture-routed` | PNG of the routed layers from the GDS |
 | `make signoff` | the layout, `signoff run` and every own check on the final database |
@@ -122,8 +122,10 @@ floorplan and scan rule check (`make place-check`). Other targets:
 
 A full build from a clean checkout takes about an hour and a half on ten
 threads (t12: 80 minutes to the reports of the final database), most of it
-in detailed routing (38 to 39 minutes on t12 and t13). `make signoff` adds
-35 to 45 minutes on twelve threads.
+in detailed routing (38 to 39 minutes on t12 and t13). The ECO stage adds
+about 50 minutes on eight threads, 40 of them in its detailed route
+(t14), and its rule checks need up to 30 GB. `make signoff` adds 35 to 45
+minutes on twelve threads.
 
 Each stage saves its database and reruns only when the content of its
 inputs changes. `build/` is not committed; it can be a link to a cache
