@@ -211,6 +211,9 @@ What failed or was not checked
 - The router moved 175 untouched nets, 78 of them clock nets, so the
   stage does not keep every untouched wire. No way to hold them in the
   router's incremental path was found or tried.
+- signoff's routing check holds nets with a non-default rule to the
+  LEF's spacing only, so the double spacing of the 78 clock nets that the
+  router took up again was not checked.
 - The DRT-1231 path (freeing the nets that the router names and routing
   again) did not occur, so it has not been exercised.
 - Sign-off ran only the timing group and routing and drc. LVS, power, IR,
