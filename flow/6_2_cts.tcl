@@ -33,11 +33,12 @@ $forward_port disconnect
 $core_root rename clk_core
 
 # CLOCK CELL SIZES
-# The merge gate drives the 100 um from the west edge to the tree's root in
-# the middle of the band, and each clock gate the root of its own subtree.
-# Both are upsized, and the switch is legalized again before it is held.
+# Each clock gate drives the root of its own subtree and is upsized here.
+# The merge's output inverter, which drives the 100 um from the west edge to
+# the tree's root in the middle of the band, keeps the size that the RTL
+# gives it, because that size sets the balance of clk_core's two edges. The
+# switch is legalized again before it is held.
 set db [ord::get_db]
-[$block findInst u_switch.u_merge] swapMaster [$db findMaster OR2x6_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match ICG* $master]} continue
@@ -49,11 +50,11 @@ foreach inst [$block getInsts] {
 }
 
 # SWITCH FLOPS OFF THE MUX OUTPUT
-# Each test clock mux (an AO22x2, the largest there is) drove its gate and
-# the 21 flops of its side of the switch, 15 fF at 100 ps of slew, and took
-# 65 ps of clk_core's latency. The flops move to a buffer of their own, so
-# the mux drives only the gate. They then clock about 20 ps after the gate,
-# which only widens the hold margin of the gate's enable.
+# Each test clock mux drove its gate and the 21 flops of its side of the
+# switch, 15 fF at 100 ps of slew, and took 65 ps of clk_core's latency.
+# The flops move to a buffer of their own, so the mux drives only the gate.
+# They then clock about 20 ps after the gate, which only widens the hold
+# margin of the gate's enable.
 set switch_flop_nets {}
 foreach side {bi sb} {
   set mux_net [$block findNet clk_${side}_selected]

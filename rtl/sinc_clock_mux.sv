@@ -7,18 +7,33 @@ module sinc_clock_mux (
 );
 
   logic functional_mode;
+  logic functional_n;
+  logic test_n;
 
   INVx2_ASAP7_75t_L u_invert (
     .A (test_mode),
     .Y (functional_mode)
   );
 
-  AO22x2_ASAP7_75t_L u_select (
-    .A1 (clk_functional),
-    .A2 (functional_mode),
-    .B1 (clk_test),
-    .B2 (test_mode),
-    .Y  (clk_out)
+  // Two NAND stages in place of an AO22 cell, so that each clock edge passes
+  // one rising and one falling output. The AO22 delayed the falling edge by
+  // 4 ps more than the rising one, which shortened the low pulse of clk_core.
+  NAND2x2_ASAP7_75t_L u_nand_functional (
+    .A (clk_functional),
+    .B (functional_mode),
+    .Y (functional_n)
+  );
+
+  NAND2x2_ASAP7_75t_L u_nand_test (
+    .A (clk_test),
+    .B (test_mode),
+    .Y (test_n)
+  );
+
+  NAND2x2_ASAP7_75t_L u_select (
+    .A (functional_n),
+    .B (test_n),
+    .Y (clk_out)
   );
 
 endmodule

@@ -173,6 +173,7 @@ module sinc_clock_switch (
   // GATES AND MERGE
   logic clk_bi_gated;
   logic clk_sb_gated;
+  logic clk_core_n;
   logic enable_sb_functional;
 
   // Test mode forces the bi gate open and the sb gate shut, since the
@@ -193,9 +194,19 @@ module sinc_clock_switch (
     .gated_clk   (clk_sb_gated)
   );
 
-  OR2x2_ASAP7_75t_L u_merge (
+  // The merge is a NOR2 and an inverter rather than an OR2 cell, so that the
+  // inverter that drives the trunk delays the rising edge a little more than
+  // the falling one. The OR2x6 left the falling edge 6 ps later instead, and
+  // clk_core's low pulse came out under 400 ps at SS. clk_core is named at
+  // u_merge/Y in the constraints.
+  NOR2x2_ASAP7_75t_L u_merge_nor (
     .A (clk_bi_gated),
     .B (clk_sb_gated),
+    .Y (clk_core_n)
+  );
+
+  INVx6_ASAP7_75t_L u_merge (
+    .A (clk_core_n),
     .Y (clk_core)
   );
 

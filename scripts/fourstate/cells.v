@@ -16,18 +16,6 @@ module ICGx2_ASAP7_75t_L (
 
 endmodule
 
-module AO22x2_ASAP7_75t_L (
-  output Y,
-  input  A1,
-  input  A2,
-  input  B1,
-  input  B2
-);
-
-  assign Y = (A1 & A2) | (B1 & B2);
-
-endmodule
-
 module INVx2_ASAP7_75t_L (
   output Y,
   input  A
@@ -37,12 +25,31 @@ module INVx2_ASAP7_75t_L (
 
 endmodule
 
-module OR2x2_ASAP7_75t_L (
+module INVx6_ASAP7_75t_L (
+  output Y,
+  input  A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module NAND2x2_ASAP7_75t_L (
   output Y,
   input  A,
   input  B
 );
 
-  assign Y = A | B;
+  assign Y = ~(A & B);
+
+endmodule
+
+module NOR2x2_ASAP7_75t_L (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = ~(A | B);
 
 endmodule
