@@ -17,7 +17,7 @@ module sinc_clock_mux (
 
   // Two NAND stages in place of an AO22 cell, so that each clock edge passes
   // one rising and one falling output. The AO22 delayed the falling edge by
-  // 4 ps more than the rising one, which shortened the low pulse of clk_core.
+  // 5 ps more than the rising one, which shortened the low pulse of clk_core.
   NAND2x2_ASAP7_75t_L u_nand_functional (
     .A (clk_functional),
     .B (functional_mode),
