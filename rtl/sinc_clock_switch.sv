@@ -205,7 +205,7 @@ module sinc_clock_switch (
     .Y (clk_core_n)
   );
 
-  INVx6_ASAP7_75t_L u_merge (
+  INVx5_ASAP7_75t_L u_merge (
     .A (clk_core_n),
     .Y (clk_core)
   );

@@ -25,7 +25,7 @@ module INVx2_ASAP7_75t_L (
 
 endmodule
 
-module INVx6_ASAP7_75t_L (
+module INVx5_ASAP7_75t_L (
   output Y,
   input  A
 );
