@@ -203,7 +203,8 @@ Clock switch
 source has an ICG whose enable is a flop in that source's clock, cleared
 asynchronously by ``rst_core_n``. The enable of one side opens only after
 the other side's enable is seen closed through a two-flop synchronizer, and
-the two gated clocks are merged by an OR.
+the two gated clocks are merged by an OR, built as a NOR2 and an inverter
+(``u_merge``, whose output is ``clk_core``).
 
 Each side wants its source when the select says so. The select is taken
 from two places, each synchronized into both source clocks:
@@ -458,9 +459,9 @@ Clocking
 
 The clock switch sits at the west edge next to its pins, and clk_core leaves
 it for a root near the middle of the band. Each source clock passes its
-test clock mux (an AO22) and reaches only its own side of the switch: its
-gate, and about 20 flops behind a BUFx6f of their own, because with the
-flops on its output the mux took 65 ps. The tree
+test clock mux (two levels of NAND2) and reaches only its own side of the
+switch: its gate, and about 20 flops behind a BUFx6f of their own, because
+with the flops on its output the mux took 65 ps. The tree
 builder then makes one tree for each of clk_core, clk_ras and clk_cfg in
 LVT buffers (BUFx12 and BUFx16f), with clock wires estimated on M5
 (set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um
@@ -476,10 +477,10 @@ more than the rising one, and with BUFx12f the worst clk_core pin lost
   switch are then held in place. Left free, the tree builder moved the
   merge gate to the middle of the band and ran both gated clocks 100 um
   across the block to it.
-- The merge gate is an OR2x6, the switch's gates ICGx4 and every other
-  clock gate an ICGx3. With the synthesized OR2x2 and ICGx1 the merge gate
-  took 90 ps to drive the trunk and a clock gate up to 78 ps to drive its
-  subtree.
+- The switch's gates become ICGx4 and every other clock gate an ICGx3.
+  With the synthesized ICGx1 a clock gate took up to 78 ps to drive its
+  subtree. The merge's NOR2x2 and INVx5 keep their RTL sizes, and the
+  INVx5 drives the trunk (an OR2x2 there took 90 ps).
 - The SRAM clock pins are disconnected, because the builder would give
   them a tree of their own. Each SRAM then gets a buffer in its pin
   channel beside the clock pin, driven from the net that drives the leaf
@@ -535,13 +536,24 @@ is kept for the wire delay that placement estimates understate. The SRAM read pa
 view) ends at a register next to the macro, so it fits with room to spare.
 
 The insertion delay of ``clk_core`` is 420 ps from either source pin. About
-110 ps of it goes to the cells ahead of the tree (the test clock mux, an
-AO22, the switch's ICG and the OR that merges the two gated clocks, with the
-wire from the pin), and 290 ps to the trunk and the tree, which leaves 20 ps
+110 ps of it goes to the cells ahead of the tree (the test clock mux, the
+switch's ICG and the merge of the two gated clocks, with the wire from the
+pin), and 290 ps to the trunk and the tree, which leaves 20 ps
 of margin. ``clk_ras`` has 350 ps, through its test clock mux and a tree
 rooted at the output buffer next to its pin. Every clock cell is LVT or
 SLVT. ``clk_bi`` is high for 416 ps, so the switch and the tree may add no
 more than 16 ps of duty-cycle distortion to keep every pulse above 400 ps.
+
+At SS the output of an inverting ASAP7 stage rises more slowly than it
+falls, so cells built of two such stages (AO22, OR2, lightly loaded
+buffers) delay the falling clock edge. The test clock mux and the merge are therefore made of
+NAND2 and NOR2 stages and an inverter, which pass each edge through one
+rising and one falling output. The merge's inverter drives the trunk, and
+its slow rising output then delays the rising edge a little more than the
+falling one. On the clock tree database of t13 the falling edge at the
+merge output moved from 12.4 ps late to 5.6 ps early in func_bi, and the
+switch simulation of t13's routed database with these cells put in saw
+low pulses of 404 ps in place of 388 ps at SS (runs/t14_duty_switch.rst).
 
 Each SRAM has 267 signal pins on M4 along its 84 um west edge (128 read
 data, 128 write data, 8 address, clock, chip enable and write enable). M4

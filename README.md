@@ -58,7 +58,10 @@ check. Open:
 - low clk_core pulses of 388 ps at SS in the switch simulation on the
   routed netlist, against 400 ps: the switch with the port's driving cell
   takes 13 ps of the clock's low pulse and the tree 16 ps more, against
-  16 ps allowed in all (runs/t12_duty_trials.rst);
+  16 ps allowed in all (runs/t12_duty_trials.rst). The switch's mux and
+  merge are now built from NAND2, NOR2 and inverter stages, which gave
+  404 ps in the same simulation of t13 with those cells put in; no
+  database has been routed with them yet (runs/t14_duty_switch.rst);
 - the register comparison with the RTL, a tool item: it compares with
   scan_en at 0 but still reads the SI pins, and passes once every SI is
   tied back to its own QN; in its place equiv proves the final netlist
