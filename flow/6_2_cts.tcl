@@ -49,6 +49,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The stitching grid can leave the merge's NOR2 a row of the grid away from
+# its inverter, which put 11 um of wire between the gates and the trunk.
+# The NOR2 is moved beside the inverter.
+set merge [$block findInst u_switch.u_merge]
+set merge_nor [$block findInst u_switch.u_merge_nor]
+$merge_nor setOrient [$merge getOrient]
+$merge_nor setLocation [expr {[[$merge getBBox] xMin] - [[$merge_nor getMaster] getWidth]}] [[$merge getBBox] yMin]
+
 # SWITCH FLOPS OFF THE MUX OUTPUT
 # Each test clock mux drove its gate and the 21 flops of its side of the
 # switch, 15 fF at 100 ps of slew, and took 65 ps of clk_core's latency.
