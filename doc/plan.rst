@@ -480,7 +480,9 @@ more than the rising one, and with BUFx12f the worst clk_core pin lost
 - The switch's gates become ICGx4 and every other clock gate an ICGx3.
   With the synthesized ICGx1 a clock gate took up to 78 ps to drive its
   subtree. The merge's NOR2x2 and INVx5 keep their RTL sizes, and the
-  INVx5 drives the trunk (an OR2x2 there took 90 ps).
+  INVx5 drives the trunk (an OR2x2 there took 90 ps). The NOR2 is moved
+  beside the inverter, because the stitching grid can leave it a grid row
+  away.
 - The SRAM clock pins are disconnected, because the builder would give
   them a tree of their own. Each SRAM then gets a buffer in its pin
   channel beside the clock pin, driven from the net that drives the leaf

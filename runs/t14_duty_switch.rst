@@ -421,9 +421,10 @@ Every test clock mux becomes an INVx2 on test_mode and three NAND2x2
 (u_nand_functional, u_nand_test and u_select, which keeps its name as the
 mux output). The merge becomes a NOR2x2 (u_switch.u_merge_nor) and an
 INVx5 (u_switch.u_merge), so clk_core is still created at
-u_switch.u_merge/Y and no constraint, script or configuration changes. The
+u_switch.u_merge/Y and no constraint or sign-off setting changes. The
 switch's gates stay ICGx4. The merge cells are written at their final
-sizes in the RTL, and the tree stage no longer resizes the merge.
+sizes in the RTL, and the tree stage no longer resizes the merge. The
+four-state run's cell models gain the three new cells.
 
 The INVx5 gave the longest low pulse in the switch simulation and costs
 0.3 ps of routed insertion delay over the INVx6. The INVx4 gains no more
@@ -471,6 +472,59 @@ Figures are func_bi / func_sb at SS.
      - 388 ps (low)
      - 404 ps (low)
 
+Tree stage rebuilt
+------------------
+
+The flow was then run from synthesis to the tree stage with the new RTL
+(``make build/t14/6_2_cts.odb BUILD=build/t14 THREADS=4``, RTL of bd669de).
+Stitching places the switch's cells in a grid by name, which put the NOR2
+at the start of a grid row, 7 um west of its inverter, and the merge
+output rose at 121.8 ps. The tree stage now moves the NOR2 beside the
+inverter (cd52f99), and the stage was run again:
+
+::
+
+    edge u_switch.u_merge/Y           rise   115.0 fall   526.0 late   -5.4
+    edge_trace mode func_bi pins 6194 worst 12.2 ps at u_position.lane_base[3][4]$_DFF_P_/CLK mean 6.3 ps latest rise 469.6 ps low pulse 404.3 ps
+    edge_trace mode func_sb pins 6194 worst 12.5 ps at u_position.lane_base[3][0]$_DFF_P_/CLK mean 6.5 ps latest rise 468.8 ps low pulse 487.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, tree stage database, SS, estimated wires
+     - t13 (build/t13)
+     - t14 (build/t14, cd52f99)
+   * - Merge output, func_bi / func_sb
+     - +12.4 / +11.8 ps
+     - -5.4 / -5.2 ps
+   * - Worst register clock pin
+     - 29.7 / 29.2 ps
+     - 12.2 / 12.5 ps
+   * - Mean
+     - 24.0 / 23.4 ps
+     - 6.3 / 6.5 ps
+   * - Low pulse in func_bi
+     - 386.8 ps
+     - 404.3 ps
+   * - Merge output rising
+     - 104.7 ps
+     - 115.0 ps
+   * - clk_core insertion and skew, func_bi (scripts/check_clock_tree.tcl)
+     - 444.9 ps, 67.9 ps
+     - 469.6 ps, 72.5 ps
+   * - clk_ras, clk_cfg insertion, func_bi
+     - 189.4 ps, 231.9 ps
+     - 201.4 ps, 251.7 ps
+
+The pulse figures match the trials on t13. The insertion delay does not
+hold: of its 24.7 ps increase, 10.3 ps come from the switch and the rest
+from a tree that the builder made anew on the new placement, as the later
+clk_ras and clk_cfg trees show, whose muxes alone made them earlier on
+t13. t13 lost 45 ps between this stage's estimate and the routed database
+(444.9 ps to 399.8 ps). With the same loss t14 would reach about 425 ps
+routed, over the 420 ps target, so the insertion delay must be watched in
+the next routed run.
+
 Function and synthesis
 ----------------------
 
@@ -489,6 +543,8 @@ Function and synthesis
   build/signoff_bench -j 4`` at bd669de passed lock, design and bench (16
   of 16 items, test=switch among the nine runs, 4.00 points per cycle).
   The bench built its models of INVx5, NAND2x2 and NOR2x2 from the kit.
+  The same run passed design and bench on a trial merge of d8d7519 with
+  main at 83de981, whose bench restarts the switch over 40 release phases.
 - ``make synth BUILD=build/t14 THREADS=4`` at bd669de (50 s) kept every
   cell as written: twelve NAND2x2 in the muxes, u_switch.u_merge_nor a
   NOR2x2 and u_switch.u_merge an INVx5 that drives in_clk, the net that
@@ -500,14 +556,16 @@ Function and synthesis
 Not checked
 -----------
 
-- Nothing was placed, routed or rebuilt past synthesis. Every timing
-  figure comes from t13 databases with the cells put in by a script,
-  unlegalized, with estimated wires on the new nets in the clock tree
-  database and no wires on them in the routed one.
+- Nothing was repaired or routed. The t14 figures are from the tree
+  stage with estimated wires, and every other timing figure comes from
+  t13 databases with the cells put in by a script, unlegalized, with
+  estimated wires on the new nets in the clock tree database and no wires
+  on them in the routed one.
 - The switch simulation ran at SS only, and the edge trace did not run in
   scan_shift, where the clock passes u_nand_test and u_select.
 - Setup, hold and port budgets were not timed again. clk_core arrives
-  about 8 ps later in func_bi on the routed database.
+  about 8 ps later in func_bi on the routed t13 database with the new
+  cells.
 - Of the sign-off checks only lock, design and bench ran. Gate-level
   runs, coverage, mutants and the netlist equivalence were not run.
 - The edge trace still names u_switch.u_test_mux/Y, which is no instance
