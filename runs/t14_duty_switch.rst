@@ -410,6 +410,9 @@ matching the model (single_band0, 1,000 groups, and start0, 300 groups):
      - 418 / 415 ps
      - 418 / 403 ps
 
+The INVx5 copy also passed at FF, with clock pins at 416 ps high and
+410 ps low (t13 as built: 403 ps low).
+
 At the merge gate the simulation has the two edges within 1 ps of
 balance, where the timer has the falling edge 5 ps early. At the pins it
 gives 404 ps, where the timer on the same routed database gives 405.5 ps.
@@ -516,10 +519,11 @@ inverter (cd52f99), and the stage was run again:
      - 189.4 ps, 231.9 ps
      - 201.4 ps, 251.7 ps
 
-The pulse figures match the trials on t13. The insertion delay does not
-hold: of its 24.7 ps increase, 10.3 ps come from the switch and the rest
-from a tree that the builder made anew on the new placement, as the later
-clk_ras and clk_cfg trees show, whose muxes alone made them earlier on
+The pulse figures match the trials on t13. The insertion delay grew more
+than the trials predicted. Of its 24.7 ps, 10.3 ps come from the switch
+and the rest from the tree, which the builder made anew on the new
+placement. The clk_ras and clk_cfg trees also came out 12 ps and 20 ps
+later, although their new muxes alone made them about 1 ps earlier on
 t13. t13 lost 45 ps between this stage's estimate and the routed database
 (444.9 ps to 399.8 ps). With the same loss t14 would reach about 425 ps
 routed, over the 420 ps target, so the insertion delay must be watched in
@@ -561,8 +565,9 @@ Not checked
   t13 databases with the cells put in by a script, unlegalized, with
   estimated wires on the new nets in the clock tree database and no wires
   on them in the routed one.
-- The switch simulation ran at SS only, and the edge trace did not run in
-  scan_shift, where the clock passes u_nand_test and u_select.
+- The switch simulation ran at FF only for the INVx5, and the edge trace
+  did not run in scan_shift, where the clock passes u_nand_test and
+  u_select.
 - Setup, hold and port budgets were not timed again. clk_core arrives
   about 8 ps later in func_bi on the routed t13 database with the new
   cells.
