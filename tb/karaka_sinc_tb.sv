@@ -476,6 +476,32 @@ module karaka_sinc_tb;
       report_error("ERR_ACCESS did not clear on a write of one");
   endtask
 
+  // Every STATUS read is one snapshot of the core, so bits that one CLEAR clears in one core cycle
+  // must fall in the same read. Reads go back to back until BUSY clears, and four more after.
+  task automatic clear_together(input logic [7:0] bits, input string what);
+    logic [31:0] status;
+    int polls;
+    int after;
+    read_status(status);
+    if ((status[7:0] & bits) !== bits)
+      report_error($sformatf("%s: STATUS 0x%08h before CLEAR, expected bits %b set", what, status, bits));
+    register_write(REG_COMMAND, COMMAND_CLEAR);
+    polls = 0;
+    after = 0;
+    while (after < 4) begin
+      read_status(status);
+      if ((status[7:0] & bits) !== 8'h0 && (status[7:0] & bits) !== bits)
+        report_error($sformatf("%s: STATUS 0x%08h during CLEAR, bits %b fell apart", what, status, bits));
+      if (!status[STATUS_BUSY])
+        after++;
+      polls++;
+      if (polls > 200)
+        fatal("STATUS.BUSY did not clear");
+    end
+    if ((status[7:0] & bits) !== 8'h0)
+      report_error($sformatf("%s: STATUS 0x%08h after CLEAR", what, status));
+  endtask
+
   task automatic expect_error_bits(input logic [2:0] expected, input string what);
     logic [31:0] status;
     wait_not_busy(status);
@@ -1555,7 +1581,7 @@ module karaka_sinc_tb;
     expect_error_bits(3'b100, "in_first low on beat 0 of segment 1");
     register_write(REG_COMMAND, COMMAND_START);
     expect_error_bits(3'b110, "START while running");
-    command(COMMAND_CLEAR);
+    clear_together(8'(1 << STATUS_ERR_FRAMING | 1 << STATUS_ERR_REJECTED), "CLEAR while running");
     expect_error_bits(3'b000, "CLEAR while running");
     for (int j = 0; j < 4; j++)
       register_write(REG_KERNEL_DATA + 12'(4 * j), 32'h7FF7_FF7F);
@@ -1582,7 +1608,7 @@ module karaka_sinc_tb;
     read_status(status);
     if (!status[STATUS_DONE] || status[STATUS_RUNNING])
       report_error($sformatf("STOP while stopped changed STATUS to 0x%08h", status));
-    command(COMMAND_CLEAR);
+    clear_together(8'(1 << STATUS_DONE | 1 << STATUS_ERR_FRAMING), "CLEAR while stopped");
     read_status(status);
     if (status[7:0] !== 8'h0)
       report_error($sformatf("CLEAR left STATUS 0x%08h", status));
