@@ -654,6 +654,7 @@ module karaka_sinc_tb;
 
   // OUTPUT CHECKER
   int ready_mode = 0;                   // 0 always high, 1 random bursts, 2 held low
+  int ready_limit = -1;                 // in mode 0, groups taken before out_ready falls
   int ready_window = 0;
   int ready_percent = 100;
   bit compare_armed = 0;
@@ -763,9 +764,12 @@ module karaka_sinc_tb;
   logic [63:0] held_group = '0;
   bit reset_since_ras_edge = 0;
   bit core_reset_at_last_ras_edge = 0;
+  int taken_since_reset = 0;            // groups taken since the FIFO was last emptied
 
-  always @(negedge rst_ras_n or negedge rst_core_n)
+  always @(negedge rst_ras_n or negedge rst_core_n) begin
     reset_since_ras_edge = 1'b1;
+    taken_since_reset = 0;
+  end
 
   always @(negedge rst_ras_n) begin
     #0.001;
@@ -790,13 +794,15 @@ module karaka_sinc_tb;
       if (out_valid && out_ready)
         accept_group(word);
     end
+    if (out_valid && out_ready)
+      taken_since_reset++;
     hold_pending = checks_on && out_valid && !out_ready;
     held_group = word;
     reset_since_ras_edge = !rst_ras_n || !rst_core_n;
     core_reset_at_last_ras_edge = !rst_core_n;
     #(DRIVE_DELAY);
     case (ready_mode)
-      0: out_ready = 1'b1;
+      0: out_ready = (ready_limit < 0) || (received < ready_limit);
       1: out_ready = random_ready();
       default: out_ready = 1'b0;
     endcase
@@ -1091,6 +1097,10 @@ module karaka_sinc_tb;
     #0.2;
     rst_core_n = 1'b0;
     core_idle_known = 1'b1;
+    repeat (2) @(posedge ras_clock);
+    #(DRIVE_DELAY);
+    output_idle_required = 1'b1;
+    ready_limit = -1;
     register_read(REG_FACTOR, factor);
     if (factor !== case_config[0])
       report_error("FACTOR changed by rst_core_n");
@@ -1103,7 +1113,6 @@ module karaka_sinc_tb;
     #(0.7 * cfg_period);
     rst_core_n = 1'b1;
     report_traffic_at_release("rst_core_n");
-    output_idle_required = 1'b1;
     wait_reg_ack();
     #(DRIVE_DELAY);
     reg_req = 1'b0;
@@ -1289,6 +1298,48 @@ module karaka_sinc_tb;
     finish_case(3'b000);
   endtask
 
+  task automatic fresh_run_after_core_reset(input string name);
+    logic [31:0] status;
+    repeat (400) @(posedge cfg_clock);
+    read_status(status);
+    if (status[7:0] !== 8'h0 || status[15:8] !== 8'h0)
+      report_error($sformatf("STATUS 0x%08h after rst_core_n", status));
+    abandon_case();
+    output_idle_required = 1'b0;
+    run_cases(name);
+  endtask
+
+  // The CLEAR before each pass leaves a command toggle at 1. The register reset returns the toggles
+  // to 0 while the stopped core still holds its copies of them, and BUSY must not come back from those.
+  task automatic cfg_reset_inside_core_reset(input realtime offset_ns);
+    logic [31:0] status;
+    logic [31:0] points;
+    command(COMMAND_CLEAR);
+    @(posedge cfg_clock);
+    #(0.3 * cfg_period);
+    rst_core_n = 1'b0;
+    #1.0;
+    rst_cfg_n = 1'b0;
+    repeat (3) @(posedge cfg_clock);
+    release_cfg_reset_with_access(REG_STATUS, status);
+    if (status !== 32'h0)
+      report_error($sformatf("STATUS 0x%08h in the first access after rst_cfg_n inside rst_core_n", status));
+
+    @(posedge cfg_clock);
+    #(offset_ns);
+    rst_core_n = 1'b1;
+    for (int poll = 0; poll < 12; poll++) begin
+      read_status(status);
+      if (status !== 32'h0)
+        report_error($sformatf("STATUS 0x%08h after rst_cfg_n inside rst_core_n, core released %0.2f ns after clk_cfg",
+                               status, offset_ns));
+    end
+    register_write(REG_POINTS, 32'd7);
+    register_read(REG_POINTS, points);
+    if (points !== 32'd7)
+      report_error($sformatf("POINTS write refused after rst_cfg_n inside rst_core_n, reads %0d", points));
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     logic [31:0] dropped;
@@ -1301,13 +1352,22 @@ module karaka_sinc_tb;
     start_case("factor2");
     wait (received >= 100);
     core_reset_in_traffic(20.0);
-    repeat (400) @(posedge cfg_clock);
-    read_status(status);
-    if (status[7:0] !== 8'h0 || status[15:8] !== 8'h0)
-      report_error($sformatf("STATUS 0x%08h after rst_core_n", status));
-    abandon_case();
-    output_idle_required = 1'b0;
-    run_cases("factor2");
+    fresh_run_after_core_reset("factor2");
+
+    // core reset with the FIFO full and its write pointer at 5 mod 16: the groups taken since the
+    // FIFO was emptied are brought to 5 mod 16, then the core-side stage refills it behind the held out_ready
+    ready_limit = (21 - taken_since_reset % 16) % 16;
+    if (ready_limit == 0)
+      ready_limit = 16;
+    start_case("factor2");
+    wait (received >= ready_limit);
+    repeat (300) @(posedge in_clk);
+    if (received != ready_limit || taken_since_reset % 16 != 5 || !out_valid)
+      report_error($sformatf("FIFO not held full before the core reset: %0d groups taken, out_valid %0d",
+                             taken_since_reset, out_valid));
+    $display("%s: core reset with the FIFO full after %0d groups taken", now_text(), taken_since_reset);
+    core_reset_in_traffic(20.0);
+    fresh_run_after_core_reset("start0");
 
     // rasterizer reset in mid-traffic, leaving one gap that DROPPED counts
     start_case("factor2");
@@ -1348,6 +1408,11 @@ module karaka_sinc_tb;
     read_status(status);
     if (status[STATUS_RUNNING] || status[STATUS_BUSY])
       report_error($sformatf("START issued in reset was not dropped, STATUS 0x%08h", status));
+    run_cases("start0");
+
+    // register reset inside a core reset, each pass with the core released 0.1 ns later
+    for (int pass = 0; pass < 40; pass++)
+      cfg_reset_inside_core_reset(0.1 * pass);
     run_cases("start0");
   endtask
 
