@@ -1467,6 +1467,38 @@ module karaka_sinc_tb;
       report_error($sformatf("clk_bi stopped %0d cycles after SWITCH: STATUS 0x%08h at the end", delay, status));
   endtask
 
+  // Each source side still follows CTRL.RATE for its first cycles after a core reset, so a write
+  // in the first access after the release can move clk_core for a few cycles. The pulse check must
+  // hold throughout, and the core must then stay on one source.
+  task automatic rewrite_rate_after_core_reset(input bit restart_rate, input realtime offset_ns);
+    logic [31:0] status;
+    logic [31:0] settled;
+    register_write(REG_CTRL, {31'h0, restart_rate});
+    @(posedge cfg_clock);
+    #(0.3 + offset_ns);
+    rst_core_n = 1'b0;
+    #10.0;
+    rst_core_n = 1'b1;
+
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_CTRL;
+    reg_wdata = {31'h0, !restart_rate};
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+
+    repeat (30) @(posedge cfg_clock);
+    read_status(status);
+    repeat (30) @(posedge cfg_clock);
+    read_status(settled);
+    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
+      report_error($sformatf("CTRL.RATE %0d written after a core reset on rate %0d (release %0.1f ns late): STATUS 0x%08h, then 0x%08h",
+                             !restart_rate, restart_rate, offset_ns, status, settled));
+  endtask
+
   task automatic test_switch();
     logic [31:0] status;
     deadline_ns = 60000.0;
@@ -1510,6 +1542,10 @@ module karaka_sinc_tb;
       if (status[STATUS_CLOCK] !== !i[0] || status[STATUS_BUSY] || status[STATUS_SILENT])
         report_error($sformatf("core reset %0d with RATE %0d: STATUS 0x%08h", i, !i[0], status));
     end
+
+    // CTRL.RATE = 0 written right after a core reset on clk_sb, the release 0.1 ns later each pass
+    for (int pass = 0; pass < 40; pass++)
+      rewrite_rate_after_core_reset(1'b1, 0.1 * pass);
     register_write(REG_CTRL, 32'h0);
 
     // clk_bi stops at every point around a SWITCH to clk_sb
@@ -1519,6 +1555,18 @@ module karaka_sinc_tb;
              stop_outcomes[0], stop_outcomes[1], stop_outcomes[2]);
     bi_enable = 1'b1;
     run_cases("start1");
+  endtask
+
+  // The same write after a core reset on clk_bi. It gives clk_core pulses far below 400 ps on the
+  // RTL, so the run is not in the sign-off list until the switch is fixed.
+  task automatic test_switch_rewrite();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    for (int pass = 0; pass < 40; pass++)
+      rewrite_rate_after_core_reset(1'b0, 0.1 * pass);
+    register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
   endtask
 
   task automatic test_scan();
@@ -1701,7 +1749,7 @@ module karaka_sinc_tb;
     load_kernel_file();
     if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
-        test_name != "errors")
+        test_name != "errors" && test_name != "switch_rewrite")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -1765,6 +1813,14 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch") begin
       test_switch();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_rewrite") begin
+      test_switch_rewrite();
       end_of_test();
     end
   end
