@@ -184,10 +184,12 @@ Second review
      - high
      - The read side is held in reset from the core reset synchronizer's
        output synchronized into clk_ras.
-     - Bench run ``test=resets``: rst_core_n in mid-traffic, then a fresh
-       run that matches the model with no stale group before it. Whether
-       the FIFO held groups at the reset depends on the random out_ready
-       there and is not forced.
+     - Bench run ``test=resets``: rst_core_n in mid-traffic, and again
+       with the FIFO full and its write pointer at 5 mod 16, which the
+       bench sets by holding out_ready low once the groups taken since the
+       FIFO was last emptied reach 5 mod 16. No group leaves from the
+       second clk_ras edge of the reset on, and a fresh run then matches
+       the model with no stale group before it.
    * - C3
      - rst_cfg_n alone returned a command toggle to 0 while the core's copy
        was 1, which the core took as a command.

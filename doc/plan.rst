@@ -767,21 +767,47 @@ The port rules of doc/interface.rst are checked in every run. An immediate
 assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
-Sign-off's mutant check catches 26 of 30 mutants over all modules and 19 of
-20 in control logic. The survivors that are left are listed here because
-no test at the ports sees them:
+Sign-off's mutant check catches 29 of 30 mutants over all modules and 20 of
+20 in control logic (build/signoff/m1, bench of commit 9b0e461). Three
+mutants that survived on t13 are caught by cases written for them:
 
-- The STOP pulse gated by ``running`` in ``sinc_registers``: with the gate
-  stuck open a STOP while stopped reaches ``sinc_position``, which ignores
-  it when no run is active. No port-visible effect was found.
-- The snapshot capture condition in ``sinc_registers`` (for ERR_REJECTED and
-  the command copies) inverted: the status is then taken in the other half
-  of the handshake and reaches STATUS at a different time, with the same
-  values in every case the bench runs.
-- The reset value of the clk_sb side's settle counter in
-  ``sinc_clock_switch`` with its top bit stuck at 1: the window in which the
-  side follows CTRL.RATE after a core reset shortens from seven to three
-  cycles, and no core reset in the bench falls where that matters.
+- The settle counter of the clk_sb side in ``sinc_clock_switch`` reset to 4
+  in place of 0. That side then stops following CTRL.RATE three cycles
+  after a core reset, before the clk_bi side does, and both sides can want
+  their gates at once. The switch run restarts the core on clk_sb 40 times,
+  the release 0.1 ns later against clk_cfg each time, and writes
+  CTRL.RATE = 0 in the first access after it. The mutant gives clk_core low
+  pulses down to 2 ps in 28 of the 40 passes.
+- The snapshot capture condition inverted for ERR_REJECTED in
+  ``sinc_registers``. The bit then follows the core one or two clk_cfg
+  cycles ahead of the other STATUS fields. The errors run reads STATUS back
+  to back through a CLEAR that clears ERR_FRAMING and ERR_REJECTED in one
+  core cycle, and a read that shows only one of them fails.
+- The same condition inverted for the flag that marks the first snapshot
+  after a reset. The toggle copies of that snapshot, which can predate the
+  core's reload, are then used. The resets run pulses rst_cfg_n inside a
+  core reset after a CLEAR, in 40 release phases, and STATUS must read 0 in
+  every access after the core is released. The mutant shows BUSY with no
+  command pending in 7 of the 40 passes.
+
+The fourth, the STOP pulse gated by ``running`` in ``sinc_registers`` with
+the gate stuck open, cannot reach a port. ``sinc_position`` acts on a STOP
+only while its run flag is set, so the mutant differs only for a STOP taken
+in the one core cycle between a START pulse and that flag. The register
+block refuses a COMMAND write while BUSY, and BUSY clears only once the
+snapshot that shows the earlier command taken has crossed back to clk_cfg,
+which takes several clk_cfg cycles. Two commands are therefore never taken
+in neighbouring core cycles.
+
+The switch case fails on the RTL when the core restarts on clk_bi and the
+write sets CTRL.RATE = 1. The seven cycles of the clk_bi side end before
+the seven of the clk_sb side, because its clock is faster. The clk_bi side
+then wants its gate again from the select register while the clk_sb side
+still follows CTRL.RATE and has just opened its own, and both enables are
+high together. The bench built in build/signoff/b1 (commit 9b0e461) sees
+clk_core low pulses down to 3 ps in 13 of the 40 passes. The case is kept
+as ``test=switch_rewrite``, outside the run list, until the switch is
+fixed.
 
 The switch run's eight core resets first left clk_bi stopped from the silent
 source case before them, so the resets with RATE = 0 restarted no clock and
