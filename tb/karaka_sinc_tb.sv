@@ -476,6 +476,32 @@ module karaka_sinc_tb;
       report_error("ERR_ACCESS did not clear on a write of one");
   endtask
 
+  // Every STATUS read is one snapshot of the core, so bits that one CLEAR clears in one core cycle
+  // must fall in the same read. Reads go back to back until BUSY clears, and four more after.
+  task automatic clear_together(input logic [7:0] bits, input string what);
+    logic [31:0] status;
+    int polls;
+    int after;
+    read_status(status);
+    if ((status[7:0] & bits) !== bits)
+      report_error($sformatf("%s: STATUS 0x%08h before CLEAR, expected bits %b set", what, status, bits));
+    register_write(REG_COMMAND, COMMAND_CLEAR);
+    polls = 0;
+    after = 0;
+    while (after < 4) begin
+      read_status(status);
+      if ((status[7:0] & bits) !== 8'h0 && (status[7:0] & bits) !== bits)
+        report_error($sformatf("%s: STATUS 0x%08h during CLEAR, bits %b fell apart", what, status, bits));
+      if (!status[STATUS_BUSY])
+        after++;
+      polls++;
+      if (polls > 200)
+        fatal("STATUS.BUSY did not clear");
+    end
+    if ((status[7:0] & bits) !== 8'h0)
+      report_error($sformatf("%s: STATUS 0x%08h after CLEAR", what, status));
+  endtask
+
   task automatic expect_error_bits(input logic [2:0] expected, input string what);
     logic [31:0] status;
     wait_not_busy(status);
@@ -628,6 +654,7 @@ module karaka_sinc_tb;
 
   // OUTPUT CHECKER
   int ready_mode = 0;                   // 0 always high, 1 random bursts, 2 held low
+  int ready_limit = -1;                 // in mode 0, groups taken before out_ready falls
   int ready_window = 0;
   int ready_percent = 100;
   bit compare_armed = 0;
@@ -737,9 +764,12 @@ module karaka_sinc_tb;
   logic [63:0] held_group = '0;
   bit reset_since_ras_edge = 0;
   bit core_reset_at_last_ras_edge = 0;
+  int taken_since_reset = 0;            // groups taken since the FIFO was last emptied
 
-  always @(negedge rst_ras_n or negedge rst_core_n)
+  always @(negedge rst_ras_n or negedge rst_core_n) begin
     reset_since_ras_edge = 1'b1;
+    taken_since_reset = 0;
+  end
 
   always @(negedge rst_ras_n) begin
     #0.001;
@@ -764,13 +794,15 @@ module karaka_sinc_tb;
       if (out_valid && out_ready)
         accept_group(word);
     end
+    if (out_valid && out_ready)
+      taken_since_reset++;
     hold_pending = checks_on && out_valid && !out_ready;
     held_group = word;
     reset_since_ras_edge = !rst_ras_n || !rst_core_n;
     core_reset_at_last_ras_edge = !rst_core_n;
     #(DRIVE_DELAY);
     case (ready_mode)
-      0: out_ready = 1'b1;
+      0: out_ready = (ready_limit < 0) || (received < ready_limit);
       1: out_ready = random_ready();
       default: out_ready = 1'b0;
     endcase
@@ -1065,6 +1097,10 @@ module karaka_sinc_tb;
     #0.2;
     rst_core_n = 1'b0;
     core_idle_known = 1'b1;
+    repeat (2) @(posedge ras_clock);
+    #(DRIVE_DELAY);
+    output_idle_required = 1'b1;
+    ready_limit = -1;
     register_read(REG_FACTOR, factor);
     if (factor !== case_config[0])
       report_error("FACTOR changed by rst_core_n");
@@ -1077,7 +1113,6 @@ module karaka_sinc_tb;
     #(0.7 * cfg_period);
     rst_core_n = 1'b1;
     report_traffic_at_release("rst_core_n");
-    output_idle_required = 1'b1;
     wait_reg_ack();
     #(DRIVE_DELAY);
     reg_req = 1'b0;
@@ -1263,6 +1298,48 @@ module karaka_sinc_tb;
     finish_case(3'b000);
   endtask
 
+  task automatic fresh_run_after_core_reset(input string name);
+    logic [31:0] status;
+    repeat (400) @(posedge cfg_clock);
+    read_status(status);
+    if (status[7:0] !== 8'h0 || status[15:8] !== 8'h0)
+      report_error($sformatf("STATUS 0x%08h after rst_core_n", status));
+    abandon_case();
+    output_idle_required = 1'b0;
+    run_cases(name);
+  endtask
+
+  // The CLEAR before each pass leaves a command toggle at 1. The register reset returns the toggles
+  // to 0 while the stopped core still holds its copies of them, and BUSY must not come back from those.
+  task automatic cfg_reset_inside_core_reset(input realtime offset_ns);
+    logic [31:0] status;
+    logic [31:0] points;
+    command(COMMAND_CLEAR);
+    @(posedge cfg_clock);
+    #(0.3 * cfg_period);
+    rst_core_n = 1'b0;
+    #1.0;
+    rst_cfg_n = 1'b0;
+    repeat (3) @(posedge cfg_clock);
+    release_cfg_reset_with_access(REG_STATUS, status);
+    if (status !== 32'h0)
+      report_error($sformatf("STATUS 0x%08h in the first access after rst_cfg_n inside rst_core_n", status));
+
+    @(posedge cfg_clock);
+    #(offset_ns);
+    rst_core_n = 1'b1;
+    for (int poll = 0; poll < 12; poll++) begin
+      read_status(status);
+      if (status !== 32'h0)
+        report_error($sformatf("STATUS 0x%08h after rst_cfg_n inside rst_core_n, core released %0.2f ns after clk_cfg",
+                               status, offset_ns));
+    end
+    register_write(REG_POINTS, 32'd7);
+    register_read(REG_POINTS, points);
+    if (points !== 32'd7)
+      report_error($sformatf("POINTS write refused after rst_cfg_n inside rst_core_n, reads %0d", points));
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     logic [31:0] dropped;
@@ -1275,13 +1352,22 @@ module karaka_sinc_tb;
     start_case("factor2");
     wait (received >= 100);
     core_reset_in_traffic(20.0);
-    repeat (400) @(posedge cfg_clock);
-    read_status(status);
-    if (status[7:0] !== 8'h0 || status[15:8] !== 8'h0)
-      report_error($sformatf("STATUS 0x%08h after rst_core_n", status));
-    abandon_case();
-    output_idle_required = 1'b0;
-    run_cases("factor2");
+    fresh_run_after_core_reset("factor2");
+
+    // core reset with the FIFO full and its write pointer at 5 mod 16: the groups taken since the
+    // FIFO was emptied are brought to 5 mod 16, then the core-side stage refills it behind the held out_ready
+    ready_limit = (21 - taken_since_reset % 16) % 16;
+    if (ready_limit == 0)
+      ready_limit = 16;
+    start_case("factor2");
+    wait (received >= ready_limit);
+    repeat (300) @(posedge in_clk);
+    if (received != ready_limit || taken_since_reset % 16 != 5 || !out_valid)
+      report_error($sformatf("FIFO not held full before the core reset: %0d groups taken, out_valid %0d",
+                             taken_since_reset, out_valid));
+    $display("%s: core reset with the FIFO full after %0d groups taken", now_text(), taken_since_reset);
+    core_reset_in_traffic(20.0);
+    fresh_run_after_core_reset("start0");
 
     // rasterizer reset in mid-traffic, leaving one gap that DROPPED counts
     start_case("factor2");
@@ -1322,6 +1408,11 @@ module karaka_sinc_tb;
     read_status(status);
     if (status[STATUS_RUNNING] || status[STATUS_BUSY])
       report_error($sformatf("START issued in reset was not dropped, STATUS 0x%08h", status));
+    run_cases("start0");
+
+    // register reset inside a core reset, each pass with the core released 0.1 ns later
+    for (int pass = 0; pass < 40; pass++)
+      cfg_reset_inside_core_reset(0.1 * pass);
     run_cases("start0");
   endtask
 
@@ -1376,6 +1467,38 @@ module karaka_sinc_tb;
       report_error($sformatf("clk_bi stopped %0d cycles after SWITCH: STATUS 0x%08h at the end", delay, status));
   endtask
 
+  // Each source side still follows CTRL.RATE for its first cycles after a core reset, so a write
+  // in the first access after the release can move clk_core for a few cycles. The pulse check must
+  // hold throughout, and the core must then stay on one source.
+  task automatic rewrite_rate_after_core_reset(input bit restart_rate, input realtime offset_ns);
+    logic [31:0] status;
+    logic [31:0] settled;
+    register_write(REG_CTRL, {31'h0, restart_rate});
+    @(posedge cfg_clock);
+    #(0.3 + offset_ns);
+    rst_core_n = 1'b0;
+    #10.0;
+    rst_core_n = 1'b1;
+
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_CTRL;
+    reg_wdata = {31'h0, !restart_rate};
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+
+    repeat (30) @(posedge cfg_clock);
+    read_status(status);
+    repeat (30) @(posedge cfg_clock);
+    read_status(settled);
+    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
+      report_error($sformatf("CTRL.RATE %0d written after a core reset on rate %0d (release %0.1f ns late): STATUS 0x%08h, then 0x%08h",
+                             !restart_rate, restart_rate, offset_ns, status, settled));
+  endtask
+
   task automatic test_switch();
     logic [31:0] status;
     deadline_ns = 60000.0;
@@ -1419,6 +1542,10 @@ module karaka_sinc_tb;
       if (status[STATUS_CLOCK] !== !i[0] || status[STATUS_BUSY] || status[STATUS_SILENT])
         report_error($sformatf("core reset %0d with RATE %0d: STATUS 0x%08h", i, !i[0], status));
     end
+
+    // CTRL.RATE = 0 written right after a core reset on clk_sb, the release 0.1 ns later each pass
+    for (int pass = 0; pass < 40; pass++)
+      rewrite_rate_after_core_reset(1'b1, 0.1 * pass);
     register_write(REG_CTRL, 32'h0);
 
     // clk_bi stops at every point around a SWITCH to clk_sb
@@ -1428,6 +1555,18 @@ module karaka_sinc_tb;
              stop_outcomes[0], stop_outcomes[1], stop_outcomes[2]);
     bi_enable = 1'b1;
     run_cases("start1");
+  endtask
+
+  // The same write after a core reset on clk_bi. It gives clk_core pulses far below 400 ps on the
+  // RTL, so the run is not in the sign-off list until the switch is fixed.
+  task automatic test_switch_rewrite();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    for (int pass = 0; pass < 40; pass++)
+      rewrite_rate_after_core_reset(1'b0, 0.1 * pass);
+    register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
   endtask
 
   task automatic test_scan();
@@ -1555,7 +1694,7 @@ module karaka_sinc_tb;
     expect_error_bits(3'b100, "in_first low on beat 0 of segment 1");
     register_write(REG_COMMAND, COMMAND_START);
     expect_error_bits(3'b110, "START while running");
-    command(COMMAND_CLEAR);
+    clear_together(8'(1 << STATUS_ERR_FRAMING | 1 << STATUS_ERR_REJECTED), "CLEAR while running");
     expect_error_bits(3'b000, "CLEAR while running");
     for (int j = 0; j < 4; j++)
       register_write(REG_KERNEL_DATA + 12'(4 * j), 32'h7FF7_FF7F);
@@ -1582,7 +1721,7 @@ module karaka_sinc_tb;
     read_status(status);
     if (!status[STATUS_DONE] || status[STATUS_RUNNING])
       report_error($sformatf("STOP while stopped changed STATUS to 0x%08h", status));
-    command(COMMAND_CLEAR);
+    clear_together(8'(1 << STATUS_DONE | 1 << STATUS_ERR_FRAMING), "CLEAR while stopped");
     read_status(status);
     if (status[7:0] !== 8'h0)
       report_error($sformatf("CLEAR left STATUS 0x%08h", status));
@@ -1610,7 +1749,7 @@ module karaka_sinc_tb;
     load_kernel_file();
     if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
-        test_name != "errors")
+        test_name != "errors" && test_name != "switch_rewrite")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -1674,6 +1813,14 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch") begin
       test_switch();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_rewrite") begin
+      test_switch_rewrite();
       end_of_test();
     end
   end
