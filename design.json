@@ -80,6 +80,7 @@
       "+test=single_band",
       "+test=resets",
       "+test=switch",
+    "+test=switch_rewrite",
       "+test=scan",
       "+test=errors"
     ]

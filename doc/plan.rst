@@ -209,7 +209,7 @@ Each side wants its source when the select says so. The select is taken
 from two places, each synchronized into both source clocks:
 
 - while the core reset synchronizer's output is asserted, CTRL.RATE from
-  ``clk_cfg``;
+  ``clk_cfg``, and after the release the value each side saw last;
 - otherwise the core's select register, which loads the active source
   while the core is in reset and CTRL.RATE when the core takes a SWITCH.
 
@@ -731,7 +731,7 @@ kernel, configuration and expected groups.
 The testbench (tb/karaka_sinc_tb.sv) was written from this specification and
 doc/interface.rst, without the RTL's internals. It drives ingest from
 ``in_clk``, loads the kernels through the register port in every run, and
-compares every group with the model's in order. Its nine runs:
+compares every group with the model's in order. Its ten runs:
 
 .. list-table::
    :header-rows: 1
@@ -759,7 +759,10 @@ compares every group with the model's in order. Its nine runs:
    * - switch
      - switches both ways, eight core resets alternating CTRL.RATE, a silent
        clk_bi left by a core reset, clk_bi stopped at 15 points around a
-       SWITCH
+       SWITCH, CTRL.RATE = 0 written after 40 core restarts on clk_sb
+   * - switch_rewrite
+     - CTRL.RATE = 1 written in the first access after 40 core restarts on
+       clk_bi, the release 0.1 ns later each pass
    * - scan
      - test_mode high, every clock from scan_clk, case short
    * - errors
@@ -802,15 +805,16 @@ snapshot that shows the earlier command taken has crossed back to clk_cfg,
 which takes several clk_cfg cycles. Two commands are therefore never taken
 in neighbouring core cycles.
 
-The switch case fails on the RTL when the core restarts on clk_bi and the
-write sets CTRL.RATE = 1. The seven cycles of the clk_bi side end before
-the seven of the clk_sb side, because its clock is faster. The clk_bi side
-then wants its gate again from the select register while the clk_sb side
-still follows CTRL.RATE and has just opened its own, and both enables are
-high together. The bench built in build/signoff/b1 (commit 9b0e461) sees
-clk_core low pulses down to 3 ps in 13 of the 40 passes. The case is kept
-as ``test=switch_rewrite``, outside the run list, until the switch is
-fixed.
+The switch case that rewrites CTRL.RATE after a core restart on clk_bi
+failed on the RTL of 443a664. The seven cycles of the clk_bi side ended
+before the seven of the clk_sb side, because its clock is faster. The
+clk_bi side then wanted its gate again from the select register while the
+clk_sb side still followed the new CTRL.RATE and had just opened its own, so
+both enables were high together. The bench (build/signoff/b1, commit
+9b0e461) saw clk_core low pulses down to 3 ps in 13 of the 40 passes. Each
+side now holds the CTRL.RATE value that it saw when the core left reset,
+since a rate written after the release must wait for a SWITCH (Commands and
+status). The case is the bench run ``test=switch_rewrite`` and passes.
 
 The switch run's eight core resets first left clk_bi stopped from the silent
 source case before them, so the resets with RATE = 0 restarted no clock and

@@ -26,6 +26,8 @@ module sinc_clock_switch (
   logic core_run_bi;
   logic sb_open_bi;
   logic [2:0] handover_bi;
+  logic rate_held_bi;
+  logic rate_seen_bi;
   logic want_bi;
   logic [6:0] wait_bi;
 
@@ -72,7 +74,20 @@ module sinc_clock_switch (
     end
   end
 
-  assign want_bi = (handover_bi == 3'(HANDOVER)) ? !select_bi : !rate_bi;
+  // CTRL.RATE is followed only while the core is in reset. Its value is held
+  // once the core runs, because a write in the window would turn this side
+  // while the other side still follows the select register, and both gates
+  // could open together.
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      rate_held_bi <= 1'b0;
+    end else if (!core_run_bi) begin
+      rate_held_bi <= rate_bi;
+    end
+  end
+
+  assign rate_seen_bi = core_run_bi ? rate_held_bi : rate_bi;
+  assign want_bi = (handover_bi == 3'(HANDOVER)) ? !select_bi : !rate_seen_bi;
 
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
@@ -102,6 +117,8 @@ module sinc_clock_switch (
   logic core_run_sb;
   logic bi_open_sb;
   logic [2:0] handover_sb;
+  logic rate_held_sb;
+  logic rate_seen_sb;
   logic want_sb;
   logic [6:0] wait_sb;
 
@@ -146,7 +163,16 @@ module sinc_clock_switch (
     end
   end
 
-  assign want_sb = (handover_sb == 3'(HANDOVER)) ? select_sb : rate_sb;
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
+      rate_held_sb <= 1'b0;
+    end else if (!core_run_sb) begin
+      rate_held_sb <= rate_sb;
+    end
+  end
+
+  assign rate_seen_sb = core_run_sb ? rate_held_sb : rate_sb;
+  assign want_sb = (handover_sb == 3'(HANDOVER)) ? select_sb : rate_seen_sb;
 
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
