@@ -78,30 +78,66 @@ switch $view {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     set ::clock_tree_built [expr {$view eq "sdc"}]
 
-    # TIMING MODEL CONSTRAINTS
-    # The timing model leaves out the input drivers. write_timing_model
-    # counts the clock port's driving cell into every arc, and the top adds
-    # its own driver again, which makes hold at the top look better than it is.
-    if {$view eq "liberty"} {
-      rename set_driving_cell set_driving_cell_of_sdc
-      proc set_driving_cell {args} {
+    # DRIVING CELLS
+    # write_timing_model counts a port's driving cell into every arc from
+    # it, and the top adds its own driver again, which hides hold at the
+    # top. The timing models therefore get no driving cell. The written SDC
+    # keeps the one on the data inputs, which the port budgets assume, and
+    # leaves it off the clock ports, where it would shift every arc of a
+    # model made from that SDC.
+    rename set_driving_cell set_driving_cell_of_sdc
+    proc set_driving_cell {args} {
+      if {$::view eq "liberty"} {
         puts "set_driving_cell left out of the timing model"
+        return
+      }
+      set clock_ports {}
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          lappend clock_ports [get_full_name $source]
+        }
+      }
+      set data_ports {}
+      set left_out {}
+      foreach port [lindex $args end] {
+        if {[get_full_name $port] in $clock_ports} {
+          lappend left_out [get_full_name $port]
+        } else {
+          lappend data_ports $port
+        }
+      }
+      puts "set_driving_cell left off the clock ports [lsort $left_out]"
+      if {[llength $data_ports] > 0} {
+        set_driving_cell_of_sdc {*}[lrange $args 0 end-1] $data_ports
       }
     }
+
     # The written SDC keeps scan_en and test_mode held, as sign-off reads them.
     set ::hold_test_controls [expr {$view eq "sdc"}]
     read_constraints $::env(SDC)
-    if {$view eq "liberty"} {
-      rename set_driving_cell {}
-      rename set_driving_cell_of_sdc set_driving_cell
-    }
+    rename set_driving_cell {}
+    rename set_driving_cell_of_sdc set_driving_cell
 
     if {$view eq "sdc"} {
       # MODE CONSTRAINTS
       # The SDC is written before the scan_shift session frees the test
       # controls, so the top holds both at 1 as sign-off does.
-      write_sdc -no_timestamp $views_dir/${top}_$mode.sdc
-      written $views_dir/${top}_$mode.sdc
+      set sdc $views_dir/${top}_$mode.sdc
+      write_sdc -no_timestamp $sdc
+      written $sdc
+
+      # The SRAM's derate names its library, which a fast corner's session
+      # can read under another name (fakeram_256x128_ff here), and the timer
+      # then drops the derate with only a warning. The file names the cell
+      # in any library.
+      set channel [open $sdc]
+      set text [read $channel]
+      close $channel
+      regsub -all {get_lib_cells \{[^{}/ ]+/([^{}/ ]+)\}} $text {get_lib_cells {*/\1}} text
+      set channel [open $sdc w]
+      puts -nonewline $channel $text
+      close $channel
+
       if {$mode eq "scan_shift"} {
         release_test_controls
       }
