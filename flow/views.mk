@@ -49,3 +49,48 @@ check-views:
 	$(CHECK_VIEWS)
 
 .PHONY: views check-views
+
+# HAND-OFF SET
+# One folder with what chip integration receives, none of it committed. The
+# pin table is also committed as doc/pin_order.rst (make pin-order), and the
+# check holds the two equal.
+HANDOFF := $(BUILD)/handoff
+PIN_ORDER := doc/pin_order.rst
+HANDOFF_VIEWS := $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(VIEW_FILES))
+SWITCH_SIM_FILES := $(wildcard scripts/switch_sim/* scripts/fourstate/wrap_netlist.py tests/cases/*) constraints/func_bi.sdc
+HANDOFF_FILES := $(HANDOFF)/karaka_sinc.odb $(HANDOFF_VIEWS) $(HANDOFF)/karaka_sinc_pins.rst \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/switch_sim_$(corner).log)
+
+$(HANDOFF)/karaka_sinc.odb: $(BUILD)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF_VIEWS): $(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/karaka_sinc_pins.rst: $(BUILD)/6_final.odb scripts/pin_order.tcl
+	@mkdir -p $(HANDOFF)
+	$(call run,pin_order,env ODB=$< OUT=$@ openroad -no_init -exit scripts/pin_order.tcl,pin table)
+
+# A failed simulation still leaves its log, which goes into the set with its
+# verdict. The check accepts a FAIL only while signoff/pending lists it.
+$(HANDOFF)/switch_sim_%.log: $(BUILD)/6_final.odb $(SWITCH_SIM_FILES)
+	@mkdir -p $(HANDOFF)
+	-env BUILD_CHECKS=$(BUILD)/checks scripts/switch_sim/run.sh $< $*
+	cp $(BUILD)/checks/switch_sim/$(basename $(notdir $<))_$*/sim.log $@
+
+CHECK_HANDOFF = $(CHECK_VIEWS:$(VIEWS)=$(HANDOFF)) --handoff --pin-order $(PIN_ORDER) --pending signoff/pending
+
+handoff: $(HANDOFF_FILES)
+	rm -f $(HANDOFF)/SHA256SUMS
+	$(CHECK_HANDOFF)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+
+check-handoff:
+	$(CHECK_HANDOFF)
+
+pin-order: $(BUILD)/6_final.odb
+	env ODB=$< OUT=$(PIN_ORDER) openroad -no_init -exit scripts/pin_order.tcl
+
+.PHONY: handoff check-handoff pin-order

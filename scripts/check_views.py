@@ -76,6 +76,7 @@ def read_lef(path, top):
         raise ViewError(f"{path.name}: no SIZE")
     pins = {}
     scalars = set()
+    shapes = {}
     for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
         direction = re.search(r"DIRECTION\s+(\w+)", pin)
         use = re.search(r"USE\s+(\w+)", pin)
@@ -86,11 +87,14 @@ def read_lef(path, top):
         pins[plain(name)] = (direction.group(1).lower(), use.group(1).upper() if use else "SIGNAL")
         if escaped(name):
             scalars.add(plain(name))
+        rect = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", pin)
+        if rect:
+            shapes[plain(name)] = (rect.group(1), tuple(float(value) for value in rect.group(2, 3, 4, 5)))
     if not pins:
         raise ViewError(f"{path.name}: no pins")
     if not re.search(r"^\s*OBS\b", body, re.M):
         raise ViewError(f"{path.name}: no obstructions")
-    return (float(size.group(1)), float(size.group(2))), pins, scalars
+    return (float(size.group(1)), float(size.group(2))), pins, scalars, shapes
 
 
 # LIBERTY
@@ -189,6 +193,54 @@ def read_gds(path, top):
     return box
 
 
+# DATABASE
+def read_database(path):
+    with path.open("rb") as database:
+        header = database.read(8)
+    if header != b"EHTABDAN":
+        raise ViewError(f"{path.name}: no OpenDB header")
+    return path.stat().st_size
+
+
+# PIN TABLE
+# The table of scripts/pin_order.tcl: a comment line that names the
+# database, then one csv-table an edge.
+def read_pin_table(path):
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith(".. Written by scripts/pin_order.tcl from "):
+        raise ViewError(f"{path.name}: first line does not name the script and the database")
+    pins = {}
+    edge = None
+    for line in lines[1:]:
+        title = re.match(r"\.\. csv-table:: (\w+) edge", line)
+        if title:
+            edge = title.group(1).lower()
+            continue
+        row = re.match(r"^\s+(\d+), (\S+), (\w+), ([-\d.]+), (\w+)$", line)
+        if row:
+            if edge is None or row.group(2) in pins:
+                raise ViewError(f"{path.name}: pin {row.group(2)} outside a table or listed twice")
+            pins[row.group(2)] = (edge, int(row.group(1)), row.group(3), float(row.group(4)), row.group(5))
+    if not pins:
+        raise ViewError(f"{path.name}: no pins")
+    return lines, pins
+
+
+# SWITCH SIMULATION
+def read_switch_log(path):
+    text = path.read_text()
+    verdict = re.search(r"^SWITCH_SIM (PASS|FAIL)$", text, re.M)
+    if not verdict:
+        raise ViewError(f"{path.name}: no verdict, so the simulation did not finish")
+    lows = [float(value) for value in re.findall(r"^PULSES .*clock pins high [\d.]+ ps \(\S+\) low ([\d.]+) ps", text, re.M)]
+    cases = re.findall(r"^CASE .*: (\d+) groups, (\d+) mismatches", text, re.M)
+    switches = len(re.findall(r"^SWITCH to \S+ complete", text, re.M))
+    if not lows or not cases or not switches:
+        raise ViewError(f"{path.name}: no PULSES, CASE or SWITCH lines")
+    mismatches = sum(int(count) for _, count in cases)
+    return verdict.group(1), min(lows), switches, len(cases), mismatches
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against each other")
     parser.add_argument("views", type=pathlib.Path)
@@ -196,6 +248,10 @@ def main():
     parser.add_argument("--modes", required=True)
     parser.add_argument("--functional-modes", required=True)
     parser.add_argument("--corners", required=True)
+    parser.add_argument("--handoff", action="store_true",
+                        help="also check the database, the pin table and the switch simulation of the hand-off set")
+    parser.add_argument("--pin-order", type=pathlib.Path, help="committed pin table that the set's must equal")
+    parser.add_argument("--pending", type=pathlib.Path, help="open items, which may excuse a failed switch simulation")
     arguments = parser.parse_args()
     top = arguments.top
     views = arguments.views
@@ -215,6 +271,11 @@ def main():
             files[f"lib {mode} {corner}"] = views / f"{top}_{mode}_{corner}.lib"
     for mode in modes:
         files[f"sdc {mode}"] = views / f"{top}_{mode}.sdc"
+    if arguments.handoff:
+        files["database"] = views / f"{top}.odb"
+        files["pins"] = views / f"{top}_pins.rst"
+        for corner in corners:
+            files[f"switch {corner}"] = views / f"switch_sim_{corner}.log"
 
     failures = []
 
@@ -262,7 +323,7 @@ def main():
 
     # LEF AGAINST NETLIST
     if lef and netlist:
-        size, pins, lef_scalars = lef
+        size, pins, lef_scalars, _ = lef
         ports = netlist[0]
         for name in sorted(lef_scalars ^ netlist[3])[:10]:
             kinds = ("a scalar", "a bus bit") if name in lef_scalars else ("a bus bit", "a scalar")
@@ -360,6 +421,65 @@ def main():
             print(f"{label}: library {name}, {voltage} V, {len(pins)} pins, {arcs} with arcs")
         if len(voltages) > 1 and len(set(voltages.values())) != len(voltages):
             failures.append(f"lib {mode}: corners share one voltage {voltages}")
+
+    # HAND-OFF SET
+    if arguments.handoff:
+        database = check("database", read_database, files["database"])
+        if database:
+            print(f"database: {database / 1e6:.0f} MB")
+
+        table = check("pins", read_pin_table, files["pins"])
+        if table and lef:
+            before = len(failures)
+            lines, pins = table
+            lef_shapes = lef[3]
+            signals = {name for name, (direction, use) in lef[1].items() if use not in ("POWER", "GROUND")}
+            for name in sorted(signals - set(pins))[:10]:
+                failures.append(f"pins: LEF pin {name} is not in the table")
+            for name in sorted(set(pins) - signals)[:10]:
+                failures.append(f"pins: {name} is no LEF pin")
+            for name in sorted(set(pins) & signals):
+                edge, order, direction, position, metal = pins[name]
+                if direction != lef[1][name][0]:
+                    failures.append(f"pins: {name} is {direction}, in the LEF {lef[1][name][0]}")
+                if name not in lef_shapes:
+                    failures.append(f"pins: {name} has no rectangle in the LEF")
+                    continue
+                layer, (left, bottom, right, top_edge) = lef_shapes[name]
+                centre = (left + right) / 2 if edge in ("south", "north") else (bottom + top_edge) / 2
+                if layer != metal or abs(centre - position) > 0.001:
+                    failures.append(f"pins: {name} at {position} um on {metal}, in the LEF {centre:.3f} um on {layer}")
+            edges = {}
+            for edge, *_ in pins.values():
+                edges[edge] = edges.get(edge, 0) + 1
+            agree = "agree with the LEF" if len(failures) == before else "differ from the LEF"
+            print(f"pins: {' '.join(f'{edge} {count}' for edge, count in edges.items())}, {agree}")
+            if arguments.pin_order:
+                if not arguments.pin_order.is_file():
+                    failures.append(f"pins: no committed table {arguments.pin_order}")
+                else:
+                    committed = arguments.pin_order.read_text().splitlines()
+                    if committed[1:] != lines[1:]:
+                        line = next((index for index, (a, b) in enumerate(zip(committed[1:], lines[1:]), 2) if a != b),
+                                    min(len(committed), len(lines)) + 1)
+                        failures.append(f"pins: {arguments.pin_order} differs from the set's table from line {line}"
+                                        " (make pin-order writes it from this database)")
+                    else:
+                        print(f"pins: equal to {arguments.pin_order}")
+
+        pending = arguments.pending.read_text() if arguments.pending and arguments.pending.is_file() else ""
+        for corner in corners:
+            label = f"switch {corner}"
+            switch = check(label, read_switch_log, files[label])
+            if not switch:
+                continue
+            verdict, low, switches, cases, mismatches = switch
+            print(f"{label}: {verdict}, {switches} switches, {cases} cases with {mismatches} mismatches, "
+                  f"shortest clk_core pulse at a clock pin {low} ps")
+            if mismatches:
+                failures.append(f"{label}: {mismatches} groups differ from the model")
+            if verdict == "FAIL" and not re.search(r"^switch_routed\s", pending, re.M):
+                failures.append(f"{label}: the simulation failed and no switch_routed row stands in {arguments.pending}")
 
     for failure in failures:
         print(f"FAIL {failure}")
