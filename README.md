@@ -11,18 +11,29 @@ glitch-free switch inside the block.
 
 ![Routed layout of run t13, M2 to M7](runs/routed.png)
 
+The block is **not signed off**: sign-off ends SIGNOFF OPEN on the run of
+record, with the open items listed under Status. The hand-off to chip
+integration goes on from that run's routed database, as
+doc/integration.rst describes.
+
 The specification is doc/plan.rst, the ports and registers are in
-doc/interface.rst, and the plan review with the test that covers each
-finding is doc/design_review.rst.
+doc/interface.rst, the plan review with the test that covers each
+finding is doc/design_review.rst, and the hand-off set, pin order, clocks,
+resets, test and power for the chip team are in doc/integration.rst.
+
+## Run of record
+
+| Run | Build folder | RTL | Layout flow | Sign-off run | Verdict |
+|---|---|---|---|---|---|
+| t13 | build/t13 | 443a664 | 8746a46, which 4677b0d keeps up to the final database | build/signoff/t13_final | SIGNOFF OPEN, 27 checks passed, open rtl |
+
+t13 was built from t12's stitched database (runs/t12_route.rst). The
+layout figures below are from t13 as judged by `signoff run --record`
+(runs/signoff.csv, recorded in the commit that adds runs/t12_route.rst)
+and by the project's own checks on the same database. The function
+figures are from the same sign-off run.
 
 ## Targets and results
-
-Layout figures are from run t13 (runs/t12_route.rst: RTL of 443a664,
-layout flow of 8746a46, which 4677b0d keeps for every stage up to the
-final database, built in build/t13 from t12's stitched database), as
-judged by `signoff run --record` (runs/signoff.csv, recorded in the commit
-that adds runs/t12_route.rst; verdict SIGNOFF OPEN, 27 checks passed, open rtl), and by the
-project's own checks on the same database. Function figures are from the same sign-off run.
 
 | Target | Specification | Result | Source | State |
 |---|---|---|---|---|
@@ -46,25 +57,28 @@ project's own checks on the same database. Function figures are from the same si
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 95% | signoff mutants | met |
 | Gate-level runs | every bench run from random starts | 18 of 18 on the synthesized and final netlists | signoff gatesim | met |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | 12 files, consistent, on t13 | flow/7_views.tcl, scripts/check_views.py | met |
+| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | 16 files on a copy of t13, check passed | make handoff, scripts/check_views.py | met |
 
 ## Status
 
-The block is **not signed off**; `signoff run` ends SIGNOFF OPEN,
-with every miss listed in signoff/pending. Run t13 meets setup and hold in
-all three modes at every corner, the electrical limits, DRC, LVS,
-crossings, IR drop, utilization, both clock tree targets and every function
-check. Open:
+The block is **not signed off**. `signoff run` ends SIGNOFF OPEN, with
+every miss listed in signoff/pending.
+
+Run t13 meets setup and hold in all three modes at every corner, the
+electrical limits, DRC, LVS, crossings, IR drop, utilization, both clock
+tree targets and every function check, and its hand-off set passes the
+view check. These are open:
 
 - low clk_core pulses of 388 ps at SS in the switch simulation on the
-  routed netlist, against 400 ps: the switch with the port's driving cell
+  routed netlist, against 400 ps. The switch with the port's driving cell
   takes 13 ps of the clock's low pulse and the tree 16 ps more, against
-  16 ps allowed in all (runs/t12_duty_trials.rst);
-- the register comparison with the RTL, a tool item: it compares with
+  16 ps allowed in all (runs/t12_duty_trials.rst).
+- the register comparison with the RTL, a tool item. It compares with
   scan_en at 0 but still reads the SI pins, and passes once every SI is
-  tied back to its own QN; in its place equiv proves the final netlist
+  tied back to its own QN. In its place equiv proves the final netlist
   equal to the synthesized one, and the comparison passes up to the
-  placed database;
-- the ECO stage (`make eco`) is a trial, out of the chain: on t13 it
+  placed database.
+- the ECO stage (`make eco`) is a trial, out of the chain. On t13 it
   added 18 hold buffers and its router reported no fault, but signoff
   found three corner-spacing faults between rerouted and held wires. It
   now runs the router's rule checker after each round, which finds them,
@@ -88,7 +102,7 @@ from a report, a review finding or a failing test.
 | scripts/ | own checks: floorplan, scan chains and shift, clock trees, SLVT share, four-state, switch simulation, views |
 | signoff/ | sign-off configuration, locked limits, open items (pending) |
 | runs/ | table of runs and a record of each run that decided something |
-| doc/ | specification, interface, review |
+| doc/ | specification, interface, review, integration notes and the generated pin table |
 
 ## Building and testing
 
@@ -116,6 +130,8 @@ floorplan and scan rule check (`make place-check`). Other targets:
 | `make signoff` | the layout, `signoff run` and every own check on the final database |
 | `make views` | GDS, LEF, netlists, SPEF, Liberty per mode and corner, SDC per mode, and their cross-check |
 | `make switch-sim` | clock switch simulation on a database with its delays, at SS and FF |
+| `make handoff` | build/<run>/handoff: the routed database, the views, the pin table and the switch simulation's logs, checked as one set |
+| `make pin-order` | doc/pin_order.rst from the final database |
 | `make check-shift` | proof of the scan_shift timing exceptions against the chains |
 | `make cases` | regenerates tests/cases from the model |
 | `make model-test` | the model's self-test |
