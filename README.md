@@ -11,10 +11,9 @@ glitch-free switch inside the block.
 
 ![Routed layout of run t13, M2 to M7](runs/routed.png)
 
-The block is **not signed off**: sign-off ends SIGNOFF OPEN on the run of
-record, with the open items listed under Status. The hand-off to chip
-integration goes on from that run's routed database, as
-doc/integration.rst describes.
+The block is **not signed off**. Sign-off ends SIGNOFF OPEN on the run of
+record, with the open items listed under Status, and the hand-off to chip
+integration goes on from that run's routed database (doc/integration.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
@@ -61,13 +60,11 @@ figures are from the same sign-off run.
 
 ## Status
 
-The block is **not signed off**. `signoff run` ends SIGNOFF OPEN, with
-every miss listed in signoff/pending.
-
-Run t13 meets setup and hold in all three modes at every corner, the
-electrical limits, DRC, LVS, crossings, IR drop, utilization, both clock
-tree targets and every function check, and its hand-off set passes the
-view check. These are open:
+`signoff run` ends SIGNOFF OPEN on t13, with every miss listed in
+signoff/pending. Run t13 meets setup and hold in all three modes at every
+corner, the electrical limits, DRC, LVS, crossings, IR drop, utilization,
+both clock tree targets and every function check, and its hand-off set
+passes the view check. These are open:
 
 - low clk_core pulses of 388 ps at SS in the switch simulation on the
   routed netlist, against 400 ps. The switch with the port's driving cell
