@@ -107,8 +107,8 @@ Port delays count from the clock pin of the register nearest the mean
 clock arrival (``-reference_pin``), so the files are read on the flat
 netlist with propagated clocks. The data inputs keep the driving cell that
 the port budgets assume, BUFx4_ASAP7_75t_R, and every output has a 5 fF
-load. The clock ports have no driving cell, so that a model made from
-these files does not count one. The SRAM derate names its cell in any
+load. The ports that carry a clock in the mode have no driving cell, so
+that a model made from these files does not count one. The SRAM derate names its cell in any
 library (``*/fakeram_256x128``), because a fast corner's library can carry
 another name and the timer drops a derate whose cells match nothing with
 only a warning. The scan_shift file holds ``test_mode`` and ``scan_en`` at 1.
