@@ -76,8 +76,8 @@ Timing models
 Each model is written in a session that loads one corner only. With both
 corners loaded, the timer gives the fast model the slow corner's clock
 latency, which hides hold misses at the top. On t13 the FF model written
-that way gave out_data[0] a clock-to-output of 487.9 ps, the SS figure,
-against 251.2 ps from a session of its own.
+that way gave out_data[0] a clock-to-output of 487.9 ps, near the SS
+model's 489.8 ps, against 251.2 ps from a session of its own.
 
 The models carry no driving cell on any port. write_timing_model counts a
 port's driving cell into every arc from it, and the top adds its own
@@ -143,7 +143,7 @@ logic gets what is left of the period.
      - clk_cfg
      - 2000 ps
      - 2000 ps
-   * - Resets
+   * - Resets, in func_bi and func_sb
      - rst_core_n, rst_ras_n, rst_cfg_n
      - none
      - 833 ps to every clear and port gate, no hold check
