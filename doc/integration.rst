@@ -355,6 +355,12 @@ limits:
   no reset of the block ends that.
 - A new source that is itself silent leaves clk_core stopped until
   rst_core_n is pulsed with the other rate in CTRL.RATE.
+- A CTRL.RATE written after rst_core_n is released takes effect only with
+  a SWITCH, because each side of the switch holds the rate that it saw at
+  the release. The t13 layout predates that rule (RTL of 443a664). On that
+  RTL a CTRL.RATE write in the first access after a core restart on clk_bi
+  gave clk_core pulses down to 3 ps in the bench (doc/plan.rst,
+  Verification), so the hand-off needs a run of record built with it.
 - The switch's flops are not scanned, so a rst_core_n pulse must follow
   every scan test.
 

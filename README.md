@@ -90,7 +90,7 @@ from a report, a review finding or a failing test.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `karaka_sinc` |
-| tb/ | self-checking top-level testbench (nine runs) |
+| tb/ | self-checking top-level testbench (ten runs) |
 | model/ | bit-exact reference model, its self-test and the case generator |
 | tests/cases/ | generated test cases (record, kernel, configuration, expected groups) |
 | constraints/ | one SDC per mode (func_bi, func_sb, scan_shift) and the shared parts |
