@@ -73,11 +73,11 @@ switch verdict passes the check only while signoff/pending lists it
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session that loads one corner only. With both
-corners loaded, the timer gives the fast model the slow corner's clock
-latency, which hides hold misses at the top. On t13 the FF model written
-that way gave out_data[0] a clock-to-output of 487.9 ps, near the SS
-model's 489.8 ps, against 251.2 ps from a session of its own.
+Each model is written by an OpenROAD process that loads one corner only.
+With both corners loaded, the timer gives the fast model the slow corner's
+clock latency, which hides hold misses at the top. On t13 the FF model
+written that way gave out_data[0] a clock-to-output of 487.9 ps, near the
+SS model's 489.8 ps, against 251.2 ps with the fast corner alone.
 
 The models carry no driving cell on any port. write_timing_model counts a
 port's driving cell into every arc from it, and the top adds its own
@@ -102,7 +102,7 @@ the power and IR figures below.
 Constraints
 ~~~~~~~~~~~
 
-Each SDC is written from the mode's own constraints in a session at SS.
+Each SDC is written from the mode's own constraints, timed at SS.
 Port delays count from the clock pin of the register nearest the mean
 clock arrival (``-reference_pin``), so the files are read on the flat
 netlist with propagated clocks. The data inputs keep the driving cell that

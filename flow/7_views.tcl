@@ -126,10 +126,10 @@ switch $view {
       write_sdc -no_timestamp $sdc
       written $sdc
 
-      # The SRAM's derate names its library, which a fast corner's session
-      # can read under another name (fakeram_256x128_ff here), and the timer
-      # then drops the derate with only a warning. The file names the cell
-      # in any library.
+      # The SRAM's derate names its library, which a fast corner can read
+      # under another name (fakeram_256x128_ff here), and the timer then
+      # drops the derate with only a warning. The file names the cell in any
+      # library.
       set channel [open $sdc]
       set text [read $channel]
       close $channel

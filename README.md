@@ -75,6 +75,10 @@ passes the view check. These are open:
   tied back to its own QN. In its place equiv proves the final netlist
   equal to the synthesized one, and the comparison passes up to the
   placed database.
+- t13's RTL (443a664) predates 05f651f, after which a CTRL.RATE written
+  just after a core reset waits for a SWITCH. On the older RTL such a
+  write gave clk_core pulses down to 3 ps in the bench, so the run of
+  record for the hand-off must be built from the newer RTL.
 - the ECO stage (`make eco`) is a trial, out of the chain. On t13 it
   added 18 hold buffers and its router reported no fault, but signoff
   found three corner-spacing faults between rerouted and held wires. It
