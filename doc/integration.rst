@@ -1,7 +1,7 @@
 karaka_sinc integration notes
 =============================
 
-``karaka_sinc`` goes into the chip as one hard block: a routed ASAP7 layout
+``karaka_sinc`` goes into the chip as one hard block, a routed ASAP7 layout
 of 239.328 um by 151.200 um with 47,758 placed cells and eight
 ``fakeram_256x128`` SRAMs, with its timing models, its constraints in the
 three modes and a simulation of its clock switch on the layout. These notes
@@ -129,17 +129,17 @@ logic gets what is left of the period.
      - Input delay, max
      - Output delay, max
    * - Ingest
-     - in_valid, in_first, in_data, in_tag; in_ready
+     - in_valid, in_first, in_data, in_tag, and in_ready out
      - clk_core (in_clk outside)
      - 40% of the period (333.2 ps in func_bi, 400 ps in func_sb)
      - in_ready 45% (374.9 ps, 450 ps)
    * - Output
-     - out_valid, out_data, out_mark, out_tag; out_ready
+     - out_valid, out_data, out_mark, out_tag, and out_ready in
      - clk_ras
      - out_ready 333 ps
      - 375 ps
    * - Register
-     - reg_req, reg_write, reg_addr, reg_wdata; reg_ack, reg_rdata
+     - reg_req, reg_write, reg_addr, reg_wdata in, reg_ack, reg_rdata out
      - clk_cfg
      - 2000 ps
      - 2000 ps
@@ -320,9 +320,9 @@ fed from the tree at the depth of the registers' leaves. On t13 its edge
 at the pin comes 18.4 ps before the mean clk_core arrival at the
 registers, at SS.
 
-The window selector must clock its ingest registers from ``in_clk``: it
-launches in_valid, in_first, in_tag and in_data and samples in_ready on the
-rising edge of ``in_clk``. It must not take clk_bi, clk_sb or a clock of
+The window selector must clock its ingest registers from ``in_clk``, so
+that it launches in_valid, in_first, in_tag and in_data and samples
+in_ready on the rising edge of ``in_clk``. It must not take clk_bi, clk_sb or a clock of
 its own, because only ``in_clk`` follows clk_core through a switch. The
 delay of ``in_clk`` from the pin to those registers, their clock-to-output
 and the wires back come out of the 40% input budget. The same delay gives
@@ -337,7 +337,7 @@ Switching the core clock
 Software switches clk_core between the sources with the core stopped:
 
 1. Stop the run (COMMAND.STOP, or wait for STATUS.DONE).
-2. Write CTRL.RATE: 0 for clk_bi, 1 for clk_sb.
+2. Write CTRL.RATE, 0 for clk_bi or 1 for clk_sb.
 3. Write COMMAND.SWITCH. The core takes it only while stopped, with
    in_ready held low and the pipeline empty, and refuses it with
    ERR_REJECTED while running.
@@ -502,9 +502,9 @@ the ingest inputs left free. The budgets leave the tester 40% of the period
 the registers (350.9 ps at SS on t13). A rst_core_n pulse must follow every
 test before functional use, because the switch is not scanned.
 
-77 flops stay off the chains: the clock switch (42, with its own reset
-synchronizers), the other reset synchronizers (14) and the first stage of
-every other synchronizer (21). Capture is not a timed mode, since sign-off
+77 flops stay off the chains, namely the clock switch (42, with its own
+reset synchronizers), the other reset synchronizers (14) and the first
+stage of every other synchronizer (21). Capture is not a timed mode, since sign-off
 times only shift in test. The domains share scan_clk only in test, and
 their trees end up to 330 ps apart at FF, so we expect the pattern
 generator to mask captures across domains. scripts/scan_shift_sim.sh
@@ -566,12 +566,12 @@ signoff/pending holds two rows, rtl and the project's own switch_routed.
 These were not run on t13 and are left to the chip team or to later
 runs:
 
-- timing models at TT, and a model of scan_shift;
-- the timing of capture in test;
+- timing models at TT, and a model of scan_shift
+- the timing of capture in test
 - flat timing of the block inside the chip, where the worst hold of t13
-  alone (+1.7 ps, scan_shift at FF) leaves little for the top;
-- any SRAM model but the kit's typical view;
+  alone (+1.7 ps, scan_shift at FF) leaves little for the top
+- any SRAM model but the kit's typical view
 - antenna checks, since the kit has no antenna rules and the LEF carries
-  no antenna figures.
+  no antenna figures
 
 The ECO stage (``make eco``) is a trial and the hand-off does not read it.
