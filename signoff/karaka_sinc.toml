@@ -131,3 +131,94 @@ reason = "a domain's synchronized reset, asserted asynchronously and released th
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
+
+# FAULTS IN THE OWN CHECKS
+# Each damages a copy of the final database, a view or the RTL, and runs the
+# check as make signoff does. The switch simulation runs at FF only, where
+# the clean database passes (signoff/pending, switch_routed).
+[[fault]]
+name = "scan_shift_gate_closed"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/scan_gate_closed.tcl"
+command = "env THREADS=1 scripts/scan_shift_sim.sh $flow/$final.odb $flow/scan_chains.txt"
+says = "SCAN SHIFT FAIL"
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_chain_swapped_inputs"
+build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/scan_chain_swap.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl"
+says = "SCAN CHAINS FAIL"
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "fourstate_rtl_ack_reset"
+patch = "tests/faults/fourstate_ack_reset.patch"
+command = "scripts/fourstate/run.sh"
+says = "FOURSTATE FAIL sequence"
+release = true
+
+[[fault]]
+name = "fourstate_final_open_ack"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/fourstate_open_ack.tcl"
+command = "scripts/fourstate/run.sh $flow/$final.odb"
+says = "FOURSTATE FAIL sequence"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "clock_tree_weak_leaf"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/clock_tree_weak_leaf.tcl"
+command = "env MODE=func_bi ODB=$flow/$final.odb openroad -no_init -exit scripts/check_clock_tree.tcl"
+says = "CLOCK TREE FAIL func_bi"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "forwarded_clock_from_root"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/forwarded_clock_root.tcl"
+command = "env MODE=func_bi ODB=$flow/$final.odb SPEF=$flow/6_final_func_bi_ss.spef openroad -no_init -exit scripts/check_forwarded_clock.tcl"
+says = "FORWARDED CLOCK FAIL func_bi"
+needs = ["$flow/$final.odb", "$flow/6_final_func_bi_ss.spef"]
+release = true
+
+[[fault]]
+name = "vt_share_slvt"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/vt_share_slvt.tcl"
+command = "env ODB=$flow/$final.odb openroad -no_init -exit scripts/check_vt_share.tcl"
+says = "VT SHARE FAIL"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_pins_swapped"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/floorplan_pin_swap.tcl"
+command = "env SETTINGS=flow/settings.tcl ODB=$flow/$final.odb openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FLOORPLAN CHECK FAILED"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "shift_exception_stage_on_chain"
+build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
+says = "SHIFT EXCEPTIONS FAIL"
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "switch_gates_open_together"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/switch_both_open.tcl"
+command = "env THREADS=1 SIM_TIMEOUT=1200 scripts/switch_sim/run.sh $flow/$final.odb ff"
+says = "SWITCH_SIM FAIL"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "views_lef_pin_missing"
+build = "sed -i '/^  PIN reg_ack$/,/^  END reg_ack$/d' $flow/views/karaka_sinc.lef"
+command = "make check-views BUILD=$flow"
+says = "FAIL lef: no pin for port reg_ack"
+needs = ["$flow/views/karaka_sinc.gds", "$flow/views/karaka_sinc.lef", "$flow/views/karaka_sinc.v", "$flow/views/karaka_sinc_physical.v", "$flow/views/karaka_sinc.spef"]
+release = true

@@ -1,0 +1,19 @@
+set odb $::env(ODB)
+read_db $odb
+set block [ord::get_db_block]
+
+# ACKNOWLEDGE FLOP WITH AN OPEN D PIN
+set target ""
+foreach inst [$block getInsts] {
+  if {[regexp {^u_registers\.ack_held\$} [$inst getName]]} {
+    set target $inst
+  }
+}
+if {$target eq ""} {
+  error "no flop u_registers.ack_held"
+}
+[$target findITerm D] disconnect
+puts "D of [$target getName] left open"
+
+write_db $odb.new
+file rename -force $odb.new $odb

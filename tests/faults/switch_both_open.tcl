@@ -1,0 +1,19 @@
+set odb $::env(ODB)
+read_db $odb
+set block [ord::get_db_block]
+
+# SB GATE ENABLED WITH THE BI GATE
+# Both sources then reach the merge gate together from reset on.
+set bi [$block findInst u_switch.u_gate_bi.u_icg]
+set sb [$block findInst u_switch.u_gate_sb.u_icg]
+if {$bi eq "NULL" || $sb eq "NULL"} {
+  error "no clock gates in u_switch"
+}
+set enable [[$bi findITerm ENA] getNet]
+set input [$sb findITerm ENA]
+$input disconnect
+$input connect $enable
+puts "[$sb getName] ENA now on [$enable getName]"
+
+write_db $odb.new
+file rename -force $odb.new $odb
