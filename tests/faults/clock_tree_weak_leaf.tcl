@@ -1,7 +1,5 @@
-set odb $::env(ODB)
-read_db $odb
+source [file join [file dirname [info script]] database.tcl]
 set db [ord::get_db]
-set block [ord::get_db_block]
 
 # BUFFER WITH THE MOST REGISTER CLOCK PINS
 set target ""
@@ -35,5 +33,4 @@ if {$weak eq "NULL" || ![$target swapMaster $weak]} {
 }
 puts "[$target getName] ($before, $most register clock pins) swapped to HB1xp67_ASAP7_75t_L"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database

@@ -1,17 +1,4 @@
-set odb $::env(ODB)
-read_db $odb
-set block [ord::get_db_block]
-
-proc find_port {name} {
-  global block
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set port [$block findBTerm $candidate]
-    if {$port ne "NULL"} {
-      return $port
-    }
-  }
-  error "no port $name"
-}
+source [file join [file dirname [info script]] database.tcl]
 
 proc pin_shape {port} {
   set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
@@ -28,13 +15,12 @@ proc place_shape {port shape} {
 }
 
 # OUT_DATA BITS 0 AND 1 SWAPPED
-set first [find_port {out_data[0]}]
-set second [find_port {out_data[1]}]
+set first [find_named BTerm {out_data[0]}]
+set second [find_named BTerm {out_data[1]}]
 set first_shape [pin_shape $first]
 set second_shape [pin_shape $second]
 place_shape $first $second_shape
 place_shape $second $first_shape
 puts "out_data\[0\] and out_data\[1\] swapped places"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database

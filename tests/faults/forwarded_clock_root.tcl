@@ -1,6 +1,4 @@
-set odb $::env(ODB)
-read_db $odb
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] database.tcl]
 
 # IN_CLK BUFFER
 set port [$block findBTerm in_clk]
@@ -21,10 +19,7 @@ if {$merge eq "NULL"} {
   error "no merge gate u_switch.u_merge"
 }
 set root [[$merge findITerm Y] getNet]
-set input [$buffer findITerm A]
-$input disconnect
-$input connect $root
+reconnect [$buffer findITerm A] $root
 puts "[$buffer getName] now fed from [$root getName]"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database

@@ -1,6 +1,4 @@
-set odb $::env(ODB)
-read_db $odb
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] database.tcl]
 
 # ACKNOWLEDGE FLOP WITH AN OPEN D PIN
 set target ""
@@ -15,5 +13,4 @@ if {$target eq ""} {
 [$target findITerm D] disconnect
 puts "D of [$target getName] left open"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database

@@ -1,6 +1,4 @@
-set odb $::env(ODB)
-read_db $odb
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] database.tcl]
 
 # CHAIN 0 FROM THE LIST
 set flops {}
@@ -20,23 +18,13 @@ close $source
 # SI PINS OF THE FIFTH AND NINTH FLOPS SWAPPED
 set pins {}
 foreach name [list [lindex $flops 4] [lindex $flops 8]] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  lappend pins [$inst findITerm SI]
+  lappend pins [[find_named Inst $name] findITerm SI]
 }
 lassign $pins first second
 set first_net [$first getNet]
 set second_net [$second getNet]
-$first disconnect
-$second disconnect
-$first connect $second_net
-$second connect $first_net
+reconnect $first $second_net
+reconnect $second $first_net
 puts "SI of [[$first getInst] getName] and [[$second getInst] getName] swapped"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database

@@ -1,6 +1,4 @@
-set odb $::env(ODB)
-read_db $odb
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] database.tcl]
 
 # CLOCK GATE WITH THE MOST SCAN FLOPS
 # The tree puts buffers between a gate and its flops.
@@ -49,10 +47,7 @@ foreach inst [$block getInsts] {
 if {$low eq ""} {
   error "no tie-low cell"
 }
-set enable [$target findITerm SE]
-$enable disconnect
-$enable connect $low
+reconnect [$target findITerm SE] $low
 puts "[$target getName] SE tied to [$low getName], $most scan flops behind it"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database

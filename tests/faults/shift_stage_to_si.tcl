@@ -1,17 +1,4 @@
-set odb $::env(ODB)
-read_db $odb
-set block [ord::get_db_block]
-
-proc find_flop {name} {
-  global block
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  error "no instance $name"
-}
+source [file join [file dirname [info script]] database.tcl]
 
 # FIRST STAGE AND FIRST FLOP OF CHAIN 14
 set stage ""
@@ -34,13 +21,8 @@ if {$stage eq "" || $head eq ""} {
 
 # CHAIN STARTED FROM THE SYNCHRONIZER
 # The stage's hold exception in scan_shift then covers a pin that shift reads.
-set stage_inst [find_flop $stage]
-set head_inst [find_flop $head]
-set output [[$stage_inst findITerm QN] getNet]
-set input [$head_inst findITerm SI]
-$input disconnect
-$input connect $output
+set output [[[find_named Inst $stage] findITerm QN] getNet]
+reconnect [[find_named Inst $head] findITerm SI] $output
 puts "SI of $head now from $stage"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database

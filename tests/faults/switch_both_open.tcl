@@ -1,6 +1,4 @@
-set odb $::env(ODB)
-read_db $odb
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] database.tcl]
 
 # SB GATE ENABLED WITH THE BI GATE
 # Both sources then reach the merge gate together from reset on.
@@ -10,10 +8,7 @@ if {$bi eq "NULL" || $sb eq "NULL"} {
   error "no clock gates in u_switch"
 }
 set enable [[$bi findITerm ENA] getNet]
-set input [$sb findITerm ENA]
-$input disconnect
-$input connect $enable
+reconnect [$sb findITerm ENA] $enable
 puts "[$sb getName] ENA now on [$enable getName]"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database

@@ -1,8 +1,6 @@
-set odb $::env(ODB)
-read_db $odb
+source [file join [file dirname [info script]] database.tcl]
 read_lef -library $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set db [ord::get_db]
-set block [ord::get_db_block]
 
 # EVERY THIRD LOGIC CELL TO SLVT
 # This is what an unbounded repair would leave, well past the 28% limit.
@@ -20,5 +18,4 @@ foreach inst [$block getInsts] {
 }
 puts "$swapped of $logic logic cells swapped to SLVT"
 
-write_db $odb.new
-file rename -force $odb.new $odb
+save_database
