@@ -86,21 +86,30 @@ chain list, flow SPEF and hand-off views) under the branch's build folder,
 with the stamps rewritten. A release run also runs every other check, and
 ``--release`` refuses ``--only``, so we ran the same entries without the
 ``release`` key from an uncommitted copy of the configuration
-(signoff/faults_try.toml). The first run had the copy at build/t14 and
-named it with ``-D``. For the second, the copy was moved to build/flow and
-the defaults were used, as in the run of record.
+(signoff/faults_try.toml). Each run used ``--only faults -j 4 -v``.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   signoff run signoff/faults_try.toml --only faults -D flow=build/t14 --out build/signoff/faults1 -j 4 -v
-   PASS  faults       11 of 11 items passed, 861 s
+   * - Run
+     - Build
+     - Project
+     - Result
+   * - build/signoff/faults1
+     - build/t14, named by ``-D flow=build/t14``
+     - first form of the fault scripts, before main's commits up to 6010b9d
+     - 11 of 11 passed, 861 s
+   * - build/signoff/faults2
+     - the same copy moved to build/flow, defaults
+     - scripts sharing tests/faults/database.tcl, same base
+     - 11 of 11 passed, 829 s
+   * - build/signoff/faults3
+     - build/flow, defaults
+     - this branch on main 6010b9d (new clock switch RTL and views check)
+     - 11 of 11 passed, 840 s
 
-   signoff run signoff/faults_try.toml --only faults --out build/signoff/faults2 -j 4 -v
-   PASS  faults       11 of 11 items passed, 829 s
-
-faults1 ran the scripts of commit 5dc9371 and faults2 those of ee350c2,
-which only moved their shared lines into tests/faults/database.tcl. Both
-printed the lines in the table above. Times of single runs in faults2:
+Every run printed the lines in the table above. The times of single runs in
+faults3 were these:
 
 .. list-table::
    :header-rows: 1
@@ -109,26 +118,26 @@ printed the lines in the table above. Times of single runs in faults2:
      - Clean (s)
      - Damaged (s)
    * - scan shift simulation
-     - 415
-     - 385
+     - 460
+     - 351
    * - switch simulation at FF
-     - 234
-     - 113
+     - 300
+     - 106
    * - clock tree, func_bi
-     - 79
-     - 77
+     - 70
+     - 84
    * - forwarded clock, func_bi
-     - 58
-     - 59
+     - 57
+     - 62
    * - four-state, final database
-     - 46
-     - 44
+     - 49
+     - 47
    * - four-state, RTL
-     - 2
+     - 4
      - 2
    * - scan chains, shift exceptions, floorplan, views, SLVT share
-     - 7 to 20
-     - 9 to 21
+     - 7 to 22
+     - 7 to 21
 
 The machine was shared, with a load between 20 and 30 on 15 cores. The
 scan shift simulation spends most of its time in the Verilator build on one
@@ -164,6 +173,12 @@ Not checked
 - A full ``signoff run signoff/karaka_sinc.toml --release``, which plants
   these faults with ``release = true``, was not run. It needs every other
   check on a complete build.
+- The hand-off mode of scripts/check_views.py (``make check-handoff``, with
+  the database, pin table and switch logs) has no fault. t13 has no hand-off
+  set, and ``make signoff`` does not build one.
+- The database faults ran on t13, which does not carry the clock switch
+  change of 05f651f. The scripts find their targets by query and by RTL
+  names that this change keeps (u_switch.u_gate_bi, u_gate_sb, u_merge).
 - The four-state run on the synthesized netlist (the second half of
   ``make fourstate``) has no fault of its own. It uses the same testbench
   and netlist wrapper as the run on the final database, which has one.
