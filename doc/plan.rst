@@ -210,7 +210,7 @@ Each side wants its source when the select says so. The select is taken
 from two places, each synchronized into both source clocks:
 
 - while the core reset synchronizer's output is asserted, CTRL.RATE from
-  ``clk_cfg``;
+  ``clk_cfg``, and after the release the value each side saw last;
 - otherwise the core's select register, which loads the active source
   while the core is in reset and CTRL.RATE when the core takes a SWITCH.
 
@@ -292,16 +292,15 @@ top carry-save bits across the merged copies, and the final netlist could
 not be compared with the RTL register by register. Keeping them costs about
 150 flip-flops.
 
-The layout is one flat level whose outline follows from the synthesized
-area: the standard-cell area of the netlist and the area that the SDFH
-swap will bring, with 15% of that reserved for the clock tree and repair,
-plus the eight SRAMs, divided by the starting utilization of 53%. The core
-is then 1.6 times as wide as it is high, with the long side south. Its
-height is a multiple of 2.16 um (eight rows), which is also a multiple of
-the M4 pitch, so that the SRAM pins fall on M4 tracks when the macro row
-touches the north edge. The die adds 2.16 um on every side. The flow writes
-these figures into its floorplan report on every run. For TAPS = 10 they
-are:
+The layout is one flat level. Its outline was derived from the synthesized
+area at RTL freeze and is now fixed: the standard-cell area of the netlist
+and the area that the SDFH swap will bring, with 15% of that reserved for
+the clock tree and repair, plus the eight SRAMs, divided by the starting
+utilization of 53%. The core is 1.6 times as wide as it is high, with the
+long side south. Its height is a multiple of 2.16 um (eight rows), which is
+also a multiple of the M4 pitch, so that the SRAM pins fall on M4 tracks
+when the macro row touches the north edge. The die adds 2.16 um on every
+side. The frozen netlist gave:
 
 .. list-table::
    :header-rows: 1
@@ -309,22 +308,26 @@ are:
    * - Item
      - Area or size
    * - Standard cells (LEF area)
-     - 5,467 um2
+     - 5,543 um2
    * - Scan swap of DFFHQN to SDFH
-     - 467 um2
+     - 478 um2
    * - Tree and repair reserve (15%)
-     - 890 um2
+     - 903 um2
    * - Eight fakeram_256x128
      - 11,236 um2
    * - Core at 53%
-     - 34,075 um2
+     - 34,263 um2
    * - Core outline
      - 235.008 um by 146.880 um
    * - Die outline
-     - 239.328 um by 151.200 um
+     - 239.328 um by 151.200 um (36,187 um2)
 
-The flow stops when the outline cannot hold the SRAM row, and grows the
-height to the row's width over 1.6 if the area alone gives less.
+The floorplan stage sets this outline as given (core_size in
+flow/settings.tcl) and still derives the figures above on every run into
+its report. It stops when the netlist at 53% needs more core area or
+height than the outline has, or when the SRAM row does not fit, rather
+than deriving a new outline. The die area is a goal of the specification's
+limits (at most 36,187 um2).
 
 SRAM row
 ~~~~~~~~
@@ -742,7 +745,7 @@ kernel, configuration and expected groups.
 The testbench (tb/karaka_sinc_tb.sv) was written from this specification and
 doc/interface.rst, without the RTL's internals. It drives ingest from
 ``in_clk``, loads the kernels through the register port in every run, and
-compares every group with the model's in order. Its nine runs:
+compares every group with the model's in order. Its ten runs:
 
 .. list-table::
    :header-rows: 1
@@ -770,7 +773,10 @@ compares every group with the model's in order. Its nine runs:
    * - switch
      - switches both ways, eight core resets alternating CTRL.RATE, a silent
        clk_bi left by a core reset, clk_bi stopped at 15 points around a
-       SWITCH
+       SWITCH, CTRL.RATE = 0 written after 40 core restarts on clk_sb
+   * - switch_rewrite
+     - CTRL.RATE = 1 written in the first access after 40 core restarts on
+       clk_bi, the release 0.1 ns later each pass
    * - scan
      - test_mode high, every clock from scan_clk, case short
    * - errors
@@ -781,21 +787,48 @@ The port rules of doc/interface.rst are checked in every run. An immediate
 assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
-Sign-off's mutant check catches 26 of 30 mutants over all modules and 19 of
-20 in control logic. The survivors that are left are listed here because
-no test at the ports sees them:
+Sign-off's mutant check catches 29 of 30 mutants over all modules and 20 of
+20 in control logic (build/signoff/m1, bench of commit 9b0e461). Three
+mutants that survived on t13 are caught by cases written for them:
 
-- The STOP pulse gated by ``running`` in ``sinc_registers``: with the gate
-  stuck open a STOP while stopped reaches ``sinc_position``, which ignores
-  it when no run is active. No port-visible effect was found.
-- The snapshot capture condition in ``sinc_registers`` (for ERR_REJECTED and
-  the command copies) inverted: the status is then taken in the other half
-  of the handshake and reaches STATUS at a different time, with the same
-  values in every case the bench runs.
-- The reset value of the clk_sb side's settle counter in
-  ``sinc_clock_switch`` with its top bit stuck at 1: the window in which the
-  side follows CTRL.RATE after a core reset shortens from seven to three
-  cycles, and no core reset in the bench falls where that matters.
+- The settle counter of the clk_sb side in ``sinc_clock_switch`` reset to 4
+  in place of 0. That side then stops following CTRL.RATE three cycles
+  after a core reset, before the clk_bi side does, and both sides can want
+  their gates at once. The switch run restarts the core on clk_sb 40 times,
+  the release 0.1 ns later against clk_cfg each time, and writes
+  CTRL.RATE = 0 in the first access after it. The mutant gives clk_core low
+  pulses down to 2 ps in 28 of the 40 passes.
+- The snapshot capture condition inverted for ERR_REJECTED in
+  ``sinc_registers``. The bit then follows the core one or two clk_cfg
+  cycles ahead of the other STATUS fields. The errors run reads STATUS back
+  to back through a CLEAR that clears ERR_FRAMING and ERR_REJECTED in one
+  core cycle, and a read that shows only one of them fails.
+- The same condition inverted for the flag that marks the first snapshot
+  after a reset. The toggle copies of that snapshot, which can predate the
+  core's reload, are then used. The resets run pulses rst_cfg_n inside a
+  core reset after a CLEAR, in 40 release phases, and STATUS must read 0 in
+  every access after the core is released. The mutant shows BUSY with no
+  command pending in 7 of the 40 passes.
+
+The fourth, the STOP pulse gated by ``running`` in ``sinc_registers`` with
+the gate stuck open, cannot reach a port. ``sinc_position`` acts on a STOP
+only while its run flag is set, so the mutant differs only for a STOP taken
+in the one core cycle between a START pulse and that flag. The register
+block refuses a COMMAND write while BUSY, and BUSY clears only once the
+snapshot that shows the earlier command taken has crossed back to clk_cfg,
+which takes several clk_cfg cycles. Two commands are therefore never taken
+in neighbouring core cycles.
+
+The switch case that rewrites CTRL.RATE after a core restart on clk_bi
+failed on the RTL of 443a664. The seven cycles of the clk_bi side ended
+before the seven of the clk_sb side, because its clock is faster. The
+clk_bi side then wanted its gate again from the select register while the
+clk_sb side still followed the new CTRL.RATE and had just opened its own, so
+both enables were high together. The bench (build/signoff/b1, commit
+9b0e461) saw clk_core low pulses down to 3 ps in 13 of the 40 passes. Each
+side now holds the CTRL.RATE value that it saw when the core left reset,
+since a rate written after the release must wait for a SWITCH (Commands and
+status). The case is the bench run ``test=switch_rewrite`` and passes.
 
 The switch run's eight core resets first left clk_bi stopped from the silent
 source case before them, so the resets with RATE = 0 restarted no clock and
