@@ -557,6 +557,13 @@ Function and synthesis
 - The four-state run (scripts/fourstate, whose cell models now include the
   new cells) passed both scenarios on the RTL and on build/t14/1_synth.v.
 
+After main was merged in (9c8967a, with the switch select fix 05f651f),
+the bench passed again (17 of 17 items), the same proof showed main's
+``sinc_clock_switch`` equal to the merged one, synthesis
+(``make synth BUILD=build/t14m THREADS=4``) kept the same cells in a
+netlist of 39,381 cells, and the four-state run passed on the RTL. The
+tree stage and the trials were not repeated on the merged RTL.
+
 Not checked
 -----------
 
