@@ -9,8 +9,8 @@ tree alone. The switch cells and their sizes are left as they are.
 
 Every figure below is from scripts/edge_trace.tcl at SS on placement
 estimates (clock wires on M5) and from scripts/check_clock_tree.tcl on the
-same database. Trials marked "edit" changed cells in the edge trace session
-only (its EDIT hook) on the t13 clock tree database. Builds reran the clock
+same database. Trials marked "edit" changed cells only inside one edge trace
+run (its EDIT hook) on the t13 clock tree database. Builds reran the clock
 tree stage from t13's stitched database, whose earlier stages were copied
 into the build folder. Their stamps were rewritten for the two files that
 changed since t13 (flow/settings.tcl and flow/2_floorplan.tcl, which now
@@ -105,7 +105,7 @@ the stages above the leaves became lighter, and the distortion did not
 move. The skew went over its limit.
 
 A search that swapped each stage's cell and read the new arrivals in the
-same session was dropped. A swap removes the estimated wires of the nets
+same timer run was dropped. A swap removes the estimated wires of the nets
 at the cell's inputs, so in a test an arrival read after a swap and a swap
 back was 37 ps early, and the choices such a search made were wrong. Wire loads have to be read
 before any swap, or the wires estimated again.
@@ -273,7 +273,7 @@ Not checked
 
 - Nothing was routed, so the switch simulation, the routed insertion and
   the sign-off clock slew of t14a are unknown. The slew at TT comes from a
-  scratch timing session on estimated wires.
+  scratch timing run on estimated wires.
 - scan_clk runs through the same tree. Its parity is even at every
   register by construction, but scan_shift was not timed on t14a.
 - The func_sb and scan_shift repair stages and the global route reports
