@@ -7,7 +7,7 @@ switch and the tree together may delay the falling edge by at most 16.7 ps
 more than the rising one at any register clock pin. These runs work on the
 tree alone. The switch cells and their sizes are left as they are.
 
-Every figure below is from scripts/edge_trace.tcl at SS on placement
+The distortion figures below are from scripts/edge_trace.tcl at SS on placement
 estimates (clock wires on M5) and from scripts/check_clock_tree.tcl on the
 same database. Trials marked "edit" changed cells only inside one edge trace
 run (its EDIT hook) on the t13 clock tree database. Builds reran the clock
