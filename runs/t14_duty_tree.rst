@@ -283,3 +283,16 @@ Not checked
 - The setup slack after repair is 2.3 ps below t13's, though above the
   stage's 10 ps margin, and hold repair needed more resizing.
 - Trials marked "not run" had only the edge trace in func_bi.
+
+Outcome
+-------
+
+The switch cells of runs/t14_duty_switch.rst reach 404 ps in the routed
+switch simulation of t13 with the tree unchanged and cost about 8 ps of
+insertion on t13's routed tree, so the run of record routes that attempt
+and not this one. The two do not add: with the new switch the merge output
+is already 5 ps early, and the sized pairs would pull the falling edge
+further ahead and shorten the high pulse. Commit 7ecc8c8 is not on main.
+Its change to flow/6_2_cts.tcl is kept as
+runs/t14_duty_tree_inverter_pairs.patch (git show of that commit, for
+patch -p1 against flow/6_2_cts.tcl of edf9b25).

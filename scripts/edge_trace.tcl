@@ -94,7 +94,7 @@ if {[info exists ::env(CSV)] && $::env(CSV) ne ""} {
 }
 
 # SWITCH CELLS on the way, for the record
-foreach name {u_switch.u_test_mux/Y u_switch.u_merge/Y} {
+foreach name {u_mux_bi.u_select/Y u_mux_sb.u_select/Y u_switch.u_merge/Y} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 1} {
     set rise [get_property $pin arrival_max_rise]
