@@ -1,23 +1,23 @@
-Faults in the own checks
-========================
+Faults in the project checks
+============================
 
 Besides the installed ``signoff`` command, ``make signoff`` runs the
-project's own checks on the final database. Each of them now has a
-``[[fault]]`` entry at the end of signoff/karaka_sinc.toml, with
+project's own checks on the final database. Each of these checks now has a
+``[[fault]]`` entry at the end of signoff/karaka_sinc.toml with
 ``release = true``, so that a release run plants it. signoff copies the
 project and its build, runs the check on the clean copy, damages a second
 copy and runs the check again. The fault passes only when the clean run
 passes and the damaged run fails with the expected line. The scripts and
-the patch that do the damage are in tests/faults/.
+the patch that make the damage are in tests/faults/.
 
 Every damage is made on the copy that signoff hands over. A database is
 edited by an OpenROAD script that finds its target by query, writes the
-result beside the database and renames it over the copy, so that nothing
-outside the copy is written. The commands name the build as ``$flow`` and
-the final stage as ``$final``, which default to build/flow and 6_final.
+result beside the database and renames it over the copy, so nothing outside
+the copy is written. The commands name the build ``$flow`` and the final
+stage ``$final``, which default to build/flow and 6_final.
 
-The faults
-----------
+Faults
+------
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The faults
      - ``FAIL chain 0: SI of u_output.fifo_entry[6][53]$_DFF_P_ does not come from u_output.fifo_entry[0][53]$_DFF_P_``
    * - scripts/fourstate/run.sh on the RTL
      - fourstate_rtl_ack_reset
-     - patch: the reset branch no longer clears ``ack_held`` in sinc_registers
+     - patch that stops the reset branch of sinc_registers from clearing ``ack_held``
      - ``checked  reg_ack: unknown in 160 samples, first 26.075 ns, last 30.050 ns, now 0``
    * - scripts/fourstate/run.sh on the final database
      - fourstate_final_open_ack
@@ -64,7 +64,7 @@ The faults
      - ``FAIL u_cfg_reset.stage[0]$_DFF_PN0_ reaches u_registers.rdata_held[19]$_SDFF_PN0_/SI``
    * - scripts/switch_sim/run.sh
      - switch_gates_open_together
-     - ENA of the clk_sb gate moved to the clk_bi gate's enable
+     - ENA of the clk_sb gate moved to the enable of the clk_bi gate
      - ``ERROR at 185.973 ns [clk_bi after reset]: clk_core  low pulse of 302.0 ps at merge gate``
    * - scripts/check_views.py
      - views_lef_pin_missing
@@ -75,18 +75,19 @@ The clean copies printed ``SCAN SHIFT PASS 16 chains, 697 edges``,
 ``SCAN CHAINS PASS``, ``FOURSTATE PASS sequence`` (RTL and final database),
 ``CLOCK TREE PASS func_bi``, ``FORWARDED CLOCK PASS func_bi`` at -18.4 ps,
 ``VT SHARE PASS``, ``FLOORPLAN CHECK PASSED``, ``SHIFT EXCEPTIONS PASS``,
-``SWITCH_SIM PASS 6_final ff`` and ``views: 12 files consistent``. None
-of the checks needed a change to fail on its bad input.
+``SWITCH_SIM PASS 6_final ff`` and ``views: 12 files consistent``. No check
+needed a change to fail on its bad input.
 
 Runs
 ----
 
-The build was a copy of run t13's build (RTL 443a664, final database, scan
+The build was a copy of the t13 build (RTL 443a664, final database, scan
 chain list, flow SPEF and hand-off views) under the branch's build folder,
 with the stamps rewritten. A release run also runs every other check, and
-``--release`` refuses ``--only``, so we ran the same entries without the
-``release`` key from an uncommitted copy of the configuration
-(signoff/faults_try.toml). Each run used ``--only faults -j 4 -v``.
+``--release`` refuses ``--only``. We therefore ran the same entries without
+the ``release`` key from an uncommitted copy of the configuration
+(signoff/faults_try.toml), each run with ``--only faults -j 4 -v``. Every
+run printed the lines in the table above.
 
 .. list-table::
    :header-rows: 1
@@ -108,41 +109,23 @@ with the stamps rewritten. A release run also runs every other check, and
      - this branch on main 6010b9d (new clock switch RTL and views check)
      - 11 of 11 passed, 840 s
 
-Every run printed the lines in the table above. The times of single runs in
-faults3 were these:
+The single checks in faults3 took these times:
 
-.. list-table::
-   :header-rows: 1
+.. csv-table::
+   :header: Check, Clean (s), Damaged (s)
 
-   * - Check
-     - Clean (s)
-     - Damaged (s)
-   * - scan shift simulation
-     - 460
-     - 351
-   * - switch simulation at FF
-     - 300
-     - 106
-   * - clock tree, func_bi
-     - 70
-     - 84
-   * - forwarded clock, func_bi
-     - 57
-     - 62
-   * - four-state, final database
-     - 49
-     - 47
-   * - four-state, RTL
-     - 4
-     - 2
-   * - scan chains, shift exceptions, floorplan, views, SLVT share
-     - 7 to 22
-     - 7 to 21
+   scan shift simulation, 460, 351
+   switch simulation at FF, 300, 106
+   "clock tree, func_bi", 70, 84
+   "forwarded clock, func_bi", 57, 62
+   "four-state, final database", 49, 47
+   "four-state, RTL", 4, 2
+   "scan chains, shift exceptions, floorplan, views, SLVT share", 7 to 22, 7 to 21
 
 The machine was shared, with a load between 20 and 30 on 15 cores. The
 scan shift simulation spends most of its time in the Verilator build on one
-thread, and the switch simulation stops early on the damaged copy, at the
-first run of short pulses.
+thread. The switch simulation stops early on the damaged copy, at the first
+run of short pulses.
 
 Choices
 -------
@@ -154,7 +137,7 @@ Choices
   views_lef_pin_missing uses ``make check-views``, which has no
   prerequisites.
 - The switch simulation runs at FF only. At SS the clean routed database
-  fails with low pulses of 388 ps (signoff/pending, switch_routed), so a
+  fails with low pulses of 388 ps (signoff/pending, switch_routed), and a
   fault there could not pass clean.
 - The forwarded clock check reads the flow's SS extraction of func_bi
   (build/flow/6_final_func_bi_ss.spef). ``make signoff`` gives it the SPEF
@@ -162,10 +145,10 @@ Choices
   runs.
 - The clock tree and forwarded clock faults run in func_bi only. func_sb
   uses the same scripts with its own constraints.
-- Files over 1 MB that a command reads are listed under ``needs``, because a
-  build past 3 GB is copied only in part.
-- Scan shift and switch runs are pinned to one thread, so that ``-j 4`` holds
-  four threads in all.
+- Files over 1 MB that a command reads are listed under ``needs``, because
+  a build past 3 GB is copied only in part.
+- Scan shift and switch runs are pinned to one thread, so that ``-j 4``
+  holds four threads in all.
 
 Not checked
 -----------
@@ -174,8 +157,8 @@ Not checked
   these faults with ``release = true``, was not run. It needs every other
   check on a complete build.
 - The hand-off mode of scripts/check_views.py (``make check-handoff``, with
-  the database, pin table and switch logs) has no fault. t13 has no hand-off
-  set, and ``make signoff`` does not build one.
+  the database, pin table and switch logs) has no fault. t13 has no
+  hand-off set, and ``make signoff`` does not build one.
 - The database faults ran on t13, which does not carry the clock switch
   change of 05f651f. The scripts find their targets by query and by RTL
   names that this change keeps (u_switch.u_gate_bi, u_gate_sb, u_merge).
