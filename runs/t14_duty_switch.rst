@@ -273,7 +273,8 @@ Not checked
   database with the new cells clk_core arrives about 8 ps later in func_bi.
 - Of the sign-off checks only lock, design and bench ran. Gate-level runs,
   coverage, mutants and the netlist equivalence were not run.
-- The edge trace still names u_switch.u_test_mux/Y, which is no instance of
-  this design, so it prints the merge output only.
+- The edge trace of these trials named u_switch.u_test_mux/Y, which is no
+  instance of this design, so it printed the merge output only. It names
+  the two test mux outputs from 6d74ea2 on.
 - The switch_routed row stays in signoff/pending until a routed run shows
   its own figure.
