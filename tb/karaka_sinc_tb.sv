@@ -53,6 +53,7 @@ module karaka_sinc_tb;
   realtime ras_period = 0.833;
   realtime cfg_period = 4.000;
   realtime scan_period = 10.000;
+  realtime cfg_slip = 0.0;              // added once to the next clk_cfg low phase
   bit clocks_go = 0;
   bit bi_enable = 1;
   bit sb_enable = 1;
@@ -225,7 +226,8 @@ module karaka_sinc_tb;
       clk_cfg = 1'b1;
       #(high_time(cfg_period));
       clk_cfg = 1'b0;
-      #(cfg_period - high_time(cfg_period));
+      #(cfg_period - high_time(cfg_period) + cfg_slip);
+      cfg_slip = 0.0;
     end
   end
 
@@ -1499,9 +1501,42 @@ module karaka_sinc_tb;
                              !restart_rate, restart_rate, offset_ns, status, settled));
   endtask
 
+  // The write is presented while the core is held in reset and taken lead_ns after the release.
+  task automatic rewrite_rate_at_release(input bit restart_rate, input realtime lead_ns);
+    logic [31:0] status;
+    logic [31:0] settled;
+    register_write(REG_CTRL, {31'h0, restart_rate});
+    @(posedge cfg_clock);
+    #0.3;
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge cfg_clock);
+    fork
+      begin
+        #(2.0 * cfg_period - lead_ns);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    #(cfg_period + DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_CTRL;
+    reg_wdata = {31'h0, !restart_rate};
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+
+    repeat (30) @(posedge cfg_clock);
+    read_status(status);
+    repeat (30) @(posedge cfg_clock);
+    read_status(settled);
+    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
+      report_error($sformatf("CTRL.RATE %0d taken %0.2f ns after a core reset on rate %0d: STATUS 0x%08h, then 0x%08h",
+                             !restart_rate, lead_ns, restart_rate, status, settled));
+  endtask
+
   task automatic test_switch();
     logic [31:0] status;
-    deadline_ns = 60000.0;
+    deadline_ns = 80000.0;
     power_up(1'b0);
     load_kernels(4'b1101);
     run_cases("start0 single_band0 start1");
@@ -1546,6 +1581,14 @@ module karaka_sinc_tb;
     // CTRL.RATE = 0 written right after a core reset on clk_sb, the release 0.1 ns later each pass
     for (int pass = 0; pass < 40; pass++)
       rewrite_rate_after_core_reset(1'b1, 0.1 * pass);
+
+    // The same write taken 3.2 to 4.4 ns after the release, around the moment the core leaves reset.
+    // clk_cfg is slipped 50 ps before each pass, because its period is exactly four clk_sb periods
+    // and the two would otherwise keep one phase.
+    for (int pass = 0; pass < 40; pass++) begin
+      cfg_slip = 0.05;
+      rewrite_rate_at_release(1'b1, 3.2 + 0.03 * pass);
+    end
     register_write(REG_CTRL, 32'h0);
 
     // clk_bi stops at every point around a SWITCH to clk_sb
