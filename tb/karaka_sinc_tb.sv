@@ -1612,6 +1612,21 @@ module karaka_sinc_tb;
     run_cases("start0");
   endtask
 
+  // The same write on clk_sb taken 0.2 to 2.2 ns after the release, before either side of the switch
+  // holds its rate. It gives clk_core pulses far below 400 ps on the RTL, so the run is not in the
+  // sign-off list until the switch is fixed.
+  task automatic test_switch_release();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    for (int pass = 0; pass < 40; pass++) begin
+      cfg_slip = 0.05;
+      rewrite_rate_at_release(1'b1, 0.2 + 0.05 * pass);
+    end
+    register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
+  endtask
+
   task automatic test_scan();
     deadline_ns = 150000.0;
     power_up(1'b0);
@@ -1792,7 +1807,7 @@ module karaka_sinc_tb;
     load_kernel_file();
     if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
-        test_name != "errors" && test_name != "switch_rewrite")
+        test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -1864,6 +1879,14 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch_rewrite") begin
       test_switch_rewrite();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_release") begin
+      test_switch_release();
       end_of_test();
     end
   end
