@@ -774,16 +774,28 @@ assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
 Sign-off's mutant check catches 29 of 30 mutants over all modules and 20 of
-20 in control logic (build/signoff/m1, bench of commit 9b0e461). Three
+20 in control logic (build/signoff/k1, bench of commit 91306b7). Three
 mutants that survived on t13 are caught by cases written for them:
 
 - The settle counter of the clk_sb side in ``sinc_clock_switch`` reset to 4
-  in place of 0. That side then stops following CTRL.RATE three cycles
-  after a core reset, before the clk_bi side does, and both sides can want
-  their gates at once. The switch run restarts the core on clk_sb 40 times,
-  the release 0.1 ns later against clk_cfg each time, and writes
-  CTRL.RATE = 0 in the first access after it. The mutant gives clk_core low
-  pulses down to 2 ps in 28 of the 40 passes.
+  in place of 0. That side then turns from its held CTRL.RATE to the select
+  register three cycles after the core leaves reset instead of seven. Once
+  each side held the rate it saw at that moment (commit 05f651f), the
+  switch run's write in the first access after a restart on clk_sb, taken
+  4 to 8 ns after the release, no longer caught it. The run now also
+  presents CTRL.RATE = 0 while the core is held in reset on clk_sb and lets
+  the write be taken 3.2 to 4.4 ns after the release, around the moment the
+  core leaves reset. Both sides then hold 0 while the select register
+  holds 1, so the clk_sb gate closes and the clk_bi gate opens. With the
+  mutant the clk_sb side opens its gate again from the select register
+  before its synchronizer shows the clk_bi gate open. In the bench the
+  clk_cfg period is exactly four clk_sb periods, so clk_cfg is slipped
+  50 ps before each of the 40 passes to move the write across the phases
+  of clk_sb. The mutant gives clk_core low pulses down to 35 ps in 7 of the
+  40 passes. Taken 0.2 to 2.2 ns after the release, before either side
+  holds its rate, the same write gives low pulses down to 24 ps in 13 of
+  40 passes on the RTL of 05f651f (test=switch_release, not in the run
+  list).
 - The snapshot capture condition inverted for ERR_REJECTED in
   ``sinc_registers``. The bit then follows the core one or two clk_cfg
   cycles ahead of the other STATUS fields. The errors run reads STATUS back
