@@ -1469,12 +1469,31 @@ module karaka_sinc_tb;
       report_error($sformatf("clk_bi stopped %0d cycles after SWITCH: STATUS 0x%08h at the end", delay, status));
   endtask
 
+  task automatic present_rate_write(input bit rate);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_CTRL;
+    reg_wdata = {31'h0, rate};
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+  endtask
+
+  task automatic expect_one_source(input string what);
+    logic [31:0] status;
+    logic [31:0] settled;
+    repeat (30) @(posedge cfg_clock);
+    read_status(status);
+    repeat (30) @(posedge cfg_clock);
+    read_status(settled);
+    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
+      report_error($sformatf("%s: STATUS 0x%08h, then 0x%08h", what, status, settled));
+  endtask
+
   // Each source side still follows CTRL.RATE for its first cycles after a core reset, so a write
   // in the first access after the release can move clk_core for a few cycles. The pulse check must
   // hold throughout, and the core must then stay on one source.
   task automatic rewrite_rate_after_core_reset(input bit restart_rate, input realtime offset_ns);
-    logic [31:0] status;
-    logic [31:0] settled;
     register_write(REG_CTRL, {31'h0, restart_rate});
     @(posedge cfg_clock);
     #(0.3 + offset_ns);
@@ -1484,27 +1503,13 @@ module karaka_sinc_tb;
 
     @(posedge cfg_clock);
     #(DRIVE_DELAY);
-    reg_req = 1'b1;
-    reg_write = 1'b1;
-    reg_addr = REG_CTRL;
-    reg_wdata = {31'h0, !restart_rate};
-    wait_reg_ack();
-    #(DRIVE_DELAY);
-    reg_req = 1'b0;
-
-    repeat (30) @(posedge cfg_clock);
-    read_status(status);
-    repeat (30) @(posedge cfg_clock);
-    read_status(settled);
-    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
-      report_error($sformatf("CTRL.RATE %0d written after a core reset on rate %0d (release %0.1f ns late): STATUS 0x%08h, then 0x%08h",
-                             !restart_rate, restart_rate, offset_ns, status, settled));
+    present_rate_write(!restart_rate);
+    expect_one_source($sformatf("CTRL.RATE %0d written after a core reset on rate %0d (release %0.1f ns late)",
+                                !restart_rate, restart_rate, offset_ns));
   endtask
 
   // The write is presented while the core is held in reset and taken lead_ns after the release.
   task automatic rewrite_rate_at_release(input bit restart_rate, input realtime lead_ns);
-    logic [31:0] status;
-    logic [31:0] settled;
     register_write(REG_CTRL, {31'h0, restart_rate});
     @(posedge cfg_clock);
     #0.3;
@@ -1516,22 +1521,11 @@ module karaka_sinc_tb;
         rst_core_n = 1'b1;
       end
     join_none
-    #(cfg_period + DRIVE_DELAY);
-    reg_req = 1'b1;
-    reg_write = 1'b1;
-    reg_addr = REG_CTRL;
-    reg_wdata = {31'h0, !restart_rate};
-    wait_reg_ack();
-    #(DRIVE_DELAY);
-    reg_req = 1'b0;
 
-    repeat (30) @(posedge cfg_clock);
-    read_status(status);
-    repeat (30) @(posedge cfg_clock);
-    read_status(settled);
-    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
-      report_error($sformatf("CTRL.RATE %0d taken %0.2f ns after a core reset on rate %0d: STATUS 0x%08h, then 0x%08h",
-                             !restart_rate, lead_ns, restart_rate, status, settled));
+    #(cfg_period + DRIVE_DELAY);
+    present_rate_write(!restart_rate);
+    expect_one_source($sformatf("CTRL.RATE %0d taken %0.2f ns after a core reset on rate %0d",
+                                !restart_rate, lead_ns, restart_rate));
   endtask
 
   task automatic test_switch();
