@@ -774,7 +774,7 @@ assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
 Sign-off's mutant check catches 29 of 30 mutants over all modules and 20 of
-20 in control logic (build/signoff/k1, bench of commit 91306b7). Three
+20 in control logic (build/signoff/k2, bench of commit a44545a). Three
 mutants that survived on t13 are caught by cases written for them:
 
 - The settle counter of the clk_sb side in ``sinc_clock_switch`` reset to 4
