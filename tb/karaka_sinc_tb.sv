@@ -53,6 +53,7 @@ module karaka_sinc_tb;
   realtime ras_period = 0.833;
   realtime cfg_period = 4.000;
   realtime scan_period = 10.000;
+  realtime cfg_slip = 0.0;              // added once to the next clk_cfg low phase
   bit clocks_go = 0;
   bit bi_enable = 1;
   bit sb_enable = 1;
@@ -225,7 +226,8 @@ module karaka_sinc_tb;
       clk_cfg = 1'b1;
       #(high_time(cfg_period));
       clk_cfg = 1'b0;
-      #(cfg_period - high_time(cfg_period));
+      #(cfg_period - high_time(cfg_period) + cfg_slip);
+      cfg_slip = 0.0;
     end
   end
 
@@ -1467,12 +1469,31 @@ module karaka_sinc_tb;
       report_error($sformatf("clk_bi stopped %0d cycles after SWITCH: STATUS 0x%08h at the end", delay, status));
   endtask
 
+  task automatic present_rate_write(input bit rate);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_CTRL;
+    reg_wdata = {31'h0, rate};
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+  endtask
+
+  task automatic expect_one_source(input string what);
+    logic [31:0] status;
+    logic [31:0] settled;
+    repeat (30) @(posedge cfg_clock);
+    read_status(status);
+    repeat (30) @(posedge cfg_clock);
+    read_status(settled);
+    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
+      report_error($sformatf("%s: STATUS 0x%08h, then 0x%08h", what, status, settled));
+  endtask
+
   // Each source side still follows CTRL.RATE for its first cycles after a core reset, so a write
   // in the first access after the release can move clk_core for a few cycles. The pulse check must
   // hold throughout, and the core must then stay on one source.
   task automatic rewrite_rate_after_core_reset(input bit restart_rate, input realtime offset_ns);
-    logic [31:0] status;
-    logic [31:0] settled;
     register_write(REG_CTRL, {31'h0, restart_rate});
     @(posedge cfg_clock);
     #(0.3 + offset_ns);
@@ -1482,26 +1503,34 @@ module karaka_sinc_tb;
 
     @(posedge cfg_clock);
     #(DRIVE_DELAY);
-    reg_req = 1'b1;
-    reg_write = 1'b1;
-    reg_addr = REG_CTRL;
-    reg_wdata = {31'h0, !restart_rate};
-    wait_reg_ack();
-    #(DRIVE_DELAY);
-    reg_req = 1'b0;
+    present_rate_write(!restart_rate);
+    expect_one_source($sformatf("CTRL.RATE %0d written after a core reset on rate %0d (release %0.1f ns late)",
+                                !restart_rate, restart_rate, offset_ns));
+  endtask
 
-    repeat (30) @(posedge cfg_clock);
-    read_status(status);
-    repeat (30) @(posedge cfg_clock);
-    read_status(settled);
-    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
-      report_error($sformatf("CTRL.RATE %0d written after a core reset on rate %0d (release %0.1f ns late): STATUS 0x%08h, then 0x%08h",
-                             !restart_rate, restart_rate, offset_ns, status, settled));
+  // The write is presented while the core is held in reset and taken lead_ns after the release.
+  task automatic rewrite_rate_at_release(input bit restart_rate, input realtime lead_ns);
+    register_write(REG_CTRL, {31'h0, restart_rate});
+    @(posedge cfg_clock);
+    #0.3;
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge cfg_clock);
+    fork
+      begin
+        #(2.0 * cfg_period - lead_ns);
+        rst_core_n = 1'b1;
+      end
+    join_none
+
+    #(cfg_period + DRIVE_DELAY);
+    present_rate_write(!restart_rate);
+    expect_one_source($sformatf("CTRL.RATE %0d taken %0.2f ns after a core reset on rate %0d",
+                                !restart_rate, lead_ns, restart_rate));
   endtask
 
   task automatic test_switch();
     logic [31:0] status;
-    deadline_ns = 60000.0;
+    deadline_ns = 80000.0;
     power_up(1'b0);
     load_kernels(4'b1101);
     run_cases("start0 single_band0 start1");
@@ -1546,6 +1575,14 @@ module karaka_sinc_tb;
     // CTRL.RATE = 0 written right after a core reset on clk_sb, the release 0.1 ns later each pass
     for (int pass = 0; pass < 40; pass++)
       rewrite_rate_after_core_reset(1'b1, 0.1 * pass);
+
+    // The same write taken 3.2 to 4.4 ns after the release, around the moment the core leaves reset.
+    // clk_cfg is slipped 50 ps before each pass, because its period is exactly four clk_sb periods
+    // and the two would otherwise keep one phase.
+    for (int pass = 0; pass < 40; pass++) begin
+      cfg_slip = 0.05;
+      rewrite_rate_at_release(1'b1, 3.2 + 0.03 * pass);
+    end
     register_write(REG_CTRL, 32'h0);
 
     // clk_bi stops at every point around a SWITCH to clk_sb
@@ -1565,6 +1602,21 @@ module karaka_sinc_tb;
     load_kernels(4'b0001);
     for (int pass = 0; pass < 40; pass++)
       rewrite_rate_after_core_reset(1'b0, 0.1 * pass);
+    register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
+  endtask
+
+  // The same write on clk_sb taken 0.2 to 2.2 ns after the release, before either side of the switch
+  // holds its rate. It gives clk_core pulses far below 400 ps on the RTL, so the run is not in the
+  // sign-off list until the switch is fixed.
+  task automatic test_switch_release();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    for (int pass = 0; pass < 40; pass++) begin
+      cfg_slip = 0.05;
+      rewrite_rate_at_release(1'b1, 0.2 + 0.05 * pass);
+    end
     register_write(REG_CTRL, 32'h0);
     run_cases("start0");
   endtask
@@ -1749,7 +1801,7 @@ module karaka_sinc_tb;
     load_kernel_file();
     if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
-        test_name != "errors" && test_name != "switch_rewrite")
+        test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -1821,6 +1873,14 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch_rewrite") begin
       test_switch_rewrite();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_release") begin
+      test_switch_release();
       end_of_test();
     end
   end
