@@ -81,6 +81,7 @@
       "+test=resets",
       "+test=switch",
     "+test=switch_rewrite",
+    "+test=switch_release",
       "+test=scan",
       "+test=errors"
     ]

@@ -14,6 +14,7 @@ module sinc_clock_switch (
 );
 
   localparam int HANDOVER = 7;
+  localparam int FIRST_WAIT = 12;
 
   logic bi_rst_n;
   logic sb_rst_n;
@@ -29,6 +30,8 @@ module sinc_clock_switch (
   logic rate_held_bi;
   logic rate_seen_bi;
   logic want_bi;
+  logic want_bi_held;
+  logic [3:0] wanted_bi;
   logic [6:0] wait_bi;
 
   sinc_reset_sync u_reset_bi (
@@ -89,11 +92,31 @@ module sinc_clock_switch (
   assign rate_seen_bi = core_run_bi ? rate_held_bi : rate_bi;
   assign want_bi = (handover_bi == 3'(HANDOVER)) ? !select_bi : !rate_seen_bi;
 
+  // Both gates are shut after a core reset, and a CTRL.RATE write near the
+  // release can reach the two sides at different times, so both may want
+  // their gate at once. The clk_bi side then goes first: its want crosses to
+  // the clk_sb side, which never opens while it sees it, and the clk_bi side
+  // opens only after wanting for FIRST_WAIT cycles, by which time a clk_sb
+  // gate that opened just before has been seen and has closed again.
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      want_bi_held <= 1'b0;
+      wanted_bi <= '0;
+    end else begin
+      want_bi_held <= want_bi;
+      if (!want_bi) begin
+        wanted_bi <= '0;
+      end else if (wanted_bi != 4'(FIRST_WAIT)) begin
+        wanted_bi <= wanted_bi + 4'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
       enable_bi <= 1'b0;
     end else begin
-      enable_bi <= want_bi && !sb_open_bi;
+      enable_bi <= want_bi && !sb_open_bi && wanted_bi == 4'(FIRST_WAIT);
     end
   end
 
@@ -120,6 +143,7 @@ module sinc_clock_switch (
   logic rate_held_sb;
   logic rate_seen_sb;
   logic want_sb;
+  logic bi_want_sb;
   logic [6:0] wait_sb;
 
   sinc_reset_sync u_reset_sb (
@@ -174,18 +198,24 @@ module sinc_clock_switch (
   assign rate_seen_sb = core_run_sb ? rate_held_sb : rate_sb;
   assign want_sb = (handover_sb == 3'(HANDOVER)) ? select_sb : rate_seen_sb;
 
+  sinc_sync u_bi_want_sb (
+    .clk (clk_sb),
+    .d   (want_bi_held),
+    .q   (bi_want_sb)
+  );
+
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
       enable_sb <= 1'b0;
     end else begin
-      enable_sb <= want_sb && !bi_open_sb;
+      enable_sb <= want_sb && !bi_open_sb && !bi_want_sb;
     end
   end
 
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
       wait_sb <= '0;
-    end else if (!(want_sb && bi_open_sb)) begin
+    end else if (!(want_sb && (bi_open_sb || bi_want_sb))) begin
       wait_sb <= '0;
     end else if (!wait_sb[6]) begin
       wait_sb <= wait_sb + 7'd1;
