@@ -219,6 +219,17 @@ source can be left by writing CTRL.RATE and pulsing ``rst_core_n``. A side
 that wants its source but has waited 64 of its own cycles for the other
 gate to close sets SILENT.
 
+Both gates are shut after a core reset. A CTRL.RATE write taken near the
+release reaches the two sides at different times, so for a few cycles both
+sides can want their gate and each can see the other shut. The ``clk_bi``
+side therefore goes first. Its want is registered and synchronized into
+``clk_sb``, and the ``clk_sb`` side never opens while it sees it (and counts
+towards SILENT meanwhile). The ``clk_bi`` side opens only after wanting for
+twelve of its cycles (10 ns). That is longer than its want takes to reach
+the ``clk_sb`` side, plus one ``clk_sb`` cycle to shut a gate that opened
+just before, so the two gates are never open together. A switch to
+``clk_bi`` takes those twelve cycles longer.
+
 After the core reset is released, the core's select register keeps
 loading the active source for three cycles, and each source side keeps
 following CTRL.RATE for seven of its own cycles, so that the select does not
@@ -745,7 +756,7 @@ kernel, configuration and expected groups.
 The testbench (tb/karaka_sinc_tb.sv) was written from this specification and
 doc/interface.rst, without the RTL's internals. It drives ingest from
 ``in_clk``, loads the kernels through the register port in every run, and
-compares every group with the model's in order. Its ten runs:
+compares every group with the model's in order. Its eleven runs:
 
 .. list-table::
    :header-rows: 1
@@ -777,6 +788,9 @@ compares every group with the model's in order. Its ten runs:
    * - switch_rewrite
      - CTRL.RATE = 1 written in the first access after 40 core restarts on
        clk_bi, the release 0.1 ns later each pass
+   * - switch_release
+     - CTRL.RATE = 0 presented in a core reset on clk_sb and taken 0.2 to
+       2.2 ns after the release, clk_cfg slipped 50 ps each of 40 passes
    * - scan
      - test_mode high, every clock from scan_clk, case short
    * - errors
@@ -787,29 +801,27 @@ The port rules of doc/interface.rst are checked in every run. An immediate
 assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
-Sign-off's mutant check catches 29 of 30 mutants over all modules and 20 of
-20 in control logic (build/signoff/k2, bench of commit a44545a). Three
-mutants that survived on t13 are caught by cases written for them:
+Sign-off's mutant check catches 28 of 30 mutants over all modules and 20 of
+20 in control logic (build/signoff/sw_fix3m, RTL and bench of 5daecc3). Of
+the four that survived on t13, two are now caught by cases written for
+them, and the one in the switch was caught for a while and survives again:
 
 - The settle counter of the clk_sb side in ``sinc_clock_switch`` reset to 4
   in place of 0. That side then turns from its held CTRL.RATE to the select
-  register three cycles after the core leaves reset instead of seven. Once
-  each side held the rate it saw at that moment (commit 05f651f), the
-  switch run's write in the first access after a restart on clk_sb, taken
-  4 to 8 ns after the release, no longer caught it. The run now also
-  presents CTRL.RATE = 0 while the core is held in reset on clk_sb and lets
-  the write be taken 3.2 to 4.4 ns after the release, around the moment the
-  core leaves reset. Both sides then hold 0 while the select register
-  holds 1, so the clk_sb gate closes and the clk_bi gate opens. With the
-  mutant the clk_sb side opens its gate again from the select register
-  before its synchronizer shows the clk_bi gate open. In the bench the
-  clk_cfg period is exactly four clk_sb periods, so clk_cfg is slipped
-  50 ps before each of the 40 passes to move the write across the phases
-  of clk_sb. The mutant gives clk_core low pulses down to 35 ps in 7 of the
-  40 passes. Taken 0.2 to 2.2 ns after the release, before either side
-  holds its rate, the same write gives low pulses down to 24 ps in 13 of
-  40 passes on the RTL of 05f651f (test=switch_release, not in the run
-  list).
+  register three cycles after the core leaves reset instead of seven. The
+  switch run presents CTRL.RATE = 0 while the core is held in reset on
+  clk_sb and lets the write be taken 3.2 to 4.4 ns after the release, with
+  clk_cfg slipped 50 ps before each of 40 passes, because in the bench its
+  period is exactly four clk_sb periods. On the RTL of 05f651f the mutant
+  gave clk_core low pulses down to 35 ps in 7 of the 40 passes
+  (build/signoff/k2). The same write taken 0.2 to 2.2 ns after the release
+  gave low pulses down to 24 ps in 13 of 40 passes on the unmutated RTL
+  (``test=switch_release``), which the priority of the clk_bi side
+  (5daecc3) ended. With that priority the mutant survives again
+  (build/signoff/sw_fix3m). It changes only the cycle at which the clk_sb
+  side turns to the select register, and every turn is now made without
+  overlap, so no port shows a short pulse or a wrong STATUS for it. The
+  case stays in the switch run.
 - The snapshot capture condition inverted for ERR_REJECTED in
   ``sinc_registers``. The bit then follows the core one or two clk_cfg
   cycles ahead of the other STATUS fields. The errors run reads STATUS back

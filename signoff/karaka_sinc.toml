@@ -73,7 +73,7 @@ output_pct = [0, 5]
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.enable_bi", "u_switch.want_bi_held"]
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.enable_bi", "u_switch.u_bi_want_sb.d"]
 reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync"
 
 [[crossing]]
