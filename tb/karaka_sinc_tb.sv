@@ -57,6 +57,8 @@ module karaka_sinc_tb;
   bit clocks_go = 0;
   bit bi_enable = 1;
   bit sb_enable = 1;
+  bit bi_stop_high = 0;                 // a stopped source holds its clock high
+  bit sb_stop_high = 0;
 
   logic clk_bi = 1'b0;
   logic clk_sb = 1'b0;
@@ -183,8 +185,13 @@ module karaka_sinc_tb;
     wait (clocks_go);
     forever begin
       if (!bi_enable) begin
-        clk_bi = 1'b0;
+        clk_bi = bi_stop_high;
         wait (bi_enable);
+        if (bi_stop_high) begin
+          clk_bi = 1'b0;
+          bi_stop_high = 1'b0;
+          #(bi_period - high_time(bi_period));
+        end
       end
       clk_bi = 1'b1;
       #(high_time(bi_period));
@@ -198,8 +205,13 @@ module karaka_sinc_tb;
     #0.123;
     forever begin
       if (!sb_enable) begin
-        clk_sb = 1'b0;
+        clk_sb = sb_stop_high;
         wait (sb_enable);
+        if (sb_stop_high) begin
+          clk_sb = 1'b0;
+          sb_stop_high = 1'b0;
+          #(sb_period - high_time(sb_period));
+        end
       end
       clk_sb = 1'b1;
       #(high_time(sb_period));
@@ -1621,6 +1633,91 @@ module karaka_sinc_tb;
     run_cases("start0");
   endtask
 
+  // A source that stops high with its gate open is left by writing CTRL.RATE and pulsing rst_core_n.
+  // Its ICG latch still holds the gated clock high, and when the source starts again that clock falls
+  // while the other gate is open, so the low pulse of clk_core ends at the next rising edge of the
+  // other source. It gives clk_core pulses far below 400 ps on the RTL, so the run is not in the
+  // sign-off list until the switch is fixed.
+  int errors_before = 0;
+
+  task automatic leave_source_stopped_high(input bit rate, input realtime phase_ns);
+    switch_rate(rate);
+    if (rate) begin
+      sb_stop_high = 1'b1;
+      sb_enable = 1'b0;
+    end else begin
+      bi_stop_high = 1'b1;
+      bi_enable = 1'b0;
+    end
+    #20;
+    register_write(REG_CTRL, {31'h0, !rate});
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    #10.3;
+    rst_core_n = 1'b1;
+    #200;
+
+    // start again phase_ns after a falling edge of the other source
+    if (rate)
+      @(negedge clk_bi);
+    else
+      @(negedge clk_sb);
+    #(phase_ns);
+    $display("%s: clk_%s starts again, %0.0f ps into the low phase of the other source", now_text(),
+             rate ? "sb" : "bi", 1000.0 * phase_ns);
+    bi_enable = 1'b1;
+    sb_enable = 1'b1;
+    wait_clock_status(!rate);
+  endtask
+
+  // The same happens without a reset when clk_bi stops high on the edge that closes its enable
+  // during a SWITCH to clk_sb. The clk_sb side sees the enable closed and opens.
+  task automatic switch_with_source_stopped_high(input int delay);
+    switch_rate(1'b0);
+    register_write(REG_CTRL, 32'h1);
+    stop_delay = delay;
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_COMMAND;
+    reg_wdata = COMMAND_SWITCH;
+    @(posedge cfg_clock);
+    fork
+      begin
+        repeat (stop_delay)
+          @(posedge clk_bi);
+        bi_stop_high = 1'b1;
+        bi_enable = 1'b0;
+      end
+    join_none
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    #200;
+    @(negedge clk_sb);
+    #0.3;
+    bi_enable = 1'b1;
+    wait_clock_status(1'b1);
+  endtask
+
+  task automatic test_stopped_high();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    leave_source_stopped_high(1'b0, 0.35);
+    leave_source_stopped_high(1'b1, 0.30);
+    for (int delay = 0; delay <= 14; delay++) begin
+      errors_before = errors;
+      switch_with_source_stopped_high(delay);
+      if (errors != errors_before)
+        $display("%s: clk_bi stopped high %0d clk_bi cycles after the SWITCH was taken by clk_cfg", now_text(), delay);
+    end
+    register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
+  endtask
+
   task automatic test_scan();
     deadline_ns = 150000.0;
     power_up(1'b0);
@@ -1801,7 +1898,7 @@ module karaka_sinc_tb;
     load_kernel_file();
     if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
-        test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release")
+        test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release" && test_name != "stopped_high")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -1881,6 +1978,14 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch_release") begin
       test_switch_release();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "stopped_high") begin
+      test_stopped_high();
       end_of_test();
     end
   end
