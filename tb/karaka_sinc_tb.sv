@@ -1431,16 +1431,13 @@ module karaka_sinc_tb;
   endtask
 
   int stop_delay = 0;
+  bit stop_high = 0;
   int stop_outcomes [3] = '{0, 0, 0};
 
-  // Whatever the moment clk_bi stops, the core must end on clk_sb. Either the switch completes,
-  // or a core reset drops a SWITCH still waiting or leaves a source that fell silent.
-  task automatic switch_with_stopping_source(input int delay);
-    logic [31:0] status;
-    bi_enable = 1'b1;
-    switch_rate(1'b0);
-    register_write(REG_CTRL, 32'h1);
+  // The SWITCH is taken on the next clk_cfg edge, and clk_bi stops delay cycles after that edge.
+  task automatic present_switch_stopping_bi(input int delay, input bit high);
     stop_delay = delay;
+    stop_high = high;
     @(posedge cfg_clock);
     #(DRIVE_DELAY);
     reg_req = 1'b1;
@@ -1452,12 +1449,23 @@ module karaka_sinc_tb;
       begin
         repeat (stop_delay)
           @(posedge clk_bi);
+        bi_stop_high = stop_high;
         bi_enable = 1'b0;
       end
     join_none
     wait_reg_ack();
     #(DRIVE_DELAY);
     reg_req = 1'b0;
+  endtask
+
+  // Whatever the moment clk_bi stops, the core must end on clk_sb. Either the switch completes,
+  // or a core reset drops a SWITCH still waiting or leaves a source that fell silent.
+  task automatic switch_with_stopping_source(input int delay);
+    logic [31:0] status;
+    bi_enable = 1'b1;
+    switch_rate(1'b0);
+    register_write(REG_CTRL, 32'h1);
+    present_switch_stopping_bi(delay, 1'b0);
     #300;
     read_status(status);
     if (status[STATUS_CLOCK] && !status[STATUS_BUSY] && !status[STATUS_SILENT]) begin
@@ -1676,25 +1684,7 @@ module karaka_sinc_tb;
   task automatic switch_with_source_stopped_high(input int delay);
     switch_rate(1'b0);
     register_write(REG_CTRL, 32'h1);
-    stop_delay = delay;
-    @(posedge cfg_clock);
-    #(DRIVE_DELAY);
-    reg_req = 1'b1;
-    reg_write = 1'b1;
-    reg_addr = REG_COMMAND;
-    reg_wdata = COMMAND_SWITCH;
-    @(posedge cfg_clock);
-    fork
-      begin
-        repeat (stop_delay)
-          @(posedge clk_bi);
-        bi_stop_high = 1'b1;
-        bi_enable = 1'b0;
-      end
-    join_none
-    wait_reg_ack();
-    #(DRIVE_DELAY);
-    reg_req = 1'b0;
+    present_switch_stopping_bi(delay, 1'b1);
     #200;
     @(negedge clk_sb);
     #0.3;
