@@ -1431,13 +1431,18 @@ module karaka_sinc_tb;
   endtask
 
   int stop_delay = 0;
-  bit stop_high = 0;
   int stop_outcomes [3] = '{0, 0, 0};
 
-  // The SWITCH is taken on the next clk_cfg edge, and clk_bi stops delay cycles after that edge.
-  task automatic present_switch_stopping_bi(input int delay, input bit high);
+  // The SWITCH is taken on the next clk_cfg edge. After that edge clk_bi stops low or high after
+  // delay of its cycles, or rst_cfg_n is pulsed for 0.5 ns after delay ns.
+  localparam int EVENT_STOP_LOW = 0;
+  localparam int EVENT_STOP_HIGH = 1;
+  localparam int EVENT_CFG_RESET = 2;
+  int switch_event = EVENT_STOP_LOW;
+
+  task automatic present_switch_with_event(input int kind, input int delay);
+    switch_event = kind;
     stop_delay = delay;
-    stop_high = high;
     @(posedge cfg_clock);
     #(DRIVE_DELAY);
     reg_req = 1'b1;
@@ -1447,10 +1452,17 @@ module karaka_sinc_tb;
     @(posedge cfg_clock);
     fork
       begin
-        repeat (stop_delay)
-          @(posedge clk_bi);
-        bi_stop_high = stop_high;
-        bi_enable = 1'b0;
+        if (switch_event == EVENT_CFG_RESET) begin
+          #(stop_delay);
+          rst_cfg_n = 1'b0;
+          #0.5;
+          rst_cfg_n = 1'b1;
+        end else begin
+          repeat (stop_delay)
+            @(posedge clk_bi);
+          bi_stop_high = (switch_event == EVENT_STOP_HIGH);
+          bi_enable = 1'b0;
+        end
       end
     join_none
     wait_reg_ack();
@@ -1465,7 +1477,7 @@ module karaka_sinc_tb;
     bi_enable = 1'b1;
     switch_rate(1'b0);
     register_write(REG_CTRL, 32'h1);
-    present_switch_stopping_bi(delay, 1'b0);
+    present_switch_with_event(EVENT_STOP_LOW, delay);
     #300;
     read_status(status);
     if (status[STATUS_CLOCK] && !status[STATUS_BUSY] && !status[STATUS_SILENT]) begin
@@ -1684,7 +1696,7 @@ module karaka_sinc_tb;
   task automatic switch_with_source_stopped_high(input int delay);
     switch_rate(1'b0);
     register_write(REG_CTRL, 32'h1);
-    present_switch_stopping_bi(delay, 1'b1);
+    present_switch_with_event(EVENT_STOP_HIGH, delay);
     #200;
     @(negedge clk_sb);
     #0.3;
@@ -1705,6 +1717,101 @@ module karaka_sinc_tb;
         $display("%s: clk_bi stopped high %0d clk_bi cycles after the SWITCH was taken by clk_cfg", now_text(), delay);
     end
     register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
+  endtask
+
+  // A register reset that begins and ends while clk_core is stopped must not make a command. Here
+  // the core has taken a START and a SWITCH before, so a command taken from the reset starts a run
+  // or moves the clock. The run is not in the sign-off list until the RTL is fixed.
+  task automatic expect_no_command_from_reset(input bit rate, input string what);
+    logic [31:0] status;
+    repeat (30)
+      @(posedge cfg_clock);
+    read_status(status);
+    if (status[STATUS_RUNNING] || status[STATUS_CLOCK] !== rate) begin
+      report_error($sformatf("register reset %s: STATUS 0x%08h", what, status));
+      $display("%s: register reset %s: STATUS 0x%08h", now_text(), what, status);
+      @(posedge cfg_clock);
+      #1.3;
+      rst_core_n = 1'b0;
+      #10.3;
+      rst_core_n = 1'b1;
+      core_idle_known = 1'b1;
+      wait_clock_status(1'b0);
+    end
+  endtask
+
+  task automatic test_cfg_reset_stopped_clock();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b1101);
+    run_cases("start0");
+
+    // inside the gap of a SWITCH from clk_sb to clk_bi
+    switch_rate(1'b1);
+    register_write(REG_CTRL, 32'h0);
+    present_switch_with_event(EVENT_CFG_RESET, 7);
+    expect_no_command_from_reset(1'b0, "7 ns after a SWITCH to clk_bi was taken");
+
+    // while clk_sb is silent
+    run_cases("start0");
+    switch_rate(1'b1);
+    sb_enable = 1'b0;
+    #20;
+    @(posedge cfg_clock);
+    #1.3;
+    rst_cfg_n = 1'b0;
+    repeat (3)
+      @(posedge cfg_clock);
+    #1.3;
+    rst_cfg_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clock);
+    sb_enable = 1'b1;
+    expect_no_command_from_reset(1'b1, "while clk_sb was silent");
+    run_cases("single_band0");
+  endtask
+
+  // clk_sb stops after exactly one edge of its reset synchronizer, and a CTRL.RATE write while the
+  // core is still in reset opens clk_bi. When clk_sb starts again its side leaves reset on the
+  // first edge, with the other side's enable and want still stale in its synchronizers, and opens
+  // its gate for one cycle beside the clk_bi gate. The run is not in the sign-off list until the
+  // switch is fixed.
+  task automatic restart_after_one_reset_edge(input realtime phase_ns);
+    logic [31:0] status;
+    register_write(REG_CTRL, 32'h1);
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    #10.3;
+    rst_core_n = 1'b1;
+    @(posedge clk_sb);
+    sb_enable = 1'b0;
+    #20;
+    register_write(REG_CTRL, 32'h0);
+    #200;
+
+    @(posedge clk_bi);
+    #(phase_ns);
+    errors_before = errors;
+    sb_enable = 1'b1;
+    wait_clock_status(1'b0);
+    repeat (20)
+      @(posedge cfg_clock);
+    read_status(status);
+    if (status[STATUS_CLOCK] || status[STATUS_SILENT] || status[STATUS_BUSY])
+      report_error($sformatf("clk_sb started again %0.0f ps after a clk_bi edge: STATUS 0x%08h", 1000.0 * phase_ns,
+                             status));
+    if (errors != errors_before)
+      $display("%s: clk_sb started again %0.0f ps after a clk_bi edge", now_text(), 1000.0 * phase_ns);
+  endtask
+
+  task automatic test_restart_after_reset_edge();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    for (int step = 0; step < 8; step++)
+      restart_after_one_reset_edge(0.1 * step);
     run_cases("start0");
   endtask
 
@@ -1888,7 +1995,8 @@ module karaka_sinc_tb;
     load_kernel_file();
     if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
-        test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release" && test_name != "stopped_high")
+        test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release" && test_name != "stopped_high" &&
+        test_name != "cfg_reset_stopped_clock" && test_name != "restart_after_reset_edge")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -1976,6 +2084,22 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "stopped_high") begin
       test_stopped_high();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "cfg_reset_stopped_clock") begin
+      test_cfg_reset_stopped_clock();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "restart_after_reset_edge") begin
+      test_restart_after_reset_edge();
       end_of_test();
     end
   end
