@@ -854,6 +854,24 @@ side now holds the CTRL.RATE value that it saw when the core left reset,
 since a rate written after the release must wait for a SWITCH (Commands and
 status). The case is the bench run ``test=switch_rewrite`` and passes.
 
+Sweeps of some 100,000 passes of CTRL.RATE writes, SWITCH commands and
+resets at fine phase steps around each other found no fault on the RTL of
+5daecc3 while both sources run. Three faults remain where a clock stops or a
+reset is shorter than a clock gap. Each is a bench run outside the run list
+and a row of signoff/pending:
+
+- ``test=stopped_high``. A source that stops high with its gate open holds
+  ``clk_core`` high. After a core reset or a SWITCH has opened the other
+  gate, its restart gives low pulses of 116 to 200 ps, because each side
+  watches the other side's enable flop and not the state of its gate.
+- ``test=cfg_reset_stopped_clock``. An ``rst_cfg_n`` pulse that starts and
+  ends while ``clk_core`` is stopped (a SWITCH gap, or a silent ``clk_sb``)
+  leaves the core's toggle copies stale, and the core takes commands from
+  the reset.
+- ``test=restart_after_reset_edge``. ``clk_sb`` stopped after exactly one
+  edge of its reset synchronizer, then started again while the ``clk_bi``
+  gate is open, opens the ``clk_sb`` gate for one cycle beside it.
+
 The switch run's eight core resets first left clk_bi stopped from the silent
 source case before them, so the resets with RATE = 0 restarted no clock and
 passed on a stale BUSY. The run now starts clk_bi before them. Gate-level
