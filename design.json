@@ -82,6 +82,7 @@
       "+test=switch",
     "+test=switch_rewrite",
     "+test=switch_release",
+    "+test=cfg_reset_stopped_clock",
       "+test=scan",
       "+test=errors"
     ]

@@ -15,6 +15,7 @@ module sinc_clock_switch (
 
   localparam int HANDOVER = 7;
   localparam int FIRST_WAIT = 12;
+  localparam int SB_WAIT = 3;
 
   logic bi_rst_n;
   logic sb_rst_n;
@@ -144,6 +145,7 @@ module sinc_clock_switch (
   logic rate_seen_sb;
   logic want_sb;
   logic bi_want_sb;
+  logic [1:0] wanted_sb;
   logic [6:0] wait_sb;
 
   sinc_reset_sync u_reset_sb (
@@ -204,11 +206,24 @@ module sinc_clock_switch (
     .q   (bi_want_sb)
   );
 
+  // The synchronizers keep what they saw before clk_sb stopped, so after a
+  // reset released on a restarted clk_sb the side waits until they have
+  // been refilled.
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
+      wanted_sb <= '0;
+    end else if (!want_sb) begin
+      wanted_sb <= '0;
+    end else if (wanted_sb != 2'(SB_WAIT)) begin
+      wanted_sb <= wanted_sb + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
       enable_sb <= 1'b0;
     end else begin
-      enable_sb <= want_sb && !bi_open_sb && !bi_want_sb;
+      enable_sb <= want_sb && !bi_open_sb && !bi_want_sb && wanted_sb == 2'(SB_WAIT);
     end
   end
 

@@ -325,6 +325,7 @@ module sinc_registers #(
   // CORE SIDE
 
   logic       cfg_seen_n;
+  logic [1:0] cfg_seen_last;
   logic [4:0] toggle_core;
   logic [4:0] copy;
   logic [4:0] copy_delayed;
@@ -367,7 +368,14 @@ module sinc_registers #(
     end
   end
 
-  assign hold = !core_rst_n || !cfg_seen_n || (settle != 2'd0);
+  // A register reset that starts and ends while clk_core is stopped is
+  // released two edges after the clock returns, together with the toggles it
+  // cleared, so the copies need two more cycles before a difference counts.
+  always_ff @(posedge clk_core) begin
+    cfg_seen_last <= {cfg_seen_last[0], cfg_seen_n};
+  end
+
+  assign hold = !core_rst_n || !cfg_seen_n || !cfg_seen_last[0] || !cfg_seen_last[1] || (settle != 2'd0);
 
   // Command receivers
   // The copies follow the synchronized toggles in every cycle, so a command

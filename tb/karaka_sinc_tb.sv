@@ -1651,6 +1651,11 @@ module karaka_sinc_tb;
     end
     register_write(REG_CTRL, 32'h0);
     run_cases("start0");
+
+    // clk_sb restarted after one edge of its reset synchronizer (also run alone as restart_after_reset_edge)
+    for (int step = 0; step < 8; step++)
+      restart_after_one_reset_edge(0.1 * step);
+    run_cases("start0");
   endtask
 
   // A source that stops high with its gate open is left by writing CTRL.RATE and pulsing rst_core_n.
