@@ -756,7 +756,7 @@ kernel, configuration and expected groups.
 The testbench (tb/karaka_sinc_tb.sv) was written from this specification and
 doc/interface.rst, without the RTL's internals. It drives ingest from
 ``in_clk``, loads the kernels through the register port in every run, and
-compares every group with the model's in order. Its eleven runs:
+compares every group with the model's in order. Its twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +790,11 @@ compares every group with the model's in order. Its eleven runs:
        clk_bi, the release 0.1 ns later each pass
    * - switch_release
      - CTRL.RATE = 0 presented in a core reset on clk_sb and taken 0.2 to
-       2.2 ns after the release, clk_cfg slipped 50 ps each of 40 passes
+       2.2 ns after the release, clk_cfg slipped 50 ps each of 40 passes,
+       then clk_sb restarted after one reset synchronizer edge in 8 phases
+   * - cfg_reset_stopped_clock
+     - rst_cfg_n pulses inside clk_core gaps (a SWITCH, a silent clk_sb),
+       then STATUS and a case against the model
    * - scan
      - test_mode high, every clock from scan_clk, case short
    * - errors
@@ -856,21 +860,28 @@ status). The case is the bench run ``test=switch_rewrite`` and passes.
 
 Sweeps of some 100,000 passes of CTRL.RATE writes, SWITCH commands and
 resets at fine phase steps around each other found no fault on the RTL of
-5daecc3 while both sources run. Three faults remain where a clock stops or a
-reset is shorter than a clock gap. Each is a bench run outside the run list
-and a row of signoff/pending:
+5daecc3 while both sources ran. They found three where a clock stops or a
+reset is shorter than a clock gap, each now a bench run:
 
-- ``test=stopped_high``. A source that stops high with its gate open holds
+- ``test=cfg_reset_stopped_clock``. An ``rst_cfg_n`` pulse that started
+  and ended while ``clk_core`` was stopped (a SWITCH gap, or a silent
+  ``clk_sb``) left the core's toggle copies stale, and the core took a
+  START, SWITCH and KERNEL_WRITE from the reset. The register reset is
+  released in ``clk_core`` two edges after the clock returns, together with
+  the cleared toggles, so the command hold now lasts two cycles past that
+  release (35e9dbd).
+- ``test=restart_after_reset_edge``, also part of the switch_release run.
+  ``clk_sb`` stopped after exactly one edge of its reset synchronizer and
+  started again while the ``clk_bi`` gate was open. Its side left reset
+  with the synchronizers still holding what they saw before the stop and
+  opened its gate for one cycle beside the other (low pulses of 17 to
+  332 ps). The ``clk_sb`` side now opens only after wanting for three of
+  its cycles, which refills them (35e9dbd).
+- ``test=stopped_high``, outside the run list and open in
+  signoff/pending. A source that stops high with its gate open holds
   ``clk_core`` high. After a core reset or a SWITCH has opened the other
   gate, its restart gives low pulses of 116 to 200 ps, because each side
   watches the other side's enable flop and not the state of its gate.
-- ``test=cfg_reset_stopped_clock``. An ``rst_cfg_n`` pulse that starts and
-  ends while ``clk_core`` is stopped (a SWITCH gap, or a silent ``clk_sb``)
-  leaves the core's toggle copies stale, and the core takes commands from
-  the reset.
-- ``test=restart_after_reset_edge``. ``clk_sb`` stopped after exactly one
-  edge of its reset synchronizer, then started again while the ``clk_bi``
-  gate is open, opens the ``clk_sb`` gate for one cycle beside it.
 
 The switch run's eight core resets first left clk_bi stopped from the silent
 source case before them, so the resets with RATE = 0 restarted no clock and
