@@ -464,63 +464,10 @@ Where requests meet
 Hand-off views
 --------------
 
-``make views`` writes the views that a chip team integrates into
-``build/<folder>/views/`` from the final database, and then checks them
-against each other with scripts/check_views.py. Each view is written in an
-openroad session of its own, and each timing view in a session that loads
-one corner only, because with both corners loaded the fast view gets the
-slow corner's clock latency.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``karaka_sinc.gds``
-     - Layout, streamed from the final DEF with the kit's cell layouts. The
-       SRAM cells are empty, because the kit has no layout for them.
-   * - ``karaka_sinc.lef``
-     - Abstract with the outline, the signal pins, the VDD and VSS straps
-       on M9 as supply pins, and every layer from M1 to M9 blocked over
-       the block
-   * - ``karaka_sinc.v``
-     - Netlist without taps, fill and decaps, and without supply ports
-   * - ``karaka_sinc_physical.v``
-     - Netlist with every cell and the VDD and VSS ports, for LVS
-   * - ``karaka_sinc.spef``
-     - Parasitics extracted with the kit's rules, which are the same for
-       both corners
-   * - ``karaka_sinc_func_bi_ss.lib``, ``_func_bi_ff.lib``,
-       ``_func_sb_ss.lib``, ``_func_sb_ff.lib``
-     - Timing models of the two functional modes at SS (0.63 V, 100 C) and
-       FF (0.77 V, 0 C), one library each
-   * - ``karaka_sinc_func_bi.sdc``, ``_func_sb.sdc``,
-       ``_scan_shift.sdc``
-     - Constraints of each mode as the timer read them on the final
-       database, with every value resolved
-
-The timing models are written from the mode's constraints without
-``set_driving_cell``. The model counts the clock port's driver into every
-arc, and the top adds its own driver again, so hold at the top would look
-better than it is. A Liberty arc can only refer to a port, so the session
-also removes the generated clocks ``clk_core`` and ``in_clk`` after reading
-the constraints. The ingest ports and ``in_clk`` are then related to
-``clk_bi`` in func_bi and to ``clk_sb`` in func_sb, with the switch and the
-core tree inside the arcs. ``test_mode`` and ``scan_en`` are held low in
-both modes and have no arcs. VDD and VSS are written as supply pins at the
-corner's voltage, and the library's comment names the parasitics that the
-model was timed on. Scan shift has no timing model, because the top times
-shift on the flat netlist.
-
-The SDC files count every port delay from the clock pin of the register
-nearest the mean clock arrival, so they are read on the flat netlist with
-propagated clocks. In the functional modes the scan ports are timed
-against ``clk_core`` with no outside delay. The scan_shift file holds
-``test_mode`` and ``scan_en`` at 1.
-
-The check fails when a view is missing or empty, when the LEF's pins and
-the netlist's ports differ in name, direction or kind (bus bit or scalar),
-when a Liberty pin differs from the LEF's, when a port that the mode's SDC delays has no arc in its model,
-when a model was not timed on extracted parasitics, when an SDC names a
-port or an instance that the netlist does not have, or when the SPEF's
-ports differ from the netlist's.
+``make views`` writes the views that a chip team integrates (GDS, LEF,
+netlists, SPEF, a timing model for each functional mode and corner, and the
+SDC of each mode) into ``build/<folder>/views/`` from the final database
+and checks them against each other with scripts/check_views.py. ``make
+handoff`` gathers them with the routed database, the pin order and the
+switch simulation. doc/integration.rst describes each file, what it
+assumes and how it is built.
