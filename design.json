@@ -80,6 +80,9 @@
       "+test=single_band",
       "+test=resets",
       "+test=switch",
+    "+test=switch_rewrite",
+    "+test=switch_release",
+    "+test=cfg_reset_stopped_clock",
       "+test=scan",
       "+test=errors"
     ]

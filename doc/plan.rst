@@ -203,13 +203,14 @@ Clock switch
 source has an ICG whose enable is a flop in that source's clock, cleared
 asynchronously by ``rst_core_n``. The enable of one side opens only after
 the other side's enable is seen closed through a two-flop synchronizer, and
-the two gated clocks are merged by an OR.
+the two gated clocks are merged by an OR, built as a NOR2 and an inverter
+(``u_merge``, whose output is ``clk_core``).
 
 Each side wants its source when the select says so. The select is taken
 from two places, each synchronized into both source clocks:
 
 - while the core reset synchronizer's output is asserted, CTRL.RATE from
-  ``clk_cfg``;
+  ``clk_cfg``, and after the release the value each side saw last;
 - otherwise the core's select register, which loads the active source
   while the core is in reset and CTRL.RATE when the core takes a SWITCH.
 
@@ -217,6 +218,17 @@ So a reset restarts on the source that CTRL.RATE names, and a silent
 source can be left by writing CTRL.RATE and pulsing ``rst_core_n``. A side
 that wants its source but has waited 64 of its own cycles for the other
 gate to close sets SILENT.
+
+Both gates are shut after a core reset. A CTRL.RATE write taken near the
+release reaches the two sides at different times, so for a few cycles both
+sides can want their gate and each can see the other shut. The ``clk_bi``
+side therefore goes first. Its want is registered and synchronized into
+``clk_sb``, and the ``clk_sb`` side never opens while it sees it (and counts
+towards SILENT meanwhile). The ``clk_bi`` side opens only after wanting for
+twelve of its cycles (10 ns). That is longer than its want takes to reach
+the ``clk_sb`` side, plus one ``clk_sb`` cycle to shut a gate that opened
+just before, so the two gates are never open together. A switch to
+``clk_bi`` takes those twelve cycles longer.
 
 After the core reset is released, the core's select register keeps
 loading the active source for three cycles, and each source side keeps
@@ -461,9 +473,9 @@ Clocking
 
 The clock switch sits at the west edge next to its pins, and clk_core leaves
 it for a root near the middle of the band. Each source clock passes its
-test clock mux (an AO22) and reaches only its own side of the switch: its
-gate, and about 20 flops behind a BUFx6f of their own, because with the
-flops on its output the mux took 65 ps. The tree
+test clock mux (two levels of NAND2) and reaches only its own side of the
+switch: its gate, and about 20 flops behind a BUFx6f of their own, because
+with the flops on its output the mux took 65 ps. The tree
 builder then makes one tree for each of clk_core, clk_ras and clk_cfg in
 LVT buffers (BUFx12 and BUFx16f), with clock wires estimated on M5
 (set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um
@@ -479,10 +491,12 @@ more than the rising one, and with BUFx12f the worst clk_core pin lost
   switch are then held in place. Left free, the tree builder moved the
   merge gate to the middle of the band and ran both gated clocks 100 um
   across the block to it.
-- The merge gate is an OR2x6, the switch's gates ICGx4 and every other
-  clock gate an ICGx3. With the synthesized OR2x2 and ICGx1 the merge gate
-  took 90 ps to drive the trunk and a clock gate up to 78 ps to drive its
-  subtree.
+- The switch's gates become ICGx4 and every other clock gate an ICGx3.
+  With the synthesized ICGx1 a clock gate took up to 78 ps to drive its
+  subtree. The merge's NOR2x2 and INVx5 keep their RTL sizes, and the
+  INVx5 drives the trunk (an OR2x2 there took 90 ps). The NOR2 is moved
+  beside the inverter, because the stitching grid can leave it a grid row
+  away.
 - The SRAM clock pins are disconnected, because the builder would give
   them a tree of their own. Each SRAM then gets a buffer in its pin
   channel beside the clock pin, driven from the net that drives the leaf
@@ -538,13 +552,24 @@ is kept for the wire delay that placement estimates understate. The SRAM read pa
 view) ends at a register next to the macro, so it fits with room to spare.
 
 The insertion delay of ``clk_core`` is 420 ps from either source pin. About
-110 ps of it goes to the cells ahead of the tree (the test clock mux, an
-AO22, the switch's ICG and the OR that merges the two gated clocks, with the
-wire from the pin), and 290 ps to the trunk and the tree, which leaves 20 ps
+110 ps of it goes to the cells ahead of the tree (the test clock mux, the
+switch's ICG and the merge of the two gated clocks, with the wire from the
+pin), and 290 ps to the trunk and the tree, which leaves 20 ps
 of margin. ``clk_ras`` has 350 ps, through its test clock mux and a tree
 rooted at the output buffer next to its pin. Every clock cell is LVT or
 SLVT. ``clk_bi`` is high for 416 ps, so the switch and the tree may add no
 more than 16 ps of duty-cycle distortion to keep every pulse above 400 ps.
+
+At SS the output of an inverting ASAP7 stage rises more slowly than it
+falls, so cells built of two such stages (AO22, OR2, lightly loaded
+buffers) delay the falling clock edge. The test clock mux and the merge are therefore made of
+NAND2 and NOR2 stages and an inverter, which pass each edge through one
+rising and one falling output. The merge's inverter drives the trunk, and
+its slow rising output then delays the rising edge a little more than the
+falling one. On the clock tree database of t13 the falling edge at the
+merge output moved from 12.4 ps late to 5.6 ps early in func_bi, and the
+switch simulation of t13's routed database with these cells put in saw
+low pulses of 404 ps in place of 388 ps at SS (runs/t14_duty_switch.rst).
 
 Each SRAM has 267 signal pins on M4 along its 84 um west edge (128 read
 data, 128 write data, 8 address, clock, chip enable and write enable). M4
@@ -745,7 +770,7 @@ kernel, configuration and expected groups.
 The testbench (tb/karaka_sinc_tb.sv) was written from this specification and
 doc/interface.rst, without the RTL's internals. It drives ingest from
 ``in_clk``, loads the kernels through the register port in every run, and
-compares every group with the model's in order. Its nine runs:
+compares every group with the model's in order. Its twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -773,7 +798,17 @@ compares every group with the model's in order. Its nine runs:
    * - switch
      - switches both ways, eight core resets alternating CTRL.RATE, a silent
        clk_bi left by a core reset, clk_bi stopped at 15 points around a
-       SWITCH
+       SWITCH, CTRL.RATE = 0 written after 40 core restarts on clk_sb
+   * - switch_rewrite
+     - CTRL.RATE = 1 written in the first access after 40 core restarts on
+       clk_bi, the release 0.1 ns later each pass
+   * - switch_release
+     - CTRL.RATE = 0 presented in a core reset on clk_sb and taken 0.2 to
+       2.2 ns after the release, clk_cfg slipped 50 ps each of 40 passes,
+       then clk_sb restarted after one reset synchronizer edge in 8 phases
+   * - cfg_reset_stopped_clock
+     - rst_cfg_n pulses inside clk_core gaps (a SWITCH, a silent clk_sb),
+       then STATUS and a case against the model
    * - scan
      - test_mode high, every clock from scan_clk, case short
    * - errors
@@ -784,21 +819,83 @@ The port rules of doc/interface.rst are checked in every run. An immediate
 assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
-Sign-off's mutant check catches 26 of 30 mutants over all modules and 19 of
-20 in control logic. The survivors that are left are listed here because
-no test at the ports sees them:
+Sign-off's mutant check catches 28 of 30 mutants over all modules and 20 of
+20 in control logic (build/signoff/sw_fix3m, RTL and bench of 5daecc3). Of
+the four that survived on t13, two are now caught by cases written for
+them, and the one in the switch was caught for a while and survives again:
 
-- The STOP pulse gated by ``running`` in ``sinc_registers``: with the gate
-  stuck open a STOP while stopped reaches ``sinc_position``, which ignores
-  it when no run is active. No port-visible effect was found.
-- The snapshot capture condition in ``sinc_registers`` (for ERR_REJECTED and
-  the command copies) inverted: the status is then taken in the other half
-  of the handshake and reaches STATUS at a different time, with the same
-  values in every case the bench runs.
-- The reset value of the clk_sb side's settle counter in
-  ``sinc_clock_switch`` with its top bit stuck at 1: the window in which the
-  side follows CTRL.RATE after a core reset shortens from seven to three
-  cycles, and no core reset in the bench falls where that matters.
+- The settle counter of the clk_sb side in ``sinc_clock_switch`` reset to 4
+  in place of 0. That side then turns from its held CTRL.RATE to the select
+  register three cycles after the core leaves reset instead of seven. The
+  switch run presents CTRL.RATE = 0 while the core is held in reset on
+  clk_sb and lets the write be taken 3.2 to 4.4 ns after the release, with
+  clk_cfg slipped 50 ps before each of 40 passes, because in the bench its
+  period is exactly four clk_sb periods. On the RTL of 05f651f the mutant
+  gave clk_core low pulses down to 35 ps in 7 of the 40 passes
+  (build/signoff/k2). The same write taken 0.2 to 2.2 ns after the release
+  gave low pulses down to 24 ps in 13 of 40 passes on the unmutated RTL
+  (``test=switch_release``), which the priority of the clk_bi side
+  (5daecc3) ended. With that priority the mutant survives again
+  (build/signoff/sw_fix3m). It changes only the cycle at which the clk_sb
+  side turns to the select register, and every turn is now made without
+  overlap, so no port shows a short pulse or a wrong STATUS for it. The
+  case stays in the switch run.
+- The snapshot capture condition inverted for ERR_REJECTED in
+  ``sinc_registers``. The bit then follows the core one or two clk_cfg
+  cycles ahead of the other STATUS fields. The errors run reads STATUS back
+  to back through a CLEAR that clears ERR_FRAMING and ERR_REJECTED in one
+  core cycle, and a read that shows only one of them fails.
+- The same condition inverted for the flag that marks the first snapshot
+  after a reset. The toggle copies of that snapshot, which can predate the
+  core's reload, are then used. The resets run pulses rst_cfg_n inside a
+  core reset after a CLEAR, in 40 release phases, and STATUS must read 0 in
+  every access after the core is released. The mutant shows BUSY with no
+  command pending in 7 of the 40 passes.
+
+The fourth, the STOP pulse gated by ``running`` in ``sinc_registers`` with
+the gate stuck open, cannot reach a port. ``sinc_position`` acts on a STOP
+only while its run flag is set, so the mutant differs only for a STOP taken
+in the one core cycle between a START pulse and that flag. The register
+block refuses a COMMAND write while BUSY, and BUSY clears only once the
+snapshot that shows the earlier command taken has crossed back to clk_cfg,
+which takes several clk_cfg cycles. Two commands are therefore never taken
+in neighbouring core cycles.
+
+The switch case that rewrites CTRL.RATE after a core restart on clk_bi
+failed on the RTL of 443a664. The seven cycles of the clk_bi side ended
+before the seven of the clk_sb side, because its clock is faster. The
+clk_bi side then wanted its gate again from the select register while the
+clk_sb side still followed the new CTRL.RATE and had just opened its own, so
+both enables were high together. The bench (build/signoff/b1, commit
+9b0e461) saw clk_core low pulses down to 3 ps in 13 of the 40 passes. Each
+side now holds the CTRL.RATE value that it saw when the core left reset,
+since a rate written after the release must wait for a SWITCH (Commands and
+status). The case is the bench run ``test=switch_rewrite`` and passes.
+
+Sweeps of some 100,000 passes of CTRL.RATE writes, SWITCH commands and
+resets at fine phase steps around each other found no fault on the RTL of
+5daecc3 while both sources ran. They found three where a clock stops or a
+reset is shorter than a clock gap, each now a bench run:
+
+- ``test=cfg_reset_stopped_clock``. An ``rst_cfg_n`` pulse that started
+  and ended while ``clk_core`` was stopped (a SWITCH gap, or a silent
+  ``clk_sb``) left the core's toggle copies stale, and the core took a
+  START, SWITCH and KERNEL_WRITE from the reset. The register reset is
+  released in ``clk_core`` two edges after the clock returns, together with
+  the cleared toggles, so the command hold now lasts two cycles past that
+  release (35e9dbd).
+- ``test=restart_after_reset_edge``, also part of the switch_release run.
+  ``clk_sb`` stopped after exactly one edge of its reset synchronizer and
+  started again while the ``clk_bi`` gate was open. Its side left reset
+  with the synchronizers still holding what they saw before the stop and
+  opened its gate for one cycle beside the other (low pulses of 17 to
+  332 ps). The ``clk_sb`` side now opens only after wanting for three of
+  its cycles, which refills them (35e9dbd).
+- ``test=stopped_high``, outside the run list and open in
+  signoff/pending. A source that stops high with its gate open holds
+  ``clk_core`` high. After a core reset or a SWITCH has opened the other
+  gate, its restart gives low pulses of 116 to 200 ps, because each side
+  watches the other side's enable flop and not the state of its gate.
 
 The switch run's eight core resets first left clk_bi stopped from the silent
 source case before them, so the resets with RATE = 0 restarted no clock and

@@ -53,9 +53,12 @@ module karaka_sinc_tb;
   realtime ras_period = 0.833;
   realtime cfg_period = 4.000;
   realtime scan_period = 10.000;
+  realtime cfg_slip = 0.0;              // added once to the next clk_cfg low phase
   bit clocks_go = 0;
   bit bi_enable = 1;
   bit sb_enable = 1;
+  bit bi_stop_high = 0;                 // a stopped source holds its clock high
+  bit sb_stop_high = 0;
 
   logic clk_bi = 1'b0;
   logic clk_sb = 1'b0;
@@ -182,8 +185,13 @@ module karaka_sinc_tb;
     wait (clocks_go);
     forever begin
       if (!bi_enable) begin
-        clk_bi = 1'b0;
+        clk_bi = bi_stop_high;
         wait (bi_enable);
+        if (bi_stop_high) begin
+          clk_bi = 1'b0;
+          bi_stop_high = 1'b0;
+          #(bi_period - high_time(bi_period));
+        end
       end
       clk_bi = 1'b1;
       #(high_time(bi_period));
@@ -197,8 +205,13 @@ module karaka_sinc_tb;
     #0.123;
     forever begin
       if (!sb_enable) begin
-        clk_sb = 1'b0;
+        clk_sb = sb_stop_high;
         wait (sb_enable);
+        if (sb_stop_high) begin
+          clk_sb = 1'b0;
+          sb_stop_high = 1'b0;
+          #(sb_period - high_time(sb_period));
+        end
       end
       clk_sb = 1'b1;
       #(high_time(sb_period));
@@ -225,7 +238,8 @@ module karaka_sinc_tb;
       clk_cfg = 1'b1;
       #(high_time(cfg_period));
       clk_cfg = 1'b0;
-      #(cfg_period - high_time(cfg_period));
+      #(cfg_period - high_time(cfg_period) + cfg_slip);
+      cfg_slip = 0.0;
     end
   end
 
@@ -476,6 +490,32 @@ module karaka_sinc_tb;
       report_error("ERR_ACCESS did not clear on a write of one");
   endtask
 
+  // Every STATUS read is one snapshot of the core, so bits that one CLEAR clears in one core cycle
+  // must fall in the same read. Reads go back to back until BUSY clears, and four more after.
+  task automatic clear_together(input logic [7:0] bits, input string what);
+    logic [31:0] status;
+    int polls;
+    int after;
+    read_status(status);
+    if ((status[7:0] & bits) !== bits)
+      report_error($sformatf("%s: STATUS 0x%08h before CLEAR, expected bits %b set", what, status, bits));
+    register_write(REG_COMMAND, COMMAND_CLEAR);
+    polls = 0;
+    after = 0;
+    while (after < 4) begin
+      read_status(status);
+      if ((status[7:0] & bits) !== 8'h0 && (status[7:0] & bits) !== bits)
+        report_error($sformatf("%s: STATUS 0x%08h during CLEAR, bits %b fell apart", what, status, bits));
+      if (!status[STATUS_BUSY])
+        after++;
+      polls++;
+      if (polls > 200)
+        fatal("STATUS.BUSY did not clear");
+    end
+    if ((status[7:0] & bits) !== 8'h0)
+      report_error($sformatf("%s: STATUS 0x%08h after CLEAR", what, status));
+  endtask
+
   task automatic expect_error_bits(input logic [2:0] expected, input string what);
     logic [31:0] status;
     wait_not_busy(status);
@@ -628,6 +668,7 @@ module karaka_sinc_tb;
 
   // OUTPUT CHECKER
   int ready_mode = 0;                   // 0 always high, 1 random bursts, 2 held low
+  int ready_limit = -1;                 // in mode 0, groups taken before out_ready falls
   int ready_window = 0;
   int ready_percent = 100;
   bit compare_armed = 0;
@@ -737,9 +778,12 @@ module karaka_sinc_tb;
   logic [63:0] held_group = '0;
   bit reset_since_ras_edge = 0;
   bit core_reset_at_last_ras_edge = 0;
+  int taken_since_reset = 0;            // groups taken since the FIFO was last emptied
 
-  always @(negedge rst_ras_n or negedge rst_core_n)
+  always @(negedge rst_ras_n or negedge rst_core_n) begin
     reset_since_ras_edge = 1'b1;
+    taken_since_reset = 0;
+  end
 
   always @(negedge rst_ras_n) begin
     #0.001;
@@ -764,13 +808,15 @@ module karaka_sinc_tb;
       if (out_valid && out_ready)
         accept_group(word);
     end
+    if (out_valid && out_ready)
+      taken_since_reset++;
     hold_pending = checks_on && out_valid && !out_ready;
     held_group = word;
     reset_since_ras_edge = !rst_ras_n || !rst_core_n;
     core_reset_at_last_ras_edge = !rst_core_n;
     #(DRIVE_DELAY);
     case (ready_mode)
-      0: out_ready = 1'b1;
+      0: out_ready = (ready_limit < 0) || (received < ready_limit);
       1: out_ready = random_ready();
       default: out_ready = 1'b0;
     endcase
@@ -1065,6 +1111,10 @@ module karaka_sinc_tb;
     #0.2;
     rst_core_n = 1'b0;
     core_idle_known = 1'b1;
+    repeat (2) @(posedge ras_clock);
+    #(DRIVE_DELAY);
+    output_idle_required = 1'b1;
+    ready_limit = -1;
     register_read(REG_FACTOR, factor);
     if (factor !== case_config[0])
       report_error("FACTOR changed by rst_core_n");
@@ -1077,7 +1127,6 @@ module karaka_sinc_tb;
     #(0.7 * cfg_period);
     rst_core_n = 1'b1;
     report_traffic_at_release("rst_core_n");
-    output_idle_required = 1'b1;
     wait_reg_ack();
     #(DRIVE_DELAY);
     reg_req = 1'b0;
@@ -1263,6 +1312,48 @@ module karaka_sinc_tb;
     finish_case(3'b000);
   endtask
 
+  task automatic fresh_run_after_core_reset(input string name);
+    logic [31:0] status;
+    repeat (400) @(posedge cfg_clock);
+    read_status(status);
+    if (status[7:0] !== 8'h0 || status[15:8] !== 8'h0)
+      report_error($sformatf("STATUS 0x%08h after rst_core_n", status));
+    abandon_case();
+    output_idle_required = 1'b0;
+    run_cases(name);
+  endtask
+
+  // The CLEAR before each pass leaves a command toggle at 1. The register reset returns the toggles
+  // to 0 while the stopped core still holds its copies of them, and BUSY must not come back from those.
+  task automatic cfg_reset_inside_core_reset(input realtime offset_ns);
+    logic [31:0] status;
+    logic [31:0] points;
+    command(COMMAND_CLEAR);
+    @(posedge cfg_clock);
+    #(0.3 * cfg_period);
+    rst_core_n = 1'b0;
+    #1.0;
+    rst_cfg_n = 1'b0;
+    repeat (3) @(posedge cfg_clock);
+    release_cfg_reset_with_access(REG_STATUS, status);
+    if (status !== 32'h0)
+      report_error($sformatf("STATUS 0x%08h in the first access after rst_cfg_n inside rst_core_n", status));
+
+    @(posedge cfg_clock);
+    #(offset_ns);
+    rst_core_n = 1'b1;
+    for (int poll = 0; poll < 12; poll++) begin
+      read_status(status);
+      if (status !== 32'h0)
+        report_error($sformatf("STATUS 0x%08h after rst_cfg_n inside rst_core_n, core released %0.2f ns after clk_cfg",
+                               status, offset_ns));
+    end
+    register_write(REG_POINTS, 32'd7);
+    register_read(REG_POINTS, points);
+    if (points !== 32'd7)
+      report_error($sformatf("POINTS write refused after rst_cfg_n inside rst_core_n, reads %0d", points));
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     logic [31:0] dropped;
@@ -1275,13 +1366,22 @@ module karaka_sinc_tb;
     start_case("factor2");
     wait (received >= 100);
     core_reset_in_traffic(20.0);
-    repeat (400) @(posedge cfg_clock);
-    read_status(status);
-    if (status[7:0] !== 8'h0 || status[15:8] !== 8'h0)
-      report_error($sformatf("STATUS 0x%08h after rst_core_n", status));
-    abandon_case();
-    output_idle_required = 1'b0;
-    run_cases("factor2");
+    fresh_run_after_core_reset("factor2");
+
+    // core reset with the FIFO full and its write pointer at 5 mod 16: the groups taken since the
+    // FIFO was emptied are brought to 5 mod 16, then the core-side stage refills it behind the held out_ready
+    ready_limit = (21 - taken_since_reset % 16) % 16;
+    if (ready_limit == 0)
+      ready_limit = 16;
+    start_case("factor2");
+    wait (received >= ready_limit);
+    repeat (300) @(posedge in_clk);
+    if (received != ready_limit || taken_since_reset % 16 != 5 || !out_valid)
+      report_error($sformatf("FIFO not held full before the core reset: %0d groups taken, out_valid %0d",
+                             taken_since_reset, out_valid));
+    $display("%s: core reset with the FIFO full after %0d groups taken", now_text(), taken_since_reset);
+    core_reset_in_traffic(20.0);
+    fresh_run_after_core_reset("start0");
 
     // rasterizer reset in mid-traffic, leaving one gap that DROPPED counts
     start_case("factor2");
@@ -1323,18 +1423,25 @@ module karaka_sinc_tb;
     if (status[STATUS_RUNNING] || status[STATUS_BUSY])
       report_error($sformatf("START issued in reset was not dropped, STATUS 0x%08h", status));
     run_cases("start0");
+
+    // register reset inside a core reset, each pass with the core released 0.1 ns later
+    for (int pass = 0; pass < 40; pass++)
+      cfg_reset_inside_core_reset(0.1 * pass);
+    run_cases("start0");
   endtask
 
   int stop_delay = 0;
   int stop_outcomes [3] = '{0, 0, 0};
 
-  // Whatever the moment clk_bi stops, the core must end on clk_sb. Either the switch completes,
-  // or a core reset drops a SWITCH still waiting or leaves a source that fell silent.
-  task automatic switch_with_stopping_source(input int delay);
-    logic [31:0] status;
-    bi_enable = 1'b1;
-    switch_rate(1'b0);
-    register_write(REG_CTRL, 32'h1);
+  // The SWITCH is taken on the next clk_cfg edge. After that edge clk_bi stops low or high after
+  // delay of its cycles, or rst_cfg_n is pulsed for 0.5 ns after delay ns.
+  localparam int EVENT_STOP_LOW = 0;
+  localparam int EVENT_STOP_HIGH = 1;
+  localparam int EVENT_CFG_RESET = 2;
+  int switch_event = EVENT_STOP_LOW;
+
+  task automatic present_switch_with_event(input int kind, input int delay);
+    switch_event = kind;
     stop_delay = delay;
     @(posedge cfg_clock);
     #(DRIVE_DELAY);
@@ -1345,14 +1452,32 @@ module karaka_sinc_tb;
     @(posedge cfg_clock);
     fork
       begin
-        repeat (stop_delay)
-          @(posedge clk_bi);
-        bi_enable = 1'b0;
+        if (switch_event == EVENT_CFG_RESET) begin
+          #(stop_delay);
+          rst_cfg_n = 1'b0;
+          #0.5;
+          rst_cfg_n = 1'b1;
+        end else begin
+          repeat (stop_delay)
+            @(posedge clk_bi);
+          bi_stop_high = (switch_event == EVENT_STOP_HIGH);
+          bi_enable = 1'b0;
+        end
       end
     join_none
     wait_reg_ack();
     #(DRIVE_DELAY);
     reg_req = 1'b0;
+  endtask
+
+  // Whatever the moment clk_bi stops, the core must end on clk_sb. Either the switch completes,
+  // or a core reset drops a SWITCH still waiting or leaves a source that fell silent.
+  task automatic switch_with_stopping_source(input int delay);
+    logic [31:0] status;
+    bi_enable = 1'b1;
+    switch_rate(1'b0);
+    register_write(REG_CTRL, 32'h1);
+    present_switch_with_event(EVENT_STOP_LOW, delay);
     #300;
     read_status(status);
     if (status[STATUS_CLOCK] && !status[STATUS_BUSY] && !status[STATUS_SILENT]) begin
@@ -1376,9 +1501,68 @@ module karaka_sinc_tb;
       report_error($sformatf("clk_bi stopped %0d cycles after SWITCH: STATUS 0x%08h at the end", delay, status));
   endtask
 
+  task automatic present_rate_write(input bit rate);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_CTRL;
+    reg_wdata = {31'h0, rate};
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+  endtask
+
+  task automatic expect_one_source(input string what);
+    logic [31:0] status;
+    logic [31:0] settled;
+    repeat (30) @(posedge cfg_clock);
+    read_status(status);
+    repeat (30) @(posedge cfg_clock);
+    read_status(settled);
+    if ((status[7:0] & ~8'(1 << STATUS_CLOCK)) !== 8'h0 || settled !== status)
+      report_error($sformatf("%s: STATUS 0x%08h, then 0x%08h", what, status, settled));
+  endtask
+
+  // Each source side still follows CTRL.RATE for its first cycles after a core reset, so a write
+  // in the first access after the release can move clk_core for a few cycles. The pulse check must
+  // hold throughout, and the core must then stay on one source.
+  task automatic rewrite_rate_after_core_reset(input bit restart_rate, input realtime offset_ns);
+    register_write(REG_CTRL, {31'h0, restart_rate});
+    @(posedge cfg_clock);
+    #(0.3 + offset_ns);
+    rst_core_n = 1'b0;
+    #10.0;
+    rst_core_n = 1'b1;
+
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    present_rate_write(!restart_rate);
+    expect_one_source($sformatf("CTRL.RATE %0d written after a core reset on rate %0d (release %0.1f ns late)",
+                                !restart_rate, restart_rate, offset_ns));
+  endtask
+
+  // The write is presented while the core is held in reset and taken lead_ns after the release.
+  task automatic rewrite_rate_at_release(input bit restart_rate, input realtime lead_ns);
+    register_write(REG_CTRL, {31'h0, restart_rate});
+    @(posedge cfg_clock);
+    #0.3;
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge cfg_clock);
+    fork
+      begin
+        #(2.0 * cfg_period - lead_ns);
+        rst_core_n = 1'b1;
+      end
+    join_none
+
+    #(cfg_period + DRIVE_DELAY);
+    present_rate_write(!restart_rate);
+    expect_one_source($sformatf("CTRL.RATE %0d taken %0.2f ns after a core reset on rate %0d",
+                                !restart_rate, lead_ns, restart_rate));
+  endtask
+
   task automatic test_switch();
     logic [31:0] status;
-    deadline_ns = 60000.0;
+    deadline_ns = 80000.0;
     power_up(1'b0);
     load_kernels(4'b1101);
     run_cases("start0 single_band0 start1");
@@ -1419,6 +1603,18 @@ module karaka_sinc_tb;
       if (status[STATUS_CLOCK] !== !i[0] || status[STATUS_BUSY] || status[STATUS_SILENT])
         report_error($sformatf("core reset %0d with RATE %0d: STATUS 0x%08h", i, !i[0], status));
     end
+
+    // CTRL.RATE = 0 written right after a core reset on clk_sb, the release 0.1 ns later each pass
+    for (int pass = 0; pass < 40; pass++)
+      rewrite_rate_after_core_reset(1'b1, 0.1 * pass);
+
+    // The same write taken 3.2 to 4.4 ns after the release, around the moment the core leaves reset.
+    // clk_cfg is slipped 50 ps before each pass, because its period is exactly four clk_sb periods
+    // and the two would otherwise keep one phase.
+    for (int pass = 0; pass < 40; pass++) begin
+      cfg_slip = 0.05;
+      rewrite_rate_at_release(1'b1, 3.2 + 0.03 * pass);
+    end
     register_write(REG_CTRL, 32'h0);
 
     // clk_bi stops at every point around a SWITCH to clk_sb
@@ -1428,6 +1624,200 @@ module karaka_sinc_tb;
              stop_outcomes[0], stop_outcomes[1], stop_outcomes[2]);
     bi_enable = 1'b1;
     run_cases("start1");
+  endtask
+
+  // The same write after a core reset on clk_bi. It gives clk_core pulses far below 400 ps on the
+  // RTL, so the run is not in the sign-off list until the switch is fixed.
+  task automatic test_switch_rewrite();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    for (int pass = 0; pass < 40; pass++)
+      rewrite_rate_after_core_reset(1'b0, 0.1 * pass);
+    register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
+  endtask
+
+  // The same write on clk_sb taken 0.2 to 2.2 ns after the release, before either side of the switch
+  // holds its rate. It gives clk_core pulses far below 400 ps on the RTL, so the run is not in the
+  // sign-off list until the switch is fixed.
+  task automatic test_switch_release();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    for (int pass = 0; pass < 40; pass++) begin
+      cfg_slip = 0.05;
+      rewrite_rate_at_release(1'b1, 0.2 + 0.05 * pass);
+    end
+    register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
+
+    // clk_sb restarted after one edge of its reset synchronizer (also run alone as restart_after_reset_edge)
+    for (int step = 0; step < 8; step++)
+      restart_after_one_reset_edge(0.1 * step);
+    run_cases("start0");
+  endtask
+
+  // A source that stops high with its gate open is left by writing CTRL.RATE and pulsing rst_core_n.
+  // Its ICG latch still holds the gated clock high, and when the source starts again that clock falls
+  // while the other gate is open, so the low pulse of clk_core ends at the next rising edge of the
+  // other source. It gives clk_core pulses far below 400 ps on the RTL, so the run is not in the
+  // sign-off list until the switch is fixed.
+  int errors_before = 0;
+
+  task automatic leave_source_stopped_high(input bit rate, input realtime phase_ns);
+    switch_rate(rate);
+    if (rate) begin
+      sb_stop_high = 1'b1;
+      sb_enable = 1'b0;
+    end else begin
+      bi_stop_high = 1'b1;
+      bi_enable = 1'b0;
+    end
+    #20;
+    register_write(REG_CTRL, {31'h0, !rate});
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    #10.3;
+    rst_core_n = 1'b1;
+    #200;
+
+    // start again phase_ns after a falling edge of the other source
+    if (rate)
+      @(negedge clk_bi);
+    else
+      @(negedge clk_sb);
+    #(phase_ns);
+    $display("%s: clk_%s starts again, %0.0f ps into the low phase of the other source", now_text(),
+             rate ? "sb" : "bi", 1000.0 * phase_ns);
+    bi_enable = 1'b1;
+    sb_enable = 1'b1;
+    wait_clock_status(!rate);
+  endtask
+
+  // The same happens without a reset when clk_bi stops high on the edge that closes its enable
+  // during a SWITCH to clk_sb. The clk_sb side sees the enable closed and opens.
+  task automatic switch_with_source_stopped_high(input int delay);
+    switch_rate(1'b0);
+    register_write(REG_CTRL, 32'h1);
+    present_switch_with_event(EVENT_STOP_HIGH, delay);
+    #200;
+    @(negedge clk_sb);
+    #0.3;
+    bi_enable = 1'b1;
+    wait_clock_status(1'b1);
+  endtask
+
+  task automatic test_stopped_high();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    leave_source_stopped_high(1'b0, 0.35);
+    leave_source_stopped_high(1'b1, 0.30);
+    for (int delay = 0; delay <= 14; delay++) begin
+      errors_before = errors;
+      switch_with_source_stopped_high(delay);
+      if (errors != errors_before)
+        $display("%s: clk_bi stopped high %0d clk_bi cycles after the SWITCH was taken by clk_cfg", now_text(), delay);
+    end
+    register_write(REG_CTRL, 32'h0);
+    run_cases("start0");
+  endtask
+
+  // A register reset that begins and ends while clk_core is stopped must not make a command. Here
+  // the core has taken a START and a SWITCH before, so a command taken from the reset starts a run
+  // or moves the clock. The run is not in the sign-off list until the RTL is fixed.
+  task automatic expect_no_command_from_reset(input bit rate, input string what);
+    logic [31:0] status;
+    repeat (30)
+      @(posedge cfg_clock);
+    read_status(status);
+    if (status[STATUS_RUNNING] || status[STATUS_CLOCK] !== rate) begin
+      report_error($sformatf("register reset %s: STATUS 0x%08h", what, status));
+      $display("%s: register reset %s: STATUS 0x%08h", now_text(), what, status);
+      @(posedge cfg_clock);
+      #1.3;
+      rst_core_n = 1'b0;
+      #10.3;
+      rst_core_n = 1'b1;
+      core_idle_known = 1'b1;
+      wait_clock_status(1'b0);
+    end
+  endtask
+
+  task automatic test_cfg_reset_stopped_clock();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b1101);
+    run_cases("start0");
+
+    // inside the gap of a SWITCH from clk_sb to clk_bi
+    switch_rate(1'b1);
+    register_write(REG_CTRL, 32'h0);
+    present_switch_with_event(EVENT_CFG_RESET, 7);
+    expect_no_command_from_reset(1'b0, "7 ns after a SWITCH to clk_bi was taken");
+
+    // while clk_sb is silent
+    run_cases("start0");
+    switch_rate(1'b1);
+    sb_enable = 1'b0;
+    #20;
+    @(posedge cfg_clock);
+    #1.3;
+    rst_cfg_n = 1'b0;
+    repeat (3)
+      @(posedge cfg_clock);
+    #1.3;
+    rst_cfg_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clock);
+    sb_enable = 1'b1;
+    expect_no_command_from_reset(1'b1, "while clk_sb was silent");
+    run_cases("single_band0");
+  endtask
+
+  // clk_sb stops after exactly one edge of its reset synchronizer, and a CTRL.RATE write while the
+  // core is still in reset opens clk_bi. When clk_sb starts again its side leaves reset on the
+  // first edge, with the other side's enable and want still stale in its synchronizers, and opens
+  // its gate for one cycle beside the clk_bi gate. The run is not in the sign-off list until the
+  // switch is fixed.
+  task automatic restart_after_one_reset_edge(input realtime phase_ns);
+    logic [31:0] status;
+    register_write(REG_CTRL, 32'h1);
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    #10.3;
+    rst_core_n = 1'b1;
+    @(posedge clk_sb);
+    sb_enable = 1'b0;
+    #20;
+    register_write(REG_CTRL, 32'h0);
+    #200;
+
+    @(posedge clk_bi);
+    #(phase_ns);
+    errors_before = errors;
+    sb_enable = 1'b1;
+    wait_clock_status(1'b0);
+    repeat (20)
+      @(posedge cfg_clock);
+    read_status(status);
+    if (status[STATUS_CLOCK] || status[STATUS_SILENT] || status[STATUS_BUSY])
+      report_error($sformatf("clk_sb started again %0.0f ps after a clk_bi edge: STATUS 0x%08h", 1000.0 * phase_ns,
+                             status));
+    if (errors != errors_before)
+      $display("%s: clk_sb started again %0.0f ps after a clk_bi edge", now_text(), 1000.0 * phase_ns);
+  endtask
+
+  task automatic test_restart_after_reset_edge();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    for (int step = 0; step < 8; step++)
+      restart_after_one_reset_edge(0.1 * step);
+    run_cases("start0");
   endtask
 
   task automatic test_scan();
@@ -1555,7 +1945,7 @@ module karaka_sinc_tb;
     expect_error_bits(3'b100, "in_first low on beat 0 of segment 1");
     register_write(REG_COMMAND, COMMAND_START);
     expect_error_bits(3'b110, "START while running");
-    command(COMMAND_CLEAR);
+    clear_together(8'(1 << STATUS_ERR_FRAMING | 1 << STATUS_ERR_REJECTED), "CLEAR while running");
     expect_error_bits(3'b000, "CLEAR while running");
     for (int j = 0; j < 4; j++)
       register_write(REG_KERNEL_DATA + 12'(4 * j), 32'h7FF7_FF7F);
@@ -1582,7 +1972,7 @@ module karaka_sinc_tb;
     read_status(status);
     if (!status[STATUS_DONE] || status[STATUS_RUNNING])
       report_error($sformatf("STOP while stopped changed STATUS to 0x%08h", status));
-    command(COMMAND_CLEAR);
+    clear_together(8'(1 << STATUS_DONE | 1 << STATUS_ERR_FRAMING), "CLEAR while stopped");
     read_status(status);
     if (status[7:0] !== 8'h0)
       report_error($sformatf("CLEAR left STATUS 0x%08h", status));
@@ -1610,7 +2000,8 @@ module karaka_sinc_tb;
     load_kernel_file();
     if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
-        test_name != "errors")
+        test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release" && test_name != "stopped_high" &&
+        test_name != "cfg_reset_stopped_clock" && test_name != "restart_after_reset_edge")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -1674,6 +2065,46 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch") begin
       test_switch();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_rewrite") begin
+      test_switch_rewrite();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_release") begin
+      test_switch_release();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "stopped_high") begin
+      test_stopped_high();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "cfg_reset_stopped_clock") begin
+      test_cfg_reset_stopped_clock();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "restart_after_reset_edge") begin
+      test_restart_after_reset_edge();
       end_of_test();
     end
   end
