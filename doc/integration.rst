@@ -574,4 +574,8 @@ runs:
 - antenna checks, since the kit has no antenna rules and the LEF carries
   no antenna figures
 
-The ECO stage (``make eco``) is a trial and the hand-off does not read it.
+The hand-off set described here is t13's, which was routed before the ECO
+stage (``make eco``) joined the chain. A hand-off built with the stage
+reads its database. On t13's routed database the stage raised the worst
+hold at FF to +7.3 ps in every mode (run t14, runs/t14_eco.rst), which
+leaves more room for flat timing at the top.
