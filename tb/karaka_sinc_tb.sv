@@ -1654,7 +1654,7 @@ module karaka_sinc_tb;
 
     // clk_sb restarted after one edge of its reset synchronizer (also run alone as restart_after_reset_edge)
     for (int step = 0; step < 8; step++)
-      restart_after_one_reset_edge(0.1 * step);
+      restart_after_reset_edges(1, 0.1 * step);
     run_cases("start0");
   endtask
 
@@ -1777,12 +1777,11 @@ module karaka_sinc_tb;
     run_cases("single_band0");
   endtask
 
-  // clk_sb stops after exactly one edge of its reset synchronizer, and a CTRL.RATE write while the
-  // core is still in reset opens clk_bi. When clk_sb starts again its side leaves reset on the
-  // first edge, with the other side's enable and want still stale in its synchronizers, and opens
-  // its gate for one cycle beside the clk_bi gate. The run is not in the sign-off list until the
-  // switch is fixed.
-  task automatic restart_after_one_reset_edge(input realtime phase_ns);
+  // clk_sb stops a given number of rising edges after the core reset is released, and a CTRL.RATE
+  // write while the core is still in reset opens clk_bi. After one edge the clk_sb side leaves reset
+  // on the first edge of the restart, with the other side's enable and want still stale in its
+  // synchronizers, and opened its gate for one cycle beside the clk_bi gate until 35e9dbd.
+  task automatic restart_after_reset_edges(input int edges, input realtime phase_ns);
     logic [31:0] status;
     register_write(REG_CTRL, 32'h1);
     @(posedge cfg_clock);
@@ -1790,7 +1789,8 @@ module karaka_sinc_tb;
     rst_core_n = 1'b0;
     #10.3;
     rst_core_n = 1'b1;
-    @(posedge clk_sb);
+    repeat (edges)
+      @(posedge clk_sb);
     sb_enable = 1'b0;
     #20;
     register_write(REG_CTRL, 32'h0);
@@ -1805,10 +1805,11 @@ module karaka_sinc_tb;
       @(posedge cfg_clock);
     read_status(status);
     if (status[STATUS_CLOCK] || status[STATUS_SILENT] || status[STATUS_BUSY])
-      report_error($sformatf("clk_sb started again %0.0f ps after a clk_bi edge: STATUS 0x%08h", 1000.0 * phase_ns,
-                             status));
+      report_error($sformatf("clk_sb stopped after %0d reset edges and started again %0.0f ps after a clk_bi edge: STATUS 0x%08h",
+                             edges, 1000.0 * phase_ns, status));
     if (errors != errors_before)
-      $display("%s: clk_sb started again %0.0f ps after a clk_bi edge", now_text(), 1000.0 * phase_ns);
+      $display("%s: clk_sb stopped after %0d reset edges and started again %0.0f ps after a clk_bi edge", now_text(),
+               edges, 1000.0 * phase_ns);
   endtask
 
   task automatic test_restart_after_reset_edge();
@@ -1816,7 +1817,20 @@ module karaka_sinc_tb;
     power_up(1'b0);
     load_kernels(4'b0001);
     for (int step = 0; step < 8; step++)
-      restart_after_one_reset_edge(0.1 * step);
+      restart_after_reset_edges(1, 0.1 * step);
+    run_cases("start0");
+  endtask
+
+  // After four or five edges the clk_sb side has already wanted its gate for two or three cycles.
+  // The stop does not clear that count, so the side opens on the first or second edge of the
+  // restart, still from the stale synchronizers, and clk_core gets a low pulse far below 400 ps.
+  // The run is not in the sign-off list until the switch is fixed.
+  task automatic test_restart_after_wanting();
+    deadline_ns = 60000.0;
+    power_up(1'b0);
+    load_kernels(4'b0001);
+    restart_after_reset_edges(4, 0.3);
+    restart_after_reset_edges(5, 0.3);
     run_cases("start0");
   endtask
 
@@ -2001,7 +2015,8 @@ module karaka_sinc_tb;
     if (test_name != "workload" && test_name != "long" && test_name != "seams" && test_name != "backpressure" &&
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
         test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release" && test_name != "stopped_high" &&
-        test_name != "cfg_reset_stopped_clock" && test_name != "restart_after_reset_edge")
+        test_name != "cfg_reset_stopped_clock" && test_name != "restart_after_reset_edge" &&
+        test_name != "restart_after_wanting")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -2105,6 +2120,14 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "restart_after_reset_edge") begin
       test_restart_after_reset_edge();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "restart_after_wanting") begin
+      test_restart_after_wanting();
       end_of_test();
     end
   end
