@@ -891,6 +891,14 @@ reset is shorter than a clock gap, each now a bench run:
   opened its gate for one cycle beside the other (low pulses of 17 to
   332 ps). The ``clk_sb`` side now opens only after wanting for three of
   its cycles, which refills them (35e9dbd).
+- ``test=restart_after_wanting``, outside the run list and open in
+  signoff/pending. ``clk_sb`` stopped after its fourth or fifth edge past
+  a core reset release, with CTRL.RATE = 0 written in the stop so that the
+  ``clk_bi`` gate opens, and then started again. The ``clk_sb`` side's wait
+  count is already full and its synchronizers hold what they saw before
+  the stop, so its gate opens beside the other (low pulses of 50 to
+  217 ps). A second sweep of 131,000 passes on 219b509 found this one and
+  no other new fault.
 - ``test=stopped_high``, outside the run list and open in
   signoff/pending. A source that stops high with its gate open holds
   ``clk_core`` high. After a core reset or a SWITCH has opened the other
