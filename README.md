@@ -9,11 +9,14 @@ flat block in ASAP7 with eight 256x128 SRAMs, clocked at 1.2 GHz from the
 band-interleaved synthesizer or 1.0 GHz from the single-band one, through a
 glitch-free switch inside the block.
 
-![Routed layout of run t13, M2 to M7](runs/routed.png)
+![Routed layout of run t15, M2 to M7](runs/routed.png)
 
-The block is **not signed off**. Sign-off ends SIGNOFF OPEN on the run of
-record, with the open items listed under Status, and the hand-off to chip
-integration goes on from that run's routed database (doc/integration.rst).
+The block is **not signed off**. `signoff run` ends SIGNOFF OPEN on the
+run of record t15, whose only open check is the register comparison (a
+tool item), and the project's own checks all pass on it. Two faults of the
+clock switch with a stopped source clock are open in signoff/pending. The
+hand-off to chip integration goes on from t15's routed database
+(doc/integration.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
@@ -22,82 +25,81 @@ resets, test and power for the chip team are in doc/integration.rst.
 
 ## Run of record
 
-| Run | Build folder | RTL | Layout flow | Sign-off run | Verdict |
+| Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
-| t13 | build/t13 | 443a664 | 8746a46, which 4677b0d keeps up to the final database | build/signoff/t13_final | SIGNOFF OPEN, 27 checks passed, open rtl |
+| t15 | build/flow of a clean clone, ten threads | 35e9dbd | 35e9dbd up to detailed routing, 757fd34 from the ECO stage on | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl |
 
-t13 was built from t12's stitched database (runs/t12_route.rst). The
-layout figures below are from t13 as judged by `signoff run --record`
-(runs/signoff.csv, recorded in the commit that adds runs/t12_route.rst)
-and by the project's own checks on the same database. The function
-figures are from the same sign-off run.
+t15 was built by `make route` in an empty build folder, and the clone was
+then brought to 757fd34, which changes no input of those stages, for
+`make signoff THREADS=10 SIGNOFF_ARGS=--record` (ECO, final database, GDS,
+reports, sign-off and every own check). runs/t15_route.rst is its record,
+runs/signoff.csv holds its recorded figures (commit e6296fe), and the
+release run on the same build is in runs/t15_release.rst.
 
 ## Targets and results
+
+All figures are from t15: sign-off's report for the checks it makes, and
+the project's own scripts on the same final database.
 
 | Target | Specification | Result | Source | State |
 |---|---|---|---|---|
 | Throughput | at least 3.99 points per core cycle | 4.00 | signoff bench, run workload | met |
-| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +29.8 ps worst (func_bi at SS) | signoff slack | met |
-| Hold, all modes | slack >= 0 at every corner | +1.7 ps worst (scan_shift at FF) | signoff slack | met |
-| Electrical | Liberty and SDC slew, a buffer at each port | passes, clock slew 31.8 ps at worst | signoff electrical | met |
-| DRC | no violation | 0 on the deck's 77 windows | signoff drc | met |
+| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +35.6 ps worst (func_bi at SS) | signoff slack | met |
+| Hold, all modes | slack >= 0 at every corner | +7.7 ps worst (FF, every mode) | signoff slack | met |
+| Electrical | Liberty and SDC slew, a buffer at each port | passes, clock slew 36.8 ps at worst (limit 60 ps) | signoff electrical, clocks | met |
+| DRC | no violation | 0 on the deck's 258 rules | signoff drc | met |
 | Routing, LVS | no violation | clean, LVS passed | signoff routing, lvs | met |
-| Crossings | every crossing listed with its scheme | 1,266 crossings, all listed | signoff crossings | met |
-| RTL against the final netlist | every register equal | 224 of 6,703 registers differ; passes with every SI looped back (make rtl-looped) and up to the placed database | signoff rtl | open (tool item); equiv and gatesim pass |
-| Placed instances | about 50,000, TAPS 6 to 10 | 47,758 | signoff placement | met |
-| Utilization | 53% at the start | 52.9% on the routed database without fill | scripts/check_floorplan.tcl, signoff | met |
-| Clock skew | 80 ps per domain, both rate modes | clk_core 68.3 ps, clk_ras 10.1 ps, clk_cfg 15.8 ps | scripts/check_clock_tree.tcl | met |
-| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 399.8 ps (func_bi), 397.2 ps (func_sb), clk_ras 176.2 ps at SS | scripts/check_clock_tree.tcl | met |
-| Forwarded clock | in_clk from its own buffer, near the register mean | -18.4 ps from the mean clk_core arrival at SS | scripts/check_forwarded_clock.tcl | met |
+| Crossings | every crossing listed with its scheme | 1,267 crossings, all listed | signoff crossings | met |
+| RTL against the final netlist | every register equal | 224 of 6,716 registers differ; passes with every SI looped back (make rtl-looped, 6 of 6) | signoff rtl | open (tool item); equiv and gatesim pass |
+| Placed instances | about 50,000, TAPS 6 to 10 | 47,328 | signoff placement | met |
+| Die area | at most 36,187 um2 | 36,186 um2 (239.328 by 151.200 um) | signoff placement, goals | met |
+| Utilization | 53% at the start | 52.8% routed, without fill | scripts/check_floorplan.tcl, signoff | met |
+| Clock skew | 80 ps per domain, both rate modes | clk_core 60.8 ps, clk_ras 13.0 ps, clk_cfg 25.8 ps | scripts/check_clock_tree.tcl | met |
+| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 400.2 ps (func_bi), 399.2 ps (func_sb), clk_ras 184.3 ps at SS | scripts/check_clock_tree.tcl | met |
+| Forwarded clock | in_clk from its own buffer, near the register mean | -17.6 ps from the mean clk_core arrival at SS | scripts/check_forwarded_clock.tcl | met |
 | SLVT share | at most 28% | 0% | scripts/check_vt_share.tcl | met |
-| Static IR drop | 3% per rail at SS, func_bi | 0.86% (5.4 mV) at 83.7 mW | signoff ir, power | met |
-| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 388 ps at SS, 403 ps at FF; model matched | make switch-sim | missed at SS |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% | signoff mutants | met |
-| Gate-level runs | every bench run from random starts | 18 of 18 on the synthesized and final netlists | signoff gatesim | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | 12 files, consistent, on t13 | flow/7_views.tcl, scripts/check_views.py | met |
-| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | 16 files on a copy of t13, check passed | make handoff, scripts/check_views.py | met |
+| Static IR drop | 3% per rail at SS, func_bi | 1.00% on VSS (6.3 mV), 0.58% on VDD, at 83.6 mW | signoff ir, power | met |
+| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 404 ps low and 414 ps high at SS, 411 ps low at FF; model matched | make switch-sim | met |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93% and 100% | signoff mutants | met |
+| Gate-level runs | every bench run from random starts | 24 of 24 on the synthesized and final netlists | signoff gatesim | met |
+| Scan | every chain shifts at 100 MHz | 16 chains, 6,555 flops, longest 441 | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
+| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | built and checked by make handoff on t15 | make handoff, scripts/check_views.py | see runs/t15_route.rst |
 
 ## Status
 
-`signoff run` ends SIGNOFF OPEN on t13, with every miss listed in
-signoff/pending. Run t13 meets setup and hold in all three modes at every
-corner, the electrical limits, DRC, LVS, crossings, IR drop, utilization,
-both clock tree targets and every function check, and its hand-off set
-passes the view check. These are open:
+On t15 every target above is met except the register comparison, which
+is a tool item: it compares with scan_en at 0 but still reads the SI pins,
+and passes once every SI is tied back to its own QN. In its place equiv
+proves the final netlist equal to the synthesized one.
 
-- low clk_core pulses of 388 ps at SS in the switch simulation on the
-  routed netlist, against 400 ps. The switch with the port's driving cell
-  takes 13 ps of the clock's low pulse and the tree 16 ps more, against
-  16 ps allowed in all (runs/t12_duty_trials.rst). The switch's mux and
-  merge are now built from NAND2, NOR2 and inverter stages, which gave
-  404 ps in the same simulation of t13 with those cells put in. No
-  database has been routed with them yet (runs/t14_duty_switch.rst).
-- the register comparison with the RTL, a tool item. It compares with
-  scan_en at 0 but still reads the SI pins, and passes once every SI is
-  tied back to its own QN. In its place equiv proves the final netlist
-  equal to the synthesized one, and the comparison passes up to the
-  placed database.
-- t13's RTL (443a664) predates 05f651f, after which a CTRL.RATE written
-  just after a core reset waits for a SWITCH. On the older RTL such a
-  write gave clk_core pulses down to 3 ps in the bench, so the run of
-  record for the hand-off must be built from the newer RTL.
-- the ECO stage (`make eco`) is now the last stage on the routed
-  database, and the final database reads it. On t13's routed database
-  (run t14, runs/t14_eco.rst) it added 86 hold buffers, and signoff's
-  worst hold at FF rose from +1.7 ps to +7.3 ps with setup unchanged.
-  signoff's timing, routing and drc checks passed on t14, and its other
-  checks and the project's own have not been run on it yet.
+Sweeps of the clock switch in simulation found faults that the bench now
+covers and the RTL of 35e9dbd fixes (doc/plan.rst, Verification). Two
+remain open, each a bench run outside the run list and a row of
+signoff/pending:
 
-RTL freeze is declared at commit 443a664. Later RTL changes need a reason
-from a report, a review finding or a failing test.
+- stopped_high: a source that stops high with its gate open holds clk_core
+  high, and its restart after a core reset or a SWITCH gives clk_core low
+  pulses of 116 to 200 ps.
+- restart_after_wanting: clk_sb stopped a few edges after a core reset
+  release and started again while the clk_bi gate is open gives low
+  pulses of 50 to 217 ps.
+
+Both need a source clock that stops in the middle of a switch, and
+doc/integration.rst gives them as operating limits. Their fix is the next
+RTL change.
+
+RTL freeze was declared at 443a664. The later RTL changes (the switch
+cells of 7befa8f for the clk_core pulse width, and the switch and command
+receiver fixes of 05f651f, 5daecc3 and 35e9dbd for bench runs that failed)
+each have their reason in runs/ and doc/plan.rst.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `karaka_sinc` |
-| tb/ | self-checking top-level testbench (ten runs) |
+| tb/ | self-checking top-level testbench (twelve runs in the list, and the runs of the open faults outside it) |
 | model/ | bit-exact reference model, its self-test and the case generator |
 | tests/cases/ | generated test cases (record, kernel, configuration, expected groups) |
 | constraints/ | one SDC per mode (func_bi, func_sb, scan_shift) and the shared parts |
@@ -140,12 +142,11 @@ floorplan and scan rule check (`make place-check`). Other targets:
 | `make cases` | regenerates tests/cases from the model |
 | `make model-test` | the model's self-test |
 
-A full build from a clean checkout takes about an hour and a half on ten
-threads (t12: 80 minutes to the reports of the final database), most of it
-in detailed routing (38 to 39 minutes on t12 and t13). The ECO stage adds
-about 50 minutes on eight threads, 40 of them in its detailed route
-(t14), and its rule checks need up to 30 GB. `make signoff` adds 35 to 45
-minutes on twelve threads.
+A full build from a clean checkout took 49 minutes on ten threads up to
+the routed database on t15, 24 of them in detailed routing. The ECO stage
+took 26 minutes (19 in its detailed route), and its rule checks need up to
+30 GB. `make signoff` then took another 35 minutes for the final database,
+GDS, reports, `signoff run` (11 minutes) and the own checks.
 
 Each stage saves its database and reruns only when the content of its
 inputs changes. `build/` is not committed; it can be a link to a cache
