@@ -256,5 +256,50 @@ their overflow is that of global routing.
      - 47,844
      - 52.9% without fill
 
-routed.png shows M2 to M7 of the t13 GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+   * - t15_route (t13 again)
+     - 2026-12-21
+     - 443a664 RTL, layout at edf9b25
+     - 10
+     - clean clone, stopped after detailed routing; every database up to
+       6_5_route identical to t13's to the byte
+     - as t13
+     - as t13
+     - 0
+     - as t13
+     - 0
+     - not run
+     - as t13
+     - as t13
+     - as t13
+   * - t15_route (5daecc3)
+     - 2026-12-21
+     - 5daecc3
+     - 10
+     - clean clone, stopped in the tree stage for the fixes of 35e9dbd
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not reached
+     - not reached
+   * - t15_route (t15)
+     - 2026-12-21
+     - 35e9dbd, ECO and later at 757fd34
+     - 10
+     - run of record: clean clone, routed, ECO, final database and GDS,
+       signoff run with --record, own checks, hand-off set, release run
+     - +35.6 ps
+     - +35.8 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0 (signoff routing and drc)
+     - 18,044 um2 (cells 6,808 and SRAMs 11,236)
+     - 47,328
+     - 52.8% without fill
+
+routed.png shows M2 to M7 of the t15 GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).
