@@ -84,10 +84,13 @@ Plan review
        rst_core_n on the source that CTRL.RATE names (see C1).
      - Bench run ``test=switch``: switches in both directions, eight core
        resets alternating CTRL.RATE, clk_bi stopped at 15 points around a
-       SWITCH. On the routed t13 netlist with extracted delays
-       (make switch-sim) every switch completes and the output matches
-       the model after each, but register clock pins see low pulses of
-       388 ps at SS against 400 ps (open in signoff/pending).
+       SWITCH; runs ``test=switch_rewrite``, ``test=switch_release`` and
+       ``test=cfg_reset_stopped_clock`` for the faults that later sweeps
+       found (doc/plan.rst, Verification). On the routed netlist of run
+       t15 with extracted delays (make switch-sim) every switch completes,
+       the output matches the model after each, and register clock pins
+       see low pulses of 404 ps at SS and 411 ps at FF. Two faults with a
+       stopped source clock stay open in signoff/pending.
    * - E3
      - Taps outside the window stalled issue at the end and read a free bank
        at the start.
@@ -119,9 +122,9 @@ Plan review
      - Carry-save reduction over two stages, then a separate carry-propagate
        and saturation stage.
      - Placed timing at SS at TAPS = 10: func_bi +1.8 ps, func_sb
-       +167 ps (runs/t10_placement.rst). signoff on the routed t13
-       database: setup +29.8 ps at worst, func_bi at SS
-       (runs/t12_route.rst).
+       +167 ps (runs/t10_placement.rst). signoff on the routed t15
+       database: setup +35.6 ps at worst, func_bi at SS
+       (runs/t15_route.rst).
    * - B2
      - The test mux, ICG and OR take 110 to 150 ps, so the clk_core
        insertion came to 470 to 510 ps against 420 ps.
@@ -129,11 +132,11 @@ Plan review
      - 110 ps before the tree and 290 ps for trunk and tree, clock cells
        LVT or SLVT, clk_ras's pin and root next to the output buffer.
      - scripts/check_clock_tree.tcl (make check-clocks). On the routed
-       database of run t13 clk_core reaches its latest sink at 399.8 ps
-       at SS in func_bi (397.2 ps in func_sb) with 68.3 ps of skew,
-       and clk_ras at 176.2 ps with 10.1 ps, so both targets are met
-       (runs/t12_route.rst). t11b had 404.1 ps, t10_route 434.7 ps, the
-       first tree 465 to 567 ps.
+       database of run t15 clk_core reaches its latest sink at 400.2 ps
+       at SS in func_bi (399.2 ps in func_sb) with 60.8 ps of skew,
+       and clk_ras at 184.3 ps with 13.0 ps, so both targets are met
+       (runs/t15_route.rst). t13 had 399.8 ps, t11b 404.1 ps, t10_route
+       434.7 ps, the first tree 465 to 567 ps.
    * - B3
      - With no power corner, static IR would be judged at TT.
      - medium
