@@ -570,6 +570,7 @@ falling one. On the clock tree database of t13 the falling edge at the
 merge output moved from 12.4 ps late to 5.6 ps early in func_bi, and the
 switch simulation of t13's routed database with these cells put in saw
 low pulses of 404 ps in place of 388 ps at SS (runs/t14_duty_switch.rst).
+Run t15, routed with these cells, gives 404 ps at SS and 411 ps at FF.
 
 Each SRAM has 267 signal pins on M4 along its 84 um west edge (128 read
 data, 128 write data, 8 address, clock, chip enable and write enable). M4
@@ -744,9 +745,9 @@ t13 are in runs/t14_eco.rst.
 After detailed routing every row is filled with filler cells in the two
 flavours that the design uses; decap cells are left out, because their M1
 shapes can break spacing to wires drawn before them. Detailed routing is
-the longest stage: on ten threads it took 38 to 39 minutes on t12 and t13,
-with about 8,700 violations after the first pass and none after the fifth
-to seventh.
+the longest stage: on ten threads it took 38 to 39 minutes on t12 and t13
+and 24 minutes on t15, with about 8,500 violations after the first pass
+and none after the fifth to seventh.
 
 The final database is build/flow/6_final.odb, with its DEF (6_final.def) and
 the hand-off netlist without fill and taps (6_final.v). The GDS
@@ -820,7 +821,7 @@ assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
 Sign-off's mutant check catches 28 of 30 mutants over all modules and 20 of
-20 in control logic (build/signoff/sw_fix3m, RTL and bench of 5daecc3). Of
+20 in control logic (run t15, RTL and bench of 35e9dbd). Of
 the four that survived on t13, two are now caught by cases written for
 them, and the one in the switch was caught for a while and survives again:
 
@@ -912,16 +913,19 @@ runs start the netlist from random states, and they found the status
 snapshot that a stopped clk_core left unreset (Commands and status).
 
 The clock switch is also simulated on the routed netlist with the delays of
-the layout (scripts/switch_sim, ``make switch-sim``). Every switch completes
-and the runs after each match the model, but the tree delays each falling
-edge more than the rising one, and the register clock pins see low pulses of
-388 ps at SS against the 400 ps required (403 ps at FF) on run
-t13. The switch with the port's driving cell takes 13 ps of the low pulse
-and the tree 16 ps more (runs/t12_duty_trials.rst).
+the layout (scripts/switch_sim, ``make switch-sim``). On run t15 every
+switch completes, the runs after each match the model, and the register
+clock pins see low pulses of 404 ps at SS and 411 ps at FF against the
+400 ps required. On t13, before the switch's cells were changed, they saw
+388 ps at SS, of which the switch with the port's driving cell took 13 ps
+and the tree 16 ps (runs/t12_duty_trials.rst).
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 443a664, after the first full pass to a routed
 database. Later RTL changes need a reason from a report, a review finding
-or a failing test, named in the commit.
+or a failing test, named in the commit. Those since are the switch's cells
+(7befa8f, for the clk_core pulse width) and the switch and command receiver
+fixes of 05f651f, 5daecc3 and 35e9dbd (bench runs that failed, see
+Verification).
