@@ -1,4 +1,4 @@
-.. Written by scripts/pin_order.tcl from build/t13/6_final.odb. Do not edit.
+.. Written by scripts/pin_order.tcl from build/t15/6_final.odb. Do not edit.
 
 .. csv-table:: South edge, west to east (202 pins)
    :header: "Order", "Pin", "Direction", "x (um)", "Metal"
