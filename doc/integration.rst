@@ -2,17 +2,20 @@ karaka_sinc integration notes
 =============================
 
 ``karaka_sinc`` goes into the chip as one hard block, a routed ASAP7 layout
-of 239.328 um by 151.200 um with 47,758 placed cells and eight
+of 239.328 um by 151.200 um with 47,328 placed cells and eight
 ``fakeram_256x128`` SRAMs, with its timing models, its constraints in the
 three modes and a simulation of its clock switch on the layout. These notes
 give what we expect the chip team to need to place, connect, time and test
 it. What is seen at the ports and registers is specified in
 doc/interface.rst, and the design in doc/plan.rst.
 
-The figures here are from run t13 (build/t13, RTL of 443a664, layout flow
-of 8746a46) and its sign-off run (build/signoff/t13_final), and each table
-of results names its run. The hand-off set was built by ``make handoff`` on a copy of
-t13. The block is not signed off, and the last section says what is open.
+The figures here are from run t15, a build of a clean checkout in
+build/flow. Synthesis to detailed routing ran at commit 35e9dbd, and the
+ECO stage, the final database, the sign-off run (build/signoff/karaka_sinc)
+and our own checks ran at 757fd34, which changes no RTL, constraint or
+script that builds the routed database. ``make handoff`` built the
+hand-off set in build/flow/handoff, and its check passed on all 16 files.
+The block is not signed off, and the last section says what is open.
 
 Hand-off set
 ------------
@@ -75,16 +78,14 @@ Timing models
 
 Each model is written by an OpenROAD process that loads one corner only.
 With both corners loaded, the timer gives the fast model the slow corner's
-clock latency, which hides hold misses at the top. On t13 the FF model
-written that way gave out_data[0] a clock-to-output of 487.9 ps, near the
-SS model's 489.8 ps, against 251.2 ps with the fast corner alone.
+clock latency, which hides hold misses at the top. The size of that error
+was not measured on t15.
 
 The models carry no driving cell on any port. write_timing_model counts a
 port's driving cell into every arc from it, and the top adds its own
-driver again. On t13 a BUFx4_ASAP7_75t_R on clk_ras added 2.4 ps at FF and
-5.8 ps at SS to the clock-to-output of out_data[0], and the drivers on the
-data inputs lowered the FF hold constraint of reg_wdata[0] from 40.2 ps to
-32.9 ps.
+driver again, which would add the port driver's delay twice to every
+clock-to-output and lower every hold constraint of a data input. The
+amounts were not measured on t15.
 
 A Liberty arc refers to a port, so the generated clocks ``clk_core`` and
 ``in_clk`` are removed before the model is written. The ingest ports and
@@ -162,7 +163,7 @@ logic gets what is left of the period.
 
 Sign-off measured the mean register arrival behind each budget.
 
-.. list-table:: Mean register arrival on t13 (build/signoff/t13_final)
+.. list-table:: Mean register arrival on t15 (build/signoff/karaka_sinc)
    :header-rows: 1
 
    * - Clock
@@ -171,24 +172,24 @@ Sign-off measured the mean register arrival behind each budget.
      - FF (ps)
    * - clk_core
      - func_bi
-     - 345.0
-     - 216.4
+     - 341.8
+     - 209.3
    * - clk_core
      - func_sb
-     - 342.9
-     - 215.7
+     - 340.3
+     - 208.1
    * - clk_ras
      - func_bi, func_sb
-     - 158.5
-     - 90.9
+     - 161.1
+     - 92.4
    * - clk_cfg
      - func_bi, func_sb
-     - 173.8
-     - 103.3
+     - 166.6
+     - 100.2
    * - scan_clk
      - scan_shift
-     - 350.9
-     - 217.9
+     - 356.4
+     - 215.5
 
 Ports and pins
 --------------
@@ -196,8 +197,11 @@ Ports and pins
 Signal pins sit on the south and west edges only. South pins are on M5 and
 west pins on M4, each 0.024 um wide and 0.192 um deep on a routing track.
 VDD and VSS are the M9 straps. Positions count from the lower left corner
-of the die. The LEF blocks every layer from M1 to M9 over the block (0 to
-237.168 um by 0 to 150.674 um), so the top routes no wire across it.
+of the die. The LEF of t15 blocks every layer from M1 to M9 from 0 to
+237.168 um by 0 to 149.945 um, which leaves strips of 2.16 um on the east
+and 1.255 um on the north edge of the die unblocked. We have not checked
+those strips for wires of the block, so the top should keep its own
+routing out of them.
 
 .. list-table::
    :header-rows: 1
@@ -225,13 +229,13 @@ of the die. The LEF blocks every layer from M1 to M9 over the block (0 to
      - M4
    * - Supply
      - whole core height
-     - VDD (44 straps) and VSS (45 straps), 1.0 um wide
+     - VDD (43 straps) and VSS (44 straps), 1.0 um wide
      - M9
 
 floorplan/pins.tcl places the pins, and every bus runs from bit 0 upward,
 west to east on the south edge and south to north on the west edge. The
-tables below are written by scripts/pin_order.tcl from the routed database
-of t13, and ``make pin-order`` writes them again from a new one.
+tables below are written by scripts/pin_order.tcl from the final database
+of t15, and ``make pin-order`` writes them again from a new one.
 
 .. include:: pin_order.rst
 
@@ -277,12 +281,14 @@ Clocks
      - tester
      - every register while test_mode is high
 
-Each clock pin passes a test clock mux ahead of everything else. The clock
-switch sits at the west edge next to its pins and drives a trunk to the
-root of the clk_core tree near the middle of the block. clk_ras has its
+Each clock pin passes a test clock mux of two NAND2 levels ahead of
+everything else. The clock switch sits at the west edge next to its pins,
+merges its two gated clocks in a NOR2x2 and an INVx5 (``u_switch.u_merge``)
+and drives a trunk to the root of the clk_core tree near the middle of the
+block. clk_ras has its
 root at the output buffer beside its pin.
 
-.. list-table:: Clock trees on t13 at SS, routed (runs/t12_route.rst)
+.. list-table:: Clock trees on t15 at SS (scripts/check_clock_tree.tcl on build/flow/6_final.odb)
    :header-rows: 1
 
    * - Clock
@@ -290,20 +296,20 @@ root at the output buffer beside its pin.
      - Skew
      - Target
    * - clk_core from clk_bi (func_bi)
-     - 399.8 ps
-     - 68.3 ps
+     - 400.2 ps
+     - 60.8 ps
      - 420 ps, 80 ps
    * - clk_core from clk_sb (func_sb)
-     - 397.2 ps
-     - 68.3 ps
+     - 399.2 ps
+     - 60.8 ps
      - 420 ps, 80 ps
    * - clk_ras
-     - 176.2 ps
-     - 10.1 ps
+     - 184.3 ps
+     - 13.0 ps
      - 350 ps, 80 ps
    * - clk_cfg
-     - 197.1 ps
-     - 15.8 ps
+     - 194.0 ps
+     - 25.8 ps
      - 80 ps skew
 
 The registers see each source's high and low phases less what the switch
@@ -316,9 +322,9 @@ Forwarded clock
 ~~~~~~~~~~~~~~~
 
 ``in_clk`` is a copy of clk_core from a buffer of its own beside its pin,
-fed from the tree at the depth of the registers' leaves. On t13 its edge
-at the pin comes 18.4 ps before the mean clk_core arrival at the
-registers, at SS.
+fed from the tree at the depth of the registers' leaves. On t15 its edge
+at the pin comes 17.6 ps before the mean clk_core arrival at the
+registers at SS, in both functional modes.
 
 The window selector must clock its ingest registers from ``in_clk``, so
 that it launches in_valid, in_first, in_tag and in_data and samples
@@ -343,56 +349,81 @@ Software switches clk_core between the sources with the core stopped:
    ERR_REJECTED while running.
 4. Poll STATUS.CLOCK until it equals the rate asked for.
 
-After a core reset the switch opens the source that CTRL.RATE names, which
-is how the block starts on clk_sb (see Resets). The switch has these
-limits:
+The old source's gate closes first, and the new side opens only after it
+has seen that gate closed through its own synchronizer. The clk_bi side
+has priority over the clk_sb side. Its want crosses to the clk_sb side,
+which never opens while it sees it, and it opens its own gate only after
+wanting for twelve clk_bi cycles. A switch to clk_bi therefore takes twelve
+clk_bi cycles (10 ns) longer than it would without the priority. The
+clk_sb side opens after wanting for three of its own cycles, so that its
+synchronizers have been refilled after a reset.
 
+After a core reset both gates are shut, and the switch opens the source
+that CTRL.RATE names, which is how the block starts on clk_sb (see
+Resets). Each side holds the CTRL.RATE value that it saw when the core left
+reset, so a CTRL.RATE written after the release takes effect only with a
+SWITCH. Each side follows that held value for seven of its own cycles
+before it turns to the core's select register, and the core holds off
+commands for its first three cycles after the release while the select
+settles.
+
+The chip must keep to the limits below. The first two come from faults of
+the switch that are still open (stopped_high and restart_after_wanting in
+signoff/pending), whose bench runs are outside the sign-off run list.
+
+- A source must never stop high while its gate is open. The ICG latch is
+  closed while its clock is high, so clk_core stays high, and no reset of
+  the block ends that. When the source starts again after a core reset or a
+  SWITCH has opened the other gate, clk_core shows low pulses of 116 to
+  200 ps in the bench (``test=stopped_high``). The switch recovers from a
+  source that stops low, so both synthesizer outputs must stop in their low
+  phase.
+- clk_sb must not stop within a few cycles after rst_core_n is released
+  and then start again while clk_bi runs. In that window the clk_sb side may
+  already have counted its three cycles of wanting, and its synchronizers
+  still hold what they saw before the stop, so its gate opens beside the
+  clk_bi gate. The bench (``test=restart_after_wanting``) stops clk_sb
+  after its fourth and fifth edge past the release and sees clk_core low
+  pulses of 50 to 217 ps, and sweeps of stops after 0 to 7 edges found it
+  in 918 of 8,000 passes. After a core reset released with CTRL.RATE = 1,
+  clk_sb must therefore keep running until STATUS.CLOCK reads 1.
 - Both sources must run during a switch. If the old source is silent, its
   gate never reports closed, and STATUS.SILENT rises after 64 cycles of
   the new source. Software then writes CTRL.RATE and pulses rst_core_n,
   which restarts the switch on that source.
-- A source that stops high while its gate is open holds clk_core high, and
-  no reset of the block ends that.
 - A new source that is itself silent leaves clk_core stopped until
   rst_core_n is pulsed with the other rate in CTRL.RATE.
-- A CTRL.RATE written after rst_core_n is released takes effect only with
-  a SWITCH, because each side of the switch holds the rate that it saw at
-  the release. The t13 layout predates that rule (RTL of 443a664). On that
-  RTL a CTRL.RATE write in the first access after a core restart on clk_bi
-  gave clk_core pulses down to 3 ps in the bench (doc/plan.rst,
-  Verification), so the hand-off needs a run of record built with it.
 - The switch's flops are not scanned, so a rst_core_n pulse must follow
   every scan test.
 
-.. list-table:: Switch simulation on the routed t13 netlist (build/t13/handoff)
+.. list-table:: Switch simulation on the routed t15 netlist (build/flow/handoff)
    :header-rows: 1
 
    * - Corner
      - Switches
      - Time to complete
      - Groups after resume
-     - Shortest clk_core pulse at a register, high and low
+     - Shortest clk_core pulse at a clock pin, high and low
      - Merge gate, high and low
      - Verdict
    * - SS
      - 16
-     - 47.7 to 62.0 ns
+     - 50.0 to 62.0 ns
      - 1,300, no mismatch
-     - 422 ps, 388 ps
-     - 429 ps, 404 ps
-     - fails (400 ps)
+     - 417 ps, 404 ps
+     - 415 ps, 418 ps
+     - passes (400 ps)
    * - FF
      - 16
-     - 47.7 to 62.0 ns
+     - 59.7 to 62.0 ns
      - 1,300, no mismatch
-     - 416 ps, 403 ps
-     - 418 ps, 415 ps
+     - 415 ps, 411 ps
+     - 414 ps, 419 ps
      - passes
 
-The shortest low pulse at SS misses 400 ps by 12 ps. The switch and the
-port model take 13 ps of the 417 ps low phase before the merge gate's
-output, and the tree 16 ps more (runs/t12_duty_trials.rst). A chip that
-delivers clk_bi with less than 417 ps low makes the margin smaller still.
+The switch and the tree take 13 ps of clk_bi's 417 ps low phase at SS and
+6 ps at FF, so the margin at SS is 4 ps, and a chip that delivers clk_bi
+low for less than 413 ps leaves none.
 
 Resets
 ------
@@ -419,9 +450,10 @@ completes a transfer on the edge where reset takes hold.
        output FIFO is emptied at both ends. Pending commands are dropped
        and BUSY clears. out_valid is low from the second clk_ras edge on.
      - The register port is not affected. The core stays stopped until a
-       START, and a command waits while the switch's select settles (up to
-       seven cycles of the source). STATUS reads its reset values while the
-       core reset is seen in clk_cfg.
+       START. A command that reaches the core while it is in reset or in
+       its first three cycles after the release is dropped, and BUSY
+       clears. STATUS reads its reset values while the core reset is seen
+       in clk_cfg.
    * - rst_ras_n
      - The output FIFO is emptied at both ends, out_valid is low, and the
        points it held are lost and added to DROPPED. The core-side stage
@@ -431,7 +463,9 @@ completes a transfer on the edge where reset takes hold.
    * - rst_cfg_n
      - Registers return to their reset values and reg_ack stays low. The
        core keeps running with its rate and kernel set and takes no
-       command from the reset.
+       command from the reset, also when the reset starts and ends while
+       clk_core is stopped. It ignores the command toggles while the
+       register reset is seen in clk_core and for two cycles after.
      - An access on the first rising clk_cfg edge after the synchronizer
        releases (the second edge after the pin rises) is taken normally,
        and STATUS is valid in it.
@@ -452,7 +486,7 @@ pins on the west edge. Each SDFH passes QN to the next SI, so a chain
 inverts at every flop, and scan_out[i] is the last flop's QN through a
 buffer. scan_out is defined only while test_mode is high.
 
-.. list-table:: Scan chains of t13 (build/t13/scan_chains.txt)
+.. list-table:: Scan chains of t15 (build/flow/scan_chains.txt)
    :header-rows: 1
 
    * - Chains
@@ -462,7 +496,7 @@ buffer. scan_out is defined only while test_mode is high.
    * - 0 to 13
      - clk_core
      - 440 or 441
-     - 6,168
+     - 6,170
    * - 14
      - clk_cfg
      - 304
@@ -499,17 +533,18 @@ and the reset pins reach the registers' synchronous resets directly. The
 tester shifts at 100 MHz (scan_clk at 10 ns) with the resets held high and
 the ingest inputs left free. The budgets leave the tester 40% of the period
 (4 ns) on each side of the block, counted from the mean scan_clk arrival at
-the registers (350.9 ps at SS on t13). A rst_core_n pulse must follow every
+the registers (356.4 ps at SS on t15). A rst_core_n pulse must follow every
 test before functional use, because the switch is not scanned.
 
-77 flops stay off the chains, namely the clock switch (42, with its own
+88 flops stay off the chains on t15: the clock switch (53, with its own
 reset synchronizers), the other reset synchronizers (14) and the first
-stage of every other synchronizer (21). Capture is not a timed mode, since sign-off
-times only shift in test. The domains share scan_clk only in test, and
-their trees end up to 330 ps apart at FF, so we expect the pattern
+stage of every other synchronizer (21). Capture is not a timed mode, since
+sign-off times only shift in test. The domains share scan_clk only in test, and
+their trees do not end together (the mean arrivals above differ by up to
+117 ps at FF in the functional modes), so we expect the pattern
 generator to mask captures across domains. scripts/scan_shift_sim.sh
 shifts a pattern through every chain of the final netlist, and it passed
-on t13.
+on t15.
 
 Power
 -----
@@ -519,18 +554,18 @@ in pairs every 5.4 um, from y = 2.151 um to 149.049 um. The chip grid must
 connect to every strap. Inside, they feed M8 straps, M5 stripes, the rails
 on M1 and M2, and a grid of M5 straps over each SRAM.
 
-.. list-table:: Power and static IR drop on t13, func_bi at SS (build/signoff/t13_final)
+.. list-table:: Power and static IR drop on t15, func_bi at SS (build/signoff/karaka_sinc)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Power at the workload (bench run workload, 17.05 us)
-     - 83.7 mW, of which 66.6 mW in the SRAMs, 4.5 mW in the clock
+   * - Power at the workload (bench run workload, 17.04 us)
+     - 83.6 mW, of which 66.6 mW in the SRAMs, 4.4 mW in the clock
        network and 1.6 mW leakage
    * - Static IR drop, VDD
-     - 0.64% (4.04 mV), against 3%
+     - 0.58% (3.65 mV), against 3%
    * - Static IR drop, VSS
-     - 0.86% (5.39 mV), against 3%
+     - 1.00% (6.29 mV), against 3%
 
 The SRAM power is an estimate from the typical model and the 5 mW per
 macro that the sign-off configuration sets. The drop is the block's own,
@@ -541,41 +576,46 @@ to it, so the chip's IR budget must hold both.
 Not signed off
 --------------
 
-Sign-off of t13 ends SIGNOFF OPEN, with 27 checks passed and rtl open.
-signoff/pending holds two rows, rtl and the project's own switch_routed.
+Sign-off of t15 ends SIGNOFF OPEN, with 27 checks passed and rtl open.
+The items below stay open in signoff/pending. The switch simulation on the
+routed netlist (switch_routed), which missed 400 ps on earlier layouts,
+passes on t15 at SS and FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on t13
+     - Figure
      - Why it is open
-   * - switch_routed
-     - shortest clk_core low pulse at a register 388 ps at SS against
-       400 ps, and 403 ps at FF
-     - The switch with the port's driving cell takes 13 ps of the low
-       phase and the tree 16 ps, against 16 ps allowed in all. Every switch
-       completes and the output matches the model after each.
    * - rtl (tool item)
-     - 224 of 6,703 registers differ from the RTL on the final netlist
-     - The comparison holds scan_en at 0 but still reads the SI pins. It
-       passes with every SI tied back to its own QN (``make rtl-looped``),
-       equiv proves the final netlist equal to the synthesized one, and the
-       comparison passes up to the placed database.
+     - 224 of 6,716 registers differ from the RTL on the t15 final netlist
+     - The comparison holds scan_en at 0 but still reads the SI pins. In its
+       place equiv proves the final netlist equal to the synthesized one
+       (6,645 of 6,645 registers on t15), and scripts/check_scan_chains.tcl
+       holds every SE to scan_en. With every SI tied back to its own QN
+       (``make rtl-looped``) the comparison passes on t15
+       (build/signoff/rtl_looped).
+   * - stopped_high
+     - clk_core low pulses of 116 to 200 ps in the bench, on the RTL of
+       5daecc3
+     - Each side of the switch watches the other side's enable flop and not
+       its gate, so it cannot tell a gate that a stopped source holds high.
+       The first limit under Switching the core clock avoids it.
+   * - restart_after_wanting
+     - clk_core low pulses of 50 to 217 ps in the bench, on the RTL of
+       35e9dbd
+     - A stopped clk_sb cannot see that it stopped, so its side needs a
+       fresh exchange with the clk_bi side before it opens. The second limit
+       under Switching the core clock avoids it.
 
-These were not run on t13 and are left to the chip team or to later
+These were not run on t15 and are left to the chip team or to later
 runs:
 
 - timing models at TT, and a model of scan_shift
 - the timing of capture in test
-- flat timing of the block inside the chip, where the worst hold of t13
-  alone (+1.7 ps, scan_shift at FF) leaves little for the top
+- flat timing of the block inside the chip, where the worst hold of t15
+  alone (+7.7 ps at FF, the same in all three modes) leaves little for the
+  top
 - any SRAM model but the kit's typical view
 - antenna checks, since the kit has no antenna rules and the LEF carries
   no antenna figures
-
-The hand-off set described here is t13's, which was routed before the ECO
-stage (``make eco``) joined the chain. A hand-off built with the stage
-reads its database. On t13's routed database the stage raised the worst
-hold at FF to +7.3 ps in every mode (run t14, runs/t14_eco.rst), which
-leaves more room for flat timing at the top.
