@@ -285,8 +285,7 @@ Each clock pin passes a test clock mux of two NAND2 levels ahead of
 everything else. The clock switch sits at the west edge next to its pins,
 merges its two gated clocks in a NOR2x2 and an INVx5 (``u_switch.u_merge``)
 and drives a trunk to the root of the clk_core tree near the middle of the
-block. clk_ras has its
-root at the output buffer beside its pin.
+block. clk_ras has its root at the output buffer beside its pin.
 
 .. list-table:: Clock trees on t15 at SS (scripts/check_clock_tree.tcl on build/flow/6_final.odb)
    :header-rows: 1
