@@ -87,7 +87,7 @@ Results
      - -17.6 ps
    * - Switch simulation: shortest clk_core low pulse at a clock pin, SS / FF
      - 388 / 403 ps
-     - 404 / 411 ps (shortest high pulse 414 ps at SS)
+     - 404 / 411 ps (high pulses 415 ps or more at a clock pin)
    * - signoff verdict
      - OPEN, 27 passed, open rtl
      - OPEN, 27 passed, open rtl

@@ -59,7 +59,7 @@ the project's own scripts on the same final database.
 | Forwarded clock | in_clk from its own buffer, near the register mean | -17.6 ps from the mean clk_core arrival at SS | scripts/check_forwarded_clock.tcl | met |
 | SLVT share | at most 28% | 0% | scripts/check_vt_share.tcl | met |
 | Static IR drop | 3% per rail at SS, func_bi | 1.00% on VSS (6.3 mV), 0.58% on VDD, at 83.6 mW | signoff ir, power | met |
-| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 404 ps low and 414 ps high at SS, 411 ps low at FF; model matched | make switch-sim | met |
+| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 404 ps low at SS and 411 ps at FF, high pulses 415 ps or more; model matched | make switch-sim | met |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 100% | signoff mutants | met |
 | Gate-level runs | every bench run from random starts | 24 of 24 on the synthesized and final netlists | signoff gatesim | met |
