@@ -106,6 +106,12 @@ simulation, shift exceptions, forwarded clock in both modes, the switch
 simulation at SS and FF (every switch completed, both cases matched the
 model) and the floorplan check (utilization 52.8%, densest pin channel
 40%). ``make rtl-looped`` passes 6 of 6 items on t15's final netlist.
+``make handoff`` then built the hand-off set in build/flow/handoff and
+checked it::
+
+  switch ss: PASS, 16 switches, 2 cases with 0 mismatches, shortest clk_core pulse at a clock pin 404.0 ps
+  switch ff: PASS, 16 switches, 2 cases with 0 mismatches, shortest clk_core pulse at a clock pin 411.0 ps
+  views: 16 files consistent
 
 The three attempts on the clk_core pulse width are recorded in
 runs/t12_duty_trials.rst (BUFx12f tree, taken in t13),

@@ -64,7 +64,7 @@ the project's own scripts on the same final database.
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 100% | signoff mutants | met |
 | Gate-level runs | every bench run from random starts | 24 of 24 on the synthesized and final netlists | signoff gatesim | met |
 | Scan | every chain shifts at 100 MHz | 16 chains, 6,555 flops, longest 441 | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
-| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | built and checked by make handoff on t15 | make handoff, scripts/check_views.py | see runs/t15_route.rst |
+| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | 16 files consistent on t15, pins equal to doc/pin_order.rst | make handoff, scripts/check_views.py | met |
 
 ## Status
 
