@@ -1,11 +1,14 @@
 source [file join [file dirname [info script]] database.tcl]
 set db [ord::get_db]
 
-# BUFFER WITH THE MOST REGISTER CLOCK PINS
+# CLK_CORE BUFFER WITH THE MOST REGISTER CLOCK PINS
+# The switch's own flop buffers can be wider, but their clocks have no
+# insertion limit, so only the clk_core tree is searched.
 set target ""
 set most 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {![string match clkbuf_*clk_core* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
   set sinks 0
