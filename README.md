@@ -36,6 +36,16 @@ reports, sign-off and every own check). runs/t15_route.rst is its record,
 runs/signoff.csv holds its recorded figures (commit e6296fe), and the
 release run on the same build is in runs/t15_release.rst.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged v1.0. Its RTL, constraints, flow and
+sign-off configuration are those that built t15 (RTL of 35e9dbd, flow
+unchanged since 757fd34 apart from the fault script of 0c4b18a), so a
+clean clone rebuilds t15 with `make signoff`. The release run on t15
+(runs/t15_release.rst) ends SIGNOFF FAIL on the register comparison
+alone, the tool item, which a release does not excuse. The block is not
+signed off.
+
 ## Targets and results
 
 All figures are from t15: sign-off's report for the checks it makes, and
