@@ -59,6 +59,10 @@ module karaka_sinc_tb;
   bit sb_enable = 1;
   bit bi_stop_high = 0;                 // a stopped source holds its clock high
   bit sb_stop_high = 0;
+  realtime source_rise [2] = '{-1.0, -1.0};   // last edges, index 0 clk_bi and 1 clk_sb
+  realtime source_fall [2] = '{-1.0, -1.0};
+  bit source_running [2] = '{1'b1, 1'b1};
+  event source_changed;
 
   logic clk_bi = 1'b0;
   logic clk_sb = 1'b0;
@@ -139,10 +143,20 @@ module karaka_sinc_tb;
     return $sformatf("%0.3f ns", $realtime);
   endfunction
 
+  // Errors of the stopped-source cases carry the name of the open item that they test.
+  localparam int ROW_NONE = 0;
+  localparam int ROW_STOPPED_HIGH = 1;
+  localparam int ROW_RESTART = 2;
+  localparam int ROW_RESET_HIGH = 3;
+  string row_names [4] = '{"", "stopped_high", "restart_after_wanting", "switch"};
+  int error_row = ROW_NONE;
+  int row_errors [4] = '{0, 0, 0, 0};
+
   function automatic void report_error(string text);
     errors++;
-    if (errors <= 40)
-      $display("ERROR at %s [%s]: %s", now_text(), test_name, text);
+    row_errors[error_row]++;
+    if (row_errors[error_row] <= 40)
+      $display("ERROR at %s [%s]: %s", now_text(), error_row == ROW_NONE ? test_name : row_names[error_row], text);
   endfunction
 
   task automatic fatal(string text);
@@ -181,20 +195,31 @@ module karaka_sinc_tb;
     return $floor(period * 500.0 + 0.5) / 1000.0;
   endfunction
 
+  // Each generator notes its edges before making them, so the core clock monitor sees them in the
+  // same time step.
   initial begin : clock_bi
     wait (clocks_go);
     forever begin
       if (!bi_enable) begin
+        source_running[0] = 1'b0;
+        -> source_changed;
+        if (bi_stop_high)
+          source_rise[0] = $realtime;
         clk_bi = bi_stop_high;
         wait (bi_enable);
+        source_running[0] = 1'b1;
+        -> source_changed;
         if (bi_stop_high) begin
+          source_fall[0] = $realtime;
           clk_bi = 1'b0;
           bi_stop_high = 1'b0;
           #(bi_period - high_time(bi_period));
         end
       end
+      source_rise[0] = $realtime;
       clk_bi = 1'b1;
       #(high_time(bi_period));
+      source_fall[0] = $realtime;
       clk_bi = 1'b0;
       #(bi_period - high_time(bi_period));
     end
@@ -205,16 +230,25 @@ module karaka_sinc_tb;
     #0.123;
     forever begin
       if (!sb_enable) begin
+        source_running[1] = 1'b0;
+        -> source_changed;
+        if (sb_stop_high)
+          source_rise[1] = $realtime;
         clk_sb = sb_stop_high;
         wait (sb_enable);
+        source_running[1] = 1'b1;
+        -> source_changed;
         if (sb_stop_high) begin
+          source_fall[1] = $realtime;
           clk_sb = 1'b0;
           sb_stop_high = 1'b0;
           #(sb_period - high_time(sb_period));
         end
       end
+      source_rise[1] = $realtime;
       clk_sb = 1'b1;
       #(high_time(sb_period));
+      source_fall[1] = $realtime;
       clk_sb = 1'b0;
       #(sb_period - high_time(sb_period));
     end
@@ -282,21 +316,147 @@ module karaka_sinc_tb;
   always @(posedge in_clk)
     core_cycles++;
 
+  // CORE CLOCK SHAPE
+  // Outside test mode every high pulse of clk_core is one high phase of one source: it rises and
+  // falls with that source. Anything else means both gates were open or a gate cut a running
+  // source. A pulse may end early only while its source is stopped high and the other side forces
+  // the gate shut, and clk_core then rises with the new source one to two of its cycles later.
+  localparam realtime SAME_TIME = 0.0005;
+  bit core_from [2] = '{1'b0, 1'b0};    // sources that rose with the pulse in progress
+  realtime core_first_rise [2] = '{-1.0, -1.0};   // first rise from each source since watch_from
+  realtime watch_from = 1.0e9;
+  realtime forced_fall = -1.0;          // a fall that cut a stopped source, until clk_core rises again
+  realtime core_forced_fall [2] = '{-1.0, -1.0};  // since watch_from, per cut source
+  int forced_falls = 0;
+
+  // A restart inside the stated window may lose one high pulse of its source to the hold.
+  bit window_pass = 0;
+  int window_source = 0;
+  realtime window_restart = 0.0;        // first new rising edge of the restarted source
+  realtime window_span = 0.0;
+  bit window_taken = 0;
+  int window_restarts = 0;
+  int window_pulses = 0;
+  int short_pulses = 0;                 // errors by kind, for the summaries
+  int overlaps = 0;
+  int running_cuts = 0;
+
+  function automatic realtime source_period(int rate);
+    return rate ? sb_period : bi_period;
+  endfunction
+
+  function automatic logic source_level(int rate);
+    return rate ? clk_sb : clk_bi;
+  endfunction
+
+  function automatic string source_name(int rate);
+    return rate ? "clk_sb" : "clk_bi";
+  endfunction
+
+  function automatic string phase_name(bit high);
+    return high ? "high" : "low";
+  endfunction
+
+  function automatic bit shape_checks();
+    return pulse_checks && !test_mode;
+  endfunction
+
+  function automatic void core_rose();
+    realtime now;
+    realtime gap;
+    now = $realtime;
+    for (int rate = 0; rate < 2; rate++)
+      core_from[rate] = source_level(rate) === 1'b1 && now - source_rise[rate] < SAME_TIME;
+    if (!shape_checks())
+      return;
+    if (!core_from[0] && !core_from[1])
+      report_error("clk_core rose with no edge of either source");
+    for (int rate = 0; rate < 2; rate++) begin
+      if (core_from[rate] && core_first_rise[rate] < 0.0 && now >= watch_from)
+        core_first_rise[rate] = now;
+      if (core_from[rate] && forced_fall >= 0.0) begin
+        gap = now - forced_fall;
+        if (gap < source_period(rate) - SAME_TIME || gap > 2.0 * source_period(rate) + SAME_TIME)
+          report_error($sformatf("clk_core rose with %s %0.0f ps after a stopped source's gate was forced shut",
+                                 source_name(rate), 1000.0 * gap));
+      end
+    end
+    forced_fall = -1.0;
+  endfunction
+
+  function automatic bit core_fell();
+    realtime now;
+    realtime high;
+    bit ended;
+    int cut;
+    int late;
+    now = $realtime;
+    high = now - in_clk_rise;
+    ended = 1'b0;
+    cut = -1;
+    late = -1;
+    for (int rate = 0; rate < 2; rate++) begin
+      if (!core_from[rate])
+        continue;
+      if (source_level(rate) === 1'b0 && now - source_fall[rate] < SAME_TIME)
+        ended = 1'b1;
+      else if (source_fall[rate] > in_clk_rise || source_level(rate) !== 1'b1)
+        late = rate;
+      else
+        cut = rate;
+    end
+    if (!shape_checks() || ended)
+      return 1'b0;
+    if (cut >= 0 && !source_running[cut]) begin
+      forced_fall = now;
+      forced_falls++;
+      if (now >= watch_from && core_forced_fall[cut] < 0.0)
+        core_forced_fall[cut] = now;
+      return 1'b0;
+    end
+    if (cut >= 0 && window_pass && !window_taken && cut == window_source && now > window_restart &&
+        now < window_restart + window_span + SAME_TIME) begin
+      window_taken = 1'b1;
+      window_pulses++;
+      $display("%s: %s high phase cut after %0.0f ps, restart inside the stated window", now_text(),
+               source_name(cut), 1000.0 * high);
+      return 1'b1;
+    end
+    if (cut >= 0)
+      running_cuts++;
+    else if (late >= 0)
+      overlaps++;
+    if (cut >= 0)
+      report_error($sformatf("clk_core fell %0.0f ps into a high phase of a running %s", 1000.0 * high,
+                             source_name(cut)));
+    else if (late >= 0)
+      report_error($sformatf("clk_core stayed high %0.0f ps past the falling edge of %s (both gates open)",
+                             1000.0 * (now - source_fall[late]), source_name(late)));
+    return 1'b0;
+  endfunction
+
   always @(in_clk) begin
+    bit excused;
     if (in_clk === 1'b1) begin
       if (pulse_checks && in_clk_fall >= 0.0) begin
         if ($realtime - in_clk_fall < shortest_low)
           shortest_low = $realtime - in_clk_fall;
-        if ($realtime - in_clk_fall < shortest_pulse_allowed())
+        if ($realtime - in_clk_fall < shortest_pulse_allowed()) begin
+          short_pulses++;
           report_error($sformatf("clk_core low pulse of %0.0f ps", 1000.0 * ($realtime - in_clk_fall)));
+        end
       end
+      core_rose();
       in_clk_rise = $realtime;
     end else begin
-      if (pulse_checks && in_clk_rise >= 0.0) begin
+      excused = core_fell();
+      if (pulse_checks && in_clk_rise >= 0.0 && !excused) begin
         if ($realtime - in_clk_rise < shortest_high)
           shortest_high = $realtime - in_clk_rise;
-        if ($realtime - in_clk_rise < shortest_pulse_allowed())
+        if ($realtime - in_clk_rise < shortest_pulse_allowed()) begin
+          short_pulses++;
           report_error($sformatf("clk_core high pulse of %0.0f ps", 1000.0 * ($realtime - in_clk_rise)));
+        end
       end
       in_clk_fall = $realtime;
     end
@@ -1168,7 +1328,8 @@ module karaka_sinc_tb;
 
   // SEQUENCE HOST
   // The common steps run in this one process because Verilator copies a task into every caller.
-  typedef enum int {STEP_POWER_UP, STEP_LOAD_KERNELS, STEP_START_CASE, STEP_FINISH_CASE, STEP_RUN_CASES} step_t;
+  typedef enum int {STEP_POWER_UP, STEP_LOAD_KERNELS, STEP_START_CASE, STEP_FINISH_CASE, STEP_RUN_CASES,
+                    STEP_ROW} step_t;
   bit step_request = 0;
   step_t step_kind = STEP_POWER_UP;
   string step_text = "";
@@ -1182,6 +1343,7 @@ module karaka_sinc_tb;
         STEP_LOAD_KERNELS: load_kernels_sequence(step_value[3:0]);
         STEP_START_CASE: start_case_sequence(step_text);
         STEP_FINISH_CASE: finish_case_sequence(step_value[2:0]);
+        STEP_ROW: run_row_sequence(step_value);
         default: run_cases_sequence(step_text);
       endcase
       step_request = 1'b0;
@@ -1214,6 +1376,10 @@ module karaka_sinc_tb;
 
   task automatic run_cases(input string names);
     step(STEP_RUN_CASES, names, 0);
+  endtask
+
+  task automatic run_row(input int row);
+    step(STEP_ROW, "", row);
   endtask
 
   // TESTS
@@ -1562,7 +1728,7 @@ module karaka_sinc_tb;
 
   task automatic test_switch();
     logic [31:0] status;
-    deadline_ns = 80000.0;
+    deadline_ns = 2000000.0;
     power_up(1'b0);
     load_kernels(4'b1101);
     run_cases("start0 single_band0 start1");
@@ -1624,10 +1790,14 @@ module karaka_sinc_tb;
              stop_outcomes[0], stop_outcomes[1], stop_outcomes[2]);
     bi_enable = 1'b1;
     run_cases("start1");
+
+    // stopped high at every point, then core resets in a high phase
+    run_row(ROW_STOPPED_HIGH);
+    run_row(ROW_RESET_HIGH);
+    run_cases("start1");
   endtask
 
-  // The same write after a core reset on clk_bi. It gives clk_core pulses far below 400 ps on the
-  // RTL, so the run is not in the sign-off list until the switch is fixed.
+  // The same write after a core reset on clk_bi.
   task automatic test_switch_rewrite();
     deadline_ns = 60000.0;
     power_up(1'b0);
@@ -1639,12 +1809,11 @@ module karaka_sinc_tb;
   endtask
 
   // The same write on clk_sb taken 0.2 to 2.2 ns after the release, before either side of the switch
-  // holds its rate. It gives clk_core pulses far below 400 ps on the RTL, so the run is not in the
-  // sign-off list until the switch is fixed.
+  // holds its rate.
   task automatic test_switch_release();
-    deadline_ns = 60000.0;
+    deadline_ns = 2000000.0;
     power_up(1'b0);
-    load_kernels(4'b0001);
+    load_kernels(4'b0101);
     for (int pass = 0; pass < 40; pass++) begin
       cfg_slip = 0.05;
       rewrite_rate_at_release(1'b1, 0.2 + 0.05 * pass);
@@ -1656,13 +1825,16 @@ module karaka_sinc_tb;
     for (int step = 0; step < 8; step++)
       restart_after_reset_edges(1, 0.1 * step);
     run_cases("start0");
+
+    // stopped low at every point
+    run_row(ROW_RESTART);
+    run_cases("start0");
   endtask
 
   // A source that stops high with its gate open is left by writing CTRL.RATE and pulsing rst_core_n.
-  // Its ICG latch still holds the gated clock high, and when the source starts again that clock falls
-  // while the other gate is open, so the low pulse of clk_core ends at the next rising edge of the
-  // other source. It gives clk_core pulses far below 400 ps on the RTL, so the run is not in the
-  // sign-off list until the switch is fixed.
+  // On release 1.0 its gate still held the gated clock high, and when the source started again that
+  // clock fell while the other gate was open, so the low pulse of clk_core ended at the next rising
+  // edge of the other source.
   int errors_before = 0;
 
   task automatic leave_source_stopped_high(input bit rate, input realtime phase_ns);
@@ -1709,25 +1881,9 @@ module karaka_sinc_tb;
     wait_clock_status(1'b1);
   endtask
 
-  task automatic test_stopped_high();
-    deadline_ns = 60000.0;
-    power_up(1'b0);
-    load_kernels(4'b0001);
-    leave_source_stopped_high(1'b0, 0.35);
-    leave_source_stopped_high(1'b1, 0.30);
-    for (int delay = 0; delay <= 14; delay++) begin
-      errors_before = errors;
-      switch_with_source_stopped_high(delay);
-      if (errors != errors_before)
-        $display("%s: clk_bi stopped high %0d clk_bi cycles after the SWITCH was taken by clk_cfg", now_text(), delay);
-    end
-    register_write(REG_CTRL, 32'h0);
-    run_cases("start0");
-  endtask
-
   // A register reset that begins and ends while clk_core is stopped must not make a command. Here
   // the core has taken a START and a SWITCH before, so a command taken from the reset starts a run
-  // or moves the clock. The run is not in the sign-off list until the RTL is fixed.
+  // or moves the clock.
   task automatic expect_no_command_from_reset(input bit rate, input string what);
     logic [31:0] status;
     repeat (30)
@@ -1821,16 +1977,470 @@ module karaka_sinc_tb;
     run_cases("start0");
   endtask
 
-  // After four or five edges the clk_sb side has already wanted its gate for two or three cycles.
-  // The stop does not clear that count, so the side opens on the first or second edge of the
-  // restart, still from the stale synchronizers, and clk_core gets a low pulse far below 400 ps.
-  // The run is not in the sign-off list until the switch is fixed.
-  task automatic test_restart_after_wanting();
-    deadline_ns = 60000.0;
+  // STOPPED SOURCES
+  // A pass stops one source, high or low, and starts it again with its first new rising edge at a
+  // chosen time. The stop points are:
+  // - POINT_SWITCH, count edges of the source after the clk_cfg edge that takes a SWITCH away from it;
+  // - POINT_RESET, with its gate open, before a core reset with CTRL.RATE naming the other source;
+  // - POINT_RELEASE, count edges after a core reset release that selects it, with CTRL.RATE naming
+  //   the other source 20 ns later.
+  // The restart counts from the stopped source's last rising edge, and for POINT_RESET from the
+  // release of rst_core_n.
+  localparam int POINT_SWITCH = 0;
+  localparam int POINT_RESET = 1;
+  localparam int POINT_RELEASE = 2;
+  localparam real HOLD_FIRST = 19.0;    // cycles of the watching source after the last rising edge
+  localparam real HOLD_LAST = 21.0;
+  localparam real WINDOW_FIRST = 16.0;
+  localparam real WINDOW_LAST = 21.0;
+  localparam real RESET_LAG = 3.0;      // watching side's reset synchronizer and request
+  localparam real WRITE_LAG = 4.0;      // CTRL.RATE synchronizer and request
+  localparam int SWITCH_TAKEN = 4;      // source edges after the clk_cfg edge by which the core has taken a SWITCH
+  localparam realtime RESTART_STEP = 0.05;
+
+  int stopped_passes = 0;
+  int stopped_holds = 0;
+  int stopped_gate_open = 0;
+  int hold_at_count [15];
+
+  task automatic stop_source(input bit rate, input bit high);
+    if (rate) begin
+      sb_stop_high = high;
+      sb_enable = 1'b0;
+    end else begin
+      bi_stop_high = high;
+      bi_enable = 1'b0;
+    end
+  endtask
+
+  task automatic wait_source_edges(input bit rate, input int count);
+    repeat (count) begin
+      if (rate)
+        @(posedge clk_sb);
+      else
+        @(posedge clk_bi);
+    end
+  endtask
+
+  // A source stopped high first falls, so its enable goes back one low phase before the rise.
+  task automatic restart_source(input bit rate, input realtime first_rise);
+    realtime enable_time;
+    enable_time = first_rise;
+    if (rate ? sb_stop_high : bi_stop_high)
+      enable_time = first_rise - (source_period(rate) - high_time(source_period(rate)));
+    if (enable_time > $realtime)
+      #(enable_time - $realtime);
+    if (rate)
+      sb_enable = 1'b1;
+    else
+      bi_enable = 1'b1;
+  endtask
+
+  function automatic bit gate_seen_open(bit rate, realtime last_edge);
+    return core_from[rate] && in_clk_rise - last_edge < SAME_TIME && last_edge - in_clk_rise < SAME_TIME;
+  endfunction
+
+  task automatic poll_clock(input bit rate, input string what, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((status[STATUS_CLOCK] !== rate || status[STATUS_BUSY]) && polls < 30);
+    if (status[STATUS_CLOCK] !== rate || status[STATUS_BUSY])
+      report_error($sformatf("%s: clk_core not on %s, STATUS 0x%08h", what, source_name(rate), status));
+  endtask
+
+  task automatic pulse_core_reset();
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    #10.3;
+    rst_core_n = 1'b1;
+  endtask
+
+  // Leaves a pass with both sources running, clk_core on rate and CTRL.RATE naming it.
+  task automatic return_to_source(input bit rate, input bit by_reset, input string what);
+    logic [31:0] status;
+    while (!source_running[rate])
+      @(source_changed);
+    register_write(REG_CTRL, {31'h0, rate});
+    if (by_reset)
+      pulse_core_reset();
+    else
+      register_write(REG_COMMAND, COMMAND_SWITCH);
+    poll_clock(rate, {what, by_reset ? ", core reset back" : ", SWITCH back"}, status);
+    if (status[STATUS_SILENT])
+      report_error($sformatf("%s: SILENT still set after the %s back, STATUS 0x%08h", what,
+                             by_reset ? "core reset" : "SWITCH", status));
+  endtask
+
+  task automatic stopped_pass(input int point, input bit rate, input bit high, input int count,
+                              input realtime restart_ns, input bit leave_by_reset, input bit run_case);
+    bit other;
+    realtime period;
+    realtime last_edge;
+    realtime released;
+    realtime written;
+    realtime restart_time;
+    realtime opened;
+    realtime hold_late;
+    realtime settle_time;
+    bit gate_open;
+    bit asked;
+    bit hold_seen;
+    bit in_window;
+    logic [31:0] status;
+    string place;
+    string what;
+
+    other = !rate;
+    period = source_period(other);
+    error_row = high ? ROW_STOPPED_HIGH : ROW_RESTART;
+    case (point)
+      POINT_SWITCH: place = $sformatf("%0d edges after the SWITCH", count);
+      POINT_RESET: place = "before a core reset";
+      default: place = $sformatf("%0d edges after a core reset release", count);
+    endcase
+    what = $sformatf("%s stopped %s %s, restart at %0.3f ns", source_name(rate), phase_name(high), place,
+                     restart_ns);
+    watch_from = $realtime;
+    core_first_rise = '{-1.0, -1.0};
+    core_forced_fall = '{-1.0, -1.0};
+    window_source = rate;
+    window_taken = 1'b0;
+    window_pass = 1'b0;
+    window_span = (WINDOW_LAST - WINDOW_FIRST) * period;
+    released = -1.0;
+    written = -1.0;
+    asked = 1'b1;
+
+    case (point)
+      POINT_SWITCH: begin
+        register_write(REG_CTRL, {31'h0, other});
+        @(posedge cfg_clock);
+        #(DRIVE_DELAY);
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = REG_COMMAND;
+        reg_wdata = COMMAND_SWITCH;
+        @(posedge cfg_clock);
+        fork
+          begin
+            wait_source_edges(rate, count);
+            stop_source(rate, high);
+          end
+        join_none
+        wait_reg_ack();
+        #(DRIVE_DELAY);
+        reg_req = 1'b0;
+        while (source_running[rate])
+          @(source_changed);
+        #0.001;
+        last_edge = source_rise[rate];
+        gate_open = gate_seen_open(rate, last_edge);
+        asked = count >= SWITCH_TAKEN;
+        restart_time = last_edge + restart_ns;
+        hold_late = last_edge + (HOLD_LAST + 2.0) * period;
+        in_window = restart_time > last_edge + WINDOW_FIRST * period - SAME_TIME &&
+                    restart_time < last_edge + WINDOW_LAST * period + SAME_TIME;
+        window_restart = restart_time;
+        window_pass = gate_open && asked && in_window;
+        if (window_pass)
+          window_restarts++;
+        fork
+          restart_source(rate, restart_time);
+        join_none
+      end
+      POINT_RESET: begin
+        wait_source_edges(rate, 3);
+        stop_source(rate, high);
+        while (source_running[rate])
+          @(source_changed);
+        #0.001;
+        last_edge = source_rise[rate];
+        gate_open = gate_seen_open(rate, last_edge);
+        register_write(REG_CTRL, {31'h0, other});
+        @(posedge cfg_clock);
+        #1.3;
+        rst_core_n = 1'b0;
+        released = $realtime + 10.3;
+        restart_time = released + restart_ns;
+        hold_late = released + (HOLD_LAST + 2.0 + RESET_LAG) * period;
+        window_restart = restart_time;
+        window_pass = gate_open;
+        fork
+          restart_source(rate, restart_time);
+        join_none
+        #10.3;
+        rst_core_n = 1'b1;
+      end
+      default: begin
+        pulse_core_reset();
+        released = $realtime;
+        wait_source_edges(rate, count);
+        stop_source(rate, high);
+        while (source_running[rate])
+          @(source_changed);
+        #0.001;
+        last_edge = source_rise[rate];
+        gate_open = gate_seen_open(rate, last_edge) && in_clk_rise > released;
+        asked = 1'b0;
+        restart_time = last_edge + restart_ns;
+        window_restart = restart_time;
+        window_pass = gate_open;
+        fork
+          restart_source(rate, restart_time);
+        join_none
+        #20;
+        register_write(REG_CTRL, {31'h0, other});
+        written = $realtime;
+        hold_late = written + (HOLD_LAST + 2.0 + WRITE_LAG) * period;
+      end
+    endcase
+    if (gate_open)
+      stopped_gate_open++;
+
+    // The hold must come when stated, and a switch that was asked for must complete.
+    settle_time = restart_time + 12.0 * source_period(rate);
+    if (settle_time < hold_late + 4.0 * period)
+      settle_time = hold_late + 4.0 * period;
+    #(settle_time - $realtime);
+    opened = core_first_rise[other];
+    if (point == POINT_SWITCH)
+      hold_seen = opened >= 0.0 && opened < restart_time && opened > last_edge + 6.0 * period;
+    else
+      hold_seen = opened >= 0.0 && opened < restart_time && opened > last_edge;
+    if (hold_seen) begin
+      stopped_holds++;
+      if (point == POINT_SWITCH)
+        hold_at_count[count]++;
+      if (opened < last_edge + (HOLD_FIRST + 1.0) * period - SAME_TIME || opened > hold_late + SAME_TIME)
+        report_error($sformatf("%s: %s gate opened %0.2f cycles after the last edge of %s", what,
+                               source_name(other), (opened - last_edge) / period, source_name(rate)));
+      if (point == POINT_SWITCH && core_forced_fall[rate] >= 0.0 &&
+          (core_forced_fall[rate] < last_edge + HOLD_FIRST * period - SAME_TIME ||
+           core_forced_fall[rate] > last_edge + HOLD_LAST * period + SAME_TIME))
+        report_error($sformatf("%s: hold raised %0.2f cycles of %s after the last edge of %s", what,
+                               (core_forced_fall[rate] - last_edge) / period, source_name(other), source_name(rate)));
+    end else if (asked && restart_time > hold_late + period && (opened < 0.0 || opened > restart_time)) begin
+      report_error($sformatf("%s: the switch to %s did not complete while %s was stopped", what,
+                             source_name(other), source_name(rate)));
+    end
+    if (high && gate_open && core_forced_fall[rate] < 0.0 && hold_seen)
+      report_error($sformatf("%s: clk_core did not fall at the hold", what));
+
+    // STATUS, then the case on the new source, then back
+    poll_clock((point == POINT_RELEASE && opened < 0.0) ? rate : other, what, status);
+    if (!window_pass && status[STATUS_SILENT] !== hold_seen)
+      report_error($sformatf("%s: SILENT %0d, expected %0d, STATUS 0x%08h", what, status[STATUS_SILENT],
+                             hold_seen, status));
+    if (run_case && hold_seen && status[STATUS_CLOCK] === other && status[STATUS_SILENT]) begin
+      run_cases_sequence(other ? "single_band0" : "start0");
+      read_status(status);
+      if (!status[STATUS_SILENT] || status[STATUS_CLOCK] !== other)
+        report_error($sformatf("%s: STATUS 0x%08h after a case on the holding source", what, status));
+    end
+    return_to_source(rate, leave_by_reset || status[STATUS_CLOCK] === rate, what);
+    stopped_passes++;
+    window_pass = 1'b0;
+    watch_from = 1.0e9;
+    error_row = ROW_NONE;
+  endtask
+
+  // One restart over a full period of the watching source, in steps of RESTART_STEP, from start_ns.
+  function automatic int period_steps(bit rate);
+    return int'($ceil(source_period(!rate) / RESTART_STEP));
+  endfunction
+
+  task automatic stopped_sweep(input bit high);
+    int steps;
+    int dense_count;
+    realtime period;
+    realtime start;
+    for (int rate = 0; rate < 2; rate++) begin
+      period = source_period(!rate);
+      steps = period_steps(rate);
+      foreach (hold_at_count[count])
+        hold_at_count[count] = 0;
+      register_write(REG_CTRL, rate);
+      pulse_core_reset();
+      wait_clock_status(rate);
+
+      // every state of a SWITCH, restarts before, inside and after the window
+      for (int count = 0; count < 15; count++)
+        for (int place = 0; place < 4; place++) begin
+          start = (place == 0) ? 8.0 : (place == 1) ? 16.5 : (place == 2) ? 19.5 : 30.0;
+          stopped_pass(POINT_SWITCH, rate, high, count,
+                       start * period + RESTART_STEP * ((4 * count + place) % steps), place[0], 1'b0);
+        end
+
+      // the window and beyond, at the stop point that held the gate open most often
+      dense_count = SWITCH_TAKEN;
+      foreach (hold_at_count[count])
+        if (hold_at_count[count] > hold_at_count[dense_count])
+          dense_count = count;
+      for (int step = 0; 15.0 * period + RESTART_STEP * step < 23.0 * period; step++)
+        stopped_pass(POINT_SWITCH, rate, high, dense_count, 15.0 * period + RESTART_STEP * step, step[0],
+                     step % 48 == 0);
+
+      // core reset that selects the other source, restarts from inside the reset to well after the hold
+      for (int place = 0; place < 3; place++)
+        for (int step = 0; step < steps; step++)
+          stopped_pass(POINT_RESET, rate, high, 0, (17.0 + 3.0 * place) * period + RESTART_STEP * step,
+                       step[0], step == 0);
+      stopped_pass(POINT_RESET, rate, high, 0, -5.0, 1'b0, 1'b0);
+      stopped_pass(POINT_RESET, rate, high, 0, 10.0 * period, 1'b1, 1'b0);
+      stopped_pass(POINT_RESET, rate, high, 0, 40.0 * period, 1'b0, 1'b1);
+
+      // 0 to 8 edges after a core reset release
+      register_write(REG_CTRL, rate);
+      for (int count = 0; count <= 8; count++)
+        for (int place = 0; place < 5; place++) begin
+          start = (place == 0) ? 10.0 : (place == 1) ? 40.0 : (place == 2) ? 48.0 : (place == 3) ? 56.0 : 120.0;
+          stopped_pass(POINT_RELEASE, rate, high, count,
+                       start * period + RESTART_STEP * ((5 * count + place) % steps), 1'b1, 1'b0);
+        end
+    end
+    $display("%s: stopped %s: %0d passes, %0d with the gate open at the stop, %0d holds, %0d restarts in the stated window, %0d pulses cut there",
+             now_text(), phase_name(high), stopped_passes, stopped_gate_open, stopped_holds, window_restarts,
+             window_pulses);
+    $display("%s: stopped %s: %0d errors, %0d short pulses, %0d with both gates open, %0d running high phases cut",
+             now_text(), phase_name(high), row_errors[high ? ROW_STOPPED_HIGH : ROW_RESTART], short_pulses, overlaps,
+             running_cuts);
+  endtask
+
+  // CORE RESET IN A HIGH PHASE
+  // The running source's gate must close only at its next low phase, one rising edge at most after
+  // rst_core_n falls.
+  task automatic reset_in_high_phase(input bit rate, input bit next_rate, input realtime offset_ns,
+                                     input realtime length_ns);
+    logic [31:0] status;
+    longint cycles;
+    string what;
+    error_row = ROW_RESET_HIGH;
+    what = $sformatf("core reset %0.0f ps into a high phase of %s, %0.1f ns long", 1000.0 * offset_ns,
+                     source_name(rate), length_ns);
+    register_write(REG_CTRL, {31'h0, next_rate});
+    wait_source_edges(rate, 1);
+    #(offset_ns);
+    rst_core_n = 1'b0;
+    cycles = core_cycles;
+    #(length_ns);
+    if (core_cycles - cycles > 1)
+      report_error($sformatf("%s: clk_core rose %0d times in the reset", what, core_cycles - cycles));
+    rst_core_n = 1'b1;
+    poll_clock(next_rate, what, status);
+    if (status[STATUS_SILENT])
+      report_error($sformatf("%s: STATUS 0x%08h", what, status));
+    error_row = ROW_NONE;
+  endtask
+
+  // The same while a SWITCH is under way, asserted delay_ns after the clk_cfg edge that takes it.
+  task automatic reset_in_switch(input bit rate, input realtime delay_ns);
+    logic [31:0] status;
+    string what;
+    error_row = ROW_RESET_HIGH;
+    what = $sformatf("core reset %0.2f ns into a SWITCH from %s", delay_ns, source_name(rate));
+    register_write(REG_CTRL, {31'h0, !rate});
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_COMMAND;
+    reg_wdata = COMMAND_SWITCH;
+    @(posedge cfg_clock);
+    fork
+      begin
+        #(delay_ns);
+        rst_core_n = 1'b0;
+        #10.3;
+        rst_core_n = 1'b1;
+      end
+    join_none
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    #(delay_ns + 10.4);
+    poll_clock(!rate, what, status);
+    if (status[STATUS_SILENT])
+      report_error($sformatf("%s: STATUS 0x%08h", what, status));
+    error_row = ROW_NONE;
+  endtask
+
+  task automatic reset_high_sweep();
+    bit rate;
+    bit next_rate;
+    rate = 1'b0;
+    register_write(REG_CTRL, 32'h0);
+    pulse_core_reset();
+    wait_clock_status(1'b0);
+    for (int step = 0; step < 24; step++)
+      for (int variant = 0; variant < 4; variant++) begin
+        next_rate = variant[0] ? !rate : rate;
+        if (0.01 + 0.025 * step < high_time(source_period(rate))) begin
+          reset_in_high_phase(rate, next_rate, 0.01 + 0.025 * step, variant[1] ? 0.3 : 10.3);
+          rate = next_rate;
+        end
+      end
+    for (int step = 0; step < 80; step++) begin
+      reset_in_switch(rate, 0.31 * step);
+      rate = !rate;
+    end
+    $display("%s: core resets in a high phase done", now_text());
+  endtask
+
+  // The legacy cases of each open item come first, then its sweep.
+  task automatic run_row_sequence(input int row);
+    error_row = row;
+    case (row)
+      ROW_STOPPED_HIGH: begin
+        leave_source_stopped_high(1'b0, 0.35);
+        leave_source_stopped_high(1'b1, 0.30);
+        for (int delay = 0; delay <= 14; delay++) begin
+          errors_before = errors;
+          switch_with_source_stopped_high(delay);
+          if (errors != errors_before)
+            $display("%s: clk_bi stopped high %0d clk_bi cycles after the SWITCH was taken by clk_cfg", now_text(), delay);
+        end
+        register_write(REG_CTRL, 32'h0);
+        error_row = ROW_NONE;
+        stopped_sweep(1'b1);
+      end
+      ROW_RESTART: begin
+        restart_after_reset_edges(4, 0.3);
+        restart_after_reset_edges(5, 0.3);
+        error_row = ROW_NONE;
+        stopped_sweep(1'b0);
+      end
+      default: begin
+        reset_high_sweep();
+      end
+    endcase
+    error_row = ROW_NONE;
+  endtask
+
+  task automatic test_stopped_high();
+    deadline_ns = 2000000.0;
     power_up(1'b0);
-    load_kernels(4'b0001);
-    restart_after_reset_edges(4, 0.3);
-    restart_after_reset_edges(5, 0.3);
+    load_kernels(4'b0101);
+    run_row(ROW_STOPPED_HIGH);
+    run_cases("start0");
+  endtask
+
+  task automatic test_restart_after_wanting();
+    deadline_ns = 2000000.0;
+    power_up(1'b0);
+    load_kernels(4'b0101);
+    run_row(ROW_RESTART);
+    run_cases("start0");
+  endtask
+
+  task automatic test_switch_reset_high();
+    deadline_ns = 2000000.0;
+    power_up(1'b0);
+    load_kernels(4'b0101);
+    run_row(ROW_RESET_HIGH);
     run_cases("start0");
   endtask
 
@@ -2016,7 +2626,7 @@ module karaka_sinc_tb;
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
         test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release" && test_name != "stopped_high" &&
         test_name != "cfg_reset_stopped_clock" && test_name != "restart_after_reset_edge" &&
-        test_name != "restart_after_wanting")
+        test_name != "restart_after_wanting" && test_name != "switch_reset_high")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -2024,6 +2634,9 @@ module karaka_sinc_tb;
   task automatic end_of_test();
     $display("%s: clk_core shortest high %0.0f ps, low %0.0f ps, %0d kernel writes", now_text(),
              1000.0 * shortest_high, 1000.0 * shortest_low, kernel_loads);
+    for (int row = ROW_STOPPED_HIGH; row <= ROW_RESET_HIGH; row++)
+      if (row_errors[row] != 0)
+        $display("errors [%s] %0d", row_names[row], row_errors[row]);
     finish_bench();
   endtask
 
@@ -2128,6 +2741,14 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "restart_after_wanting") begin
       test_restart_after_wanting();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_reset_high") begin
+      test_switch_reset_high();
       end_of_test();
     end
   end
