@@ -325,9 +325,10 @@ through every reset.
        writing it writes the kernel word
 
 STATUS.CLOCK is 1 while ``clk_core`` runs from ``clk_sb``. STATUS.SILENT is
-high while a switch has waited 64 or more cycles of the new source for the
-old source's gate to close, and falls when the wait ends or at
-``rst_core_n``. ERR_REJECTED and ERR_FRAMING are cleared only by CLEAR, DONE
+high while the clock switch holds one source's gate shut because that
+source was found stopped (no edge for 16 cycles of the other source) when
+the other side asked for the clock. It falls when the running source's gate
+shuts at the next switch, or at ``rst_core_n``. ERR_REJECTED and ERR_FRAMING are cleared only by CLEAR, DONE
 by CLEAR and START. STATUS.BUSY is set from a COMMAND or KERNEL_WRITE
 write until the core has taken the command. The reset value of STATUS
 follows from the core's state; with the core stopped after reset on
@@ -397,9 +398,10 @@ have left reset, and does this:
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Both gates of the clock switch close. On release the switch opens the
-       source that CTRL.RATE names, so a silent source can be left by
-       writing CTRL.RATE and pulsing ``rst_core_n``. The writer, banks,
+     - Both gates of the clock switch close, each at its source's next
+       falling edge. On release the switch opens the source that CTRL.RATE
+       names, so a source that has stopped can be left by writing CTRL.RATE
+       and pulsing ``rst_core_n``. The writer, banks,
        positions, pipeline and core-side stage go idle, ``in_ready`` is low,
        and the output FIFO is emptied at both ends. The FIFO's read side is
        held in reset until the core side has left reset. The core stays

@@ -200,11 +200,11 @@ Clock switch
 ------------
 
 ``sinc_clock_switch`` makes ``clk_core`` from ``clk_bi`` and ``clk_sb``. Each
-source has an ICG whose enable is a flop in that source's clock, cleared
-asynchronously by ``rst_core_n``. The enable of one side opens only after
-the other side's enable is seen closed through a two-flop synchronizer, and
-the two gated clocks are merged by an OR, built as a NOR2 and an inverter
-(``u_merge``, whose output is ``clk_core``).
+source has a gate built from cells, a NAND2 and an inverter, so that every
+clock edge passes one rising and one falling stage. The gate's enable is a
+flop on the source's falling edge, so it changes only while the source is
+low. The two gated clocks are merged by an OR, built as a NOR2 and an
+inverter (``u_merge``, whose output is ``clk_core``).
 
 Each side wants its source when the select says so. The select is taken
 from two places, each synchronized into both source clocks:
@@ -214,37 +214,84 @@ from two places, each synchronized into both source clocks:
 - otherwise the core's select register, which loads the active source
   while the core is in reset and CTRL.RATE when the core takes a SWITCH.
 
-So a reset restarts on the source that CTRL.RATE names, and a silent
-source can be left by writing CTRL.RATE and pulsing ``rst_core_n``. A side
-that wants its source but has waited 64 of its own cycles for the other
-gate to close sets SILENT.
-
-Both gates are shut after a core reset. A CTRL.RATE write taken near the
-release reaches the two sides at different times, so for a few cycles both
-sides can want their gate and each can see the other shut. The ``clk_bi``
-side therefore goes first. Its want is registered and synchronized into
-``clk_sb``, and the ``clk_sb`` side never opens while it sees it (and counts
-towards SILENT meanwhile). The ``clk_bi`` side opens only after wanting for
-twelve of its cycles (10 ns). That is longer than its want takes to reach
-the ``clk_sb`` side, plus one ``clk_sb`` cycle to shut a gate that opened
-just before, so the two gates are never open together. A switch to
-``clk_bi`` takes those twelve cycles longer.
-
 After the core reset is released, the core's select register keeps
 loading the active source for three cycles, and each source side keeps
 following CTRL.RATE for seven of its own cycles, so that the select does not
 flip back while the synchronizers settle. Commands are held off for those
 cycles.
 
-The switch recovers from a source that stops low. A source that stops high
-with its gate open holds ``clk_core`` high, because the ICG latch is closed
-while its clock is high, and no reset of the block can end that. A new
-source that is itself silent leaves ``clk_core`` stopped until
-``rst_core_n`` is pulsed with the other rate in CTRL.RATE.
+Request and acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A side that wants its source raises a request level, which is synchronized
+into the other side. The other side acknowledges only while its own gate
+and the flop ahead of it are shut, and it does not open while its
+acknowledge is high. A side opens once it sees the acknowledge, and it
+drops its request when it no longer wants the source. The acknowledge then
+falls, and a side raises a new request only after it has seen the
+acknowledge of the last one fall, so that a stale acknowledge is never taken
+for a new one. Each gate therefore opens only after an exchange with the
+other side that started while that side's gate was shut, and the two gates
+are never open together.
+
+When both sides ask at once, the ``clk_bi`` side goes first. It withdraws
+its own acknowledge as soon as it asks, and the ``clk_sb`` side
+acknowledges a ``clk_bi`` request even while it asks itself, unless it
+already sees its own acknowledge. A switch takes about four cycles of each
+source: the old gate shuts at its source's next falling edge, and the new
+gate opens two synchronizer delays later.
+
+Stopped sources
+~~~~~~~~~~~~~~~
+
+A source can stop high or low at any time, including with its gate open.
+Each side keeps an edge toggle, which inverts on every rising edge of its
+source, and the other side watches it through a two-flop synchronizer. A
+side that is asking for its source, has no acknowledge, and has seen no
+change of the toggle for 16 of its own cycles raises a hold on the other
+side. The hold clears that side's gate flop, the flop ahead of it, and
+through the side's reset synchronizer every other flop and synchronizer of
+that side. It stays raised while the holding side asks for its source or
+its gate is open. The hold is released through the held side's own reset
+synchronizer, and by then the held side's request is low, so the gate
+flop's input is 0 when its clear ends. The held side opens again only after
+a new exchange with the holding side.
+
+This gives the following, for a source that stops while its gate is open:
+
+- A SWITCH or a core reset that selects the other source completes. The
+  hold is raised 19 to 21 cycles of the new source after the stopped
+  source's last rising edge, and the new gate opens two of its cycles
+  later. A source stopped high holds ``clk_core`` high until the hold, so
+  that ``clk_core`` then falls, and it rises again with the new source one
+  to two of the new source's cycles later.
+- A switch to a source that is stopped leaves ``clk_core`` stopped until
+  that source runs again. It can be left by writing CTRL.RATE with the
+  other rate and pulsing ``rst_core_n``.
+- A core reset never cuts a running source's high phase. The reset clears
+  the request, and the gate flop follows one rising edge and one falling
+  edge later.
+- STATUS.SILENT is high while either side holds the other, that is, while
+  ``clk_core`` runs from one source after the other was found stopped. It
+  falls when the holding side's gate shuts, at the next switch, or at
+  ``rst_core_n``. STATUS.CLOCK follows the ``clk_sb`` gate flop.
+
+A source that starts again before the hold is raised is seen by the other
+side and treated as running, and one that starts again after it stays
+held. A restart in the last cycles before the hold cannot be seen in time:
+the watching side needs three of its cycles to see a toggle. If the stopped
+source's first new rising edge comes between 16 and 21 cycles of the
+watching source after its last one, the hold can cut its gate in a high
+phase and give one short pulse on ``clk_core``. That is 13.3 to 17.5 ns for
+a stopped ``clk_sb`` and 16 to 21 ns for a stopped ``clk_bi``. No design can
+close this window, since no side can tell in time whether a source that
+has been silent is about to start again. It applies only to a source that
+stops while its gate is open and the other side asks for the clock.
+doc/integration.rst gives it as the limit on restart times.
 
 Each functional clock input passes a ``sinc_clock_mux`` that selects
 ``scan_clk`` when ``test_mode`` is high. In test mode the ``clk_bi`` gate is
-forced open and the ``clk_sb`` gate closed. The switch's flops are not
+forced open and the ``clk_sb`` gate shut. The switch's flops are not
 scanned, and a ``rst_core_n`` pulse must follow every scan test.
 
 Commands and status
