@@ -2,6 +2,7 @@
   "top": "karaka_sinc",
   "files": [
     "rtl/sinc_sync.sv",
+    "rtl/sinc_sync_clear.sv",
     "rtl/sinc_reset_sync.sv",
     "rtl/sinc_clock_gate.sv",
     "rtl/sinc_clock_mux.sv",

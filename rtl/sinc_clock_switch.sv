@@ -14,56 +14,93 @@ module sinc_clock_switch (
 );
 
   localparam int HANDOVER = 7;
-  localparam int FIRST_WAIT = 12;
-  localparam int SB_WAIT = 3;
+  localparam int STOP_CYCLES = 16;
 
+  // A side that asks for the clock and sees no edge of the other source for
+  // STOP_CYCLES of its own cycles holds the other side: that gate is forced
+  // shut and the whole side is cleared until the hold is released.
+  logic hold_bi;              // raised by the clk_sb side
+  logic hold_sb;              // raised by the clk_bi side
+  logic bi_clear_n;
+  logic sb_clear_n;
   logic bi_rst_n;
   logic sb_rst_n;
-  logic enable_bi;
-  logic enable_sb;
+
+  logic req_bi;
+  logic ack_bi;
+  logic edge_bi;
+  logic open_bi;
+  logic gate_bi;
+  logic req_sb;
+  logic ack_sb;
+  logic edge_sb;
+  logic open_sb;
+  logic gate_sb;
+
+  assign bi_clear_n = rst_core_n && !hold_bi;
+  assign sb_clear_n = rst_core_n && !hold_sb;
 
   // BI SIDE
   logic rate_bi;
   logic select_bi;
   logic core_run_bi;
-  logic sb_open_bi;
+  logic req_sb_bi;
+  logic ack_sb_bi;
+  logic edge_sb_bi;
+  logic edge_sb_last;
   logic [2:0] handover_bi;
   logic rate_held_bi;
   logic rate_seen_bi;
   logic want_bi;
-  logic want_bi_held;
-  logic [3:0] wanted_bi;
-  logic [6:0] wait_bi;
+  logic [4:0] quiet_sb;
 
   sinc_reset_sync u_reset_bi (
     .clk        (clk_bi),
-    .rst_n      (rst_core_n),
+    .rst_n      (bi_clear_n),
     .test_mode  (test_mode),
     .rst_n_sync (bi_rst_n)
   );
 
-  sinc_sync u_rate_bi (
-    .clk (clk_bi),
-    .d   (rate_cfg),
-    .q   (rate_bi)
+  sinc_sync_clear u_rate_bi (
+    .clk   (clk_bi),
+    .rst_n (bi_rst_n),
+    .d     (rate_cfg),
+    .q     (rate_bi)
   );
 
-  sinc_sync u_select_bi (
-    .clk (clk_bi),
-    .d   (select),
-    .q   (select_bi)
+  sinc_sync_clear u_select_bi (
+    .clk   (clk_bi),
+    .rst_n (bi_rst_n),
+    .d     (select),
+    .q     (select_bi)
   );
 
-  sinc_sync u_core_run_bi (
-    .clk (clk_bi),
-    .d   (core_rst_n),
-    .q   (core_run_bi)
+  sinc_sync_clear u_core_run_bi (
+    .clk   (clk_bi),
+    .rst_n (bi_rst_n),
+    .d     (core_rst_n),
+    .q     (core_run_bi)
   );
 
-  sinc_sync u_sb_open_bi (
-    .clk (clk_bi),
-    .d   (enable_sb),
-    .q   (sb_open_bi)
+  sinc_sync_clear u_req_sb_bi (
+    .clk   (clk_bi),
+    .rst_n (bi_rst_n),
+    .d     (req_sb),
+    .q     (req_sb_bi)
+  );
+
+  sinc_sync_clear u_ack_sb_bi (
+    .clk   (clk_bi),
+    .rst_n (bi_rst_n),
+    .d     (ack_sb),
+    .q     (ack_sb_bi)
+  );
+
+  sinc_sync_clear u_edge_sb_bi (
+    .clk   (clk_bi),
+    .rst_n (bi_rst_n),
+    .d     (edge_sb),
+    .q     (edge_sb_bi)
   );
 
   // The select register is loaded from the active source only after the
@@ -78,10 +115,8 @@ module sinc_clock_switch (
     end
   end
 
-  // CTRL.RATE is followed only while the core is in reset. Its value is held
-  // once the core runs, because a write in the window would turn this side
-  // while the other side still follows the select register, and both gates
-  // could open together.
+  // CTRL.RATE is followed only while the core is in reset and held once it
+  // runs, so that a late write cannot turn one side against the select.
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
       rate_held_bi <= 1'b0;
@@ -93,90 +128,145 @@ module sinc_clock_switch (
   assign rate_seen_bi = core_run_bi ? rate_held_bi : rate_bi;
   assign want_bi = (handover_bi == 3'(HANDOVER)) ? !select_bi : !rate_seen_bi;
 
-  // Both gates are shut after a core reset, and a CTRL.RATE write near the
-  // release can reach the two sides at different times, so both may want
-  // their gate at once. The clk_bi side then goes first: its want crosses to
-  // the clk_sb side, which never opens while it sees it, and the clk_bi side
-  // opens only after wanting for FIRST_WAIT cycles, by which time a clk_sb
-  // gate that opened just before has been seen and has closed again.
+  // Edge toggle
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
-      want_bi_held <= 1'b0;
-      wanted_bi <= '0;
+      edge_bi <= 1'b0;
     end else begin
-      want_bi_held <= want_bi;
-      if (!want_bi) begin
-        wanted_bi <= '0;
-      end else if (wanted_bi != 4'(FIRST_WAIT)) begin
-        wanted_bi <= wanted_bi + 4'd1;
+      edge_bi <= !edge_bi;
+    end
+  end
+
+  // A request is raised only once the acknowledge of the last one is seen
+  // low, so that a stale acknowledge is never taken for a new one.
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      req_bi <= 1'b0;
+    end else begin
+      req_bi <= want_bi && (req_bi || !ack_sb_bi);
+    end
+  end
+
+  // The clk_bi side goes first: it withdraws its acknowledge as soon as it
+  // asks for the clock itself.
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      ack_bi <= 1'b0;
+    end else begin
+      ack_bi <= req_sb_bi && !req_bi && !open_bi && !gate_bi;
+    end
+  end
+
+  // Stop detection
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      edge_sb_last <= 1'b0;
+      quiet_sb <= '0;
+    end else begin
+      edge_sb_last <= edge_sb_bi;
+      if (edge_sb_bi != edge_sb_last || hold_sb) begin
+        quiet_sb <= '0;
+      end else if (quiet_sb != 5'(STOP_CYCLES)) begin
+        quiet_sb <= quiet_sb + 5'd1;
       end
     end
   end
 
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
-      enable_bi <= 1'b0;
+      hold_sb <= 1'b0;
+    end else if (hold_sb) begin
+      hold_sb <= req_bi || open_bi || gate_bi;
     end else begin
-      enable_bi <= want_bi && !sb_open_bi && wanted_bi == 4'(FIRST_WAIT);
+      hold_sb <= req_bi && !ack_sb_bi && quiet_sb == 5'(STOP_CYCLES)
+                 && edge_sb_bi == edge_sb_last;
     end
   end
 
-  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
-    if (!bi_rst_n) begin
-      wait_bi <= '0;
-    end else if (!(want_bi && sb_open_bi)) begin
-      wait_bi <= '0;
-    end else if (!wait_bi[6]) begin
-      wait_bi <= wait_bi + 7'd1;
+  assign silent_bi = hold_sb;
+
+  // Gate enable
+  // Only the hold clears these two. A core reset drops the request, and the
+  // gate then shuts at the source's next falling edge, so that a running
+  // source never loses part of a high phase. open_bi takes that reset edge
+  // as a first stage and gate_bi half a cycle later.
+  always_ff @(posedge clk_bi or posedge hold_bi) begin
+    if (hold_bi) begin
+      open_bi <= 1'b0;
+    end else begin
+      open_bi <= req_bi && (ack_sb_bi || hold_sb) && !ack_bi;
     end
   end
 
-  // The count stops at 64, so its top bit is the silent flag, and it
-  // crosses to clk_cfg from a flop rather than from a compare.
-  assign silent_bi = wait_bi[6];
+  always_ff @(negedge clk_bi or posedge hold_bi) begin
+    if (hold_bi) begin
+      gate_bi <= 1'b0;
+    end else begin
+      gate_bi <= open_bi;
+    end
+  end
 
   // SB SIDE
   logic rate_sb;
   logic select_sb;
   logic core_run_sb;
-  logic bi_open_sb;
+  logic req_bi_sb;
+  logic ack_bi_sb;
+  logic edge_bi_sb;
+  logic edge_bi_last;
   logic [2:0] handover_sb;
   logic rate_held_sb;
   logic rate_seen_sb;
   logic want_sb;
-  logic bi_want_sb;
-  logic [1:0] wanted_sb;
-  logic [6:0] wait_sb;
+  logic [4:0] quiet_bi;
 
   sinc_reset_sync u_reset_sb (
     .clk        (clk_sb),
-    .rst_n      (rst_core_n),
+    .rst_n      (sb_clear_n),
     .test_mode  (test_mode),
     .rst_n_sync (sb_rst_n)
   );
 
-  sinc_sync u_rate_sb (
-    .clk (clk_sb),
-    .d   (rate_cfg),
-    .q   (rate_sb)
+  sinc_sync_clear u_rate_sb (
+    .clk   (clk_sb),
+    .rst_n (sb_rst_n),
+    .d     (rate_cfg),
+    .q     (rate_sb)
   );
 
-  sinc_sync u_select_sb (
-    .clk (clk_sb),
-    .d   (select),
-    .q   (select_sb)
+  sinc_sync_clear u_select_sb (
+    .clk   (clk_sb),
+    .rst_n (sb_rst_n),
+    .d     (select),
+    .q     (select_sb)
   );
 
-  sinc_sync u_core_run_sb (
-    .clk (clk_sb),
-    .d   (core_rst_n),
-    .q   (core_run_sb)
+  sinc_sync_clear u_core_run_sb (
+    .clk   (clk_sb),
+    .rst_n (sb_rst_n),
+    .d     (core_rst_n),
+    .q     (core_run_sb)
   );
 
-  sinc_sync u_bi_open_sb (
-    .clk (clk_sb),
-    .d   (enable_bi),
-    .q   (bi_open_sb)
+  sinc_sync_clear u_req_bi_sb (
+    .clk   (clk_sb),
+    .rst_n (sb_rst_n),
+    .d     (req_bi),
+    .q     (req_bi_sb)
+  );
+
+  sinc_sync_clear u_ack_bi_sb (
+    .clk   (clk_sb),
+    .rst_n (sb_rst_n),
+    .d     (ack_bi),
+    .q     (ack_bi_sb)
+  );
+
+  sinc_sync_clear u_edge_bi_sb (
+    .clk   (clk_sb),
+    .rst_n (sb_rst_n),
+    .d     (edge_bi),
+    .q     (edge_bi_sb)
   );
 
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
@@ -200,76 +290,123 @@ module sinc_clock_switch (
   assign rate_seen_sb = core_run_sb ? rate_held_sb : rate_sb;
   assign want_sb = (handover_sb == 3'(HANDOVER)) ? select_sb : rate_seen_sb;
 
-  sinc_sync u_bi_want_sb (
-    .clk (clk_sb),
-    .d   (want_bi_held),
-    .q   (bi_want_sb)
-  );
-
-  // The synchronizers keep what they saw before clk_sb stopped, so after a
-  // reset released on a restarted clk_sb the side waits until they have
-  // been refilled.
+  // Edge toggle
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
-      wanted_sb <= '0;
-    end else if (!want_sb) begin
-      wanted_sb <= '0;
-    end else if (wanted_sb != 2'(SB_WAIT)) begin
-      wanted_sb <= wanted_sb + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
-    if (!sb_rst_n) begin
-      enable_sb <= 1'b0;
+      edge_sb <= 1'b0;
     end else begin
-      enable_sb <= want_sb && !bi_open_sb && !bi_want_sb && wanted_sb == 2'(SB_WAIT);
+      edge_sb <= !edge_sb;
     end
   end
 
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
-      wait_sb <= '0;
-    end else if (!(want_sb && (bi_open_sb || bi_want_sb))) begin
-      wait_sb <= '0;
-    end else if (!wait_sb[6]) begin
-      wait_sb <= wait_sb + 7'd1;
+      req_sb <= 1'b0;
+    end else begin
+      req_sb <= want_sb && (req_sb || !ack_bi_sb);
     end
   end
 
-  assign silent_sb = wait_sb[6];
+  // The clk_sb side acknowledges a clk_bi request even while it asks itself,
+  // unless it already holds an acknowledge, and keeps its acknowledge while
+  // the request stands.
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
+      ack_sb <= 1'b0;
+    end else begin
+      ack_sb <= req_bi_sb && !open_sb && !gate_sb && (ack_sb || !ack_bi_sb);
+    end
+  end
 
-  assign active_sb = enable_sb;
+  // Stop detection
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
+      edge_bi_last <= 1'b0;
+      quiet_bi <= '0;
+    end else begin
+      edge_bi_last <= edge_bi_sb;
+      if (edge_bi_sb != edge_bi_last || hold_bi) begin
+        quiet_bi <= '0;
+      end else if (quiet_bi != 5'(STOP_CYCLES)) begin
+        quiet_bi <= quiet_bi + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
+      hold_bi <= 1'b0;
+    end else if (hold_bi) begin
+      hold_bi <= req_sb || open_sb || gate_sb;
+    end else begin
+      hold_bi <= req_sb && !ack_bi_sb && quiet_bi == 5'(STOP_CYCLES)
+                 && edge_bi_sb == edge_bi_last;
+    end
+  end
+
+  assign silent_sb = hold_bi;
+
+  // Gate enable
+  always_ff @(posedge clk_sb or posedge hold_sb) begin
+    if (hold_sb) begin
+      open_sb <= 1'b0;
+    end else begin
+      open_sb <= req_sb && (ack_bi_sb || hold_bi) && !ack_sb;
+    end
+  end
+
+  always_ff @(negedge clk_sb or posedge hold_sb) begin
+    if (hold_sb) begin
+      gate_sb <= 1'b0;
+    end else begin
+      gate_sb <= open_sb;
+    end
+  end
+
+  assign active_sb = gate_sb;
 
   // GATES AND MERGE
+  logic enable_bi_test;
+  logic enable_sb_functional;
+  logic clk_bi_gated_n;
+  logic clk_sb_gated_n;
   logic clk_bi_gated;
   logic clk_sb_gated;
   logic clk_core_n;
-  logic enable_sb_functional;
 
   // Test mode forces the bi gate open and the sb gate shut, since the
-  // enable flops are not scanned.
-  assign enable_sb_functional = enable_sb && !test_mode;
+  // switch's flops are not scanned.
+  assign enable_bi_test = gate_bi || test_mode;
+  assign enable_sb_functional = gate_sb && !test_mode;
 
-  sinc_clock_gate u_gate_bi (
-    .clk         (clk_bi),
-    .enable      (enable_bi),
-    .test_enable (test_mode),
-    .gated_clk   (clk_bi_gated)
+  // Each gate is a NAND2 and an inverter, so that every clock edge passes
+  // one rising and one falling stage. Its enable changes only while its
+  // source is low.
+  NAND2x2_ASAP7_75t_L u_gate_bi_nand (
+    .A (enable_bi_test),
+    .B (clk_bi),
+    .Y (clk_bi_gated_n)
   );
 
-  sinc_clock_gate u_gate_sb (
-    .clk         (clk_sb),
-    .enable      (enable_sb_functional),
-    .test_enable (1'b0),
-    .gated_clk   (clk_sb_gated)
+  INVx3_ASAP7_75t_L u_gate_bi (
+    .A (clk_bi_gated_n),
+    .Y (clk_bi_gated)
+  );
+
+  NAND2x2_ASAP7_75t_L u_gate_sb_nand (
+    .A (enable_sb_functional),
+    .B (clk_sb),
+    .Y (clk_sb_gated_n)
+  );
+
+  INVx3_ASAP7_75t_L u_gate_sb (
+    .A (clk_sb_gated_n),
+    .Y (clk_sb_gated)
   );
 
   // The merge is a NOR2 and an inverter rather than an OR2 cell, so that the
   // inverter that drives the trunk delays the rising edge a little more than
-  // the falling one. The OR2x6 left the falling edge 6 ps later instead, and
-  // clk_core's low pulse came out under 400 ps at SS. clk_core is named at
-  // u_merge/Y in the constraints.
+  // the falling one. clk_core is named at u_merge/Y in the constraints.
   NOR2x2_ASAP7_75t_L u_merge_nor (
     .A (clk_bi_gated),
     .B (clk_sb_gated),
