@@ -227,6 +227,105 @@ final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 layout: gds layout-reports
 
+# RELEASED LAYOUT
+# Release 1.0 is rebuilt from a worktree of its own commit, with that commit's
+# Makefile and thread count, into a folder of its own. Its final DEF, netlist
+# and GDS must match the sums in eco/v1.0.sha256. The outer make's variables
+# are kept out of the inner one.
+V10_COMMIT := 56bcd51c0a45d18fb52720cfe23edab86b81d50e
+V10_DIR := build/v1.0
+V10_BUILD := $(V10_DIR)/flow
+V10_FILES := $(addprefix $(V10_BUILD)/6_final.,def v gds)
+V10_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u THREADS $(MAKE) -C $(V10_DIR)/src gds BUILD=../flow THREADS=10
+
+$(V10_DIR)/src:
+	@mkdir -p $(V10_DIR)
+	git worktree prune
+	git worktree add --detach $@ $(V10_COMMIT)
+
+v1.0: | $(V10_DIR)/src
+	test "$$(git -C $(V10_DIR)/src rev-parse HEAD)" = $(V10_COMMIT)
+	$(V10_MAKE)
+	python3 scripts/release_hash.py eco/v1.0.sha256 $(V10_FILES)
+
+# Writes the sums once, from a build of the release commit.
+v1.0-sums: | $(V10_DIR)/src
+	$(V10_MAKE)
+	python3 scripts/release_hash.py --write --commit $(V10_COMMIT) eco/v1.0.sha256 $(V10_FILES)
+
+.PHONY: v1.0 v1.0-sums
+
+# FUNCTIONAL ECO OF THE CLOCK SWITCH ON RELEASE 1.0
+# The new synthesis's switch cone is patched into release 1.0's final
+# database, every other cell keeping its name and place. Hold, setup and
+# electrical misses are then repaired as in the routed ECO, the changed nets
+# are routed incrementally, and the stage fails on any marker of the rule
+# check that release 1.0's database did not have.
+$(V10_DIR)/checked.stamp: FORCE | $(V10_DIR)/src
+	@test "$$(git -C $(V10_DIR)/src rev-parse HEAD)" = $(V10_COMMIT)
+	@$(V10_MAKE)
+	@python3 scripts/release_hash.py eco/v1.0.sha256 $(V10_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/8_cone.json: $(BUILD)/1_synth.v flow/8_patch_cone.py
+	python3 flow/8_patch_cone.py $< $@
+
+$(BUILD)/8_1_patch.stamp: $(BUILD)/8_cone.json $(V10_DIR)/checked.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/8_1_patch.tcl $(OPENROAD_COMMON))
+
+$(BUILD)/8_1_patch.odb: $(BUILD)/8_1_patch.stamp
+	$(call run,8_1_patch,env BASE_ODB=$(V10_BUILD)/6_final.odb CONE=$(BUILD)/8_cone.json \
+	  openroad -no_init -exit flow/8_1_patch.tcl,release 1.0)
+
+# The rule check of release 1.0's final database, in this build's folder.
+$(BUILD)/8_base_check.stamp: $(V10_DIR)/checked.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/6_6_check.tcl flow/6_6_memory.tcl $(OPENROAD_COMMON))
+
+$(BUILD)/8_base_check.rpt: $(BUILD)/8_base_check.stamp
+	$(call run,8_base_check,env CHECK_STAGE=$(abspath $(V10_BUILD))/6_final CHECK_REPORT=$@ \
+	  openroad -no_init -exit flow/6_6_check.tcl,release 1.0)
+
+$(BUILD)/8_2_eco.stamp: $(BUILD)/8_1_patch.odb $(BUILD)/8_base_check.rpt FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES))
+
+$(BUILD)/8_2_eco.odb: $(BUILD)/8_2_eco.stamp
+	$(call run,8_2_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) FROM_STAGE=8_1_patch STAGE=8_2_eco \
+	  CHECK_BEFORE=$(BUILD)/8_base_check.rpt openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
+
+$(BUILD)/8_final.stamp: $(BUILD)/8_2_eco.odb FORCE
+	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
+
+$(BUILD)/8_final.odb: $(BUILD)/8_final.stamp
+	$(call run,8_final,env FROM_STAGE=8_2_eco FINAL=8_final openroad -no_init -exit flow/6_7_final.tcl)
+
+$(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb
+	@test -e $@
+
+$(BUILD)/8_final.gds: $(BUILD)/8_final.def $(BUILD)/klayout.lyt scripts/gds_vias.py
+	$(call run,8_final_gds,env GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=karaka_sinc \
+	  -rd in_def=$(BUILD)/8_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,GDS)
+	klayout -zz -rd gds=$@ -rd def_file=$(BUILD)/8_final.def -r scripts/gds_vias.py
+
+$(foreach stage,8_1_patch 8_final,$(eval $(call stage_reports,$(stage))))
+
+# The patched switch's clock edges at SS against the budget before routing:
+# a low pulse of at least 404 ps at every register clock pin, and insertion
+# and skew within the specification's limits.
+PATCH_LOW_PULSE_PS ?= 404
+patch-check: $(BUILD)/8_1_patch.odb
+	@status=0; for mode in func_bi func_sb; do \
+	  env MODE=$$mode ODB=$< MIN_LOW_PS=$(PATCH_LOW_PULSE_PS) openroad -no_init -exit scripts/edge_trace.tcl \
+	    > $(BUILD)/8_1_patch_edges_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(edge_trace|Error)' $(BUILD)/8_1_patch_edges_$$mode.log; \
+	done; $(MAKE) check-clocks CLOCK_ODB=$< || status=1; exit $$status
+
+patch: $(BUILD)/8_1_patch.odb
+eco-final: $(BUILD)/8_final.odb
+eco-layout: $(BUILD)/8_final.gds $(call stage_report_files,8_final)
+
+.PHONY: patch patch-check eco-final eco-layout
+
 # HAND-OFF VIEWS
 include flow/views.mk
 

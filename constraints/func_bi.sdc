@@ -6,7 +6,7 @@ set core_period $bi_period
 # clk_core is named at the switch's merge gate, where the two gated sources meet.
 create_generated_clock -name clk_core -source [get_ports clk_bi] -master_clock clk_bi -divide_by 1 [get_pins u_switch.u_merge/Y]
 # The clk_sb gate stays closed while the core runs from clk_bi. Holding its output low keeps clk_sb off the merge gate, so the core sees one clock.
-set_case_analysis 0 [get_pins u_switch.u_gate_sb.u_icg/GCLK]
+set_case_analysis 0 [get_pins u_switch.u_gate_sb/Y]
 
 # FORWARDED CORE CLOCK
 # in_clk leaves for the window selector's ingest registers as a copy of clk_core, so it is timed as a clock and not as data.

@@ -6,7 +6,7 @@ set core_period $sb_period
 # clk_core is named at the switch's merge gate, where the two gated sources meet.
 create_generated_clock -name clk_core -source [get_ports clk_sb] -master_clock clk_sb -divide_by 1 [get_pins u_switch.u_merge/Y]
 # The clk_bi gate stays closed while the core runs from clk_sb. Holding its output low keeps clk_bi off the merge gate, so the core sees one clock.
-set_case_analysis 0 [get_pins u_switch.u_gate_bi.u_icg/GCLK]
+set_case_analysis 0 [get_pins u_switch.u_gate_bi/Y]
 
 # FORWARDED CORE CLOCK
 # in_clk leaves for the window selector's ingest registers as a copy of clk_core, so it is timed as a clock and not as data.

@@ -34,19 +34,14 @@ $core_root rename clk_core
 
 # CLOCK CELL SIZES
 # Each clock gate drives the root of its own subtree and is upsized here.
-# The merge's output inverter, which drives the 100 um from the west edge to
-# the tree's root in the middle of the band, keeps the size that the RTL
-# gives it, because that size sets the balance of clk_core's two edges. The
-# switch is legalized again before it is held.
+# The switch's gate and merge cells keep the sizes that the RTL gives them,
+# because those sizes set the balance of clk_core's two edges. The switch is
+# legalized again before it is held.
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match ICG* $master]} continue
-  if {[string match u_switch.* [$inst getName]]} {
-    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
-  } else {
-    $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
-  }
+  $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
 }
 
 # The stitching grid can leave the merge's NOR2 a row of the grid away from
@@ -66,7 +61,7 @@ $merge_nor setLocation [expr {[[$merge getBBox] xMin] - [[$merge_nor getMaster] 
 set switch_flop_nets {}
 foreach side {bi sb} {
   set mux_net [$block findNet clk_${side}_selected]
-  set gate_clock [[$block findInst u_switch.u_gate_${side}.u_icg] findITerm CLK]
+  set gate_clock [[$block findInst u_switch.u_gate_${side}_nand] findITerm B]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clkbuf_${side}_switch]
   set mux_box [[$block findInst u_mux_${side}.u_select] getBBox]
   $buffer setLocation [$mux_box xMax] [$mux_box yMin]

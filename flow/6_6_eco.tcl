@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 set build_dir $::env(BUILD_DIR)
 set flow_dir [file dirname [info script]]
-set from_stage 6_5_route
-set stage 6_6_eco
+set from_stage [expr {[info exists ::env(FROM_STAGE)] ? $::env(FROM_STAGE) : "6_5_route"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_6_eco"}]
 
 # SESSIONS
 # Every step runs in an OpenROAD session of its own, with its own log and

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
-read_stage 6_6_eco
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "6_final"}]
+read_stage [expr {[info exists ::env(FROM_STAGE)] ? $::env(FROM_STAGE) : "6_6_eco"}]
 
 # FILL
 # Fillers only, in both flavours of the design. The decap cells carry M1
@@ -17,10 +18,10 @@ check_placement -verbose
 
 # HAND-OFF VIEWS
 # The netlist leaves out the cells that have no function.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
+write_db $build_dir/$final.odb
+write_def $build_dir/$final.def
 set physical {}
 foreach cell [concat $fill_cells $tap_cell] {
   lappend physical $cell
 }
-write_verilog -remove_cells $physical $build_dir/6_final.v
+write_verilog -remove_cells $physical $build_dir/$final.v

@@ -381,8 +381,9 @@ module sinc_clock_switch (
 
   // Each gate is a NAND2 and an inverter, so that every clock edge passes
   // one rising and one falling stage. Its enable changes only while its
-  // source is low.
-  NAND2x2_ASAP7_75t_L u_gate_bi_nand (
+  // source is low. The clock takes the NAND2's B pin, and the NAND2x1p5 and
+  // INVx3 gave the longest low pulse at SS of the sizes tried on the layout.
+  NAND2x1p5_ASAP7_75t_L u_gate_bi_nand (
     .A (enable_bi_test),
     .B (clk_bi),
     .Y (clk_bi_gated_n)
@@ -393,7 +394,7 @@ module sinc_clock_switch (
     .Y (clk_bi_gated)
   );
 
-  NAND2x2_ASAP7_75t_L u_gate_sb_nand (
+  NAND2x1p5_ASAP7_75t_L u_gate_sb_nand (
     .A (enable_sb_functional),
     .B (clk_sb),
     .Y (clk_sb_gated_n)

@@ -8,6 +8,7 @@
 # EDIT     optional Tcl file sourced after the database is read, to try a
 #          change of cells in this session only
 # CSV      optional file for one line per clock pin
+# MIN_LOW_PS  optional budget: the script fails on a shorter low pulse
 # THREADS  timer threads (default 4)
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -42,6 +43,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+
+# The switch's gates are NAND2 cells, whose enable pin carries data arrivals
+# onto the clock network. The trace wants the clock's own edges only.
+set gate_cells [get_cells -quiet {u_switch.u_gate_bi_nand u_switch.u_gate_sb_nand}]
+if {[llength $gate_cells] > 0} {
+  set_disable_timing -from A -to Y $gate_cells
+}
 report_wns > /dev/null
 
 set source_clock [expr {$mode eq "func_sb" ? "clk_sb" : "clk_bi"}]
@@ -94,13 +102,20 @@ if {[info exists ::env(CSV)] && $::env(CSV) ne ""} {
 }
 
 # SWITCH CELLS on the way, for the record
-foreach name {u_mux_bi.u_select/Y u_mux_sb.u_select/Y u_switch.u_merge/Y} {
+foreach name {u_mux_bi.u_select/Y u_mux_sb.u_select/Y u_switch.u_gate_bi/Y u_switch.u_gate_sb/Y u_switch.u_merge/Y} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 1} {
     set rise [get_property $pin arrival_max_rise]
     set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall] ||
+        abs($rise) > 1e6 || abs($fall) > 1e6} continue
     puts [format "edge %-28s rise %7.1f fall %7.1f late %6.1f" $name $rise $fall [expr {$fall - $rise - $half}]]
   }
 }
 puts [format "edge_trace mode %s pins %d worst %.1f ps at %s mean %.1f ps latest rise %.1f ps low pulse %.1f ps" \
   $mode $count $worst $worst_pin [expr {$sum / $count}] $latest [expr {$half - $worst}]]
+
+# BUDGET, where one is given
+if {[info exists ::env(MIN_LOW_PS)] && $half - $worst < $::env(MIN_LOW_PS)} {
+  error [format "low pulse %.1f ps is below the budget of %s ps in %s" [expr {$half - $worst}] $::env(MIN_LOW_PS) $mode]
+}

@@ -72,14 +72,22 @@ output_pct = [0, 5]
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["silent_bi", "silent_sb"]
+to = ["u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage", "u_switch.open_bi", "u_switch.open_sb", "u_switch.gate_bi", "active_sb"]
+reason = "the clock switch's hold of a stopped source: an asynchronous clear that one side raises only after 16 of its cycles without an edge of the other source, so no edge of the held flops comes near it except in the restart window of doc/plan.rst (Stopped sources); it clears the held side's gate flop and the flop ahead of it directly and the rest of the side through its reset synchronizer, and is released while the gate flop's input is low"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.enable_bi", "u_switch.u_bi_want_sb.d"]
-reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync"
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.req_bi", "u_switch.req_sb", "u_switch.ack_bi", "u_switch.ack_sb", "u_switch.edge_bi", "u_switch.edge_sb"]
+gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
+reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_cfg"]
 to = ["u_switch.u_rate_bi.stage", "u_switch.u_rate_sb.stage"]
+gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
 reason = "CTRL.RATE, a level, into each source clock of the clock switch"
 
 [[crossing]]

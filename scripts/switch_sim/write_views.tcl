@@ -10,7 +10,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-unset_case_analysis [get_pins u_switch.u_gate_sb.u_icg/GCLK]
+unset_case_analysis [get_pins u_switch.u_gate_sb/Y]
 
 # PARASITICS
 set block [ord::get_db_block]
@@ -41,11 +41,11 @@ if {$merge eq "NULL"} {
 set channel [open $work/probes.txt w]
 puts $channel "switch [$merge getName] Y"
 set sinks 0
-foreach gate {u_switch.u_gate_bi.u_icg u_switch.u_gate_sb.u_icg} {
+foreach gate {u_switch.u_gate_bi u_switch.u_gate_sb} {
   if {[$block findInst $gate] eq "NULL"} {
     error "no clock gate $gate"
   }
-  puts $channel "sink $gate GCLK"
+  puts $channel "sink $gate Y"
   incr sinks
 }
 foreach net [leaf_nets [[$merge findITerm Y] getNet]] {
