@@ -7,6 +7,19 @@ SDC_DIR ?= constraints
 BUILD ?= build/flow
 THREADS ?= 8
 
+# RELEASED DATABASE
+# Release 1.1 is the clock switch's ECO on release 1.0's final database, so
+# the released database is 8_final and the scan chains are release 1.0's.
+# Release 1.0 is rebuilt from a worktree of its commit, with that commit's
+# Makefile and thread count.
+FINAL ?= 8_final
+V10_COMMIT := 56bcd51c0a45d18fb52720cfe23edab86b81d50e
+V10_DIR := build/v1.0
+V10_BUILD := $(V10_DIR)/flow
+V10_FILES := $(addprefix $(V10_BUILD)/6_final.,def v gds)
+V10_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u THREADS $(MAKE) -C $(V10_DIR)/src gds BUILD=../flow THREADS=10
+CHAINS ?= $(V10_BUILD)/scan_chains.txt
+
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON := flow/settings.tcl
 OPENROAD_COMMON := $(COMMON) flow/open.tcl
@@ -232,11 +245,6 @@ layout: gds layout-reports
 # Makefile and thread count, into a folder of its own. Its final DEF, netlist
 # and GDS must match the sums in eco/v1.0.sha256. The outer make's variables
 # are kept out of the inner one.
-V10_COMMIT := 56bcd51c0a45d18fb52720cfe23edab86b81d50e
-V10_DIR := build/v1.0
-V10_BUILD := $(V10_DIR)/flow
-V10_FILES := $(addprefix $(V10_BUILD)/6_final.,def v gds)
-V10_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u THREADS $(MAKE) -C $(V10_DIR)/src gds BUILD=../flow THREADS=10
 
 $(V10_DIR)/src:
 	@mkdir -p $(V10_DIR)
@@ -349,9 +357,9 @@ place-check: $(BUILD)/5_place.odb
 	env SETTINGS=$(CHECK_SETTINGS) ODB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
 picture: $(BUILD)/5_place.png
-picture-routed: $(BUILD)/6_final_routed.png
+picture-routed: $(BUILD)/$(FINAL)_routed.png
 
-$(BUILD)/6_final_routed.png: $(BUILD)/6_final.gds flow/picture_routed.py
+$(BUILD)/%_routed.png: $(BUILD)/%.gds flow/picture_routed.py
 	env GDS=$< PICTURE=$@ klayout -zz -r flow/picture_routed.py > $(BUILD)/picture_routed.log 2>&1
 
 .PHONY: picture-routed
@@ -387,17 +395,17 @@ check-clocks: $(CLOCK_ODB)
 	done; exit $$status
 
 check-scan: $(BUILD)/6_1_stitch.odb
-	env ODB=$< CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl
+	env ODB=$< CHAINS=$(CHAINS) openroad -no_init -exit scripts/check_scan_chains.tcl
 
 scan-sim: $(BUILD)/6_1_stitch.odb
-	scripts/scan_shift_sim.sh $< $(BUILD)/scan_chains.txt
+	scripts/scan_shift_sim.sh $< $(CHAINS)
 
 SHIFT_ODB ?= $(BUILD)/6_1_stitch.odb
 check-shift: $(SHIFT_ODB)
-	env ODB=$< CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl
+	env ODB=$< CHAINS=$(CHAINS) openroad -no_init -exit scripts/check_shift_exceptions.tcl
 
 # CLOCK SWITCH ON THE LAYOUT
-SWITCH_ODB ?= $(BUILD)/6_final.odb
+SWITCH_ODB ?= $(BUILD)/$(FINAL).odb
 switch-sim: $(SWITCH_ODB)
 	@status=0; for corner in ss ff; do \
 	  env BUILD_CHECKS=$(BUILD)/checks scripts/switch_sim/run.sh $< $$corner || status=1; \
@@ -410,22 +418,22 @@ switch-sim: $(SWITCH_ODB)
 # and fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/karaka_sinc
 SIGNOFF_ARGS ?=
-signoff: layout
+signoff: eco-layout
 	@status=0; \
-	signoff run signoff/karaka_sinc.toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/karaka_sinc.toml -D flow=$(BUILD) -D final=$(FINAL) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) fourstate || status=1; \
-	scripts/fourstate/run.sh $(BUILD)/6_final.odb || status=1; \
-	env ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_vt_share.tcl || status=1; \
-	$(MAKE) check-clocks CLOCK_ODB=$(BUILD)/6_final.odb || status=1; \
-	env ODB=$(BUILD)/6_final.odb CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl || status=1; \
-	scripts/scan_shift_sim.sh $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt || status=1; \
-	$(MAKE) check-shift SHIFT_ODB=$(BUILD)/6_final.odb || status=1; \
+	scripts/fourstate/run.sh $(BUILD)/$(FINAL).odb || status=1; \
+	env ODB=$(BUILD)/$(FINAL).odb openroad -no_init -exit scripts/check_vt_share.tcl || status=1; \
+	$(MAKE) check-clocks CLOCK_ODB=$(BUILD)/$(FINAL).odb || status=1; \
+	env ODB=$(BUILD)/$(FINAL).odb CHAINS=$(CHAINS) openroad -no_init -exit scripts/check_scan_chains.tcl || status=1; \
+	scripts/scan_shift_sim.sh $(BUILD)/$(FINAL).odb $(CHAINS) || status=1; \
+	$(MAKE) check-shift SHIFT_ODB=$(BUILD)/$(FINAL).odb CHAINS=$(CHAINS) || status=1; \
 	for mode in func_bi func_sb; do \
-	  env MODE=$$mode ODB=$(BUILD)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  env MODE=$$mode ODB=$(BUILD)/$(FINAL).odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	    openroad -no_init -exit scripts/check_forwarded_clock.tcl || status=1; \
 	done; \
-	$(MAKE) switch-sim SWITCH_ODB=$(BUILD)/6_final.odb || status=1; \
-	env SETTINGS=flow/settings.tcl ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) switch-sim SWITCH_ODB=$(BUILD)/$(FINAL).odb || status=1; \
+	env SETTINGS=flow/settings.tcl ODB=$(BUILD)/$(FINAL).odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -436,8 +444,8 @@ signoff: layout
 # The run prints its verdict.
 RTL_LOOPED_OUT ?= build/signoff/rtl_looped
 rtl-looped:
-	test -e $(BUILD)/6_final.odb
-	env ODB=$(BUILD)/6_final.odb OUT=$(BUILD)/6_final_looped.odb openroad -no_init -exit scripts/loop_scan_inputs.tcl
-	-signoff run signoff/karaka_sinc.toml --only rtl -D flow=$(BUILD) -D final=6_final_looped --out $(RTL_LOOPED_OUT) -j $(THREADS)
+	test -e $(BUILD)/$(FINAL).odb
+	env ODB=$(BUILD)/$(FINAL).odb OUT=$(BUILD)/$(FINAL)_looped.odb openroad -no_init -exit scripts/loop_scan_inputs.tcl
+	-signoff run signoff/karaka_sinc.toml --only rtl -D flow=$(BUILD) -D final=$(FINAL)_looped --out $(RTL_LOOPED_OUT) -j $(THREADS)
 
 .PHONY: rtl-looped

@@ -331,8 +331,9 @@ foreach name $outputs {
 # PLACEMENT
 # The gates take the sites of the clock gates that they replace, in LVT. A
 # new flop starts beside its side's clock buffer, and every other new cell
-# at the mean place of the cells it connects to, before the legalizer moves
-# them to free sites. Every other cell is locked meanwhile.
+# at the mean place of the cells it connects to, inside the window, before
+# the legalizer moves them to free sites. Every other cell is locked
+# meanwhile.
 foreach side {bi sb} {
   lassign [dict get $places u_switch.u_gate_${side}.u_icg] location orient
   lassign $location x y
@@ -376,8 +377,10 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {[llength $xs] > 0} {
-      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setLocation [expr {min(max($x, [lindex $window 0]), [lindex $window 2])}] \
+        [expr {min(max($y, [lindex $window 1]), [lindex $window 3])}]
     }
   }
 }
@@ -427,11 +430,27 @@ foreach name [lsort [dict keys $removed]] {
 foreach name [lsort $filler_names] {
   puts $channel "filler $name"
 }
+# A new cell of the clock tree is a register, a gate, or a cell that drives
+# a clock pin.
 foreach name [lsort [dict keys $added]] {
-  puts $channel "added $name [[[dict get $added $name] getMaster] getName]"
+  set inst [dict get $added $name]
+  set role logic
+  if {[sequential [$inst getMaster]] || [regexp {u_gate_(bi|sb)} $name]} {
+    set role clock
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK"} {
+        set role clock
+      }
+    }
+  }
+  puts $channel "added $name [[$inst getMaster] getName] $role"
 }
+# The merge's NOR2 keeps its place and now reads the new gates.
 foreach name [lsort [dict keys $kept]] {
-  puts $channel "kept $name"
+  puts $channel "kept $name [expr {$name eq "u_switch.u_merge_nor" ? "clock" : "logic"}]"
 }
 foreach name [lsort [dict keys $touched]] {
   puts $channel "net $name"

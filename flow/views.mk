@@ -9,32 +9,32 @@ VIEW_FILES := $(VIEWS)/karaka_sinc.gds $(VIEWS)/karaka_sinc.lef \
   $(foreach mode,$(FUNCTIONAL_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/karaka_sinc_$(mode)_$(corner).lib)) \
   $(foreach mode,$(MODES),$(VIEWS)/karaka_sinc_$(mode).sdc)
 
-$(VIEWS)/karaka_sinc.gds: $(BUILD)/6_final.gds
+$(VIEWS)/karaka_sinc.gds: $(BUILD)/$(FINAL).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/karaka_sinc.lef: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+$(VIEWS)/karaka_sinc.lef: $(BUILD)/$(FINAL).odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	$(call run,7_views_lef,env VIEW=lef VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,LEF)
 
 $(VIEWS)/karaka_sinc_physical.v: $(VIEWS)/karaka_sinc.v
-$(VIEWS)/karaka_sinc.v: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+$(VIEWS)/karaka_sinc.v: $(BUILD)/$(FINAL).odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	$(call run,7_views_netlist,env VIEW=netlist VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,netlist)
 
-$(VIEWS)/karaka_sinc.spef: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+$(VIEWS)/karaka_sinc.spef: $(BUILD)/$(FINAL).odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	$(call run,7_views_spef,env VIEW=spef VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,SPEF)
 
 # Liberty of a functional mode at one corner (func_bi_ss)
-$(VIEWS)/karaka_sinc_%.lib: $(BUILD)/6_final.odb $(TIMING_VIEW_SCRIPTS)
+$(VIEWS)/karaka_sinc_%.lib: $(BUILD)/$(FINAL).odb $(TIMING_VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	$(call run,7_views_$*,env VIEW=liberty VIEWS_DIR=$(VIEWS) MODE=$(call report_mode,$*) \
 	  CORNER=$(call report_corner,$*) SDC=$(SDC_DIR)/$(call report_mode,$*).sdc \
 	  openroad -no_init -exit flow/7_views.tcl,Liberty $*)
 
 # The SDC as the top reads it, written from the slow corner's session
-$(VIEWS)/karaka_sinc_%.sdc: $(BUILD)/6_final.odb $(TIMING_VIEW_SCRIPTS)
+$(VIEWS)/karaka_sinc_%.sdc: $(BUILD)/$(FINAL).odb $(TIMING_VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	$(call run,7_views_$*_sdc,env VIEW=sdc VIEWS_DIR=$(VIEWS) MODE=$* CORNER=ss SDC=$(SDC_DIR)/$*.sdc \
 	  openroad -no_init -exit flow/7_views.tcl,SDC $*)
@@ -61,7 +61,7 @@ SWITCH_SIM_FILES := $(wildcard scripts/switch_sim/* scripts/fourstate/wrap_netli
 HANDOFF_FILES := $(HANDOFF)/karaka_sinc.odb $(HANDOFF_VIEWS) $(HANDOFF)/karaka_sinc_pins.rst \
   $(foreach corner,$(CORNERS),$(HANDOFF)/switch_sim_$(corner).log)
 
-$(HANDOFF)/karaka_sinc.odb: $(BUILD)/6_final.odb
+$(HANDOFF)/karaka_sinc.odb: $(BUILD)/$(FINAL).odb
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -69,13 +69,13 @@ $(HANDOFF_VIEWS): $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/karaka_sinc_pins.rst: $(BUILD)/6_final.odb scripts/pin_order.tcl
+$(HANDOFF)/karaka_sinc_pins.rst: $(BUILD)/$(FINAL).odb scripts/pin_order.tcl
 	@mkdir -p $(HANDOFF)
 	$(call run,pin_order,env ODB=$< OUT=$@ openroad -no_init -exit scripts/pin_order.tcl,pin table)
 
 # A failed simulation still leaves its log, which goes into the set with its
 # verdict. The check accepts a FAIL only while signoff/pending lists it.
-$(HANDOFF)/switch_sim_%.log: $(BUILD)/6_final.odb $(SWITCH_SIM_FILES)
+$(HANDOFF)/switch_sim_%.log: $(BUILD)/$(FINAL).odb $(SWITCH_SIM_FILES)
 	@mkdir -p $(HANDOFF)
 	-env BUILD_CHECKS=$(BUILD)/checks scripts/switch_sim/run.sh $< $*
 	cp $(BUILD)/checks/switch_sim/$(basename $(notdir $<))_$*/sim.log $@
@@ -90,7 +90,7 @@ handoff: $(HANDOFF_FILES)
 check-handoff:
 	$(CHECK_HANDOFF)
 
-pin-order: $(BUILD)/6_final.odb
+pin-order: $(BUILD)/$(FINAL).odb
 	env ODB=$< OUT=$(PIN_ORDER) openroad -no_init -exit scripts/pin_order.tcl
 
 .PHONY: handoff check-handoff pin-order

@@ -6,7 +6,8 @@ patience = 4
 # another build or an earlier database (-D final=5_place).
 [vars]
 flow = "build/flow"
-final = "6_final"
+final = "8_final"
+base = "build/v1.0/flow"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -69,6 +70,244 @@ input_pct = [0, 5]
 name = "scan_out*"
 modes = ["func_bi", "func_sb"]
 output_pct = [0, 5]
+
+# FROZEN RELEASE 1.0
+# Release 1.1 patches the clock switch into release 1.0's final database
+# (make v1.0), and everything else keeps its cells, places and pins. The
+# list under except is written by flow/8_frozen_except.py (make
+# frozen-except) from the patch's list of changes: every removed cell, the
+# new switch flops, gates and clock inverters, and the merge's NOR2, which
+# reads the new gates. The check leaves fill out, so the fillers taken out
+# of the ECO window need no entry.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_36939_",
+  "_36940_",
+  "_36984_",
+  "_37275_",
+  "_37276_",
+  "_37301_",
+  "_37302_",
+  "_37304_",
+  "_37872_",
+  "_37873_",
+  "_37874_",
+  "_37875_",
+  "_37876_",
+  "_38590_",
+  "_38591_",
+  "_38592_",
+  "_38593_",
+  "_38594_",
+  "_38595_",
+  "_38596_",
+  "_38597_",
+  "_38598_",
+  "_38599_",
+  "_38600_",
+  "_38740_",
+  "_38741_",
+  "_38742_",
+  "_38743_",
+  "_38744_",
+  "_38745_",
+  "_38746_",
+  "_45600_",
+  "_45601_",
+  "_45602_",
+  "_45603_",
+  "_45604_",
+  "_45605_",
+  "_45606_",
+  "_45607_",
+  "_45608_",
+  "_45609_",
+  "_45610_",
+  "_45611_",
+  "_45612_",
+  "_45613_",
+  "_45614_",
+  "_45615_",
+  "_45616_",
+  "_45617_",
+  "_45618_",
+  "_45619_",
+  "_45620_",
+  "_45621_",
+  "_45622_",
+  "_45623_",
+  "_45624_",
+  "_45625_",
+  "_45626_",
+  "_45627_",
+  "_45628_",
+  "_45629_",
+  "_45630_",
+  "_45631_",
+  "_45632_",
+  "_45633_",
+  "_45634_",
+  "_45635_",
+  "_45636_",
+  "_45637_",
+  "_46330_",
+  "_46331_",
+  "_46332_",
+  "_46333_",
+  "_46334_",
+  "_46335_",
+  "_46336_",
+  "_46337_",
+  "_46338_",
+  "_46339_",
+  "_46340_",
+  "_46341_",
+  "_46342_",
+  "_46343_",
+  "_46344_",
+  "_46345_",
+  "_68899_",
+  "_68900_",
+  "_68956_",
+  "_68957_",
+  "_69562_",
+  "_69563_",
+  "_69600_",
+  "_69601_",
+  "_69602_",
+  "_69603_",
+  "_69604_",
+  "_69605_",
+  "_69606_",
+  "_69607_",
+  "_69608_",
+  "_69609_",
+  "_69610_",
+  "_69611_",
+  "_69612_",
+  "active_sb$_DFF_NP0_",
+  "active_sb$_DFF_PN0_",
+  "active_sb$_DFF_PN0__5399",
+  "load_slew5670",
+  "place4406",
+  "u_switch.ack_bi$_DFF_PN0_",
+  "u_switch.ack_bi_sb$_DFF_PN0_",
+  "u_switch.ack_sb$_DFF_PN0_",
+  "u_switch.ack_sb_bi$_DFF_PN0_",
+  "u_switch.bi_open_sb$_DFF_P_",
+  "u_switch.bi_want_sb$_DFF_P_",
+  "u_switch.core_run_bi$_DFF_PN0_",
+  "u_switch.core_run_bi$_DFF_P_",
+  "u_switch.core_run_sb$_DFF_PN0_",
+  "u_switch.core_run_sb$_DFF_P_",
+  "u_switch.eco_39068_",
+  "u_switch.eco_39086_",
+  "u_switch.edge_bi$_DFF_PN0_",
+  "u_switch.edge_bi_last$_DFF_PN0_",
+  "u_switch.edge_bi_sb$_DFF_PN0_",
+  "u_switch.edge_sb$_DFF_PN0_",
+  "u_switch.edge_sb_bi$_DFF_PN0_",
+  "u_switch.edge_sb_last$_DFF_PN0_",
+  "u_switch.enable_bi$_DFF_PN0_",
+  "u_switch.enable_bi$_DFF_PN0__5431",
+  "u_switch.gate_bi$_DFF_NP0_",
+  "u_switch.open_bi$_DFF_PP0_",
+  "u_switch.open_sb$_DFF_PP0_",
+  "u_switch.quiet_bi[0]$_DFFE_PN0P_",
+  "u_switch.quiet_bi[1]$_DFFE_PN0P_",
+  "u_switch.quiet_bi[2]$_DFFE_PN0P_",
+  "u_switch.quiet_bi[3]$_DFFE_PN0P_",
+  "u_switch.quiet_bi[4]$_DFFE_PN0P_",
+  "u_switch.quiet_sb[0]$_DFFE_PN0P_",
+  "u_switch.quiet_sb[1]$_DFFE_PN0P_",
+  "u_switch.quiet_sb[2]$_DFFE_PN0P_",
+  "u_switch.quiet_sb[3]$_DFFE_PN0P_",
+  "u_switch.quiet_sb[4]$_DFFE_PN0P_",
+  "u_switch.rate_bi$_DFF_PN0_",
+  "u_switch.rate_bi$_DFF_P_",
+  "u_switch.rate_sb$_DFF_PN0_",
+  "u_switch.rate_sb$_DFF_P_",
+  "u_switch.req_bi$_DFF_PN0_",
+  "u_switch.req_bi_sb$_DFF_PN0_",
+  "u_switch.req_sb$_DFF_PN0_",
+  "u_switch.req_sb_bi$_DFF_PN0_",
+  "u_switch.sb_open_bi$_DFF_P_",
+  "u_switch.select_bi$_DFF_PN0_",
+  "u_switch.select_bi$_DFF_P_",
+  "u_switch.select_sb$_DFF_PN0_",
+  "u_switch.select_sb$_DFF_P_",
+  "u_switch.u_ack_bi_sb.stage$_DFF_PN0_",
+  "u_switch.u_ack_sb_bi.stage$_DFF_PN0_",
+  "u_switch.u_bi_open_sb.stage$_DFF_P_",
+  "u_switch.u_bi_want_sb.d$_DFF_PN0_",
+  "u_switch.u_bi_want_sb.d$_DFF_PN0__5440",
+  "u_switch.u_bi_want_sb.stage$_DFF_P_",
+  "u_switch.u_core_run_bi.stage$_DFF_PN0_",
+  "u_switch.u_core_run_bi.stage$_DFF_P_",
+  "u_switch.u_core_run_sb.stage$_DFF_PN0_",
+  "u_switch.u_core_run_sb.stage$_DFF_P_",
+  "u_switch.u_edge_bi_sb.stage$_DFF_PN0_",
+  "u_switch.u_edge_sb_bi.stage$_DFF_PN0_",
+  "u_switch.u_gate_bi",
+  "u_switch.u_gate_bi.u_icg",
+  "u_switch.u_gate_bi_nand",
+  "u_switch.u_gate_sb",
+  "u_switch.u_gate_sb.u_icg",
+  "u_switch.u_gate_sb.u_icg_5489",
+  "u_switch.u_gate_sb_nand",
+  "u_switch.u_merge_nor",
+  "u_switch.u_rate_bi.stage$_DFF_PN0_",
+  "u_switch.u_rate_bi.stage$_DFF_P_",
+  "u_switch.u_rate_sb.stage$_DFF_PN0_",
+  "u_switch.u_rate_sb.stage$_DFF_P_",
+  "u_switch.u_req_bi_sb.stage$_DFF_PN0_",
+  "u_switch.u_req_sb_bi.stage$_DFF_PN0_",
+  "u_switch.u_sb_open_bi.stage$_DFF_P_",
+  "u_switch.u_select_bi.stage$_DFF_PN0_",
+  "u_switch.u_select_bi.stage$_DFF_P_",
+  "u_switch.u_select_sb.stage$_DFF_PN0_",
+  "u_switch.u_select_sb.stage$_DFF_P_",
+  "u_switch.wait_bi[0]$_DFFE_PN0P_",
+  "u_switch.wait_bi[0]$_DFFE_PN0P__5447",
+  "u_switch.wait_bi[1]$_DFFE_PN0P_",
+  "u_switch.wait_bi[1]$_DFFE_PN0P__5448",
+  "u_switch.wait_bi[2]$_DFFE_PN0P_",
+  "u_switch.wait_bi[2]$_DFFE_PN0P__5449",
+  "u_switch.wait_bi[3]$_DFFE_PN0P_",
+  "u_switch.wait_bi[3]$_DFFE_PN0P__5450",
+  "u_switch.wait_bi[4]$_DFFE_PN0P_",
+  "u_switch.wait_bi[4]$_DFFE_PN0P__5451",
+  "u_switch.wait_bi[5]$_DFFE_PN0P_",
+  "u_switch.wait_bi[5]$_DFFE_PN0P__5452",
+  "u_switch.wait_sb[0]$_DFFE_PN0P_",
+  "u_switch.wait_sb[0]$_DFFE_PN0P__5453",
+  "u_switch.wait_sb[1]$_DFFE_PN0P_",
+  "u_switch.wait_sb[1]$_DFFE_PN0P__5454",
+  "u_switch.wait_sb[2]$_DFFE_PN0P_",
+  "u_switch.wait_sb[2]$_DFFE_PN0P__5455",
+  "u_switch.wait_sb[3]$_DFFE_PN0P_",
+  "u_switch.wait_sb[3]$_DFFE_PN0P__5456",
+  "u_switch.wait_sb[4]$_DFFE_PN0P_",
+  "u_switch.wait_sb[4]$_DFFE_PN0P__5457",
+  "u_switch.wait_sb[5]$_DFFE_PN0P_",
+  "u_switch.wait_sb[5]$_DFFE_PN0P__5458",
+  "u_switch.wanted_bi[0]$_DFFE_PN0P_",
+  "u_switch.wanted_bi[0]$_DFFE_PN0P__5459",
+  "u_switch.wanted_bi[1]$_DFFE_PN0P_",
+  "u_switch.wanted_bi[1]$_DFFE_PN0P__5460",
+  "u_switch.wanted_bi[2]$_DFFE_PN0P_",
+  "u_switch.wanted_bi[2]$_DFFE_PN0P__5461",
+  "u_switch.wanted_bi[3]$_DFFE_PN0P_",
+  "u_switch.wanted_bi[3]$_DFFE_PN0P__5462",
+  "u_switch.wanted_sb[0]$_DFFE_PN0P_",
+  "u_switch.wanted_sb[0]$_DFFE_PN0P__5463",
+  "u_switch.wanted_sb[1]$_DFFE_PN0P_",
+  "u_switch.wanted_sb[1]$_DFFE_PN0P__5464",
+  "wire5669",
+]
+reason = "the clock switch's removed cells, the fill taken out of the ECO window, and the new switch flops on the switch's clock buffers"
 
 # CROSSINGS
 [[crossing]]
@@ -147,17 +386,17 @@ reason = "registers are 32-bit words at byte addresses, so the two low address b
 [[fault]]
 name = "scan_shift_gate_closed"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/scan_gate_closed.tcl"
-command = "env THREADS=1 scripts/scan_shift_sim.sh $flow/$final.odb $flow/scan_chains.txt"
+command = "env THREADS=1 scripts/scan_shift_sim.sh $flow/$final.odb $base/scan_chains.txt"
 says = "SCAN SHIFT FAIL"
-needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+needs = ["$flow/$final.odb", "$base/scan_chains.txt"]
 release = true
 
 [[fault]]
 name = "scan_chain_swapped_inputs"
-build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/scan_chain_swap.tcl"
-command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl"
+build = "env ODB=$flow/$final.odb CHAINS=$base/scan_chains.txt openroad -no_init -exit tests/faults/scan_chain_swap.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$base/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl"
 says = "SCAN CHAINS FAIL"
-needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+needs = ["$flow/$final.odb", "$base/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -186,9 +425,9 @@ release = true
 [[fault]]
 name = "forwarded_clock_from_root"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/forwarded_clock_root.tcl"
-command = "env MODE=func_bi ODB=$flow/$final.odb SPEF=$flow/6_final_func_bi_ss.spef openroad -no_init -exit scripts/check_forwarded_clock.tcl"
+command = "env MODE=func_bi ODB=$flow/$final.odb SPEF=$flow/8_final_func_bi_ss.spef openroad -no_init -exit scripts/check_forwarded_clock.tcl"
 says = "FORWARDED CLOCK FAIL func_bi"
-needs = ["$flow/$final.odb", "$flow/6_final_func_bi_ss.spef"]
+needs = ["$flow/$final.odb", "$flow/8_final_func_bi_ss.spef"]
 release = true
 
 [[fault]]
@@ -209,10 +448,10 @@ release = true
 
 [[fault]]
 name = "shift_exception_stage_on_chain"
-build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
-command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
+build = "env ODB=$flow/$final.odb CHAINS=$base/scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$base/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
 says = "SHIFT EXCEPTIONS FAIL"
-needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+needs = ["$flow/$final.odb", "$base/scan_chains.txt"]
 release = true
 
 [[fault]]
