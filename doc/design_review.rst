@@ -222,3 +222,89 @@ Second review
        leaves through a clock buffer of its own. scripts/check_forwarded_clock.tcl
        checks that buffer and its arrival against the mean clk_core register
        arrival at SS (within 30 ps) on the routed database.
+
+Release 1.1 review
+------------------
+
+The plan for fixing the two open faults of the clock switch by an ECO on
+the released layout was reviewed once against the requirements, the
+released switch and its flow. Its findings are S1 to S5. The new switch
+was then read by a reviewer who had no part in it, against the stopped
+source cases and the running-clock switch of release 1.0 (V rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An asynchronous clear of a gate whose source still runs cuts its
+       high phase. A core reset, or the other side's request, asserted
+       while the source is high gave a runt of 0 to 416 ps on clk_core, the
+       SRAMs and in_clk.
+     - high
+     - A running source closes only through its own falling edge, reset
+       included: the core reset drops the request, and the gate flop
+       follows one rising and one falling edge later. A gate is forced shut
+       only by the hold, raised after 16 cycles of the other source with no
+       change of an edge toggle. The remaining restart window is stated in
+       ns (doc/plan.rst, Stopped sources).
+     - Bench runs ``test=switch`` and ``test=switch_release`` with core
+       resets asserted in the high phase and restart times swept over a
+       full period; the routed switch simulation with a reset in the high
+       phase (runs/t16_route.rst).
+   * - S2
+     - After a forced clear the stopped side kept its want, its full wait
+       count and its synchronizers, so on restart its gate flop opened
+       beside the other gate. A clear released with D = 1 at a random phase
+       could go metastable into the clock gate.
+     - high
+     - The hold clears the whole side (gate flop, the flop ahead of it, and
+       through the side's reset synchronizer every other flop and
+       synchronizer), stays while the holding side asks or its gate is
+       open, and ends while the gate flop's input is 0. The side opens again
+       only after a new request and acknowledge. The gates are NAND2 and
+       inverter cells.
+     - restart_after_wanting and stopped_high cases in the run list, each
+       error tagged by its pending row, failing alone on the RTL of
+       release 1.0 and passing on the fix (runs/t16_stopped_bench.rst).
+   * - S3
+     - Replacing the gate at the clk_core root as a synthesized patch broke
+       names that the SDCs, the crossing list, the switch simulation and a
+       release fault use, undid the root's hand edits, and could lose the
+       4 ps of low-pulse margin. The filled rows had no free sites.
+     - high
+     - Every user of the old names changed in the same commit. The gate
+       cells are placed by hand on the ICGs' sites and the new flops hang on
+       the switch's clock buffers. Fill comes out only in the ECO window and
+       the frozen check's exceptions list what changed. Edge trace and
+       clock tree check before routing, against the budget of release 1.0.
+     - ``make patch-check`` before routing; the routed switch simulation at
+       SS and FF; frozen and equiv in the run of record; the release fault
+       switch_both_open on the ECO database (runs/t16_route.rst).
+   * - S4
+     - Building the released layout in the new tree would resynthesize and
+       re-place the whole block, and one build folder would serve both the
+       frozen start and the new synthesis.
+     - high
+     - ``make v1.0`` builds release 1.0 from a worktree of its commit, with
+       that commit's Makefile and ten threads, into build/v1.0, and checks
+       its final DEF, netlist and GDS against eco/v1.0.sha256. The new
+       synthesis lives in build/flow.
+     - The run of record's base matches the committed sums
+       (runs/t16_route.rst).
+   * - S5
+     - The tests would not reliably catch either fault. Restart time was
+       not swept (one fault showed in 918 of 8,000 passes), two faults in
+       one run hid each other, and the routed cases missed both faults'
+       main paths.
+     - medium
+     - Restart time is swept in steps of 50 ps or less, each error is
+       tagged with its pending row, and the routed simulation has cases for
+       stopped_high by SWITCH and by reset, restart_after_wanting, and a
+       reset in the high phase.
+     - runs/t16_stopped_bench.rst and runs/t16_route.rst, per row.

@@ -348,14 +348,11 @@ Software switches clk_core between the sources with the core stopped:
    ERR_REJECTED while running.
 4. Poll STATUS.CLOCK until it equals the rate asked for.
 
-The old source's gate closes first, and the new side opens only after it
-has seen that gate closed through its own synchronizer. The clk_bi side
-has priority over the clk_sb side. Its want crosses to the clk_sb side,
-which never opens while it sees it, and it opens its own gate only after
-wanting for twelve clk_bi cycles. A switch to clk_bi therefore takes twelve
-clk_bi cycles (10 ns) longer than it would without the priority. The
-clk_sb side opens after wanting for three of its own cycles, so that its
-synchronizers have been refilled after a reset.
+The old source's gate closes at that source's next falling edge, and the
+new side opens only after a request and acknowledge exchange with the old
+side, which acknowledges only while its own gate is shut. A switch takes
+about four cycles of each source. When both sides ask at once, the clk_bi
+side goes first.
 
 After a core reset both gates are shut, and the switch opens the source
 that CTRL.RATE names, which is how the block starts on clk_sb (see
@@ -366,32 +363,27 @@ before it turns to the core's select register, and the core holds off
 commands for its first three cycles after the release while the select
 settles.
 
-The chip must keep to the limits below. The first two come from faults of
-the switch that are still open (stopped_high and restart_after_wanting in
-signoff/pending), whose bench runs are outside the sign-off run list.
+Either source may stop, high or low, and start again at any time. A side
+that asks for the clock and sees no edge of the other source for 16 of its
+own cycles holds the other side: that gate is forced shut, its side is
+cleared, and it stays shut while the holding side runs clk_core.
+STATUS.SILENT is high meanwhile. So a SWITCH or a core reset away from a
+source that has stopped completes about 20 cycles of the new source after
+that source's last edge. A switch to a source that has stopped leaves
+clk_core stopped until that source runs again, or until CTRL.RATE is
+written with the other rate and rst_core_n is pulsed.
 
-- A source must never stop high while its gate is open. The ICG latch is
-  closed while its clock is high, so clk_core stays high, and no reset of
-  the block ends that. When the source starts again after a core reset or a
-  SWITCH has opened the other gate, clk_core shows low pulses of 116 to
-  200 ps in the bench (``test=stopped_high``). The switch recovers from a
-  source that stops low, so both synthesizer outputs must stop in their low
-  phase.
-- clk_sb must not stop within a few cycles after rst_core_n is released
-  and then start again while clk_bi runs. In that window the clk_sb side may
-  already have counted its three cycles of wanting, and its synchronizers
-  still hold what they saw before the stop, so its gate opens beside the
-  clk_bi gate. The bench (``test=restart_after_wanting``) stops clk_sb
-  after its fourth and fifth edge past the release and sees clk_core low
-  pulses of 50 to 217 ps, and sweeps of stops after 0 to 7 edges found it
-  in 918 of 8,000 passes. After a core reset released with CTRL.RATE = 1,
-  clk_sb must therefore keep running until STATUS.CLOCK reads 1.
-- Both sources must run during a switch. If the old source is silent, its
-  gate never reports closed, and STATUS.SILENT rises after 64 cycles of
-  the new source. Software then writes CTRL.RATE and pulses rst_core_n,
-  which restarts the switch on that source.
-- A new source that is itself silent leaves clk_core stopped until
-  rst_core_n is pulsed with the other rate in CTRL.RATE.
+The chip must keep to one limit on restart times. A source that stops with
+its gate open, while the other side asks for the clock, must not start
+again between 16 and 21 cycles of the other source after its last rising
+edge: 13.3 to 17.5 ns for a stopped clk_sb and 16 to 21 ns for a stopped
+clk_bi. The other side cannot see a restart in that window in time, and its
+hold can then cut the restarted source's gate in a high phase and give one
+short pulse on clk_core. No switch can close such a window, since no side
+can tell in time whether a silent source is about to start again. The
+window is avoided when a stopped source starts again no sooner than 25 ns
+after it stopped.
+
 - The switch's flops are not scanned, so a rst_core_n pulse must follow
   every scan test.
 
