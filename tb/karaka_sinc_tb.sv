@@ -150,12 +150,13 @@ module karaka_sinc_tb;
   localparam int ROW_RESET_HIGH = 3;
   string row_names [4] = '{"", "stopped_high", "restart_after_wanting", "switch"};
   int error_row = ROW_NONE;
+  int error_lines = 40;                 // printed per row, +error_lines=N
   int row_errors [4] = '{0, 0, 0, 0};
 
   function automatic void report_error(string text);
     errors++;
     row_errors[error_row]++;
-    if (row_errors[error_row] <= 40)
+    if (row_errors[error_row] <= error_lines)
       $display("ERROR at %s [%s]: %s", now_text(), error_row == ROW_NONE ? test_name : row_names[error_row], text);
   endfunction
 
@@ -323,7 +324,7 @@ module karaka_sinc_tb;
   // the gate shut, and clk_core then rises with the new source one to two of its cycles later.
   localparam realtime SAME_TIME = 0.0005;
   bit core_from [2] = '{1'b0, 1'b0};    // sources that rose with the pulse in progress
-  realtime core_first_rise [2] = '{-1.0, -1.0};   // first rise from each source since watch_from
+  realtime core_first_rise [2] = '{-1.0, -1.0};   // first pulse from each source since watch_from
   realtime watch_from = 1.0e9;
   realtime forced_fall = -1.0;          // a fall that cut a stopped source, until clk_core rises again
   realtime core_forced_fall [2] = '{-1.0, -1.0};  // since watch_from, per cut source
@@ -372,8 +373,6 @@ module karaka_sinc_tb;
     if (!core_from[0] && !core_from[1])
       report_error("clk_core rose with no edge of either source");
     for (int rate = 0; rate < 2; rate++) begin
-      if (core_from[rate] && core_first_rise[rate] < 0.0 && now >= watch_from)
-        core_first_rise[rate] = now;
       if (core_from[rate] && forced_fall >= 0.0) begin
         gap = now - forced_fall;
         if (gap < source_period(rate) - SAME_TIME || gap > 2.0 * source_period(rate) + SAME_TIME)
@@ -388,6 +387,7 @@ module karaka_sinc_tb;
     realtime now;
     realtime high;
     bit ended;
+    bit ends_with [2];
     int cut;
     int late;
     now = $realtime;
@@ -395,15 +395,21 @@ module karaka_sinc_tb;
     ended = 1'b0;
     cut = -1;
     late = -1;
+    // A pulse is credited to the source that it ended with, since both may rise together.
     for (int rate = 0; rate < 2; rate++) begin
-      if (!core_from[rate])
-        continue;
-      if (source_level(rate) === 1'b0 && now - source_fall[rate] < SAME_TIME)
+      ends_with[rate] = core_from[rate] && source_level(rate) === 1'b0 && now - source_fall[rate] < SAME_TIME;
+      if (ends_with[rate])
         ended = 1'b1;
-      else if (source_fall[rate] > in_clk_rise || source_level(rate) !== 1'b1)
+    end
+    for (int rate = 0; rate < 2; rate++) begin
+      if (!core_from[rate] || ended && !ends_with[rate])
+        continue;
+      if (!ended && (source_fall[rate] > in_clk_rise || source_level(rate) !== 1'b1))
         late = rate;
-      else
+      else if (!ended)
         cut = rate;
+      if (late != rate && core_first_rise[rate] < 0.0 && in_clk_rise >= watch_from)
+        core_first_rise[rate] = in_clk_rise;
     end
     if (!shape_checks() || ended)
       return 1'b0;
@@ -1636,17 +1642,20 @@ module karaka_sinc_tb;
     reg_req = 1'b0;
   endtask
 
-  // Whatever the moment clk_bi stops, the core must end on clk_sb. Either the switch completes,
-  // or a core reset drops a SWITCH still waiting or leaves a source that fell silent.
+  // Whatever the moment clk_bi stops, the core must end on clk_sb. Either the switch completes, with
+  // clk_bi held and SILENT set if it stopped before its gate had shut, or a core reset drops a SWITCH
+  // still waiting. While clk_bi stays stopped, the clk_sb side holds it again after that reset.
   task automatic switch_with_stopping_source(input int delay);
     logic [31:0] status;
+    bit held;
     bi_enable = 1'b1;
     switch_rate(1'b0);
     register_write(REG_CTRL, 32'h1);
     present_switch_with_event(EVENT_STOP_LOW, delay);
     #300;
     read_status(status);
-    if (status[STATUS_CLOCK] && !status[STATUS_BUSY] && !status[STATUS_SILENT]) begin
+    held = !(status[STATUS_CLOCK] && !status[STATUS_BUSY] && !status[STATUS_SILENT]);
+    if (!held) begin
       stop_outcomes[0]++;
     end else begin
       if (status[STATUS_SILENT])
@@ -1663,7 +1672,7 @@ module karaka_sinc_tb;
       wait_clock_status(1'b1);
     end
     read_status(status);
-    if (status[STATUS_SILENT] || status[STATUS_ERR_REJECTED] || status[STATUS_ERR_ACCESS])
+    if (status[STATUS_SILENT] !== held || status[STATUS_ERR_REJECTED] || status[STATUS_ERR_ACCESS])
       report_error($sformatf("clk_bi stopped %0d cycles after SWITCH: STATUS 0x%08h at the end", delay, status));
   endtask
 
@@ -1936,7 +1945,8 @@ module karaka_sinc_tb;
   // clk_sb stops a given number of rising edges after the core reset is released, and a CTRL.RATE
   // write while the core is still in reset opens clk_bi. After one edge the clk_sb side leaves reset
   // on the first edge of the restart, with the other side's enable and want still stale in its
-  // synchronizers, and opened its gate for one cycle beside the clk_bi gate until 35e9dbd.
+  // synchronizers, and opened its gate for one cycle beside the clk_bi gate until 35e9dbd. SILENT is
+  // judged by the stopped-source sweep, which sees whether a hold came before the restart.
   task automatic restart_after_reset_edges(input int edges, input realtime phase_ns);
     logic [31:0] status;
     register_write(REG_CTRL, 32'h1);
@@ -1960,7 +1970,7 @@ module karaka_sinc_tb;
     repeat (20)
       @(posedge cfg_clock);
     read_status(status);
-    if (status[STATUS_CLOCK] || status[STATUS_SILENT] || status[STATUS_BUSY])
+    if (status[STATUS_CLOCK] || status[STATUS_BUSY])
       report_error($sformatf("clk_sb stopped after %0d reset edges and started again %0.0f ps after a clk_bi edge: STATUS 0x%08h",
                              edges, 1000.0 * phase_ns, status));
     if (errors != errors_before)
@@ -1989,7 +1999,7 @@ module karaka_sinc_tb;
   localparam int POINT_SWITCH = 0;
   localparam int POINT_RESET = 1;
   localparam int POINT_RELEASE = 2;
-  localparam real HOLD_FIRST = 19.0;    // cycles of the watching source after the last rising edge
+  localparam real HOLD_FIRST = 19.0;    // edges of the watching source after the last rising edge
   localparam real HOLD_LAST = 21.0;
   localparam real WINDOW_FIRST = 16.0;
   localparam real WINDOW_LAST = 21.0;
@@ -2089,6 +2099,8 @@ module karaka_sinc_tb;
     bit gate_open;
     bit asked;
     bit hold_seen;
+    bit switched;
+    bit in_time;
     bit in_window;
     logic [31:0] status;
     string place;
@@ -2145,7 +2157,7 @@ module karaka_sinc_tb;
         in_window = restart_time > last_edge + WINDOW_FIRST * period - SAME_TIME &&
                     restart_time < last_edge + WINDOW_LAST * period + SAME_TIME;
         window_restart = restart_time;
-        window_pass = gate_open && asked && in_window;
+        window_pass = gate_open && in_window;
         if (window_pass)
           window_restarts++;
         fork
@@ -2207,19 +2219,22 @@ module karaka_sinc_tb;
       settle_time = hold_late + 4.0 * period;
     #(settle_time - $realtime);
     opened = core_first_rise[other];
-    if (point == POINT_SWITCH)
-      hold_seen = opened >= 0.0 && opened < restart_time && opened > last_edge + 6.0 * period;
-    else
-      hold_seen = opened >= 0.0 && opened < restart_time && opened > last_edge;
+    switched = point == POINT_SWITCH && opened >= 0.0 && opened <= last_edge + 6.0 * period;
+    hold_seen = !switched && opened >= 0.0 && opened < restart_time && opened > last_edge;
+    case (point)
+      POINT_SWITCH: in_time = restart_time < last_edge + WINDOW_FIRST * period - SAME_TIME;
+      POINT_RESET: in_time = restart_time < released + WINDOW_FIRST * period - SAME_TIME;
+      default: in_time = restart_time < written - 3.0 * period;
+    endcase
     if (hold_seen) begin
       stopped_holds++;
       if (point == POINT_SWITCH)
         hold_at_count[count]++;
-      if (opened < last_edge + (HOLD_FIRST + 1.0) * period - SAME_TIME || opened > hold_late + SAME_TIME)
+      if (opened < last_edge + HOLD_FIRST * period - SAME_TIME || opened > hold_late + SAME_TIME)
         report_error($sformatf("%s: %s gate opened %0.2f cycles after the last edge of %s", what,
                                source_name(other), (opened - last_edge) / period, source_name(rate)));
       if (point == POINT_SWITCH && core_forced_fall[rate] >= 0.0 &&
-          (core_forced_fall[rate] < last_edge + HOLD_FIRST * period - SAME_TIME ||
+          (core_forced_fall[rate] < last_edge + (HOLD_FIRST - 1.0) * period - SAME_TIME ||
            core_forced_fall[rate] > last_edge + HOLD_LAST * period + SAME_TIME))
         report_error($sformatf("%s: hold raised %0.2f cycles of %s after the last edge of %s", what,
                                (core_forced_fall[rate] - last_edge) / period, source_name(other), source_name(rate)));
@@ -2231,10 +2246,18 @@ module karaka_sinc_tb;
       report_error($sformatf("%s: clk_core did not fall at the hold", what));
 
     // STATUS, then the case on the new source, then back
+    // SILENT must follow a hold that clk_core showed, and stay low when the restart came in time. A
+    // hold after the restart, which clk_core cannot show, still opens the new gate by hold_late.
     poll_clock((point == POINT_RELEASE && opened < 0.0) ? rate : other, what, status);
-    if (!window_pass && status[STATUS_SILENT] !== hold_seen)
-      report_error($sformatf("%s: SILENT %0d, expected %0d, STATUS 0x%08h", what, status[STATUS_SILENT],
-                             hold_seen, status));
+    if (hold_seen && status[STATUS_SILENT] !== 1'b1)
+      report_error($sformatf("%s: SILENT low although %s opened while %s was stopped, STATUS 0x%08h", what,
+                             source_name(other), source_name(rate), status));
+    if ((switched || in_time) && status[STATUS_SILENT] !== 1'b0)
+      report_error($sformatf("%s: SILENT set although %s, STATUS 0x%08h", what,
+                             switched ? "the switch had completed" : "the restart came in time", status));
+    if (!hold_seen && status[STATUS_SILENT] === 1'b1 && opened > hold_late + SAME_TIME)
+      report_error($sformatf("%s: %s held, but the %s gate opened %0.2f cycles after its last edge", what,
+                             source_name(rate), source_name(other), (opened - last_edge) / period));
     if (run_case && hold_seen && status[STATUS_CLOCK] === other && status[STATUS_SILENT]) begin
       run_cases_sequence(other ? "single_band0" : "start0");
       read_status(status);
@@ -2253,54 +2276,98 @@ module karaka_sinc_tb;
     return int'($ceil(source_period(!rate) / RESTART_STEP));
   endfunction
 
-  task automatic stopped_sweep(input bit high);
-    int steps;
-    int dense_count;
+  // Passes are planned in a queue and run from one call, because Verilator copies a task into every
+  // caller. The dense part is planned once the SWITCH passes have shown which stop point held the
+  // gate open.
+  typedef struct {
+    int point;                          // -1 plans the rest
+    int count;
+    realtime restart_ns;
+    bit by_reset;
+    bit with_case;
+  } pass_t;
+
+  function automatic pass_t plan_pass(int point, int count, realtime restart_ns, bit by_reset, bit with_case);
+    pass_t plan;
+    plan.point = point;
+    plan.count = count;
+    plan.restart_ns = restart_ns;
+    plan.by_reset = by_reset;
+    plan.with_case = with_case;
+    return plan;
+  endfunction
+
+  function automatic void plan_switch_states(bit rate, ref pass_t plan [$]);
     realtime period;
     realtime start;
+    int steps;
+    period = source_period(!rate);
+    steps = period_steps(rate);
+    foreach (hold_at_count[count])
+      hold_at_count[count] = 0;
+    for (int count = 0; count < 15; count++)
+      for (int place = 0; place < 4; place++) begin
+        start = (place == 0) ? 8.0 : (place == 1) ? 16.5 : (place == 2) ? 19.5 : 30.0;
+        plan.push_back(plan_pass(POINT_SWITCH, count, start * period + RESTART_STEP * ((4 * count + place) % steps),
+                                 place[0], 1'b0));
+      end
+    plan.push_back(plan_pass(-1, 0, 0.0, 1'b0, 1'b0));
+  endfunction
+
+  function automatic void plan_rest(bit rate, ref pass_t plan [$]);
+    realtime period;
+    realtime start;
+    int steps;
+    int dense_count;
+    period = source_period(!rate);
+    steps = period_steps(rate);
+
+    // the window and beyond, at the stop point that held the gate open most often
+    dense_count = SWITCH_TAKEN;
+    foreach (hold_at_count[count])
+      if (hold_at_count[count] > hold_at_count[dense_count])
+        dense_count = count;
+    $display("%s: %s stopped %0d edges after the SWITCH for the dense sweep", now_text(), source_name(rate),
+             dense_count);
+    for (int step = 0; 15.0 * period + RESTART_STEP * step < 23.0 * period; step++)
+      plan.push_back(plan_pass(POINT_SWITCH, dense_count, 15.0 * period + RESTART_STEP * step, step[0], step % 48 == 0));
+
+    // core reset that selects the other source, restarts from inside the reset to well after the hold
+    for (int place = 0; place < 3; place++)
+      for (int step = 0; step < steps; step++)
+        plan.push_back(plan_pass(POINT_RESET, 0, (17.0 + 3.0 * place) * period + RESTART_STEP * step, step[0],
+                                 step == 0));
+    plan.push_back(plan_pass(POINT_RESET, 0, -5.0, 1'b0, 1'b0));
+    plan.push_back(plan_pass(POINT_RESET, 0, 10.0 * period, 1'b1, 1'b0));
+    plan.push_back(plan_pass(POINT_RESET, 0, 40.0 * period, 1'b0, 1'b1));
+
+    // 0 to 8 edges after a core reset release
+    for (int count = 0; count <= 8; count++)
+      for (int place = 0; place < 5; place++) begin
+        start = (place == 0) ? 10.0 : (place == 1) ? 40.0 : (place == 2) ? 48.0 : (place == 3) ? 56.0 : 120.0;
+        plan.push_back(plan_pass(POINT_RELEASE, count, start * period + RESTART_STEP * ((5 * count + place) % steps),
+                                 1'b1, 1'b0));
+      end
+  endfunction
+
+  task automatic stopped_sweep(input bit high);
+    pass_t plan [$];
+    int next;
     for (int rate = 0; rate < 2; rate++) begin
-      period = source_period(!rate);
-      steps = period_steps(rate);
-      foreach (hold_at_count[count])
-        hold_at_count[count] = 0;
       register_write(REG_CTRL, rate);
       pulse_core_reset();
       wait_clock_status(rate);
-
-      // every state of a SWITCH, restarts before, inside and after the window
-      for (int count = 0; count < 15; count++)
-        for (int place = 0; place < 4; place++) begin
-          start = (place == 0) ? 8.0 : (place == 1) ? 16.5 : (place == 2) ? 19.5 : 30.0;
-          stopped_pass(POINT_SWITCH, rate, high, count,
-                       start * period + RESTART_STEP * ((4 * count + place) % steps), place[0], 1'b0);
-        end
-
-      // the window and beyond, at the stop point that held the gate open most often
-      dense_count = SWITCH_TAKEN;
-      foreach (hold_at_count[count])
-        if (hold_at_count[count] > hold_at_count[dense_count])
-          dense_count = count;
-      for (int step = 0; 15.0 * period + RESTART_STEP * step < 23.0 * period; step++)
-        stopped_pass(POINT_SWITCH, rate, high, dense_count, 15.0 * period + RESTART_STEP * step, step[0],
-                     step % 48 == 0);
-
-      // core reset that selects the other source, restarts from inside the reset to well after the hold
-      for (int place = 0; place < 3; place++)
-        for (int step = 0; step < steps; step++)
-          stopped_pass(POINT_RESET, rate, high, 0, (17.0 + 3.0 * place) * period + RESTART_STEP * step,
-                       step[0], step == 0);
-      stopped_pass(POINT_RESET, rate, high, 0, -5.0, 1'b0, 1'b0);
-      stopped_pass(POINT_RESET, rate, high, 0, 10.0 * period, 1'b1, 1'b0);
-      stopped_pass(POINT_RESET, rate, high, 0, 40.0 * period, 1'b0, 1'b1);
-
-      // 0 to 8 edges after a core reset release
-      register_write(REG_CTRL, rate);
-      for (int count = 0; count <= 8; count++)
-        for (int place = 0; place < 5; place++) begin
-          start = (place == 0) ? 10.0 : (place == 1) ? 40.0 : (place == 2) ? 48.0 : (place == 3) ? 56.0 : 120.0;
-          stopped_pass(POINT_RELEASE, rate, high, count,
-                       start * period + RESTART_STEP * ((5 * count + place) % steps), 1'b1, 1'b0);
-        end
+      plan.delete();
+      plan_switch_states(rate, plan);
+      next = 0;
+      while (next < plan.size()) begin
+        if (plan[next].point < 0)
+          plan_rest(rate, plan);
+        else
+          stopped_pass(plan[next].point, rate, high, plan[next].count, plan[next].restart_ns, plan[next].by_reset,
+                       plan[next].with_case);
+        next++;
+      end
     end
     $display("%s: stopped %s: %0d passes, %0d with the gate open at the stop, %0d holds, %0d restarts in the stated window, %0d pulses cut there",
              now_text(), phase_name(high), stopped_passes, stopped_gate_open, stopped_holds, window_restarts,
@@ -2393,31 +2460,25 @@ module karaka_sinc_tb;
   // The legacy cases of each open item come first, then its sweep.
   task automatic run_row_sequence(input int row);
     error_row = row;
-    case (row)
-      ROW_STOPPED_HIGH: begin
-        leave_source_stopped_high(1'b0, 0.35);
-        leave_source_stopped_high(1'b1, 0.30);
-        for (int delay = 0; delay <= 14; delay++) begin
-          errors_before = errors;
-          switch_with_source_stopped_high(delay);
-          if (errors != errors_before)
-            $display("%s: clk_bi stopped high %0d clk_bi cycles after the SWITCH was taken by clk_cfg", now_text(), delay);
-        end
-        register_write(REG_CTRL, 32'h0);
-        error_row = ROW_NONE;
-        stopped_sweep(1'b1);
+    if (row == ROW_STOPPED_HIGH) begin
+      for (int rate = 0; rate < 2; rate++)
+        leave_source_stopped_high(rate[0], rate ? 0.30 : 0.35);
+      for (int delay = 0; delay <= 14; delay++) begin
+        errors_before = errors;
+        switch_with_source_stopped_high(delay);
+        if (errors != errors_before)
+          $display("%s: clk_bi stopped high %0d clk_bi cycles after the SWITCH was taken by clk_cfg", now_text(), delay);
       end
-      ROW_RESTART: begin
-        restart_after_reset_edges(4, 0.3);
-        restart_after_reset_edges(5, 0.3);
-        error_row = ROW_NONE;
-        stopped_sweep(1'b0);
-      end
-      default: begin
-        reset_high_sweep();
-      end
-    endcase
+      register_write(REG_CTRL, 32'h0);
+    end
+    if (row == ROW_RESTART)
+      for (int edges = 4; edges <= 5; edges++)
+        restart_after_reset_edges(edges, 0.3);
     error_row = ROW_NONE;
+    if (row == ROW_RESET_HIGH)
+      reset_high_sweep();
+    else
+      stopped_sweep(row == ROW_STOPPED_HIGH);
   endtask
 
   task automatic test_stopped_high();
@@ -2610,6 +2671,8 @@ module karaka_sinc_tb;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("error_lines=%d", error_lines))
       ;
     if ($value$plusargs("period_ns=%f", period)) begin
       if (period > 0.3 && period < 20.0)
