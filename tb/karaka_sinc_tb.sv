@@ -335,6 +335,7 @@ module karaka_sinc_tb;
   int window_source = 0;
   realtime window_restart = 0.0;        // first new rising edge of the restarted source
   realtime window_span = 0.0;
+  string pass_text = "";
   bit window_taken = 0;
   int window_restarts = 0;
   int window_pulses = 0;
@@ -424,8 +425,8 @@ module karaka_sinc_tb;
         now < window_restart + window_span + SAME_TIME) begin
       window_taken = 1'b1;
       window_pulses++;
-      $display("%s: %s high phase cut after %0.0f ps, restart inside the stated window", now_text(),
-               source_name(cut), 1000.0 * high);
+      $display("%s: %s high phase cut after %0.0f ps, %0.2f cycles after the restart (%s)", now_text(),
+               source_name(cut), 1000.0 * high, (now - window_restart) / source_period(!cut), pass_text);
       return 1'b1;
     end
     if (cut >= 0)
@@ -2116,6 +2117,7 @@ module karaka_sinc_tb;
     endcase
     what = $sformatf("%s stopped %s %s, restart at %0.3f ns", source_name(rate), phase_name(high), place,
                      restart_ns);
+    pass_text = what;
     watch_from = $realtime;
     core_first_rise = '{-1.0, -1.0};
     core_forced_fall = '{-1.0, -1.0};
