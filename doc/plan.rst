@@ -846,14 +846,21 @@ compares every group with the model's in order. Its twelve runs:
    * - switch
      - switches both ways, eight core resets alternating CTRL.RATE, a silent
        clk_bi left by a core reset, clk_bi stopped at 15 points around a
-       SWITCH, CTRL.RATE = 0 written after 40 core restarts on clk_sb
+       SWITCH, CTRL.RATE = 0 written after 40 core restarts on clk_sb; then
+       either source stopped high in 621 passes (15 points around a SWITCH,
+       before a core reset that selects the other source, 0 to 8 edges after
+       a core reset release), restarted over full periods of the other
+       source in 50 ps steps across the hold; and 148 core resets asserted
+       in a high phase of the running source or during a SWITCH
    * - switch_rewrite
      - CTRL.RATE = 1 written in the first access after 40 core restarts on
        clk_bi, the release 0.1 ns later each pass
    * - switch_release
      - CTRL.RATE = 0 presented in a core reset on clk_sb and taken 0.2 to
        2.2 ns after the release, clk_cfg slipped 50 ps each of 40 passes,
-       then clk_sb restarted after one reset synchronizer edge in 8 phases
+       then clk_sb restarted after one reset synchronizer edge in 8 phases;
+       then either source stopped low in 621 passes at the same points and
+       restart times as the stopped-high passes of the switch run
    * - cfg_reset_stopped_clock
      - rst_cfg_n pulses inside clk_core gaps (a SWITCH, a silent clk_sb),
        then STATUS and a case against the model
