@@ -293,11 +293,14 @@ $(BUILD)/8_base_check.rpt: $(BUILD)/8_base_check.stamp
 	$(call run,8_base_check,env CHECK_STAGE=$(abspath $(V10_BUILD))/6_final CHECK_REPORT=$@ \
 	  openroad -no_init -exit flow/6_6_check.tcl,release 1.0)
 
+# Release 1.0's worst hold is 7.7 ps over the SDC's uncertainty at FF, so
+# the ECO repairs hold to 4 ps, which leaves every path of release 1.0 alone.
+ECO_HOLD_MARGIN_PS ?= 4
 $(BUILD)/8_2_eco.stamp: $(BUILD)/8_1_patch.odb $(BUILD)/8_base_check.rpt FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES))
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES) HOLD=$(ECO_HOLD_MARGIN_PS))
 
 $(BUILD)/8_2_eco.odb: $(BUILD)/8_2_eco.stamp
-	$(call run,8_2_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) FROM_STAGE=8_1_patch STAGE=8_2_eco \
+	$(call run,8_2_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) FROM_STAGE=8_1_patch STAGE=8_2_eco HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	  CHECK_BEFORE=$(BUILD)/8_base_check.rpt openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
 
 $(BUILD)/8_final.stamp: $(BUILD)/8_2_eco.odb FORCE
@@ -317,10 +320,12 @@ $(BUILD)/8_final.gds: $(BUILD)/8_final.def $(BUILD)/klayout.lyt scripts/gds_vias
 
 $(foreach stage,8_1_patch 8_final,$(eval $(call stage_reports,$(stage))))
 
-# The patched switch's clock edges at SS against the budget before routing:
-# a low pulse of at least 404 ps at every register clock pin, and insertion
-# and skew within the specification's limits.
-PATCH_LOW_PULSE_PS ?= 404
+# The patched switch's clock edges at SS against the budget before routing,
+# and insertion and skew within the specification's limits. The budget is
+# release 1.0's low pulse in the same trace, 399.4 ps from the routed
+# database without extraction, where the routed switch simulation gave
+# 404 ps at SS, so the patch may take nothing from it.
+PATCH_LOW_PULSE_PS ?= 399.4
 patch-check: $(BUILD)/8_1_patch.odb
 	@status=0; for mode in func_bi func_sb; do \
 	  env MODE=$$mode ODB=$< MIN_LOW_PS=$(PATCH_LOW_PULSE_PS) openroad -no_init -exit scripts/edge_trace.tcl \
@@ -328,11 +333,15 @@ patch-check: $(BUILD)/8_1_patch.odb
 	  grep -E '^(edge_trace|Error)' $(BUILD)/8_1_patch_edges_$$mode.log; \
 	done; $(MAKE) check-clocks CLOCK_ODB=$< || status=1; exit $$status
 
+# Writes the patch's changes into [frozen] except in the sign-off configuration.
+frozen-except: $(BUILD)/8_1_patch.odb
+	python3 flow/8_frozen_except.py $(BUILD)/8_1_patch_changes.txt signoff/karaka_sinc.toml
+
 patch: $(BUILD)/8_1_patch.odb
 eco-final: $(BUILD)/8_final.odb
 eco-layout: $(BUILD)/8_final.gds $(call stage_report_files,8_final)
 
-.PHONY: patch patch-check eco-final eco-layout
+.PHONY: patch patch-check frozen-except eco-final eco-layout
 
 # HAND-OFF VIEWS
 include flow/views.mk

@@ -538,9 +538,10 @@ more than the rising one, and with BUFx12f the worst clk_core pin lost
   switch are then held in place. Left free, the tree builder moved the
   merge gate to the middle of the band and ran both gated clocks 100 um
   across the block to it.
-- The switch's gates become ICGx4 and every other clock gate an ICGx3.
-  With the synthesized ICGx1 a clock gate took up to 78 ps to drive its
-  subtree. The merge's NOR2x2 and INVx5 keep their RTL sizes, and the
+- Every clock gate becomes an ICGx3. With the synthesized ICGx1 a clock
+  gate took up to 78 ps to drive its subtree. Release 1.0 gave the
+  switch's two gates ICGx4 cells. In release 1.1 they are NAND2x1p5 and
+  INVx3 cells from the RTL, which the switch ECO puts on the ICGx4 sites. The merge's NOR2x2 and INVx5 keep their RTL sizes, and the
   INVx5 drives the trunk (an OR2x2 there took 90 ps). The NOR2 is moved
   beside the inverter, because the stitching grid can leave it a grid row
   away.
@@ -600,7 +601,7 @@ view) ends at a register next to the macro, so it fits with room to spare.
 
 The insertion delay of ``clk_core`` is 420 ps from either source pin. About
 110 ps of it goes to the cells ahead of the tree (the test clock mux, the
-switch's ICG and the merge of the two gated clocks, with the wire from the
+switch's gate and the merge of the two gated clocks, with the wire from the
 pin), and 290 ps to the trunk and the tree, which leaves 20 ps
 of margin. ``clk_ras`` has 350 ps, through its test clock mux and a tree
 rooted at the output buffer next to its pin. Every clock cell is LVT or
@@ -618,6 +619,11 @@ merge output moved from 12.4 ps late to 5.6 ps early in func_bi, and the
 switch simulation of t13's routed database with these cells put in saw
 low pulses of 404 ps in place of 388 ps at SS (runs/t14_duty_switch.rst).
 Run t15, routed with these cells, gives 404 ps at SS and 411 ps at FF.
+The gates of release 1.1 follow the same rule. Of the sizes tried with
+the edge trace on the patched database (NAND2x1, x1p5 and x2 with INVx2 to
+INVx5, and the clock on either NAND2 pin), the NAND2x1p5 and INVx3 with the
+clock on pin B gave the longest low pulse, 399.6 ps against 399.4 ps for
+release 1.0's ICGx4 in the same trace.
 
 Each SRAM has 267 signal pins on M4 along its 84 um west edge (128 read
 data, 128 write data, 8 address, clock, chip enable and write enable). M4

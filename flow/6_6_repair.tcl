@@ -77,12 +77,14 @@ proc net_pins {} {
 
 # REPAIR
 # Hold is repaired at the fast corner to the margins of the repair stage
-# (8 ps at register inputs, 12 ps at the SRAMs). The slow corner then
+# (8 ps at register inputs, 12 ps at the SRAMs). The switch ECO gives a
+# smaller margin (HOLD_MARGIN_PS), below the released layout's worst hold,
+# so that it repairs only the paths that it made. The slow corner then
 # repairs setup below the repair stage's 10 ps and any slew, capacitance or
 # fanout miss. Each corner has a session of its own, as in the report
 # stages, because two corners in one session mix clk_core's latencies.
-set hold_margin 8
-set sram_hold_margin 12
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 8}]
+set sram_hold_margin [expr {$hold_margin + 4}]
 set setup_margin 10
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
 if {$::env(CORNER) eq "ff"} {
@@ -111,6 +113,37 @@ if {$::env(CORNER) eq "ff"} {
 
 # LEGALIZE NEW AND RESIZED CELLS
 set cells_repaired [cell_places]
+
+# On a filled database (the switch ECO starts from release 1.0's final one)
+# the fill within 2 um of each new or resized cell comes out, so that the
+# legalizer finds sites next to it. The final stage fills again.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+dict for {name place} $cells_repaired {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} continue
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set fill_removed 0
+if {[llength $boxes] > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+        break
+      }
+    }
+  }
+}
+if {$fill_removed > 0} {
+  puts "ECO $label: $fill_removed fillers removed beside [llength $boxes] new or changed cells"
+  set cells_repaired [cell_places]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -140,6 +173,11 @@ dict for {name pins} [net_pins] {
 }
 global_route -end_incremental -congestion_report_file $build_dir/$::env(STAGE)_congestion.rpt
 
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+set added 0
+foreach name [dict keys $cells_repaired] {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  }
+}
 puts "ECO $label after: [slack_line], $added cells added, $changed nets to route"
 write_stage $::env(STAGE)
