@@ -34,12 +34,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 if {$::env(MODE) eq "scan_shift"} {
   release_test_controls
-  # The test clock muxes gate scan_clk with test_mode in NAND2 cells, where
-  # the timer infers clock gating checks once test_mode is free. The tester
-  # holds test_mode high through shift and sign-off holds it by case
-  # analysis, so these checks are left out, or hold repair would delay
-  # test_mode by some 4 ns.
+  # The test clock muxes and the switch's gates gate scan_clk with test_mode
+  # in NAND2 cells, where the timer infers clock gating checks once test_mode
+  # is free. The tester holds test_mode high through shift and sign-off
+  # holds it by case analysis, so these checks are left out, or hold repair
+  # would delay test_mode by some 4 ns.
   set_disable_inferred_clock_gating [get_cells {u_mux_*.u_nand_test u_mux_*.u_nand_functional u_mux_*.u_select}]
+  set_disable_inferred_clock_gating [get_cells -quiet {u_switch.u_gate_bi_nand u_switch.u_gate_sb_nand}]
 }
 set source [load_parasitics]
 
