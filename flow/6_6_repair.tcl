@@ -19,12 +19,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 if {$::env(MODE) eq "scan_shift"} {
   release_test_controls
-  # The test clock muxes gate scan_clk with test_mode in NAND2 cells, where
-  # the timer infers clock gating checks once test_mode is free. The tester
-  # holds test_mode high through shift and sign-off holds it by case
-  # analysis, so these checks are left out, or hold repair would delay
-  # test_mode by some 4 ns.
+  # The test clock muxes and the switch's gates gate scan_clk with test_mode
+  # in NAND2 cells, where the timer infers clock gating checks once test_mode
+  # is free. The tester holds test_mode high through shift and sign-off
+  # holds it by case analysis, so these checks are left out, or hold repair
+  # would delay test_mode by some 4 ns.
   set_disable_inferred_clock_gating [get_cells {u_mux_*.u_nand_test u_mux_*.u_nand_functional u_mux_*.u_select}]
+  set_disable_inferred_clock_gating [get_cells -quiet {u_switch.u_gate_bi_nand u_switch.u_gate_sb_nand}]
 }
 read_extracted
 set_dont_use $dont_use_cells
@@ -77,12 +78,14 @@ proc net_pins {} {
 
 # REPAIR
 # Hold is repaired at the fast corner to the margins of the repair stage
-# (8 ps at register inputs, 12 ps at the SRAMs). The slow corner then
+# (8 ps at register inputs, 12 ps at the SRAMs). The switch ECO gives a
+# smaller margin (HOLD_MARGIN_PS), below the released layout's worst hold,
+# so that it repairs only the paths that it made. The slow corner then
 # repairs setup below the repair stage's 10 ps and any slew, capacitance or
 # fanout miss. Each corner has a session of its own, as in the report
 # stages, because two corners in one session mix clk_core's latencies.
-set hold_margin 8
-set sram_hold_margin 12
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 8}]
+set sram_hold_margin [expr {$hold_margin + 4}]
 set setup_margin 10
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
 if {$::env(CORNER) eq "ff"} {
@@ -111,6 +114,37 @@ if {$::env(CORNER) eq "ff"} {
 
 # LEGALIZE NEW AND RESIZED CELLS
 set cells_repaired [cell_places]
+
+# On a filled database (the switch ECO starts from release 1.0's final one)
+# the fill within 2 um of each new or resized cell comes out, so that the
+# legalizer finds sites next to it. The final stage fills again.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+dict for {name place} $cells_repaired {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} continue
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set fill_removed 0
+if {[llength $boxes] > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+        break
+      }
+    }
+  }
+}
+if {$fill_removed > 0} {
+  puts "ECO $label: $fill_removed fillers removed beside [llength $boxes] new or changed cells"
+  set cells_repaired [cell_places]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -140,6 +174,11 @@ dict for {name pins} [net_pins] {
 }
 global_route -end_incremental -congestion_report_file $build_dir/$::env(STAGE)_congestion.rpt
 
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+set added 0
+foreach name [dict keys $cells_repaired] {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  }
+}
 puts "ECO $label after: [slack_line], $added cells added, $changed nets to route"
 write_stage $::env(STAGE)
