@@ -364,7 +364,7 @@ commands for its first three cycles after the release while the select
 settles.
 
 Either source may stop, high or low, and start again at any time. A side
-that asks for the clock and sees no edge of the other source for 16 of its
+that wants the clock and sees no edge of the other source for 16 of its
 own cycles holds the other side: that gate is forced shut, its side is
 cleared, and it stays shut while the holding side runs clk_core.
 STATUS.SILENT is high meanwhile. So a SWITCH or a core reset away from a
@@ -375,8 +375,8 @@ written with the other rate and rst_core_n is pulsed.
 
 The chip must keep to one limit on restart times. A source that stops with
 its gate open, while the other side asks for the clock, must not start
-again between 16 and 21 cycles of the other source after its last rising
-edge: 13.3 to 17.5 ns for a stopped clk_sb and 16 to 21 ns for a stopped
+again between 14 and 21 cycles of the other source after its last rising
+edge: 11.7 to 17.5 ns for a stopped clk_sb and 14 to 21 ns for a stopped
 clk_bi. The other side cannot see a restart in that window in time, and its
 hold can then cut the restarted source's gate in a high phase and give one
 short pulse on clk_core. No switch can close such a window, since no side

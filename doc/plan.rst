@@ -247,12 +247,13 @@ Stopped sources
 A source can stop high or low at any time, including with its gate open.
 Each side keeps an edge toggle, which inverts on every rising edge of its
 source, and the other side watches it through a two-flop synchronizer. A
-side that is asking for its source, has no acknowledge, and has seen no
-change of the toggle for 16 of its own cycles raises a hold on the other
-side. The hold clears that side's gate flop, the flop ahead of it, and
+side that wants its source, has not opened its gate, and has seen no change
+of the toggle for 16 of its own cycles raises a hold on the other side. The hold clears that side's gate flop, the flop ahead of it, and
 through the side's reset synchronizer every other flop and synchronizer of
-that side. It stays raised while the holding side asks for its source or
-its gate is open. The hold is released through the held side's own reset
+that side. It stays raised while the holding side wants its source or its
+gate is open. Under the hold the holding side needs no acknowledge, which
+also clears a stale acknowledge that a source stopped before it could
+drop. The hold is released through the held side's own reset
 synchronizer, and by then the held side's request is low, so the gate
 flop's input is 0 when its clear ends. The held side opens again only after
 a new exchange with the holding side.
@@ -260,9 +261,9 @@ a new exchange with the holding side.
 This gives the following, for a source that stops while its gate is open:
 
 - A SWITCH or a core reset that selects the other source completes. The
-  hold is raised 19 to 21 cycles of the new source after the stopped
-  source's last rising edge, and the new gate opens two of its cycles
-  later. A source stopped high holds ``clk_core`` high until the hold, so
+  hold is raised on the 19th to 21st rising edge of the new source after
+  the stopped source's last rising edge, and the new gate opens two of its
+  cycles later. A source stopped high holds ``clk_core`` high until the hold, so
   that ``clk_core`` then falls, and it rises again with the new source one
   to two of the new source's cycles later.
 - A switch to a source that is stopped leaves ``clk_core`` stopped until
@@ -279,11 +280,12 @@ This gives the following, for a source that stops while its gate is open:
 A source that starts again before the hold is raised is seen by the other
 side and treated as running, and one that starts again after it stays
 held. A restart in the last cycles before the hold cannot be seen in time:
-the watching side needs three of its cycles to see a toggle. If the stopped
-source's first new rising edge comes between 16 and 21 cycles of the
-watching source after its last one, the hold can cut its gate in a high
-phase and give one short pulse on ``clk_core``. That is 13.3 to 17.5 ns for
-a stopped ``clk_sb`` and 16 to 21 ns for a stopped ``clk_bi``. No design can
+the watching side needs three of its cycles to see a toggle, and a toggle
+of the faster ``clk_bi`` can fall between two ``clk_sb`` samples. If the
+stopped source's first new rising edge comes between 14 and 21 cycles of
+the watching source after its last one, the hold can cut its gate in a high
+phase and give one short pulse on ``clk_core``. That is 11.7 to 17.5 ns for
+a stopped ``clk_sb`` and 14 to 21 ns for a stopped ``clk_bi``. No design can
 close this window, since no side can tell in time whether a source that
 has been silent is about to start again. It applies only to a source that
 stops while its gate is open and the other side asks for the clock.

@@ -16,9 +16,11 @@ module sinc_clock_switch (
   localparam int HANDOVER = 7;
   localparam int STOP_CYCLES = 16;
 
-  // A side that asks for the clock and sees no edge of the other source for
-  // STOP_CYCLES of its own cycles holds the other side: that gate is forced
-  // shut and the whole side is cleared until the hold is released.
+  // A side that wants the clock, is not open, and sees no edge of the other
+  // source for STOP_CYCLES of its own cycles holds the other side: that gate
+  // is forced shut and the whole side is cleared until the hold is
+  // released. A stale acknowledge from a stopped side is cleared the same
+  // way.
   logic hold_bi;              // raised by the clk_sb side
   logic hold_sb;              // raised by the clk_bi side
   logic bi_clear_n;
@@ -138,12 +140,13 @@ module sinc_clock_switch (
   end
 
   // A request is raised only once the acknowledge of the last one is seen
-  // low, so that a stale acknowledge is never taken for a new one.
+  // low, so that a stale acknowledge is never taken for a new one. Under a
+  // hold the other side is shut and cleared, so no acknowledge is needed.
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
       req_bi <= 1'b0;
     end else begin
-      req_bi <= want_bi && (req_bi || !ack_sb_bi);
+      req_bi <= want_bi && (req_bi || !ack_sb_bi || hold_sb);
     end
   end
 
@@ -153,7 +156,7 @@ module sinc_clock_switch (
     if (!bi_rst_n) begin
       ack_bi <= 1'b0;
     end else begin
-      ack_bi <= req_sb_bi && !req_bi && !open_bi && !gate_bi;
+      ack_bi <= req_sb_bi && !req_bi && !open_bi && !gate_bi && !hold_sb;
     end
   end
 
@@ -176,10 +179,9 @@ module sinc_clock_switch (
     if (!bi_rst_n) begin
       hold_sb <= 1'b0;
     end else if (hold_sb) begin
-      hold_sb <= req_bi || open_bi || gate_bi;
+      hold_sb <= want_bi || req_bi || open_bi || gate_bi;
     end else begin
-      hold_sb <= req_bi && !ack_sb_bi && quiet_sb == 5'(STOP_CYCLES)
-                 && edge_sb_bi == edge_sb_last;
+      hold_sb <= want_bi && !open_bi && quiet_sb == 5'(STOP_CYCLES) && edge_sb_bi == edge_sb_last;
     end
   end
 
@@ -194,7 +196,7 @@ module sinc_clock_switch (
     if (hold_bi) begin
       open_bi <= 1'b0;
     end else begin
-      open_bi <= req_bi && (ack_sb_bi || hold_sb) && !ack_bi;
+      open_bi <= req_bi && (hold_sb || (ack_sb_bi && !ack_bi));
     end
   end
 
@@ -303,7 +305,7 @@ module sinc_clock_switch (
     if (!sb_rst_n) begin
       req_sb <= 1'b0;
     end else begin
-      req_sb <= want_sb && (req_sb || !ack_bi_sb);
+      req_sb <= want_sb && (req_sb || !ack_bi_sb || hold_bi);
     end
   end
 
@@ -314,7 +316,7 @@ module sinc_clock_switch (
     if (!sb_rst_n) begin
       ack_sb <= 1'b0;
     end else begin
-      ack_sb <= req_bi_sb && !open_sb && !gate_sb && (ack_sb || !ack_bi_sb);
+      ack_sb <= req_bi_sb && !open_sb && !gate_sb && (ack_sb || !ack_bi_sb) && !hold_bi;
     end
   end
 
@@ -337,10 +339,9 @@ module sinc_clock_switch (
     if (!sb_rst_n) begin
       hold_bi <= 1'b0;
     end else if (hold_bi) begin
-      hold_bi <= req_sb || open_sb || gate_sb;
+      hold_bi <= want_sb || req_sb || open_sb || gate_sb;
     end else begin
-      hold_bi <= req_sb && !ack_bi_sb && quiet_bi == 5'(STOP_CYCLES)
-                 && edge_bi_sb == edge_bi_last;
+      hold_bi <= want_sb && !open_sb && quiet_bi == 5'(STOP_CYCLES) && edge_bi_sb == edge_bi_last;
     end
   end
 
@@ -351,7 +352,7 @@ module sinc_clock_switch (
     if (hold_sb) begin
       open_sb <= 1'b0;
     end else begin
-      open_sb <= req_sb && (ack_bi_sb || hold_bi) && !ack_sb;
+      open_sb <= req_sb && (hold_bi || (ack_bi_sb && !ack_sb));
     end
   end
 

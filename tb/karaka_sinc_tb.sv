@@ -2002,7 +2002,7 @@ module karaka_sinc_tb;
   localparam int POINT_RELEASE = 2;
   localparam real HOLD_FIRST = 19.0;    // edges of the watching source after the last rising edge
   localparam real HOLD_LAST = 21.0;
-  localparam real WINDOW_FIRST = 16.0;
+  localparam real WINDOW_FIRST = 14.0;
   localparam real WINDOW_LAST = 21.0;
   localparam real RESET_LAG = 3.0;      // watching side's reset synchronizer and request
   localparam real WRITE_LAG = 4.0;      // CTRL.RATE synchronizer and request
