@@ -2007,6 +2007,7 @@ module karaka_sinc_tb;
   localparam real RESET_LAG = 3.0;      // watching side's reset synchronizer and request
   localparam real WRITE_LAG = 4.0;      // CTRL.RATE synchronizer and request
   localparam int SWITCH_TAKEN = 4;      // source edges after the clk_cfg edge by which the core has taken a SWITCH
+  localparam int SWITCH_EARLIEST = 3;   // and before which the select cannot have changed
   localparam realtime RESTART_STEP = 0.05;
 
   int stopped_passes = 0;
@@ -2099,6 +2100,7 @@ module karaka_sinc_tb;
     realtime settle_time;
     bit gate_open;
     bit asked;
+    bit unasked;
     bit hold_seen;
     bit switched;
     bit in_time;
@@ -2128,6 +2130,7 @@ module karaka_sinc_tb;
     released = -1.0;
     written = -1.0;
     asked = 1'b1;
+    unasked = 1'b0;
 
     case (point)
       POINT_SWITCH: begin
@@ -2154,12 +2157,14 @@ module karaka_sinc_tb;
         last_edge = source_rise[rate];
         gate_open = gate_seen_open(rate, last_edge);
         asked = count >= SWITCH_TAKEN;
+        // a source stopped high rises once more as it stops
+        unasked = count + int'(high) < SWITCH_EARLIEST;
         restart_time = last_edge + restart_ns;
         hold_late = last_edge + (HOLD_LAST + 2.0) * period;
         in_window = restart_time > last_edge + WINDOW_FIRST * period - SAME_TIME &&
                     restart_time < last_edge + WINDOW_LAST * period + SAME_TIME;
         window_restart = restart_time;
-        window_pass = gate_open && in_window;
+        window_pass = gate_open && in_window && !unasked;
         if (window_pass)
           window_restarts++;
         fork
@@ -2222,7 +2227,7 @@ module karaka_sinc_tb;
     #(settle_time - $realtime);
     opened = core_first_rise[other];
     switched = point == POINT_SWITCH && opened >= 0.0 && opened <= last_edge + 6.0 * period;
-    hold_seen = !switched && opened >= 0.0 && opened < restart_time && opened > last_edge;
+    hold_seen = !switched && !unasked && opened >= 0.0 && opened < restart_time && opened > last_edge;
     case (point)
       POINT_SWITCH: in_time = restart_time < last_edge + WINDOW_FIRST * period - SAME_TIME;
       POINT_RESET: in_time = restart_time < released + WINDOW_FIRST * period - SAME_TIME;
@@ -2243,21 +2248,29 @@ module karaka_sinc_tb;
     end else if (asked && restart_time > hold_late + period && (opened < 0.0 || opened > restart_time)) begin
       report_error($sformatf("%s: the switch to %s did not complete while %s was stopped", what,
                              source_name(other), source_name(rate)));
+    end else if (unasked && opened >= 0.0 && opened < restart_time) begin
+      report_error($sformatf("%s: %s gate opened while %s was stopped, before the core could take the SWITCH",
+                             what, source_name(other), source_name(rate)));
     end
     if (high && gate_open && core_forced_fall[rate] < 0.0 && hold_seen)
       report_error($sformatf("%s: clk_core did not fall at the hold", what));
 
     // STATUS, then the case on the new source, then back
     // SILENT must follow a hold that clk_core showed, and stay low when the restart came in time. A
-    // hold after the restart, which clk_core cannot show, still opens the new gate by hold_late.
+    // hold after the restart, which clk_core cannot show, still opens the new gate by hold_late. A
+    // source that stopped before the core could take the SWITCH stopped with nothing asking for the
+    // other source, so its restart must be treated as running and no hold or window applies.
     poll_clock((point == POINT_RELEASE && opened < 0.0) ? rate : other, what, status);
     if (hold_seen && status[STATUS_SILENT] !== 1'b1)
       report_error($sformatf("%s: SILENT low although %s opened while %s was stopped, STATUS 0x%08h", what,
                              source_name(other), source_name(rate), status));
-    if ((switched || in_time) && status[STATUS_SILENT] !== 1'b0)
+    if (!unasked && (switched || in_time) && status[STATUS_SILENT] !== 1'b0)
       report_error($sformatf("%s: SILENT set although %s, STATUS 0x%08h", what,
                              switched ? "the switch had completed" : "the restart came in time", status));
-    if (!hold_seen && status[STATUS_SILENT] === 1'b1 && opened > hold_late + SAME_TIME)
+    if (unasked && status[STATUS_SILENT] !== 1'b0)
+      report_error($sformatf("%s: %s held after it ran again, though the core could not take the SWITCH %s",
+                             what, source_name(rate), $sformatf("while it was stopped, STATUS 0x%08h", status)));
+    if (!hold_seen && !unasked && status[STATUS_SILENT] === 1'b1 && opened > hold_late + SAME_TIME)
       report_error($sformatf("%s: %s held, but the %s gate opened %0.2f cycles after its last edge", what,
                              source_name(rate), source_name(other), (opened - last_edge) / period));
     if (run_case && hold_seen && status[STATUS_CLOCK] === other && status[STATUS_SILENT]) begin
