@@ -54,6 +54,12 @@ not as an error, once per pass, when it comes within five cycles of the
 watching source after the restart and the restart lies in the window. Any
 other short pulse or cut, and any pulse with both gates open, is an error.
 
+A SWITCH pass whose source stopped before the core could load the select
+asked for nothing while the source was stopped. The stated hold and window
+do not apply to it, so its restart must be treated as running: a hold
+(SILENT set after the pass), a cut, or the other gate opening before the
+restart is an error.
+
 Assumptions where the specification is silent
 ---------------------------------------------
 
@@ -66,10 +72,16 @@ Assumptions where the specification is silent
   the release of ``rst_core_n``, and allow the new gate to open up to
   26 cycles after it. For a CTRL.RATE write after a core reset release we
   count from the write and allow 27 cycles. Only the SWITCH passes are held
-  to the stated 16 to 21 cycles.
+  to the stated hold (19th to 21st edge) and window (14 to 21 cycles).
 - A SWITCH is taken by the core within four edges of the running source
   after the clk_cfg edge that carries it. From there on the switch must
   complete while the source is stopped.
+- The select cannot change before the third edge of the running source
+  after that clk_cfg edge: two edges pass the command toggle through the
+  core's synchronizer and the third loads the select. A source stopped
+  high makes one more rising edge as it stops, so passes stopped low after
+  0 to 2 edges and high after 0 or 1 edge are the ones that asked for
+  nothing.
 - SILENT now means a hold. The older switch checks that wanted SILENT low
   after a core reset with clk_bi still stopped now want it high, because the
   clk_sb side holds clk_bi again after the reset.
@@ -228,6 +240,131 @@ Both stay in the runs as failures. Either the RTL or the stated figures
 must change. With those two checks turned into notes in a scratch copy, the
 whole list passes.
 
+Second round, 88c1e62
+---------------------
+
+Main's 88c1e62 changed the switch so that a side that wants its source and
+is not open holds a stopped other side whatever its acknowledge, and
+restated the window as 14 to 21 cycles of the watching source. The bench's
+``WINDOW_FIRST`` of 14 follows that: 14 cycles are 11.7 ns of ``clk_bi``
+and 14 ns of ``clk_sb``, as stated. The hold comes after the 18th cycle at
+the earliest, and a restart needs three watching cycles to be seen, four
+when two ``clk_bi`` toggles fall between two ``clk_sb`` samples, so 14 is
+the right lower bound. The two SILENT errors of the first round, with
+restarts at 15.10 and 15.15 ns, are now inside the window.
+
+The list then gave four errors, all in SWITCH passes where ``clk_bi``
+stopped 0 to 2 edges after the SWITCH:
+
+.. code-block:: text
+
+   ERROR at 59487.100 ns [stopped_high]: clk_bi stopped high 0 edges after the SWITCH, restart at 19.600 ns: clk_bi held, but the clk_sb gate opened 24.50 cycles after its last edge
+   ERROR at 59611.100 ns [stopped_high]: clk_bi stopped high 0 edges after the SWITCH, restart at 30.150 ns: clk_bi held, but the clk_sb gate opened 35.11 cycles after its last edge
+   ERROR at 27167.100 ns [restart_after_wanting]: clk_bi stopped low 1 edges after the SWITCH, restart at 19.800 ns: clk_bi held, but the clk_sb gate opened 24.66 cycles after its last edge
+   ERROR at 27679.100 ns [restart_after_wanting]: clk_bi stopped low 2 edges after the SWITCH, restart at 30.550 ns: clk_bi held, but the clk_sb gate opened 35.50 cycles after its last edge
+
+We traced the switch's internal signals in these four passes with a
+scratch copy of the bench. The first pass went as follows, and the other
+three the same way:
+
+- ``clk_bi`` stopped before the core could load the SWITCH into
+  ``core_rate``, so ``select_sb`` and ``want_sb`` stayed low through the
+  stop. ``quiet_bi`` counts whether or not its side wants the clock, and
+  it reached 16 at 59449.979 ns.
+- The first edge of the restarted ``clk_bi`` (59451.078 ns) let the core
+  take the SWITCH, ``core_rate`` rose on the second, and ``want_sb`` rose
+  at 59452.979 ns, 1.9 ns after the restart.
+- The first two toggles of the restarted ``clk_bi`` fell between the same
+  two ``clk_sb`` samples, so ``edge_bi_sb`` changed only at 59453.979 ns.
+  On that edge the hold condition still saw equal samples, ``quiet_bi`` at
+  16 and ``want_sb`` high, and ``hold_bi`` rose on a running ``clk_bi``.
+  It cut a ``clk_bi`` high phase after 402 ps, and the ``clk_sb`` gate
+  opened through the hold 2.9 cycles after the restart.
+
+In all four passes ``want_sb`` rose 1.9 to 2.0 ``clk_sb`` cycles after the
+restart and the hold 2.9 to 3.0 cycles after it. At 30.15 and 30.55 ns the
+hold fell 42 and 33 ps after a ``clk_bi`` falling edge, so nothing was cut
+there, by chance.
+
+The bench expected the stated hold time, which does not apply to these
+passes, since nothing asked for ``clk_sb`` while ``clk_bi`` was stopped.
+The RTL still misses the specification, which treats a source that starts
+again before the hold as running and limits the window to a source that
+stops while the other side asks. Here the hold is raised after the restart
+and can cut a high phase to any length. The bench also counted such cuts
+as the limit: one pass (``clk_bi`` stopped low 1 edge after the SWITCH,
+restart at 19.80 ns) gave a 365 ps pulse that was counted and not
+reported. The specification's hold rule does not say whether the 16 quiet
+cycles may come before the side wants its source, and the RTL counts them
+before it.
+
+The bench now treats those passes as described under Checks. On 88c1e62
+the list gives 8 errors in 5 passes, for example:
+
+.. code-block:: text
+
+   ERROR at 59453.977 ns [stopped_high]: clk_core fell 402 ps into a high phase of a running clk_bi
+   ERROR at 59487.100 ns [stopped_high]: clk_bi stopped high 0 edges after the SWITCH, restart at 19.600 ns: clk_bi held after it ran again, though the core could not take the SWITCH while it was stopped, STATUS 0x0000000c
+   ERROR at 27063.100 ns [restart_after_wanting]: clk_bi stopped low 1 edges after the SWITCH, restart at 16.750 ns: clk_bi held after it ran again, though the core could not take the SWITCH while it was stopped, STATUS 0x0000000c
+   ERROR at 27134.438 ns [restart_after_wanting]: clk_core fell 365 ps into a high phase of a running clk_bi
+   ERROR at 27134.438 ns [restart_after_wanting]: clk_core high pulse of 365 ps
+
+A change to the switch that meets the specification makes a side wait
+until it has wanted its source for four of its own cycles before it may
+raise a hold. A want that the restart itself caused then comes too late
+to meet a quiet count from before the restart, because the restart's
+toggle is seen at most four cycles after it. The hold time of the other
+passes does not change, because there the want is older than the quiet
+count. We tried it on a scratch copy of the tree (not committed). We also
+tried clearing the quiet count while the side does not want its source.
+That moved holds later, by up to a cycle, and gave two short pulses (0 and
+387 ps) that fell outside the counted window, and two passes after a core
+reset release that ended on the wrong source, so we dropped it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench
+     - switch errors
+     - switch_release errors
+     - List
+   * - 88c1e62
+     - 88c1e62
+     - 2
+     - 2
+     - bench fails
+   * - 88c1e62
+     - f2bc774
+     - 3
+     - 5
+     - bench fails
+   * - 88c1e62, quiet count cleared without a want
+     - 88c1e62
+     - 6
+     - 1
+     - bench fails
+   * - 88c1e62, hold after four cycles of want
+     - f2bc774
+     - 0
+     - 0
+     - 19 of 19 pass
+
+With the four-cycle want the stopped-high passes give 204 holds, 241
+restarts in the window and 46 pulses cut there. The stopped-low passes give
+199 holds, 241 restarts in the window and 66 cuts there, because their dense
+sweep moved from 4 to 3 edges after the SWITCH, where clk_bi was now held
+most often. The cuts came with restarts 14.35 to 16.50 ns after the last
+edge of a stopped ``clk_sb`` and 16.10 to 19.75 ns after that of a stopped
+``clk_bi``, inside the stated windows. Outside them the shortest pulses are
+417 ps high and 416 ps low.
+
+The specification is silent on a source that stops before the other side
+asks and restarts while a later ask is being made for another reason (a
+CTRL.RATE write seen in a core reset). A hold can then follow the restart
+before its toggle is seen, with either RTL. The bench keeps the assumption
+above for that path.
+
 Mutants
 -------
 
@@ -268,6 +405,15 @@ in ``sinc_position``, the STOP gate on ``running`` in ``sinc_registers``
 in ``sinc_segment_writer`` and ``!running`` stuck at 1 in
 ``sinc_position``. They were not worked on here.
 
+The mutant check was run again as a scratch figure, because the list fails
+on 88c1e62. ``signoff run signoff/karaka_sinc.toml --only mutants`` on the
+scratch tree with the four-cycle want and the bench of f2bc774, where the
+list passes, took 116 s. It caught 27 of 30 over all modules and 18 of 20 in
+control logic, 90% each (bars 85% and 70%). The survivors are the five of
+the first round, among them survivor 29 (``edge_sb_last`` never reset) in
+``sinc_clock_switch``. The reasoning above still holds for it, and it was
+not worked on again.
+
 Run time
 --------
 
@@ -277,9 +423,14 @@ of about 14, against 5.9 s before. The bench check took 30.8 s with its
 build. The generated C++ was cut from 14 MB to 6.7 MB by running every
 stopped-source pass from one call.
 
+On 88c1e62 with the bench of f2bc774 the 12 runs took 10.3 s together
+(switch 2.85 s, switch_release 1.61 s) on a machine with a load of about
+20, and the bench check 37 s with its build.
+
 Not run
 -------
 
 Gate-level runs, coverage and the routed switch simulation were not run
-with the new bench. The mutant check of record is waiting for the two
-timing misses above.
+with the new bench. The release 1.0 runs were not repeated with the bench
+of f2bc774, which only adds checks. The mutant check of record waits for
+the list to pass on the switch of main.
