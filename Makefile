@@ -290,7 +290,7 @@ $(BUILD)/8_base_check.stamp: $(V10_DIR)/checked.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/6_6_check.tcl flow/6_6_memory.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/8_base_check.rpt: $(BUILD)/8_base_check.stamp
-	$(call run,8_base_check,env CHECK_STAGE=$(abspath $(V10_BUILD))/6_final CHECK_REPORT=$@ \
+	$(call run,8_base_check,env CHECK_STAGE=$(shell realpath -m --relative-to=$(BUILD) $(V10_BUILD))/6_final CHECK_REPORT=$@ \
 	  openroad -no_init -exit flow/6_6_check.tcl,release 1.0)
 
 # Release 1.0's worst hold is 7.7 ps over the SDC's uncertainty at FF, so

@@ -247,8 +247,11 @@ Stopped sources
 A source can stop high or low at any time, including with its gate open.
 Each side keeps an edge toggle, which inverts on every rising edge of its
 source, and the other side watches it through a two-flop synchronizer. A
-side that wants its source, has not opened its gate, and has seen no change
-of the toggle for 16 of its own cycles raises a hold on the other side. The hold clears that side's gate flop, the flop ahead of it, and
+side that has wanted its source for four of its own cycles, has not opened
+its gate, and has seen no change of the toggle for 16 of its own cycles
+raises a hold on the other side. The four cycles let a restart that itself
+caused the want (a SWITCH taken on the restarted source's first edges)
+cross before the hold is decided. The hold clears that side's gate flop, the flop ahead of it, and
 through the side's reset synchronizer every other flop and synchronizer of
 that side. It stays raised while the holding side wants its source or its
 gate is open. Under the hold the holding side needs no acknowledge, which
@@ -262,8 +265,9 @@ This gives the following, for a source that stops while its gate is open:
 
 - A SWITCH or a core reset that selects the other source completes. The
   hold is raised on the 19th to 21st rising edge of the new source after
-  the stopped source's last rising edge, and the new gate opens two of its
-  cycles later. A source stopped high holds ``clk_core`` high until the hold, so
+  the stopped source's last rising edge, or four of its cycles after its
+  side starts to want it if that is later, and the new gate opens two of
+  its cycles later. A source stopped high holds ``clk_core`` high until the hold, so
   that ``clk_core`` then falls, and it rises again with the new source one
   to two of the new source's cycles later.
 - A switch to a source that is stopped leaves ``clk_core`` stopped until

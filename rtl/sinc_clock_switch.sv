@@ -15,6 +15,7 @@ module sinc_clock_switch (
 
   localparam int HANDOVER = 7;
   localparam int STOP_CYCLES = 16;
+  localparam int WANT_CYCLES = 4;
 
   // A side that wants the clock, is not open, and sees no edge of the other
   // source for STOP_CYCLES of its own cycles holds the other side: that gate
@@ -55,6 +56,7 @@ module sinc_clock_switch (
   logic rate_seen_bi;
   logic want_bi;
   logic [4:0] quiet_sb;
+  logic [2:0] wanted_bi;
 
   sinc_reset_sync u_reset_bi (
     .clk        (clk_bi),
@@ -175,13 +177,27 @@ module sinc_clock_switch (
     end
   end
 
+  // A want that the other source's restart has caused must not meet a quiet
+  // count taken before that restart could cross, so the want must be
+  // WANT_CYCLES old before it can raise a hold.
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      wanted_bi <= '0;
+    end else if (!want_bi) begin
+      wanted_bi <= '0;
+    end else if (wanted_bi != 3'(WANT_CYCLES)) begin
+      wanted_bi <= wanted_bi + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
       hold_sb <= 1'b0;
     end else if (hold_sb) begin
       hold_sb <= want_bi || req_bi || open_bi || gate_bi;
     end else begin
-      hold_sb <= want_bi && !open_bi && quiet_sb == 5'(STOP_CYCLES) && edge_sb_bi == edge_sb_last;
+      hold_sb <= want_bi && wanted_bi == 3'(WANT_CYCLES) && !open_bi && quiet_sb == 5'(STOP_CYCLES)
+                 && edge_sb_bi == edge_sb_last;
     end
   end
 
@@ -221,6 +237,7 @@ module sinc_clock_switch (
   logic rate_seen_sb;
   logic want_sb;
   logic [4:0] quiet_bi;
+  logic [2:0] wanted_sb;
 
   sinc_reset_sync u_reset_sb (
     .clk        (clk_sb),
@@ -337,11 +354,22 @@ module sinc_clock_switch (
 
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
+      wanted_sb <= '0;
+    end else if (!want_sb) begin
+      wanted_sb <= '0;
+    end else if (wanted_sb != 3'(WANT_CYCLES)) begin
+      wanted_sb <= wanted_sb + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
       hold_bi <= 1'b0;
     end else if (hold_bi) begin
       hold_bi <= want_sb || req_sb || open_sb || gate_sb;
     end else begin
-      hold_bi <= want_sb && !open_sb && quiet_bi == 5'(STOP_CYCLES) && edge_bi_sb == edge_bi_last;
+      hold_bi <= want_sb && wanted_sb == 3'(WANT_CYCLES) && !open_sb && quiet_bi == 5'(STOP_CYCLES)
+                 && edge_bi_sb == edge_bi_last;
     end
   end
 
