@@ -38,6 +38,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
 
+# The switch's gates are NAND2 cells, whose enable pin carries data arrivals
+# onto the clock network. Insertion and skew count the clock's own edges.
+set gate_cells [get_cells -quiet {u_switch.u_gate_bi_nand u_switch.u_gate_sb_nand}]
+if {[llength $gate_cells] > 0} {
+  set_disable_timing -from A -to Y $gate_cells
+}
+
 # TARGETS
 # clk_core is timed from the source port that the mode selects.
 set insertion_limit [dict create clk_core 420.0 clk_ras 350.0]
@@ -76,6 +83,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# A register on the falling edge (the clock switch's gate flops, behind an
+# inverter) sees its active edge half a period after the rising one, which
+# is taken off its arrival.
+set falling [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins -fall_clock [all_clocks]] {
+  dict set falling [get_full_name $pin] 1
+}
+
 set domains [dict create]
 set macro_count [dict create]
 set unclocked 0
@@ -93,6 +108,9 @@ dict for {pin_name pin} $sinks {
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     fail "[get_full_name $pin] has no rising arrival of $clock"
     continue
+  }
+  if {[dict exists $falling $pin_name]} {
+    set arrival [expr {$arrival - [get_property [get_clocks $clock] period] / 2.0}]
   }
   dict lappend domains $clock [list $arrival [get_full_name $pin] [get_nets -of_objects $pin]]
   if {$pin_name in $macro_pins} {
