@@ -94,16 +94,12 @@ except = [
   "_37872_",
   "_37873_",
   "_37874_",
-  "_37875_",
-  "_37876_",
   "_38590_",
   "_38591_",
   "_38592_",
   "_38593_",
   "_38594_",
-  "_38595_",
   "_38596_",
-  "_38597_",
   "_38598_",
   "_38599_",
   "_38600_",
@@ -202,8 +198,7 @@ except = [
   "u_switch.core_run_bi$_DFF_P_",
   "u_switch.core_run_sb$_DFF_PN0_",
   "u_switch.core_run_sb$_DFF_P_",
-  "u_switch.eco_39068_",
-  "u_switch.eco_39086_",
+  "u_switch.eco_38613_",
   "u_switch.edge_bi$_DFF_PN0_",
   "u_switch.edge_bi_last$_DFF_PN0_",
   "u_switch.edge_bi_sb$_DFF_PN0_",
@@ -293,18 +288,9 @@ except = [
   "u_switch.wait_sb[4]$_DFFE_PN0P__5457",
   "u_switch.wait_sb[5]$_DFFE_PN0P_",
   "u_switch.wait_sb[5]$_DFFE_PN0P__5458",
-  "u_switch.wanted_bi[0]$_DFFE_PN0P_",
-  "u_switch.wanted_bi[0]$_DFFE_PN0P__5459",
-  "u_switch.wanted_bi[1]$_DFFE_PN0P_",
-  "u_switch.wanted_bi[1]$_DFFE_PN0P__5460",
-  "u_switch.wanted_bi[2]$_DFFE_PN0P_",
-  "u_switch.wanted_bi[2]$_DFFE_PN0P__5461",
   "u_switch.wanted_bi[3]$_DFFE_PN0P_",
   "u_switch.wanted_bi[3]$_DFFE_PN0P__5462",
-  "u_switch.wanted_sb[0]$_DFFE_PN0P_",
-  "u_switch.wanted_sb[0]$_DFFE_PN0P__5463",
-  "u_switch.wanted_sb[1]$_DFFE_PN0P_",
-  "u_switch.wanted_sb[1]$_DFFE_PN0P__5464",
+  "u_switch.wanted_sb[2]$_DFFE_PN0P_",
   "wire5669",
 ]
 reason = "the clock switch's removed cells, the fill taken out of the ECO window, and the new switch flops on the switch's clock buffers"
