@@ -886,40 +886,29 @@ The port rules of doc/interface.rst are checked in every run. An immediate
 assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
-Sign-off's mutant check catches 28 of 30 mutants over all modules and 20 of
-20 in control logic (run t15, RTL and bench of 35e9dbd). Of
-the four that survived on t13, two are now caught by cases written for
-them, and the one in the switch was caught for a while and survives again:
+Sign-off's mutant check catches 27 of 30 mutants over all modules and 18 of
+20 in control logic on the RTL and bench of release 1.1 (e70c86e, build/signoff/ci16_function),
+against 28 of 30 and 20 of 20 on release 1.0. The mutants are drawn from the
+design, so the set changed with the new switch. Five survive:
 
-- The settle counter of the clk_sb side in ``sinc_clock_switch`` reset to 4
-  in place of 0. That side then turns from its held CTRL.RATE to the select
-  register three cycles after the core leaves reset instead of seven. The
-  switch run presents CTRL.RATE = 0 while the core is held in reset on
-  clk_sb and lets the write be taken 3.2 to 4.4 ns after the release, with
-  clk_cfg slipped 50 ps before each of 40 passes, because in the bench its
-  period is exactly four clk_sb periods. On the RTL of 05f651f the mutant
-  gave clk_core low pulses down to 35 ps in 7 of the 40 passes
-  (build/signoff/k2). The same write taken 0.2 to 2.2 ns after the release
-  gave low pulses down to 24 ps in 13 of 40 passes on the unmutated RTL
-  (``test=switch_release``), which the priority of the clk_bi side
-  (5daecc3) ended. With that priority the mutant survives again
-  (build/signoff/sw_fix3m). It changes only the cycle at which the clk_sb
-  side turns to the select register, and every turn is now made without
-  overlap, so no port shows a short pulse or a wrong STATUS for it. The
-  case stays in the switch run.
-- The snapshot capture condition inverted for ERR_REJECTED in
-  ``sinc_registers``. The bit then follows the core one or two clk_cfg
-  cycles ahead of the other STATUS fields. The errors run reads STATUS back
-  to back through a CLEAR that clears ERR_FRAMING and ERR_REJECTED in one
-  core cycle, and a read that shows only one of them fails.
-- The same condition inverted for the flag that marks the first snapshot
-  after a reset. The toggle copies of that snapshot, which can predate the
-  core's reload, are then used. The resets run pulses rst_cfg_n inside a
-  core reset after a CLEAR, in 40 release phases, and STATUS must read 0 in
-  every access after the core is released. The mutant shows BUSY with no
-  command pending in 7 of the 40 passes.
+- ``edge_sb_last`` of the clk_bi side in ``sinc_clock_switch`` never
+  reset. After a reset of that side the flop can hold 1 while its
+  synchronizer restarts at 0, so the first comparison reads as an edge and
+  the stop count starts one clk_bi cycle late. The hold then comes one cycle
+  later, which lies inside every bound the specification gives, so no port
+  check drawn from it sees the mutant (runs/t16_stopped_bench.rst).
+- The test enable of the clock gate in ``sinc_position`` stuck at 0, a
+  reset constant bit of the segment counter in ``sinc_segment_writer``, and
+  ``!running`` stuck at 1 in the stopping condition of ``sinc_position``.
+  These are new in the drawn set and have no better test yet. They are
+  listed as open work.
+- The STOP pulse gated by ``running`` in ``sinc_registers``, below.
 
-The fourth, the STOP pulse gated by ``running`` in ``sinc_registers`` with
+The settle counter that survived on release 1.0 is gone from the new
+switch. Tried by hand on the old switch with the new list, it left every
+``clk_core`` edge as it was (runs/t16_stopped_bench.rst).
+
+The STOP pulse gated by ``running`` in ``sinc_registers`` with
 the gate stuck open, cannot reach a port. ``sinc_position`` acts on a STOP
 only while its run flag is set, so the mutant differs only for a STOP taken
 in the one core cycle between a START pulse and that flag. The register
