@@ -308,3 +308,43 @@ source cases and the running-clock switch of release 1.0 (V rows).
        stopped_high by SWITCH and by reset, restart_after_wanting, and a
        reset in the high phase.
      - runs/t16_stopped_bench.rst and runs/t16_route.rst, per row.
+   * - V1
+     - A source that stopped with its gate open and started again 17.7 to
+       18.9 ns (clk_bi) or 14.5 to 15.8 ns (clk_sb) after a release of
+       rst_core_n gave clk_core pulses of 54 and 190 ps, although it had
+       been stopped for over 75 ns. The watching side starts its count
+       afresh at its reset release, and the documents counted the window
+       only from the stop.
+     - high
+     - No switch can close the window. It is stated from the later of the
+       last rising edge and the release of rst_core_n in doc/plan.rst and
+       doc/integration.rst, and the rst_core_n row of doc/interface.rst
+       says that a stopped source's gate shuts only by the hold.
+     - The bench's core reset passes count the window from the release
+       (runs/t16_stopped_bench.rst). The reviewer's sweep was on the RTL of
+       34a9cea and was not run again on the final RTL.
+   * - V2
+     - The hold came 18.0 to 20.0 ns after a stopped clk_bi's last edge, and
+       a restart 15.17 ns after it gave a 367 ps pulse, outside the stated
+       hold time and window. A clk_bi toggle can fall between two clk_sb
+       samples.
+     - low
+     - The hold is stated as the 19th to 21st edge of the watching source
+       and the window as 14 to 21 cycles, in doc/plan.rst, with
+       doc/integration.rst giving the same figures.
+     - Bench runs ``test=switch`` and ``test=switch_release``, whose window
+       starts at 14 cycles (runs/t16_stopped_bench.rst).
+   * - V3
+     - The gate flops are cleared only by a hold. Shifting leaves them at
+       random values, and in 3 of 4 seeds both gates were open for a cycle
+       after test_mode fell, before any rst_core_n pulse. At power-up with
+       clk_sb held high the clk_sb gate flop, clk_core and STATUS.CLOCK are
+       unknown until the hold.
+     - low
+     - rst_core_n must be asserted for two scan_clk cycles before test_mode
+       falls, which shuts both gates on their own edges (doc/integration.rst,
+       Test). The unknown gate flop at power-up with a stopped source is
+       stated in doc/plan.rst; the hold clears it about 20 cycles after the
+       release. The RTL is unchanged for this finding.
+     - Reviewer's scan-exit simulation; the project's four-state run drives
+       both clocks during reset and does not cover a stopped source.

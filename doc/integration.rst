@@ -375,17 +375,18 @@ written with the other rate and rst_core_n is pulsed.
 
 The chip must keep to one limit on restart times. A source that stops with
 its gate open, while the other side asks for the clock, must not start
-again between 14 and 21 cycles of the other source after its last rising
-edge: 11.7 to 17.5 ns for a stopped clk_sb and 14 to 21 ns for a stopped
-clk_bi. The other side cannot see a restart in that window in time, and its
+again between 14 and 21 cycles of the other source after the later of its
+last rising edge and the release of rst_core_n: 11.7 to 17.5 ns for a
+stopped clk_sb and 14 to 21 ns for a stopped clk_bi. The other side cannot see a restart in that window in time, and its
 hold can then cut the restarted source's gate in a high phase and give one
 short pulse on clk_core. No switch can close such a window, since no side
 can tell in time whether a silent source is about to start again. The
 window is avoided when a stopped source starts again no sooner than 25 ns
-after it stopped.
+after both its stop and the last release of rst_core_n.
 
-- The switch's flops are not scanned, so a rst_core_n pulse must follow
-  every scan test.
+- The switch's flops are not scanned. rst_core_n must be asserted for at
+  least two scan_clk cycles before test_mode falls, so that both gates shut
+  before the functional clocks return.
 
 .. list-table:: Switch simulation on the routed t15 netlist (build/flow/handoff)
    :header-rows: 1
@@ -524,8 +525,9 @@ and the reset pins reach the registers' synchronous resets directly. The
 tester shifts at 100 MHz (scan_clk at 10 ns) with the resets held high and
 the ingest inputs left free. The budgets leave the tester 40% of the period
 (4 ns) on each side of the block, counted from the mean scan_clk arrival at
-the registers (356.4 ps at SS on t15). A rst_core_n pulse must follow every
-test before functional use, because the switch is not scanned.
+the registers (356.4 ps at SS on t15). rst_core_n must be asserted for at
+least two scan_clk cycles before test_mode falls after a test, because the
+switch is not scanned and its gate flops shut only on their own edges.
 
 88 flops stay off the chains on t15: the clock switch (53, with its own
 reset synchronizers), the other reset synchronizers (14) and the first

@@ -399,7 +399,7 @@ have left reset, and does this:
      - Effect
    * - ``rst_core_n``
      - Both gates of the clock switch close, each at its source's next
-       falling edge. On release the switch opens the source that CTRL.RATE
+       falling edge, or by the hold for a source that has stopped. On release the switch opens the source that CTRL.RATE
        names, so a source that has stopped can be left by writing CTRL.RATE
        and pulsing ``rst_core_n``. The writer, banks,
        positions, pipeline and core-side stage go idle, ``in_ready`` is low,

@@ -287,9 +287,11 @@ held. A restart in the last cycles before the hold cannot be seen in time:
 the watching side needs three of its cycles to see a toggle, and a toggle
 of the faster ``clk_bi`` can fall between two ``clk_sb`` samples. If the
 stopped source's first new rising edge comes between 14 and 21 cycles of
-the watching source after its last one, the hold can cut its gate in a high
-phase and give one short pulse on ``clk_core``. That is 11.7 to 17.5 ns for
-a stopped ``clk_sb`` and 14 to 21 ns for a stopped ``clk_bi``. No design can
+the watching source after the later of its last rising edge and the release
+of ``rst_core_n`` (the watching side starts its count afresh when its reset
+synchronizer releases), the hold can cut its gate in a high phase and give
+one short pulse on ``clk_core``. That is 11.7 to 17.5 ns for a stopped
+``clk_sb`` and 14 to 21 ns for a stopped ``clk_bi``. No design can
 close this window, since no side can tell in time whether a source that
 has been silent is about to start again. It applies only to a source that
 stops while its gate is open and the other side asks for the clock.
@@ -298,7 +300,13 @@ doc/integration.rst gives it as the limit on restart times.
 Each functional clock input passes a ``sinc_clock_mux`` that selects
 ``scan_clk`` when ``test_mode`` is high. In test mode the ``clk_bi`` gate is
 forced open and the ``clk_sb`` gate shut. The switch's flops are not
-scanned, and a ``rst_core_n`` pulse must follow every scan test.
+scanned, and shifting leaves its gate flops at random values, so both could
+be open when ``test_mode`` falls. ``rst_core_n`` must therefore be asserted
+for at least two ``scan_clk`` cycles before ``test_mode`` falls: the request
+flops clear, and each gate flop shuts at its next falling edge of
+``scan_clk``. The gate flops are cleared only by a hold, so after power-up
+with a source held still they are unknown until that source's first edges
+or the hold.
 
 Commands and status
 -------------------
