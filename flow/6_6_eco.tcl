@@ -119,31 +119,44 @@ for {set attempt 1} {1} {incr attempt} {
 # Only changed nets were routed, so a marker that the check of the routed
 # database (CHECK_BEFORE) did not have is the ECO's, and the stage stops on
 # it. The markers that the routed database already had stay, because
-# signoff passes that database.
-set report $build_dir/${stage}_check_after.rpt
-file delete $report
-if {[session check_after 6_6_check.tcl [list CHECK_STAGE=${stage}_routed CHECK_REPORT=$report]]} {
-  fail check_after "the rule check failed"
-}
-set markers_after [read_markers $report]
-set new {}
-foreach marker $markers_after {
-  if {$marker ni $markers_before} {
-    lappend new $marker
+# signoff passes that database. The nets of new markers lose their wires and
+# are routed again, up to twice, before the stage gives up.
+for {set round 0} {1} {incr round} {
+  set report $build_dir/${stage}_check_after.rpt
+  file delete $report
+  if {[session check_after 6_6_check.tcl [list CHECK_STAGE=${stage}_routed CHECK_REPORT=$report]]} {
+    fail check_after "the rule check failed"
   }
-}
-set gone 0
-foreach marker $markers_before {
-  if {$marker ni $markers_after} {
-    incr gone
+  set markers_after [read_markers $report]
+  set new {}
+  foreach marker $markers_after {
+    if {$marker ni $markers_before} {
+      lappend new $marker
+    }
   }
-}
-puts "ECO rule check: [llength $new] new markers, $gone markers gone"
-if {[llength $new] > 0} {
+  set gone 0
+  foreach marker $markers_before {
+    if {$marker ni $markers_after} {
+      incr gone
+    }
+  }
+  puts "ECO rule check: [llength $new] new markers, $gone markers gone"
+  if {[llength $new] == 0} break
   foreach marker [lrange $new 0 19] {
     puts "new marker: $marker"
   }
-  error "the ECO's route added [llength $new] markers to the rule check"
+  if {$round >= 2} {
+    error "the ECO's route added [llength $new] markers to the rule check"
+  }
+  set nets {}
+  foreach marker $new {
+    lappend nets {*}[lindex $marker 1]
+  }
+  set step reroute_[expr {$round + 1}]
+  set settings [list FROM_STAGE=${stage}_routed STAGE=${stage}_routed FREE_NAMES=[lsort -unique $nets]]
+  if {[session $step 6_6_route.tcl $settings]} {
+    fail $step "detailed route failed"
+  }
 }
 
 file rename -force $build_dir/${stage}_routed.odb $build_dir/$stage.odb
