@@ -75,6 +75,7 @@ step "simulating"
 timeout ${SIM_TIMEOUT:-3600} vvp -n $work/sim.vvp ${PLUSARGS:-} > $work/sim.log 2>&1
 status=$?
 grep -E '^(switch_sim|SWITCH|PULSES|CASE|ERROR|errors)' $work/sim.log | head -60
+grep -E '^(SHORTEST|GATES)' $work/sim.log
 step "done"
 [ $status -eq 124 ] && fail "simulation timed out"
 grep -q '^SWITCH_SIM FAIL' $work/sim.log && fail "see $work/sim.log"

@@ -41,6 +41,7 @@ module switch_sim_tb;
   endfunction
 
   task automatic finish_run();
+    gates_summary();
     $display("errors %0d", errors);
     if (errors == 0)
       $display("SWITCH_SIM PASS");
@@ -58,10 +59,35 @@ module switch_sim_tb;
   logic clk_cfg = 1'b0;
   logic scan_clk = 1'b0;
 
+  // Either source can be stopped at its next rising edge, high or low, and
+  // started again with its first new rising edge at a set time. A source
+  // stopped high falls one low phase before that edge.
+  bit bi_enable = 1'b1;
+  bit sb_enable = 1'b1;
+  bit bi_stop_high = 1'b0;
+  bit sb_stop_high = 1'b0;
+  bit bi_stopped = 1'b0;
+  bit sb_stopped = 1'b0;
+  realtime bi_rise = -1.0;              // last rising edge at the pin
+  realtime sb_rise = -1.0;
+
   initial begin
     #1.0;
     forever begin
+      if (!bi_enable) begin
+        clk_bi = bi_stop_high;
+        if (bi_stop_high)
+          bi_rise = $realtime;
+        bi_stopped = 1'b1;
+        wait (bi_enable);
+        bi_stopped = 1'b0;
+        if (clk_bi) begin
+          clk_bi = 1'b0;
+          #0.417;
+        end
+      end
       clk_bi = 1'b1;
+      bi_rise = $realtime;
       #0.416;
       clk_bi = 1'b0;
       #0.417;
@@ -75,7 +101,20 @@ module switch_sim_tb;
   initial begin
     #(1.0 + sb_offset);
     forever begin
+      if (!sb_enable) begin
+        clk_sb = sb_stop_high;
+        if (sb_stop_high)
+          sb_rise = $realtime;
+        sb_stopped = 1'b1;
+        wait (sb_enable);
+        sb_stopped = 1'b0;
+        if (clk_sb) begin
+          clk_sb = 1'b0;
+          #0.500;
+        end
+      end
       clk_sb = 1'b1;
+      sb_rise = $realtime;
       #0.500;
       clk_sb = 1'b0;
       #(0.500 + sb_stretch);
@@ -172,6 +211,16 @@ module switch_sim_tb;
   int short_pulses = 0;
   string sink_names [`SINK_COUNT] = `SINK_NAMES;
 
+  // A stopped-source case also keeps its shortest pulses over all its passes.
+  string case_tag = "";
+  realtime case_merge_high = 1.0e9;
+  realtime case_merge_low = 1.0e9;
+  realtime case_sink_high = 1.0e9;
+  realtime case_sink_low = 1.0e9;
+  int case_sink_high_index = 0;
+  int case_sink_low_index = 0;
+  int case_short = 0;
+
   function automatic string probe_name(input int index);
     if (index < 0)
       return "merge gate";
@@ -191,6 +240,22 @@ module switch_sim_tb;
       sink_low = width;
       sink_low_index = index;
     end
+    if (case_tag != "") begin
+      if (index < 0 && level && width < case_merge_high)
+        case_merge_high = width;
+      if (index < 0 && !level && width < case_merge_low)
+        case_merge_low = width;
+      if (index >= 0 && level && width < case_sink_high) begin
+        case_sink_high = width;
+        case_sink_high_index = index;
+      end
+      if (index >= 0 && !level && width < case_sink_low) begin
+        case_sink_low = width;
+        case_sink_low_index = index;
+      end
+      if (width < SHORTEST_PULSE)
+        case_short++;
+    end
     // Only the first few short pulses of a window are printed, because a
     // distorted tree repeats them at many pins in every cycle.
     if (width < SHORTEST_PULSE) begin
@@ -207,8 +272,11 @@ module switch_sim_tb;
   realtime core_period_sum = 0.0;
   int core_period_count = 0;
   realtime last_rise = -1.0;
+  realtime core_first_fall = -1.0;      // since a source stopped high
 
   always @(switch_output) begin
+    if (switch_output === 1'b0 && core_first_fall < 0.0)
+      core_first_fall = $realtime;
     if (pulse_checks) begin
       if (switch_output !== 1'b0 && switch_output !== 1'b1)
         report_error($sformatf("clk_core at the merge gate is %b", switch_output));
@@ -227,9 +295,64 @@ module switch_sim_tb;
 
   wire [`SINK_COUNT-1:0] sink_clocks = `SINK_PINS;
 
+  // BOTH GATES
+  // The outputs of the two source gates are among the probes, and they must
+  // never be high together, from reset to the end of the run.
+  int gate_index [2] = '{-1, -1};
+  realtime gates_high_since = -1.0;
+  int gate_overlaps = 0;
+  realtime gate_first_rise [2] = '{-1.0, -1.0};   // since the start of a pass
+  logic gate_previous [2] = '{1'bx, 1'bx};
+
+  function automatic bit name_ends(input string name, input string tail);
+    return name.len() >= tail.len() && name.substr(name.len() - tail.len(), name.len() - 1) == tail;
+  endfunction
+
+  initial begin
+    foreach (sink_names[index]) begin
+      if (name_ends(sink_names[index], "u_gate_bi/Y"))
+        gate_index[0] = index;
+      if (name_ends(sink_names[index], "u_gate_sb/Y"))
+        gate_index[1] = index;
+    end
+  end
+
+  function automatic logic gate_level(input bit rate);
+    return sink_clocks[gate_index[rate]];
+  endfunction
+
+  function automatic void gates_changed();
+    for (int rate = 0; rate < 2; rate++) begin
+      if (gate_level(rate) === 1'b1 && gate_previous[rate] !== 1'b1 && gate_first_rise[rate] < 0.0)
+        gate_first_rise[rate] = $realtime;
+      gate_previous[rate] = gate_level(rate);
+    end
+    if (gate_level(0) === 1'b1 && gate_level(1) === 1'b1) begin
+      if (gates_high_since < 0.0)
+        gates_high_since = $realtime;
+    end else if (gates_high_since >= 0.0) begin
+      if ($realtime > gates_high_since) begin
+        gate_overlaps++;
+        report_error($sformatf("both gate outputs high for %0.1f ps from %0.3f ns", 1000.0 * ($realtime - gates_high_since),
+                               gates_high_since));
+      end
+      gates_high_since = -1.0;
+    end
+  endfunction
+
+  function automatic void gates_summary();
+    if (gate_index[0] < 0 || gate_index[1] < 0)
+      report_error("no probe on u_gate_bi/Y or u_gate_sb/Y, so the gates cannot be compared");
+    if (gates_high_since >= 0.0)
+      report_error($sformatf("both gate outputs high from %0.3f ns to the end", gates_high_since));
+    $display("GATES both high %0d times", gate_overlaps);
+  endfunction
+
   for (genvar index = 0; index < `SINK_COUNT; index++) begin : sinks
     realtime edge_time = -1.0;
     always @(sink_clocks[index]) begin
+      if (index == gate_index[0] || index == gate_index[1])
+        gates_changed();
       if (pulse_checks) begin
         if (sink_clocks[index] !== 1'b0 && sink_clocks[index] !== 1'b1)
           report_error($sformatf("clk_core at %s is %b", probe_name(index), sink_clocks[index]));
@@ -473,6 +596,391 @@ module switch_sim_tb;
                              core_period_count, 1000.0 * expected));
   endtask
 
+  // STOPPED SOURCES
+  // Each pass stops one source and starts it again with its first new rising
+  // edge a set time after its last one. Restart times stay out of the window
+  // where the other side's hold can cut the first high phases of a source
+  // that has just started again: 16 to 21 cycles of the watching source after
+  // the last edge, and for a hold that a core reset or a CTRL.RATE write
+  // delays, the few cycles before that hold.
+  realtime switch_restarts [4] = '{6.0, 11.0, 30.0, 150.0};
+  realtime reset_restarts [4] = '{6.0, 11.0, 60.0, 150.0};
+  realtime wanting_restarts [4] = '{6.0, 11.0, 80.0, 150.0};
+  localparam realtime WINDOW_LAST = 21.0;     // cycles of the watching source
+  localparam int SWITCH_STOP_EDGE = 5;   // rising edge after the clk_cfg edge that takes the SWITCH
+
+  bit stopped_only = 0;
+  int case_errors = 0;
+  int holds = 0;                        // late restarts that found the other side holding
+
+  function automatic realtime source_period(input bit rate);
+    return rate ? 1.000 : 0.833;
+  endfunction
+
+  function automatic string source_name(input bit rate);
+    return rate ? "clk_sb" : "clk_bi";
+  endfunction
+
+  task automatic wait_source_edges(input bit rate, input int count);
+    repeat (count) begin
+      if (rate)
+        @(posedge clk_sb);
+      else
+        @(posedge clk_bi);
+    end
+  endtask
+
+  // The source stops at its next rising edge, which stays high for a stop
+  // high and never comes for a stop low.
+  task automatic stop_source(input bit rate, input bit high, output realtime last_edge);
+    if (rate) begin
+      sb_stop_high = high;
+      sb_enable = 1'b0;
+      wait (sb_stopped);
+      last_edge = sb_rise;
+    end else begin
+      bi_stop_high = high;
+      bi_enable = 1'b0;
+      wait (bi_stopped);
+      last_edge = bi_rise;
+    end
+  endtask
+
+  task automatic restart_source(input bit rate, input realtime first_rise);
+    realtime start;
+    start = first_rise;
+    if (rate && sb_stop_high)
+      start = first_rise - 0.500;
+    if (!rate && bi_stop_high)
+      start = first_rise - 0.417;
+    if (start > $realtime)
+      #(start - $realtime);
+    if (rate)
+      sb_enable = 1'b1;
+    else
+      bi_enable = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset();
+    @(posedge clk_cfg);
+    #1.3;
+    rst_core_n = 1'b0;
+    #10.3;
+    rst_core_n = 1'b1;
+  endtask
+
+  // STATUS.CLOCK lags the gates by its synchronizer and the snapshot, and the
+  // first read after a short core reset can still show the source before it,
+  // so two reads in a row must agree.
+  task automatic poll_clock(input bit rate, output logic [31:0] status);
+    logic [31:0] previous;
+    int polls;
+    polls = 0;
+    read_status(status);
+    do begin
+      previous = status;
+      read_status(status);
+      polls++;
+    end while ((status[STATUS_CLOCK] !== rate || status[STATUS_BUSY] || status !== previous) && polls < 40);
+  endtask
+
+  // Waits for clk_core to settle on either source with no command pending.
+  task automatic settle_status(output logic [31:0] status);
+    logic [31:0] previous;
+    int polls;
+    polls = 0;
+    read_status(previous);
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 40) begin
+        report_error($sformatf("STATUS did not settle, 0x%08h then 0x%08h", previous, status));
+        return;
+      end
+      if (status === previous && !status[STATUS_BUSY])
+        return;
+      previous = status;
+    end while (1);
+  endtask
+
+  // Leaves a pass with both sources running, clk_core on rate and SILENT low,
+  // by a SWITCH or by a core reset. STATUS reads as zero while the core reset
+  // is seen in clk_cfg, which looks like clk_bi, so the gate output itself
+  // must be seen running as well.
+  task automatic return_to(input bit rate, input bit by_reset);
+    logic [31:0] status;
+    wait (bi_enable && sb_enable);
+    register_write(REG_CTRL, {31'h0, rate});
+    if (by_reset) begin
+      pulse_core_reset();
+      repeat (4)
+        @(posedge clk_cfg);
+    end else begin
+      read_status(status);
+      if (status[STATUS_CLOCK] !== rate)
+        register_write(REG_COMMAND, COMMAND_SWITCH);
+    end
+    poll_clock(rate, status);
+    gate_first_rise[rate] = -1.0;
+    #2.0;
+    if (status[STATUS_CLOCK] !== rate || status[STATUS_SILENT] || status[7:5] !== 3'b000 ||
+        gate_first_rise[rate] < 0.0) begin
+      report_error($sformatf("%s back to %s ended with STATUS 0x%08h", by_reset ? "core reset" : "SWITCH",
+                             source_name(rate), status));
+      if (!by_reset)
+        return_to(rate, 1'b1);
+    end
+  endtask
+
+  task automatic begin_case(input string name);
+    case_tag = name;
+    case_merge_high = 1.0e9;
+    case_merge_low = 1.0e9;
+    case_sink_high = 1.0e9;
+    case_sink_low = 1.0e9;
+    case_short = 0;
+    case_errors = errors;
+  endtask
+
+  task automatic end_case();
+    $display("SHORTEST %s: merge gate high %0.1f low %0.1f ps, clock pins high %0.1f ps (%s) low %0.1f ps (%s), %0d short, %0d errors",
+             case_tag, 1000.0 * case_merge_high, 1000.0 * case_merge_low, 1000.0 * case_sink_high,
+             probe_name(case_sink_high_index), 1000.0 * case_sink_low, probe_name(case_sink_low_index), case_short,
+             errors - case_errors);
+    case_tag = "";
+  endtask
+
+  // The output must match the model on the source that clk_core runs from
+  // after the pass, with SILENT still set where the pass ended in a hold.
+  task automatic model_after(input string what);
+    logic [31:0] status;
+    read_status(status);
+    phase_name = {case_tag, ", model case after ", what};
+    run_case(status[STATUS_CLOCK] ? "single_band0" : "start0");
+  endtask
+
+  // Checks how the other side took over. A late restart must find the switch
+  // done by the hold, with SILENT set, and an early one must not be held.
+  // Where the pass may wait, the other gate may instead stay shut until the
+  // restart, and clk_core then runs from either source.
+  task automatic check_takeover(input bit rate, input bit high, input realtime last_edge, input realtime restart,
+                                input bit late, input bit may_wait, output logic [31:0] status);
+    realtime opened;
+    realtime period;
+    string taken;
+    bit waited;
+    period = source_period(!rate);
+    opened = gate_first_rise[!rate];
+    waited = may_wait && (opened < 0.0 || opened > last_edge + restart);
+    if (waited)
+      settle_status(status);
+    else
+      poll_clock(!rate, status);
+    if (opened < 0.0)
+      taken = "never opened";
+    else if (opened < last_edge + restart)
+      taken = $sformatf("opened %0.2f cycles after the last edge, before the restart", (opened - last_edge) / period);
+    else
+      taken = $sformatf("opened %0.2f cycles after the restart", (opened - last_edge - restart) / period);
+    // A source stopped high holds clk_core high until the hold.
+    if (high && core_first_fall >= 0.0 && core_first_fall < last_edge + restart - (rate ? 0.500 : 0.417))
+      taken = $sformatf("%s, clk_core fell %0.2f cycles after the last edge", taken,
+                        (core_first_fall - last_edge) / period);
+    if (waited)
+      taken = {taken, ", waited for the restart"};
+    $display("STOPPED %s: %s gate %s, STATUS 0x%08h", phase_name, source_name(!rate), taken, status);
+    if (!waited && (status[STATUS_CLOCK] !== !rate || status[STATUS_BUSY]))
+      report_error($sformatf("clk_core not on %s after the restart, STATUS 0x%08h", source_name(!rate), status));
+    if (late && !waited && opened >= 0.0 && opened < last_edge + restart && status[STATUS_SILENT])
+      holds++;
+    if (late && !waited && (opened < 0.0 || opened > last_edge + restart || !status[STATUS_SILENT]))
+      report_error($sformatf("%s did not take over while %s was stopped: %s gate %s, STATUS 0x%08h", source_name(!rate),
+                             source_name(rate), source_name(!rate), taken, status));
+    if ((!late || waited) && status[STATUS_SILENT])
+      report_error($sformatf("%s held although it started again first, STATUS 0x%08h", source_name(rate), status));
+  endtask
+
+  // SWITCH PATH
+  // A SWITCH away from the running source, which stops high while its gate
+  // is still open and the other side asks for the clock.
+  task automatic switch_stop_pass(input bit rate, input realtime restart, input bit model);
+    logic [31:0] status;
+    realtime last_edge;
+    bit gate_open;
+    bit late;
+    start_window($sformatf("%s, %s stopped high at edge %0d of a SWITCH, restart %0.1f ns", case_tag,
+                           source_name(rate), SWITCH_STOP_EDGE, restart));
+    register_write(REG_CTRL, {31'h0, !rate});
+    fork
+      register_write(REG_COMMAND, COMMAND_SWITCH);
+      begin
+        repeat (2)
+          @(posedge clk_cfg);
+        wait_source_edges(rate, SWITCH_STOP_EDGE - 1);
+        gate_first_rise = '{-1.0, -1.0};
+        stop_source(rate, 1'b1, last_edge);
+        core_first_fall = -1.0;
+      end
+    join
+    #0.3;
+    gate_open = gate_level(rate) === 1'b1;
+    if (!gate_open)
+      report_error($sformatf("%s gate already shut at the stop, so the pass misses the hold", source_name(rate)));
+    fork
+      restart_source(rate, last_edge + restart);
+    join_none
+    late = restart > (WINDOW_LAST + 3.0) * source_period(!rate);
+    #(restart + 30.0);
+    check_takeover(rate, 1'b1, last_edge, restart, late, 1'b0, status);
+    end_window();
+    if (model)
+      model_after($sformatf("a restart at %0.1f ns", restart));
+    return_to(rate, 1'b0);
+  endtask
+
+  // CORE RESET PATH
+  // The running source stops high, then a core reset selects the other one.
+  task automatic reset_stop_pass(input bit rate, input realtime restart, input bit model);
+    logic [31:0] status;
+    realtime last_edge;
+    bit late;
+    start_window($sformatf("%s, %s stopped high before a core reset, restart %0.1f ns", case_tag, source_name(rate),
+                           restart));
+    register_write(REG_CTRL, {31'h0, !rate});
+    wait_source_edges(rate, 1);
+    gate_first_rise = '{-1.0, -1.0};
+    stop_source(rate, 1'b1, last_edge);
+    core_first_fall = -1.0;
+    fork
+      restart_source(rate, last_edge + restart);
+    join_none
+    pulse_core_reset();
+    late = restart > 40.0;
+    #(last_edge + restart + 30.0 - $realtime);
+    check_takeover(rate, 1'b1, last_edge, restart, late, 1'b0, status);
+    end_window();
+    if (model)
+      model_after($sformatf("a restart at %0.1f ns", restart));
+    return_to(rate, 1'b1);
+  endtask
+
+  // RESTART AFTER WANTING
+  // A core reset selects rate, whose source stops low a few edges after the
+  // release while its side waits for the other side's acknowledge. CTRL.RATE
+  // then names the other source, which takes over through the hold. Where the
+  // stopped side still shows its acknowledge of the request that the other
+  // side makes in its first cycles after the release, no new request can be
+  // raised, and clk_core waits for the restart instead.
+  task automatic wanting_pass(input bit rate, input int edges, input realtime restart, input bit model);
+    logic [31:0] status;
+    realtime last_edge;
+    realtime released;
+    bit late;
+    start_window($sformatf("%s, %s stopped low %0d edges after a core reset release, restart %0.1f ns", case_tag,
+                           source_name(rate), edges, restart));
+    register_write(REG_CTRL, {31'h0, rate});
+    pulse_core_reset();
+    released = $realtime;
+    gate_first_rise = '{-1.0, -1.0};
+    wait_source_edges(rate, edges);
+    stop_source(rate, 1'b0, last_edge);
+    if (gate_first_rise[rate] >= 0.0)
+      report_error($sformatf("%s gate opened %0.1f ns after the release, before the stop", source_name(rate),
+                             gate_first_rise[rate] - released));
+    gate_first_rise[!rate] = -1.0;
+    fork
+      restart_source(rate, last_edge + restart);
+    join_none
+    #20.0;
+    register_write(REG_CTRL, {31'h0, !rate});
+    late = restart > 60.0;
+    if ($realtime < last_edge + restart + 30.0)
+      #(last_edge + restart + 30.0 - $realtime);
+    if (late) begin
+      check_takeover(rate, 1'b0, last_edge, restart, late, 1'b1, status);
+    end else begin
+      #100.0;
+      settle_status(status);
+      $display("STOPPED %s: clk_core on %s, STATUS 0x%08h", phase_name, source_name(status[STATUS_CLOCK]), status);
+      if (status[STATUS_SILENT])
+        report_error($sformatf("%s held although it started again first, STATUS 0x%08h", source_name(rate), status));
+    end
+    end_window();
+    if (model)
+      model_after($sformatf("a restart at %0.1f ns", restart));
+    return_to(!rate, 1'b1);
+  endtask
+
+  // CORE RESET IN A HIGH PHASE
+  // rst_core_n falls offset ns after a rising edge of the running source at
+  // its pin, so that the switch sees it in that high phase.
+  task automatic reset_high_pass(input bit rate, input realtime offset, input bit next_rate, input realtime length);
+    logic [31:0] status;
+    start_window($sformatf("%s, core reset %0.0f ps into a high phase of %s for %0.1f ns, then %s", case_tag,
+                           1000.0 * offset, source_name(rate), length, source_name(next_rate)));
+    register_write(REG_CTRL, {31'h0, next_rate});
+    wait_source_edges(rate, 1);
+    #(offset);
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    repeat (4)
+      @(posedge clk_cfg);
+    poll_clock(next_rate, status);
+    $display("STOPPED %s: STATUS 0x%08h", phase_name, status);
+    if (status[STATUS_CLOCK] !== next_rate || status[STATUS_SILENT] || status[7:5] !== 3'b000)
+      report_error($sformatf("core reset in a high phase ended with STATUS 0x%08h", status));
+    end_window();
+  endtask
+
+  task automatic stopped_cases();
+    // stopped_high, SWITCH path
+    begin_case("stopped_high_switch");
+    for (int rate = 0; rate < 2; rate++) begin
+      return_to(rate, 1'b0);
+      foreach (switch_restarts[i])
+        switch_stop_pass(rate, switch_restarts[i], rate == 1 && i == 3);
+    end
+    end_case();
+
+    // stopped_high, core reset path
+    begin_case("stopped_high_reset");
+    for (int rate = 0; rate < 2; rate++) begin
+      return_to(rate, 1'b1);
+      foreach (reset_restarts[i])
+        reset_stop_pass(rate, reset_restarts[i], rate == 1 && i == 3);
+    end
+    end_case();
+
+    // restart_after_wanting
+    // A late restart may find clk_core waiting, but each direction must
+    // reach the hold at least once.
+    begin_case("restart_after_wanting");
+    for (int rate = 1; rate >= 0; rate--) begin
+      return_to(!rate, 1'b1);
+      holds = 0;
+      foreach (wanting_restarts[i])
+        wanting_pass(rate, 4 + i % 2, wanting_restarts[i], rate == 0 && i == 3);
+      if (holds == 0)
+        report_error($sformatf("no late restart of %s found %s holding", source_name(rate), source_name(!rate)));
+    end
+    end_case();
+
+    // core reset in a high phase
+    begin_case("reset_high");
+    for (int rate = 0; rate < 2; rate++) begin
+      return_to(rate, 1'b0);
+      reset_high_pass(rate, 0.05, !rate, 10.3);
+      return_to(rate, 1'b0);
+      reset_high_pass(rate, 0.20, rate, 10.3);
+      reset_high_pass(rate, 0.35, !rate, 0.3);
+      return_to(rate, 1'b0);
+      reset_high_pass(rate, 0.35, rate, 0.3);
+    end
+    model_after("the resets");
+    end_case();
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] status;
@@ -480,6 +988,7 @@ module switch_sim_tb;
       ;
     if ($value$plusargs("time_limit_ns=%f", time_limit))
       ;
+    stopped_only = $test$plusargs("stopped_only");
     $readmemh("tests/cases/kernel.memh", kernel_table);
     if (^kernel_table[255] === 1'bx) begin
       report_error("tests/cases/kernel.memh has fewer than 256 words");
@@ -511,19 +1020,23 @@ module switch_sim_tb;
       @(posedge clk_cfg);
     end_window();
 
-    switch_to(1'b1, 100);
-    run_case("single_band0");
-    switch_to(1'b0, 100);
-    run_case("start0");
+    if (!stopped_only) begin
+      switch_to(1'b1, 100);
+      run_case("single_band0");
+      switch_to(1'b0, 100);
+      run_case("start0");
 
-    // more switches, each at a phase of clk_sb moved by 1/8 of its period
-    for (int step = 1; step < 8; step++) begin
-      sb_stretch = 0.125;
-      repeat (4)
-        @(posedge clk_cfg);
-      switch_to(1'b1, 20);
-      switch_to(1'b0, 20);
+      // more switches, each at a phase of clk_sb moved by 1/8 of its period
+      for (int step = 1; step < 8; step++) begin
+        sb_stretch = 0.125;
+        repeat (4)
+          @(posedge clk_cfg);
+        switch_to(1'b1, 20);
+        switch_to(1'b0, 20);
+      end
     end
+
+    stopped_cases();
     finish_run();
   end
 
