@@ -855,6 +855,8 @@ module switch_sim_tb;
       restart_source(rate, last_edge + restart);
     join_none
     pulse_core_reset();
+    // The reset clears the watching side's count, so the hold comes at
+    // least 16 of its cycles after the release, not after the last edge.
     late = restart > 40.0;
     #(last_edge + restart + 30.0 - $realtime);
     check_takeover(rate, 1'b1, last_edge, restart, late, 1'b0, status);
@@ -893,6 +895,8 @@ module switch_sim_tb;
     join_none
     #20.0;
     register_write(REG_CTRL, {31'h0, !rate});
+    // The other side asks only once it sees the write, so the hold comes
+    // 30 to 45 cycles after the last edge.
     late = restart > 60.0;
     if ($realtime < last_edge + restart + 30.0)
       #(last_edge + restart + 30.0 - $realtime);
