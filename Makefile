@@ -303,11 +303,22 @@ $(BUILD)/8_2_eco.odb: $(BUILD)/8_2_eco.stamp
 	$(call run,8_2_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) FROM_STAGE=8_1_patch STAGE=8_2_eco HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	  CHECK_BEFORE=$(BUILD)/8_base_check.rpt openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
 
-$(BUILD)/8_final.stamp: $(BUILD)/8_2_eco.odb FORCE
+# A second round on the routed and extracted switch: the first round's
+# repair saw the new nets without wires and left the reset nets of the
+# switch's two sides over the slew limit. Its rule check is held to the
+# first round's.
+$(BUILD)/8_3_eco.stamp: $(BUILD)/8_2_eco.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES) HOLD=$(ECO_HOLD_MARGIN_PS))
+
+$(BUILD)/8_3_eco.odb: $(BUILD)/8_3_eco.stamp
+	$(call run,8_3_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) FROM_STAGE=8_2_eco STAGE=8_3_eco HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  CHECK_BEFORE=$(BUILD)/8_2_eco_check_after.rpt openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
+
+$(BUILD)/8_final.stamp: $(BUILD)/8_3_eco.odb FORCE
 	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.stamp
-	$(call run,8_final,env FROM_STAGE=8_2_eco FINAL=8_final openroad -no_init -exit flow/6_7_final.tcl)
+	$(call run,8_final,env FROM_STAGE=8_3_eco FINAL=8_final openroad -no_init -exit flow/6_7_final.tcl)
 
 $(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb
 	@test -e $@

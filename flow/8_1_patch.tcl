@@ -448,9 +448,22 @@ foreach name [lsort [dict keys $added]] {
   }
   puts $channel "added $name [[$inst getMaster] getName] $role"
 }
-# The merge's NOR2 keeps its place and now reads the new gates.
+# A kept cell belongs to the clock tree if it is the merge's NOR2, which
+# now reads the new gates, or drives a clock pin. The new synthesis numbers
+# its logic afresh, so an old switch inverter can share a number with a new
+# one and is then reused in its place.
 foreach name [lsort [dict keys $kept]] {
-  puts $channel "kept $name [expr {$name eq "u_switch.u_merge_nor" ? "clock" : "logic"}]"
+  set inst [dict get $kept $name]
+  set role [expr {$name eq "u_switch.u_merge_nor" ? "clock" : "logic"}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && ![sequential [$inst getMaster]]} {
+        set role clock
+      }
+    }
+  }
+  puts $channel "kept $name $role"
 }
 foreach name [lsort [dict keys $touched]] {
   puts $channel "net $name"

@@ -76,9 +76,10 @@ output_pct = [0, 5]
 # (make v1.0), and everything else keeps its cells, places and pins. The
 # list under except is written by flow/8_frozen_except.py (make
 # frozen-except) from the patch's list of changes: every removed cell, the
-# new switch flops, gates and clock inverters, and the merge's NOR2, which
-# reads the new gates. The check leaves fill out, so the fillers taken out
-# of the ECO window need no entry.
+# new switch flops, gates and clock inverters, the merge's NOR2, which reads
+# the new gates, and one old switch inverter that the patch reused as a
+# clock inverter of the same name. The check leaves fill out, so the fillers
+# taken out of the ECO window need no entry.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -99,6 +100,7 @@ except = [
   "_38592_",
   "_38593_",
   "_38594_",
+  "_38595_",
   "_38596_",
   "_38598_",
   "_38599_",
