@@ -112,10 +112,47 @@ routing and drc checks judge the database.
 Sign-off
 --------
 
-FIGURES_FROM_SIGNOFF
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` on 8_final built from the
+first round (8_2_eco), build/signoff/karaka_sinc:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed
+           fail clock_tree: 1 changes: _38595_ (added)
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func_bi/SS: 60 pins over; worst u_switch.quiet_sb[4]$_DFFE_PN0P_/RESETN 0.3922 ns (at most 0.32)
+   PASS  slack        84 of 84 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  equiv, structure, crossings, lvs, ir, power, gatesim 24 of 24, bench 19 of 19, mutants, coverage
+   SIGNOFF FAIL karaka_sinc (not signed off): 26 passed; failed: frozen, electrical; open: rtl
+
+Flow reports on the same database: setup +35.6 ps (func_bi at SS), hold
++7.7 ps at FF, as on release 1.0. Own checks: switch simulation PASS at SS
+and FF (stopped-source cases included, runs/t16_switch_sim.rst), clock
+trees PASS in both rate modes, scan chains and shift PASS, forwarded clock
+-17.5 ps, SLVT 0%. Two own checks fail: the four-state run fails to compile
+the RTL (not yet read), and the shift exception proof finds 12 new switch
+synchronizer flops that release 1.0's chain list does not name as left
+off. signoff routing and drc pass although the router's own check had five
+new markers (switch_eco_markers).
+
+After this run:
+
+- frozen: the added clock-tree cell is an old switch inverter that the
+  patch reused for the negedge flop's clock, because the new synthesis gave
+  it the same number. The patch now marks it as a clock-tree change and it
+  is listed under except (not yet run again).
+- electrical: a second ECO round (8_3_eco) on the routed, extracted switch
+  repaired the 60 reset pins (``slew 60`` before, 0 after, 2 cells added, 9
+  nets routed, 0 new markers). 8_final and the sign-off run were not
+  redone on it for lack of time.
+
+runs/signoff.csv holds this run's figures from --record.
 
 Not run
 -------
 
-- The release run (``--release``) and ``make handoff`` on t16: see below.
+- 8_final from 8_3_eco and sign-off on it.
+- The release run (``--release``) and ``make handoff`` on release 1.1.
 - A clean clone's whole run, as above.

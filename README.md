@@ -11,12 +11,26 @@ glitch-free switch inside the block.
 
 ![Routed layout of run t15, M2 to M7](runs/routed.png)
 
-The block is **not signed off**. `signoff run` ends SIGNOFF OPEN on the
-run of record t15, whose only open check is the register comparison (a
-tool item), and the project's own checks all pass on it. Two faults of the
-clock switch with a stopped source clock are open in signoff/pending. The
-hand-off to chip integration goes on from t15's routed database
-(doc/integration.rst).
+The block is **not signed off**. Release 1.0 (commit 56bcd51, run t15)
+ends SIGNOFF OPEN on the register comparison alone. Release 1.1, the
+clock switch fixed for stopped source clocks and patched into release
+1.0's layout by a functional ECO, is in progress: its first run (t16,
+runs/t16_route.rst) ends SIGNOFF FAIL on frozen and electrical, both
+mended in the flow afterwards but not yet run again. The layout picture is
+still t15's.
+
+## Releases
+
+| Release | Commit | Run of record | What changed |
+|---|---|---|---|
+| 1.0 | 56bcd51 | t15 | first release; two faults of the clock switch with stopped sources left as operating limits |
+| 1.1 | not released | t16 (incomplete) | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and the ECO stages; one restart window stated in doc/integration.rst |
+
+Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
+build/v1.0/src, built with that commit's own Makefile at ten threads into
+build/v1.0/flow, and held to the sums of eco/v1.0.sha256 (final DEF,
+netlist, and GDS with its dates cleared). This session's build matched
+t15 to the byte.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
@@ -78,31 +92,25 @@ the project's own scripts on the same final database.
 
 ## Status
 
-On t15 every target above is met except the register comparison, which
-is a tool item: it compares with scan_en at 0 but still reads the SI pins,
-and passes once every SI is tied back to its own QN. In its place equiv
-proves the final netlist equal to the synthesized one.
+The targets table above gives release 1.0 (t15). On t16 the timing,
+routing, drc, lvs, ir, power, equiv, crossings, gatesim, bench, coverage
+and mutant checks pass, setup is +35.6 ps and hold +7.7 ps as on t15, and
+the switch simulation with stopped sources passes at SS and FF (404 ps and
+410 ps at the clock pins). Open:
 
-Sweeps of the clock switch in simulation found faults that the bench now
-covers and the RTL of 35e9dbd fixes (doc/plan.rst, Verification). Two
-remain open, each a bench run outside the run list and a row of
-signoff/pending:
-
-- stopped_high: a source that stops high with its gate open holds clk_core
-  high, and its restart after a core reset or a SWITCH gives clk_core low
-  pulses of 116 to 200 ps.
-- restart_after_wanting: clk_sb stopped a few edges after a core reset
-  release and started again while the clk_bi gate is open gives low
-  pulses of 50 to 217 ps.
-
-Both need a source clock that stops in the middle of a switch, and
-doc/integration.rst gives them as operating limits. Their fix is the next
-RTL change.
-
-RTL freeze was declared at 443a664. The later RTL changes (the switch
-cells of 7befa8f for the clk_core pulse width, and the switch and command
-receiver fixes of 05f651f, 5daecc3 and 35e9dbd for bench runs that failed)
-each have their reason in runs/ and doc/plan.rst.
+- frozen (one reused inverter, now listed) and electrical (60 reset pins of
+  the new switch, repaired by the second ECO round 8_3_eco) need the final
+  database and sign-off run again.
+- switch_eco_markers in signoff/pending: five new markers of the router's
+  own check after the ECO route; signoff drc passes.
+- The four-state run fails to compile the RTL, and the shift exception
+  proof does not know the new switch flops, which release 1.0's chain list
+  leaves unnamed.
+- karaka_sinc:rtl, the tool item.
+- Mutants: 27 of 30 and 18 of 20; five survivors, three without a better
+  test yet (doc/plan.rst, Verification).
+- The run of record was not made in a clean clone, and the release run and
+  `make handoff` were not run on release 1.1.
 
 ## Layout of the repository
 
