@@ -18,7 +18,7 @@ V10_DIR := build/v1.0
 V10_BUILD := $(V10_DIR)/flow
 V10_FILES := $(addprefix $(V10_BUILD)/6_final.,def v gds)
 V10_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u THREADS $(MAKE) -C $(V10_DIR)/src gds BUILD=../flow THREADS=10
-CHAINS ?= $(V10_BUILD)/scan_chains.txt
+CHAINS ?= $(BUILD)/8_scan_chains.txt
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON := flow/settings.tcl
@@ -349,9 +349,14 @@ patch-check: $(BUILD)/8_1_patch.odb
 frozen-except: $(BUILD)/8_1_patch.odb
 	python3 flow/8_frozen_except.py $(BUILD)/8_1_patch_changes.txt signoff/karaka_sinc.toml
 
+# The ECO's scan chain list: release 1.0's chains, the old switch flops
+# dropped and the new ones listed as left off.
+$(BUILD)/8_scan_chains.txt: $(BUILD)/8_1_patch.odb flow/8_chains.py
+	python3 flow/8_chains.py $(V10_BUILD)/scan_chains.txt $(BUILD)/8_1_patch_changes.txt $@
+
 patch: $(BUILD)/8_1_patch.odb
 eco-final: $(BUILD)/8_final.odb
-eco-layout: $(BUILD)/8_final.gds $(call stage_report_files,8_final)
+eco-layout: $(BUILD)/8_final.gds $(BUILD)/8_scan_chains.txt $(call stage_report_files,8_final)
 
 .PHONY: patch patch-check frozen-except eco-final eco-layout
 

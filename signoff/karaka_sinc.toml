@@ -374,17 +374,17 @@ reason = "registers are 32-bit words at byte addresses, so the two low address b
 [[fault]]
 name = "scan_shift_gate_closed"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/scan_gate_closed.tcl"
-command = "env THREADS=1 scripts/scan_shift_sim.sh $flow/$final.odb $base/scan_chains.txt"
+command = "env THREADS=1 scripts/scan_shift_sim.sh $flow/$final.odb $flow/8_scan_chains.txt"
 says = "SCAN SHIFT FAIL"
-needs = ["$flow/$final.odb", "$base/scan_chains.txt"]
+needs = ["$flow/$final.odb", "$flow/8_scan_chains.txt"]
 release = true
 
 [[fault]]
 name = "scan_chain_swapped_inputs"
-build = "env ODB=$flow/$final.odb CHAINS=$base/scan_chains.txt openroad -no_init -exit tests/faults/scan_chain_swap.tcl"
-command = "env ODB=$flow/$final.odb CHAINS=$base/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl"
+build = "env ODB=$flow/$final.odb CHAINS=$flow/8_scan_chains.txt openroad -no_init -exit tests/faults/scan_chain_swap.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$flow/8_scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl"
 says = "SCAN CHAINS FAIL"
-needs = ["$flow/$final.odb", "$base/scan_chains.txt"]
+needs = ["$flow/$final.odb", "$flow/8_scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -436,10 +436,10 @@ release = true
 
 [[fault]]
 name = "shift_exception_stage_on_chain"
-build = "env ODB=$flow/$final.odb CHAINS=$base/scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
-command = "env ODB=$flow/$final.odb CHAINS=$base/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
+build = "env ODB=$flow/$final.odb CHAINS=$flow/8_scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$flow/8_scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
 says = "SHIFT EXCEPTIONS FAIL"
-needs = ["$flow/$final.odb", "$base/scan_chains.txt"]
+needs = ["$flow/$final.odb", "$flow/8_scan_chains.txt"]
 release = true
 
 [[fault]]

@@ -53,3 +53,22 @@ module NOR2x2_ASAP7_75t_L (
   assign Y = ~(A | B);
 
 endmodule
+
+module NAND2x1p5_ASAP7_75t_L (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = ~(A & B);
+
+endmodule
+
+module INVx3_ASAP7_75t_L (
+  output Y,
+  input  A
+);
+
+  assign Y = ~A;
+
+endmodule
