@@ -300,6 +300,36 @@ their overflow is that of global routing.
      - 18,044 um2 (cells 6,808 and SRAMs 11,236)
      - 47,328
      - 52.8% without fill
+   * - t16_route (t16)
+     - 2026-12-22
+     - e70c86e patch, ECO at a5fa697
+     - 10
+     - switch ECO on release 1.0: final database from 8_2_eco, signoff run
+       with --record (SIGNOFF FAIL: frozen, electrical)
+     - +35.6 ps
+     - +35.8 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0 (signoff drc); 5 new router markers
+     - not recorded
+     - not recorded
+     - not recorded
+   * - t17_clean_clone
+     - 2026-12-22
+     - 4e72226 for release 1.0, 3e689ce for the ECO
+     - 10
+     - clean clone: release 1.0 matched its sums; ECO stage failed its rule
+       check (4 new markers, as t16)
+     - +35.6 ps (ECO stage, before repair)
+     - +35.8 ps (ECO stage, before repair)
+     - not read
+     - +7.7 ps (scan_shift after repair)
+     - not read
+     - 4 new router markers
+     - not read
+     - not read
+     - not read
 
 routed.png shows M2 to M7 of the t15 GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

@@ -14,10 +14,11 @@ glitch-free switch inside the block.
 The block is **not signed off**. Release 1.0 (commit 56bcd51, run t15)
 ends SIGNOFF OPEN on the register comparison alone. Release 1.1, the
 clock switch fixed for stopped source clocks and patched into release
-1.0's layout by a functional ECO, is in progress: its first run (t16,
-runs/t16_route.rst) ends SIGNOFF FAIL on frozen and electrical, both
-mended in the flow afterwards but not yet run again. The layout picture is
-still t15's.
+1.0's layout by a functional ECO, is in progress and not released: its
+first run (t16, runs/t16_route.rst) ends SIGNOFF FAIL on frozen and
+electrical, both mended in the flow afterwards, and the clean-clone run
+t17 (runs/t17_clean_clone.rst) stopped at the ECO's rule check on the
+markers of switch_eco_markers. The layout picture is still t15's.
 
 ## Releases
 
@@ -96,21 +97,29 @@ The targets table above gives release 1.0 (t15). On t16 the timing,
 routing, drc, lvs, ir, power, equiv, crossings, gatesim, bench, coverage
 and mutant checks pass, setup is +35.6 ps and hold +7.7 ps as on t15, and
 the switch simulation with stopped sources passes at SS and FF (404 ps and
-410 ps at the clock pins). Open:
+410 ps at the clock pins). t17, a clean clone at ten threads, rebuilt
+release 1.0 to its three sums and repeated t16's patch and ECO repairs
+exactly, then failed the ECO stage's rule check on the same four markers.
+Open:
 
+- switch_eco_markers in signoff/pending: the ECO route leaves four markers
+  on one M3 jog of u_switch.ack_sb at its driver's cell edge (t16 and t17),
+  and the stage fails on them, so a clean clone does not yet reach a final
+  database. The patch now pads every new cell by one site (after t17); the
+  trial of 8_2_eco on it had not ended when this was written.
 - frozen (one reused inverter, now listed) and electrical (60 reset pins of
   the new switch, repaired by the second ECO round 8_3_eco) need the final
   database and sign-off run again.
-- switch_eco_markers in signoff/pending: five new markers of the router's
-  own check after the ECO route; signoff drc passes.
-- The four-state run fails to compile the RTL, and the shift exception
-  proof does not know the new switch flops, which release 1.0's chain list
-  leaves unnamed.
-- karaka_sinc:rtl, the tool item.
+- The four-state run's RTL compile (missing models of the new gate cells)
+  and the shift exception proof's chain list (release 1.0's, without the
+  new switch flops) are mended (3e689ce) and not yet run on an ECO
+  database. On t16 the fault shift_exception_stage_on_chain was caught only
+  because the clean database failed the proof too.
+- karaka_sinc:rtl, the tool item, not tried again on release 1.1.
 - Mutants: 27 of 30 and 18 of 20; five survivors, three without a better
   test yet (doc/plan.rst, Verification).
-- The run of record was not made in a clean clone, and the release run and
-  `make handoff` were not run on release 1.1.
+- No run of record of release 1.1 from a clean clone, and neither the
+  release run nor `make handoff` on release 1.1.
 
 ## Layout of the repository
 
