@@ -394,15 +394,6 @@ dict for {name inst} $added {
   }
 }
 
-# One site of padding on each side of every new cell other than the gates
-# keeps the new pins apart: packed side by side, the inverter that drives
-# u_switch.ack_sb got an M3 jog at its right edge that no reroute cleared
-# (clean clone of 3e689ce, the same four markers as in t16).
-dict for {name inst} $added {
-  if {[$inst getPlacementStatus] eq "FIRM"} continue
-  dpl::set_padding_inst $inst 1 1
-}
-
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $added [$inst getName]]} continue

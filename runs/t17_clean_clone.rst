@@ -61,13 +61,18 @@ cell above. The markers lie on that cell's right edge at the row's top
 without padding, so the cone's 180 logic cells packed side by side in a
 window that had 26,461 fillers' worth of free sites.
 
-Change after this run: flow/8_1_patch.tcl gives every new cell other than
-the two gates one site of padding on each side for its detailed placement.
-On the patched database the inverter then stands at (7.074, 6.480) um. A
-trial of 8_2_eco on that patch, in the project's own checkout, was started
-from the same release 1.0 build; its result is in the README's Status
-section if it ended before this record was committed, and otherwise not
-known.
+Trial after this run: flow/8_1_patch.tcl gave every new cell other than
+the two gates one site of padding on each side for its detailed placement
+(ac890a2). The driver then stood at (7.074, 6.480) um. 8_2_eco on that patch,
+in the project's own checkout from the same release 1.0 build, routed with
+no violation but its rule check found 12 new markers (666 against 654), all
+on M3 at x 7.99 to 8.01 um, y 9.0 to 9.55 um, on clk_sb_switch,
+u_switch.sb_rst_n_eco and u_switch.bi_rst_n_eco (end-of-line keep-out and
+spacing). Padding spread the cone towards clkbuf_sb_switch and made it
+worse, so it was taken out again; the run was stopped before its reroute.
+The markers on both tries sit where a new cell's pin is reached on M3 next
+to another new net's M3 end, so the next step is to read those pin accesses
+in the routed database rather than to move cells at random.
 
 Not run
 -------

@@ -105,8 +105,9 @@ Open:
 - switch_eco_markers in signoff/pending: the ECO route leaves four markers
   on one M3 jog of u_switch.ack_sb at its driver's cell edge (t16 and t17),
   and the stage fails on them, so a clean clone does not yet reach a final
-  database. The patch now pads every new cell by one site (after t17); the
-  trial of 8_2_eco on it had not ended when this was written.
+  database. A trial with every new cell padded by one site gave 12 new
+  markers on M3 near clkbuf_sb_switch and was taken out
+  (runs/t17_clean_clone.rst).
 - frozen (one reused inverter, now listed) and electrical (60 reset pins of
   the new switch, repaired by the second ECO round 8_3_eco) need the final
   database and sign-off run again.
