@@ -149,11 +149,14 @@ for {set round 0} {1} {incr round} {
     error "the ECO's route added [llength $new] markers to the rule check"
   }
   set nets {}
+  set boxes {}
   foreach marker $new {
     lappend nets {*}[lindex $marker 1]
+    lappend boxes [lindex $marker 2]
   }
   set step reroute_[expr {$round + 1}]
-  set settings [list FROM_STAGE=${stage}_routed STAGE=${stage}_routed FREE_NAMES=[lsort -unique $nets]]
+  set settings [list FROM_STAGE=${stage}_routed STAGE=${stage}_routed FREE_NAMES=[lsort -unique $nets] \
+    FREE_BOXES=[lsort -unique $boxes]]
   if {[session $step 6_6_route.tcl $settings]} {
     fail $step "detailed route failed"
   }

@@ -403,6 +403,49 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# PIN ACCESS
+# The driver of each net of SPREAD_NETS is placed again with one free site
+# on each side, every other cell staying where the legalizer put it. Packed
+# between two new cells, the inverter that drives u_switch.ack_sb was
+# reached by an M3 jog at its right edge that the rule check marks (metal
+# spacing and end-of-line keep-out, runs t16 and t17), and rerouting the net
+# gave the same jog. Padding every new cell instead spread the cone and gave
+# 12 markers near clkbuf_sb_switch.
+set spread_nets [expr {[info exists ::env(SPREAD_NETS)] ? $::env(SPREAD_NETS) : "u_switch.ack_sb"}]
+foreach name $spread_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO patch: no net $name to spread"
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    error "ECO patch: $name has no driver"
+  }
+  set inst [$driver getInst]
+  if {![dict exists $added [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    error "ECO patch: the driver of $name, [$inst getName], is not a new placed cell"
+  }
+  set moves {}
+  dict for {other_name other} $added {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      lappend moves $other
+      $other setPlacementStatus LOCKED
+    }
+  }
+  set before [$inst getLocation]
+  dpl::set_padding_inst $inst 1 1
+  detailed_placement
+  dpl::set_padding_inst $inst 0 0
+  foreach other $moves {
+    $other setPlacementStatus PLACED
+  }
+  puts "ECO patch: driver [$inst getName] of $name from [lmap v $before {expr {$v / 1000.0}}] to [lmap v [$inst getLocation] {expr {$v / 1000.0}}] um"
+  if {[$inst getLocation] eq $before} {
+    error "ECO patch: the driver of $name did not move"
+  }
+}
+
 foreach entry $locked {
   lassign $entry inst status
   $inst setPlacementStatus $status
