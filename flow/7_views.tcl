@@ -10,7 +10,9 @@ if {$view in {liberty sdc}} {
   source [file join $flow_dir open.tcl]
 }
 source [file join $flow_dir 6_check_setup.tcl]
-read_stage 6_final
+# The final stage: 6_final for a full build, 8_final after the switch ECO.
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "6_final"}]
+read_stage $final
 set block [ord::get_db_block]
 
 # A writer that fails can leave only a message, and the file of an earlier
@@ -61,7 +63,7 @@ switch $view {
     # EXTRACTION
     # The kit has one set of extraction rules, which serves both corners.
     if {![grt::have_detailed_route $block]} {
-      error "6_final has no detailed route, so there is nothing to extract"
+      error "$final has no detailed route, so there is nothing to extract"
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -167,7 +169,7 @@ switch $view {
         estimate_parasitics -global_routing
         set parasitics "estimated from global routes"
       } else {
-        error "6_final has no routes"
+        error "$final has no routes"
       }
 
       # TIMING MODEL

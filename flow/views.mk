@@ -15,28 +15,28 @@ $(VIEWS)/karaka_sinc.gds: $(BUILD)/$(FINAL).gds
 
 $(VIEWS)/karaka_sinc.lef: $(BUILD)/$(FINAL).odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
-	$(call run,7_views_lef,env VIEW=lef VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,LEF)
+	$(call run,7_views_lef,env FINAL=$(FINAL) VIEW=lef VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,LEF)
 
 $(VIEWS)/karaka_sinc_physical.v: $(VIEWS)/karaka_sinc.v
 $(VIEWS)/karaka_sinc.v: $(BUILD)/$(FINAL).odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
-	$(call run,7_views_netlist,env VIEW=netlist VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,netlist)
+	$(call run,7_views_netlist,env FINAL=$(FINAL) VIEW=netlist VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,netlist)
 
 $(VIEWS)/karaka_sinc.spef: $(BUILD)/$(FINAL).odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
-	$(call run,7_views_spef,env VIEW=spef VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,SPEF)
+	$(call run,7_views_spef,env FINAL=$(FINAL) VIEW=spef VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/7_views.tcl,SPEF)
 
 # Liberty of a functional mode at one corner (func_bi_ss)
 $(VIEWS)/karaka_sinc_%.lib: $(BUILD)/$(FINAL).odb $(TIMING_VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
-	$(call run,7_views_$*,env VIEW=liberty VIEWS_DIR=$(VIEWS) MODE=$(call report_mode,$*) \
+	$(call run,7_views_$*,env FINAL=$(FINAL) VIEW=liberty VIEWS_DIR=$(VIEWS) MODE=$(call report_mode,$*) \
 	  CORNER=$(call report_corner,$*) SDC=$(SDC_DIR)/$(call report_mode,$*).sdc \
 	  openroad -no_init -exit flow/7_views.tcl,Liberty $*)
 
 # The SDC as the top reads it, written from the slow corner's session
 $(VIEWS)/karaka_sinc_%.sdc: $(BUILD)/$(FINAL).odb $(TIMING_VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)
-	$(call run,7_views_$*_sdc,env VIEW=sdc VIEWS_DIR=$(VIEWS) MODE=$* CORNER=ss SDC=$(SDC_DIR)/$*.sdc \
+	$(call run,7_views_$*_sdc,env FINAL=$(FINAL) VIEW=sdc VIEWS_DIR=$(VIEWS) MODE=$* CORNER=ss SDC=$(SDC_DIR)/$*.sdc \
 	  openroad -no_init -exit flow/7_views.tcl,SDC $*)
 
 CHECK_VIEWS = python3 scripts/check_views.py --top karaka_sinc --modes "$(MODES)" \
