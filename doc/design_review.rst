@@ -256,7 +256,8 @@ source cases and the running-clock switch of release 1.0 (V rows).
      - Bench runs ``test=switch`` and ``test=switch_release`` with core
        resets asserted in the high phase and restart times swept over a
        full period; the routed switch simulation with a reset in the high
-       phase (runs/t16_route.rst).
+       phase (runs/t16_route.rst, and on release 1.1's run of record
+       runs/t18_release_1_1.rst).
    * - S2
      - After a forced clear the stopped side kept its want, its full wait
        count and its synchronizers, so on restart its gate flop opened
@@ -285,7 +286,8 @@ source cases and the running-clock switch of release 1.0 (V rows).
        clock tree check before routing, against the budget of release 1.0.
      - ``make patch-check`` before routing; the routed switch simulation at
        SS and FF; frozen and equiv in the run of record; the release fault
-       switch_both_open on the ECO database (runs/t16_route.rst).
+       switch_both_open on the ECO database (runs/t16_route.rst, and the
+       run of record runs/t18_release_1_1.rst).
    * - S4
      - Building the released layout in the new tree would resynthesize and
        re-place the whole block, and one build folder would serve both the
@@ -296,7 +298,8 @@ source cases and the running-clock switch of release 1.0 (V rows).
        its final DEF, netlist and GDS against eco/v1.0.sha256. The new
        synthesis lives in build/flow.
      - The run of record's base matches the committed sums
-       (runs/t16_route.rst).
+       (runs/t16_route.rst, runs/t17_clean_clone.rst and
+       runs/t18_release_1_1.rst).
    * - S5
      - The tests would not reliably catch either fault. Restart time was
        not swept (one fault showed in 918 of 8,000 passes), two faults in

@@ -2,20 +2,24 @@ karaka_sinc integration notes
 =============================
 
 ``karaka_sinc`` goes into the chip as one hard block, a routed ASAP7 layout
-of 239.328 um by 151.200 um with 47,328 placed cells and eight
+of 239.328 um by 151.200 um with 47,404 placed cells and eight
 ``fakeram_256x128`` SRAMs, with its timing models, its constraints in the
 three modes and a simulation of its clock switch on the layout. These notes
 give what we expect the chip team to need to place, connect, time and test
 it. What is seen at the ports and registers is specified in
 doc/interface.rst, and the design in doc/plan.rst.
 
-The figures here are from run t15, a build of a clean checkout in
-build/flow. Synthesis to detailed routing ran at commit 35e9dbd, and the
-ECO stage, the final database, the sign-off run (build/signoff/karaka_sinc)
-and our own checks ran at 757fd34, which changes no RTL, constraint or
-script that builds the routed database. ``make handoff`` built the
-hand-off set in build/flow/handoff, and its check passed on all 16 files.
-The block is not signed off, and the last section says what is open.
+These notes describe release 1.1. Its figures are from run t18, a clean
+clone that built release 1.0 from its commit, checked it by hash, and
+patched the fixed clock switch into it by the scripted ECO (make signoff
+at b77966a, make handoff at 54142a7, build/flow, sign-off run
+build/signoff/karaka_sinc). ``make handoff`` built the hand-off set in
+build/flow/handoff, and its check passed on all 16 files. Release 1.1 keeps release 1.0's pins, pin
+order, outline and placement outside the switch ([frozen], 0 changes), so
+the tables that name t15 (port budgets and mean arrivals, scan chains
+apart from the switch, LEF blockages) still hold for release 1.1; they were
+not measured again. The block is not signed off, and the last section says
+what is open.
 
 Hand-off set
 ------------
@@ -287,7 +291,7 @@ merges its two gated clocks in a NOR2x2 and an INVx5 (``u_switch.u_merge``)
 and drives a trunk to the root of the clk_core tree near the middle of the
 block. clk_ras has its root at the output buffer beside its pin.
 
-.. list-table:: Clock trees on t15 at SS (scripts/check_clock_tree.tcl on build/flow/6_final.odb)
+.. list-table:: Clock trees on t18 at SS (scripts/check_clock_tree.tcl on build/flow/8_final.odb)
    :header-rows: 1
 
    * - Clock
@@ -295,20 +299,20 @@ block. clk_ras has its root at the output buffer beside its pin.
      - Skew
      - Target
    * - clk_core from clk_bi (func_bi)
-     - 400.2 ps
+     - 398.5 ps
      - 60.8 ps
      - 420 ps, 80 ps
    * - clk_core from clk_sb (func_sb)
-     - 399.2 ps
+     - 396.4 ps
      - 60.8 ps
      - 420 ps, 80 ps
    * - clk_ras
-     - 184.3 ps
-     - 13.0 ps
+     - 183.8 ps
+     - 12.1 ps
      - 350 ps, 80 ps
    * - clk_cfg
-     - 194.0 ps
-     - 25.8 ps
+     - 194.8 ps
+     - 25.7 ps
      - 80 ps skew
 
 The registers see each source's high and low phases less what the switch
@@ -321,8 +325,8 @@ Forwarded clock
 ~~~~~~~~~~~~~~~
 
 ``in_clk`` is a copy of clk_core from a buffer of its own beside its pin,
-fed from the tree at the depth of the registers' leaves. On t15 its edge
-at the pin comes 17.6 ps before the mean clk_core arrival at the
+fed from the tree at the depth of the registers' leaves. On t18 its edge
+at the pin comes 17.0 ps before the mean clk_core arrival at the
 registers at SS, in both functional modes.
 
 The window selector must clock its ingest registers from ``in_clk``, so
@@ -388,7 +392,7 @@ after both its stop and the last release of rst_core_n.
   least two scan_clk cycles before test_mode falls, so that both gates shut
   before the functional clocks return.
 
-.. list-table:: Switch simulation on the routed t15 netlist (build/flow/handoff)
+.. list-table:: Switch simulation on the routed t18 netlist (build/flow/handoff)
    :header-rows: 1
 
    * - Corner
@@ -400,21 +404,21 @@ after both its stop and the last release of rst_core_n.
      - Verdict
    * - SS
      - 16
-     - 50.0 to 62.0 ns
-     - 1,300, no mismatch
-     - 417 ps, 404 ps
+     - 47.7 to 62.0 ns
+     - 6 cases, no mismatch
+     - 418 ps, 404 ps
      - 415 ps, 418 ps
      - passes (400 ps)
    * - FF
      - 16
-     - 59.7 to 62.0 ns
-     - 1,300, no mismatch
-     - 415 ps, 411 ps
-     - 414 ps, 419 ps
+     - 47.7 to 62.0 ns
+     - 6 cases, no mismatch
+     - 416 ps, 410 ps
+     - 415 ps, 418 ps
      - passes
 
 The switch and the tree take 13 ps of clk_bi's 417 ps low phase at SS and
-6 ps at FF, so the margin at SS is 4 ps, and a chip that delivers clk_bi
+7 ps at FF, so the margin at SS is 4 ps, and a chip that delivers clk_bi
 low for less than 413 ps leaves none.
 
 Resets
@@ -529,15 +533,15 @@ the registers (356.4 ps at SS on t15). rst_core_n must be asserted for at
 least two scan_clk cycles before test_mode falls after a test, because the
 switch is not scanned and its gate flops shut only on their own edges.
 
-88 flops stay off the chains on t15: the clock switch (53, with its own
-reset synchronizers), the other reset synchronizers (14) and the first
+101 flops stay off the chains on t18 (build/flow/8_scan_chains.txt): the
+clock switch (66, with its own reset synchronizers; 53 on release 1.0), the other reset synchronizers (14) and the first
 stage of every other synchronizer (21). Capture is not a timed mode, since
 sign-off times only shift in test. The domains share scan_clk only in test, and
 their trees do not end together (the mean arrivals above differ by up to
 117 ps at FF in the functional modes), so we expect the pattern
 generator to mask captures across domains. scripts/scan_shift_sim.sh
 shifts a pattern through every chain of the final netlist, and it passed
-on t15.
+on t18.
 
 Power
 -----
@@ -547,7 +551,7 @@ in pairs every 5.4 um, from y = 2.151 um to 149.049 um. The chip grid must
 connect to every strap. Inside, they feed M8 straps, M5 stripes, the rails
 on M1 and M2, and a grid of M5 straps over each SRAM.
 
-.. list-table:: Power and static IR drop on t15, func_bi at SS (build/signoff/karaka_sinc)
+.. list-table:: Power and static IR drop on t18, func_bi at SS (build/signoff/karaka_sinc)
    :header-rows: 1
 
    * - Figure
@@ -569,10 +573,12 @@ to it, so the chip's IR budget must hold both.
 Not signed off
 --------------
 
-Sign-off of t15 ends SIGNOFF OPEN, with 27 checks passed and rtl open.
-The items below stay open in signoff/pending. The switch simulation on the
-routed netlist (switch_routed), which missed 400 ps on earlier layouts,
-passes on t15 at SS and FF.
+Sign-off of t18 ends SIGNOFF OPEN, with 28 checks passed and rtl open.
+The item below stays open in signoff/pending. The stopped-source faults
+of release 1.0 (stopped_high and restart_after_wanting) are fixed: they
+pass in the bench and in the routed switch simulation at SS and FF on
+t18, and only the restart window under Switching the core clock remains
+a limit.
 
 .. list-table::
    :header-rows: 1
@@ -581,33 +587,22 @@ passes on t15 at SS and FF.
      - Figure
      - Why it is open
    * - rtl (tool item)
-     - 224 of 6,716 registers differ from the RTL on the t15 final netlist
+     - 224 of 6,727 registers differ from the RTL on the t18 final netlist
+       (224 of 6,716 on t15)
      - The comparison holds scan_en at 0 but still reads the SI pins. In its
        place equiv proves the final netlist equal to the synthesized one
-       (6,645 of 6,645 registers on t15), and scripts/check_scan_chains.tcl
+       (6,656 of 6,656 registers on t18), and scripts/check_scan_chains.tcl
        holds every SE to scan_en. With every SI tied back to its own QN
-       (``make rtl-looped``) the comparison passes on t15
-       (build/signoff/rtl_looped).
-   * - stopped_high
-     - clk_core low pulses of 116 to 200 ps in the bench, on the RTL of
-       5daecc3
-     - Each side of the switch watches the other side's enable flop and not
-       its gate, so it cannot tell a gate that a stopped source holds high.
-       The first limit under Switching the core clock avoids it.
-   * - restart_after_wanting
-     - clk_core low pulses of 50 to 217 ps in the bench, on the RTL of
-       35e9dbd
-     - A stopped clk_sb cannot see that it stopped, so its side needs a
-       fresh exchange with the clk_bi side before it opens. The second limit
-       under Switching the core clock avoids it.
+       (``make rtl-looped``) the comparison passes on t18 (6 of 6,
+       build/signoff/rtl_looped).
 
-These were not run on t15 and are left to the chip team or to later
+These were not run on t18 and are left to the chip team or to later
 runs:
 
 - timing models at TT, and a model of scan_shift
 - the timing of capture in test
-- flat timing of the block inside the chip, where the worst hold of t15
-  alone (+7.7 ps at FF, the same in all three modes) leaves little for the
+- flat timing of the block inside the chip, where the worst hold of t18
+  alone (+7.2 ps at FF, the same in all three modes) leaves little for the
   top
 - any SRAM model but the kit's typical view
 - antenna checks, since the kit has no antenna rules and the LEF carries

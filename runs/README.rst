@@ -330,6 +330,22 @@ their overflow is that of global routing.
      - not read
      - not read
      - not read
+   * - t18_release_1_1 (t18)
+     - 2026-12-22
+     - c93b4b5 for release 1.0, b77966a for the ECO, 54142a7 for the hand-off
+     - 10
+     - release 1.1's run of record: final database 8_final from two ECO
+       rounds, signoff run with --record (SIGNOFF OPEN, open rtl), hand-off
+       and release runs
+     - +35.4 ps
+     - +35.6 ps
+     - 0
+     - +7.2 ps
+     - not read
+     - 0 (signoff drc); 0 new router markers
+     - 6,818 um2
+     - 47,404
+     - 52.9%
 
-routed.png shows M2 to M7 of the t15 GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+routed.png shows M2 to M7 of the t18 GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

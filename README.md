@@ -9,29 +9,30 @@ flat block in ASAP7 with eight 256x128 SRAMs, clocked at 1.2 GHz from the
 band-interleaved synthesizer or 1.0 GHz from the single-band one, through a
 glitch-free switch inside the block.
 
-![Routed layout of run t15, M2 to M7](runs/routed.png)
+![Routed layout of run t18 (release 1.1), M2 to M7](runs/routed.png)
 
-The block is **not signed off**. Release 1.0 (commit 56bcd51, run t15)
-ends SIGNOFF OPEN on the register comparison alone. Release 1.1, the
-clock switch fixed for stopped source clocks and patched into release
-1.0's layout by a functional ECO, is in progress and not released: its
-first run (t16, runs/t16_route.rst) ends SIGNOFF FAIL on frozen and
-electrical, both mended in the flow afterwards, and the clean-clone run
-t17 (runs/t17_clean_clone.rst) stopped at the ECO's rule check on the
-markers of switch_eco_markers. The layout picture is still t15's.
+The block is **not signed off**. Release 1.1 (run of record t18,
+runs/t18_release_1_1.rst) carries the clock switch fixed for stopped
+source clocks, patched into release 1.0's layout by a scripted functional
+ECO. Its sign-off run ends SIGNOFF OPEN with 28 checks passed and only the
+register comparison open, a tool item (signoff/pending); [frozen] and
+equiv pass. Release 1.0 (commit 56bcd51, run t15) ended the same way with
+27.
 
 ## Releases
 
 | Release | Commit | Run of record | What changed |
 |---|---|---|---|
 | 1.0 | 56bcd51 | t15 | first release; two faults of the clock switch with stopped sources left as operating limits |
-| 1.1 | not released | t16 (incomplete) | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and the ECO stages; one restart window stated in doc/integration.rst |
+| 1.1 | RELEASE_COMMIT | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
 build/v1.0/src, built with that commit's own Makefile at ten threads into
 build/v1.0/flow, and held to the sums of eco/v1.0.sha256 (final DEF,
-netlist, and GDS with its dates cleared). This session's build matched
-t15 to the byte.
+netlist, and GDS with its dates cleared). The base builds of t16, t17 and
+t18 matched t15's sums to the byte. Release 1.1 is rebuilt with
+`make signoff THREADS=10` at its commit: the release 1.0 base first, then
+the new synthesis, the patch and the ECO rounds in build/flow.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
@@ -43,6 +44,14 @@ resets, test and power for the chip team are in doc/integration.rst.
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
 | t15 | build/flow of a clean clone, ten threads | 35e9dbd | 35e9dbd up to detailed routing, 757fd34 from the ECO stage on | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl |
+| t18 (release 1.1) | build/flow of a clean clone, ten threads, on the hash-checked release 1.0 base in build/v1.0 | e70c86e | b77966a for `make signoff`, 54142a7 for `make handoff` and the release run | build/signoff/karaka_sinc, `--record`; build/signoff/release | SIGNOFF OPEN, 28 checks passed, open rtl |
+
+t18 built release 1.0's base at c93b4b5, was brought to b77966a (no
+input of the base changes) with build/flow emptied, and ran
+`make signoff BUILD=build/flow THREADS=10 SIGNOFF_ARGS=--record` (127
+minutes), then `make handoff` and the `--release` run at 54142a7, which
+changes only the hand-off views' rules. runs/t18_release_1_1.rst is its
+record, and runs/signoff.csv holds its recorded figures.
 
 t15 was built by `make route` in an empty build folder, and the clone was
 then brought to 757fd34, which changes no input of those stages, for
@@ -51,76 +60,81 @@ reports, sign-off and every own check). runs/t15_route.rst is its record,
 runs/signoff.csv holds its recorded figures (commit e6296fe), and the
 release run on the same build is in runs/t15_release.rst.
 
+## Release 1.1
+
+Release 1.1 is the commit that the table of releases names (tag v1.1).
+Its RTL changes only sinc_clock_switch (e70c86e). The flow builds release
+1.0's final database from its own commit, checks it by hash, synthesizes
+the new RTL, patches the switch's cone into that database with every other
+cell keeping its name and place (flow/8_1_patch.tcl), and runs two ECO
+rounds of repair and incremental routing (8_2_eco, 8_3_eco) that fail on
+any rule check marker that release 1.0's database lacks. [frozen] in
+signoff/karaka_sinc.toml holds pins, pin order, outline, placement and
+clock tree to release 1.0's, except the changes that the patch lists.
+
 ## Release 1.0
 
 Release 1.0 is the commit tagged v1.0. Its RTL, constraints, flow and
 sign-off configuration are those that built t15 (RTL of 35e9dbd, flow
 unchanged since 757fd34 apart from the fault script of 0c4b18a), so a
-clean clone rebuilds t15 with `make signoff`. The release run on t15
+clean clone of it rebuilds t15 with `make signoff`. The release run on t15
 (runs/t15_release.rst) ends SIGNOFF FAIL on the register comparison
-alone, the tool item, which a release does not excuse. The block is not
-signed off.
+alone, the tool item, which a release does not excuse.
 
 ## Targets and results
 
-All figures are from t15: sign-off's report for the checks it makes, and
-the project's own scripts on the same final database.
+Figures of release 1.1 are from t18 and those of release 1.0 from t15:
+sign-off's report for the checks it makes, and the project's own scripts
+on the same final database.
 
-| Target | Specification | Result | Source | State |
-|---|---|---|---|---|
-| Throughput | at least 3.99 points per core cycle | 4.00 | signoff bench, run workload | met |
-| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +35.6 ps worst (func_bi at SS) | signoff slack | met |
-| Hold, all modes | slack >= 0 at every corner | +7.7 ps worst (FF, every mode) | signoff slack | met |
-| Electrical | Liberty and SDC slew, a buffer at each port | passes, clock slew 36.8 ps at worst (limit 60 ps) | signoff electrical, clocks | met |
-| DRC | no violation | 0 on the deck's 258 rules | signoff drc | met |
-| Routing, LVS | no violation | clean, LVS passed | signoff routing, lvs | met |
-| Crossings | every crossing listed with its scheme | 1,267 crossings, all listed | signoff crossings | met |
-| RTL against the final netlist | every register equal | 224 of 6,716 registers differ; passes with every SI looped back (make rtl-looped, 6 of 6) | signoff rtl | open (tool item); equiv and gatesim pass |
-| Placed instances | about 50,000, TAPS 6 to 10 | 47,328 | signoff placement | met |
-| Die area | at most 36,187 um2 | 36,186 um2 (239.328 by 151.200 um) | signoff placement, goals | met |
-| Utilization | 53% at the start | 52.8% routed, without fill | scripts/check_floorplan.tcl, signoff | met |
-| Clock skew | 80 ps per domain, both rate modes | clk_core 60.8 ps, clk_ras 13.0 ps, clk_cfg 25.8 ps | scripts/check_clock_tree.tcl | met |
-| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 400.2 ps (func_bi), 399.2 ps (func_sb), clk_ras 184.3 ps at SS | scripts/check_clock_tree.tcl | met |
-| Forwarded clock | in_clk from its own buffer, near the register mean | -17.6 ps from the mean clk_core arrival at SS | scripts/check_forwarded_clock.tcl | met |
-| SLVT share | at most 28% | 0% | scripts/check_vt_share.tcl | met |
-| Static IR drop | 3% per rail at SS, func_bi | 1.00% on VSS (6.3 mV), 0.58% on VDD, at 83.6 mW | signoff ir, power | met |
-| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 404 ps low at SS and 411 ps at FF, high pulses 415 ps or more; model matched | make switch-sim | met |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 100% | signoff mutants | met |
-| Gate-level runs | every bench run from random starts | 24 of 24 on the synthesized and final netlists | signoff gatesim | met |
-| Scan | every chain shifts at 100 MHz | 16 chains, 6,555 flops, longest 441 | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
-| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | 16 files consistent on t15, pins equal to doc/pin_order.rst | make handoff, scripts/check_views.py | met |
+| Target | Specification | Release 1.1 (t18) | Release 1.0 (t15) | Source | State |
+|---|---|---|---|---|---|
+| Throughput | at least 3.99 points per core cycle | 4.00 | 4.00 | signoff bench, run workload | met |
+| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +35.4 ps worst (func_bi at SS) | +35.6 ps | signoff slack | met |
+| Hold, all modes | slack >= 0 at every corner | +7.2 ps worst (FF, every mode) | +7.7 ps | signoff slack | met |
+| Electrical | Liberty and SDC slew, a buffer at each port | passes; clock slew 55.1 ps at worst, at a new switch flop (limit 60 ps) | passes; 36.8 ps | signoff electrical, clocks | met |
+| DRC | no violation | 0 on the deck's 258 rules | 0 | signoff drc | met |
+| Routing, LVS | no violation | clean, LVS passed | clean | signoff routing, lvs | met |
+| ECO rule check | no marker that release 1.0's database lacks | 0 new of 654, both rounds | not applicable | flow/6_6_eco.tcl | met |
+| Frozen layout | release 1.0's pins, pin order, outline, placement and clock tree, except the patch's changes | 0 changes outside except; 232 cells added, 156 removed, 0 resized, 0 moved, 653 nets rerouted | not applicable | signoff frozen | met |
+| Crossings | every crossing listed with its scheme | 1,278 crossings, all listed | 1,267 | signoff crossings | met |
+| RTL against the final netlist | every register equal | 224 of 6,727 registers differ | 224 of 6,716; passes with every SI looped back (make rtl-looped) | signoff rtl | open (tool item); equiv and gatesim pass |
+| Placed instances | about 50,000, TAPS 6 to 10 | 47,404 | 47,328 | signoff placement | met |
+| Die area | at most 36,187 um2 | 36,186 um2 (239.328 by 151.200 um) | the same | signoff placement, goals | met |
+| Utilization | 53% at the start | 52.9% routed, without fill | 52.8% | scripts/check_floorplan.tcl, signoff | met |
+| Clock skew | 80 ps per domain, both rate modes | clk_core 60.8 ps in both, clk_ras 12.1 ps, clk_cfg 25.7 ps | 60.8, 13.0, 25.8 ps | scripts/check_clock_tree.tcl | met |
+| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 398.5 ps (func_bi), 396.4 ps (func_sb), clk_ras 183.8 ps at SS | 400.2, 399.2, 184.3 ps | scripts/check_clock_tree.tcl | met |
+| Forwarded clock | in_clk from its own buffer, near the register mean | -17.0 ps from the mean clk_core arrival at SS, both rate modes | -17.6 ps | scripts/check_forwarded_clock.tcl | met |
+| SLVT share | at most 28% | 0% | 0% | scripts/check_vt_share.tcl | met |
+| Static IR drop | 3% per rail at SS, func_bi | 1.00% on VSS (6.3 mV), 0.58% on VDD, at 83.6 mW | the same | signoff ir, power | met |
+| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 404 ps low at SS and 410 ps at FF, high 416 ps or more; model matched | 404 and 411 ps | make switch-sim | met |
+| Stopped sources | no short pulse when a source stops high or low and restarts | stopped_high by SWITCH and by reset, restart_after_wanting and a reset in the high phase pass at SS and FF (404 and 410 ps); bench list 19 of 19 | operating limits | make switch-sim, signoff bench | met, one restart window stated in doc/integration.rst |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | 99.8%, 98.7% | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | 93% and 100% | signoff mutants | met |
+| Gate-level runs | every bench run from random starts | 24 of 24 on the synthesized and final netlists | 24 of 24 | signoff gatesim | met |
+| Scan | every chain shifts at 100 MHz | 16 chains, 6,555 flops, longest 441; the 47 new switch flops are off the chains | the same chains | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
+| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | 16 files consistent on t18, pins equal to doc/pin_order.rst, switch simulation PASS at SS and FF | 16 files on t15 | make handoff, scripts/check_views.py | met |
 
 ## Status
 
-The targets table above gives release 1.0 (t15). On t16 the timing,
-routing, drc, lvs, ir, power, equiv, crossings, gatesim, bench, coverage
-and mutant checks pass, setup is +35.6 ps and hold +7.7 ps as on t15, and
-the switch simulation with stopped sources passes at SS and FF (404 ps and
-410 ps at the clock pins). t17, a clean clone at ten threads, rebuilt
-release 1.0 to its three sums and repeated t16's patch and ECO repairs
-exactly, then failed the ECO stage's rule check on the same four markers.
-Open:
+Release 1.1 (t18) meets every target that release 1.0 met, and the
+stopped-source faults that release 1.0 left as operating limits pass in
+the bench and in the routed switch simulation at SS and FF. Open:
 
-- switch_eco_markers in signoff/pending: the ECO route leaves four markers
-  on one M3 jog of u_switch.ack_sb at its driver's cell edge (t16 and t17),
-  and the stage fails on them, so a clean clone does not yet reach a final
-  database. A trial with every new cell padded by one site gave 12 new
-  markers on M3 near clkbuf_sb_switch and was taken out
-  (runs/t17_clean_clone.rst).
-- frozen (one reused inverter, now listed) and electrical (60 reset pins of
-  the new switch, repaired by the second ECO round 8_3_eco) need the final
-  database and sign-off run again.
-- The four-state run's RTL compile (missing models of the new gate cells)
-  and the shift exception proof's chain list (release 1.0's, without the
-  new switch flops) are mended (3e689ce) and not yet run on an ECO
-  database. On t16 the fault shift_exception_stage_on_chain was caught only
-  because the clean database failed the proof too.
-- karaka_sinc:rtl, the tool item, not tried again on release 1.1.
-- Mutants: 27 of 30 and 18 of 20; five survivors, three without a better
-  test yet (doc/plan.rst, Verification).
-- No run of record of release 1.1 from a clean clone, and neither the
-  release run nor `make handoff` on release 1.1.
+- karaka_sinc:rtl, the tool item in signoff/pending: the register
+  comparison reads the SI pins with scan_en at 0 and fails on the routed
+  netlist (224 of 6,727 on t18). Tried again on release 1.1: it still fails, and
+  with every SI looped back to its QN (make rtl-looped) it passes 6 of 6.
+  In its place equiv proves the final netlist equal to the synthesized
+  one, and scripts/check_scan_chains.tcl holds every SE to scan_en.
+- One restart window of the clock switch remains an operating limit, which
+  no switch can close (doc/integration.rst, Switching the core clock).
+- Mutants: 27 of 30 and 18 of 20 (target met). Of the five survivors,
+  three (in sinc_position and sinc_segment_writer) have no better test
+  yet; doc/plan.rst, Verification, gives all five.
+- The ECO route's rule check differs from sign-off's drc: the router's
+  own check marks 654 places on release 1.0's database, which sign-off's
+  drc deck passes, so the ECO holds only to "no new marker".
 
 ## Layout of the repository
 
