@@ -24,7 +24,7 @@ equiv pass. Release 1.0 (commit 56bcd51, run t15) ended the same way with
 | Release | Commit | Run of record | What changed |
 |---|---|---|---|
 | 1.0 | 56bcd51 | t15 | first release; two faults of the clock switch with stopped sources left as operating limits |
-| 1.1 | RELEASE_COMMIT | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
+| 1.1 | b3fc5b2 | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
 build/v1.0/src, built with that commit's own Makefile at ten threads into
@@ -62,7 +62,7 @@ release run on the same build is in runs/t15_release.rst.
 
 ## Release 1.1
 
-Release 1.1 is the commit that the table of releases names (tag v1.1).
+Release 1.1 is commit b3fc5b2 (tag v1.1), which holds its run of record.
 Its RTL changes only sinc_clock_switch (e70c86e). The flow builds release
 1.0's final database from its own commit, checks it by hash, synthesizes
 the new RTL, patches the switch's cone into that database with every other
