@@ -1,3 +1,28 @@
+# SPEED GRADE
+# GRADE=g133 builds the speed grade in a folder of its own from synthesis on:
+# clk_bi and clk_ras at 750 ps through the grade's SDCs, and SLVT for timing
+# repair. Without GRADE, make builds release 1.1 as before.
+GRADE ?=
+ifeq ($(GRADE),g133)
+SYNTH_PERIOD_PS ?= 750
+SDC_DIR ?= constraints/g133
+BUILD ?= build/g133
+FINAL ?= 6_final
+VT_NAMES ?= LVT RVT SLVT
+SIZE_SCAN_FLOPS ?= 1
+LEVEL ?= karaka_sinc_g133
+CHAINS ?= $(BUILD)/scan_chains.txt
+else ifneq ($(GRADE),)
+$(error unknown GRADE $(GRADE))
+endif
+LEVEL ?= karaka_sinc
+VT_NAMES ?= LVT RVT
+SIZE_SCAN_FLOPS ?= 0
+export VT_NAMES SIZE_SCAN_FLOPS
+
+g133-%:
+	$(MAKE) GRADE=g133 $*
+
 # The RTL's default, so that the netlist matches what sign-off simulates
 TAPS ?= $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/karaka_sinc.sv)
 SYNTH_PERIOD_PS ?= 833
@@ -23,7 +48,7 @@ CHAINS ?= $(BUILD)/8_scan_chains.txt
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON := flow/settings.tcl
 OPENROAD_COMMON := $(COMMON) flow/open.tcl
-SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
+SDC_FILES := $(sort $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl constraints/*.sdc constraints/*.tcl))
 
 export BUILD_DIR := $(BUILD)
 export THREADS
@@ -263,6 +288,30 @@ v1.0-sums: | $(V10_DIR)/src
 
 .PHONY: v1.0 v1.0-sums
 
+# Release 1.1 is the switch ECO on release 1.0's final database, rebuilt from a
+# worktree of its own commit, whose build reads release 1.0's folder above.
+# Its final DEF, netlist and GDS must match the sums in eco/v1.1.sha256.
+V11_COMMIT := b3fc5b2733cc85e45ec3dd77cdfc8a14ecbf5551
+V11_DIR := build/v1.1
+V11_BUILD := $(V11_DIR)/flow
+V11_FILES := $(addprefix $(V11_BUILD)/8_final.,def v gds)
+V11_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u THREADS -u GRADE -u VT_NAMES \
+  $(MAKE) -C $(V11_DIR)/src eco-layout BUILD=../flow THREADS=10
+
+$(V11_DIR)/src: | $(V10_DIR)/checked.stamp
+	@mkdir -p $(V11_DIR)
+	git worktree prune
+	git worktree add --detach $@ $(V11_COMMIT)
+	mkdir -p $@/build
+	ln -sfn $(abspath $(V10_DIR)) $@/build/v1.0
+
+v1.1: $(V10_DIR)/checked.stamp | $(V11_DIR)/src
+	test "$$(git -C $(V11_DIR)/src rev-parse HEAD)" = $(V11_COMMIT)
+	$(V11_MAKE)
+	python3 scripts/release_hash.py eco/v1.1.sha256 $(V11_FILES)
+
+.PHONY: v1.1
+
 # FUNCTIONAL ECO OF THE CLOCK SWITCH ON RELEASE 1.0
 # The new synthesis's switch cone is patched into release 1.0's final
 # database, every other cell keeping its name and place. Hold, setup and
@@ -366,14 +415,17 @@ include flow/views.mk
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
+	signoff run signoff/karaka_sinc_g133.toml --only lock,design,bench --out build/signoff/ci_g133_function -j 8
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) place-check
+	$(MAKE) GRADE=g133 place early place-check
 
 # The early run's best verdict is SIGNOFF PARTIAL, and it must print no FAIL.
-EARLY_OUT ?= build/signoff/ci_early
+CONFIG ?= signoff/$(LEVEL).toml
+EARLY_OUT ?= build/signoff/ci_early_$(LEVEL)
 early: $(BUILD)/5_place.odb
-	@signoff run signoff/karaka_sinc.toml --early $< --out $(EARLY_OUT) -j $(THREADS) > $(BUILD)/early.log 2>&1; \
+	@signoff run $(CONFIG) --early $< --out $(EARLY_OUT) -j $(THREADS) > $(BUILD)/early.log 2>&1; \
 	  status=$$?; cat $(BUILD)/early.log; \
 	  test $$status -eq 0 && tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL ' && ! grep -qw FAIL $(BUILD)/early.log
 
@@ -442,11 +494,13 @@ switch-sim: $(SWITCH_ODB)
 # SIGN-OFF
 # Rebuilds the layout, runs the sign-off command and the project's own checks,
 # and fails if any of them fails.
-SIGNOFF_OUT ?= build/signoff/karaka_sinc
+# Release 1.1's layout is the switch ECO, and the grade's the flow's own.
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
-signoff: eco-layout
+SIGNOFF_LAYOUT := $(if $(GRADE),layout $(CHAINS),eco-layout)
+signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
-	signoff run signoff/karaka_sinc.toml -D flow=$(BUILD) -D final=$(FINAL) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) -D flow=$(BUILD) -D final=$(FINAL) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) fourstate || status=1; \
 	scripts/fourstate/run.sh $(BUILD)/$(FINAL).odb || status=1; \
 	env ODB=$(BUILD)/$(FINAL).odb openroad -no_init -exit scripts/check_vt_share.tcl || status=1; \

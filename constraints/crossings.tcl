@@ -1,6 +1,6 @@
 # CLOCK CROSSINGS
 # Every crossing ends in a two-flop synchronizer, or in data held still while a synchronized control moves. Each is bounded by one period of the fastest clock, without clock latency, so that a held word or a Gray pointer settles within one cycle on either side. The receiver samples at any phase, so no hold check applies.
-set crossing_bound 833
+if {![info exists crossing_bound]} { set crossing_bound 833 }
 
 # Register port and core
 # Commands cross as toggles with their data held until the core takes them

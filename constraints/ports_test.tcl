@@ -8,7 +8,8 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 # INGEST INPUTS IN SHIFT
 # The ingest inputs reach only D pins of chain flops, which SE holds on SI in shift, so the tester leaves them free and they are bounded like asynchronous inputs. scripts/check_shift_exceptions.tcl checks what they reach.
 set ingest_inputs [get_ports {in_valid in_first in_data* in_tag*}]
-set_max_delay 833 -ignore_clock_latency -from $ingest_inputs
+if {![info exists ingest_bound]} { set ingest_bound 833 }
+set_max_delay $ingest_bound -ignore_clock_latency -from $ingest_inputs
 set_false_path -hold -from $ingest_inputs ;# unsampled in shift
 
 # FUNCTIONAL PINS IN SHIFT

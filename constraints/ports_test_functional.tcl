@@ -15,7 +15,7 @@ set_output_delay {*}$cfg_outside -max [expr {0.05 * 4000}] [get_ports {scan_out[
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[14]}]
 
 set ras_outside [at_mean_arrival clk_ras]
-set_input_delay {*}$ras_outside -max [expr {0.05 * 833}] [get_ports {scan_in[15]}]
+set_input_delay {*}$ras_outside -max [expr {0.05 * $ras_period}] [get_ports {scan_in[15]}]
 set_input_delay {*}$ras_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ras_outside -max [expr {0.05 * 833}] [get_ports {scan_out[15]}]
+set_output_delay {*}$ras_outside -max [expr {0.05 * $ras_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ras_outside -min 0 [get_ports {scan_out[15]}]

@@ -7,6 +7,8 @@ set rtl_files $::env(RTL_FILES)
 set period_ps $::env(SYNTH_PERIOD_PS)
 
 # LIBRARIES
+# Mapping stays in LVT and RVT, and repair brings in SLVT where a grade allows it.
+set vt_names {LVT RVT}
 set ss_libraries [corner_libraries SS]
 foreach lib $ss_libraries {
   read_liberty -lib $lib

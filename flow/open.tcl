@@ -3,6 +3,15 @@ source [file join [file dirname [info script]] settings.tcl]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
+# SCAN FLOP SIZES
+# Scan flops stay out of mapping, and the list kept them out of repair too,
+# which left high-fanout sample registers at SDFHx1. A speed grade lets
+# repair size the rising-edge ones (SIZE_SCAN_FLOPS).
+if {[info exists ::env(SIZE_SCAN_FLOPS)] && $::env(SIZE_SCAN_FLOPS)} {
+  set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells SDF*]
+  lappend dont_use_cells SDFL*
+}
+
 # TIMING LIBRARIES
 # The kit's fast RVT XOR and half-adder views carry arcs that its slow views
 # lack. The timer reports each one (STA-1111), and the warnings are muted here.

@@ -11,8 +11,16 @@ set macro_lef $platform_dir/lef/fakeram_256x128.lef
 set macro_master fakeram_256x128
 
 # LIBERTY BY CORNER
-# LVT is named first, so flops, ties, taps and clock cells come from it.
+# LVT is named first, so flops, ties, taps and clock cells come from it. A
+# speed grade adds SLVT (VT_NAMES) for timing repair, which swaps it in on
+# failing paths only.
 set vt_names {LVT RVT}
+if {[info exists ::env(VT_NAMES)]} {
+  set vt_names $::env(VT_NAMES)
+}
+if {"SLVT" in $vt_names} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 proc corner_libraries {corner} {
   global lib_dir vt_names
   set files {}

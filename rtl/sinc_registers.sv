@@ -468,6 +468,9 @@ module sinc_registers #(
     end
   end
 
+  // Running falls one cycle before done is set and the banks are freed, so
+  // the snapshot takes those two from their next values. Otherwise STATUS can
+  // show a finished run as neither done nor free.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       snapshot_copies <= '0;
@@ -480,10 +483,10 @@ module sinc_registers #(
     end else if (cfg_seen_n && (snapshot_request == ack_core)) begin
       snapshot_copies <= copy_delayed;
       snapshot_running <= running;
-      snapshot_done <= done;
+      snapshot_done <= done || run_done;
       snapshot_rejected <= rejected;
       snapshot_framing <= framing;
-      snapshot_banks <= bank_state;
+      snapshot_banks <= running ? bank_state : 8'h00;
       snapshot_dropped <= dropped;
     end
   end
