@@ -10,6 +10,7 @@ BUILD ?= build/g133
 FINAL ?= 6_final
 VT_NAMES ?= LVT RVT SLVT
 SIZE_SCAN_FLOPS ?= 1
+ROOT_INVERTER ?= INVx3_ASAP7_75t_L
 LEVEL ?= karaka_sinc_g133
 CHAINS ?= $(BUILD)/scan_chains.txt
 else ifneq ($(GRADE),)
@@ -18,7 +19,8 @@ endif
 LEVEL ?= karaka_sinc
 VT_NAMES ?= LVT RVT
 SIZE_SCAN_FLOPS ?= 0
-export VT_NAMES SIZE_SCAN_FLOPS
+ROOT_INVERTER ?=
+export VT_NAMES SIZE_SCAN_FLOPS ROOT_INVERTER
 
 g133-%:
 	$(MAKE) GRADE=g133 $*
@@ -68,9 +70,10 @@ place: $(BUILD)/5_place.odb $(foreach mode,$(MODES),$(BUILD)/5_place_$(mode).rpt
 # INPUT STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten
 # only when they change, so a stage reruns only when its inputs' content does.
+FLOW_SETTINGS = VT_NAMES=$(VT_NAMES) SIZE_SCAN_FLOPS=$(SIZE_SCAN_FLOPS) ROOT_INVERTER=$(ROOT_INVERTER)
 define stamp
 	@mkdir -p $(BUILD)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@{ echo '$(2) $(FLOW_SETTINGS)'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

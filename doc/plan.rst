@@ -897,7 +897,20 @@ cycles when its group enters the core-side stage.
 Sign-off's mutant check catches 27 of 30 mutants over all modules and 18 of
 20 in control logic on the RTL and bench of release 1.1 (e70c86e, build/signoff/ci16_function),
 against 28 of 30 and 20 of 20 on release 1.0. The mutants are drawn from the
-design, so the set changed with the new switch. Five survive:
+design, so the set changed with the new switch. Five survive the locked
+bench, which alone counts at a release.
+
+A second bench of the same top, tb/karaka_sinc_scan_enable_tb.sv, catches
+one of them, the test enable of the clock gate in ``sinc_position`` stuck
+at 0. In the RTL that gate is the only user of ``scan_en``, since the chains
+are stitched after placement. Its run holds ``scan_en`` high in test mode
+for 37 ``clk_core`` edges while issue waits for a credit. The gate then
+clocks the position registers on every edge, and at L = 4 each edge moves
+every lane by exactly one group, so the groups after the wait must be the
+model's groups 37 further on. With both benches the check catches 28 of 30
+and 18 of 20 on release 1.1 (runs/mutants_extra.rst). On the grade g133 it
+stops before any mutant, because the locked bench's switch_release run
+fails at 750 ps with no mutant on (signoff/pending). Four survive:
 
 - ``edge_sb_last`` of the clk_bi side in ``sinc_clock_switch`` never
   reset. After a reset of that side the flop can hold 1 while its
@@ -905,11 +918,18 @@ design, so the set changed with the new switch. Five survive:
   the stop count starts one clk_bi cycle late. The hold then comes one cycle
   later, which lies inside every bound the specification gives, so no port
   check drawn from it sees the mutant (runs/t16_stopped_bench.rst).
-- The test enable of the clock gate in ``sinc_position`` stuck at 0, a
-  reset constant bit of the segment counter in ``sinc_segment_writer``, and
-  ``!running`` stuck at 1 in the stopping condition of ``sinc_position``.
-  These are new in the drawn set and have no better test yet. They are
-  listed as open work.
+- Bit 5 of the reset value of ``segment`` in ``sinc_segment_writer``
+  inverted. The writer loads ``segment`` with 0 in every cycle in which
+  ``running`` is low, and the core reset clears ``running`` on the same
+  edges, so the wrong value lasts only until the first edge after the
+  release. In that time no beat is taken, ``in_ready`` is low and nothing
+  else reads ``segment``, so no port can show it.
+- ``!running`` stuck at 1 in the stopping condition of ``sinc_position``,
+  which then clears ``stopping`` on every START pulse. The register block
+  sends that pulse one cycle after it saw ``running`` low, and ``running``
+  rises only on the pulse. Two commands are never taken in neighbouring
+  core cycles (below), so the pulse never meets a running core and no port
+  changes.
 - The STOP pulse gated by ``running`` in ``sinc_registers``, below.
 
 The settle counter that survived on release 1.0 is gone from the new

@@ -49,6 +49,13 @@ foreach inst [$block getInsts] {
 # The NOR2 is moved beside the inverter.
 set merge [$block findInst u_switch.u_merge]
 set merge_nor [$block findInst u_switch.u_merge_nor]
+
+# A grade may give the merge's inverter a smaller size (ROOT_INVERTER). Its
+# slower rising output then makes up for the falling edges that the tree
+# delays, which a grade with shorter source phases cannot spare.
+if {[info exists ::env(ROOT_INVERTER)] && $::env(ROOT_INVERTER) ne ""} {
+  $merge swapMaster [$db findMaster $::env(ROOT_INVERTER)]
+}
 $merge_nor setOrient [$merge getOrient]
 $merge_nor setLocation [expr {[[$merge getBBox] xMin] - [[$merge_nor getMaster] getWidth]}] [[$merge getBBox] yMin]
 

@@ -297,6 +297,14 @@ except = [
 ]
 reason = "the clock switch's removed cells, the fill taken out of the ECO window, and the new switch flops on the switch's clock buffers"
 
+# EXTRA BENCHES
+# scan_en as the test enable of the position clock gate, in test mode. The
+# bench runs clk_ras at the period of clk_bi, as the grade's bench top does.
+[[extra_bench]]
+top = "karaka_sinc_scan_enable_tb"
+files = ["tb/karaka_sinc_scan_enable_tb.sv"]
+plusargs = ["+test=position_shift"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"

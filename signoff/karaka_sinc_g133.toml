@@ -1,0 +1,250 @@
+include = "signoff/karaka_sinc_g133.limits.toml"
+design = "design_g133.json"
+patience = 4
+
+# The build folder and the final stage's name, so that a check can be tried on
+# another build or an earlier database (-D final=5_place).
+[vars]
+flow = "build/g133"
+final = "6_final"
+base = "build/v1.0/flow"
+
+[files]
+synth = "$flow/1_synth.v"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
+
+[[mode]]
+name = "func_bi"
+sdc = ["constraints/g133/func_bi.sdc"]
+
+[[mode]]
+name = "func_sb"
+sdc = ["constraints/g133/func_sb.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/g133/scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+# The tester drives and strobes the functional pins on scan_clk in scan_shift,
+# except the ingest inputs, which are left free there.
+[[timing.port]]
+name = "in_ready"
+modes = ["scan_shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "out_*"
+modes = ["scan_shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["scan_shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["scan_shift"]
+input_pct = [0, 40]
+
+# In the functional modes the chains hold still, and the scan ports are timed
+# at the core clock's mean arrival with a small outside delay.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_bi", "func_sb"]
+input_pct = [0, 5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func_bi", "func_sb"]
+output_pct = [0, 5]
+
+# FROZEN SLOT
+# The grade is a new implementation in release 1.1's slot. Release 1.1 kept
+# release 1.0's outline, pins and pin order, so the start is release 1.0's
+# final database as make v1.0 rebuilds it and checks by hash.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "the grade drops into release 1.1's slot, which has release 1.0's die, pin shapes and south-edge pin order"
+
+# EXTRA BENCHES
+# scan_en as the test enable of the position clock gate, in test mode. The
+# bench runs clk_ras at the period of clk_bi, as the grade's bench top does.
+[[extra_bench]]
+top = "karaka_sinc_scan_enable_tb"
+files = ["tb/karaka_sinc_scan_enable_tb.sv"]
+plusargs = ["+test=position_shift"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["silent_bi", "silent_sb"]
+to = ["u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage", "u_switch.open_bi", "u_switch.open_sb", "u_switch.gate_bi", "active_sb"]
+reason = "the clock switch's hold of a stopped source: an asynchronous clear that one side raises only after 16 of its cycles without an edge of the other source, so no edge of the held flops comes near it except in the restart window of doc/plan.rst (Stopped sources); it clears the held side's gate flop and the flop ahead of it directly and the rest of the side through its reset synchronizer, and is released while the gate flop's input is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.req_bi", "u_switch.req_sb", "u_switch.ack_bi", "u_switch.ack_sb", "u_switch.edge_bi", "u_switch.edge_sb"]
+gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
+reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_cfg"]
+to = ["u_switch.u_rate_bi.stage", "u_switch.u_rate_sb.stage"]
+gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
+reason = "CTRL.RATE, a level, into each source clock of the clock switch"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rate_cfg"]
+to = ["core_rate"]
+reason = "CTRL.RATE is held while a SWITCH is in flight (writes are refused while BUSY) and loaded when the synchronized command toggle is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.factor", "u_registers.start_sample", "u_registers.start_numerator", "u_registers.segments", "u_registers.points", "u_registers.trig_sample", "u_registers.trig_enable", "u_registers.ctrl_kset", "u_registers.kernel_word", "u_registers.kernel_target", "u_registers.kernel_lanes"]
+reason = "configuration and kernel data are held in clk_cfg while a command is in flight (writes are refused while BUSY) and loaded in clk_core when the synchronized command toggle is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.snapshot_running", "u_registers.snapshot_done", "u_registers.snapshot_rejected", "u_registers.snapshot_framing", "u_registers.snapshot_dropped", "u_registers.snapshot_copies", "u_registers.snapshot_banks"]
+reason = "the status snapshot is held by the core until its request toggle is acknowledged, and clk_cfg takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output.fifo_entry"]
+reason = "FIFO words are written in clk_core and read in clk_ras only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage", "u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage"]
+reason = "the core reset pin, released through its own synchronizer in clk_core and in each source clock of the switch"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ras_n"]
+to = ["u_ras_reset.stage"]
+reason = "the rasterizer reset pin, released through its synchronizer in clk_ras"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.stage"]
+reason = "the register reset pin, released through its synchronizer in clk_cfg"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset.stage[1]", "u_core_reset.stage[1]", "u_ras_reset.stage[1]"]
+reason = "a domain's synchronized reset, asserted asynchronously and released through a synchronizer in each domain that must follow it (FIFO sides, command receivers, status)"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
+
+# FAULTS IN THE OWN CHECKS
+# Each damages a copy of the final database, a view or the RTL, and runs the
+# check as make signoff does. The switch simulation runs at FF only, where
+# the clean database passes (signoff/pending, switch_routed).
+[[fault]]
+name = "scan_shift_gate_closed"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/scan_gate_closed.tcl"
+command = "env THREADS=1 scripts/scan_shift_sim.sh $flow/$final.odb $flow/scan_chains.txt"
+says = "SCAN SHIFT FAIL"
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_chain_swapped_inputs"
+build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/scan_chain_swap.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl"
+says = "SCAN CHAINS FAIL"
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "fourstate_rtl_ack_reset"
+patch = "tests/faults/fourstate_ack_reset.patch"
+command = "scripts/fourstate/run.sh"
+says = "FOURSTATE FAIL sequence"
+release = true
+
+[[fault]]
+name = "fourstate_final_open_ack"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/fourstate_open_ack.tcl"
+command = "scripts/fourstate/run.sh $flow/$final.odb"
+says = "FOURSTATE FAIL sequence"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "clock_tree_weak_leaf"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/clock_tree_weak_leaf.tcl"
+command = "env MODE=func_bi ODB=$flow/$final.odb openroad -no_init -exit scripts/check_clock_tree.tcl"
+says = "CLOCK TREE FAIL func_bi"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "forwarded_clock_from_root"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/forwarded_clock_root.tcl"
+command = "env MODE=func_bi ODB=$flow/$final.odb SPEF=$flow/6_final_func_bi_ss.spef openroad -no_init -exit scripts/check_forwarded_clock.tcl"
+says = "FORWARDED CLOCK FAIL func_bi"
+needs = ["$flow/$final.odb", "$flow/6_final_func_bi_ss.spef"]
+release = true
+
+[[fault]]
+name = "vt_share_slvt"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/vt_share_slvt.tcl"
+command = "env ODB=$flow/$final.odb openroad -no_init -exit scripts/check_vt_share.tcl"
+says = "VT SHARE FAIL"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_pins_swapped"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/floorplan_pin_swap.tcl"
+command = "env SETTINGS=flow/settings.tcl ODB=$flow/$final.odb openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FLOORPLAN CHECK FAILED"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "shift_exception_stage_on_chain"
+build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
+says = "SHIFT EXCEPTIONS FAIL"
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "switch_gates_open_together"
+build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/switch_both_open.tcl"
+command = "env THREADS=1 SIM_TIMEOUT=1200 scripts/switch_sim/run.sh $flow/$final.odb ff"
+says = "SWITCH_SIM FAIL"
+needs = ["$flow/$final.odb"]
+release = true
+
+[[fault]]
+name = "views_lef_pin_missing"
+build = "sed -i '/^  PIN reg_ack$/,/^  END reg_ack$/d' $flow/views/karaka_sinc.lef"
+command = "make check-views BUILD=$flow"
+says = "FAIL lef: no pin for port reg_ack"
+needs = ["$flow/views/karaka_sinc.gds", "$flow/views/karaka_sinc.lef", "$flow/views/karaka_sinc.v", "$flow/views/karaka_sinc_physical.v", "$flow/views/karaka_sinc.spef"]
+release = true
