@@ -11,6 +11,7 @@ FINAL ?= 6_final
 VT_NAMES ?= LVT RVT SLVT
 SIZE_SCAN_FLOPS ?= 1
 ROOT_INVERTER ?= INVx3_ASAP7_75t_L
+CLOCK_SETTINGS ?= BI_PERIOD_NS=0.750 SB_PERIOD_NS=1.0 RAS_PERIOD_NS=0.750 MIN_PULSE_PS=360
 LEVEL ?= karaka_sinc_g133
 CHAINS ?= $(BUILD)/scan_chains.txt
 else ifneq ($(GRADE),)
@@ -20,6 +21,8 @@ LEVEL ?= karaka_sinc
 VT_NAMES ?= LVT RVT
 SIZE_SCAN_FLOPS ?= 0
 ROOT_INVERTER ?=
+# Source periods and the shortest clk_core pulse for the own checks
+CLOCK_SETTINGS ?=
 export VT_NAMES SIZE_SCAN_FLOPS ROOT_INVERTER
 
 g133-%:
@@ -463,8 +466,8 @@ cases:
 
 # OWN CHECKS
 fourstate: $(BUILD)/1_synth.v
-	@status=0; scripts/fourstate/run.sh || status=1; \
-	  scripts/fourstate/run.sh $(BUILD)/1_synth.v || status=1; exit $$status
+	@status=0; env $(CLOCK_SETTINGS) scripts/fourstate/run.sh || status=1; \
+	  env $(CLOCK_SETTINGS) scripts/fourstate/run.sh $(BUILD)/1_synth.v || status=1; exit $$status
 
 check-vt: $(BUILD)/5_place.odb
 	env ODB=$< openroad -no_init -exit scripts/check_vt_share.tcl
@@ -472,7 +475,7 @@ check-vt: $(BUILD)/5_place.odb
 CLOCK_ODB ?= $(BUILD)/6_2_cts.odb
 check-clocks: $(CLOCK_ODB)
 	@status=0; for mode in func_bi func_sb; do \
-	  env MODE=$$mode ODB=$< openroad -no_init -exit scripts/check_clock_tree.tcl || status=1; \
+	  env MODE=$$mode ODB=$< SDC=$(SDC_DIR)/$$mode.sdc openroad -no_init -exit scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status
 
 check-scan: $(BUILD)/6_1_stitch.odb
@@ -483,16 +486,27 @@ scan-sim: $(BUILD)/6_1_stitch.odb
 
 SHIFT_ODB ?= $(BUILD)/6_1_stitch.odb
 check-shift: $(SHIFT_ODB)
-	env ODB=$< CHAINS=$(CHAINS) openroad -no_init -exit scripts/check_shift_exceptions.tcl
+	env ODB=$< CHAINS=$(CHAINS) SDC=$(SDC_DIR)/scan_shift.sdc openroad -no_init -exit scripts/check_shift_exceptions.tcl
 
 # CLOCK SWITCH ON THE LAYOUT
 SWITCH_ODB ?= $(BUILD)/$(FINAL).odb
 switch-sim: $(SWITCH_ODB)
 	@status=0; for corner in ss ff; do \
-	  env BUILD_CHECKS=$(BUILD)/checks scripts/switch_sim/run.sh $< $$corner || status=1; \
+	  env BUILD_CHECKS=$(BUILD)/checks $(CLOCK_SETTINGS) scripts/switch_sim/run.sh $< $$corner || status=1; \
 	done; exit $$status
 
 .PHONY: fourstate check-vt check-clocks check-scan scan-sim check-shift switch-sim
+
+# CONSTRAINTS AS READ
+# Release 1.1's SDCs as the timer writes them, from its commit and from this
+# tree, must be equal in every mode, and the grade's must hold its periods
+# and bounds. Any database with the block's netlist serves.
+SDC_ODB ?= $(V11_BUILD)/8_final.odb
+sdc-as-read: $(SDC_ODB)
+	@status=0; env BUILD_CHECKS=build/checks scripts/sdc_as_read.sh $< || status=1; \
+	env BUILD_CHECKS=build/checks scripts/sdc_as_read.sh --grade $< || status=1; exit $$status
+
+.PHONY: sdc-as-read
 
 # SIGN-OFF
 # Rebuilds the layout, runs the sign-off command and the project's own checks,
@@ -505,14 +519,14 @@ signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
 	signoff run $(CONFIG) -D flow=$(BUILD) -D final=$(FINAL) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) fourstate || status=1; \
-	scripts/fourstate/run.sh $(BUILD)/$(FINAL).odb || status=1; \
+	env $(CLOCK_SETTINGS) scripts/fourstate/run.sh $(BUILD)/$(FINAL).odb || status=1; \
 	env ODB=$(BUILD)/$(FINAL).odb openroad -no_init -exit scripts/check_vt_share.tcl || status=1; \
 	$(MAKE) check-clocks CLOCK_ODB=$(BUILD)/$(FINAL).odb || status=1; \
 	env ODB=$(BUILD)/$(FINAL).odb CHAINS=$(CHAINS) openroad -no_init -exit scripts/check_scan_chains.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(BUILD)/$(FINAL).odb $(CHAINS) || status=1; \
 	$(MAKE) check-shift SHIFT_ODB=$(BUILD)/$(FINAL).odb CHAINS=$(CHAINS) || status=1; \
 	for mode in func_bi func_sb; do \
-	  env MODE=$$mode ODB=$(BUILD)/$(FINAL).odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  env MODE=$$mode ODB=$(BUILD)/$(FINAL).odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef SDC=$(SDC_DIR)/$$mode.sdc \
 	    openroad -no_init -exit scripts/check_forwarded_clock.tcl || status=1; \
 	done; \
 	$(MAKE) switch-sim SWITCH_ODB=$(BUILD)/$(FINAL).odb || status=1; \

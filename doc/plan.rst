@@ -1012,3 +1012,135 @@ or a failing test, named in the commit. Those since are the switch's cells
 (7befa8f, for the clk_core pulse width) and the switch and command receiver
 fixes of 05f651f, 5daecc3 and 35e9dbd (bench runs that failed, see
 Verification).
+
+The status snapshot's end-of-run cycle (sinc_registers, Commands and
+status) was changed after the freeze, because the bench runs seams and
+resets failed at the grade's clocks below (runs/g133_bench.rst).
+
+Speed grade g133
+----------------
+
+The grade g133 is the same block for a 170.7 GS/s converter, with
+``clk_bi`` and ``clk_ras`` at 750 ps (1.333 GHz). It keeps release 1.1's
+ports, RTL and function, and drops into release 1.1's slot with the same
+outline, die, pin shapes and south-edge pin order. Everything from
+synthesis on is a new implementation in build/g133, built by
+``make GRADE=g133`` and signed off as the level ``karaka_sinc_g133``
+(signoff/karaka_sinc_g133.toml, design_g133.json).
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func_bi
+     - func_sb
+     - scan_shift
+   * - ``clk_bi``
+     - 750 ps
+     - 750 ps
+     -
+   * - ``clk_sb``
+     - 1.0 ns
+     - 1.0 ns
+     -
+   * - ``clk_core``
+     - 750 ps
+     - 1.0 ns
+     - ``scan_clk``
+   * - ``clk_ras``
+     - 750 ps
+     - 750 ps
+     -
+   * - ``clk_cfg``
+     - 4.0 ns
+     - 4.0 ns
+     -
+   * - ``scan_clk``
+     -
+     -
+     - 10 ns
+
+The block still delivers four points per core cycle, 5.33 Gpoints/s in
+func_bi. The grade's SDCs (constraints/g133) set the released files'
+variables ``bi_period``, ``ras_period``, ``crossing_bound``,
+``reset_bound`` and ``ingest_bound`` to 750 and source them, so every
+asynchronous path is bounded by 750 ps, in scan_shift too, and scan chain
+15's outside delay is 5% of 750 ps. Without them the released files keep
+release 1.1's 833 ps.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 750
+   * - Setup uncertainty
+     - -25
+   * - SDFH flop in LVT, clock to QN plus setup, with the 5% derate
+     - about -108
+   * - Skew allowance
+     - -80
+   * - 5% OCV on about 290 ps of unshared tree
+     - about -29
+   * - Left for logic and wires
+     - about 508
+
+A stage keeps about 450 ps of library delay, against 530 ps at 833 ps.
+The port budgets are the requirements' absolute figures. ``out_*`` keeps
+375 ps and ``out_ready`` 333 ps on ``clk_ras``, which leave 350 ps from the
+clock to an output pin and 392 ps from ``out_ready`` through its load
+enables. ``in_*`` inputs keep 40% and ``in_ready`` 45% of ``clk_core``
+(300 and 337.5 ps in func_bi), ``reg_*`` 2.0 ns and scan 40% of
+``scan_clk``. The insertion targets stay 420 ps for ``clk_core`` from
+either source pin and 350 ps for ``clk_ras``, with skew at most 80 ps,
+and SLVT may take up to 28% of the cells.
+
+Clock pulses
+~~~~~~~~~~~~
+
+The requirements' 400 ps pulse is 48% of 833 ps. A 750 ps source has
+375 ps phases, so no switch can keep 400 ps on the grade. The grade holds
+every ``clk_core`` pulse to at least 48% of the shorter source period,
+360 ps, in a switch either way and with a stopped source, at SS and FF.
+This is the share that the requirements set and the figure that the
+locked testbench checks. The switch and tree may therefore add at most
+15 ps of duty distortion, measured by the edge trace before routing and by
+the routed switch simulation. Release 1.1 keeps 400 ps.
+
+Release 1.1's tree took 17.1 ps in the edge trace, mostly as falling edges
+that the tree's buffers and clock gates delay. The grade gives the merge's
+inverter an INVx3 in place of the RTL's INVx5 at the tree stage
+(``ROOT_INVERTER``). Its slower rising output delays the rising edge at the
+root by about 3 ps more than the falling one and makes up for the tree.
+
+Stopped sources
+~~~~~~~~~~~~~~~
+
+The stop detection and the restart window are counted in cycles of the
+watching source, which stand for less time on the grade. The restart
+window of Stopped sources (14 to 21 cycles of the watching source) is
+10.5 to 15.75 ns for a stopped ``clk_sb`` and stays 14 to 21 ns for a
+stopped ``clk_bi``.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade's flow is release 1.1's flow with these settings:
+
+- Synthesis at 750 ps. ABC gave the same 39,497 cells as at 833 ps.
+- SLVT libraries are loaded from placement on. Mapping stays in LVT and
+  RVT, and timing repair swaps SLVT in on failing paths only.
+- Repair may size the rising-edge scan flops (SDFHx1 to x4). Release 1.1's
+  list kept every SDF cell out of repair, which left sample registers at
+  SDFHx1 with 17 loads on the worst path.
+- The merge's inverter is an INVx3 (Clock pulses).
+
+The SRAM row, pin channels and pins stay as released, and the band below
+is placed anew by the same placement script.

@@ -77,7 +77,7 @@ $(HANDOFF)/karaka_sinc_pins.rst: $(BUILD)/$(FINAL).odb scripts/pin_order.tcl
 # verdict. The check accepts a FAIL only while signoff/pending lists it.
 $(HANDOFF)/switch_sim_%.log: $(BUILD)/$(FINAL).odb $(SWITCH_SIM_FILES)
 	@mkdir -p $(HANDOFF)
-	-env BUILD_CHECKS=$(BUILD)/checks scripts/switch_sim/run.sh $< $*
+	-env BUILD_CHECKS=$(BUILD)/checks $(CLOCK_SETTINGS) scripts/switch_sim/run.sh $< $*
 	cp $(BUILD)/checks/switch_sim/$(basename $(notdir $<))_$*/sim.log $@
 
 CHECK_HANDOFF = $(CHECK_VIEWS:$(VIEWS)=$(HANDOFF)) --handoff --pin-order $(PIN_ORDER) --pending signoff/pending

@@ -36,7 +36,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+set sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc $::env(SDC)
+}
+read_sdc $sdc
 
 # The switch's gates are NAND2 cells, whose enable pin carries data arrivals
 # onto the clock network. Insertion and skew count the clock's own edges.
@@ -117,7 +121,7 @@ dict for {pin_name pin} $sinks {
     dict incr macro_count $clock
   }
 }
-puts "$mode: [dict size $sinks] sinks, $unclocked without a clock"
+puts "$mode: [dict size $sinks] sinks, $unclocked without a clock, constraints $sdc"
 
 # INSERTION AND SKEW
 # Both come from late arrivals at SS with the mode's derates, measured from

@@ -18,7 +18,11 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+set sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc $::env(SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # FORWARDED CLOCK BUFFER

@@ -8,6 +8,8 @@
 # EDIT     optional Tcl file sourced after the database is read, to try a
 #          change of cells in this session only
 # CSV      optional file for one line per clock pin
+# SDC      optional constraints (default constraints/MODE.sdc), whose source
+#          clock period sets the half period
 # MIN_LOW_PS  optional budget: the script fails on a shorter low pulse
 # THREADS  timer threads (default 4)
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -42,7 +44,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+set sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc $::env(SDC)
+}
+read_sdc $sdc
 
 # The switch's gates are NAND2 cells, whose enable pin carries data arrivals
 # onto the clock network. The trace wants the clock's own edges only.
@@ -55,6 +61,7 @@ report_wns > /dev/null
 set source_clock [expr {$mode eq "func_sb" ? "clk_sb" : "clk_bi"}]
 set period [get_property [get_clocks $source_clock] period]
 set half [expr {$period / 2.0}]
+puts [format "edge_trace constraints %s, %s period %.1f ps" $sdc $source_clock $period]
 
 # CLOCK PINS OF clk_core
 set core [get_clocks clk_core]

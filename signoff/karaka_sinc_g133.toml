@@ -160,8 +160,8 @@ reason = "registers are 32-bit words at byte addresses, so the two low address b
 
 # FAULTS IN THE OWN CHECKS
 # Each damages a copy of the final database, a view or the RTL, and runs the
-# check as make signoff does. The switch simulation runs at FF only, where
-# the clean database passes (signoff/pending, switch_routed).
+# check as make signoff does, at the grade's clocks. The switch simulation
+# runs at FF only, to keep the run short.
 [[fault]]
 name = "scan_shift_gate_closed"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/scan_gate_closed.tcl"
@@ -181,14 +181,14 @@ release = true
 [[fault]]
 name = "fourstate_rtl_ack_reset"
 patch = "tests/faults/fourstate_ack_reset.patch"
-command = "scripts/fourstate/run.sh"
+command = "env BI_PERIOD_NS=0.750 SB_PERIOD_NS=1.0 RAS_PERIOD_NS=0.750 scripts/fourstate/run.sh"
 says = "FOURSTATE FAIL sequence"
 release = true
 
 [[fault]]
 name = "fourstate_final_open_ack"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/fourstate_open_ack.tcl"
-command = "scripts/fourstate/run.sh $flow/$final.odb"
+command = "env BI_PERIOD_NS=0.750 SB_PERIOD_NS=1.0 RAS_PERIOD_NS=0.750 scripts/fourstate/run.sh $flow/$final.odb"
 says = "FOURSTATE FAIL sequence"
 needs = ["$flow/$final.odb"]
 release = true
@@ -196,7 +196,7 @@ release = true
 [[fault]]
 name = "clock_tree_weak_leaf"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/clock_tree_weak_leaf.tcl"
-command = "env MODE=func_bi ODB=$flow/$final.odb openroad -no_init -exit scripts/check_clock_tree.tcl"
+command = "env MODE=func_bi SDC=constraints/g133/func_bi.sdc ODB=$flow/$final.odb openroad -no_init -exit scripts/check_clock_tree.tcl"
 says = "CLOCK TREE FAIL func_bi"
 needs = ["$flow/$final.odb"]
 release = true
@@ -204,7 +204,7 @@ release = true
 [[fault]]
 name = "forwarded_clock_from_root"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/forwarded_clock_root.tcl"
-command = "env MODE=func_bi ODB=$flow/$final.odb SPEF=$flow/6_final_func_bi_ss.spef openroad -no_init -exit scripts/check_forwarded_clock.tcl"
+command = "env MODE=func_bi SDC=constraints/g133/func_bi.sdc ODB=$flow/$final.odb SPEF=$flow/6_final_func_bi_ss.spef openroad -no_init -exit scripts/check_forwarded_clock.tcl"
 says = "FORWARDED CLOCK FAIL func_bi"
 needs = ["$flow/$final.odb", "$flow/6_final_func_bi_ss.spef"]
 release = true
@@ -228,7 +228,7 @@ release = true
 [[fault]]
 name = "shift_exception_stage_on_chain"
 build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
-command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
+command = "env SDC=constraints/g133/scan_shift.sdc ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
 says = "SHIFT EXCEPTIONS FAIL"
 needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
 release = true
@@ -236,7 +236,7 @@ release = true
 [[fault]]
 name = "switch_gates_open_together"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/switch_both_open.tcl"
-command = "env THREADS=1 SIM_TIMEOUT=1200 scripts/switch_sim/run.sh $flow/$final.odb ff"
+command = "env THREADS=1 SIM_TIMEOUT=1200 BI_PERIOD_NS=0.750 SB_PERIOD_NS=1.0 RAS_PERIOD_NS=0.750 MIN_PULSE_PS=360 scripts/switch_sim/run.sh $flow/$final.odb ff"
 says = "SWITCH_SIM FAIL"
 needs = ["$flow/$final.odb"]
 release = true

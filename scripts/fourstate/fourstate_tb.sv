@@ -3,9 +3,9 @@
 module fourstate_tb;
 
   // CLOCKS
-  localparam real BI_PERIOD = 833.0;
-  localparam real SB_PERIOD = 1000.0;
-  localparam real RAS_PERIOD = 833.0;
+  parameter real BI_PERIOD = 833.0;
+  parameter real SB_PERIOD = 1000.0;
+  parameter real RAS_PERIOD = 833.0;
   localparam real CFG_PERIOD = 4000.0;
 
   logic clk_bi = 1'b0;

@@ -17,6 +17,20 @@ work=${BUILD_CHECKS:-build/checks}/fourstate/$name
 rm -rf "$work"
 mkdir -p "$work"
 
+# CLOCKS
+# BI_PERIOD_NS, SB_PERIOD_NS and RAS_PERIOD_NS override the testbench's
+# periods, which are release 1.1's (0.833, 1.0 and 0.833 ns).
+clocks=""
+for variable in BI_PERIOD_NS SB_PERIOD_NS RAS_PERIOD_NS; do
+  value=${!variable:-}
+  [ -z "$value" ] && continue
+  if ! [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "FOURSTATE FAIL $variable '$value' is not a number"
+    exit 1
+  fi
+  clocks="$clocks -Pfourstate_tb.${variable%_NS}=$(awk -v ns=$value 'BEGIN { printf "%.1f", 1000 * ns }')"
+done
+
 # MACRO MODEL
 # Icarus cannot parse the edge path in the kit model's specify block, so a
 # run-time copy goes without it.
@@ -47,7 +61,7 @@ else
   sources="$work/netlist.v $(ls $platform/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $platform/verilog/stdcell/empty.v"
 fi
 
-if ! iverilog -g2012 -o $work/sim.vvp -s fourstate_tb scripts/fourstate/fourstate_tb.sv $sources $work/fakeram_256x128.v \
+if ! iverilog -g2012 $clocks -o $work/sim.vvp -s fourstate_tb scripts/fourstate/fourstate_tb.sv $sources $work/fakeram_256x128.v \
     > $work/compile.log 2>&1; then
   grep -v '^.*sorry:' $work/compile.log | head -20
   echo "FOURSTATE FAIL $name: compile"

@@ -7,6 +7,9 @@ cd "$(dirname "$0")/../.."
 # run.sh DATABASE.odb [ss|ff] writes the netlist and SDF from the database.
 # run.sh --views FOLDER [ss|ff] simulates written.v, written.sdf and
 # probes.txt from an earlier run, for example after a deliberate edit.
+# BI_PERIOD_NS, SB_PERIOD_NS, RAS_PERIOD_NS and MIN_PULSE_PS set the source
+# clocks and the shortest clk_core pulse; unset, the testbench keeps release
+# 1.1's 0.833, 1.0 and 0.833 ns and 400 ps.
 if [ "${1:-}" = --views ]; then
   views=${2:-}
   corner=${3:-ss}
@@ -33,6 +36,16 @@ fail() {
 step() {
   echo "$(date +%T) $1"
 }
+
+# CLOCKS
+clocks=""
+[ -n "${BI_PERIOD_NS:-}" ] && clocks="$clocks +bi_period_ns=$BI_PERIOD_NS"
+[ -n "${SB_PERIOD_NS:-}" ] && clocks="$clocks +sb_period_ns=$SB_PERIOD_NS"
+[ -n "${RAS_PERIOD_NS:-}" ] && clocks="$clocks +ras_period_ns=$RAS_PERIOD_NS"
+[ -n "${MIN_PULSE_PS:-}" ] && clocks="$clocks +shortest_pulse_ps=$MIN_PULSE_PS"
+for value in ${BI_PERIOD_NS:-} ${SB_PERIOD_NS:-} ${RAS_PERIOD_NS:-} ${MIN_PULSE_PS:-}; do
+  [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "clock setting '$value' is not a number"
+done
 
 # NETLIST AND SDF
 if [ -n "$odb" ]; then
@@ -72,7 +85,7 @@ if ! iverilog -g2012 -gspecify -I $work -o $work/sim.vvp -s switch_sim_tb $work/
 fi
 
 step "simulating"
-timeout ${SIM_TIMEOUT:-3600} vvp -n $work/sim.vvp ${PLUSARGS:-} > $work/sim.log 2>&1
+timeout ${SIM_TIMEOUT:-3600} vvp -n $work/sim.vvp $clocks ${PLUSARGS:-} > $work/sim.log 2>&1
 status=$?
 grep -E '^(switch_sim|SWITCH|PULSES|CASE|ERROR|errors)' $work/sim.log | head -60
 grep -E '^(SHORTEST|GATES)' $work/sim.log

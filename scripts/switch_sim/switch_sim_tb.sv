@@ -23,7 +23,6 @@ module switch_sim_tb;
   localparam int BEATS = 256;
   localparam int MAX_BEATS = 4 * BEATS;
   localparam int MAX_GROUPS = 4096;
-  localparam realtime SHORTEST_PULSE = 0.400;
 
   // RUN SETTINGS
   int errors = 0;
@@ -51,8 +50,50 @@ module switch_sim_tb;
   endtask
 
   // CLOCKS
-  // clk_bi is high for 416 ps, the shortest source pulse that the switch
-  // and the tree must pass on without shortening it below 400 ps.
+  // Release 1.1's clocks unless plusargs set them. A source is high for the
+  // shorter half of its period (416 ps of 833 ps), and no clk_core pulse may
+  // come out shorter than shortest_pulse.
+  realtime bi_period = 0.833;
+  realtime sb_period = 1.000;
+  realtime ras_period = 0.833;
+  realtime shortest_pulse = 0.400;
+  realtime bi_high;
+  realtime bi_low;
+  realtime sb_high;
+  realtime sb_low;
+  realtime ras_high;
+  realtime ras_low;
+
+  function automatic realtime high_phase(input realtime period);
+    return $floor(500.0 * period + 1.0e-6) / 1000.0;
+  endfunction
+
+  // Edges fall on whole picoseconds, and a width taken as a difference of
+  // two times can come out a hair under the figure it equals.
+  function automatic bit short_pulse(input realtime width);
+    return 1000.0 * width < 1000.0 * shortest_pulse - 0.5;
+  endfunction
+
+  initial begin
+    realtime pulse_ps;
+    if ($value$plusargs("bi_period_ns=%f", bi_period))
+      ;
+    if ($value$plusargs("sb_period_ns=%f", sb_period))
+      ;
+    if ($value$plusargs("ras_period_ns=%f", ras_period))
+      ;
+    if ($value$plusargs("shortest_pulse_ps=%f", pulse_ps))
+      shortest_pulse = pulse_ps / 1000.0;
+    bi_high = high_phase(bi_period);
+    bi_low = bi_period - bi_high;
+    sb_high = high_phase(sb_period);
+    sb_low = sb_period - sb_high;
+    ras_high = high_phase(ras_period);
+    ras_low = ras_period - ras_high;
+    $display("switch_sim: clk_bi %0.3f ns, clk_sb %0.3f ns, clk_ras %0.3f ns, shortest clk_core pulse %0.1f ps",
+             bi_period, sb_period, ras_period, 1000.0 * shortest_pulse);
+  end
+
   logic clk_bi = 1'b0;
   logic clk_sb = 1'b0;
   logic clk_ras = 1'b0;
@@ -83,14 +124,14 @@ module switch_sim_tb;
         bi_stopped = 1'b0;
         if (clk_bi) begin
           clk_bi = 1'b0;
-          #0.417;
+          #(bi_low);
         end
       end
       clk_bi = 1'b1;
       bi_rise = $realtime;
-      #0.416;
+      #(bi_high);
       clk_bi = 1'b0;
-      #0.417;
+      #(bi_low);
     end
   end
 
@@ -110,14 +151,14 @@ module switch_sim_tb;
         sb_stopped = 1'b0;
         if (clk_sb) begin
           clk_sb = 1'b0;
-          #0.500;
+          #(sb_low);
         end
       end
       clk_sb = 1'b1;
       sb_rise = $realtime;
-      #0.500;
+      #(sb_high);
       clk_sb = 1'b0;
-      #(0.500 + sb_stretch);
+      #(sb_low + sb_stretch);
       sb_stretch = 0.0;
     end
   end
@@ -126,9 +167,9 @@ module switch_sim_tb;
     #1.301;
     forever begin
       clk_ras = 1'b1;
-      #0.416;
+      #(ras_high);
       clk_ras = 1'b0;
-      #0.417;
+      #(ras_low);
     end
   end
 
@@ -253,12 +294,12 @@ module switch_sim_tb;
         case_sink_low = width;
         case_sink_low_index = index;
       end
-      if (width < SHORTEST_PULSE)
+      if (short_pulse(width))
         case_short++;
     end
     // Only the first few short pulses of a window are printed, because a
     // distorted tree repeats them at many pins in every cycle.
-    if (width < SHORTEST_PULSE) begin
+    if (short_pulse(width)) begin
       short_pulses++;
       errors++;
       if (short_pulses <= 5)
@@ -588,7 +629,7 @@ module switch_sim_tb;
     repeat (settle_cycles)
       @(posedge clk_cfg);
     end_window();
-    expected = rate ? 1.000 : 0.833;
+    expected = source_period(rate);
     if (core_period_count < 3 * settle_cycles || core_period_sum / core_period_count < expected - 0.002 ||
         core_period_sum / core_period_count > expected + 0.002)
       report_error($sformatf("clk_core period %0.1f ps over %0d cycles after the switch, expected %0.0f ps",
@@ -614,7 +655,19 @@ module switch_sim_tb;
   int holds = 0;                        // late restarts that found the other side holding
 
   function automatic realtime source_period(input bit rate);
-    return rate ? 1.000 : 0.833;
+    return rate ? sb_period : bi_period;
+  endfunction
+
+  function automatic realtime source_low(input bit rate);
+    return rate ? sb_low : bi_low;
+  endfunction
+
+  // The restart times above were chosen at release 1.1's clocks (clk_bi
+  // 833 ps, clk_sb 1.0 ns). The windows they keep clear of are counted in
+  // cycles of the watching source, so each time is scaled by that source's
+  // period against release 1.1's.
+  function automatic realtime restart_time(input bit rate, input realtime at_release);
+    return at_release * (source_period(!rate) / (rate ? 0.833 : 1.000));
   endfunction
 
   function automatic string source_name(input bit rate);
@@ -650,9 +703,9 @@ module switch_sim_tb;
     realtime start;
     start = first_rise;
     if (rate && sb_stop_high)
-      start = first_rise - 0.500;
+      start = first_rise - sb_low;
     if (!rate && bi_stop_high)
-      start = first_rise - 0.417;
+      start = first_rise - bi_low;
     if (start > $realtime)
       #(start - $realtime);
     if (rate)
@@ -783,7 +836,7 @@ module switch_sim_tb;
     else
       taken = $sformatf("opened %0.2f cycles after the restart", (opened - last_edge - restart) / period);
     // A source stopped high holds clk_core high until the hold.
-    if (high && core_first_fall >= 0.0 && core_first_fall < last_edge + restart - (rate ? 0.500 : 0.417))
+    if (high && core_first_fall >= 0.0 && core_first_fall < last_edge + restart - source_low(rate))
       taken = $sformatf("%s, clk_core fell %0.2f cycles after the last edge", taken,
                         (core_first_fall - last_edge) / period);
     if (waited)
@@ -943,7 +996,7 @@ module switch_sim_tb;
     for (int rate = 0; rate < 2; rate++) begin
       return_to(rate, 1'b0);
       foreach (switch_restarts[i])
-        switch_stop_pass(rate, switch_restarts[i], rate == 1 && i == 3);
+        switch_stop_pass(rate, restart_time(rate, switch_restarts[i]), rate == 1 && i == 3);
     end
     end_case();
 
@@ -952,7 +1005,7 @@ module switch_sim_tb;
     for (int rate = 0; rate < 2; rate++) begin
       return_to(rate, 1'b1);
       foreach (reset_restarts[i])
-        reset_stop_pass(rate, reset_restarts[i], rate == 1 && i == 3);
+        reset_stop_pass(rate, restart_time(rate, reset_restarts[i]), rate == 1 && i == 3);
     end
     end_case();
 
@@ -964,7 +1017,7 @@ module switch_sim_tb;
       return_to(!rate, 1'b1);
       holds = 0;
       foreach (wanting_restarts[i])
-        wanting_pass(rate, 4 + i % 2, wanting_restarts[i], rate == 0 && i == 3);
+        wanting_pass(rate, 4 + i % 2, restart_time(rate, wanting_restarts[i]), rate == 0 && i == 3);
       if (holds == 0)
         report_error($sformatf("no late restart of %s found %s holding", source_name(rate), source_name(!rate)));
     end
@@ -1032,7 +1085,7 @@ module switch_sim_tb;
 
       // more switches, each at a phase of clk_sb moved by 1/8 of its period
       for (int step = 1; step < 8; step++) begin
-        sb_stretch = 0.125;
+        sb_stretch = sb_period / 8.0;
         repeat (4)
           @(posedge clk_cfg);
         switch_to(1'b1, 20);
