@@ -318,6 +318,21 @@ v1.1: $(V10_DIR)/checked.stamp | $(V11_DIR)/src
 
 .PHONY: v1.1
 
+# The grade's [frozen] start: release 1.1's die, rows, tracks, pins and SRAMs,
+# written from make v1.1's final database and committed with its sum.
+SLOT_DEF := floorplan/karaka_sinc_slot.def
+slot-def: $(V11_BUILD)/8_final.odb
+	env ODB=$< OUT=$(SLOT_DEF) openroad -no_init -exit scripts/slot_def.tcl
+	sha256sum $(SLOT_DEF) > $(SLOT_DEF).sha256
+
+slot-check: $(V11_BUILD)/8_final.odb
+	sha256sum -c $(SLOT_DEF).sha256
+	@mkdir -p build/checks
+	env ODB=$< OUT=build/checks/karaka_sinc_slot.def openroad -no_init -exit scripts/slot_def.tcl
+	cmp $(SLOT_DEF) build/checks/karaka_sinc_slot.def && echo "slot DEF matches release 1.1's final database"
+
+.PHONY: slot-def slot-check
+
 # FUNCTIONAL ECO OF THE CLOCK SWITCH ON RELEASE 1.0
 # The new synthesis's switch cone is patched into release 1.0's final
 # database, every other cell keeping its name and place. Hold, setup and

@@ -7,7 +7,6 @@ patience = 4
 [vars]
 flow = "build/g133"
 final = "6_final"
-base = "build/v1.0/flow"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -72,11 +71,13 @@ modes = ["func_bi", "func_sb"]
 output_pct = [0, 5]
 
 # FROZEN SLOT
-# The grade is a new implementation in release 1.1's slot. Release 1.1 kept
-# release 1.0's outline, pins and pin order, so the start is release 1.0's
-# final database as make v1.0 rebuilds it and checks by hash.
+# The grade is a new implementation in release 1.1's slot. The start is the
+# die, rows, tracks and pins of release 1.1's final database, written by
+# scripts/slot_def.tcl (make slot-def) and held to its sum in
+# floorplan/karaka_sinc_slot.def.sha256, so that a clean clone needs no
+# released build.
 [frozen]
-start = "$base/6_final.odb"
+start = "floorplan/karaka_sinc_slot.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the grade drops into release 1.1's slot, which has release 1.0's die, pin shapes and south-edge pin order"
 
