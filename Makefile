@@ -245,6 +245,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+ifneq ($(filter SLVT,$(VT_NAMES)),)
+STREAM_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+STREAM_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+endif
 
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+# Every flavour is read, so that cells that repair swapped to SLVT are timed too.
+set vt_names {LVT RVT SLVT}
 
 set mode $::env(MODE)
 set limit_ps [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 30.0}]

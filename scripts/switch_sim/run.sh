@@ -52,7 +52,7 @@ if [ -n "$odb" ]; then
   [ -s "$odb" ] || fail "no database $odb"
   step "writing the netlist and SDF at $corner from $odb"
   if ! env BUILD_DIR=$work WORK=$work THREADS=${THREADS:-2} CORNER=$corner FLOW_DIR=flow ODB=$odb \
-      SDC=constraints/func_bi.sdc timeout 1800 openroad -no_init -exit scripts/switch_sim/write_views.tcl \
+      SDC=constraints/func_bi.sdc VT_NAMES="LVT RVT SLVT" timeout 1800 openroad -no_init -exit scripts/switch_sim/write_views.tcl \
       > $work/views.log 2>&1; then
     tail -5 $work/views.log
     fail "write_views.tcl, see $work/views.log"
