@@ -351,3 +351,101 @@ source cases and the running-clock switch of release 1.0 (V rows).
        release. The RTL is unchanged for this finding.
      - Reviewer's scan-exit simulation; the project's four-state run drives
        both clocks during reset and does not cover a stopped source.
+
+Release 1.2 review
+------------------
+
+The plan for the speed grade g133 (doc/plan.rst, Speed grade g133) was
+reviewed once against the requirements, release 1.1's constraints, its
+bench and its own checks. Its findings are G1 to G6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A first draft scaled the output budgets with clk_ras (337.5 ps for
+       ``out_*`` and 300 ps for ``out_ready``), 37.5 and 33 ps less than
+       the requirements' absolute 375 and 333 ps, and sign-off would have
+       passed it.
+     - high
+     - The grade's limits and SDCs keep 375 ps on ``out_*`` and 333 ps on
+       ``out_ready``, which leave 350 ps from clk_ras to an output pin and
+       392 ps from ``out_ready`` through its load enables.
+     - ``make sdc-as-read`` prints both budgets as read in every mode
+       (runs/g133_constraints.rst). Sign-off slack and port budgets of the
+       grade and its worst output paths are in its run of record
+       (runs/t19_g133.rst).
+   * - G2
+     - Sign-off passes ``+period_ns`` with clk_bi's period, and the locked
+       bench applies it to clk_bi alone. Throughput read 3.60 points per
+       cycle, and power, IR and the gate-level runs never saw the grade's
+       clk_ras.
+     - high
+     - A grade bench top (tb/karaka_sinc_g133_tb.sv) instantiates the
+       locked bench and sets its clk_ras period from the same plusarg at
+       time zero, and design_g133.json names it with clk_bi and clk_ras at
+       0.750 ns.
+     - ``signoff run signoff/karaka_sinc_g133.toml --only design,bench``
+       prints both clocks at 0.750 ns in every run and gives 4.0000 points
+       per cycle (runs/g133_bench.rst).
+   * - G3
+     - The requirements' 400 ps pulse is 48% of 833 ps, and no switch can
+       keep it with 375 ps source phases. Release 1.1's 12.7 to 17.1 ps of
+       duty distortion would leave 357.9 to 362.3 ps, and the switch
+       simulation was written for 833 ps.
+     - high
+     - The grade holds every clk_core pulse to 360 ps, 48% of the shorter
+       source period, and release 1.1 keeps 400 ps. The merge's inverter
+       is an INVx3 on the grade, which brought the edge trace at the tree
+       from 14.2 to 11.0 ps. The switch simulation, edge trace and
+       four-state run take the source periods and the pulse minimum as
+       settings, with release 1.1's as defaults.
+     - Edge trace at the tree stage and the routed switch simulation at SS
+       and FF against 360 ps in the grade's run of record
+       (runs/t19_g133.rst). The defaults reproduce t18's figures
+       (runs/g133_constraints.rst).
+   * - G4
+     - Release 1.1's SDCs held 833 as a literal in seven places. Kept, the
+       grade's scan_shift would break the 750 ps bound and clk_ras would
+       stay at 833 ps. Edited in place, release 1.1's constraints would
+       change.
+     - medium
+     - Each literal is a variable whose default is release 1.1's value, and
+       the grade's SDCs in constraints/g133 set them to 750.
+     - ``make sdc-as-read`` writes release 1.1's constraints as read from
+       b3fc5b2 and from the tree, equal in every mode, and fails on a
+       changed default (runs/g133_constraints.rst). Sign-off's sdc,
+       constrained and exceptions on the grade in its run of record.
+   * - G5
+     - [frozen] needs a start, and release 1.1's databases are not in a
+       clean clone. Pointed at the grade's own floorplan, it would pass with
+       a moved pin.
+     - medium
+     - The start is floorplan/karaka_sinc_slot.def, release 1.1's die,
+       rows, tracks, pins and SRAMs written by scripts/slot_def.tcl from its
+       final database and committed with its sum. ``make slot-check``
+       checks the sum and writes it again from ``make v1.1``'s database.
+     - The grade's [frozen] in its run of record (runs/t19_g133.rst). On
+       the grade's placement with reg_ack moved by 0.096 um
+       (tests/faults/frozen_pin_moved.tcl) it fails with "pins: 1 changes:
+       reg_ack".
+   * - G6
+     - On release 1.1's RTL the locked bench at the grade's clocks failed
+       seams, resets and switch_release, and with clk_ras at 833 ps the
+       switch run reported a stopped_high case.
+     - high
+     - seams and resets: a status snapshot taken in the cycle where a run
+       ends showed it neither done nor free. The snapshot now takes DONE
+       and the bank state from their next values (sinc_registers).
+       switch_release: a bench assumption, listed in signoff/pending. The
+       switch run's case is a fault of the switch's reset handover at both
+       clock sets, listed in signoff/pending with a second fault found at
+       750 ps, both open.
+     - The grade's bench, 18 of 19 with switch_release pending, and
+       release 1.1's 19 of 19 on the fixed RTL (runs/g133_bench.rst).

@@ -141,14 +141,14 @@ the bench and in the routed switch simulation at SS and FF. Open:
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `karaka_sinc` |
-| tb/ | self-checking top-level testbench (twelve runs in the list, and the runs of the open faults outside it) |
+| tb/ | self-checking top-level testbench (twelve runs in the list, and the runs of the open faults outside it), the grade's bench top, and the scan enable bench |
 | model/ | bit-exact reference model, its self-test and the case generator |
 | tests/cases/ | generated test cases (record, kernel, configuration, expected groups) |
-| constraints/ | one SDC per mode (func_bi, func_sb, scan_shift) and the shared parts |
+| constraints/ | one SDC per mode (func_bi, func_sb, scan_shift) and the shared parts; constraints/g133 holds the speed grade's SDCs, which set the shared parts' periods and bounds |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| floorplan/ | south-edge and west-edge pin order |
+| floorplan/ | south-edge and west-edge pin order, and release 1.1's slot (die, rows, tracks, pins and SRAMs) as a generated DEF with its sum, the grade's [frozen] start |
 | scripts/ | own checks: floorplan, scan chains and shift, clock trees, SLVT share, four-state, switch simulation, views |
-| signoff/ | sign-off configuration, locked limits, open items (pending) |
+| signoff/ | sign-off configurations of release 1.1 (karaka_sinc) and the grade (karaka_sinc_g133), locked limits, open items (pending) |
 | runs/ | table of runs and a record of each run that decided something |
 | doc/ | specification, interface, review, integration notes and the generated pin table |
 
@@ -158,11 +158,17 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement (`make place`, which stops on an unconstrained
-endpoint, an SDC command that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, and the
-floorplan and scan rule check (`make place-check`). Other targets:
+It runs `signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants`
+and the grade's `--only lock,design,bench`, then for release 1.1 and for
+the grade the flow through placement (`make place`, which stops on an
+unconstrained endpoint, an SDC command that matches nothing, an illegal
+macro or an unconnected supply), `signoff run --early` on the placed
+database, and the floorplan and scan rule check (`make place-check`).
+
+Every flow target builds release 1.1's flow in build/flow, or with
+`GRADE=g133` (or the prefix `g133-`, as in `make g133-layout`) the grade in
+build/g133: synthesis at 750 ps, the SDCs of constraints/g133, SLVT for
+repair, scan flop sizing and the INVx3 root. Other targets:
 
 | Target | Result |
 |---|---|
@@ -180,6 +186,10 @@ floorplan and scan rule check (`make place-check`). Other targets:
 | `make switch-sim` | clock switch simulation on a database with its delays, at SS and FF |
 | `make handoff` | build/<run>/handoff: the routed database, the views, the pin table and the switch simulation's logs, checked as one set |
 | `make pin-order` | doc/pin_order.rst from the final database |
+| `make v1.0` | release 1.0 from a worktree of its commit, checked against eco/v1.0.sha256 |
+| `make v1.1` | release 1.1 from a worktree of its commit, on `make v1.0`'s folder, checked against eco/v1.1.sha256 |
+| `make slot-def`, `make slot-check` | the grade's [frozen] start from `make v1.1`'s final database, and its check against the committed sum |
+| `make sdc-as-read` | release 1.1's constraints as read from its commit and from this tree, equal in every mode, and the grade's periods and bounds |
 | `make check-shift` | proof of the scan_shift timing exceptions against the chains |
 | `make cases` | regenerates tests/cases from the model |
 | `make model-test` | the model's self-test |
