@@ -527,6 +527,24 @@ sdc-as-read: $(SDC_ODB)
 
 .PHONY: sdc-as-read
 
+# DUTY DISTORTION BEFORE ROUTING
+# The switch and tree may delay clk_core's falling edge by at most 15 ps
+# against the rising one, by the edge trace at SS on the tree stage.
+EDGE_ODB ?= $(BUILD)/6_2_cts.odb
+MAX_DISTORTION_PS ?= 15
+edge-trace: $(EDGE_ODB)
+	@status=0; for mode in func_bi func_sb; do \
+	  period=$$(env MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc ODB=$< THREADS=$(THREADS) openroad -no_init -exit scripts/edge_trace.tcl 2>&1 \
+	    | sed -n 's/^edge_trace constraints .* period \([0-9.]*\) ps$$/\1/p'); \
+	  test -n "$$period" || { echo "edge trace FAIL $$mode: no period"; status=1; continue; }; \
+	  min=$$(python3 -c "print($$period / 2 - $(MAX_DISTORTION_PS))"); \
+	  env MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc ODB=$< MIN_LOW_PS=$$min THREADS=$(THREADS) \
+	    openroad -no_init -exit scripts/edge_trace.tcl > $(BUILD)/edge_trace_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(edge_trace mode|Error)' $(BUILD)/edge_trace_$$mode.log; \
+	done; exit $$status
+
+.PHONY: edge-trace
+
 # SIGN-OFF
 # Rebuilds the layout, runs the sign-off command and the project's own checks,
 # and fails if any of them fails.
@@ -549,6 +567,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	    openroad -no_init -exit scripts/check_forwarded_clock.tcl || status=1; \
 	done; \
 	$(MAKE) switch-sim SWITCH_ODB=$(BUILD)/$(FINAL).odb || status=1; \
+	$(if $(GRADE),$(MAKE) edge-trace || status=1;) \
 	env SETTINGS=flow/settings.tcl ODB=$(BUILD)/$(FINAL).odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
