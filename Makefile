@@ -577,10 +577,10 @@ signoff: $(SIGNOFF_LAYOUT)
 # The register comparison of the sign-off run on the final netlist with every
 # chain taken out (signoff/pending, karaka_sinc:rtl), on a layout built before.
 # The run prints its verdict.
-RTL_LOOPED_OUT ?= build/signoff/rtl_looped
+RTL_LOOPED_OUT ?= build/signoff/rtl_looped_$(LEVEL)
 rtl-looped:
 	test -e $(BUILD)/$(FINAL).odb
 	env ODB=$(BUILD)/$(FINAL).odb OUT=$(BUILD)/$(FINAL)_looped.odb openroad -no_init -exit scripts/loop_scan_inputs.tcl
-	-signoff run signoff/karaka_sinc.toml --only rtl -D flow=$(BUILD) -D final=$(FINAL)_looped --out $(RTL_LOOPED_OUT) -j $(THREADS)
+	-signoff run $(CONFIG) --only rtl -D flow=$(BUILD) -D final=$(FINAL)_looped --out $(RTL_LOOPED_OUT) -j $(THREADS)
 
 .PHONY: rtl-looped

@@ -97,16 +97,18 @@ set free_names {}
 for {set attempt 1} {1} {incr attempt} {
   set step route_$attempt
   set settings [list FROM_STAGE=$database STAGE=${stage}_routed]
+  # The names go as plain words, since a Tcl list braces those with escaped
+  # brackets and the route session splits on spaces.
   if {[llength $free_names] > 0} {
-    lappend settings FREE_NAMES=$free_names
+    lappend settings "FREE_NAMES=[join $free_names { }]"
   }
   if {![session $step 6_6_route.tcl $settings]} {
     break
   }
   set found {}
   foreach line [split [read_file $build_dir/${stage}_$step.log] "\n"] {
-    if {[string match "*DRT-1231*" $line]} {
-      lappend found {*}[regexp -all -inline {[^\s,;:()]+} $line]
+    if {[regexp {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend found $pin
     }
   }
   if {[llength $found] == 0 || $attempt >= 3} {
