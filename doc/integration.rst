@@ -570,6 +570,55 @@ computed with an ideal supply at every one of its M9 straps, against the
 block's share of 3% a rail. The chip grid's drop up to those straps adds
 to it, so the chip's IR budget must hold both.
 
+Speed grade g133
+----------------
+
+The grade g133 is the same block with ``clk_bi`` and ``clk_ras`` at 750 ps
+(1.333 GHz), for a 170.7 GS/s converter. It drops into release 1.1's slot:
+its ports, outline, die, pin shapes and south-edge pin order are release
+1.1's, held by the grade's [frozen] table against release 1.1's slot DEF
+(floorplan/karaka_sinc_slot.def), and the pin table in doc/pin_order.rst
+serves both. Inside, it is a new layout from synthesis on. Its hand-off
+set is built by ``make GRADE=g133 handoff`` in build/g133/handoff, with the
+same files as release 1.1's, and its SDCs per mode are those of
+constraints/g133 as read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1
+     - Grade g133
+   * - ``clk_bi``
+     - 833 ps
+     - 750 ps
+   * - ``clk_sb``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``clk_ras``
+     - 833 ps
+     - 750 ps
+   * - ``clk_cfg``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_clk``
+     - 10 ns
+     - 10 ns
+
+The chip must hold these for the grade:
+
+- Every asynchronous input (the resets, and the ingest inputs in shift) is
+  bounded by 750 ps, and ``out_*`` and ``out_ready`` keep the absolute
+  375 ps and 333 ps budgets on ``clk_ras``.
+- Each ``clk_core`` pulse is at least 360 ps, 48% of the shorter source
+  period, in place of release 1.1's 400 ps. A 750 ps source has 375 ps
+  phases, so 400 ps cannot be held.
+- The restart window of Switching the core clock is counted in cycles of
+  the watching source: 10.5 to 15.75 ns for a stopped ``clk_sb``, and 14
+  to 21 ns for a stopped ``clk_bi`` as before. A restart no sooner than
+  25 ns after both the stop and the last release of ``rst_core_n`` still
+  avoids it.
+
 Not signed off
 --------------
 
@@ -595,6 +644,27 @@ a limit.
        holds every SE to scan_en. With every SI tied back to its own QN
        (``make rtl-looped``) the comparison passes on t18 (6 of 6,
        build/signoff/rtl_looped).
+
+Two faults of the clock switch were found after release 1.1 by directed
+sequences outside the bench's run list (runs/g133_bench.rst), and both
+stay open in signoff/pending for release 1.1 and the grade:
+
+- switch_select_after_reset. ``clk_sb`` stops high on the edge that opens
+  its side after a core reset release, CTRL.RATE is written to 0 while
+  ``clk_core`` is stopped, and ``clk_sb`` starts again. The core leaves
+  reset on ``clk_sb``, and after the handover to ``clk_bi`` both sides
+  follow the select register back to ``clk_sb``. It was seen in 92 of 320
+  restarts at release 1.1's clocks.
+- switch_restart_both_open, seen at the grade's clocks only. ``clk_sb``
+  stops low after raising its request, CTRL.RATE is written to 0 while
+  ``clk_core`` is stopped, and ``clk_sb`` starts again within four of its
+  cycles of the ``clk_bi`` side's want. Both gates are then open for one
+  cycle, and ``clk_core`` stays high for 800 ps.
+
+Both sequences need CTRL.RATE written while a stopped ``clk_sb`` holds
+``clk_core`` stopped, so a chip that does not write CTRL.RATE while
+``clk_sb`` is stopped avoids both. Other sequences near them were not
+searched.
 
 These were not run on t18 and are left to the chip team or to later
 runs:

@@ -3,10 +3,14 @@ set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "6_final"}]
 read_stage [expr {[info exists ::env(FROM_STAGE)] ? $::env(FROM_STAGE) : "6_6_eco"}]
 
 # FILL
-# Fillers only, in both flavours of the design. The decap cells carry M1
+# Fillers only, in every flavour of the design. The decap cells carry M1
 # shapes, and placed after routing they can break spacing to its wires.
 set fill_cells {}
-foreach vt {L R} {
+set fill_flavours {L R}
+if {"SLVT" in $vt_names} {
+  lappend fill_flavours SL
+}
+foreach vt $fill_flavours {
   foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
