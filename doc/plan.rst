@@ -1144,3 +1144,10 @@ The grade's flow is release 1.1's flow with these settings:
 
 The SRAM row, pin channels and pins stay as released, and the band below
 is placed anew by the same placement script.
+
+On the grade's ECO database (run t19s, runs/t19_g133.rst) setup is
++21.3 ps and hold +6.0 ps, clk_core's insertion 414.4 ps with 65.5 ps of
+skew, SLVT 0.81% of the cells, and the switch simulation's shortest low
+pulse 360.0 ps at SS and 365 ps at FF. One clock pin has 63.0 ps of slew at
+TT, and the clean-clone run stopped at its ECO stage's rule check gate, so
+the grade is not released.

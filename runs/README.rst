@@ -346,6 +346,37 @@ their overflow is that of global routing.
      - 6,818 um2
      - 47,404
      - 52.9%
+   * - g133_explore (t19 record, Before the run)
+     - 2026-12-22
+     - 232fe81 tree (release 1.1's RTL before the status snapshot fix)
+     - 10
+     - grade g133 at 750 ps to global route in the working tree
+     - +10.4 ps
+     - +10.8 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - not read
+     - not read
+     - not read
+   * - t19_g133 (t19, and t19s for its sign-off)
+     - 2026-12-23
+     - 48376aa, cd61e41 from the ECO stage, 34f93ad for t19s's fill
+     - 10
+     - grade g133 clean clone: ECO stage stopped on its rule check gate (8
+       new router markers); t19s signoff of the ECO database after its
+       first reroute (SIGNOFF FAIL: clocks, record; open bench, coverage,
+       mutants, gatesim, rtl)
+     - +21.3 ps
+     - +21.3 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 0 (signoff drc); 9 new router markers
+     - 6,824 um2
+     - 47,995
+     - 52.9%
 
-routed.png shows M2 to M7 of the t18 GDS, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+routed.png shows M2 to M7 of the t18 GDS, routed_g133.png those of t19s, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

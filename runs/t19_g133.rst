@@ -189,3 +189,108 @@ to it (the ECO stage's input changed, so it ran again from its repairs).
 The second attempt freed net5760 (61 pins, the scan enable leaf of the
 SE pin) and stopped on DRT-1231 at the SI pin of
 u_position.ahead_high[2][2]. The third frees both nets.
+The third attempt routed with 0 violations. The rule check after it found
+8 markers that the routed database lacked, on M2 at two nets (_01569_ and
+_01697_) about 1.8 um above the core's south edge (x = 126.1 and
+132.9 um). Two reroutes, each freeing the signal nets around the markers
+(21 nets), drew them again: 9 new markers after the first and 8 after the
+second. The stage then stopped, as written::
+
+   ECO rule check: 9 new markers, 8 markers gone
+   Error: 6_6_eco.tcl, 165 the ECO's route added 8 markers to the rule check
+   make: *** [Makefile:226: build/g133/6_6_eco.odb] Error 1
+
+So t19 has no final database of its own, and ``make handoff`` and the
+``--release`` run were not made. A fourth ECO attempt (for example moving
+the hold cells beside those two nets, or freeing their neighbours' pins
+on M1) was not tried for lack of time.
+
+Sign-off of the ECO database (t19s)
+-----------------------------------
+
+To judge the grade by sign-off at all, the ECO's database after its first
+reroute (6_6_eco_routed.odb, 9 new router markers) was copied to a folder
+of its own, given fill, a netlist, a DEF and a GDS by flow/6_7_final.tcl
+(34f93ad, which adds the SLVT fillers that the first attempt lacked:
+DPL-0050) and the Makefile's stream-out commands, and run through
+``signoff run signoff/karaka_sinc_g133.toml -D flow=<folder> --out
+build/signoff/g133_side -j 6`` without ``--record``. This is not the run
+of record, and its figures are not recorded in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  clocks       24 of 27 items passed
+           fail slew/func_bi/TT: 63.027 ps (at most 60), u_writer.ingest_first$_DFF_P_/CLK; 1 of 6656 pins over
+   FAIL  record       6 of 7 items passed
+           fail listed: 12 figures are not in runs/signoff.csv (--record writes them)
+   SIGNOFF FAIL karaka_sinc_g133 (not signed off): 23 passed; failed: clocks, record;
+     open: bench, coverage, mutants, gatesim, rtl
+
+.. list-table:: Grade g133 on t19s
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - Setup, worst (func_bi and func_sb at SS)
+     - +21.3 ps
+     - 0
+   * - Hold, worst (FF)
+     - +6.0 ps
+     - 0
+   * - clk_core insertion, func_bi (scripts/check_clock_tree.tcl)
+     - 414.4 ps, skew 65.5 ps
+     - 420 ps, 80 ps
+   * - clk_ras insertion
+     - 184.5 ps, skew 11.6 ps
+     - 350 ps
+   * - Clock slew (sign-off, TT)
+     - 63.0 ps at one pin
+     - 60 ps
+   * - Duty distortion, edge trace on the tree stage
+     - 11.5 ps (func_bi), 11.7 ps (func_sb)
+     - 15 ps
+   * - Switch simulation, shortest low pulse at the clock pins
+     - 360.0 ps at SS, 365 ps at FF; high 378 and 375 ps
+     - 360 ps
+   * - Forwarded clock
+     - -16.4 ps from the mean register arrival
+     - 30 ps
+   * - SLVT share
+     - 0.81% (391 of 47,995)
+     - 28%
+   * - Static IR drop
+     - 1.28% (8.0 mV) at 88.0 mW
+     - 3%
+   * - Placed instances, utilization
+     - 47,995, 52.9%
+     - about 50,000
+   * - Throughput
+     - 4.00 points per core cycle
+     - 3.99
+
+The own checks on the same database passed: clock trees in both rate
+modes, scan chains (16 chains, 6,555 flops), the scan shift simulation,
+the shift exceptions, the floorplan check, four-state on the RTL and on
+the final netlist at the grade's clocks, and the switch simulation at SS
+and FF against 360 ps. The SS low pulse sits exactly at 360 ps, so the
+switch and tree take the whole 15 ps that the grade allows after routing,
+against 11.5 ps in the edge trace before it.
+
+Open on the grade
+-----------------
+
+- The run of record did not reach a final database (ECO rule check gate).
+- One clock pin at 63.0 ps of slew at TT (signoff/pending).
+- switch_release's bench assumption at 750 ps, which also blocks the
+  grade's coverage and mutant checks and fails the gate-level
+  switch_release runs (signoff/pending).
+- The register comparison, the tool item.
+- The two switch faults found by directed sequences (signoff/pending).
+- The router's own check on the filled final database was not run, so its
+  markers are classified above for the routed database only.

@@ -19,11 +19,21 @@ register comparison open, a tool item (signoff/pending); [frozen] and
 equiv pass. Release 1.0 (commit 56bcd51, run t15) ended the same way with
 27.
 
+The speed grade g133 (clk_bi and clk_ras at 750 ps, release 1.1's slot)
+is built and routed but **not released**. Its clean-clone run t19 stopped
+at the ECO stage's own rule check gate (8 router markers on two M2 nets
+that the routed database lacks), so it has no final database, hand-off set
+or release run. A sign-off run on the ECO's database (t19s) meets setup
+(+21.3 ps), hold (+6.0 ps), DRC, LVS, [frozen] and every own check, and
+fails clock slew at one pin (63.0 ps at TT). runs/t19_g133.rst is the
+record, and Speed grade g133 below gives the figures.
+
 ## Releases
 
 | Release | Commit | Run of record | What changed |
 |---|---|---|---|
 | 1.0 | 56bcd51 | t15 | first release; two faults of the clock switch with stopped sources left as operating limits |
+| 1.2 (grade g133) | not made | t19 stopped at its ECO stage | clk_bi and clk_ras at 750 ps in release 1.1's slot; see Speed grade g133 |
 | 1.1 | b3fc5b2 | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
@@ -31,8 +41,13 @@ build/v1.0/src, built with that commit's own Makefile at ten threads into
 build/v1.0/flow, and held to the sums of eco/v1.0.sha256 (final DEF,
 netlist, and GDS with its dates cleared). The base builds of t16, t17 and
 t18 matched t15's sums to the byte. Release 1.1 is rebuilt with
-`make signoff THREADS=10` at its commit: the release 1.0 base first, then
-the new synthesis, the patch and the ECO rounds in build/flow.
+`make v1.1`: a worktree of b3fc5b2 in build/v1.1/src, built with that
+commit's own Makefile at ten threads into build/v1.1/flow on `make v1.0`'s
+folder, and held to the sums of eco/v1.1.sha256, taken from t18's build.
+The grade changed inputs of release 1.1's build in this tree (the SDC
+variables, the status snapshot fix, the flow's grade settings), so release
+1.1 is no longer built from the tree. `make v1.1` matched all three sums
+on 2026-12-23 (on the hash-checked release 1.0 folder of t18).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
@@ -44,6 +59,7 @@ resets, test and power for the chip team are in doc/integration.rst.
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
 | t15 | build/flow of a clean clone, ten threads | 35e9dbd | 35e9dbd up to detailed routing, 757fd34 from the ECO stage on | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl |
+| t19 (grade g133) | build/g133 of a clean clone, eight threads | 232fe81 | 48376aa, cd61e41 from the ECO stage on | stopped at the ECO stage; t19s: build/signoff/g133_side, no `--record` | t19s SIGNOFF FAIL, 23 checks passed, failed clocks and record, open bench, coverage, mutants, gatesim, rtl |
 | t18 (release 1.1) | build/flow of a clean clone, ten threads, on the hash-checked release 1.0 base in build/v1.0 | e70c86e | b77966a for `make signoff`, 54142a7 for `make handoff` and the release run | build/signoff/karaka_sinc, `--record`; build/signoff/release | SIGNOFF OPEN, 28 checks passed, open rtl |
 
 t18 built release 1.0's base at c93b4b5, was brought to b77966a (no
@@ -81,6 +97,38 @@ clean clone of it rebuilds t15 with `make signoff`. The release run on t15
 (runs/t15_release.rst) ends SIGNOFF FAIL on the register comparison
 alone, the tool item, which a release does not excuse.
 
+## Speed grade g133
+
+The grade runs clk_bi and clk_ras at 750 ps (1.333 GHz) with release 1.1's
+ports, RTL (with the status snapshot fix), outline, pins and pin order.
+`make GRADE=g133` builds it in build/g133 from synthesis on, and
+signoff/karaka_sinc_g133.toml signs it off. Its clk_core pulse figure is
+360 ps, 48% of the shorter source period, beside the requirements' 400 ps,
+which is 48% of 833 ps and cannot be held with 375 ps source phases
+(doc/plan.rst, Speed grade g133). Figures are from t19s, the sign-off of
+t19's ECO database after its first reroute, which is not a run of record.
+
+| Target | Specification | Grade g133 (t19s) | Source | State |
+|---|---|---|---|---|
+| Throughput | at least 3.99 points per core cycle at 750 ps on clk_bi and clk_ras | 4.00 | signoff bench | met |
+| Setup | slack >= 0 at SS, TT and FF | +21.3 ps (func_bi and func_sb at SS) | signoff slack | met |
+| Hold | slack >= 0 | +6.0 ps (FF) | signoff slack | met |
+| Clock slew | 60 ps | 63.0 ps at one clock pin at TT | signoff clocks | open |
+| DRC, LVS | no violation | passed | signoff drc, lvs | met |
+| ECO rule check | no router marker that the routed database lacks | 8 after two reroutes (9 on t19s's database) | flow/6_6_eco.tcl | open |
+| Frozen slot | release 1.1's pins, pin order and outline | 3 of 3 | signoff frozen | met |
+| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 414.4 ps, 184.5 ps, 65.5 ps | scripts/check_clock_tree.tcl | met |
+| Duty distortion | 15 ps by the edge trace before routing | 11.5 ps (func_bi), 11.7 ps (func_sb) | make edge-trace | met |
+| Switch pulses | 360 ps at SS and FF | 360.0 ps at SS, 365 ps at FF | make switch-sim | met, no margin at SS |
+| SLVT share | at most 28% | 0.81% | scripts/check_vt_share.tcl | met |
+| Static IR drop | 3% | 1.28% at 88.0 mW | signoff ir | met |
+| Forwarded clock | within 30 ps of the register mean | -16.4 ps | scripts/check_forwarded_clock.tcl | met |
+| Bench | 19 of 19 | 18 of 19, switch_release a bench assumption at 750 ps | signoff bench | open |
+| Coverage, mutants | 90%, 85% and 70% | not measured, blocked by switch_release | signoff coverage, mutants | open |
+| Gate-level runs | 24 of 24 | 22 of 24, switch_release on both netlists | signoff gatesim | open |
+| Placed instances | about 50,000 | 47,995 | signoff placement | met |
+| Hand-off set, release run | as release 1.1 | not made | make handoff | open |
+
 ## Targets and results
 
 Figures of release 1.1 are from t18 and those of release 1.0 from t15:
@@ -117,6 +165,9 @@ on the same final database.
 
 ## Status
 
+The grade g133 is open as listed under Speed grade g133 and in
+signoff/pending, and release 1.2 was not made.
+
 Release 1.1 (t18) meets every target that release 1.0 met, and the
 stopped-source faults that release 1.0 left as operating limits pass in
 the bench and in the routed switch simulation at SS and FF. Open:
@@ -129,9 +180,14 @@ the bench and in the routed switch simulation at SS and FF. Open:
   one, and scripts/check_scan_chains.tcl holds every SE to scan_en.
 - One restart window of the clock switch remains an operating limit, which
   no switch can close (doc/integration.rst, Switching the core clock).
-- Mutants: 27 of 30 and 18 of 20 (target met). Of the five survivors,
-  three (in sinc_position and sinc_segment_writer) have no better test
-  yet; doc/plan.rst, Verification, gives all five.
+- Mutants: 27 of 30 and 18 of 20 with the locked bench (target met), and
+  28 of 30 with the scan enable bench, which kills the position clock
+  gate's test enable mutant. The segment reset bit and the stop term's
+  !running are argued equivalent in doc/plan.rst, Verification.
+- Two clock switch faults found by directed sequences after release 1.1,
+  switch_select_after_reset (at release 1.1's clocks too) and
+  switch_restart_both_open (at 750 ps), are open (signoff/pending,
+  doc/integration.rst).
 - The ECO route's rule check differs from sign-off's drc: the router's
   own check marks 654 places on release 1.0's database, which sign-off's
   drc deck passes, so the ECO holds only to "no new marker".
