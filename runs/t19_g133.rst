@@ -292,5 +292,11 @@ Open on the grade
   switch_release runs (signoff/pending).
 - The register comparison, the tool item.
 - The two switch faults found by directed sequences (signoff/pending).
-- The router's own check on the filled final database was not run, so its
-  markers are classified above for the routed database only.
+
+The router's own check on t19s's filled final database (flow/6_6_check.tcl,
+CHECK_STAGE=6_final) marks 560 places, which sign-off's drc passes. By rule
+and layer they are the routed database's classes above: end-of-line
+keep-out 234 on M2, 92 on M3, 15 on M4 and 54 on M5; metal spacing 2 on
+M1, 62 on M2, 23 on M3, 2 on M4 and 10 on M5; end-of-line spacing 7 on
+M2, 5 on M3, 3 on M4 and 14 on M5; corner spacing 15 on M2, 13 on M3, 3 on
+M4 and 2 on M5; minimum width 4 on M3.
