@@ -105,7 +105,9 @@ ports, RTL (with the status snapshot fix), outline, pins and pin order.
 signoff/karaka_sinc_g133.toml signs it off. Its clk_core pulse figure is
 360 ps, 48% of the shorter source period, beside the requirements' 400 ps,
 which is 48% of 833 ps and cannot be held with 375 ps source phases
-(doc/plan.rst, Speed grade g133). Figures are from t19s, the sign-off of
+(doc/plan.rst, Speed grade g133).
+
+![Routed layout of t19s (grade g133), M2 to M7](runs/routed_g133.png) Figures are from t19s, the sign-off of
 t19's ECO database after its first reroute, which is not a run of record.
 
 | Target | Specification | Grade g133 (t19s) | Source | State |
