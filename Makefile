@@ -59,7 +59,7 @@ export BUILD_DIR := $(BUILD)
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: ci synth floorplan pdn scan place place-check early picture clean-flow FORCE
+.PHONY: ci synth floorplan pdn scan place place-check early picture clean-flow FORCE eco-markers-test
 .PHONY: stitch cts repair repair-reports global-route route-gate route eco final gds layout layout-reports
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -215,9 +215,14 @@ $(BUILD)/6_5_route_check.rpt: $(BUILD)/6_5_route_check.stamp
 # routed database in every mode, each corner in a session of its own. The
 # router's incremental path then routes the changed nets against every wire
 # that it keeps, and the stage fails on any marker of the router's rule
-# check that the routed database did not have.
+# check that the routed database did not have, except a one-net marker of
+# a rule and layer that the routed database already holds
+# (flow/eco_markers.tcl, tested by make eco-markers-test).
 ECO_SCRIPTS := flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl flow/6_6_memory.tcl \
-  flow/6_6_repair.tcl flow/6_6_route.tcl flow/6_open.tcl
+  flow/6_6_repair.tcl flow/6_6_route.tcl flow/6_open.tcl flow/eco_markers.tcl
+
+eco-markers-test:
+	tclsh tests/eco_markers_test.tcl
 
 $(BUILD)/6_6_eco.stamp: $(BUILD)/6_5_route.odb $(BUILD)/6_5_route_check.rpt FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES))
@@ -439,6 +444,7 @@ include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 ci:
+	$(MAKE) eco-markers-test
 	signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 	signoff run signoff/karaka_sinc_g133.toml --only lock,design,bench --out build/signoff/ci_g133_function -j 8
 	$(MAKE) place

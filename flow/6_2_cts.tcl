@@ -470,6 +470,60 @@ foreach feed $feeds entry $sram_clocks {
 }
 estimate_parasitics -placement
 
+# DISTANT REGISTERS
+# A register far from the rest of its clock gate's sinks lands in a leaf
+# cluster of theirs. On t19 u_writer.ingest_first hung on a leaf buffer
+# 102 um away beside the bank write registers, and its clock pin read
+# 63.0 ps of slew at TT against 60. A register more than far_limit um from
+# its leaf buffer gets a buffer of its own half way along, so that each
+# half of the wire carries a quarter of the delay. The new buffer takes the
+# leaf buffer's input, and so stands in the leaf level rather than below
+# it: hung on the leaf net, it made that register the tree's latest sink at
+# 468.7 ps, 14 ps after the tree's latest before.
+set far_limit 40.0
+set far_buffer [$db findMaster $clock_buffer_size]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  lassign [centre_of [$driver getBBox]] driver_x driver_y
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    if {![regexp {^(SDFH|DFF)} [[[$sink getInst] getMaster] getName]]} continue
+    lassign [centre_of [$sink getBBox]] sink_x sink_y
+    set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu)}]
+    if {$distance > $far_limit} {
+      lappend far_sinks [list $sink $driver_x $driver_y $sink_x $sink_y $distance]
+    }
+  }
+}
+set index 0
+foreach entry $far_sinks {
+  lassign $entry sink driver_x driver_y sink_x sink_y distance
+  set buffer [odb::dbInst_create $block $far_buffer clkbuf_far_$index]
+  $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [$sink getNet]
+  set leaf_buffer [[driver_of $net] getInst]
+  set input [$leaf_buffer findITerm A]
+  if {[string match clkbuf_* [$leaf_buffer getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+    [$buffer findITerm A] connect [$input getNet]
+  } else {
+    [$buffer findITerm A] connect $net
+  }
+  set far_net [odb::dbNet_create $block clknet_far_$index]
+  $far_net setSigType CLOCK
+  $sink disconnect
+  $sink connect $far_net
+  [$buffer findITerm Y] connect $far_net
+  puts [format "distant register %s: %.1f um from its leaf buffer on %s, buffered half way from %s" \
+    [[$sink getInst] getName] $distance [$net getName] [[[$buffer findITerm A] getNet] getName]]
+  incr index
+}
+puts "distant registers: $index"
+estimate_parasitics -placement
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival at the registers, so the SDC is
 # read again now that the tree exists.
