@@ -327,6 +327,15 @@ v1.1: $(V10_DIR)/checked.stamp | $(V11_DIR)/src
 
 .PHONY: v1.1
 
+# Release 1.2 is the grade g133 at a3d62be, built by make GRADE=g133 layout
+# (or signoff) in a clean clone. v1.2-check compares the grade's final DEF,
+# netlist and GDS with the sums that eco/v1.2.sha256 took from run t20.
+V12_FILES := $(addprefix build/g133/6_final.,def v gds)
+v1.2-check:
+	python3 scripts/release_hash.py eco/v1.2.sha256 $(V12_FILES)
+
+.PHONY: v1.2-check
+
 # The grade's [frozen] start: release 1.1's die, rows, tracks, pins and SRAMs,
 # written from make v1.1's final database and committed with its sum.
 SLOT_DEF := floorplan/karaka_sinc_slot.def

@@ -378,9 +378,8 @@ bench and its own checks. Its findings are G1 to G6.
        ``out_ready``, which leave 350 ps from clk_ras to an output pin and
        392 ps from ``out_ready`` through its load enables.
      - ``make sdc-as-read`` prints both budgets as read in every mode
-       (runs/g133_constraints.rst). Sign-off's slack, 84 of 84 with +21.3 ps
-       of setup, on the grade's ECO database (t19s, runs/t19_g133.rst). The
-       run of record stopped at its ECO stage.
+       (runs/g133_constraints.rst). Sign-off's slack, 84 of 84 with +21.0 ps
+       of setup, on the grade's run of record t20 (runs/t20_g133.rst).
    * - G2
      - Sign-off passes ``+period_ns`` with clk_bi's period, and the locked
        bench applies it to clk_bi alone. Throughput read 3.60 points per
@@ -407,8 +406,8 @@ bench and its own checks. Its findings are G1 to G6.
        four-state run take the source periods and the pulse minimum as
        settings, with release 1.1's as defaults.
      - ``make edge-trace``, 11.5 and 11.7 ps on the tree stage, and the
-       routed switch simulation on t19s, 360.0 ps at SS and 365 ps at FF
-       (runs/t19_g133.rst). The defaults reproduce t18's figures
+       routed switch simulation on t20, 361.0 ps at SS and 366.0 ps at FF
+       (runs/t20_g133.rst). The defaults reproduce t18's figures
        (runs/g133_constraints.rst).
    * - G4
      - Release 1.1's SDCs held 833 as a literal in seven places. Kept, the
@@ -421,7 +420,7 @@ bench and its own checks. Its findings are G1 to G6.
      - ``make sdc-as-read`` writes release 1.1's constraints as read from
        b3fc5b2 and from the tree, equal in every mode, and fails on a
        changed default (runs/g133_constraints.rst). Sign-off's sdc,
-       constrained and exceptions pass on the grade (t19s, 36, 26 and 3 items).
+       constrained and exceptions pass on the grade (t20, 36, 26 and 3 items).
    * - G5
      - [frozen] needs a start, and release 1.1's databases are not in a
        clean clone. Pointed at the grade's own floorplan, it would pass with
@@ -431,7 +430,7 @@ bench and its own checks. Its findings are G1 to G6.
        rows, tracks, pins and SRAMs written by scripts/slot_def.tcl from its
        final database and committed with its sum. ``make slot-check``
        checks the sum and writes it again from ``make v1.1``'s database.
-     - The grade's [frozen] passes 3 of 3 on t19s (runs/t19_g133.rst). On
+     - The grade's [frozen] passes 3 of 3 on t20 (runs/t20_g133.rst). On
        the grade's placement with reg_ack moved by 0.096 um
        (tests/faults/frozen_pin_moved.tcl) it fails with "pins: 1 changes:
        reg_ack".

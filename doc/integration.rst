@@ -581,7 +581,10 @@ its ports, outline, die, pin shapes and south-edge pin order are release
 serves both. Inside, it is a new layout from synthesis on. Its hand-off
 set is built by ``make GRADE=g133 handoff`` in build/g133/handoff, with the
 same files as release 1.1's, and its SDCs per mode are those of
-constraints/g133 as read.
+constraints/g133 as read. Release 1.2 is the grade at commit a3d62be.
+Its run t20 (runs/t20_g133.rst) has 48,031 placed cells, +21.0 ps of
+setup and +7.4 ps of hold. Sign-off ends SIGNOFF OPEN, and its open items
+are listed at the end of this section.
 
 .. list-table::
    :header-rows: 1
@@ -618,6 +621,19 @@ The chip must hold these for the grade:
   to 21 ns for a stopped ``clk_bi`` as before. A restart no sooner than
   25 ns after both the stop and the last release of ``rst_core_n`` still
   avoids it.
+
+Open on the grade (signoff/pending):
+
+- The locked bench's switch_release run fails at 750 ps. It is a bench
+  assumption: its clock monitor blames the running source when both
+  sources rise in the same time step (runs/g133_bench.rst). The same
+  cause blocks the grade's coverage and mutant checks and the gate-level
+  switch_release runs.
+- The register comparison, as for release 1.1 below.
+- The two switch faults below, switch_select_after_reset and
+  switch_restart_both_open.
+- The switch simulation's shortest low pulse is 361.0 ps at SS,
+  against 360 ps. That leaves 1 ps of margin.
 
 Not signed off
 --------------

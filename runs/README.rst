@@ -377,6 +377,22 @@ their overflow is that of global routing.
      - 6,824 um2
      - 47,995
      - 52.9%
+   * - t20_g133 (t20, release 1.2)
+     - 2026-12-23
+     - dbb90b4; a3d62be for the sign-off run of record, hand-off and release run
+     - 10
+     - grade g133 clean clone to GDS, hand-off and release run; SIGNOFF
+       OPEN with 24 checks passed, open bench, coverage, mutants, gatesim,
+       rtl (all listed)
+     - +21.0 ps
+     - +21.0 ps
+     - 0
+     - +7.4 ps
+     - 0
+     - 0 (signoff drc); 0 new router markers
+     - 6,827 um2
+     - 48,031
+     - 52.9%
 
-routed.png shows M2 to M7 of the t18 GDS, routed_g133.png those of t19s, placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+routed.png shows M2 to M7 of the t18 GDS, routed_g133.png those of the t20 GDS (release 1.2), placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

@@ -19,22 +19,31 @@ register comparison open, a tool item (signoff/pending); [frozen] and
 equiv pass. Release 1.0 (commit 56bcd51, run t15) ended the same way with
 27.
 
-The speed grade g133 (clk_bi and clk_ras at 750 ps, release 1.1's slot)
-is built and routed but **not released**. Its clean-clone run t19 stopped
-at the ECO stage's own rule check gate (8 router markers on two M2 nets
-that the routed database lacks), so it has no final database, hand-off set
-or release run. A sign-off run on the ECO's database (t19s) meets setup
-(+21.3 ps), hold (+6.0 ps), DRC, LVS, [frozen] and every own check, and
-fails clock slew at one pin (63.0 ps at TT). runs/t19_g133.rst is the
-record, and Speed grade g133 below gives the figures.
+Release 1.2 (commit a3d62be) is the speed grade g133: clk_bi and clk_ras
+at 750 ps in release 1.1's slot. It was built by run of record t20, in a
+clean clone (runs/t20_g133.rst). Its sign-off with `--record` ends
+SIGNOFF OPEN, with 24 checks passed. Setup is +21.0 ps and hold
++7.4 ps, and clock slew is 37.5 ps at worst. DRC, LVS, [frozen] and
+every own check pass, and the hand-off set is built and checked.
+
+What stays open, all listed in signoff/pending:
+
+- the bench assumption of switch_release at 750 ps, and the coverage,
+  mutant and gate-level runs that it blocks;
+- the register comparison, a tool item;
+- two clock switch faults that directed sequences found.
+
+The release run fails only on the five checks that these leave open:
+bench, coverage, mutants, gatesim and rtl. Speed grade g133 below gives
+the figures.
 
 ## Releases
 
 | Release | Commit | Run of record | What changed |
 |---|---|---|---|
 | 1.0 | 56bcd51 | t15 | first release; two faults of the clock switch with stopped sources left as operating limits |
-| 1.2 (grade g133) | not made | t19 stopped at its ECO stage | clk_bi and clk_ras at 750 ps in release 1.1's slot; see Speed grade g133 |
 | 1.1 | b3fc5b2 | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
+| 1.2 (grade g133) | a3d62be | t20 | clk_bi and clk_ras at 750 ps in release 1.1's slot, implemented anew from synthesis on with SLVT for repair, scan flop sizing and an INVx3 clock root; see Speed grade g133 |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
 build/v1.0/src, built with that commit's own Makefile at ten threads into
@@ -49,6 +58,13 @@ variables, the status snapshot fix, the flow's grade settings), so release
 1.1 is no longer built from the tree. `make v1.1` matched all three sums
 on 2026-12-23 (on the hash-checked release 1.0 folder of t18).
 
+Release 1.2 is built from the tree with `make GRADE=g133 signoff` (or
+`make GRADE=g133 layout` for the layout alone) and `make GRADE=g133
+handoff`, in a clean clone of a3d62be at eight threads. `make v1.2-check`
+compares the final DEF, netlist and GDS in build/g133 with
+eco/v1.2.sha256, which holds t20's sums. No second build has been
+checked against them yet.
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
 finding is doc/design_review.rst, and the hand-off set, pin order, clocks,
@@ -59,7 +75,8 @@ resets, test and power for the chip team are in doc/integration.rst.
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
 | t15 | build/flow of a clean clone, ten threads | 35e9dbd | 35e9dbd up to detailed routing, 757fd34 from the ECO stage on | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl |
-| t19 (grade g133) | build/g133 of a clean clone, eight threads | 232fe81 | 48376aa, cd61e41 from the ECO stage on | stopped at the ECO stage; t19s: build/signoff/g133_side, no `--record` | t19s SIGNOFF FAIL, 23 checks passed, failed clocks and record, open bench, coverage, mutants, gatesim, rtl |
+| t20 (grade g133, release 1.2) | build/g133 of a clean clone, eight threads | 232fe81 | dbb90b4 for `make GRADE=g133 signoff`; a3d62be (pending list only) for the sign-off run of record, `make handoff` and the release run | build/signoff/karaka_sinc_g133_record, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 24 checks passed, open bench, coverage, mutants, gatesim, rtl (all listed) |
+| t19 (grade g133) | build/g133 of a clean clone, eight threads | 232fe81 | 48376aa, cd61e41 from the ECO stage on | stopped at the ECO stage; t19s: build/signoff/g133_side, no `--record` | t19s SIGNOFF FAIL, 23 checks passed, failed clocks and record |
 | t18 (release 1.1) | build/flow of a clean clone, ten threads, on the hash-checked release 1.0 base in build/v1.0 | e70c86e | b77966a for `make signoff`, 54142a7 for `make handoff` and the release run | build/signoff/karaka_sinc, `--record`; build/signoff/release | SIGNOFF OPEN, 28 checks passed, open rtl |
 
 t18 built release 1.0's base at c93b4b5, was brought to b77966a (no
@@ -107,29 +124,33 @@ signoff/karaka_sinc_g133.toml signs it off. Its clk_core pulse figure is
 which is 48% of 833 ps and cannot be held with 375 ps source phases
 (doc/plan.rst, Speed grade g133).
 
-![Routed layout of t19s (grade g133), M2 to M7](runs/routed_g133.png) Figures are from t19s, the sign-off of
-t19's ECO database after its first reroute, which is not a run of record.
+![Routed layout of t20 (grade g133, release 1.2), M2 to M7](runs/routed_g133.png)
 
-| Target | Specification | Grade g133 (t19s) | Source | State |
+Figures are from t20, the grade's run of record: sign-off's report
+(build/signoff/karaka_sinc_g133_record) and the own checks of the same
+`make GRADE=g133 signoff` on the final database.
+
+| Target | Specification | Grade g133 (t20) | Source | State |
 |---|---|---|---|---|
 | Throughput | at least 3.99 points per core cycle at 750 ps on clk_bi and clk_ras | 4.00 | signoff bench | met |
-| Setup | slack >= 0 at SS, TT and FF | +21.3 ps (func_bi and func_sb at SS) | signoff slack | met |
-| Hold | slack >= 0 | +6.0 ps (FF) | signoff slack | met |
-| Clock slew | 60 ps | 63.0 ps at one clock pin at TT | signoff clocks | open |
+| Setup | slack >= 0 at SS, TT and FF | +21.0 ps (func_bi and func_sb at SS) | signoff slack | met |
+| Hold | slack >= 0 | +7.4 ps (FF) | signoff slack | met |
+| Clock slew | 60 ps | 37.5 ps at worst, at TT | signoff clocks | met |
 | DRC, LVS | no violation | passed | signoff drc, lvs | met |
-| ECO rule check | no router marker that the routed database lacks | 8 after two reroutes (9 on t19s's database) | flow/6_6_eco.tcl | open |
+| ECO rule check | no router marker that the routed database lacks, apart from a listed known class | 0 new of 637 | flow/6_6_eco.tcl | met |
 | Frozen slot | release 1.1's pins, pin order and outline | 3 of 3 | signoff frozen | met |
-| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 414.4 ps, 184.5 ps, 65.5 ps | scripts/check_clock_tree.tcl | met |
+| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 416.2 ps (func_bi), 413.8 ps (func_sb), 184.6 ps, 66.6 ps | scripts/check_clock_tree.tcl | met |
 | Duty distortion | 15 ps by the edge trace before routing | 11.5 ps (func_bi), 11.7 ps (func_sb) | make edge-trace | met |
-| Switch pulses | 360 ps at SS and FF | 360.0 ps at SS, 365 ps at FF | make switch-sim | met, no margin at SS |
+| Switch pulses | 360 ps at SS and FF | 361.0 ps at SS, 366.0 ps at FF | make switch-sim | met, 1 ps of margin at SS |
 | SLVT share | at most 28% | 0.81% | scripts/check_vt_share.tcl | met |
-| Static IR drop | 3% | 1.28% at 88.0 mW | signoff ir | met |
-| Forwarded clock | within 30 ps of the register mean | -16.4 ps | scripts/check_forwarded_clock.tcl | met |
+| Static IR drop | 3% | 1.27% at 88.0 mW | signoff ir | met |
+| Forwarded clock | within 30 ps of the register mean | -15.8 ps | scripts/check_forwarded_clock.tcl | met |
 | Bench | 19 of 19 | 18 of 19, switch_release a bench assumption at 750 ps | signoff bench | open |
 | Coverage, mutants | 90%, 85% and 70% | not measured, blocked by switch_release | signoff coverage, mutants | open |
 | Gate-level runs | 24 of 24 | 22 of 24, switch_release on both netlists | signoff gatesim | open |
-| Placed instances | about 50,000 | 47,995 | signoff placement | met |
-| Hand-off set, release run | as release 1.1 | not made | make handoff | open |
+| RTL against the final netlist | every register equal | 224 of 6,727 registers differ | signoff rtl | open (tool item); equiv passes |
+| Placed instances | about 50,000 | 48,031 | signoff placement | met |
+| Hand-off set, release run | as release 1.1 | 16 files consistent, pins equal to doc/pin_order.rst; release run SIGNOFF FAIL only on the five listed items, faults 11 of 11, record 19 of 19 | make handoff, signoff --release | met for the hand-off; the release run is open as listed |
 
 ## Targets and results
 
@@ -167,8 +188,8 @@ on the same final database.
 
 ## Status
 
-The grade g133 is open as listed under Speed grade g133 and in
-signoff/pending, and release 1.2 was not made.
+Release 1.2 (the grade g133, t20) is open only as listed under Speed
+grade g133 and in signoff/pending.
 
 Release 1.1 (t18) meets every target that release 1.0 met, and the
 stopped-source faults that release 1.0 left as operating limits pass in
@@ -192,7 +213,10 @@ the bench and in the routed switch simulation at SS and FF. Open:
   doc/integration.rst).
 - The ECO route's rule check differs from sign-off's drc: the router's
   own check marks 654 places on release 1.0's database, which sign-off's
-  drc deck passes, so the ECO holds only to "no new marker".
+  drc deck passes, so the ECO holds only to "no new marker", except a
+  one-net marker of a rule and layer that the routed database already
+  holds, which is listed and left to sign-off's drc (doc/plan.rst,
+  Implementation).
 
 ## Layout of the repository
 
