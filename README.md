@@ -240,12 +240,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants`
+It runs the ECO stage's marker gate test (`make eco-markers-test`), then
+`signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants`
 and the grade's `--only lock,design,bench`, then for release 1.1 and for
 the grade the flow through placement (`make place`, which stops on an
 unconstrained endpoint, an SDC command that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make place-check`).
+On a clean clone of cd6fff0 with an empty HOME, .ci/run passed in 15
+minutes.
 
 Every flow target builds release 1.1's flow in build/flow, or with
 `GRADE=g133` (or the prefix `g133-`, as in `make g133-layout`) the grade in
