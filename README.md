@@ -154,37 +154,40 @@ Figures are from t20, the grade's run of record: sign-off's report
 
 ## Targets and results
 
-Figures of release 1.1 are from t18 and those of release 1.0 from t15:
+Figures of release 1.1 are from t18, those of the grade g133 (release
+1.2) from t20, and those of release 1.0 from t15:
 sign-off's report for the checks it makes, and the project's own scripts
 on the same final database.
+The State column is release 1.1's. The grade's states are in the table
+under Speed grade g133.
 
-| Target | Specification | Release 1.1 (t18) | Release 1.0 (t15) | Source | State |
-|---|---|---|---|---|---|
-| Throughput | at least 3.99 points per core cycle | 4.00 | 4.00 | signoff bench, run workload | met |
-| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +35.4 ps worst (func_bi at SS) | +35.6 ps | signoff slack | met |
-| Hold, all modes | slack >= 0 at every corner | +7.2 ps worst (FF, every mode) | +7.7 ps | signoff slack | met |
-| Electrical | Liberty and SDC slew, a buffer at each port | passes; clock slew 55.1 ps at worst, at a new switch flop (limit 60 ps) | passes; 36.8 ps | signoff electrical, clocks | met |
-| DRC | no violation | 0 on the deck's 258 rules | 0 | signoff drc | met |
-| Routing, LVS | no violation | clean, LVS passed | clean | signoff routing, lvs | met |
-| ECO rule check | no marker that release 1.0's database lacks | 0 new of 654, both rounds | not applicable | flow/6_6_eco.tcl | met |
-| Frozen layout | release 1.0's pins, pin order, outline, placement and clock tree, except the patch's changes | 0 changes outside except; 232 cells added, 156 removed, 0 resized, 0 moved, 653 nets rerouted | not applicable | signoff frozen | met |
-| Crossings | every crossing listed with its scheme | 1,278 crossings, all listed | 1,267 | signoff crossings | met |
-| RTL against the final netlist | every register equal | 224 of 6,727 registers differ | 224 of 6,716; passes with every SI looped back (make rtl-looped) | signoff rtl | open (tool item); equiv and gatesim pass |
-| Placed instances | about 50,000, TAPS 6 to 10 | 47,404 | 47,328 | signoff placement | met |
-| Die area | at most 36,187 um2 | 36,186 um2 (239.328 by 151.200 um) | the same | signoff placement, goals | met |
-| Utilization | 53% at the start | 52.9% routed, without fill | 52.8% | scripts/check_floorplan.tcl, signoff | met |
-| Clock skew | 80 ps per domain, both rate modes | clk_core 60.8 ps in both, clk_ras 12.1 ps, clk_cfg 25.7 ps | 60.8, 13.0, 25.8 ps | scripts/check_clock_tree.tcl | met |
-| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 398.5 ps (func_bi), 396.4 ps (func_sb), clk_ras 183.8 ps at SS | 400.2, 399.2, 184.3 ps | scripts/check_clock_tree.tcl | met |
-| Forwarded clock | in_clk from its own buffer, near the register mean | -17.0 ps from the mean clk_core arrival at SS, both rate modes | -17.6 ps | scripts/check_forwarded_clock.tcl | met |
-| SLVT share | at most 28% | 0% | 0% | scripts/check_vt_share.tcl | met |
-| Static IR drop | 3% per rail at SS, func_bi | 1.00% on VSS (6.3 mV), 0.58% on VDD, at 83.6 mW | the same | signoff ir, power | met |
-| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 404 ps low at SS and 410 ps at FF, high 416 ps or more; model matched | 404 and 411 ps | make switch-sim | met |
-| Stopped sources | no short pulse when a source stops high or low and restarts | stopped_high by SWITCH and by reset, restart_after_wanting and a reset in the high phase pass at SS and FF (404 and 410 ps); bench list 19 of 19 | operating limits | make switch-sim, signoff bench | met, one restart window stated in doc/integration.rst |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | 99.8%, 98.7% | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | 93% and 100% | signoff mutants | met |
-| Gate-level runs | every bench run from random starts | 24 of 24 on the synthesized and final netlists | 24 of 24 | signoff gatesim | met |
-| Scan | every chain shifts at 100 MHz | 16 chains, 6,555 flops, longest 441; the 47 new switch flops are off the chains | the same chains | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
-| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | 16 files consistent on t18, pins equal to doc/pin_order.rst, switch simulation PASS at SS and FF | 16 files on t15 | make handoff, scripts/check_views.py | met |
+| Target | Specification | Release 1.1 (t18) | Grade g133, release 1.2 (t20) | Release 1.0 (t15) | Source | State |
+|---|---|---|---|---|---|---|
+| Throughput | at least 3.99 points per core cycle | 4.00 | 4.00 at 750 ps | 4.00 | signoff bench, run workload | met |
+| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +35.4 ps worst (func_bi at SS) | +21.0 ps worst (func_bi and func_sb at SS) | +35.6 ps | signoff slack | met |
+| Hold, all modes | slack >= 0 at every corner | +7.2 ps worst (FF, every mode) | +7.4 ps worst (FF) | +7.7 ps | signoff slack | met |
+| Electrical | Liberty and SDC slew, a buffer at each port | passes; clock slew 55.1 ps at worst, at a new switch flop (limit 60 ps) | passes; clock slew 37.5 ps at worst | passes; 36.8 ps | signoff electrical, clocks | met |
+| DRC | no violation | 0 on the deck's 258 rules | 0 | 0 | signoff drc | met |
+| Routing, LVS | no violation | clean, LVS passed | clean, LVS passed | clean | signoff routing, lvs | met |
+| ECO rule check | no marker that release 1.0's database lacks | 0 new of 654, both rounds | 0 new of 637 (routed database 640) | not applicable | flow/6_6_eco.tcl | met |
+| Frozen layout | release 1.0's pins, pin order, outline, placement and clock tree, except the patch's changes | 0 changes outside except; 232 cells added, 156 removed, 0 resized, 0 moved, 653 nets rerouted | release 1.1's pins, pin order and outline: 3 of 3 | not applicable | signoff frozen | met |
+| Crossings | every crossing listed with its scheme | 1,278 crossings, all listed | 1,278 crossings, all listed | 1,267 | signoff crossings | met |
+| RTL against the final netlist | every register equal | 224 of 6,727 registers differ | 224 of 6,727 registers differ | 224 of 6,716; passes with every SI looped back (make rtl-looped) | signoff rtl | open (tool item); equiv and gatesim pass |
+| Placed instances | about 50,000, TAPS 6 to 10 | 47,404 | 48,031 | 47,328 | signoff placement | met |
+| Die area | at most 36,187 um2 | 36,186 um2 (239.328 by 151.200 um) | the same | the same | signoff placement, goals | met |
+| Utilization | 53% at the start | 52.9% routed, without fill | 52.9% routed, without fill | 52.8% | scripts/check_floorplan.tcl, signoff | met |
+| Clock skew | 80 ps per domain, both rate modes | clk_core 60.8 ps in both, clk_ras 12.1 ps, clk_cfg 25.7 ps | clk_core 66.6 ps in both, clk_ras 11.3 ps, clk_cfg 24.2 ps | 60.8, 13.0, 25.8 ps | scripts/check_clock_tree.tcl | met |
+| Insertion delay | 420 ps clk_core, 350 ps clk_ras | clk_core 398.5 ps (func_bi), 396.4 ps (func_sb), clk_ras 183.8 ps at SS | clk_core 416.2 ps (func_bi), 413.8 ps (func_sb), clk_ras 184.6 ps at SS | 400.2, 399.2, 184.3 ps | scripts/check_clock_tree.tcl | met |
+| Forwarded clock | in_clk from its own buffer, near the register mean | -17.0 ps from the mean clk_core arrival at SS, both rate modes | -15.8 ps, both rate modes | -17.6 ps | scripts/check_forwarded_clock.tcl | met |
+| SLVT share | at most 28% | 0% | 0.81% | 0% | scripts/check_vt_share.tcl | met |
+| Static IR drop | 3% per rail at SS, func_bi | 1.00% on VSS (6.3 mV), 0.58% on VDD, at 83.6 mW | 1.27% (8.0 mV) at 88.0 mW | the same | signoff ir, power | met |
+| Switch pulses | no clk_core pulse under 400 ps, output matches the model | 404 ps low at SS and 410 ps at FF, high 416 ps or more; model matched | 361.0 ps low at SS and 366.0 ps at FF, against the grade's 360 ps | 404 and 411 ps | make switch-sim | met |
+| Stopped sources | no short pulse when a source stops high or low and restarts | stopped_high by SWITCH and by reset, restart_after_wanting and a reset in the high phase pass at SS and FF (404 and 410 ps); bench list 19 of 19 | the same cases pass at SS and FF (361.0 and 366.0 ps); switch_release a listed bench assumption at 750 ps | operating limits | make switch-sim, signoff bench | met, one restart window stated in doc/integration.rst |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | not measured, blocked by switch_release | 99.8%, 98.7% | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | not drawn, blocked by switch_release | 93% and 100% | signoff mutants | met |
+| Gate-level runs | every bench run from random starts | 24 of 24 on the synthesized and final netlists | 22 of 24, switch_release on both netlists | 24 of 24 | signoff gatesim | met |
+| Scan | every chain shifts at 100 MHz | 16 chains, 6,555 flops, longest 441; the 47 new switch flops are off the chains | 16 chains, 6,555 flops, longest 441 | the same chains | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
+| Hand-off set | routed database, GDS, views, SDC per mode, south-edge pin order, switch simulation | 16 files consistent on t18, pins equal to doc/pin_order.rst, switch simulation PASS at SS and FF | 16 files consistent on t20, pins equal to doc/pin_order.rst, switch simulation PASS at SS and FF | 16 files on t15 | make handoff, scripts/check_views.py | met |
 
 ## Status
 
