@@ -327,14 +327,31 @@ v1.1: $(V10_DIR)/checked.stamp | $(V11_DIR)/src
 
 .PHONY: v1.1
 
-# Release 1.2 is the grade g133 at a3d62be, built by make GRADE=g133 layout
-# (or signoff) in a clean clone. v1.2-check compares the grade's final DEF,
-# netlist and GDS with the sums that eco/v1.2.sha256 took from run t20.
-V12_FILES := $(addprefix build/g133/6_final.,def v gds)
-v1.2-check:
+# Release 1.2 is the grade g133 at a3d62be. make v1.2 rebuilds it from a
+# worktree of that commit into a folder of its own, at eight threads as run
+# t20 did, and compares its final DEF, netlist and GDS with the sums that
+# eco/v1.2.sha256 took from t20. v1.2-check compares a grade build made in
+# a clean clone of a3d62be (build/g133) with the same sums.
+V12_COMMIT := a3d62be53f85287fd54a179b3094fdc34bb49ce6
+V12_DIR := build/v1.2
+V12_FILES := $(addprefix $(V12_DIR)/flow/6_final.,def v gds)
+V12_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u THREADS -u GRADE -u VT_NAMES \
+  -u SIZE_SCAN_FLOPS -u ROOT_INVERTER $(MAKE) -C $(V12_DIR)/src GRADE=g133 gds BUILD=../flow THREADS=8
+
+$(V12_DIR)/src:
+	@mkdir -p $(V12_DIR)
+	git worktree prune
+	git worktree add --detach $@ $(V12_COMMIT)
+
+v1.2: | $(V12_DIR)/src
+	test "$$(git -C $(V12_DIR)/src rev-parse HEAD)" = $(V12_COMMIT)
+	$(V12_MAKE)
 	python3 scripts/release_hash.py eco/v1.2.sha256 $(V12_FILES)
 
-.PHONY: v1.2-check
+v1.2-check:
+	python3 scripts/release_hash.py eco/v1.2.sha256 $(addprefix build/g133/6_final.,def v gds)
+
+.PHONY: v1.2 v1.2-check
 
 # The grade's [frozen] start: release 1.1's die, rows, tracks, pins and SRAMs,
 # written from make v1.1's final database and committed with its sum.
