@@ -360,12 +360,11 @@ side goes first.
 
 After a core reset both gates are shut, and the switch opens the source
 that CTRL.RATE names, which is how the block starts on clk_sb (see
-Resets). Each side holds the CTRL.RATE value that it saw when the core left
-reset, so a CTRL.RATE written after the release takes effect only with a
-SWITCH. Each side follows that held value for seven of its own cycles
-before it turns to the core's select register, and the core holds off
-commands for its first three cycles after the release while the select
-settles.
+Resets). The core's select register follows CTRL.RATE through the reset
+and its first three cycles after the release, and the two sides follow
+CTRL.RATE until they see the select loaded. A CTRL.RATE written after that
+takes effect only with a SWITCH. The core holds off commands for its first
+three cycles after the release.
 
 Either source may stop, high or low, and start again at any time. A side
 that wants the clock and sees no edge of the other source for 16 of its
@@ -375,18 +374,32 @@ STATUS.SILENT is high meanwhile. So a SWITCH or a core reset away from a
 source that has stopped completes about 20 cycles of the new source after
 that source's last edge. A switch to a source that has stopped leaves
 clk_core stopped until that source runs again, or until CTRL.RATE is
-written with the other rate and rst_core_n is pulsed.
+written with the other rate and rst_core_n is pulsed. A side whose source
+stays silent for 12 cycles of the other source, while both gates are shut,
+is cleared as well, without SILENT, so that it starts afresh when its
+source returns. CTRL.RATE may be written while a source is stopped.
 
 The chip must keep to one limit on restart times. A source that stops with
 its gate open, while the other side asks for the clock, must not start
-again between 14 and 21 cycles of the other source after the later of its
-last rising edge and the release of rst_core_n: 11.7 to 17.5 ns for a
-stopped clk_sb and 14 to 21 ns for a stopped clk_bi. The other side cannot see a restart in that window in time, and its
-hold can then cut the restarted source's gate in a high phase and give one
-short pulse on clk_core. No switch can close such a window, since no side
-can tell in time whether a silent source is about to start again. The
-window is avoided when a stopped source starts again no sooner than 25 ns
-after both its stop and the last release of rst_core_n.
+again between 14 and 21 cycles of the other source after the latest of its
+last rising edge, the release of rst_core_n and the start of the other
+side's want: 11.7 to 17.5 ns for a stopped clk_sb and 14 to 21 ns for a
+stopped clk_bi. The other side cannot see a restart in that window in
+time, and its hold can then cut the restarted source's gate in a high
+phase and give one short pulse on clk_core. No switch can close such a
+window, since no side can tell in time whether a silent source is about
+to start again.
+
+- The window is avoided when a stopped source starts again no sooner than
+  25 ns after its stop and after the last release of rst_core_n.
+- A CTRL.RATE write made while clk_core is stopped starts the other side's
+  want about three of its cycles after the write. The stopped source must
+  then also not start again between 14 and 21 cycles of the other source
+  after that, which is avoided when it starts again no sooner than 25 ns
+  after the write.
+- After a restart inside the window, the short pulse can leave the core's
+  registers, the select register among them, in any state. Assert
+  rst_core_n after such a restart before the core is used again.
 
 - The switch's flops are not scanned. rst_core_n must be asserted for at
   least two scan_clk cycles before test_mode falls, so that both gates shut

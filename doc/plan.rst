@@ -209,16 +209,20 @@ inverter (``u_merge``, whose output is ``clk_core``).
 Each side wants its source when the select says so. The select is taken
 from two places, each synchronized into both source clocks:
 
-- while the core reset synchronizer's output is asserted, CTRL.RATE from
-  ``clk_cfg``, and after the release the value each side saw last;
-- otherwise the core's select register, which loads the active source
-  while the core is in reset and CTRL.RATE when the core takes a SWITCH.
+- while the side sees the core in reset, CTRL.RATE from ``clk_cfg``;
+- once it sees the core ready, the value of CTRL.RATE that it saw last, for
+  seven of its own cycles, and then the core's select register.
 
-After the core reset is released, the core's select register keeps
-loading the active source for three cycles, and each source side keeps
-following CTRL.RATE for seven of its own cycles, so that the select does not
-flip back while the synchronizers settle. Commands are held off for those
-cycles.
+The core's select register loads CTRL.RATE, through a synchronizer into
+``clk_core``, while the core reset synchronizer's output is asserted and
+for three cycles after its release, and after that it loads CTRL.RATE
+only when the core takes a SWITCH. The three cycles flush whatever the
+synchronizer held while ``clk_core`` was stopped. ``core_ready`` rises on
+the edge of the last of these loads and falls with the core reset, and it
+is what the two sides see as the core leaving reset. The select register
+therefore holds the rate that both sides followed before they hand over to
+it, even when ``clk_core`` stops between the two gates during the release.
+Commands are held off for the same three cycles.
 
 Request and acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,8 +235,7 @@ drops its request when it no longer wants the source. The acknowledge then
 falls, and a side raises a new request only after it has seen the
 acknowledge of the last one fall, so that a stale acknowledge is never taken
 for a new one. Each gate therefore opens only after an exchange with the
-other side that started while that side's gate was shut, and the two gates
-are never open together.
+other side that started while that side's gate was shut.
 
 When both sides ask at once, the ``clk_bi`` side goes first. It withdraws
 its own acknowledge as soon as it asks, and the ``clk_sb`` side
@@ -246,28 +249,49 @@ Stopped sources
 
 A source can stop high or low at any time, including with its gate open.
 Each side keeps an edge toggle, which inverts on every rising edge of its
-source, and the other side watches it through a two-flop synchronizer. A
-side that has wanted its source for four of its own cycles, has not opened
-its gate, and has seen no change of the toggle for 16 of its own cycles
-raises a hold on the other side. The four cycles let a restart that itself
-caused the want (a SWITCH taken on the restarted source's first edges)
-cross before the hold is decided. The hold clears that side's gate flop, the flop ahead of it, and
-through the side's reset synchronizer every other flop and synchronizer of
-that side. It stays raised while the holding side wants its source or its
-gate is open. Under the hold the holding side needs no acknowledge, which
-also clears a stale acknowledge that a source stopped before it could
-drop. The hold is released through the held side's own reset
-synchronizer, and by then the held side's request is low, so the gate
-flop's input is 0 when its clear ends. The held side opens again only after
-a new exchange with the holding side.
+source, and the other side watches it through a two-flop synchronizer and
+counts its own cycles without a change. The count restarts at every change
+and when the watching side leaves reset.
 
-This gives the following, for a source that stops while its gate is open:
+A side that has seen no change for 12 cycles, while its own gate and the
+flop ahead of it are shut, re-arms the other side if that side's gate is
+shut too. The re-arm clears the other side's synchronizers, request,
+acknowledge and the flop ahead of its gate, through that side's reset
+synchronizer and the flop's clear, and it stays until the watching side
+sees the toggle change again. The gate flop is not touched, since it is
+shut. A side that restarts after a re-arm therefore leaves reset two of its
+cycles after its first edges, with empty synchronizers, and acts only on
+what it samples after the restart. It cannot open on an acknowledge, a
+request or a rate that it held across its stop, and the watching side does
+not open on an acknowledge that the re-arm has cleared. A source that stops
+with its gate open is not re-armed, because its stale contents can only
+delay it.
+
+A side that has wanted its source for 16 of its own cycles, has not
+opened its gate, and has seen no change of the toggle for 16 of its own
+cycles raises a hold on the other side. The want must be as old as the
+quiet count, so that a restart close to the start of the want, such as
+one that itself caused the want, is seen before the hold is decided.
+Release 1.1 asked for four cycles of want, which let a CTRL.RATE write
+made while ``clk_core`` was stopped bring the hold five cycles after the
+want. The hold clears
+that side's gate flop, the flop ahead of it, and through the side's reset
+synchronizer every other flop and synchronizer of that side. It stays
+raised while the holding side wants its source or its gate is open. Under
+the hold the holding side needs no acknowledge. The hold is released
+through the held side's own reset synchronizer, and by then the held side's
+request is low, so the gate flop's input is 0 when its clear ends. The held
+side opens again only after a new exchange with the holding side.
+
+The 16 cycles are thus counted from the latest of three points: the
+stopped source's last rising edge, the watching side's reset release, and
+the start of the watching side's want. This gives the
+following, for a source that stops while its gate is open:
 
 - A SWITCH or a core reset that selects the other source completes. The
   hold is raised on the 19th to 21st rising edge of the new source after
-  the stopped source's last rising edge, or four of its cycles after its
-  side starts to want it if that is later, and the new gate opens two of
-  its cycles later. A source stopped high holds ``clk_core`` high until the hold, so
+  the latest of the three points, and the new gate opens two of its cycles
+  later. A source stopped high holds ``clk_core`` high until the hold, so
   that ``clk_core`` then falls, and it rises again with the new source one
   to two of the new source's cycles later.
 - A switch to a source that is stopped leaves ``clk_core`` stopped until
@@ -279,7 +303,8 @@ This gives the following, for a source that stops while its gate is open:
 - STATUS.SILENT is high while either side holds the other, that is, while
   ``clk_core`` runs from one source after the other was found stopped. It
   falls when the holding side's gate shuts, at the next switch, or at
-  ``rst_core_n``. STATUS.CLOCK follows the ``clk_sb`` gate flop.
+  ``rst_core_n``. A re-arm alone does not set it. STATUS.CLOCK follows the
+  ``clk_sb`` gate flop.
 
 A source that starts again before the hold is raised is seen by the other
 side and treated as running, and one that starts again after it stays
@@ -287,15 +312,67 @@ held. A restart in the last cycles before the hold cannot be seen in time:
 the watching side needs three of its cycles to see a toggle, and a toggle
 of the faster ``clk_bi`` can fall between two ``clk_sb`` samples. If the
 stopped source's first new rising edge comes between 14 and 21 cycles of
-the watching source after the later of its last rising edge and the release
-of ``rst_core_n`` (the watching side starts its count afresh when its reset
-synchronizer releases), the hold can cut its gate in a high phase and give
-one short pulse on ``clk_core``. That is 11.7 to 17.5 ns for a stopped
-``clk_sb`` and 14 to 21 ns for a stopped ``clk_bi``. No design can
-close this window, since no side can tell in time whether a source that
-has been silent is about to start again. It applies only to a source that
-stops while its gate is open and the other side asks for the clock.
-doc/integration.rst gives it as the limit on restart times.
+the watching source after the latest of the three points, the hold can
+cut its gate in a high phase and give one short pulse on ``clk_core``,
+which can be the restart's first pulse. That is 11.7 to 17.5 ns for a
+stopped ``clk_sb`` and 14 to 21 ns for a stopped ``clk_bi`` at release
+1.1's clocks. No design can close this window, since no side can tell in
+time whether a source that has been silent is about to start again. It
+applies only to a source that stops while its gate is open and the other
+side asks for the clock.
+
+Such a short pulse reaches some ``clk_core`` registers and not others. The
+two sides keep their properties through it, because their flops are
+clocked by the sources, but the core's registers, among them the select
+register and its settle count, can hold any value after it. The
+integration notes therefore ask for a core reset after a restart in the
+window, and the select properties below hold again from that reset.
+
+A CTRL.RATE write made while ``clk_core`` is stopped starts the watching
+side's want about three of its cycles after the write, and the hold then
+comes 16 cycles after that at the earliest. The restart window then
+counts from the start of the want, which the integration notes turn into a
+restart limit after such a write.
+
+Properties
+~~~~~~~~~~
+
+The switch, the select register with its settle count and synchronizer, the
+core reset synchronizer and the STATUS synchronizer into ``clk_cfg`` keep
+the following for any sequence of source stops (high or low, at any phase,
+with either gate open or shut), restarts, CTRL.RATE writes, SWITCH
+commands, core resets and scan entry and exit:
+
+- P1. The two gate flops are never high together outside test mode.
+- P2. A gate flop changes only on its source's falling edge, except when a
+  hold clears it. No ``clk_core`` pulse is shorter than the pulse figure
+  (400 ps, 360 ps on the grade), except one short pulse per restart, which
+  may be the restart's first pulse, when a source that stopped with its
+  gate open starts again in the restart window above.
+- P3. A hold is raised only on a source that has had no rising edge for 16
+  cycles of the watching source, counted from the same three points.
+  STATUS.SILENT follows the hold within three ``clk_cfg`` cycles each way.
+- P4. After the core leaves reset, ``clk_core`` runs from the source that
+  CTRL.RATE named when both sides last saw the core in reset, and stays on
+  it until a SWITCH. A SWITCH ends on the source that CTRL.RATE names when
+  the core takes it.
+- P5. With both sources running and no further write, any sequence reaches
+  the selected source within 64 cycles of the slower source, and
+  STATUS.CLOCK then names it. No sequence leaves both gates shut while the
+  selected source runs.
+- P6. Ports, registers and their fields, the core's command timing and scan
+  are unchanged. The switch's flops stay off the chains, the select
+  register stays a scan flop in its chain position, and the gate and merge
+  cells keep their sizes and instance names. A switch takes about four
+  cycles of each source, and a stop is found in 16.
+
+In P4, "when both sides last saw the core in reset" is the interval from
+the select register's last load before ``core_ready`` rises to the later of
+the two sides' last samples of ``core_ready`` low. The synchronizers take
+up to three cycles of their clock to pass a write. If CTRL.RATE is written
+within that interval, or within three cycles before it, the two sides and
+the select register can take different values, and ``clk_core`` then
+settles on the select register's value within the bound of P5.
 
 Each functional clock input passes a ``sinc_clock_mux`` that selects
 ``scan_clk`` when ``test_mode`` is high. In test mode the ``clk_bi`` gate is

@@ -48,6 +48,7 @@ module karaka_sinc #(
   logic silent_sb;
   logic rate_cfg;
   logic core_rate;
+  logic core_ready;
 
   sinc_clock_mux u_mux_bi (
     .clk_functional (clk_bi),
@@ -110,7 +111,7 @@ module karaka_sinc #(
     .test_mode  (test_mode),
     .rate_cfg   (rate_cfg),
     .select     (core_rate),
-    .core_rst_n (core_rst_n),
+    .core_ready (core_ready),
     .clk_core   (clk_core),
     .active_sb  (active_sb),
     .silent_bi  (silent_bi),
@@ -164,6 +165,7 @@ module karaka_sinc #(
     .cfg_trig_enable     (cfg_trig_enable),
     .cfg_kset            (cfg_kset),
     .core_rate           (core_rate),
+    .core_ready          (core_ready),
     .kernel_write        (kernel_write),
     .kernel_address      (kernel_address),
     .kernel_mask         (kernel_mask),

@@ -6,7 +6,7 @@ module sinc_clock_switch (
   input  logic test_mode,
   input  logic rate_cfg,      // CTRL.RATE, clk_cfg
   input  logic select,        // core select register, clk_core
-  input  logic core_rst_n,    // core reset synchronizer output, clk_core
+  input  logic core_ready,    // core out of reset with the select loaded, clk_core
   output logic clk_core,
   output logic active_sb,
   output logic silent_bi,
@@ -15,7 +15,7 @@ module sinc_clock_switch (
 
   localparam int HANDOVER = 7;
   localparam int STOP_CYCLES = 16;
-  localparam int WANT_CYCLES = 4;
+  localparam int REARM_CYCLES = 12;
 
   // A side that wants the clock, is not open, and sees no edge of the other
   // source for STOP_CYCLES of its own cycles holds the other side: that gate
@@ -24,10 +24,16 @@ module sinc_clock_switch (
   // way.
   logic hold_bi;              // raised by the clk_sb side
   logic hold_sb;              // raised by the clk_bi side
+  logic rearm_bi;             // raised by the clk_sb side
+  logic rearm_sb;             // raised by the clk_bi side
   logic bi_clear_n;
   logic sb_clear_n;
+  logic open_bi_clear;
+  logic open_sb_clear;
   logic bi_rst_n;
   logic sb_rst_n;
+  logic bi_edge_rst_n;
+  logic sb_edge_rst_n;
 
   logic req_bi;
   logic ack_bi;
@@ -40,8 +46,17 @@ module sinc_clock_switch (
   logic open_sb;
   logic gate_sb;
 
-  assign bi_clear_n = rst_core_n && !hold_bi;
-  assign sb_clear_n = rst_core_n && !hold_sb;
+  // A side whose source has been silent with its gate shut is re-armed: its
+  // synchronizers, handshake flops and the flop ahead of its gate are
+  // cleared, so that after a restart it acts only on what it samples anew.
+  // The gate flop itself is shut already and is left alone.
+  assign bi_clear_n = rst_core_n && !hold_bi && !(rearm_bi && !gate_bi);
+  assign sb_clear_n = rst_core_n && !hold_sb && !(rearm_sb && !gate_sb);
+  assign open_bi_clear = hold_bi || (rearm_bi && !gate_bi);
+
+  // The edge toggles are left out of the re-arm, since the other side would
+  // take the cleared toggle for a restart.
+  assign open_sb_clear = hold_sb || (rearm_sb && !gate_sb);
 
   // BI SIDE
   logic rate_bi;
@@ -56,7 +71,7 @@ module sinc_clock_switch (
   logic rate_seen_bi;
   logic want_bi;
   logic [4:0] quiet_sb;
-  logic [2:0] wanted_bi;
+  logic [4:0] wanted_bi;
 
   sinc_reset_sync u_reset_bi (
     .clk        (clk_bi),
@@ -82,7 +97,7 @@ module sinc_clock_switch (
   sinc_sync_clear u_core_run_bi (
     .clk   (clk_bi),
     .rst_n (bi_rst_n),
-    .d     (core_rst_n),
+    .d     (core_ready),
     .q     (core_run_bi)
   );
 
@@ -133,8 +148,15 @@ module sinc_clock_switch (
   assign want_bi = (handover_bi == 3'(HANDOVER)) ? !select_bi : !rate_seen_bi;
 
   // Edge toggle
-  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
-    if (!bi_rst_n) begin
+  sinc_reset_sync u_edge_reset_bi (
+    .clk        (clk_bi),
+    .rst_n      (rst_core_n && !hold_bi),
+    .test_mode  (test_mode),
+    .rst_n_sync (bi_edge_rst_n)
+  );
+
+  always_ff @(posedge clk_bi or negedge bi_edge_rst_n) begin
+    if (!bi_edge_rst_n) begin
       edge_bi <= 1'b0;
     end else begin
       edge_bi <= !edge_bi;
@@ -177,16 +199,16 @@ module sinc_clock_switch (
     end
   end
 
-  // A want that the other source's restart has caused must not meet a quiet
-  // count taken before that restart could cross, so the want must be
-  // WANT_CYCLES old before it can raise a hold.
+  // The want must be as old as the quiet count before it can raise a hold,
+  // so that a restart close to the want's start is seen in time, in
+  // particular one that itself caused the want.
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
       wanted_bi <= '0;
     end else if (!want_bi) begin
       wanted_bi <= '0;
-    end else if (wanted_bi != 3'(WANT_CYCLES)) begin
-      wanted_bi <= wanted_bi + 3'd1;
+    end else if (wanted_bi != 5'(STOP_CYCLES)) begin
+      wanted_bi <= wanted_bi + 5'd1;
     end
   end
 
@@ -196,23 +218,37 @@ module sinc_clock_switch (
     end else if (hold_sb) begin
       hold_sb <= want_bi || req_bi || open_bi || gate_bi;
     end else begin
-      hold_sb <= want_bi && wanted_bi == 3'(WANT_CYCLES) && !open_bi && quiet_sb == 5'(STOP_CYCLES)
+      hold_sb <= want_bi && wanted_bi == 5'(STOP_CYCLES) && !open_bi && quiet_sb == 5'(STOP_CYCLES)
                  && edge_sb_bi == edge_sb_last;
     end
   end
 
   assign silent_bi = hold_sb;
 
+  // Re-arm of the clk_sb side
+  // Raised only while this side is shut, so that no open gate here rests on
+  // an acknowledge that the re-arm clears, and kept until clk_sb is seen
+  // again or a hold takes over.
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      rearm_sb <= 1'b0;
+    end else if (hold_sb || edge_sb_bi != edge_sb_last) begin
+      rearm_sb <= 1'b0;
+    end else if (!rearm_sb) begin
+      rearm_sb <= quiet_sb >= 5'(REARM_CYCLES) && !open_bi && !gate_bi;
+    end
+  end
+
   // Gate enable
   // Only the hold clears these two. A core reset drops the request, and the
   // gate then shuts at the source's next falling edge, so that a running
   // source never loses part of a high phase. open_bi takes that reset edge
   // as a first stage and gate_bi half a cycle later.
-  always_ff @(posedge clk_bi or posedge hold_bi) begin
-    if (hold_bi) begin
+  always_ff @(posedge clk_bi or posedge open_bi_clear) begin
+    if (open_bi_clear) begin
       open_bi <= 1'b0;
     end else begin
-      open_bi <= req_bi && (hold_sb || (ack_sb_bi && !ack_bi));
+      open_bi <= req_bi && (hold_sb || (ack_sb_bi && !ack_bi && !rearm_sb));
     end
   end
 
@@ -237,7 +273,7 @@ module sinc_clock_switch (
   logic rate_seen_sb;
   logic want_sb;
   logic [4:0] quiet_bi;
-  logic [2:0] wanted_sb;
+  logic [4:0] wanted_sb;
 
   sinc_reset_sync u_reset_sb (
     .clk        (clk_sb),
@@ -263,7 +299,7 @@ module sinc_clock_switch (
   sinc_sync_clear u_core_run_sb (
     .clk   (clk_sb),
     .rst_n (sb_rst_n),
-    .d     (core_rst_n),
+    .d     (core_ready),
     .q     (core_run_sb)
   );
 
@@ -310,8 +346,15 @@ module sinc_clock_switch (
   assign want_sb = (handover_sb == 3'(HANDOVER)) ? select_sb : rate_seen_sb;
 
   // Edge toggle
-  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
-    if (!sb_rst_n) begin
+  sinc_reset_sync u_edge_reset_sb (
+    .clk        (clk_sb),
+    .rst_n      (rst_core_n && !hold_sb),
+    .test_mode  (test_mode),
+    .rst_n_sync (sb_edge_rst_n)
+  );
+
+  always_ff @(posedge clk_sb or negedge sb_edge_rst_n) begin
+    if (!sb_edge_rst_n) begin
       edge_sb <= 1'b0;
     end else begin
       edge_sb <= !edge_sb;
@@ -357,8 +400,8 @@ module sinc_clock_switch (
       wanted_sb <= '0;
     end else if (!want_sb) begin
       wanted_sb <= '0;
-    end else if (wanted_sb != 3'(WANT_CYCLES)) begin
-      wanted_sb <= wanted_sb + 3'd1;
+    end else if (wanted_sb != 5'(STOP_CYCLES)) begin
+      wanted_sb <= wanted_sb + 5'd1;
     end
   end
 
@@ -368,19 +411,30 @@ module sinc_clock_switch (
     end else if (hold_bi) begin
       hold_bi <= want_sb || req_sb || open_sb || gate_sb;
     end else begin
-      hold_bi <= want_sb && wanted_sb == 3'(WANT_CYCLES) && !open_sb && quiet_bi == 5'(STOP_CYCLES)
+      hold_bi <= want_sb && wanted_sb == 5'(STOP_CYCLES) && !open_sb && quiet_bi == 5'(STOP_CYCLES)
                  && edge_bi_sb == edge_bi_last;
     end
   end
 
   assign silent_sb = hold_bi;
 
+  // Re-arm of the clk_bi side
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
+      rearm_bi <= 1'b0;
+    end else if (hold_bi || edge_bi_sb != edge_bi_last) begin
+      rearm_bi <= 1'b0;
+    end else if (!rearm_bi) begin
+      rearm_bi <= quiet_bi >= 5'(REARM_CYCLES) && !open_sb && !gate_sb;
+    end
+  end
+
   // Gate enable
-  always_ff @(posedge clk_sb or posedge hold_sb) begin
-    if (hold_sb) begin
+  always_ff @(posedge clk_sb or posedge open_sb_clear) begin
+    if (open_sb_clear) begin
       open_sb <= 1'b0;
     end else begin
-      open_sb <= req_sb && (hold_bi || (ack_bi_sb && !ack_sb));
+      open_sb <= req_sb && (hold_bi || (ack_bi_sb && !ack_sb && !rearm_bi));
     end
   end
 

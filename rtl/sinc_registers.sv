@@ -28,6 +28,7 @@ module sinc_registers #(
   output logic         cfg_trig_enable,
   output logic         cfg_kset,
   output logic         core_rate,
+  output logic         core_ready,
   output logic         kernel_write,
   output logic [7:0]   kernel_address,
   output logic [3:0]   kernel_mask,
@@ -330,7 +331,7 @@ module sinc_registers #(
   logic [4:0] copy;
   logic [4:0] copy_delayed;
   logic [4:0] taken;
-  logic       active_core;
+  logic       rate_core;
   logic       ack_core;
   logic [1:0] settle;
   logic       hold;
@@ -353,18 +354,29 @@ module sinc_registers #(
 
   sinc_sync #(.WIDTH(2)) u_core_sync (
     .clk (clk_core),
-    .d   ({snapshot_ack, active_sb}),
-    .q   ({ack_core, active_core})
+    .d   ({snapshot_ack, ctrl_rate}),
+    .q   ({ack_core, rate_core})
   );
 
   // Select register
-  // The active source reaches clk_core two cycles late, so the select keeps
-  // following it for three cycles after reset before a SWITCH may load it.
+  // The select follows CTRL.RATE through the reset and three more cycles,
+  // so that the synchronizer has flushed what it held while clk_core was
+  // stopped. The switch sides see the core in reset until core_ready, which
+  // rises on the edge of the last load, so they hand over to the select
+  // only once it holds the rate that they followed.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       settle <= 2'd3;
     end else if (settle != 2'd0) begin
       settle <= settle - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= !settle[1];
     end
   end
 
@@ -389,7 +401,7 @@ module sinc_registers #(
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n || settle != 2'd0) begin
-      core_rate <= active_core;
+      core_rate <= rate_core;
     end else if (taken[SWITCH] && !running) begin
       core_rate <= ctrl_rate;
     end

@@ -148,10 +148,13 @@ module karaka_sinc_tb;
   localparam int ROW_STOPPED_HIGH = 1;
   localparam int ROW_RESTART = 2;
   localparam int ROW_RESET_HIGH = 3;
-  string row_names [4] = '{"", "stopped_high", "restart_after_wanting", "switch"};
+  localparam int ROW_SELECT = 4;
+  localparam int ROW_BOTH_OPEN = 5;
+  string row_names [6] = '{"", "stopped_high", "restart_after_wanting", "switch", "switch_select_after_reset",
+                           "switch_restart_both_open"};
   int error_row = ROW_NONE;
   int error_lines = 40;                 // printed per row, +error_lines=N
-  int row_errors [4] = '{0, 0, 0, 0};
+  int row_errors [6] = '{0, 0, 0, 0, 0, 0};
 
   function automatic void report_error(string text);
     errors++;
@@ -307,6 +310,7 @@ module karaka_sinc_tb;
   realtime in_clk_fall = -1.0;
   realtime shortest_high = 1.0e9;
   realtime shortest_low = 1.0e9;
+  realtime core_period = 0.0;           // between the last two rising edges
 
   function automatic realtime shortest_pulse_allowed();
     if (test_mode)
@@ -384,33 +388,48 @@ module karaka_sinc_tb;
     forced_fall = -1.0;
   endfunction
 
+  // A pulse is credited to the gate that passed it, which is the source it ended with. When both
+  // sources rose with it and it fell with neither, it is credited to the gate of the pulse before,
+  // since a gate opens only after the other has shut.
+  int core_gate = -1;                   // gate of the last pulse
+  bit gate_change_checks = 0;           // a new gate sooner than one period of its source
+
   function automatic bit core_fell();
     realtime now;
     realtime high;
     bit ended;
-    bit ends_with [2];
+    int gate;
     int cut;
     int late;
     now = $realtime;
     high = now - in_clk_rise;
     ended = 1'b0;
+    gate = -1;
     cut = -1;
     late = -1;
-    // A pulse is credited to the source that it ended with, since both may rise together.
-    for (int rate = 0; rate < 2; rate++) begin
-      ends_with[rate] = core_from[rate] && source_level(rate) === 1'b0 && now - source_fall[rate] < SAME_TIME;
-      if (ends_with[rate])
+    for (int rate = 0; rate < 2; rate++)
+      if (core_from[rate] && source_level(rate) === 1'b0 && now - source_fall[rate] < SAME_TIME) begin
         ended = 1'b1;
-    end
-    for (int rate = 0; rate < 2; rate++) begin
-      if (!core_from[rate] || ended && !ends_with[rate])
-        continue;
-      if (!ended && (source_fall[rate] > in_clk_rise || source_level(rate) !== 1'b1))
-        late = rate;
+        gate = rate;
+      end
+    if (!ended && core_from[0] && core_from[1])
+      gate = (core_gate >= 0) ? core_gate : 1;
+    else if (!ended && (core_from[0] || core_from[1]))
+      gate = core_from[1] ? 1 : 0;
+    if (gate >= 0) begin
+      if (!ended && (source_fall[gate] > in_clk_rise || source_level(gate) !== 1'b1))
+        late = gate;
       else if (!ended)
-        cut = rate;
-      if (late != rate && core_first_rise[rate] < 0.0 && in_clk_rise >= watch_from)
-        core_first_rise[rate] = in_clk_rise;
+        cut = gate;
+      if (late != gate && core_first_rise[gate] < 0.0 && in_clk_rise >= watch_from)
+        core_first_rise[gate] = in_clk_rise;
+      if (gate_change_checks && shape_checks() && core_gate >= 0 && gate != core_gate && in_clk_fall >= 0.0 &&
+          in_clk_rise - in_clk_fall < source_period(gate) - SAME_TIME) begin
+        overlaps++;
+        report_error($sformatf("clk_core passed %s %0.0f ps after a pulse of %s (both gates open)", source_name(gate),
+                               1000.0 * (in_clk_rise - in_clk_fall), source_name(core_gate)));
+      end
+      core_gate = gate;
     end
     if (!shape_checks() || ended)
       return 1'b0;
@@ -421,7 +440,9 @@ module karaka_sinc_tb;
         core_forced_fall[cut] = now;
       return 1'b0;
     end
-    if (cut >= 0 && window_pass && !window_taken && cut == window_source && now > window_restart &&
+
+    // The allowed cut may take the restart's first pulse, in the time step of its rising edge.
+    if (cut >= 0 && window_pass && !window_taken && cut == window_source && now > window_restart - SAME_TIME &&
         now < window_restart + window_span + SAME_TIME) begin
       window_taken = 1'b1;
       window_pulses++;
@@ -454,6 +475,8 @@ module karaka_sinc_tb;
         end
       end
       core_rose();
+      if (in_clk_rise >= 0.0)
+        core_period = $realtime - in_clk_rise;
       in_clk_rise = $realtime;
     end else begin
       excused = core_fell();
@@ -596,6 +619,14 @@ module karaka_sinc_tb;
         reg_req = 1'b0;
     end
   end
+
+  // A write is taken on the clk_cfg edge where reg_req is high and reg_ack still low, one cycle
+  // before the host sees the acknowledge.
+  realtime rate_taken = -1.0;
+
+  always @(posedge cfg_clock)
+    if (reg_req === 1'b1 && reg_write === 1'b1 && reg_addr === REG_CTRL && reg_ack !== 1'b1 && rst_cfg_n === 1'b1)
+      rate_taken = $realtime;
 
   task automatic register_access(input bit write, input logic [11:0] address,
                                  input logic [31:0] data, output logic [31:0] read_data);
@@ -2213,7 +2244,7 @@ module karaka_sinc_tb;
         join_none
         #20;
         register_write(REG_CTRL, {31'h0, other});
-        written = $realtime;
+        written = rate_taken;
         hold_late = written + (HOLD_LAST + 2.0 + WRITE_LAG) * period;
       end
     endcase
@@ -2472,6 +2503,183 @@ module karaka_sinc_tb;
     $display("%s: core resets in a high phase done", now_text());
   endtask
 
+  // CORE RESET WITH ALIGNED SOURCES
+  // Both sources are stopped low inside the reset and started again at fixed times after a clk_cfg
+  // edge, so that every pass of a sweep sees the same source and clk_cfg edges from the release on.
+  // The clk_bi side leaves reset with CTRL.RATE's synchronizer still clear and asks for clk_bi for two
+  // cycles. With the first clk_sb edge 0.1 ns and the first clk_bi edge 0.7 ns after the release, the
+  // clk_sb side takes that request into its synchronizer on the edge that raises its own request.
+  localparam realtime RELEASE_AT = 8.2;         // after the clk_cfg edge
+  localparam realtime SB_AFTER_RELEASE = 0.1;
+  localparam realtime BI_AFTER_RELEASE = 0.7;
+  localparam int REQUEST_EDGE = 5;      // clk_sb side's reset and CTRL.RATE synchronizers, then its request
+  realtime aligned_release = -1.0;
+  int open_edge = 0;                    // clk_sb edge after an aligned release on which the clk_sb gate opens
+  int passes_on_sb = 0;
+
+  task automatic aligned_core_reset(input bit rate);
+    realtime sb_start;
+    realtime bi_start;
+    register_write(REG_CTRL, {31'h0, rate});
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    bi_stop_high = 1'b0;
+    sb_stop_high = 1'b0;
+    bi_enable = 1'b0;
+    sb_enable = 1'b0;
+    while (source_running[0] || source_running[1])
+      @(source_changed);
+
+    @(posedge cfg_clock);
+    sb_start = RELEASE_AT + SB_AFTER_RELEASE - 8.0 * sb_period;
+    bi_start = RELEASE_AT + BI_AFTER_RELEASE;
+    while (bi_start > sb_start + bi_period)
+      bi_start -= bi_period;
+    #(sb_start);
+    sb_enable = 1'b1;
+    #(bi_start - sb_start);
+    bi_enable = 1'b1;
+    #(RELEASE_AT - bi_start);
+    rst_core_n = 1'b1;
+    aligned_release = $realtime;
+  endtask
+
+  // The gate flop takes the open flop on a falling edge, so the first clk_core pulse after the release
+  // comes one clk_sb edge after the edge that sets the open flop.
+  task automatic find_open_edge();
+    int edges;
+    aligned_core_reset(1'b1);
+    edges = 0;
+    do begin
+      @(posedge clk_sb);
+      edges++;
+      #0.001;
+    end while (in_clk_rise < source_rise[1] - SAME_TIME && edges < 40);
+    if (edges < REQUEST_EDGE + 3 || edges >= 40)
+      fatal($sformatf("first clk_core pulse on clk_sb edge %0d after an aligned core reset release", edges));
+    open_edge = edges;
+    $display("%s: clk_core first rises on clk_sb edge %0d after an aligned core reset release", now_text(), edges);
+    wait_clock_status(1'b1);
+  endtask
+
+  task automatic expect_core_source(input bit rate, input string what);
+    longint cycles;
+    cycles = core_cycles;
+    #(24.0 * source_period(rate));
+    cycles = core_cycles - cycles;
+    if (cycles < 23 || cycles > 25 || core_period < source_period(rate) - SAME_TIME ||
+        core_period > source_period(rate) + SAME_TIME)
+      report_error($sformatf("%s: clk_core not on %s, %0d rising edges in 24 of its periods, the last period %0.0f ps",
+                             what, source_name(rate), cycles, 1000.0 * core_period));
+  endtask
+
+  // SELECT AFTER A CORE RESET
+  // clk_sb stops high on the edge that sets its open flop, before the gate flop can take it, so the
+  // core is still in reset when CTRL.RATE = 0 is written. The core must then leave reset on clk_bi
+  // and stay there without a SWITCH, whenever clk_sb starts again.
+  task automatic select_after_reset_pass(input realtime restart_ns);
+    realtime stopped;
+    logic [31:0] status;
+    logic [31:0] settled;
+    string what;
+    what = $sformatf("clk_sb stopped high on edge %0d after a core reset release, restart %0.2f ns after the stop",
+                     open_edge - 1, restart_ns);
+    aligned_core_reset(1'b1);
+    wait_source_edges(1'b1, open_edge - 2);
+    stop_source(1'b1, 1'b1);
+    while (source_running[1])
+      @(source_changed);
+    stopped = source_rise[1];
+    if (in_clk_rise > aligned_release)
+      report_error({what, ": clk_core ran before the stop"});
+    fork
+      restart_source(1'b1, stopped + restart_ns);
+    join_none
+
+    // the write is taken on the first clk_cfg edge 20 ns after the stop
+    #(stopped + 16.0 - $realtime);
+    @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+    present_rate_write(1'b0);
+    #(stopped + restart_ns + 100.0 - $realtime);
+
+    expect_core_source(1'b0, what);
+    read_status(status);
+    repeat (30)
+      @(posedge cfg_clock);
+    read_status(settled);
+    if (status[STATUS_CLOCK] !== 1'b0 || status[STATUS_BUSY] || settled[STATUS_CLOCK] !== 1'b0 || settled[STATUS_BUSY]) begin
+      passes_on_sb++;
+      report_error($sformatf("%s: STATUS 0x%08h, then 0x%08h, with CTRL.RATE = 0 and no SWITCH", what, status,
+                             settled));
+    end
+  endtask
+
+  task automatic select_after_reset_sweep();
+    int passes;
+    find_open_edge();
+    error_row = ROW_SELECT;
+    passes = 0;
+    for (int step = 0; 24.0 + RESTART_STEP * step < 40.0 + SAME_TIME; step++) begin
+      select_after_reset_pass(24.0 + RESTART_STEP * step);
+      passes++;
+    end
+    error_row = ROW_NONE;
+    $display("%s: select after a core reset: %0d passes, %0d not on clk_bi at the end", now_text(), passes,
+             passes_on_sb);
+  endtask
+
+  // RESTART WITH BOTH SIDES ASKING
+  // clk_sb stops low after its side raised its request and before that side saw the acknowledge of
+  // clk_bi. CTRL.RATE = 0 is written while clk_core is stopped, and clk_sb starts again around the
+  // start of the clk_bi side's want, before a hold. Each gate must open only after the other has shut.
+  task automatic restart_both_open_pass(input int stop_edges, input realtime restart_ns);
+    realtime stopped;
+    realtime taken;
+    string what;
+    what = $sformatf("clk_sb stopped low on edge %0d after a core reset release, restart %0.2f ns after CTRL.RATE = 0",
+                     stop_edges, restart_ns);
+    aligned_core_reset(1'b1);
+    wait_source_edges(1'b1, stop_edges);
+    stop_source(1'b1, 1'b0);
+    while (source_running[1])
+      @(source_changed);
+    stopped = source_rise[1];
+    if (in_clk_rise > aligned_release)
+      report_error({what, ": clk_core ran before the stop"});
+
+    // the write is taken on the first clk_cfg edge 20 ns after the stop, and the restart counts from it
+    #(stopped + 16.0 - $realtime);
+    @(posedge cfg_clock);
+    taken = $realtime + cfg_period;
+    fork
+      restart_source(1'b1, taken + restart_ns);
+    join_none
+    #(DRIVE_DELAY);
+    present_rate_write(1'b0);
+    if (rate_taken < taken - SAME_TIME || rate_taken > taken + SAME_TIME)
+      fatal($sformatf("%s: CTRL taken at %0.3f ns, not on the planned clk_cfg edge", what, rate_taken));
+    #(taken + restart_ns + 60.0 - $realtime);
+  endtask
+
+  task automatic restart_both_open_sweep();
+    int passes;
+    find_open_edge();
+    error_row = ROW_BOTH_OPEN;
+    gate_change_checks = 1'b1;
+    passes = 0;
+    for (int edges = REQUEST_EDGE; edges <= open_edge - 3; edges++)
+      for (int step = 0; RESTART_STEP * step < 1.0 + 8.0 * bi_period + SAME_TIME; step++) begin
+        restart_both_open_pass(edges, RESTART_STEP * step - 1.0);
+        passes++;
+      end
+    gate_change_checks = 1'b0;
+    error_row = ROW_NONE;
+    $display("%s: restart with both sides asking: %0d passes, clk_sb stopped on edges %0d to %0d", now_text(), passes,
+             REQUEST_EDGE, open_edge - 3);
+  endtask
+
   // The legacy cases of each open item come first, then its sweep.
   task automatic run_row_sequence(input int row);
     error_row = row;
@@ -2492,6 +2700,10 @@ module karaka_sinc_tb;
     error_row = ROW_NONE;
     if (row == ROW_RESET_HIGH)
       reset_high_sweep();
+    else if (row == ROW_SELECT)
+      select_after_reset_sweep();
+    else if (row == ROW_BOTH_OPEN)
+      restart_both_open_sweep();
     else
       stopped_sweep(row == ROW_STOPPED_HIGH);
   endtask
@@ -2517,6 +2729,28 @@ module karaka_sinc_tb;
     power_up(1'b0);
     load_kernels(4'b0101);
     run_row(ROW_RESET_HIGH);
+    run_cases("start0");
+  endtask
+
+  task automatic test_switch_select_after_reset();
+    deadline_ns = 400000.0;
+    power_up(1'b0);
+    load_kernels(4'b0101);
+    run_row(ROW_SELECT);
+    register_write(REG_CTRL, 32'h0);
+    pulse_core_reset();
+    wait_clock_status(1'b0);
+    run_cases("start0");
+  endtask
+
+  task automatic test_switch_restart_both_open();
+    deadline_ns = 400000.0;
+    power_up(1'b0);
+    load_kernels(4'b0101);
+    run_row(ROW_BOTH_OPEN);
+    register_write(REG_CTRL, 32'h0);
+    pulse_core_reset();
+    wait_clock_status(1'b0);
     run_cases("start0");
   endtask
 
@@ -2704,7 +2938,8 @@ module karaka_sinc_tb;
         test_name != "single_band" && test_name != "resets" && test_name != "switch" && test_name != "scan" &&
         test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release" && test_name != "stopped_high" &&
         test_name != "cfg_reset_stopped_clock" && test_name != "restart_after_reset_edge" &&
-        test_name != "restart_after_wanting" && test_name != "switch_reset_high")
+        test_name != "restart_after_wanting" && test_name != "switch_reset_high" &&
+        test_name != "switch_select_after_reset" && test_name != "switch_restart_both_open")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -2712,7 +2947,7 @@ module karaka_sinc_tb;
   task automatic end_of_test();
     $display("%s: clk_core shortest high %0.0f ps, low %0.0f ps, %0d kernel writes", now_text(),
              1000.0 * shortest_high, 1000.0 * shortest_low, kernel_loads);
-    for (int row = ROW_STOPPED_HIGH; row <= ROW_RESET_HIGH; row++)
+    for (int row = ROW_STOPPED_HIGH; row <= ROW_BOTH_OPEN; row++)
       if (row_errors[row] != 0)
         $display("errors [%s] %0d", row_names[row], row_errors[row]);
     finish_bench();
@@ -2771,6 +3006,7 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch") begin
       test_switch();
+      test_switch_select_after_reset();
       end_of_test();
     end
   end
@@ -2787,6 +3023,7 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch_release") begin
       test_switch_release();
+      test_switch_restart_both_open();
       end_of_test();
     end
   end
@@ -2827,6 +3064,22 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "switch_reset_high") begin
       test_switch_reset_high();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_select_after_reset") begin
+      test_switch_select_after_reset();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch_restart_both_open") begin
+      test_switch_restart_both_open();
       end_of_test();
     end
   end
