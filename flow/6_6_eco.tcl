@@ -69,6 +69,32 @@ foreach mode $::env(MODES) {
   }
 }
 
+# NON-DEFAULT RULES OF KEPT WIRES
+# The tree's nets keep double spacing by a non-default rule. Read back from
+# the routed database, their wires lie closer than that to the rails and to
+# cell pins in about 250 places on M1 and M2 (0.027 um, where the layer asks
+# for 0.018 and the rule for 0.036), and the router reports these after
+# every pass and rips up the nets around them. On t20 two routes stopped on
+# DRT-1231 at scan pins 0.3 to 3 um from such places, and the route that
+# finished had redrawn 129 of the 152 tree nets, which the repair had not
+# touched. Every net that keeps its wire is therefore routed around under
+# the layer's rules, and gets its own rule back once the stage is done. A
+# net without a wire keeps its rule.
+set rules_db [odb::dbDatabase_create]
+odb::read_db $rules_db $build_dir/$database.odb
+set held_rules {}
+foreach net [[[$rules_db getChip] getBlock] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend held_rules [list [$net getName] [$rule getName]]
+    $net setNonDefaultRule NULL
+  }
+}
+odb::write_db $rules_db $build_dir/${stage}_rules.odb
+odb::dbDatabase_destroy $rules_db
+set database ${stage}_rules
+puts "ECO route: non-default rules held back on [llength $held_rules] nets that keep their wires"
+
 # DETAILED ROUTE
 # A stop on DRT-1231 frees the nets of the pins that it names, and the route
 # runs again in a new session.
@@ -152,4 +178,21 @@ foreach marker $known {
 }
 close $channel
 
-file rename -force $build_dir/${stage}_routed.odb $build_dir/$stage.odb
+set rules_db [odb::dbDatabase_create]
+odb::read_db $rules_db $build_dir/${stage}_routed.odb
+set block [[$rules_db getChip] getBlock]
+foreach entry $held_rules {
+  lassign $entry net_name rule_name
+  set net [$block findNet $net_name]
+  set rule [$block findNonDefaultRule $rule_name]
+  if {$rule eq "NULL"} {
+    set rule [[$rules_db getTech] findNonDefaultRule $rule_name]
+  }
+  if {$net eq "NULL" || $rule eq "NULL"} {
+    error "no net $net_name or rule $rule_name to give back"
+  }
+  $net setNonDefaultRule $rule
+}
+odb::write_db $rules_db $build_dir/$stage.odb
+odb::dbDatabase_destroy $rules_db
+file delete $build_dir/${stage}_routed.odb

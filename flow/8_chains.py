@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Writes the scan chain list of the switch ECO.
 
-Release 1.0's list (flow/6_1_stitch.tcl) stays as it is for every chain. The
-patch (flow/8_1_patch.tcl) removes the old switch's flops, which leave the
-list, and adds the new switch's flops, which join it as left off the chains,
-as every switch flop is. A chain flop that the patch removed or added stops
-the script, since the chains are frozen.
+Release 1.1's list stays as it is for every chain. The patch
+(flow/8_1_patch.tcl) can remove flops that are off the chains, which then
+leave the list, and adds flops, which join it as left off the chains, as
+every switch flop is. A chain flop that the patch removed stops the script,
+since the chains are frozen; the flops that it keeps keep their places.
 
 Usage: 8_chains.py BASE_CHAINS PATCH_CHANGES OUT
 """
@@ -14,6 +14,7 @@ import sys
 
 base, changes, out = sys.argv[1:4]
 FLOP = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL)")
+SWITCH = re.compile(r"^(u_switch\.|(active_sb|silent_bi|silent_sb)\$)")
 
 removed, added = set(), []
 with open(changes) as handle:
@@ -33,8 +34,6 @@ with open(changes) as handle:
             pass
         else:
             sys.exit(f"{changes}:{number}: unparsed line: {line.rstrip()}")
-if not added:
-    sys.exit(f"{changes}: the patch adds no flop")
 
 lines, dropped, chain_flops = [], 0, 0
 with open(base) as handle:
@@ -42,6 +41,8 @@ with open(base) as handle:
         text = line.rstrip("\n")
         member = re.match(r"^\s+(\S+)$", text)
         off = re.match(r"^off (\S+) ", text)
+        if text.startswith("# Written by flow/8_chains.py"):
+            continue
         if member:
             chain_flops += 1
             if member.group(1) in removed:
@@ -56,9 +57,9 @@ with open(base) as handle:
 if chain_flops == 0:
     sys.exit(f"{base}: no chain flop read")
 
-lines.insert(0, "# Written by flow/8_chains.py from release 1.0's list and the switch patch's changes.")
+lines.insert(0, "# Written by flow/8_chains.py from release 1.1's list and the switch patch's changes.")
 for name in sorted(added):
-    lines.append(f"off {name} clock switch")
+    lines.append(f"off {name} {'clock switch' if SWITCH.match(name) else 'select register'}")
 with open(out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print(f"{out}: {chain_flops} chain flops kept, {dropped} old switch flops dropped, {len(added)} new switch flops left off")
+print(f"{out}: {chain_flops} chain flops kept, {dropped} flops off the chains dropped, {len(added)} new flops left off")

@@ -1,132 +1,640 @@
 #!/usr/bin/env python3
-"""Cuts the clock switch's cone out of a synthesized netlist, as JSON."""
+"""Matches the switch and select register cone of a new synthesis against
+release 1.1's final netlist, and writes the edits that patch it in, as JSON.
+
+Usage: 8_patch_cone.py SYNTHESIS BASE_NETLIST OUT
+"""
+import glob
+import gzip
+import hashlib
 import json
+import os
 import re
 import sys
 
-source, target = sys.argv[1:3]
+synthesis, base, target_file = sys.argv[1:4]
 
-# The switch's registers and cells, and the nets where it meets the rest of
-# the block. Its three status registers are named at the top by the nets
-# they drive.
-SWITCH_CELL = re.compile(r"^(u_switch\.|(active_sb|silent_bi|silent_sb)\$)")
-INPUTS = ["clk_bi_selected", "clk_sb_selected", "rst_core_n", "test_mode", "rate_cfg", "core_rate", "core_rst_n"]
-OUTPUTS = ["active_sb", "silent_bi", "silent_sb"]
-# clk_core leaves by the merge gate, which keeps its output net.
-MERGE = "u_switch.u_merge"
-SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram)")
-TIE = {"TIEHIx1_ASAP7_75t_L": 1, "TIELOx1_ASAP7_75t_L": 0}
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+# PATCH BOUNDARY
+# The switch, its three status registers at the top, the select register,
+# its settle count and the active_sb bit of its synchronizer. The gates and
+# the merge keep their cells and are found by name.
+SWITCH = re.compile(r"^(u_switch\.|(active_sb|silent_bi|silent_sb)\$)")
+SELECT = "core_rate$_DFFE_PP_"
+SETTLE = re.compile(r"^u_registers\.settle(\\\[\d+\\\])?\$")
+SYNC = re.compile(r"^u_registers\.u_core_sync\.")
+SYNC_INPUT = "active_sb"
+NAMED_GATES = ["u_switch.u_gate_bi_nand", "u_switch.u_gate_bi", "u_switch.u_gate_sb_nand",
+               "u_switch.u_gate_sb", "u_switch.u_merge_nor", "u_switch.u_merge"]
 
-
-def is_output(pin):
-    return pin in OUTPUT_PINS or pin.startswith("rd_out[")
-
-with open(source) as handle:
-    text = handle.read()
-if re.search(r"^\s*assign\b", text, re.M):
-    sys.exit(f"{source}: assign statements are not handled")
-
-# NETLIST
-identifier = r"(?:\\\S+|[A-Za-z_][\w$]*)"
-reference = rf"({identifier})\s*(\[\d+\])?"
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC|fakeram)")
+SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3", "DFFHQNx4": "SDFHx4"}
+BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
+SCAN_PORT = re.compile(r"^scan_out\[\d+\]$")
 
 
-def net_key(expression):
-    expression = expression.strip()
-    match = re.fullmatch(rf"{reference}", expression)
-    if not match:
+def fail(message):
+    sys.exit(f"8_patch_cone: {message}")
+
+
+def function(master):
+    match = re.match(r"^(.+?)x(p\d+|\d+(p\d+)?)f?_ASAP7_75t_(L|R|SL)$", master)
+    return match.group(1) if match else master
+
+
+# PIN DIRECTIONS
+# From the kit's and the SRAM's LEFs.
+outputs_of = {}
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + [os.path.join(platform, "fakeram_256x128.lef")]
+for lef in lefs:
+    macro = pin = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                outputs_of.setdefault(macro, set())
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                outputs_of[macro].add(re.sub(r"\[\d+\]$", "", pin))
+if not outputs_of:
+    fail(f"no cell LEF read under {platform}")
+
+
+# NETLISTS
+# Names are kept as the database spells them: an escaped identifier has its
+# brackets escaped, and a bit of a bus is name[index].
+def db_name(word):
+    if word.startswith("\\"):
+        return word[1:].replace("[", "\\[").replace("]", "\\]")
+    return word
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        with open(path) as handle:
+            text = handle.read()
+        if re.search(r"^\s*assign\b", text, re.M):
+            fail(f"{path}: assign statements are not handled")
+        self.inputs = set()
+        self.outputs = set()
+        for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+            if direction == "inout":
+                fail(f"{path}: inout ports are not handled")
+            bits = [""]
+            if width:
+                high, low = map(int, width.strip("[]").split(":"))
+                bits = [f"[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+            for name in names.replace(",", " ").split():
+                for bit in bits:
+                    (self.inputs if direction == "input" else self.outputs).add(db_name(name) + bit)
+        self.cells = {}
+        statement = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+        for master, name, body in statement.findall(text):
+            if master in ("module", "input", "output", "wire", "inout"):
+                continue
+            if master not in outputs_of:
+                fail(f"{path}: no LEF for {master} ({name})")
+            pins = {}
+            for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
+                expression = expression.strip()
+                if not expression:
+                    continue
+                # A macro's buses are concatenations, most significant bit first.
+                if expression.startswith("{"):
+                    parts = [part.strip() for part in expression.strip("{}").split(",")]
+                    for index, part in enumerate(reversed(parts)):
+                        pins[f"{pin}[{index}]"] = self.reference(part)
+                else:
+                    pins[pin] = self.reference(expression)
+            self.cells[db_name(name)] = (master, pins)
+        self.drivers = {}
+        self.loads = {}
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if re.sub(r"\[\d+\]$", "", pin) in outputs_of[master]:
+                    if net in self.drivers:
+                        fail(f"{path}: {net} has two drivers")
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def reference(self, expression):
         if re.fullmatch(r"1'b[01]", expression):
             return expression
-        sys.exit(f"{source}: pin expression not handled: {expression}")
-    name = match.group(1).lstrip("\\")
-    return name + (match.group(2) or "")
+        match = re.fullmatch(r"(\\\S+|[A-Za-z_][\w$]*)\s*(\[\d+\])?", expression)
+        if not match:
+            fail(f"{self.path}: pin expression not handled: {expression}")
+        return db_name(match.group(1)) + (match.group(2) or "")
+
+    def master(self, name):
+        return self.cells[name][0]
+
+    def is_output(self, name, pin):
+        return re.sub(r"\[\d+\]$", "", pin) in outputs_of[self.master(name)]
+
+    def sequential(self, name):
+        return bool(SEQUENTIAL.match(self.master(name)))
 
 
-cells = {}
-pattern = re.compile(rf"^\s*(\w+)\s+({identifier})\s*\((.*?)\);", re.M | re.S)
-for master, name, body in pattern.findall(text):
-    if master in ("module", "input", "output", "wire"):
+# LOGIC VALUES
+# Every net gets a value from a random simulation of 256 patterns, in which
+# each register, macro output and port takes a pattern of its own, derived
+# from its name. A net of the new synthesis and a base net with different
+# values compute different functions, however synthesis and repair built
+# them. Equal values only make a candidate, which the exact match below
+# decides, so that the patch builds only logic that the base lacks.
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
+library = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+functions = {}
+for path in glob.glob(os.path.join(library, "asap7sc7p5t_*_LVT_SS_nldm_*.lib*")):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        cell = pin = None
+        for line in handle:
+            match = re.match(r"\s*(cell|pin)\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+            if match:
+                if match.group(1) == "cell":
+                    cell = re.sub(r"_ASAP7_75t_\w+$", "", match.group(2))
+                else:
+                    pin = match.group(2)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                expression = {"1": "MASK", "0": "0"}.get(expression.strip(), expression)
+                functions[(cell, pin)] = compile(expression, f"{cell}/{pin}", "eval")
+if not functions:
+    fail(f"no cell functions read under {library}")
+
+
+def pattern(*words):
+    digest = hashlib.blake2b("/".join(words).encode(), digest_size=WIDTH // 8).digest()
+    return int.from_bytes(digest, "big")
+
+
+def simulate(netlist, leaf_names):
+    values = {}
+
+    def leaf(net):
+        if net.startswith("1'b"):
+            return MASK if net.endswith("1") else 0
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            if net in netlist.inputs:
+                return pattern("port", net)
+            return pattern("open", netlist.path, net)
+        name, pin = driver
+        master = netlist.master(name)
+        if netlist.sequential(name):
+            return pattern("register", leaf_names.get(name, name), pin)
+        if (re.sub(r"_ASAP7_75t_\w+$", "", master), pin) not in functions:
+            fail(f"{netlist.path}: no function for {master}/{pin}")
+        return None
+
+    for start in list(netlist.drivers) + list(netlist.inputs):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            value = leaf(net)
+            if value is not None:
+                values[net] = value
+                stack.pop()
+                continue
+            name, pin = netlist.drivers[net]
+            master, pins = netlist.cells[name]
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items() if not netlist.is_output(name, input_pin)}
+            waiting = [input_net for input_net in inputs.values() if input_net not in values]
+            if waiting:
+                if len(stack) > len(netlist.drivers):
+                    fail(f"{netlist.path}: combinational loop through {name}")
+                stack.extend(waiting)
+                continue
+            operands = {input_pin: values[input_net] for input_pin, input_net in inputs.items()}
+            code = functions[(re.sub(r"_ASAP7_75t_\w+$", "", master), pin)]
+            try:
+                values[net] = eval(code, {"__builtins__": {}, "MASK": MASK}, operands) & MASK
+            except NameError as error:
+                fail(f"{netlist.path}: {name} ({master}) has an open input: {error}")
+            stack.pop()
+    return values
+
+
+new = Netlist(synthesis)
+old = Netlist(base)
+# Synthesis numbers a few registers that lost their names (_69778_), and
+# numbers them afresh each time. A first simulation gives them all one
+# pattern, and a numbered register of the new synthesis is then paired
+# with the base's that has the same inputs.
+numbered = re.compile(r"^_\d+_$")
+
+
+def numbered_registers(netlist):
+    return sorted(name for name in netlist.cells if numbered.match(name) and netlist.sequential(name)
+                  and not re.match(r"^(ICG|fakeram)", netlist.master(name)))
+
+
+def input_values(netlist, values, name):
+    return tuple(sorted((pin, values[net]) for pin, net in netlist.cells[name][1].items()
+                        if not netlist.is_output(name, pin) and pin not in ("CLK", "SI", "SE")))
+
+
+first_new = simulate(new, {name: "numbered" for name in numbered_registers(new)})
+first_old = simulate(old, {name: "numbered" for name in numbered_registers(old)})
+new_leaves, old_leaves = {}, {}
+old_keys = {}
+for name in numbered_registers(old):
+    old_keys.setdefault(input_values(old, first_old, name), []).append(name)
+for name in numbered_registers(new):
+    partners = old_keys.get(input_values(new, first_new, name), [])
+    if len(partners) == 1:
+        new_leaves[name] = old_leaves[partners[0]] = "numbered" + partners[0]
+new_value = simulate(new, new_leaves)
+old_value = simulate(old, old_leaves)
+paired = {name: old_name for name in new_leaves for old_name in old_leaves if new_leaves[name] == old_leaves[old_name]}
+old_nets = {}
+for net, value in old_value.items():
+    old_nets.setdefault(value, []).append(net)
+
+# Clock gates are named by number in each synthesis, so only flops count as
+# registers by name.
+def register(netlist, name):
+    return netlist.sequential(name) and not re.match(r"^(ICG|fakeram)", netlist.master(name))
+
+
+# BOUNDARY REGISTERS
+# The first stage of active_sb's synchronizer reads active_sb, and the
+# second stage reads the first.
+def boundary(netlist, values):
+    names = {name for name in netlist.cells if (SWITCH.match(name) or SETTLE.match(name)) and register(netlist, name)}
+    names |= {name for name in NAMED_GATES if name in netlist.cells}
+    if SELECT not in netlist.cells or not netlist.sequential(SELECT):
+        fail(f"{netlist.path}: no select register {SELECT}")
+    names.add(SELECT)
+    if SYNC_INPUT not in values:
+        fail(f"{netlist.path}: no net {SYNC_INPUT}")
+    first = [name for name in netlist.cells if SYNC.match(name) and register(netlist, name) and
+             values.get(netlist.cells[name][1].get("D")) == values[SYNC_INPUT]]
+    if len(first) != 1:
+        fail(f"{netlist.path}: {len(first)} synchronizer stages read {SYNC_INPUT}, one expected")
+    first_output = MASK ^ pattern("register", first[0], "QN")
+    second = [name for name in netlist.cells if register(netlist, name) and
+              values.get(netlist.cells[name][1].get("D")) == first_output]
+    if len(second) != 1:
+        fail(f"{netlist.path}: {len(second)} second synchronizer stages after {first[0]}, one expected")
+    names |= {first[0], second[0]}
+    missing = [name for name in NAMED_GATES if name not in names]
+    if missing:
+        fail(f"{netlist.path}: no gate or merge cell {missing[0]}")
+    return names
+
+
+new_boundary = boundary(new, new_value)
+old_boundary = boundary(old, old_value)
+for name in sorted(new_boundary & old_boundary):
+    if name in NAMED_GATES and new.master(name) != old.master(name):
+        fail(f"{name} is {new.master(name)} in the new synthesis and {old.master(name)} in the base")
+
+# OUTSIDE THE BOUNDARY
+# Every other register and every output must be the base's, with the same
+# values, since the patch carries only the boundary's logic. A value that
+# differs is a real difference, and one that agrees is left to equivalence.
+# Scan outputs differ, because the base's chains drive them.
+changed_outside = []
+for name in sorted(new.cells):
+    if not register(new, name) or name in new_boundary:
         continue
-    name = name.lstrip("\\")
-    pins = {}
-    for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
-        expression = expression.strip()
-        if not expression:
+    base_name = paired.get(name, name)
+    if base_name not in old.cells:
+        fail(f"register {name} is new outside the patch boundary")
+    if input_values(new, new_value, name) != input_values(old, old_value, base_name):
+        changed_outside.append(name)
+if changed_outside:
+    fail(f"the new synthesis changes the inputs of {len(changed_outside)} registers outside the patch boundary: "
+         + ", ".join(changed_outside[:5]))
+for name in sorted(old.cells):
+    if register(old, name) and name not in old_boundary and name not in new.cells and name not in paired.values():
+        fail(f"register {name} of the base is not in the new synthesis")
+changed_ports = [port for port in sorted(new.outputs) if not SCAN_PORT.match(port)
+                 and new_value.get(port) != old_value.get(port)]
+if changed_ports:
+    fail(f"the new synthesis changes {len(changed_ports)} outputs: " + ", ".join(changed_ports[:5]))
+
+# EXACT MATCH
+# Two nets with one simulated value can still differ where the patterns
+# never reach: with a changed settle compare, the new select input, whose
+# SWITCH term is rare, simulated equal to the select register's own output.
+# A base net therefore stands in for new logic only when both have the same
+# inputs, at most SUPPORT_LIMIT of them, and the same full truth table over
+# them. Other logic is built from the new synthesis.
+SUPPORT_LIMIT = 24
+
+
+def leaf_key(netlist, leaves, net):
+    if net.startswith("1'b"):
+        return ()
+    driver = netlist.drivers.get(net)
+    if driver is None:
+        return ("port", net) if net in netlist.inputs else ("open", netlist.path, net)
+    name, pin = driver
+    if netlist.sequential(name):
+        return ("register", leaves.get(name, name), pin)
+    return None
+
+
+def support(netlist, leaves, net, memo):
+    if net in memo:
+        return memo[net]
+    stack, seen, found = [net], set(), set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
             continue
-        # An SRAM's buses are concatenations, most significant bit first.
-        if expression.startswith("{"):
-            bits = [part for part in expression.strip("{}").split(",")]
-            for index, part in enumerate(reversed(bits)):
-                pins[f"{pin}[{index}]"] = net_key(part)
-        else:
-            pins[pin] = net_key(expression)
-    cells[name] = (master, pins)
+        seen.add(current)
+        key = leaf_key(netlist, leaves, current)
+        if key is not None:
+            if key:
+                found.add(key)
+            if len(found) > SUPPORT_LIMIT:
+                memo[net] = None
+                return None
+            continue
+        name, _ = netlist.drivers[current]
+        stack.extend(input_net for pin, input_net in netlist.cells[name][1].items() if not netlist.is_output(name, pin))
+    memo[net] = frozenset(found)
+    return memo[net]
 
-drivers = {}
-loads = {}
-for name, (master, pins) in cells.items():
-    for pin, net in pins.items():
-        if is_output(pin):
-            if net in drivers:
-                sys.exit(f"{source}: {net} has two drivers")
-            drivers[net] = name
-        else:
-            loads.setdefault(net, []).append((name, pin))
 
-# CONE
-# Back from every input of the switch's cells through logic, up to a
-# register, a port or one of the switch's input nets.
-seeds = [name for name in cells if SWITCH_CELL.match(name) and cells[name][0] not in TIE]
-for net in INPUTS + OUTPUTS:
-    if net not in drivers and net not in ("rst_core_n", "test_mode"):
-        sys.exit(f"{source}: switch net {net} not found")
-cone = set(seeds) | {drivers[net] for net in OUTPUTS}
-work = list(cone)
+# Bit j of a table is the function at input pattern j, so input i is the
+# table whose bit j is bit i of j.
+def input_table(index, count):
+    size = max(1, (1 << count) // 8)
+    if index < 3:
+        data = bytes([(0xAA, 0xCC, 0xF0)[index]]) * size
+    else:
+        run = 1 << (index - 3)
+        data = (bytes(run) + b"\xff" * run) * (size // (2 * run))
+    return int.from_bytes(data, "little") & ((1 << (1 << count)) - 1)
+
+
+def truth_table(netlist, leaves, net, order):
+    full = (1 << (1 << len(order))) - 1
+    variables = {key: input_table(index, len(order)) for index, key in enumerate(order)}
+    values = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in values:
+            stack.pop()
+            continue
+        key = leaf_key(netlist, leaves, current)
+        if key is not None:
+            values[current] = variables[key] if key else (full if current.endswith("1") else 0)
+            stack.pop()
+            continue
+        name, pin = netlist.drivers[current]
+        master, pins = netlist.cells[name]
+        inputs = {input_pin: input_net for input_pin, input_net in pins.items() if not netlist.is_output(name, input_pin)}
+        waiting = [input_net for input_net in inputs.values() if input_net not in values]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        code = functions[(re.sub(r"_ASAP7_75t_\w+$", "", master), pin)]
+        operands = {input_pin: values[input_net] for input_pin, input_net in inputs.items()}
+        values[current] = eval(code, {"__builtins__": {}, "MASK": full}, operands) & full
+        stack.pop()
+    return values[net]
+
+
+new_support, old_support = {}, {}
+
+
+def same_logic(new_net_name, old_net_name):
+    if new_value[new_net_name] != old_value.get(old_net_name):
+        return False
+    inputs = support(new, new_leaves, new_net_name, new_support)
+    if inputs is None or inputs != support(old, old_leaves, old_net_name, old_support):
+        return False
+    order = sorted(inputs)
+    return truth_table(new, new_leaves, new_net_name, order) == truth_table(old, old_leaves, old_net_name, order)
+
+
+def constant(net):
+    return support(new, new_leaves, net, new_support) == frozenset()
+
+
+def base_matches(net):
+    return [candidate for candidate in old_nets.get(new_value[net], []) if same_logic(net, candidate)]
+
+
+# BASE CONE
+# Every base cell from the boundary back through logic to a register, a
+# port or a macro. Only these cells may be removed.
+old_cone = set(old_boundary)
+work = list(old_cone)
 while work:
-    master, pins = cells[work.pop()]
-    for pin, net in pins.items():
-        if is_output(pin) or net in INPUTS or net.startswith("1'b"):
+    name = work.pop()
+    for pin, net in old.cells[name][1].items():
+        if old.is_output(name, pin) or pin == "CLK":
             continue
-        driver = drivers.get(net)
-        if driver is None or driver in cone:
-            continue
-        driver_master = cells[driver][0]
-        if SEQUENTIAL.match(driver_master) or driver_master in TIE:
-            continue
-        cone.add(driver)
-        work.append(driver)
+        driver = old.drivers.get(net)
+        if driver and driver[0] not in old_cone and not old.sequential(driver[0]):
+            old_cone.add(driver[0])
+            work.append(driver[0])
 
-# NETS
-nets = {}
-for name in cone:
-    for pin, net in cells[name][1].items():
-        if net in nets:
+# NEW CONE
+# From the boundary back through every net whose logic the base lacks. A
+# net of the same value in the base is used as it is, so only changed
+# logic is built. A register of the new synthesis that the base lacks is
+# new logic in the cone and joins it.
+group = {}
+for name in new_boundary:
+    group[name] = "u_switch" if SWITCH.match(name) or name in NAMED_GATES else "u_registers"
+cone = set(new_boundary)
+work = sorted(cone)
+while work:
+    name = work.pop()
+    for pin, net in sorted(new.cells[name][1].items()):
+        if new.is_output(name, pin) or pin == "CLK" or net.startswith("1'b"):
             continue
-        driver = drivers.get(net)
-        if net in INPUTS or net in OUTPUTS:
-            nets[net] = {"kind": "boundary"}
-        elif driver == MERGE:
-            nets[net] = {"kind": "unchanged"}
-        elif net.startswith("1'b"):
-            nets[net] = {"kind": "const", "value": int(net[-1])}
-        elif driver is not None and cells[driver][0] in TIE:
-            nets[net] = {"kind": "const", "value": TIE[cells[driver][0]]}
-        elif driver is None or driver not in cone:
-            sys.exit(f"{source}: {name}/{pin} reads {net}, which the switch does not drive")
-        else:
-            outside = [load for load in loads.get(net, []) if load[0] not in cone]
-            if outside:
-                sys.exit(f"{source}: {net} leaves the switch at {outside[0][0]}/{outside[0][1]}")
-            nets[net] = {"kind": "internal"}
+        if constant(net) or base_matches(net):
+            continue
+        driver = new.drivers.get(net)
+        if driver is None:
+            fail(f"{name}/{pin} reads {net}, which nothing drives")
+        source = driver[0]
+        if source in cone:
+            continue
+        if register(new, source) and source in old.cells:
+            fail(f"{name}/{pin} reads {source}/{driver[1]}, which has no net in the base")
+        if re.match(r"^(ICG|fakeram)", new.master(source)):
+            fail(f"{name}/{pin} reads {source} ({new.master(source)}), which the patch does not handle")
+        cone.add(source)
+        group[source] = group[name]
+        work.append(source)
+
+# NETS OF THE BASE
+# Of several base nets with one value, a pin keeps the net it has, or
+# takes one that the base's cone reads, or else the driver's own net
+# rather than a buffered copy.
+def base_net(net, current=None):
+    candidates = base_matches(net)
+    if current in candidates:
+        return current
+
+    def rank(net):
+        readers = [load for load, _ in old.loads.get(net, [])]
+        driver = old.drivers.get(net)
+        buffered = driver is not None and function(old.master(driver[0])) in BUFFERS
+        return (not any(reader in old_cone for reader in readers), buffered, net)
+    return min(candidates, key=rank)
+
+
+# EDITS
+old_net_names = set(old.drivers) | set(old.loads) | old.inputs | old.outputs
+new_net_names = {}
+
+
+def new_net(net, owner):
+    if net not in new_net_names:
+        name = net if net.startswith("u_") else f"{group[owner]}.eco{net}"
+        while name in old_net_names or name in new_net_names.values():
+            name += "_eco"
+        new_net_names[net] = name
+    return new_net_names[net]
+
+
+def target(net, owner, current=None):
+    if constant(net):
+        return {"tie": int(new_value[net] == MASK)}
+    if base_matches(net):
+        return {"net": base_net(net, current)}
+    return {"new": new_net(net, owner)}
+
+
+def compatible(name):
+    new_master, old_master = new.master(name), old.master(name)
+    if new_master == old_master or function(new_master) == function(old_master):
+        return True
+    twin = re.match(r"^(DFFHQNx\d+)(_ASAP7_75t_\w+)$", new_master)
+    return bool(twin and twin.group(1) in SCAN_TWIN and old_master.startswith(SCAN_TWIN[twin.group(1)] + "_"))
+
+
+def chain_flop(name):
+    return "SI" in old.cells[name][1]
+
+
+kept, added, removed = set(), {}, set()
+connections = []
+clock_nets = {}
+for name in sorted(cone):
+    if name in old.cells and (register(new, name) or name in NAMED_GATES):
+        if compatible(name):
+            kept.add(name)
+            continue
+        if chain_flop(name):
+            fail(f"chain flop {name} changes from {old.master(name)} to {new.master(name)}; the chains are frozen")
+        removed.add(name)
+    if register(new, name) or name in NAMED_GATES:
+        instance = name
+    else:
+        instance = f"{group[name]}.eco{name}"
+        while instance in old.cells or instance in added:
+            instance += "_1"
+    added[name] = instance
+
+# Clock pins: a new register takes the base clock net of the kept
+# registers on its clock in the new synthesis.
+for name in kept:
+    clock = new.cells[name][1].get("CLK")
+    if clock and "CLK" in old.cells[name][1]:
+        clock_nets.setdefault(clock, []).append(old.cells[name][1]["CLK"])
+
+
+def clock_net(name, net):
+    nets = clock_nets.get(net)
+    if not nets:
+        fail(f"new register {name} is clocked by {net}, on which no kept register is")
+    return max(sorted(set(nets)), key=nets.count)
+
+
+changed = {}
+for name in sorted(kept):
+    for pin, net in sorted(new.cells[name][1].items()):
+        if new.is_output(name, pin) or pin == "CLK":
+            continue
+        current = old.cells[name][1].get(pin)
+        if current is not None and same_logic(net, current):
+            continue
+        connections.append([name, pin, target(net, name, current)])
+        changed.setdefault(name, []).append(pin)
+        if current is not None:
+            old.loads[current].remove((name, pin))
+    missing = [pin for pin in old.cells[name][1] if pin not in new.cells[name][1] and not old.is_output(name, pin)
+               and pin not in ("SI", "SE")]
+    if missing:
+        fail(f"{name}/{missing[0]} is connected in the base and not in the new synthesis")
+
+for name, instance in sorted(added.items()):
+    for pin, net in sorted(new.cells[name][1].items()):
+        if pin == "CLK" and new.sequential(name):
+            connections.append([instance, pin, {"net": clock_net(name, net)}])
+            continue
+        if new.is_output(name, pin):
+            if name in removed and pin in old.cells[name][1]:
+                connections.append([instance, pin, {"net": old.cells[name][1][pin]}])
+            else:
+                connections.append([instance, pin, {"new": new_net(net, name)}])
+            continue
+        connections.append([instance, pin, target(net, name)])
+
+# REMOVED CELLS
+# Base cells of the cone that nothing reads any more, and boundary
+# registers that the new synthesis lacks.
+for name in old_boundary - new_boundary:
+    if chain_flop(name):
+        fail(f"chain flop {name} is not in the new synthesis; the chains are frozen")
+    removed.add(name)
+sweep = True
+while sweep:
+    sweep = False
+    for name in sorted(old_cone - removed):
+        outputs = [net for pin, net in old.cells[name][1].items() if old.is_output(name, pin)]
+        if name in kept or (register(old, name) and name in new.cells):
+            continue
+        if any(old.loads.get(net) for net in outputs) or any(net in old.outputs for net in outputs):
+            continue
+        removed.add(name)
+        sweep = True
+    for name in removed:
+        for pin, net in old.cells[name][1].items():
+            if not old.is_output(name, pin) and (name, pin) in old.loads.get(net, []):
+                old.loads[net].remove((name, pin))
+for name in sorted(removed):
+    for pin, net in old.cells[name][1].items():
+        readers = [load for load in old.loads.get(net, []) if load[0] not in removed] if old.is_output(name, pin) else []
+        if readers and not any(cell == name for cell, _, _ in connections):
+            fail(f"{name} goes, but {readers[0][0]}/{readers[0][1]} still reads {net}")
 
 result = {
-    "source": source,
-    "cells": [{"name": name, "master": cells[name][0], "seed": name in seeds} for name in sorted(cone)],
-    "pins": [[name, pin, net] for name in sorted(cone) for pin, net in sorted(cells[name][1].items())],
-    "nets": nets,
+    "synthesis": synthesis,
+    "base": base,
+    "removed": sorted(removed),
+    "added": [{"name": instance, "master": new.master(name), "synthesis": name,
+               "register": register(new, name)} for name, instance in sorted(added.items())],
+    "kept": {name: pins for name, pins in sorted(changed.items())},
+    "connections": connections,
 }
-with open(target, "w") as handle:
+with open(target_file, "w") as handle:
     json.dump(result, handle, indent=1)
-count = sum(1 for cell in result["cells"] if SEQUENTIAL.match(cell["master"]))
-print(f"switch cone: {len(cone)} cells, {count} registers, {len(nets)} nets")
+registers = sum(1 for name in added if register(new, name))
+print(f"patch cone: {len(cone)} cells of the new synthesis, {len(kept)} kept by name "
+      f"({len(changed)} with changed pins), {len(added)} added ({registers} registers), {len(removed)} removed")

@@ -7,7 +7,7 @@ patience = 4
 [vars]
 flow = "build/flow"
 final = "8_final"
-base = "build/v1.0/flow"
+base = "build/v1.1/flow"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -71,230 +71,16 @@ name = "scan_out*"
 modes = ["func_bi", "func_sb"]
 output_pct = [0, 5]
 
-# FROZEN RELEASE 1.0
-# Release 1.1 patches the clock switch into release 1.0's final database
-# (make v1.0), and everything else keeps its cells, places and pins. The
-# list under except is written by flow/8_frozen_except.py (make
-# frozen-except) from the patch's list of changes: every removed cell, the
-# new switch flops, gates and clock inverters, the merge's NOR2, which reads
-# the new gates, and one old switch inverter that the patch reused as a
-# clock inverter of the same name. The check leaves fill out, so the fillers
-# taken out of the ECO window need no entry.
+# FROZEN RELEASE 1.1
+# Release 1.3 patches the clock switch and the select register into release
+# 1.1's final database (make v1.1), and everything else keeps its cells,
+# places and pins. The list under except is written by flow/8_frozen_except.py
+# (make frozen-except) from the patch's list of changes. The check leaves
+# fill out, so the fillers taken out of the ECO window need no entry.
 [frozen]
-start = "$base/6_final.odb"
+start = "$base/8_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "_36939_",
-  "_36940_",
-  "_36984_",
-  "_37275_",
-  "_37276_",
-  "_37301_",
-  "_37302_",
-  "_37304_",
-  "_37872_",
-  "_37873_",
-  "_37874_",
-  "_38590_",
-  "_38591_",
-  "_38592_",
-  "_38593_",
-  "_38594_",
-  "_38595_",
-  "_38596_",
-  "_38598_",
-  "_38599_",
-  "_38600_",
-  "_38740_",
-  "_38741_",
-  "_38742_",
-  "_38743_",
-  "_38744_",
-  "_38745_",
-  "_38746_",
-  "_45600_",
-  "_45601_",
-  "_45602_",
-  "_45603_",
-  "_45604_",
-  "_45605_",
-  "_45606_",
-  "_45607_",
-  "_45608_",
-  "_45609_",
-  "_45610_",
-  "_45611_",
-  "_45612_",
-  "_45613_",
-  "_45614_",
-  "_45615_",
-  "_45616_",
-  "_45617_",
-  "_45618_",
-  "_45619_",
-  "_45620_",
-  "_45621_",
-  "_45622_",
-  "_45623_",
-  "_45624_",
-  "_45625_",
-  "_45626_",
-  "_45627_",
-  "_45628_",
-  "_45629_",
-  "_45630_",
-  "_45631_",
-  "_45632_",
-  "_45633_",
-  "_45634_",
-  "_45635_",
-  "_45636_",
-  "_45637_",
-  "_46330_",
-  "_46331_",
-  "_46332_",
-  "_46333_",
-  "_46334_",
-  "_46335_",
-  "_46336_",
-  "_46337_",
-  "_46338_",
-  "_46339_",
-  "_46340_",
-  "_46341_",
-  "_46342_",
-  "_46343_",
-  "_46344_",
-  "_46345_",
-  "_68899_",
-  "_68900_",
-  "_68956_",
-  "_68957_",
-  "_69562_",
-  "_69563_",
-  "_69600_",
-  "_69601_",
-  "_69602_",
-  "_69603_",
-  "_69604_",
-  "_69605_",
-  "_69606_",
-  "_69607_",
-  "_69608_",
-  "_69609_",
-  "_69610_",
-  "_69611_",
-  "_69612_",
-  "active_sb$_DFF_NP0_",
-  "active_sb$_DFF_PN0_",
-  "active_sb$_DFF_PN0__5399",
-  "load_slew5670",
-  "place4406",
-  "u_switch.ack_bi$_DFF_PN0_",
-  "u_switch.ack_bi_sb$_DFF_PN0_",
-  "u_switch.ack_sb$_DFF_PN0_",
-  "u_switch.ack_sb_bi$_DFF_PN0_",
-  "u_switch.bi_open_sb$_DFF_P_",
-  "u_switch.bi_want_sb$_DFF_P_",
-  "u_switch.core_run_bi$_DFF_PN0_",
-  "u_switch.core_run_bi$_DFF_P_",
-  "u_switch.core_run_sb$_DFF_PN0_",
-  "u_switch.core_run_sb$_DFF_P_",
-  "u_switch.eco_38613_",
-  "u_switch.edge_bi$_DFF_PN0_",
-  "u_switch.edge_bi_last$_DFF_PN0_",
-  "u_switch.edge_bi_sb$_DFF_PN0_",
-  "u_switch.edge_sb$_DFF_PN0_",
-  "u_switch.edge_sb_bi$_DFF_PN0_",
-  "u_switch.edge_sb_last$_DFF_PN0_",
-  "u_switch.enable_bi$_DFF_PN0_",
-  "u_switch.enable_bi$_DFF_PN0__5431",
-  "u_switch.gate_bi$_DFF_NP0_",
-  "u_switch.open_bi$_DFF_PP0_",
-  "u_switch.open_sb$_DFF_PP0_",
-  "u_switch.quiet_bi[0]$_DFFE_PN0P_",
-  "u_switch.quiet_bi[1]$_DFFE_PN0P_",
-  "u_switch.quiet_bi[2]$_DFFE_PN0P_",
-  "u_switch.quiet_bi[3]$_DFFE_PN0P_",
-  "u_switch.quiet_bi[4]$_DFFE_PN0P_",
-  "u_switch.quiet_sb[0]$_DFFE_PN0P_",
-  "u_switch.quiet_sb[1]$_DFFE_PN0P_",
-  "u_switch.quiet_sb[2]$_DFFE_PN0P_",
-  "u_switch.quiet_sb[3]$_DFFE_PN0P_",
-  "u_switch.quiet_sb[4]$_DFFE_PN0P_",
-  "u_switch.rate_bi$_DFF_PN0_",
-  "u_switch.rate_bi$_DFF_P_",
-  "u_switch.rate_sb$_DFF_PN0_",
-  "u_switch.rate_sb$_DFF_P_",
-  "u_switch.req_bi$_DFF_PN0_",
-  "u_switch.req_bi_sb$_DFF_PN0_",
-  "u_switch.req_sb$_DFF_PN0_",
-  "u_switch.req_sb_bi$_DFF_PN0_",
-  "u_switch.sb_open_bi$_DFF_P_",
-  "u_switch.select_bi$_DFF_PN0_",
-  "u_switch.select_bi$_DFF_P_",
-  "u_switch.select_sb$_DFF_PN0_",
-  "u_switch.select_sb$_DFF_P_",
-  "u_switch.u_ack_bi_sb.stage$_DFF_PN0_",
-  "u_switch.u_ack_sb_bi.stage$_DFF_PN0_",
-  "u_switch.u_bi_open_sb.stage$_DFF_P_",
-  "u_switch.u_bi_want_sb.d$_DFF_PN0_",
-  "u_switch.u_bi_want_sb.d$_DFF_PN0__5440",
-  "u_switch.u_bi_want_sb.stage$_DFF_P_",
-  "u_switch.u_core_run_bi.stage$_DFF_PN0_",
-  "u_switch.u_core_run_bi.stage$_DFF_P_",
-  "u_switch.u_core_run_sb.stage$_DFF_PN0_",
-  "u_switch.u_core_run_sb.stage$_DFF_P_",
-  "u_switch.u_edge_bi_sb.stage$_DFF_PN0_",
-  "u_switch.u_edge_sb_bi.stage$_DFF_PN0_",
-  "u_switch.u_gate_bi",
-  "u_switch.u_gate_bi.u_icg",
-  "u_switch.u_gate_bi_nand",
-  "u_switch.u_gate_sb",
-  "u_switch.u_gate_sb.u_icg",
-  "u_switch.u_gate_sb.u_icg_5489",
-  "u_switch.u_gate_sb_nand",
-  "u_switch.u_merge_nor",
-  "u_switch.u_rate_bi.stage$_DFF_PN0_",
-  "u_switch.u_rate_bi.stage$_DFF_P_",
-  "u_switch.u_rate_sb.stage$_DFF_PN0_",
-  "u_switch.u_rate_sb.stage$_DFF_P_",
-  "u_switch.u_req_bi_sb.stage$_DFF_PN0_",
-  "u_switch.u_req_sb_bi.stage$_DFF_PN0_",
-  "u_switch.u_sb_open_bi.stage$_DFF_P_",
-  "u_switch.u_select_bi.stage$_DFF_PN0_",
-  "u_switch.u_select_bi.stage$_DFF_P_",
-  "u_switch.u_select_sb.stage$_DFF_PN0_",
-  "u_switch.u_select_sb.stage$_DFF_P_",
-  "u_switch.wait_bi[0]$_DFFE_PN0P_",
-  "u_switch.wait_bi[0]$_DFFE_PN0P__5447",
-  "u_switch.wait_bi[1]$_DFFE_PN0P_",
-  "u_switch.wait_bi[1]$_DFFE_PN0P__5448",
-  "u_switch.wait_bi[2]$_DFFE_PN0P_",
-  "u_switch.wait_bi[2]$_DFFE_PN0P__5449",
-  "u_switch.wait_bi[3]$_DFFE_PN0P_",
-  "u_switch.wait_bi[3]$_DFFE_PN0P__5450",
-  "u_switch.wait_bi[4]$_DFFE_PN0P_",
-  "u_switch.wait_bi[4]$_DFFE_PN0P__5451",
-  "u_switch.wait_bi[5]$_DFFE_PN0P_",
-  "u_switch.wait_bi[5]$_DFFE_PN0P__5452",
-  "u_switch.wait_sb[0]$_DFFE_PN0P_",
-  "u_switch.wait_sb[0]$_DFFE_PN0P__5453",
-  "u_switch.wait_sb[1]$_DFFE_PN0P_",
-  "u_switch.wait_sb[1]$_DFFE_PN0P__5454",
-  "u_switch.wait_sb[2]$_DFFE_PN0P_",
-  "u_switch.wait_sb[2]$_DFFE_PN0P__5455",
-  "u_switch.wait_sb[3]$_DFFE_PN0P_",
-  "u_switch.wait_sb[3]$_DFFE_PN0P__5456",
-  "u_switch.wait_sb[4]$_DFFE_PN0P_",
-  "u_switch.wait_sb[4]$_DFFE_PN0P__5457",
-  "u_switch.wait_sb[5]$_DFFE_PN0P_",
-  "u_switch.wait_sb[5]$_DFFE_PN0P__5458",
-  "u_switch.wanted_bi[3]$_DFFE_PN0P_",
-  "u_switch.wanted_bi[3]$_DFFE_PN0P__5462",
-  "u_switch.wanted_sb[2]$_DFFE_PN0P_",
-  "wire5669",
-]
+except = []
 reason = "the clock switch's removed cells, the fill taken out of the ECO window, and the new switch flops on the switch's clock buffers"
 
 # EXTRA BENCHES
@@ -317,6 +103,25 @@ scheme = "synchroniser"
 from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.req_bi", "u_switch.req_sb", "u_switch.ack_bi", "u_switch.ack_sb", "u_switch.edge_bi", "u_switch.edge_sb"]
 gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
 reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears"
+
+[[crossing]]
+scheme = "other"
+from = ["u_switch.rearm_sb", "u_switch.rearm_bi"]
+to = ["u_switch.open_sb", "u_switch.u_reset_sb.stage", "u_switch.open_bi", "u_switch.u_reset_bi.stage"]
+reason = "the clock switch's re-arm of a silent side: an asynchronous clear that one side raises only after 12 of its cycles without an edge of the other source, and that acts only while the other side's gate flop is shut, so it never changes a gate flop; it clears the flop ahead of the gate directly and the rest of the side, but for its edge toggle, through the side's reset synchronizer, and a restart that meets it can at most pass one full pulse (doc/plan.rst, Stopped sources)"
+
+[[crossing]]
+scheme = "reset"
+from = ["silent_bi", "silent_sb"]
+to = ["u_switch.u_edge_reset_bi.stage", "u_switch.u_edge_reset_sb.stage"]
+reason = "the hold clears the held side's edge toggle through a reset synchronizer of its own, which the re-arm leaves alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "rate_cfg"]
+to = ["u_switch.u_core_run_bi.stage", "u_switch.u_core_run_sb.stage", "u_registers.u_core_sync.stage"]
+gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
+reason = "core_ready into each source clock of the clock switch through a sinc_sync_clear, and CTRL.RATE into clk_core for the select register through a sinc_sync, both single-bit levels"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -349,7 +154,7 @@ reason = "FIFO words are written in clk_core and read in clk_ras only behind the
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage", "u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage"]
+to = ["u_core_reset.stage", "u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage", "u_switch.u_edge_reset_bi.stage", "u_switch.u_edge_reset_sb.stage"]
 reason = "the core reset pin, released through its own synchronizer in clk_core and in each source clock of the switch"
 
 [[crossing]]

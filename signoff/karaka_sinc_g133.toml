@@ -103,6 +103,25 @@ gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
 reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears"
 
 [[crossing]]
+scheme = "other"
+from = ["u_switch.rearm_sb", "u_switch.rearm_bi"]
+to = ["u_switch.open_sb", "u_switch.u_reset_sb.stage", "u_switch.open_bi", "u_switch.u_reset_bi.stage"]
+reason = "the clock switch's re-arm of a silent side: an asynchronous clear that one side raises only after 12 of its cycles without an edge of the other source, and that acts only while the other side's gate flop is shut, so it never changes a gate flop; it clears the flop ahead of the gate directly and the rest of the side, but for its edge toggle, through the side's reset synchronizer, and a restart that meets it can at most pass one full pulse (doc/plan.rst, Stopped sources)"
+
+[[crossing]]
+scheme = "reset"
+from = ["silent_bi", "silent_sb"]
+to = ["u_switch.u_edge_reset_bi.stage", "u_switch.u_edge_reset_sb.stage"]
+reason = "the hold clears the held side's edge toggle through a reset synchronizer of its own, which the re-arm leaves alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "rate_cfg"]
+to = ["u_switch.u_core_run_bi.stage", "u_switch.u_core_run_sb.stage", "u_registers.u_core_sync.stage"]
+gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
+reason = "core_ready into each source clock of the clock switch through a sinc_sync_clear, and CTRL.RATE into clk_core for the select register through a sinc_sync, both single-bit levels"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rate_cfg"]
 to = ["u_switch.u_rate_bi.stage", "u_switch.u_rate_sb.stage"]
@@ -133,7 +152,7 @@ reason = "FIFO words are written in clk_core and read in clk_ras only behind the
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage", "u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage"]
+to = ["u_core_reset.stage", "u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage", "u_switch.u_edge_reset_bi.stage", "u_switch.u_edge_reset_sb.stage"]
 reason = "the core reset pin, released through its own synchronizer in clk_core and in each source clock of the switch"
 
 [[crossing]]
