@@ -16,13 +16,24 @@ synthesis, base, target_file = sys.argv[1:4]
 
 # PATCH BOUNDARY
 # The switch, its three status registers at the top, the select register,
-# its settle count and the active_sb bit of its synchronizer. The gates and
-# the merge keep their cells and are found by name.
+# its settle count, its ready flag and the select bit of its synchronizer.
+# The gates and the merge keep their cells and are found by name.
 SWITCH = re.compile(r"^(u_switch\.|(active_sb|silent_bi|silent_sb)\$)")
 SELECT = "core_rate$_DFFE_PP_"
 SETTLE = re.compile(r"^u_registers\.settle(\\\[\d+\\\])?\$")
+READY = re.compile(r"^core_ready\$")
 SYNC = re.compile(r"^u_registers\.u_core_sync\.")
-SYNC_INPUT = "active_sb"
+
+# The select bit of the synchronizer reads active_sb in release 1.1 and
+# CTRL.RATE from release 1.3 on.
+SYNC_INPUTS = ("active_sb", "rate_cfg")
+
+# Release 1.3 also carries release 1.2's STATUS snapshot fix, in which
+# snapshot_done and snapshot_banks take their next-cycle values. These nine
+# registers keep their cells and chain places, and only their input logic
+# is patched.
+SNAPSHOT = [f"u_registers.snapshot_banks\\[{bit}\\]$_SDFFE_PN0P_" for bit in range(8)]
+SNAPSHOT.append("u_registers.snapshot_done$_SDFFE_PN0P_")
 NAMED_GATES = ["u_switch.u_gate_bi_nand", "u_switch.u_gate_bi", "u_switch.u_gate_sb_nand",
                "u_switch.u_gate_sb", "u_switch.u_merge_nor", "u_switch.u_merge"]
 
@@ -122,6 +133,16 @@ class Netlist:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+
+    def rename(self, name, new_name):
+        master, pins = self.cells.pop(name)
+        self.cells[new_name] = (master, pins)
+        for pin, net in pins.items():
+            if self.drivers.get(net) == (name, pin):
+                self.drivers[net] = (new_name, pin)
+            loads = self.loads.get(net, [])
+            if (name, pin) in loads:
+                loads[loads.index((name, pin))] = (new_name, pin)
 
     def reference(self, expression):
         if re.fullmatch(r"1'b[01]", expression):
@@ -271,20 +292,23 @@ def register(netlist, name):
 
 
 # BOUNDARY REGISTERS
-# The first stage of active_sb's synchronizer reads active_sb, and the
-# second stage reads the first.
+# The first stage of the select bit's synchronizer reads active_sb or
+# CTRL.RATE, and the second stage reads the first.
 def boundary(netlist, values):
-    names = {name for name in netlist.cells if (SWITCH.match(name) or SETTLE.match(name)) and register(netlist, name)}
+    names = {name for name in netlist.cells if (SWITCH.match(name) or SETTLE.match(name) or READY.match(name))
+             and register(netlist, name)}
     names |= {name for name in NAMED_GATES if name in netlist.cells}
-    if SELECT not in netlist.cells or not netlist.sequential(SELECT):
-        fail(f"{netlist.path}: no select register {SELECT}")
-    names.add(SELECT)
-    if SYNC_INPUT not in values:
-        fail(f"{netlist.path}: no net {SYNC_INPUT}")
+    for name in [SELECT] + SNAPSHOT:
+        if name not in netlist.cells or not register(netlist, name):
+            fail(f"{netlist.path}: no register {name}")
+        names.add(name)
+    missing = [net for net in SYNC_INPUTS if net not in values]
+    if missing:
+        fail(f"{netlist.path}: no net {missing[0]}")
     first = [name for name in netlist.cells if SYNC.match(name) and register(netlist, name) and
-             values.get(netlist.cells[name][1].get("D")) == values[SYNC_INPUT]]
+             values.get(netlist.cells[name][1].get("D")) in [values[net] for net in SYNC_INPUTS]]
     if len(first) != 1:
-        fail(f"{netlist.path}: {len(first)} synchronizer stages read {SYNC_INPUT}, one expected")
+        fail(f"{netlist.path}: {len(first)} synchronizer stages read {' or '.join(SYNC_INPUTS)}, one expected")
     first_output = MASK ^ pattern("register", first[0], "QN")
     second = [name for name in netlist.cells if register(netlist, name) and
               values.get(netlist.cells[name][1].get("D")) == first_output]
@@ -294,11 +318,20 @@ def boundary(netlist, values):
     missing = [name for name in NAMED_GATES if name not in names]
     if missing:
         fail(f"{netlist.path}: no gate or merge cell {missing[0]}")
-    return names
+    return names, second[0]
 
 
-new_boundary = boundary(new, new_value)
-old_boundary = boundary(old, old_value)
+# The synchronizer's second stage is a chain flop, active_core in the base,
+# which the new RTL calls rate_core. The new stage takes the base's name, so
+# that it keeps the base's cell and chain place.
+new_boundary, new_second = boundary(new, new_value)
+old_boundary, old_second = boundary(old, old_value)
+if new_second != old_second:
+    if old_second in new.cells:
+        fail(f"{old_second} is in the new synthesis beside the synchronizer stage {new_second}")
+    new.rename(new_second, old_second)
+    new_boundary = (new_boundary - {new_second}) | {old_second}
+    new_value = simulate(new, new_leaves)
 for name in sorted(new_boundary & old_boundary):
     if name in NAMED_GATES and new.master(name) != old.master(name):
         fail(f"{name} is {new.master(name)} in the new synthesis and {old.master(name)} in the base")
@@ -551,16 +584,36 @@ for name in sorted(cone):
             instance += "_1"
     added[name] = instance
 
-# Clock pins: a new register takes the base clock net of the kept
-# registers on its clock in the new synthesis.
+# Clock pins: a new register takes the base clock leaf of the kept
+# registers on its clock that its input logic reads, or else the leaf that
+# most kept registers on its clock have. The select register's flops and the
+# snapshot registers hang on different leaves of clk_core.
 for name in kept:
     clock = new.cells[name][1].get("CLK")
     if clock and "CLK" in old.cells[name][1]:
         clock_nets.setdefault(clock, []).append(old.cells[name][1]["CLK"])
 
 
+def fanin_registers(name):
+    found, seen = set(), set()
+    stack = [net for pin, net in new.cells[name][1].items() if not new.is_output(name, pin) and pin != "CLK"]
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in new.drivers:
+            continue
+        seen.add(net)
+        source = new.drivers[net][0]
+        if register(new, source):
+            found.add(source)
+        else:
+            stack.extend(input_net for pin, input_net in new.cells[source][1].items() if not new.is_output(source, pin))
+    return found
+
+
 def clock_net(name, net):
-    nets = clock_nets.get(net)
+    nets = [old.cells[source][1]["CLK"] for source in sorted(fanin_registers(name))
+            if source in kept and new.cells[source][1].get("CLK") == net and "CLK" in old.cells[source][1]]
+    nets = nets or clock_nets.get(net)
     if not nets:
         fail(f"new register {name} is clocked by {net}, on which no kept register is")
     return max(sorted(set(nets)), key=nets.count)

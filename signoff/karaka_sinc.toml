@@ -80,8 +80,64 @@ output_pct = [0, 5]
 [frozen]
 start = "$base/8_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the clock switch's removed cells, the fill taken out of the ECO window, and the new switch flops on the switch's clock buffers"
+except = [
+  "_46570_",
+  "_46571_",
+  "_46572_",
+  "_46573_",
+  "_46574_",
+  "_46575_",
+  "_46576_",
+  "_46577_",
+  "_46578_",
+  "_46579_",
+  "_46580_",
+  "_46581_",
+  "_46582_",
+  "_46583_",
+  "_69495_",
+  "_69496_",
+  "_69501_",
+  "_69502_",
+  "core_ready$_DFF_PN0_",
+  "hold9968",
+  "hold9969",
+  "load_slew9970",
+  "load_slew9971",
+  "u_switch.eco_36987_",
+  "u_switch.eco_37321_",
+  "u_switch.eco_45663_",
+  "u_switch.eco_45664_",
+  "u_switch.eco_45692_",
+  "u_switch.eco_45693_",
+  "u_switch.eco_68942_",
+  "u_switch.eco_68943_",
+  "u_switch.eco_68944_",
+  "u_switch.eco_68950_",
+  "u_switch.eco_68951_",
+  "u_switch.eco_68952_",
+  "u_switch.eco_68953_",
+  "u_switch.eco_69685_",
+  "u_switch.eco_69692_",
+  "u_switch.eco_69693_",
+  "u_switch.eco_69694_",
+  "u_switch.eco_69698_",
+  "u_switch.eco_69699_",
+  "u_switch.eco_69706_",
+  "u_switch.eco_69707_",
+  "u_switch.eco_69708_",
+  "u_switch.rearm_bi$_DFF_PN0_",
+  "u_switch.rearm_sb$_DFF_PN0_",
+  "u_switch.u_edge_reset_bi.stage[0]$_DFF_PN0_",
+  "u_switch.u_edge_reset_bi.stage[1]$_DFF_PN0_",
+  "u_switch.u_edge_reset_sb.stage[0]$_DFF_PN0_",
+  "u_switch.u_edge_reset_sb.stage[1]$_DFF_PN0_",
+  "u_switch.wanted_bi[3]$_DFFE_PN0P_",
+  "u_switch.wanted_bi[4]$_DFFE_PN0P_",
+  "u_switch.wanted_sb[3]$_DFFE_PN0P_",
+  "u_switch.wanted_sb[4]$_DFFE_PN0P_",
+]
+reason = "the cells of the clock switch and of the select register and status snapshot input logic that the release 1.3 patch removes, and its new flops: the switch flops on the switch's clock buffers and core_ready on the select register's clk_core leaf"
 
 # EXTRA BENCHES
 # scan_en as the test enable of the position clock gate, in test mode. The
