@@ -369,8 +369,9 @@ slot-check: $(V11_BUILD)/8_final.odb
 .PHONY: slot-def slot-check
 
 # FUNCTIONAL ECO OF THE CLOCK SWITCH ON RELEASE 1.1
-# The new synthesis's switch and select register cone is patched into
-# release 1.1's final database, every other cell keeping its name and place.
+# The new synthesis's switch and select register cone, and the input logic
+# of the STATUS snapshot registers, is patched into release 1.1's final
+# database, every other cell keeping its name and place.
 # Hold, setup and electrical misses are then repaired as in the routed ECO,
 # the changed nets are routed incrementally, and the stage fails on any
 # marker of the rule check that release 1.1's database did not have.
@@ -483,6 +484,9 @@ eco-layout: $(BUILD)/8_final.gds $(BUILD)/8_scan_chains.txt $(call stage_report_
 
 # HAND-OFF VIEWS
 include flow/views.mk
+
+# CLOCK SWITCH PROOF
+include formal/proof.mk
 
 # CONTINUOUS INTEGRATION
 ci:
