@@ -47,6 +47,3 @@ set_false_path -hold -from [get_clocks clk_bi] -to [get_clocks clk_cfg] ;# sampl
 # CLOCK and SILENT from the clk_sb side are synchronized into the register port
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_sb] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_sb] -to [get_clocks clk_cfg] ;# sampled at any phase
-# The active source is synchronized into the core, which loads its select register from it during reset
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_sb] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_sb] -to [get_clocks clk_core] ;# sampled at any phase

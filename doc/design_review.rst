@@ -448,3 +448,85 @@ bench and its own checks. Its findings are G1 to G6.
        750 ps, both open.
      - The grade's bench, 18 of 19 with switch_release pending, and
        release 1.1's 19 of 19 on the fixed RTL (runs/g133_bench.rst).
+
+Release 1.3 review
+------------------
+
+The plan for removing the two clock switch faults of release 1.1 and the
+grade (doc/plan.rst, Clock switch) was reviewed once against the
+requirements, the released switch RTL and specification, the integration
+notes, the grade's bench record and the ECO flow. Its findings are H1 to H5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The select register, its settle count and the synchronizer of
+       active_sb sit in sinc_registers, outside the switch cone that the
+       ECO patched, and the patch stage started from release 1.0's
+       database.
+     - high
+     - The ECO starts from release 1.1's final database (``make v1.1``,
+       checked by hash). The cone script finds the switch and select
+       register boundary against release 1.1's netlist, keeps the select
+       flop's instance and chain position, and stops on any register
+       change outside it. The chain list and [frozen] start from release
+       1.1.
+     - Dry run on release 1.1's RTL: 77 cells kept and nothing changed.
+       The ECO's run of record with frozen, equiv and the chain checks is
+       not made yet (signoff/pending).
+   * - H2
+     - Counting the restart window from the stopped source's last edge
+       only misses a window that starts at the watching side's reset
+       release or at a want that a CTRL.RATE write started while
+       ``clk_core`` was stopped.
+     - high
+     - The hold needs 16 cycles both of quiet and of want, so it is
+       counted from the latest of the three points. The integration notes
+       give the restart limit after such a write.
+     - The bench's switch_select_after_reset and switch_restart_both_open
+       sequences (a write between stop and restart, swept) and
+       restart_after_wanting (a core reset between them), at 750 and
+       833 ps, which pass on a39def1. The proof's P3 hold rule fails on
+       release 1.1 as the finding says, and on a39def1 for another cause,
+       the edge toggle's reset (runs/switch_proof.rst, open).
+   * - H3
+     - STATUS.SILENT was reported set after a restart in time, and the
+       report was not analysed.
+     - medium
+     - The report was traced. The bench stamped the CTRL.RATE write one
+       ``clk_cfg`` cycle late, and by the true edge the restart was not in
+       time. The stamp is mended with the trace as its reason.
+     - The trace in runs/switch_faults_bench.rst. The proof's P3 status
+       properties, with the STATUS synchronizer in the model, run in the
+       hold task, which fails first on the hold rule (runs/switch_proof.rst,
+       open).
+   * - H4
+     - The bench's ``clk_core`` monitor credited a pulse to every source
+       that rose in its time step and excused a cut only strictly after
+       the restart.
+     - medium
+     - A pulse is credited to the gate that passed it, and the one allowed
+       cut is excused also on the restart's first edge in the same time
+       step. No other bound of the monitor changed.
+     - switch_release at 750 ps and 833 ps (runs/switch_faults_bench.rst).
+       The routed switch simulation case with coincident edges is not run
+       yet.
+   * - H5
+     - A restart cut in the window gives a runt that some ``clk_core``
+       registers take and others miss, and the select register can then
+       return ``clk_core`` to the wrong source.
+     - medium
+     - The proof lets every ``clk_core`` register take any value on a
+       pulse shorter than the figure. P1 and P2 must still hold, and P4
+       and P5 hold again from the next core reset, which the integration
+       notes ask for after such a restart.
+     - The proof with the runt model (runs/switch_proof.rst). It fails on
+       a39def1 on P1 and P4 through a stale acknowledge, so this finding
+       is open.

@@ -1007,9 +1007,11 @@ for 37 ``clk_core`` edges while issue waits for a credit. The gate then
 clocks the position registers on every edge, and at L = 4 each edge moves
 every lane by exactly one group, so the groups after the wait must be the
 model's groups 37 further on. With both benches the check catches 28 of 30
-and 18 of 20 on release 1.1 (runs/mutants_extra.rst). On the grade g133 it
-stops before any mutant, because the locked bench's switch_release run
-fails at 750 ps with no mutant on (signoff/pending). Four survive:
+and 18 of 20 on release 1.1 (runs/mutants_extra.rst). On release 1.3's RTL
+the check draws the same list on both configurations, 90.0% of all and
+95.0% of control mutants caught at 833 ps and at 750 ps, and three of
+those below survive, survivors 8, 22 and 103 of that list
+(runs/r13_handover.rst). On release 1.1's RTL four survive:
 
 - ``edge_sb_last`` of the clk_bi side in ``sinc_clock_switch`` never
   reset. After a reset of that side the flop can hold 1 while its

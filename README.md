@@ -26,16 +26,36 @@ SIGNOFF OPEN, with 24 checks passed. Setup is +21.0 ps and hold
 +7.4 ps, and clock slew is 37.5 ps at worst. DRC, LVS, [frozen] and
 every own check pass, and the hand-off set is built and checked.
 
-What stays open, all listed in signoff/pending:
+Release 1.2's sign-off left open the bench assumption of switch_release
+at 750 ps (with the coverage, mutant and gate-level runs that it blocked),
+the register comparison, a tool item, and two clock switch faults that
+directed sequences found. Speed grade g133 below gives its figures.
 
-- the bench assumption of switch_release at 750 ps, and the coverage,
-  mutant and gate-level runs that it blocks;
-- the register comparison, a tool item;
-- two clock switch faults that directed sequences found.
+Release 1.3, which removes the two switch faults from the design, is in
+progress and not released. Its switch handover is in the RTL (a39def1) and
+the specification (doc/plan.rst, Clock switch), and the bench passes 19 of
+19 at 833 ps and at 750 ps with both faults as bench runs, which release
+1.1's RTL fails (runs/r13_handover.rst). The mended clk_core monitor
+closes the switch_release bench assumption, and the grade's coverage and
+mutant checks are measured again. Open:
 
-The release run fails only on the five checks that these leave open:
-bench, coverage, mutants, gatesim and rtl. Speed grade g133 below gives
-the figures.
+- The model-checking proof (``make proof``, runs/switch_proof.rst) fails
+  on release 1.1's switch, as it must, but also on the new one. Two
+  counterexamples are design faults still to fix: both gates open when one
+  side takes the acknowledge of a withdrawn request as the answer to a new
+  one (with one CTRL.RATE write and a slow clk_sb), and a hold raised on a
+  source whose first edges after a reset did not move its edge toggle. The
+  proof is not in CI, since it fails.
+- The functional ECO of release 1.3 now starts from release 1.1's
+  database. Its first patch of the new RTL (t22, runs/t22_r13_eco.rst)
+  routed with no new rule check marker, setup +35.4 ps and hold +6.6 ps,
+  but sign-off's structure check finds six switch gate pins left
+  undriven by the patch.
+- The grade rebuilt with the new RTL (trial t21, runs/t21_g133_trial.rst)
+  passes every sign-off check but rtl, and record, which compares with
+  t20's figures, once two stale pending rows and two dead exceptions are
+  gone, with setup +25.5 ps, insertion 414.4 ps and a
+  362.0 ps shortest switch pulse at SS. It is not a run of record.
 
 ## Releases
 
@@ -58,12 +78,15 @@ variables, the status snapshot fix, the flow's grade settings), so release
 1.1 is no longer built from the tree. `make v1.1` matched all three sums
 on 2026-12-23 (on the hash-checked release 1.0 folder of t18).
 
-Release 1.2 is built from the tree with `make GRADE=g133 signoff` (or
-`make GRADE=g133 layout` for the layout alone) and `make GRADE=g133
-handoff`, in a clean clone of a3d62be at eight threads. `make v1.2-check`
-compares the final DEF, netlist and GDS in build/g133 with
-eco/v1.2.sha256, which holds t20's sums. No second build has been
-checked against them yet.
+Release 1.2 is rebuilt with `make v1.2`: a worktree of a3d62be in
+build/v1.2/src, built with that commit's own Makefile (`make GRADE=g133
+gds`) at eight threads into build/v1.2/flow, and held to the sums of
+eco/v1.2.sha256, taken from t20's build. It matched all three sums on
+2026-12-23, in about two hours. In a clean clone of a3d62be, `make GRADE=g133
+signoff` and `make GRADE=g133 handoff` build the same layout in build/g133,
+which `make v1.2-check` compares with the same sums. The tree's RTL has
+since moved to release 1.3, so the grade built from the tree is no longer
+release 1.2.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
@@ -191,8 +214,12 @@ under Speed grade g133.
 
 ## Status
 
+Release 1.3 is in progress (see the top of this file). The tree's RTL is
+release 1.3's, so the tree no longer builds releases 1.1 and 1.2, which
+`make v1.1` and `make v1.2` rebuild from their own commits.
+
 Release 1.2 (the grade g133, t20) is open only as listed under Speed
-grade g133 and in signoff/pending.
+grade g133.
 
 Release 1.1 (t18) meets every target that release 1.0 met, and the
 stopped-source faults that release 1.0 left as operating limits pass in
