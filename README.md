@@ -278,7 +278,8 @@ unconstrained endpoint, an SDC command that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make place-check`).
 On a clean clone of cd6fff0 with an empty HOME, .ci/run passed in 15
-minutes.
+minutes. The switch proof is not in it yet, because it fails on the
+current RTL (`make proof-ci` ends in 281 s with exit 2).
 
 Every flow target builds release 1.1's flow in build/flow, or with
 `GRADE=g133` (or the prefix `g133-`, as in `make g133-layout`) the grade in
@@ -303,8 +304,11 @@ repair, scan flop sizing and the INVx3 root. Other targets:
 | `make pin-order` | doc/pin_order.rst from the final database |
 | `make v1.0` | release 1.0 from a worktree of its commit, checked against eco/v1.0.sha256 |
 | `make v1.1` | release 1.1 from a worktree of its commit, on `make v1.0`'s folder, checked against eco/v1.1.sha256 |
+| `make v1.2` | release 1.2 (the grade) from a worktree of its commit at eight threads, checked against eco/v1.2.sha256 |
+| `make patch`, `make eco-layout` | release 1.3's functional ECO on `make v1.1`'s final database, and its routed layout |
+| `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, runs/switch_proof.rst) |
 | `make slot-def`, `make slot-check` | the grade's [frozen] start from `make v1.1`'s final database, and its check against the committed sum |
-| `make sdc-as-read` | release 1.1's constraints as read from its commit and from this tree, equal in every mode, and the grade's periods and bounds |
+| `make sdc-as-read` | release 1.1's constraints as read from its commit and from this tree, equal in every mode, and the grade's periods and bounds (release 1.3 removed the clk_sb to clk_core crossing, so the comparison with release 1.1 now differs there and has not been run again) |
 | `make check-shift` | proof of the scan_shift timing exceptions against the chains |
 | `make cases` | regenerates tests/cases from the model |
 | `make model-test` | the model's self-test |
