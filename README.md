@@ -277,7 +277,7 @@ the grade the flow through placement (`make place`, which stops on an
 unconstrained endpoint, an SDC command that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make place-check`).
-On a clean clone of cd6fff0 with an empty HOME, .ci/run passed in 15
+On a clean clone of 14da118 with an empty HOME, .ci/run passed in 19
 minutes. The switch proof is not in it yet, because it fails on the
 current RTL (`make proof-ci` ends in 281 s with exit 2).
 
