@@ -88,10 +88,31 @@ Sign-off's drc passed t20's GDS with none of them, so none of the standing
 markers is real. New two-net corner spacing markers after an ECO route have
 been real before (t13e), which is why the gate stops on new markers only.
 
+Sign-off
+--------
+
+``signoff run signoff/karaka_sinc.toml -D final=8_final`` (not
+``--record``) on t22 gave SIGNOFF FAIL with 20 checks passed. frozen
+(6 of 6), slack, drc, lvs, routing, exceptions, bench, coverage and mutants
+pass. The patch itself is faulty:
+
+- structure: six input pins of new switch gates (``u_switch.eco_*``) are
+  left undriven by the patch.
+- equiv: 66 of 6,667 registers differ from the synthesized netlist, all in
+  the switch. The gate-level workload and long runs on the final netlist
+  fail with "STATUS.BUSY did not clear".
+- electrical: the new edge toggle reset gate reads ``rst_core_n`` from the
+  port with no buffer between.
+- crossings: the two entries for the edge toggles' reset synchronizers
+  match nothing on the patched netlist.
+- clocks: 66.6 ps of slew at TT on three switch flop clock pins
+  (``u_switch.u_core_run_sb``), against 60 ps.
+- power and ir also failed, and their reports were not read. record
+  compares with t18's figures.
+
 Not run
 -------
 
-Sign-off of t22, the routed switch simulation with the new sequences, the
-clock slew of the switch flops on 8_final, and a hand-off. The RTL patched
+The routed switch simulation with the new sequences, and a hand-off. The RTL patched
 here still fails the switch proof (runs/switch_proof.rst), so t22 is not a
 release.
