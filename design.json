@@ -3,6 +3,8 @@
   "files": [
     "rtl/sinc_sync.sv",
     "rtl/sinc_sync_clear.sv",
+    "rtl/sinc_sync_set.sv",
+    "rtl/sinc_edge_watch.sv",
     "rtl/sinc_reset_sync.sv",
     "rtl/sinc_clock_gate.sv",
     "rtl/sinc_clock_mux.sv",

@@ -32,6 +32,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_bi] ;# samp
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sb] ;# sampled at any phase
 
+# Clock switch suspect
+# A side that suspects a stopped source restarts the select register's settle cycles through a reset synchronizer in clk_core. In func_bi the clk_bi side's flop and clk_core come from one source, and the bound stands in for the synchronous check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_bi] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_bi] -to [get_clocks clk_core] ;# sampled at any phase
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_sb] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_sb] -to [get_clocks clk_core] ;# sampled at any phase
+
 # Clock switch handshake
 # The clk_bi gate enable is synchronized into the clk_sb side
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_bi] -to [get_clocks clk_sb]

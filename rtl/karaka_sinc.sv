@@ -104,6 +104,8 @@ module karaka_sinc #(
     .rst_n_sync (cfg_rst_n)
   );
 
+  logic suspect;
+
   sinc_clock_switch u_switch (
     .clk_bi     (clk_bi_selected),
     .clk_sb     (clk_sb_selected),
@@ -115,7 +117,8 @@ module karaka_sinc #(
     .clk_core   (clk_core),
     .active_sb  (active_sb),
     .silent_bi  (silent_bi),
-    .silent_sb  (silent_sb)
+    .silent_sb  (silent_sb),
+    .suspect    (suspect)
   );
 
   assign in_clk = clk_core;
@@ -177,7 +180,8 @@ module karaka_sinc #(
     .dropped             (dropped),
     .active_sb           (active_sb),
     .silent_bi           (silent_bi),
-    .silent_sb           (silent_sb)
+    .silent_sb           (silent_sb),
+    .suspect             (suspect)
   );
 
   // SEGMENT WRITER AND RECORD BANKS

@@ -10,72 +10,69 @@ module sinc_clock_switch (
   output logic clk_core,
   output logic active_sb,
   output logic silent_bi,
-  output logic silent_sb
+  output logic silent_sb,
+  output logic suspect        // either side suspects a stopped source
 );
 
   localparam int HANDOVER = 7;
-  localparam int STOP_CYCLES = 16;
-  localparam int REARM_CYCLES = 12;
+  localparam int STOP_CYCLES = 15;    // and the watch latency, 19 or 20 after the last edge
+  localparam int WANT_CYCLES = 18;    // three more, for a restart still in the watch
+  localparam int SUSPECT_CYCLES = 10;
+  localparam int SUSPECT_WANT_CYCLES = 12;
 
-  // A side that wants the clock, is not open, and sees no edge of the other
-  // source for STOP_CYCLES of its own cycles holds the other side: that gate
-  // is forced shut and the whole side is cleared until the hold is
-  // released. A stale acknowledge from a stopped side is cleared the same
-  // way.
+  // OWNERSHIP
+  // One token decides which side may open its gate. tok_bi and tok_sb are
+  // toggles, and the clk_bi side owns the token while they are equal. A side
+  // passes the token by toggling its flop, only with its own gate shut and
+  // when it does not want the clock, and takes it when it sees the other
+  // side's toggle change, so the two sides never own it together however
+  // late a synchronizer or a source is. After a clear a side owns nothing
+  // until its synchronizers have refilled, and it opens only while it sees
+  // the other gate shut, which a core reset leaves to the next falling edge.
+  //
+  // A side that wants the clock and sees no edge of the other source for
+  // STOP_CYCLES of its own cycles holds the other side: that gate is forced
+  // shut, the whole side is cleared, and the holder sets its toggle so that
+  // it owns the token against the cleared one. From SUSPECT_CYCLES on, the
+  // watching side also presets the other side's suspect synchronizer, which
+  // keeps that side's gate shut from its next falling edge. A source that
+  // restarts too late to be seen before the hold therefore shuts its gate
+  // cleanly instead of opening it in a high phase that the hold would cut.
+  logic suspect_bi;           // raised by the clk_sb side
+  logic suspect_sb;           // raised by the clk_bi side
   logic hold_bi;              // raised by the clk_sb side
   logic hold_sb;              // raised by the clk_bi side
-  logic rearm_bi;             // raised by the clk_sb side
-  logic rearm_sb;             // raised by the clk_bi side
-  logic bi_clear_n;
-  logic sb_clear_n;
-  logic open_bi_clear;
-  logic open_sb_clear;
   logic bi_rst_n;
   logic sb_rst_n;
-  logic bi_edge_rst_n;
-  logic sb_edge_rst_n;
 
-  logic req_bi;
-  logic ack_bi;
-  logic edge_bi;
+  logic tok_bi;
+  logic tok_sb;
   logic open_bi;
   logic gate_bi;
-  logic req_sb;
-  logic ack_sb;
-  logic edge_sb;
   logic open_sb;
   logic gate_sb;
-
-  // A side whose source has been silent with its gate shut is re-armed: its
-  // synchronizers, handshake flops and the flop ahead of its gate are
-  // cleared, so that after a restart it acts only on what it samples anew.
-  // The gate flop itself is shut already and is left alone.
-  assign bi_clear_n = rst_core_n && !hold_bi && !(rearm_bi && !gate_bi);
-  assign sb_clear_n = rst_core_n && !hold_sb && !(rearm_sb && !gate_sb);
-  assign open_bi_clear = hold_bi || (rearm_bi && !gate_bi);
-
-  // The edge toggles are left out of the re-arm, since the other side would
-  // take the cleared toggle for a restart.
-  assign open_sb_clear = hold_sb || (rearm_sb && !gate_sb);
 
   // BI SIDE
   logic rate_bi;
   logic select_bi;
   logic core_run_bi;
-  logic req_sb_bi;
-  logic ack_sb_bi;
-  logic edge_sb_bi;
-  logic edge_sb_last;
+  logic tok_sb_bi;
+  logic gate_sb_bi;
+  logic sb_seen;
+  logic suspected_bi;
   logic [2:0] handover_bi;
   logic rate_held_bi;
   logic rate_seen_bi;
   logic want_bi;
+  logic own_bi;
+  logic [1:0] ready_bi;       // synchronizers refilled after a clear
+  logic hold_sb_start;
   logic [4:0] quiet_sb;
   logic [4:0] wanted_bi;
 
   sinc_reset_sync u_reset_bi (
     .clk        (clk_bi),
-    .rst_n      (bi_clear_n),
+    .rst_n      (rst_core_n && !hold_bi),
     .test_mode  (test_mode),
     .rst_n_sync (bi_rst_n)
   );
@@ -101,25 +98,34 @@ module sinc_clock_switch (
     .q     (core_run_bi)
   );
 
-  sinc_sync_clear u_req_sb_bi (
+  // Cleared under the hold as well, since a value of tok_sb from before the
+  // clk_sb side was cleared can still be in flight.
+  sinc_sync_clear u_tok_sb_bi (
     .clk   (clk_bi),
-    .rst_n (bi_rst_n),
-    .d     (req_sb),
-    .q     (req_sb_bi)
+    .rst_n (bi_rst_n && !hold_sb),
+    .d     (tok_sb),
+    .q     (tok_sb_bi)
   );
 
-  sinc_sync_clear u_ack_sb_bi (
+  sinc_sync_clear u_gate_sb_bi (
     .clk   (clk_bi),
     .rst_n (bi_rst_n),
-    .d     (ack_sb),
-    .q     (ack_sb_bi)
+    .d     (gate_sb),
+    .q     (gate_sb_bi)
   );
 
-  sinc_sync_clear u_edge_sb_bi (
+  sinc_sync_set u_suspect_bi (
     .clk   (clk_bi),
-    .rst_n (bi_rst_n),
-    .d     (edge_sb),
-    .q     (edge_sb_bi)
+    .set   (suspect_bi || !bi_rst_n),
+    .d     (suspect_bi),
+    .q     (suspected_bi)
+  );
+
+  sinc_edge_watch u_watch_sb (
+    .clk_source (clk_sb),
+    .clk        (clk_bi),
+    .rst_n      (bi_rst_n),
+    .seen       (sb_seen)
   );
 
   // The select register is loaded from the active source only after the
@@ -147,51 +153,33 @@ module sinc_clock_switch (
   assign rate_seen_bi = core_run_bi ? rate_held_bi : rate_bi;
   assign want_bi = (handover_bi == 3'(HANDOVER)) ? !select_bi : !rate_seen_bi;
 
-  // Edge toggle
-  sinc_reset_sync u_edge_reset_bi (
-    .clk        (clk_bi),
-    .rst_n      (rst_core_n && !hold_bi),
-    .test_mode  (test_mode),
-    .rst_n_sync (bi_edge_rst_n)
-  );
-
-  always_ff @(posedge clk_bi or negedge bi_edge_rst_n) begin
-    if (!bi_edge_rst_n) begin
-      edge_bi <= 1'b0;
-    end else begin
-      edge_bi <= !edge_bi;
+  // Token
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      ready_bi <= '0;
+    end else if (ready_bi != 2'd3) begin
+      ready_bi <= ready_bi + 2'd1;
     end
   end
 
-  // A request is raised only once the acknowledge of the last one is seen
-  // low, so that a stale acknowledge is never taken for a new one. Under a
-  // hold the other side is shut and cleared, so no acknowledge is needed.
-  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
-    if (!bi_rst_n) begin
-      req_bi <= 1'b0;
-    end else begin
-      req_bi <= want_bi && (req_bi || !ack_sb_bi || hold_sb);
-    end
-  end
+  assign own_bi = ready_bi == 2'd3 && tok_bi == tok_sb_bi;
 
-  // The clk_bi side goes first: it withdraws its acknowledge as soon as it
-  // asks for the clock itself.
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
-      ack_bi <= 1'b0;
-    end else begin
-      ack_bi <= req_sb_bi && !req_bi && !open_bi && !gate_bi && !hold_sb;
+      tok_bi <= 1'b0;
+    end else if (hold_sb || hold_sb_start) begin
+      tok_bi <= 1'b0;
+    end else if (own_bi && !want_bi && !open_bi && !gate_bi) begin
+      tok_bi <= !tok_bi;
     end
   end
 
   // Stop detection
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
-      edge_sb_last <= 1'b0;
       quiet_sb <= '0;
     end else begin
-      edge_sb_last <= edge_sb_bi;
-      if (edge_sb_bi != edge_sb_last || hold_sb) begin
+      if (sb_seen || hold_sb) begin
         quiet_sb <= '0;
       end else if (quiet_sb != 5'(STOP_CYCLES)) begin
         quiet_sb <= quiet_sb + 5'd1;
@@ -199,56 +187,53 @@ module sinc_clock_switch (
     end
   end
 
-  // The want must be as old as the quiet count before it can raise a hold,
-  // so that a restart close to the want's start is seen in time, in
-  // particular one that itself caused the want.
+  // The want must be older than the quiet count before it can raise a hold,
+  // by the edges that a restart takes to reach the watch, so that a restart
+  // soon after the want or the side's reset release is seen in time.
+  // wanted_bi is cleared with the side.
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
       wanted_bi <= '0;
     end else if (!want_bi) begin
       wanted_bi <= '0;
-    end else if (wanted_bi != 5'(STOP_CYCLES)) begin
+    end else if (wanted_bi != 5'(WANT_CYCLES)) begin
       wanted_bi <= wanted_bi + 5'd1;
     end
   end
+
+  assign hold_sb_start = !hold_sb && want_bi && wanted_bi == 5'(WANT_CYCLES) && !open_bi
+                        && quiet_sb == 5'(STOP_CYCLES) && !sb_seen;
 
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
       hold_sb <= 1'b0;
     end else if (hold_sb) begin
-      hold_sb <= want_bi || req_bi || open_bi || gate_bi;
+      hold_sb <= want_bi || open_bi || gate_bi;
     end else begin
-      hold_sb <= want_bi && wanted_bi == 5'(STOP_CYCLES) && !open_bi && quiet_sb == 5'(STOP_CYCLES)
-                 && edge_sb_bi == edge_sb_last;
+      hold_sb <= hold_sb_start;
+    end
+  end
+
+  always_ff @(posedge clk_bi or negedge bi_rst_n) begin
+    if (!bi_rst_n) begin
+      suspect_sb <= 1'b0;
+    end else begin
+      suspect_sb <= want_bi && wanted_bi >= 5'(SUSPECT_WANT_CYCLES) && quiet_sb >= 5'(SUSPECT_CYCLES)
+                    && !sb_seen && !hold_sb;
     end
   end
 
   assign silent_bi = hold_sb;
 
-  // Re-arm of the clk_sb side
-  // Raised only while this side is shut, so that no open gate here rests on
-  // an acknowledge that the re-arm clears, and kept until clk_sb is seen
-  // again or a hold takes over.
+  // Gate enable
+  // A core reset clears the flop ahead of the gate, and the gate then shuts
+  // at the source's next falling edge, so that a running source never loses
+  // part of a high phase. Only the hold clears the gate flop itself.
   always_ff @(posedge clk_bi or negedge bi_rst_n) begin
     if (!bi_rst_n) begin
-      rearm_sb <= 1'b0;
-    end else if (hold_sb || edge_sb_bi != edge_sb_last) begin
-      rearm_sb <= 1'b0;
-    end else if (!rearm_sb) begin
-      rearm_sb <= quiet_sb >= 5'(REARM_CYCLES) && !open_bi && !gate_bi;
-    end
-  end
-
-  // Gate enable
-  // Only the hold clears these two. A core reset drops the request, and the
-  // gate then shuts at the source's next falling edge, so that a running
-  // source never loses part of a high phase. open_bi takes that reset edge
-  // as a first stage and gate_bi half a cycle later.
-  always_ff @(posedge clk_bi or posedge open_bi_clear) begin
-    if (open_bi_clear) begin
       open_bi <= 1'b0;
     end else begin
-      open_bi <= req_bi && (hold_sb || (ack_sb_bi && !ack_bi && !rearm_sb));
+      open_bi <= want_bi && own_bi && (!gate_sb_bi || hold_sb) && !suspected_bi;
     end
   end
 
@@ -256,7 +241,7 @@ module sinc_clock_switch (
     if (hold_bi) begin
       gate_bi <= 1'b0;
     end else begin
-      gate_bi <= open_bi;
+      gate_bi <= open_bi && !suspected_bi;
     end
   end
 
@@ -264,20 +249,23 @@ module sinc_clock_switch (
   logic rate_sb;
   logic select_sb;
   logic core_run_sb;
-  logic req_bi_sb;
-  logic ack_bi_sb;
-  logic edge_bi_sb;
-  logic edge_bi_last;
+  logic tok_bi_sb;
+  logic gate_bi_sb;
+  logic bi_seen;
+  logic suspected_sb;
   logic [2:0] handover_sb;
   logic rate_held_sb;
   logic rate_seen_sb;
   logic want_sb;
+  logic own_sb;
+  logic [1:0] ready_sb;       // synchronizers refilled after a clear
+  logic hold_bi_start;
   logic [4:0] quiet_bi;
   logic [4:0] wanted_sb;
 
   sinc_reset_sync u_reset_sb (
     .clk        (clk_sb),
-    .rst_n      (sb_clear_n),
+    .rst_n      (rst_core_n && !hold_sb),
     .test_mode  (test_mode),
     .rst_n_sync (sb_rst_n)
   );
@@ -303,25 +291,32 @@ module sinc_clock_switch (
     .q     (core_run_sb)
   );
 
-  sinc_sync_clear u_req_bi_sb (
+  sinc_sync_clear u_tok_bi_sb (
     .clk   (clk_sb),
-    .rst_n (sb_rst_n),
-    .d     (req_bi),
-    .q     (req_bi_sb)
+    .rst_n (sb_rst_n && !hold_bi),
+    .d     (tok_bi),
+    .q     (tok_bi_sb)
   );
 
-  sinc_sync_clear u_ack_bi_sb (
+  sinc_sync_clear u_gate_bi_sb (
     .clk   (clk_sb),
     .rst_n (sb_rst_n),
-    .d     (ack_bi),
-    .q     (ack_bi_sb)
+    .d     (gate_bi),
+    .q     (gate_bi_sb)
   );
 
-  sinc_sync_clear u_edge_bi_sb (
+  sinc_sync_set u_suspect_sb (
     .clk   (clk_sb),
-    .rst_n (sb_rst_n),
-    .d     (edge_bi),
-    .q     (edge_bi_sb)
+    .set   (suspect_sb || !sb_rst_n),
+    .d     (suspect_sb),
+    .q     (suspected_sb)
+  );
+
+  sinc_edge_watch u_watch_bi (
+    .clk_source (clk_bi),
+    .clk        (clk_sb),
+    .rst_n      (sb_rst_n),
+    .seen       (bi_seen)
   );
 
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
@@ -345,49 +340,33 @@ module sinc_clock_switch (
   assign rate_seen_sb = core_run_sb ? rate_held_sb : rate_sb;
   assign want_sb = (handover_sb == 3'(HANDOVER)) ? select_sb : rate_seen_sb;
 
-  // Edge toggle
-  sinc_reset_sync u_edge_reset_sb (
-    .clk        (clk_sb),
-    .rst_n      (rst_core_n && !hold_sb),
-    .test_mode  (test_mode),
-    .rst_n_sync (sb_edge_rst_n)
-  );
-
-  always_ff @(posedge clk_sb or negedge sb_edge_rst_n) begin
-    if (!sb_edge_rst_n) begin
-      edge_sb <= 1'b0;
-    end else begin
-      edge_sb <= !edge_sb;
+  // Token
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
+      ready_sb <= '0;
+    end else if (ready_sb != 2'd3) begin
+      ready_sb <= ready_sb + 2'd1;
     end
   end
 
-  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
-    if (!sb_rst_n) begin
-      req_sb <= 1'b0;
-    end else begin
-      req_sb <= want_sb && (req_sb || !ack_bi_sb || hold_bi);
-    end
-  end
+  assign own_sb = ready_sb == 2'd3 && tok_sb != tok_bi_sb;
 
-  // The clk_sb side acknowledges a clk_bi request even while it asks itself,
-  // unless it already holds an acknowledge, and keeps its acknowledge while
-  // the request stands.
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
-      ack_sb <= 1'b0;
-    end else begin
-      ack_sb <= req_bi_sb && !open_sb && !gate_sb && (ack_sb || !ack_bi_sb) && !hold_bi;
+      tok_sb <= 1'b0;
+    end else if (hold_bi || hold_bi_start) begin
+      tok_sb <= 1'b1;
+    end else if (own_sb && !want_sb && !open_sb && !gate_sb) begin
+      tok_sb <= !tok_sb;
     end
   end
 
   // Stop detection
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
-      edge_bi_last <= 1'b0;
       quiet_bi <= '0;
     end else begin
-      edge_bi_last <= edge_bi_sb;
-      if (edge_bi_sb != edge_bi_last || hold_bi) begin
+      if (bi_seen || hold_bi) begin
         quiet_bi <= '0;
       end else if (quiet_bi != 5'(STOP_CYCLES)) begin
         quiet_bi <= quiet_bi + 5'd1;
@@ -400,41 +379,41 @@ module sinc_clock_switch (
       wanted_sb <= '0;
     end else if (!want_sb) begin
       wanted_sb <= '0;
-    end else if (wanted_sb != 5'(STOP_CYCLES)) begin
+    end else if (wanted_sb != 5'(WANT_CYCLES)) begin
       wanted_sb <= wanted_sb + 5'd1;
     end
   end
+
+  assign hold_bi_start = !hold_bi && want_sb && wanted_sb == 5'(WANT_CYCLES) && !open_sb
+                        && quiet_bi == 5'(STOP_CYCLES) && !bi_seen;
 
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
       hold_bi <= 1'b0;
     end else if (hold_bi) begin
-      hold_bi <= want_sb || req_sb || open_sb || gate_sb;
+      hold_bi <= want_sb || open_sb || gate_sb;
     end else begin
-      hold_bi <= want_sb && wanted_sb == 5'(STOP_CYCLES) && !open_sb && quiet_bi == 5'(STOP_CYCLES)
-                 && edge_bi_sb == edge_bi_last;
+      hold_bi <= hold_bi_start;
+    end
+  end
+
+  always_ff @(posedge clk_sb or negedge sb_rst_n) begin
+    if (!sb_rst_n) begin
+      suspect_bi <= 1'b0;
+    end else begin
+      suspect_bi <= want_sb && wanted_sb >= 5'(SUSPECT_WANT_CYCLES) && quiet_bi >= 5'(SUSPECT_CYCLES)
+                    && !bi_seen && !hold_bi;
     end
   end
 
   assign silent_sb = hold_bi;
 
-  // Re-arm of the clk_bi side
+  // Gate enable
   always_ff @(posedge clk_sb or negedge sb_rst_n) begin
     if (!sb_rst_n) begin
-      rearm_bi <= 1'b0;
-    end else if (hold_bi || edge_bi_sb != edge_bi_last) begin
-      rearm_bi <= 1'b0;
-    end else if (!rearm_bi) begin
-      rearm_bi <= quiet_bi >= 5'(REARM_CYCLES) && !open_sb && !gate_sb;
-    end
-  end
-
-  // Gate enable
-  always_ff @(posedge clk_sb or posedge open_sb_clear) begin
-    if (open_sb_clear) begin
       open_sb <= 1'b0;
     end else begin
-      open_sb <= req_sb && (hold_bi || (ack_bi_sb && !ack_sb && !rearm_bi));
+      open_sb <= want_sb && own_sb && (!gate_bi_sb || hold_bi) && !suspected_sb;
     end
   end
 
@@ -442,11 +421,12 @@ module sinc_clock_switch (
     if (hold_sb) begin
       gate_sb <= 1'b0;
     end else begin
-      gate_sb <= open_sb;
+      gate_sb <= open_sb && !suspected_sb;
     end
   end
 
   assign active_sb = gate_sb;
+  assign suspect = suspect_bi || suspect_sb;
 
   // GATES AND MERGE
   logic enable_bi_test;

@@ -42,7 +42,8 @@ module sinc_registers #(
   // clock switch
   input  logic         active_sb,
   input  logic         silent_bi,
-  input  logic         silent_sb
+  input  logic         silent_sb,
+  input  logic         suspect
 );
 
   localparam int START = 0;
@@ -363,9 +364,21 @@ module sinc_registers #(
   // so that the synchronizer has flushed what it held while clk_core was
   // stopped. The switch sides see the core in reset until core_ready, which
   // rises on the edge of the last load, so they hand over to the select
-  // only once it holds the rate that they followed.
+  // only once it holds the rate that they followed. A source can also stop
+  // during those cycles, with a write while clk_core is stopped, so a side
+  // that suspects a stopped source before core_ready starts them again
+  // through settle_rst_n, which asserts with clk_core stopped.
+  logic settle_rst_n;
+
+  sinc_reset_sync u_settle_reset (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n && !(suspect && !core_ready)),
+    .test_mode  (test_mode),
+    .rst_n_sync (settle_rst_n)
+  );
+
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !settle_rst_n) begin
       settle <= 2'd3;
     end else if (settle != 2'd0) begin
       settle <= settle - 2'd1;
@@ -376,7 +389,7 @@ module sinc_registers #(
     if (!core_rst_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= !settle[1];
+      core_ready <= !settle[1] && settle_rst_n;
     end
   end
 

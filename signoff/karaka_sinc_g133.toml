@@ -93,26 +93,26 @@ plusargs = ["+test=position_shift"]
 [[crossing]]
 scheme = "other"
 from = ["silent_bi", "silent_sb"]
-to = ["u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage", "u_switch.open_bi", "u_switch.open_sb", "u_switch.gate_bi", "active_sb"]
-reason = "the clock switch's hold of a stopped source: an asynchronous clear that one side raises only after 16 of its cycles without an edge of the other source, so no edge of the held flops comes near it except in the restart window of doc/plan.rst (Stopped sources); it clears the held side's gate flop and the flop ahead of it directly and the rest of the side through its reset synchronizer, and is released while the gate flop's input is low"
+to = ["u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage", "u_switch.gate_bi", "active_sb"]
+reason = "the clock switch's hold of a stopped source: an asynchronous clear that one side raises only after 15 of its cycles with no edge of the other source seen by its watch and 18 cycles of want, so no edge of the held flops comes near it except in the restart window of doc/plan.rst (Stopped sources); it clears the held side's gate flop directly and the rest of the side through its reset synchronizer, and is released while the gate flop's input is low"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.req_bi", "u_switch.req_sb", "u_switch.ack_bi", "u_switch.ack_sb", "u_switch.edge_bi", "u_switch.edge_sb"]
-gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n"]
-reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears"
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.alive", "u_switch.u_watch_sb.alive"]
+gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n", "silent_bi", "silent_sb"]
+reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears, and the token toggles' also under the side's own hold"
 
 [[crossing]]
 scheme = "other"
-from = ["u_switch.rearm_sb", "u_switch.rearm_bi"]
-to = ["u_switch.open_sb", "u_switch.u_reset_sb.stage", "u_switch.open_bi", "u_switch.u_reset_bi.stage"]
-reason = "the clock switch's re-arm of a silent side: an asynchronous clear that one side raises only after 12 of its cycles without an edge of the other source, and that acts only while the other side's gate flop is shut, so it never changes a gate flop; it clears the flop ahead of the gate directly and the rest of the side, but for its edge toggle, through the side's reset synchronizer, and a restart that meets it can at most pass one full pulse (doc/plan.rst, Stopped sources)"
+from = ["u_switch.u_watch_bi.slot", "u_switch.u_watch_sb.slot"]
+to = ["u_switch.u_watch_bi.alive", "u_switch.u_watch_sb.alive"]
+reason = "the stop watch's slot flops record edges of the watched source and are cleared straight from the watching side's one-hot slot ring; a slot is cleared only in the fourth cycle after it recorded, after its synchronizer has sampled it twice, and the clear is released on the edge that starts its recording cycle, so a metastable release can only lose an edge that the slot before it also records (doc/plan.rst, Stopped sources)"
 
 [[crossing]]
-scheme = "reset"
-from = ["silent_bi", "silent_sb"]
-to = ["u_switch.u_edge_reset_bi.stage", "u_switch.u_edge_reset_sb.stage"]
-reason = "the hold clears the held side's edge toggle through a reset synchronizer of its own, which the re-arm leaves alone"
+scheme = "other"
+from = ["u_switch.suspect_bi", "u_switch.suspect_sb"]
+to = ["u_switch.u_suspect_bi.stage", "u_switch.u_suspect_bi.q", "u_switch.u_suspect_sb.stage", "u_switch.u_suspect_sb.q", "u_registers.u_settle_reset.stage"]
+reason = "a side that suspects a stopped source presets the other side's two-flop suspect synchronizer asynchronously, which also samples the level, and restarts the select register's settle cycles through a reset synchronizer in clk_core; both assert with the receiving clock stopped and release through two flops of the receiving clock (doc/plan.rst, Stopped sources)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -152,8 +152,8 @@ reason = "FIFO words are written in clk_core and read in clk_ras only behind the
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage", "u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage", "u_switch.u_edge_reset_bi.stage", "u_switch.u_edge_reset_sb.stage"]
-reason = "the core reset pin, released through its own synchronizer in clk_core and in each source clock of the switch"
+to = ["u_core_reset.stage", "u_switch.u_reset_bi.stage", "u_switch.u_reset_sb.stage", "u_registers.u_settle_reset.stage"]
+reason = "the core reset pin, released through its own synchronizers in clk_core (the core and the select register's settle cycles) and in each source clock of the switch"
 
 [[crossing]]
 scheme = "reset"
