@@ -8,10 +8,11 @@ their own, ``+test=switch_select_after_reset`` and
 release 1.1's clocks and at the grade's, and tag every error with their
 row. Two faults of the bench itself were mended on the way: the stopped
 passes stamped a CTRL.RATE write one ``clk_cfg`` cycle late, and the
-``clk_core`` monitor blamed a cut on the wrong source. Everything below
-was run on the committed RTL of e4384bf (release 1.1's switch) with Verilator 5.046, in the bench's own
-build, ``tb/karaka_sinc_g133_tb.sv`` at 750 ps and ``tb/karaka_sinc_tb.sv``
-at 833 ps.
+``clk_core`` monitor blamed a cut on the wrong source. The sections up to
+Results were run on the committed RTL of e4384bf (release 1.1's switch),
+and the later ones on 73bae35 (release 1.3's switch), with Verilator 5.046
+in the bench's own build, ``tb/karaka_sinc_g133_tb.sv`` at 750 ps and
+``tb/karaka_sinc_tb.sv`` at 833 ps.
 
 Timing the stops
 ----------------
@@ -201,6 +202,177 @@ brings ``switch_release`` onto both RTL faults::
 above. The twelve runs take 8.1 s and 7.5 s. The two new runs take 1.4 s
 and 0.7 to 0.9 s more at each clock set.
 
+Release 1.3 switch
+------------------
+
+On 73bae35 (handover by a token, four-slot stop watch, suspect preset) the
+bench passed every run at both clock sets except ``switch_release``, with
+one cut each::
+
+   833 ps: ERROR at 62759.768 ns [restart_after_wanting]: clk_core fell 157 ps into a high phase of a running clk_bi
+   750 ps: ERROR at 60959.800 ns [restart_after_wanting]: clk_core fell 200 ps into a high phase of a running clk_bi
+
+Both come from the pass "clk_bi stopped low 6 edges after a core reset
+release, restart at 48.600 ns". The stand-alone ``restart_after_wanting``
+run failed on the same pass (126 ps at 833 ps, 200 ps at 750 ps). A scratch copy of the bench wrote a VCD of
+the switch (833 ps)::
+
+   62706.700  rst_core_n released
+   62711.011  clk_bi's last rising edge, the sixth after the release, sets open_bi
+   62711.428  gate_bi set on the falling edge, then clk_bi stops low
+   62739.100  CTRL.RATE = 1 reaches the switch
+   62740.768  the clk_sb side wants clk_sb
+   62753.768  suspect_bi raised, suspected_bi preset
+   62759.611  clk_bi's first new rising edge passes the open gate, 18.84 clk_sb cycles after the want
+   62759.768  hold_bi clears gate_bi, and clk_core falls after 157 ps
+
+At 750 ps the same pass restarts 18.80 cycles after the want and loses
+200 ps. The gate was open at the stop, but ``clk_core`` never rose through
+it, because the source stopped before its next rising edge. The restart
+came inside the window, counted here from the start of the want, so this
+is the one allowed cut of P2 (doc/plan.rst, section Properties). The bench
+credited an open gate only from a ``clk_core`` rise on the stopped source's
+last edge, so it did not excuse the cut. This is a bench fault.
+
+The bench cannot read the gate flop, so the credit is taken at the ports.
+A shut gate opens only on its source's falling edge, so when ``clk_core``
+rises with the first rising edge of a source that stopped low, that gate
+was open at the stop. The monitor now opens the window pass in that case
+too, under the same conditions as before (inside the window, and for a
+SWITCH pass only once the core could take the SWITCH). A source stopped
+high is not credited this way, since its restart begins with a falling
+edge that can open a shut gate. The figures, the window and the one cut
+per restart are unchanged. After the change ``switch_release`` passes::
+
+   833 ps: stopped low: 621 passes, 484 with the gate open at the stop (7 seen at the restart), 111 holds, 237 restarts in the stated window, 22 pulses cut there
+   750 ps: stopped low: 601 passes, 473 with the gate open at the stop (9 seen at the restart), 97 holds, 232 restarts in the stated window, 31 pulses cut there
+
+The mended run still fails on a scratch RTL whose ``gate_bi`` takes its
+enable on the rising edge (439 running high phases cut at 833 ps), and on
+release 1.1's RTL at 750 ps (``both gates open`` and the select error of
+``restart_after_wanting``, and 51 errors of ``switch_restart_both_open``).
+
+Mutants
+-------
+
+Sign-off's draw of 50 mutants on 73bae35 with the mended bench left four
+survivors at both clock sets. Two are in the switch, 90 and 95, both
+``'!bi_seen' inverted`` in the logic of ``u_switch.suspect_bi``. With
+them the ``clk_sb`` side raises the suspect of ``clk_bi`` only when
+``clk_bi`` is seen again, not while it is quiet. The select sweep stopped
+only ``clk_sb``, and a scratch RTL whose suspects are never raised passed
+every listed run, failing only ``switch_select_after_reset`` (36 errors at
+833 ps, ``clk_core fell 499 ps into a high phase of a running clk_sb``).
+
+The select sweep now stops each source in turn. The ``clk_bi`` sweep runs
+to 48 ``clk_sb`` cycles after the stop (48 ns), so that it reaches the
+hold of the ``clk_sb`` side, and the run's time limit goes from 400 to
+700 us. ``clk_core`` first rises on ``clk_bi`` edge 7 after an aligned
+release, so the lower bound of that count is 3 edges for ``clk_bi``. The
+``clk_sb`` sweep and its bound of 8 edges are unchanged. ``switch`` runs
+the sweep after its own passes and now catches both mutants at both clock
+sets::
+
+   ERROR at 368659.400 ns [switch_select_after_reset]: clk_core fell 319 ps into a high phase of a running clk_bi
+
+The other two survivors are outside the switch and the select register:
+25 (``u_position.running`` stuck at 1 in ``u_registers.run_stop``) and
+103 (a reset constant of ``u_writer.segment``). None of the eleven drawn
+mutants in the switch, its synchronizers and stop watches, and the select
+register's settle reset (2, 5, 9, 12, 14, 19, 90, 95, 100, 102 and 109)
+survives.
+
+Routed switch simulation
+------------------------
+
+``scripts/switch_sim/switch_sim_tb.sv`` gains three cases, each with the
+same pulse bound as before (400 ps, or 360 ps with the grade's clock
+settings) and the check that the two gate outputs are never high together:
+
+- ``switch_select_after_reset``: both sources stop low in a core reset and
+  start at fixed times after a ``clk_cfg`` edge, ``clk_sb`` stops high on
+  the edge before its gate output would first rise, CTRL.RATE = 0 is
+  written and ``clk_sb`` restarts 24 to 28.6 ns and 32 to 40 ns (every
+  0.25 ns) after the stop. ``clk_core`` must then run at the ``clk_bi``
+  period and STATUS must read CLOCK = 0 and BUSY = 0 twice.
+- ``switch_restart_both_open``: ``clk_sb`` stops low four and three edges
+  before that edge, CTRL.RATE = 0 is written, and ``clk_sb`` restarts from
+  1 ns before to 7.5 ns after the edge that takes the write. ``clk_core``
+  must end on ``clk_bi`` with SILENT low.
+- ``restart_on_other_edge``: the SWITCH and restart-after-wanting passes
+  before the window and after the hold, with each first new rising edge
+  moved to 3 ps before, onto, and 3 ps after a rising edge of the other
+  source at the pins.
+
+The run's time limit goes from 40 to 60 us (41 us simulated). The testbench
+was run on 73bae35's RTL with Verilator, with the gate outputs and the
+merge output as the only probes: it passes at both clock sets, and fails
+in ``switch_select_after_reset`` when the suspects are never raised (6
+errors at 833 ps, 12 at 750 ps, down to 249 ps and 100 ps). A dry run on
+release 1.1's routed database (8_final, SS) compiled and ran to the end,
+and failed on release 1.1's select fault (``clk_core high pulse of
+301.0 ps at merge gate``). Its figures do not stand for release 1.3.
+
+Results on 73bae35
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 750 ps, before
+     - 750 ps, after
+     - 833 ps, before
+     - 833 ps, after
+   * - workload, long, seams, backpressure, single_band, resets, switch_rewrite, cfg_reset_stopped_clock, scan, errors
+     - pass
+     - pass
+     - pass
+     - pass
+   * - switch (with the select sweep)
+     - pass
+     - pass (both sources)
+     - pass
+     - pass (both sources)
+   * - switch_release (with the both-open sweep), restart_after_wanting
+     - 1 cut
+     - pass
+     - 1 cut
+     - pass
+   * - stopped_high, switch_reset_high, restart_after_reset_edge, switch_select_after_reset, switch_restart_both_open
+     - pass
+     - pass
+     - pass
+     - pass
+
+``signoff run --only bench`` gives 19 of 19 on both configurations (15.2 s
+and 14.1 s of simulation). ``--only coverage,mutants`` gives the same
+figures on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - coverage, lines
+     - not run
+     - 911 of 913 (99.8%)
+   * - coverage, branches
+     - not run
+     - 345 of 348 (99.1%)
+   * - mutants, all
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - mutants, control
+     - 17 of 20 (85%)
+     - 19 of 20 (95%)
+
+The "before" mutant figures are from the mended monitor with the
+``clk_sb`` select sweep only. The sweeps of ``switch_select_after_reset``
+and ``switch_restart_both_open`` run inside ``switch`` and
+``switch_release``, so sign-off's list now covers both faults.
+
 Not checked
 -----------
 
@@ -210,5 +382,12 @@ Not checked
   which missed 5 and 7 of 36 overlaps.
 - Each new run uses one phase of the sources at the release. Other phases
   and other stop edges for the select run were not swept.
-- No gate-level run, coverage or mutant draw was made with this bench, and
-  no release 1.3 RTL was run.
+- No gate-level bench run was made. The routed switch simulation was not
+  run on a release 1.3 database, since the ECO's 8_final is not built
+  yet, and its release 1.1 dry run and the RTL runs do not replace it.
+- An open gate at a low stop is still inferred from ``clk_core``. A gate
+  that opened at the restart without a falling edge would be credited as
+  open at the stop, so that case rests on P2's edge rule and its proof.
+- The stop points and release phases of the select and both-open sweeps
+  are those of release 1.1's switch, and were not tuned to the token
+  handover.

@@ -336,6 +336,8 @@ module karaka_sinc_tb;
 
   // A restart inside the stated window may lose one high pulse of its source to the hold.
   bit window_pass = 0;
+  bit window_if_open = 0;               // a window pass if the gate was open at a low stop
+  bit window_credited = 0;              // that gate seen open only at the restart
   int window_source = 0;
   realtime window_restart = 0.0;        // first new rising edge of the restarted source
   realtime window_span = 0.0;
@@ -373,6 +375,14 @@ module karaka_sinc_tb;
     now = $realtime;
     for (int rate = 0; rate < 2; rate++)
       core_from[rate] = source_level(rate) === 1'b1 && now - source_rise[rate] < SAME_TIME;
+
+    // A shut gate opens only on a falling edge, so a source stopped low whose gate opened on its last
+    // falling edge shows that gate first with the restart's first rising edge.
+    if (window_if_open && !window_pass && core_from[window_source] && now - window_restart < SAME_TIME &&
+        window_restart - now < SAME_TIME) begin
+      window_pass = 1'b1;
+      window_credited = 1'b1;
+    end
     if (!shape_checks())
       return;
     if (!core_from[0] && !core_from[1])
@@ -2044,6 +2054,7 @@ module karaka_sinc_tb;
   int stopped_passes = 0;
   int stopped_holds = 0;
   int stopped_gate_open = 0;
+  int stopped_gate_late = 0;            // of those, seen open only at the restart
   int hold_at_count [15];
 
   task automatic stop_source(input bit rate, input bit high);
@@ -2157,6 +2168,8 @@ module karaka_sinc_tb;
     window_source = rate;
     window_taken = 1'b0;
     window_pass = 1'b0;
+    window_if_open = 1'b0;
+    window_credited = 1'b0;
     window_span = (WINDOW_LAST - WINDOW_FIRST) * period;
     released = -1.0;
     written = -1.0;
@@ -2196,6 +2209,7 @@ module karaka_sinc_tb;
                     restart_time < last_edge + WINDOW_LAST * period + SAME_TIME;
         window_restart = restart_time;
         window_pass = gate_open && in_window && !unasked;
+        window_if_open = !high && in_window && !unasked;
         if (window_pass)
           window_restarts++;
         fork
@@ -2219,6 +2233,7 @@ module karaka_sinc_tb;
         hold_late = released + (HOLD_LAST + 2.0 + RESET_LAG) * period;
         window_restart = restart_time;
         window_pass = gate_open;
+        window_if_open = !high;
         fork
           restart_source(rate, restart_time);
         join_none
@@ -2239,6 +2254,7 @@ module karaka_sinc_tb;
         restart_time = last_edge + restart_ns;
         window_restart = restart_time;
         window_pass = gate_open;
+        window_if_open = !high;
         fork
           restart_source(rate, restart_time);
         join_none
@@ -2256,6 +2272,12 @@ module karaka_sinc_tb;
     if (settle_time < hold_late + 4.0 * period)
       settle_time = hold_late + 4.0 * period;
     #(settle_time - $realtime);
+    if (window_credited) begin
+      stopped_gate_open++;
+      stopped_gate_late++;
+      if (point == POINT_SWITCH)
+        window_restarts++;
+    end
     opened = core_first_rise[other];
     switched = point == POINT_SWITCH && opened >= 0.0 && opened <= last_edge + 6.0 * period;
     hold_seen = !switched && !unasked && opened >= 0.0 && opened < restart_time && opened > last_edge;
@@ -2313,6 +2335,7 @@ module karaka_sinc_tb;
     return_to_source(rate, leave_by_reset || status[STATUS_CLOCK] === rate, what);
     stopped_passes++;
     window_pass = 1'b0;
+    window_if_open = 1'b0;
     watch_from = 1.0e9;
     error_row = ROW_NONE;
   endtask
@@ -2415,9 +2438,9 @@ module karaka_sinc_tb;
         next++;
       end
     end
-    $display("%s: stopped %s: %0d passes, %0d with the gate open at the stop, %0d holds, %0d restarts in the stated window, %0d pulses cut there",
-             now_text(), phase_name(high), stopped_passes, stopped_gate_open, stopped_holds, window_restarts,
-             window_pulses);
+    $display("%s: stopped %s: %0d passes, %0d with the gate open at the stop (%0d seen at the restart), %0d holds, %0d restarts in the stated window, %0d pulses cut there",
+             now_text(), phase_name(high), stopped_passes, stopped_gate_open, stopped_gate_late, stopped_holds,
+             window_restarts, window_pulses);
     $display("%s: stopped %s: %0d errors, %0d short pulses, %0d with both gates open, %0d running high phases cut",
              now_text(), phase_name(high), row_errors[high ? ROW_STOPPED_HIGH : ROW_RESTART], short_pulses, overlaps,
              running_cuts);
@@ -2514,8 +2537,8 @@ module karaka_sinc_tb;
   localparam realtime BI_AFTER_RELEASE = 0.7;
   localparam int REQUEST_EDGE = 5;      // clk_sb side's reset and CTRL.RATE synchronizers, then its request
   realtime aligned_release = -1.0;
-  int open_edge = 0;                    // clk_sb edge after an aligned release on which the clk_sb gate opens
-  int passes_on_sb = 0;
+  int open_edge = 0;                    // source edge after an aligned release on which its gate opens
+  int passes_not_moved = 0;             // select passes that did not end on the other source
 
   task automatic aligned_core_reset(input bit rate);
     realtime sb_start;
@@ -2546,21 +2569,24 @@ module karaka_sinc_tb;
   endtask
 
   // The gate flop takes the open flop on a falling edge, so the first clk_core pulse after the release
-  // comes one clk_sb edge after the edge that sets the open flop.
-  task automatic find_open_edge();
+  // comes one source edge after the edge that sets the open flop.
+  task automatic find_open_edge(input bit rate);
     int edges;
-    aligned_core_reset(1'b1);
+    aligned_core_reset(rate);
     edges = 0;
     do begin
-      @(posedge clk_sb);
+      wait_source_edges(rate, 1);
       edges++;
       #0.001;
-    end while (in_clk_rise < source_rise[1] - SAME_TIME && edges < 40);
-    if (edges < REQUEST_EDGE + 3 || edges >= 40)
-      fatal($sformatf("first clk_core pulse on clk_sb edge %0d after an aligned core reset release", edges));
+    end while (in_clk_rise < source_rise[rate] - SAME_TIME && edges < 40);
+    // The clk_bi side has no request edge to wait for, and its sweep needs two edges before the stop.
+    if (edges < (rate ? REQUEST_EDGE + 3 : 3) || edges >= 40)
+      fatal($sformatf("first clk_core pulse on %s edge %0d after an aligned core reset release", source_name(rate),
+                      edges));
     open_edge = edges;
-    $display("%s: clk_core first rises on clk_sb edge %0d after an aligned core reset release", now_text(), edges);
-    wait_clock_status(1'b1);
+    $display("%s: clk_core first rises on %s edge %0d after an aligned core reset release", now_text(),
+             source_name(rate), edges);
+    wait_clock_status(rate);
   endtask
 
   task automatic expect_core_source(input bit rate, input string what);
@@ -2575,59 +2601,67 @@ module karaka_sinc_tb;
   endtask
 
   // SELECT AFTER A CORE RESET
-  // clk_sb stops high on the edge that sets its open flop, before the gate flop can take it, so the
-  // core is still in reset when CTRL.RATE = 0 is written. The core must then leave reset on clk_bi
-  // and stay there without a SWITCH, whenever clk_sb starts again.
-  task automatic select_after_reset_pass(input realtime restart_ns);
+  // A source stops high on the edge that sets its open flop, before the gate flop can take it, so the
+  // core is still in reset when CTRL.RATE is written to name the other source. The core must then
+  // leave reset on the other source and stay there without a SWITCH, whenever the first starts again.
+  task automatic select_after_reset_pass(input bit rate, input realtime restart_ns);
     realtime stopped;
     logic [31:0] status;
     logic [31:0] settled;
     string what;
-    what = $sformatf("clk_sb stopped high on edge %0d after a core reset release, restart %0.2f ns after the stop",
-                     open_edge - 1, restart_ns);
-    aligned_core_reset(1'b1);
-    wait_source_edges(1'b1, open_edge - 2);
-    stop_source(1'b1, 1'b1);
-    while (source_running[1])
+    what = $sformatf("%s stopped high on edge %0d after a core reset release, restart %0.2f ns after the stop",
+                     source_name(rate), open_edge - 1, restart_ns);
+    aligned_core_reset(rate);
+    wait_source_edges(rate, open_edge - 2);
+    stop_source(rate, 1'b1);
+    while (source_running[rate])
       @(source_changed);
-    stopped = source_rise[1];
+    stopped = source_rise[rate];
     if (in_clk_rise > aligned_release)
       report_error({what, ": clk_core ran before the stop"});
     fork
-      restart_source(1'b1, stopped + restart_ns);
+      restart_source(rate, stopped + restart_ns);
     join_none
 
     // the write is taken on the first clk_cfg edge 20 ns after the stop
     #(stopped + 16.0 - $realtime);
     @(posedge cfg_clock);
     #(DRIVE_DELAY);
-    present_rate_write(1'b0);
+    present_rate_write(!rate);
     #(stopped + restart_ns + 100.0 - $realtime);
 
-    expect_core_source(1'b0, what);
+    expect_core_source(!rate, what);
     read_status(status);
     repeat (30)
       @(posedge cfg_clock);
     read_status(settled);
-    if (status[STATUS_CLOCK] !== 1'b0 || status[STATUS_BUSY] || settled[STATUS_CLOCK] !== 1'b0 || settled[STATUS_BUSY]) begin
-      passes_on_sb++;
-      report_error($sformatf("%s: STATUS 0x%08h, then 0x%08h, with CTRL.RATE = 0 and no SWITCH", what, status,
-                             settled));
+    if (status[STATUS_CLOCK] !== !rate || status[STATUS_BUSY] || settled[STATUS_CLOCK] !== !rate ||
+        settled[STATUS_BUSY]) begin
+      passes_not_moved++;
+      report_error($sformatf("%s: STATUS 0x%08h, then 0x%08h, with CTRL.RATE = %0d and no SWITCH", what, status,
+                             settled, !rate));
     end
   endtask
 
-  task automatic select_after_reset_sweep();
+  // The sweep ends 40 ns or 48 cycles of the watching source after the stop, whichever is later, so
+  // that it also reaches the hold when clk_sb watches.
+  task automatic select_after_reset_sweep(input bit rate);
     int passes;
-    find_open_edge();
+    realtime last_ns;
+    find_open_edge(rate);
     error_row = ROW_SELECT;
     passes = 0;
-    for (int step = 0; 24.0 + RESTART_STEP * step < 40.0 + SAME_TIME; step++) begin
-      select_after_reset_pass(24.0 + RESTART_STEP * step);
+    passes_not_moved = 0;
+    last_ns = 48.0 * source_period(!rate);
+    if (last_ns < 40.0)
+      last_ns = 40.0;
+    for (int step = 0; 24.0 + RESTART_STEP * step < last_ns + SAME_TIME; step++) begin
+      select_after_reset_pass(rate, 24.0 + RESTART_STEP * step);
       passes++;
     end
     error_row = ROW_NONE;
-    $display("%s: select after a core reset: %0d passes, %0d not on clk_bi at the end", now_text(), passes,
-             passes_on_sb);
+    $display("%s: select after a core reset, %s stopped: %0d passes, %0d not on %s at the end", now_text(),
+             source_name(rate), passes, passes_not_moved, source_name(!rate));
   endtask
 
   // RESTART WITH BOTH SIDES ASKING
@@ -2665,7 +2699,7 @@ module karaka_sinc_tb;
 
   task automatic restart_both_open_sweep();
     int passes;
-    find_open_edge();
+    find_open_edge(1'b1);
     error_row = ROW_BOTH_OPEN;
     gate_change_checks = 1'b1;
     passes = 0;
@@ -2700,8 +2734,10 @@ module karaka_sinc_tb;
     error_row = ROW_NONE;
     if (row == ROW_RESET_HIGH)
       reset_high_sweep();
-    else if (row == ROW_SELECT)
-      select_after_reset_sweep();
+    else if (row == ROW_SELECT) begin
+      select_after_reset_sweep(1'b1);
+      select_after_reset_sweep(1'b0);
+    end
     else if (row == ROW_BOTH_OPEN)
       restart_both_open_sweep();
     else
@@ -2733,7 +2769,7 @@ module karaka_sinc_tb;
   endtask
 
   task automatic test_switch_select_after_reset();
-    deadline_ns = 400000.0;
+    deadline_ns = 700000.0;
     power_up(1'b0);
     load_kernels(4'b0101);
     run_row(ROW_SELECT);

@@ -28,7 +28,7 @@ module switch_sim_tb;
   int errors = 0;
   string phase_name = "reset";
   realtime sb_offset = 0.123;
-  realtime time_limit = 40000.0;
+  realtime time_limit = 60000.0;
 
   int reported = 0;
 
@@ -674,6 +674,24 @@ module switch_sim_tb;
     return rate ? "clk_sb" : "clk_bi";
   endfunction
 
+  // A restart can be moved onto the nearest rising edge of the other source
+  // at the pins, offset by align_offset.
+  bit align_restart = 0;
+  realtime align_offset = 0.0;
+
+  function automatic realtime aligned_restart(input bit rate, input realtime last_edge, input realtime restart);
+    realtime other_rise;
+    realtime period;
+    if (!align_restart)
+      return restart;
+    other_rise = rate ? bi_rise : sb_rise;
+    period = source_period(!rate);
+    restart = other_rise + period * $floor((last_edge + restart - other_rise) / period + 0.5) + align_offset - last_edge;
+    phase_name = $sformatf("%s, moved to %0.3f ns, %0.0f ps from a rising edge of %s", phase_name, restart,
+                           1000.0 * align_offset, source_name(!rate));
+    return restart;
+  endfunction
+
   task automatic wait_source_edges(input bit rate, input int count);
     repeat (count) begin
       if (rate)
@@ -879,6 +897,7 @@ module switch_sim_tb;
     gate_open = gate_level(rate) === 1'b1;
     if (!gate_open)
       report_error($sformatf("%s gate already shut at the stop, so the pass misses the hold", source_name(rate)));
+    restart = aligned_restart(rate, last_edge, restart);
     fork
       restart_source(rate, last_edge + restart);
     join_none
@@ -943,6 +962,7 @@ module switch_sim_tb;
       report_error($sformatf("%s gate opened %0.1f ns after the release, before the stop", source_name(rate),
                              gate_first_rise[rate] - released));
     gate_first_rise[!rate] = -1.0;
+    restart = aligned_restart(rate, last_edge, restart);
     fork
       restart_source(rate, last_edge + restart);
     join_none
@@ -987,6 +1007,139 @@ module switch_sim_tb;
     $display("STOPPED %s: STATUS 0x%08h", phase_name, status);
     if (status[STATUS_CLOCK] !== next_rate || status[STATUS_SILENT] || status[7:5] !== 3'b000)
       report_error($sformatf("core reset in a high phase ended with STATUS 0x%08h", status));
+    end_window();
+  endtask
+
+  // CORE RESET WITH ALIGNED SOURCES
+  // Both sources are stopped low inside a core reset and started again at
+  // fixed times after a clk_cfg edge, so that every pass meets the same
+  // source edges from the release on (clk_sb 0.1 ns and clk_bi 0.7 ns after
+  // it, as in the RTL testbench).
+  localparam realtime RELEASE_AT = 8.2;         // after the clk_cfg edge
+  localparam realtime SB_AFTER_RELEASE = 0.1;
+  localparam realtime BI_AFTER_RELEASE = 0.7;
+  realtime select_restarts [5] = '{24.0, 26.0, 27.1, 28.0, 28.6};   // ns after the stop, then the hold's span
+  realtime both_open_restarts [8] = '{-1.0, 0.5, 1.2, 1.8, 2.4, 3.0, 5.0, 7.5};  // ns after the write
+  realtime align_offsets [3] = '{-0.003, 0.0, 0.003};
+  int open_edge = 0;                    // clk_sb edge after the release on which its gate output first rises
+
+  task automatic aligned_core_reset(input bit rate);
+    realtime sb_start;
+    realtime bi_start;
+    register_write(REG_CTRL, {31'h0, rate});
+    @(posedge clk_cfg);
+    #1.3;
+    rst_core_n = 1'b0;
+    bi_stop_high = 1'b0;
+    sb_stop_high = 1'b0;
+    bi_enable = 1'b0;
+    sb_enable = 1'b0;
+    wait (bi_stopped && sb_stopped);
+
+    @(posedge clk_cfg);
+    sb_start = RELEASE_AT + SB_AFTER_RELEASE - 8.0 * sb_period;
+    bi_start = RELEASE_AT + BI_AFTER_RELEASE;
+    while (bi_start > sb_start + bi_period)
+      bi_start -= bi_period;
+    #(sb_start);
+    sb_enable = 1'b1;
+    #(bi_start - sb_start);
+    bi_enable = 1'b1;
+    #(RELEASE_AT - bi_start);
+    rst_core_n = 1'b1;
+    gate_first_rise = '{-1.0, -1.0};
+  endtask
+
+  task automatic find_open_edge();
+    logic [31:0] status;
+    int edges;
+    aligned_core_reset(1'b1);
+    edges = 0;
+    do begin
+      @(posedge clk_sb);
+      edges++;
+      #(0.5 * sb_high);
+    end while (gate_first_rise[1] < 0.0 && edges < 40);
+    open_edge = edges;
+    $display("STOPPED %s: clk_sb gate output first rises on clk_sb edge %0d after an aligned core reset release",
+             case_tag, edges);
+    if (edges < 6 || edges >= 40) begin
+      report_error($sformatf("clk_sb gate output first rises on edge %0d after the release", edges));
+      finish_run();
+    end
+    poll_clock(1'b1, status);
+  endtask
+
+  // SELECT AFTER A CORE RESET
+  // clk_sb stops high on the edge before its gate opens, so the core is
+  // still in reset when CTRL.RATE = 0 is written. clk_core must then run
+  // from clk_bi without a SWITCH, whenever clk_sb starts again.
+  task automatic select_pass(input realtime restart);
+    logic [31:0] status;
+    logic [31:0] settled;
+    realtime last_edge;
+    start_window($sformatf("%s, clk_sb stopped high on edge %0d after a core reset release, restart %0.2f ns", case_tag,
+                           open_edge - 1, restart));
+    aligned_core_reset(1'b1);
+    wait_source_edges(1'b1, open_edge - 2);
+    stop_source(1'b1, 1'b1, last_edge);
+    if (gate_first_rise[1] >= 0.0)
+      report_error("clk_sb gate opened before the stop");
+    fork
+      restart_source(1'b1, last_edge + restart);
+    join_none
+    #(last_edge + 14.0 - $realtime);
+    register_write(REG_CTRL, 32'h0);
+    #(last_edge + restart + 100.0 - $realtime);
+
+    core_period_sum = 0.0;
+    core_period_count = 0;
+    #(24.0 * bi_period);
+    if (core_period_count < 23 || core_period_count > 25 || core_period_sum / core_period_count < bi_period - 0.002 ||
+        core_period_sum / core_period_count > bi_period + 0.002)
+      report_error($sformatf("clk_core not on clk_bi, %0d periods of %0.1f ps in 24 clk_bi periods", core_period_count,
+                             core_period_count ? 1000.0 * core_period_sum / core_period_count : 0.0));
+    read_status(status);
+    repeat (30)
+      @(posedge clk_cfg);
+    read_status(settled);
+    $display("STOPPED %s: STATUS 0x%08h, then 0x%08h", phase_name, status, settled);
+    if (status[STATUS_CLOCK] !== 1'b0 || status[STATUS_BUSY] || settled[STATUS_CLOCK] !== 1'b0 || settled[STATUS_BUSY])
+      report_error($sformatf("STATUS 0x%08h, then 0x%08h, with CTRL.RATE = 0 and no SWITCH", status, settled));
+    end_window();
+  endtask
+
+  // RESTART WITH BOTH SIDES ASKING
+  // clk_sb stops low a few edges before its gate would open. CTRL.RATE = 0
+  // is written while clk_core is stopped, and clk_sb starts again around the
+  // start of the clk_bi side's want, well before a hold. The gate outputs
+  // must never be high together, and clk_core must end on clk_bi.
+  task automatic both_open_pass(input int stop_edges, input realtime restart);
+    logic [31:0] status;
+    realtime last_edge;
+    realtime taken;
+    start_window($sformatf("%s, clk_sb stopped low on edge %0d after a core reset release, restart %0.2f ns after the write",
+                           case_tag, stop_edges, restart));
+    aligned_core_reset(1'b1);
+    wait_source_edges(1'b1, stop_edges);
+    stop_source(1'b1, 1'b0, last_edge);
+    if (gate_first_rise[1] >= 0.0)
+      report_error("clk_sb gate opened before the stop");
+
+    // register_write raises reg_req 2 ns after the next clk_cfg edge, and the
+    // edge after that is the first to see it
+    #(last_edge + 14.0 - $realtime);
+    @(posedge clk_cfg);
+    taken = $realtime + 8.0;
+    fork
+      restart_source(1'b1, taken + restart);
+    join_none
+    register_write(REG_CTRL, 32'h0);
+    #(taken + restart + 60.0 - $realtime);
+    settle_status(status);
+    $display("STOPPED %s: STATUS 0x%08h", phase_name, status);
+    if (status[STATUS_CLOCK] !== 1'b0 || status[STATUS_SILENT])
+      report_error($sformatf("clk_core not on clk_bi without a hold, STATUS 0x%08h", status));
     end_window();
   endtask
 
@@ -1035,6 +1188,44 @@ module switch_sim_tb;
       reset_high_pass(rate, 0.35, rate, 0.3);
     end
     model_after("the resets");
+    end_case();
+
+    // switch_select_after_reset and switch_restart_both_open, short forms
+    begin_case("switch_select_after_reset");
+    find_open_edge();
+    foreach (select_restarts[i])
+      select_pass(select_restarts[i]);
+    for (int step = 0; step <= 32; step++)
+      select_pass(32.0 + 0.25 * step);
+    return_to(1'b0, 1'b1);
+    end_case();
+
+    begin_case("switch_restart_both_open");
+    for (int edges = open_edge - 4; edges <= open_edge - 3; edges++)
+      foreach (both_open_restarts[i])
+        both_open_pass(edges, both_open_restarts[i]);
+    return_to(1'b0, 1'b1);
+    model_after("the restarts");
+    end_case();
+
+    // restarts on an edge of the other source
+    // Each first new rising edge is moved to within a few picoseconds of a
+    // rising edge of the other source at the pins, before the window and
+    // after the hold.
+    begin_case("restart_on_other_edge");
+    align_restart = 1'b1;
+    for (int rate = 0; rate < 2; rate++)
+      foreach (align_offsets[i]) begin
+        align_offset = align_offsets[i];
+        return_to(rate, 1'b0);
+        switch_stop_pass(rate, restart_time(rate, switch_restarts[0]), 1'b0);
+        switch_stop_pass(rate, restart_time(rate, switch_restarts[2]), 1'b0);
+        return_to(!rate, 1'b1);
+        wanting_pass(rate, 4, restart_time(rate, wanting_restarts[0]), 1'b0);
+        wanting_pass(rate, 4, restart_time(rate, wanting_restarts[2]), 1'b0);
+      end
+    align_restart = 1'b0;
+    model_after("the aligned restarts");
     end_case();
   endtask
 
