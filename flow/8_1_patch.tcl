@@ -128,6 +128,30 @@ dict for {name net} $created {
     error "ECO patch: new net $name has no driver"
   }
 }
+
+# Every input of a new cell and every changed input must have a driver,
+# and none may read an input port's own net, where only the port buffer
+# belongs.
+foreach entry [dict get $patch connections] {
+  lassign $entry name pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {[$iterm isOutputSignal]} continue
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    error "ECO patch: $name/$pin reads the port net [$net getName]"
+  }
+  if {[driver_of $net] eq ""} {
+    error "ECO patch: $name/$pin reads [$net getName], which nothing drives"
+  }
+}
+dict for {name inst} $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "ECO patch: $name/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
 puts "ECO patch: [llength [dict get $patch removed]] cells removed, [dict size $added] added ($tie_count ties),\
   [dict size [dict get $patch kept]] kept cells with changed pins"
 
@@ -204,6 +228,113 @@ dict for {name inst} $added {
   }
 }
 
+# SWITCH CLOCK LEAVES
+# Each source's switch flops hang on one buffer beside the source's clock
+# mux. The first stages of the synchronizers from clk_core and clk_cfg sit
+# by their sources about 50 um away, and on t22 their clock pins had 66.6 ps
+# of slew at TT against 60 ps. The new flops add load and land beside the
+# logic they read. A flop farther than 12 um from the leaf buffer therefore
+# moves to a buffer of its own group, placed among flops within 12 um of
+# the group's farthest one. Other cells on the leaf, such as the gate
+# flop's clock inverter, stay, so that the mux output and the gates keep
+# their timing.
+set reach [expr {12 * [$block getDbUnitsPerMicron]}]
+set reclocked {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_switch\.|silent_|active_sb)} [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set driver [driver_of [$clock getNet]]
+  if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    dict set leaves [[$clock getNet] getName] [$clock getNet]
+  }
+}
+
+proc distance {iterm x y} {
+  lassign [[$iterm getInst] getLocation] sink_x sink_y
+  return [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+}
+
+dict for {leaf_name leaf} $leaves {
+  set buffer [[driver_of $leaf] getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set far {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {![sequential [[$iterm getInst] getMaster]]} continue
+    if {[distance $iterm $buffer_x $buffer_y] > $reach} {
+      lappend far $iterm
+    }
+  }
+  set groups {}
+  while {[llength $far] > 0} {
+    set seed [lindex [lsort -integer -decreasing -index 1 \
+      [lmap iterm $far {list $iterm [distance $iterm $buffer_x $buffer_y]}]] 0 0]
+    lassign [[$seed getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance $iterm $seed_x $seed_y] <= $reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    lappend groups [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y $group]
+  }
+
+  # Groups are built from the nearest out, and each group's buffer is driven
+  # from the nearest of the leaf buffer and the group buffers on the leaf, so
+  # that no long branch hangs on the leaf among its own flops. Two buffers
+  # at most keep the skew among a source's switch flops under 60 ps.
+  set drivers [list [list $buffer_x $buffer_y $leaf]]
+  set index 0
+  foreach entry [lsort -integer -index 0 $groups] {
+    lassign $entry -> x y group
+    incr index
+    set source [lindex [lsort -integer -index 0 [lmap driver $drivers {
+      lassign $driver driver_x driver_y net
+      list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net
+    }]] 0 1]
+    set group_name [$buffer getName]_$index
+    set group_buffer [odb::dbInst_create $block [$buffer getMaster] $group_name]
+    set group_net [odb::dbNet_create $block ${leaf_name}_$index]
+    $group_net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+      $group_net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    [$group_buffer findITerm A] connect $source
+    [$group_buffer findITerm Y] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+      if {![dict exists $added [[$iterm getInst] getName]]} {
+        lappend reclocked [[$iterm getInst] getName]
+      }
+    }
+    $group_buffer setLocation $x $y
+    $group_buffer setPlacementStatus PLACED
+    dict set added $group_name $group_buffer
+    if {$source eq $leaf} {
+      lappend drivers [list $x $y $group_net]
+    }
+    touch $group_net
+    puts "ECO patch: [llength $group] flops on $leaf_name move to $group_name, driven from [$source getName]"
+  }
+  touch $leaf
+}
+
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set boxes {}
 dict for {name inst} $added {
@@ -262,7 +393,7 @@ global_route -end_incremental -congestion_report_file $build_dir/8_1_patch_conge
 # A cell of the clock tree is a register, a switch gate, or a cell that
 # drives a clock pin.
 proc role {inst} {
-  if {[sequential [$inst getMaster]] || [regexp {^u_switch\.u_(gate|merge)} [$inst getName]]} {
+  if {[sequential [$inst getMaster]] || [regexp {^u_switch\.u_(gate_(bi|sb)(_nand)?|merge(_nor)?)$} [$inst getName]]} {
     return clock
   }
   foreach iterm [$inst getITerms] {
@@ -287,10 +418,15 @@ foreach name [lsort [dict keys $added]] {
   set inst [dict get $added $name]
   puts $channel "added $name [[$inst getMaster] getName] [role $inst]"
 }
-# A kept register's clock and place do not change, so it counts as logic.
-foreach name [lsort [dict keys [dict get $patch kept]]] {
+# A kept register's place does not change, and it counts as logic unless
+# it moved to a new clock leaf.
+foreach name [lsort -unique [concat [dict keys [dict get $patch kept]] $reclocked]] {
   set inst [$block findInst $name]
-  set kind [expr {[sequential [$inst getMaster]] ? "logic" : [role $inst]}]
+  if {$name in $reclocked} {
+    set kind clock
+  } else {
+    set kind [expr {[sequential [$inst getMaster]] ? "logic" : [role $inst]}]
+  }
   puts $channel "kept $name $kind"
 }
 foreach name [lsort [dict keys $touched]] {

@@ -16,11 +16,12 @@ synthesis, base, target_file = sys.argv[1:4]
 
 # PATCH BOUNDARY
 # The switch, its three status registers at the top, the select register,
-# its settle count, its ready flag and the select bit of its synchronizer.
-# The gates and the merge keep their cells and are found by name.
+# its settle count with the reset synchronizer that restarts it, its ready
+# flag and the select bit of its synchronizer. The gates and the merge keep
+# their cells and are found by name.
 SWITCH = re.compile(r"^(u_switch\.|(active_sb|silent_bi|silent_sb)\$)")
 SELECT = "core_rate$_DFFE_PP_"
-SETTLE = re.compile(r"^u_registers\.settle(\\\[\d+\\\])?\$")
+SETTLE = re.compile(r"^u_registers\.(settle(\\\[\d+\\\])?\$|u_settle_reset\.)")
 READY = re.compile(r"^core_ready\$")
 SYNC = re.compile(r"^u_registers\.u_core_sync\.")
 
@@ -326,11 +327,33 @@ def boundary(netlist, values):
 # that it keeps the base's cell and chain place.
 new_boundary, new_second = boundary(new, new_value)
 old_boundary, old_second = boundary(old, old_value)
+renamed = False
 if new_second != old_second:
     if old_second in new.cells:
         fail(f"{old_second} is in the new synthesis beside the synchronizer stage {new_second}")
     new.rename(new_second, old_second)
     new_boundary = (new_boundary - {new_second}) | {old_second}
+    renamed = True
+
+# Synthesis names a register after its signal and its cell type, and the
+# type changes with the register's reset and enable logic (settle went from
+# $_SDFFE_PN1P_ to $_SDFFE_PP1P_ when it gained a second reset). A boundary
+# register of the new synthesis takes the base's name for the same signal,
+# so that it keeps the base's cell and chain place.
+def signal(name):
+    return name.rsplit("$", 1)[0]
+
+
+for name in sorted(new_boundary - old_boundary):
+    if name in old.cells or not register(new, name):
+        continue
+    partners = [old_name for old_name in old_boundary - new_boundary
+                if signal(old_name) == signal(name) and old_name not in new.cells]
+    if len(partners) == 1:
+        new.rename(name, partners[0])
+        new_boundary = (new_boundary - {name}) | {partners[0]}
+        renamed = True
+if renamed:
     new_value = simulate(new, new_leaves)
 for name in sorted(new_boundary & old_boundary):
     if name in NAMED_GATES and new.master(name) != old.master(name):
@@ -517,7 +540,9 @@ while work:
 # NETS OF THE BASE
 # Of several base nets with one value, a pin keeps the net it has, or
 # takes one that the base's cone reads, or else the driver's own net
-# rather than a buffered copy.
+# rather than a buffered copy. A port's own net comes last, because every
+# input port drives a single buffer, and new logic on the port net would
+# meet the port with nothing between.
 def base_net(net, current=None):
     candidates = base_matches(net)
     if current in candidates:
@@ -527,8 +552,11 @@ def base_net(net, current=None):
         readers = [load for load, _ in old.loads.get(net, [])]
         driver = old.drivers.get(net)
         buffered = driver is not None and function(old.master(driver[0])) in BUFFERS
-        return (not any(reader in old_cone for reader in readers), buffered, net)
-    return min(candidates, key=rank)
+        return (net in old.inputs, not any(reader in old_cone for reader in readers), buffered, net)
+    chosen = min(candidates, key=rank)
+    if chosen in old.inputs:
+        fail(f"{net} of the new synthesis matches only the port net {chosen}, which has no buffered copy in the base")
+    return chosen
 
 
 # EDITS
@@ -651,7 +679,11 @@ for name, instance in sorted(added.items()):
 
 # REMOVED CELLS
 # Base cells of the cone that nothing reads any more, and boundary
-# registers that the new synthesis lacks.
+# registers that the new synthesis lacks. A base net that a new or changed
+# pin takes counts as read, so that its driver stays.
+for instance, pin, wanted in connections:
+    if "net" in wanted:
+        old.loads.setdefault(wanted["net"], []).append((instance, pin))
 for name in old_boundary - new_boundary:
     if chain_flop(name):
         fail(f"chain flop {name} is not in the new synthesis; the chains are frozen")

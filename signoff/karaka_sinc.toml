@@ -81,6 +81,8 @@ output_pct = [0, 5]
 start = "$base/8_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  "_38199_",
+  "_46397_",
   "_46570_",
   "_46571_",
   "_46572_",
@@ -99,15 +101,61 @@ except = [
   "_69496_",
   "_69501_",
   "_69502_",
+  "_69545_",
+  "clkbuf_bi_switch_1",
+  "clkbuf_bi_switch_2",
+  "clkbuf_bi_switch_3",
+  "clkbuf_sb_switch_1",
+  "clkbuf_sb_switch_2",
+  "clkbuf_sb_switch_3",
   "core_ready$_DFF_PN0_",
   "hold9968",
   "hold9969",
-  "load_slew9970",
-  "load_slew9971",
+  "u_registers.u_settle_reset.stage[0]$_DFF_PN0_",
+  "u_registers.u_settle_reset.stage[1]$_DFF_PN0_",
+  "u_switch.ack_bi$_DFF_PN0_",
+  "u_switch.ack_bi$_DFF_PN0__tie_SETN",
+  "u_switch.ack_bi_sb$_DFF_PN0_",
+  "u_switch.ack_bi_sb$_DFF_PN0__tie_SETN",
+  "u_switch.ack_sb$_DFF_PN0_",
+  "u_switch.ack_sb$_DFF_PN0__tie_SETN",
+  "u_switch.ack_sb_bi$_DFF_PN0_",
+  "u_switch.ack_sb_bi$_DFF_PN0__tie_SETN",
   "u_switch.eco_36987_",
-  "u_switch.eco_37321_",
+  "u_switch.eco_38601_",
+  "u_switch.eco_38603_",
+  "u_switch.eco_38604_",
+  "u_switch.eco_38605_",
+  "u_switch.eco_38606_",
+  "u_switch.eco_38607_",
+  "u_switch.eco_38608_",
+  "u_switch.eco_38609_",
+  "u_switch.eco_38614_",
+  "u_switch.eco_38616_",
+  "u_switch.eco_38617_",
+  "u_switch.eco_38618_",
+  "u_switch.eco_38619_",
+  "u_switch.eco_38620_",
+  "u_switch.eco_38621_",
+  "u_switch.eco_38622_",
+  "u_switch.eco_45642_",
+  "u_switch.eco_45643_",
+  "u_switch.eco_45647_",
+  "u_switch.eco_45649_",
+  "u_switch.eco_45651_",
+  "u_switch.eco_45652_",
+  "u_switch.eco_45653_",
+  "u_switch.eco_45654_",
   "u_switch.eco_45663_",
   "u_switch.eco_45664_",
+  "u_switch.eco_45670_",
+  "u_switch.eco_45671_",
+  "u_switch.eco_45675_",
+  "u_switch.eco_45677_",
+  "u_switch.eco_45679_",
+  "u_switch.eco_45680_",
+  "u_switch.eco_45681_",
+  "u_switch.eco_45682_",
   "u_switch.eco_45692_",
   "u_switch.eco_45693_",
   "u_switch.eco_68942_",
@@ -117,21 +165,114 @@ except = [
   "u_switch.eco_68951_",
   "u_switch.eco_68952_",
   "u_switch.eco_68953_",
+  "u_switch.eco_69684_",
   "u_switch.eco_69685_",
-  "u_switch.eco_69692_",
-  "u_switch.eco_69693_",
-  "u_switch.eco_69694_",
+  "u_switch.eco_69686_",
+  "u_switch.eco_69687_",
+  "u_switch.eco_69688_",
+  "u_switch.eco_69689_",
+  "u_switch.eco_69690_",
   "u_switch.eco_69698_",
   "u_switch.eco_69699_",
-  "u_switch.eco_69706_",
-  "u_switch.eco_69707_",
-  "u_switch.eco_69708_",
-  "u_switch.rearm_bi$_DFF_PN0_",
-  "u_switch.rearm_sb$_DFF_PN0_",
-  "u_switch.u_edge_reset_bi.stage[0]$_DFF_PN0_",
-  "u_switch.u_edge_reset_bi.stage[1]$_DFF_PN0_",
-  "u_switch.u_edge_reset_sb.stage[0]$_DFF_PN0_",
-  "u_switch.u_edge_reset_sb.stage[1]$_DFF_PN0_",
+  "u_switch.eco_69700_",
+  "u_switch.eco_69701_",
+  "u_switch.eco_69702_",
+  "u_switch.eco_69703_",
+  "u_switch.eco_69704_",
+  "u_switch.edge_bi$_DFF_PN0_",
+  "u_switch.edge_bi$_DFF_PN0__tie_SETN",
+  "u_switch.edge_bi_last$_DFF_PN0_",
+  "u_switch.edge_bi_last$_DFF_PN0__tie_SETN",
+  "u_switch.edge_bi_sb$_DFF_PN0_",
+  "u_switch.edge_bi_sb$_DFF_PN0__tie_SETN",
+  "u_switch.edge_sb$_DFF_PN0_",
+  "u_switch.edge_sb$_DFF_PN0__tie_SETN",
+  "u_switch.edge_sb_bi$_DFF_PN0_",
+  "u_switch.edge_sb_bi$_DFF_PN0__tie_SETN",
+  "u_switch.edge_sb_last$_DFF_PN0_",
+  "u_switch.edge_sb_last$_DFF_PN0__tie_SETN",
+  "u_switch.gate_bi_sb$_DFF_PN0_",
+  "u_switch.gate_sb_bi$_DFF_PN0_",
+  "u_switch.rate_bi$_DFF_PN0_",
+  "u_switch.rate_sb$_DFF_PN0_",
+  "u_switch.ready_bi[0]$_DFFE_PN0P_",
+  "u_switch.ready_bi[1]$_DFFE_PN0P_",
+  "u_switch.ready_sb[0]$_DFFE_PN0P_",
+  "u_switch.ready_sb[1]$_DFFE_PN0P_",
+  "u_switch.req_bi$_DFF_PN0_",
+  "u_switch.req_bi$_DFF_PN0__tie_SETN",
+  "u_switch.req_bi_sb$_DFF_PN0_",
+  "u_switch.req_bi_sb$_DFF_PN0__tie_SETN",
+  "u_switch.req_sb$_DFF_PN0_",
+  "u_switch.req_sb$_DFF_PN0__tie_SETN",
+  "u_switch.req_sb_bi$_DFF_PN0_",
+  "u_switch.req_sb_bi$_DFF_PN0__tie_SETN",
+  "u_switch.select_bi$_DFF_PN0_",
+  "u_switch.select_sb$_DFF_PN0_",
+  "u_switch.suspect_bi$_DFF_PN0_",
+  "u_switch.suspect_sb$_DFF_PN0_",
+  "u_switch.suspected_bi$_DFF_PP1_",
+  "u_switch.suspected_sb$_DFF_PP1_",
+  "u_switch.tok_bi$_DFFE_PN0P_",
+  "u_switch.tok_bi_sb$_DFF_PN0_",
+  "u_switch.tok_sb$_DFFE_PN0P_",
+  "u_switch.tok_sb_bi$_DFF_PN0_",
+  "u_switch.u_ack_bi_sb.stage$_DFF_PN0_",
+  "u_switch.u_ack_bi_sb.stage$_DFF_PN0__tie_SETN",
+  "u_switch.u_ack_sb_bi.stage$_DFF_PN0_",
+  "u_switch.u_ack_sb_bi.stage$_DFF_PN0__tie_SETN",
+  "u_switch.u_core_run_bi.stage$_DFF_PN0_",
+  "u_switch.u_core_run_sb.stage$_DFF_PN0_",
+  "u_switch.u_edge_bi_sb.stage$_DFF_PN0_",
+  "u_switch.u_edge_bi_sb.stage$_DFF_PN0__tie_SETN",
+  "u_switch.u_edge_sb_bi.stage$_DFF_PN0_",
+  "u_switch.u_edge_sb_bi.stage$_DFF_PN0__tie_SETN",
+  "u_switch.u_gate_bi_sb.stage$_DFF_PN0_",
+  "u_switch.u_gate_sb_bi.stage$_DFF_PN0_",
+  "u_switch.u_rate_bi.stage$_DFF_PN0_",
+  "u_switch.u_rate_sb.stage$_DFF_PN0_",
+  "u_switch.u_req_bi_sb.stage$_DFF_PN0_",
+  "u_switch.u_req_bi_sb.stage$_DFF_PN0__tie_SETN",
+  "u_switch.u_req_sb_bi.stage$_DFF_PN0_",
+  "u_switch.u_req_sb_bi.stage$_DFF_PN0__tie_SETN",
+  "u_switch.u_select_bi.stage$_DFF_PN0_",
+  "u_switch.u_select_sb.stage$_DFF_PN0_",
+  "u_switch.u_suspect_bi.stage$_DFF_PP1_",
+  "u_switch.u_suspect_sb.stage$_DFF_PP1_",
+  "u_switch.u_tok_bi_sb.stage$_DFF_PN0_",
+  "u_switch.u_tok_sb_bi.stage$_DFF_PN0_",
+  "u_switch.u_watch_bi.clear[0]$_DFF_PN1_",
+  "u_switch.u_watch_bi.clear[1]$_DFF_PN1_",
+  "u_switch.u_watch_bi.clear[2]$_DFF_PN1_",
+  "u_switch.u_watch_bi.clear[3]$_DFF_PN1_",
+  "u_switch.u_watch_bi.u_sync_0.d$_DFF_PP0_",
+  "u_switch.u_watch_bi.u_sync_0.q$_DFF_PN0_",
+  "u_switch.u_watch_bi.u_sync_0.stage$_DFF_PN0_",
+  "u_switch.u_watch_bi.u_sync_1.d$_DFF_PP0_",
+  "u_switch.u_watch_bi.u_sync_1.q$_DFF_PN0_",
+  "u_switch.u_watch_bi.u_sync_1.stage$_DFF_PN0_",
+  "u_switch.u_watch_bi.u_sync_2.d$_DFF_PP0_",
+  "u_switch.u_watch_bi.u_sync_2.q$_DFF_PN0_",
+  "u_switch.u_watch_bi.u_sync_2.stage$_DFF_PN0_",
+  "u_switch.u_watch_bi.u_sync_3.d$_DFF_PP0_",
+  "u_switch.u_watch_bi.u_sync_3.q$_DFF_PN0_",
+  "u_switch.u_watch_bi.u_sync_3.stage$_DFF_PN0_",
+  "u_switch.u_watch_sb.clear[0]$_DFF_PN1_",
+  "u_switch.u_watch_sb.clear[1]$_DFF_PN1_",
+  "u_switch.u_watch_sb.clear[2]$_DFF_PN1_",
+  "u_switch.u_watch_sb.clear[3]$_DFF_PN1_",
+  "u_switch.u_watch_sb.u_sync_0.d$_DFF_PP0_",
+  "u_switch.u_watch_sb.u_sync_0.q$_DFF_PN0_",
+  "u_switch.u_watch_sb.u_sync_0.stage$_DFF_PN0_",
+  "u_switch.u_watch_sb.u_sync_1.d$_DFF_PP0_",
+  "u_switch.u_watch_sb.u_sync_1.q$_DFF_PN0_",
+  "u_switch.u_watch_sb.u_sync_1.stage$_DFF_PN0_",
+  "u_switch.u_watch_sb.u_sync_2.d$_DFF_PP0_",
+  "u_switch.u_watch_sb.u_sync_2.q$_DFF_PN0_",
+  "u_switch.u_watch_sb.u_sync_2.stage$_DFF_PN0_",
+  "u_switch.u_watch_sb.u_sync_3.d$_DFF_PP0_",
+  "u_switch.u_watch_sb.u_sync_3.q$_DFF_PN0_",
+  "u_switch.u_watch_sb.u_sync_3.stage$_DFF_PN0_",
   "u_switch.wanted_bi[3]$_DFFE_PN0P_",
   "u_switch.wanted_bi[4]$_DFFE_PN0P_",
   "u_switch.wanted_sb[3]$_DFFE_PN0P_",
@@ -156,20 +297,20 @@ reason = "the clock switch's hold of a stopped source: an asynchronous clear tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.alive", "u_switch.u_watch_sb.alive"]
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.u_sync_0.d", "u_switch.u_watch_bi.u_sync_1.d", "u_switch.u_watch_bi.u_sync_2.d", "u_switch.u_watch_bi.u_sync_3.d", "u_switch.u_watch_sb.u_sync_0.d", "u_switch.u_watch_sb.u_sync_1.d", "u_switch.u_watch_sb.u_sync_2.d", "u_switch.u_watch_sb.u_sync_3.d"]
 gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n", "silent_bi", "silent_sb"]
 reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears, and the token toggles' also under the side's own hold"
 
 [[crossing]]
 scheme = "other"
-from = ["u_switch.u_watch_bi.slot", "u_switch.u_watch_sb.slot"]
-to = ["u_switch.u_watch_bi.alive", "u_switch.u_watch_sb.alive"]
+from = ["u_switch.u_watch_bi.clear", "u_switch.u_watch_sb.clear"]
+to = ["u_switch.u_watch_bi.u_sync_0.d", "u_switch.u_watch_bi.u_sync_1.d", "u_switch.u_watch_bi.u_sync_2.d", "u_switch.u_watch_bi.u_sync_3.d", "u_switch.u_watch_sb.u_sync_0.d", "u_switch.u_watch_sb.u_sync_1.d", "u_switch.u_watch_sb.u_sync_2.d", "u_switch.u_watch_sb.u_sync_3.d"]
 reason = "the stop watch's slot flops record edges of the watched source and are cleared straight from the watching side's one-hot slot ring; a slot is cleared only in the fourth cycle after it recorded, after its synchronizer has sampled it twice, and the clear is released on the edge that starts its recording cycle, so a metastable release can only lose an edge that the slot before it also records (doc/plan.rst, Stopped sources)"
 
 [[crossing]]
 scheme = "other"
 from = ["u_switch.suspect_bi", "u_switch.suspect_sb"]
-to = ["u_switch.u_suspect_bi.stage", "u_switch.u_suspect_bi.q", "u_switch.u_suspect_sb.stage", "u_switch.u_suspect_sb.q", "u_registers.u_settle_reset.stage"]
+to = ["u_switch.u_suspect_bi.stage", "u_switch.suspected_bi", "u_switch.u_suspect_sb.stage", "u_switch.suspected_sb", "u_registers.u_settle_reset.stage"]
 reason = "a side that suspects a stopped source presets the other side's two-flop suspect synchronizer asynchronously, which also samples the level, and restarts the select register's settle cycles through a reset synchronizer in clk_core; both assert with the receiving clock stopped and release through two flops of the receiving clock (doc/plan.rst, Stopped sources)"
 
 [[crossing]]

@@ -98,20 +98,20 @@ reason = "the clock switch's hold of a stopped source: an asynchronous clear tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.alive", "u_switch.u_watch_sb.alive"]
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.u_sync_0.d", "u_switch.u_watch_bi.u_sync_1.d", "u_switch.u_watch_bi.u_sync_2.d", "u_switch.u_watch_bi.u_sync_3.d", "u_switch.u_watch_sb.u_sync_0.d", "u_switch.u_watch_sb.u_sync_1.d", "u_switch.u_watch_sb.u_sync_2.d", "u_switch.u_watch_sb.u_sync_3.d"]
 gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n", "silent_bi", "silent_sb"]
 reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears, and the token toggles' also under the side's own hold"
 
 [[crossing]]
 scheme = "other"
-from = ["u_switch.u_watch_bi.slot", "u_switch.u_watch_sb.slot"]
-to = ["u_switch.u_watch_bi.alive", "u_switch.u_watch_sb.alive"]
+from = ["u_switch.u_watch_bi.clear", "u_switch.u_watch_sb.clear"]
+to = ["u_switch.u_watch_bi.u_sync_0.d", "u_switch.u_watch_bi.u_sync_1.d", "u_switch.u_watch_bi.u_sync_2.d", "u_switch.u_watch_bi.u_sync_3.d", "u_switch.u_watch_sb.u_sync_0.d", "u_switch.u_watch_sb.u_sync_1.d", "u_switch.u_watch_sb.u_sync_2.d", "u_switch.u_watch_sb.u_sync_3.d"]
 reason = "the stop watch's slot flops record edges of the watched source and are cleared straight from the watching side's one-hot slot ring; a slot is cleared only in the fourth cycle after it recorded, after its synchronizer has sampled it twice, and the clear is released on the edge that starts its recording cycle, so a metastable release can only lose an edge that the slot before it also records (doc/plan.rst, Stopped sources)"
 
 [[crossing]]
 scheme = "other"
 from = ["u_switch.suspect_bi", "u_switch.suspect_sb"]
-to = ["u_switch.u_suspect_bi.stage", "u_switch.u_suspect_bi.q", "u_switch.u_suspect_sb.stage", "u_switch.u_suspect_sb.q", "u_registers.u_settle_reset.stage"]
+to = ["u_switch.u_suspect_bi.stage", "u_switch.suspected_bi", "u_switch.u_suspect_sb.stage", "u_switch.suspected_sb", "u_registers.u_settle_reset.stage"]
 reason = "a side that suspects a stopped source presets the other side's two-flop suspect synchronizer asynchronously, which also samples the level, and restarts the select register's settle cycles through a reset synchronizer in clk_core; both assert with the receiving clock stopped and release through two flops of the receiving clock (doc/plan.rst, Stopped sources)"
 
 [[crossing]]
