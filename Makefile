@@ -491,6 +491,7 @@ include formal/proof.mk
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) eco-markers-test
+	$(MAKE) proof-ci PROOF_JOBS=3
 	signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 	signoff run signoff/karaka_sinc_g133.toml --only lock,design,bench --out build/signoff/ci_g133_function -j 8
 	$(MAKE) place

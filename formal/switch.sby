@@ -3,43 +3,62 @@ gates
 edges
 pulse
 hold
+silent
 select
 reach
+cover_hold cover shallow
+cover_restart cover shallow
+cover_switch cover shallow
+cover_reset cover shallow
+cover_select cover shallow
+cover_test cover shallow
+cover_calm cover
 
 [options]
 multiclock on
-gates: mode prove
-edges: mode prove
-pulse: mode bmc
-hold: mode bmc
-select: mode bmc
-reach: mode prove
+cover: expect fail
 --pycode-begin--
 import os
 ci = os.environ.get("PROOF_CI") == "1"
-depth = {"pulse": 200, "hold": 200, "select": 200}
+# Engine, depth in global steps and time limit per task
+unbounded = ["edges", "silent", "reach"] + ([] if ci else ["gates"])
+depth = {"pulse": 106, "hold": 104, "select": 92, "shallow": 160, "cover_calm": 160}
 if ci:
-    depth = {"pulse": 120, "hold": 120, "select": 120}
+    depth.update({"gates": 96, "pulse": 96, "hold": 96, "select": 84})
+if os.environ.get("PROOF_DEPTH"):
+    depth = {task: int(os.environ["PROOF_DEPTH"]) for task in depth}
+for task in ["gates", "edges", "pulse", "hold", "silent", "select", "reach", "cover"]:
+    output("%s: mode %s" % (task, "prove" if task in unbounded else "bmc"))
 for task, steps in depth.items():
-    output("%s: depth %d" % (task, steps))
-output("timeout %d" % (280 if ci else int(os.environ.get("PROOF_TIMEOUT", "7200"))))
+    if task not in unbounded:
+        output("%s: depth %d" % (task, steps))
+output("timeout %d" % (540 if ci else int(os.environ.get("PROOF_TIMEOUT", "3600"))))
 --pycode-end--
 
 [engines]
-gates: abc pdr
-edges: abc pdr
-pulse: abc bmc3
-hold: abc bmc3
-select: abc bmc3
-reach: abc pdr
+--pycode-begin--
+import os
+ci = os.environ.get("PROOF_CI") == "1"
+unbounded = ["edges", "silent", "reach"] + ([] if ci else ["gates"])
+for task in ["gates", "edges", "pulse", "hold", "silent", "select", "reach", "cover"]:
+    output("%s: abc %s" % (task, "pdr" if task in unbounded else "bmc3"))
+--pycode-end--
 
 [script]
 gates: read -define CHECK_GATES
 edges: read -define CHECK_EDGES
 pulse: read -define CHECK_PULSE
 hold: read -define CHECK_HOLD
+silent: read -define CHECK_SILENT
 select: read -define CHECK_SELECT
-reach: read -define CHECK_REACH
+reach: read -define CHECK_REACH REACH_FROM_RESET
+cover_hold: read -define COVER_HOLD
+cover_restart: read -define COVER_RESTART
+cover_switch: read -define COVER_SWITCH
+cover_reset: read -define COVER_RESET_STOPPED
+cover_select: read -define COVER_SELECT
+cover_test: read -define COVER_TEST
+cover_calm: read -define COVER_CALM REACH_FROM_RESET REACH_CYCLES=16
 read -define FRESH_STEPS=2 PULSE_STEPS=2 HALF_MAX=3
 --pycode-begin--
 import os, re
@@ -49,8 +68,8 @@ if not re.search(r"\bcore_ready\b", open(os.path.join(rtl, "sinc_clock_switch.sv
 if os.environ.get("PROOF_DEFINES"):
     output("read -define " + os.environ["PROOF_DEFINES"])
 --pycode-end--
-read_verilog -sv -formal cells.sv sinc_sync.sv sinc_sync_clear.sv sinc_reset_sync.sv switch_proof.sv
-read_verilog -sv sinc_clock_switch.sv sinc_registers.sv
+read_verilog -sv -formal cells.sv sinc_sync.sv sinc_sync_clear.sv sinc_sync_set.sv sinc_reset_sync.sv switch_proof.sv
+read_verilog -sv sinc_edge_watch.sv sinc_clock_switch.sv sinc_registers.sv
 hierarchy -check -top switch_proof
 proc
 flatten
@@ -79,8 +98,8 @@ opt_clean
 --pycode-begin--
 import os
 rtl = os.environ.get("PROOF_RTL", "../rtl")
-for name in ["cells.sv", "sinc_sync.sv", "sinc_sync_clear.sv", "sinc_reset_sync.sv", "switch_proof.sv", "runt_map.v"]:
+for name in ["cells.sv", "sinc_sync.sv", "sinc_sync_clear.sv", "sinc_sync_set.sv", "sinc_reset_sync.sv", "switch_proof.sv", "runt_map.v"]:
     output(name)
-for name in ["sinc_clock_switch.sv", "sinc_registers.sv"]:
+for name in ["sinc_edge_watch.sv", "sinc_clock_switch.sv", "sinc_registers.sv"]:
     output(os.path.join(rtl, name))
 --pycode-end--

@@ -20,29 +20,37 @@ module switch_proof (
 
   localparam int HALF_MIN = `PULSE_STEPS;    // shortest phase of a running source
   localparam int HALF_MAX = `HALF_MAX;      // longest phase of a running source
+  localparam int CFG_HALF_MIN = 4 * HALF_MIN;
+  localparam int CFG_HALF_MAX = 4 * HALF_MAX;
   localparam int WINDOW_FIRST = 14;
   localparam int WINDOW_LAST = 21;
   localparam int RUNT_GRACE = 8;           // other source's edges after a restart
   localparam int SILENT_CYCLES = 16;
   localparam int STATUS_CYCLES = 3;
+`ifdef REACH_CYCLES
+  localparam int REACH_CYCLES = `REACH_CYCLES;
+`else
   localparam int REACH_CYCLES = 64;
+`endif
 
   // SOURCES
   // Each source holds a phase for at least HALF_MIN global steps. clk_bi and
   // clk_sb may hold it for any time, which is a stop; clk_cfg always runs. In
   // test mode every clock port takes scan_clk, whose phases are free, so that
-  // a shift leaves the scan flops at any value.
+  // a shift leaves the scan flops at any value. clk_cfg holds each phase for
+  // four to six times the shortest source phase, because the register port
+  // runs at 4,000 ps against 833 ps for clk_bi and takes no faster writes.
   logic       source_bi;
   logic       source_sb;
   logic       source_cfg;
   logic [2:0] length_bi;
   logic [2:0] length_sb;
-  logic [2:0] length_cfg;
+  logic [3:0] length_cfg;
 
   initial begin
     length_bi = 3'(HALF_MIN);
     length_sb = 3'(HALF_MIN);
-    length_cfg = 3'(HALF_MIN);
+    length_cfg = 4'(CFG_HALF_MIN);
   end
 
   always @($global_clock) begin
@@ -51,14 +59,14 @@ module switch_proof (
     source_cfg <= source_cfg ^ tick_cfg;
     length_bi <= tick_bi ? 3'd1 : (length_bi == 3'd7) ? length_bi : length_bi + 3'd1;
     length_sb <= tick_sb ? 3'd1 : (length_sb == 3'd7) ? length_sb : length_sb + 3'd1;
-    length_cfg <= tick_cfg ? 3'd1 : (length_cfg == 3'd7) ? length_cfg : length_cfg + 3'd1;
+    length_cfg <= tick_cfg ? 4'd1 : (length_cfg == 4'd15) ? length_cfg : length_cfg + 4'd1;
   end
 
   always @* begin
     assume (!tick_bi || length_bi >= 3'(HALF_MIN));
     assume (!tick_sb || length_sb >= 3'(HALF_MIN));
-    assume (!tick_cfg || length_cfg >= 3'(HALF_MIN));
-    assume (tick_cfg || length_cfg < 3'(HALF_MAX));
+    assume (!tick_cfg || length_cfg >= 4'(CFG_HALF_MIN));
+    assume (tick_cfg || length_cfg < 4'(CFG_HALF_MAX));
   end
 
   logic clk_bi;
@@ -94,6 +102,8 @@ module switch_proof (
     .rst_n_sync (cfg_rst_n)
   );
 
+  logic suspect;
+
   sinc_clock_switch u_switch (
     .clk_bi     (clk_bi),
     .clk_sb     (clk_sb),
@@ -105,6 +115,7 @@ module switch_proof (
     .core_rst_n (core_rst_n),
 `else
     .core_ready (core_ready),
+    .suspect    (suspect),
 `endif
     .clk_core   (clk_core),
     .active_sb  (active_sb),
@@ -138,6 +149,7 @@ module switch_proof (
     .core_rate           (core_rate),
 `ifndef RELEASE_1_1
     .core_ready          (core_ready),
+    .suspect             (suspect),
 `endif
     .kernel_write        (),
     .kernel_address      (),
@@ -632,6 +644,44 @@ module switch_proof (
   end
 `endif
 
+  // REACH FROM A CORE RESET
+  // P5 is checked from a core reset that starts from any state, since the
+  // flops that the reset does not clear start at any value. Both sources run
+  // from there on, test mode stays off, and after the core leaves reset
+  // there is no further write, register reset or SWITCH.
+`ifdef REACH_FROM_RESET
+  logic released;
+  logic ready_seen;
+
+  initial begin
+    released = 1'b0;
+    ready_seen = 1'b0;
+  end
+
+  always @($global_clock) begin
+    if (rst_core_n) begin
+      released <= 1'b1;
+    end
+    if (core_ready) begin
+      ready_seen <= 1'b1;
+    end
+  end
+
+  always @* begin
+    assume (!test_mode);
+    assume (length_bi <= 3'(HALF_MAX) && length_sb <= 3'(HALF_MAX));
+    if (!started) begin
+      assume (!rst_core_n);
+    end
+    if (released) begin
+      assume (rst_core_n);
+    end
+    if (core_ready || ready_seen) begin
+      assume (!rate_changed && rst_cfg_n && !take);
+    end
+  end
+`endif
+
   // PROPERTIES
   always @* begin
     if (started && !test_mode) begin
@@ -657,6 +707,8 @@ module switch_proof (
       if (hold_sb && !hold_sb_last && !test_mode) begin
         p3_hold_sb: assert (peak_sb >= 5'(SILENT_CYCLES));
       end
+`endif
+`ifdef CHECK_SILENT
       if (silent_edges == 2'(STATUS_CYCLES) && hold_any == (hold_bi_last || hold_sb_last) && !test_mode) begin
         p3_silent_follows: assert (silent_status == hold_any);
       end
@@ -679,6 +731,49 @@ module switch_proof (
       if (calm && calm_cfg == 4'(STATUS_CYCLES) && !calm_reset) begin
         p5_clock_status: assert (clock_status == core_rate);
       end
+`endif
+    end
+  end
+
+  // COVERS
+  // Each case is written as an assertion that it never happens, and the
+  // cover task expects that assertion to fail within its depth. A case that
+  // the assumptions make unreachable therefore fails the task.
+  logic stopped;
+  logic test_entered;         // test mode since the start
+
+  initial test_entered = 1'b0;
+
+  assign stopped = length_bi > 3'(HALF_MAX) || length_sb > 3'(HALF_MAX);
+
+  always @($global_clock) begin
+    if (started && test_mode) begin
+      test_entered <= 1'b1;
+    end
+  end
+
+  always @* begin
+    if (started) begin
+`ifdef COVER_HOLD
+      c_hold: assert (!(!test_mode && ((hold_bi && !hold_bi_last) || (hold_sb && !hold_sb_last))));
+`endif
+`ifdef COVER_RESTART
+      c_restart_window: assert (!(!test_mode && (restart_bi || restart_sb)));
+`endif
+`ifdef COVER_SWITCH
+      c_switch_taken: assert (!(!test_mode && take && selected));
+`endif
+`ifdef COVER_RESET_STOPPED
+      c_reset_stopped: assert (!(!rst_core_n && reset_age == 2'd0 && stopped));
+`endif
+`ifdef COVER_SELECT
+      c_select_known: assert (!(selected && !settling && reached && !test_mode));
+`endif
+`ifdef COVER_TEST
+      c_test_exit: assert (!(!test_mode && test_last && test_entered));
+`endif
+`ifdef COVER_CALM
+      c_calm: assert (!(calm && !calm_reset));
 `endif
     end
   end

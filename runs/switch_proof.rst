@@ -4,23 +4,27 @@ Clock switch proof
 The proof in ``formal/`` checks properties P1 to P5 of the clock switch
 handover (doc/plan.rst, Clock switch, Properties) on
 ``sinc_clock_switch`` together with ``sinc_registers``, the core reset
-synchronizer and the register reset synchronizer. It was run on release
-1.1's switch (b3fc5b2) and on the handover RTL of a39def1, and it fails
-on both.
+synchronizer and the register reset synchronizer. It was written from the
+specification and not from the RTL. This record covers the token handover
+of 73bae35 and release 1.1's switch (b3fc5b2). An earlier record of the
+same proof on a39def1 is in the history of this file.
 
 Running it
 ----------
 
 ``make proof`` runs every task of ``formal/switch.sby`` on the RTL folder in
-``PROOF_RTL`` (default ``rtl``), three at a time, with work folders in
-``build/proof``. ``make proof-v1.1`` takes release 1.1's two files from
-git and runs the same tasks on them. ``make proof-ci`` runs the same tasks
-with the shallower depths and a 280 s limit per task, which ended in 281 s
-on a39def1. ``make proof`` gives each task 7,200 s (``PROOF_TIMEOUT``). A
-task that fails, stays undecided, times out or cannot start makes sby, and
-so the target, exit nonzero. ``formal/trace_events.py`` prints a counterexample trace as
-a list of stops, restarts, writes, resets and gate changes, with the rising
-edges of each clock counted, which is the form used below.
+``PROOF_RTL`` (default ``rtl``), ``PROOF_JOBS`` at a time (default 3), with
+work folders in ``PROOF_BUILD`` (default ``build/proof``). ``make
+proof-v1.1`` takes release 1.1's switch and select register from git,
+copies ``sinc_edge_watch.sv`` and ``sinc_sync_set.sv`` from ``rtl/`` beside
+them because the proof script reads both, and runs the same tasks.
+``make proof-ci`` runs them without reach and cover_calm, with the CI
+engines and depths below and a limit of 540 s per task. ``PROOF_DEPTH``
+sets every bounded depth at once. A task that fails, stays undecided, times out
+or cannot start makes sby, and so the target, exit nonzero. Each task has
+``PROOF_TIMEOUT`` seconds (default 3,600). ``formal/trace_events.py``
+prints a trace as a list of stops, restarts, writes, resets and gate
+changes, with the rising edges of each clock counted.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +32,11 @@ edges of each clock counted, which is the form used below.
    * - Task
      - Properties
      - Engine
-     - Depth
+     - Depth (CI)
    * - gates
      - P1
      - abc pdr, unbounded
-     - none
+     - none (abc bmc3, 96 steps)
    * - edges
      - P2, edge rule
      - abc pdr, unbounded
@@ -40,68 +44,120 @@ edges of each clock counted, which is the form used below.
    * - pulse
      - P2, short pulses
      - abc bmc3
-     - 200 steps (120 in CI)
+     - 106 steps (96)
    * - hold
-     - P3
+     - P3, hold rule
      - abc bmc3
-     - 200 steps (120 in CI)
+     - 104 steps (96)
+   * - silent
+     - P3, STATUS.SILENT
+     - abc pdr, unbounded
+     - none
    * - select
      - P4
      - abc bmc3
-     - 200 steps (120 in CI)
+     - 92 steps (84)
    * - reach
-     - P5
+     - P5, from a core reset
      - abc pdr, unbounded
      - none
+   * - cover_*
+     - reachable cases
+     - abc bmc3, expected to fail
+     - 160 steps
 
-A running source has 4 to 6 steps per cycle, so 200 steps are at least 33
-cycles of each running source and of clk_cfg, and 120 steps at least 20.
-P5 is a bounded response, but a bounded check of it needs 64 cycles of the
-slower source after the reset, about 450 steps, and abc bmc3 took ten
-minutes for step 302 alone. It is therefore proven with PDR like P1.
+A running source has phases of two or three steps, so a cycle takes four
+to six steps, and clk_cfg takes 16 to 24. A depth of D steps is therefore
+at least D/6 cycles of each running source and D/24 cycles of clk_cfg:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - clk_bi and clk_sb cycles
+     - clk_cfg cycles
+   * - 106 steps
+     - 17 to 26
+     - 4 to 6
+   * - 104 steps
+     - 17 to 26
+     - 4 to 6
+   * - 96 steps
+     - 16 to 24
+     - 4 to 6
+   * - 92 steps
+     - 15 to 23
+     - 3 to 5
+   * - 84 steps
+     - 14 to 21
+     - 3 to 5
+
+Beyond about 100 steps abc bmc3 takes minutes per step, because the first
+holds become reachable there (cover_hold is hit at step 98). The bounded
+depths were chosen so that each task ends in about ten minutes.
+
+Changes since the a39def1 record
+--------------------------------
+
+- clk_cfg holds each phase for 8 to 12 steps instead of two or three.
+- The proof model of ``sinc_sync_set`` was checked against the RTL module
+  (ports ``clk``, ``set``, ``d`` and ``q``, both flops preset) and needed no
+  change. The harness wires the new ``suspect`` net from the switch to the
+  select register on the new RTL only.
+- The hold task is split into the hold rule (hold) and STATUS.SILENT
+  (silent), which PDR proves in a second.
+- P5 starts from a core reset and is given to PDR (see Precise forms).
+- Cover tasks were added, and the depths and engines were chosen anew.
 
 Model
 -----
 
 - Global clock. The design is stepped on a global clock (sby multiclock).
-  Each source holds a phase for at least two steps. clk_bi and clk_sb may
-  hold one for any time, high or low, and a phase longer than three steps
-  is a stop. clk_cfg holds each phase for two or three steps. Any two
-  clocks may change in the same step. The pulse figure is two steps, so a
-  clk_core phase of one step is a short pulse.
+  clk_bi and clk_sb hold each phase for at least two steps and may hold
+  one for any time, high or low. A phase longer than three steps is a stop.
+  clk_cfg holds each phase for 8 to 12 steps, four to six times the shortest
+  source phase. The register port's clock is 4,000 ps against 833 ps for
+  clk_bi (4.8 times) and 1,000 ps for clk_sb (4 times), so writes in the
+  model come no closer than the port allows. Any two clocks may change in
+  the same step. The pulse figure is two steps, so a clk_core phase of one
+  step is a short pulse.
 - Inputs. rst_core_n, rst_cfg_n, the register port, ``running`` and the
   other core inputs are free in every step, so CTRL.RATE and SWITCH come
   through the register port at any clk_cfg edge, and a register reset
   also clears CTRL.RATE.
-- Synchronizers. ``sinc_sync``, ``sinc_sync_clear`` and ``sinc_reset_sync``
-  are replaced by models with the same ports. The first flop may take a
-  change one edge late when the input changed in the two steps before the
-  edge. A late flop stays one edge behind until its input holds still, so
-  no value is lost. A reset synchronizer may release one edge late.
+- Synchronizers. ``sinc_sync``, ``sinc_sync_clear``, ``sinc_sync_set`` and
+  ``sinc_reset_sync`` are replaced by models with the same ports. The first
+  flop may take a change one edge late when the input changed in the two
+  steps before the edge. A late flop stays one edge behind until its input
+  holds still, so no value is lost. ``sinc_sync_set`` forces both flops and
+  the model's record of the last sample to 1 while ``set`` is high, so the
+  release of the preset is covered by the same late first flop. A reset
+  synchronizer may release one edge late.
 - Clear delay. The reset models take their clear one step after
   ``rst_n`` falls. The two holds close a loop through the sides' reset
-  synchronizers (through the bypass in test mode), and a delay of zero
-  would make it a combinational loop.
-- Short pulses. Every flop of sinc_registers and of the two reset
-  synchronizers outside the switch takes any value at the end of a phase of
-  its clock shorter than two steps (``formal/runt_map.v``). Only clk_core,
-  and clk_cfg around test mode, can have such phases.
+  synchronizers, and a delay of zero would make it a combinational loop.
+- Short pulses. Every flop of sinc_registers (the settle reset synchronizer
+  included) and of the two reset synchronizers outside the switch takes any
+  value at the end of a phase of its clock shorter than two steps
+  (``formal/runt_map.v``).
 - Scan. In test mode every clock port takes scan_clk, whose phases are
-  free, so a shift leaves the scan flops at any value. test_mode falls only
-  after rst_core_n has been asserted for two scan_clk cycles. The switch's
-  own flops keep their functional behaviour.
+  free. test_mode falls only after rst_core_n has been asserted for two
+  scan_clk cycles. The switch's own flops keep their functional behaviour.
 - Start. The gate flops have no reset, so the properties apply once a core
   reset has seen three falling edges of each source.
-- Release 1.1. Its switch sees ``core_rst_n`` where a39def1's sees
-  ``core_ready``. The proof script finds out which and wires the harness
-  to match, and the properties use core_rst_n as core_ready for it.
+- Release 1.1. Its switch sees ``core_rst_n`` where the new one sees
+  ``core_ready`` and drives no ``suspect``. The proof script finds out which
+  and wires the harness to match.
 
-The properties read these design nets: the gate flops, the two holds, the
-two wants, the two sides' reset synchronizer outputs, STATUS.SILENT and
-STATUS.CLOCK after the status synchronizer, and the core's SWITCH take.
+The edge watch (``sinc_edge_watch``) is read as RTL. Its slot flops are
+clocked by the watched source and cleared from the watching side, and in
+the model a slot flop always takes an edge that comes in the step in which
+its clear ends.
 
 Precise forms
 -------------
+
+P1 to P4 keep the forms of the earlier record:
 
 - P1. Outside test mode, never ``gate_bi`` and ``gate_sb`` together.
 - P2, edge rule. A gate flop changes only in a step in which its clock
@@ -110,33 +166,75 @@ Precise forms
   rising edges of Y since the latest of X's last rising edge, the release of
   Y's side reset synchronizer and the rise of Y's want. A rising edge of X
   at which this count is 14 to 21, with X's gate flop high at some step
-  since X's last rising edge, is a restart in the window. Each such
-  restart excuses one short clk_core pulse that ends at or before the ninth
-  rising edge of Y after the restart. Any other short pulse fails, except
-  within two steps of test_mode falling.
+  since X's last rising edge, is a restart in the window. Each such restart
+  excuses one short clk_core pulse that ends at or before the ninth rising
+  edge of Y after the restart. Any other short pulse fails, except within
+  two steps of test_mode falling.
 - P3, hold. When the hold on X rises, the count above must have reached 16
-  at the current edge of Y or at one of the three before it. The three
-  edges allow for a restart of X that is still in the synchronizer when
-  the hold is decided.
+  at the current edge of Y or at one of the three before it.
 - P3, status. From the third clk_cfg rising edge after either hold last
   changed, STATUS.SILENT equals the OR of the two holds, and it changes
   only to a value that the OR had within the last three clk_cfg cycles.
 - P4, precondition. The select is known when core_ready rises, if
   CTRL.RATE did not change after the third-last rising edge of clk_core,
   clk_bi and clk_sb before that rise, nor from the rise up to the first
-  rising edge of each source after it (the later of the sides' last samples
-  of core_ready low). A short clk_core pulse or test mode after the last
-  assertion of rst_core_n leaves it unknown until core_ready rises again.
+  rising edge of each source after it. A short clk_core pulse or test mode
+  after the last assertion of rst_core_n leaves it unknown until core_ready
+  rises again.
 - P4, stays. With the select known, once the gate of CTRL.RATE's source
   has opened after the rise, the other gate stays shut until the core takes
   a SWITCH or rst_core_n is asserted.
-- P5. In a stretch after a core reset as in P4, with core_ready high, both
-  sources running (no phase over three steps), CTRL.RATE and the select
-  register unchanged and no SWITCH taken, once 64 rising edges of each
-  source have passed the select register's gate is open and the other shut,
-  and three clk_cfg edges later STATUS.CLOCK names it. The select
-  register's value is the target, because the plan lets clk_core settle on
-  it after a write inside the interval of P4.
+
+P5 now starts from a core reset:
+
+- P5. The trace starts in a core reset from any state of the flops that the
+  reset does not clear. Both sources run from then on, test mode stays
+  off, rst_core_n stays high after its release, and once core_ready has
+  risen there is no CTRL.RATE change, register reset or SWITCH. In the
+  stretch from core_ready's rise, once 64 rising edges of each source have
+  passed, the select register's gate is open and the other shut, and from
+  the third clk_cfg edge after that STATUS.CLOCK names it.
+
+The earlier form, which let the stretch begin after any sequence without a
+core reset, was undecided by PDR on a39def1. A bounded check of it cannot
+reach the first stretch, because core_ready rises at step 60 or later and
+64 cycles take up to 384 more steps.
+
+Covers
+------
+
+Each cover is an assertion that the case never happens, in a task with
+``expect fail``, so a case that the assumptions make unreachable within the
+depth fails the target. A depth of 60 steps on cover_hold was seen to fail
+the task.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Case
+     - Hit at step
+   * - cover_hold
+     - a hold rises, outside test mode
+     - 98
+   * - cover_restart
+     - a restart in the window
+     - 83
+   * - cover_switch
+     - the core takes a SWITCH with the select known
+     - 62
+   * - cover_reset
+     - rst_core_n asserted while a source is stopped
+     - 9
+   * - cover_select
+     - the select is known and its gate has opened (P4 applies)
+     - 64
+   * - cover_test
+     - test mode entered after the start and left again
+     - 9
+   * - cover_calm
+     - the stretch of P5 reaches 16 edges of each source (``REACH_CYCLES=16``)
+     - 129
 
 Results
 -------
@@ -146,108 +244,90 @@ Results
 
    * - Task
      - Release 1.1 (b3fc5b2)
-     - a39def1
+     - 73bae35
    * - gates
-     - fail at step 99 after 648 s; not found in 1,800 s in a second run
-     - not found in 34 min (the bounded check of counterexample 1 fails at
-       step 46 in seconds)
+     - not decided in 900 s
+     - pass, 352 s
    * - edges
-     - pass, 1 s
-     - pass, 2 s
+     - pass, under 1 s
+     - pass, under 1 s
    * - pulse
-     - fail, step 50, 5 s
-     - fail, step 50, 5 s
+     - fail, step 51, 7 s
+     - pass to 106 steps, 280 s
    * - hold
-     - fail, step 82, 4 s
-     - fail, step 82, 4 s
+     - fail, step 82, 3 s
+     - pass to 104 steps, 528 s
+   * - silent
+     - pass, 1 s
+     - pass, 1 s
    * - select
-     - fail, step 86, 492 s
-     - fail, step 69, 15 s
+     - fail, step 87, 358 s
+     - pass to 92 steps, 558 s
    * - reach
-     - undecided
-     - undecided after 34 min
+     - not run
+     - not decided in 74 min
+   * - covers
+     - all hit (steps 9 to 89)
+     - all hit (steps 9 to 129)
 
-``make proof-v1.1 PROOF_TIMEOUT=1800`` exits 2 after 1,802 s, with gates
-and reach timed out, pulse, hold and select failed and edges passed, and
-``make proof-ci`` exits 2 on a39def1 the same way. ``make proof`` with a
-``PROOF_RTL`` that does not exist stops at once with exit 2.
+The times are the engine's own, or sby's elapsed time for the bounded
+passes. ``make proof PROOF_JOBS=2`` without reach and cover_calm ended in
+10 min 21 s with exit 0 on 73bae35. A separate PDR run of gates with three
+tasks beside it took 602 s. ``make proof-v1.1 PROOF_JOBS=2
+PROOF_TIMEOUT=900`` without reach and cover_calm exits 2 after 15 min, with
+gates timed out, pulse, hold and select failed and edges and silent passed.
+``make proof-ci PROOF_JOBS=2`` ended in 4 min 12 s with exit 0 on 73bae35,
+with every cover hit at the same step as in the full run (select, the
+longest task, took 202 s).
 
-The times are the engine's own. A failing bounded task writes its trace
-after the engine stops, and sby waits for one of its three slots to do so,
-which added up to five minutes of wall time.
+Release 1.1 still fails as before. The pulse failure is counterexample 1 of
+the earlier record, now with CTRL.RATE written at clk_cfg's pace: CTRL.RATE
+goes to 1 at step 13 and back to 0 through a register reset at step 30,
+the sides follow at different times, and both gate flops are high at step
+49 (clk_bi edge 11), which gives a short clk_core pulse at step 51. The hold
+failure is counterexample 3 of the earlier record (hold at step 82, five
+clk_sb cycles after the want), and the select failure is counterexample 5
+(core_ready at step 60 with the select loaded from a stale active source,
+clk_core back on clk_bi at step 87).
 
-Counterexamples
----------------
-
-Steps are global steps, about a quarter of a clk_bi period, and the edge
-counts are those of trace_events.py. All of them start from a core reset
-of three source cycles, released at step 8 with both sources running.
-
-1. Both gates open after close writes (P1, both RTLs; also the pulse
-   and select failures of a39def1). With the core held in reset because
-   clk_core has not started, CTRL.RATE changes four times in 17 steps
-   (release 1.1: at clk_bi edges 5, 6, 8 and 9, to 1, 0, 1, 0, by writes
-   and register resets), clk_sb holds one low phase a step longer, and at
-   clk_bi edge 12 both gate flops are high (step 46). Each side withdraws
-   its request before the other side's acknowledge arrives, raises it again
-   when CTRL.RATE flips back, and takes the acknowledge of the old request
-   as the answer to the new one. The same happens on a39def1 (step 46).
-   The core reset in the last steps of both traces plays no part.
-2. Both gates open after one write with clk_sb slow (P1, both RTLs, with
-   CTRL.RATE changes held 48 steps apart). CTRL.RATE is 1 at the release
-   and clk_sb runs with phases of 5 to 8 steps. On a39def1 the clk_bi side
-   asks at step 20 and withdraws at step 28, the clk_sb side asks at step
-   32, CTRL.RATE is written to 0 at step 48 (clk_bi edge 10), and both gates
-   open at step 67 (clk_bi edge 15, clk_sb edge 11), each on the other's
-   acknowledge of a request already withdrawn. Release 1.1 fails the same
-   way at step 67, with CTRL.RATE cleared by a register reset. This is
-   switch_restart_both_open without a full stop, and the re-arm of
-   a39def1 does not reach it, since it needs 12 quiet cycles.
-3. Hold soon after the want (P3, release 1.1, the fault of review row H2).
-   clk_bi stops low after its 4th edge while the core is in reset,
-   CTRL.RATE is written to 1 at step 57 (clk_sb edge 14), the clk_sb side
-   wants its source from step 62, and it holds clk_bi at step 82, five
-   clk_sb cycles after the start of the want, in the step in which clk_bi
-   starts again.
-4. Hold on a source that ran (P3, a39def1). After the release clk_sb gives
-   rising edges at steps 17 and 23 and then stops low for 49 steps (12
-   clk_bi cycles). It restarts at step 74 and the clk_sb side is held at
-   step 82. The first rising edges of a source after a core reset release
-   the reset synchronizer of its edge toggle and do not toggle it, so the
-   watching side counted its 16 quiet cycles from its own release and never
-   saw clk_sb's edges at steps 17 and 23.
-5. Select back to the old source (P4, release 1.1,
-   switch_select_after_reset). CTRL.RATE is written to 1 at step 38 while
-   clk_core is stopped, clk_bi's gate opens at step 45, the core leaves
-   reset on the clk_sb gate (core_rst_n at step 59) with the select
-   register loaded from the active source as 0, and clk_core goes back to
-   clk_bi at step 86 once the sides follow the select register.
-
-Replayed in the bench, the steps of each list become times at release
-1.1's clocks with one step for about 200 ps. The two-step phases of the
-model are shorter than the sources' own, so a replay takes the order of
-edges from the trace rather than its times.
+On 73bae35 no property failed. A bounded run of P5 with 16 in place of 64
+edges (``REACH_CYCLES=16``) fails at step 129, which shows why the bound
+is needed rather than a fault. CTRL.RATE is written to 1 at step 59, five
+steps before core_ready rises with the select register at 0. The clk_bi side
+saw the write before it saw core_ready and holds 1, the clk_sb side holds 0,
+so neither wants its source and both gates are shut from step 70. The
+clk_bi side wants clk_bi again at step 100, when it hands over to the
+select register seven cycles after it saw core_ready, and its gate has not
+opened by step 129, 16 cycles into the stretch. clk_core stops for that
+time, which the plan allows for a write inside the interval of P4.
 
 What failed or went unchecked
 -----------------------------
 
-- P1 on a39def1 was not decided by PDR in 34 minutes, although a bounded
-  check finds its failure at step 46. PDR found release 1.1's once in 11
-  minutes and not in a second run of 30 minutes.
-- P5 was not decided on either RTL. Its bounded form was stopped at step
-  302 of 450.
-- Counterexamples 1 and 2 came from bounded runs of the gates task,
-  counterexample 2 with CTRL.RATE changes held 48 steps apart
-  (``PROOF_DEFINES=RATE_GAP=48`` in the environment). Neither is part of
-  ``make proof``.
-- No cover runs were made, so a property that an assumption empties would
-  pass unseen. The failing traces show gates, holds, resets and test mode
-  all reached.
-- clk_cfg runs as fast as the sources in the model, while the register
-  port's clock is about four times slower. Writes closer together than the
-  port allows make failure 1, and failure 2 needs only one write.
+- P5 was not decided. PDR ran 74 minutes on the form from a core reset,
+  and two more runs, on the model reduced by abc's scorr and dc2 (one with
+  dretime as well), ran 32 minutes each without converging. ``make proof``
+  therefore fails on reach when its time limit runs out, and no single
+  ``make proof`` with all tasks was run. The earlier, more general form of
+  P5 was not rerun.
+- P1 and the edge rule are proven unbounded, and so is STATUS.SILENT. The
+  hold rule, the pulse rule and P4 are bounded at 104, 106 and 92 steps,
+  which is 15 to 26 cycles of each running source and three to six clk_cfg
+  cycles. The first hold is reachable at step 98, so the hold and pulse
+  rules see only the earliest holds and restarts in the window, and P4 sees
+  stretches of about five source cycles after core_ready. PDR ran 22
+  minutes on the hold rule and 10 on P4 without deciding either.
+- cover_calm shows a stretch of 16 edges of each source. The stretch of 64
+  edges that P5 names was not hit within 320 steps, where abc bmc3 spent
+  more than five minutes on step 319.
+- P5 is checked only for stretches that start at a core reset with both
+  sources running from the reset on. Stretches that follow a stop, hold or
+  restart without a core reset are not covered.
+- In CI, reach and cover_calm are left out, and gates is a bounded check.
+- The edge watch's slot flops always take an edge in the step in which
+  their clear ends. In silicon such an edge can be lost to the clear's
+  recovery time. Each edge also lands in the slot that recorded the cycle
+  before, which is not cleared then, but the model does not show this.
 - The one-step clear delay lets a flop act on its input in the step in
-  which rst_core_n falls. No counterexample above depends on it.
-- Only the register port's own refusal limits writes. The START checks and
-  the status path stay in the model (687 state bits after the multiclock
-  conversion).
+  which rst_core_n falls.
+- The bench replay of the traces above was not run.
