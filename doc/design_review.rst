@@ -474,28 +474,28 @@ notes, the grade's bench record and the ECO flow. Its findings are H1 to H5.
      - high
      - The ECO starts from release 1.1's final database (``make v1.1``,
        checked by hash). The cone script finds the switch and select
-       register boundary against release 1.1's netlist, keeps the select
-       flop's instance and chain position, and stops on any register
-       change outside it. The chain list and [frozen] start from release
-       1.1.
-     - Dry run on release 1.1's RTL: 77 cells kept and nothing changed.
-       The ECO's run of record with frozen, equiv and the chain checks is
-       not made yet (signoff/pending).
+       register boundary, with the settle count and its new reset
+       synchronizer, against release 1.1's netlist, keeps the select and
+       settle flops' instances and chain positions, and stops on any
+       register change outside it. The chain list and [frozen] start from
+       release 1.1.
+     - On the patched database of the token switch (8_1_patch), structure,
+       equiv, frozen, gatesim and crossings pass (runs/t23_r13_eco.rst).
+       The ECO's run of record from a clean clone is not made yet.
    * - H2
      - Counting the restart window from the stopped source's last edge
        only misses a window that starts at the watching side's reset
        release or at a want that a CTRL.RATE write started while
        ``clk_core`` was stopped.
      - high
-     - The hold needs 16 cycles both of quiet and of want, so it is
-       counted from the latest of the three points. The integration notes
-       give the restart limit after such a write.
-     - The bench's switch_select_after_reset and switch_restart_both_open
-       sequences (a write between stop and restart, swept) and
-       restart_after_wanting (a core reset between them), at 750 and
-       833 ps, which pass on a39def1. The proof's P3 hold rule fails on
-       release 1.1 as the finding says, and on a39def1 for another cause,
-       the edge toggle's reset (runs/switch_proof.rst, open).
+     - The hold needs 15 quiet cycles after the stop watch's latency and
+       18 cycles of want, so it comes 19 or 20 cycles after the latest of
+       the three points. The integration notes give the restart limit
+       after such a write.
+     - The proof's P3 hold rule passes on the token RTL to 104 steps and
+       fails on release 1.1 (runs/switch_proof.rst). The bench's
+       switch_select_after_reset, switch_restart_both_open and
+       restart_after_wanting pass at 750 and 833 ps.
    * - H3
      - STATUS.SILENT was reported set after a restart in time, and the
        report was not analysed.
@@ -504,9 +504,8 @@ notes, the grade's bench record and the ECO flow. Its findings are H1 to H5.
        ``clk_cfg`` cycle late, and by the true edge the restart was not in
        time. The stamp is mended with the trace as its reason.
      - The trace in runs/switch_faults_bench.rst. The proof's P3 status
-       properties, with the STATUS synchronizer in the model, run in the
-       hold task, which fails first on the hold rule (runs/switch_proof.rst,
-       open).
+       rule, with the STATUS synchronizer in the model, is proven
+       unbounded on the token RTL (runs/switch_proof.rst).
    * - H4
      - The bench's ``clk_core`` monitor credited a pulse to every source
        that rose in its time step and excused a cut only strictly after
@@ -514,10 +513,15 @@ notes, the grade's bench record and the ECO flow. Its findings are H1 to H5.
      - medium
      - A pulse is credited to the gate that passed it, and the one allowed
        cut is excused also on the restart's first edge in the same time
-       step. No other bound of the monitor changed.
+       step. A source that stopped low is credited with an open gate when
+       ``clk_core`` rises on its first new edge, since a shut gate opens
+       only on a falling edge; the trace of a gate that opened on the last
+       falling edge before the stop is the reason. No bound of the
+       monitor changed.
      - switch_release at 750 ps and 833 ps (runs/switch_faults_bench.rst).
-       The routed switch simulation case with coincident edges is not run
-       yet.
+       The routed switch simulation's case with a restart within 3 ps of
+       the other source's edge is written; its run on a release 1.3
+       database is listed in the run records.
    * - H5
      - A restart cut in the window gives a runt that some ``clk_core``
        registers take and others miss, and the select register can then
@@ -526,7 +530,12 @@ notes, the grade's bench record and the ECO flow. Its findings are H1 to H5.
      - The proof lets every ``clk_core`` register take any value on a
        pulse shorter than the figure. P1 and P2 must still hold, and P4
        and P5 hold again from the next core reset, which the integration
-       notes ask for after such a restart.
-     - The proof with the runt model (runs/switch_proof.rst). It fails on
-       a39def1 on P1 and P4 through a stale acknowledge, so this finding
-       is open.
+       notes ask for after such a restart. A suspect of a stopped source
+       before ``core_ready`` restarts the settle cycles, so that a write
+       made while ``clk_core`` is stopped in them reaches the select
+       register.
+     - P1 and the edge rule proven unbounded with the runt model, P2
+       pulses and P4 bounded at 106 and 92 steps (runs/switch_proof.rst).
+       P5 is undecided and open. The bench's stopped_high pass with a
+       source stopped 8 edges after a core reset release found the stale
+       select before the settle restart was added.

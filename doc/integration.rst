@@ -353,10 +353,9 @@ Software switches clk_core between the sources with the core stopped:
 4. Poll STATUS.CLOCK until it equals the rate asked for.
 
 The old source's gate closes at that source's next falling edge, and the
-new side opens only after a request and acknowledge exchange with the old
-side, which acknowledges only while its own gate is shut. A switch takes
-about four cycles of each source. When both sides ask at once, the clk_bi
-side goes first.
+old side then passes a token to the new side, which opens only while it
+holds the token and sees the old gate shut. A switch takes about four
+cycles of each source.
 
 After a core reset both gates are shut, and the switch opens the source
 that CTRL.RATE names, which is how the block starts on clk_sb (see
@@ -367,17 +366,17 @@ takes effect only with a SWITCH. The core holds off commands for its first
 three cycles after the release.
 
 Either source may stop, high or low, and start again at any time. A side
-that wants the clock and sees no edge of the other source for 16 of its
-own cycles holds the other side: that gate is forced shut, its side is
+that wants the clock and sees no edge of the other source for 19 or 20 of
+its own cycles holds the other side: that gate is forced shut, its side is
 cleared, and it stays shut while the holding side runs clk_core.
 STATUS.SILENT is high meanwhile. So a SWITCH or a core reset away from a
-source that has stopped completes about 20 cycles of the new source after
+source that has stopped completes about 21 cycles of the new source after
 that source's last edge. A switch to a source that has stopped leaves
 clk_core stopped until that source runs again, or until CTRL.RATE is
-written with the other rate and rst_core_n is pulsed. A side whose source
-stays silent for 12 cycles of the other source, while both gates are shut,
-is cleared as well, without SILENT, so that it starts afresh when its
-source returns. CTRL.RATE may be written while a source is stopped.
+written with the other rate and rst_core_n is pulsed. From 14 silent
+cycles on, the stopped side's gate also shuts at its source's next falling
+edge, so a restart just before the hold does not open it. CTRL.RATE may be
+written while a source is stopped.
 
 The chip must keep to one limit on restart times. A source that stops with
 its gate open, while the other side asks for the clock, must not start
@@ -393,7 +392,7 @@ to start again.
 - The window is avoided when a stopped source starts again no sooner than
   25 ns after its stop and after the last release of rst_core_n.
 - A CTRL.RATE write made while clk_core is stopped starts the other side's
-  want about three of its cycles after the write. The stopped source must
+  want about two of its cycles after the write. The stopped source must
   then also not start again between 14 and 21 cycles of the other source
   after that, which is avoided when it starts again no sooner than 25 ns
   after the write.

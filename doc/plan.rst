@@ -221,75 +221,89 @@ synchronizer held while ``clk_core`` was stopped. ``core_ready`` rises on
 the edge of the last of these loads and falls with the core reset, and it
 is what the two sides see as the core leaving reset. The select register
 therefore holds the rate that both sides followed before they hand over to
-it, even when ``clk_core`` stops between the two gates during the release.
-Commands are held off for the same three cycles.
+it. A source can also stop during the three cycles, with its gate open,
+and CTRL.RATE can then be written while ``clk_core`` is stopped. A side
+that suspects the other source of a stop (see below) before ``core_ready``
+rises therefore restarts the three cycles, through a reset synchronizer in
+``clk_core`` that asserts with the clock stopped, so that the select
+register loads the new rate once ``clk_core`` runs again. Commands are held
+off for the same three cycles.
 
-Request and acknowledge
-~~~~~~~~~~~~~~~~~~~~~~~
+Token
+~~~~~
 
-A side that wants its source raises a request level, which is synchronized
-into the other side. The other side acknowledges only while its own gate
-and the flop ahead of it are shut, and it does not open while its
-acknowledge is high. A side opens once it sees the acknowledge, and it
-drops its request when it no longer wants the source. The acknowledge then
-falls, and a side raises a new request only after it has seen the
-acknowledge of the last one fall, so that a stale acknowledge is never taken
-for a new one. Each gate therefore opens only after an exchange with the
-other side that started while that side's gate was shut.
+One token decides which side may open its gate. Each side keeps a toggle
+(``tok_bi``, ``tok_sb``), and each sees the other's toggle through a
+synchronizer. The ``clk_bi`` side owns the token while the two toggles are
+equal, as after a core reset, and the ``clk_sb`` side while they differ. A
+side passes the token by inverting its own toggle, only while its gate and
+the flop ahead of it are shut and it does not want its source, and the
+other side takes it once it sees the toggle change. Each toggle changes
+only while its side owns the token, so a synchronizer that is late, or
+that held a value across a stop of its own source, can only delay the
+transfer. The two sides therefore never own the token together.
 
-When both sides ask at once, the ``clk_bi`` side goes first. It withdraws
-its own acknowledge as soon as it asks, and the ``clk_sb`` side
-acknowledges a ``clk_bi`` request even while it asks itself, unless it
-already sees its own acknowledge. A switch takes about four cycles of each
-source: the old gate shuts at its source's next falling edge, and the new
-gate opens two synchronizer delays later.
+A side opens its gate when it wants its source, owns the token and sees
+the other gate shut through a synchronizer. The last condition covers a
+core reset, which gives the token to the ``clk_bi`` side while the
+``clk_sb`` gate may still be open, since a core reset leaves a gate to shut
+at its source's next falling edge. After a reset of its own, or of the
+other side by a hold, a side owns nothing for three of its cycles, until
+its synchronizers hold values sampled after the reset.
+
+A switch takes about four cycles of each source: the old gate shuts at its
+source's next falling edge, the old side passes the token one cycle later,
+and the new gate opens after the token and the shut gate have crossed.
 
 Stopped sources
 ~~~~~~~~~~~~~~~
 
 A source can stop high or low at any time, including with its gate open.
-Each side keeps an edge toggle, which inverts on every rising edge of its
-source, and the other side watches it through a two-flop synchronizer and
-counts its own cycles without a change. The count restarts at every change
-and when the watching side leaves reset.
+Each side watches the other source with ``sinc_edge_watch``. Four slot
+flops on the watched source's clock take turns: a slot records every
+rising edge of the watched source during one cycle of the watching side,
+is sampled through a synchronizer for two more cycles, and is cleared from
+a one-hot ring of the watching side in the fourth. A rising edge therefore
+always falls in a slot that is not being cleared, and the watching side
+learns of it three or four of its own cycles later. An edge toggle, as
+before, loses two edges that fall between the same two samples, which a
+faster or stopping source can give.
 
-A side that has seen no change for 12 cycles, while its own gate and the
-flop ahead of it are shut, re-arms the other side if that side's gate is
-shut too. The re-arm clears the other side's synchronizers, request,
-acknowledge and the flop ahead of its gate, through that side's reset
-synchronizer and the flop's clear, and it stays until the watching side
-sees the toggle change again. The gate flop is not touched, since it is
-shut. A side that restarts after a re-arm therefore leaves reset two of its
-cycles after its first edges, with empty synchronizers, and acts only on
-what it samples after the restart. It cannot open on an acknowledge, a
-request or a rate that it held across its stop, and the watching side does
-not open on an acknowledge that the re-arm has cleared. A source that stops
-with its gate open is not re-armed, because its stale contents can only
-delay it.
+A side counts its own cycles in which the watch shows no edge, from 0
+after every edge seen and after its reset. It raises a hold on the other
+side when it has wanted its source for 18 of its cycles, has not opened
+its gate, and has counted 15 quiet cycles. With the watch's latency the
+hold comes 19 or 20 cycles of the watching source after the latest of
+three points: the stopped source's last rising edge, the watching side's
+reset release, and the start of its want. Release 1.1 asked for only four
+cycles of want, which let a CTRL.RATE write made while ``clk_core`` was
+stopped bring the hold five cycles after the want.
 
-A side that has wanted its source for 16 of its own cycles, has not
-opened its gate, and has seen no change of the toggle for 16 of its own
-cycles raises a hold on the other side. The want must be as old as the
-quiet count, so that a restart close to the start of the want, such as
-one that itself caused the want, is seen before the hold is decided.
-Release 1.1 asked for four cycles of want, which let a CTRL.RATE write
-made while ``clk_core`` was stopped bring the hold five cycles after the
-want. The hold clears
-that side's gate flop, the flop ahead of it, and through the side's reset
-synchronizer every other flop and synchronizer of that side. It stays
-raised while the holding side wants its source or its gate is open. Under
-the hold the holding side needs no acknowledge. The hold is released
-through the held side's own reset synchronizer, and by then the held side's
-request is low, so the gate flop's input is 0 when its clear ends. The held
-side opens again only after a new exchange with the holding side.
+The hold clears the held side's gate flop directly and every other flop
+of that side through the side's reset synchronizer. In the same cycle the
+holding side sets its toggle so that it owns the token against the
+cleared one, and it clears its synchronizer of the held toggle, which may
+still carry a value from before the clear. It opens its gate at its next
+cycle without waiting for the shut gate to cross, since the hold keeps the
+other gate shut. The hold stays raised while the holding side wants its
+source or its gate is open, and it is released through the held side's
+reset synchronizer.
 
-The 16 cycles are thus counted from the latest of three points: the
-stopped source's last rising edge, the watching side's reset release, and
-the start of the watching side's want. This gives the
-following, for a source that stops while its gate is open:
+From 10 quiet cycles and 12 cycles of want, the watching side also raises
+a suspect on the other side. The suspect presets that side's two-flop
+synchronizer of it asynchronously, so it takes effect with the suspected
+source stopped, and the suspected side's gate flop then takes 0 at its
+next falling edge, and its open flop does not set. A source that starts
+again before the hold is raised is seen and treated as running, and the
+suspect falls. If its gate was open when it stopped and it starts again
+with a falling edge, the gate shuts cleanly on that edge. A source whose
+gate was shut cannot open it in the last cycles before the hold, when its
+restart can no longer be seen in time.
+
+This gives the following, for a source that stops while its gate is open:
 
 - A SWITCH or a core reset that selects the other source completes. The
-  hold is raised on the 19th to 21st rising edge of the new source after
+  hold is raised on the 19th or 20th rising edge of the new source after
   the latest of the three points, and the new gate opens two of its cycles
   later. A source stopped high holds ``clk_core`` high until the hold, so
   that ``clk_core`` then falls, and it rises again with the new source one
@@ -298,28 +312,24 @@ following, for a source that stops while its gate is open:
   that source runs again. It can be left by writing CTRL.RATE with the
   other rate and pulsing ``rst_core_n``.
 - A core reset never cuts a running source's high phase. The reset clears
-  the request, and the gate flop follows one rising edge and one falling
-  edge later.
+  the flop ahead of the gate, and the gate flop follows at the next falling
+  edge.
 - STATUS.SILENT is high while either side holds the other, that is, while
   ``clk_core`` runs from one source after the other was found stopped. It
   falls when the holding side's gate shuts, at the next switch, or at
-  ``rst_core_n``. A re-arm alone does not set it. STATUS.CLOCK follows the
+  ``rst_core_n``. A suspect alone does not set it. STATUS.CLOCK follows the
   ``clk_sb`` gate flop.
 
-A source that starts again before the hold is raised is seen by the other
-side and treated as running, and one that starts again after it stays
-held. A restart in the last cycles before the hold cannot be seen in time:
-the watching side needs three of its cycles to see a toggle, and a toggle
-of the faster ``clk_bi`` can fall between two ``clk_sb`` samples. If the
-stopped source's first new rising edge comes between 14 and 21 cycles of
-the watching source after the latest of the three points, the hold can
-cut its gate in a high phase and give one short pulse on ``clk_core``,
-which can be the restart's first pulse. That is 11.7 to 17.5 ns for a
-stopped ``clk_sb`` and 14 to 21 ns for a stopped ``clk_bi`` at release
-1.1's clocks. No design can close this window, since no side can tell in
-time whether a source that has been silent is about to start again. It
-applies only to a source that stops while its gate is open and the other
-side asks for the clock.
+A restart in the last cycles before the hold cannot be seen in time, since
+the watch needs three or four of the watching side's cycles. If a source
+that stopped low with its gate open gives its first new rising edge between
+14 and 21 cycles of the watching source after the latest of the three
+points, the hold can cut that high phase and give one short pulse on
+``clk_core``. That is 11.7 to 17.5 ns for a stopped ``clk_sb`` and 14 to
+21 ns for a stopped ``clk_bi`` at release 1.1's clocks. No design can close
+this window, since no side can tell in time whether a source that has been
+silent is about to start again. It applies only to a source that stops
+while its gate is open and the other side asks for the clock.
 
 Such a short pulse reaches some ``clk_core`` registers and not others. The
 two sides keep their properties through it, because their flops are
@@ -329,10 +339,10 @@ integration notes therefore ask for a core reset after a restart in the
 window, and the select properties below hold again from that reset.
 
 A CTRL.RATE write made while ``clk_core`` is stopped starts the watching
-side's want about three of its cycles after the write, and the hold then
-comes 16 cycles after that at the earliest. The restart window then
-counts from the start of the want, which the integration notes turn into a
-restart limit after such a write.
+side's want about two of its cycles after the write, and the hold then
+comes 19 cycles after that. The restart window then counts from the start
+of the want, which the integration notes turn into a restart limit after
+such a write.
 
 Properties
 ~~~~~~~~~~
@@ -364,7 +374,8 @@ commands, core resets and scan entry and exit:
   are unchanged. The switch's flops stay off the chains, the select
   register stays a scan flop in its chain position, and the gate and merge
   cells keep their sizes and instance names. A switch takes about four
-  cycles of each source, and a stop is found in 16.
+  cycles of each source, and a stop is found, as before, within 19 to 21
+  cycles of the stopped source's last edge.
 
 In P4, "when both sides last saw the core in reset" is the interval from
 the select register's last load before ``core_ready`` rises to the later of
@@ -379,9 +390,9 @@ Each functional clock input passes a ``sinc_clock_mux`` that selects
 forced open and the ``clk_sb`` gate shut. The switch's flops are not
 scanned, and shifting leaves its gate flops at random values, so both could
 be open when ``test_mode`` falls. ``rst_core_n`` must therefore be asserted
-for at least two ``scan_clk`` cycles before ``test_mode`` falls: the request
-flops clear, and each gate flop shuts at its next falling edge of
-``scan_clk``. The gate flops are cleared only by a hold, so after power-up
+for at least two ``scan_clk`` cycles before ``test_mode`` falls: the flops
+ahead of the gates clear, and each gate flop shuts at its next falling edge
+of ``scan_clk``. The gate flops are cleared only by a hold, so after power-up
 with a source held still they are unknown until that source's first edges
 or the hold.
 
