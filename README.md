@@ -32,30 +32,30 @@ the register comparison, a tool item, and two clock switch faults that
 directed sequences found. Speed grade g133 below gives its figures.
 
 Release 1.3, which removes the two switch faults from the design, is in
-progress and not released. Its switch handover is in the RTL (a39def1) and
-the specification (doc/plan.rst, Clock switch), and the bench passes 19 of
-19 at 833 ps and at 750 ps with both faults as bench runs, which release
-1.1's RTL fails (runs/r13_handover.rst). The mended clk_core monitor
-closes the switch_release bench assumption, and the grade's coverage and
-mutant checks are measured again. Open:
+progress and not released. The clock switch now hands over by a token
+(73bae35, doc/plan.rst, Clock switch): one token decides which side may
+open its gate, a four-slot stop watch finds a stopped source, and a
+suspect of a stopped source keeps its gate shut from its next falling edge
+and restarts the select register's settle cycles. The bench passes 19 of
+19 at 833 ps and at 750 ps with both faults as bench runs, coverage and
+mutants pass on both configurations, and the proof (``make proof``,
+runs/switch_proof.rst) proves P1 and the edge rule of P2 unbounded and
+P2's pulses, P3 and P4 to 92 to 106 steps, and fails on release 1.1's
+switch. CI runs its shorter form (``make proof-ci``). Open:
 
-- The model-checking proof (``make proof``, runs/switch_proof.rst) fails
-  on release 1.1's switch, as it must, but also on the new one. Two
-  counterexamples are design faults still to fix: both gates open when one
-  side takes the acknowledge of a withdrawn request as the answer to a new
-  one (with one CTRL.RATE write and a slow clk_sb), and a hold raised on a
-  source whose first edges after a reset did not move its edge toggle. The
-  proof is not in CI, since it fails.
-- The functional ECO of release 1.3 now starts from release 1.1's
-  database. Its first patch of the new RTL (t22, runs/t22_r13_eco.rst)
-  routed with no new rule check marker, setup +35.4 ps and hold +6.6 ps,
-  but sign-off's structure check finds six switch gate pins left
-  undriven by the patch.
-- The grade rebuilt with the new RTL (trial t21, runs/t21_g133_trial.rst)
-  passes every sign-off check but rtl, and record, which compares with
-  t20's figures, once two stale pending rows and two dead exceptions are
-  gone, with setup +25.5 ps, insertion 414.4 ps and a
-  362.0 ps shortest switch pulse at SS. It is not a run of record.
+- P5 of the proof is undecided, so ``make proof`` fails on it.
+- The grade rebuilt with the token switch (run of record t24,
+  runs/t24_g133_token.rst) ends SIGNOFF FAIL on clock slew at the switch
+  flops, 68.2 ps against 60 ps, because the flow puts each side's 51
+  switch flops on one leaf buffer (signoff/pending). Every other check
+  passes but the rtl tool item, with setup +21.2 ps, hold +8.1 ps,
+  clk_core insertion 393.2 ps and a 365.0 ps shortest switch pulse at SS
+  with the new routed cases.
+- The functional ECO of release 1.3 on release 1.1's database (t23,
+  runs/t23_r13_eco.rst) mends the patch faults of t22. Its sign-off on the
+  patched database passes structure, equiv, frozen, gatesim, crossings and
+  electrical. The routed result is described in its record. No run of
+  record from a clean clone is made yet.
 
 ## Releases
 
@@ -97,6 +97,7 @@ resets, test and power for the chip team are in doc/integration.rst.
 
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
+| t24 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | 73bae35 for `make GRADE=g133 layout`; 190195b (no layout input changed) for `make GRADE=g133 signoff` | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF FAIL, 26 checks passed, failed clocks (switch flop slew 68.2 ps), open rtl |
 | t15 | build/flow of a clean clone, ten threads | 35e9dbd | 35e9dbd up to detailed routing, 757fd34 from the ECO stage on | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl |
 | t20 (grade g133, release 1.2) | build/g133 of a clean clone, eight threads | 232fe81 | dbb90b4 for `make GRADE=g133 signoff`; a3d62be (pending list only) for the sign-off run of record, `make handoff` and the release run | build/signoff/karaka_sinc_g133_record, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 24 checks passed, open bench, coverage, mutants, gatesim, rtl (all listed) |
 | t19 (grade g133) | build/g133 of a clean clone, eight threads | 232fe81 | 48376aa, cd61e41 from the ECO stage on | stopped at the ECO stage; t19s: build/signoff/g133_side, no `--record` | t19s SIGNOFF FAIL, 23 checks passed, failed clocks and record |
@@ -214,7 +215,10 @@ under Speed grade g133.
 
 ## Status
 
-Release 1.3 is in progress (see the top of this file). The tree's RTL is
+Release 1.3 is in progress (see the top of this file). The targets table
+above is still release 1.1's and release 1.2's; the grade's figures on the
+token switch are in runs/t24_g133_token.rst and the ECO's in
+runs/t23_r13_eco.rst. The tree's RTL is
 release 1.3's, so the tree no longer builds releases 1.1 and 1.2, which
 `make v1.1` and `make v1.2` rebuild from their own commits.
 
@@ -270,16 +274,16 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the ECO stage's marker gate test (`make eco-markers-test`), then
+It runs the ECO stage's marker gate test (`make eco-markers-test`), the
+clock switch proof at CI depth (`make proof-ci`, which leaves out P5), then
 `signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants`
 and the grade's `--only lock,design,bench`, then for release 1.1 and for
 the grade the flow through placement (`make place`, which stops on an
 unconstrained endpoint, an SDC command that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make place-check`).
-On a clean clone of 14da118 with an empty HOME, .ci/run passed in 19
-minutes. The switch proof is not in it yet, because it fails on the
-current RTL (`make proof-ci` ends in 281 s with exit 2).
+On a clean clone of 412bbf1 with an empty HOME, .ci/run passed in 25
+minutes, the proof included.
 
 Every flow target builds release 1.1's flow in build/flow, or with
 `GRADE=g133` (or the prefix `g133-`, as in `make g133-layout`) the grade in
@@ -306,7 +310,7 @@ repair, scan flop sizing and the INVx3 root. Other targets:
 | `make v1.1` | release 1.1 from a worktree of its commit, on `make v1.0`'s folder, checked against eco/v1.1.sha256 |
 | `make v1.2` | release 1.2 (the grade) from a worktree of its commit at eight threads, checked against eco/v1.2.sha256 |
 | `make patch`, `make eco-layout` | release 1.3's functional ECO on `make v1.1`'s final database, and its routed layout |
-| `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, runs/switch_proof.rst) |
+| `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, as it must); `make proof` fails on P5, which stays undecided (runs/switch_proof.rst) |
 | `make slot-def`, `make slot-check` | the grade's [frozen] start from `make v1.1`'s final database, and its check against the committed sum |
 | `make sdc-as-read` | release 1.1's constraints as read from its commit and from this tree, equal in every mode, and the grade's periods and bounds (release 1.3 removed the clk_sb to clk_core crossing, so the comparison with release 1.1 now differs there and has not been run again) |
 | `make check-shift` | proof of the scan_shift timing exceptions against the chains |
@@ -329,6 +333,7 @@ folder.
   every check; only SIGNOFF PASS is signed off
 - Yosys 0.69 with read_slang, OpenROAD, OpenSTA
 - Verilator 5.046 and Icarus Verilog 13
+- SymbiYosys with Yosys's abc (the clock switch proof)
 - KLayout 0.30 (GDS streaming and pictures)
 - Python 3.11 (model and case generator; standard library only)
 - The ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
