@@ -77,3 +77,33 @@ ECO rounds
 and scan_shift hold at FF from -109.7 ps (at ``core_ready``'s D pin) to
 +4.9 ps with 19 hold buffers. Its detailed route took 29 minutes and its
 rule check four.
+The first route of 8_2_eco left one new two-net marker, so the stage freed
+the nets around it and routed them again (29 minutes), after which the rule
+check found 0 new markers and 19 of a known class. 8_3_eco routed in 30
+minutes with 0 new markers and 0 of a known class (638 markers against the
+base's 654 places). The ECO layout took from 20:07 to 22:05 at four
+threads, most of it waiting for the grade's routes.
+
+The flow's own reports on 8_final: setup slack +26.6 ps (func_bi) and
++35.6 ps (func_sb) at SS, hold slack +5.8 ps (func_bi, func_sb) and +5.3 ps
+(scan_shift) at FF.
+
+Sign-off
+--------
+
+``signoff run signoff/karaka_sinc.toml -D final=8_final`` without
+``--record``, without the RTL-only checks bench, coverage and mutants
+(which CI runs), into build/h_eco3/so_final. By the time of this record,
+lock, size, structure (7 of 7), design, equiv (6 of 6), frozen (6 of 6),
+grid, lvs, placement, parasitics, electrical (19 of 19), slack (84 of 84),
+corners, crossings (18 of 18), macros and power had passed. clocks (the
+switch flops' slew), routing, ir, sdc, exceptions, gatesim, rtl, drc and
+goals were still running and are not recorded here. The picture of the
+routed layout is runs/t23_routed.png.
+
+Not run
+-------
+
+The routed switch simulation on 8_final, the other own checks of ``make
+signoff``, a hand-off, and any run from a clean clone. t23 is not a
+release.
