@@ -93,13 +93,23 @@ Sign-off
 
 ``signoff run signoff/karaka_sinc.toml -D final=8_final`` without
 ``--record``, without the RTL-only checks bench, coverage and mutants
-(which CI runs), into build/h_eco3/so_final. By the time of this record,
-lock, size, structure (7 of 7), design, equiv (6 of 6), frozen (6 of 6),
-grid, lvs, placement, parasitics, electrical (19 of 19), slack (84 of 84),
-corners, crossings (18 of 18), macros and power had passed. clocks (the
-switch flops' slew), routing, ir, sdc, exceptions, gatesim, rtl, drc and
-goals were still running and are not recorded here. The picture of the
-routed layout is runs/t23_routed.png.
+(which CI runs), into build/h_eco3/so_final:
+``SIGNOFF FAIL karaka_sinc (not signed off): 23 passed; failed: clocks,
+goals; open: rtl``. frozen (6 of 6), equiv (6 of 6), structure, gatesim (24
+of 24), crossings (18 of 18), electrical, slack (84 of 84), drc, lvs,
+routing, ir and sdc pass. goals fails because the bench, which gives its
+figure, was left out of this run.
+
+::
+
+   fail slew/func_bi/TT: 130.57 ps (at most 60), u_registers.u_settle_reset.stage[0]$_DFF_PN0_/CLK; 2 of 6695 pins over
+
+The switch flops' clock slew now passes. The two flops of the settle
+count's new reset synchronizer are the only pins over: the patch gives the
+boundary's new clk_core flops no leaf of the tree near them. The fix is to
+hang them on the select register's clk_core leaf, as core_ready is, or on a
+new leaf buffer, in flow/8_1_patch.tcl. The picture of the routed layout
+is runs/t23_routed.png.
 
 Not run
 -------

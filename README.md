@@ -52,10 +52,12 @@ switch. CI runs its shorter form (``make proof-ci``). Open:
   clk_core insertion 393.2 ps and a 365.0 ps shortest switch pulse at SS
   with the new routed cases.
 - The functional ECO of release 1.3 on release 1.1's database (t23,
-  runs/t23_r13_eco.rst) mends the patch faults of t22. Its sign-off on the
-  patched database passes structure, equiv, frozen, gatesim, crossings and
-  electrical. The routed result is described in its record. No run of
-  record from a clean clone is made yet.
+  runs/t23_r13_eco.rst) mends the patch faults of t22 and routes with no
+  new rule check marker, setup +26.6 ps and hold +5.3 ps. Its sign-off
+  (not of record) passes frozen, equiv, structure, gatesim, crossings,
+  slack, drc and lvs, and fails on clock slew at the two new flops of the
+  settle count's reset synchronizer (130.6 ps), which the patch leaves far
+  from a clk_core leaf. No run of record from a clean clone is made yet.
 
 ## Releases
 
