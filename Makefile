@@ -142,7 +142,7 @@ $(BUILD)/scan_chains.txt: $(BUILD)/6_1_stitch.odb
 # The tree is built in func_bi, which has the shortest core period, and each
 # other mode then repairs on the same database in a session of its own.
 $(BUILD)/6_2_cts.stamp: $(BUILD)/6_1_stitch.odb FORCE
-	$(call stamp,$< flow/6_2_cts.tcl flow/6_clocks.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$(PLACE_MODE))
+	$(call stamp,$< flow/6_2_cts.tcl flow/6_clocks.tcl flow/clock_leaves.tcl $(OPENROAD_COMMON) $(SDC_FILES),MODE=$(PLACE_MODE))
 
 $(BUILD)/6_2_cts.odb: $(BUILD)/6_2_cts.stamp
 	$(call run,6_2_cts,env MODE=$(PLACE_MODE) SDC=$(SDC_DIR)/$(PLACE_MODE).sdc openroad -no_init -exit flow/6_2_cts.tcl,$(PLACE_MODE))
@@ -398,7 +398,7 @@ $(BUILD)/8_cone.json: $(BUILD)/1_synth.v $(BUILD)/8_base.stamp flow/8_patch_cone
 	python3 flow/8_patch_cone.py $< $(V11_FINAL).v $@
 
 $(BUILD)/8_1_patch.stamp: $(BUILD)/8_cone.json $(BUILD)/8_base.stamp FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/8_1_patch.tcl $(OPENROAD_COMMON))
+	$(call stamp,$(filter-out FORCE,$^) flow/8_1_patch.tcl flow/clock_leaves.tcl $(OPENROAD_COMMON))
 
 $(BUILD)/8_1_patch.odb: $(BUILD)/8_1_patch.stamp
 	$(call run,8_1_patch,env BASE_ODB=$(V11_FINAL).odb CONE=$(BUILD)/8_cone.json \

@@ -84,6 +84,20 @@ foreach side {bi sb} {
   [$buffer findITerm Y] connect $flop_net
   lappend switch_flop_nets clk_${side}_switch
 }
+
+# SWITCH FLOP GROUPS
+# On t24 (the token switch) each side's 51 switch flops hung on that one
+# buffer, and their clock pins had 68.2 ps of slew at TT against 60 ps: the
+# stop watch's and synchronizers' flops sit by the logic they read, up to
+# some 50 um from the mux. A flop farther than 12 um from the buffer moves to
+# a buffer of its own group, as the ECO's patch does (flow/clock_leaves.tcl).
+# The groups' nets stay out of the tree builder with the leaf's.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+foreach side {bi sb} {
+  foreach made [split_clock_leaf $block [$block findNet clk_${side}_switch] [expr {12 * $dbu}]] {
+    lappend switch_flop_nets [[lindex $made 1] getName]
+  }
+}
 detailed_placement
 
 # SWITCH AND MUXES HELD

@@ -234,10 +234,10 @@ dict for {name inst} $added {
 # by their sources about 50 um away, and on t22 their clock pins had 66.6 ps
 # of slew at TT against 60 ps. The new flops add load and land beside the
 # logic they read. A flop farther than 12 um from the leaf buffer therefore
-# moves to a buffer of its own group, placed among flops within 12 um of
-# the group's farthest one. Other cells on the leaf, such as the gate
-# flop's clock inverter, stay, so that the mux output and the gates keep
-# their timing.
+# moves to a buffer of its own group (flow/clock_leaves.tcl). Other cells on
+# the leaf, such as the gate flop's clock inverter, stay, so that the mux
+# output and the gates keep their timing.
+source [file join [file dirname [info script]] clock_leaves.tcl]
 set reach [expr {12 * [$block getDbUnitsPerMicron]}]
 set reclocked {}
 set leaves {}
@@ -251,86 +251,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc distance {iterm x y} {
-  lassign [[$iterm getInst] getLocation] sink_x sink_y
-  return [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-}
-
 dict for {leaf_name leaf} $leaves {
-  set buffer [[driver_of $leaf] getInst]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set far {}
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    if {![sequential [[$iterm getInst] getMaster]]} continue
-    if {[distance $iterm $buffer_x $buffer_y] > $reach} {
-      lappend far $iterm
-    }
-  }
-  set groups {}
-  while {[llength $far] > 0} {
-    set seed [lindex [lsort -integer -decreasing -index 1 \
-      [lmap iterm $far {list $iterm [distance $iterm $buffer_x $buffer_y]}]] 0 0]
-    lassign [[$seed getInst] getLocation] seed_x seed_y
-    set group {}
-    set rest {}
-    foreach iterm $far {
-      if {[distance $iterm $seed_x $seed_y] <= $reach} {
-        lappend group $iterm
-      } else {
-        lappend rest $iterm
-      }
-    }
-    set far $rest
-    set xs {}
-    set ys {}
+  foreach made [split_clock_leaf $block $leaf $reach] {
+    lassign $made group_buffer group_net group
     foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    lappend groups [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y $group]
-  }
-
-  # Groups are built from the nearest out, and each group's buffer is driven
-  # from the nearest of the leaf buffer and the group buffers on the leaf, so
-  # that no long branch hangs on the leaf among its own flops. Two buffers
-  # at most keep the skew among a source's switch flops under 60 ps.
-  set drivers [list [list $buffer_x $buffer_y $leaf]]
-  set index 0
-  foreach entry [lsort -integer -index 0 $groups] {
-    lassign $entry -> x y group
-    incr index
-    set source [lindex [lsort -integer -index 0 [lmap driver $drivers {
-      lassign $driver driver_x driver_y net
-      list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net
-    }]] 0 1]
-    set group_name [$buffer getName]_$index
-    set group_buffer [odb::dbInst_create $block [$buffer getMaster] $group_name]
-    set group_net [odb::dbNet_create $block ${leaf_name}_$index]
-    $group_net setSigType CLOCK
-    if {[$leaf getNonDefaultRule] ne "NULL"} {
-      $group_net setNonDefaultRule [$leaf getNonDefaultRule]
-    }
-    [$group_buffer findITerm A] connect $source
-    [$group_buffer findITerm Y] connect $group_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $group_net
       if {![dict exists $added [[$iterm getInst] getName]]} {
         lappend reclocked [[$iterm getInst] getName]
       }
     }
-    $group_buffer setLocation $x $y
-    $group_buffer setPlacementStatus PLACED
-    dict set added $group_name $group_buffer
-    if {$source eq $leaf} {
-      lappend drivers [list $x $y $group_net]
-    }
+    dict set added [$group_buffer getName] $group_buffer
     touch $group_net
-    puts "ECO patch: [llength $group] flops on $leaf_name move to $group_name, driven from [$source getName]"
   }
   touch $leaf
 }
@@ -377,6 +307,20 @@ foreach entry $locked {
 check_placement -verbose
 global_connect
 check_supplies
+
+# NEW REGISTERS AND THEIR LEAVES
+# The distance of each new register from its clock net's driver, after
+# legalization, for the record.
+dict for {name inst} $added {
+  if {![sequential [$inst getMaster]] && ![string match ASYNC* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set driver [driver_of [$clock getNet]]
+  if {$driver eq ""} continue
+  lassign [[$driver getInst] getLocation] x y
+  puts [format "ECO patch: new register %s on %s, %.1f um from %s" $name [[$clock getNet] getName] \
+    [expr {double([clock_leaf_distance $clock $x $y]) / [$block getDbUnitsPerMicron]}] [[$driver getInst] getName]]
+}
 
 # ROUTES
 # Every net whose pins changed loses its wire, and the incremental global

@@ -613,9 +613,13 @@ for name in sorted(cone):
     added[name] = instance
 
 # Clock pins: a new register takes the base clock leaf of the kept
-# registers on its clock that its input logic reads, or else the leaf that
-# most kept registers on its clock have. The select register's flops and the
-# snapshot registers hang on different leaves of clk_core.
+# registers on its clock that its input logic reads, or else of those that
+# its output logic reaches (through new registers too), or else the leaf
+# that most kept registers on its clock have. The select register's flops
+# and the snapshot registers hang on different leaves of clk_core. The settle
+# count's reset synchronizer reads no register and drives the settle count
+# and core_ready: on t23 it took the most common leaf, far from its place,
+# and its clock pins had 130.6 ps of slew.
 for name in kept:
     clock = new.cells[name][1].get("CLK")
     if clock and "CLK" in old.cells[name][1]:
@@ -638,10 +642,31 @@ def fanin_registers(name):
     return found
 
 
-def clock_net(name, net):
-    nets = [old.cells[source][1]["CLK"] for source in sorted(fanin_registers(name))
+def fanout_registers(name):
+    found, seen = set(), set()
+    stack = [net for pin, net in new.cells[name][1].items() if new.is_output(name, pin)]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in new.loads.get(net, []):
+            if pin == "CLK":
+                continue
+            if register(new, load) and load in kept:
+                found.add(load)
+            elif (register(new, load) and load in added) or not new.sequential(load):
+                stack.extend(output for output_pin, output in new.cells[load][1].items() if new.is_output(load, output_pin))
+    return found
+
+
+def kept_leaves(sources, net):
+    return [old.cells[source][1]["CLK"] for source in sorted(sources)
             if source in kept and new.cells[source][1].get("CLK") == net and "CLK" in old.cells[source][1]]
-    nets = nets or clock_nets.get(net)
+
+
+def clock_net(name, net):
+    nets = kept_leaves(fanin_registers(name), net) or kept_leaves(fanout_registers(name), net) or clock_nets.get(net)
     if not nets:
         fail(f"new register {name} is clocked by {net}, on which no kept register is")
     return max(sorted(set(nets)), key=nets.count)
