@@ -536,6 +536,7 @@ notes, the grade's bench record and the ECO flow. Its findings are H1 to H5.
        register.
      - P1 and the edge rule proven unbounded with the runt model, P2
        pulses and P4 bounded at 106 and 92 steps (runs/switch_proof.rst).
-       P5 is undecided and open. The bench's stopped_high pass with a
+       P5 proven unbounded by k-induction, to a deadline of 24 edges of
+       each source after core_ready. The bench's stopped_high pass with a
        source stopped 8 edges after a core reset release found the stale
        select before the settle restart was added.

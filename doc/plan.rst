@@ -623,8 +623,14 @@ Clocking
 The clock switch sits at the west edge next to its pins, and clk_core leaves
 it for a root near the middle of the band. Each source clock passes its
 test clock mux (two levels of NAND2) and reaches only its own side of the
-switch: its gate, and about 20 flops behind a BUFx6f of their own, because
-with the flops on its output the mux took 65 ps. The tree
+switch: its gate, and its flops behind a BUFx6f of their own, because
+with the flops on its output the mux took 65 ps. The token switch has
+about 50 flops a side, and on t24 one BUFx6f gave their clock pins 68.2 ps
+of slew against 60 ps. A switch flop more than 12 um from that buffer now
+moves to a second BUFx6f among its group, fed from the first
+(flow/clock_leaves.tcl), which the ECO's patch does on release 1.1's
+leaves too. On the grade's tree this took the estimated slew at TT from
+60.1 ps to 34.9 ps before routing (run t25). The tree
 builder then makes one tree for each of clk_core, clk_ras and clk_cfg in
 LVT buffers (BUFx12 and BUFx16f), with clock wires estimated on M5
 (set_wire_rc -clock -layer M5), because the kit's default of 51 ohm/um

@@ -7,10 +7,10 @@ PROOF_BUILD ?= build/proof
 PROOF_TIMEOUT ?= 3600
 PROOF_JOBS ?= 3
 PROOF_COVERS := cover_hold cover_restart cover_switch cover_reset cover_select cover_test
-PROOF_TASKS := gates edges pulse hold silent select reach $(PROOF_COVERS) cover_calm
+PROOF_TASKS := gates edges pulse hold silent select watch reach $(PROOF_COVERS) cover_calm cover_late
 
-# P5 and its cover need more than CI's ten minutes, so proof-ci leaves them out
-PROOF_CI_TASKS := gates edges pulse hold silent select $(PROOF_COVERS)
+# The P5 covers run to 200 steps and more, so proof-ci leaves them out
+PROOF_CI_TASKS := gates edges pulse hold silent select watch reach $(PROOF_COVERS)
 
 proof_run = cd formal && env PROOF_RTL=$(abspath $(1)) PROOF_TIMEOUT=$(PROOF_TIMEOUT) $(3) TMPDIR=/tmp \
   sby -f -j $(PROOF_JOBS) switch.sby --prefix $(abspath $(2)) $(4)

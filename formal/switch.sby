@@ -5,6 +5,7 @@ pulse
 hold
 silent
 select
+watch
 reach
 cover_hold cover shallow
 cover_restart cover shallow
@@ -13,6 +14,7 @@ cover_reset cover shallow
 cover_select cover shallow
 cover_test cover shallow
 cover_calm cover
+cover_late cover
 
 [options]
 multiclock on
@@ -21,16 +23,18 @@ cover: expect fail
 import os
 ci = os.environ.get("PROOF_CI") == "1"
 # Engine, depth in global steps and time limit per task
-unbounded = ["edges", "silent", "reach"] + ([] if ci else ["gates"])
-depth = {"pulse": 106, "hold": 104, "select": 92, "shallow": 160, "cover_calm": 160}
+unbounded = ["edges", "silent", "watch", "reach"] + ([] if ci else ["gates"])
+depth = {"pulse": 106, "hold": 104, "select": 92, "shallow": 160, "cover_calm": 220, "cover_late": 200}
 if ci:
     depth.update({"gates": 96, "pulse": 96, "hold": 96, "select": 84})
 if os.environ.get("PROOF_DEPTH"):
     depth = {task: int(os.environ["PROOF_DEPTH"]) for task in depth}
-for task in ["gates", "edges", "pulse", "hold", "silent", "select", "reach", "cover"]:
+# k-induction lengths, which must span the handover and the switch after it
+depth.update({"watch": 60, "reach": 80})
+for task in ["gates", "edges", "pulse", "hold", "silent", "select", "watch", "reach", "cover"]:
     output("%s: mode %s" % (task, "prove" if task in unbounded else "bmc"))
 for task, steps in depth.items():
-    if task not in unbounded:
+    if task not in unbounded or task in ["watch", "reach"]:
         output("%s: depth %d" % (task, steps))
 output("timeout %d" % (540 if ci else int(os.environ.get("PROOF_TIMEOUT", "3600"))))
 --pycode-end--
@@ -39,9 +43,11 @@ output("timeout %d" % (540 if ci else int(os.environ.get("PROOF_TIMEOUT", "3600"
 --pycode-begin--
 import os
 ci = os.environ.get("PROOF_CI") == "1"
-unbounded = ["edges", "silent", "reach"] + ([] if ci else ["gates"])
-for task in ["gates", "edges", "pulse", "hold", "silent", "select", "reach", "cover"]:
+unbounded = ["edges", "silent"] + ([] if ci else ["gates"])
+for task in ["gates", "edges", "pulse", "hold", "silent", "select", "cover"]:
     output("%s: abc %s" % (task, "pdr" if task in unbounded else "bmc3"))
+output("watch: smtbmc yices")
+output("reach: smtbmc yices")
 --pycode-end--
 
 [script]
@@ -51,14 +57,16 @@ pulse: read -define CHECK_PULSE
 hold: read -define CHECK_HOLD
 silent: read -define CHECK_SILENT
 select: read -define CHECK_SELECT
-reach: read -define CHECK_REACH REACH_FROM_RESET
+watch: read -define CHECK_WATCH REACH_FROM_RESET
+reach: read -define CHECK_REACH ASSUME_WATCH REACH_FROM_RESET REACH_CYCLES=24
 cover_hold: read -define COVER_HOLD
 cover_restart: read -define COVER_RESTART
 cover_switch: read -define COVER_SWITCH
 cover_reset: read -define COVER_RESET_STOPPED
 cover_select: read -define COVER_SELECT
 cover_test: read -define COVER_TEST
-cover_calm: read -define COVER_CALM REACH_FROM_RESET REACH_CYCLES=16
+cover_calm: read -define COVER_CALM ASSUME_WATCH REACH_FROM_RESET REACH_CYCLES=24
+cover_late: read -define COVER_LATE ASSUME_WATCH REACH_FROM_RESET COVER_FIXED_CLOCKS REACH_CYCLES=15
 read -define FRESH_STEPS=2 PULSE_STEPS=2 HALF_MAX=3
 --pycode-begin--
 import os, re
@@ -87,6 +95,29 @@ connect -set silent_bi_status u_registers.silent_bi_cfg
 connect -set silent_sb_status u_registers.silent_sb_cfg
 connect -set clock_status u_registers.clock_sb_cfg
 connect -set switch_taken u_registers.taken[2]
+connect -set quiet_bi u_switch.quiet_bi
+connect -set quiet_sb u_switch.quiet_sb
+connect -set core_run_bi u_switch.core_run_bi
+connect -set core_run_sb u_switch.core_run_sb
+connect -set handover_bi u_switch.handover_bi
+connect -set handover_sb u_switch.handover_sb
+connect -set select_bi u_switch.select_bi
+connect -set select_sb u_switch.select_sb
+--pycode-begin--
+import os, re
+rtl = os.environ.get("PROOF_RTL", "../rtl")
+# Release 1.1 has an edge toggle in place of the watch, and no suspect
+if not re.search(r"\bcore_ready\b", open(os.path.join(rtl, "sinc_clock_switch.sv")).read()):
+    output("connect -set ring_bi 4'b0001")
+    output("connect -set ring_sb 4'b0001")
+    output("connect -set suspect_bi 1'b0")
+    output("connect -set suspect_sb 1'b0")
+else:
+    output("connect -set ring_bi u_switch.u_watch_bi.slot")
+    output("connect -set ring_sb u_switch.u_watch_sb.slot")
+    output("connect -set suspect_bi u_switch.suspect_bi")
+    output("connect -set suspect_sb u_switch.suspect_sb")
+--pycode-end--
 
 # Short clk_core pulses
 opt_clean

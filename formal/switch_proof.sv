@@ -183,6 +183,20 @@ module switch_proof (
   (* keep *) logic clock_status;      // STATUS.CLOCK
   (* keep *) logic switch_taken;      // SWITCH command seen by the core
 
+  // Side state that the lemmas of P5 name
+  (* keep *) logic [4:0] quiet_bi;    // quiet cycles of clk_bi, counted by the clk_sb side
+  (* keep *) logic [4:0] quiet_sb;
+  (* keep *) logic [3:0] ring_bi;     // slot ring of the watch of clk_bi
+  (* keep *) logic [3:0] ring_sb;
+  (* keep *) logic suspect_bi;        // suspect raised on the clk_bi side
+  (* keep *) logic suspect_sb;
+  (* keep *) logic core_run_bi;       // core_ready as each side sees it
+  (* keep *) logic core_run_sb;
+  (* keep *) logic [2:0] handover_bi;
+  (* keep *) logic [2:0] handover_sb;
+  (* keep *) logic select_bi;         // select register as each side sees it
+  (* keep *) logic select_sb;
+
   // EDGES
   logic clk_bi_last;
   logic clk_sb_last;
@@ -556,13 +570,16 @@ module switch_proof (
   logic [3:0] calm_cfg;
   logic       calm_reset;
   logic       calm;
+  logic       calm_last;
   logic       gate_selected;
   logic       gate_unselected;
+  logic       settled;
 
   initial begin
     calm_bi = 7'd0;
     calm_sb = 7'd0;
     calm_cfg = 4'd0;
+    calm_last = 1'b0;
   end
 
   assign calm_reset = !clean || !rst_core_n || !core_ready || runt || test_mode || take
@@ -571,8 +588,12 @@ module switch_proof (
   assign calm = calm_bi == 7'(REACH_CYCLES) && calm_sb == 7'(REACH_CYCLES);
   assign gate_selected = core_rate ? gate_sb : gate_bi;
   assign gate_unselected = core_rate ? gate_bi : gate_sb;
+  assign settled = gate_selected && !gate_unselected;
 
+  // A clk_cfg edge in the step in which a gate changes samples the old
+  // value, so STATUS.CLOCK counts only the clk_cfg edges after the deadline.
   always @($global_clock) begin
+    calm_last <= calm && !calm_reset;
     if (calm_reset) begin
       calm_bi <= 7'd0;
       calm_sb <= 7'd0;
@@ -584,7 +605,7 @@ module switch_proof (
       if (rise_sb && calm_sb != 7'(REACH_CYCLES)) begin
         calm_sb <= calm_sb + 7'd1;
       end
-      if (calm && rise_cfg && calm_cfg != 4'(STATUS_CYCLES)) begin
+      if (calm && calm_last && rise_cfg && calm_cfg != 4'(STATUS_CYCLES)) begin
         calm_cfg <= calm_cfg + 4'd1;
       end
     end
@@ -682,6 +703,54 @@ module switch_proof (
   end
 `endif
 
+  // LEMMAS OF P5
+  // With both sources running, no stop count reaches the suspect or the hold
+  // (task watch). The reach task assumes this bound. Beside P5 it asserts
+  // that no hold or suspect is set and that each side has handed over to the
+  // select register by the 11th edge of its own source in the stretch, which
+  // lets an induction of 80 steps close.
+  function automatic logic ring_valid(input logic [3:0] ring);
+    ring_valid = ring == 4'b0001 || ring == 4'b0010 || ring == 4'b0100 || ring == 4'b1000 || ring == 4'b1111;
+  endfunction
+
+  always @* begin
+    if (started) begin
+`ifdef CHECK_WATCH
+      w_quiet: assert (quiet_bi <= 5'd8 && quiet_sb <= 5'd8);
+`ifndef RELEASE_1_1
+      w_ring_bi: assert (ring_valid(ring_bi) && (ring_bi != 4'b1111 || quiet_bi == 5'd0));
+      w_ring_sb: assert (ring_valid(ring_sb) && (ring_sb != 4'b1111 || quiet_sb == 5'd0));
+`endif
+`endif
+`ifdef ASSUME_WATCH
+      assume (quiet_bi <= 5'd8 && quiet_sb <= 5'd8);
+`endif
+`ifdef CHECK_REACH
+      r_no_hold: assert (!hold_bi && !hold_sb);
+`ifndef RELEASE_1_1
+      r_no_suspect: assert (!suspect_bi && !suspect_sb);
+`endif
+      r_status_count: assert (calm || calm_cfg == 4'd0);
+      if (!calm_reset && calm_bi >= 7'd11) begin
+        r_handover_bi: assert (core_run_bi && handover_bi == 3'd7 && select_bi == core_rate);
+      end
+      if (!calm_reset && calm_sb >= 7'd11) begin
+        r_handover_sb: assert (core_run_sb && handover_sb == 3'd7 && select_sb == core_rate);
+      end
+`endif
+    end
+  end
+
+`ifdef COVER_FIXED_CLOCKS
+  // cover_late only: clk_bi at four steps a cycle and clk_sb at six
+  always @* begin
+    assume (!tick_bi || length_bi == 3'd2);
+    assume (tick_bi || length_bi < 3'd2);
+    assume (!tick_sb || length_sb == 3'd3);
+    assume (tick_sb || length_sb < 3'd3);
+  end
+`endif
+
   // PROPERTIES
   always @* begin
     if (started && !test_mode) begin
@@ -726,7 +795,7 @@ module switch_proof (
 `endif
 `ifdef CHECK_REACH
       if (calm && !calm_reset) begin
-        p5_reach: assert (gate_selected && !gate_unselected);
+        p5_reach: assert (settled);
       end
       if (calm && calm_cfg == 4'(STATUS_CYCLES) && !calm_reset) begin
         p5_clock_status: assert (clock_status == core_rate);
@@ -773,7 +842,10 @@ module switch_proof (
       c_test_exit: assert (!(!test_mode && test_last && test_entered));
 `endif
 `ifdef COVER_CALM
-      c_calm: assert (!(calm && !calm_reset));
+      c_calm: assert (!(calm && calm_cfg == 4'(STATUS_CYCLES) && !calm_reset));
+`endif
+`ifdef COVER_LATE
+      c_late: assert (!(calm && !calm_reset && !settled));
 `endif
     end
   end

@@ -43,7 +43,11 @@ runs/switch_proof.rst) proves P1 and the edge rule of P2 unbounded and
 P2's pulses, P3 and P4 to 92 to 106 steps, and fails on release 1.1's
 switch. CI runs its shorter form (``make proof-ci``). Open:
 
-- P5 of the proof is undecided, so ``make proof`` fails on it.
+- P5 is proven unbounded by k-induction with a deadline of 24 edges of
+  each source after core_ready, on a lemma that is proven in the same
+  environment. It was not seen failing on release 1.1's switch, whose fault
+  lies in which source the select register names (P4), and release 1.1
+  fails the lemma instead (runs/switch_proof.rst).
 - The grade rebuilt with the token switch (run of record t24,
   runs/t24_g133_token.rst) ends SIGNOFF FAIL on clock slew at the switch
   flops, 68.2 ps against 60 ps, because the flow puts each side's 51
@@ -277,7 +281,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the ECO stage's marker gate test (`make eco-markers-test`), the
-clock switch proof at CI depth (`make proof-ci`, which leaves out P5), then
+clock switch proof at CI depth (`make proof-ci`, which leaves out the P5 covers), then
 `signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants`
 and the grade's `--only lock,design,bench`, then for release 1.1 and for
 the grade the flow through placement (`make place`, which stops on an
@@ -312,7 +316,7 @@ repair, scan flop sizing and the INVx3 root. Other targets:
 | `make v1.1` | release 1.1 from a worktree of its commit, on `make v1.0`'s folder, checked against eco/v1.1.sha256 |
 | `make v1.2` | release 1.2 (the grade) from a worktree of its commit at eight threads, checked against eco/v1.2.sha256 |
 | `make patch`, `make eco-layout` | release 1.3's functional ECO on `make v1.1`'s final database, and its routed layout |
-| `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, as it must); `make proof` fails on P5, which stays undecided (runs/switch_proof.rst) |
+| `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, as it must); P5 is proven by k-induction to a deadline of 24 source edges (runs/switch_proof.rst) |
 | `make slot-def`, `make slot-check` | the grade's [frozen] start from `make v1.1`'s final database, and its check against the committed sum |
 | `make sdc-as-read` | release 1.1's constraints as read from its commit and from this tree, equal in every mode, and the grade's periods and bounds (release 1.3 removed the clk_sb to clk_core crossing, so the comparison with release 1.1 now differs there and has not been run again) |
 | `make check-shift` | proof of the scan_shift timing exceptions against the chains |
