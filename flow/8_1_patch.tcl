@@ -265,6 +265,59 @@ dict for {leaf_name leaf} $leaves {
   touch $leaf
 }
 
+# FAR NEW REGISTERS ON THE CORE TREE
+# New registers of the select register's cone land by the logic they read.
+# On t23 the settle count's reset synchronizer sat about 60 um from its
+# clk_core leaf buffer with 130.6 ps of slew, and core_ready beside it. As
+# at the tree stage, new registers more than 40 um from their leaf buffer
+# get a buffer of the leaf's cell among them, fed from the leaf buffer's
+# input net, so that it stands in for the leaf level.
+set far_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set far_leaves {}
+dict for {name inst} $added {
+  if {![sequential [$inst getMaster]] && ![string match ASYNC* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set driver [driver_of [$clock getNet]]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  lassign [[$driver getInst] getLocation] x y
+  if {[clock_leaf_distance $clock $x $y] > $far_reach} {
+    dict lappend far_leaves [[$clock getNet] getName] $clock
+  }
+}
+dict for {leaf_name clocks} $far_leaves {
+  set leaf_buffer [[driver_of [$block findNet $leaf_name]] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer_name [$leaf_buffer getName]_eco
+  if {[$block findInst $buffer_name] ne "NULL" || [$block findNet ${leaf_name}_eco] ne "NULL"} {
+    error "ECO patch: $buffer_name or its net is already in the base"
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
+  set net [odb::dbNet_create $block ${leaf_name}_eco]
+  $net setSigType CLOCK
+  if {[[$block findNet $leaf_name] getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [[$block findNet $leaf_name] getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach clock $clocks {
+    lassign [[$clock getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $clock disconnect
+    $clock connect $net
+  }
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $buffer setPlacementStatus PLACED
+  dict set added $buffer_name $buffer
+  touch $feed
+  touch $net
+  touch [$block findNet $leaf_name]
+  puts "ECO patch: [llength $clocks] new registers on $leaf_name move to $buffer_name, fed from [$feed getName]"
+}
+
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set boxes {}
 dict for {name inst} $added {
