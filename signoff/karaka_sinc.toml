@@ -105,6 +105,7 @@ except = [
   "clkbuf_bi_switch_1",
   "clkbuf_bi_switch_2",
   "clkbuf_bi_switch_3",
+  "clkbuf_leaf_37_clk_core_regs_eco",
   "clkbuf_sb_switch_1",
   "clkbuf_sb_switch_2",
   "clkbuf_sb_switch_3",
