@@ -117,46 +117,52 @@ set cells_repaired [cell_places]
 
 # On a filled database (the switch ECO starts from release 1.0's final one)
 # the fill within 2 um of each new or resized cell comes out, so that the
-# legalizer finds sites next to it. The final stage fills again.
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+# legalizer finds sites next to it. The final stage fills again. On the
+# release 1.3 ECO a hold buffer found no site within 2 um among locked cells
+# (DPL-0036), so a failed legalization clears the fill within 5 um, then
+# 10 um, and tries again.
 set boxes {}
 dict for {name place} $cells_repaired {
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} continue
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lappend boxes [[$block findInst $name] getBBox]
 }
 set fill_removed 0
-if {[llength $boxes] > 0} {
+foreach margin_um {2 5 10} {
+  set margin [expr {$margin_um * [$block getDbUnitsPerMicron]}]
   foreach inst [$block getInsts] {
     if {![string match FILLER* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      if {[$box xMax] > [$area xMin] - $margin && [$box xMin] < [$area xMax] + $margin &&
+          [$box yMax] > [$area yMin] - $margin && [$box yMin] < [$area yMax] + $margin} {
         odb::dbInst_destroy $inst
         incr fill_removed
         break
       }
     }
   }
-}
-if {$fill_removed > 0} {
-  puts "ECO $label: $fill_removed fillers removed beside [llength $boxes] new or changed cells"
-  set cells_repaired [cell_places]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] eq [dict get $cells_repaired $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {$fill_removed > 0} {
+    puts "ECO $label: $fill_removed fillers removed within $margin_um um of [llength $boxes] new or changed cells"
+    set cells_repaired [cell_places]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] eq [dict get $cells_repaired $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$failed} break
+  if {$margin_um == 10} {
+    error "ECO $label: legalization failed with the fill cleared within 10 um: $message"
+  }
+  puts "ECO $label: legalization failed with the fill cleared within $margin_um um"
 }
 check_placement -verbose
 global_connect
