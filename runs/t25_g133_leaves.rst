@@ -144,3 +144,34 @@ against the grade's 360 ps (t24: 365.0 and 368.0 ps). The edge trace on
 the tree stage (make edge-trace) passed with 10.7 ps of duty distortion
 (func_bi) and 11.0 ps (func_sb) against 15 ps, and the floorplan check
 passed.
+
+Hand-off and release run
+------------------------
+
+At 3c4306f, which adds only this record and the recorded figures, the
+clone ran ``make GRADE=g133 THREADS=8 handoff`` and ``signoff run
+signoff/karaka_sinc_g133.toml --release -j 4 --out
+build/signoff/karaka_sinc_g133_release`` side by side. The hand-off set
+has 16 files, and scripts/check_views.py found them consistent, with the
+switch simulation passing at SS (363.0 ps) and FF (369.0 ps). The release
+run ended:
+
+::
+
+   PASS  faults       11 of 11 items passed, 779 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL karaka_sinc_g133 (not signed off): 29 passed; failed: rtl;
+     not applicable: lock, antenna, rebuilt, levels
+
+A release excuses nothing that is pending, so the rtl tool item fails it
+alone. Every planted fault is caught, and the record check finds
+runs/signoff.csv equal to the run's figures.
+
+The picture of the routed layout is runs/t25_routed.png.
+
+Not checked
+-----------
+
+- The number of placed instances was not read on this run.
+- The tree stage's clk_core insertion check fails on estimated wires, as
+  on t24 and t20, and was judged by the routed figure.

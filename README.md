@@ -154,33 +154,34 @@ signoff/karaka_sinc_g133.toml signs it off. Its clk_core pulse figure is
 which is 48% of 833 ps and cannot be held with 375 ps source phases
 (doc/plan.rst, Speed grade g133).
 
-![Routed layout of t20 (grade g133, release 1.2), M2 to M7](runs/routed_g133.png)
+![Routed layout of t25 (grade g133 with the token switch), M2 to M7](runs/t25_routed.png)
 
-Figures are from t20, the grade's run of record: sign-off's report
-(build/signoff/karaka_sinc_g133_record) and the own checks of the same
-`make GRADE=g133 signoff` on the final database.
+Figures are from t25, the grade's run of record on release 1.3's RTL
+(runs/t25_g133_leaves.rst): sign-off's report
+(build/signoff/karaka_sinc_g133 of a clean clone, `--record`) and the own
+checks of the same `make GRADE=g133 signoff` on the final database.
+Release 1.2's figures (t20) are in runs/t20_g133.rst.
 
-| Target | Specification | Grade g133 (t20) | Source | State |
+| Target | Specification | Grade g133 (t25) | Source | State |
 |---|---|---|---|---|
 | Throughput | at least 3.99 points per core cycle at 750 ps on clk_bi and clk_ras | 4.00 | signoff bench | met |
-| Setup | slack >= 0 at SS, TT and FF | +21.0 ps (func_bi and func_sb at SS) | signoff slack | met |
-| Hold | slack >= 0 | +7.4 ps (FF) | signoff slack | met |
-| Clock slew | 60 ps | 37.5 ps at worst, at TT | signoff clocks | met |
+| Setup | slack >= 0 at SS, TT and FF | +21.7 ps (output path at SS, both rate modes) | signoff slack | met |
+| Hold | slack >= 0 | +8.0 ps (FF) | signoff slack | met |
+| Clock slew | 60 ps | 39.2 ps at worst, at TT, at a switch flop | signoff clocks | met |
 | DRC, LVS | no violation | passed | signoff drc, lvs | met |
-| ECO rule check | no router marker that the routed database lacks, apart from a listed known class | 0 new of 637 | flow/6_6_eco.tcl | met |
+| ECO rule check | no router marker that the routed database lacks, apart from a listed known class | 0 new of 635 (routed database 639) | flow/6_6_eco.tcl | met |
 | Frozen slot | release 1.1's pins, pin order and outline | 3 of 3 | signoff frozen | met |
-| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 416.2 ps (func_bi), 413.8 ps (func_sb), 184.6 ps, 66.6 ps | scripts/check_clock_tree.tcl | met |
-| Duty distortion | 15 ps by the edge trace before routing | 11.5 ps (func_bi), 11.7 ps (func_sb) | make edge-trace | met |
-| Switch pulses | 360 ps at SS and FF | 361.0 ps at SS, 366.0 ps at FF | make switch-sim | met, 1 ps of margin at SS |
-| SLVT share | at most 28% | 0.81% | scripts/check_vt_share.tcl | met |
-| Static IR drop | 3% | 1.27% at 88.0 mW | signoff ir | met |
-| Forwarded clock | within 30 ps of the register mean | -15.8 ps | scripts/check_forwarded_clock.tcl | met |
-| Bench | 19 of 19 | 18 of 19, switch_release a bench assumption at 750 ps | signoff bench | open |
-| Coverage, mutants | 90%, 85% and 70% | not measured, blocked by switch_release | signoff coverage, mutants | open |
-| Gate-level runs | 24 of 24 | 22 of 24, switch_release on both netlists | signoff gatesim | open |
-| RTL against the final netlist | every register equal | 224 of 6,727 registers differ | signoff rtl | open (tool item); equiv passes |
-| Placed instances | about 50,000 | 48,031 | signoff placement | met |
-| Hand-off set, release run | as release 1.1 | 16 files consistent, pins equal to doc/pin_order.rst; release run SIGNOFF FAIL only on the five listed items, faults 11 of 11, record 19 of 19 | make handoff, signoff --release | met for the hand-off; the release run is open as listed |
+| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 390.7 ps (func_bi), 389.9 ps (func_sb), 186.6 ps, 63.0 ps | scripts/check_clock_tree.tcl | met |
+| Duty distortion | 15 ps by the edge trace before routing | 10.7 ps (func_bi), 11.0 ps (func_sb) | make edge-trace | met |
+| Switch pulses | 360 ps at SS and FF, with the release 1.3 cases | 363.0 ps at SS, 369.0 ps at FF | make switch-sim | met |
+| SLVT share | at most 28% | 0.6% | scripts/check_vt_share.tcl | met |
+| Static IR drop | 3% | 1.12% (7.1 mV) at 88.0 mW | signoff ir | met |
+| Forwarded clock | within 30 ps of the register mean | -12.9 ps | scripts/check_forwarded_clock.tcl | met |
+| Bench | 19 of 19 | 19 of 19 | signoff bench | met |
+| Coverage, mutants | 90%, 85% and 70% | passed | signoff coverage, mutants | met |
+| Gate-level runs | 24 of 24 | 24 of 24 | signoff gatesim | met |
+| RTL against the final netlist | every register equal | 224 of 6,768 registers differ | signoff rtl | open (tool item); equiv passes |
+| Hand-off set | as release 1.1 | 16 files consistent, switch simulation PASS at SS and FF | make handoff | met |
 
 ## Targets and results
 
