@@ -37,31 +37,26 @@ progress and not released. The clock switch now hands over by a token
 open its gate, a four-slot stop watch finds a stopped source, and a
 suspect of a stopped source keeps its gate shut from its next falling edge
 and restarts the select register's settle cycles. The bench passes 19 of
-19 at 833 ps and at 750 ps with both faults as bench runs, coverage and
-mutants pass on both configurations, and the proof (``make proof``,
-runs/switch_proof.rst) proves P1 and the edge rule of P2 unbounded and
-P2's pulses, P3 and P4 to 92 to 106 steps, and fails on release 1.1's
-switch. CI runs its shorter form (``make proof-ci``). Open:
+19 at 833 ps and at 750 ps with both faults as bench runs, and coverage and
+mutants pass on both configurations. The proof (``make proof``,
+runs/switch_proof.rst) proves P1, the edge rule of P2 and P5 unbounded
+(P5 by k-induction to a deadline of 24 source edges after core_ready, on a
+lemma proven in the same environment), and P2's pulses, P3 and P4 to 92 to
+106 steps. It fails on release 1.1's switch (pulse, hold, select and the
+P5 lemma). CI runs its shorter form (``make proof-ci``).
 
-- P5 is proven unbounded by k-induction with a deadline of 24 edges of
-  each source after core_ready, on a lemma that is proven in the same
-  environment. It was not seen failing on release 1.1's switch, whose fault
-  lies in which source the select register names (P4), and release 1.1
-  fails the lemma instead (runs/switch_proof.rst).
-- The grade rebuilt with the token switch (run of record t24,
-  runs/t24_g133_token.rst) ends SIGNOFF FAIL on clock slew at the switch
-  flops, 68.2 ps against 60 ps, because the flow puts each side's 51
-  switch flops on one leaf buffer (signoff/pending). Every other check
-  passes but the rtl tool item, with setup +21.2 ps, hold +8.1 ps,
-  clk_core insertion 393.2 ps and a 365.0 ps shortest switch pulse at SS
-  with the new routed cases.
-- The functional ECO of release 1.3 on release 1.1's database (t23,
-  runs/t23_r13_eco.rst) mends the patch faults of t22 and routes with no
-  new rule check marker, setup +26.6 ps and hold +5.3 ps. Its sign-off
-  (not of record) passes frozen, equiv, structure, gatesim, crossings,
-  slack, drc and lvs, and fails on clock slew at the two new flops of the
-  settle count's reset synchronizer (130.6 ps), which the patch leaves far
-  from a clk_core leaf. No run of record from a clean clone is made yet.
+- The grade with the token switch (run of record t25,
+  runs/t25_g133_leaves.rst) ends SIGNOFF OPEN with 27 checks passed and
+  only the rtl tool item open. The switch flops now hang on two leaf
+  buffers a side (clock slew 39.2 ps, where t24 had 68.2 ps). Setup is
+  +21.7 ps, hold +8.0 ps, and the routed switch simulation with the new
+  cases gives 363.0 ps at SS and 369.0 ps at FF against 360 ps. Its
+  hand-off set is built and checked, and its release run fails on the rtl
+  tool item alone.
+- The functional ECO of release 1.3 on release 1.1's database is being
+  rebuilt from a clean clone as run t26 (runs/t26_r13_eco.rst), with the
+  settle count's reset synchronizer and core_ready on a leaf buffer of
+  their own (t23 read 130.6 ps of clock slew there).
 
 ## Releases
 
@@ -103,6 +98,7 @@ resets, test and power for the chip team are in doc/integration.rst.
 
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
+| t25 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | cda46a0 for the layout; 86c8153 (no layout input changed) for `make GRADE=g133 signoff`; 3c4306f for `make GRADE=g133 handoff` and the release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl alone |
 | t24 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | 73bae35 for `make GRADE=g133 layout`; 190195b (no layout input changed) for `make GRADE=g133 signoff` | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF FAIL, 26 checks passed, failed clocks (switch flop slew 68.2 ps), open rtl |
 | t15 | build/flow of a clean clone, ten threads | 35e9dbd | 35e9dbd up to detailed routing, 757fd34 from the ECO stage on | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl |
 | t20 (grade g133, release 1.2) | build/g133 of a clean clone, eight threads | 232fe81 | dbb90b4 for `make GRADE=g133 signoff`; a3d62be (pending list only) for the sign-off run of record, `make handoff` and the release run | build/signoff/karaka_sinc_g133_record, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 24 checks passed, open bench, coverage, mutants, gatesim, rtl (all listed) |
@@ -223,14 +219,15 @@ under Speed grade g133.
 ## Status
 
 Release 1.3 is in progress (see the top of this file). The targets table
-above is still release 1.1's and release 1.2's; the grade's figures on the
-token switch are in runs/t24_g133_token.rst and the ECO's in
-runs/t23_r13_eco.rst. The tree's RTL is
-release 1.3's, so the tree no longer builds releases 1.1 and 1.2, which
-`make v1.1` and `make v1.2` rebuild from their own commits.
+above is still release 1.1's and release 1.2's. The grade's figures on the
+token switch are those of t25 under Speed grade g133, and the ECO's are in
+runs/t26_r13_eco.rst. The tree's RTL is release 1.3's, so the tree no
+longer builds releases 1.1 and 1.2, which `make v1.1` and `make v1.2`
+rebuild from their own commits. On 2026-12-24 `make v1.1` matched the sums
+of releases 1.0 and 1.1 again in a clean clone (run t26).
 
-Release 1.2 (the grade g133, t20) is open only as listed under Speed
-grade g133.
+Release 1.2 (the grade g133, t20) is open as t20 left it (runs/t20_g133.rst).
+The grade built from the tree (t25) is open only on the rtl tool item.
 
 Release 1.1 (t18) meets every target that release 1.0 met, and the
 stopped-source faults that release 1.0 left as operating limits pass in
