@@ -286,7 +286,7 @@ the grade the flow through placement (`make place`, which stops on an
 unconstrained endpoint, an SDC command that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make place-check`).
-On a clean clone of 412bbf1 with an empty HOME, .ci/run passed in 25
+On a clean clone of bb6bf69 with an empty HOME, .ci/run passed in 19
 minutes, the proof included.
 
 Every flow target builds release 1.1's flow in build/flow, or with
