@@ -479,9 +479,10 @@ notes, the grade's bench record and the ECO flow. Its findings are H1 to H5.
        settle flops' instances and chain positions, and stops on any
        register change outside it. The chain list and [frozen] start from
        release 1.1.
-     - On the patched database of the token switch (8_1_patch), structure,
-       equiv, frozen, gatesim and crossings pass (runs/t23_r13_eco.rst).
-       The ECO's run of record from a clean clone is not made yet.
+     - The ECO's run of record from a clean clone (t26,
+       runs/t26_r13_eco.rst) starts from ``make v1.1`` matching its sums
+       and ends SIGNOFF OPEN with only the rtl tool item, with frozen (6
+       of 6), equiv (6 of 6), structure, gatesim and crossings passing.
    * - H2
      - Counting the restart window from the stopped source's last edge
        only misses a window that starts at the watching side's reset

@@ -1,21 +1,21 @@
 name,figure,value
-karaka_sinc,bench_cycles,14286
+karaka_sinc,bench_cycles,14285
 karaka_sinc,bench_points_per_cycle,4
-karaka_sinc,bench_steady_end_ns,15255
-karaka_sinc,bench_steady_start_ns,6925
-karaka_sinc,cell_area_um2,6818.03
+karaka_sinc,bench_steady_end_ns,15262.5
+karaka_sinc,bench_steady_start_ns,6932.5
+karaka_sinc,cell_area_um2,6843.68
 karaka_sinc,core_area_um2,34518
 karaka_sinc,die_area_um2,36186.4
-karaka_sinc,excepted_endpoints,2761
-karaka_sinc,exceptions,43
-karaka_sinc,hold_slack_ns,0.007152
+karaka_sinc,excepted_endpoints,2896
+karaka_sinc,exceptions,45
+karaka_sinc,hold_slack_ns,0.004853
 karaka_sinc,max_delays_ns,0.833
 karaka_sinc,period_ns,0.833
-karaka_sinc,power_mw,83.6319
-karaka_sinc,setup_slack_ns,0.035412
-karaka_sinc,synth_cells,39489
-karaka_sinc,timed_endpoints,43652
-karaka_sinc,wire_length_um,287406
+karaka_sinc,power_mw,83.737
+karaka_sinc,setup_slack_ns,0.028053
+karaka_sinc,synth_cells,39561
+karaka_sinc,timed_endpoints,43859
+karaka_sinc,wire_length_um,289482
 karaka_sinc_g133,bench_cycles,14294
 karaka_sinc_g133,bench_points_per_cycle,4
 karaka_sinc_g133,bench_steady_end_ns,14244.3

@@ -53,10 +53,16 @@ P5 lemma). CI runs its shorter form (``make proof-ci``).
   cases gives 363.0 ps at SS and 369.0 ps at FF against 360 ps. Its
   hand-off set is built and checked, and its release run fails on the rtl
   tool item alone.
-- The functional ECO of release 1.3 on release 1.1's database is being
-  rebuilt from a clean clone as run t26 (runs/t26_r13_eco.rst), with the
-  settle count's reset synchronizer and core_ready on a leaf buffer of
-  their own (t23 read 130.6 ps of clock slew there).
+- The functional ECO of release 1.3 on release 1.1's database (run of
+  record t26, runs/t26_r13_eco.rst, from a clean clone on `make v1.1`'s
+  hash-checked base) ends SIGNOFF OPEN with 27 checks passed and only the
+  rtl tool item open. [frozen] (6 of 6) and equiv (6 of 6) pass, setup is
+  +28.1 ps, hold +4.9 ps and clock slew 30.5 ps. The settle count's reset
+  synchronizer and core_ready now hang on a leaf buffer of their own (t23
+  read 130.6 ps of slew there).
+- Release 1.3 is not yet made: the routed switch simulation of t26 against
+  400 ps, its hand-off set and the commit that names it are still open
+  (see runs/t26_r13_eco.rst for what was run).
 
 ## Releases
 
@@ -98,6 +104,7 @@ resets, test and power for the chip team are in doc/integration.rst.
 
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
+| t26 (release 1.3 ECO) | build/flow of a clean clone, eight threads, on `make v1.1`'s hash-checked base (ten threads) | 73bae35 | 294aae2 for the patch, d09f276 for `make eco-layout`; 8af24e9 (no layout input changed) for the sign-off run and own checks | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl (tool item) |
 | t25 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | cda46a0 for the layout; 86c8153 (no layout input changed) for `make GRADE=g133 signoff`; 3c4306f for `make GRADE=g133 handoff` and the release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl alone |
 | t24 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | 73bae35 for `make GRADE=g133 layout`; 190195b (no layout input changed) for `make GRADE=g133 signoff` | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF FAIL, 26 checks passed, failed clocks (switch flop slew 68.2 ps), open rtl |
 | t15 | build/flow of a clean clone, ten threads | 35e9dbd | 35e9dbd up to detailed routing, 757fd34 from the ECO stage on | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl |
