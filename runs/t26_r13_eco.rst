@@ -144,3 +144,31 @@ at once, because two makes of the same build folder rewrote the
 synthesis stamp together. It was run again for each corner with
 ``scripts/switch_sim/run.sh build/flow/8_final.odb ss`` (and ``ff``), the
 commands that ``make switch-sim`` runs.
+
+Routed switch simulation
+------------------------
+
+Every case passed at SS and FF with no short pulse and no both-gates
+error, with the cases switch_select_after_reset, switch_restart_both_open
+and restart_on_other_edge (a restart within 3 ps of the other source's
+rising edge):
+
+::
+
+   SHORTEST switch_restart_both_open: merge gate high 415.0 low 418.0 ps, clock pins high 418.0 ps (u_switch_2e_u_gate_bi/Y) low 405.0 ps (...), 0 short, 0 errors
+   SWITCH_SIM PASS 8_final ss
+   SHORTEST restart_on_other_edge: merge gate high 415.0 low 418.0 ps, clock pins high 416.0 ps (u_switch_2e_u_gate_bi/Y) low 409.0 ps (...), 0 short, 0 errors
+   SWITCH_SIM PASS 8_final ff
+
+The shortest clock pin pulse is 405.0 ps at SS and 409.0 ps at FF against
+400 ps (t18, release 1.1: 404 and 410 ps).
+
+Hand-off
+--------
+
+At d3ab8cf, which adds this record and the recorded figures,
+``make views THREADS=4`` built the views (12 files consistent). The two
+simulation logs above were copied into build/flow/handoff as the
+hand-off's switch_sim_ss.log and switch_sim_ff.log, which is what their
+make rule does after the same run.sh command, and ``make handoff`` then
+found the 16 files consistent, with the pins equal to doc/pin_order.rst.

@@ -9,9 +9,11 @@ flat block in ASAP7 with eight 256x128 SRAMs, clocked at 1.2 GHz from the
 band-interleaved synthesizer or 1.0 GHz from the single-band one, through a
 glitch-free switch inside the block.
 
-![Routed layout of run t18 (release 1.1), M2 to M7](runs/routed.png)
+![Routed layout of run t26 (release 1.3), M2 to M7](runs/t26_routed.png)
 
-The block is **not signed off**. Release 1.1 (run of record t18,
+The block is **not signed off**. The latest release is 1.3 (commit
+d3ab8cf, run of record t26), whose sign-off run ends SIGNOFF OPEN with
+only the register comparison open, a tool item, as below. Release 1.1 (run of record t18,
 runs/t18_release_1_1.rst) carries the clock switch fixed for stopped
 source clocks, patched into release 1.0's layout by a scripted functional
 ECO. Its sign-off run ends SIGNOFF OPEN with 28 checks passed and only the
@@ -31,8 +33,8 @@ at 750 ps (with the coverage, mutant and gate-level runs that it blocked),
 the register comparison, a tool item, and two clock switch faults that
 directed sequences found. Speed grade g133 below gives its figures.
 
-Release 1.3, which removes the two switch faults from the design, is in
-progress and not released. The clock switch now hands over by a token
+Release 1.3 (commit d3ab8cf) removes the two switch faults from the
+design. The clock switch now hands over by a token
 (73bae35, doc/plan.rst, Clock switch): one token decides which side may
 open its gate, a four-slot stop watch finds a stopped source, and a
 suspect of a stopped source keeps its gate shut from its next falling edge
@@ -53,16 +55,14 @@ P5 lemma). CI runs its shorter form (``make proof-ci``).
   cases gives 363.0 ps at SS and 369.0 ps at FF against 360 ps. Its
   hand-off set is built and checked, and its release run fails on the rtl
   tool item alone.
-- The functional ECO of release 1.3 on release 1.1's database (run of
-  record t26, runs/t26_r13_eco.rst, from a clean clone on `make v1.1`'s
-  hash-checked base) ends SIGNOFF OPEN with 27 checks passed and only the
-  rtl tool item open. [frozen] (6 of 6) and equiv (6 of 6) pass, setup is
-  +28.1 ps, hold +4.9 ps and clock slew 30.5 ps. The settle count's reset
-  synchronizer and core_ready now hang on a leaf buffer of their own (t23
-  read 130.6 ps of slew there).
-- Release 1.3 is not yet made: the routed switch simulation of t26 against
-  400 ps, its hand-off set and the commit that names it are still open
-  (see runs/t26_r13_eco.rst for what was run).
+- Release 1.3 (commit d3ab8cf, run of record t26, runs/t26_r13_eco.rst)
+  is the functional ECO of the token switch on release 1.1's database,
+  from a clean clone on `make v1.1`'s hash-checked base. Its sign-off
+  ends SIGNOFF OPEN with 27 checks passed and only the rtl tool item
+  open. [frozen] (6 of 6) and equiv (6 of 6) pass, setup is +28.1 ps,
+  hold +4.9 ps and clock slew 30.5 ps, and the routed switch simulation
+  with the new cases gives 405.0 ps at SS and 409.0 ps at FF against
+  400 ps. Its hand-off set is built and checked. See Release 1.3 below.
 
 ## Releases
 
@@ -71,6 +71,7 @@ P5 lemma). CI runs its shorter form (``make proof-ci``).
 | 1.0 | 56bcd51 | t15 | first release; two faults of the clock switch with stopped sources left as operating limits |
 | 1.1 | b3fc5b2 | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
 | 1.2 (grade g133) | a3d62be | t20 | clk_bi and clk_ras at 750 ps in release 1.1's slot, implemented anew from synthesis on with SLVT for repair, scan flop sizing and an INVx3 clock root; see Speed grade g133 |
+| 1.3 | d3ab8cf | t26 (ECO), t25 (grade) | clock switch handover by a token, a four-slot stop watch and a suspect preset, which remove switch_select_after_reset and switch_restart_both_open; patched into release 1.1's database by `make eco-layout`, and the grade g133 rebuilt from synthesis with the same RTL |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
 build/v1.0/src, built with that commit's own Makefile at ten threads into
@@ -125,6 +126,37 @@ then brought to 757fd34, which changes no input of those stages, for
 reports, sign-off and every own check). runs/t15_route.rst is its record,
 runs/signoff.csv holds its recorded figures (commit e6296fe), and the
 release run on the same build is in runs/t15_release.rst.
+
+## Release 1.3
+
+Release 1.3 is commit d3ab8cf. Its RTL changes sinc_clock_switch and the
+select register's settle count in sinc_registers (73bae35). `make signoff`
+in a clean clone of it builds releases 1.0 and 1.1 from their own commits
+(as `make v1.1` does, checked by hash), synthesizes the new RTL, patches
+the switch and select register cone into release 1.1's final database
+(flow/8_1_patch.tcl) and runs two ECO rounds (8_2_eco, 8_3_eco) that fail
+on any new rule check marker. t26 ran the ECO at eight threads, and
+eco/v1.3.sha256 holds the sums of its final DEF, netlist and GDS. No second
+build has matched them yet. The grade built from the same commit
+(`make GRADE=g133 signoff`, t25) is release 1.3's speed grade.
+
+| Target | Specification | Release 1.3 (t26) | Source | State |
+|---|---|---|---|---|
+| Setup, all modes | slack >= 0 at SS, TT and FF | +28.1 ps (func_bi at SS) | signoff slack | met |
+| Hold, all modes | slack >= 0 | +4.9 ps (FF) | signoff slack | met |
+| Clock slew | 60 ps | 30.5 ps at TT | signoff clocks | met |
+| DRC, LVS, routing | no violation | passed | signoff drc, lvs, routing | met |
+| ECO rule check | no marker that release 1.1's database lacks, apart from a listed known class | 0 new in both rounds (6 of a known class after 8_2_eco, 0 after 8_3_eco) | flow/6_6_eco.tcl | met |
+| Frozen layout | release 1.1's pins, pin order, outline, placement and clock tree, except the patch's list | 6 of 6 (197 names excepted) | signoff frozen | met |
+| Equivalence | final netlist equal to the new synthesis | 6 of 6 | signoff equiv | met |
+| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 397.1 ps (func_bi), 395.7 ps (func_sb), 184.0 ps, 60.8 ps | scripts/check_clock_tree.tcl | met |
+| Switch pulses | no clk_core pulse under 400 ps at SS and FF, with the release 1.3 cases | 405.0 ps at SS, 409.0 ps at FF | scripts/switch_sim/run.sh | met |
+| Bench, coverage, mutants, gate-level runs | 19 of 19, 90%, 85% and 70%, 24 of 24 | passed | signoff bench, coverage, mutants, gatesim | met |
+| Crossings | every crossing listed | 18 of 18 | signoff crossings | met |
+| Static IR drop | 3% | 1.01% (6.4 mV) at 83.7 mW | signoff ir | met |
+| Forwarded clock | within 30 ps of the register mean | -16.1 ps | scripts/check_forwarded_clock.tcl | met |
+| RTL against the final netlist | every register equal | 224 of 6,768 registers differ | signoff rtl | open (tool item); equiv passes |
+| Hand-off set | as release 1.1 | 16 files consistent, pins equal to doc/pin_order.rst | make handoff | met |
 
 ## Release 1.1
 
@@ -225,13 +257,12 @@ under Speed grade g133.
 
 ## Status
 
-Release 1.3 is in progress (see the top of this file). The targets table
-above is still release 1.1's and release 1.2's. The grade's figures on the
-token switch are those of t25 under Speed grade g133, and the ECO's are in
-runs/t26_r13_eco.rst. The tree's RTL is release 1.3's, so the tree no
-longer builds releases 1.1 and 1.2, which `make v1.1` and `make v1.2`
-rebuild from their own commits. On 2026-12-24 `make v1.1` matched the sums
-of releases 1.0 and 1.1 again in a clean clone (run t26).
+Release 1.3 (t26, and the grade t25) is open only on the rtl tool item
+(see Release 1.3 and Speed grade g133). The targets table above is
+release 1.1's and release 1.2's. The tree's RTL is release 1.3's, so the
+tree no longer builds releases 1.1 and 1.2, which `make v1.1` and
+`make v1.2` rebuild from their own commits. On 2026-12-24 `make v1.1`
+matched the sums of releases 1.0 and 1.1 again in a clean clone (run t26).
 
 Release 1.2 (the grade g133, t20) is open as t20 left it (runs/t20_g133.rst).
 The grade built from the tree (t25) is open only on the rtl tool item.
