@@ -394,5 +394,38 @@ their overflow is that of global routing.
      - 48,031
      - 52.9%
 
-routed.png shows M2 to M7 of the t18 GDS, routed_g133.png those of the t20 GDS (release 1.2), placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+   * - t25_g133_leaves (t25, release 1.3's grade)
+     - 2026-12-24
+     - cda46a0 for the layout; 86c8153 for the sign-off run of record, 3c4306f for the hand-off and release run
+     - 10
+     - grade g133 clean clone from synthesis to GDS with split switch
+       leaves; SIGNOFF OPEN with 27 checks passed, open rtl (tool item);
+       release run SIGNOFF FAIL on rtl alone
+     - +21.7 ps
+     - +21.7 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 (signoff drc); 0 new router markers
+     - 6,830 um2
+     - not read
+     - not read
+   * - t26_r13_eco (t26, release 1.3)
+     - 2026-12-24
+     - c10e0f0 for make v1.1; d09f276 for the ECO layout; 8af24e9 for the sign-off run of record; d3ab8cf for the hand-off
+     - 10
+     - release 1.3's functional ECO on make v1.1's hash-checked base in a
+       clean clone; SIGNOFF OPEN with 27 checks passed, open rtl (tool
+       item); routed switch simulation 405.0 and 409.0 ps
+     - +28.1 ps
+     - +35.6 ps
+     - 0
+     - +4.9 ps
+     - not read
+     - 0 (signoff drc); 0 new router markers
+     - 6,844 um2
+     - not read
+     - not read
+
+routed.png shows M2 to M7 of the t18 GDS, t25_routed.png and t26_routed.png those of t25 and t26, routed_g133.png those of the t20 GDS (release 1.2), placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).
