@@ -353,6 +353,15 @@ v1.2-check:
 
 .PHONY: v1.2 v1.2-check
 
+# Release 1.3 is the token switch's ECO on make v1.1's database. make signoff
+# in a clean clone of its commit builds it at eight threads into build/flow,
+# and v1.3-check compares that build with the sums that eco/v1.3.sha256 took
+# from run t26.
+v1.3-check:
+	python3 scripts/release_hash.py eco/v1.3.sha256 $(addprefix build/flow/8_final.,def v gds)
+
+.PHONY: v1.3-check
+
 # The grade's [frozen] start: release 1.1's die, rows, tracks, pins and SRAMs,
 # written from make v1.1's final database and committed with its sum.
 SLOT_DEF := floorplan/karaka_sinc_slot.def

@@ -351,6 +351,7 @@ repair, scan flop sizing and the INVx3 root. Other targets:
 | `make v1.0` | release 1.0 from a worktree of its commit, checked against eco/v1.0.sha256 |
 | `make v1.1` | release 1.1 from a worktree of its commit, on `make v1.0`'s folder, checked against eco/v1.1.sha256 |
 | `make v1.2` | release 1.2 (the grade) from a worktree of its commit at eight threads, checked against eco/v1.2.sha256 |
+| `make v1.3-check` | release 1.3's final files in build/flow (a `make signoff THREADS=8` of a clean clone of its commit) against eco/v1.3.sha256 |
 | `make patch`, `make eco-layout` | release 1.3's functional ECO on `make v1.1`'s final database, and its routed layout |
 | `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, as it must); P5 is proven by k-induction to a deadline of 24 source edges (runs/switch_proof.rst) |
 | `make slot-def`, `make slot-check` | the grade's [frozen] start from `make v1.1`'s final database, and its check against the committed sum |
