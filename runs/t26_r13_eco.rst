@@ -172,3 +172,27 @@ simulation logs above were copied into build/flow/handoff as the
 hand-off's switch_sim_ss.log and switch_sim_ff.log, which is what their
 make rule does after the same run.sh command, and ``make handoff`` then
 found the 16 files consistent, with the pins equal to doc/pin_order.rst.
+
+Release run
+-----------
+
+At 8af24e9, with runs/signoff.csv as d3ab8cf holds it, ``signoff run
+signoff/karaka_sinc.toml -D flow=build/flow -D final=8_final --release -j 6
+--out build/signoff/release`` (39 minutes) ended:
+
+::
+
+   PASS  faults       11 of 11 items passed, 817 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL karaka_sinc (not signed off): 29 passed; failed: rtl;
+     not applicable: lock, antenna, rebuilt, levels
+
+A release excuses nothing that is pending, so the rtl tool item fails it
+alone, as on t18. Every planted fault is caught, and the record check finds
+runs/signoff.csv equal to the run's figures.
+
+Not checked
+-----------
+
+- The placed instance count and utilization were not read on this run.
+- eco/v1.3.sha256 has matched only t26's own build.
