@@ -62,7 +62,9 @@ P5 lemma). CI runs its shorter form (``make proof-ci``).
   open. [frozen] (6 of 6) and equiv (6 of 6) pass, setup is +28.1 ps,
   hold +4.9 ps and clock slew 30.5 ps, and the routed switch simulation
   with the new cases gives 405.0 ps at SS and 409.0 ps at FF against
-  400 ps. Its hand-off set is built and checked. See Release 1.3 below.
+  400 ps. Its hand-off set is built and checked, and its release run
+  fails on the rtl tool item alone (faults 11 of 11, record 19 of 19).
+  See Release 1.3 below.
 
 ## Releases
 
