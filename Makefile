@@ -497,6 +497,9 @@ include flow/views.mk
 # CLOCK SWITCH PROOF
 include formal/proof.mk
 
+# TESTBENCH RUNS
+include tb/bench.mk
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) eco-markers-test

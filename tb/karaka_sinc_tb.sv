@@ -1132,6 +1132,8 @@ module karaka_sinc_tb;
       expect_register(DEFAULT_ADDRESSES[r], DEFAULT_VALUES[r], what);
   endtask
 
+  bit taps_free = 0;                    // the test makes its own kernel and record
+
   task automatic power_up_sequence(input bit rate);
     logic [31:0] id;
     #0.2;
@@ -1145,7 +1147,7 @@ module karaka_sinc_tb;
     release_cfg_reset_with_access(REG_ID, id);
     if (id[31:8] !== 24'h4B5301)
       report_error($sformatf("ID reads 0x%08h", id));
-    if (id[7:0] != 8'(taps_in_cases))
+    if (!taps_free && id[7:0] != 8'(taps_in_cases))
       fatal($sformatf("RTL has TAPS = %0d, the cases were made for %0d", id[7:0], taps_in_cases));
     check_register_defaults("after power-up");
     register_write(12'h028, 32'hFFFF_FFFF);
@@ -2948,6 +2950,497 @@ module karaka_sinc_tb;
       report_error($sformatf("CLEAR left STATUS 0x%08h", status));
   endtask
 
+  // POSITION RUNS
+  // Lane 0 returns the sample at n and lanes 1 to 3 return it times (g mod 8) - 4, with one
+  // coefficient at the tap of sample n. Each group is then known by its position at any TAPS, and
+  // the tag tells one run from the next.
+  localparam int POSITION_FACTOR = 32;
+  localparam int POSITION_START = 100;
+
+  int position_taps = 0;
+  realtime ras_rise = -1.0;             // last rising clk_ras edge
+
+  function automatic logic [7:0] position_sample(int index);
+    return 8'(1 + index % 127);
+  endfunction
+
+  function automatic logic [63:0] position_group(int group, logic [7:0] tag);
+    int sample;
+    int scale;
+    logic [47:0] points;
+    sample = int'(position_sample(POSITION_START + 4 * group / POSITION_FACTOR));
+    scale = group % 8 - 4;
+    points[11:0] = 12'(sample);
+    for (int lane = 1; lane < 4; lane++)
+      points[12 * lane +: 12] = 12'(sample * scale);
+    return {4'h0, tag, 4'h0, points};
+  endfunction
+
+  task automatic write_kernel_coefficient(input logic [11:0] coefficient);
+    logic [127:0] word;
+    word = 128'(coefficient) << (12 * (position_taps / 2 - 1));
+    for (int j = 0; j < 4; j++)
+      register_write(REG_KERNEL_DATA + 12'(4 * j), word[32 * j +: 32]);
+  endtask
+
+  task automatic write_kernel_address(input int address, input logic [3:0] lanes);
+    logic [31:0] status;
+    register_write(REG_KERNEL_WRITE, {20'h0, lanes, 8'(address)});
+    wait_not_busy(status);
+    if (status[STATUS_ERR_ACCESS] || status[STATUS_ERR_REJECTED])
+      report_error($sformatf("kernel write to 0x%02h refused, STATUS 0x%08h", address, status));
+    kernel_loads++;
+  endtask
+
+  // Lane i reads only phase 8(g mod 8) + 2i, and each address is written once.
+  task automatic load_position_kernel(input logic [3:0] sets);
+    logic [31:0] id;
+    register_read(REG_ID, id);
+    position_taps = int'(id[7:0]);
+    for (int set = 0; set < 4; set++) begin
+      if (sets[set]) begin
+        write_kernel_coefficient(12'd256);
+        for (int block = 0; block < 8; block++)
+          write_kernel_address(64 * set + 8 * block, 4'b0001);
+        for (int block = 0; block < 8; block++) begin
+          write_kernel_coefficient(12'(256 * (block - 4)));
+          for (int lane = 1; lane < 4; lane++)
+            write_kernel_address(64 * set + 8 * block + 2 * lane, 4'b1110);
+        end
+      end
+    end
+  endtask
+
+  task automatic start_position_run(input int groups, input logic [7:0] tag);
+    logic [31:0] status;
+    case_name = $sformatf("run %02h", tag);
+    case_groups = groups;
+    case_segments = 1;
+    case_offered = 1;
+    case_discards = 0;
+    for (int beat = 0; beat < BEATS; beat++)
+      for (int k = 0; k < 16; k++)
+        case_record[beat][8 * k +: 8] = position_sample(16 * beat + k);
+    case_tags[0] = tag;
+    for (int group = 0; group < groups; group++)
+      case_expect[group] = position_group(group, tag);
+    case_expect[groups] = EXPECT_FILL;
+
+    register_write(REG_FACTOR, POSITION_FACTOR);
+    register_write(REG_START, POSITION_START);
+    register_write(REG_SEGMENTS, 32'd1);
+    register_write(REG_POINTS, groups);
+    register_write(REG_TRIG, 32'h0);
+    arm_output();
+    start_case_feed();
+    core_idle_known = 1'b0;
+    case_start_cycles = core_cycles;
+    case_start_time = $realtime;
+    command(COMMAND_START);
+    read_status(status);
+    if (!status[STATUS_RUNNING] && !status[STATUS_DONE])
+      report_error($sformatf("%s: START taken but STATUS is 0x%08h", case_name, status));
+    if (status[STATUS_ERR_ACCESS] || status[STATUS_ERR_REJECTED])
+      report_error($sformatf("%s: START refused, STATUS 0x%08h", case_name, status));
+  endtask
+
+  // Groups after a reset that are fewer than the gap checker collects are placed once the output
+  // is quiet.
+  task automatic place_gap();
+    wait_output_quiet(100.0);
+    if (gap_state == 1)
+      resolve_gap();
+  endtask
+
+  // Every group lost at the output adds four points to DROPPED, because out_ready was held low
+  // long enough before the reset for the write side to see every group taken.
+  task automatic expect_dropped(input logic [31:0] earlier, input string what, output logic [31:0] later);
+    register_read(REG_DROPPED, later);
+    $display("%s: %s lost %0d groups, DROPPED %0d to %0d", now_text(), what, gap_size, earlier, later);
+    if (compare_lost)
+      return;
+    if (gap_size > 16)
+      report_error($sformatf("%s: %0d groups lost, more than the FIFO holds", what, gap_size));
+    if (later - earlier !== 32'(4 * gap_size))
+      report_error($sformatf("%s: DROPPED went from %0d to %0d for %0d groups lost", what, earlier, later, gap_size));
+  endtask
+
+  // The bench samples out_valid on clk_ras edges, so rst_ras_n falls 20 ps or more away from one.
+  task automatic assert_ras_reset();
+    if ($realtime - ras_rise < 0.02 || ras_rise + ras_period - $realtime < 0.02)
+      #0.04;
+    rst_ras_n = 1'b0;
+    gap_state = 1;
+  endtask
+
+  // BUSY IN A CORE RESET
+  bit busy_watch = 0;
+  int core_reset_edges = 0;             // clk_cfg edges since rst_core_n fell
+  int status_read_edges = -1;           // the same count where the STATUS read in progress started
+
+  always @(negedge rst_core_n)
+    core_reset_edges = 0;
+
+  always @(posedge cfg_clock) begin
+    if (core_reset_edges < 1000000)
+      core_reset_edges++;
+    if (busy_watch && reg_ack === 1'b1 && status_read_edges >= 2 && reg_rdata[STATUS_BUSY] !== 1'b0)
+      report_error($sformatf("BUSY in a STATUS read that started %0d clk_cfg edges after rst_core_n fell, STATUS 0x%08h",
+                             status_read_edges, reg_rdata));
+    if (reg_ack === 1'b1)
+      status_read_edges = -1;
+    else if (reg_req === 1'b1 && reg_write === 1'b0 && reg_addr === REG_STATUS)
+      status_read_edges = core_reset_edges;
+  end
+
+  // OUT_VALID EDGES
+  bit valid_watch = 0;
+
+  always @(posedge clk_ras)
+    ras_rise = $realtime;
+
+  always @(out_valid) begin
+    realtime changed;
+    changed = $realtime;
+    #0.001;
+    if (valid_watch && (changed - ras_rise > SAME_TIME || ras_rise - changed > SAME_TIME))
+      report_error($sformatf("out_valid went %0d %0.0f ps after a rising clk_ras edge", out_valid,
+                             1000.0 * (changed - ras_rise)));
+  end
+
+  // WAY OUT OF A STOPPED SOURCE
+  task automatic switch_to_stopped_source(input bit rate);
+    logic [31:0] status;
+    stop_source(!rate, 1'b0);
+    #20;
+    register_write(REG_CTRL, {31'h0, !rate});
+    register_write(REG_COMMAND, COMMAND_SWITCH);
+    #100;
+    read_status(status);
+    $display("%s: SWITCH to the stopped %s, STATUS 0x%08h", now_text(), source_name(!rate), status);
+    if ($realtime - in_clk_rise < 50.0)
+      report_error({"bench order: clk_core still runs after a SWITCH to the stopped ", source_name(!rate)});
+  endtask
+
+  task automatic expect_rate_written(input bit rate, input string what);
+    logic [31:0] status;
+    logic [31:0] ctrl;
+    read_status(status);
+    register_read(REG_CTRL, ctrl);
+    if (status[STATUS_ERR_ACCESS] || ctrl !== {31'h0, rate})
+      report_error($sformatf("%s: CTRL.RATE = %0d refused, CTRL 0x%08h, STATUS 0x%08h", what, rate, ctrl, status));
+  endtask
+
+  // The stopped source is !rate. Order 0 writes CTRL.RATE inside the core reset, order 1 after
+  // it, while the core is still held by the stopped clk_core.
+  task automatic leave_stopped_source(input bit rate, input int order);
+    logic [31:0] status;
+    string what;
+    longint cycles;
+    realtime limit;
+    bit back;
+    if (order == 0)
+      what = $sformatf("way out of the stopped %s, CTRL.RATE written inside the core reset", source_name(!rate));
+    else
+      what = $sformatf("way out of the stopped %s, CTRL.RATE written after the core reset", source_name(!rate));
+    switch_to_stopped_source(rate);
+
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    core_idle_known = 1'b1;
+    busy_watch = 1'b1;
+    read_status(status);
+    read_status(status);
+    if (order == 0) begin
+      register_write(REG_CTRL, {31'h0, rate});
+      expect_rate_written(rate, what);
+      #20;
+      rst_core_n = 1'b1;
+    end else begin
+      #20;
+      rst_core_n = 1'b1;
+      repeat (3)
+        read_status(status);
+      register_write(REG_CTRL, {31'h0, rate});
+      expect_rate_written(rate, what);
+    end
+
+    // clk_core must come back on the running source
+    cycles = core_cycles;
+    limit = $realtime + 500.0;
+    while (core_cycles - cycles < 8 && $realtime < limit)
+      #1;
+    back = core_cycles - cycles >= 8 && core_from[rate] && !core_from[!rate];
+    if (!back) begin
+      report_error($sformatf("%s: clk_core not running on %s, %0d edges in 500 ns", what, source_name(rate),
+                             core_cycles - cycles));
+    end else begin
+      poll_clock(rate, what, status);
+      if (status[STATUS_ERR_ACCESS])
+        report_error($sformatf("%s: STATUS 0x%08h", what, status));
+    end
+    busy_watch = 1'b0;
+
+    if (back) begin
+      start_position_run(40, 8'(8'h10 + 2 * rate + order));
+      finish_case(3'b000);
+    end else begin
+      // start the source again, so that the next pass begins from a running clk_core
+      restart_source(!rate, $realtime);
+      #200;
+      return_to_source(rate, 1'b1, what);
+      clear_access_error();
+    end
+    restart_source(!rate, $realtime);
+    #100;
+  endtask
+
+  task automatic test_stopped_way_out();
+    deadline_ns = 60000.0;
+    taps_free = 1'b1;
+    power_up(1'b0);
+    load_position_kernel(4'b0101);
+    ready_mode = 0;
+    leave_stopped_source(1'b0, 0);
+    leave_stopped_source(1'b0, 1);
+    switch_rate(1'b1);
+    leave_stopped_source(1'b1, 0);
+    leave_stopped_source(1'b1, 1);
+  endtask
+
+  // STATUS AFTER A SHORT CORE RESET
+  // The pulse falls between two clk_cfg edges, and the read presented at its release starts on the
+  // next edge.
+  task automatic status_after_core_pulse(input realtime width_ns, input realtime phase_ns, input int pass);
+    logic [31:0] status;
+    int polls;
+    start_position_run(5000, 8'(8'h20 + pass));
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((!status[STATUS_RUNNING] || status[9:8] !== 2'd2) && polls < 100);
+    if (!status[STATUS_RUNNING] || status[9:8] !== 2'd2)
+      report_error($sformatf("bench order: no run with bank 0 full before the core reset, STATUS 0x%08h", status));
+
+    @(posedge cfg_clock);
+    #(phase_ns);
+    rst_core_n = 1'b0;
+    core_idle_known = 1'b1;
+    #(width_ns);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    rst_core_n = 1'b1;
+    wait_reg_ack();
+    status = reg_rdata;
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    if (status[1:0] !== 2'b00 || status[15:8] !== 8'h00)
+      report_error($sformatf("STATUS 0x%08h in the first read after a %0.1f ns rst_core_n pulse %0.1f ns after clk_cfg",
+                             status, width_ns, phase_ns));
+    read_status(status);
+    if (status[1:0] !== 2'b00 || status[15:8] !== 8'h00)
+      report_error($sformatf("STATUS 0x%08h in the second read after a %0.1f ns rst_core_n pulse %0.1f ns after clk_cfg",
+                             status, width_ns, phase_ns));
+    compare_armed = 1'b0;
+  endtask
+
+  task automatic test_status_after_pulse();
+    int pass;
+    deadline_ns = 60000.0;
+    taps_free = 1'b1;
+    power_up(1'b0);
+    ready_mode = 2;
+    pass = 0;
+    for (int width = 0; width < 5; width++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        status_after_core_pulse(0.8 + 0.5 * width, 0.1 + 0.5 * phase, pass);
+        pass++;
+      end
+    end
+  endtask
+
+  // RASTERIZER RESET ALONE
+  // clk_bi stops low with both buffers full, and rst_ras_n comes and goes while clk_core is stopped.
+  task automatic ras_reset_core_stopped();
+    logic [31:0] dropped_start;
+    logic [31:0] dropped_now;
+    ready_mode = 0;
+    start_position_run(2000, 8'h31);
+    wait (received >= 100);
+    register_read(REG_DROPPED, dropped_start);
+    ready_mode = 2;
+    #80;
+    stop_source(1'b0, 1'b0);
+    #5;
+    assert_ras_reset();
+    #10;
+    rst_ras_n = 1'b1;
+    #5;
+    restart_source(1'b0, $realtime);
+    ready_mode = 0;
+    wait_groups(200 + received);
+    expect_dropped(dropped_start, "rst_ras_n with clk_core stopped", dropped_now);
+    finish_case(3'b000);
+  endtask
+
+  // The pulse starts offset_ns after the first rising edge of the old source that clk_core misses.
+  task automatic ras_pulse_in_pause(input bit rate, input realtime width_ns, input realtime offset_ns);
+    realtime pause_start;
+    realtime pulse_start;
+    realtime limit;
+    pause_start = -1.0;
+    for (int edges = 0; edges < 100 && pause_start < 0.0; edges++) begin
+      wait_source_edges(rate, 1);
+      #0.01;
+      if ($realtime - in_clk_rise > 0.5 * source_period(rate))
+        pause_start = in_clk_fall;
+    end
+    if (pause_start < 0.0) begin
+      report_error("bench order: clk_core did not pause after the SWITCH");
+      return;
+    end
+    #(offset_ns);
+    assert_ras_reset();
+    pulse_start = $realtime;
+    #(width_ns);
+    rst_ras_n = 1'b1;
+    if (in_clk_rise > pause_start)
+      report_error("bench order: clk_core ran again before the end of the rst_ras_n pulse");
+    limit = $realtime + 100.0;
+    while (in_clk_rise <= pause_start && $realtime < limit)
+      #0.1;
+    $display("%s: clk_core stopped for %0.2f ns, rst_ras_n for %0.1f ns from %0.2f ns into the stop", now_text(),
+             in_clk_rise - pause_start, width_ns, pulse_start - pause_start);
+  endtask
+
+  // A run ends with its tail in the FIFO and the core-side stage, and rst_ras_n falls in the
+  // clk_core pause of the SWITCH that follows.
+  task automatic ras_reset_in_switch(input realtime width_ns, input realtime offset_ns, input int pass);
+    logic [31:0] status;
+    logic [31:0] dropped_start;
+    logic [31:0] dropped_now;
+    bit rate;
+    read_status(status);
+    rate = status[STATUS_CLOCK];
+    ready_mode = 2;
+    start_position_run(21, 8'(8'h40 + pass));
+    wait_run_end(1'b1, status);
+    register_read(REG_DROPPED, dropped_start);
+    register_write(REG_CTRL, {31'h0, !rate});
+    fork
+      register_write(REG_COMMAND, COMMAND_SWITCH);
+      ras_pulse_in_pause(rate, width_ns, offset_ns);
+    join
+    wait_clock_status(!rate);
+    ready_mode = 0;
+    place_gap();
+    expect_dropped(dropped_start, $sformatf("%0.1f ns rst_ras_n in the pause of a SWITCH to %s", width_ns, source_name(!rate)),
+                   dropped_now);
+    finish_case(3'b000);
+  endtask
+
+  // clk_ras runs 5 ps slower than clk_bi, so the pulses meet clk_core at every phase.
+  task automatic ras_pulses_in_traffic(input int pulses);
+    logic [31:0] status;
+    logic [31:0] dropped_start;
+    logic [31:0] dropped_now;
+    realtime saved;
+    realtime width;
+    saved = ras_period;
+    ras_period = bi_period + 0.005;
+    ready_mode = 0;
+    start_position_run(30000, 8'h61);
+    wait (received >= 50);
+    register_read(REG_DROPPED, dropped_start);
+    for (int pulse = 0; pulse < pulses && !compare_lost; pulse++) begin
+      ready_mode = 2;
+      #80;
+      width = 0.1 + 0.025 * (pulse % 13);
+      assert_ras_reset();
+      #(width);
+      rst_ras_n = 1'b1;
+      ready_mode = 0;
+      #60;
+      if (gap_state == 1)
+        resolve_gap();
+      expect_dropped(dropped_start, $sformatf("rst_ras_n pulse %0d of %0.0f ps", pulse, 1000.0 * width), dropped_now);
+      dropped_start = dropped_now;
+      #10;
+    end
+    command(COMMAND_STOP);
+    wait_run_end(1'b0, status);
+    abandon_case();
+    ras_period = saved;
+  endtask
+
+  // Passes alternate between switches to clk_sb and to clk_bi. The longest pulse goes to a switch to
+  // clk_sb, because a switch to clk_bi stops clk_core for only 3.0 ns at the grade's clocks.
+  localparam realtime SWITCH_RAS_PULSES [4] = '{1.0, 1.5, 2.5, 2.0};
+
+  task automatic test_ras_reset_order();
+    deadline_ns = 100000.0;
+    taps_free = 1'b1;
+    power_up(1'b0);
+    load_position_kernel(4'b0101);
+    ras_reset_core_stopped();
+    for (int pass = 0; pass < 4; pass++)
+      ras_reset_in_switch(SWITCH_RAS_PULSES[pass], 0.05, pass);
+    ras_pulses_in_traffic(100);
+  endtask
+
+  // OUT_VALID IN A CORE RESET
+  // A group waits with out_ready low, and rst_core_n falls offset_ns after a rising clk_ras edge.
+  // With take set, out_ready rises on that edge, so that the rasterizer takes what is still offered.
+  task automatic core_reset_group_waiting(input realtime offset_ns, input bit take, input int pass);
+    int taken_before;
+    ready_mode = 0;
+    ready_limit = 5;
+    start_position_run(100, 8'(8'h70 + pass));
+    wait (received >= 5);
+    #60;
+    if (!out_valid || out_ready)
+      report_error("bench order: no group waiting at the output");
+
+    valid_watch = 1'b1;
+    @(posedge clk_ras);
+    #0.01;
+    if (take)
+      ready_limit = received + 2;
+    #(offset_ns - 0.01);
+    rst_core_n = 1'b0;
+    core_idle_known = 1'b1;
+    taken_before = received;
+    repeat (2)
+      @(posedge clk_ras);
+    #0.01;
+    if (out_valid !== 1'b0)
+      report_error($sformatf("out_valid high after the second rising clk_ras edge after rst_core_n fell %0.0f ps after an edge",
+                             1000.0 * offset_ns));
+    output_idle_required = 1'b1;
+    #10;
+    rst_core_n = 1'b1;
+    repeat (4)
+      @(posedge clk_ras);
+    valid_watch = 1'b0;
+    $display("%s: rst_core_n %0.0f ps after a clk_ras edge, %0d groups taken after it", now_text(),
+             1000.0 * offset_ns, received - taken_before);
+    ready_limit = -1;
+    abandon_case();
+    output_idle_required = 1'b0;
+  endtask
+
+  task automatic test_core_reset_out_valid();
+    deadline_ns = 60000.0;
+    taps_free = 1'b1;
+    power_up(1'b0);
+    load_position_kernel(4'b0001);
+    for (int pass = 0; pass < 6; pass++)
+      core_reset_group_waiting(pass % 3 == 0 ? 0.165 : (pass % 3 == 1 ? 0.704 : 0.4), pass >= 3, pass);
+  endtask
+
   // MAIN
   bit test_go = 0;
 
@@ -2975,7 +3468,9 @@ module karaka_sinc_tb;
         test_name != "errors" && test_name != "switch_rewrite" && test_name != "switch_release" && test_name != "stopped_high" &&
         test_name != "cfg_reset_stopped_clock" && test_name != "restart_after_reset_edge" &&
         test_name != "restart_after_wanting" && test_name != "switch_reset_high" &&
-        test_name != "switch_select_after_reset" && test_name != "switch_restart_both_open")
+        test_name != "switch_select_after_reset" && test_name != "switch_restart_both_open" &&
+        test_name != "stopped_way_out" && test_name != "status_after_pulse" && test_name != "ras_reset_order" &&
+        test_name != "core_reset_out_valid")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -3132,6 +3627,38 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "errors") begin
       test_errors();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "stopped_way_out") begin
+      test_stopped_way_out();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "status_after_pulse") begin
+      test_status_after_pulse();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "ras_reset_order") begin
+      test_ras_reset_order();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "core_reset_out_valid") begin
+      test_core_reset_out_valid();
       end_of_test();
     end
   end
