@@ -17,7 +17,7 @@ source $constraints_dir/margins.tcl
 source $constraints_dir/ports_test.tcl
 
 # RESETS IN SHIFT
-# The tester drives the resets on scan_clk, and test mode passes them straight to the registers, with the same budget as the chains.
+# The tester drives the resets on scan_clk, and test mode passes them straight to the registers, with the same budget as the chains. No output port reads them combinationally, so their hold checks to the registers stay.
 set reset_ports [get_ports {rst_core_n rst_ras_n rst_cfg_n}]
 set_input_delay {*}[at_mean_arrival scan_clk] -max [expr {0.40 * $scan_period}] $reset_ports
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $reset_ports
@@ -30,5 +30,3 @@ set_false_path -hold -to $unscanned_inputs ;# off the chains, unread in shift
 # Configuration and kernel words are loaded into clk_core from clk_cfg. SE holds every scan flop on SI in shift, so their D pins capture nothing.
 set core_copies [get_pins {cfg_*/D kernel_data*/D kernel_address*/D core_rate*/D u_lane*.kernel_select*/D}]
 set_false_path -hold -from [get_cells {rate_cfg* u_registers.factor* u_registers.start_sample* u_registers.start_numerator* u_registers.segments* u_registers.points* u_registers.trig_sample* u_registers.trig_enable* u_registers.ctrl_kset* u_registers.kernel_word* u_registers.kernel_target* u_registers.kernel_lanes*}] -to $core_copies ;# D unsampled in shift
-# Test mode passes the reset pins straight to the registers' synchronous resets and to the reset synchronizers. The tester holds them high while shifting, and no scan flop has an asynchronous reset, so the hold check stays only on their paths to the output ports.
-set_false_path -hold -from $reset_ports -to [all_registers] ;# held high in shift

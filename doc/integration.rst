@@ -354,8 +354,9 @@ Software switches clk_core between the sources with the core stopped:
 
 The old source's gate closes at that source's next falling edge, and the
 old side then passes a token to the new side, which opens only while it
-holds the token and sees the old gate shut. A switch takes about four
-cycles of each source.
+holds the token and sees the old gate shut. A switch with both sources
+running leaves clk_core without a rising edge for at most eight cycles of
+the slower source.
 
 After a core reset both gates are shut, and the switch opens the source
 that CTRL.RATE names, which is how the block starts on clk_sb (see
@@ -371,12 +372,23 @@ its own cycles holds the other side: that gate is forced shut, its side is
 cleared, and it stays shut while the holding side runs clk_core.
 STATUS.SILENT is high meanwhile. So a SWITCH or a core reset away from a
 source that has stopped completes about 21 cycles of the new source after
-that source's last edge. A switch to a source that has stopped leaves
-clk_core stopped until that source runs again, or until CTRL.RATE is
-written with the other rate and rst_core_n is pulsed. From 14 silent
-cycles on, the stopped side's gate also shuts at its source's next falling
-edge, so a restart just before the hold does not open it. CTRL.RATE may be
-written while a source is stopped.
+that source's last edge. From 14 silent cycles on, the stopped side's gate
+also shuts at its source's next falling edge, so a restart just before the
+hold does not open it. CTRL.RATE may be written while a source is stopped.
+
+A switch to a source that has stopped leaves clk_core stopped, with BUSY
+set, until that source runs again. Software leaves it for the other
+source as follows:
+
+1. Assert rst_core_n. The SWITCH is dropped, and BUSY reads 0 from the
+   second rising clk_cfg edge after the assertion.
+2. Write CTRL.RATE with the other rate.
+3. Release rst_core_n. clk_core's first edge comes 21 to 26 cycles of the
+   new source later, and the core is then stopped and takes commands.
+
+Steps 2 and 3 may also come in the other order, since the core stays in
+reset while clk_core is stopped. Leaving a stopped clk_bi raises a hold
+(STATUS.SILENT 1), and leaving a stopped clk_sb does not.
 
 The chip must keep to one limit on restart times. A source that stops with
 its gate open, while the other side asks for the clock, must not start
@@ -395,7 +407,7 @@ to start again.
   want about two of its cycles after the write. The stopped source must
   then also not start again between 14 and 21 cycles of the other source
   after that, which is avoided when it starts again no sooner than 25 ns
-  after the write.
+  after the write. The same holds after a SWITCH write.
 - After a restart inside the window, the short pulse can leave the core's
   registers, the select register among them, in any state. Assert
   rst_core_n after such a restart before the core is used again.
@@ -455,27 +467,32 @@ completes a transfer on the edge where reset takes hold.
    * - rst_core_n
      - Both gates of the switch close. The writer, banks, positions,
        pipeline and core-side stage go idle, in_ready is low, and the
-       output FIFO is emptied at both ends. Pending commands are dropped
-       and BUSY clears. out_valid is low from the second clk_ras edge on.
+       output FIFO is emptied at both ends. out_valid is low after the
+       second clk_ras edge. While the core reset is seen in clk_cfg,
+       pending commands are dropped and BUSY reads 0 from the second
+       clk_cfg edge after the assertion on.
      - The register port is not affected. The core stays stopped until a
        START. A command that reaches the core while it is in reset or in
        its first three cycles after the release is dropped, and BUSY
-       clears. STATUS reads its reset values while the core reset is seen
-       in clk_cfg.
+       clears. STATUS reads its reset values in every access that starts
+       after the assertion, until the core reset is released in clk_cfg.
    * - rst_ras_n
-     - The output FIFO is emptied at both ends, out_valid is low, and the
-       points it held are lost and added to DROPPED. The core-side stage
+     - The FIFO's read side stops and out_valid is low after the second
+       clk_ras edge. The write side flushes the FIFO on its own clk_core
+       edges and adds the points it held to DROPPED. The core-side stage
        keeps its groups.
-     - The run goes on. The core-side stage passes its groups on once the
-       FIFO's write side has left reset.
+     - The run goes on after one gap of at most 16 groups. The read side
+       leaves reset after the flush, which waits while clk_core is
+       stopped.
    * - rst_cfg_n
-     - Registers return to their reset values and reg_ack stays low. The
-       core keeps running with its rate and kernel set and takes no
-       command from the reset, also when the reset starts and ends while
+     - The configuration registers return to their reset values and
+       reg_ack stays low. The STATUS fields from the core and DROPPED are
+       kept. The core keeps running with its rate and kernel set and takes
+       no command from the reset, also when the reset starts and ends while
        clk_core is stopped. It ignores the command toggles while the
-       register reset is seen in clk_core and for two cycles after.
+       register reset is seen in clk_core and for one cycle after.
      - An access on the first rising clk_cfg edge after the synchronizer
-       releases (the second edge after the pin rises) is taken normally,
+       releases (the third edge after the pin rises) is taken normally,
        and STATUS is valid in it.
 
 At power-up all three resets are asserted together. For a start on clk_bi

@@ -184,8 +184,8 @@ be stable while ``in_valid`` is high and ``in_ready`` is low, and
 depend on ``in_valid``.
 
 A segment is 256 beats (4,096 samples). ``in_first`` is high on beat 0 of
-every segment and low on the others. ``in_tag`` is read only on a beat with
-``in_first`` high.
+every segment and low on the others. A segment's tag is ``in_tag`` on its
+beat 0 by the count.
 
 ``in_ready`` is high only while a run is in progress, the bank for the next
 segment is free or filling, and fewer than SEGMENTS segments have been
@@ -194,8 +194,7 @@ them until a beat with ``in_first`` high. That beat is beat 0 of segment 0.
 From then on the writer counts beats: segment s is written to bank s mod 4,
 beat b to word b. An accepted beat whose ``in_first`` disagrees with the
 count (high on beat 1 to 255, or low on beat 0 after segment 0) sets
-STATUS.ERR_FRAMING and is written by the count. A beat 0 taken with
-``in_first`` low still supplies the segment's tag.
+STATUS.ERR_FRAMING and is written by the count.
 
 ``in_ready`` can stay high for one cycle after a run ends, and a beat
 taken in that cycle is discarded.
@@ -214,16 +213,18 @@ A group of four points is transferred on each rising ``clk_ras`` edge where
 ``out_valid`` and ``out_ready`` are both high. ``out_valid`` does not depend
 on ``out_ready``, and once high it stays high with the same ``out_data``,
 ``out_mark`` and ``out_tag`` until the group is taken, unless ``rst_ras_n``
-or ``rst_core_n`` intervenes. ``out_valid`` is low in the cycle in which
-``rst_ras_n`` is asserted and while it is held. After ``rst_core_n`` is
-asserted, ``out_valid`` is low from the second rising ``clk_ras`` edge on,
-because the core reset reaches the read side through a synchronizer.
+or ``rst_core_n`` intervenes. ``out_valid`` changes only on rising
+``clk_ras`` edges. After ``rst_ras_n`` or ``rst_core_n`` is asserted, a group
+can still be taken on the first two rising ``clk_ras`` edges, and
+``out_valid`` is low after the second, because both resets reach the read
+side through a synchronizer.
 
 Groups leave in order of their positions. Point i of group g is point
 m = 4g + i of the run. The rasterizer may hold ``out_ready`` low for any
 time. The core then stops issuing once the core-side stage and the clock
 crossing FIFO are full, and ``in_ready`` falls once every bank is full.
-Nothing is lost.
+Nothing is lost. With no bank to wait for, the first group reaches
+``out_valid`` within 46 ``clk_core`` cycles of the START write.
 
 Register protocol
 -----------------
@@ -236,9 +237,12 @@ in every other cycle. The host lowers ``reg_req`` on the edge where it sees
 ``reg_ack``, or keeps it high to start the next access on the following
 edge, so that one access takes two cycles.
 
-While ``rst_cfg_n`` is asserted, and in the cycle in which it is asserted,
-no access starts and ``reg_ack`` is low. An access presented on the first
-rising edge after the reset synchronizer has released is taken normally.
+``reg_ack`` and ``reg_rdata`` change only on rising ``clk_cfg`` edges. An
+access can still start on the first rising ``clk_cfg`` edge after
+``rst_cfg_n`` is asserted, and the reset then undoes its write. From the
+second edge on, while ``rst_cfg_n`` is held, no access starts and
+``reg_ack`` is low. An access presented on the first rising edge after the
+reset synchronizer has released is taken normally.
 The synchronizer releases on the second rising ``clk_cfg`` edge after
 ``rst_cfg_n`` rises.
 
@@ -273,7 +277,8 @@ through every reset.
      - COMMAND
      - WO
      - 0
-     - [0] START, [1] STOP, [2] SWITCH, [3] CLEAR; reads zero
+     - [0] START, [1] STOP, [2] SWITCH, [3] CLEAR; bits 31:4 are ignored;
+       reads zero
    * - 0x00C
      - STATUS
      - RO, W1C
@@ -311,7 +316,8 @@ through every reset.
      - DROPPED
      - RO
      - 0
-     - [15:0] points lost in the output FIFO by ``rst_ras_n``, saturating
+     - [15:0] points lost in the output FIFO by ``rst_ras_n``, saturating;
+       cleared by ``rst_core_n``, kept through ``rst_cfg_n``
    * - 0x030 to 0x03C
      - KERNEL_DATA0 to 3
      - RW
@@ -322,7 +328,7 @@ through every reset.
      - WO
      - 0
      - [7:0] kernel address {set[1:0], phase[5:0]}, [11:8] lane mask;
-       writing it writes the kernel word
+       writing it writes the kernel word; reads zero
 
 STATUS.CLOCK is 1 while ``clk_core`` runs from ``clk_sb``. STATUS.SILENT is
 high while the clock switch holds one source's gate shut because that
@@ -330,16 +336,19 @@ source was found stopped (no edge for 16 cycles of the other source) when
 the other side asked for the clock. It falls when the running source's gate
 shuts at the next switch, or at ``rst_core_n``. ERR_REJECTED and ERR_FRAMING are cleared only by CLEAR, DONE
 by CLEAR and START. STATUS.BUSY is set from a COMMAND or KERNEL_WRITE
-write until the core has taken the command. The reset value of STATUS
-follows from the core's state; with the core stopped after reset on
-``clk_bi`` it is 0. STATUS is valid in the first access after any reset
-ends: while the core reset is seen in ``clk_cfg`` the status fields that
-come from the core read as their reset values.
+write until the core has taken the command. STATUS shows a change in the
+core within 12 ``clk_cfg`` cycles. The reset value of STATUS follows from
+the core's state; with the core stopped after reset on ``clk_bi`` it is 0.
+STATUS is valid in the first access after any reset ends. The status
+fields that come from the core read as their reset values in every access
+that starts after ``rst_core_n`` is asserted, until the core reset is
+released in ``clk_cfg``.
 
 Commands
 --------
 
-A write to COMMAND with exactly one bit set, or a write to KERNEL_WRITE,
+A write to COMMAND with exactly one of bits 3:0 set (bits 31:4 are
+ignored), or a write to KERNEL_WRITE,
 issues a command to the core. The command crosses to ``clk_core`` as a
 toggle event and STATUS.BUSY stays set until the core has taken it and
 STATUS shows the result. The register block refuses, with reg_ack given,
@@ -388,8 +397,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. At power-up all three resets are asserted
-together. A reset of one domain alone is defined once the other domains
+synchronizer in its own domain. A reset acts at any width. At power-up all
+three resets are asserted together. A reset of one domain alone is defined once the other domains
 have left reset, and does this:
 
 .. list-table::
@@ -405,26 +414,33 @@ have left reset, and does this:
        positions, pipeline and core-side stage go idle, ``in_ready`` is low,
        and the output FIFO is emptied at both ends. The FIFO's read side is
        held in reset until the core side has left reset. The core stays
-       stopped until a START. Pending commands are dropped and BUSY clears.
+       stopped until a START. While the core reset is seen in ``clk_cfg``,
+       pending commands and commands issued are dropped, and BUSY is 0 in
+       every access that starts on the second rising ``clk_cfg`` edge after
+       ``rst_core_n`` is asserted or later.
    * - ``rst_ras_n``
-     - The output FIFO is emptied at both ends and ``out_valid`` is low. The
-       points it held are lost and added to DROPPED. The core-side stage
-       keeps its groups and passes them on once the FIFO's write side has
-       left reset, so a run in progress continues.
+     - The FIFO's read side stops, ``out_valid`` is low as the output
+       protocol says, and the read side asks the write side for a flush.
+       The write side stops, adds the points that the FIFO held to DROPPED
+       and empties the FIFO on its own ``clk_core`` edges, and the read side
+       leaves reset only after that, so a flush waits for a stopped
+       ``clk_core``. The core-side stage keeps its groups and passes them on
+       once the FIFO's write side has left reset, so a run in progress
+       continues after one gap of at most 16 groups.
    * - ``rst_cfg_n``
-     - Registers return to their reset values and ``reg_ack`` stays low.
+     - The configuration registers return to their reset values, and
+       ``reg_ack`` stays low. The STATUS fields from the core and DROPPED are
+       kept.
        The core keeps running with its rate and kernel set, and takes no
        command from the reset: it ignores the command toggles while the
        register reset is seen in ``clk_core`` and reloads its copies before
        it looks for commands again.
 
-DROPPED is counted on the FIFO's write side, on its first edge in the
-rasterizer-side reset, as the difference of its write pointer and the last
-read pointer it saw. The read pointer counts groups taken by the
-rasterizer, so the group waiting at the output is counted as lost. The
-count can include up to three groups that were taken in the last cycles
-before the reset: with G groups missing from the output, 4G <= DROPPED <=
-4(G + 3).
+DROPPED is counted on the FIFO's write side, after it has stopped and the
+read pointer of the last group taken has crossed, as the difference of the
+two pointers. The read pointer counts groups taken by the rasterizer, so
+the group waiting at the output is counted as lost, and with G groups
+missing from the output DROPPED grows by exactly 4G.
 
 To start in single-band mode at power-up, software releases ``rst_cfg_n``,
 writes CTRL.RATE = 1 and then releases ``rst_core_n``.
@@ -443,11 +459,12 @@ Where requests meet
    * - Kernel write while running
      - Refused with ERR_REJECTED. The kernel SRAMs are not written.
    * - Register access during a reset or in its first cycle
-     - No access starts while ``rst_cfg_n`` is held. The first edge after
-       release takes an access normally. ``rst_core_n`` and ``rst_ras_n``
+     - No access starts while ``rst_cfg_n`` is held, from the second edge
+       after its assertion. The first edge after release takes an access
+       normally. ``rst_core_n`` and ``rst_ras_n``
        do not affect the register port, but a command issued while the core
-       is in reset stays pending until the core leaves reset and is then
-       dropped.
+       reset is seen in ``clk_cfg`` is dropped, as the ``rst_core_n`` row
+       says.
    * - Core-side stage or FIFO full
      - Issue waits, so no group is dropped.
    * - FIFO empty

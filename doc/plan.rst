@@ -191,10 +191,25 @@ flop FIFO in ``clk_core``. Each entry is
 one group: four points, four marker bits and the tag (60 bits). It drains
 into a 16-entry flop FIFO whose write side is on ``clk_core`` and read side
 on ``clk_ras``, with Gray-coded pointers synchronized both ways. Both sides
-of that FIFO are held in reset while either ``rst_core_n`` or ``rst_ras_n``
-is seen in its domain. The read side takes the core reset from the output
-of the core reset synchronizer, synchronized into ``clk_ras``, so that it
-leaves reset only after ``clk_core`` edges have cleared the write pointer.
+of that FIFO are held in reset while ``rst_core_n`` is seen in their domain.
+The read side takes the core reset from the output of the core reset
+synchronizer, synchronized into ``clk_ras``, so that it leaves reset only
+after ``clk_core`` edges have cleared the write pointer.
+
+A rasterizer reset reaches the write side as a flush request, so that every
+``clk_core`` register sees it on its own edges and the core-side stage, the
+write pointer, the credits and DROPPED stay in step. The read side stops,
+clears its read pointer and raises the request, which a ``sinc_sync``
+carries into ``clk_core``. The write side stops pushing when it sees the
+request. Two cycles later, once the pointer of groups taken has crossed,
+it takes the difference of the two pointers as the groups lost, and in the
+next cycle it clears its write pointer and raises an acknowledge. The read
+side then clears its taken pointer and drops the request, and it leaves
+reset once the acknowledge has fallen, which the write side lowers when it
+leaves its own reset. A rasterizer reset during a flush is served by
+another flush after it, and a core reset ends a flush, since it clears both
+sides. The flush waits while ``clk_core`` is stopped, and the read side
+stays in reset until then.
 
 Clock switch
 ------------
@@ -251,9 +266,11 @@ at its source's next falling edge. After a reset of its own, or of the
 other side by a hold, a side owns nothing for three of its cycles, until
 its synchronizers hold values sampled after the reset.
 
-A switch takes about four cycles of each source: the old gate shuts at its
-source's next falling edge, the old side passes the token one cycle later,
-and the new gate opens after the token and the shut gate have crossed.
+A switch with both sources running leaves ``clk_core`` without a rising
+edge for at most eight cycles of the slower source: the old gate shuts at
+its source's next falling edge, the old side passes the token one cycle
+later, and the new gate opens after the token and the shut gate have
+crossed.
 
 Stopped sources
 ~~~~~~~~~~~~~~~
@@ -307,10 +324,15 @@ This gives the following, for a source that stops while its gate is open:
   the latest of the three points, and the new gate opens two of its cycles
   later. A source stopped high holds ``clk_core`` high until the hold, so
   that ``clk_core`` then falls, and it rises again with the new source one
-  to two of the new source's cycles later.
+  to two of the new source's cycles later. After a core reset that leaves
+  a stopped source, ``clk_core``'s first edge comes 21 to 26 cycles of the
+  new source after ``rst_core_n`` rises.
 - A switch to a source that is stopped leaves ``clk_core`` stopped until
   that source runs again. It can be left by writing CTRL.RATE with the
-  other rate and pulsing ``rst_core_n``.
+  other rate and pulsing ``rst_core_n`` (the integration notes, Switching the core clock,
+  give the order). Leaving a stopped ``clk_bi`` this way raises a hold (STATUS.SILENT
+  1), because a core reset gives the token to the ``clk_bi`` side, and
+  leaving a stopped ``clk_sb`` does not.
 - A core reset never cuts a running source's high phase. The reset clears
   the flop ahead of the gate, and the gate flop follows at the next falling
   edge.
@@ -373,8 +395,9 @@ commands, core resets and scan entry and exit:
 - P6. Ports, registers and their fields, the core's command timing and scan
   are unchanged. The switch's flops stay off the chains, the select
   register stays a scan flop in its chain position, and the gate and merge
-  cells keep their sizes and instance names. A switch takes about four
-  cycles of each source, and a stop is found, as before, within 19 to 21
+  cells keep their sizes and instance names. A switch with both sources
+  running leaves ``clk_core`` without a rising edge for at most eight cycles
+  of the slower source, and a stop is found, as before, within 19 to 21
   cycles of the stopped source's last edge.
 
 In P4, "when both sides last saw the core in reset" is the interval from
@@ -402,9 +425,14 @@ Commands and status
 Each command (START, STOP, SWITCH, CLEAR, KERNEL_WRITE) is a toggle in
 ``clk_cfg`` with its data held in the registers. The core keeps a copy of
 each toggle and takes a command when the synchronized toggle differs from
-its copy. The copy is loaded from the synchronized toggle while the core
-is in reset and while the register reset is seen in ``clk_core``, so a
-reset of either side never makes a command.
+its copy. The copy follows the synchronized toggle in every cycle, and a
+difference counts only after the core reset's settle cycles and while the
+register reset is not seen in ``clk_core``, so a reset of either side never
+makes a command. The register reset reaches the command receivers and the
+snapshot sender through its reset synchronizer and one more synchronizer,
+so that they see it asserted and released on ``clk_core`` edges. The
+toggles take a third synchronizer stage, so that this hold leads the
+toggles that the register reset clears.
 
 Status returns as a snapshot. The core loads a snapshot register (running,
 done, bank states, errors, DROPPED and its toggle copies) and toggles a
@@ -417,17 +445,23 @@ synchronized from the switch.
 
 ``clk_core`` is stopped while the core is in reset, so the core's snapshot
 is not reset then. The core reset therefore reaches ``clk_cfg`` through a
-synchronizer of its own, and while it is seen there the status fields take
-their reset values and the acknowledge returns to 0. In a register reset
-alone the core keeps running and holds its snapshot, which is copied
+synchronizer of its own, whose output clears the status fields and the
+acknowledge asynchronously, so that an access that starts on the first
+``clk_cfg`` edge after a short core reset reads them reset. While the core
+reset is seen there, the toggle copies that BUSY compares are loaded from
+the toggles, so pending commands are dropped and BUSY clears. In a register
+reset alone the core keeps running and holds its snapshot, which is copied
 straight across, so STATUS is valid in the first access after either reset.
 
 Scan
 ----
 
-Every functional flop has a synchronous reset and takes the SDFH scan flop.
-The 16 chains are stitched by location, each within one clock domain, and
-leave out the clock switch and the reset synchronizers. Clock gates are
+Every functional flop has a synchronous reset and takes the SDFH scan flop,
+except the STATUS fields from the core, which the core reset clears
+asynchronously in ``clk_cfg``. The 16 chains are stitched by location, each
+within one clock domain, and leave out the clock switch and the flops with
+an asynchronous reset (the reset synchronizers, ``core_ready`` and those
+STATUS fields). Clock gates are
 ICGs whose test enable is ``scan_en``. The scan ports are declared in the
 RTL with ``scan_out`` tied low until stitching.
 

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
   } elseif {$domain in {clk_bi clk_sb} || [string match u_switch.* $name]} {
     lappend left_off [list $name "clock switch"]
   } elseif {[string match DFFASRHQN* $master]} {
-    lappend left_off [list $name "reset synchronizer"]
+    lappend left_off [list $name "asynchronous reset"]
   } else {
     lappend left_off [list $name "synchronizer first stage"]
   }

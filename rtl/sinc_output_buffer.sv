@@ -65,7 +65,13 @@ module sinc_output_buffer (
   assign stage_pop = push;
 
   // CROSSING FIFO WRITE SIDE
-  logic             ras_seen_n;
+  // A rasterizer-side reset reaches clk_core as a flush request, so the write
+  // side stops, counts and clears on its own edges and the stage and credits
+  // stay in step. The flush takes effect only once clk_core runs.
+  logic             flush;               // clk_ras
+  logic             flush_core;
+  logic [1:0]       flush_seen;
+  logic             flush_ack;
   logic             write_rst_n;
   logic [ENTRY-1:0] fifo_entry [16];
   logic [4:0]       write_binary;
@@ -73,20 +79,28 @@ module sinc_output_buffer (
   logic [4:0]       read_gray_core;
   logic [4:0]       read_binary_core;
   logic             full;
-  logic             drop_counted;
   logic             drop_pending;
   logic [4:0]       lost_groups;
   logic [4:0]       lost_held;
   logic [17:0]      dropped_sum;
 
-  sinc_reset_sync u_ras_reset_core (
-    .clk        (clk_core),
-    .rst_n      (ras_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (ras_seen_n)
+  sinc_sync u_flush_sync (
+    .clk (clk_core),
+    .d   (flush),
+    .q   (flush_core)
   );
 
-  assign write_rst_n = core_rst_n && ras_seen_n;
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      flush_seen <= '0;
+      flush_ack <= 1'b0;
+    end else begin
+      flush_seen <= {flush_seen[0], flush_core};
+      flush_ack <= flush_seen[1];
+    end
+  end
+
+  assign write_rst_n = core_rst_n && !flush_seen[1];
 
   sinc_sync #(.WIDTH(5)) u_read_pointer_sync (
     .clk (clk_core),
@@ -101,7 +115,7 @@ module sinc_output_buffer (
   end
 
   assign full = (write_gray == {~read_gray_core[4:3], read_gray_core[2:0]});
-  assign push = write_rst_n && (stage_count != 5'd0) && !full;
+  assign push = !flush_core && !flush_seen[1] && (stage_count != 5'd0) && !full;
 
   always_ff @(posedge clk_core) begin
     if (push) begin
@@ -120,22 +134,20 @@ module sinc_output_buffer (
   end
 
   // DROPPED COUNT
-  // The pointers are sampled on the first core edge of a rasterizer-side
-  // reset, and the sum is added on the next edge to keep the Gray decode and
-  // the saturating add in separate cycles.
+  // Pushes stop when the flush is seen, and the groups left are counted two
+  // edges later, once the read pointer has crossed, before the write pointer
+  // clears. The sum is added on the next edge.
   assign lost_groups = write_binary - read_binary_core;
   assign dropped_sum = {2'b00, dropped} + {11'd0, lost_held, 2'b00};
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       dropped <= '0;
-      drop_counted <= 1'b1;
       drop_pending <= 1'b0;
       lost_held <= '0;
     end else begin
-      drop_counted <= !ras_seen_n;
-      drop_pending <= !ras_seen_n && !drop_counted;
-      if (!ras_seen_n && !drop_counted) begin
+      drop_pending <= flush_seen[0] && !flush_seen[1];
+      if (flush_seen[0] && !flush_seen[1]) begin
         lost_held <= lost_groups;
       end
       if (drop_pending) begin
@@ -147,6 +159,12 @@ module sinc_output_buffer (
   // CROSSING FIFO READ SIDE
   // The core reset arrives from the core reset synchronizer, so the read
   // side leaves reset only after clk_core edges have cleared the write pointer.
+  // A rasterizer reset holds the read side until the flush handshake with the
+  // write side has finished. The taken pointer keeps its count until the
+  // write side has read it for DROPPED.
+  logic flush_wanted;
+  logic flush_ack_ras;
+
   sinc_reset_sync u_core_reset_ras (
     .clk        (clk_ras),
     .rst_n      (core_rst_n),
@@ -154,7 +172,33 @@ module sinc_output_buffer (
     .rst_n_sync (core_seen_n)
   );
 
-  assign read_rst_n = ras_rst_n && core_seen_n;
+  sinc_sync u_flush_ack_sync (
+    .clk (clk_ras),
+    .d   (flush_ack),
+    .q   (flush_ack_ras)
+  );
+
+  always_ff @(posedge clk_ras) begin
+    if (!ras_rst_n) begin
+      flush_wanted <= 1'b1;
+    end else if (flush || !core_seen_n) begin
+      flush_wanted <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_ras) begin
+    if (!core_seen_n) begin
+      flush <= 1'b0;
+    end else if (!flush) begin
+      if (flush_wanted && !flush_ack_ras) begin
+        flush <= 1'b1;
+      end
+    end else if (flush_ack_ras && !flush_wanted) begin
+      flush <= 1'b0;
+    end
+  end
+
+  assign read_rst_n = ras_rst_n && core_seen_n && !flush_wanted && !flush && !flush_ack_ras;
 
   sinc_sync #(.WIDTH(5)) u_write_pointer_sync (
     .clk (clk_ras),
@@ -166,13 +210,9 @@ module sinc_output_buffer (
   assign empty = (read_gray == write_gray_ras);
   assign load = !empty && (!valid_held || out_ready);
 
-  // The write side sees the pointer of groups taken by the rasterizer, so
-  // the group held at the output keeps its entry and counts as lost in a reset.
   always_ff @(posedge clk_ras) begin
     if (!read_rst_n) begin
       read_binary <= '0;
-      taken_binary <= '0;
-      taken_gray <= '0;
       valid_held <= 1'b0;
     end else begin
       if (load) begin
@@ -181,10 +221,18 @@ module sinc_output_buffer (
       end else if (out_ready) begin
         valid_held <= 1'b0;
       end
-      if (valid_held && out_ready) begin
-        taken_binary <= taken_binary + 5'd1;
-        taken_gray <= (taken_binary + 5'd1) ^ ((taken_binary + 5'd1) >> 1);
-      end
+    end
+  end
+
+  // The write side sees the pointer of groups taken by the rasterizer, so
+  // the group held at the output keeps its entry and counts as lost in a reset.
+  always_ff @(posedge clk_ras) begin
+    if (!core_seen_n || (flush && flush_ack_ras && !flush_wanted)) begin
+      taken_binary <= '0;
+      taken_gray <= '0;
+    end else if (valid_held && out_ready) begin
+      taken_binary <= taken_binary + 5'd1;
+      taken_gray <= (taken_binary + 5'd1) ^ ((taken_binary + 5'd1) >> 1);
     end
   end
 
@@ -195,7 +243,7 @@ module sinc_output_buffer (
   end
 
   // OUTPUTS
-  assign out_valid = valid_held && ras_rst_n && core_seen_n;
+  assign out_valid = valid_held;
   assign out_data = out_entry[47:0];
   assign out_mark = out_entry[51:48];
   assign out_tag = out_entry[59:52];

@@ -199,10 +199,8 @@ module sinc_registers #(
     end
   end
 
-  // The read data is zero outside an acknowledge cycle, so only the reset
-  // gates it and the port comes straight from the flops.
-  assign reg_ack = ack_held && cfg_rst_n;
-  assign reg_rdata = cfg_rst_n ? rdata_held : '0;
+  assign reg_ack = ack_held;
+  assign reg_rdata = rdata_held;
 
   // Registers and command toggles
   always_ff @(posedge clk_cfg) begin
@@ -270,13 +268,15 @@ module sinc_registers #(
   );
 
   // The core reset reaches clk_cfg through a synchronizer of its own. While
-  // it is seen the status fields take their reset values, because clk_core
-  // can be stopped in reset and its snapshot is then not reset. In a register
-  // reset alone the core holds its snapshot, so the fields are copied straight
-  // across and STATUS is valid in the first access. The toggle copies reset
-  // only with the register port. The first snapshot taken after either reset
-  // can predate the core's reload of its toggle copies, so its copies are not
-  // used.
+  // it is seen the status fields hold their reset values, cleared
+  // asynchronously so that an access on the first edge after a short core
+  // reset already reads them, because clk_core can be stopped in reset and its
+  // snapshot is then not reset. Pending commands are dropped by loading the
+  // toggle copies from the toggles, so BUSY clears. In a register reset alone
+  // the core holds its snapshot, so the fields are copied straight across and
+  // STATUS is valid in the first access. The first snapshot taken after either
+  // reset can predate the core's reload of its toggle copies, so its copies
+  // are not used.
   logic core_seen_n;
 
   sinc_reset_sync u_core_reset_cfg (
@@ -286,7 +286,7 @@ module sinc_registers #(
     .rst_n_sync (core_seen_n)
   );
 
-  always_ff @(posedge clk_cfg) begin
+  always_ff @(posedge clk_cfg or negedge core_seen_n) begin
     if (!core_seen_n) begin
       snapshot_ack <= 1'b0;
       copies_fresh <= 1'b0;
@@ -296,9 +296,6 @@ module sinc_registers #(
       status_framing <= 1'b0;
       status_banks <= '0;
       status_dropped <= '0;
-      if (!cfg_rst_n) begin
-        status_copies <= '0;
-      end
     end else if (!cfg_rst_n) begin
       snapshot_ack <= 1'b0;
       copies_fresh <= 1'b0;
@@ -308,7 +305,6 @@ module sinc_registers #(
       status_framing <= snapshot_framing;
       status_banks <= snapshot_banks;
       status_dropped <= snapshot_dropped;
-      status_copies <= '0;
     end else if (request_cfg != snapshot_ack) begin
       snapshot_ack <= request_cfg;
       copies_fresh <= 1'b1;
@@ -318,16 +314,25 @@ module sinc_registers #(
       status_framing <= snapshot_framing;
       status_banks <= snapshot_banks;
       status_dropped <= snapshot_dropped;
-      if (copies_fresh) begin
-        status_copies <= snapshot_copies;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      status_copies <= '0;
+    end else if (!core_seen_n) begin
+      status_copies <= command_toggle;
+    end else if ((request_cfg != snapshot_ack) && copies_fresh) begin
+      status_copies <= snapshot_copies;
     end
   end
 
   // CORE SIDE
 
   logic       cfg_seen_n;
-  logic [1:0] cfg_seen_last;
+  logic       cfg_held_n;
+  logic       cfg_held_last;
+  logic [4:0] toggle_synced;
   logic [4:0] toggle_core;
   logic [4:0] copy;
   logic [4:0] copy_delayed;
@@ -347,11 +352,25 @@ module sinc_registers #(
     .rst_n_sync (cfg_seen_n)
   );
 
+  // The register reset reaches the command receivers and the snapshot
+  // sender through one more synchronizer, so that they see it asserted and
+  // released on clk_core edges. The toggles take a third stage, so that the
+  // hold leads the toggles that the register reset clears.
+  sinc_sync u_cfg_held_sync (
+    .clk (clk_core),
+    .d   (cfg_seen_n),
+    .q   (cfg_held_n)
+  );
+
   sinc_sync #(.WIDTH(5)) u_command_sync (
     .clk (clk_core),
     .d   (command_toggle),
-    .q   (toggle_core)
+    .q   (toggle_synced)
   );
+
+  always_ff @(posedge clk_core) begin
+    toggle_core <= toggle_synced;
+  end
 
   sinc_sync #(.WIDTH(2)) u_core_sync (
     .clk (clk_core),
@@ -394,13 +413,14 @@ module sinc_registers #(
   end
 
   // A register reset that starts and ends while clk_core is stopped is
-  // released two edges after the clock returns, together with the toggles it
-  // cleared, so the copies need two more cycles before a difference counts.
+  // released after the clock returns, together with the toggles it cleared,
+  // so the copies need one more cycle before a difference counts. The core
+  // reset holds the commands through the settle cycles.
   always_ff @(posedge clk_core) begin
-    cfg_seen_last <= {cfg_seen_last[0], cfg_seen_n};
+    cfg_held_last <= cfg_held_n;
   end
 
-  assign hold = !core_rst_n || !cfg_seen_n || !cfg_seen_last[0] || !cfg_seen_last[1] || (settle != 2'd0);
+  assign hold = !cfg_held_n || !cfg_held_last || (settle != 2'd0);
 
   // Command receivers
   // The copies follow the synchronized toggles in every cycle, so a command
@@ -488,7 +508,7 @@ module sinc_registers #(
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       snapshot_request <= 1'b0;
-    end else if (cfg_seen_n && (snapshot_request == ack_core)) begin
+    end else if (cfg_held_n && (snapshot_request == ack_core)) begin
       snapshot_request <= !snapshot_request;
     end
   end
@@ -505,7 +525,7 @@ module sinc_registers #(
       snapshot_framing <= 1'b0;
       snapshot_banks <= '0;
       snapshot_dropped <= '0;
-    end else if (cfg_seen_n && (snapshot_request == ack_core)) begin
+    end else if (cfg_held_n && (snapshot_request == ack_core)) begin
       snapshot_copies <= copy_delayed;
       snapshot_running <= running;
       snapshot_done <= done || run_done;

@@ -54,6 +54,9 @@ module sinc_segment_writer (
   // INGEST REGISTER
   // Every port path ends here, so the counting below starts from flops. A
   // beat taken while the core is stopped is dropped at this register.
+  // in_ready falls with the core reset, since clk_core can stop in reset,
+  // while the data register loads from ready_held alone and ingest_valid
+  // drops the beat.
   assign in_ready = ready_held && rst_n;
 
   always_ff @(posedge clk) begin
@@ -65,7 +68,7 @@ module sinc_segment_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
+    if (in_valid && ready_held) begin
       ingest_first <= in_first;
       ingest_tag <= in_tag;
       ingest_data <= in_data;

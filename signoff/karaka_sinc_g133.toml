@@ -98,7 +98,7 @@ reason = "the clock switch's hold of a stopped source: an asynchronous clear tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.u_sync_0.d", "u_switch.u_watch_bi.u_sync_1.d", "u_switch.u_watch_bi.u_sync_2.d", "u_switch.u_watch_bi.u_sync_3.d", "u_switch.u_watch_sb.u_sync_0.d", "u_switch.u_watch_sb.u_sync_1.d", "u_switch.u_watch_sb.u_sync_2.d", "u_switch.u_watch_sb.u_sync_3.d"]
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_output.flush", "u_output.flush_ack", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.u_sync_0.d", "u_switch.u_watch_bi.u_sync_1.d", "u_switch.u_watch_bi.u_sync_2.d", "u_switch.u_watch_bi.u_sync_3.d", "u_switch.u_watch_sb.u_sync_0.d", "u_switch.u_watch_sb.u_sync_1.d", "u_switch.u_watch_sb.u_sync_2.d", "u_switch.u_watch_sb.u_sync_3.d"]
 gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n", "silent_bi", "silent_sb"]
 reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears, and the token toggles' also under the side's own hold"
 
