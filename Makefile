@@ -38,17 +38,15 @@ BUILD ?= build/flow
 THREADS ?= 8
 
 # RELEASED DATABASE
-# Release 1.1 is the clock switch's ECO on release 1.0's final database, so
-# the released database is 8_final and the scan chains are release 1.0's.
-# Release 1.0 is rebuilt from a worktree of its commit, with that commit's
-# Makefile and thread count.
-FINAL ?= 8_final
+# The block is implemented from synthesis on, in release 1.1's slot. Releases
+# 1.0 to 1.2 are rebuilt from worktrees of their own commits.
+FINAL ?= 6_final
 V10_COMMIT := 56bcd51c0a45d18fb52720cfe23edab86b81d50e
 V10_DIR := build/v1.0
 V10_BUILD := $(V10_DIR)/flow
 V10_FILES := $(addprefix $(V10_BUILD)/6_final.,def v gds)
 V10_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u THREADS $(MAKE) -C $(V10_DIR)/src gds BUILD=../flow THREADS=10
-CHAINS ?= $(BUILD)/8_scan_chains.txt
+CHAINS ?= $(BUILD)/scan_chains.txt
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON := flow/settings.tcl
@@ -353,15 +351,6 @@ v1.2-check:
 
 .PHONY: v1.2 v1.2-check
 
-# Release 1.3 is the token switch's ECO on make v1.1's database. make signoff
-# in a clean clone of its commit builds it at eight threads into build/flow,
-# and v1.3-check compares that build with the sums that eco/v1.3.sha256 took
-# from run t26.
-v1.3-check:
-	python3 scripts/release_hash.py eco/v1.3.sha256 $(addprefix build/flow/8_final.,def v gds)
-
-.PHONY: v1.3-check
-
 # The grade's [frozen] start: release 1.1's die, rows, tracks, pins and SRAMs,
 # written from make v1.1's final database and committed with its sum.
 SLOT_DEF := floorplan/karaka_sinc_slot.def
@@ -377,129 +366,20 @@ slot-check: $(V11_BUILD)/8_final.odb
 
 .PHONY: slot-def slot-check
 
-# FUNCTIONAL ECO OF THE CLOCK SWITCH ON RELEASE 1.1
-# The new synthesis's switch and select register cone, and the input logic
-# of the STATUS snapshot registers, is patched into release 1.1's final
-# database, every other cell keeping its name and place.
-# Hold, setup and electrical misses are then repaired as in the routed ECO,
-# the changed nets are routed incrementally, and the stage fails on any
-# marker of the rule check that release 1.1's database did not have.
-
-# Release 1.0, which make v1.1 builds on
-$(V10_DIR)/checked.stamp: FORCE | $(V10_DIR)/src
-	@test "$$(git -C $(V10_DIR)/src rev-parse HEAD)" = $(V10_COMMIT)
-	@$(V10_MAKE)
-	@python3 scripts/release_hash.py eco/v1.0.sha256 $(V10_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# Release 1.1's final files as make v1.1 left them, checked against their
-# sums. The ECO reads its database, netlist and chain list, and never
-# rebuilds or writes them.
-V11_FINAL := $(V11_BUILD)/8_final
-$(BUILD)/8_base.stamp: FORCE
-	@test -e $(V11_FINAL).odb || { echo "no $(V11_FINAL).odb: make v1.1 builds release 1.1"; exit 1; }
-	@mkdir -p $(BUILD)
-	@python3 scripts/release_hash.py eco/v1.1.sha256 $(V11_FILES) > $@.new || { cat $@.new; rm $@.new; exit 1; }
-	@sha256sum $(V11_FINAL).odb $(V11_BUILD)/8_scan_chains.txt >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(BUILD)/8_cone.json: $(BUILD)/1_synth.v $(BUILD)/8_base.stamp flow/8_patch_cone.py
-	python3 flow/8_patch_cone.py $< $(V11_FINAL).v $@
-
-$(BUILD)/8_1_patch.stamp: $(BUILD)/8_cone.json $(BUILD)/8_base.stamp FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/8_1_patch.tcl flow/clock_leaves.tcl $(OPENROAD_COMMON))
-
-$(BUILD)/8_1_patch.odb: $(BUILD)/8_1_patch.stamp
-	$(call run,8_1_patch,env BASE_ODB=$(V11_FINAL).odb CONE=$(BUILD)/8_cone.json \
-	  openroad -no_init -exit flow/8_1_patch.tcl,release 1.1)
-
-# The rule check of release 1.1's final database, in this build's folder.
-# Release 1.1's own reports are of release 1.0's database and of 8_3_eco
-# before fill, so neither is a check of 8_final.
-$(BUILD)/8_base_check.stamp: $(BUILD)/8_base.stamp FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/6_6_check.tcl flow/6_6_memory.tcl $(OPENROAD_COMMON))
-
-$(BUILD)/8_base_check.rpt: $(BUILD)/8_base_check.stamp
-	$(call run,8_base_check,env CHECK_STAGE=$(shell realpath -m --relative-to=$(BUILD) $(V11_FINAL)) CHECK_REPORT=$@ \
-	  openroad -no_init -exit flow/6_6_check.tcl,release 1.1)
-
-# Release 1.1's worst hold is 7.2 ps over the SDC's uncertainty at FF (run
-# t18), so the ECO repairs hold to 4 ps, which leaves every path of release
-# 1.1 alone.
-ECO_HOLD_MARGIN_PS ?= 4
-$(BUILD)/8_2_eco.stamp: $(BUILD)/8_1_patch.odb $(BUILD)/8_base_check.rpt FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES) HOLD=$(ECO_HOLD_MARGIN_PS))
-
-$(BUILD)/8_2_eco.odb: $(BUILD)/8_2_eco.stamp
-	$(call run,8_2_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) FROM_STAGE=8_1_patch STAGE=8_2_eco HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	  CHECK_BEFORE=$(BUILD)/8_base_check.rpt openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
-
-# A second round on the routed and extracted patch: the first round's repair
-# sees the new nets without wires, and on release 1.1 it left the reset nets
-# of the switch's two sides over the slew limit. Its rule check is held to
-# the first round's.
-$(BUILD)/8_3_eco.stamp: $(BUILD)/8_2_eco.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_SCRIPTS) $(OPENROAD_COMMON) $(SDC_FILES),MODES=$(MODES) HOLD=$(ECO_HOLD_MARGIN_PS))
-
-$(BUILD)/8_3_eco.odb: $(BUILD)/8_3_eco.stamp
-	$(call run,8_3_eco,env MODES="$(MODES)" SDC_DIR=$(SDC_DIR) FROM_STAGE=8_2_eco STAGE=8_3_eco HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	  CHECK_BEFORE=$(BUILD)/8_2_eco_check_after.rpt openroad -no_init -exit flow/6_6_eco.tcl,$(MODES))
-
-$(BUILD)/8_final.stamp: $(BUILD)/8_3_eco.odb FORCE
-	$(call stamp,$< flow/6_7_final.tcl $(OPENROAD_COMMON))
-
-$(BUILD)/8_final.odb: $(BUILD)/8_final.stamp
-	$(call run,8_final,env FROM_STAGE=8_3_eco FINAL=8_final openroad -no_init -exit flow/6_7_final.tcl)
-
-$(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb
-	@test -e $@
-
-$(BUILD)/8_final.gds: $(BUILD)/8_final.def $(BUILD)/klayout.lyt scripts/gds_vias.py
-	$(call run,8_final_gds,env GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=karaka_sinc \
-	  -rd in_def=$(BUILD)/8_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,GDS)
-	klayout -zz -rd gds=$@ -rd def_file=$(BUILD)/8_final.def -r scripts/gds_vias.py
-
-$(foreach stage,8_1_patch 8_final,$(eval $(call stage_reports,$(stage))))
-
-# The patched switch's clock edges at SS against the budget before routing,
-# and insertion and skew within the specification's limits. The budget is
-# release 1.1's low pulse in the same trace of its final database, 399.4 ps
-# without extraction, where the routed switch simulation gave 404 ps at SS
-# (run t18), less 0.4 ps for the new nets' estimated wires, which moved the
-# trace by 0.2 ps between two patches of the same switch on release 1.0.
-PATCH_LOW_PULSE_PS ?= 399.0
-patch-check: $(BUILD)/8_1_patch.odb
-	@status=0; for mode in func_bi func_sb; do \
-	  env MODE=$$mode ODB=$< MIN_LOW_PS=$(PATCH_LOW_PULSE_PS) openroad -no_init -exit scripts/edge_trace.tcl \
-	    > $(BUILD)/8_1_patch_edges_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(edge_trace|Error)' $(BUILD)/8_1_patch_edges_$$mode.log; \
-	done; $(MAKE) check-clocks CLOCK_ODB=$< || status=1; exit $$status
-
-# Writes the patch's changes into [frozen] except in the sign-off configuration.
-frozen-except: $(BUILD)/8_1_patch.odb
-	python3 flow/8_frozen_except.py $(BUILD)/8_1_patch_changes.txt signoff/karaka_sinc.toml
-
-# The ECO's scan chain list: release 1.1's chains, the flops that the patch
-# removes dropped and the new ones listed as left off.
-$(BUILD)/8_scan_chains.txt: $(BUILD)/8_1_patch.odb flow/8_chains.py
-	python3 flow/8_chains.py $(V11_BUILD)/8_scan_chains.txt $(BUILD)/8_1_patch_changes.txt $@
-
-patch: $(BUILD)/8_1_patch.odb
-eco-final: $(BUILD)/8_final.odb
-eco-layout: $(BUILD)/8_final.gds $(BUILD)/8_scan_chains.txt $(call stage_report_files,8_final)
-
-.PHONY: patch patch-check frozen-except eco-final eco-layout
-
 # HAND-OFF VIEWS
 include flow/views.mk
 
 # CLOCK SWITCH PROOF
 include formal/proof.mk
 
+# RESET SYNCHRONIZER FANOUT
+include scripts/reset_fanout/check.mk
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) eco-markers-test
+	$(MAKE) reset-fanout-test
+	$(MAKE) reset-fanout
 	$(MAKE) proof-ci PROOF_JOBS=3
 	signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 	signoff run signoff/karaka_sinc_g133.toml --only lock,design,bench --out build/signoff/ci_g133_function -j 8
@@ -610,11 +490,9 @@ edge-trace: $(EDGE_ODB)
 # SIGN-OFF
 # Rebuilds the layout, runs the sign-off command and the project's own checks,
 # and fails if any of them fails.
-# Release 1.1's layout is the switch ECO, and the grade's the flow's own.
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
-SIGNOFF_LAYOUT := $(if $(GRADE),layout $(CHAINS),eco-layout)
-signoff: $(SIGNOFF_LAYOUT)
+signoff: layout $(CHAINS)
 	@status=0; \
 	signoff run $(CONFIG) -D flow=$(BUILD) -D final=$(FINAL) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) fourstate || status=1; \

@@ -6,8 +6,7 @@ patience = 4
 # another build or an earlier database (-D final=5_place).
 [vars]
 flow = "build/flow"
-final = "8_final"
-base = "build/v1.1/flow"
+final = "6_final"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -71,215 +70,16 @@ name = "scan_out*"
 modes = ["func_bi", "func_sb"]
 output_pct = [0, 5]
 
-# FROZEN RELEASE 1.1
-# Release 1.3 patches the clock switch and the select register into release
-# 1.1's final database (make v1.1), and everything else keeps its cells,
-# places and pins. The list under except is written by flow/8_frozen_except.py
-# (make frozen-except) from the patch's list of changes. The check leaves
-# fill out, so the fillers taken out of the ECO window need no entry.
+# FROZEN SLOT
+# The block is implemented anew in release 1.1's slot. The start is the die,
+# rows, tracks and pins of release 1.1's final database, written by
+# scripts/slot_def.tcl (make slot-def) and held to its sum in
+# floorplan/karaka_sinc_slot.def.sha256, so that a clean clone needs no
+# released build.
 [frozen]
-start = "$base/8_final.odb"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "_38199_",
-  "_46397_",
-  "_46570_",
-  "_46571_",
-  "_46572_",
-  "_46573_",
-  "_46574_",
-  "_46575_",
-  "_46576_",
-  "_46577_",
-  "_46578_",
-  "_46579_",
-  "_46580_",
-  "_46581_",
-  "_46582_",
-  "_46583_",
-  "_69495_",
-  "_69496_",
-  "_69501_",
-  "_69502_",
-  "_69545_",
-  "clkbuf_bi_switch_1",
-  "clkbuf_bi_switch_2",
-  "clkbuf_bi_switch_3",
-  "clkbuf_leaf_37_clk_core_regs_eco",
-  "clkbuf_sb_switch_1",
-  "clkbuf_sb_switch_2",
-  "clkbuf_sb_switch_3",
-  "core_ready$_DFF_PN0_",
-  "hold9968",
-  "hold9969",
-  "u_registers.u_settle_reset.stage[0]$_DFF_PN0_",
-  "u_registers.u_settle_reset.stage[1]$_DFF_PN0_",
-  "u_switch.ack_bi$_DFF_PN0_",
-  "u_switch.ack_bi$_DFF_PN0__tie_SETN",
-  "u_switch.ack_bi_sb$_DFF_PN0_",
-  "u_switch.ack_bi_sb$_DFF_PN0__tie_SETN",
-  "u_switch.ack_sb$_DFF_PN0_",
-  "u_switch.ack_sb$_DFF_PN0__tie_SETN",
-  "u_switch.ack_sb_bi$_DFF_PN0_",
-  "u_switch.ack_sb_bi$_DFF_PN0__tie_SETN",
-  "u_switch.eco_36987_",
-  "u_switch.eco_38601_",
-  "u_switch.eco_38603_",
-  "u_switch.eco_38604_",
-  "u_switch.eco_38605_",
-  "u_switch.eco_38606_",
-  "u_switch.eco_38607_",
-  "u_switch.eco_38608_",
-  "u_switch.eco_38609_",
-  "u_switch.eco_38614_",
-  "u_switch.eco_38616_",
-  "u_switch.eco_38617_",
-  "u_switch.eco_38618_",
-  "u_switch.eco_38619_",
-  "u_switch.eco_38620_",
-  "u_switch.eco_38621_",
-  "u_switch.eco_38622_",
-  "u_switch.eco_45642_",
-  "u_switch.eco_45643_",
-  "u_switch.eco_45647_",
-  "u_switch.eco_45649_",
-  "u_switch.eco_45651_",
-  "u_switch.eco_45652_",
-  "u_switch.eco_45653_",
-  "u_switch.eco_45654_",
-  "u_switch.eco_45663_",
-  "u_switch.eco_45664_",
-  "u_switch.eco_45670_",
-  "u_switch.eco_45671_",
-  "u_switch.eco_45675_",
-  "u_switch.eco_45677_",
-  "u_switch.eco_45679_",
-  "u_switch.eco_45680_",
-  "u_switch.eco_45681_",
-  "u_switch.eco_45682_",
-  "u_switch.eco_45692_",
-  "u_switch.eco_45693_",
-  "u_switch.eco_68942_",
-  "u_switch.eco_68943_",
-  "u_switch.eco_68944_",
-  "u_switch.eco_68950_",
-  "u_switch.eco_68951_",
-  "u_switch.eco_68952_",
-  "u_switch.eco_68953_",
-  "u_switch.eco_69684_",
-  "u_switch.eco_69685_",
-  "u_switch.eco_69686_",
-  "u_switch.eco_69687_",
-  "u_switch.eco_69688_",
-  "u_switch.eco_69689_",
-  "u_switch.eco_69690_",
-  "u_switch.eco_69698_",
-  "u_switch.eco_69699_",
-  "u_switch.eco_69700_",
-  "u_switch.eco_69701_",
-  "u_switch.eco_69702_",
-  "u_switch.eco_69703_",
-  "u_switch.eco_69704_",
-  "u_switch.edge_bi$_DFF_PN0_",
-  "u_switch.edge_bi$_DFF_PN0__tie_SETN",
-  "u_switch.edge_bi_last$_DFF_PN0_",
-  "u_switch.edge_bi_last$_DFF_PN0__tie_SETN",
-  "u_switch.edge_bi_sb$_DFF_PN0_",
-  "u_switch.edge_bi_sb$_DFF_PN0__tie_SETN",
-  "u_switch.edge_sb$_DFF_PN0_",
-  "u_switch.edge_sb$_DFF_PN0__tie_SETN",
-  "u_switch.edge_sb_bi$_DFF_PN0_",
-  "u_switch.edge_sb_bi$_DFF_PN0__tie_SETN",
-  "u_switch.edge_sb_last$_DFF_PN0_",
-  "u_switch.edge_sb_last$_DFF_PN0__tie_SETN",
-  "u_switch.gate_bi_sb$_DFF_PN0_",
-  "u_switch.gate_sb_bi$_DFF_PN0_",
-  "u_switch.rate_bi$_DFF_PN0_",
-  "u_switch.rate_sb$_DFF_PN0_",
-  "u_switch.ready_bi[0]$_DFFE_PN0P_",
-  "u_switch.ready_bi[1]$_DFFE_PN0P_",
-  "u_switch.ready_sb[0]$_DFFE_PN0P_",
-  "u_switch.ready_sb[1]$_DFFE_PN0P_",
-  "u_switch.req_bi$_DFF_PN0_",
-  "u_switch.req_bi$_DFF_PN0__tie_SETN",
-  "u_switch.req_bi_sb$_DFF_PN0_",
-  "u_switch.req_bi_sb$_DFF_PN0__tie_SETN",
-  "u_switch.req_sb$_DFF_PN0_",
-  "u_switch.req_sb$_DFF_PN0__tie_SETN",
-  "u_switch.req_sb_bi$_DFF_PN0_",
-  "u_switch.req_sb_bi$_DFF_PN0__tie_SETN",
-  "u_switch.select_bi$_DFF_PN0_",
-  "u_switch.select_sb$_DFF_PN0_",
-  "u_switch.suspect_bi$_DFF_PN0_",
-  "u_switch.suspect_sb$_DFF_PN0_",
-  "u_switch.suspected_bi$_DFF_PP1_",
-  "u_switch.suspected_sb$_DFF_PP1_",
-  "u_switch.tok_bi$_DFFE_PN0P_",
-  "u_switch.tok_bi_sb$_DFF_PN0_",
-  "u_switch.tok_sb$_DFFE_PN0P_",
-  "u_switch.tok_sb_bi$_DFF_PN0_",
-  "u_switch.u_ack_bi_sb.stage$_DFF_PN0_",
-  "u_switch.u_ack_bi_sb.stage$_DFF_PN0__tie_SETN",
-  "u_switch.u_ack_sb_bi.stage$_DFF_PN0_",
-  "u_switch.u_ack_sb_bi.stage$_DFF_PN0__tie_SETN",
-  "u_switch.u_core_run_bi.stage$_DFF_PN0_",
-  "u_switch.u_core_run_sb.stage$_DFF_PN0_",
-  "u_switch.u_edge_bi_sb.stage$_DFF_PN0_",
-  "u_switch.u_edge_bi_sb.stage$_DFF_PN0__tie_SETN",
-  "u_switch.u_edge_sb_bi.stage$_DFF_PN0_",
-  "u_switch.u_edge_sb_bi.stage$_DFF_PN0__tie_SETN",
-  "u_switch.u_gate_bi_sb.stage$_DFF_PN0_",
-  "u_switch.u_gate_sb_bi.stage$_DFF_PN0_",
-  "u_switch.u_rate_bi.stage$_DFF_PN0_",
-  "u_switch.u_rate_sb.stage$_DFF_PN0_",
-  "u_switch.u_req_bi_sb.stage$_DFF_PN0_",
-  "u_switch.u_req_bi_sb.stage$_DFF_PN0__tie_SETN",
-  "u_switch.u_req_sb_bi.stage$_DFF_PN0_",
-  "u_switch.u_req_sb_bi.stage$_DFF_PN0__tie_SETN",
-  "u_switch.u_select_bi.stage$_DFF_PN0_",
-  "u_switch.u_select_sb.stage$_DFF_PN0_",
-  "u_switch.u_suspect_bi.stage$_DFF_PP1_",
-  "u_switch.u_suspect_sb.stage$_DFF_PP1_",
-  "u_switch.u_tok_bi_sb.stage$_DFF_PN0_",
-  "u_switch.u_tok_sb_bi.stage$_DFF_PN0_",
-  "u_switch.u_watch_bi.clear[0]$_DFF_PN1_",
-  "u_switch.u_watch_bi.clear[1]$_DFF_PN1_",
-  "u_switch.u_watch_bi.clear[2]$_DFF_PN1_",
-  "u_switch.u_watch_bi.clear[3]$_DFF_PN1_",
-  "u_switch.u_watch_bi.u_sync_0.d$_DFF_PP0_",
-  "u_switch.u_watch_bi.u_sync_0.q$_DFF_PN0_",
-  "u_switch.u_watch_bi.u_sync_0.stage$_DFF_PN0_",
-  "u_switch.u_watch_bi.u_sync_1.d$_DFF_PP0_",
-  "u_switch.u_watch_bi.u_sync_1.q$_DFF_PN0_",
-  "u_switch.u_watch_bi.u_sync_1.stage$_DFF_PN0_",
-  "u_switch.u_watch_bi.u_sync_2.d$_DFF_PP0_",
-  "u_switch.u_watch_bi.u_sync_2.q$_DFF_PN0_",
-  "u_switch.u_watch_bi.u_sync_2.stage$_DFF_PN0_",
-  "u_switch.u_watch_bi.u_sync_3.d$_DFF_PP0_",
-  "u_switch.u_watch_bi.u_sync_3.q$_DFF_PN0_",
-  "u_switch.u_watch_bi.u_sync_3.stage$_DFF_PN0_",
-  "u_switch.u_watch_sb.clear[0]$_DFF_PN1_",
-  "u_switch.u_watch_sb.clear[1]$_DFF_PN1_",
-  "u_switch.u_watch_sb.clear[2]$_DFF_PN1_",
-  "u_switch.u_watch_sb.clear[3]$_DFF_PN1_",
-  "u_switch.u_watch_sb.u_sync_0.d$_DFF_PP0_",
-  "u_switch.u_watch_sb.u_sync_0.q$_DFF_PN0_",
-  "u_switch.u_watch_sb.u_sync_0.stage$_DFF_PN0_",
-  "u_switch.u_watch_sb.u_sync_1.d$_DFF_PP0_",
-  "u_switch.u_watch_sb.u_sync_1.q$_DFF_PN0_",
-  "u_switch.u_watch_sb.u_sync_1.stage$_DFF_PN0_",
-  "u_switch.u_watch_sb.u_sync_2.d$_DFF_PP0_",
-  "u_switch.u_watch_sb.u_sync_2.q$_DFF_PN0_",
-  "u_switch.u_watch_sb.u_sync_2.stage$_DFF_PN0_",
-  "u_switch.u_watch_sb.u_sync_3.d$_DFF_PP0_",
-  "u_switch.u_watch_sb.u_sync_3.q$_DFF_PN0_",
-  "u_switch.u_watch_sb.u_sync_3.stage$_DFF_PN0_",
-  "u_switch.wanted_bi[3]$_DFFE_PN0P_",
-  "u_switch.wanted_bi[4]$_DFFE_PN0P_",
-  "u_switch.wanted_sb[3]$_DFFE_PN0P_",
-  "u_switch.wanted_sb[4]$_DFFE_PN0P_",
-]
-reason = "the cells of the clock switch and of the select register and status snapshot input logic that the release 1.3 patch removes, and its new flops: the switch flops on the switch's clock buffers and core_ready on the select register's clk_core leaf"
+start = "floorplan/karaka_sinc_slot.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the block drops into release 1.1's slot, which has release 1.0's die, pin shapes and south-edge pin order"
 
 # EXTRA BENCHES
 # scan_en as the test enable of the position clock gate, in test mode. The
@@ -298,7 +98,7 @@ reason = "the clock switch's hold of a stopped source: an asynchronous clear tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.u_sync_0.d", "u_switch.u_watch_bi.u_sync_1.d", "u_switch.u_watch_bi.u_sync_2.d", "u_switch.u_watch_bi.u_sync_3.d", "u_switch.u_watch_sb.u_sync_0.d", "u_switch.u_watch_sb.u_sync_1.d", "u_switch.u_watch_sb.u_sync_2.d", "u_switch.u_watch_sb.u_sync_3.d"]
+from = ["active_sb", "core_rate", "silent_bi", "silent_sb", "u_output.taken_gray", "u_output.u_write_pointer_sync.d", "u_output.flush", "u_output.flush_ack", "u_registers.command_toggle", "u_registers.snapshot_ack", "u_registers.snapshot_request", "u_switch.tok_bi", "u_switch.tok_sb", "u_switch.gate_bi", "u_switch.u_watch_bi.u_sync_0.d", "u_switch.u_watch_bi.u_sync_1.d", "u_switch.u_watch_bi.u_sync_2.d", "u_switch.u_watch_bi.u_sync_3.d", "u_switch.u_watch_sb.u_sync_0.d", "u_switch.u_watch_sb.u_sync_1.d", "u_switch.u_watch_sb.u_sync_2.d", "u_switch.u_watch_sb.u_sync_3.d"]
 gated_by = ["u_switch.bi_rst_n", "u_switch.sb_rst_n", "silent_bi", "silent_sb"]
 reason = "single-bit levels and toggles, and the Gray-coded FIFO pointers, each through a two-flop sinc_sync; in the clock switch through a sinc_sync_clear that the side's reset synchronizer clears, and the token toggles' also under the side's own hold"
 
@@ -380,22 +180,22 @@ reason = "registers are 32-bit words at byte addresses, so the two low address b
 
 # FAULTS IN THE OWN CHECKS
 # Each damages a copy of the final database, a view or the RTL, and runs the
-# check as make signoff does. The switch simulation runs at FF only, where
-# the clean database passes (signoff/pending, switch_routed).
+# check as make signoff does. The switch simulation runs at FF only, to keep
+# the run short.
 [[fault]]
 name = "scan_shift_gate_closed"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/scan_gate_closed.tcl"
-command = "env THREADS=1 scripts/scan_shift_sim.sh $flow/$final.odb $flow/8_scan_chains.txt"
+command = "env THREADS=1 scripts/scan_shift_sim.sh $flow/$final.odb $flow/scan_chains.txt"
 says = "SCAN SHIFT FAIL"
-needs = ["$flow/$final.odb", "$flow/8_scan_chains.txt"]
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
 release = true
 
 [[fault]]
 name = "scan_chain_swapped_inputs"
-build = "env ODB=$flow/$final.odb CHAINS=$flow/8_scan_chains.txt openroad -no_init -exit tests/faults/scan_chain_swap.tcl"
-command = "env ODB=$flow/$final.odb CHAINS=$flow/8_scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl"
+build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/scan_chain_swap.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_scan_chains.tcl"
 says = "SCAN CHAINS FAIL"
-needs = ["$flow/$final.odb", "$flow/8_scan_chains.txt"]
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -424,9 +224,9 @@ release = true
 [[fault]]
 name = "forwarded_clock_from_root"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/forwarded_clock_root.tcl"
-command = "env MODE=func_bi ODB=$flow/$final.odb SPEF=$flow/8_final_func_bi_ss.spef openroad -no_init -exit scripts/check_forwarded_clock.tcl"
+command = "env MODE=func_bi ODB=$flow/$final.odb SPEF=$flow/6_final_func_bi_ss.spef openroad -no_init -exit scripts/check_forwarded_clock.tcl"
 says = "FORWARDED CLOCK FAIL func_bi"
-needs = ["$flow/$final.odb", "$flow/8_final_func_bi_ss.spef"]
+needs = ["$flow/$final.odb", "$flow/6_final_func_bi_ss.spef"]
 release = true
 
 [[fault]]
@@ -447,10 +247,10 @@ release = true
 
 [[fault]]
 name = "shift_exception_stage_on_chain"
-build = "env ODB=$flow/$final.odb CHAINS=$flow/8_scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
-command = "env ODB=$flow/$final.odb CHAINS=$flow/8_scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
+build = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit tests/faults/shift_stage_to_si.tcl"
+command = "env ODB=$flow/$final.odb CHAINS=$flow/scan_chains.txt openroad -no_init -exit scripts/check_shift_exceptions.tcl"
 says = "SHIFT EXCEPTIONS FAIL"
-needs = ["$flow/$final.odb", "$flow/8_scan_chains.txt"]
+needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
 release = true
 
 [[fault]]
