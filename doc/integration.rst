@@ -477,9 +477,9 @@ completes a transfer on the edge where reset takes hold.
        clears. STATUS reads its reset values in every access that starts
        after the assertion, until the core reset is released in clk_cfg.
    * - rst_ras_n
-     - The FIFO's read side stops and out_valid is low after the second
-       clk_ras edge. The write side flushes the FIFO on its own clk_core
-       edges and adds the points it held to DROPPED. The core-side stage
+     - The FIFO's read side stops and out_valid is low. The write side
+       flushes the FIFO on its own clk_core edges and adds the points it
+       held to DROPPED. The core-side stage
        keeps its groups.
      - The run goes on after one gap of at most 16 groups. The read side
        leaves reset after the flush, which waits while clk_core is

@@ -213,11 +213,12 @@ A group of four points is transferred on each rising ``clk_ras`` edge where
 ``out_valid`` and ``out_ready`` are both high. ``out_valid`` does not depend
 on ``out_ready``, and once high it stays high with the same ``out_data``,
 ``out_mark`` and ``out_tag`` until the group is taken, unless ``rst_ras_n``
-or ``rst_core_n`` intervenes. ``out_valid`` changes only on rising
-``clk_ras`` edges. After ``rst_ras_n`` or ``rst_core_n`` is asserted, a group
-can still be taken on the first two rising ``clk_ras`` edges, and
-``out_valid`` is low after the second, because both resets reach the read
-side through a synchronizer.
+or ``rst_core_n`` intervenes. ``out_valid`` is low in the cycle in which
+``rst_ras_n`` is asserted and while it is held. Under ``rst_core_n`` it
+changes only on rising ``clk_ras`` edges: a group can still be taken on the
+first two rising ``clk_ras`` edges after ``rst_core_n`` is asserted, and
+``out_valid`` is low after the second, because the core reset reaches the
+read side through a synchronizer.
 
 Groups leave in order of their positions. Point i of group g is point
 m = 4g + i of the run. The rasterizer may hold ``out_ready`` low for any
@@ -237,12 +238,9 @@ in every other cycle. The host lowers ``reg_req`` on the edge where it sees
 ``reg_ack``, or keeps it high to start the next access on the following
 edge, so that one access takes two cycles.
 
-``reg_ack`` and ``reg_rdata`` change only on rising ``clk_cfg`` edges. An
-access can still start on the first rising ``clk_cfg`` edge after
-``rst_cfg_n`` is asserted, and the reset then undoes its write. From the
-second edge on, while ``rst_cfg_n`` is held, no access starts and
-``reg_ack`` is low. An access presented on the first rising edge after the
-reset synchronizer has released is taken normally.
+While ``rst_cfg_n`` is asserted, and in the cycle in which it is asserted,
+no access starts and ``reg_ack`` is low. An access presented on the first
+rising edge after the reset synchronizer has released is taken normally.
 The synchronizer releases on the second rising ``clk_cfg`` edge after
 ``rst_cfg_n`` rises.
 
@@ -419,8 +417,8 @@ have left reset, and does this:
        every access that starts on the second rising ``clk_cfg`` edge after
        ``rst_core_n`` is asserted or later.
    * - ``rst_ras_n``
-     - The FIFO's read side stops, ``out_valid`` is low as the output
-       protocol says, and the read side asks the write side for a flush.
+     - The FIFO's read side stops, ``out_valid`` is low, and the read side
+       asks the write side for a flush.
        The write side stops, adds the points that the FIFO held to DROPPED
        and empties the FIFO on its own ``clk_core`` edges, and the read side
        leaves reset only after that, so a flush waits for a stopped
@@ -459,9 +457,8 @@ Where requests meet
    * - Kernel write while running
      - Refused with ERR_REJECTED. The kernel SRAMs are not written.
    * - Register access during a reset or in its first cycle
-     - No access starts while ``rst_cfg_n`` is held, from the second edge
-       after its assertion. The first edge after release takes an access
-       normally. ``rst_core_n`` and ``rst_ras_n``
+     - No access starts while ``rst_cfg_n`` is held. The first edge after
+       release takes an access normally. ``rst_core_n`` and ``rst_ras_n``
        do not affect the register port, but a command issued while the core
        reset is seen in ``clk_cfg`` is dropped, as the ``rst_core_n`` row
        says.

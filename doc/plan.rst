@@ -199,7 +199,9 @@ after ``clk_core`` edges have cleared the write pointer.
 A rasterizer reset reaches the write side as a flush request, so that every
 ``clk_core`` register sees it on its own edges and the core-side stage, the
 write pointer, the credits and DROPPED stay in step. The read side stops,
-clears its read pointer and raises the request, which a ``sinc_sync``
+with ``out_valid``'s flop cleared asynchronously so that no group passes
+on the edge where the reset takes hold, clears its read pointer and raises
+the request, which a ``sinc_sync``
 carries into ``clk_core``. The write side stops pushing when it sees the
 request. Two cycles later, once the pointer of groups taken has crossed,
 it takes the difference of the two pointers as the groups lost, and in the
@@ -458,10 +460,11 @@ Scan
 
 Every functional flop has a synchronous reset and takes the SDFH scan flop,
 except the STATUS fields from the core, which the core reset clears
-asynchronously in ``clk_cfg``. The 16 chains are stitched by location, each
+asynchronously in ``clk_cfg``, and ``out_valid``'s flop, which the
+rasterizer reset clears. The 16 chains are stitched by location, each
 within one clock domain, and leave out the clock switch and the flops with
-an asynchronous reset (the reset synchronizers, ``core_ready`` and those
-STATUS fields). Clock gates are
+an asynchronous reset (the reset synchronizers, ``core_ready``, those
+STATUS fields and ``out_valid``'s flop). Clock gates are
 ICGs whose test enable is ``scan_en``. The scan ports are declared in the
 RTL with ``scan_out`` tied low until stitching.
 

@@ -213,14 +213,24 @@ module sinc_output_buffer (
   always_ff @(posedge clk_ras) begin
     if (!read_rst_n) begin
       read_binary <= '0;
+    end else if (load) begin
+      read_binary <= read_binary + 5'd1;
+    end
+  end
+
+  // The rasterizer reset clears the output flag asynchronously, so that no
+  // group passes on the edge where that reset takes hold. The taken pointer
+  // follows the flag, so the Gray pointer that crosses is either old or new,
+  // and the binary count is cleared by the flush before the next take.
+  always_ff @(posedge clk_ras or negedge ras_rst_n) begin
+    if (!ras_rst_n) begin
       valid_held <= 1'b0;
-    end else begin
-      if (load) begin
-        read_binary <= read_binary + 5'd1;
-        valid_held <= 1'b1;
-      end else if (out_ready) begin
-        valid_held <= 1'b0;
-      end
+    end else if (!read_rst_n) begin
+      valid_held <= 1'b0;
+    end else if (load) begin
+      valid_held <= 1'b1;
+    end else if (out_ready) begin
+      valid_held <= 1'b0;
     end
   end
 

@@ -199,8 +199,10 @@ module sinc_registers #(
     end
   end
 
-  assign reg_ack = ack_held;
-  assign reg_rdata = rdata_held;
+  // The read data is zero outside an acknowledge cycle, so only the reset
+  // gates it and the port comes straight from the flops.
+  assign reg_ack = ack_held && cfg_rst_n;
+  assign reg_rdata = cfg_rst_n ? rdata_held : '0;
 
   // Registers and command toggles
   always_ff @(posedge clk_cfg) begin
