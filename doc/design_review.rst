@@ -110,8 +110,10 @@ Plan review
      - in_ready, out_valid and reg_ack came from synchronously reset flops,
        so a transfer completed on the edge where reset took hold.
      - medium
-     - The three are gated by the asynchronously asserted output of their
-       domain's reset synchronizer.
+     - in_ready and reg_ack are gated by the asynchronously asserted output
+       of their domain's reset synchronizer, and out_valid's flop is cleared
+       asynchronously by the rasterizer reset, so that another domain's
+       reset never changes out_valid between clk_ras edges.
      - Port checks in every bench run: in_ready low from the assertion of
        rst_core_n, out_valid low during rst_ras_n, no reg_ack during
        rst_cfg_n, and an access in the first cycle after each reset.

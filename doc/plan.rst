@@ -1047,6 +1047,44 @@ The port rules of doc/interface.rst are checked in every run. An immediate
 assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
+Four more runs of the same top stand outside the list, as an extra bench of
+both configurations, one for each reset fault that release 1.3's RTL has.
+They read TAPS from ID and load a kernel of their own, so ``make
+bench-new`` runs them at TAPS 10 and 6 (a copy of the top with its default
+changed) and at 833 and 750 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Events
+   * - stopped_way_out
+     - a SWITCH to a source stopped low, left by CTRL.RATE written inside a
+       core reset and after its release, from each source; BUSY read in the
+       core reset from the second ``clk_cfg`` edge on, then a 40-group run
+   * - status_after_pulse
+     - ``rst_core_n`` pulses of 0.8 to 2.8 ns between two ``clk_cfg`` edges
+       during a run, at three phases, each with a STATUS read on the first
+       edge after the release
+   * - ras_reset_order
+     - ``rst_ras_n`` with ``clk_bi`` stopped and both buffers full, in the
+       ``clk_core`` pause of four SWITCHes, and 100 pulses of 100 to 400 ps
+       with ``clk_ras`` 5 ps slower than ``clk_bi``; one gap of at most 16
+       groups and DROPPED four points a lost group
+   * - core_reset_out_valid
+     - ``rst_core_n`` 165, 400 and 704 ps after a rising ``clk_ras`` edge
+       with a group waiting; ``out_valid`` changes only on rising ``clk_ras``
+       edges and is low after the second
+
+A split of an asynchronously asserted reset between the flops it gates
+cannot show in a zero-delay simulation. ``make reset-fanout`` checks it on
+the structure instead: each reset synchronizer output is tied asserted in
+the flattened RTL, and every flop that it reaches through logic must then
+take a next state that does not depend on the state of those flops. It
+failed on 68 flops of release 1.3's RTL and passes now, and
+tests/cases/reset_fanout holds a case that must fail and one that must
+pass.
+
 Sign-off's mutant check catches 27 of 30 mutants over all modules and 18 of
 20 in control logic on the RTL and bench of release 1.1 (e70c86e, build/signoff/ci16_function),
 against 28 of 30 and 20 of 20 on release 1.0. The mutants are drawn from the

@@ -761,6 +761,26 @@ module karaka_sinc_tb;
       cfg_edges_released++;
   end
 
+  // BUSY IN A CORE RESET
+  bit busy_watch = 0;
+  int core_reset_edges = 0;             // clk_cfg edges since rst_core_n fell
+  int status_read_edges = -1;           // the same count where the STATUS read in progress started
+
+  always @(negedge rst_core_n)
+    core_reset_edges = 0;
+
+  always @(posedge cfg_clock) begin
+    if (core_reset_edges < 1000000)
+      core_reset_edges++;
+    if (busy_watch && reg_ack === 1'b1 && status_read_edges >= 2 && reg_rdata[STATUS_BUSY] !== 1'b0)
+      report_error($sformatf("BUSY in a STATUS read that started %0d clk_cfg edges after rst_core_n fell, STATUS 0x%08h",
+                             status_read_edges, reg_rdata));
+    if (reg_ack === 1'b1)
+      status_read_edges = -1;
+    else if (reg_req === 1'b1 && reg_write === 1'b0 && reg_addr === REG_STATUS)
+      status_read_edges = core_reset_edges;
+  end
+
   // INGEST DRIVER
   int beat_kind = 0;                    // 0 none, 1 discard, 2 record, 3 from an earlier feed
   int beat_index = 0;
@@ -985,13 +1005,16 @@ module karaka_sinc_tb;
   bit hold_pending = 0;
   logic [63:0] held_group = '0;
   bit reset_since_ras_edge = 0;
-  bit core_reset_at_last_ras_edge = 0;
+  int core_reset_ras_edges = 0;         // rising clk_ras edges since rst_core_n fell, up to 2
   int taken_since_reset = 0;            // groups taken since the FIFO was last emptied
 
   always @(negedge rst_ras_n or negedge rst_core_n) begin
     reset_since_ras_edge = 1'b1;
     taken_since_reset = 0;
   end
+
+  always @(negedge rst_core_n)
+    core_reset_ras_edges = 0;
 
   always @(negedge rst_ras_n) begin
     #0.001;
@@ -1005,8 +1028,8 @@ module karaka_sinc_tb;
     if (checks_on) begin
       if (!rst_ras_n && out_valid)
         report_error("out_valid high while rst_ras_n is asserted");
-      if (!rst_core_n && core_reset_at_last_ras_edge && out_valid)
-        report_error("out_valid high while rst_core_n is asserted");
+      if (!rst_core_n && core_reset_ras_edges >= 2 && out_valid)
+        report_error("out_valid high after the second clk_ras edge in rst_core_n");
       if (hold_pending && !reset_since_ras_edge) begin
         if (!out_valid)
           report_error("out_valid fell before the group was taken");
@@ -1021,7 +1044,8 @@ module karaka_sinc_tb;
     hold_pending = checks_on && out_valid && !out_ready;
     held_group = word;
     reset_since_ras_edge = !rst_ras_n || !rst_core_n;
-    core_reset_at_last_ras_edge = !rst_core_n;
+    if (!rst_core_n && core_reset_ras_edges < 2)
+      core_reset_ras_edges++;
     #(DRIVE_DELAY);
     case (ready_mode)
       0: out_ready = (ready_limit < 0) || (received < ready_limit);
@@ -1048,6 +1072,22 @@ module karaka_sinc_tb;
     while ($realtime - last_group_time < quiet_ns)
       #(quiet_ns / 4.0);
   endtask
+
+  // OUT_VALID EDGES
+  bit valid_watch = 0;
+  realtime ras_rise = -1.0;             // last rising clk_ras edge
+
+  always @(posedge clk_ras)
+    ras_rise = $realtime;
+
+  always @(out_valid) begin
+    realtime changed;
+    changed = $realtime;
+    #0.001;
+    if (valid_watch && (changed - ras_rise > SAME_TIME || ras_rise - changed > SAME_TIME))
+      report_error($sformatf("out_valid went %0d %0.0f ps after a rising clk_ras edge", out_valid,
+                             1000.0 * (changed - ras_rise)));
+  end
 
   // KERNEL
   task automatic load_kernel_word(input int address);
@@ -1313,12 +1353,15 @@ module karaka_sinc_tb;
     end while (reg_ack !== 1'b1);
   endtask
 
-  // The release falls just ahead of a clk_cfg edge that already carries a register access.
+  // The release falls just ahead of a clk_cfg edge that already carries a register access. out_valid
+  // must keep to clk_ras edges throughout, since the core reset reaches the read side through a
+  // synchronizer.
   task automatic core_reset_in_traffic(input realtime hold_ns);
     logic [31:0] data;
     logic [31:0] factor;
     @(posedge in_clk);
     #0.2;
+    valid_watch = 1'b1;
     rst_core_n = 1'b0;
     core_idle_known = 1'b1;
     repeat (2) @(posedge ras_clock);
@@ -1340,6 +1383,7 @@ module karaka_sinc_tb;
     wait_reg_ack();
     #(DRIVE_DELAY);
     reg_req = 1'b0;
+    valid_watch = 1'b0;
   endtask
 
   task automatic ras_reset_in_traffic();
@@ -1608,7 +1652,7 @@ module karaka_sinc_tb;
     $display("%s: rst_ras_n lost %0d groups, DROPPED %0d", now_text(), gap_size, dropped);
     if (gap_size < 1)
       report_error("no group lost by rst_ras_n although the FIFO held groups");
-    if (dropped[31:16] !== 16'h0 || dropped[1:0] !== 2'b0 || dropped < 4 * gap_size || dropped > 4 * (gap_size + 3))
+    if (dropped !== 32'(4 * gap_size))
       report_error($sformatf("DROPPED %0d for a gap of %0d groups", dropped, gap_size));
 
     // DROPPED is core state, so a register reset leaves it, and the first access after the reset reads it
@@ -1620,17 +1664,19 @@ module karaka_sinc_tb;
     if (dropped_after !== dropped)
       report_error($sformatf("DROPPED reads %0d after rst_cfg_n, %0d before", dropped_after, dropped));
 
-    // a START issued while the core is in reset is dropped
+    // a START issued while the core is in reset is dropped at once, so BUSY stays 0 in the reads after
+    // it. The write itself starts on the second clk_cfg edge after the assertion.
     load_case("start0");
     program_case();
     start_feed(100000, 0, 1);
     @(posedge in_clk);
     #0.2;
     rst_core_n = 1'b0;
+    busy_watch = 1'b1;
     register_write(REG_COMMAND, COMMAND_START);
     read_status(status);
-    if (!status[STATUS_BUSY])
-      report_error("BUSY not set by a START while the core is in reset");
+    if (status[STATUS_BUSY] || status[STATUS_RUNNING] || status[STATUS_ERR_ACCESS])
+      report_error($sformatf("START written while the core is in reset: STATUS 0x%08h", status));
     #10.3;
     rst_core_n = 1'b1;
     wait_not_busy(status);
@@ -1638,6 +1684,7 @@ module karaka_sinc_tb;
     read_status(status);
     if (status[STATUS_RUNNING] || status[STATUS_BUSY])
       report_error($sformatf("START issued in reset was not dropped, STATUS 0x%08h", status));
+    busy_watch = 1'b0;
     run_cases("start0");
 
     // register reset inside a core reset, each pass with the core released 0.1 ns later
@@ -2859,10 +2906,12 @@ module karaka_sinc_tb;
     if (status[STATUS_RUNNING] || status[STATUS_DONE])
       report_error($sformatf("a refused START changed the core, STATUS 0x%08h", status));
 
-    // writes while BUSY, with the core held in reset so that BUSY cannot clear
-    @(posedge in_clk);
-    #0.2;
-    rst_core_n = 1'b0;
+    // writes while BUSY, with clk_bi stopped low so that the core cannot take the CLEAR. A core reset
+    // would drop the command and clear BUSY, so the source is started again instead.
+    stop_source(1'b0, 1'b0);
+    #20;
+    if ($realtime - in_clk_rise < 19.0)
+      report_error("bench order: clk_core still runs with clk_bi stopped");
     register_write(REG_COMMAND, COMMAND_CLEAR);
     read_status(status);
     if (!status[STATUS_BUSY])
@@ -2878,11 +2927,13 @@ module karaka_sinc_tb;
     expect_register(REG_CTRL, case_config[5], "CTRL written while BUSY");
     expect_register(REG_KERNEL_DATA, 32'hA5C3_0F96, "KERNEL_DATA0 written while BUSY");
     clear_access_error();
-    #3.1;
-    rst_core_n = 1'b1;
+    read_status(status);
+    if (!status[STATUS_BUSY])
+      report_error($sformatf("BUSY cleared while clk_core is stopped, STATUS 0x%08h", status));
+    restart_source(1'b0, $realtime);
     wait_not_busy(status);
-    if (status[7:5] !== 3'b000)
-      report_error($sformatf("errors after the core reset, STATUS 0x%08h", status));
+    if (status[7:0] !== 8'h0)
+      report_error($sformatf("STATUS 0x%08h after clk_bi ran again", status));
 
     // a write right behind a command is refused exactly when BUSY is seen
     register_write(REG_COMMAND, COMMAND_CLEAR);
@@ -2958,7 +3009,6 @@ module karaka_sinc_tb;
   localparam int POSITION_START = 100;
 
   int position_taps = 0;
-  realtime ras_rise = -1.0;             // last rising clk_ras edge
 
   function automatic logic [7:0] position_sample(int index);
     return 8'(1 + index % 127);
@@ -3072,41 +3122,6 @@ module karaka_sinc_tb;
     rst_ras_n = 1'b0;
     gap_state = 1;
   endtask
-
-  // BUSY IN A CORE RESET
-  bit busy_watch = 0;
-  int core_reset_edges = 0;             // clk_cfg edges since rst_core_n fell
-  int status_read_edges = -1;           // the same count where the STATUS read in progress started
-
-  always @(negedge rst_core_n)
-    core_reset_edges = 0;
-
-  always @(posedge cfg_clock) begin
-    if (core_reset_edges < 1000000)
-      core_reset_edges++;
-    if (busy_watch && reg_ack === 1'b1 && status_read_edges >= 2 && reg_rdata[STATUS_BUSY] !== 1'b0)
-      report_error($sformatf("BUSY in a STATUS read that started %0d clk_cfg edges after rst_core_n fell, STATUS 0x%08h",
-                             status_read_edges, reg_rdata));
-    if (reg_ack === 1'b1)
-      status_read_edges = -1;
-    else if (reg_req === 1'b1 && reg_write === 1'b0 && reg_addr === REG_STATUS)
-      status_read_edges = core_reset_edges;
-  end
-
-  // OUT_VALID EDGES
-  bit valid_watch = 0;
-
-  always @(posedge clk_ras)
-    ras_rise = $realtime;
-
-  always @(out_valid) begin
-    realtime changed;
-    changed = $realtime;
-    #0.001;
-    if (valid_watch && (changed - ras_rise > SAME_TIME || ras_rise - changed > SAME_TIME))
-      report_error($sformatf("out_valid went %0d %0.0f ps after a rising clk_ras edge", out_valid,
-                             1000.0 * (changed - ras_rise)));
-  end
 
   // WAY OUT OF A STOPPED SOURCE
   task automatic switch_to_stopped_source(input bit rate);
