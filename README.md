@@ -319,20 +319,25 @@ The test command, which CI runs, is
     make ci
 
 It runs the ECO stage's marker gate test (`make eco-markers-test`), the
-clock switch proof at CI depth (`make proof-ci`, which leaves out the P5 covers), then
+reset fanout check and its test (`make reset-fanout-test`, `make
+reset-fanout`), the clock switch proof at CI depth (`make proof-ci`, which
+leaves out the P5 covers), then
 `signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants`
-and the grade's `--only lock,design,bench`, then for release 1.1 and for
-the grade the flow through placement (`make place`, which stops on an
+(coverage and mutants include the extra benches, among them the four reset
+runs) and the grade's `--only lock,design,bench`, then for both levels the
+flow through placement (`make place`, which stops on an
 unconstrained endpoint, an SDC command that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make place-check`).
 On a clean clone of bb6bf69 with an empty HOME, .ci/run passed in 19
 minutes, the proof included.
 
-Every flow target builds release 1.1's flow in build/flow, or with
-`GRADE=g133` (or the prefix `g133-`, as in `make g133-layout`) the grade in
-build/g133: synthesis at 750 ps, the SDCs of constraints/g133, SLVT for
-repair, scan flop sizing and the INVx3 root. Other targets:
+Every flow target builds the block in build/flow from synthesis on, or
+with `GRADE=g133` (or the prefix `g133-`, as in `make g133-layout`) the
+grade in build/g133: synthesis at 750 ps, the SDCs of constraints/g133,
+SLVT for repair, scan flop sizing and the INVx3 root. Both are held to
+release 1.1's slot (pins, pin order and outline) by [frozen]. Other
+targets:
 
 | Target | Result |
 |---|---|
@@ -353,8 +358,8 @@ repair, scan flop sizing and the INVx3 root. Other targets:
 | `make v1.0` | release 1.0 from a worktree of its commit, checked against eco/v1.0.sha256 |
 | `make v1.1` | release 1.1 from a worktree of its commit, on `make v1.0`'s folder, checked against eco/v1.1.sha256 |
 | `make v1.2` | release 1.2 (the grade) from a worktree of its commit at eight threads, checked against eco/v1.2.sha256 |
-| `make v1.3-check` | release 1.3's final files in build/flow (a `make signoff THREADS=8` of a clean clone of its commit) against eco/v1.3.sha256 |
-| `make patch`, `make eco-layout` | release 1.3's functional ECO on `make v1.1`'s final database, and its routed layout |
+| `make bench-new` | the four reset runs at TAPS 10 and 6 and at 833 and 750 ps, built with Verilator in build/tb |
+| `make reset-fanout`, `make reset-fanout-test` | the structural check that every flop a reset synchronizer output reaches is cleared by it, and its bad and good cases |
 | `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, as it must); P5 is proven by k-induction to a deadline of 24 source edges (runs/switch_proof.rst) |
 | `make slot-def`, `make slot-check` | the grade's [frozen] start from `make v1.1`'s final database, and its check against the committed sum |
 | `make sdc-as-read` | release 1.1's constraints as read from its commit and from this tree, equal in every mode, and the grade's periods and bounds (release 1.3 removed the clk_sb to clk_core crossing, so the comparison with release 1.1 now differs there and has not been run again) |
