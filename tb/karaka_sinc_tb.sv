@@ -1237,10 +1237,10 @@ module karaka_sinc_tb;
   longint case_cycles = 0;
   realtime case_start_time = 0.0;
 
-  task automatic start_case_sequence(input string name);
+  // Arms the output, starts the feed, issues START and checks that it was
+  // taken. The case's configuration is already written.
+  task automatic issue_start(input string name);
     logic [31:0] status;
-    load_case(name);
-    program_case();
     arm_output();
     start_case_feed();
     core_idle_known = 1'b0;
@@ -1252,6 +1252,12 @@ module karaka_sinc_tb;
       report_error($sformatf("%s: START taken but STATUS is 0x%08h", name, status));
     if (status[STATUS_ERR_ACCESS] || status[STATUS_ERR_REJECTED])
       report_error($sformatf("%s: START refused, STATUS 0x%08h", name, status));
+  endtask
+
+  task automatic start_case_sequence(input string name);
+    load_case(name);
+    program_case();
+    issue_start(name);
   endtask
 
   task automatic wait_run_end(input bit done, output logic [31:0] status);
@@ -3062,7 +3068,6 @@ module karaka_sinc_tb;
   endtask
 
   task automatic start_position_run(input int groups, input logic [7:0] tag);
-    logic [31:0] status;
     case_name = $sformatf("run %02h", tag);
     case_groups = groups;
     case_segments = 1;
@@ -3081,17 +3086,7 @@ module karaka_sinc_tb;
     register_write(REG_SEGMENTS, 32'd1);
     register_write(REG_POINTS, groups);
     register_write(REG_TRIG, 32'h0);
-    arm_output();
-    start_case_feed();
-    core_idle_known = 1'b0;
-    case_start_cycles = core_cycles;
-    case_start_time = $realtime;
-    command(COMMAND_START);
-    read_status(status);
-    if (!status[STATUS_RUNNING] && !status[STATUS_DONE])
-      report_error($sformatf("%s: START taken but STATUS is 0x%08h", case_name, status));
-    if (status[STATUS_ERR_ACCESS] || status[STATUS_ERR_REJECTED])
-      report_error($sformatf("%s: START refused, STATUS 0x%08h", case_name, status));
+    issue_start(case_name);
   endtask
 
   // Groups after a reset that are fewer than the gap checker collects are placed once the output
