@@ -99,6 +99,7 @@ module sinc_registers #(
   logic [9:0]   word;
   logic         unused_byte_address;
   logic         busy;
+  logic         commands_open;
   logic         guarded;
   logic         command_valid;
   logic         start_valid;
@@ -230,7 +231,11 @@ module sinc_registers #(
             ctrl_rate <= reg_wdata[0];
             ctrl_kset <= reg_wdata[1];
           end
-          10'h002: command_toggle[3:0] <= command_toggle[3:0] ^ reg_wdata[3:0];
+          10'h002: begin
+            if (commands_open) begin
+              command_toggle[3:0] <= command_toggle[3:0] ^ reg_wdata[3:0];
+            end
+          end
           10'h003: begin
             if (reg_wdata[5]) begin
               error_access <= 1'b0;
@@ -254,7 +259,9 @@ module sinc_registers #(
           10'h010: begin
             kernel_target <= reg_wdata[7:0];
             kernel_lanes <= reg_wdata[11:8];
-            command_toggle[KERNEL] <= !command_toggle[KERNEL];
+            if (commands_open) begin
+              command_toggle[KERNEL] <= !command_toggle[KERNEL];
+            end
           end
           default: ;
         endcase
@@ -286,6 +293,15 @@ module sinc_registers #(
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (core_seen_n)
+  );
+
+  // Commands written while the core reset is seen, and for two edges after,
+  // do not toggle. The core can leave reset before its release reaches
+  // clk_cfg, and it would take a command that BUSY no longer shows.
+  sinc_sync u_core_seen_sync (
+    .clk (clk_cfg),
+    .d   (core_seen_n),
+    .q   (commands_open)
   );
 
   always_ff @(posedge clk_cfg or negedge core_seen_n) begin
