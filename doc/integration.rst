@@ -376,19 +376,24 @@ that source's last edge. From 14 silent cycles on, the stopped side's gate
 also shuts at its source's next falling edge, so a restart just before the
 hold does not open it. CTRL.RATE may be written while a source is stopped.
 
-A switch to a source that has stopped leaves clk_core stopped, with BUSY
-set, until that source runs again. Software leaves it for the other
-source as follows:
+A switch to a source that has stopped leaves clk_core stopped until that
+source runs again, and BUSY can stay set meanwhile. Software leaves it for
+the other source as follows:
 
 1. Assert rst_core_n. The SWITCH is dropped, and BUSY reads 0 from the
    second rising clk_cfg edge after the assertion.
 2. Write CTRL.RATE with the other rate.
-3. Release rst_core_n. clk_core's first edge comes 21 to 26 cycles of the
-   new source later, and the core is then stopped and takes commands.
+3. Release rst_core_n. The core leaves reset on the other source and is
+   stopped.
 
-Steps 2 and 3 may also come in the other order, since the core stays in
-reset while clk_core is stopped. Leaving a stopped clk_bi raises a hold
-(STATUS.SILENT 1), and leaving a stopped clk_sb does not.
+Leaving a stopped clk_bi, clk_core's first edge comes 21 to 26 cycles of
+clk_sb after the release, and the switch raises a hold (STATUS.SILENT 1),
+because a core reset gives the token to the clk_bi side. Leaving a stopped
+clk_sb, the first edge comes about six cycles of clk_bi after the release,
+with no hold. Steps 2 and 3 may also come in the other order, since the
+core stays in reset while clk_core is stopped. Leaving a stopped clk_sb
+then also raises a hold, because the clk_bi side has passed the token on
+at the release.
 
 The chip must keep to one limit on restart times. A source that stops with
 its gate open, while the other side asks for the clock, must not start
@@ -407,7 +412,9 @@ to start again.
   want about two of its cycles after the write. The stopped source must
   then also not start again between 14 and 21 cycles of the other source
   after that, which is avoided when it starts again no sooner than 25 ns
-  after the write. The same holds after a SWITCH write.
+  after the write. After a SWITCH write the other side's want starts only
+  once the core has taken the command on the running source, so the 25 ns
+  after that source's stop covers it.
 - After a restart inside the window, the short pulse can leave the core's
   registers, the select register among them, in any state. Assert
   rst_core_n after such a restart before the core is used again.
@@ -477,9 +484,10 @@ out_valid changes only on rising clk_ras edges.
        pending commands are dropped and BUSY reads 0 from the second
        clk_cfg edge after the assertion on.
      - The register port is not affected. The core stays stopped until a
-       START. A command that reaches the core while it is in reset or in
-       its first three cycles after the release is dropped, and BUSY
-       clears. STATUS reads its reset values in every access that starts
+       START. A command written before the fifth rising clk_cfg edge after
+       the release is dropped with BUSY 0, and one that reaches the core
+       while it is in reset or in its first three cycles after the release
+       is dropped, and BUSY clears. STATUS reads its reset values in every access that starts
        after the assertion, until the core reset is released in clk_cfg.
    * - rst_ras_n
      - The FIFO's read side stops and out_valid is low. The write side

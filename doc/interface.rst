@@ -91,7 +91,7 @@ the third column.
      - in
      - 8
      - clk_core
-     - Frame tag, taken on a segment's first beat
+     - Frame tag, taken on beat 0 of a segment by the count
    * - ``out_valid``
      - out
      - 1
@@ -217,8 +217,9 @@ or ``rst_core_n`` intervenes. ``out_valid`` is low in the cycle in which
 ``rst_ras_n`` is asserted and while it is held. Under ``rst_core_n`` it
 changes only on rising ``clk_ras`` edges: a group can still be taken on the
 first two rising ``clk_ras`` edges after ``rst_core_n`` is asserted, and
-``out_valid`` is low after the second, because the core reset reaches the
-read side through a synchronizer.
+``out_valid`` is low after the second, because the core reset clears
+``out_valid``'s flop on a rising ``clk_ras`` edge, and the first edge can
+come too soon after the assertion.
 
 Groups leave in order of their positions. Point i of group g is point
 m = 4g + i of the run. The rasterizer may hold ``out_ready`` low for any
@@ -334,8 +335,8 @@ source was found stopped (no edge for 16 cycles of the other source) when
 the other side asked for the clock. It falls when the running source's gate
 shuts at the next switch, or at ``rst_core_n``. ERR_REJECTED and ERR_FRAMING are cleared only by CLEAR, DONE
 by CLEAR and START. STATUS.BUSY is set from a COMMAND or KERNEL_WRITE
-write until the core has taken the command. STATUS shows a change in the
-core within 12 ``clk_cfg`` cycles. The reset value of STATUS follows from
+write until the core has taken the command or a core reset has dropped it.
+STATUS shows a change in the core within 12 ``clk_cfg`` cycles. The reset value of STATUS follows from
 the core's state; with the core stopped after reset on ``clk_bi`` it is 0.
 STATUS is valid in the first access after any reset ends. The status
 fields that come from the core read as their reset values in every access
@@ -349,13 +350,13 @@ A write to COMMAND with exactly one of bits 3:0 set (bits 31:4 are
 ignored), or a write to KERNEL_WRITE,
 issues a command to the core. The command crosses to ``clk_core`` as a
 toggle event and STATUS.BUSY stays set until the core has taken it and
-STATUS shows the result. The register block refuses, with reg_ack given,
+STATUS shows the result, or until a core reset drops it. The register block refuses, with reg_ack given,
 the register unchanged and ERR_ACCESS set:
 
 - a write to CTRL, COMMAND, FACTOR, START, SEGMENTS, POINTS, TRIG or any
   KERNEL register while BUSY is set, so that the data a command carries is
   held until the core has taken it;
-- a write to COMMAND with no bit or several bits set;
+- a write to COMMAND with none or several of bits 3:0 set;
 - START with FACTOR outside 2 to 32, START.r0 not below FACTOR, SEGMENTS of
   0 or POINTS of 0.
 
@@ -412,10 +413,13 @@ have left reset, and does this:
        positions, pipeline and core-side stage go idle, ``in_ready`` is low,
        and the output FIFO is emptied at both ends. The FIFO's read side is
        held in reset until the core side has left reset. The core stays
-       stopped until a START. While the core reset is seen in ``clk_cfg``,
-       pending commands and commands issued are dropped, and BUSY is 0 in
-       every access that starts on the second rising ``clk_cfg`` edge after
-       ``rst_core_n`` is asserted or later.
+       stopped until a START. Pending commands are dropped, and BUSY is 0
+       in every access that starts on the second rising ``clk_cfg`` edge
+       after ``rst_core_n`` is asserted or later. A command written while
+       ``rst_core_n`` is low, or in an access taken on one of the first
+       four rising ``clk_cfg`` edges after it rises, is dropped without
+       ERR_ACCESS, and BUSY stays 0. From the fifth edge on, commands are
+       taken.
    * - ``rst_ras_n``
      - The FIFO's read side stops, ``out_valid`` is low, and the read side
        asks the write side for a flush.
@@ -459,9 +463,9 @@ Where requests meet
    * - Register access during a reset or in its first cycle
      - No access starts while ``rst_cfg_n`` is held. The first edge after
        release takes an access normally. ``rst_core_n`` and ``rst_ras_n``
-       do not affect the register port, but a command issued while the core
-       reset is seen in ``clk_cfg`` is dropped, as the ``rst_core_n`` row
-       says.
+       do not affect the register port, but a command issued in a core
+       reset or in the four ``clk_cfg`` cycles after it is dropped, as the
+       ``rst_core_n`` row says.
    * - Core-side stage or FIFO full
      - Issue waits, so no group is dropped.
    * - FIFO empty
@@ -470,7 +474,7 @@ Where requests meet
      - Refused with ERR_REJECTED. The clock does not change.
    * - Command while BUSY
      - Refused by the register block with ERR_ACCESS.
-   * - Two command bits in one write
+   * - Two of bits 3:0 set in one COMMAND write
      - Refused with ERR_ACCESS.
    * - Configuration write while running
      - Taken by the register; applies at the next START.

@@ -331,10 +331,12 @@ This gives the following, for a source that stops while its gate is open:
   new source after ``rst_core_n`` rises.
 - A switch to a source that is stopped leaves ``clk_core`` stopped until
   that source runs again. It can be left by writing CTRL.RATE with the
-  other rate and pulsing ``rst_core_n`` (the integration notes, Switching the core clock,
-  give the order). Leaving a stopped ``clk_bi`` this way raises a hold (STATUS.SILENT
-  1), because a core reset gives the token to the ``clk_bi`` side, and
-  leaving a stopped ``clk_sb`` does not.
+  other rate and pulsing ``rst_core_n`` (the integration notes, Switching
+  the core clock, give the order). Leaving a stopped ``clk_bi`` this way
+  raises a hold (STATUS.SILENT 1), because a core reset gives the token to
+  the ``clk_bi`` side. Leaving a stopped ``clk_sb`` raises one only when
+  CTRL.RATE is written after the release, since the ``clk_bi`` side has
+  then passed the token on.
 - A core reset never cuts a running source's high phase. The reset clears
   the flop ahead of the gate, and the gate flop follows at the next falling
   edge.
@@ -441,8 +443,8 @@ done, bank states, errors, DROPPED and its toggle copies) and toggles a
 request; ``clk_cfg`` takes the snapshot on the synchronized request and
 toggles an acknowledge, after which the core loads the next snapshot. The
 snapshot is held while it crosses. STATUS.BUSY is set while a command
-toggle differs from the copy in the last snapshot, so BUSY clears only once
-STATUS shows the command's result. CLOCK and SILENT are single bits
+toggle differs from the copy in the last snapshot, so, outside a core
+reset, BUSY clears only once STATUS shows the command's result. CLOCK and SILENT are single bits
 synchronized from the switch.
 
 ``clk_core`` is stopped while the core is in reset, so the core's snapshot
@@ -451,9 +453,13 @@ synchronizer of its own, whose output clears the status fields and the
 acknowledge asynchronously, so that an access that starts on the first
 ``clk_cfg`` edge after a short core reset reads them reset. While the core
 reset is seen there, the toggle copies that BUSY compares are loaded from
-the toggles, so pending commands are dropped and BUSY clears. In a register
-reset alone the core keeps running and holds its snapshot, which is copied
-straight across, so STATUS is valid in the first access after either reset.
+the toggles, so pending commands are dropped and BUSY clears. A command
+written while that output is low, or on the two ``clk_cfg`` edges after its
+release, does not toggle, because the core can leave reset before the
+release reaches ``clk_cfg`` and would take a command that BUSY no longer
+shows. In a register reset alone the core keeps running and holds its
+snapshot, which is copied straight across, so STATUS is valid in the first
+access after either reset.
 
 Scan
 ----
@@ -1143,8 +1149,8 @@ The STOP pulse gated by ``running`` in ``sinc_registers`` with
 the gate stuck open, cannot reach a port. ``sinc_position`` acts on a STOP
 only while its run flag is set, so the mutant differs only for a STOP taken
 in the one core cycle between a START pulse and that flag. The register
-block refuses a COMMAND write while BUSY, and BUSY clears only once the
-snapshot that shows the earlier command taken has crossed back to clk_cfg,
+block refuses a COMMAND write while BUSY, and outside a core reset BUSY
+clears only once the snapshot that shows the earlier command taken has crossed back to clk_cfg,
 which takes several clk_cfg cycles. Two commands are therefore never taken
 in neighbouring core cycles.
 
@@ -1169,8 +1175,9 @@ reset is shorter than a clock gap, each now a bench run:
   ``clk_sb``) left the core's toggle copies stale, and the core took a
   START, SWITCH and KERNEL_WRITE from the reset. The register reset is
   released in ``clk_core`` two edges after the clock returns, together with
-  the cleared toggles, so the command hold now lasts two cycles past that
-  release (35e9dbd).
+  the cleared toggles. The register reset reaches the command receivers
+  through a second synchronizer in ``clk_core``, and the command hold lasts
+  one cycle past its release.
 - ``test=restart_after_reset_edge``, also part of the switch_release run.
   ``clk_sb`` stopped after exactly one edge of its reset synchronizer and
   started again while the ``clk_bi`` gate was open. Its side left reset
