@@ -460,9 +460,10 @@ running, and released through a two-flop synchronizer in their own domain.
 The registers behind each synchronizer reset on clock edges, because no
 ASAP7 scan flop has an asynchronous reset, so each domain's clock must run
 when its reset is released. The exceptions, left off the chains, are
-out_valid's flop, which rst_ras_n clears asynchronously, and the STATUS
-fields from the core, which the core reset clears asynchronously in
-clk_cfg. rst_core_n is also synchronized into clk_bi and clk_sb inside the
+out_valid's flop, which rst_ras_n clears asynchronously, core_ready, which
+the core reset clears asynchronously in clk_core, and the STATUS fields
+from the core with the snapshot acknowledge (snapshot_ack and
+copies_fresh), which the core reset clears asynchronously in clk_cfg. rst_core_n is also synchronized into clk_bi and clk_sb inside the
 switch, and the core leaves reset on the source that CTRL.RATE names.
 in_ready, out_valid and reg_ack fall as soon as their own domain's reset
 is asserted (in_ready and reg_ack through a gate on the synchronizer's
@@ -484,10 +485,10 @@ out_valid changes only on rising clk_ras edges.
        pending commands are dropped and BUSY reads 0 from the second
        clk_cfg edge after the assertion on.
      - The register port is not affected. The core stays stopped until a
-       START. A command written before the fifth rising clk_cfg edge after
-       the release is dropped with BUSY 0, and one that reaches the core
-       while it is in reset or in its first three cycles after the release
-       is dropped, and BUSY clears. STATUS reads its reset values in every access that starts
+       START. A command is dropped with BUSY 0 until the fifth rising
+       clk_cfg edge after the core leaves reset, which needs clk_core
+       running (the eighth edge after the pin rises, with clk_bi running
+       and CTRL.RATE at 0). STATUS reads its reset values in every access that starts
        after the assertion, until the core reset is released in clk_cfg.
    * - rst_ras_n
      - The FIFO's read side stops and out_valid is low. The write side

@@ -415,11 +415,12 @@ have left reset, and does this:
        held in reset until the core side has left reset. The core stays
        stopped until a START. Pending commands are dropped, and BUSY is 0
        in every access that starts on the second rising ``clk_cfg`` edge
-       after ``rst_core_n`` is asserted or later. A command written while
-       ``rst_core_n`` is low, or in an access taken on one of the first
-       four rising ``clk_cfg`` edges after it rises, is dropped without
-       ERR_ACCESS, and BUSY stays 0. From the fifth edge on, commands are
-       taken.
+       after ``rst_core_n`` is asserted or later. The core leaves reset two
+       ``clk_core`` edges after ``clk_core`` runs again, and a command
+       written before the fifth rising ``clk_cfg`` edge after that is
+       dropped without ERR_ACCESS, with BUSY 0. With ``clk_bi`` running and
+       CTRL.RATE at 0, commands are taken from the eighth rising
+       ``clk_cfg`` edge after ``rst_core_n`` rises.
    * - ``rst_ras_n``
      - The FIFO's read side stops, ``out_valid`` is low, and the read side
        asks the write side for a flush.
@@ -464,8 +465,7 @@ Where requests meet
      - No access starts while ``rst_cfg_n`` is held. The first edge after
        release takes an access normally. ``rst_core_n`` and ``rst_ras_n``
        do not affect the register port, but a command issued in a core
-       reset or in the four ``clk_cfg`` cycles after it is dropped, as the
-       ``rst_core_n`` row says.
+       reset or just after it is dropped, as the ``rst_core_n`` row says.
    * - Core-side stage or FIFO full
      - Issue waits, so no group is dropped.
    * - FIFO empty

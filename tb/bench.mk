@@ -8,7 +8,7 @@ BENCH_DIR ?= build/tb
 BENCH_JOBS ?= 3
 BENCH_TIMEOUT ?= 120
 BENCH_TAPS ?= 10 6
-BENCH_NEW := stopped_way_out status_after_pulse ras_reset_order core_reset_out_valid
+BENCH_NEW := stopped_way_out status_after_pulse ras_reset_order core_reset_out_valid command_after_core_reset
 BENCH_RELEASED := $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -66,7 +66,7 @@ seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 last=$$(grep -v "^- " $$log | tail -1); \
 if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal\|Assertion failed" $$log; then \
   verdict=PASS; else verdict=FAIL; fi; \
-printf "%s %-21s TAPS=%-2s %-19s %s %5.1f s  %s\n" $$verdict $$test $$taps $$top $$period $$seconds $$log
+printf "%s %-24s TAPS=%-2s %-19s %s %5.1f s  %s\n" $$verdict $$test $$taps $$top $$period $$seconds $$log
 endef
 
 # $(1) names the tests, $(2) the clock sets and $(3) the results file

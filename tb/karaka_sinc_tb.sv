@@ -3067,7 +3067,7 @@ module karaka_sinc_tb;
     end
   endtask
 
-  task automatic start_position_run(input int groups, input logic [7:0] tag);
+  task automatic program_position_run(input int groups, input logic [7:0] tag);
     case_name = $sformatf("run %02h", tag);
     case_groups = groups;
     case_segments = 1;
@@ -3086,6 +3086,10 @@ module karaka_sinc_tb;
     register_write(REG_SEGMENTS, 32'd1);
     register_write(REG_POINTS, groups);
     register_write(REG_TRIG, 32'h0);
+  endtask
+
+  task automatic start_position_run(input int groups, input logic [7:0] tag);
+    program_position_run(groups, tag);
     issue_start(case_name);
   endtask
 
@@ -3451,6 +3455,136 @@ module karaka_sinc_tb;
       core_reset_group_waiting(pass % 3 == 0 ? 0.165 : (pass % 3 == 1 ? 0.704 : 0.4), pass >= 3, pass);
   endtask
 
+  // COMMANDS AFTER A CORE RESET
+  // rst_core_n rises a sixteenth of a clk_bi period later from phase to phase, and 1.0 to 2.7 ns after
+  // a clk_cfg edge, so that the clk_cfg edges after it count exactly. A START whose access starts on
+  // one of the first four edges must be dropped, and one on the eighth must be taken. On edges 5 to 7
+  // it may be either, because the register port counts from the core's own reset release, which waits
+  // for clk_core to come back. BUSY must never read 0 while STATUS does not yet show a START taken.
+  localparam int RELEASE_PHASES = 16;
+  localparam int LAST_DROPPED = 4;
+  localparam int FIRST_TAKEN = 8;
+  int core_release_edges = 0;           // rising clk_cfg edges since rst_core_n rose
+  int starts_dropped [1:FIRST_TAKEN] = '{default: 0};
+  int starts_taken [1:FIRST_TAKEN] = '{default: 0};
+
+  always @(posedge rst_core_n)
+    core_release_edges = 0;
+
+  always @(posedge cfg_clock)
+    if (core_release_edges < 1000000)
+      core_release_edges++;
+
+  // STATUS is read back to back with the START, in the first access that can follow it.
+  task automatic start_after_core_release(input int phase, input int cfg_edge, input string what,
+                                          output logic [31:0] status);
+    realtime cfg_rise;
+    int access_edge;
+
+    // release between clk_cfg edges
+    @(posedge cfg_clock);
+    #1.3;
+    rst_core_n = 1'b0;
+    core_idle_known = 1'b1;
+    repeat (4)
+      @(posedge cfg_clock);
+    cfg_rise = $realtime;
+    #1.0;
+    @(posedge clk_bi);
+    #(bi_period * phase / RELEASE_PHASES);
+    rst_core_n = 1'b1;
+    if ($realtime - cfg_rise < 0.5 || $realtime - cfg_rise > cfg_period - 0.5)
+      report_error($sformatf("bench order: %s: rst_core_n rose %0.3f ns after a clk_cfg edge", what,
+                             $realtime - cfg_rise));
+
+    // START whose access starts on edge cfg_edge
+    repeat (cfg_edge - 1)
+      @(posedge cfg_clock);
+    #(DRIVE_DELAY);
+
+    // A START taken where it must be dropped is reported from STATUS and out_valid, not once per beat.
+    core_idle_known = 1'b0;
+    access_edge = core_release_edges + 1;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_COMMAND;
+    reg_wdata = COMMAND_START;
+    wait_reg_ack();
+    #(DRIVE_DELAY);
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    reg_wdata = 32'h0;
+    wait_reg_ack();
+    status = reg_rdata;
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    if (access_edge != cfg_edge)
+      report_error($sformatf("bench order: %s: the access started on edge %0d", what, access_edge));
+  endtask
+
+  // A START taken runs the configured run, and one dropped leaves STATUS at 0 with no group out.
+  task automatic start_near_core_release(input int phase, input int cfg_edge);
+    logic [31:0] status;
+    string what;
+    bit taken;
+    int polls;
+    what = $sformatf("START on clk_cfg edge %0d after rst_core_n rose at phase %0d/%0d", cfg_edge, phase,
+                     RELEASE_PHASES);
+    if (record_taken != 0)
+      start_feed(0, BEATS, 1);
+    arm_output();
+    busy_watch = cfg_edge <= LAST_DROPPED;
+    start_after_core_release(phase, cfg_edge, what, status);
+    taken = status[STATUS_BUSY] || status[STATUS_RUNNING] || status[STATUS_DONE];
+    if (status[STATUS_ERR_ACCESS] || status[STATUS_ERR_REJECTED])
+      report_error($sformatf("%s: STATUS 0x%08h after the write", what, status));
+
+    if (taken) begin
+      polls = 0;
+      while (status[STATUS_BUSY] && polls < 100) begin
+        read_status(status);
+        polls++;
+      end
+      if (status[STATUS_BUSY] || (!status[STATUS_RUNNING] && !status[STATUS_DONE]))
+        report_error($sformatf("%s: STATUS 0x%08h once BUSY cleared", what, status));
+      finish_case(3'b000);
+    end else begin
+      #400;
+      read_status(status);
+      if (status !== 32'h0 || taken_since_reset != 0)
+        report_error($sformatf("%s: taken although BUSY read 0 before STATUS showed it, STATUS 0x%08h, %0d groups",
+                               what, status, taken_since_reset));
+      taken = status[STATUS_RUNNING] || status[STATUS_DONE] || taken_since_reset != 0;
+      compare_armed = 1'b0;
+    end
+    busy_watch = 1'b0;
+
+    if (taken)
+      starts_taken[cfg_edge]++;
+    else
+      starts_dropped[cfg_edge]++;
+    if (cfg_edge <= LAST_DROPPED && taken)
+      report_error($sformatf("%s: taken, STATUS 0x%08h", what, status));
+    if (cfg_edge >= FIRST_TAKEN && !taken)
+      report_error($sformatf("%s: dropped", what));
+  endtask
+
+  task automatic test_command_after_core_reset();
+    deadline_ns = 150000.0;
+    taps_free = 1'b1;
+    power_up(1'b0);
+    load_position_kernel(4'b0001);
+    ready_mode = 0;
+    program_position_run(8, 8'h80);
+    start_feed(0, BEATS, 1);
+    for (int phase = 0; phase < RELEASE_PHASES; phase++)
+      for (int cfg_edge = 1; cfg_edge <= FIRST_TAKEN; cfg_edge++)
+        start_near_core_release(phase, cfg_edge);
+    for (int cfg_edge = 1; cfg_edge <= FIRST_TAKEN; cfg_edge++)
+      $display("%s: START on clk_cfg edge %0d after the core reset: %0d dropped, %0d taken", now_text(), cfg_edge,
+               starts_dropped[cfg_edge], starts_taken[cfg_edge]);
+  endtask
+
   // MAIN
   bit test_go = 0;
 
@@ -3480,7 +3614,7 @@ module karaka_sinc_tb;
         test_name != "restart_after_wanting" && test_name != "switch_reset_high" &&
         test_name != "switch_select_after_reset" && test_name != "switch_restart_both_open" &&
         test_name != "stopped_way_out" && test_name != "status_after_pulse" && test_name != "ras_reset_order" &&
-        test_name != "core_reset_out_valid")
+        test_name != "core_reset_out_valid" && test_name != "command_after_core_reset")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -3669,6 +3803,14 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "core_reset_out_valid") begin
       test_core_reset_out_valid();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "command_after_core_reset") begin
+      test_command_after_core_reset();
       end_of_test();
     end
   end
