@@ -1053,9 +1053,9 @@ The port rules of doc/interface.rst are checked in every run. An immediate
 assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
-Four more runs of the same top stand outside the list, as an extra bench of
-both configurations, one for each reset fault that release 1.3's RTL has.
-They read TAPS from ID and load a kernel of their own, so ``make
+Five more runs of the same top stand outside the list, as an extra bench of
+both configurations. Each fails on release 1.3's RTL, the last also on the
+reset mend before commands were held off after a core reset. They read TAPS from ID and load a kernel of their own, so ``make
 bench-new`` runs them at TAPS 10 and 6 (a copy of the top with its default
 changed) and at 833 and 750 ps:
 
@@ -1081,6 +1081,11 @@ changed) and at 833 and 750 ps:
      - ``rst_core_n`` 165, 400 and 704 ps after a rising ``clk_ras`` edge
        with a group waiting; ``out_valid`` changes only on rising ``clk_ras``
        edges and is low after the second
+   * - command_after_core_reset
+     - START on each of the first eight ``clk_cfg`` edges after
+       ``rst_core_n`` rises, at 16 phases against ``clk_bi``; dropped with
+       BUSY 0 on edges 1 to 4, taken and run on edge 8, and never taken
+       while BUSY read 0
 
 A split of an asynchronously asserted reset between the flops it gates
 cannot show in a zero-delay simulation. ``make reset-fanout`` checks it on
@@ -1109,7 +1114,7 @@ and 18 of 20 on release 1.1 (runs/mutants_extra.rst). On release 1.3's RTL
 the check draws the same list on both configurations, 90.0% of all and
 95.0% of control mutants caught at 833 ps and at 750 ps, and three of
 those below survive, survivors 8, 22 and 103 of that list
-(runs/r13_handover.rst). With the reset mend and the four reset runs, the
+(runs/r13_handover.rst). With the reset mend and the five reset runs, the
 check at 833 ps catches 96.7% of all and 90.0% of control mutants, and
 three survive: the STOP pulse's ``running`` gate and the ``segment`` reset
 bit below, and the load condition of ``lost_held`` in

@@ -358,7 +358,7 @@ targets:
 | `make v1.0` | release 1.0 from a worktree of its commit, checked against eco/v1.0.sha256 |
 | `make v1.1` | release 1.1 from a worktree of its commit, on `make v1.0`'s folder, checked against eco/v1.1.sha256 |
 | `make v1.2` | release 1.2 (the grade) from a worktree of its commit at eight threads, checked against eco/v1.2.sha256 |
-| `make bench-new` | the four reset runs at TAPS 10 and 6 and at 833 and 750 ps, built with Verilator in build/tb |
+| `make bench-new` | the five reset runs at TAPS 10 and 6 and at 833 and 750 ps, built with Verilator in build/tb |
 | `make reset-fanout`, `make reset-fanout-test` | the structural check that every flop a reset synchronizer output reaches is cleared by it, and its bad and good cases |
 | `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, as it must); P5 is proven by k-induction to a deadline of 24 source edges (runs/switch_proof.rst) |
 | `make slot-def`, `make slot-check` | the grade's [frozen] start from `make v1.1`'s final database, and its check against the committed sum |
