@@ -177,8 +177,8 @@ reason = "the register reset pin, released through its synchronizer in clk_cfg"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cfg_reset.stage[1]", "u_core_reset.stage[1]", "u_ras_reset.stage[1]"]
-reason = "a domain's synchronized reset, asserted asynchronously and released through a synchronizer in each domain that must follow it (FIFO sides, command receivers, status)"
+from = ["u_cfg_reset.stage[1]", "u_core_reset.stage[1]"]
+reason = "a domain's synchronized reset, asserted asynchronously and released through a synchronizer in each domain that must follow it (the FIFO's read side, the command receivers, the status fields); the rasterizer reset reaches the write side only as a flush request"
 
 # STRUCTURE
 [[allow]]
