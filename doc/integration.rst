@@ -9,17 +9,18 @@ give what we expect the chip team to need to place, connect, time and test
 it. What is seen at the ports and registers is specified in
 doc/interface.rst, and the design in doc/plan.rst.
 
-These notes describe release 1.1. Its figures are from run t18, a clean
-clone that built release 1.0 from its commit, checked it by hash, and
-patched the fixed clock switch into it by the scripted ECO (make signoff
-at b77966a, make handoff at 54142a7, build/flow, sign-off run
-build/signoff/karaka_sinc). ``make handoff`` built the hand-off set in
-build/flow/handoff, and its check passed on all 16 files. Release 1.1 keeps release 1.0's pins, pin
-order, outline and placement outside the switch ([frozen], 0 changes), so
-the tables that name t15 (port budgets and mean arrivals, scan chains
-apart from the switch, LEF blockages) still hold for release 1.1; they were
-not measured again. The block is not signed off, and the last section says
-what is open.
+These notes describe release 1.4 and its speed grade g133. Release 1.4 is
+built by run t27, a clean clone that implemented the block from synthesis
+on in release 1.1's slot (layout at 5f06b9c, sign-off command at f53603a,
+build/flow, sign-off run build/signoff/karaka_sinc), and the grade by run
+t28 in the same way (build/g133). Pins, pin order and outline are release
+1.1's, held by [frozen], and placement and clock trees are new. Every
+figure below is from t27 unless its table names another run. Tables that
+name t15 or t18 were measured on releases 1.0 and 1.1, whose placement
+and trees differ from release 1.4's, and were not measured again.
+``make handoff`` was not run on t27 or t28, so the hand-off set of release
+1.4 has not been built and checked. The block is not signed off, and the
+last section says what is open.
 
 Hand-off set
 ------------
@@ -83,13 +84,13 @@ Timing models
 Each model is written by an OpenROAD process that loads one corner only.
 With both corners loaded, the timer gives the fast model the slow corner's
 clock latency, which hides hold misses at the top. The size of that error
-was not measured on t15.
+was not measured.
 
 The models carry no driving cell on any port. write_timing_model counts a
 port's driving cell into every arc from it, and the top adds its own
 driver again, which would add the port driver's delay twice to every
 clock-to-output and lower every hold constraint of a data input. The
-amounts were not measured on t15.
+amounts were not measured.
 
 A Liberty arc refers to a port, so the generated clocks ``clk_core`` and
 ``in_clk`` are removed before the model is written. The ingest ports and
@@ -525,7 +526,7 @@ pins on the west edge. Each SDFH passes QN to the next SI, so a chain
 inverts at every flop, and scan_out[i] is the last flop's QN through a
 buffer. scan_out is defined only while test_mode is high.
 
-.. list-table:: Scan chains of t15 (build/flow/scan_chains.txt)
+.. list-table:: Scan chains of t27 (build/flow/scan_chains.txt)
    :header-rows: 1
 
    * - Chains
@@ -534,16 +535,16 @@ buffer. scan_out is defined only while test_mode is high.
      - Flops
    * - 0 to 13
      - clk_core
-     - 440 or 441
-     - 6,170
+     - 441 or 442
+     - 6,178
    * - 14
      - clk_cfg
-     - 304
-     - 304
+     - 275
+     - 275
    * - 15
      - clk_ras
-     - 81
-     - 81
+     - 83
+     - 83
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +577,11 @@ the registers (356.4 ps at SS on t15). rst_core_n must be asserted for at
 least two scan_clk cycles before test_mode falls after a test, because the
 switch is not scanned and its gate flops shut only on their own edges.
 
-101 flops stay off the chains on t18 (build/flow/8_scan_chains.txt): the
-clock switch (66, with its own reset synchronizers; 53 on release 1.0), the other reset synchronizers (14) and the first
-stage of every other synchronizer (21). Capture is not a timed mode, since
+173 flops stay off the chains on t27: the clock switch (102, with its own
+reset synchronizers), the flops with an asynchronous reset (46: the other
+reset synchronizers, core_ready, out_valid's flop and the STATUS fields
+from the core with the snapshot acknowledge) and the first stage of every
+other synchronizer (25). Capture is not a timed mode, since
 sign-off times only shift in test. The domains share scan_clk only in test, and
 their trees do not end together (the mean arrivals above differ by up to
 117 ps at FF in the functional modes), so we expect the pattern
@@ -623,17 +626,16 @@ its ports, outline, die, pin shapes and south-edge pin order are release
 (floorplan/karaka_sinc_slot.def), and the pin table in doc/pin_order.rst
 serves both. Inside, it is a new layout from synthesis on. Its hand-off
 set is built by ``make GRADE=g133 handoff`` in build/g133/handoff, with the
-same files as release 1.1's, and its SDCs per mode are those of
-constraints/g133 as read. Release 1.2 is the grade at commit a3d62be.
-Its run t20 (runs/t20_g133.rst) has 48,031 placed cells, +21.0 ps of
-setup and +7.4 ps of hold. Sign-off ends SIGNOFF OPEN, and its open items
-are listed at the end of this section.
+same files as release 1.4's, and its SDCs per mode are those of
+constraints/g133 as read. Release 1.4's grade is run t28
+(runs/t28_g133.rst), with 48,431 placed cells, +18.3 ps of setup
+and +8.1 ps of hold. Its sign-off ends SIGNOFF FAIL with 26 checks passed, failed only on a stale entry of the crossing list (18 of 18 once corrected) and open on rtl.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Release 1.1
+     - Release 1.4
      - Grade g133
    * - ``clk_bi``
      - 833 ps
@@ -657,7 +659,7 @@ The chip must hold these for the grade:
   bounded by 750 ps, and ``out_*`` and ``out_ready`` keep the absolute
   375 ps and 333 ps budgets on ``clk_ras``.
 - Each ``clk_core`` pulse is at least 360 ps, 48% of the shorter source
-  period, in place of release 1.1's 400 ps. A 750 ps source has 375 ps
+  period, in place of the block's 400 ps. A 750 ps source has 375 ps
   phases, so 400 ps cannot be held.
 - The restart window of Switching the core clock is counted in cycles of
   the watching source: 10.5 to 15.75 ns for a stopped ``clk_sb``, and 14
@@ -665,28 +667,16 @@ The chip must hold these for the grade:
   25 ns after both the stop and the last release of ``rst_core_n`` still
   avoids it.
 
-Open on the grade (signoff/pending):
-
-- The locked bench's switch_release run fails at 750 ps. It is a bench
-  assumption: its clock monitor blames the running source when both
-  sources rise in the same time step (runs/g133_bench.rst). The same
-  cause blocks the grade's coverage and mutant checks and the gate-level
-  switch_release runs.
-- The register comparison, as for release 1.1 below.
-- The two switch faults below, switch_select_after_reset and
-  switch_restart_both_open.
-- The switch simulation's shortest low pulse is 361.0 ps at SS,
-  against 360 ps. That leaves 1 ps of margin.
+The grade's switch simulation on the routed t28 netlist gives
+364.0 ps low at SS (FF not finished in this session) as its shortest clk_core pulses at SS and FF, against 360 ps.
 
 Not signed off
 --------------
 
-Sign-off of t18 ends SIGNOFF OPEN, with 28 checks passed and rtl open.
-The item below stays open in signoff/pending. The stopped-source faults
-of release 1.0 (stopped_high and restart_after_wanting) are fixed: they
-pass in the bench and in the routed switch simulation at SS and FF on
-t18, and only the restart window under Switching the core clock remains
-a limit.
+Sign-off of t27 was not finished in this session: 21 checks passed, crossings failed on a stale entry of the list (18 of 18 once corrected), rtl is open, and clocks, sdc, constrained, exceptions and goals had not reported. That of t28 ends SIGNOFF FAIL with 26
+checks passed, failed only on a stale entry of the crossing list (18 of 18
+once corrected) and open on rtl. The item
+below stays open in signoff/pending for both.
 
 .. list-table::
    :header-rows: 1
@@ -695,44 +685,23 @@ a limit.
      - Figure
      - Why it is open
    * - rtl (tool item)
-     - 224 of 6,727 registers differ from the RTL on the t18 final netlist
-       (224 of 6,716 on t15)
+     - 224 of 6,782 registers differ on t27 and on t28
      - The comparison holds scan_en at 0 but still reads the SI pins. In its
-       place equiv proves the final netlist equal to the synthesized one
-       (6,656 of 6,656 registers on t18), and scripts/check_scan_chains.tcl
-       holds every SE to scan_en. With every SI tied back to its own QN
-       (``make rtl-looped``) the comparison passes on t18 (6 of 6,
-       build/signoff/rtl_looped).
+       place equiv proves the final netlist equal to the synthesized one,
+       and scripts/check_scan_chains.tcl holds every SE to scan_en. With
+       every SI tied back to its own QN (``make rtl-looped``) the
+       comparison passed on release 1.1's netlist (t18).
 
-Two faults of the clock switch were found after release 1.1 by directed
-sequences outside the bench's run list (runs/g133_bench.rst), and both
-stay open in signoff/pending for release 1.1 and the grade:
+One restart window of the clock switch remains a limit of use, as
+Switching the core clock says.
 
-- switch_select_after_reset. ``clk_sb`` stops high on the edge that opens
-  its side after a core reset release, CTRL.RATE is written to 0 while
-  ``clk_core`` is stopped, and ``clk_sb`` starts again. The core leaves
-  reset on ``clk_sb``, and after the handover to ``clk_bi`` both sides
-  follow the select register back to ``clk_sb``. It was seen in 92 of 320
-  restarts at release 1.1's clocks.
-- switch_restart_both_open, seen at the grade's clocks only. ``clk_sb``
-  stops low after raising its request, CTRL.RATE is written to 0 while
-  ``clk_core`` is stopped, and ``clk_sb`` starts again within four of its
-  cycles of the ``clk_bi`` side's want. Both gates are then open for one
-  cycle, and ``clk_core`` stays high for 800 ps.
-
-Both sequences need CTRL.RATE written while a stopped ``clk_sb`` holds
-``clk_core`` stopped, so a chip that does not write CTRL.RATE while
-``clk_sb`` is stopped avoids both. Other sequences near them were not
-searched.
-
-These were not run on t18 and are left to the chip team or to later
-runs:
+These were not run on t27 or t28 and are left to the chip team or to
+later runs:
 
 - timing models at TT, and a model of scan_shift
 - the timing of capture in test
-- flat timing of the block inside the chip, where the worst hold of t18
-  alone (+7.2 ps at FF, the same in all three modes) leaves little for the
-  top
+- flat timing of the block inside the chip, where the worst hold of t27
+  alone (+5.9 ps at FF) leaves little for the top
 - any SRAM model but the kit's typical view
 - antenna checks, since the kit has no antenna rules and the LEF carries
   no antenna figures

@@ -427,5 +427,36 @@ their overflow is that of global routing.
      - not read
      - not read
 
-routed.png shows M2 to M7 of the t18 GDS, t25_routed.png and t26_routed.png those of t25 and t26, routed_g133.png those of the t20 GDS (release 1.2), placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+   * - t27_r14 (t27, release 1.4)
+     - 2026-12-24
+     - 5f06b9c for the layout; f53603a for the sign-off run of record
+     - 10
+     - release 1.4 from synthesis in release 1.1's slot in a clean clone;
+       not finished in this session: 21 checks passed, crossings failed on a stale entry of the list (18 of 18 once corrected), rtl is open, and clocks, sdc, constrained, exceptions and goals had not reported
+     - +28.8 ps
+     - +33.7 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0 (signoff drc); 0 new router markers
+     - not read
+     - not read
+     - not read
+   * - t28_g133 (t28, release 1.4's grade)
+     - 2026-12-24
+     - 5f06b9c for the layout; f53603a for the sign-off run of record
+     - 10
+     - grade g133 of release 1.4 from synthesis in a clean clone; SIGNOFF
+       FAIL with 26 checks passed, failed crossings (a stale entry, 18 of
+       18 once corrected), open rtl (tool item)
+     - +18.3 ps
+     - +18.3 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0 (signoff drc); 0 new router markers
+     - 6,876 um2
+     - 48,431
+     - 53.0%
+routed.png shows M2 to M7 of the t18 GDS, t25_routed.png, t26_routed.png, t27_routed.png and t28_routed.png those of t25 to t28, routed_g133.png those of the t20 GDS (release 1.2), placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

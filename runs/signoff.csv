@@ -16,20 +16,20 @@ karaka_sinc,setup_slack_ns,0.028053
 karaka_sinc,synth_cells,39561
 karaka_sinc,timed_endpoints,43859
 karaka_sinc,wire_length_um,289482
-karaka_sinc_g133,bench_cycles,14294
+karaka_sinc_g133,bench_cycles,14293
 karaka_sinc_g133,bench_points_per_cycle,4
-karaka_sinc_g133,bench_steady_end_ns,14244.3
-karaka_sinc_g133,bench_steady_start_ns,6744.3
-karaka_sinc_g133,cell_area_um2,6829.72
+karaka_sinc_g133,bench_steady_end_ns,14236.8
+karaka_sinc_g133,bench_steady_start_ns,6736.8
+karaka_sinc_g133,cell_area_um2,6875.62
 karaka_sinc_g133,core_area_um2,34518
 karaka_sinc_g133,die_area_um2,36186.4
-karaka_sinc_g133,excepted_endpoints,2896
-karaka_sinc_g133,exceptions,45
-karaka_sinc_g133,hold_slack_ns,0.008013
+karaka_sinc_g133,excepted_endpoints,2212
+karaka_sinc_g133,exceptions,44
+karaka_sinc_g133,hold_slack_ns,0.00805
 karaka_sinc_g133,max_delays_ns,0.75
 karaka_sinc_g133,period_ns,0.75
-karaka_sinc_g133,power_mw,88.0372
-karaka_sinc_g133,setup_slack_ns,0.021714
-karaka_sinc_g133,synth_cells,39561
-karaka_sinc_g133,timed_endpoints,43859
-karaka_sinc_g133,wire_length_um,290863
+karaka_sinc_g133,power_mw,88.1921
+karaka_sinc_g133,setup_slack_ns,0.018281
+karaka_sinc_g133,synth_cells,39629
+karaka_sinc_g133,timed_endpoints,43937
+karaka_sinc_g133,wire_length_um,293638

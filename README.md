@@ -9,62 +9,22 @@ flat block in ASAP7 with eight 256x128 SRAMs, clocked at 1.2 GHz from the
 band-interleaved synthesizer or 1.0 GHz from the single-band one, through a
 glitch-free switch inside the block.
 
-![Routed layout of run t26 (release 1.3), M2 to M7](runs/t26_routed.png)
+![Routed layout of run t27 (release 1.4), M2 to M7](runs/t27_routed.png)
 
-The block is **not signed off**. The latest release is 1.3 (commit
-d3ab8cf, run of record t26), whose sign-off run ends SIGNOFF OPEN with
-only the register comparison open, a tool item, as below. Release 1.1 (run of record t18,
-runs/t18_release_1_1.rst) carries the clock switch fixed for stopped
-source clocks, patched into release 1.0's layout by a scripted functional
-ECO. Its sign-off run ends SIGNOFF OPEN with 28 checks passed and only the
-register comparison open, a tool item (signoff/pending); [frozen] and
-equiv pass. Release 1.0 (commit 56bcd51, run t15) ended the same way with
-27.
+The block is **not signed off**. The latest release is 1.3. The tree
+holds the RTL of release 1.4, which mends five faults of the resets and the
+output buffer that release 1.3 had and holds off commands written in and
+just after a core reset. Both levels of it were implemented anew from
+synthesis in release 1.1's slot, by runs t27 and t28 (grade g133), but
+release 1.4 is not yet made: the sign-off run of t27 was not finished, the
+own clock tree check fails on t27 (clk_core insertion 431.0 ps against
+420 ps), and the crossing list had a stale entry, corrected since. Release
+1.4 below gives the figures and Status what is open.
 
-Release 1.2 (commit a3d62be) is the speed grade g133: clk_bi and clk_ras
-at 750 ps in release 1.1's slot. It was built by run of record t20, in a
-clean clone (runs/t20_g133.rst). Its sign-off with `--record` ends
-SIGNOFF OPEN, with 24 checks passed. Setup is +21.0 ps and hold
-+7.4 ps, and clock slew is 37.5 ps at worst. DRC, LVS, [frozen] and
-every own check pass, and the hand-off set is built and checked.
-
-Release 1.2's sign-off left open the bench assumption of switch_release
-at 750 ps (with the coverage, mutant and gate-level runs that it blocked),
-the register comparison, a tool item, and two clock switch faults that
-directed sequences found. Speed grade g133 below gives its figures.
-
-Release 1.3 (commit d3ab8cf) removes the two switch faults from the
-design. The clock switch now hands over by a token
-(73bae35, doc/plan.rst, Clock switch): one token decides which side may
-open its gate, a four-slot stop watch finds a stopped source, and a
-suspect of a stopped source keeps its gate shut from its next falling edge
-and restarts the select register's settle cycles. The bench passes 19 of
-19 at 833 ps and at 750 ps with both faults as bench runs, and coverage and
-mutants pass on both configurations. The proof (``make proof``,
-runs/switch_proof.rst) proves P1, the edge rule of P2 and P5 unbounded
-(P5 by k-induction to a deadline of 24 source edges after core_ready, on a
-lemma proven in the same environment), and P2's pulses, P3 and P4 to 92 to
-106 steps. It fails on release 1.1's switch (pulse, hold, select and the
-P5 lemma). CI runs its shorter form (``make proof-ci``).
-
-- The grade with the token switch (run of record t25,
-  runs/t25_g133_leaves.rst) ends SIGNOFF OPEN with 27 checks passed and
-  only the rtl tool item open. The switch flops now hang on two leaf
-  buffers a side (clock slew 39.2 ps, where t24 had 68.2 ps). Setup is
-  +21.7 ps, hold +8.0 ps, and the routed switch simulation with the new
-  cases gives 363.0 ps at SS and 369.0 ps at FF against 360 ps. Its
-  hand-off set is built and checked, and its release run fails on the rtl
-  tool item alone.
-- Release 1.3 (commit d3ab8cf, run of record t26, runs/t26_r13_eco.rst)
-  is the functional ECO of the token switch on release 1.1's database,
-  from a clean clone on `make v1.1`'s hash-checked base. Its sign-off
-  ends SIGNOFF OPEN with 27 checks passed and only the rtl tool item
-  open. [frozen] (6 of 6) and equiv (6 of 6) pass, setup is +28.1 ps,
-  hold +4.9 ps and clock slew 30.5 ps, and the routed switch simulation
-  with the new cases gives 405.0 ps at SS and 409.0 ps at FF against
-  400 ps. Its hand-off set is built and checked, and its release run
-  fails on the rtl tool item alone (faults 11 of 11, record 19 of 19).
-  See Release 1.3 below.
+Earlier releases are listed under Releases. Each was open only on the
+same tool item at its release, apart from release 1.2, which also left
+open a bench assumption and two clock switch faults that release 1.3
+removed.
 
 ## Releases
 
@@ -74,6 +34,7 @@ P5 lemma). CI runs its shorter form (``make proof-ci``).
 | 1.1 | b3fc5b2 | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
 | 1.2 (grade g133) | a3d62be | t20 | clk_bi and clk_ras at 750 ps in release 1.1's slot, implemented anew from synthesis on with SLVT for repair, scan flop sizing and an INVx3 clock root; see Speed grade g133 |
 | 1.3 | d3ab8cf | t26 (ECO), t25 (grade) | clock switch handover by a token, a four-slot stop watch and a suspect preset, which remove switch_select_after_reset and switch_restart_both_open; patched into release 1.1's database by `make eco-layout`, and the grade g133 rebuilt from synthesis with the same RTL |
+| 1.4 (not yet made) | RTL of 5f06b9c | t27, t28 (grade), sign-off not finished | five faults of the resets and the output buffer mended (BUSY and STATUS in a core reset, a flush handshake for rst_ras_n, resets from another domain through a synchronizer of their own, out_valid from a flop) and commands held off just after a core reset; both levels implemented anew from synthesis in release 1.1's slot |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
 build/v1.0/src, built with that commit's own Makefile at ten threads into
@@ -98,6 +59,19 @@ which `make v1.2-check` compares with the same sums. The tree's RTL has
 since moved to release 1.3, so the grade built from the tree is no longer
 release 1.2.
 
+Release 1.3 is rebuilt by `make signoff` in a clean clone of d3ab8cf. Its
+ECO rules, which build releases 1.0 and 1.1 and patch the token switch into
+release 1.1's database, are kept outside the build and CI in
+eco/release_1_3.mk; they run as part of the Makefile at 399d5f3, and
+`v1.3-check` there compares the build with eco/v1.3.sha256.
+
+Release 1.4 is built from the tree: `make signoff` in a clean clone of its
+commit at eight threads builds the block into build/flow, and `make
+GRADE=g133 signoff` at six threads the grade into build/g133, as t27 and
+t28 did. `make v1.4-check` compares both builds with the sums that
+eco/v1.4.sha256 and eco/v1.4_g133.sha256 took from t27 and t28. No second
+build has been compared with them.
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
 finding is doc/design_review.rst, and the hand-off set, pin order, clocks,
@@ -107,6 +81,8 @@ resets, test and power for the chip team are in doc/integration.rst.
 
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
+| t27 (release 1.4) | build/flow of a clean clone, eight threads | 5f06b9c | 5f06b9c for `make layout`; f53603a (no layout input changed) for `make signoff` | build/signoff/karaka_sinc, `--record` | not finished in this session: 21 checks passed, crossings failed on a stale entry of the list (18 of 18 once corrected), rtl is open, and clocks, sdc, constrained, exceptions and goals had not reported |
+| t28 (grade g133, release 1.4) | build/g133 of a clean clone, six threads | 5f06b9c | 5f06b9c for `make GRADE=g133 layout`; f53603a (no layout input changed) for `make GRADE=g133 signoff` | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF FAIL with 26 checks passed, failed only on a stale entry of the crossing list (18 of 18 once corrected) and open on rtl |
 | t26 (release 1.3 ECO) | build/flow of a clean clone, eight threads, on `make v1.1`'s hash-checked base (ten threads) | 73bae35 | 294aae2 for the patch, d09f276 for `make eco-layout`; 8af24e9 (no layout input changed) for the sign-off run and own checks | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl (tool item) |
 | t25 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | cda46a0 for the layout; 86c8153 (no layout input changed) for `make GRADE=g133 signoff`; 3c4306f for `make GRADE=g133 handoff` and the release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl alone |
 | t24 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | 73bae35 for `make GRADE=g133 layout`; 190195b (no layout input changed) for `make GRADE=g133 signoff` | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF FAIL, 26 checks passed, failed clocks (switch flop slew 68.2 ps), open rtl |
@@ -128,6 +104,57 @@ then brought to 757fd34, which changes no input of those stages, for
 reports, sign-off and every own check). runs/t15_route.rst is its record,
 runs/signoff.csv holds its recorded figures (commit e6296fe), and the
 release run on the same build is in runs/t15_release.rst.
+
+## Release 1.4
+
+Release 1.4 is not yet made. Its RTL (512f526, 20675c9, 5f06b9c)
+changes sinc_registers, sinc_output_buffer and sinc_segment_writer:
+
+- BUSY clears in a core reset, because the toggle copies follow the
+  toggles while the core reset is seen in clk_cfg, so the way out of a
+  switch to a stopped source (CTRL.RATE and rst_core_n) is taken.
+- The STATUS fields from the core are cleared asynchronously by the core
+  reset in clk_cfg, so the first access after a short pulse reads them
+  reset.
+- rst_ras_n asks the FIFO's write side for a flush by a handshake, and
+  the read side leaves reset only after it, so it never restarts against
+  a stale write pointer. DROPPED grows by exactly four points a lost group.
+- A reset from another domain reaches logic that must stay in step
+  through a synchronizer of that logic's domain, asserted and released on
+  its clock. `make reset-fanout` checks every reset synchronizer output
+  for this, and it failed on 68 flops of release 1.3's RTL.
+- out_valid comes from a flop that rst_ras_n clears asynchronously and
+  the core reset clears on clk_ras edges.
+- Commands written while the core reset is seen in clk_cfg, and for two
+  edges after, do not toggle, so the core never takes a command that BUSY
+  no longer shows.
+
+Each change has a bench run that fails before it (doc/plan.rst,
+Verification). `make bench-new` runs the five at TAPS 10 and 6 and at
+833 and 750 ps, and sign-off runs them as an extra bench of both levels.
+The run records are runs/t27_r14.rst and runs/t28_g133.rst.
+
+Figures are from the sign-off runs of t27 and t28 (build/signoff/karaka_sinc
+and build/signoff/karaka_sinc_g133 of each clean clone, `--record`) and the
+project's own checks of `make signoff` on the same final databases.
+
+| Target | Specification | Release 1.4 (t27) | Grade g133 (t28) | Source | State |
+|---|---|---|---|---|---|
+| Throughput | at least 3.99 points per core cycle | 4.00 | 4.00 at 750 ps | signoff bench | met |
+| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +28.8 ps (func_bi at SS, flow report); slack 84 of 84 | +18.3 ps (SS) | signoff slack | met |
+| Hold, all modes | slack >= 0 at every corner | +5.9 ps (FF, flow report) | +8.1 ps (FF) | signoff slack | met |
+| Electrical, clock slew | Liberty and SDC limits, clock slew 60 ps | 19 of 19 | passes; clock slew 40.9 ps | signoff electrical, clocks | met |
+| DRC, LVS, routing | no violation | 0 violations, LVS and routing pass | 0 violations, LVS and routing pass | signoff drc, lvs, routing | met |
+| ECO rule check | no router marker that the routed database lacks, apart from a listed known class | 0 new of 511 | 0 new of 551, 5 of a known class | flow/6_6_eco.tcl | met |
+| Frozen slot | release 1.1's pins, pin order and outline | 3 of 3 | 3 of 3 | signoff frozen | met |
+| Equivalence | final netlist equal to the synthesis | 6 of 6 | 6 of 6 | signoff equiv | met |
+| Crossings | every crossing listed with its scheme | 17 of 18 in the run of record; 18 of 18 with the corrected list (535167d) | 17 of 18 in the run of record; 18 of 18 with the corrected list (535167d) | signoff crossings | met with the corrected list; the runs of record fail on the stale entry |
+| Bench, coverage, mutants, gate-level runs | 19 of 19, 90%, 85% and 70%, every run | 19 of 19; 99.8% lines, 98.6% branches; 93.3% of all by the locked bench alone, mutants passed; 24 of 24 | 19 of 19; 99.8% lines, 98.9% branches; 96.7% and 90.0%; 24 of 24 | signoff bench, coverage, mutants, gatesim | met |
+| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 431.0 ps (func_bi), 427.1 ps (func_sb), skew 76.7 ps; clk_ras 187.1 ps, 14.2 ps | 414.9 ps (func_bi), 413.0 ps (func_sb), skew 63.4 ps; clk_ras 185.2 ps, 12.9 ps | scripts/check_clock_tree.tcl | open on t27 (clock_tree in signoff/pending); met on t28 |
+| Switch pulses | no clk_core pulse under 400 ps (360 ps for the grade) at SS and FF | not finished in this session | 364.0 ps low at SS (pass); FF not finished in this session | make switch-sim | open (not finished) |
+| Static IR drop | 3% | passed (2 of 2) | 1.18% (7.5 mV) at 88.2 mW | signoff ir | met |
+| Scan | every chain shifts at 100 MHz | 16 chains, 6,536 flops, longest 442; shift simulation passed | shift simulation passed | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
+| RTL against the final netlist | every register equal | 224 of 6,782 registers differ | 224 of 6,782 registers differ | signoff rtl | open (tool item); equiv passes |
 
 ## Release 1.3
 
@@ -220,7 +247,7 @@ Release 1.2's figures (t20) are in runs/t20_g133.rst.
 | RTL against the final netlist | every register equal | 224 of 6,768 registers differ | signoff rtl | open (tool item); equiv passes |
 | Hand-off set | as release 1.1 | 16 files consistent, switch simulation PASS at SS and FF | make handoff | met |
 
-## Targets and results
+## Targets and results of releases 1.0 to 1.2
 
 Figures of release 1.1 are from t18, those of the grade g133 (release
 1.2) from t20, and those of release 1.0 from t15:
@@ -259,42 +286,32 @@ under Speed grade g133.
 
 ## Status
 
-Release 1.3 (t26, and the grade t25) is open only on the rtl tool item
-(see Release 1.3 and Speed grade g133). The targets table above is
-release 1.1's and release 1.2's. The tree's RTL is release 1.3's, so the
-tree no longer builds releases 1.1 and 1.2, which `make v1.1` and
-`make v1.2` rebuild from their own commits. On 2026-12-24 `make v1.1`
-matched the sums of releases 1.0 and 1.1 again in a clean clone (run t26).
+Release 1.4 is not signed off, and its sign-off is not complete. The sign-off run of t27 was not finished in this session: 21 checks passed, crossings failed on a stale entry of the list (18 of 18 once corrected), rtl is open, and clocks, sdc, constrained, exceptions and goals had not reported. The own clock tree check fails on t27 (clk_core insertion 431.0 ps against 420 ps, signoff/pending), and the routed switch simulation and the hand-off set were not finished. The grade's run t28 ended SIGNOFF FAIL with 26 checks passed, failed only on the same stale crossing entry and open on rtl.
 
-Release 1.2 (the grade g133, t20) is open as t20 left it (runs/t20_g133.rst).
-The grade built from the tree (t25) is open only on the rtl tool item.
+Open for release 1.4:
 
-Release 1.1 (t18) meets every target that release 1.0 met, and the
-stopped-source faults that release 1.0 left as operating limits pass in
-the bench and in the routed switch simulation at SS and FF. Open:
-
-- karaka_sinc:rtl, the tool item in signoff/pending: the register
-  comparison reads the SI pins with scan_en at 0 and fails on the routed
-  netlist (224 of 6,727 on t18). Tried again on release 1.1: it still fails, and
-  with every SI looped back to its QN (make rtl-looped) it passes 6 of 6.
+- karaka_sinc:rtl and karaka_sinc_g133:rtl, the tool item in
+  signoff/pending: the register comparison reads the SI pins with scan_en
+  at 0 and fails on every routed netlist since release 1.0 (224 of 6,782 registers differ on t27 and on t28).
   In its place equiv proves the final netlist equal to the synthesized
   one, and scripts/check_scan_chains.tcl holds every SE to scan_en.
-- One restart window of the clock switch remains an operating limit, which
-  no switch can close (doc/integration.rst, Switching the core clock).
-- Mutants: 27 of 30 and 18 of 20 with the locked bench (target met), and
-  28 of 30 with the scan enable bench, which kills the position clock
-  gate's test enable mutant. The segment reset bit and the stop term's
-  !running are argued equivalent in doc/plan.rst, Verification.
-- Two clock switch faults found by directed sequences after release 1.1,
-  switch_select_after_reset (at release 1.1's clocks too) and
-  switch_restart_both_open (at 750 ps), are open (signoff/pending,
-  doc/integration.rst).
-- The ECO route's rule check differs from sign-off's drc: the router's
-  own check marks 654 places on release 1.0's database, which sign-off's
-  drc deck passes, so the ECO holds only to "no new marker", except a
-  one-net marker of a rule and layer that the routed database already
-  holds, which is listed and left to sign-off's drc (doc/plan.rst,
-  Implementation).
+- One restart window of the clock switch remains a limit of use, which no
+  switch can close (doc/integration.rst, Switching the core clock).
+- Mutants: three survive the locked bench with the extra benches on the
+  RTL of 5f06b9c (29 of 30 and 18 of 20 at 833 ps, build/mine/fix, not
+  a run of record): the STOP pulse's running gate and the segment reset
+  bit, argued in doc/plan.rst, Verification, and the lost_held load
+  condition inverted in sinc_output_buffer, argued there as equal in a
+  zero-delay simulation. No test kills them.
+- in_ready is still gated by the core reset's synchronizer output
+  (doc/plan.rst, design review E5), as documented.
+- `make bench-released-taps6` cannot pass: the twelve runs of the locked
+  bench carry TAPS-10 cases.
+- The RTL clears out_valid on the first clk_ras edge after rst_core_n in
+  a zero-delay simulation, where the documents allow the second.
+- The router's own rule check marks about 500 places on the routed
+  databases (511 on t27, 551 on t28), which sign-off's drc deck passes, so
+  the ECO holds only to "no new marker" (doc/plan.rst, Implementation).
 
 ## Layout of the repository
 
