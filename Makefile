@@ -209,7 +209,9 @@ $(BUILD)/6_5_route_check.rpt: $(BUILD)/6_5_route_check.stamp
 	$(call run,6_5_route_check,env CHECK_STAGE=6_5_route CHECK_REPORT=$@ openroad -no_init -exit flow/6_6_check.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Hold, then setup and electrical misses, are repaired on the extracted
+# A clk_core tree that misses the insertion limit first has its late
+# distant registers regrouped (flow/6_6_clock.tcl). Hold, then setup and
+# electrical misses, are repaired on the extracted
 # routed database in every mode, each corner in a session of its own. The
 # router's incremental path then routes the changed nets against every wire
 # that it keeps, and the stage fails on any marker of the router's rule
@@ -217,7 +219,8 @@ $(BUILD)/6_5_route_check.rpt: $(BUILD)/6_5_route_check.stamp
 # a rule and layer that the routed database already holds
 # (flow/eco_markers.tcl, tested by make eco-markers-test).
 ECO_SCRIPTS := flow/6_6_eco.tcl flow/6_6_extract.tcl flow/6_6_check.tcl flow/6_6_memory.tcl \
-  flow/6_6_repair.tcl flow/6_6_route.tcl flow/6_open.tcl flow/eco_markers.tcl
+  flow/6_6_clock.tcl flow/clock_leaves.tcl flow/6_6_repair.tcl flow/6_6_route.tcl flow/6_open.tcl \
+  flow/eco_markers.tcl
 
 eco-markers-test:
 	tclsh tests/eco_markers_test.tcl

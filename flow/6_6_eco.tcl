@@ -53,10 +53,20 @@ if {[session extract 6_6_extract.tcl [list FROM_STAGE=$from_stage STAGE=$stage]]
   fail extract "extraction failed"
 }
 
+# CLOCK TREE
+# A tree whose latest clk_core register misses the insertion limit gets its
+# distant registers regrouped (flow/6_6_clock.tcl); any other tree passes
+# unchanged.
+set step clock
+if {[session $step 6_6_clock.tcl [list MODE=func_bi CORNER=ss SDC=$::env(SDC_DIR)/func_bi.sdc \
+  SPEF=$spef FROM_STAGE=$from_stage STAGE=${stage}_$step]]} {
+  fail $step "clock tree change failed"
+}
+
 # REPAIR BY MODE AND CORNER
 # Each session repairs one mode at one corner on the database of the session
 # before it, and routes its changed nets globally.
-set database $from_stage
+set database ${stage}_clock
 foreach mode $::env(MODES) {
   foreach corner {ff ss} {
     set step repair_${mode}_$corner
