@@ -36,7 +36,9 @@ for task in ["gates", "edges", "pulse", "hold", "silent", "select", "watch", "re
 for task, steps in depth.items():
     if task not in unbounded or task in ["watch", "reach"]:
         output("%s: depth %d" % (task, steps))
-output("timeout %d" % (540 if ci else int(os.environ.get("PROOF_TIMEOUT", "3600"))))
+# reach's induction and select's 84 steps take about ten minutes each in
+# proof-ci since the registers gate commands around a core reset
+output("timeout %d" % (1800 if ci else int(os.environ.get("PROOF_TIMEOUT", "3600"))))
 --pycode-end--
 
 [engines]

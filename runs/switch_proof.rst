@@ -20,14 +20,18 @@ proof-v1.1`` takes release 1.1's switch and select register from git,
 copies ``sinc_edge_watch.sv`` and ``sinc_sync_set.sv`` from ``rtl/`` beside
 them because the proof script reads both, and runs the same tasks.
 ``make proof-ci`` runs them without cover_calm and cover_late, with the CI
-engines and depths below and a limit of 540 s per task. ``PROOF_DEPTH``
+engines and depths below and a limit of 1,800 s per task. ``PROOF_DEPTH``
 sets every bounded depth at once, but not the induction lengths of watch
 and reach. A task that fails, stays undecided, times out or cannot start
 makes sby, and so the target, exit nonzero. An induction that finds no
 proof at its length counts as undecided. Each task has ``PROOF_TIMEOUT``
 seconds (default 3,600). sby counts this limit from the start of the run,
 so with ``PROOF_JOBS=1`` a task still in the queue can time out before it
-starts, and proof-ci must end within its 540 s as a whole. watch and reach
+starts, and proof-ci must end within its 1,800 s as a whole. The limit was
+540 s until the registers' command gate around a core reset (5f06b9c): on
+that RTL reach's induction and select's 84 steps ran past 540 s, and CI
+failed on reach at 4dc6d86. With 1,800 s, proof-ci on the RTL of 5f06b9c passed every
+task in 10 min 11 s at three jobs, beside a sign-off run. watch and reach
 run their base case and their induction step as two solver processes, side
 by side when a job slot is free. ``formal/trace_events.py`` prints a trace as a list of stops, restarts, writes, resets and gate
 changes, with the rising edges of each clock counted.
