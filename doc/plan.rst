@@ -728,6 +728,10 @@ write registers, and sign-off read 63.0 ps of clock slew at its pin at TT
 against 60 ps. It is the only such register on that tree. Fed from the
 leaf net itself, the new buffer made it the tree's latest sink at 468.7 ps
 (estimated); from the level above, the latest sink stayed at 454.3 ps.
+The rule gives each distant register a buffer of its own, so a gate whose
+registers lie far from its leaf together loads one net with one buffer
+input per register. On t27, 22 kernel word registers beside lane 0's kernel
+SRAM did so, and the ECO stage regroups them (Routing).
 
 A trunk of two buffers of the flow's own from the switch to the middle of
 the band was tried, and the builder then balanced its clock gate branches with 77 delay
@@ -929,6 +933,15 @@ routed wires left and routes the changes by the router's incremental path:
 
 - The routed wires are extracted in a session of their own, because
   extraction rewrites them.
+- If the latest clk_core register misses the 420 ps insertion limit at SS
+  in func_bi on those wires, the registers later than 412 ps that sit
+  behind a distant register's own buffer (Clocking) move to one new
+  buffer per group, grouped by the net that fed their buffers and by
+  place within 20 um, at the group's mean place and fed from that net,
+  and their own buffers go (flow/6_6_clock.tcl). A tree within the limit
+  passes unchanged. On t27 the tree stage had hung 22 such buffers, one
+  per kernel word register, on one net of 25 loads, and those registers
+  were the tree's latest sinks at 421.6 to 430.9 ps.
 - Each mode is repaired in two sessions, one for each corner, as in the
   report stages, because two corners in one session mix clk_core's
   latencies. Hold at FF is raised to the margins of the mode repairs
