@@ -138,7 +138,11 @@ Plan review
        at SS in func_bi (399.2 ps in func_sb) with 60.8 ps of skew,
        and clk_ras at 184.3 ps with 13.0 ps, so both targets are met
        (runs/t15_route.rst). t13 had 399.8 ps, t11b 404.1 ps, t10_route
-       434.7 ps, the first tree 465 to 567 ps.
+       434.7 ps, the first tree 465 to 567 ps. Release 1.4's block, built
+       anew on t27, reached 431.0 ps at 22 kernel word registers behind
+       buffers of their own, and the ECO stage's clock session took it
+       to 418.9 ps in func_bi and 415.0 ps in func_sb with 64.7 ps of
+       skew (runs/t27_r14.rst); the grade's t28 has 414.9 ps.
    * - B3
      - With no power corner, static IR would be judged at TT.
      - medium

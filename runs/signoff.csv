@@ -1,21 +1,21 @@
 name,figure,value
-karaka_sinc,bench_cycles,14285
+karaka_sinc,bench_cycles,14286
 karaka_sinc,bench_points_per_cycle,4
-karaka_sinc,bench_steady_end_ns,15262.5
-karaka_sinc,bench_steady_start_ns,6932.5
-karaka_sinc,cell_area_um2,6843.68
+karaka_sinc,bench_steady_end_ns,15255.9
+karaka_sinc,bench_steady_start_ns,6925.9
+karaka_sinc,cell_area_um2,6897.58
 karaka_sinc,core_area_um2,34518
 karaka_sinc,die_area_um2,36186.4
-karaka_sinc,excepted_endpoints,2896
-karaka_sinc,exceptions,45
-karaka_sinc,hold_slack_ns,0.004853
+karaka_sinc,excepted_endpoints,2212
+karaka_sinc,exceptions,44
+karaka_sinc,hold_slack_ns,0.008032
 karaka_sinc,max_delays_ns,0.833
 karaka_sinc,period_ns,0.833
-karaka_sinc,power_mw,83.737
-karaka_sinc,setup_slack_ns,0.028053
-karaka_sinc,synth_cells,39561
-karaka_sinc,timed_endpoints,43859
-karaka_sinc,wire_length_um,289482
+karaka_sinc,power_mw,83.7749
+karaka_sinc,setup_slack_ns,0.028774
+karaka_sinc,synth_cells,39629
+karaka_sinc,timed_endpoints,43937
+karaka_sinc,wire_length_um,290297
 karaka_sinc_g133,bench_cycles,14293
 karaka_sinc_g133,bench_points_per_cycle,4
 karaka_sinc_g133,bench_steady_end_ns,14236.8

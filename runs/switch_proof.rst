@@ -396,6 +396,16 @@ on 73bae35, with every cover hit at the same step as in the full run. reach
 took 179 s there and watch 24 s, and the earlier CI run without them took
 4 min 12 s.
 
+The proof reads sinc_registers, so release 1.4's register changes (the
+toggle copies and status fields in a core reset, the command gate after
+it) are in its model. On that RTL (5f06b9c) ``make proof PROOF_JOBS=3`` at
+37aa28e ended in 45 min 38 s with exit 0, beside a sign-off run and an ECO
+stage: every property task passed and every cover was hit. sby's elapsed
+times from its start were 16 s for edges, 24 to 35 min for pulse, watch,
+silent, gates and reach, and 45 min for select and hold, which waited in
+the queue. ``make proof-ci`` passed every task in 10 min 11 s beside a
+sign-off run, and in about 10.5 min in a local run of .ci/run at a0f65b0.
+
 Release 1.1 still fails as before. The pulse failure is counterexample 1 of
 the earlier record, now with CTRL.RATE written at clk_cfg's pace: CTRL.RATE
 goes to 1 at step 13 and back to 0 through a register reset at step 30,
