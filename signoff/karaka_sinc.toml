@@ -261,10 +261,14 @@ says = "SHIFT EXCEPTIONS FAIL"
 needs = ["$flow/$final.odb", "$flow/scan_chains.txt"]
 release = true
 
+# The routed switch simulation at FF took about 35 minutes beside other
+# runs on release 1.4, and the clean run of both release runs of that
+# release timed out at the 1,200 s once given here, so the fault's run has
+# the simulation's own limit of 3,600 s.
 [[fault]]
 name = "switch_gates_open_together"
 build = "env ODB=$flow/$final.odb openroad -no_init -exit tests/faults/switch_both_open.tcl"
-command = "env THREADS=1 SIM_TIMEOUT=1200 scripts/switch_sim/run.sh $flow/$final.odb ff"
+command = "env THREADS=1 SIM_TIMEOUT=3600 scripts/switch_sim/run.sh $flow/$final.odb ff"
 says = "SWITCH_SIM FAIL"
 needs = ["$flow/$final.odb"]
 release = true
