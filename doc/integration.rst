@@ -2,7 +2,7 @@ karaka_sinc integration notes
 =============================
 
 ``karaka_sinc`` goes into the chip as one hard block, a routed ASAP7 layout
-of 239.328 um by 151.200 um with 47,404 placed cells and eight
+of 239.328 um by 151.200 um with 48,393 placed cells and eight
 ``fakeram_256x128`` SRAMs, with its timing models, its constraints in the
 three modes and a simulation of its clock switch on the layout. These notes
 give what we expect the chip team to need to place, connect, time and test
@@ -11,16 +11,14 @@ doc/interface.rst, and the design in doc/plan.rst.
 
 These notes describe release 1.4 and its speed grade g133. Release 1.4 is
 built by run t27, a clean clone that implemented the block from synthesis
-on in release 1.1's slot (layout at 5f06b9c, sign-off command at f53603a,
-build/flow, sign-off run build/signoff/karaka_sinc), and the grade by run
-t28 in the same way (build/g133). Pins, pin order and outline are release
-1.1's, held by [frozen], and placement and clock trees are new. Every
-figure below is from t27 unless its table names another run. Tables that
-name t15 or t18 were measured on releases 1.0 and 1.1, whose placement
-and trees differ from release 1.4's, and were not measured again.
-``make handoff`` was not run on t27 or t28, so the hand-off set of release
-1.4 has not been built and checked. The block is not signed off, and the
-last section says what is open.
+on in release 1.1's slot (stages up to detailed routing at 5f06b9c, the
+ECO stage on at 4ecbdcd, build/flow, sign-off run
+build/signoff/karaka_sinc at 4ecbdcd), and the grade by run t28 in the
+same way (layout at 5f06b9c, build/g133, sign-off run at 4dc6d86). Pins,
+pin order and outline are release 1.1's, held by [frozen], and placement
+and clock trees are new. Every figure below is from t27 unless its table
+names another run. The block is not signed off, and the last section says
+what is open.
 
 Hand-off set
 ------------
@@ -77,6 +75,11 @@ disagrees with the LEF or with doc/pin_order.rst, and when a switch
 simulation has no verdict or a group differs from the model. A failed
 switch verdict passes the check only while signoff/pending lists it
 (switch_routed).
+
+``make handoff`` built the set of t27 at 4ecbdcd and ``make GRADE=g133
+handoff`` that of t28 at 4dc6d86, and the check passed both: 16 files
+consistent, pins equal to doc/pin_order.rst, and both switch simulations
+PASS.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -166,9 +169,13 @@ logic gets what is left of the period.
      - 5% of its period
      - 5% of its period
 
-Sign-off measured the mean register arrival behind each budget.
+Sign-off measured the mean register arrival behind each budget. These
+are its clock_arrival figures (build/signoff/karaka_sinc/report.json). They
+are not the insertion of Clock trees below, which scripts/check_clock_tree.tcl
+takes to the latest sink from the source pin, and the two measures were
+not reconciled.
 
-.. list-table:: Mean register arrival on t15 (build/signoff/karaka_sinc)
+.. list-table:: Mean register arrival on t27 (build/signoff/karaka_sinc)
    :header-rows: 1
 
    * - Clock
@@ -177,24 +184,24 @@ Sign-off measured the mean register arrival behind each budget.
      - FF (ps)
    * - clk_core
      - func_bi
-     - 341.8
-     - 209.3
+     - 480.5
+     - 280.9
    * - clk_core
      - func_sb
-     - 340.3
-     - 208.1
+     - 474.4
+     - 277.7
    * - clk_ras
      - func_bi, func_sb
-     - 161.1
-     - 92.4
+     - 163.3
+     - 93.6
    * - clk_cfg
      - func_bi, func_sb
-     - 166.6
-     - 100.2
+     - 202.3
+     - 120.8
    * - scan_clk
      - scan_shift
-     - 356.4
-     - 215.5
+     - 370.2
+     - 225.5
 
 Ports and pins
 --------------
@@ -202,9 +209,9 @@ Ports and pins
 Signal pins sit on the south and west edges only. South pins are on M5 and
 west pins on M4, each 0.024 um wide and 0.192 um deep on a routing track.
 VDD and VSS are the M9 straps. Positions count from the lower left corner
-of the die. The LEF of t15 blocks every layer from M1 to M9 from 0 to
-237.168 um by 0 to 149.945 um, which leaves strips of 2.16 um on the east
-and 1.255 um on the north edge of the die unblocked. We have not checked
+of the die. The LEF of t27 blocks every layer from M1 to M9 from 0 to
+237.168 um by 0 to 150.179 um, which leaves strips of 2.16 um on the east
+and 1.021 um on the north edge of the die unblocked. We have not checked
 those strips for wires of the block, so the top should keep its own
 routing out of them.
 
@@ -240,7 +247,9 @@ routing out of them.
 floorplan/pins.tcl places the pins, and every bus runs from bit 0 upward,
 west to east on the south edge and south to north on the west edge. The
 tables below are written by scripts/pin_order.tcl from the final database
-of t15, and ``make pin-order`` writes them again from a new one.
+of t15, and ``make pin-order`` writes them again from a new one. ``make
+handoff`` on t27 and t28 found the pins of each final database equal to
+them.
 
 .. include:: pin_order.rst
 
@@ -292,7 +301,7 @@ merges its two gated clocks in a NOR2x2 and an INVx5 (``u_switch.u_merge``)
 and drives a trunk to the root of the clk_core tree near the middle of the
 block. clk_ras has its root at the output buffer beside its pin.
 
-.. list-table:: Clock trees on t18 at SS (scripts/check_clock_tree.tcl on build/flow/8_final.odb)
+.. list-table:: Clock trees on t27 at SS (scripts/check_clock_tree.tcl on build/flow/6_final.odb)
    :header-rows: 1
 
    * - Clock
@@ -300,20 +309,20 @@ block. clk_ras has its root at the output buffer beside its pin.
      - Skew
      - Target
    * - clk_core from clk_bi (func_bi)
-     - 398.5 ps
-     - 60.8 ps
+     - 418.9 ps
+     - 64.7 ps
      - 420 ps, 80 ps
    * - clk_core from clk_sb (func_sb)
-     - 396.4 ps
-     - 60.8 ps
+     - 415.0 ps
+     - 64.7 ps
      - 420 ps, 80 ps
    * - clk_ras
-     - 183.8 ps
-     - 12.1 ps
+     - 187.1 ps
+     - 14.2 ps
      - 350 ps, 80 ps
    * - clk_cfg
-     - 194.8 ps
-     - 25.7 ps
+     - 235.6 ps
+     - 40.6 ps
      - 80 ps skew
 
 The registers see each source's high and low phases less what the switch
@@ -326,9 +335,10 @@ Forwarded clock
 ~~~~~~~~~~~~~~~
 
 ``in_clk`` is a copy of clk_core from a buffer of its own beside its pin,
-fed from the tree at the depth of the registers' leaves. On t18 its edge
-at the pin comes 17.0 ps before the mean clk_core arrival at the
-registers at SS, in both functional modes.
+fed from the tree at the depth of the registers' leaves. On t27 its edge
+at the pin comes 4.0 ps before the mean clk_core arrival at the
+registers at SS, in both functional modes (scripts/check_forwarded_clock.tcl,
+limit 30 ps), and on t28 10.9 ps before.
 
 The window selector must clock its ingest registers from ``in_clk``, so
 that it launches in_valid, in_first, in_tag and in_data and samples
@@ -424,7 +434,7 @@ to start again.
   least two scan_clk cycles before test_mode falls, so that both gates shut
   before the functional clocks return.
 
-.. list-table:: Switch simulation on the routed t18 netlist (build/flow/handoff)
+.. list-table:: Switch simulation on the routed t27 netlist (build/flow/handoff)
    :header-rows: 1
 
    * - Corner
@@ -437,21 +447,21 @@ to start again.
    * - SS
      - 16
      - 47.7 to 62.0 ns
-     - 6 cases, no mismatch
-     - 418 ps, 404 ps
-     - 415 ps, 418 ps
+     - 8 cases, no mismatch
+     - 418 ps, 402 ps
+     - 416 ps, 417 ps
      - passes (400 ps)
    * - FF
      - 16
      - 47.7 to 62.0 ns
-     - 6 cases, no mismatch
-     - 416 ps, 410 ps
+     - 8 cases, no mismatch
+     - 417 ps, 407 ps
      - 415 ps, 418 ps
      - passes
 
-The switch and the tree take 13 ps of clk_bi's 417 ps low phase at SS and
-7 ps at FF, so the margin at SS is 4 ps, and a chip that delivers clk_bi
-low for less than 413 ps leaves none.
+The switch and the tree take 15 ps of clk_bi's 417 ps low phase at SS and
+10 ps at FF, so the margin at SS is 2 ps, and a chip that delivers clk_bi
+low for less than 415 ps leaves none.
 
 Resets
 ------
@@ -573,7 +583,7 @@ and the reset pins reach the registers' synchronous resets directly. The
 tester shifts at 100 MHz (scan_clk at 10 ns) with the resets held high and
 the ingest inputs left free. The budgets leave the tester 40% of the period
 (4 ns) on each side of the block, counted from the mean scan_clk arrival at
-the registers (356.4 ps at SS on t15). rst_core_n must be asserted for at
+the registers (370.2 ps at SS on t27). rst_core_n must be asserted for at
 least two scan_clk cycles before test_mode falls after a test, because the
 switch is not scanned and its gate flops shut only on their own edges.
 
@@ -584,10 +594,10 @@ from the core with the snapshot acknowledge) and the first stage of every
 other synchronizer (25). Capture is not a timed mode, since
 sign-off times only shift in test. The domains share scan_clk only in test, and
 their trees do not end together (the mean arrivals above differ by up to
-117 ps at FF in the functional modes), so we expect the pattern
+187 ps at FF in the functional modes), so we expect the pattern
 generator to mask captures across domains. scripts/scan_shift_sim.sh
 shifts a pattern through every chain of the final netlist, and it passed
-on t18.
+on t27 and t28.
 
 Power
 -----
@@ -597,18 +607,18 @@ in pairs every 5.4 um, from y = 2.151 um to 149.049 um. The chip grid must
 connect to every strap. Inside, they feed M8 straps, M5 stripes, the rails
 on M1 and M2, and a grid of M5 straps over each SRAM.
 
-.. list-table:: Power and static IR drop on t18, func_bi at SS (build/signoff/karaka_sinc)
+.. list-table:: Power and static IR drop on t27, func_bi at SS (build/signoff/karaka_sinc)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Power at the workload (bench run workload, 17.04 us)
-     - 83.6 mW, of which 66.6 mW in the SRAMs, 4.4 mW in the clock
+   * - Power at the workload (bench run workload, 17.05 us)
+     - 83.8 mW, of which 66.6 mW in the SRAMs, 4.5 mW in the clock
        network and 1.6 mW leakage
    * - Static IR drop, VDD
      - 0.58% (3.65 mV), against 3%
    * - Static IR drop, VSS
-     - 1.00% (6.29 mV), against 3%
+     - 1.06% (6.67 mV), against 3%
 
 The SRAM power is an estimate from the typical model and the 5 mW per
 macro that the sign-off configuration sets. The drop is the block's own,
@@ -629,7 +639,8 @@ set is built by ``make GRADE=g133 handoff`` in build/g133/handoff, with the
 same files as release 1.4's, and its SDCs per mode are those of
 constraints/g133 as read. Release 1.4's grade is run t28
 (runs/t28_g133.rst), with 48,431 placed cells, +18.3 ps of setup
-and +8.1 ps of hold. Its sign-off ends SIGNOFF FAIL with 26 checks passed, failed only on a stale entry of the crossing list (18 of 18 once corrected) and open on rtl.
+and +8.1 ps of hold. Its sign-off run of record ends SIGNOFF OPEN with 27
+checks passed and only rtl open.
 
 .. list-table::
    :header-rows: 1
@@ -667,16 +678,16 @@ The chip must hold these for the grade:
   25 ns after both the stop and the last release of ``rst_core_n`` still
   avoids it.
 
-The grade's switch simulation on the routed t28 netlist gives
-364.0 ps low at SS (FF not finished in this session) as its shortest clk_core pulses at SS and FF, against 360 ps.
+The grade's switch simulation on the routed t28 netlist (build/g133/handoff)
+gives 364.0 ps at SS and 369.0 ps at FF as its shortest clk_core pulses
+at a clock pin, against 360 ps, with 16 switches and no mismatch at each
+corner.
 
 Not signed off
 --------------
 
-Sign-off of t27 was not finished in this session: 21 checks passed, crossings failed on a stale entry of the list (18 of 18 once corrected), rtl is open, and clocks, sdc, constrained, exceptions and goals had not reported. That of t28 ends SIGNOFF FAIL with 26
-checks passed, failed only on a stale entry of the crossing list (18 of 18
-once corrected) and open on rtl. The item
-below stays open in signoff/pending for both.
+The sign-off runs of record of t27 and t28 end SIGNOFF OPEN with 27
+checks passed, and the items below stay open in signoff/pending for both.
 
 .. list-table::
    :header-rows: 1
@@ -691,6 +702,13 @@ below stays open in signoff/pending for both.
        and scripts/check_scan_chains.tcl holds every SE to scan_en. With
        every SI tied back to its own QN (``make rtl-looped``) the
        comparison passed on release 1.1's netlist (t18).
+   * - utilization (own check)
+     - 53.1% of the core on t27 and 53.0% (0.5304) on t28, against the
+       starting 53%
+     - scripts/check_floorplan.tcl holds the final database to the
+       starting utilization. Placement is at 51.4% on both, and the tree
+       and repair stages bring them to that figure. The outline is
+       release 1.1's frozen slot, so the block's area is unchanged.
 
 One restart window of the clock switch remains a limit of use, as
 Switching the core clock says.
@@ -701,7 +719,7 @@ later runs:
 - timing models at TT, and a model of scan_shift
 - the timing of capture in test
 - flat timing of the block inside the chip, where the worst hold of t27
-  alone (+5.9 ps at FF) leaves little for the top
+  alone (+8.0 ps at FF in sign-off) leaves little for the top
 - any SRAM model but the kit's typical view
 - antenna checks, since the kit has no antenna rules and the LEF carries
   no antenna figures

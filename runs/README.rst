@@ -428,33 +428,37 @@ their overflow is that of global routing.
      - not read
 
    * - t27_r14 (t27, release 1.4)
-     - 2026-12-24
-     - 5f06b9c for the layout; f53603a for the sign-off run of record
+     - 2026-12-24 and 25
+     - 5f06b9c up to detailed routing; 4ecbdcd from the ECO stage on, for the sign-off run of record, the hand-off and the release run
      - 10
-     - release 1.4 from synthesis in release 1.1's slot in a clean clone;
-       not finished in this session: 21 checks passed, crossings failed on a stale entry of the list (18 of 18 once corrected), rtl is open, and clocks, sdc, constrained, exceptions and goals had not reported
+     - release 1.4 from synthesis in release 1.1's slot in a clean clone,
+       the ECO stage run again with its clock session; SIGNOFF OPEN with
+       27 checks passed, open rtl (tool item); routed switch simulation
+       402.0 and 407.0 ps; release run SIGNOFF FAIL on rtl and faults
+       (two faults not judged)
      - +28.8 ps
      - +33.7 ps
      - 0
-     - +5.9 ps
+     - +8.0 ps
      - 0
-     - 0 (signoff drc); 0 new router markers
-     - not read
-     - not read
-     - not read
+     - 0 (signoff drc); 0 new router markers, 16 of a known class
+     - 6,898 um2
+     - 48,393
+     - 53.1%
    * - t28_g133 (t28, release 1.4's grade)
-     - 2026-12-24
-     - 5f06b9c for the layout; f53603a for the sign-off run of record
+     - 2026-12-24 and 25
+     - 5f06b9c for the layout; 4dc6d86 for the sign-off run of record, the hand-off and the release run
      - 10
      - grade g133 of release 1.4 from synthesis in a clean clone; SIGNOFF
-       FAIL with 26 checks passed, failed crossings (a stale entry, 18 of
-       18 once corrected), open rtl (tool item)
+       OPEN with 27 checks passed, open rtl (tool item); routed switch
+       simulation 364.0 and 369.0 ps; release run SIGNOFF FAIL on rtl and
+       faults (two faults not judged)
      - +18.3 ps
      - +18.3 ps
      - 0
      - +8.1 ps
      - 0
-     - 0 (signoff drc); 0 new router markers
+     - 0 (signoff drc); 0 new router markers, 5 of a known class
      - 6,876 um2
      - 48,431
      - 53.0%

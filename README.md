@@ -11,15 +11,15 @@ glitch-free switch inside the block.
 
 ![Routed layout of run t27 (release 1.4), M2 to M7](runs/t27_routed.png)
 
-The block is **not signed off**. The latest release is 1.3. The tree
-holds the RTL of release 1.4, which mends five faults of the resets and the
-output buffer that release 1.3 had and holds off commands written in and
-just after a core reset. Both levels of it were implemented anew from
-synthesis in release 1.1's slot, by runs t27 and t28 (grade g133), but
-release 1.4 is not yet made: the sign-off run of t27 was not finished, the
-own clock tree check fails on t27 (clk_core insertion 431.0 ps against
-420 ps), and the crossing list had a stale entry, corrected since. Release
-1.4 below gives the figures and Status what is open.
+The block is **not signed off**. The latest release is 1.4, which mends
+five faults of the resets and the output buffer that release 1.3 had and
+holds off commands written in and just after a core reset. Both levels of
+it were implemented anew from synthesis in release 1.1's slot, by runs t27
+and t28 (grade g133). Both sign-off runs end SIGNOFF OPEN on the rtl tool
+item alone. The own floorplan check fails on both final databases, whose
+utilization is 53.1% (t27) and 53.0% (t28) against the starting
+utilization of 53%, and this miss is listed in signoff/pending. Release
+1.4 below gives the figures, and Status what is open.
 
 Earlier releases are listed under Releases. Each was open only on the
 same tool item at its release, apart from release 1.2, which also left
@@ -34,7 +34,7 @@ removed.
 | 1.1 | b3fc5b2 | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
 | 1.2 (grade g133) | a3d62be | t20 | clk_bi and clk_ras at 750 ps in release 1.1's slot, implemented anew from synthesis on with SLVT for repair, scan flop sizing and an INVx3 clock root; see Speed grade g133 |
 | 1.3 | d3ab8cf | t26 (ECO), t25 (grade) | clock switch handover by a token, a four-slot stop watch and a suspect preset, which remove switch_select_after_reset and switch_restart_both_open; patched into release 1.1's database by `make eco-layout`, and the grade g133 rebuilt from synthesis with the same RTL |
-| 1.4 (not yet made) | RTL of 5f06b9c | t27, t28 (grade), sign-off not finished | five faults of the resets and the output buffer mended (BUSY and STATUS in a core reset, a flush handshake for rst_ras_n, resets from another domain through a synchronizer of their own, out_valid from a flop) and commands held off just after a core reset; both levels implemented anew from synthesis in release 1.1's slot |
+| 1.4 | RELEASE_COMMIT | t27, t28 (grade) | five faults of the resets and the output buffer mended (BUSY and STATUS in a core reset, a flush handshake for rst_ras_n, resets from another domain through a synchronizer of their own, out_valid from a flop) and commands held off just after a core reset; both levels implemented anew from synthesis in release 1.1's slot, and the block's late kernel word clocks regrouped by the ECO stage |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
 build/v1.0/src, built with that commit's own Makefile at ten threads into
@@ -68,9 +68,14 @@ eco/release_1_3.mk; they run as part of the Makefile at 399d5f3, and
 Release 1.4 is built from the tree: `make signoff` in a clean clone of its
 commit at eight threads builds the block into build/flow, and `make
 GRADE=g133 signoff` at six threads the grade into build/g133, as t27 and
-t28 did. `make v1.4-check` compares both builds with the sums that
-eco/v1.4.sha256 and eco/v1.4_g133.sha256 took from t27 and t28. No second
-build has been compared with them.
+t28 did. `make v1.4-check` compares both builds with the sums in
+eco/v1.4.sha256 and eco/v1.4_g133.sha256, taken from t27 and t28. t27
+built the stages up to detailed routing at 5f06b9c and the ECO stage on
+at 4ecbdcd, which adds the ECO's clock session; the earlier stages' inputs
+are the same at both. t28 was built at 5f06b9c, before that session
+existed; the session leaves a tree within the insertion limit unchanged,
+as t28's is. No second build of either level has been compared with the
+sums.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
@@ -81,8 +86,8 @@ resets, test and power for the chip team are in doc/integration.rst.
 
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
-| t27 (release 1.4) | build/flow of a clean clone, eight threads | 5f06b9c | 5f06b9c for `make layout`; f53603a (no layout input changed) for `make signoff` | build/signoff/karaka_sinc, `--record` | not finished in this session: 21 checks passed, crossings failed on a stale entry of the list (18 of 18 once corrected), rtl is open, and clocks, sdc, constrained, exceptions and goals had not reported |
-| t28 (grade g133, release 1.4) | build/g133 of a clean clone, six threads | 5f06b9c | 5f06b9c for `make GRADE=g133 layout`; f53603a (no layout input changed) for `make GRADE=g133 signoff` | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF FAIL with 26 checks passed, failed only on a stale entry of the crossing list (18 of 18 once corrected) and open on rtl |
+| t27 (release 1.4) | build/flow of a clean clone, eight threads | 5f06b9c | 5f06b9c up to detailed routing, 4ecbdcd from the ECO stage on (`make layout`); 4ecbdcd for the sign-off run, the own checks of `make signoff`, `make handoff` and the release run | build/signoff/karaka_sinc, `--record`; build/signoff/karaka_sinc_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl and faults (two faults not judged) |
+| t28 (grade g133, release 1.4) | build/g133 of a clean clone, six threads | 5f06b9c | 5f06b9c for `make GRADE=g133 layout`; 4dc6d86 (no layout input changed) for the sign-off run, `make GRADE=g133 handoff`, the own checks and the release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl and faults (two faults not judged) |
 | t26 (release 1.3 ECO) | build/flow of a clean clone, eight threads, on `make v1.1`'s hash-checked base (ten threads) | 73bae35 | 294aae2 for the patch, d09f276 for `make eco-layout`; 8af24e9 (no layout input changed) for the sign-off run and own checks | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl (tool item) |
 | t25 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | cda46a0 for the layout; 86c8153 (no layout input changed) for `make GRADE=g133 signoff`; 3c4306f for `make GRADE=g133 handoff` and the release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl alone |
 | t24 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | 73bae35 for `make GRADE=g133 layout`; 190195b (no layout input changed) for `make GRADE=g133 signoff` | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF FAIL, 26 checks passed, failed clocks (switch flop slew 68.2 ps), open rtl |
@@ -107,8 +112,7 @@ release run on the same build is in runs/t15_release.rst.
 
 ## Release 1.4
 
-Release 1.4 is not yet made. Its RTL (512f526, 20675c9, 5f06b9c)
-changes sinc_registers, sinc_output_buffer and sinc_segment_writer:
+Release 1.4's RTL (512f526, 20675c9, 5f06b9c) changes sinc_registers, sinc_output_buffer and sinc_segment_writer:
 
 - BUSY clears in a core reset, because the toggle copies follow the
   toggles while the core reset is seen in clk_cfg, so the way out of a
@@ -134,26 +138,35 @@ Verification). `make bench-new` runs the five at TAPS 10 and 6 and at
 833 and 750 ps, and sign-off runs them as an extra bench of both levels.
 The run records are runs/t27_r14.rst and runs/t28_g133.rst.
 
-Figures are from the sign-off runs of t27 and t28 (build/signoff/karaka_sinc
-and build/signoff/karaka_sinc_g133 of each clean clone, `--record`) and the
-project's own checks of `make signoff` on the same final databases.
+The block's tree stage gave 22 kernel word registers beside lane 0's
+kernel SRAM a clock buffer each, all on one net, and they reached clk_core
+at 431.0 ps against 420 ps. The ECO stage now regroups such registers when
+a routed tree misses the limit (4ecbdcd, flow/6_6_clock.tcl), which took
+t27 to 418.9 ps. The grade's tree (414.9 ps) passes the session unchanged.
+
+Figures are from the sign-off runs of record of t27 (4ecbdcd) and t28
+(4dc6d86), build/signoff/karaka_sinc and build/signoff/karaka_sinc_g133
+of each clean clone with `--record`, and from the project's own checks of
+`make signoff` and `make handoff` on the same final databases.
 
 | Target | Specification | Release 1.4 (t27) | Grade g133 (t28) | Source | State |
 |---|---|---|---|---|---|
 | Throughput | at least 3.99 points per core cycle | 4.00 | 4.00 at 750 ps | signoff bench | met |
-| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +28.8 ps (func_bi at SS, flow report); slack 84 of 84 | +18.3 ps (SS) | signoff slack | met |
-| Hold, all modes | slack >= 0 at every corner | +5.9 ps (FF, flow report) | +8.1 ps (FF) | signoff slack | met |
-| Electrical, clock slew | Liberty and SDC limits, clock slew 60 ps | 19 of 19 | passes; clock slew 40.9 ps | signoff electrical, clocks | met |
+| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +28.8 ps (SS); slack 84 of 84 | +18.3 ps (SS); 84 of 84 | signoff slack | met |
+| Hold, all modes | slack >= 0 at every corner | +8.0 ps (FF) | +8.1 ps (FF) | signoff slack | met |
+| Electrical, clock slew | Liberty and SDC limits, clock slew 60 ps | 19 of 19; clock slew 37.3 ps | 19 of 19; clock slew 40.9 ps | signoff electrical, clocks | met |
 | DRC, LVS, routing | no violation | 0 violations, LVS and routing pass | 0 violations, LVS and routing pass | signoff drc, lvs, routing | met |
-| ECO rule check | no router marker that the routed database lacks, apart from a listed known class | 0 new of 511 | 0 new of 551, 5 of a known class | flow/6_6_eco.tcl | met |
+| ECO rule check | no router marker that the routed database lacks, apart from a listed known class | 0 new of 519, 16 of a known class | 0 new of 551, 5 of a known class | flow/6_6_eco.tcl | met |
 | Frozen slot | release 1.1's pins, pin order and outline | 3 of 3 | 3 of 3 | signoff frozen | met |
 | Equivalence | final netlist equal to the synthesis | 6 of 6 | 6 of 6 | signoff equiv | met |
-| Crossings | every crossing listed with its scheme | 17 of 18 in the run of record; 18 of 18 with the corrected list (535167d) | 17 of 18 in the run of record; 18 of 18 with the corrected list (535167d) | signoff crossings | met with the corrected list; the runs of record fail on the stale entry |
-| Bench, coverage, mutants, gate-level runs | 19 of 19, 90%, 85% and 70%, every run | 19 of 19; 99.8% lines, 98.6% branches; 93.3% of all by the locked bench alone, mutants passed; 24 of 24 | 19 of 19; 99.8% lines, 98.9% branches; 96.7% and 90.0%; 24 of 24 | signoff bench, coverage, mutants, gatesim | met |
-| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 431.0 ps (func_bi), 427.1 ps (func_sb), skew 76.7 ps; clk_ras 187.1 ps, 14.2 ps | 414.9 ps (func_bi), 413.0 ps (func_sb), skew 63.4 ps; clk_ras 185.2 ps, 12.9 ps | scripts/check_clock_tree.tcl | open on t27 (clock_tree in signoff/pending); met on t28 |
-| Switch pulses | no clk_core pulse under 400 ps (360 ps for the grade) at SS and FF | not finished in this session | 364.0 ps low at SS (pass); FF not finished in this session | make switch-sim | open (not finished) |
-| Static IR drop | 3% | passed (2 of 2) | 1.18% (7.5 mV) at 88.2 mW | signoff ir | met |
-| Scan | every chain shifts at 100 MHz | 16 chains, 6,536 flops, longest 442; shift simulation passed | shift simulation passed | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
+| Crossings | every crossing listed with its scheme | 18 of 18 | 18 of 18 | signoff crossings | met |
+| Bench, coverage, mutants, gate-level runs | 19 of 19, 90%, 85% and 70%, every run | 19 of 19; 99.8% lines, 98.6% branches and 93.3% and 90.0% of mutants by the design's own bench alone; 24 of 24 | the same | signoff bench, coverage, mutants, gatesim | met |
+| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 418.9 ps (func_bi), 415.0 ps (func_sb), skew 64.7 ps; clk_ras 187.1 ps, 14.2 ps | 414.9 ps (func_bi), 413.0 ps (func_sb), skew 63.4 ps; clk_ras 185.2 ps, 12.9 ps | scripts/check_clock_tree.tcl | met |
+| Switch pulses | no clk_core pulse under 400 ps (360 ps for the grade) at SS and FF | 402.0 ps at SS, 407.0 ps at FF, 16 switches each, 0 mismatches | 364.0 ps at SS, 369.0 ps at FF, 16 switches each, 0 mismatches | make handoff (scripts/switch_sim) | met |
+| Static IR drop, power | 3% per rail at SS in func_bi | 1.06% (6.7 mV) at 83.8 mW | 1.18% (7.5 mV) at 88.2 mW | signoff ir, power | met |
+| Scan | every chain shifts at 100 MHz | 16 chains, 6,536 flops, longest 442; shift simulation passed | 16 chains; shift simulation passed | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
+| Utilization | 53% at the start | 51.4% placed, 53.1% final (48,393 cells) | 51.4% placed, 53.0% final (48,431 cells) | scripts/check_floorplan.tcl, signoff | missed at the final database on both (utilization in signoff/pending) |
+| Hand-off set | routed database, GDS, views, SDC per mode, pin order, switch simulation | 16 files consistent, pins equal to doc/pin_order.rst | 16 files consistent, pins equal to doc/pin_order.rst | make handoff, scripts/check_views.py | met |
 | RTL against the final netlist | every register equal | 224 of 6,782 registers differ | 224 of 6,782 registers differ | signoff rtl | open (tool item); equiv passes |
 
 ## Release 1.3
@@ -286,7 +299,14 @@ under Speed grade g133.
 
 ## Status
 
-Release 1.4 is not signed off, and its sign-off is not complete. The sign-off run of t27 was not finished in this session: 21 checks passed, crossings failed on a stale entry of the list (18 of 18 once corrected), rtl is open, and clocks, sdc, constrained, exceptions and goals had not reported. The own clock tree check fails on t27 (clk_core insertion 431.0 ps against 420 ps, signoff/pending), and the routed switch simulation and the hand-off set were not finished. The grade's run t28 ended SIGNOFF FAIL with 26 checks passed, failed only on the same stale crossing entry and open on rtl.
+Release 1.4 is not signed off. The sign-off runs of record of t27 and
+t28 both end SIGNOFF OPEN with 27 checks passed and only the rtl tool
+item open. Their release runs end SIGNOFF FAIL on rtl and on two of the
+eleven planted faults, which could not be judged because their own checks
+fail on the clean copy: the floorplan check on utilization, and the
+switch simulation at FF, which timed out at the fault's 1,200 s beside
+other runs (e2be3f3 gives it 3,600 s). Every own check passes on both
+levels but the floorplan check, which fails on utilization.
 
 Open for release 1.4:
 
@@ -295,12 +315,30 @@ Open for release 1.4:
   at 0 and fails on every routed netlist since release 1.0 (224 of 6,782 registers differ on t27 and on t28).
   In its place equiv proves the final netlist equal to the synthesized
   one, and scripts/check_scan_chains.tcl holds every SE to scan_en.
+- utilization in signoff/pending: the final databases hold 53.1% (t27)
+  and 53.0% (t28, 0.5304) of the core against the starting utilization
+  of 53%, which scripts/check_floorplan.tcl holds as a ceiling. Placement
+  is at 51.4% on both, and the tree and repair stages bring them to that
+  figure before the ECO (t27's routed database reads 53.1%). The outline
+  is release 1.1's frozen slot. Earlier releases ended at 52.8 to 52.9%.
+- Release faults: floorplan_pins_swapped cannot be judged while the
+  floorplan check fails on utilization, and switch_gates_open_together was
+  not judged in the release runs at 4ecbdcd and 4dc6d86, whose clean
+  simulation timed out (runs/t27_r14.rst, runs/t28_g133.rst).
+- clk_core insertion on t27 is 418.9 ps against 420 ps, 1.1 ps of margin,
+  at lane 0's kernel SRAM, which the ECO's clock session does not move.
+  The tree stage still gives each distant register a buffer of its own;
+  a rule that groups them there would change the tree of both levels and
+  needs a new layout.
+- flow/6_6_clock.tcl repeats the grouping by place of flow/clock_leaves.tcl
+  (`duplicates`). Moving it into a shared procedure changes an input of
+  the tree stage of both builds, so it waits for a new layout.
 - One restart window of the clock switch remains a limit of use, which no
   switch can close (doc/integration.rst, Switching the core clock).
-- Mutants: three survive the locked bench with the extra benches on the
-  RTL of 5f06b9c (29 of 30 and 18 of 20 at 833 ps, build/mine/fix, not
-  a run of record): the STOP pulse's running gate and the segment reset
-  bit, argued in doc/plan.rst, Verification, and the lost_held load
+- Mutants: three survive in the sign-off runs of record of both levels
+  (96.7% of all and 90.0% of control mutants killed with the extra
+  benches, 93.3% and 90.0% by the locked bench alone): the STOP pulse's
+  running gate and the segment reset bit, argued in doc/plan.rst, Verification, and the lost_held load
   condition inverted in sinc_output_buffer, argued there as equal in a
   zero-delay simulation. No test kills them.
 - in_ready is still gated by the core reset's synchronizer output
@@ -310,7 +348,7 @@ Open for release 1.4:
 - The RTL clears out_valid on the first clk_ras edge after rst_core_n in
   a zero-delay simulation, where the documents allow the second.
 - The router's own rule check marks about 500 places on the routed
-  databases (511 on t27, 551 on t28), which sign-off's drc deck passes, so
+  databases (519 on t27, 551 on t28), which sign-off's drc deck passes, so
   the ECO holds only to "no new marker" (doc/plan.rst, Implementation).
 
 ## Layout of the repository
@@ -346,8 +384,9 @@ flow through placement (`make place`, which stops on an
 unconstrained endpoint, an SDC command that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make place-check`).
-On a clean clone of bb6bf69 with an empty HOME, .ci/run passed in 19
-minutes, the proof included.
+On a clean clone of a0f65b0 with an empty HOME, .ci/run passed in 53
+minutes, the proof included (about 10.5 minutes of it), beside a sign-off
+run and the layout of another clone.
 
 Every flow target builds the block in build/flow from synthesis on, or
 with `GRADE=g133` (or the prefix `g133-`, as in `make g133-layout`) the
@@ -364,7 +403,7 @@ targets:
 | `make picture` | PNG of the placed layout |
 | `make global-route` | scan stitching, clock trees, repair in the three modes, global route |
 | `make route` | detailed route, after the route gate (no overflow, setup within 20 ps) |
-| `make eco` | hold, setup and electrical misses repaired on the extracted routed database in every mode, changed nets routed again, rule check against the routed database's |
+| `make eco` | on the extracted routed database: late distant registers regrouped if clk_core misses its insertion limit, then hold, setup and electrical misses repaired in every mode, changed nets routed again, rule check against the routed database's |
 | `make layout` | final database with fill, GDS with its via check, reports per mode and corner |
 | `make picture-routed` | PNG of the routed layers from the GDS |
 | `make signoff` | the layout, `signoff run` and every own check on the final database |
