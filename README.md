@@ -34,7 +34,7 @@ removed.
 | 1.1 | b3fc5b2 | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
 | 1.2 (grade g133) | a3d62be | t20 | clk_bi and clk_ras at 750 ps in release 1.1's slot, implemented anew from synthesis on with SLVT for repair, scan flop sizing and an INVx3 clock root; see Speed grade g133 |
 | 1.3 | d3ab8cf | t26 (ECO), t25 (grade) | clock switch handover by a token, a four-slot stop watch and a suspect preset, which remove switch_select_after_reset and switch_restart_both_open; patched into release 1.1's database by `make eco-layout`, and the grade g133 rebuilt from synthesis with the same RTL |
-| 1.4 | RELEASE_COMMIT | t27, t28 (grade) | five faults of the resets and the output buffer mended (BUSY and STATUS in a core reset, a flush handshake for rst_ras_n, resets from another domain through a synchronizer of their own, out_valid from a flop) and commands held off just after a core reset; both levels implemented anew from synthesis in release 1.1's slot, and the block's late kernel word clocks regrouped by the ECO stage |
+| 1.4 | 096d5bc | t27, t28 (grade) | five faults of the resets and the output buffer mended (BUSY and STATUS in a core reset, a flush handshake for rst_ras_n, resets from another domain through a synchronizer of their own, out_valid from a flop) and commands held off just after a core reset; both levels implemented anew from synthesis in release 1.1's slot, and the block's late kernel word clocks regrouped by the ECO stage |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
 build/v1.0/src, built with that commit's own Makefile at ten threads into
