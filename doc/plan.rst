@@ -940,7 +940,7 @@ routed wires left and routes the changes by the router's incremental path:
   place within 20 um, at the group's mean place and fed from that net,
   and their own buffers go (flow/6_6_clock.tcl). A tree within the limit
   passes unchanged. On t27 the tree stage had hung 22 such buffers, one
-  per kernel word register, on one net of 25 loads, and those registers
+  per kernel word register, on one net of 24 loads, and those registers
   were the tree's latest sinks at 421.6 to 430.9 ps.
 - Each mode is repaired in two sessions, one for each corner, as in the
   report stages, because two corners in one session mix clk_core's

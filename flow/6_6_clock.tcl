@@ -10,7 +10,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # a buffer of its own, half way along and fed from the net above the leaf
 # (flow/6_2_cts.tcl, DISTANT REGISTERS). On t27 the 19 kernel word
 # registers beside lane 0's kernel SRAM were all distant from one leaf, and
-# their 19 buffers hung on one net of 25 loads and 62 fF, whose far ends saw
+# their 19 buffers hung on one net of 24 loads and 62 fF, whose far ends saw
 # 117 ps of slew. They were the tree's latest sinks, at 421.6 to 431.0 ps
 # at SS against the specification's 420 ps for clk_core, while every other
 # sink came by 418.9 ps.

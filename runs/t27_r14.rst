@@ -134,10 +134,10 @@ same extraction and SS libraries as the check, ends:
 
 Every sink later than 420 ps was a kernel word register (kernel_data,
 behind the kernel write clock gate) placed at x 4 to 8 um, y 121 to
-138 um, beside lane 0's kernel SRAM. Each was more than 40 um from its
-leaf buffer, so the tree stage had given each a BUFx12f of its own, and
-22 such buffers hung on the one net of clkbuf_3_2_0__37001_ at (28.3,
-100.6). Every other sink came by 418.9 ps. Sizing that buffer up to
+138 um, beside lane 0's kernel SRAM. These and a few more kernel word
+registers were each more than 40 um from their leaf buffer, so the tree
+stage had given each a BUFx12f of its own, and 22 such buffers hung on the
+one net of clkbuf_3_2_0__37001_ at (28.3, 100.6), 24 loads in all. Every other sink came by 418.9 ps. Sizing that buffer up to
 BUFx16f or BUFx24 in the timer took the latest sink only to 428.6 and
 429.3 ps, since the delay lies in the net's load and wire.
 
@@ -175,9 +175,10 @@ had changed:
    6_6_eco_check_after.rpt: 519 markers
    ECO rule check: 0 new markers, 16 new of a known class, 8 markers gone
 
-The kernel word registers now launch about 30 ps earlier into the kernel
-SRAMs' write data, and the new clock nets had no wire in the repair
-sessions, which together explain the larger hold repair in func_bi. The 16
+The larger hold repair in func_bi (-26.8 ps before it, against -7.2 ps
+in the first ECO) was not traced path by path. The moved kernel word
+registers now clock earlier into the kernel SRAMs' write data, and the
+new clock nets had no wire in the repair sessions; both lower hold there. The 16
 markers of a known class are M2 and M3 end-of-line and spacing markers of
 single nets (kernel_data[121] and _00944_ among them), left to sign-off's
 drc. The flow's final reports give setup +28.8 ps (func_bi, SS) and
