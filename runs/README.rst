@@ -429,13 +429,13 @@ their overflow is that of global routing.
 
    * - t27_r14 (t27, release 1.4)
      - 2026-12-24 and 25
-     - 5f06b9c up to detailed routing; 4ecbdcd from the ECO stage on, for the sign-off run of record, the hand-off and the release run
+     - 5f06b9c up to detailed routing; 4ecbdcd from the ECO stage on, for the sign-off run of record and the hand-off; e2be3f3 for the release run
      - 10
      - release 1.4 from synthesis in release 1.1's slot in a clean clone,
        the ECO stage run again with its clock session; SIGNOFF OPEN with
        27 checks passed, open rtl (tool item); routed switch simulation
-       402.0 and 407.0 ps; release run SIGNOFF FAIL on rtl and faults
-       (two faults not judged)
+       402.0 and 407.0 ps; release run at e2be3f3 SIGNOFF FAIL on rtl
+       and faults (floorplan fault not judged)
      - +28.8 ps
      - +33.7 ps
      - 0
@@ -447,12 +447,12 @@ their overflow is that of global routing.
      - 53.1%
    * - t28_g133 (t28, release 1.4's grade)
      - 2026-12-24 and 25
-     - 5f06b9c for the layout; 4dc6d86 for the sign-off run of record, the hand-off and the release run
+     - 5f06b9c for the layout; 4dc6d86 for the sign-off run of record and the hand-off; e2be3f3 for the release run
      - 10
      - grade g133 of release 1.4 from synthesis in a clean clone; SIGNOFF
        OPEN with 27 checks passed, open rtl (tool item); routed switch
-       simulation 364.0 and 369.0 ps; release run SIGNOFF FAIL on rtl and
-       faults (two faults not judged)
+       simulation 364.0 and 369.0 ps; release run at e2be3f3 SIGNOFF FAIL on
+       rtl and faults (floorplan fault not judged)
      - +18.3 ps
      - +18.3 ps
      - 0

@@ -325,6 +325,19 @@ As on t28 (runs/t28_g133.rst), the floorplan check fails on the clean copy
 because of the utilization miss, and the clean switch simulation at FF
 timed out at the fault's 1,200 s. e2be3f3 gives that run 3,600 s.
 
+The same release run at e2be3f3, on the same build with ``--out
+build/signoff/karaka_sinc_release2`` (77 minutes, beside t28's), judged the
+switch fault:
+
+::
+
+   FAIL  rtl          5 of 6 items passed, 2596 s
+   ERROR faults       10 of 11 items passed, 1825 s
+     error floorplan_pins_swapped: the command fails without the fault: FLOORPLAN CHECK FAILED: 1
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL karaka_sinc (not signed off): 28 passed; failed: rtl, faults;
+     not applicable: lock, antenna, rebuilt, levels
+
 Not checked
 -----------
 

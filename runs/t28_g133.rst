@@ -173,6 +173,19 @@ own check fails on the clean copy:
   the same simulation took about 35 minutes in ``make handoff``. e2be3f3
   gives the fault's run the simulation's own limit of 3,600 s.
 
+The same release run at e2be3f3, on the same build with ``--out
+build/signoff/karaka_sinc_g133_release2 -j 6`` (82 minutes, beside t27's),
+judged the switch fault, and only the floorplan fault stays unjudged:
+
+::
+
+   FAIL  rtl          5 of 6 items passed, 2651 s
+   ERROR faults       10 of 11 items passed, 1838 s
+     error floorplan_pins_swapped: the command fails without the fault: FLOORPLAN CHECK FAILED: 1
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL karaka_sinc_g133 (not signed off): 28 passed; failed: rtl, faults;
+     not applicable: lock, antenna, rebuilt, levels
+
 Not checked
 -----------
 

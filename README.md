@@ -86,8 +86,8 @@ resets, test and power for the chip team are in doc/integration.rst.
 
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
-| t27 (release 1.4) | build/flow of a clean clone, eight threads | 5f06b9c | 5f06b9c up to detailed routing, 4ecbdcd from the ECO stage on (`make layout`); 4ecbdcd for the sign-off run, the own checks of `make signoff`, `make handoff` and the release run | build/signoff/karaka_sinc, `--record`; build/signoff/karaka_sinc_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl and faults (two faults not judged) |
-| t28 (grade g133, release 1.4) | build/g133 of a clean clone, six threads | 5f06b9c | 5f06b9c for `make GRADE=g133 layout`; 4dc6d86 (no layout input changed) for the sign-off run, `make GRADE=g133 handoff`, the own checks and the release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl and faults (two faults not judged) |
+| t27 (release 1.4) | build/flow of a clean clone, eight threads | 5f06b9c | 5f06b9c up to detailed routing, 4ecbdcd from the ECO stage on (`make layout`); 4ecbdcd for the sign-off run, the own checks of `make signoff`, `make handoff` and the first release run; e2be3f3 (fault limits only) for the second release run | build/signoff/karaka_sinc, `--record`; build/signoff/karaka_sinc_release2 | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl and faults (floorplan fault not judged) |
+| t28 (grade g133, release 1.4) | build/g133 of a clean clone, six threads | 5f06b9c | 5f06b9c for `make GRADE=g133 layout`; 4dc6d86 (no layout input changed) for the sign-off run, `make GRADE=g133 handoff`, the own checks and the first release run; e2be3f3 for the second release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release2 | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl and faults (floorplan fault not judged) |
 | t26 (release 1.3 ECO) | build/flow of a clean clone, eight threads, on `make v1.1`'s hash-checked base (ten threads) | 73bae35 | 294aae2 for the patch, d09f276 for `make eco-layout`; 8af24e9 (no layout input changed) for the sign-off run and own checks | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl (tool item) |
 | t25 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | cda46a0 for the layout; 86c8153 (no layout input changed) for `make GRADE=g133 signoff`; 3c4306f for `make GRADE=g133 handoff` and the release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl alone |
 | t24 (grade g133, release 1.3 RTL) | build/g133 of a clean clone, eight threads | 73bae35 | 73bae35 for `make GRADE=g133 layout`; 190195b (no layout input changed) for `make GRADE=g133 signoff` | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF FAIL, 26 checks passed, failed clocks (switch flop slew 68.2 ps), open rtl |
@@ -301,11 +301,12 @@ under Speed grade g133.
 
 Release 1.4 is not signed off. The sign-off runs of record of t27 and
 t28 both end SIGNOFF OPEN with 27 checks passed and only the rtl tool
-item open. Their release runs end SIGNOFF FAIL on rtl and on two of the
-eleven planted faults, which could not be judged because their own checks
-fail on the clean copy: the floorplan check on utilization, and the
-switch simulation at FF, which timed out at the fault's 1,200 s beside
-other runs (e2be3f3 gives it 3,600 s). Every own check passes on both
+item open. Their release runs at e2be3f3 end SIGNOFF FAIL on rtl and on
+one of the eleven planted faults, which could not be judged because its
+own check, the floorplan check, fails on the clean copy on utilization.
+The first release runs (4ecbdcd, 4dc6d86) also left the switch fault
+unjudged, since its clean simulation timed out at the 1,200 s it then
+had. Every own check passes on both
 levels but the floorplan check, which fails on utilization.
 
 Open for release 1.4:
@@ -321,10 +322,9 @@ Open for release 1.4:
   is at 51.4% on both, and the tree and repair stages bring them to that
   figure before the ECO (t27's routed database reads 53.1%). The outline
   is release 1.1's frozen slot. Earlier releases ended at 52.8 to 52.9%.
-- Release faults: floorplan_pins_swapped cannot be judged while the
-  floorplan check fails on utilization, and switch_gates_open_together was
-  not judged in the release runs at 4ecbdcd and 4dc6d86, whose clean
-  simulation timed out (runs/t27_r14.rst, runs/t28_g133.rst).
+- Release fault floorplan_pins_swapped cannot be judged while the
+  floorplan check fails on utilization (runs/t27_r14.rst,
+  runs/t28_g133.rst).
 - clk_core insertion on t27 is 418.9 ps against 420 ps, 1.1 ps of margin,
   at lane 0's kernel SRAM, which the ECO's clock session does not move.
   The tree stage still gives each distant register a buffer of its own;
