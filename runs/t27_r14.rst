@@ -101,7 +101,7 @@ waits. The flow's final reports gave setup +28.8 ps (func_bi, SS) and hold
 
 ``signoff run signoff/karaka_sinc.toml -D flow=build/flow -D final=6_final
 --out build/signoff/karaka_sinc -j 10 --record`` at f53603a, beside t28's,
-was cut off by the end of the session after 21 checks had passed. It
+was stopped before it ended, after 21 checks had passed. It
 failed crossings on a stale entry of the list, which still named the
 rasterizer reset as a reset that crosses to other domains. Since the flush
 handshake that reset reaches the write side only as a flush request, so

@@ -119,8 +119,8 @@ Own checks and hand-off
 -----------------------
 
 Four-state, SLVT share, clock tree, scan chains, scan shift through 16
-chains and the shift exceptions had passed on this database in the first
-session, with the commands of ``make GRADE=g133 signoff`` run one by one,
+chains and the shift exceptions had passed earlier on this database,
+with the commands of ``make GRADE=g133 signoff`` run one by one,
 and the routed switch simulation at SS. At 4dc6d86 ``make GRADE=g133
 handoff -j 3`` built and checked the hand-off set, with the switch
 simulation at both corners, and the remaining own checks followed:
