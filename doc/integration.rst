@@ -111,16 +111,16 @@ the power and IR figures below.
 Constraints
 ~~~~~~~~~~~
 
-Each SDC is written from the mode's own constraints, timed at SS.
-Port delays count from the clock pin of the register nearest the mean
-clock arrival (``-reference_pin``), so the files are read on the flat
-netlist with propagated clocks. The data inputs keep the driving cell that
-the port budgets assume, BUFx4_ASAP7_75t_R, and every output has a 5 fF
-load. The ports that carry a clock in the mode have no driving cell, so
-that a model made from these files does not count one. The SRAM derate names its cell in any
-library (``*/fakeram_256x128``), because a fast corner's library can carry
-another name and the timer drops a derate whose cells match nothing with
-only a warning. The scan_shift file holds ``test_mode`` and ``scan_en`` at 1.
+Each SDC is written from the mode's own constraints, timed at SS. Port delays
+count from the clock pin of the register nearest the mean clock arrival
+(``-reference_pin``), so the files are read on the flat netlist with
+propagated clocks. The data inputs keep the driving cell that the port budgets
+assume, BUFx4_ASAP7_75t_R, and every output has a 5 fF load. The ports that
+carry a clock in the mode have no driving cell, so that a model made from
+these files does not count one. The SRAM derate names its cell in any library
+(``*/fakeram_256x128``), because a fast corner's library can carry another
+name and the timer drops a derate whose cells match nothing with only a
+warning. The scan_shift file holds ``test_mode`` and ``scan_en`` at 1.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -340,16 +340,15 @@ at the pin comes 4.0 ps before the mean clk_core arrival at the
 registers at SS, in both functional modes (scripts/check_forwarded_clock.tcl,
 limit 30 ps), and on t28 10.9 ps before.
 
-The window selector must clock its ingest registers from ``in_clk``, so
-that it launches in_valid, in_first, in_tag and in_data and samples
-in_ready on the rising edge of ``in_clk``. It must not take clk_bi, clk_sb or a clock of
-its own, because only ``in_clk`` follows clk_core through a switch. The
-delay of ``in_clk`` from the pin to those registers, their clock-to-output
-and the wires back come out of the 40% input budget. The same delay gives
-in_ready more time for setup and takes it from hold, where the budget is 0.
-At the top, ``in_clk`` is a generated clock of the block's clk_bi (func_bi)
-or clk_sb (func_sb) pin, divided by 1, and the timing models carry the arc
-to it.
+The window selector must clock its ingest registers from ``in_clk``, so that
+it launches in_valid, in_first, in_tag and in_data and samples in_ready on the
+rising edge of ``in_clk``. It must not take clk_bi, clk_sb or a clock of its
+own, because only ``in_clk`` follows clk_core through a switch. The delay of
+``in_clk`` from the pin to those registers, their clock-to-output and the
+wires back come out of the 40% input budget. The same delay gives in_ready
+more time for setup and takes it from hold, where the budget is 0. At the top,
+``in_clk`` is a generated clock of the block's clk_bi (func_bi) or clk_sb
+(func_sb) pin, divided by 1, and the timing models carry the arc to it.
 
 Switching the core clock
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,14 +396,9 @@ the other source as follows:
 3. Release rst_core_n. The core leaves reset on the other source and is
    stopped.
 
-Leaving a stopped clk_bi, clk_core's first edge comes 21 to 26 cycles of
-clk_sb after the release, and the switch raises a hold (STATUS.SILENT 1),
-because a core reset gives the token to the clk_bi side. Leaving a stopped
-clk_sb, the first edge comes about six cycles of clk_bi after the release,
-with no hold. Steps 2 and 3 may also come in the other order, since the
-core stays in reset while clk_core is stopped. Leaving a stopped clk_sb
-then also raises a hold, because the clk_bi side has passed the token on
-at the release.
+Steps 2 and 3 may also come in the other order, since the core stays in
+reset while clk_core is stopped. doc/plan.rst, Stopped sources, gives the
+first clk_core edge and whether a hold is raised after each.
 
 The chip must keep to one limit on restart times. A source that stops with
 its gate open, while the other side asks for the clock, must not start
@@ -423,9 +417,11 @@ to start again.
   want about two of its cycles after the write. The stopped source must
   then also not start again between 14 and 21 cycles of the other source
   after that, which is avoided when it starts again no sooner than 25 ns
-  after the write. After a SWITCH write the other side's want starts only
-  once the core has taken the command on the running source, so the 25 ns
-  after that source's stop covers it.
+  after the write. The same holds after a SWITCH write. There the want
+  starts within three cycles of the other source after the core takes the
+  command, which it does on the old source's clock, so the stop comes after
+  the take, and a restart no sooner than 25 ns after the stop avoids the
+  window.
 - After a restart inside the window, the short pulse can leave the core's
   registers, the select register among them, in any state. Assert
   rst_core_n after such a restart before the core is used again.
@@ -467,20 +463,20 @@ Resets
 ------
 
 The three resets are active low, asserted asynchronously with no clock
-running, and released through a two-flop synchronizer in their own domain.
-The registers behind each synchronizer reset on clock edges, because no
-ASAP7 scan flop has an asynchronous reset, so each domain's clock must run
-when its reset is released. The exceptions, left off the chains, are
-out_valid's flop, which rst_ras_n clears asynchronously, core_ready, which
-the core reset clears asynchronously in clk_core, and the STATUS fields
-from the core with the snapshot acknowledge (snapshot_ack and
-copies_fresh), which the core reset clears asynchronously in clk_cfg. rst_core_n is also synchronized into clk_bi and clk_sb inside the
-switch, and the core leaves reset on the source that CTRL.RATE names.
-in_ready, out_valid and reg_ack fall as soon as their own domain's reset
-is asserted (in_ready and reg_ack through a gate on the synchronizer's
-output, out_valid through its flop's clear), so no port completes a
-transfer on the edge where that reset takes hold. Under rst_core_n,
-out_valid changes only on rising clk_ras edges.
+running, and released through a two-flop synchronizer in their own domain. The
+registers behind each synchronizer reset on clock edges, because no ASAP7 scan
+flop has an asynchronous reset, so each domain's clock must run when its reset
+is released. The exceptions, left off the chains, are out_valid's flop, which
+rst_ras_n clears asynchronously, core_ready, which the core reset clears
+asynchronously in clk_core, and the STATUS fields from the core with the
+snapshot acknowledge (snapshot_ack and copies_fresh), which the core reset
+clears asynchronously in clk_cfg. rst_core_n is also synchronized into clk_bi
+and clk_sb inside the switch, and the core leaves reset on the source that
+CTRL.RATE names. in_ready, out_valid and reg_ack fall as soon as their own
+domain's reset is asserted (in_ready and reg_ack through a gate on the
+synchronizer's output, out_valid through its flop's clear), so no port
+completes a transfer on the edge where that reset takes hold. Under
+rst_core_n, out_valid changes only on rising clk_ras edges.
 
 .. list-table::
    :header-rows: 1
@@ -496,11 +492,11 @@ out_valid changes only on rising clk_ras edges.
        pending commands are dropped and BUSY reads 0 from the second
        clk_cfg edge after the assertion on.
      - The register port is not affected. The core stays stopped until a
-       START. A command is dropped with BUSY 0 until the fifth rising
-       clk_cfg edge after the core leaves reset, which needs clk_core
-       running (the eighth edge after the pin rises, with clk_bi running
-       and CTRL.RATE at 0). STATUS reads its reset values in every access that starts
-       after the assertion, until the core reset is released in clk_cfg.
+       START. A command is dropped with BUSY 0 until the fifth rising clk_cfg
+       edge after the core leaves reset, which needs clk_core running (the
+       eighth edge after the pin rises, with clk_bi running and CTRL.RATE at
+       0). STATUS reads its reset values in every access that starts after the
+       assertion, until the core reset is released in clk_cfg.
    * - rst_ras_n
      - The FIFO's read side stops and out_valid is low. The write side
        flushes the FIFO on its own clk_core edges and adds the points it
@@ -589,15 +585,14 @@ switch is not scanned and its gate flops shut only on their own edges.
 
 173 flops stay off the chains on t27: the clock switch (102, with its own
 reset synchronizers), the flops with an asynchronous reset (46: the other
-reset synchronizers, core_ready, out_valid's flop and the STATUS fields
-from the core with the snapshot acknowledge) and the first stage of every
-other synchronizer (25). Capture is not a timed mode, since
-sign-off times only shift in test. The domains share scan_clk only in test, and
-their trees do not end together (the mean arrivals above differ by up to
-187 ps at FF in the functional modes), so we expect the pattern
-generator to mask captures across domains. scripts/scan_shift_sim.sh
-shifts a pattern through every chain of the final netlist, and it passed
-on t27 and t28.
+reset synchronizers, core_ready, out_valid's flop and the STATUS fields from
+the core with the snapshot acknowledge) and the first stage of every other
+synchronizer (25). Capture is not a timed mode, since sign-off times only
+shift in test. The domains share scan_clk only in test, and their trees do not
+end together (the mean arrivals above differ by up to 187 ps at FF in the
+functional modes), so we expect the pattern generator to mask captures across
+domains. scripts/scan_shift_sim.sh shifts a pattern through every chain of the
+final netlist, and it passed on t27 and t28.
 
 Power
 -----

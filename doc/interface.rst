@@ -271,7 +271,8 @@ through every reset.
      - CTRL
      - RW
      - 0
-     - [0] RATE (0 band-interleaved on clk_bi, 1 single-band on clk_sb), [1] KSET
+     - [0] RATE (0 band-interleaved on clk_bi, 1 single-band on clk_sb),
+       [1] KSET
    * - 0x008
      - COMMAND
      - WO
@@ -330,28 +331,28 @@ through every reset.
        writing it writes the kernel word; reads zero
 
 STATUS.CLOCK is 1 while ``clk_core`` runs from ``clk_sb``. STATUS.SILENT is
-high while the clock switch holds one source's gate shut because that
-source was found stopped (no edge for 16 cycles of the other source) when
-the other side asked for the clock. It falls when the running source's gate
-shuts at the next switch, or at ``rst_core_n``. ERR_REJECTED and ERR_FRAMING are cleared only by CLEAR, DONE
-by CLEAR and START. STATUS.BUSY is set from a COMMAND or KERNEL_WRITE
-write until the core has taken the command or a core reset has dropped it.
-STATUS shows a change in the core within 12 ``clk_cfg`` cycles. The reset value of STATUS follows from
-the core's state; with the core stopped after reset on ``clk_bi`` it is 0.
-STATUS is valid in the first access after any reset ends. The status
-fields that come from the core read as their reset values in every access
-that starts after ``rst_core_n`` is asserted, until the core reset is
-released in ``clk_cfg``.
+high while the clock switch holds one source's gate shut because that source
+was found stopped (no edge for 16 cycles of the other source) when the other
+side asked for the clock. It falls when the running source's gate shuts at the
+next switch, or at ``rst_core_n``. ERR_REJECTED and ERR_FRAMING are cleared
+only by CLEAR, DONE by CLEAR and START. STATUS.BUSY is set from a COMMAND or
+KERNEL_WRITE write until the core has taken the command or a core reset has
+dropped it. STATUS shows a change in the core within 12 ``clk_cfg`` cycles.
+The reset value of STATUS follows from the core's state; with the core stopped
+after reset on ``clk_bi`` it is 0. STATUS is valid in the first access after
+any reset ends. The status fields that come from the core read as their reset
+values in every access that starts after ``rst_core_n`` is asserted, until the
+core reset is released in ``clk_cfg``.
 
 Commands
 --------
 
-A write to COMMAND with exactly one of bits 3:0 set (bits 31:4 are
-ignored), or a write to KERNEL_WRITE,
-issues a command to the core. The command crosses to ``clk_core`` as a
-toggle event and STATUS.BUSY stays set until the core has taken it and
-STATUS shows the result, or until a core reset drops it. The register block refuses, with reg_ack given,
-the register unchanged and ERR_ACCESS set:
+A write to COMMAND with exactly one of bits 3:0 set (bits 31:4 are ignored),
+or a write to KERNEL_WRITE, issues a command to the core. The command crosses
+to ``clk_core`` as a toggle event and STATUS.BUSY stays set until the core has
+taken it and STATUS shows the result, or until a core reset drops it. The
+register block refuses, with reg_ack given, the register unchanged and
+ERR_ACCESS set:
 
 - a write to CTRL, COMMAND, FACTOR, START, SEGMENTS, POINTS, TRIG or any
   KERNEL register while BUSY is set, so that the data a command carries is
@@ -397,8 +398,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. A reset acts at any width. At power-up all
-three resets are asserted together. A reset of one domain alone is defined once the other domains
-have left reset, and does this:
+three resets are asserted together. A reset of one domain alone is defined
+once the other domains have left reset, and does this:
 
 .. list-table::
    :header-rows: 1
@@ -406,21 +407,21 @@ have left reset, and does this:
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Both gates of the clock switch close, each at its source's next
-       falling edge, or by the hold for a source that has stopped. On release the switch opens the source that CTRL.RATE
-       names, so a source that has stopped can be left by writing CTRL.RATE
-       and pulsing ``rst_core_n``. The writer, banks,
-       positions, pipeline and core-side stage go idle, ``in_ready`` is low,
-       and the output FIFO is emptied at both ends. The FIFO's read side is
-       held in reset until the core side has left reset. The core stays
-       stopped until a START. Pending commands are dropped, and BUSY is 0
-       in every access that starts on the second rising ``clk_cfg`` edge
-       after ``rst_core_n`` is asserted or later. The core leaves reset two
-       ``clk_core`` edges after ``clk_core`` runs again, and a command
-       written before the fifth rising ``clk_cfg`` edge after that is
-       dropped without ERR_ACCESS, with BUSY 0. With ``clk_bi`` running and
-       CTRL.RATE at 0, commands are taken from the eighth rising
-       ``clk_cfg`` edge after ``rst_core_n`` rises.
+     - Both gates of the clock switch close, each at its source's next falling
+       edge, or by the hold for a source that has stopped. On release the
+       switch opens the source that CTRL.RATE names, so a source that has
+       stopped can be left by writing CTRL.RATE and pulsing ``rst_core_n``.
+       The writer, banks, positions, pipeline and core-side stage go idle,
+       ``in_ready`` is low, and the output FIFO is emptied at both ends. The
+       FIFO's read side is held in reset until the core side has left reset.
+       The core stays stopped until a START. Pending commands are dropped, and
+       BUSY is 0 in every access that starts on the second rising ``clk_cfg``
+       edge after ``rst_core_n`` is asserted or later. The core leaves reset
+       two ``clk_core`` edges after ``clk_core`` runs again, and a command
+       written before the fifth rising ``clk_cfg`` edge after that is dropped
+       without ERR_ACCESS, with BUSY 0. With ``clk_bi`` running and CTRL.RATE
+       at 0, commands are taken from the eighth rising ``clk_cfg`` edge after
+       ``rst_core_n`` rises.
    * - ``rst_ras_n``
      - The FIFO's read side stops, ``out_valid`` is low, and the read side
        asks the write side for a flush.

@@ -334,9 +334,11 @@ This gives the following, for a source that stops while its gate is open:
   other rate and pulsing ``rst_core_n`` (the integration notes, Switching
   the core clock, give the order). Leaving a stopped ``clk_bi`` this way
   raises a hold (STATUS.SILENT 1), because a core reset gives the token to
-  the ``clk_bi`` side. Leaving a stopped ``clk_sb`` raises one only when
-  CTRL.RATE is written after the release, since the ``clk_bi`` side has
-  then passed the token on.
+  the ``clk_bi`` side, and ``clk_core``'s first edge then comes 21 to 26
+  cycles of ``clk_sb`` after the release. Leaving a stopped ``clk_sb`` does
+  not, and the first edge comes about six cycles of ``clk_bi`` after the
+  release, except when CTRL.RATE is written after the release: the
+  ``clk_bi`` side has then passed the token on, and a hold is raised.
 - A core reset never cuts a running source's high phase. The reset clears
   the flop ahead of the gate, and the gate flop follows at the next falling
   edge.
@@ -442,10 +444,10 @@ Status returns as a snapshot. The core loads a snapshot register (running,
 done, bank states, errors, DROPPED and its toggle copies) and toggles a
 request; ``clk_cfg`` takes the snapshot on the synchronized request and
 toggles an acknowledge, after which the core loads the next snapshot. The
-snapshot is held while it crosses. STATUS.BUSY is set while a command
-toggle differs from the copy in the last snapshot, so, outside a core
-reset, BUSY clears only once STATUS shows the command's result. CLOCK and SILENT are single bits
-synchronized from the switch.
+snapshot is held while it crosses. STATUS.BUSY is set while a command toggle
+differs from the copy in the last snapshot, so, outside a core reset, BUSY
+clears only once STATUS shows the command's result. CLOCK and SILENT are
+single bits synchronized from the switch.
 
 ``clk_core`` is stopped while the core is in reset, so the core's snapshot
 is not reset then. The core reset therefore reaches ``clk_cfg`` through a
@@ -689,13 +691,13 @@ more than the rising one, and with BUFx12f the worst clk_core pin lost
   switch are then held in place. Left free, the tree builder moved the
   merge gate to the middle of the band and ran both gated clocks 100 um
   across the block to it.
-- Every clock gate becomes an ICGx3. With the synthesized ICGx1 a clock
-  gate took up to 78 ps to drive its subtree. Release 1.0 gave the
-  switch's two gates ICGx4 cells. In release 1.1 they are NAND2x1p5 and
-  INVx3 cells from the RTL, which the switch ECO puts on the ICGx4 sites. The merge's NOR2x2 and INVx5 keep their RTL sizes, and the
-  INVx5 drives the trunk (an OR2x2 there took 90 ps). The NOR2 is moved
-  beside the inverter, because the stitching grid can leave it a grid row
-  away.
+- Every clock gate becomes an ICGx3. With the synthesized ICGx1 a clock gate
+  took up to 78 ps to drive its subtree. Release 1.0 gave the switch's two
+  gates ICGx4 cells. In release 1.1 they are NAND2x1p5 and INVx3 cells from
+  the RTL, which the switch ECO puts on the ICGx4 sites. The merge's NOR2x2
+  and INVx5 keep their RTL sizes, and the INVx5 drives the trunk (an OR2x2
+  there took 90 ps). The NOR2 is moved beside the inverter, because the
+  stitching grid can leave it a grid row away.
 - The SRAM clock pins are disconnected, because the builder would give
   them a tree of their own. Each SRAM then gets a buffer in its pin
   channel beside the clock pin, driven from the net that drives the leaf
@@ -733,9 +735,9 @@ registers lie far from its leaf together loads one net with one buffer
 input per register. On t27, 22 kernel word registers beside lane 0's kernel
 SRAM did so, and the ECO stage regroups them (Routing).
 
-A trunk of two buffers of the flow's own from the switch to the middle of
-the band was tried, and the builder then balanced its clock gate branches with 77 delay
-buffers in place of 29, which added about 120 ps to every sink.
+A trunk of two buffers of the flow's own from the switch to the middle of the
+band was tried, and the builder then balanced its clock gate branches with 77
+delay buffers in place of 29, which added about 120 ps to every sink.
 
 Budgets
 ~~~~~~~
@@ -760,9 +762,9 @@ The stage budget in func_bi at SS is derived from the 833 ps period:
    * - Left for logic and wires
      - about 590
 
-Logic is planned for about 530 ps of library delay a stage, and the rest
-is kept for the wire delay that placement estimates understate. The SRAM read path
-(218 ps clock to output, 240 ps with the 10% derate for a typical-only
+Logic is planned for about 530 ps of library delay a stage, and the rest is
+kept for the wire delay that placement estimates understate. The SRAM read
+path (218 ps clock to output, 240 ps with the 10% derate for a typical-only
 view) ends at a register next to the macro, so it fits with room to spare.
 
 The insertion delay of ``clk_core`` is 420 ps from either source pin. About
@@ -774,22 +776,21 @@ rooted at the output buffer next to its pin. Every clock cell is LVT or
 SLVT. ``clk_bi`` is high for 416 ps, so the switch and the tree may add no
 more than 16 ps of duty-cycle distortion to keep every pulse above 400 ps.
 
-At SS the output of an inverting ASAP7 stage rises more slowly than it
-falls, so cells built of two such stages (AO22, OR2, lightly loaded
-buffers) delay the falling clock edge. The test clock mux and the merge are therefore made of
-NAND2 and NOR2 stages and an inverter, which pass each edge through one
-rising and one falling output. The merge's inverter drives the trunk, and
-its slow rising output then delays the rising edge a little more than the
-falling one. On the clock tree database of t13 the falling edge at the
-merge output moved from 12.4 ps late to 5.6 ps early in func_bi, and the
-switch simulation of t13's routed database with these cells put in saw
-low pulses of 404 ps in place of 388 ps at SS (runs/t14_duty_switch.rst).
-Run t15, routed with these cells, gives 404 ps at SS and 411 ps at FF.
-The gates of release 1.1 follow the same rule. Of the sizes tried with
-the edge trace on the patched database (NAND2x1, x1p5 and x2 with INVx2 to
-INVx5, and the clock on either NAND2 pin), the NAND2x1p5 and INVx3 with the
-clock on pin B gave the longest low pulse, 399.6 ps against 399.4 ps for
-release 1.0's ICGx4 in the same trace.
+At SS the output of an inverting ASAP7 stage rises more slowly than it falls,
+so cells built of two such stages (AO22, OR2, lightly loaded buffers) delay
+the falling clock edge. The test clock mux and the merge are therefore made of
+NAND2 and NOR2 stages and an inverter, which pass each edge through one rising
+and one falling output. The merge's inverter drives the trunk, and its slow
+rising output then delays the rising edge a little more than the falling one.
+On the clock tree database of t13 the falling edge at the merge output moved
+from 12.4 ps late to 5.6 ps early in func_bi, and the switch simulation of
+t13's routed database with these cells put in saw low pulses of 404 ps in
+place of 388 ps at SS (runs/t14_duty_switch.rst). Run t15, routed with these
+cells, gives 404 ps at SS and 411 ps at FF. The gates of release 1.1 follow
+the same rule. Of the sizes tried with the edge trace on the patched database
+(NAND2x1, x1p5 and x2 with INVx2 to INVx5, and the clock on either NAND2 pin),
+the NAND2x1p5 and INVx3 with the clock on pin B gave the longest low pulse,
+399.6 ps against 399.4 ps for release 1.0's ICGx4 in the same trace.
 
 Each SRAM has 267 signal pins on M4 along its 84 um west edge (128 read
 data, 128 write data, 8 address, clock, chip enable and write enable). M4
@@ -801,21 +802,21 @@ tracks. The 128 output registers of a macro (SDFHx1, 0.36 um2 each) take
 Placement
 ~~~~~~~~~
 
-Every port that switches first gets a BUFx2 of its own (buffer_ports),
-the clock ports and ``in_clk`` aside. ``scan_clk``, which is no clock in
-func_bi, gets a BUFx4f in LVT, and ``in_clk`` gets a clock buffer with the
-tree. The scan ports get theirs at stitching. After global placement every
-tied pin gets a tie cell of its own (repair_tie_fanout), because synthesis
-leaves one tie cell of each kind and the tie-high net to the clock
-switch's set pins reached 0.78 ns of slew on the routed layout. Global placement is timing-driven and
+Every port that switches first gets a BUFx2 of its own (buffer_ports), the
+clock ports and ``in_clk`` aside. ``scan_clk``, which is no clock in func_bi,
+gets a BUFx4f in LVT, and ``in_clk`` gets a clock buffer with the tree. The
+scan ports get theirs at stitching. After global placement every tied pin gets
+a tie cell of its own (repair_tie_fanout), because synthesis leaves one tie
+cell of each kind and the tie-high net to the clock switch's set pins reached
+0.78 ns of slew on the routed layout. Global placement is timing-driven and
 routability-driven at a target density of 0.55, with the constraints of
-func_bi, which has the shortest core period. repair_design then fixes
-slew, capacitance and fanout. A
-second repair_design runs with ``scan_en`` and ``test_mode`` freed, because
-func_bi holds them at 0 and repair leaves a constant net alone. It puts
-about 300 buffers on ``scan_en``. The detailed placer then legalizes. Each OpenROAD stage runs on eight threads unless
-make is given another THREADS, with setup judged on the SS Liberty and hold
-on the FF Liberty. The flow stops on an unconstrained endpoint or any other
+func_bi, which has the shortest core period. repair_design then fixes slew,
+capacitance and fanout. A second repair_design runs with ``scan_en`` and
+``test_mode`` freed, because func_bi holds them at 0 and repair leaves a
+constant net alone. It puts about 300 buffers on ``scan_en``. The detailed
+placer then legalizes. Each OpenROAD stage runs on eight threads unless make
+is given another THREADS, with setup judged on the SS Liberty and hold on the
+FF Liberty. The flow stops on an unconstrained endpoint or any other
 check_setup warning, on an SDC query that matches nothing, on an illegal
 placement and on an open supply pin. The other two modes are timed on the
 placed database in sessions of their own.
@@ -1018,8 +1019,8 @@ compares every group with the model's in order. Its twelve runs:
    * - Run
      - Cases and events
    * - workload
-     - L = 4, 14,000 groups, out_ready high; prints ``FIGURE points_per_cycle``
-       and is the power workload
+     - L = 4, 14,000 groups, out_ready high, prints
+       ``FIGURE points_per_cycle`` and is the power workload
    * - long
      - factor32 (L = 32, r0 = 29) and factor10 (L = 10, to the record end),
        40,960 groups each
@@ -1068,9 +1069,10 @@ cycles when its group enters the core-side stage.
 
 Five more runs of the same top stand outside the list, as an extra bench of
 both configurations. Each fails on release 1.3's RTL, the last also on the
-reset mend before commands were held off after a core reset. They read TAPS from ID and load a kernel of their own, so ``make
-bench-new`` runs them at TAPS 10 and 6 (a copy of the top with its default
-changed) and at 833 and 750 ps:
+reset mend before commands were held off after a core reset. They read TAPS
+from ID and load a kernel of their own, so ``make bench-new`` runs them at
+TAPS 10 and 6 (a copy of the top with its default changed) and at 833 and 750
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -1109,11 +1111,11 @@ failed on 68 flops of release 1.3's RTL and passes now, and
 tests/cases/reset_fanout holds a case that must fail and one that must
 pass.
 
-Sign-off's mutant check catches 27 of 30 mutants over all modules and 18 of
-20 in control logic on the RTL and bench of release 1.1 (e70c86e, build/signoff/ci16_function),
-against 28 of 30 and 20 of 20 on release 1.0. The mutants are drawn from the
-design, so the set changed with the new switch. Five survive the locked
-bench, which alone counts at a release.
+Sign-off's mutant check catches 27 of 30 mutants over all modules and 18 of 20
+in control logic on the RTL and bench of release 1.1 (e70c86e,
+build/signoff/ci16_function), against 28 of 30 and 20 of 20 on release 1.0.
+The mutants are drawn from the design, so the set changed with the new switch.
+Five survive the locked bench, which alone counts at a release.
 
 A second bench of the same top, tb/karaka_sinc_scan_enable_tb.sv, catches
 one of them, the test enable of the clock gate in ``sinc_position`` stuck
@@ -1163,14 +1165,14 @@ The settle counter that survived on release 1.0 is gone from the new
 switch. Tried by hand on the old switch with the new list, it left every
 ``clk_core`` edge as it was (runs/t16_stopped_bench.rst).
 
-The STOP pulse gated by ``running`` in ``sinc_registers`` with
-the gate stuck open, cannot reach a port. ``sinc_position`` acts on a STOP
-only while its run flag is set, so the mutant differs only for a STOP taken
-in the one core cycle between a START pulse and that flag. The register
-block refuses a COMMAND write while BUSY, and outside a core reset BUSY
-clears only once the snapshot that shows the earlier command taken has crossed back to clk_cfg,
-which takes several clk_cfg cycles. Two commands are therefore never taken
-in neighbouring core cycles.
+The STOP pulse gated by ``running`` in ``sinc_registers`` with the gate stuck
+open, cannot reach a port. ``sinc_position`` acts on a STOP only while its run
+flag is set, so the mutant differs only for a STOP taken in the one core cycle
+between a START pulse and that flag. The register block refuses a COMMAND
+write while BUSY, and outside a core reset BUSY clears only once the snapshot
+that shows the earlier command taken has crossed back to clk_cfg, which takes
+several clk_cfg cycles. Two commands are therefore never taken in neighbouring
+core cycles.
 
 The switch case that rewrites CTRL.RATE after a core restart on clk_bi
 failed on the RTL of 443a664. The seven cycles of the clk_bi side ended
