@@ -462,5 +462,22 @@ their overflow is that of global routing.
      - 6,876 um2
      - 48,431
      - 53.0%
+   * - t29_r14_rebuild (t29, release 1.4 built again)
+     - 2026-12-25
+     - 096d5bc
+     - 10
+     - both levels from synthesis in clean clones at eight and six
+       threads; final DEF, netlist and GDS match eco/v1.4.sha256 and
+       eco/v1.4_g133.sha256, so every other figure is t27's and t28's
+     - as t27 and t28
+     - as t27 and t28
+     - as t27 and t28
+     - as t27 and t28
+     - 0
+     - 0 new router markers, 16 (block) and 5 (grade) of a known class
+     - as t27 and t28
+     - as t27 and t28
+     - as t27 and t28
+
 routed.png shows M2 to M7 of the t18 GDS, t25_routed.png, t26_routed.png, t27_routed.png and t28_routed.png those of t25 to t28, routed_g133.png those of the t20 GDS (release 1.2), placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

@@ -341,6 +341,7 @@ switch fault:
 Not checked
 -----------
 
-- No second build of release 1.4 has been compared with eco/v1.4.sha256.
+- No second build of release 1.4 had been compared with eco/v1.4.sha256.
+  t29 has since matched it (runs/t29_r14_rebuild.rst).
 - The fault floorplan_pins_swapped cannot be judged while the floorplan
   check fails on utilization.

@@ -192,6 +192,7 @@ Not checked
 - No second build of the grade has been compared with
   eco/v1.4_g133.sha256. t28 was built before the ECO stage had its clock
   session, which leaves a tree within the insertion limit unchanged; a
-  build at the release commit runs that session and has not been made.
+  build at the release commit runs that session and had not been made.
+  t29 has since made it and matched the sums (runs/t29_r14_rebuild.rst).
 - The fault floorplan_pins_swapped cannot be judged while the floorplan
   check fails on utilization.

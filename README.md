@@ -74,8 +74,8 @@ built the stages up to detailed routing at 5f06b9c and the ECO stage on
 at 4ecbdcd, which adds the ECO's clock session; the earlier stages' inputs
 are the same at both. t28 was built at 5f06b9c, before that session
 existed; the session leaves a tree within the insertion limit unchanged,
-as t28's is. No second build of either level has been compared with the
-sums.
+as t28's is. Run t29 built both levels again from clean clones of 096d5bc
+at those thread counts, and every sum matched (runs/t29_r14_rebuild.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the plan review with the test that covers each
