@@ -365,8 +365,11 @@ Software switches clk_core between the sources with the core stopped:
 The old source's gate closes at that source's next falling edge, and the
 old side then passes a token to the new side, which opens only while it
 holds the token and sees the old gate shut. A switch with both sources
-running leaves clk_core without a rising edge for at most eight cycles of
-the slower source.
+running and no hold raised (STATUS.SILENT 0) leaves clk_core without a
+rising edge for at most eight cycles of the slower source. A switch made
+while a hold is raised first waits for the held side to leave its reset,
+and leaves clk_core without a rising edge for at most 22 cycles of the
+slower source (doc/plan.rst, Token, gives the count).
 
 After a core reset both gates are shut, and the switch opens the source
 that CTRL.RATE names, which is how the block starts on clk_sb (see

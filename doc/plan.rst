@@ -268,11 +268,21 @@ at its source's next falling edge. After a reset of its own, or of the
 other side by a hold, a side owns nothing for three of its cycles, until
 its synchronizers hold values sampled after the reset.
 
-A switch with both sources running leaves ``clk_core`` without a rising
-edge for at most eight cycles of the slower source: the old gate shuts at
-its source's next falling edge, the old side passes the token one cycle
-later, and the new gate opens after the token and the shut gate have
-crossed.
+A switch with both sources running and no hold raised (STATUS.SILENT 0)
+leaves ``clk_core`` without a rising edge for at most eight cycles of the
+slower source: the old gate shuts at its source's next falling edge, the
+old side passes the token one cycle later, and the new gate opens after
+the token and the shut gate have crossed. A switch made while a hold is
+raised (see Stopped sources) first waits for the held side to leave its
+reset, and leaves ``clk_core`` without a rising edge for at most 22 cycles
+of the slower source: one for the holding side to drop the hold, up to
+three for the held side's reset synchronizer, nine for its synchronizers
+and its seven handover cycles, seven for the token to cross back and forth
+once more, and two to open the gate. The token crossing counts because the
+held side's CTRL.RATE synchronizer, cleared with the side, is still empty
+when the side sees the core ready, so a held ``clk_sb`` side does not want
+its source during its handover and can pass the token on. This is within
+the 64 cycles of P5.
 
 Stopped sources
 ~~~~~~~~~~~~~~~
@@ -336,9 +346,11 @@ This gives the following, for a source that stops while its gate is open:
   raises a hold (STATUS.SILENT 1), because a core reset gives the token to
   the ``clk_bi`` side, and ``clk_core``'s first edge then comes 21 to 26
   cycles of ``clk_sb`` after the release. Leaving a stopped ``clk_sb`` does
-  not, and the first edge comes about six cycles of ``clk_bi`` after the
-  release, except when CTRL.RATE is written after the release: the
-  ``clk_bi`` side has then passed the token on, and a hold is raised.
+  not, and the first edge comes within ten cycles of ``clk_bi`` after the
+  release: two or three for the side's reset synchronizer, three while its
+  other synchronizers refill, and one to open the gate, whose first rising
+  edge follows. The exception is a CTRL.RATE written after the release:
+  the ``clk_bi`` side has then passed the token on, and a hold is raised.
 - A core reset never cuts a running source's high phase. The reset clears
   the flop ahead of the gate, and the gate flop follows at the next falling
   edge.
@@ -402,9 +414,10 @@ commands, core resets and scan entry and exit:
   are unchanged. The switch's flops stay off the chains, the select
   register stays a scan flop in its chain position, and the gate and merge
   cells keep their sizes and instance names. A switch with both sources
-  running leaves ``clk_core`` without a rising edge for at most eight cycles
-  of the slower source, and a stop is found, as before, within 19 to 21
-  cycles of the stopped source's last edge.
+  running and no hold raised (STATUS.SILENT 0) leaves ``clk_core`` without
+  a rising edge for at most eight cycles of the slower source, and one made
+  while a hold is raised for at most 22 (see Token). A stop is found, as
+  before, within 19 to 21 cycles of the stopped source's last edge.
 
 In P4, "when both sides last saw the core in reset" is the interval from
 the select register's last load before ``core_ready`` rises to the later of

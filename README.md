@@ -223,8 +223,8 @@ alone, the tool item, which a release does not excuse.
 
 ## Speed grade g133
 
-The grade runs clk_bi and clk_ras at 750 ps (1.333 GHz) with release 1.1's
-ports, RTL (with the status snapshot fix), outline, pins and pin order.
+The grade runs clk_bi and clk_ras at 750 ps (1.333 GHz) with release 1.4's
+RTL and release 1.1's ports, outline, pins and pin order.
 `make GRADE=g133` builds it in build/g133 from synthesis on, and
 signoff/karaka_sinc_g133.toml signs it off. Its clk_core pulse figure is
 360 ps, 48% of the shorter source period, beside the requirements' 400 ps,
