@@ -529,9 +529,16 @@ after each.
 Test
 ----
 
-The block has full scan with 16 chains of SDFH flops, stitched by location
+The block has scan with 16 chains of SDFH flops, stitched by location
 after placement, each within one clock domain, with both ends near the scan
-pins on the west edge. Each SDFH passes QN to the next SI, so a chain
+pins on the west edge. The scan is not full: 31 functional flops are off
+the chains, because they have an asynchronous clear and no ASAP7 scan flop
+has one. They are the STATUS fields from the core with snapshot_ack and
+copies_fresh (30 flops in clk_cfg, cleared by the core reset) and
+out_valid's flop (clk_ras, cleared by rst_ras_n). Test can neither load
+nor capture them, so the logic that feeds them and the read mux and output
+logic that they feed have no scan coverage through them. This misses the
+requirement of full scan. Each SDFH passes QN to the next SI, so a chain
 inverts at every flop, and scan_out[i] is the last flop's QN through a
 buffer. scan_out is defined only while test_mode is high.
 
@@ -587,10 +594,10 @@ least two scan_clk cycles before test_mode falls after a test, because the
 switch is not scanned and its gate flops shut only on their own edges.
 
 173 flops stay off the chains on t27: the clock switch (102, with its own
-reset synchronizers), the flops with an asynchronous reset (46: the other
-reset synchronizers, core_ready, out_valid's flop and the STATUS fields from
-the core with the snapshot acknowledge) and the first stage of every other
-synchronizer (25). Capture is not a timed mode, since sign-off times only
+reset synchronizers), the flops with an asynchronous reset (46: 15 in the
+other reset synchronizers and core_ready, and the 31 functional flops
+above) and the first stage of every other synchronizer (25). t28 leaves
+off the same 173. Capture is not a timed mode, since sign-off times only
 shift in test. The domains share scan_clk only in test, and their trees do not
 end together (the mean arrivals above differ by up to 187 ps at FF in the
 functional modes), so we expect the pattern generator to mask captures across

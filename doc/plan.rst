@@ -480,14 +480,16 @@ Scan
 ----
 
 Every functional flop has a synchronous reset and takes the SDFH scan flop,
-except the STATUS fields from the core, which the core reset clears
-asynchronously in ``clk_cfg``, and ``out_valid``'s flop, which the
-rasterizer reset clears. The 16 chains are stitched by location, each
-within one clock domain, and leave out the clock switch and the flops with
-an asynchronous reset (the reset synchronizers, ``core_ready``, those
-STATUS fields and ``out_valid``'s flop). Clock gates are
-ICGs whose test enable is ``scan_en``. The scan ports are declared in the
-RTL with ``scan_out`` tied low until stitching.
+except 31: the STATUS fields from the core with ``snapshot_ack`` and
+``copies_fresh`` (30 flops), which the core reset clears asynchronously in
+``clk_cfg``, and ``out_valid``'s flop, which the rasterizer reset clears.
+No ASAP7 scan flop has an asynchronous clear, so these 31 are off the
+chains, and the scan misses the full scan that the requirements ask for.
+The 16 chains are stitched by location, each within one clock domain, and
+leave out the clock switch and the flops with an asynchronous reset (the
+reset synchronizers, ``core_ready`` and those 31). Clock gates are ICGs
+whose test enable is ``scan_en``. The scan ports are declared in the RTL
+with ``scan_out`` tied low until stitching.
 
 In scan_shift the three domains share ``scan_clk``, but their trees end up
 to 330 ps apart at FF. Paths between them carry hold misses that shifting

@@ -18,8 +18,10 @@ it were implemented anew from synthesis in release 1.1's slot, by runs t27
 and t28 (grade g133). Both sign-off runs end SIGNOFF OPEN on the rtl tool
 item alone. The own floorplan check fails on both final databases, whose
 utilization is 53.1% (t27) and 53.0% (t28) against the starting
-utilization of 53%, and this miss is listed in signoff/pending. Release
-1.4 below gives the figures, and Status what is open.
+utilization of 53%, and the scan is not full: 31 functional flops with an
+asynchronous clear are off the chains on both. Both misses are listed in
+signoff/pending. Release 1.4 below gives the figures, and Status what is
+open.
 
 Earlier releases are listed under Releases. Each was open only on the
 same tool item at its release, apart from release 1.2, which also left
@@ -164,7 +166,7 @@ of each clean clone with `--record`, and from the project's own checks of
 | Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 418.9 ps (func_bi), 415.0 ps (func_sb), skew 64.7 ps; clk_ras 187.1 ps, 14.2 ps | 414.9 ps (func_bi), 413.0 ps (func_sb), skew 63.4 ps; clk_ras 185.2 ps, 12.9 ps | scripts/check_clock_tree.tcl | met |
 | Switch pulses | no clk_core pulse under 400 ps (360 ps for the grade) at SS and FF | 402.0 ps at SS, 407.0 ps at FF, 16 switches each, 0 mismatches | 364.0 ps at SS, 369.0 ps at FF, 16 switches each, 0 mismatches | make handoff (scripts/switch_sim) | met |
 | Static IR drop, power | 3% per rail at SS in func_bi | 1.06% (6.7 mV) at 83.8 mW | 1.18% (7.5 mV) at 88.2 mW | signoff ir, power | met |
-| Scan | every chain shifts at 100 MHz | 16 chains, 6,536 flops, longest 442; shift simulation passed | 16 chains; shift simulation passed | scripts/scan_shift_sim.sh, check_scan_chains.tcl | met |
+| Scan | full scan; every chain shifts at 100 MHz | 16 chains, 6,536 flops, longest 442; shift simulation passed; 31 functional flops off the chains (30 STATUS and snapshot flops in clk_cfg, out_valid's flop in clk_ras), which have an asynchronous clear | 16 chains, 6,536 flops; shift simulation passed; the same 31 functional flops off the chains | build/flow/scan_chains.txt, scripts/scan_shift_sim.sh, check_scan_chains.tcl | missed: scan is not full (scan in signoff/pending); the chains shift |
 | Utilization | 53% at the start | 51.4% placed, 53.1% final (48,393 cells) | 51.4% placed, 53.0% final (48,431 cells) | scripts/check_floorplan.tcl, signoff | missed at the final database on both (utilization in signoff/pending) |
 | Hand-off set | routed database, GDS, views, SDC per mode, pin order, switch simulation | 16 files consistent, pins equal to doc/pin_order.rst | 16 files consistent, pins equal to doc/pin_order.rst | make handoff, scripts/check_views.py | met |
 | RTL against the final netlist | every register equal | 224 of 6,782 registers differ | 224 of 6,782 registers differ | signoff rtl | open (tool item); equiv passes |
@@ -322,6 +324,21 @@ Open for release 1.4:
   is at 51.4% on both, and the tree and repair stages bring them to that
   figure before the ECO (t27's routed database reads 53.1%). The outline
   is release 1.1's frozen slot. Earlier releases ended at 52.8 to 52.9%.
+- scan in signoff/pending: the requirements ask for full scan, and 31
+  functional flops are off the chains on t27 and t28 (6,536 flops on the
+  chains, 173 off). They are the STATUS fields from the core with
+  snapshot_ack and copies_fresh (30 flops in clk_cfg, in
+  rtl/sinc_registers.sv) and out_valid's flop (clk_ras, in
+  rtl/sinc_output_buffer.sv), which release 1.4's reset mends gave an
+  asynchronous clear; no ASAP7 scan flop has one. Release 1.3 had all 31
+  on the chains. Test can neither load nor capture them, so the logic
+  around them has no scan coverage through them. Neither clear is needed
+  for the function: a synchronous clear with the read value masked while
+  the core reset is seen, and out_valid gated by the rasterizer reset's
+  synchronizer output, would keep the reset behaviour. That is an RTL
+  change and needs a new layout of both levels and sign-off again, which
+  has not been done. No own check counts the functional flops off the
+  chains.
 - Release fault floorplan_pins_swapped cannot be judged while the
   floorplan check fails on utilization (runs/t27_r14.rst,
   runs/t28_g133.rst).
