@@ -49,9 +49,11 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
 # SCAN
-# The clock switch stays out of the chains, and so does the first stage of
-# every synchronizer (the register named stage in sinc_sync).
-set scan_exclude {{^u_switch\.} {\.stage(\\\[[0-9]+\\\])?\$}}
+# The clock switch, the reset synchronizers and core_ready stay out of the
+# chains, since they need an asynchronous clear, and so does the first stage
+# of every synchronizer (the register named stage in sinc_sync). Three switch
+# flops take the names of the nets they drive at the top.
+set scan_exclude {{^u_switch\.} {\.stage(\\\[[0-9]+\\\])?\$} {^core_ready\$} {^(active_sb|silent_bi|silent_sb)\$}}
 
 # FLOORPLAN
 set utilization 0.53

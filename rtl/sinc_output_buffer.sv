@@ -218,14 +218,13 @@ module sinc_output_buffer (
     end
   end
 
-  // The rasterizer reset clears the output flag asynchronously, so that no
-  // group passes on the edge where that reset takes hold. The taken pointer
-  // follows the flag, so the Gray pointer that crosses is either old or new,
-  // and the binary count is cleared by the flush before the next take.
-  always_ff @(posedge clk_ras or negedge ras_rst_n) begin
-    if (!ras_rst_n) begin
-      valid_held <= 1'b0;
-    end else if (!read_rst_n) begin
+  // The rasterizer reset masks out_valid at once, so that no group passes on
+  // the edge where that reset takes hold, and the flag itself clears on the
+  // next edge to stay a scan flop. The taken pointer counts only what passed,
+  // so the Gray pointer that crosses is either old or new, and the binary
+  // count is cleared by the flush before the next take.
+  always_ff @(posedge clk_ras) begin
+    if (!read_rst_n) begin
       valid_held <= 1'b0;
     end else if (load) begin
       valid_held <= 1'b1;
@@ -240,7 +239,7 @@ module sinc_output_buffer (
     if (!core_seen_n || (flush && flush_ack_ras && !flush_wanted)) begin
       taken_binary <= '0;
       taken_gray <= '0;
-    end else if (valid_held && out_ready) begin
+    end else if (out_valid && out_ready) begin
       taken_binary <= taken_binary + 5'd1;
       taken_gray <= (taken_binary + 5'd1) ^ ((taken_binary + 5'd1) >> 1);
     end
@@ -253,7 +252,7 @@ module sinc_output_buffer (
   end
 
   // OUTPUTS
-  assign out_valid = valid_held;
+  assign out_valid = valid_held && ras_rst_n;
   assign out_data = out_entry[47:0];
   assign out_mark = out_entry[51:48];
   assign out_tag = out_entry[59:52];

@@ -92,6 +92,7 @@ module sinc_registers #(
   logic         silent_sb_cfg;
   logic         request_cfg;
   logic         copies_fresh;
+  logic         core_seen_n;
 
   logic         ack_held;
   logic [31:0]  rdata_held;
@@ -166,21 +167,21 @@ module sinc_registers #(
       10'h000: read_value = {16'h4B53, 8'h01, 8'(TAPS)};
       10'h001: read_value = {30'd0, ctrl_kset, ctrl_rate};
       10'h003: read_value = {16'd0,
-                             status_banks,
-                             status_framing,
-                             status_rejected,
+                             status_banks & {8{core_seen_n}},
+                             status_framing && core_seen_n,
+                             status_rejected && core_seen_n,
                              error_access,
                              busy,
                              silent_bi_cfg || silent_sb_cfg,
                              clock_sb_cfg,
-                             status_done,
-                             status_running};
+                             status_done && core_seen_n,
+                             status_running && core_seen_n};
       10'h004: read_value = {26'd0, factor};
       10'h005: read_value = {3'd0, start_numerator, 4'd0, start_sample};
       10'h006: read_value = {24'd0, segments};
       10'h007: read_value = {8'd0, points};
       10'h008: read_value = {trig_enable, 11'd0, trig_sample};
-      10'h009: read_value = {16'd0, status_dropped};
+      10'h009: read_value = {16'd0, status_dropped & {16{core_seen_n}}};
       10'h00C: read_value = kernel_word[31:0];
       10'h00D: read_value = kernel_word[63:32];
       10'h00E: read_value = kernel_word[95:64];
@@ -277,17 +278,16 @@ module sinc_registers #(
   );
 
   // The core reset reaches clk_cfg through a synchronizer of its own. While
-  // it is seen the status fields hold their reset values, cleared
-  // asynchronously so that an access on the first edge after a short core
-  // reset already reads them, because clk_core can be stopped in reset and its
-  // snapshot is then not reset. Pending commands are dropped by loading the
+  // it is seen the status fields are cleared on clk_cfg edges and read as
+  // zero, so that an access on the first edge after a short core reset
+  // already reads their reset values, because clk_core can be stopped in
+  // reset and its snapshot is then not reset. The clear is synchronous to
+  // keep the fields on the scan chains. Pending commands are dropped by loading the
   // toggle copies from the toggles, so BUSY clears. In a register reset alone
   // the core holds its snapshot, so the fields are copied straight across and
   // STATUS is valid in the first access. The first snapshot taken after either
   // reset can predate the core's reload of its toggle copies, so its copies
   // are not used.
-  logic core_seen_n;
-
   sinc_reset_sync u_core_reset_cfg (
     .clk        (clk_cfg),
     .rst_n      (core_rst_n),
@@ -304,7 +304,7 @@ module sinc_registers #(
     .q   (commands_open)
   );
 
-  always_ff @(posedge clk_cfg or negedge core_seen_n) begin
+  always_ff @(posedge clk_cfg) begin
     if (!core_seen_n) begin
       snapshot_ack <= 1'b0;
       copies_fresh <= 1'b0;

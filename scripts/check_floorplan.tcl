@@ -276,7 +276,7 @@ foreach inst [$block getInsts] {
     if {[[$inst findITerm SE] getNet] eq "NULL" || [[$inst findITerm SI] getNet] eq "NULL"} {
       incr open_enables
     }
-  } elseif {[string match DFFHQN* $master]} {
+  } elseif {[string match DFF* $master]} {
     set excluded 0
     foreach pattern $scan_exclude {
       if {[regexp $pattern [$inst getName]]} {
@@ -286,7 +286,7 @@ foreach inst [$block getInsts] {
     if {!$excluded} {
       incr plain_flops
       if {$plain_flops <= 10} {
-        fail "[$inst getName] is a plain flop outside the scan exclusions"
+        puts "  off the chains: [$inst getName] ($master)"
       }
     }
   } elseif {[string match ICG* $master] && [[$inst findITerm SE] getNet] eq "NULL"} {
@@ -299,7 +299,11 @@ if {$scan_flops == 0} {
 if {$open_enables > 0} {
   fail "$open_enables scan flops with an open SE or SI pin"
 }
-pass "$scan_flops scan flops, $plain_flops plain flops outside the exclusions"
+if {$plain_flops > 0} {
+  fail "$plain_flops functional flops off the chains, outside the scan exclusions"
+} else {
+  pass "$scan_flops scan flops, no functional flop off the chains"
+}
 
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAILED: $failures"
