@@ -354,14 +354,20 @@ v1.2-check:
 
 .PHONY: v1.2 v1.2-check
 
-# Release 1.4 is built from the tree, the block at eight threads and the
-# grade at six, as runs t27 and t28 did. v1.4-check compares the final DEF,
+# Release 1.5 is built from the tree, the block at eight threads and the
+# grade at six, as runs t30 and t31 did. v1.5-check compares the final DEF,
 # netlist and GDS of both builds with the sums taken from those runs.
+# Release 1.4 was built the same way at 096d5bc, and v1.4-check holds a
+# build of that commit to the sums of t27 and t28.
+v1.5-check:
+	python3 scripts/release_hash.py eco/v1.5.sha256 $(addprefix build/flow/6_final.,def v gds)
+	python3 scripts/release_hash.py eco/v1.5_g133.sha256 $(addprefix build/g133/6_final.,def v gds)
+
 v1.4-check:
 	python3 scripts/release_hash.py eco/v1.4.sha256 $(addprefix build/flow/6_final.,def v gds)
 	python3 scripts/release_hash.py eco/v1.4_g133.sha256 $(addprefix build/g133/6_final.,def v gds)
 
-.PHONY: v1.4-check
+.PHONY: v1.5-check v1.4-check
 
 # The grade's [frozen] start: release 1.1's die, rows, tracks, pins and SRAMs,
 # written from make v1.1's final database and committed with its sum.

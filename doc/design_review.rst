@@ -111,9 +111,9 @@ Plan review
        so a transfer completed on the edge where reset took hold.
      - medium
      - in_ready and reg_ack are gated by the asynchronously asserted output
-       of their domain's reset synchronizer, and out_valid's flop is cleared
-       asynchronously by the rasterizer reset, so that another domain's
-       reset never changes out_valid between clk_ras edges.
+       of their domain's reset synchronizer, and out_valid by that of the
+       rasterizer reset, so that another domain's reset never changes
+       out_valid between clk_ras edges.
      - Port checks in every bench run: in_ready low from the assertion of
        rst_core_n, out_valid low during rst_ras_n, no reg_ack during
        rst_cfg_n, and an access in the first cycle after each reset.

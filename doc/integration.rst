@@ -469,17 +469,14 @@ The three resets are active low, asserted asynchronously with no clock
 running, and released through a two-flop synchronizer in their own domain. The
 registers behind each synchronizer reset on clock edges, because no ASAP7 scan
 flop has an asynchronous reset, so each domain's clock must run when its reset
-is released. The exceptions, left off the chains, are out_valid's flop, which
-rst_ras_n clears asynchronously, core_ready, which the core reset clears
-asynchronously in clk_core, and the STATUS fields from the core with the
-snapshot acknowledge (snapshot_ack and copies_fresh), which the core reset
-clears asynchronously in clk_cfg. rst_core_n is also synchronized into clk_bi
-and clk_sb inside the switch, and the core leaves reset on the source that
-CTRL.RATE names. in_ready, out_valid and reg_ack fall as soon as their own
-domain's reset is asserted (in_ready and reg_ack through a gate on the
-synchronizer's output, out_valid through its flop's clear), so no port
-completes a transfer on the edge where that reset takes hold. Under
-rst_core_n, out_valid changes only on rising clk_ras edges.
+is released. The exception is core_ready, which the core reset clears
+asynchronously in clk_core and which stays off the chains. rst_core_n is
+also synchronized into clk_bi and clk_sb inside the switch, and the core
+leaves reset on the source that CTRL.RATE names. in_ready, out_valid and
+reg_ack fall as soon as their own domain's reset is asserted, through a
+gate on the synchronizer's output, so no port completes a transfer on the
+edge where that reset takes hold. Under rst_core_n, out_valid changes only
+on rising clk_ras edges.
 
 .. list-table::
    :header-rows: 1

@@ -199,9 +199,9 @@ after ``clk_core`` edges have cleared the write pointer.
 A rasterizer reset reaches the write side as a flush request, so that every
 ``clk_core`` register sees it on its own edges and the core-side stage, the
 write pointer, the credits and DROPPED stay in step. The read side stops,
-with ``out_valid``'s flop cleared asynchronously so that no group passes
-on the edge where the reset takes hold, clears its read pointer and raises
-the request, which a ``sinc_sync``
+with ``out_valid`` masked at once by the reset synchronizer's output so
+that no group passes on the edge where the reset takes hold, clears its
+output flag and read pointer and raises the request, which a ``sinc_sync``
 carries into ``clk_core``. The write side stops pushing when it sees the
 request. Two cycles later, once the pointer of groups taken has crossed,
 it takes the difference of the two pointers as the groups lost, and in the
@@ -465,8 +465,9 @@ single bits synchronized from the switch.
 ``clk_core`` is stopped while the core is in reset, so the core's snapshot
 is not reset then. The core reset therefore reaches ``clk_cfg`` through a
 synchronizer of its own, whose output clears the status fields and the
-acknowledge asynchronously, so that an access that starts on the first
-``clk_cfg`` edge after a short core reset reads them reset. While the core
+acknowledge on ``clk_cfg`` edges and masks the fields in the read mux
+meanwhile, so that an access that starts on the first ``clk_cfg`` edge
+after a short core reset reads them reset. While the core
 reset is seen there, the toggle copies that BUSY compares are loaded from
 the toggles, so pending commands are dropped and BUSY clears. A command
 written while that output is low, or on the two ``clk_cfg`` edges after its
@@ -480,16 +481,16 @@ Scan
 ----
 
 Every functional flop has a synchronous reset and takes the SDFH scan flop,
-except 31: the STATUS fields from the core with ``snapshot_ack`` and
-``copies_fresh`` (30 flops), which the core reset clears asynchronously in
-``clk_cfg``, and ``out_valid``'s flop, which the rasterizer reset clears.
-No ASAP7 scan flop has an asynchronous clear, so these 31 are off the
-chains, and the scan misses the full scan that the requirements ask for.
-The 16 chains are stitched by location, each within one clock domain, and
-leave out the clock switch and the flops with an asynchronous reset (the
-reset synchronizers, ``core_ready`` and those 31). Clock gates are ICGs
-whose test enable is ``scan_en``. The scan ports are declared in the RTL
-with ``scan_out`` tied low until stitching.
+because no ASAP7 scan flop has an asynchronous clear. Where a reset must act
+before the next edge, its synchronizer's output masks the flop's output
+instead (the STATUS fields from the core in the read mux, and
+``out_valid``). The 16 chains are stitched by location, each within one
+clock domain, and leave out the clock switch, the flops that need an
+asynchronous clear (the reset synchronizers and ``core_ready``) and the
+first stage of every other synchronizer. Clock gates are ICGs whose test
+enable is ``scan_en``. The scan ports are declared in the RTL with
+``scan_out`` tied low until stitching. The floorplan check fails on any
+other plain flop in the placed design.
 
 In scan_shift the three domains share ``scan_clk``, but their trees end up
 to 330 ps apart at FF. Paths between them carry hold misses that shifting
@@ -672,7 +673,8 @@ Scan flops
 After the grid, every DFFHQN becomes the SDFH of its drive. Two groups stay
 plain: the clock switch (u_switch) and the first stage of every
 synchronizer (the register named stage in sinc_sync). The reset
-synchronizers use the asynchronous DFFASRHQN and have no scan twin. Until
+synchronizers and ``core_ready`` use the asynchronous DFFASRHQN and have no
+scan twin. Until
 the chains are stitched, SE is on scan_en and each SI takes the flop's own
 QN, so that no tie net spans the block. The inferred clock gates
 (ICGx1_ASAP7_75t_L) have their SE pin on scan_en from synthesis on.
