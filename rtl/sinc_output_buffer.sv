@@ -31,6 +31,7 @@ module sinc_output_buffer (
   logic             empty;
   logic             load;
   logic             valid_held;
+  logic             group_taken;
   logic [ENTRY-1:0] out_entry;
 
   // CORE-SIDE STAGE
@@ -220,9 +221,7 @@ module sinc_output_buffer (
 
   // The rasterizer reset masks out_valid at once, so that no group passes on
   // the edge where that reset takes hold, and the flag itself clears on the
-  // next edge to stay a scan flop. The taken pointer counts only what passed,
-  // so the Gray pointer that crosses is either old or new, and the binary
-  // count is cleared by the flush before the next take.
+  // next edge to stay a scan flop.
   always_ff @(posedge clk_ras) begin
     if (!read_rst_n) begin
       valid_held <= 1'b0;
@@ -235,11 +234,19 @@ module sinc_output_buffer (
 
   // The write side sees the pointer of groups taken by the rasterizer, so
   // the group held at the output keeps its entry and counts as lost in a reset.
+  // A take is first held in one flop, since the reset can mask out_valid at
+  // any time and the pointer's bits must not split over it. The pointer then
+  // counts it a cycle later, so the Gray pointer that crosses is either old or
+  // new, and the binary count is cleared by the flush before the next take.
+  always_ff @(posedge clk_ras) begin
+    group_taken <= out_valid && out_ready;
+  end
+
   always_ff @(posedge clk_ras) begin
     if (!core_seen_n || (flush && flush_ack_ras && !flush_wanted)) begin
       taken_binary <= '0;
       taken_gray <= '0;
-    end else if (out_valid && out_ready) begin
+    end else if (group_taken) begin
       taken_binary <= taken_binary + 5'd1;
       taken_gray <= (taken_binary + 5'd1) ^ ((taken_binary + 5'd1) >> 1);
     end

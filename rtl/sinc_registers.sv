@@ -96,6 +96,9 @@ module sinc_registers #(
 
   logic         ack_held;
   logic [31:0]  rdata_held;
+  logic         status_hidden;
+  logic         dropped_hidden;
+  logic [31:0]  hidden;
   logic         access;
   logic [9:0]   word;
   logic         unused_byte_address;
@@ -167,21 +170,21 @@ module sinc_registers #(
       10'h000: read_value = {16'h4B53, 8'h01, 8'(TAPS)};
       10'h001: read_value = {30'd0, ctrl_kset, ctrl_rate};
       10'h003: read_value = {16'd0,
-                             status_banks & {8{core_seen_n}},
-                             status_framing && core_seen_n,
-                             status_rejected && core_seen_n,
+                             status_banks,
+                             status_framing,
+                             status_rejected,
                              error_access,
                              busy,
                              silent_bi_cfg || silent_sb_cfg,
                              clock_sb_cfg,
-                             status_done && core_seen_n,
-                             status_running && core_seen_n};
+                             status_done,
+                             status_running};
       10'h004: read_value = {26'd0, factor};
       10'h005: read_value = {3'd0, start_numerator, 4'd0, start_sample};
       10'h006: read_value = {24'd0, segments};
       10'h007: read_value = {8'd0, points};
       10'h008: read_value = {trig_enable, 11'd0, trig_sample};
-      10'h009: read_value = {16'd0, status_dropped & {16{core_seen_n}}};
+      10'h009: read_value = {16'd0, status_dropped};
       10'h00C: read_value = kernel_word[31:0];
       10'h00D: read_value = kernel_word[63:32];
       10'h00E: read_value = kernel_word[95:64];
@@ -191,20 +194,31 @@ module sinc_registers #(
   end
 
   // Acknowledge and read data
+  // The fields from the core clear on the edge of an access that sees the
+  // core reset, so such an access reads them as zero. Whether it saw the
+  // reset is taken in one flop for each register, so that a reset asserted
+  // near the edge cannot split the value read.
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       ack_held <= 1'b0;
       rdata_held <= '0;
+      status_hidden <= 1'b0;
+      dropped_hidden <= 1'b0;
     end else begin
       ack_held <= access;
       rdata_held <= (access && !reg_write) ? read_value : '0;
+      status_hidden <= access && !reg_write && (word == 10'h003) && !core_seen_n;
+      dropped_hidden <= access && !reg_write && (word == 10'h009) && !core_seen_n;
     end
   end
+
+  assign hidden = {16'd0, {8{status_hidden}}, {2{status_hidden}}, 4'd0, {2{status_hidden}}}
+                | {16'd0, {16{dropped_hidden}}};
 
   // The read data is zero outside an acknowledge cycle, so only the reset
   // gates it and the port comes straight from the flops.
   assign reg_ack = ack_held && cfg_rst_n;
-  assign reg_rdata = cfg_rst_n ? rdata_held : '0;
+  assign reg_rdata = cfg_rst_n ? (rdata_held & ~hidden) : '0;
 
   // Registers and command toggles
   always_ff @(posedge clk_cfg) begin
@@ -278,11 +292,11 @@ module sinc_registers #(
   );
 
   // The core reset reaches clk_cfg through a synchronizer of its own. While
-  // it is seen the status fields are cleared on clk_cfg edges and read as
-  // zero, so that an access on the first edge after a short core reset
-  // already reads their reset values, because clk_core can be stopped in
-  // reset and its snapshot is then not reset. The clear is synchronous to
-  // keep the fields on the scan chains. Pending commands are dropped by loading the
+  // it is seen the status fields are cleared on clk_cfg edges, and an access
+  // on the first edge after a short core reset reads them as zero (see the
+  // read data), because clk_core can be stopped in reset and its snapshot is
+  // then not reset. The clear is synchronous to keep the fields on the scan
+  // chains. Pending commands are dropped by loading the
   // toggle copies from the toggles, so BUSY clears. In a register reset alone
   // the core holds its snapshot, so the fields are copied straight across and
   // STATUS is valid in the first access. The first snapshot taken after either
