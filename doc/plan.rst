@@ -1084,9 +1084,10 @@ The port rules of doc/interface.rst are checked in every run. An immediate
 assertion in ``sinc_window`` checks that no tap word is older than twelve
 cycles when its group enters the core-side stage.
 
-Five more runs of the same top stand outside the list, as an extra bench of
-both configurations. Each fails on release 1.3's RTL, the last also on the
-reset mend before commands were held off after a core reset. They read TAPS
+Seven more runs of the same top stand outside the list, as an extra bench of
+both configurations. Each fails on release 1.3's RTL, and
+command_after_core_reset also on the reset mend before commands were held
+off after a core reset. They read TAPS
 from ID and load a kernel of their own, so ``make bench-new`` runs them at
 TAPS 10 and 6 (a copy of the top with its default changed) and at 833 and 750
 ps:
@@ -1118,6 +1119,14 @@ ps:
        ``rst_core_n`` rises, at 16 phases against ``clk_bi``; dropped with
        BUSY 0 on edges 1 to 4, taken and run on edge 8, and never taken
        while BUSY read 0
+   * - dropped_after_pulse
+     - ``rst_core_n`` pulses of 0.8 to 2.8 ns between two ``clk_cfg`` edges
+       at three phases, each after a ``rst_ras_n`` that lost the full FIFO;
+       DROPPED reads 0 on the first edge after the release and later
+   * - ras_reset_taken
+     - ``rst_ras_n`` at 20 phases over one ``clk_ras`` period, the first
+       10 ps before a rising edge, with a group offered and ``out_ready``
+       high; DROPPED four points for each group that never passed the port
 
 A split of an asynchronously asserted reset between the flops it gates
 cannot show in a zero-delay simulation. ``make reset-fanout`` checks it on

@@ -89,13 +89,14 @@ top = "karaka_sinc_scan_enable_tb"
 files = ["tb/karaka_sinc_scan_enable_tb.sv"]
 plusargs = ["+test=position_shift"]
 
-# Each reset alone, the first STATUS read after a short core reset, commands
-# written just after one and the way out of a switch to a stopped source,
-# judged at the ports at any TAPS.
+# Each reset alone, the first STATUS and DROPPED reads after a short core
+# reset, the groups lost in a rasterizer reset, commands written just after a
+# core reset and the way out of a switch to a stopped source, judged at the
+# ports at any TAPS.
 [[extra_bench]]
 top = "karaka_sinc_g133_tb"
 files = ["tb/karaka_sinc_tb.sv", "tb/karaka_sinc_g133_tb.sv"]
-plusargs = ["+test=stopped_way_out", "+test=status_after_pulse", "+test=ras_reset_order", "+test=core_reset_out_valid", "+test=command_after_core_reset"]
+plusargs = ["+test=stopped_way_out", "+test=status_after_pulse", "+test=ras_reset_order", "+test=core_reset_out_valid", "+test=command_after_core_reset", "+test=dropped_after_pulse", "+test=ras_reset_taken"]
 
 # CROSSINGS
 [[crossing]]

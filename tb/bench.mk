@@ -8,7 +8,7 @@ BENCH_DIR ?= build/tb
 BENCH_JOBS ?= 3
 BENCH_TIMEOUT ?= 120
 BENCH_TAPS ?= 10 6
-BENCH_NEW := stopped_way_out status_after_pulse ras_reset_order core_reset_out_valid command_after_core_reset
+BENCH_NEW := stopped_way_out status_after_pulse ras_reset_order core_reset_out_valid command_after_core_reset dropped_after_pulse ras_reset_taken
 BENCH_RELEASED := $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 

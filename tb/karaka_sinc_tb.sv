@@ -3585,6 +3585,149 @@ module karaka_sinc_tb;
                starts_dropped[cfg_edge], starts_taken[cfg_edge]);
   endtask
 
+  // DROPPED AFTER A SHORT CORE RESET
+  // rst_ras_n is held over three clk_ras edges with out_ready low, so the full FIFO is lost and
+  // DROPPED is non-zero before every core pulse.
+  task automatic drop_fifo_groups(input int pass);
+    logic [31:0] dropped_start;
+    logic [31:0] dropped_now;
+    ready_mode = 0;
+    start_position_run(5000, 8'(8'h90 + pass));
+    wait (received >= 20);
+    register_read(REG_DROPPED, dropped_start);
+    if (dropped_start !== 32'h0)
+      report_error($sformatf("DROPPED reads %0d before any drop since the last core reset", dropped_start));
+
+    ready_mode = 2;
+    #80;
+    assert_ras_reset();
+    repeat (3)
+      @(posedge ras_clock);
+    #(0.4 * ras_period);
+    rst_ras_n = 1'b1;
+    ready_mode = 0;
+    #60;
+    if (gap_state == 1)
+      resolve_gap();
+    expect_dropped(dropped_start, $sformatf("rst_ras_n before core pulse %0d", pass), dropped_now);
+    if (dropped_now === 32'h0)
+      report_error("bench order: DROPPED still 0 before the core reset");
+  endtask
+
+  // The pulse falls between two clk_cfg edges, and the DROPPED read presented at its release starts
+  // on the next edge. Odd passes keep out_ready high through the pulse.
+  task automatic dropped_after_core_pulse(input realtime width_ns, input realtime phase_ns, input int pass);
+    logic [31:0] dropped;
+    string what;
+    what = $sformatf("a %0.1f ns rst_core_n pulse %0.1f ns after clk_cfg", width_ns, phase_ns);
+    drop_fifo_groups(pass);
+    if (pass % 2 == 0)
+      ready_mode = 2;
+    #20;
+
+    @(posedge cfg_clock);
+    #(phase_ns);
+    rst_core_n = 1'b0;
+    core_idle_known = 1'b1;
+    #(width_ns);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_DROPPED;
+    rst_core_n = 1'b1;
+    wait_reg_ack();
+    dropped = reg_rdata;
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    if (core_release_edges != 2)
+      report_error($sformatf("bench order: the DROPPED read after %s started on edge %0d", what, core_release_edges - 1));
+    if (dropped !== 32'h0)
+      report_error($sformatf("DROPPED reads %0d in the first read after %s", dropped, what));
+
+    register_read(REG_DROPPED, dropped);
+    if (dropped !== 32'h0)
+      report_error($sformatf("DROPPED reads %0d in the second read after %s", dropped, what));
+    #200;
+    register_read(REG_DROPPED, dropped);
+    if (dropped !== 32'h0)
+      report_error($sformatf("DROPPED reads %0d 200 ns after %s", dropped, what));
+    compare_armed = 1'b0;
+  endtask
+
+  task automatic test_dropped_after_pulse();
+    int pass;
+    deadline_ns = 60000.0;
+    taps_free = 1'b1;
+    power_up(1'b0);
+    load_position_kernel(4'b0001);
+    pass = 0;
+    for (int width = 0; width < 5; width++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        dropped_after_core_pulse(0.8 + 0.5 * width, 0.1 + 0.5 * phase, pass);
+        pass++;
+      end
+    end
+  endtask
+
+  // RASTERIZER RESET WITH A GROUP OFFERED
+  // rst_ras_n falls offset_ns before a rising clk_ras edge while a group is offered and out_ready is
+  // high. That group never passes, so it must be counted in DROPPED with the rest of the FIFO.
+  localparam int TAKEN_PHASES = 20;
+
+  task automatic ras_reset_group_offered(input int phase);
+    logic [31:0] dropped_start;
+    logic [31:0] dropped_now;
+    realtime offset;
+    int offered_group;
+    int tries;
+    string what;
+    offset = 0.01 + ras_period * phase / TAKEN_PHASES;
+    what = $sformatf("rst_ras_n %0.0f ps before a clk_ras edge with a group offered", 1000.0 * offset);
+    register_read(REG_DROPPED, dropped_start);
+
+    tries = 0;
+    do begin
+      @(posedge ras_clock);
+      #(ras_period - offset);
+      tries++;
+    end while ((out_valid !== 1'b1 || out_ready !== 1'b1) && tries < 100);
+    if (out_valid !== 1'b1 || out_ready !== 1'b1) begin
+      report_error({"bench order: no group offered with out_ready high for ", what});
+      return;
+    end
+    offered_group = received;
+    rst_ras_n = 1'b0;
+    gap_state = 1;
+    repeat (1 + phase % 3)
+      @(posedge ras_clock);
+    #(0.3 * ras_period);
+    rst_ras_n = 1'b1;
+
+    #60;
+    if (gap_state == 1)
+      resolve_gap();
+    expect_dropped(dropped_start, what, dropped_now);
+    $display("%s: group %0d was on offer at the reset", now_text(), offered_group);
+    if (!compare_lost && gap_size == 0)
+      report_error({"the group offered at the reset passed after it: ", what});
+    #10;
+  endtask
+
+  task automatic test_ras_reset_taken();
+    logic [31:0] status;
+    deadline_ns = 60000.0;
+    taps_free = 1'b1;
+    power_up(1'b0);
+    load_position_kernel(4'b0001);
+    ready_mode = 0;
+    start_position_run(8000, 8'hA1);
+    wait (received >= 50);
+    for (int phase = 0; phase < TAKEN_PHASES && !compare_lost; phase++)
+      ras_reset_group_offered(phase);
+    command(COMMAND_STOP);
+    wait_run_end(1'b0, status);
+    abandon_case();
+  endtask
+
   // MAIN
   bit test_go = 0;
 
@@ -3614,7 +3757,8 @@ module karaka_sinc_tb;
         test_name != "restart_after_wanting" && test_name != "switch_reset_high" &&
         test_name != "switch_select_after_reset" && test_name != "switch_restart_both_open" &&
         test_name != "stopped_way_out" && test_name != "status_after_pulse" && test_name != "ras_reset_order" &&
-        test_name != "core_reset_out_valid" && test_name != "command_after_core_reset")
+        test_name != "core_reset_out_valid" && test_name != "command_after_core_reset" &&
+        test_name != "dropped_after_pulse" && test_name != "ras_reset_taken")
       fatal({"unknown test ", test_name});
     test_go = 1'b1;
   end
@@ -3811,6 +3955,22 @@ module karaka_sinc_tb;
     wait (test_go);
     if (test_name == "command_after_core_reset") begin
       test_command_after_core_reset();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "dropped_after_pulse") begin
+      test_dropped_after_pulse();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "ras_reset_taken") begin
+      test_ras_reset_taken();
       end_of_test();
     end
   end
