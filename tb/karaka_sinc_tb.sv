@@ -1359,6 +1359,24 @@ module karaka_sinc_tb;
     end while (reg_ack !== 1'b1);
   endtask
 
+  // Read presented at a core pulse release
+  task automatic read_after_core_pulse(input realtime phase_ns, input realtime width_ns, input logic [11:0] address,
+                                       output logic [31:0] data);
+    @(posedge cfg_clock);
+    #(phase_ns);
+    rst_core_n = 1'b0;
+    core_idle_known = 1'b1;
+    #(width_ns);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    rst_core_n = 1'b1;
+    wait_reg_ack();
+    data = reg_rdata;
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+  endtask
+
   // The release falls just ahead of a clk_cfg edge that already carries a register access. out_valid
   // must keep to clk_ras edges throughout, since the core reset reaches the read side through a
   // synchronizer.
@@ -3238,19 +3256,7 @@ module karaka_sinc_tb;
     if (!status[STATUS_RUNNING] || status[9:8] !== 2'd2)
       report_error($sformatf("bench order: no run with bank 0 full before the core reset, STATUS 0x%08h", status));
 
-    @(posedge cfg_clock);
-    #(phase_ns);
-    rst_core_n = 1'b0;
-    core_idle_known = 1'b1;
-    #(width_ns);
-    reg_req = 1'b1;
-    reg_write = 1'b0;
-    reg_addr = REG_STATUS;
-    rst_core_n = 1'b1;
-    wait_reg_ack();
-    status = reg_rdata;
-    #(DRIVE_DELAY);
-    reg_req = 1'b0;
+    read_after_core_pulse(phase_ns, width_ns, REG_STATUS, status);
     if (status[1:0] !== 2'b00 || status[15:8] !== 8'h00)
       report_error($sformatf("STATUS 0x%08h in the first read after a %0.1f ns rst_core_n pulse %0.1f ns after clk_cfg",
                              status, width_ns, phase_ns));
@@ -3625,19 +3631,7 @@ module karaka_sinc_tb;
       ready_mode = 2;
     #20;
 
-    @(posedge cfg_clock);
-    #(phase_ns);
-    rst_core_n = 1'b0;
-    core_idle_known = 1'b1;
-    #(width_ns);
-    reg_req = 1'b1;
-    reg_write = 1'b0;
-    reg_addr = REG_DROPPED;
-    rst_core_n = 1'b1;
-    wait_reg_ack();
-    dropped = reg_rdata;
-    #(DRIVE_DELAY);
-    reg_req = 1'b0;
+    read_after_core_pulse(phase_ns, width_ns, REG_DROPPED, dropped);
     if (core_release_edges != 2)
       report_error($sformatf("bench order: the DROPPED read after %s started on edge %0d", what, core_release_edges - 1));
     if (dropped !== 32'h0)
