@@ -2,21 +2,20 @@ karaka_sinc integration notes
 =============================
 
 ``karaka_sinc`` goes into the chip as one hard block, a routed ASAP7 layout
-of 239.328 um by 151.200 um with 48,393 placed cells and eight
+of 239.328 um by 151.200 um with 48,579 placed cells and eight
 ``fakeram_256x128`` SRAMs, with its timing models, its constraints in the
 three modes and a simulation of its clock switch on the layout. These notes
 give what we expect the chip team to need to place, connect, time and test
 it. What is seen at the ports and registers is specified in
 doc/interface.rst, and the design in doc/plan.rst.
 
-These notes describe release 1.4 and its speed grade g133. Release 1.4 is
-built by run t27, a clean clone that implemented the block from synthesis
-on in release 1.1's slot (stages up to detailed routing at 5f06b9c, the
-ECO stage on at 4ecbdcd, build/flow, sign-off run
-build/signoff/karaka_sinc at 4ecbdcd), and the grade by run t28 in the
-same way (layout at 5f06b9c, build/g133, sign-off run at 4dc6d86). Pins,
+These notes describe release 1.5 and its speed grade g133. Release 1.5 is
+built by run t30, a clean clone that implemented the block from synthesis
+on in release 1.1's slot (layout at 3b3ffbf, build/flow, sign-off run
+build/signoff/karaka_sinc at 40a7c8c), and the grade by run t31 in the
+same way (build/g133, sign-off run build/signoff/karaka_sinc_g133). Pins,
 pin order and outline are release 1.1's, held by [frozen], and placement
-and clock trees are new. Every figure below is from t27 unless its table
+and clock trees are new. Every figure below is from t30 unless its table
 names another run. The block is not signed off, and the last section says
 what is open.
 
@@ -76,8 +75,8 @@ simulation has no verdict or a group differs from the model. A failed
 switch verdict passes the check only while signoff/pending lists it
 (switch_routed).
 
-``make handoff`` built the set of t27 at 4ecbdcd and ``make GRADE=g133
-handoff`` that of t28 at 4dc6d86, and the check passed both: 16 files
+``make handoff`` built the set of t30 and ``make GRADE=g133 handoff``
+that of t31, both at 40a7c8c, and the check passed both: 16 files
 consistent, pins equal to doc/pin_order.rst, and both switch simulations
 PASS.
 
@@ -175,7 +174,7 @@ are not the insertion of Clock trees below, which scripts/check_clock_tree.tcl
 takes to the latest sink from the source pin, and the two measures were
 not reconciled.
 
-.. list-table:: Mean register arrival on t27 (build/signoff/karaka_sinc)
+.. list-table:: Mean register arrival on t30 (build/signoff/karaka_sinc)
    :header-rows: 1
 
    * - Clock
@@ -184,24 +183,24 @@ not reconciled.
      - FF (ps)
    * - clk_core
      - func_bi
-     - 480.5
+     - 480.8
      - 280.9
    * - clk_core
      - func_sb
-     - 474.4
-     - 277.7
+     - 468.1
+     - 274.5
    * - clk_ras
      - func_bi, func_sb
-     - 163.3
-     - 93.6
+     - 163.7
+     - 93.9
    * - clk_cfg
      - func_bi, func_sb
-     - 202.3
-     - 120.8
+     - 166.5
+     - 97.5
    * - scan_clk
      - scan_shift
-     - 370.2
-     - 225.5
+     - 362.0
+     - 221.0
 
 Ports and pins
 --------------
@@ -209,9 +208,9 @@ Ports and pins
 Signal pins sit on the south and west edges only. South pins are on M5 and
 west pins on M4, each 0.024 um wide and 0.192 um deep on a routing track.
 VDD and VSS are the M9 straps. Positions count from the lower left corner
-of the die. The LEF of t27 blocks every layer from M1 to M9 from 0 to
-237.168 um by 0 to 150.179 um, which leaves strips of 2.16 um on the east
-and 1.021 um on the north edge of the die unblocked. We have not checked
+of the die. The LEF of t30 blocks every layer from M1 to M9 from 0 to
+237.168 um by 0 to 149.945 um, which leaves strips of 2.16 um on the east
+and 1.255 um on the north edge of the die unblocked. We have not checked
 those strips for wires of the block, so the top should keep its own
 routing out of them.
 
@@ -248,7 +247,7 @@ floorplan/pins.tcl places the pins, and every bus runs from bit 0 upward,
 west to east on the south edge and south to north on the west edge. The
 tables below are written by scripts/pin_order.tcl from the final database
 of t15, and ``make pin-order`` writes them again from a new one. ``make
-handoff`` on t27 and t28 found the pins of each final database equal to
+handoff`` on t30 and t31 found the pins of each final database equal to
 them.
 
 .. include:: pin_order.rst
@@ -301,7 +300,7 @@ merges its two gated clocks in a NOR2x2 and an INVx5 (``u_switch.u_merge``)
 and drives a trunk to the root of the clk_core tree near the middle of the
 block. clk_ras has its root at the output buffer beside its pin.
 
-.. list-table:: Clock trees on t27 at SS (scripts/check_clock_tree.tcl on build/flow/6_final.odb)
+.. list-table:: Clock trees on t30 at SS (scripts/check_clock_tree.tcl on build/flow/6_final.odb)
    :header-rows: 1
 
    * - Clock
@@ -309,20 +308,20 @@ block. clk_ras has its root at the output buffer beside its pin.
      - Skew
      - Target
    * - clk_core from clk_bi (func_bi)
-     - 418.9 ps
-     - 64.7 ps
+     - 407.2 ps
+     - 71.0 ps
      - 420 ps, 80 ps
    * - clk_core from clk_sb (func_sb)
-     - 415.0 ps
-     - 64.7 ps
+     - 405.8 ps
+     - 71.0 ps
      - 420 ps, 80 ps
    * - clk_ras
-     - 187.1 ps
-     - 14.2 ps
+     - 187.7 ps
+     - 16.3 ps
      - 350 ps, 80 ps
    * - clk_cfg
-     - 235.6 ps
-     - 40.6 ps
+     - 190.5 ps
+     - 17.5 ps
      - 80 ps skew
 
 The registers see each source's high and low phases less what the switch
@@ -335,10 +334,10 @@ Forwarded clock
 ~~~~~~~~~~~~~~~
 
 ``in_clk`` is a copy of clk_core from a buffer of its own beside its pin,
-fed from the tree at the depth of the registers' leaves. On t27 its edge
-at the pin comes 4.0 ps before the mean clk_core arrival at the
+fed from the tree at the depth of the registers' leaves. On t30 its edge
+at the pin comes 1.1 ps before the mean clk_core arrival at the
 registers at SS, in both functional modes (scripts/check_forwarded_clock.tcl,
-limit 30 ps), and on t28 10.9 ps before.
+limit 30 ps), and on t31 12.9 ps before.
 
 The window selector must clock its ingest registers from ``in_clk``, so that
 it launches in_valid, in_first, in_tag and in_data and samples in_ready on the
@@ -433,7 +432,7 @@ to start again.
   least two scan_clk cycles before test_mode falls, so that both gates shut
   before the functional clocks return.
 
-.. list-table:: Switch simulation on the routed t27 netlist (build/flow/handoff)
+.. list-table:: Switch simulation on the routed t30 netlist (build/flow/handoff)
    :header-rows: 1
 
    * - Corner
@@ -447,20 +446,20 @@ to start again.
      - 16
      - 47.7 to 62.0 ns
      - 8 cases, no mismatch
-     - 418 ps, 402 ps
+     - 418 ps, 401 ps
      - 416 ps, 417 ps
      - passes (400 ps)
    * - FF
      - 16
      - 47.7 to 62.0 ns
      - 8 cases, no mismatch
-     - 417 ps, 407 ps
-     - 415 ps, 418 ps
+     - 416 ps, 408 ps
+     - 414 ps, 419 ps
      - passes
 
-The switch and the tree take 15 ps of clk_bi's 417 ps low phase at SS and
-10 ps at FF, so the margin at SS is 2 ps, and a chip that delivers clk_bi
-low for less than 415 ps leaves none.
+The switch and the tree take 16 ps of clk_bi's 417 ps low phase at SS and
+9 ps at FF, so the margin at SS is 1 ps, and a chip that delivers clk_bi
+low for less than 416 ps leaves none.
 
 Resets
 ------
@@ -526,20 +525,14 @@ after each.
 Test
 ----
 
-The block has scan with 16 chains of SDFH flops, stitched by location
+The block has full scan with 16 chains of SDFH flops, stitched by location
 after placement, each within one clock domain, with both ends near the scan
-pins on the west edge. The scan is not full: 31 functional flops are off
-the chains, because they have an asynchronous clear and no ASAP7 scan flop
-has one. They are the STATUS fields from the core with snapshot_ack and
-copies_fresh (30 flops in clk_cfg, cleared by the core reset) and
-out_valid's flop (clk_ras, cleared by rst_ras_n). Test can neither load
-nor capture them, so the logic that feeds them and the read mux and output
-logic that they feed have no scan coverage through them. This misses the
-requirement of full scan. Each SDFH passes QN to the next SI, so a chain
+pins on the west edge. Every functional flop is on a chain. Each SDFH
+passes QN to the next SI, so a chain
 inverts at every flop, and scan_out[i] is the last flop's QN through a
 buffer. scan_out is defined only while test_mode is high.
 
-.. list-table:: Scan chains of t27 (build/flow/scan_chains.txt)
+.. list-table:: Scan chains of t30 (build/flow/scan_chains.txt)
    :header-rows: 1
 
    * - Chains
@@ -552,12 +545,12 @@ buffer. scan_out is defined only while test_mode is high.
      - 6,178
    * - 14
      - clk_cfg
-     - 275
-     - 275
+     - 307
+     - 307
    * - 15
      - clk_ras
-     - 83
-     - 83
+     - 85
+     - 85
 
 .. list-table::
    :header-rows: 1
@@ -586,20 +579,20 @@ and the reset pins reach the registers' synchronous resets directly. The
 tester shifts at 100 MHz (scan_clk at 10 ns) with the resets held high and
 the ingest inputs left free. The budgets leave the tester 40% of the period
 (4 ns) on each side of the block, counted from the mean scan_clk arrival at
-the registers (370.2 ps at SS on t27). rst_core_n must be asserted for at
+the registers (362.0 ps at SS on t30). rst_core_n must be asserted for at
 least two scan_clk cycles before test_mode falls after a test, because the
 switch is not scanned and its gate flops shut only on their own edges.
 
-173 flops stay off the chains on t27: the clock switch (102, with its own
-reset synchronizers), the flops with an asynchronous reset (46: 15 in the
-other reset synchronizers and core_ready, and the 31 functional flops
-above) and the first stage of every other synchronizer (25). t28 leaves
-off the same 173. Capture is not a timed mode, since sign-off times only
+142 flops stay off the chains on t30: the clock switch (102, with its own
+reset synchronizers), the other reset synchronizers and core_ready (15),
+which need an asynchronous clear, and the first stage of every other
+synchronizer (25). t31 leaves off the same 142. The floorplan check
+fails on any other plain flop in the placed design. Capture is not a timed mode, since sign-off times only
 shift in test. The domains share scan_clk only in test, and their trees do not
 end together (the mean arrivals above differ by up to 187 ps at FF in the
 functional modes), so we expect the pattern generator to mask captures across
 domains. scripts/scan_shift_sim.sh shifts a pattern through every chain of the
-final netlist, and it passed on t27 and t28.
+final netlist, and it passed on t30 and t31.
 
 Power
 -----
@@ -609,7 +602,7 @@ in pairs every 5.4 um, from y = 2.151 um to 149.049 um. The chip grid must
 connect to every strap. Inside, they feed M8 straps, M5 stripes, the rails
 on M1 and M2, and a grid of M5 straps over each SRAM.
 
-.. list-table:: Power and static IR drop on t27, func_bi at SS (build/signoff/karaka_sinc)
+.. list-table:: Power and static IR drop on t30, func_bi at SS (build/signoff/karaka_sinc)
    :header-rows: 1
 
    * - Figure
@@ -620,7 +613,7 @@ on M1 and M2, and a grid of M5 straps over each SRAM.
    * - Static IR drop, VDD
      - 0.58% (3.65 mV), against 3%
    * - Static IR drop, VSS
-     - 1.06% (6.67 mV), against 3%
+     - 0.94% (5.93 mV), against 3%
 
 The SRAM power is an estimate from the typical model and the 5 mW per
 macro that the sign-off configuration sets. The drop is the block's own,
@@ -639,10 +632,9 @@ its ports, outline, die, pin shapes and south-edge pin order are release
 serves both. Inside, it is a new layout from synthesis on. Its hand-off
 set is built by ``make GRADE=g133 handoff`` in build/g133/handoff, with the
 same files as release 1.4's, and its SDCs per mode are those of
-constraints/g133 as read. Release 1.4's grade is run t28
-(runs/t28_g133.rst), with 48,431 placed cells, +18.3 ps of setup
-and +8.1 ps of hold. Its sign-off run of record ends SIGNOFF OPEN with 27
-checks passed and only rtl open.
+constraints/g133 as read. Release 1.5's grade is run t31
+(runs/t30_r15.rst), with 48,571 placed cells, +20.3 ps of setup
+and +7.0 ps of hold. Its sign-off run of record ends SIGNOFF OPEN with 27 checks passed and only rtl open.
 
 .. list-table::
    :header-rows: 1
@@ -680,16 +672,16 @@ The chip must hold these for the grade:
   25 ns after both the stop and the last release of ``rst_core_n`` still
   avoids it.
 
-The grade's switch simulation on the routed t28 netlist (build/g133/handoff)
-gives 364.0 ps at SS and 369.0 ps at FF as its shortest clk_core pulses
+The grade's switch simulation on the routed t31 netlist (build/g133/handoff)
+gives 361.0 ps at SS and 369.0 ps at FF as its shortest clk_core pulses
 at a clock pin, against 360 ps, with 16 switches and no mismatch at each
 corner.
 
 Not signed off
 --------------
 
-The sign-off runs of record of t27 and t28 end SIGNOFF OPEN with 27
-checks passed, and the items below stay open in signoff/pending for both.
+The sign-off runs of record of t30 and t31 end SIGNOFF OPEN with 27 checks passed, and the
+items below stay open in signoff/pending for both.
 
 .. list-table::
    :header-rows: 1
@@ -698,14 +690,14 @@ checks passed, and the items below stay open in signoff/pending for both.
      - Figure
      - Why it is open
    * - rtl (tool item)
-     - 224 of 6,782 registers differ on t27 and on t28
+     - 224 of 6,785 registers differ on t30 and on t31
      - The comparison holds scan_en at 0 but still reads the SI pins. In its
        place equiv proves the final netlist equal to the synthesized one,
        and scripts/check_scan_chains.tcl holds every SE to scan_en. With
        every SI tied back to its own QN (``make rtl-looped``) the
        comparison passed on release 1.1's netlist (t18).
    * - utilization (own check)
-     - 53.1% of the core on t27 and 53.0% (0.5304) on t28, against the
+     - 53.1% of the core on t30 and on t31 (0.5314 and 0.5306), against the
        starting 53%
      - scripts/check_floorplan.tcl holds the final database to the
        starting utilization. Placement is at 51.4% on both, and the tree
@@ -715,12 +707,12 @@ checks passed, and the items below stay open in signoff/pending for both.
 One restart window of the clock switch remains a limit of use, as
 Switching the core clock says.
 
-These were not run on t27 or t28 and are left to the chip team or to
+These were not run on t30 or t31 and are left to the chip team or to
 later runs:
 
 - timing models at TT, and a model of scan_shift
 - the timing of capture in test
-- flat timing of the block inside the chip, where the worst hold of t27
+- flat timing of the block inside the chip, where the worst hold of t30
   alone (+8.0 ps at FF in sign-off) leaves little for the top
 - any SRAM model but the kit's typical view
 - antenna checks, since the kit has no antenna rules and the LEF carries

@@ -1155,15 +1155,15 @@ and 18 of 20 on release 1.1 (runs/mutants_extra.rst). On release 1.3's RTL
 the check draws the same list on both configurations, 90.0% of all and
 95.0% of control mutants caught at 833 ps and at 750 ps, and three of
 those below survive, survivors 8, 22 and 103 of that list
-(runs/r13_handover.rst). With the reset mend and the five reset runs, the
+(runs/r13_handover.rst). With the reset mends and the seven reset runs, the
 check at 833 ps catches 96.7% of all and 90.0% of control mutants, and
 three survive: the STOP pulse's ``running`` gate and the ``segment`` reset
 bit below, and the load condition of ``lost_held`` in
 ``sinc_output_buffer`` inverted. That mutant loads the lost count on every
 edge but the one where the flush has been seen for two cycles, so DROPPED
 takes the count of one edge earlier. The write pointer is still by then,
-and the pointer of groups taken has crossed one edge earlier in a
-zero-delay simulation, so both counts are equal. The second cycle of wait
+and the pointer of groups taken has crossed by then in a zero-delay
+simulation, so both counts are equal. The second cycle of wait
 is margin for a synchronizer that resolves late, which no simulation here
 can show. On release 1.1's RTL four survive:
 

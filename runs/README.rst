@@ -478,6 +478,38 @@ their overflow is that of global routing.
      - as t27 and t28
      - as t27 and t28
      - as t27 and t28
+   * - t30_r15 (t30, release 1.5)
+     - 2026-12-25
+     - 3b3ffbf, brought to 40a7c8c (no layout input changed) during routing and started again there from the router check; 40a7c8c for the sign-off run of record and the own checks
+     - 10
+     - release 1.5 (full scan) from synthesis in release 1.1's slot in a
+       clean clone; SIGNOFF OPEN with 27 checks passed, open rtl (tool
+       item); routed switch simulation 401.0 and 408.0 ps; no release run
+     - +24.0 ps
+     - +35.6 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 (signoff drc); 0 new router markers of 626
+     - 6,912 um2
+     - 48,579
+     - 53.1%
+   * - t30_r15 (t31, release 1.5's grade)
+     - 2026-12-25
+     - 3b3ffbf, brought to 40a7c8c (no layout input changed) before detailed routing; 40a7c8c for the sign-off run of record and the own checks
+     - 10
+     - grade g133 of release 1.5 from synthesis in a clean clone; SIGNOFF
+       OPEN with 27 checks passed, open rtl (tool item); routed switch
+       simulation 361.0 and 369.0 ps; no release run
+     - +20.3 ps
+     - +20.3 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0 (signoff drc); 0 new router markers of 539
+     - 6,885 um2
+     - 48,571
+     - 53.1%
 
-routed.png shows M2 to M7 of the t18 GDS, t25_routed.png, t26_routed.png, t27_routed.png and t28_routed.png those of t25 to t28, routed_g133.png those of the t20 GDS (release 1.2), placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
+routed.png shows M2 to M7 of the t18 GDS, t25_routed.png, t26_routed.png, t27_routed.png, t28_routed.png, t30_routed.png and t31_routed.png those of t25 to t31, routed_g133.png those of the t20 GDS (release 1.2), placement.png the t10_scan_resets database and t8_placement.png a placed database at TAPS = 8 (SRAMs green, flops red,
 other logic blue, buffers and clock gates yellow).

@@ -9,19 +9,18 @@ flat block in ASAP7 with eight 256x128 SRAMs, clocked at 1.2 GHz from the
 band-interleaved synthesizer or 1.0 GHz from the single-band one, through a
 glitch-free switch inside the block.
 
-![Routed layout of run t27 (release 1.4), M2 to M7](runs/t27_routed.png)
+![Routed layout of run t30 (release 1.5), M2 to M7](runs/t30_routed.png)
 
-The block is **not signed off**. The latest release is 1.4, which mends
-five faults of the resets and the output buffer that release 1.3 had and
-holds off commands written in and just after a core reset. Both levels of
-it were implemented anew from synthesis in release 1.1's slot, by runs t27
-and t28 (grade g133). Both sign-off runs end SIGNOFF OPEN on the rtl tool
-item alone. The own floorplan check fails on both final databases, whose
-utilization is 53.1% (t27) and 53.0% (t28) against the starting
-utilization of 53%, and the scan is not full: 31 functional flops with an
-asynchronous clear are off the chains on both. Both misses are listed in
-signoff/pending. Release 1.4 below gives the figures, and Status what is
-open.
+The block is **not signed off**. The latest release is 1.5, which puts
+back on the scan chains the 31 functional flops that release 1.4's reset
+mends had given an asynchronous clear, so the block again has full scan.
+Both levels were implemented anew from synthesis in release 1.1's slot,
+by runs t30 and t31 (grade g133). Both sign-off runs end SIGNOFF OPEN
+on the rtl tool item alone. Every own check passes but the floorplan
+check on the final databases, whose utilization is 53.1% on both against
+the starting utilization of 53%, and this miss is listed in
+signoff/pending.
+Release 1.5 below gives the figures, and Status what is open.
 
 Earlier releases are listed under Releases. Each was open only on the
 same tool item at its release, apart from release 1.2, which also left
@@ -36,6 +35,7 @@ removed.
 | 1.1 | b3fc5b2 | t18 | clock switch with request and acknowledge, stop detection and a hold of a stopped side, patched into 1.0's database by `make patch` and two ECO rounds; stopped_high and restart_after_wanting no longer limits; one restart window stated in doc/integration.rst |
 | 1.2 (grade g133) | a3d62be | t20 | clk_bi and clk_ras at 750 ps in release 1.1's slot, implemented anew from synthesis on with SLVT for repair, scan flop sizing and an INVx3 clock root; see Speed grade g133 |
 | 1.3 | d3ab8cf | t26 (ECO), t25 (grade) | clock switch handover by a token, a four-slot stop watch and a suspect preset, which remove switch_select_after_reset and switch_restart_both_open; patched into release 1.1's database by `make eco-layout`, and the grade g133 rebuilt from synthesis with the same RTL |
+| 1.5 | 40a7c8c | t30, t31 (grade) | the 31 functional flops with an asynchronous clear (STATUS fields from the core, snapshot_ack, copies_fresh, out_valid's flop) cleared on clock edges and put back on the chains, with one flop for each reset decision that a multi-bit register reads; two bench runs added; both levels implemented anew from synthesis in release 1.1's slot |
 | 1.4 | 096d5bc | t27, t28 (grade) | five faults of the resets and the output buffer mended (BUSY and STATUS in a core reset, a flush handshake for rst_ras_n, resets from another domain through a synchronizer of their own, out_valid from a flop) and commands held off just after a core reset; both levels implemented anew from synthesis in release 1.1's slot, and the block's late kernel word clocks regrouped by the ECO stage |
 
 Release 1.0 is rebuilt with `make v1.0`: a worktree of 56bcd51 in
@@ -67,11 +67,15 @@ release 1.1's database, are kept outside the build and CI in
 eco/release_1_3.mk; they run as part of the Makefile at 399d5f3, and
 `v1.3-check` there compares the build with eco/v1.3.sha256.
 
-Release 1.4 is built from the tree: `make signoff` in a clean clone of its
+Release 1.5 is built from the tree: `make signoff` in a clean clone of its
 commit at eight threads builds the block into build/flow, and `make
-GRADE=g133 signoff` at six threads the grade into build/g133, as t27 and
-t28 did. `make v1.4-check` compares both builds with the sums in
-eco/v1.4.sha256 and eco/v1.4_g133.sha256, taken from t27 and t28. t27
+GRADE=g133 signoff` at six threads the grade into build/g133, as t30 and
+t31 did. `make v1.5-check` compares both builds with the sums in
+eco/v1.5.sha256 and eco/v1.5_g133.sha256, taken from t30 and t31.
+
+Release 1.4 is rebuilt the same way in a clean clone of 096d5bc, where
+`make v1.4-check` compares both builds with the sums in eco/v1.4.sha256
+and eco/v1.4_g133.sha256, taken from t27 and t28. t27
 built the stages up to detailed routing at 5f06b9c and the ECO stage on
 at 4ecbdcd, which adds the ECO's clock session; the earlier stages' inputs
 are the same at both. t28 was built at 5f06b9c, before that session
@@ -88,6 +92,8 @@ resets, test and power for the chip team are in doc/integration.rst.
 
 | Run | Build | RTL | Flow | Sign-off run | Verdict |
 |---|---|---|---|---|---|
+| t30 (release 1.5) | build/flow of a clean clone, eight threads | 3b3ffbf | `make layout` started at 3b3ffbf, the tree brought to 40a7c8c (no layout input changed) during routing and the layout started again there from the router check; 40a7c8c for the sign-off run and the own checks | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl (tool item) |
+| t31 (grade g133, release 1.5) | build/g133 of a clean clone, six threads | 3b3ffbf | `make GRADE=g133 layout` started at 3b3ffbf, the tree brought to 40a7c8c (no layout input changed) before detailed routing; 40a7c8c for the sign-off run and the own checks | build/signoff/karaka_sinc_g133, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl (tool item) |
 | t27 (release 1.4) | build/flow of a clean clone, eight threads | 5f06b9c | 5f06b9c up to detailed routing, 4ecbdcd from the ECO stage on (`make layout`); 4ecbdcd for the sign-off run, the own checks of `make signoff`, `make handoff` and the first release run; e2be3f3 (fault limits only) for the second release run | build/signoff/karaka_sinc, `--record`; build/signoff/karaka_sinc_release2 | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl and faults (floorplan fault not judged) |
 | t28 (grade g133, release 1.4) | build/g133 of a clean clone, six threads | 5f06b9c | 5f06b9c for `make GRADE=g133 layout`; 4dc6d86 (no layout input changed) for the sign-off run, `make GRADE=g133 handoff`, the own checks and the first release run; e2be3f3 for the second release run | build/signoff/karaka_sinc_g133, `--record`; build/signoff/karaka_sinc_g133_release2 | SIGNOFF OPEN, 27 checks passed, open rtl (tool item); release run SIGNOFF FAIL on rtl and faults (floorplan fault not judged) |
 | t26 (release 1.3 ECO) | build/flow of a clean clone, eight threads, on `make v1.1`'s hash-checked base (ten threads) | 73bae35 | 294aae2 for the patch, d09f276 for `make eco-layout`; 8af24e9 (no layout input changed) for the sign-off run and own checks | build/signoff/karaka_sinc, `--record` | SIGNOFF OPEN, 27 checks passed, open rtl (tool item) |
@@ -111,6 +117,55 @@ then brought to 757fd34, which changes no input of those stages, for
 reports, sign-off and every own check). runs/t15_route.rst is its record,
 runs/signoff.csv holds its recorded figures (commit e6296fe), and the
 release run on the same build is in runs/t15_release.rst.
+
+## Release 1.5
+
+Release 1.5's RTL (0880a82, 3b3ffbf) puts back on the chains the 31
+functional flops that release 1.4's reset mends had given an
+asynchronous clear, which no ASAP7 scan flop has:
+
+- The STATUS fields from the core, with snapshot_ack and copies_fresh,
+  clear on clk_cfg edges while the core reset is seen in clk_cfg. An
+  access that sees that reset reads the fields as zero through one flop
+  for each register (STATUS and DROPPED), which masks the read data.
+- out_valid is the output flag masked by the rasterizer reset
+  synchronizer's output, and the flag clears on the next clk_ras edge. A
+  take is held in one flop, and the taken pointer counts it a cycle later,
+  so no multi-bit register reads a reset asserted between edges.
+
+The floorplan check (`make place-check`, in CI) now counts every plain
+flop outside the scan exclusions. It failed on t27's placed database with
+31 and passes on t30 and t31 with none. Release 1.4's five reset runs
+pass, and two new ones (dropped_after_pulse and ras_reset_taken) each
+fail on a copy of the mend without the flop that they test.
+Both levels were implemented anew from synthesis in release 1.1's slot,
+by runs t30 (eight threads) and t31 (grade g133, six threads), as
+runs/t30_r15.rst records.
+
+Figures are from the sign-off runs of record of t30 and t31 (40a7c8c),
+build/signoff/karaka_sinc and build/signoff/karaka_sinc_g133 of each clean
+clone with `--record`, and from the project's own checks of `make signoff`
+and `make handoff` on the same final databases.
+
+| Target | Specification | Release 1.5 (t30) | Grade g133 (t31) | Source | State |
+|---|---|---|---|---|---|
+| Throughput | at least 3.99 points per core cycle | 4.00 | 4.00 at 750 ps | signoff bench | met |
+| Setup, all modes | slack >= 0 at SS, TT and FF with 5% OCV, routed | +24.0 ps (SS); slack 84 of 84 | +20.3 ps (SS); 84 of 84 | signoff slack | met |
+| Hold, all modes | slack >= 0 at every corner | +8.0 ps (FF) | +7.0 ps (FF) | signoff slack | met |
+| Electrical, clock slew | Liberty and SDC limits, clock slew 60 ps | 19 of 19; clock slew 36.7 ps | 19 of 19; clock slew 39.6 ps | signoff electrical, clocks | met |
+| DRC, LVS, routing | no violation | 0 violations, LVS and routing pass | 0 violations, LVS and routing pass | signoff drc, lvs, routing | met |
+| ECO rule check | no router marker that the routed database lacks, apart from a listed known class | 0 new of 626, none of a known class | 0 new of 539, none of a known class | flow/6_6_eco.tcl | met |
+| Frozen slot | release 1.1's pins, pin order and outline | 3 of 3 | 3 of 3 | signoff frozen | met |
+| Equivalence | final netlist equal to the synthesis | 6 of 6 | 6 of 6 | signoff equiv | met |
+| Crossings | every crossing listed with its scheme | 18 of 18 | 18 of 18 | signoff crossings | met |
+| Bench, coverage, mutants, gate-level runs | 19 of 19, 90%, 85% and 70%, every run | 19 of 19; 99.8% lines, 98.9% branches, 96.7% and 90.0% of mutants; 24 of 24 | 19 of 19; 24 of 24 | signoff bench, coverage, mutants, gatesim | met |
+| Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 407.2 ps (func_bi), 405.8 ps (func_sb), skew 71.0 ps; clk_ras 187.7 ps, 16.3 ps | 413.9 ps (func_bi), 410.0 ps (func_sb), skew 61.0 ps; clk_ras 191.1 ps, 16.5 ps | scripts/check_clock_tree.tcl | met |
+| Switch pulses | no clk_core pulse under 400 ps (360 ps for the grade) at SS and FF | 401.0 ps at SS, 408.0 ps at FF, 16 switches each, 0 mismatches | 361.0 ps at SS, 369.0 ps at FF, 16 switches each, 0 mismatches | make handoff (scripts/switch_sim) | met |
+| Static IR drop, power | 3% per rail at SS in func_bi | 0.94% (5.9 mV) at 83.8 mW | 1.28% (8.1 mV) at 88.2 mW | signoff ir, power | met |
+| Scan | full scan; every chain shifts at 100 MHz | 16 chains, 6,570 flops, longest 442; no functional flop off the chains; shift simulation passed | 16 chains, 6,570 flops; no functional flop off the chains; shift simulation passed | scripts/check_floorplan.tcl, scan_shift_sim.sh, check_scan_chains.tcl | met |
+| Utilization | 53% at the start | 51.4% placed, 53.1% final (48,579 cells) | 51.4% placed, 53.1% final (48,571 cells) | scripts/check_floorplan.tcl, signoff | missed at the final database on both (utilization in signoff/pending) |
+| Hand-off set | routed database, GDS, views, SDC per mode, pin order, switch simulation | 16 files consistent, pins equal to doc/pin_order.rst | 16 files consistent, pins equal to doc/pin_order.rst | make handoff, scripts/check_views.py | met |
+| RTL against the final netlist | every register equal | 224 of 6,785 registers differ | 224 of 6,785 registers differ | signoff rtl | open (tool item); equiv passes |
 
 ## Release 1.4
 
@@ -136,8 +191,9 @@ Release 1.4's RTL (512f526, 20675c9, 5f06b9c) changes sinc_registers, sinc_outpu
   no longer shows.
 
 Each change has a bench run that fails before it (doc/plan.rst,
-Verification). `make bench-new` runs the five at TAPS 10 and 6 and at
-833 and 750 ps, and sign-off runs them as an extra bench of both levels.
+Verification). `make bench-new` runs them and release 1.5's two at TAPS
+10 and 6 and at 833 and 750 ps, and sign-off runs them as an extra bench
+of both levels.
 The run records are runs/t27_r14.rst and runs/t28_g133.rst.
 
 The block's tree stage gave 22 kernel word registers beside lane 0's
@@ -301,55 +357,33 @@ under Speed grade g133.
 
 ## Status
 
-Release 1.4 is not signed off. The sign-off runs of record of t27 and
-t28 both end SIGNOFF OPEN with 27 checks passed and only the rtl tool
-item open. Their release runs at e2be3f3 end SIGNOFF FAIL on rtl and on
-one of the eleven planted faults, which could not be judged because its
-own check, the floorplan check, fails on the clean copy on utilization.
-The first release runs (4ecbdcd, 4dc6d86) also left the switch fault
-unjudged, since its clean simulation timed out at the 1,200 s it then
-had. Every own check passes on both
-levels but the floorplan check, which fails on utilization.
+Release 1.5 is not signed off. The sign-off runs of record of t30 and
+t31 end SIGNOFF OPEN with 27 checks passed and only the rtl tool item
+open. No release run (`--release`, with the planted faults) was made on
+t30 or t31. The last ones, on t27 and t28 at e2be3f3, ended SIGNOFF FAIL
+on rtl and on the floorplan fault, which could not be judged while the
+floorplan check fails on utilization. Every own check passes
+on both levels but the floorplan check on the final database, which
+fails on utilization, as on release 1.4.
 
-Open for release 1.4:
+Open for release 1.5:
 
 - karaka_sinc:rtl and karaka_sinc_g133:rtl, the tool item in
   signoff/pending: the register comparison reads the SI pins with scan_en
-  at 0 and fails on every routed netlist since release 1.0 (224 of 6,782 registers differ on t27 and on t28).
+  at 0 and fails on every routed netlist since release 1.0 (224 of 6,785
+  registers differ on t30 and on t31).
   In its place equiv proves the final netlist equal to the synthesized
   one, and scripts/check_scan_chains.tcl holds every SE to scan_en.
-- utilization in signoff/pending: the final databases hold 53.1% (t27)
-  and 53.0% (t28, 0.5304) of the core against the starting utilization
-  of 53%, which scripts/check_floorplan.tcl holds as a ceiling. Placement
-  is at 51.4% on both, and the tree and repair stages bring them to that
-  figure before the ECO (t27's routed database reads 53.1%). The outline
-  is release 1.1's frozen slot. Earlier releases ended at 52.8 to 52.9%.
-- scan in signoff/pending: the requirements ask for full scan, and 31
-  functional flops are off the chains on t27 and t28 (6,536 flops on the
-  chains, 173 off). They are the STATUS fields from the core with
-  snapshot_ack and copies_fresh (30 flops in clk_cfg, in
-  rtl/sinc_registers.sv) and out_valid's flop (clk_ras, in
-  rtl/sinc_output_buffer.sv), which release 1.4's reset mends gave an
-  asynchronous clear; no ASAP7 scan flop has one. Release 1.3 had all 31
-  on the chains. Test can neither load nor capture them, so the logic
-  around them has no scan coverage through them. Neither clear is needed
-  for the function: a synchronous clear with the read value masked while
-  the core reset is seen, and out_valid gated by the rasterizer reset's
-  synchronizer output, would keep the reset behaviour. That is an RTL
-  change and needs a new layout of both levels and sign-off again, which
-  has not been done. No own check counts the functional flops off the
-  chains.
+- utilization in signoff/pending: the final databases hold 53.1% of the
+  core on t30 and t31 against the starting utilization of 53%, which
+  scripts/check_floorplan.tcl holds as a ceiling. Placement is at 51.4%
+  on both, and the tree and repair stages bring them to that figure. The outline
+  is release 1.1's frozen slot.
 - Release fault floorplan_pins_swapped cannot be judged while the
-  floorplan check fails on utilization (runs/t27_r14.rst,
-  runs/t28_g133.rst).
-- clk_core insertion on t27 is 418.9 ps against 420 ps, 1.1 ps of margin,
-  at lane 0's kernel SRAM, which the ECO's clock session does not move.
-  The tree stage still gives each distant register a buffer of its own;
-  a rule that groups them there would change the tree of both levels and
-  needs a new layout.
+  floorplan check fails on utilization.
 - flow/6_6_clock.tcl repeats the grouping by place of flow/clock_leaves.tcl
   (`duplicates`). Moving it into a shared procedure changes an input of
-  the tree stage of both builds, so it waits for a new layout.
+  the tree stage of both builds, so it waits for the next layout.
 - One restart window of the clock switch remains a limit of use, which no
   switch can close (doc/integration.rst, Switching the core clock).
 - Mutants: three survive in the sign-off runs of record of both levels
@@ -364,8 +398,8 @@ Open for release 1.4:
   bench carry TAPS-10 cases.
 - The RTL clears out_valid on the first clk_ras edge after rst_core_n in
   a zero-delay simulation, where the documents allow the second.
-- The router's own rule check marks about 500 places on the routed
-  databases (519 on t27, 551 on t28), which sign-off's drc deck passes, so
+- The router's own rule check marks 500 to 650 places on the routed
+  databases (626 on t30, 539 on t31), which sign-off's drc deck passes, so
   the ECO holds only to "no new marker" (doc/plan.rst, Implementation).
 
 ## Layout of the repository
@@ -395,15 +429,15 @@ reset fanout check and its test (`make reset-fanout-test`, `make
 reset-fanout`), the clock switch proof at CI depth (`make proof-ci`, which
 leaves out the P5 covers), then
 `signoff run signoff/karaka_sinc.toml --only lock,design,bench,coverage,mutants`
-(coverage and mutants include the extra benches, among them the four reset
+(coverage and mutants include the extra benches, among them the seven reset
 runs) and the grade's `--only lock,design,bench`, then for both levels the
 flow through placement (`make place`, which stops on an
 unconstrained endpoint, an SDC command that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
-database, and the floorplan and scan rule check (`make place-check`).
-On a clean clone of a0f65b0 with an empty HOME, .ci/run passed in 53
-minutes, the proof included (about 10.5 minutes of it), beside a sign-off
-run and the layout of another clone.
+database, and the floorplan and scan rule check (`make place-check`),
+which fails on any plain flop outside the scan exclusions.
+On a clean clone of 3b3ffbf with an empty HOME, .ci/run passed in 38
+minutes, the proof included, beside the layouts of two other clones.
 
 Every flow target builds the block in build/flow from synthesis on, or
 with `GRADE=g133` (or the prefix `g133-`, as in `make g133-layout`) the
@@ -416,7 +450,7 @@ targets:
 |---|---|
 | `make synth` | build/flow/1_synth.v and a cell report |
 | `make place` | build/flow/5_place.odb and a timing report per mode |
-| `make place-check` | floorplan, pin and scan rules on the placed database |
+| `make place-check` | floorplan, pin and scan rules on the placed database, among them no functional flop off the chains |
 | `make picture` | PNG of the placed layout |
 | `make global-route` | scan stitching, clock trees, repair in the three modes, global route |
 | `make route` | detailed route, after the route gate (no overflow, setup within 20 ps) |
@@ -431,7 +465,7 @@ targets:
 | `make v1.0` | release 1.0 from a worktree of its commit, checked against eco/v1.0.sha256 |
 | `make v1.1` | release 1.1 from a worktree of its commit, on `make v1.0`'s folder, checked against eco/v1.1.sha256 |
 | `make v1.2` | release 1.2 (the grade) from a worktree of its commit at eight threads, checked against eco/v1.2.sha256 |
-| `make bench-new` | the five reset runs at TAPS 10 and 6 and at 833 and 750 ps, built with Verilator in build/tb |
+| `make bench-new` | the seven reset runs at TAPS 10 and 6 and at 833 and 750 ps, built with Verilator in build/tb |
 | `make reset-fanout`, `make reset-fanout-test` | the structural check that every flop a reset synchronizer output reaches is cleared by it, and its bad and good cases |
 | `make proof`, `make proof-ci`, `make proof-v1.1` | the clock switch proof on rtl/ at full and CI depth, and on release 1.1's switch (fails, as it must); P5 is proven by k-induction to a deadline of 24 source edges (runs/switch_proof.rst) |
 | `make slot-def`, `make slot-check` | the grade's [frozen] start from `make v1.1`'s final database, and its check against the committed sum |
