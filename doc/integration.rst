@@ -586,13 +586,14 @@ switch is not scanned and its gate flops shut only on their own edges.
 142 flops stay off the chains on t30: the clock switch (102, with its own
 reset synchronizers), the other reset synchronizers and core_ready (15),
 which need an asynchronous clear, and the first stage of every other
-synchronizer (25). t31 leaves off the same 142. The floorplan check
-fails on any other plain flop in the placed design. Capture is not a timed mode, since sign-off times only
-shift in test. The domains share scan_clk only in test, and their trees do not
-end together (the mean arrivals above differ by up to 187 ps at FF in the
-functional modes), so we expect the pattern generator to mask captures across
-domains. scripts/scan_shift_sim.sh shifts a pattern through every chain of the
-final netlist, and it passed on t30 and t31.
+synchronizer (25). t31 leaves off the same 142. The floorplan check fails
+on any other plain flop in the placed design. Capture is not a timed mode,
+since sign-off times only shift in test. The domains share scan_clk only in
+test, and their trees do not end together (the mean arrivals above differ
+by up to 187 ps at FF in the functional modes), so we expect the pattern
+generator to mask captures across domains. scripts/scan_shift_sim.sh shifts
+a pattern through every chain of the final netlist, and it passed on t30
+and t31.
 
 Power
 -----
@@ -631,16 +632,17 @@ its ports, outline, die, pin shapes and south-edge pin order are release
 (floorplan/karaka_sinc_slot.def), and the pin table in doc/pin_order.rst
 serves both. Inside, it is a new layout from synthesis on. Its hand-off
 set is built by ``make GRADE=g133 handoff`` in build/g133/handoff, with the
-same files as release 1.4's, and its SDCs per mode are those of
+same files as release 1.5's, and its SDCs per mode are those of
 constraints/g133 as read. Release 1.5's grade is run t31
 (runs/t30_r15.rst), with 48,571 placed cells, +20.3 ps of setup
-and +7.0 ps of hold. Its sign-off run of record ends SIGNOFF OPEN with 27 checks passed and only rtl open.
+and +7.0 ps of hold. Its sign-off run of record ends SIGNOFF OPEN with 27
+checks passed and only rtl open.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Release 1.4
+     - Release 1.5
      - Grade g133
    * - ``clk_bi``
      - 833 ps
@@ -680,8 +682,8 @@ corner.
 Not signed off
 --------------
 
-The sign-off runs of record of t30 and t31 end SIGNOFF OPEN with 27 checks passed, and the
-items below stay open in signoff/pending for both.
+The sign-off runs of record of t30 and t31 end SIGNOFF OPEN with 27 checks
+passed, and the items below stay open in signoff/pending for both.
 
 .. list-table::
    :header-rows: 1

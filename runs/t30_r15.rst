@@ -1,14 +1,14 @@
 Release 1.5 from synthesis (t30, t31)
 =====================================
 
-Runs t30 and t31 build release 1.5, the block and its grade g133, each in
-a clean clone with build/ empty: ``make layout build/flow/scan_chains.txt
+Runs t30 and t31 build release 1.5, the block and its grade g133, each in a
+clean clone with build/ empty: ``make layout build/flow/scan_chains.txt
 THREADS=8`` for the block and ``make GRADE=g133 layout
 build/g133/scan_chains.txt THREADS=6`` for the grade, both at 3b3ffbf, from
 14:58 on 2026-12-25, side by side. The clones were brought to 476d6b6 and
-40a7c8c at about 15:31 and 15:50, during routing, which add two
-bench runs and change no layout input. The sign-off runs of record and the own checks followed on each
-final database.
+40a7c8c at about 15:31 and 15:50, during routing, which add two bench runs
+and change no layout input. The sign-off runs of record and the own checks
+followed on each final database.
 
 Cause and fix
 -------------

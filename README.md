@@ -222,7 +222,7 @@ of each clean clone with `--record`, and from the project's own checks of
 | Insertion, skew | 420 ps clk_core, 350 ps clk_ras, 80 ps skew | 418.9 ps (func_bi), 415.0 ps (func_sb), skew 64.7 ps; clk_ras 187.1 ps, 14.2 ps | 414.9 ps (func_bi), 413.0 ps (func_sb), skew 63.4 ps; clk_ras 185.2 ps, 12.9 ps | scripts/check_clock_tree.tcl | met |
 | Switch pulses | no clk_core pulse under 400 ps (360 ps for the grade) at SS and FF | 402.0 ps at SS, 407.0 ps at FF, 16 switches each, 0 mismatches | 364.0 ps at SS, 369.0 ps at FF, 16 switches each, 0 mismatches | make handoff (scripts/switch_sim) | met |
 | Static IR drop, power | 3% per rail at SS in func_bi | 1.06% (6.7 mV) at 83.8 mW | 1.18% (7.5 mV) at 88.2 mW | signoff ir, power | met |
-| Scan | full scan; every chain shifts at 100 MHz | 16 chains, 6,536 flops, longest 442; shift simulation passed; 31 functional flops off the chains (30 STATUS and snapshot flops in clk_cfg, out_valid's flop in clk_ras), which have an asynchronous clear | 16 chains, 6,536 flops; shift simulation passed; the same 31 functional flops off the chains | build/flow/scan_chains.txt, scripts/scan_shift_sim.sh, check_scan_chains.tcl | missed: scan is not full (scan in signoff/pending); the chains shift |
+| Scan | full scan; every chain shifts at 100 MHz | 16 chains, 6,536 flops, longest 442; shift simulation passed; 31 functional flops off the chains (30 STATUS and snapshot flops in clk_cfg, out_valid's flop in clk_ras), which have an asynchronous clear | 16 chains, 6,536 flops; shift simulation passed; the same 31 functional flops off the chains | build/flow/scan_chains.txt, scripts/scan_shift_sim.sh, check_scan_chains.tcl | missed: scan is not full; the chains shift (restored in release 1.5) |
 | Utilization | 53% at the start | 51.4% placed, 53.1% final (48,393 cells) | 51.4% placed, 53.0% final (48,431 cells) | scripts/check_floorplan.tcl, signoff | missed at the final database on both (utilization in signoff/pending) |
 | Hand-off set | routed database, GDS, views, SDC per mode, pin order, switch simulation | 16 files consistent, pins equal to doc/pin_order.rst | 16 files consistent, pins equal to doc/pin_order.rst | make handoff, scripts/check_views.py | met |
 | RTL against the final netlist | every register equal | 224 of 6,782 registers differ | 224 of 6,782 registers differ | signoff rtl | open (tool item); equiv passes |
@@ -281,7 +281,7 @@ alone, the tool item, which a release does not excuse.
 
 ## Speed grade g133
 
-The grade runs clk_bi and clk_ras at 750 ps (1.333 GHz) with release 1.4's
+The grade runs clk_bi and clk_ras at 750 ps (1.333 GHz) with release 1.5's
 RTL and release 1.1's ports, outline, pins and pin order.
 `make GRADE=g133` builds it in build/g133 from synthesis on, and
 signoff/karaka_sinc_g133.toml signs it off. Its clk_core pulse figure is
@@ -291,7 +291,9 @@ which is 48% of 833 ps and cannot be held with 375 ps source phases
 
 ![Routed layout of t25 (grade g133 with the token switch), M2 to M7](runs/t25_routed.png)
 
-Figures are from t25, the grade's run of record on release 1.3's RTL
+Release 1.5's grade is run t31, whose figures are in the table under
+Release 1.5. The figures below are from t25, the grade's run of record on
+release 1.3's RTL
 (runs/t25_g133_leaves.rst): sign-off's report
 (build/signoff/karaka_sinc_g133 of a clean clone, `--record`) and the own
 checks of the same `make GRADE=g133 signoff` on the final database.
