@@ -465,9 +465,10 @@ single bits synchronized from the switch.
 ``clk_core`` is stopped while the core is in reset, so the core's snapshot
 is not reset then. The core reset therefore reaches ``clk_cfg`` through a
 synchronizer of its own, whose output clears the status fields and the
-acknowledge on ``clk_cfg`` edges and masks the fields in the read mux
-meanwhile, so that an access that starts on the first ``clk_cfg`` edge
-after a short core reset reads them reset. While the core
+acknowledge on ``clk_cfg`` edges. An access that starts while that output
+is low sets one flop for STATUS or for DROPPED, which masks the fields from
+the core in its read data, so that an access that starts on the first
+``clk_cfg`` edge after a short core reset reads them reset. While the core
 reset is seen there, the toggle copies that BUSY compares are loaded from
 the toggles, so pending commands are dropped and BUSY clears. A command
 written while that output is low, or on the two ``clk_cfg`` edges after its
@@ -483,8 +484,8 @@ Scan
 Every functional flop has a synchronous reset and takes the SDFH scan flop,
 because no ASAP7 scan flop has an asynchronous clear. Where a reset must act
 before the next edge, its synchronizer's output masks the flop's output
-instead (the STATUS fields from the core in the read mux, and
-``out_valid``). The 16 chains are stitched by location, each within one
+instead (``out_valid``, and the read data of STATUS and DROPPED through one
+flop each). The 16 chains are stitched by location, each within one
 clock domain, and leave out the clock switch, the flops that need an
 asynchronous clear (the reset synchronizers and ``core_ready``) and the
 first stage of every other synchronizer. Clock gates are ICGs whose test
